@@ -37,6 +37,9 @@ Events enter on the west edge and results leave on the east edge.
 Every input is registered in the first flop after its pin, and every
 output, ready included, is driven straight from a flop. A transfer takes
 place on a rising edge of ``clk`` at which valid and ready are both high.
+An output holds its valid and data until the transfer. While
+``CTRL.enable`` is clear, all three input readies are low. The ports are
+listed below.
 
 .. list-table:: Ports
    :header-rows: 1
@@ -203,15 +206,19 @@ is before tick ``b`` when ``(a - b) mod 8192 >= 4096``.
 RTO is kept in units of 16 ticks in 8 bits. A TX event's ``rto_ticks`` is
 rounded up to whole units. Every RTO is clamped to at least 64 units (1,024
 ticks, the smallest RTO) and at most 255 units (4,080 ticks, the cap). A
-stored RTO of 0 (after initialization) is read as 64. A restart at tick
-``now`` sets the deadline ``now + 16 * rto``.
+stored RTO of 0 (after initialization) is read as 64. A non-zero RTO
+field of any TX or ACK event is stored, whether or not the event restarts
+the timer, and the restart uses the new value. A restart at tick ``now``
+sets the deadline ``now + 16 * rto``. The ``tail`` field of a TX event is
+ignored when the chain is not valid.
 
 3.2 Timer record
 ----------------
 
 Each flow-table bank holds the 512 connections with ``conn[1:0]`` equal to
 its number. The word address is ``conn[10:3]``, and ``conn[2]`` selects the
-low (0) or high (1) 64-bit half of the 128-bit word.
+low (0) or high (1) 64-bit half of the 128-bit word. Each record has the
+layout below.
 
 .. list-table:: Timer record
    :header-rows: 1
@@ -268,21 +275,33 @@ At most one current wheel entry exists for each connection, tracked by
 * A TX event restarts the timer if the timer is disarmed or ``restart`` is
   set. An ACK event restarts it if the timer is armed and ``new_data`` is
   set. A TX event with ``cancel`` set only clears ``armed``.
+* A TX event with ``append`` sets ``tail`` to ``page``, and with
+  ``chain_valid`` clear it also sets ``head`` and ``chain_valid``. Its
+  APPEND carries ``prev = tail`` and ``prev_valid = chain_valid``. A
+  ``tail`` field that differs from the record's tail of a valid chain is
+  counted as an error, and the event is still applied. A TX event without
+  ``append`` sends EXTEND only if the chain is valid and ``page`` equals
+  the tail; otherwise it is counted as an error and sends nothing.
+* An ACK event sends a WALK only if ``chain_valid`` is set, with ``flush``
+  set by ``close``. An ACK with ``close`` disarms the timer and clears
+  ``retry``, and ``close`` wins over ``new_data``.
 * An expiry check of generation ``g``:
 
   - is *stale* and dropped when ``g`` differs from ``gen`` or ``pending``
-    is clear;
+    is clear.
   - otherwise clears ``pending``, and is dropped (lazy cancel) if
-    ``armed`` is clear;
+    ``armed`` is clear.
   - otherwise, if ``deadline`` is not due, re-inserts an entry at
-    ``deadline`` with the same generation;
+    ``deadline`` with the same generation, and sets ``pending`` and
+    ``entry_time = ceil(deadline / 32) mod 256`` again.
   - otherwise is a *real expiry*.
 
 * A real expiry with ``chain_valid`` clear disarms the timer and issues
   nothing.
-* A real expiry with ``retry`` equal to the retry limit is an *abort*. The
-  timer is disarmed, ``retry`` is cleared, and the page-chain unit issues a
-  retransmit request with ``abort`` set and flushes the chain.
+* A real expiry with ``retry`` equal to or above the retry limit is an
+  *abort*. The timer is disarmed, ``retry`` is cleared, and the page-chain
+  unit issues a retransmit request with ``abort`` set, carrying the retry
+  count at the expiry, and flushes the chain.
 * Any other real expiry increments ``retry``, doubles ``rto`` up to the
   cap, sets ``deadline = now + 16 * rto``, inserts an entry with an
   incremented generation, and sends a refetch of the head page.
@@ -291,7 +310,8 @@ At most one current wheel entry exists for each connection, tracked by
 ===============
 
 Bucket ``b`` is word ``b[9:2]`` of wheel bank ``b[1:0]``, so consecutive
-buckets lie in different banks. A word holds four 16-bit entries.
+buckets lie in different banks. A word holds four 16-bit entries, each
+laid out as below.
 
 .. list-table:: Wheel entry
    :header-rows: 1
@@ -323,17 +343,20 @@ are ``min(3, (T - scan - 1) >> 10)``. If the bucket is full, the insert
 spills forward to ``T + 1`` up to ``T + 4`` (S = 4). If those are full it
 spills backward to ``T - 1``, ``T - 2`` and so on while the target is
 after ``scan``. An entry placed early fires early and is re-inserted by
-its engine. When no bucket is free the insert waits for the next scan.
+its engine. If those are full too, the insert takes the first free entry
+after ``T + 4``, and it waits for the next scan only when all 4,096
+entries are in use. An insert beyond ``T + 4`` lies outside the lateness
+bound, which therefore holds only while the wheel-rate budget holds.
 
 The lateness bound is 8 ticks: 4 ticks of forward spill and up to 4 ticks
-of scanner and arbiter delay, which the wheel-rate budget of section 9
+of scanner and arbiter delay, which the wheel-rate budget of section 10
 keeps. The RTO cap of 4,080 ticks plus this bound stays below 4,096.
 
 5. Page chains
 ==============
 
 Pages 0 to 2,047 lie in link bank 0 and pages 2,048 to 4,095 in link bank
-1, at address ``page[10:0]``.
+1, at address ``page[10:0]``. Each link has the layout below.
 
 .. list-table:: Page link
    :header-rows: 1
@@ -363,6 +386,7 @@ A sequence ``a`` covers ``b`` when ``(a - b) mod 2^24 < 2^23``.
 ------------
 
 Each engine sends its page-chain requests through its own in-order queue.
+The requests are listed below.
 
 .. list-table:: Page-chain requests
    :header-rows: 1
@@ -387,7 +411,7 @@ Each engine sends its page-chain requests through its own in-order queue.
      - ``conn``, ``page`` (head), ``retry``
    * - ABORT
      - abort
-     - ``conn``, ``page`` (head), ``prev`` (tail), ``retry``, ``flag`` (chain valid)
+     - ``conn``, ``page`` (head), ``prev`` (tail), ``retry``
 
 5.2 Walk table
 --------------
@@ -398,18 +422,27 @@ holds ``conn``, ``head``, ``tail``, ``seq``, ``flush``, ``empty``, a state
 and a resume flag.
 
 * A WALK or ABORT whose connection has an entry merges into it: ``seq``
-  becomes the later of the two, ``flush`` is ORed, and ``tail`` is taken
-  from the request. A STOPPED entry resumes from its ``head`` at once if
-  no result is open, else it sets the resume flag.
+  becomes the later of the two (an entry without a sequence takes the
+  request's), ``flush`` is ORed, and ``tail`` is taken from the request.
+  A STOPPED entry that is not empty resumes from its ``head`` at once if
+  no result is open, else it sets the resume flag. A STOPPED entry that is
+  empty does not resume, because its head has been released.
 * Otherwise the request allocates one of its engine's entries.
+* Each engine holds two walk credits, and the arbiter grants an ACK or an
+  expiry check only with a credit in hand. The credit returns when the
+  event sends no WALK or ABORT, when its WALK or ABORT merges into an
+  entry, and otherwise when its entry is freed.
 * A walk step reads the head link. The page is covered if ``flush`` is
-  set or ``seq`` covers its ``end_seq``. A covered page with ``refetch``
-  clear is released. A covered page with ``refetch`` set gets ``held`` set
-  and stays out until its refetch-done. If the covered page is the tail,
-  the chain is empty and the walk stops. Otherwise ``head`` becomes
-  ``next`` and the walk continues. An uncovered page stops the walk.
+  set or ``seq`` covers its ``end_seq``. A page that is not covered stops
+  the walk. A covered tail with ``flush`` clear also stops the walk, with
+  ``covered`` set in the result, and stays in the chain, because a TX
+  event may still add data to it. Any other covered page leaves the chain.
+  It is released if its ``refetch`` is clear, and otherwise gets ``held``
+  set and waits for its refetch-done. If it was the tail, the chain is
+  empty and the walk stops. Otherwise ``head`` becomes ``next`` and the
+  walk continues.
 * A stopped walk sends one chain result (``conn``, ``head``, ``tail``,
-  ``empty``) to the arbiter of bank ``conn[1:0]``.
+  ``empty``, ``covered``) to the arbiter of bank ``conn[1:0]``.
 * CLOSE clears the open result. If the resume flag is set, the walk
   resumes, else the entry is freed and its engine's walk credit returns.
 
@@ -417,12 +450,18 @@ An APPEND, EXTEND, REFETCH or ABORT whose connection has a WALKING entry
 waits until the entry stops. Against a stopped entry:
 
 * APPEND with an empty entry writes only its own link, makes the page the
-  entry's head and tail, and sets the resume flag (or resumes at once).
-  APPEND with a non-empty entry links behind ``prev`` as usual and sets
-  the entry's tail.
-* EXTEND of a page that the walk released is an error and is ignored.
-* REFETCH and ABORT use the entry's head. REFETCH with an empty entry
-  issues nothing.
+  entry's head and tail, and clears ``empty`` and ``flush``. The entry
+  then sends a chain result with the new head without a walk step, at once
+  if no result is open and otherwise after the CLOSE. The next merge takes
+  its ``seq`` from the request. APPEND with an entry that is not empty
+  links behind ``prev`` as usual and sets the entry's tail.
+* EXTEND of the entry's head reads and writes back the link, because the
+  head may carry ``refetch`` while the record still shows an older head.
+  EXTEND of a page that a flush released or holds is an error and is
+  ignored.
+* REFETCH uses the entry's head, and issues nothing if the entry is
+  empty. ABORT uses the entry's head, and against an empty entry it
+  issues its retransmit request with ``abort`` set and reads no link.
 
 5.3 Operations on links
 -----------------------
@@ -430,8 +469,9 @@ waits until the entry stops. Against a stopped entry:
 * APPEND writes the new link (``end_seq``, all flags clear). With
   ``prev_valid`` it then reads ``prev`` and writes it back with ``next``
   set to the new page.
-* EXTEND writes ``end_seq`` of the tail. A tail that is not the head has
-  no refetch, so it is written blind; a tail that is the head is read and
+* EXTEND writes ``end_seq`` of the tail. Only a head page can have
+  ``refetch`` set, so a tail that is not the head is written blind with
+  ``next`` and the flags clear. A tail that is the head is read and
   written back.
 * REFETCH reads the head link. If ``refetch`` is clear it sets it and
   issues the retransmit request. If it is set, nothing is issued.
@@ -448,9 +488,11 @@ waits until the entry stops. Against a stopped entry:
 
 On a chain result the engine sends CLOSE and then:
 
-* with ``empty`` clear, sets ``head`` to the result's head;
+* with ``empty`` clear, sets ``head`` to the result's head, and with
+  ``covered`` set also clears ``armed``, because every byte sent has been
+  acknowledged.
 * with ``empty`` set and the result's tail equal to the record's tail,
-  clears ``chain_valid`` and ``armed``;
+  clears ``chain_valid`` and ``armed``.
 * with ``empty`` set and another tail, changes nothing, because an append
   arrived after the walk and a further result will carry the new head.
 
@@ -460,7 +502,8 @@ On a chain result the engine sends CLOSE and then:
 6.1 Engine pipeline
 -------------------
 
-Each engine runs a read-modify-write of one 128-bit word per event.
+Each engine runs a read-modify-write of one 128-bit word per event, in the
+four stages below.
 
 .. list-table:: Engine stages
    :header-rows: 1
@@ -484,9 +527,10 @@ If the word addresses match, the whole 128-bit word is taken from it,
 because the other record of the word may also have changed. A read is
 issued on any edge that carries no write.
 
-An uncontended ACK commits its record six cycles after it is accepted at
+An uncontended ACK commits its record six cycles after it is presented at
 the pin: pin register, bank queue, grant and read, read register, compare,
-write. The RTL asserts this bound.
+write. Counted in edges, an ACK accepted on edge ``t`` is written into the
+flow-table macro on edge ``t + 5``. The RTL asserts this bound.
 
 6.2 Bank arbiter
 ----------------
@@ -494,7 +538,7 @@ write. The RTL asserts this bound.
 Each arbiter sees four sources: the chain-result FIFO, the expiry check,
 the ACK queue and the TX queue of its bank. It grants at most one per
 engine slot, and only when the engine has room for the request's outputs
-and, for an ACK or an abort, a walk credit.
+and, for an ACK or an expiry check, a walk credit.
 
 * In the base revision a chain result wins, then an expiry check, then ACK
   and TX in turn.
@@ -512,19 +556,27 @@ the raw ``rst_n`` and are not scanned.
 After the core reset releases, the initialization sequence writes zero to
 every word of all ten macros, the banks in parallel, in 2,048 cycles.
 Every input ready stays low and the scanner stays stopped until it ends.
+Initialization also waits until the configuration has arrived from the
+APB side, so that no event is accepted under default values.
 
 * A core reset alone clears the core and its counters, and the APB side
-  keeps running. Accesses to core-side state complete with ``pslverr``
-  until initialization ends, and then the APB side sends every
-  configuration register again.
+  keeps running. It learns of the reset through a synchronizer and sends
+  every configuration register again. Counter reads complete with
+  ``pslverr`` until initialization ends, and so does a counter read that
+  is waiting when the core reset asserts.
 * An APB reset alone returns the configuration registers to their reset
-  values and sends them to the core. The core keeps running.
-* A core reset is required after scan mode.
+  values and sends them to the core. The core keeps running. ``pready``
+  is low while ``presetn`` is asserted, and a counter value that returns
+  after an APB reset is dropped.
+* A transfer at an output on the edge where the core reset takes effect
+  completes, because valid was high before the edge.
+* A core reset and an APB reset are both required after scan mode.
 
 8. Registers
 ============
 
-The registers sit in the ``pclk`` domain. ``paddr[1:0]`` must be 0.
+The registers sit in the ``pclk`` domain. ``paddr[1:0]`` must be 0. The
+register map is given below.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -590,8 +642,12 @@ The registers sit in the ``pclk`` domain. ``paddr[1:0]`` must be 0.
      - 0
      - 32 bits for bus checks
 
-Configuration crosses to ``clk`` by a request and acknowledge handshake
-with held data. A counter read asks the core for the counter by the same
+Writes to read-only registers and to reserved bits are ignored, and
+reserved bits read 0. Registers other than the counters answer without
+wait states. The counters are 32 bits wide and wrap. A new ``TICK`` value
+takes effect at the next tick. Configuration crosses to ``clk`` by a
+request and acknowledge handshake with held data, and a write during a
+transfer is sent when that transfer completes, with the latest values. A counter read asks the core for the counter by the same
 handshake, and ``pready`` stays low until it returns. An unmapped or
 misaligned address completes with ``pslverr``.
 
@@ -612,6 +668,523 @@ its pipeline, its pending writes and its output registers.
   refetch-done.
 * The wheel unit's sources are the engines' inserts and the tick.
 
-A gated unit presents ready only while its gate is open. Every gate is
+The wheel unit's busy state also covers a scanner that is behind
+(``scan`` differs from ``now``), checks waiting in its output registers
+and an insert that waits for a free entry. A gated unit presents ready
+only while its gate is open. Every gate is
 forced open during reset and initialization and while ``scan_mode`` is
 set.
+
+10. Budgets
+===========
+
+The budgets below are derived for the sustained workload and for the
+slow and fast corners. Figures marked as estimates rest on typical-only
+SRAM timing or on planning cell counts, and are replaced by measured
+figures as the flow reaches each stage.
+
+10.1 Engine slots
+-----------------
+
+Four engines each take one event every two cycles, which gives 2.0 engine
+slots per cycle. TX events, ACK events, chain results and expiry checks
+share them.
+
+The sustained workload offers a TX event and an ACK event in every cycle,
+each to a connection drawn uniformly from the 2,048, and must accept at
+least 1.0 event per cycle (bench figure ``events_per_cycle``). One TX in
+four appends a page, and the other three extend the tail page. Every ACK
+carries ``new_data``. Because ACK and TX are served in turn, the accepted
+events split evenly between them.
+
+The slots used at 1.0 event per cycle are listed below.
+
+=====================  ================  ====================================
+Source                 Slots per cycle   Basis
+=====================  ================  ====================================
+TX events              0.50              half of the accepted events
+ACK events             0.50              half of the accepted events
+Chain results          0.50 at most      one for each walk, fewer on merges
+Expiry checks          0.03 to 0.25      4 per tick at most, over 128 to 16
+                                         cycles per tick
+Total                  1.53 to 1.75
+Available              2.00
+=====================  ================  ====================================
+
+An accepted event costs 1.5 slots on average, because each ACK brings a
+chain result, so the engines carry at most (2.0 - 0.03) / 1.5, about 1.3 events per cycle,
+at the reset tick period of 128 cycles. Part of this margin is taken by
+queueing, because a TX or ACK that waits for a full bank queue holds back
+its whole stream. The workload run measures the figure.
+
+10.2 Page-link accesses
+-----------------------
+
+The two single-port link macros give one access per cycle each, 2.0 in
+all. The cost of each operation is given below.
+
+=====================================  ==========  ============================
+Operation                              Accesses    Accesses made
+=====================================  ==========  ============================
+APPEND to a non-empty chain            3           new link, read and write of
+                                                   ``prev``
+APPEND to an empty chain               1           new link
+EXTEND                                 1 or 2      blind write, or read and
+                                                   write when the tail is the
+                                                   head
+Each released page                     1           read
+Each page held for its refetch         2           read, write of ``held``
+Walk stop on an uncovered page         1           read
+REFETCH                                2           read, write of ``refetch``
+Refetch-done                           2           read, write
+=====================================  ==========  ============================
+
+At 1.0 event per cycle the workload makes the accesses below. In steady
+state a page is released for every page appended. Expiries are rare in
+the workload, because every connection is acknowledged well within its
+RTO. Each one adds 4 accesses (REFETCH and its refetch-done).
+
+==============================  ===========  ==================
+Operation                       Per cycle    Accesses per cycle
+==============================  ===========  ==================
+APPEND to a non-empty chain     0.125        0.375
+EXTEND, tail not the head       0.375        0.375
+Released pages                  0.125        0.125
+Walk stops                      0.5 at most  0.5
+Total                                        about 1.4
+==============================  ===========  ==================
+
+This leaves 0.6 accesses per cycle of the 2.0. If every EXTEND met a
+one-page chain, the total would rise to 1.75. At the engine ceiling of
+about 1.3 events per cycle the load is about 1.8, so the link macros do
+not limit the throughput before the engines do. The load splits between
+the two macros by ``page[11]``, and the workload hands out pages from
+both halves. The bench prints the link load.
+
+10.3 Wheel rate
+---------------
+
+The scanner scans one bucket per tick, so it drains at most 4 entries per
+tick. Inserts must average fewer than this, and the budget is about 3 per
+tick.
+
+* Re-inserts and the inserts of real expiries come from current entries.
+  A connection has at most one, and it fires at most about once per RTO,
+  which gives at most 2,048 / RTO per tick. The smallest RTO of 1,024
+  ticks gives 2 per tick.
+* Arms with ``pending`` clear and restarts that move a deadline earlier
+  take the remaining 1 per tick.
+
+The budget applies to every stretch of ticks, not only to the average. A
+stretch of W ticks can take about 3 x W deadlines, so the workload spreads its RTOs
+over at least 512 buckets. The bench prints inserts, spills and the
+lateness seen.
+
+The insert sequencer serves the inserts and the scan one at a time. Each
+operation reads wheel words, updates one and writes it back. Because
+consecutive buckets lie in different banks, one read of the four banks
+covers four consecutive buckets, so a spill within ``T`` to ``T + 3``
+needs no further read. At the smallest tick period of 16 cycles the scan
+and the 3 inserts of the budget must fit in 16 cycles, so an operation
+may take at most 4 cycles, and spills beyond ``T + 3`` have no margin. At
+the reset period of 128 cycles the same operation time leaves room for
+about 31 inserts per tick.
+
+10.4 Lateness and the RTO cap
+-----------------------------
+
+An entry fires at most 8 ticks after its deadline.
+
+* Forward spill places an entry at most S = 4 ticks late.
+* The scanner and the bank arbiter add at most 4 ticks. This covers the
+  scan of a bucket once its tick has come and the wait of its checks
+  behind chain results at the arbiters. At the smallest tick period these
+  4 ticks are 64 cycles, or 32 slots of each engine.
+
+The RTO cap of 4,080 ticks plus the 8-tick bound is 4,088 ticks, below
+4,096. A check that arrives up to 8 ticks late still finds its deadline
+due, and a new deadline at most 4,080 ticks ahead never reads as due. With
+the scanner up to 4 ticks behind ``now`` and 4 ticks of spill, a new
+entry lies at most 4,088 ticks after ``scan``, inside the 4,096 ticks that
+1,024 buckets and 2 bits of ``rounds`` span.
+
+The bound holds while ``rtx_ready`` and ``rel_ready`` keep up, while
+``CTRL.enable`` is set, and while the wheel-rate budget of section 10.3
+holds.
+
+10.5 Initialization
+-------------------
+
+The largest macros, the page-link banks, have 2,048 words. The
+initialization sequence writes one word per cycle into every macro at
+once, so it takes 2,048 cycles (2.28 us at 900 MHz). The 256-word macros
+are done after 256 cycles. The two-stage reset synchronizer adds 2 cycles
+ahead of it.
+
+10.6 Setup timing
+-----------------
+
+Setup is timed at SS, 0.63 V and 100 C with 5% OCV. The logic budget of a
+flop-to-flop path is derived below. Flop setup and clock-to-output are
+estimates for the slow corner.
+
+===============================  ===========
+Item                             ps
+===============================  ===========
+Clock period                     1,111
+Setup uncertainty                -30
+Flop setup                       -35
+Flop clock-to-output             -85
+Remaining                        961
+5% derate                        -48
+Logic and wire                   about 900
+===============================  ===========
+
+The macros have a typical-only timing view, which is timed with 10%
+derate. A read gives data 218 ps x 1.1 = 240 ps after the clock, and
+with the read bus and the read register's setup the D stage uses about
+300 ps. This figure is an estimate.
+
+The bypass loop of each engine closes in the C stage. It holds the 8-bit
+word-address match, the select fan-out to 128 merge multiplexers, the
+24-bit sequence compare and the next-state logic, about 20 logic levels
+and 40 um of wire along the macro edge. It is planned on LVT cells and
+placed beside its macro. At about 35 ps a level the gates take about
+700 ps, which leaves about 200 ps for the fan-out and the wire (estimate).
+
+Each port's budget inside the block is the clock period less the external
+delay and the 30 ps uncertainty. The budgets are listed below.
+
+=======================================  ==========  ==============
+Ports                                    External    Inside (ps)
+=======================================  ==========  ==============
+``tx_valid``, ``tx_data``, ``tx_ready``  445         636
+``ack_valid``, ``ack_data``,             555         526
+``ack_ready``
+``rfd_valid``, ``rfd_page``,             445         636
+``rfd_ready``
+``rtx_valid``, ``rtx_data``,             500         581
+``rtx_ready``
+``rel_valid``, ``rel_page``,             445         636
+``rel_ready``
+APB ports (``pclk``, 5.0 ns)             2,250       2,720
+=======================================  ==========  ==============
+
+Inputs therefore have 526 to 636 ps inside the block and outputs 581 to
+636 ps (526 ps for ``ack_ready``). On outputs the clock insertion delay to
+the port flop, about 250 ps, comes out of the budget. Every port flop is
+placed beside its pin, and no logic sits between a pin and its flop.
+
+The coarse clock gates sit near the clock root, so the clock reaches
+their enable flops about 250 ps before it reaches the leaf flops that
+launch the enable sources. The enable paths lose this insertion delay,
+which leaves about 650 ps for the OR of the sources and the route to the
+core centre.
+
+10.7 Hold timing
+----------------
+
+Hold is timed at FF with 5% OCV. The macros need 50 ps x 1.1 + 8 ps =
+63 ps of hold plus OCV on each input. The inputs are counted below.
+
+=====================  =====  =======================================  ======
+Macro                  Count  Inputs each                              Total
+=====================  =====  =======================================  ======
+``fakeram_256x128``    4      8 address, 128 data, enable, write       552
+``fakeram_256x64``     4      8 address, 64 data, enable, write        296
+``fakeram7_2048x39``   2      11 address, 39 data, enable, write       104
+Total                                                                  952
+=====================  =====  =======================================  ======
+
+Two or three delay buffers on each of the about 950 inputs give about
+2,500 hold cells. The cell estimate counts them, and the channels keep
+room for them. The macros can take a later clock tap instead, at the
+cost of setup margin on the paths into and out of the macros.
+
+10.8 IR drop
+------------
+
+The static IR-drop limit is 3% per rail at TT, 21 mV of the 0.70 V supply
+on VDD and on VSS alike. The SRAMs are counted at the power given below.
+
+======================  =====  ============  ==========
+Macro                   Count  Each (mW)     Total (mW)
+======================  =====  ============  ==========
+``fakeram_256x128``     4      4             16
+``fakeram_256x64``      4      3             12
+``fakeram7_2048x39``    2      5             10
+Total                                        38
+======================  =====  ============  ==========
+
+The 38 mW draw about 54 mA from each rail. Each macro takes its current
+from the M5 straps that cross it (section 11.4). The standard-cell power
+is taken from the workload run's activity.
+
+10.9 Threshold voltage mix
+--------------------------
+
+RVT cells are the base. The bypass loops are planned on LVT cells, and
+LVT and SLVT cells are used for timing repair. SLVT cells are at most 28%
+of the cell count, which a project script measures on the routed netlist.
+
+10.10 Idle power
+----------------
+
+With no events and the wheel ticking every 128 cycles, the standard-cell
+power must be at most 15% of the power at full load, which the NIC's
+standby budget sets. At idle the engines and the page-chain unit have
+their gates closed, because no check falls due. The wheel gate opens
+once a tick for the scan of one bucket. What stays clocked is the clock
+trunk and the ungated units (tick counter, ingress, egress, arbiters and
+registers). Synthesis adds fine-grained gates to enabled register banks
+such as the bank queues, so the ungated units draw mainly clock-tree and
+leakage power. The SLVT limit of section 10.9 also bounds leakage. A
+project script computes the ratio from the idle run's activity and the
+workload run's activity.
+
+11. Floorplan
+=============
+
+11.1 Outline
+------------
+
+The outline is a portrait rectangle with a height over width of 1.2.
+Utilization is the standard-cell area over the core area less the macros
+and their halos. It is 52% for the synthesized, scan-inserted netlist,
+which the project's floorplan check measures. Sign-off's figure counts the
+macros as used area and is about 68%.
+
+The core area is the cell area divided by 0.52, plus the ten macros
+(15,201 um2) and their halos. The core must also be wider than the ten
+columns of section 11.2 (150.7 um) with their halos, and taller than the
+168 um macro stacks with their halos. The planning estimate of 50,000
+cells, about 8,000 um2, gives a core of about 170 x 204 um. The core size
+is set from the first synthesized netlist and is fixed at RTL freeze.
+
+=====================  ========================================
+Item                   Value
+=====================  ========================================
+Height over width      1.2
+Utilization            52% (about 68% with macros counted)
+Core width             to be set from the first synthesis
+Core height            to be set from the first synthesis
+=====================  ========================================
+
+11.2 Macros and channels
+------------------------
+
+The macros form vertical columns with logic channels between them. Their
+pins lie on one long edge in M4, which runs horizontally, so every macro
+keeps orientation N, FN, S or FS and its pin edge stays vertical. In
+orientation N the pins face west. The columns and channels from west to
+east are listed below.
+
+=====================  ===============================================  ======  ==================
+Region                 Contents                                         Width   Pins face
+                                                                        (um)
+=====================  ===============================================  ======  ==================
+Ingress channel        pin registers, bank queues                       12
+Engine channel A       engines and arbiters 0 and 1                     12
+Flow-table column A    FT0 above FT1                                    16.7    west (N or FS)
+Flow-table column B    FT2 above FT3, back to back with column A        16.7    east (FN or S)
+Engine channel B       engines and arbiters 2 and 3, coarse clock       12
+                       gates at the core centre
+Wheel column           W0 to W3 stacked, 168 um                         16.7    east (FN or S)
+Wheel channel          insert sequencer, scanner, page-chain request    12
+                       queues
+Page-link strip 0      link bank 0                                      20.3    east (FN or S)
+Page-chain channel     walker, walk table, link pipelines               12
+Page-link strip 1      link bank 1, against the east edge               20.3    west (N or FS)
+=====================  ===============================================  ======  ==================
+
+The rest of the width is halos. The two page-link strips enclose the
+page-chain channel that serves both. Egress sits in the north-east and
+south-east corners, above and below strip 1, beside the east pins and
+next to the page-chain unit that drives both outputs. The APB registers
+and the synchronizers sit along the south edge beside the APB pins.
+
+11.3 Pins
+---------
+
+Pins are placed by edge as listed below. Pins on the west and east edges
+are on M4, and pins on the south edge are on M5.
+
+=====  ===================================================  ====
+Edge   Ports                                                Pins
+=====  ===================================================  ====
+West   ``tx_*``, ``ack_*``, ``rfd_*``                        137
+East   ``rtx_*``, ``rel_*``                                  44
+South  APB, ``clk``, ``pclk``, ``rst_n``, ``presetn``,       105
+       ``scan_*``
+North  none                                                 0
+=====  ===================================================  ====
+
+11.4 Routing and power grid
+---------------------------
+
+Signals route on M1 to M7. The macros block M1 to M4, so the west-to-east
+buses cross the macro columns on M6, and north-south routes use M5 and
+M7. The power grid is built from the layers below.
+
+* M1 rails along the standard-cell rows.
+* M5 and M6 straps. The M5 straps also cross every macro and connect to
+  its M4 supply stripes.
+* M8 top straps, which carry the block's supply pins.
+
+12. Clocking and scan
+=====================
+
+12.1 Clocks and modes
+---------------------
+
+The block has two clocks and two modes, listed below. Uncertainty is
+30 ps for setup and 8 ps for hold in every mode, with 5% OCV.
+
+=============  ==========  ======================================================
+Name           Kind        Value
+=============  ==========  ======================================================
+``clk``        clock       1.111 ns (900 MHz), setup at SS 0.63 V 100 C, hold
+                           also at FF
+``pclk``       clock       5.0 ns (200 MHz), asynchronous to ``clk``
+``func``       mode        functional, the main mode
+``scan``       mode        scan shift, both clocks at 10 ns, ``scan_mode`` = 1,
+                           ``scan_en`` = 1
+=============  ==========  ======================================================
+
+12.2 Clock distribution
+-----------------------
+
+``clk`` enters on the south edge and runs as a trunk to the core centre
+in engine channel B. The six coarse gates of section 9 sit there, each
+with its enable flop beside it, and the gated trees fan out from them.
+The ungated units take their clock from the same root. ``pclk`` enters on
+the south edge and clocks only the APB registers and the ``pclk`` side of
+the crossings, all placed near the south edge. Every clock gate, coarse
+or inserted by synthesis, is forced open while ``scan_mode`` is set.
+
+12.3 Scan chains
+----------------
+
+Every flop is scanned except the synchronizer stages and the three input
+ready flops. The chains are listed below.
+
+=============  =========  ========================================
+Chain          Clock      Ports
+=============  =========  ========================================
+0 to 7         ``clk``    ``scan_in[7:0]``, ``scan_out[7:0]``
+8              ``pclk``   ``scan_in[8]``, ``scan_out[8]``
+=============  =========  ========================================
+
+* The eight ``clk`` chains are balanced within 10% of each other.
+* A chain never mixes the two clock domains.
+* No chain ends on a synchronizer.
+* ``scan_mode`` forces every clock gate open and bypasses both reset
+  synchronizers, so the raw resets reach the flops in test.
+* ``scan_en`` is driven through a buffer tree.
+
+The flops are swapped to scan flops after the floorplan and are stitched
+by placement after the first global placement.
+
+12.4 Clock-domain crossings
+---------------------------
+
+The crossings are the configuration handshake from ``pclk`` to ``clk``,
+the counter-read handshake in both directions, and the core-ready state
+read by ``STATUS``. Each carries held data beside a request or an
+acknowledge that passes through a two-stage synchronizer. The reset
+inputs pass through their own synchronizers. Every crossing path is
+bounded by ``set_max_delay`` of at most 1.1 ns, and its hold check is cut.
+The held data is stable for at least two cycles of the receiving clock
+before the synchronized request samples it, so one core period on the
+data path keeps the data ahead of its request.
+
+13. Limits of the design
+========================
+
+13.1 Wheel occupancy
+--------------------
+
+The wheel holds 4,096 entries. Every connection has at most one current
+entry, so the count can pass 2,048 only through stale entries, which are
+left each time a restart moves a pending deadline earlier. A wheel full of
+4,096 entries is therefore reached only when deadlines are moved earlier
+again and again. An insert that finds no free bucket waits for the next
+scan, and a waiting insert can stall its engine. The message model checks
+deadlock freedom with fewer entries than this.
+
+An insert searches the buckets from ``scan + 1`` to ``T + 4`` (section 4).
+For a restart or a real expiry, ``T`` lies at least 1,024 ticks after
+``scan``, so the search covers the whole wheel. A re-insert for a deadline
+near the scanner searches fewer buckets. It can wait while the wheel is
+far from full, for example when more connections share one deadline than
+the buckets before that deadline can hold.
+
+13.2 Deadline density
+---------------------
+
+The scanner takes at most 4 due entries per tick. Deadlines that crowd a
+stretch of ticks beyond this spill backward and fire early, and their
+re-inserts crowd the same stretch again as the scanner nears it. The
+lateness bound of 8 ticks then no longer holds for them, for example when
+many connections are armed at once with the same RTO.
+
+13.3 Back-pressure and pauses
+-----------------------------
+
+The lateness bound assumes that ``rtx_ready`` and ``rel_ready`` keep up.
+When either output is held off, the page-chain unit stops, the engines'
+request queues fill, the arbiters stop granting, and the scanner stops
+once its output buffer is full. The input readies then fall. The scanner
+also stops while ``CTRL.enable`` is clear. The tick counter runs on in
+both cases. A check that reaches its engine 4,096 or more ticks after its
+deadline finds the deadline not due and is re-inserted instead of
+expiring.
+
+13.4 RTO range
+--------------
+
+RTO runs from 1,024 to 4,080 ticks, a ratio of about 4, so a timer
+doubles at most twice before it reaches the cap. The range in time
+follows from ``TICK`` as listed below.
+
+==================  ============  =============  ==========
+``TICK`` (cycles)   Tick          Smallest RTO   RTO cap
+==================  ============  =============  ==========
+16                  17.8 ns       18.2 us        72.5 us
+128 (reset)         142 ns        146 us         580 us
+65,535              72.8 us       74.6 ms        297 ms
+==================  ============  =============  ==========
+
+13.5 Sequence window
+--------------------
+
+A sequence covers another only within half of the 24-bit space. The data
+outstanding on one connection, from its oldest unacknowledged byte to its
+newest ``end_seq``, must therefore stay below 2^23 sequence numbers.
+
+13.6 Pages
+----------
+
+The block holds links for 4,096 pages. It relies on the buffer manager
+to put a page into one chain at a time and to append it again only after
+its release. It does not check either. The link load splits between the
+two link macros by ``page[11]``, so a buffer manager that hands out pages
+from one half only halves the link budget of section 10.2.
+
+13.7 Walk table
+---------------
+
+The walk table has two entries for each engine. A bank therefore has at
+most two walks or aborts open at a time, and its further ACKs wait for a
+walk credit. A walk reads one link for each page it passes, so a close
+or an abort of a long chain holds its entry for as many link reads as
+the chain has pages.
+
+13.8 Generations and retries
+----------------------------
+
+The generation takes 7 values, because 0 is skipped. A stale entry looks
+current again once seven further inserts have brought the generation
+back to its value. Its check then compares the record's own deadline, so
+it re-inserts or expires at or after the deadline. The alias costs a wheel entry and never causes an early
+retransmission. The retry limit is 0 to 15.

@@ -1,0 +1,239 @@
+=======================================
+Quirpon-RTS design review
+=======================================
+
+The plan of Quirpon-RTS was checked against its requirements before design
+work began. Concrete cases were worked through it step by step, and its
+budgets were computed again. Each row below gives a failing case that the
+plan allowed, its severity, the fix that the block specification now
+carries, and the test or run that covers it. Rows R1 to R14 come from that
+check. Rows S1 to S6 come from a second reading of the plan, and the
+specification fixes them as well. Section numbers refer to the block
+specification.
+
+1. Findings of the plan check
+=============================
+
+The findings are listed below.
+
+.. list-table:: Findings of the plan check
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Connection 5 is armed with a short RTO and no later event arrives.
+       The clock-gate enables came only from the ingress queues, so the
+       wheel and engine 1 stay gated, the expiry is never scanned or
+       served, and no retransmit request leaves. A chain result for an
+       idle engine, a walk still running and the last write of a pipeline
+       stall in the same way. In reset no gated register sees its
+       synchronous reset.
+     - Serious
+     - Each enable is the OR of every request source of its unit, taken
+       one cycle early, and of the unit's busy state. The wheel gate opens
+       on the tick. Every gate is forced open in reset, initialization and
+       scan mode (section 9).
+     - Directed run: expiry on an idle bank. Directed run: chain result to
+       an idle engine. Four-state reset run.
+   * - R2
+     - 2,048 connections armed with an RTO of 200 ticks aim about ten
+       entries at each bucket, and the scanner drains four per tick.
+       Request and response traffic re-armed from idle on every round trip
+       and left a stale entry each time. Once spill reached its bound, an
+       insert waited and stalled its engine, the scanner could not hand
+       its checks to that engine, and the wheel never drained.
+     - Serious
+     - One current entry per connection, tracked by ``pending``. A restart
+       to a later deadline inserts nothing. The smallest RTO is 1,024
+       ticks, inside the wheel-rate budget. An insert whose forward spill
+       range is full spills backward. Generation increments skip 0
+       (sections 3.3, 4 and 10.3).
+     - Message model. Directed run: same-RTO arming burst. Directed run:
+       request and response re-arm churn, with spills and lateness
+       printed.
+   * - R3
+     - Bucket b is full, so a fifth entry spills to b + 1. At tick b + 1
+       the deadline b, compared modulo 4,096, reads as 4,095 ticks ahead.
+       The entry is re-inserted and the retransmission comes 4,096 ticks
+       late. A check held in an arbiter across a tick boundary fails the
+       same way.
+     - Serious
+     - Ticks and deadlines have 13 bits, and a deadline ``d`` is due when
+       ``(now - d) mod 8192 < 4096``. The lateness bound is 8 ticks and
+       the RTO cap 4,080 ticks (sections 3.1, 4 and 10.4).
+     - Directed runs: spilled entry, stalled scanner, and expiry held
+       across a tick boundary, in both revisions.
+   * - R4
+     - A chain holds P1, P2 and P3, ending at 1,000, 2,000 and 3,000. ACK1
+       (1,500) releases P1, and its walk entry is freed. ACK2 (3,000)
+       reaches its compare before the chain result is written, so it walks
+       from P1 again. Its walk is lost, which leaves P2 and P3 in the
+       chain, or P1 is released twice.
+     - Serious
+     - A walk-table entry lives until the engine's CLOSE of its latest
+       chain result, which comes through the same in-order queue. Later
+       walks of the connection merge into it and resume from its head
+       (section 5.2).
+     - Message model. Directed run: two ACKs of one connection inside the
+       chain-result round trip.
+   * - R5
+     - An append to a non-empty chain costs 3 link accesses and every ACK
+       walk at least 1. With every TX appending, 1.0 event per cycle needs
+       2.5 accesses per cycle against the 2.0 of two single-port macros,
+       so the throughput settles near 0.8.
+     - Serious
+     - TX events carry ``append``, and a TX that continues the tail page
+       extends it. The cost of each operation is budgeted. The workload
+       appends on one TX in four, about 1.4 accesses per cycle (section
+       10.2).
+     - Workload run (``events_per_cycle``, with the link load printed).
+   * - R6
+     - The engine sent the retransmit request straight out and the refetch
+       mark through the page-chain queue. A refetch-done could overtake the
+       mark, which then stayed set, and the page leaked. Two expiries
+       before the first refetch-done shared one bit, so the page was
+       released while the second refetch still read it.
+     - Serious
+     - The page-chain unit sets ``refetch`` before it sends the retransmit
+       request, sends none while a refetch is in flight, and counts a
+       refetch-done without a refetch as an error (section 5.3).
+     - Directed run: refetch-done against each page state, before its
+       request and during a second expiry.
+   * - R7
+     - A core reset cleared no macro. At power-up random wheel words looked
+       occupied and random records armed, so spurious retransmit requests
+       left, and the four-state run showed X. A core reset in mid-traffic
+       left entries that retransmitted old pages. The core's configuration
+       went back to its defaults while APB still read the programmed
+       values.
+     - Serious
+     - After a core reset, initialization writes every word of the ten
+       macros in 2,048 cycles, with the readies low and the scanner
+       stopped. The APB side then sends the configuration again. A core
+       reset is required after scan mode (section 7).
+     - Directed run: core reset in mid-traffic, with no old request seen
+       after it. Directed run: access in the first cycle after
+       initialization. Four-state reset run.
+   * - R8
+     - TX events, ACK events, chain results and expiry checks need about
+       1.5 engine slots per cycle at 1.0 event per cycle, and two engines
+       give 1.0.
+     - Serious
+     - The engine-slot budget is derived, and four engines are planned
+       (section 10.1).
+     - Cell count of the first synthesis. Workload run.
+   * - R9
+     - Two inserts to one wheel word in consecutive cycles, or an insert
+       during the scanner's write-back, lost an entry.
+     - Minor
+     - One sequencer serves the inserts and the scan, so no two of them
+       work on one word at once and no bypass is needed (section 4).
+     - Pipeline model. Directed run: inserts to one bucket in consecutive
+       cycles.
+   * - R10
+     - With a retry limit of 15 the count wrapped before it matched, so
+       the connection never aborted.
+     - Minor
+     - An expiry aborts when ``retry`` before the increment equals the
+       limit (section 3.3).
+     - Directed runs: retry limits of 0 and 15.
+   * - R11
+     - A ready was still high on the edge at which reset took effect, so
+       an event was accepted into a block in reset.
+     - Minor
+     - The three input ready flops are cleared asynchronously by the raw
+       ``rst_n`` and are not scanned (section 7).
+     - Directed run: reset asserted while valid is high.
+   * - R12
+     - The hold budget into the macros left out the 8 ps hold
+       uncertainty.
+     - Minor
+     - 63 ps plus OCV, with about 2,500 hold cells counted in the cell
+       estimate and in the channels (section 10.7).
+     - Hold at the fast corner after clock tree synthesis.
+   * - R13
+     - The data-path budget left out the clock-to-output delay of the
+       launching flop.
+     - Minor
+     - About 900 ps of logic and wire, with the bypass loop planned on LVT
+       (section 10.6).
+     - Placed timing at the slow corner.
+   * - R14
+     - Utilization and the aspect ratio could each be read in two ways.
+     - Minor
+     - Utilization is the cell area over the core less macros and halos,
+       52%, and is reported beside sign-off's figure. The aspect ratio is
+       height over width (section 11.1).
+     - Floorplan check.
+
+2. Cases from the second reading
+================================
+
+The six cases below were found by a second reading of the plan. The
+specification already fixes each of them.
+
+.. list-table:: Cases from the second reading
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A TX that continued the tail page left the page's ending sequence
+       at its old value. An ACK that covered that value released the page
+       with unacknowledged data in it.
+     - Serious
+     - A TX without ``append`` sends EXTEND, which writes the tail's
+       ``end_seq`` (sections 5.1 and 5.3).
+     - Directed run: ACK between two TX events on one page.
+   * - S2
+     - ACKs that acknowledged nothing new restarted the timer, so the
+       retransmission was put off for as long as the peer kept sending.
+     - Serious
+     - ``ack_data`` carries ``new_data``, and only an ACK with it set
+       restarts the timer (section 3.3).
+     - Directed run: duplicate ACKs past the deadline.
+   * - S3
+     - An append that arrived while a walk emptied the chain linked behind
+       a released page, and the record lost the new head.
+     - Serious
+     - An APPEND against an empty stopped entry writes only its own link
+       and becomes the entry's head and tail. The engine keeps its record
+       when an empty result carries another tail (sections 5.2 and 5.4).
+     - Message model. Directed run: append inside the round trip of a walk
+       that empties the chain.
+   * - S4
+     - With the walk table full, a WALK at the head of an in-order queue
+       waited for an entry that only the CLOSEs queued behind it could
+       free.
+     - Serious
+     - Walk credits reserve an entry, two for each engine, and the arbiter
+       grants an ACK or an abort only with a credit (sections 5.2 and
+       6.2).
+     - Message model. Directed run: ACKs to many connections of one bank
+       with long chains.
+   * - S5
+     - The record could not hold the time of its pending entry, so a
+       restart could not tell an earlier deadline from a later one, and
+       inserting on every restart overflowed the wheel.
+     - Serious
+     - The record holds ``entry_time`` in units of 32 ticks. RTO kept in
+       units of 16 ticks frees the bits (sections 3.1 to 3.3).
+     - Message model. Directed run: deadline moved earlier and later in
+       turn.
+   * - S6
+     - An aborted connection kept its chain, so its pages never returned
+       and the connection could not be reused.
+     - Serious
+     - ABORT sends the abort request and flushes the chain as a WALK with
+       ``flush`` (section 5.3).
+     - Directed run: abort of a chain with held and free pages, then reuse
+       of the connection.
