@@ -95,6 +95,7 @@ package qr_pkg;
   } check_t;
 
   typedef struct packed {
+    logic               covered;
     logic               empty;
     logic [PAGE_W-1:0]  tail;
     logic [PAGE_W-1:0]  head;
