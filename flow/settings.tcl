@@ -1,0 +1,154 @@
+# ------------------------------------------------------------------
+# settings.tcl  Layout settings by stage
+# ------------------------------------------------------------------
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# ------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------
+set design_name    quirpon_rts
+set netlist_file   [setting_from_env LAYOUT_NETLIST build/synth/quirpon_rts.v]
+set sdc_file       [setting_from_env LAYOUT_SDC constraints/quirpon_rts_func.sdc]
+set layout_dir     [setting_from_env LAYOUT_DIR build/layout]
+set platform_dir   [setting_from_env PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+
+# ------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------
+set vt_flavors     {R L SL}
+set vt_names       {RVT LVT SLVT}
+set macro_masters  {fakeram_256x128 fakeram_256x64 fakeram7_2048x39}
+
+set tech_lef       $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs      {}
+foreach flavor $vt_flavors {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+set macro_lefs     {}
+set macro_libs     {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend macro_libs $platform_dir/lib/NLDM/$master.lib
+}
+
+# Slow corner, 0.63 V 100 C; the cell libraries come first so that the
+# SDC reads in their units (ps, fF).
+set slow_libs      {}
+foreach vt $vt_names {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+  }
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG*}
+
+# OCV on cells and nets, plus 10% on the typical-only SRAM views
+set derate_late        1.05
+set derate_early       0.95
+set macro_derate_late  1.10
+set macro_derate_early 0.90
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+set site_name          asap7sc7p5t
+set utilization_target 0.52
+
+# Accepted at placement, with the scan_en tree and repair cells included
+set utilization_band   {0.50 0.60}
+set aspect_ratio       1.2
+set core_margin        2.16
+
+# Rows kept above and below the macro columns, for egress and the ends
+# of the channels
+set column_clearance   6.48
+
+# Area of a swapped flop is counted at floorplan time, plus this share of
+# the flops for the scan_en buffer tree.
+set scan_tree_share    0.01
+
+# Halos are kept free of rows; x is a multiple of the site, y of the row.
+set macro_halo_x       2.16
+set macro_halo_y       1.08
+
+# Least widths of the logic channels between halos. The outline follows
+# the utilization target, so channels take the width left over; at the
+# netlist's cell area they come out narrower than the 12 um first planned.
+# Rows of any length end in tap cells, which serve as end caps.
+set channel_west_min   24.0
+set channel_min        6.48
+set macro_grid_x       0.054
+set macro_grid_y       0.048
+
+# Pin layers and edges
+set pin_edges {
+  west  {tx_* ack_* rfd_*}
+  east  {rtx_* rel_*}
+  south {clk rst_n pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr scan_*}
+}
+set pin_hor_layer      M4
+set pin_ver_layer      M5
+set pin_corner_keepout 1.08
+
+set tap_master         TAPCELL_ASAP7_75t_R
+set tap_distance       25
+
+# Mouths of the macro channels: placement density cap and depth
+set mouth_depth        8.64
+set mouth_max_density  50
+
+# ------------------------------------------------------------------
+# Routing layers and tracks
+# ------------------------------------------------------------------
+# Signals stop at M7. M1 is left to cell pins and rails, as is usual on
+# this kit.
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+set tracks_file        $platform_dir/openRoad/make_tracks.tcl
+
+# ------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------
+set rail_width         0.018
+set rail_pitch         0.54
+set m5_width           0.12
+set m5_spacing         0.072
+set m5_pitch           5.4
+set m5_offset          0.300
+set m6_width           0.288
+set m6_spacing         0.096
+set m6_pitch           5.4
+set m6_offset          0.513
+set m7_width           0.288
+set m7_spacing         0.352
+set m7_pitch           10.8
+set m7_offset          2.0
+set m8_width           0.8
+set m8_spacing         0.5
+set m8_pitch           10.8
+set m8_offset          2.0
+set m6_m7_cut_pitch    {0.34 0.08}
+set m7_m8_cut_pitch    0.078
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+set scan_chains_clk    8
+set scan_chain_pclk    8
+set scan_balance       0.10
+set scan_keep_patterns {*ready_flop* *sync_stage* *reset_stage*}
+set scan_buffer        BUFx4_ASAP7_75t_R
+set scan_fanout        24
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+set place_density      0.60
+set place_seed         1

@@ -1,0 +1,424 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# check_floorplan.py  Floorplan and scan checks on the placed DEF
+# ------------------------------------------------------------------
+import argparse
+import fnmatch
+import re
+import subprocess
+import sys
+import tomllib
+from pathlib import Path
+
+SETTING_NAMES = [
+    "tech_lef", "cell_lefs", "macro_lefs", "utilization_target", "utilization_band",
+    "macro_halo_x", "macro_halo_y", "signal_layers", "pin_edges",
+    "scan_chains_clk", "scan_chain_pclk", "scan_balance",
+]
+ALLOWED_ORIENTS = {"N", "FN", "S", "FS"}
+CLOCK_OF_CHAIN = "clk"
+CLOCK_OF_LAST_CHAIN = "pclk"
+
+
+class CheckError(Exception):
+    pass
+
+
+# ------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------
+def read_settings(path):
+    names = " ".join(SETTING_NAMES)
+    script = f"source {{{path}}}\n" + (
+        "foreach name {%s} {puts \"$name\\t[string map {\\n { }} [set $name]]\"}\n" % names)
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise CheckError(f"settings {path}: {result.stderr.strip()}")
+    settings = {}
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition("\t")
+        settings[name] = value
+    missing = [name for name in SETTING_NAMES if name not in settings]
+    if missing:
+        raise CheckError(f"settings {path} lack {', '.join(missing)}")
+    return settings
+
+
+def tcl_list(text):
+    return re.findall(r"\{([^{}]*)\}|(\S+)", text)
+
+
+def words(text):
+    return [braced or plain for braced, plain in tcl_list(text)]
+
+
+def read_lefs(paths):
+    masters = {}
+    sites = {}
+    for path in paths:
+        name = None
+        pin = None
+        site = None
+        for line in Path(path).read_text().splitlines():
+            tokens = line.split()
+            if not tokens:
+                continue
+            if tokens[0] == "SITE" and name is None and len(tokens) == 2:
+                site = tokens[1]
+            elif site is not None:
+                if tokens[0] == "SIZE":
+                    sites[site] = (float(tokens[1]), float(tokens[3]))
+                elif tokens[0] == "END":
+                    site = None
+            elif tokens[0] == "MACRO":
+                name = tokens[1]
+                masters[name] = {"class": "", "size": None, "pins": {}}
+            elif name is None:
+                continue
+            elif tokens[0] == "CLASS" and pin is None:
+                masters[name]["class"] = " ".join(tokens[1:]).rstrip(" ;")
+            elif tokens[0] == "SIZE":
+                masters[name]["size"] = (float(tokens[1]), float(tokens[3]))
+            elif tokens[0] == "PIN":
+                pin = tokens[1]
+            elif tokens[0] == "DIRECTION" and pin is not None:
+                masters[name]["pins"][pin] = tokens[1]
+            elif tokens[0] == "END" and len(tokens) > 1 and tokens[1] == pin:
+                pin = None
+            elif tokens[0] == "END" and len(tokens) > 1 and tokens[1] == name:
+                name = None
+    return masters, sites
+
+
+def def_statements(section):
+    return [statement.split() for statement in section.split(";") if statement.strip()]
+
+
+def read_def(path, sites):
+    text = Path(path).read_text()
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": []}
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not units or not die:
+        raise CheckError(f"{path}: no UNITS or DIEAREA")
+    scale = float(units.group(1))
+    design["die"] = tuple(int(value) / scale for value in die.groups())
+    for row in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(\d+)\s+(\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                           text, re.M):
+        if row.group(1) not in sites:
+            raise CheckError(f"{path}: site {row.group(1)} has no LEF")
+        width, height = sites[row.group(1)]
+        x, y, count_x, count_y, step_x, step_y = (int(value) for value in row.groups()[1:])
+        design["rows"].append((x / scale, y / scale,
+                               (x + (count_x - 1) * step_x) / scale + width,
+                               (y + (count_y - 1) * step_y) / scale + height))
+
+    def section(name):
+        match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END {name}", text, re.S | re.M)
+        return match.group(1) if match else None
+
+    components = section("COMPONENTS")
+    pins = section("PINS")
+    nets = section("NETS")
+    if components is None or pins is None or nets is None:
+        raise CheckError(f"{path}: COMPONENTS, PINS or NETS missing")
+
+    for tokens in def_statements(components):
+        if tokens[0] != "-":
+            raise CheckError(f"{path}: component statement {' '.join(tokens[:4])}")
+        entry = {"master": tokens[2], "location": None, "orient": None}
+        for index, token in enumerate(tokens):
+            if token in ("PLACED", "FIXED", "COVER"):
+                entry["location"] = (int(tokens[index + 2]) / scale, int(tokens[index + 3]) / scale)
+                entry["orient"] = tokens[index + 5]
+        design["components"][tokens[1]] = entry
+
+    for tokens in def_statements(pins):
+        if tokens[0] != "-":
+            raise CheckError(f"{path}: pin statement {' '.join(tokens[:4])}")
+        entry = {"net": None, "direction": None, "layer": None, "location": None}
+        for index, token in enumerate(tokens):
+            if token == "NET":
+                entry["net"] = tokens[index + 1]
+            elif token == "DIRECTION":
+                entry["direction"] = tokens[index + 1]
+            elif token == "LAYER":
+                entry["layer"] = tokens[index + 1]
+            elif token in ("PLACED", "FIXED"):
+                entry["location"] = (int(tokens[index + 2]) / scale, int(tokens[index + 3]) / scale)
+        design["pins"][tokens[1]] = entry
+
+    for statement in nets.split(";"):
+        if not statement.strip():
+            continue
+        head = statement.split("+")[0]
+        tokens = head.split()
+        if tokens[0] != "-":
+            raise CheckError(f"{path}: net statement {' '.join(tokens[:4])}")
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        design["nets"][tokens[1]] = connections
+    return design
+
+
+# ------------------------------------------------------------------
+# Geometry
+# ------------------------------------------------------------------
+def union_area(boxes):
+    xs = sorted({value for box in boxes for value in (box[0], box[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        covered = 0.0
+        top = None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += covered * (right - left)
+    return area
+
+
+def clip(box, limit):
+    return (max(box[0], limit[0]), max(box[1], limit[1]), min(box[2], limit[2]), min(box[3], limit[3]))
+
+
+def overlaps(first, second, tolerance=1e-6):
+    return (first[0] < second[2] - tolerance and second[0] < first[2] - tolerance
+            and first[1] < second[3] - tolerance and second[1] < first[3] - tolerance)
+
+
+def footprint(entry, size):
+    x, y = entry["location"]
+    width, height = size
+    if entry["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def item(self, passed, name, detail):
+        print(f"{'PASS' if passed else 'FAIL'}  {name:<14} {detail}")
+        if not passed:
+            self.failures += 1
+
+
+def check_utilization(report, design, masters, settings):
+    core = (min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
+            max(row[2] for row in design["rows"]), max(row[3] for row in design["rows"]))
+    halo_x = float(settings["macro_halo_x"])
+    halo_y = float(settings["macro_halo_y"])
+    cell_area = tap_area = macro_area = 0.0
+    keepouts = []
+    for name, entry in design["components"].items():
+        master = masters[entry["master"]]
+        width, height = master["size"]
+        kind = master["class"]
+        if kind.startswith("BLOCK"):
+            macro_area += width * height
+            box = footprint(entry, master["size"])
+            keepouts.append(clip((box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y), core))
+        elif kind == "CORE":
+            cell_area += width * height
+        else:
+            tap_area += width * height
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    free_area = core_area - union_area(keepouts)
+    utilization = cell_area / free_area
+    low, high = (float(value) for value in words(settings["utilization_band"]))
+    report.item(low <= utilization <= high, "utilization",
+                f"{100 * utilization:.1f}% of {free_area:.0f} um2 free of macros and halos "
+                f"(target {100 * float(settings['utilization_target']):.0f}%, accepted "
+                f"{100 * low:.0f}-{100 * high:.0f}%); cells, taps and macros over the core "
+                f"{100 * (cell_area + tap_area + macro_area) / core_area:.1f}%")
+    return core, keepouts
+
+
+def check_keepouts(report, design, masters, keepouts):
+    intruders = []
+    for name, entry in design["components"].items():
+        master = masters[entry["master"]]
+        if master["class"].startswith("BLOCK") or entry["location"] is None:
+            continue
+        box = footprint(entry, master["size"])
+        if any(overlaps(box, keepout) for keepout in keepouts):
+            intruders.append(name)
+    report.item(not intruders, "keep-outs",
+                f"{len(intruders)} standard cells inside macro halos" +
+                (f", first {intruders[0]}" if intruders else ""))
+
+
+def pin_side(location, die):
+    x, y = location
+    distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+    return min(distances, key=distances.get)
+
+
+def check_pins(report, design, settings):
+    rules = []
+    entries = words(settings["pin_edges"])
+    for side, patterns in zip(entries[0::2], entries[1::2]):
+        rules.extend((pattern, side) for pattern in patterns.split())
+    wrong = []
+    for name, entry in design["pins"].items():
+        if entry["net"] in ("VDD", "VSS") or name in ("VDD", "VSS"):
+            continue
+        expected = next((side for pattern, side in rules if fnmatch.fnmatchcase(name, pattern)), None)
+        if entry["location"] is None:
+            wrong.append(f"{name} unplaced")
+        elif expected is None:
+            wrong.append(f"{name} has no edge rule")
+        elif pin_side(entry["location"], design["die"]) != expected:
+            wrong.append(f"{name} on the {pin_side(entry['location'], design['die'])} edge, not {expected}")
+    report.item(not wrong, "pin sides",
+                f"{len(design['pins'])} pins, {len(wrong)} misplaced" + (f", first {wrong[0]}" if wrong else ""))
+
+
+def check_orientations(report, design, masters):
+    macros = {name: entry["orient"] for name, entry in design["components"].items()
+              if masters[entry["master"]]["class"].startswith("BLOCK")}
+    wrong = [f"{name} {orient}" for name, orient in macros.items() if orient not in ALLOWED_ORIENTS]
+    report.item(bool(macros) and not wrong, "orientations",
+                f"{len(macros)} macros, {len(wrong)} not N, FN, S or FS" + (f", first {wrong[0]}" if wrong else ""))
+
+
+def build_connectivity(design, masters):
+    loads = {}
+    drivers = {}
+    pins_of = {}
+    for net, connections in design["nets"].items():
+        for owner, pin in connections:
+            if owner == "PIN":
+                direction = design["pins"].get(pin, {}).get("direction")
+                if direction == "INPUT":
+                    drivers[net] = ("PIN", pin)
+                continue
+            pins_of.setdefault(owner, {})[pin] = net
+            master = masters[design["components"][owner]["master"]]
+            if master["pins"].get(pin) == "OUTPUT":
+                drivers[net] = (owner, pin)
+            else:
+                loads.setdefault(net, []).append((owner, pin))
+    return loads, drivers, pins_of
+
+
+def clock_root(net, drivers, pins_of, design, masters):
+    for _ in range(64):
+        driver = drivers.get(net)
+        if driver is None:
+            return None
+        owner, pin = driver
+        if owner == "PIN":
+            return pin
+        pins = pins_of[owner]
+        if "CLK" in pins:
+            net = pins["CLK"]
+            continue
+        directions = masters[design["components"][owner]["master"]]["pins"]
+        inputs = [name for name in pins if directions.get(name) == "INPUT"]
+        if len(inputs) != 1:
+            return None
+        net = pins[inputs[0]]
+    return None
+
+
+def is_flop(pins):
+    return "CLK" in pins and "D" in pins
+
+
+def check_chains(report, design, masters, settings):
+    loads, drivers, pins_of = build_connectivity(design, masters)
+    core_chains = int(settings["scan_chains_clk"])
+    last_chain = int(settings["scan_chain_pclk"])
+    lengths = {}
+    faults = []
+    for chain in range(last_chain + 1):
+        source = design["pins"].get(f"scan_in[{chain}]", {}).get("net")
+        sink = f"scan_out[{chain}]"
+        if source is None or sink not in design["pins"]:
+            faults.append(f"chain {chain} has no scan ports")
+            continue
+        expected = CLOCK_OF_LAST_CHAIN if chain == last_chain else CLOCK_OF_CHAIN
+        net = source
+        flops = []
+        while design["pins"][sink]["net"] != net:
+            following = [owner for owner, pin in loads.get(net, []) if pin == "SI"]
+            if len(following) != 1 or following[0] in flops:
+                faults.append(f"chain {chain} breaks after {len(flops)} flops")
+                break
+            flops.append(following[0])
+            net = pins_of[following[0]].get("QN")
+        else:
+            roots = {clock_root(pins_of[flop]["CLK"], drivers, pins_of, design, masters) for flop in flops}
+            if roots != {expected}:
+                faults.append(f"chain {chain} is clocked by {sorted(map(str, roots))}, not {expected}")
+            last = flops[-1] if flops else None
+            data = drivers.get(pins_of[last].get("D")) if last else None
+            if data and data[0] != "PIN" and is_flop(pins_of[data[0]]):
+                root = clock_root(pins_of[data[0]]["CLK"], drivers, pins_of, design, masters)
+                if root != expected:
+                    faults.append(f"chain {chain} ends on {last}, the first stage of a synchronizer")
+            lengths[chain] = len(flops)
+    core = [lengths[chain] for chain in range(core_chains) if chain in lengths]
+    balance = (max(core) - min(core)) / max(core) if core and max(core) else 1.0
+    if len(core) == core_chains and balance > float(settings["scan_balance"]):
+        faults.append(f"clk chains differ by {100 * balance:.1f}%")
+    detail = f"{len(lengths)} chains of {', '.join(str(lengths[chain]) for chain in sorted(lengths))} flops"
+    report.item(not faults and len(lengths) == last_chain + 1, "scan chains",
+                detail + (f"; {faults[0]}" if faults else ""))
+
+
+def check_layers(report, design, settings, limits_path):
+    limits = tomllib.loads(Path(limits_path).read_text())
+    top = limits["routing"]["top_layer"]
+    bottom, _, highest = settings["signal_layers"].partition("-")
+    number = lambda layer: int(layer.lstrip("M"))
+    high_pins = [name for name, entry in design["pins"].items()
+                 if entry["layer"] and entry["net"] not in ("VDD", "VSS")
+                 and entry["layer"].startswith("M") and number(entry["layer"]) > number(top)]
+    passed = highest == top and number(bottom) >= 1 and not high_pins
+    report.item(passed, "layers",
+                f"signals on {settings['signal_layers']}, the specification's top layer {top}, "
+                f"{len(high_pins)} signal pins above it")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Floorplan and scan checks on a placed DEF")
+    parser.add_argument("--def", dest="def_file", default="build/layout/4_place.def")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--limits", default="signoff/quirpon_rts.limits.toml")
+    arguments = parser.parse_args()
+
+    report = Report()
+    try:
+        settings = read_settings(arguments.settings)
+        lefs = [settings["tech_lef"]] + words(settings["cell_lefs"]) + words(settings["macro_lefs"])
+        masters, sites = read_lefs(lefs)
+        design = read_def(arguments.def_file, sites)
+        unknown = {entry["master"] for entry in design["components"].values()} - set(masters)
+        if unknown:
+            raise CheckError(f"masters without a LEF: {', '.join(sorted(unknown))}")
+        if not design["rows"]:
+            raise CheckError("no rows in the DEF")
+        core, keepouts = check_utilization(report, design, masters, settings)
+        check_keepouts(report, design, masters, keepouts)
+        check_pins(report, design, settings)
+        check_orientations(report, design, masters)
+        check_chains(report, design, masters, settings)
+        check_layers(report, design, settings, arguments.limits)
+    except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
+        print(f"FAIL  input          {type(error).__name__}: {error}")
+        return 2
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

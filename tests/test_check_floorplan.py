@@ -1,0 +1,172 @@
+# ------------------------------------------------------------------
+# test_check_floorplan.py  Floorplan check on small DEF files
+# ------------------------------------------------------------------
+import subprocess
+import sys
+from pathlib import Path
+
+SCRIPT = Path(__file__).resolve().parents[1] / "scripts" / "check_floorplan.py"
+
+LEF = """VERSION 5.8 ;
+SITE core
+  CLASS CORE ;
+  SIZE 0.1 BY 1.0 ;
+END core
+MACRO SDFF
+  CLASS CORE ;
+  SIZE 1.0 BY 1.0 ;
+{flop_pins}
+END SDFF
+MACRO INV
+  CLASS CORE ;
+  SIZE 0.5 BY 1.0 ;
+  PIN A
+    DIRECTION INPUT ;
+  END A
+  PIN Y
+    DIRECTION OUTPUT ;
+  END Y
+END INV
+MACRO TAP
+  CLASS CORE WELLTAP ;
+  SIZE 0.2 BY 1.0 ;
+END TAP
+MACRO RAM
+  CLASS BLOCK ;
+  SIZE 10.0 BY 40.0 ;
+END RAM
+END LIBRARY
+"""
+
+SETTINGS = """set tech_lef           {lef}
+set cell_lefs          {{}}
+set macro_lefs         {{}}
+set utilization_target 0.5
+set utilization_band   {{0.0001 0.9}}
+set macro_halo_x       2.0
+set macro_halo_y       1.0
+set signal_layers      M2-M7
+set pin_edges {{
+  west  {{tx_*}}
+  east  {{rtx_*}}
+  south {{clk pclk scan_*}}
+}}
+set scan_chains_clk    2
+set scan_chain_pclk    2
+set scan_balance       0.10
+"""
+
+LIMITS = '[routing]\ntop_layer = "M7"\n'
+
+
+def flop_pins():
+    pins = [("CLK", "INPUT"), ("D", "INPUT"), ("SE", "INPUT"), ("SI", "INPUT"), ("QN", "OUTPUT")]
+    return "\n".join(f"  PIN {name}\n    DIRECTION {direction} ;\n  END {name}" for name, direction in pins)
+
+
+def design_def(macro_orient="N", flop_clocks=("clk", "clk", "clk", "clk", "pclk", "pclk"),
+               tx_location=(0, 60000), cell_location=(10000, 10000)):
+    components = [f"- ram RAM + FIXED ( 40000 40000 ) {macro_orient} ;",
+                  f"- inv0 INV + PLACED ( {cell_location[0]} {cell_location[1]} ) N ;",
+                  "- tap0 TAP + PLACED ( 2000 2000 ) N ;"]
+    for index in range(6):
+        components.append(f"- f{index} SDFF + PLACED ( {5000 + 3000 * index} 20000 ) N ;")
+
+    pin_nets = {"clk": "clk", "pclk": "pclk"}
+    for chain in range(3):
+        pin_nets[f"scan_in[{chain}]"] = f"scan_in_{chain}"
+        pin_nets[f"scan_out[{chain}]"] = f"q{2 * chain + 1}"
+    pins = []
+    for index, (name, net) in enumerate(pin_nets.items()):
+        direction = "OUTPUT" if name.startswith("scan_out") else "INPUT"
+        pins.append(f"- {name} + NET {net} + DIRECTION {direction} + USE SIGNAL "
+                    f"+ LAYER M5 ( -12 0 ) ( 12 50 ) + PLACED ( {10000 + 5000 * index} 0 ) N ;")
+    pins.append(f"- tx_data[0] + NET tx0 + DIRECTION INPUT + USE SIGNAL "
+                f"+ LAYER M4 ( 0 -12 ) ( 50 12 ) + PLACED ( {tx_location[0]} {tx_location[1]} ) E ;")
+    pins.append("- rtx_valid + NET q1 + DIRECTION OUTPUT + USE SIGNAL "
+                "+ LAYER M4 ( 0 -12 ) ( 50 12 ) + PLACED ( 100000 60000 ) W ;")
+
+    nets = ["- tx0 ( PIN tx_data[0] ) ( inv0 A ) ;",
+            "- d ( inv0 Y ) " + " ".join(f"( f{index} D )" for index in range(6)) + " ;"]
+    for clock in ("clk", "pclk"):
+        loads = " ".join(f"( f{index} CLK )" for index, name in enumerate(flop_clocks) if name == clock)
+        nets.append(f"- {clock} ( PIN {clock} ) {loads} ;")
+    for chain in range(3):
+        first, second = 2 * chain, 2 * chain + 1
+        extra = " ( PIN rtx_valid )" if chain == 0 else ""
+        nets.append(f"- scan_in_{chain} ( PIN scan_in[{chain}] ) ( f{first} SI ) ;")
+        nets.append(f"- q{first} ( f{first} QN ) ( f{second} SI ) ;")
+        nets.append(f"- q{second} ( f{second} QN ) ( PIN scan_out[{chain}] ){extra} ;")
+
+    rows = "\n".join(f"ROW row_{index} core 2000 {2000 + 1000 * index} N DO 960 BY 1 STEP 100 0 ;"
+                     for index in range(116))
+    newline = "\n"
+    return f"""VERSION 5.8 ;
+DESIGN tiny ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 100000 120000 ) ;
+{rows}
+COMPONENTS {len(components)} ;
+{newline.join(components)}
+END COMPONENTS
+PINS {len(pins)} ;
+{newline.join(pins)}
+END PINS
+NETS {len(nets)} ;
+{newline.join(nets)}
+END NETS
+END DESIGN
+"""
+
+
+def run_check(tmp_path, def_text):
+    lef = tmp_path / "tiny.lef"
+    lef.write_text(LEF.format(flop_pins=flop_pins()))
+    settings = tmp_path / "settings.tcl"
+    settings.write_text(SETTINGS.format(lef=lef))
+    limits = tmp_path / "limits.toml"
+    limits.write_text(LIMITS)
+    placed = tmp_path / "placed.def"
+    placed.write_text(def_text)
+    return subprocess.run([sys.executable, str(SCRIPT), "--def", str(placed), "--settings", str(settings),
+                           "--limits", str(limits)], capture_output=True, text=True)
+
+
+def failed_items(result):
+    return [line.split()[1] for line in result.stdout.splitlines() if line.startswith("FAIL")]
+
+
+def test_good_floorplan_passes(tmp_path):
+    result = run_check(tmp_path, design_def())
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "FAIL" not in result.stdout
+
+
+def test_rotated_macro_fails(tmp_path):
+    result = run_check(tmp_path, design_def(macro_orient="E"))
+    assert result.returncode == 1
+    assert failed_items(result) == ["orientations"]
+
+
+def test_cell_in_halo_fails(tmp_path):
+    result = run_check(tmp_path, design_def(cell_location=(39000, 50000)))
+    assert result.returncode == 1
+    assert failed_items(result) == ["keep-outs"]
+
+
+def test_pin_on_wrong_edge_fails(tmp_path):
+    result = run_check(tmp_path, design_def(tx_location=(100000, 60000)))
+    assert result.returncode == 1
+    assert failed_items(result) == ["pin"]
+
+
+def test_mixed_clock_chain_fails(tmp_path):
+    result = run_check(tmp_path, design_def(flop_clocks=("clk", "pclk", "clk", "clk", "pclk", "pclk")))
+    assert result.returncode == 1
+    assert failed_items(result) == ["scan"]
+
+
+def test_unreadable_def_fails(tmp_path):
+    result = run_check(tmp_path, design_def().split("PINS")[0])
+    assert result.returncode == 2
+    assert failed_items(result) == ["input"]
