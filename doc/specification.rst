@@ -416,8 +416,9 @@ The requests are listed below.
 5.2 Walk table
 --------------
 
-The walk table has eight entries, two reserved for each engine. An entry
-holds ``conn``, ``head``, ``tail``, ``seq``, ``flush``, ``empty``, a state
+The walk table has twelve entries, three for each engine. Entry ``s`` of
+engine ``e`` is the engine's walk slot ``s``, so both sides name a walk
+the same way. An entry holds ``conn``, ``head``, ``tail``, ``seq``, ``flush``, ``empty``, a state
 (WALKING or STOPPED), the count of chain results not yet closed (0 or 1),
 and a resume flag.
 
@@ -427,11 +428,13 @@ and a resume flag.
   A STOPPED entry that is not empty resumes from its ``head`` at once if
   no result is open, else it sets the resume flag. A STOPPED entry that is
   empty does not resume, because its head has been released.
-* Otherwise the request allocates one of its engine's entries.
-* Each engine holds two walk credits, and the arbiter grants an ACK or an
-  expiry check only with a credit in hand. The credit returns when the
-  event sends no WALK or ABORT, when its WALK or ABORT merges into an
-  entry, and otherwise when its entry is freed.
+* Otherwise the request allocates the entry of the slot that it names.
+* Each engine keeps its three walk slots, each with a valid bit and a
+  connection. A WALK or ABORT of a connection that holds a slot names that
+  slot and merges. Any other WALK or ABORT takes a free slot. The arbiter
+  grants an ACK or an expiry check only while the engine has a free slot.
+  A slot is freed when the page-chain unit frees its entry, which it
+  signals to the engine with the slot's number.
 * A walk step reads the head link. The page is covered if ``flush`` is
   set or ``seq`` covers its ``end_seq``. A page that is not covered stops
   the walk. A covered tail with ``flush`` clear also stops the walk, with
@@ -444,7 +447,12 @@ and a resume flag.
 * A stopped walk sends one chain result (``conn``, ``head``, ``tail``,
   ``empty``, ``covered``) to the arbiter of bank ``conn[1:0]``.
 * CLOSE clears the open result. If the resume flag is set, the walk
-  resumes, else the entry is freed and its engine's walk credit returns.
+  resumes, else the entry is freed and the unit pulses ``slot_free`` for
+  the slot one cycle later.
+* The engine frees its slot on that pulse, unless it has sent a WALK or
+  ABORT to the slot since its last CLOSE to it. Such a request reaches the
+  unit after the CLOSE and takes the entry again, so the slot stays in use
+  until the next result is closed.
 
 An APPEND, EXTEND, REFETCH or ABORT whose connection has a WALKING entry
 waits until the entry stops. Against a stopped entry:
@@ -482,19 +490,27 @@ waits until the entry stops. Against a stopped entry:
   ``held`` is set, releases the page.
 * Two accesses to one link never overlap: a page with a read-modify-write
   in flight is locked until its write.
+* Each link bank grants one access per cycle. The executors and
+  refetch-done go ahead of the walkers on two cycles of three, and each
+  group is served in turn, so no requester waits for ever. The order of
+  accesses to different pages is otherwise free.
 
 5.4 Chain results at the engine
 -------------------------------
 
-On a chain result the engine sends CLOSE and then:
+While a connection holds a walk slot, its bank arbiter does not grant
+its TX events. A chain result therefore reflects every APPEND and EXTEND
+of the connection, and ``covered`` means that every byte sent has been
+acknowledged. On a chain result the engine sends CLOSE and then:
 
 * with ``empty`` clear, sets ``head`` to the result's head, and with
   ``covered`` set also clears ``armed``, because every byte sent has been
   acknowledged.
 * with ``empty`` set and the result's tail equal to the record's tail,
   clears ``chain_valid`` and ``armed``.
-* with ``empty`` set and another tail, changes nothing, because an append
-  arrived after the walk and a further result will carry the new head.
+* with ``empty`` set and another tail, changes nothing. This cannot occur
+  while TX events wait for the walk slot, and the rule is kept so that the
+  page-chain unit's append rules of section 5.2 stay complete.
 
 6. Engines and arbiters
 =======================
@@ -538,7 +554,8 @@ flow-table macro on edge ``t + 5``. The RTL asserts this bound.
 Each arbiter sees four sources: the chain-result FIFO, the expiry check,
 the ACK queue and the TX queue of its bank. It grants at most one per
 engine slot, and only when the engine has room for the request's outputs
-and, for an ACK or an expiry check, a walk credit.
+and, for an ACK or an expiry check, a free walk slot. It holds back a TX
+event whose connection holds a walk slot of its engine.
 
 * In the base revision a chain result wins, then an expiry check, then ACK
   and TX in turn.

@@ -4,56 +4,62 @@
 module qr_page_chain
   import qr_pkg::*;
 (
-  input  logic          clk,
-  input  logic          rst,
-  input  logic          init_active,
-  input  logic [10:0]   init_addr,
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       init_active,
+  input  logic [10:0]                init_addr,
 
-  input  logic [3:0]    pc_valid,
-  input  pc_req_t       pc [4],
-  output logic [3:0]    pc_ready,
-  output logic [3:0]    credit_return,
+  input  logic [3:0]                 pc_valid,
+  input  pc_req_t                    pc [4],
+  output logic [3:0]                 pc_ready,
+  output logic [3:0][WALK_SLOTS-1:0] slot_free,
 
-  output logic [3:0]    chain_valid,
-  output chain_result_t chain [4],
-  input  logic [3:0]    chain_ready,
+  output logic [3:0]                 chain_valid,
+  output chain_result_t              chain [4],
+  input  logic [3:0]                 chain_ready,
 
-  input  logic          rfd_valid,
-  input  logic [11:0]   rfd_page,
-  output logic          rfd_ready,
+  input  logic                       rfd_valid,
+  input  logic [11:0]                rfd_page,
+  output logic                       rfd_ready,
 
-  output logic          rtx_valid,
-  output rtx_request_t  rtx,
-  input  logic          rtx_ready,
+  output logic                       rtx_valid,
+  output rtx_request_t               rtx,
+  input  logic                       rtx_ready,
 
-  output logic          release_valid,
-  output logic [11:0]   release_page,
-  input  logic          release_ready,
+  output logic                       release_valid,
+  output logic [11:0]                release_page,
+  input  logic                       release_ready,
 
-  output logic          count_error,
-  output logic          count_release,
-  output logic          busy
+  output logic                       count_error,
+  output logic                       count_release,
+  output logic                       busy
 );
 
   // ------------------------------------------------------------------
   // Link requesters
   // ------------------------------------------------------------------
-  // Walkers take indices 0 to 7, executors 8 to 11 and refetch-done 12.
-  localparam int REQUESTERS    = 13;
-  localparam int EXECUTOR_BASE = 8;
-  localparam int RFD_INDEX     = 12;
+  // Walkers come first, then one executor per engine and refetch-done.
+  // The executors and refetch-done go ahead of the walkers at the port on
+  // two cycles of three, because each executor holds up every request of
+  // its engine.
+  localparam int ENTRIES       = 4 * WALK_SLOTS;
+  localparam int EXECUTOR_BASE = ENTRIES;
+  localparam int RFD_INDEX     = ENTRIES + 4;
+  localparam int REQUESTERS    = ENTRIES + 5;
+  localparam int TAG_W         = $clog2(REQUESTERS);
+  localparam int AUX_W         = SEQ_W + 2;
 
   localparam logic [2:0] KIND_WALK    = 3'd1;
   localparam logic [2:0] KIND_REFETCH = 3'd4;
   localparam logic [2:0] KIND_RFD     = 3'd5;
 
-  logic [REQUESTERS-1:0]       request_valid;
-  logic [REQUESTERS-1:0][11:0] request_page;
-  logic [REQUESTERS-1:0]       request_write;
-  logic [REQUESTERS-1:0][38:0] request_data;
-  logic [REQUESTERS-1:0][2:0]  request_kind;
-  logic [REQUESTERS-1:0][23:0] request_aux;
-  logic [REQUESTERS-1:0]       request_grant;
+  logic [REQUESTERS-1:0]            request_valid;
+  logic [REQUESTERS-1:0][11:0]      request_page;
+  logic [REQUESTERS-1:0]            request_write;
+  logic [REQUESTERS-1:0][38:0]      request_data;
+  logic [REQUESTERS-1:0][2:0]       request_kind;
+  logic [REQUESTERS-1:0][AUX_W-1:0] request_aux;
+  logic [REQUESTERS-1:0]            request_grant;
 
   logic [1:0][REQUESTERS-1:0]  bank_valid;
   logic [1:0][REQUESTERS-1:0]  bank_grant;
@@ -62,9 +68,9 @@ module qr_page_chain
   // Bank responses
   logic [1:0]                  response_valid;
   logic [1:0][2:0]             response_kind;
-  logic [1:0][3:0]             response_tag;
+  logic [1:0][TAG_W-1:0]       response_tag;
   logic [1:0][10:0]            response_address;
-  logic [1:0][23:0]            response_aux;
+  logic [1:0][AUX_W-1:0]       response_aux;
   link_t [1:0]                 response_link;
   logic [1:0]                  walk_hold;
   logic [1:0]                  bank_access;
@@ -84,7 +90,9 @@ module qr_page_chain
   // ------------------------------------------------------------------
   for (genvar b = 0; b < 2; b++) begin : gen_bank
     qr_page_link_bank #(
-      .REQUESTERS (REQUESTERS)
+      .REQUESTERS (REQUESTERS),
+      .AUX_W      (AUX_W),
+      .FIRST      (REQUESTERS'({5'b11111, ENTRIES'(0)}))
     ) u_bank (
       .clk              (clk),
       .rst              (rst),
@@ -114,40 +122,44 @@ module qr_page_chain
   // ------------------------------------------------------------------
   logic [3:0]            command_valid;
   logic [3:0][2:0]       command_op;
-  logic [3:0]            command_slot;
+  logic [3:0][1:0]       command_slot;
   logic [3:0][10:0]      command_conn;
   logic [3:0][11:0]      command_head;
   logic [3:0][11:0]      command_tail;
   logic [3:0][23:0]      command_seq;
   logic [3:0]            command_flush;
-  logic [3:0]            entry_freed;
 
-  logic [7:0][1:0]       view_state;
-  logic [7:0][10:0]      view_conn;
-  logic [7:0][11:0]      view_head;
-  logic [7:0]            view_empty;
-  logic [7:0]            view_open;
+  logic [ENTRIES-1:0][1:0]  view_state;
+  logic [ENTRIES-1:0][10:0] view_conn;
+  logic [ENTRIES-1:0][11:0] view_head;
+  logic [ENTRIES-1:0]       view_empty;
+  logic [ENTRIES-1:0]       view_open;
 
-  logic [7:0]            step_valid;
-  logic [7:0][11:0]      step_page;
-  logic [1:0]            walk_response;
-  logic [1:0][2:0]       walk_entry;
-  logic [1:0][11:0]      walk_page;
+  logic [ENTRIES-1:0]       step_valid;
+  logic [ENTRIES-1:0][11:0] step_page;
+  logic [ENTRIES-1:0][AUX_W-1:0] step_aux;
+  logic [1:0]               walk_response;
+  logic [1:0][3:0]          walk_entry;
+  logic [1:0][11:0]         walk_page;
+  logic [1:0][AUX_W-1:0]    walk_aux;
 
-  logic [7:0]            entry_release;
-  logic [7:0][11:0]      entry_release_page;
-  logic [8:0]            release_taken;
+  logic [ENTRIES-1:0]       entry_release;
+  logic [ENTRIES-1:0][11:0] entry_release_page;
+  logic [ENTRIES:0]         release_taken;
   logic                  walk_busy;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       walk_response[b] = response_valid[b] && (response_kind[b] == KIND_WALK);
-      walk_entry[b]    = response_tag[b][2:0];
+      walk_entry[b]    = response_tag[b][3:0];
       walk_page[b]     = {1'(b), response_address[b]};
+      walk_aux[b]      = response_aux[b];
     end
   end
 
-  qr_page_walk_table u_walk_table (
+  qr_page_walk_table #(
+    .ENTRIES (ENTRIES)
+  ) u_walk_table (
     .clk             (clk),
     .rst             (rst),
     .command_valid   (command_valid),
@@ -158,7 +170,7 @@ module qr_page_chain
     .command_tail    (command_tail),
     .command_seq     (command_seq),
     .command_flush   (command_flush),
-    .entry_freed     (entry_freed),
+    .slot_free       (slot_free),
     .view_state      (view_state),
     .view_conn       (view_conn),
     .view_head       (view_head),
@@ -166,10 +178,12 @@ module qr_page_chain
     .view_open       (view_open),
     .step_valid      (step_valid),
     .step_page       (step_page),
-    .step_grant      (request_grant[7:0]),
+    .step_aux        (step_aux),
+    .step_grant      (request_grant[ENTRIES-1:0]),
     .response_valid  (walk_response),
     .response_entry  (walk_entry),
     .response_page   (walk_page),
+    .response_aux    (walk_aux),
     .response_link   (response_link),
     .walk_hold       (walk_hold),
     .chain_valid     (chain_valid),
@@ -177,14 +191,13 @@ module qr_page_chain
     .chain_ready     (chain_ready),
     .release_pending (entry_release),
     .release_page    (entry_release_page),
-    .release_taken   (release_taken[7:0]),
+    .release_taken   (release_taken[ENTRIES-1:0]),
     .busy            (walk_busy)
   );
 
   // ------------------------------------------------------------------
   // Executors
   // ------------------------------------------------------------------
-  logic [3:0]            executor_credit;
   logic [3:0]            executor_error;
   logic [3:0]            executor_busy;
   logic [3:0]            refetch_valid;
@@ -199,6 +212,7 @@ module qr_page_chain
   logic [3:0][38:0]      access_data;
   logic [3:0][2:0]       access_kind;
   logic [3:0][23:0]      access_aux;
+  logic [3:0][10:0]      access_conn;
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
@@ -206,7 +220,7 @@ module qr_page_chain
       refetch_issue[e] = 1'b0;
       for (int b = 0; b < 2; b++) begin
         if (response_valid[b] && (response_kind[b] == KIND_REFETCH)
-            && (response_tag[b] == 4'(EXECUTOR_BASE + e))) begin
+            && (response_tag[b] == TAG_W'(EXECUTOR_BASE + e))) begin
           refetch_valid[e] = 1'b1;
           refetch_issue[e] = !response_link[b].refetch;
         end
@@ -222,11 +236,11 @@ module qr_page_chain
       .pc_valid      (pc_valid[e]),
       .pc            (pc[e]),
       .pc_ready      (pc_ready[e]),
-      .entry_state   (view_state[2*e+1:2*e]),
-      .entry_conn    (view_conn[2*e+1:2*e]),
-      .entry_head    (view_head[2*e+1:2*e]),
-      .entry_empty   (view_empty[2*e+1:2*e]),
-      .entry_open    (view_open[2*e+1:2*e]),
+      .entry_state   (view_state[e*WALK_SLOTS +: WALK_SLOTS]),
+      .entry_conn    (view_conn[e*WALK_SLOTS +: WALK_SLOTS]),
+      .entry_head    (view_head[e*WALK_SLOTS +: WALK_SLOTS]),
+      .entry_empty   (view_empty[e*WALK_SLOTS +: WALK_SLOTS]),
+      .entry_open    (view_open[e*WALK_SLOTS +: WALK_SLOTS]),
       .command_valid (command_valid[e]),
       .command_op    (command_op[e]),
       .command_slot  (command_slot[e]),
@@ -235,7 +249,6 @@ module qr_page_chain
       .command_tail  (command_tail[e]),
       .command_seq   (command_seq[e]),
       .command_flush (command_flush[e]),
-      .credit        (executor_credit[e]),
       .error         (executor_error[e]),
       .access_valid  (access_valid[e]),
       .access_page   (access_page[e]),
@@ -243,6 +256,7 @@ module qr_page_chain
       .access_data   (access_data[e]),
       .access_kind   (access_kind[e]),
       .access_aux    (access_aux[e]),
+      .access_conn   (access_conn[e]),
       .access_grant  (request_grant[EXECUTOR_BASE+e]),
       .refetch_valid (refetch_valid[e]),
       .refetch_issue (refetch_issue[e]),
@@ -271,7 +285,6 @@ module qr_page_chain
   logic [11:0] rfd_release_page;
   logic        rfd_error;
 
-  assign rfd_ready = !init_active && (rfd_step == RFD_IDLE);
 
   always_comb begin
     rfd_response = 1'b0;
@@ -292,20 +305,29 @@ module qr_page_chain
 
   assign rfd_request = (rfd_step == RFD_READ) && !rfd_release;
 
+  rfd_step_t rfd_step_next;
+
+  always_comb begin
+    rfd_step_next = rfd_step;
+    unique case (rfd_step)
+      RFD_IDLE: if (rfd_valid && rfd_ready) rfd_step_next = RFD_READ;
+      RFD_READ: if (request_grant[RFD_INDEX]) rfd_step_next = RFD_WAIT;
+      RFD_WAIT: if (rfd_response) rfd_step_next = RFD_IDLE;
+      default:  rfd_step_next = RFD_IDLE;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rfd_step    <= RFD_IDLE;
+      rfd_ready   <= 1'b0;
       rfd_release <= 1'b0;
     end else begin
-      unique case (rfd_step)
-        RFD_IDLE: if (rfd_valid && rfd_ready) rfd_step <= RFD_READ;
-        RFD_READ: if (request_grant[RFD_INDEX]) rfd_step <= RFD_WAIT;
-        RFD_WAIT: if (rfd_response) rfd_step <= RFD_IDLE;
-        default:  rfd_step <= RFD_IDLE;
-      endcase
+      rfd_step  <= rfd_step_next;
+      rfd_ready <= !init_active && (rfd_step_next == RFD_IDLE);
       if (rfd_response && rfd_refetch && rfd_held)
         rfd_release <= 1'b1;
-      else if (release_taken[8])
+      else if (release_taken[ENTRIES])
         rfd_release <= 1'b0;
     end
   end
@@ -321,13 +343,14 @@ module qr_page_chain
   // Requester assembly
   // ------------------------------------------------------------------
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      request_valid[i] = step_valid[i];
+    for (int i = 0; i < ENTRIES; i++) begin
+      request_valid[i] = step_valid[i] && !(access_valid[i / WALK_SLOTS]
+                                           && (view_conn[i] == access_conn[i / WALK_SLOTS]));
       request_page[i]  = step_page[i];
       request_write[i] = 1'b0;
       request_data[i]  = '0;
       request_kind[i]  = KIND_WALK;
-      request_aux[i]   = '0;
+      request_aux[i]   = step_aux[i];
     end
     for (int e = 0; e < 4; e++) begin
       request_valid[EXECUTOR_BASE+e] = access_valid[e];
@@ -335,7 +358,7 @@ module qr_page_chain
       request_write[EXECUTOR_BASE+e] = access_write[e];
       request_data[EXECUTOR_BASE+e]  = access_data[e];
       request_kind[EXECUTOR_BASE+e]  = access_kind[e];
-      request_aux[EXECUTOR_BASE+e]   = access_aux[e];
+      request_aux[EXECUTOR_BASE+e]   = AUX_W'(access_aux[e]);
     end
     request_valid[RFD_INDEX] = rfd_request;
     request_page[RFD_INDEX]  = rfd_held_page;
@@ -348,12 +371,12 @@ module qr_page_chain
   // ------------------------------------------------------------------
   // Release output
   // ------------------------------------------------------------------
-  logic [8:0]  release_source;
-  logic [8:0]  release_above;
-  logic [8:0]  release_upper;
-  logic [8:0]  release_pick;
-  logic [11:0] release_pick_page;
-  logic        release_load;
+  logic [ENTRIES:0] release_source;
+  logic [ENTRIES:0] release_above;
+  logic [ENTRIES:0] release_upper;
+  logic [ENTRIES:0] release_pick;
+  logic [11:0]      release_pick_page;
+  logic             release_load;
 
   assign release_source = {rfd_release, entry_release};
   assign release_upper  = release_source & release_above;
@@ -364,11 +387,11 @@ module qr_page_chain
 
   always_comb begin
     release_pick_page = '0;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < ENTRIES; i++) begin
       if (release_pick[i])
         release_pick_page = release_pick_page | entry_release_page[i];
     end
-    if (release_pick[8])
+    if (release_pick[ENTRIES])
       release_pick_page = release_pick_page | rfd_release_page;
   end
 
@@ -423,13 +446,6 @@ module qr_page_chain
         rtx <= rtx_data[e];
     end
   end
-
-  // ------------------------------------------------------------------
-  // Credit returns
-  // ------------------------------------------------------------------
-  // Merges and frees of one engine both come from its executor's single
-  // command, so they never fall on the same edge.
-  assign credit_return = executor_credit | entry_freed;
 
   // ------------------------------------------------------------------
   // Error count

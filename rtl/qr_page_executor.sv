@@ -4,48 +4,48 @@
 module qr_page_executor
   import qr_pkg::*;
 (
-  input  logic              clk,
-  input  logic              rst,
-  input  logic              init_active,
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          init_active,
 
-  input  logic              pc_valid,
-  input  pc_req_t           pc,
-  output logic              pc_ready,
+  input  logic                          pc_valid,
+  input  pc_req_t                       pc,
+  output logic                          pc_ready,
 
-  // This engine's two walk-table entries
-  input  logic [1:0][1:0]   entry_state,
-  input  logic [1:0][10:0]  entry_conn,
-  input  logic [1:0][11:0]  entry_head,
-  input  logic [1:0]        entry_empty,
-  input  logic [1:0]        entry_open,
+  // This engine's walk-table entries, one per walk slot
+  input  logic [WALK_SLOTS-1:0][1:0]    entry_state,
+  input  logic [WALK_SLOTS-1:0][10:0]   entry_conn,
+  input  logic [WALK_SLOTS-1:0][11:0]   entry_head,
+  input  logic [WALK_SLOTS-1:0]         entry_empty,
+  input  logic [WALK_SLOTS-1:0]         entry_open,
 
-  output logic              command_valid,
-  output logic [2:0]        command_op,
-  output logic              command_slot,
-  output logic [10:0]       command_conn,
-  output logic [11:0]       command_head,
-  output logic [11:0]       command_tail,
-  output logic [23:0]       command_seq,
-  output logic              command_flush,
-  output logic              credit,
-  output logic              error,
+  output logic                          command_valid,
+  output logic [2:0]                    command_op,
+  output logic [1:0]                    command_slot,
+  output logic [10:0]                   command_conn,
+  output logic [11:0]                   command_head,
+  output logic [11:0]                   command_tail,
+  output logic [23:0]                   command_seq,
+  output logic                          command_flush,
+  output logic                          error,
 
-  output logic              access_valid,
-  output logic [11:0]       access_page,
-  output logic              access_write,
-  output link_t             access_data,
-  output logic [2:0]        access_kind,
-  output logic [23:0]       access_aux,
-  input  logic              access_grant,
+  output logic                          access_valid,
+  output logic [11:0]                   access_page,
+  output logic                          access_write,
+  output link_t                         access_data,
+  output logic [2:0]                    access_kind,
+  output logic [23:0]                   access_aux,
+  output logic [10:0]                   access_conn,
+  input  logic                          access_grant,
 
-  input  logic              refetch_valid,
-  input  logic              refetch_issue,
+  input  logic                          refetch_valid,
+  input  logic                          refetch_issue,
 
-  output logic              rtx_request,
-  output rtx_request_t      rtx_data,
-  input  logic              rtx_grant,
+  output logic                          rtx_request,
+  output rtx_request_t                  rtx_data,
+  input  logic                          rtx_grant,
 
-  output logic              busy
+  output logic                          busy
 );
 
   // ------------------------------------------------------------------
@@ -68,6 +68,7 @@ module qr_page_executor
 
   typedef enum logic [3:0] {
     STEP_IDLE,
+    STEP_APPEND_NEW,
     STEP_APPEND_PREV,
     STEP_APPEND_FINISH,
     STEP_REFETCH_READ,
@@ -77,63 +78,81 @@ module qr_page_executor
   } step_t;
 
   // ------------------------------------------------------------------
-  // Request FIFO
+  // Request queue
   // ------------------------------------------------------------------
-  pc_req_t    queue [2];
-  logic       queue_read;
-  logic       queue_write;
-  logic [1:0] queue_count;
-  logic       queue_pop;
-  logic       queue_push;
-  pc_req_t    request;
+  // The head of the queue has a register of its own, so the decode
+  // starts from flops without a read-pointer multiplexer.
+  pc_req_t request;
+  logic    request_valid;
+  pc_req_t spare;
+  logic    spare_valid;
+  logic    queue_pop;
+  logic    queue_push;
+  logic    head_load;
+  logic    request_valid_next;
+  logic    spare_valid_next;
 
-  assign pc_ready   = !init_active && (queue_count != 2'd2);
   assign queue_push = pc_valid && pc_ready;
-  assign request    = queue[queue_read];
+  assign head_load  = !request_valid || queue_pop;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      queue_read  <= 1'b0;
-      queue_write <= 1'b0;
-      queue_count <= '0;
-    end else begin
-      if (queue_push)
-        queue_write <= !queue_write;
-      if (queue_pop)
-        queue_read <= !queue_read;
-      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
+  always_comb begin
+    request_valid_next = request_valid && !queue_pop;
+    spare_valid_next   = spare_valid;
+    if (head_load) begin
+      request_valid_next = spare_valid || queue_push;
+      spare_valid_next   = spare_valid && queue_push;
+    end else if (queue_push) begin
+      spare_valid_next   = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_push)
-      queue[queue_write] <= pc;
+    if (rst) begin
+      request_valid <= 1'b0;
+      spare_valid   <= 1'b0;
+      pc_ready      <= 1'b0;
+    end else begin
+      request_valid <= request_valid_next;
+      spare_valid   <= spare_valid_next;
+      pc_ready      <= !init_active && !(request_valid_next && spare_valid_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load && (spare_valid || queue_push))
+      request <= spare_valid ? spare : pc;
+    if (queue_push && (spare_valid || !head_load))
+      spare <= pc;
   end
 
   // ------------------------------------------------------------------
   // Entry match
   // ------------------------------------------------------------------
   // Requests of this engine carry conn[1:0] equal to the engine number, so
-  // only the engine's own two entries can hold their connection.
-  logic [1:0] match;
-  logic       matched;
-  logic       match_slot;
-  logic       walking;
-  logic       stopped;
-  logic       stopped_empty;
-  logic       any_free;
-  logic       free_slot;
+  // only the engine's own entries can hold their connection. WALK and
+  // ABORT name their entry by slot, the others find it by connection.
+  logic [WALK_SLOTS-1:0] match;
+  logic                  matched;
+  logic [1:0]            match_slot;
+  logic                  walking;
+  logic                  stopped;
+  logic                  stopped_empty;
+  logic [1:0]            named_state;
+  logic                  named_used;
 
   always_comb begin
-    for (int k = 0; k < 2; k++)
+    match_slot = '0;
+    for (int k = 0; k < WALK_SLOTS; k++) begin
       match[k] = (entry_state[k] != ENTRY_FREE) && (entry_conn[k] == request.conn);
+      if (match[k])
+        match_slot = 2'(k);
+    end
     matched       = |match;
-    match_slot    = match[1];
     walking       = matched && (entry_state[match_slot] == ENTRY_WALKING);
     stopped       = matched && (entry_state[match_slot] == ENTRY_STOPPED);
     stopped_empty = stopped && entry_empty[match_slot];
-    any_free      = (entry_state[0] == ENTRY_FREE) || (entry_state[1] == ENTRY_FREE);
-    free_slot     = (entry_state[0] != ENTRY_FREE);
+    named_state   = entry_state[request.slot];
+    named_used    = (named_state != ENTRY_FREE);
   end
 
   // ------------------------------------------------------------------
@@ -145,10 +164,11 @@ module qr_page_executor
   logic [11:0]        plan_page;
   logic [11:0]        plan_new_page;
   logic [11:0]        plan_prev;
+  logic               plan_prev_valid;
   logic [23:0]        plan_seq;
   logic [3:0]         plan_retry;
   logic               plan_matched;
-  logic               plan_slot;
+  logic [1:0]         plan_slot;
   logic               plan_empty;
 
   step_t              step_next;
@@ -156,46 +176,58 @@ module qr_page_executor
   logic [11:0]        load_page;
   logic               extend_rmw;
   logic [11:0]        refetch_page;
+  link_t              new_link;
+
+  logic               access_load;
+  logic               access_valid_next;
+  logic [11:0]        access_page_next;
+  logic               access_write_next;
+  logic [2:0]         access_kind_next;
+  logic [23:0]        access_aux_next;
+
+  assign extend_rmw   = request.flag || (stopped && (entry_head[match_slot] == request.page));
+  assign refetch_page = stopped ? entry_head[match_slot] : request.page;
+
+  always_comb begin
+    new_link         = '0;
+    new_link.end_seq = request.seq;
+  end
 
   // ------------------------------------------------------------------
   // Decode and sequencing
   // ------------------------------------------------------------------
   always_comb begin
-    step_next     = step;
-    queue_pop     = 1'b0;
-    plan_load     = 1'b0;
-    load_page     = request.page;
-    command_valid = 1'b0;
-    command_op    = COMMAND_ALLOC;
-    command_slot  = 1'b0;
-    command_conn  = request.conn;
-    command_head  = request.page;
-    command_tail  = request.prev;
-    command_seq   = request.seq;
-    command_flush = request.flag;
-    credit        = 1'b0;
-    error         = 1'b0;
+    step_next         = step;
+    queue_pop         = 1'b0;
+    plan_load         = 1'b0;
+    load_page         = request.page;
+    command_valid     = 1'b0;
+    command_op        = COMMAND_ALLOC;
+    command_slot      = request.slot;
+    command_conn      = request.conn;
+    command_head      = request.page;
+    command_tail      = request.prev;
+    command_seq       = request.seq;
+    command_flush     = request.flag;
+    error             = 1'b0;
+    access_load       = 1'b0;
+    access_valid_next = 1'b0;
+    access_page_next  = request.page;
+    access_write_next = 1'b0;
+    access_kind_next  = KIND_WRITE;
+    access_aux_next   = request.seq;
 
     unique case (step)
 
       STEP_IDLE: begin
-        if (queue_count != 2'd0) begin
+        if (request_valid) begin
           unique case (request.op)
 
-            // WALK merges or takes a free entry
+            // WALK merges into its slot's entry or allocates it
             PC_WALK: begin
-              if (matched) begin
-                queue_pop     = 1'b1;
-                command_valid = 1'b1;
-                command_op    = COMMAND_MERGE;
-                command_slot  = match_slot;
-                credit        = 1'b1;
-              end else if (any_free) begin
-                queue_pop     = 1'b1;
-                command_valid = 1'b1;
-                command_op    = COMMAND_ALLOC;
-                command_slot  = free_slot;
-              end
+              queue_pop     = 1'b1;
+              command_valid = 1'b1;
+              command_op    = named_used ? COMMAND_MERGE : COMMAND_ALLOC;
             end
 
             // CLOSE
@@ -210,25 +242,28 @@ module qr_page_executor
 
             // APPEND, new link first
             PC_APPEND: begin
-              if (access_grant) begin
-                queue_pop = 1'b1;
-                plan_load = 1'b1;
-                if (stopped_empty)
-                  step_next = STEP_APPEND_FINISH;
-                else if (request.prev_valid)
-                  step_next = STEP_APPEND_PREV;
-                else if (matched)
-                  step_next = STEP_APPEND_FINISH;
+              if (!walking && !access_valid) begin
+                queue_pop         = 1'b1;
+                plan_load         = 1'b1;
+                access_load       = 1'b1;
+                access_valid_next = 1'b1;
+                access_write_next = 1'b1;
+                step_next         = STEP_APPEND_NEW;
               end
             end
 
-            // EXTEND, read-modify-write when the page can hold a refetch
+            // EXTEND, read-modify-write when the page can hold a refetch.
+            // The access is left pending while later requests go on.
             PC_EXTEND: begin
               if (stopped_empty) begin
                 queue_pop = 1'b1;
                 error     = 1'b1;
-              end else if (access_grant) begin
-                queue_pop = 1'b1;
+              end else if (!walking && !access_valid) begin
+                queue_pop         = 1'b1;
+                access_load       = 1'b1;
+                access_valid_next = 1'b1;
+                access_write_next = !extend_rmw;
+                access_kind_next  = extend_rmw ? KIND_EXTEND : KIND_WRITE;
               end
             end
 
@@ -236,22 +271,26 @@ module qr_page_executor
             PC_REFETCH: begin
               if (stopped_empty) begin
                 queue_pop = 1'b1;
-              end else if (!walking) begin
-                queue_pop = 1'b1;
-                plan_load = 1'b1;
-                load_page = refetch_page;
-                step_next = STEP_REFETCH_READ;
+              end else if (!walking && !access_valid) begin
+                queue_pop         = 1'b1;
+                plan_load         = 1'b1;
+                load_page         = refetch_page;
+                access_load       = 1'b1;
+                access_valid_next = 1'b1;
+                access_page_next  = refetch_page;
+                access_kind_next  = KIND_REFETCH;
+                step_next         = STEP_REFETCH_READ;
               end
             end
 
             // ABORT issues first and flushes after. An empty entry's head
             // has been released, so the request's own page is reported.
             PC_ABORT: begin
-              if (!walking) begin
+              if (named_state != ENTRY_WALKING) begin
                 queue_pop = 1'b1;
                 plan_load = 1'b1;
-                if (stopped && !stopped_empty)
-                  load_page = entry_head[match_slot];
+                if ((named_state == ENTRY_STOPPED) && !entry_empty[request.slot])
+                  load_page = entry_head[request.slot];
                 step_next = STEP_RTX;
               end
             end
@@ -261,9 +300,30 @@ module qr_page_executor
         end
       end
 
+      // APPEND links behind prev unless the entry is empty. Without an
+      // entry the link of prev is left pending like an EXTEND.
+      STEP_APPEND_NEW: begin
+        if (access_grant) begin
+          access_load = 1'b1;
+          if (plan_matched && plan_empty) begin
+            step_next = STEP_APPEND_FINISH;
+          end else if (plan_prev_valid) begin
+            access_valid_next = 1'b1;
+            access_page_next  = plan_prev;
+            access_kind_next  = KIND_APPEND;
+            access_aux_next   = {12'd0, plan_new_page};
+            step_next         = plan_matched ? STEP_APPEND_PREV : STEP_IDLE;
+          end else begin
+            step_next = plan_matched ? STEP_APPEND_FINISH : STEP_IDLE;
+          end
+        end
+      end
+
       STEP_APPEND_PREV: begin
-        if (access_grant)
-          step_next = plan_matched ? STEP_APPEND_FINISH : STEP_IDLE;
+        if (access_grant) begin
+          access_load = 1'b1;
+          step_next   = STEP_APPEND_FINISH;
+        end
       end
 
       STEP_APPEND_FINISH: begin
@@ -276,8 +336,10 @@ module qr_page_executor
 
       // REFETCH
       STEP_REFETCH_READ: begin
-        if (access_grant)
-          step_next = STEP_REFETCH_WAIT;
+        if (access_grant) begin
+          access_load = 1'b1;
+          step_next   = STEP_REFETCH_WAIT;
+        end
       end
 
       STEP_REFETCH_WAIT: begin
@@ -290,25 +352,18 @@ module qr_page_executor
           step_next = (plan_op == PC_ABORT) ? STEP_ABORT_FLUSH : STEP_IDLE;
       end
 
-      // ABORT flush, as a WALK with flush
+      // ABORT flush, as a WALK with flush. Only this executor changes the
+      // entry's state between the ABORT and here, so the plan still holds.
       STEP_ABORT_FLUSH: begin
+        command_valid = 1'b1;
+        command_op    = plan_matched ? COMMAND_MERGE : COMMAND_ALLOC;
+        command_slot  = plan_slot;
         command_conn  = plan_conn;
         command_head  = plan_page;
         command_tail  = plan_prev;
         command_seq   = plan_seq;
         command_flush = 1'b1;
-        if (plan_matched) begin
-          command_valid = 1'b1;
-          command_op    = COMMAND_MERGE;
-          command_slot  = plan_slot;
-          credit        = 1'b1;
-          step_next     = STEP_IDLE;
-        end else if (any_free) begin
-          command_valid = 1'b1;
-          command_op    = COMMAND_ALLOC;
-          command_slot  = free_slot;
-          step_next     = STEP_IDLE;
-        end
+        step_next     = STEP_IDLE;
       end
 
       default: step_next = STEP_IDLE;
@@ -329,66 +384,45 @@ module qr_page_executor
       plan_page       <= load_page;
       plan_new_page   <= request.page;
       plan_prev       <= request.prev;
+      plan_prev_valid <= request.prev_valid;
       plan_seq        <= request.seq;
       plan_retry      <= request.retry;
-      plan_matched    <= matched;
-      plan_slot       <= match_slot;
-      plan_empty      <= matched && entry_empty[match_slot];
+      if (request.op == PC_ABORT) begin
+        plan_matched <= named_used;
+        plan_slot    <= request.slot;
+        plan_empty   <= named_used && entry_empty[request.slot];
+      end else begin
+        plan_matched <= matched;
+        plan_slot    <= match_slot;
+        plan_empty   <= matched && entry_empty[match_slot];
+      end
     end
   end
 
   // ------------------------------------------------------------------
   // Link access
   // ------------------------------------------------------------------
-  // The first access of APPEND and EXTEND goes straight from the queue
-  // head, and a request of a walking connection waits.
-  link_t new_link;
-
-  assign extend_rmw   = request.flag || (stopped && (entry_head[match_slot] == request.page));
-  assign refetch_page = stopped ? entry_head[match_slot] : request.page;
-
-  always_comb begin
-    new_link         = '0;
-    new_link.end_seq = request.seq;
+  // Each access is presented from registers, so the port arbiter sees
+  // flops only. A walk step of the same connection waits while an access
+  // is pending, because the step may read the page that it writes.
+  always_ff @(posedge clk) begin
+    if (rst)
+      access_valid <= 1'b0;
+    else if (access_load)
+      access_valid <= access_valid_next;
+    else if (access_grant)
+      access_valid <= 1'b0;
   end
 
-  always_comb begin
-    access_valid = 1'b0;
-    access_page  = request.page;
-    access_write = 1'b0;
-    access_data  = new_link;
-    access_kind  = KIND_WRITE;
-    access_aux   = request.seq;
-    unique case (step)
-      STEP_IDLE: begin
-        if ((queue_count != 2'd0) && !walking) begin
-          unique case (request.op)
-            PC_APPEND: begin
-              access_valid = 1'b1;
-              access_write = 1'b1;
-            end
-            PC_EXTEND: begin
-              access_valid = !stopped_empty;
-              access_write = !extend_rmw;
-              access_kind  = extend_rmw ? KIND_EXTEND : KIND_WRITE;
-            end
-            default: ;
-          endcase
-        end
-      end
-      STEP_REFETCH_READ: begin
-        access_valid = 1'b1;
-        access_page  = plan_page;
-        access_kind  = KIND_REFETCH;
-      end
-      STEP_APPEND_PREV: begin
-        access_valid = 1'b1;
-        access_page  = plan_prev;
-        access_kind  = KIND_APPEND;
-        access_aux   = {12'd0, plan_new_page};
-      end
-      default: ;
-    endcase
+  always_ff @(posedge clk) begin
+    if (access_load && access_valid_next) begin
+      access_page  <= access_page_next;
+      access_write <= access_write_next;
+      access_data  <= new_link;
+      access_kind  <= access_kind_next;
+      access_aux   <= access_aux_next;
+      access_conn  <= (step == STEP_IDLE) ? request.conn : plan_conn;
+    end
   end
 
   // ------------------------------------------------------------------
@@ -400,6 +434,18 @@ module qr_page_executor
   assign rtx_data.retry = plan_retry;
   assign rtx_data.abort = (plan_op == PC_ABORT);
 
-  assign busy = (step != STEP_IDLE) || (queue_count != 2'd0);
+  assign busy = (step != STEP_IDLE) || request_valid || spare_valid || access_valid;
+
+  // ------------------------------------------------------------------
+  // Checks
+  // ------------------------------------------------------------------
+  // The engine names a slot in use only for the connection that holds it.
+  always_ff @(posedge clk) begin
+    if (!rst && request_valid && (step == STEP_IDLE)
+        && ((request.op == PC_WALK) || (request.op == PC_ABORT))) begin
+      slot_in_range : assert (request.slot < 2'(WALK_SLOTS));
+      slot_owner    : assert (!named_used || (entry_conn[request.slot] == request.conn));
+    end
+  end
 
 endmodule

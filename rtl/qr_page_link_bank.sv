@@ -4,32 +4,34 @@
 module qr_page_link_bank
   import qr_pkg::*;
 #(
-  parameter int REQUESTERS = 13,
-  parameter int TAG_W      = $clog2(REQUESTERS)
+  parameter int                    REQUESTERS = 17,
+  parameter int                    TAG_W      = $clog2(REQUESTERS),
+  parameter int                    AUX_W      = 24,
+  parameter logic [REQUESTERS-1:0] FIRST      = '0
 ) (
-  input  logic                        clk,
-  input  logic                        rst,
-  input  logic                        init_active,
-  input  logic [10:0]                 init_addr,
+  input  logic                             clk,
+  input  logic                             rst,
+  input  logic                             init_active,
+  input  logic [10:0]                      init_addr,
 
-  input  logic [REQUESTERS-1:0]       request_valid,
-  input  logic [REQUESTERS-1:0][10:0] request_address,
-  input  logic [REQUESTERS-1:0]       request_write,
-  input  logic [REQUESTERS-1:0][38:0] request_data,
-  input  logic [REQUESTERS-1:0][2:0]  request_kind,
-  input  logic [REQUESTERS-1:0][23:0] request_aux,
-  output logic [REQUESTERS-1:0]       grant,
+  input  logic [REQUESTERS-1:0]            request_valid,
+  input  logic [REQUESTERS-1:0][10:0]      request_address,
+  input  logic [REQUESTERS-1:0]            request_write,
+  input  logic [REQUESTERS-1:0][38:0]      request_data,
+  input  logic [REQUESTERS-1:0][2:0]       request_kind,
+  input  logic [REQUESTERS-1:0][AUX_W-1:0] request_aux,
+  output logic [REQUESTERS-1:0]            grant,
 
-  output logic                        response_valid,
-  output logic [2:0]                  response_kind,
-  output logic [TAG_W-1:0]            response_tag,
-  output logic [10:0]                 response_address,
-  output logic [23:0]                 response_aux,
-  output link_t                       response_link,
-  input  logic                        walk_hold,
+  output logic                             response_valid,
+  output logic [2:0]                       response_kind,
+  output logic [TAG_W-1:0]                 response_tag,
+  output logic [10:0]                      response_address,
+  output logic [AUX_W-1:0]                 response_aux,
+  output link_t                            response_link,
+  input  logic                             walk_hold,
 
-  output logic                        access,
-  output logic                        busy
+  output logic                             access,
+  output logic                             busy
 );
 
   // ------------------------------------------------------------------
@@ -49,7 +51,7 @@ module qr_page_link_bank
   logic [2:0]          read_kind;
   logic [TAG_W-1:0]    read_tag;
   logic [10:0]         read_address;
-  logic [23:0]         read_aux;
+  logic [AUX_W-1:0]    read_aux;
 
   logic                writeback_valid;
   logic [10:0]         writeback_address;
@@ -76,21 +78,40 @@ module qr_page_link_bank
   // ------------------------------------------------------------------
   // Round-robin arbiter
   // ------------------------------------------------------------------
+  // Requesters in FIRST go ahead of the others on two cycles of three. A
+  // strict precedence starved the walkers at full load, so pages came back
+  // late. Both picks are formed in parallel and the class is chosen last,
+  // to keep the grant shallow.
   logic [REQUESTERS-1:0] above_last;
+  logic                  first_turn;
+  logic [1:0]            turn_count;
+  logic [REQUESTERS-1:0] first;
+  logic [REQUESTERS-1:0] first_upper;
+  logic [REQUESTERS-1:0] first_pick;
   logic [REQUESTERS-1:0] upper;
   logic [REQUESTERS-1:0] pick;
   logic                  port_free;
 
-  assign upper     = eligible & above_last;
-  assign pick      = (|upper) ? (upper & (~upper + 1'b1)) : (eligible & (~eligible + 1'b1));
-  assign port_free = !init_active && !writeback_valid;
-  assign grant     = port_free ? pick : '0;
+  assign first       = eligible & FIRST & {REQUESTERS{first_turn}};
+  assign first_upper = first & above_last;
+  assign first_pick  = (|first_upper) ? (first_upper & (~first_upper + 1'b1)) : (first & (~first + 1'b1));
+  assign upper       = eligible & above_last;
+  assign pick        = (|first) ? first_pick
+                     : (|upper) ? (upper & (~upper + 1'b1)) : (eligible & (~eligible + 1'b1));
+  assign port_free   = !init_active && !writeback_valid;
+  assign grant       = port_free ? pick : '0;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       above_last <= '0;
-    else if (|grant)
-      above_last <= ~((grant << 1) - 1'b1);
+      first_turn <= 1'b0;
+      turn_count <= '0;
+    end else begin
+      turn_count <= (turn_count == 2'd2) ? 2'd0 : turn_count + 2'd1;
+      first_turn <= (turn_count != 2'd1);
+      if (|grant)
+        above_last <= ~((grant << 1) - 1'b1);
+    end
   end
 
   // ------------------------------------------------------------------
@@ -101,7 +122,7 @@ module qr_page_link_bank
   logic             grant_write;
   logic [38:0]      grant_data;
   logic [2:0]       grant_kind;
-  logic [23:0]      grant_aux;
+  logic [AUX_W-1:0] grant_aux;
 
   always_comb begin
     grant_tag     = '0;
@@ -206,7 +227,7 @@ module qr_page_link_bank
       end
       KIND_EXTEND: begin
         modify_write        = 1'b1;
-        modify_link.end_seq = response_aux;
+        modify_link.end_seq = response_aux[SEQ_W-1:0];
       end
       KIND_REFETCH: begin
         modify_write        = !response_link.refetch;

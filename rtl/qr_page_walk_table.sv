@@ -3,49 +3,53 @@
 // ------------------------------------------------------------------
 module qr_page_walk_table
   import qr_pkg::*;
-(
-  input  logic                 clk,
-  input  logic                 rst,
+#(
+  parameter int ENTRIES = 4 * WALK_SLOTS
+) (
+  input  logic                            clk,
+  input  logic                            rst,
 
   // Executor commands, one port per engine
-  input  logic [3:0]           command_valid,
-  input  logic [3:0][2:0]      command_op,
-  input  logic [3:0]           command_slot,
-  input  logic [3:0][10:0]     command_conn,
-  input  logic [3:0][11:0]     command_head,
-  input  logic [3:0][11:0]     command_tail,
-  input  logic [3:0][23:0]     command_seq,
-  input  logic [3:0]           command_flush,
-  output logic [3:0]           entry_freed,
+  input  logic [3:0]                      command_valid,
+  input  logic [3:0][2:0]                 command_op,
+  input  logic [3:0][1:0]                 command_slot,
+  input  logic [3:0][10:0]                command_conn,
+  input  logic [3:0][11:0]                command_head,
+  input  logic [3:0][11:0]                command_tail,
+  input  logic [3:0][23:0]                command_seq,
+  input  logic [3:0]                      command_flush,
+  output logic [3:0][WALK_SLOTS-1:0]      slot_free,
 
   // Entry view for the executors
-  output logic [7:0][1:0]      view_state,
-  output logic [7:0][10:0]     view_conn,
-  output logic [7:0][11:0]     view_head,
-  output logic [7:0]           view_empty,
-  output logic [7:0]           view_open,
+  output logic [ENTRIES-1:0][1:0]         view_state,
+  output logic [ENTRIES-1:0][10:0]        view_conn,
+  output logic [ENTRIES-1:0][11:0]        view_head,
+  output logic [ENTRIES-1:0]              view_empty,
+  output logic [ENTRIES-1:0]              view_open,
 
   // Walk steps
-  output logic [7:0]           step_valid,
-  output logic [7:0][11:0]     step_page,
-  input  logic [7:0]           step_grant,
-  input  logic [1:0]           response_valid,
-  input  logic [1:0][2:0]      response_entry,
-  input  logic [1:0][11:0]     response_page,
-  input  link_t [1:0]          response_link,
-  output logic [1:0]           walk_hold,
+  output logic [ENTRIES-1:0]              step_valid,
+  output logic [ENTRIES-1:0][11:0]        step_page,
+  output logic [ENTRIES-1:0][SEQ_W+1:0]   step_aux,
+  input  logic [ENTRIES-1:0]              step_grant,
+  input  logic [1:0]                      response_valid,
+  input  logic [1:0][3:0]                 response_entry,
+  input  logic [1:0][11:0]                response_page,
+  input  logic [1:0][SEQ_W+1:0]           response_aux,
+  input  link_t [1:0]                     response_link,
+  output logic [1:0]                      walk_hold,
 
-  // Chain results, one FIFO per engine
-  output logic [3:0]           chain_valid,
-  output chain_result_t        chain [4],
-  input  logic [3:0]           chain_ready,
+  // Chain results, one output register per engine
+  output logic [3:0]                      chain_valid,
+  output chain_result_t                   chain [4],
+  input  logic [3:0]                      chain_ready,
 
   // Released pages
-  output logic [7:0]           release_pending,
-  output logic [7:0][11:0]     release_page,
-  input  logic [7:0]           release_taken,
+  output logic [ENTRIES-1:0]              release_pending,
+  output logic [ENTRIES-1:0][11:0]        release_page,
+  input  logic [ENTRIES-1:0]              release_taken,
 
-  output logic                 busy
+  output logic                            busy
 );
 
   // ------------------------------------------------------------------
@@ -64,49 +68,53 @@ module qr_page_walk_table
   // ------------------------------------------------------------------
   // Entries
   // ------------------------------------------------------------------
-  logic [1:0]    state  [8];
-  logic [10:0]   conn   [8];
-  logic [11:0]   head   [8];
-  logic [11:0]   tail   [8];
-  logic [23:0]   seq    [8];
-  logic [7:0]    flush;
-  logic [7:0]    empty;
-  logic [7:0]    open;
-  logic [7:0]    resume;
-  logic [7:0]    stepping;
-  logic [7:0]    late_merge;
-  logic [7:0]    seq_none;
-  logic [7:0]    result_due;
+  logic [1:0]         state            [ENTRIES];
+  logic [10:0]        conn             [ENTRIES];
+  logic [11:0]        head             [ENTRIES];
+  logic [11:0]        tail             [ENTRIES];
+  logic [23:0]        seq              [ENTRIES];
+  logic [ENTRIES-1:0] flush;
+  logic [ENTRIES-1:0] empty;
+  logic [ENTRIES-1:0] open;
+  logic [ENTRIES-1:0] resume;
+  logic [ENTRIES-1:0] stepping;
+  logic [ENTRIES-1:0] late_merge;
+  logic [ENTRIES-1:0] step_stale;
+  logic [ENTRIES-1:0] seq_none;
+  logic [ENTRIES-1:0] result_due;
 
-  logic [7:0]    result_valid;
-  chain_result_t result [8];
+  logic [ENTRIES-1:0] result_valid;
+  chain_result_t      result           [ENTRIES];
 
-  logic [7:0]    release_valid;
-  logic [11:0]   release_held [8];
+  logic [ENTRIES-1:0] release_valid;
+  logic [11:0]        release_held     [ENTRIES];
 
-  logic [1:0]    state_next  [8];
-  logic [10:0]   conn_next   [8];
-  logic [11:0]   head_next   [8];
-  logic [11:0]   tail_next   [8];
-  logic [23:0]   seq_next    [8];
-  logic [7:0]    flush_next;
-  logic [7:0]    empty_next;
-  logic [7:0]    open_next;
-  logic [7:0]    resume_next;
-  logic [7:0]    stepping_next;
-  logic [7:0]    late_merge_next;
-  logic [7:0]    seq_none_next;
-  logic [7:0]    result_due_next;
-  logic [7:0]    result_set;
-  chain_result_t result_next [8];
-  logic [7:0]    release_set;
-  logic [7:0]    freed;
+  logic [1:0]         state_next       [ENTRIES];
+  logic [10:0]        conn_next        [ENTRIES];
+  logic [11:0]        head_next        [ENTRIES];
+  logic [11:0]        tail_next        [ENTRIES];
+  logic [23:0]        seq_next         [ENTRIES];
+  logic [ENTRIES-1:0] flush_next;
+  logic [ENTRIES-1:0] empty_next;
+  logic [ENTRIES-1:0] open_next;
+  logic [ENTRIES-1:0] resume_next;
+  logic [ENTRIES-1:0] stepping_next;
+  logic [ENTRIES-1:0] late_merge_next;
+  logic [ENTRIES-1:0] step_stale_next;
+  logic [ENTRIES-1:0] seq_none_next;
+  logic [ENTRIES-1:0] result_due_next;
+  logic [ENTRIES-1:0] result_set;
+  chain_result_t      result_next      [ENTRIES];
+  logic [ENTRIES-1:0] release_set;
+  logic [ENTRIES-1:0] freed;
 
   // ------------------------------------------------------------------
   // Walk step decision, one per link bank
   // ------------------------------------------------------------------
   // A covered tail stays in the chain unless the walk flushes, because a
   // TX event may still extend it. Its refetch and held bits are left alone.
+  // The step carries the entry's seq, flush and head-is-tail through the
+  // bank, so no entry is selected after the read register.
   logic [1:0] covered;
   logic [1:0] at_tail;
   logic [1:0] retain;
@@ -114,10 +122,10 @@ module qr_page_walk_table
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      covered[b]   = flush[response_entry[b]]
-                  || seq_covers(seq[response_entry[b]], response_link[b].end_seq);
-      at_tail[b]   = (response_page[b] == tail[response_entry[b]]);
-      retain[b]    = at_tail[b] && !flush[response_entry[b]];
+      covered[b]   = response_aux[b][SEQ_W]
+                  || seq_covers(response_aux[b][SEQ_W-1:0], response_link[b].end_seq);
+      at_tail[b]   = response_aux[b][SEQ_W+1];
+      retain[b]    = at_tail[b] && !response_aux[b][SEQ_W];
       leave[b]     = covered[b] && !retain[b];
       walk_hold[b] = leave[b] && response_link[b].refetch;
     end
@@ -126,12 +134,13 @@ module qr_page_walk_table
   // ------------------------------------------------------------------
   // Entry next state
   // ------------------------------------------------------------------
-  // A merge that meets a step result on the same edge is noted and, if
-  // that step stopped the walk short of emptying it, sets the resume flag,
-  // because the step was decided with the sequence from before the merge.
+  // A merge between a step's grant and its result makes the step stale,
+  // because the step was decided with the entry as it was at the grant.
+  // The merge is noted on the result and, if that step stopped the walk
+  // short of emptying it, sets the resume flag.
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      automatic int   engine   = i / 2;
+    for (int i = 0; i < ENTRIES; i++) begin
+      automatic int   engine   = i / WALK_SLOTS;
       automatic logic start    = 1'b0;
       automatic logic free     = 1'b0;
       automatic logic announce = 1'b0;
@@ -150,6 +159,7 @@ module qr_page_walk_table
       result_next[i]     = result[i];
       release_set[i]     = 1'b0;
       late_merge_next[i] = 1'b0;
+      step_stale_next[i] = step_stale[i];
       seq_none_next[i]   = seq_none[i];
       result_due_next[i] = result_due[i];
 
@@ -159,7 +169,7 @@ module qr_page_walk_table
 
       // Step result
       for (int b = 0; b < 2; b++) begin
-        if (response_valid[b] && (response_entry[b] == 3'(i))) begin
+        if (response_valid[b] && (response_entry[b] == 4'(i))) begin
           stepping_next[i] = 1'b0;
           release_set[i]   = leave[b] && !response_link[b].refetch;
           if (!covered[b] || at_tail[b]) begin
@@ -179,7 +189,7 @@ module qr_page_walk_table
       end
 
       // Executor command
-      if (command_valid[engine] && (command_slot[engine] == 1'(i % 2))) begin
+      if (command_valid[engine] && (command_slot[engine] == 2'(i % WALK_SLOTS))) begin
         unique case (command_op[engine])
           COMMAND_ALLOC: begin
             state_next[i]      = ENTRY_WALKING;
@@ -200,8 +210,7 @@ module qr_page_walk_table
             seq_none_next[i]   = 1'b0;
             flush_next[i]      = flush[i] || command_flush[engine];
             tail_next[i]       = command_tail[engine];
-            late_merge_next[i] = (response_valid[0] && (response_entry[0] == 3'(i)))
-                              || (response_valid[1] && (response_entry[1] == 3'(i)));
+            step_stale_next[i] = step_stale[i] || stepping[i] || step_grant[i];
             if ((state[i] == ENTRY_STOPPED) && !empty[i]) begin
               if (open[i])
                 resume_next[i] = 1'b1;
@@ -251,6 +260,14 @@ module qr_page_walk_table
         result_next[i].covered = 1'b0;
       end
 
+      // Step result against the entry as merged
+      for (int b = 0; b < 2; b++) begin
+        if (response_valid[b] && (response_entry[b] == 4'(i))) begin
+          late_merge_next[i] = step_stale_next[i];
+          step_stale_next[i] = 1'b0;
+        end
+      end
+
       if (start)
         state_next[i] = ENTRY_WALKING;
       if (free) begin
@@ -263,9 +280,14 @@ module qr_page_walk_table
     end
   end
 
-  always_comb begin
-    for (int e = 0; e < 4; e++)
-      entry_freed[e] = freed[2*e] || freed[2*e+1];
+  // ------------------------------------------------------------------
+  // Slot frees
+  // ------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst)
+      slot_free <= '0;
+    else
+      slot_free <= freed;
   end
 
   // ------------------------------------------------------------------
@@ -273,26 +295,28 @@ module qr_page_walk_table
   // ------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int i = 0; i < 8; i++)
+      for (int i = 0; i < ENTRIES; i++)
         state[i] <= ENTRY_FREE;
       open       <= '0;
       resume     <= '0;
       stepping   <= '0;
       late_merge <= '0;
+      step_stale <= '0;
       result_due <= '0;
     end else begin
-      for (int i = 0; i < 8; i++)
+      for (int i = 0; i < ENTRIES; i++)
         state[i] <= state_next[i];
       open       <= open_next;
       resume     <= resume_next;
       stepping   <= stepping_next;
       late_merge <= late_merge_next;
+      step_stale <= step_stale_next;
       result_due <= result_due_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < ENTRIES; i++) begin
       conn[i] <= conn_next[i];
       head[i] <= head_next[i];
       tail[i] <= tail_next[i];
@@ -309,9 +333,10 @@ module qr_page_walk_table
   // A step waits until the page released by the last step has left, so
   // every step has room for its release.
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < ENTRIES; i++) begin
       step_valid[i] = (state[i] == ENTRY_WALKING) && !stepping[i] && !release_valid[i];
       step_page[i]  = head[i];
+      step_aux[i]   = {head[i] == tail[i], flush[i], seq[i]};
       view_state[i] = state[i];
       view_conn[i]  = conn[i];
       view_head[i]  = head[i];
@@ -324,7 +349,7 @@ module qr_page_walk_table
   // Release slots
   // ------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < ENTRIES; i++) begin
       if (rst)
         release_valid[i] <= 1'b0;
       else if (release_set[i])
@@ -337,51 +362,63 @@ module qr_page_walk_table
   end
 
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < ENTRIES; i++) begin
       release_pending[i] = release_valid[i];
       release_page[i]    = release_held[i];
     end
   end
 
   // ------------------------------------------------------------------
-  // Chain result FIFOs
+  // Chain result outputs
   // ------------------------------------------------------------------
-  // Each engine's FIFO is one slot per entry, since an entry has at most
-  // one open result. The output moves to the other slot once its own slot
-  // is empty, so a presented result never changes before it is taken.
-  logic [3:0] select;
-  logic [7:0] result_taken;
-  logic [7:0] result_valid_next;
-
-  assign result_valid_next = (result_valid & ~result_taken) | result_set;
+  // An entry holds at most one open result, so a fixed priority among an
+  // engine's own entries cannot starve any of them.
+  logic [ENTRIES-1:0] result_taken;
+  logic [3:0]         chain_load;
+  logic [3:0]         chain_pending;
+  chain_result_t      chain_pick [4];
 
   always_comb begin
     result_taken = '0;
     for (int e = 0; e < 4; e++) begin
-      chain_valid[e] = result_valid[2*e + int'(select[e])];
-      chain[e]       = result[2*e + int'(select[e])];
-      if (chain_valid[e] && chain_ready[e])
-        result_taken[2*e + int'(select[e])] = 1'b1;
+      chain_load[e]    = !chain_valid[e] || chain_ready[e];
+      chain_pending[e] = 1'b0;
+      chain_pick[e]    = result[e*WALK_SLOTS];
+      for (int s = WALK_SLOTS - 1; s >= 0; s--) begin
+        if (result_valid[e*WALK_SLOTS + s]) begin
+          chain_pending[e] = 1'b1;
+          chain_pick[e]    = result[e*WALK_SLOTS + s];
+        end
+      end
+      for (int s = 0; s < WALK_SLOTS; s++) begin
+        if (chain_load[e] && result_valid[e*WALK_SLOTS + s]
+            && !(|(result_valid[e*WALK_SLOTS +: WALK_SLOTS] & ((WALK_SLOTS'(1) << s) - 1'b1))))
+          result_taken[e*WALK_SLOTS + s] = 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      select       <= '0;
       result_valid <= '0;
+      chain_valid  <= '0;
     end else begin
+      result_valid <= (result_valid & ~result_taken) | result_set;
       for (int e = 0; e < 4; e++) begin
-        if (!result_valid_next[2*e + int'(select[e])] && result_valid_next[2*e + int'(!select[e])])
-          select[e] <= !select[e];
+        if (chain_load[e])
+          chain_valid[e] <= chain_pending[e];
       end
-      result_valid <= result_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < ENTRIES; i++) begin
       if (result_set[i])
         result[i] <= result_next[i];
+    end
+    for (int e = 0; e < 4; e++) begin
+      if (chain_load[e] && chain_pending[e])
+        chain[e] <= chain_pick[e];
     end
   end
 
@@ -389,8 +426,8 @@ module qr_page_walk_table
   // Busy
   // ------------------------------------------------------------------
   always_comb begin
-    busy = |result_valid || |release_valid || |late_merge;
-    for (int i = 0; i < 8; i++)
+    busy = |result_valid || |chain_valid || |release_valid || |late_merge || |slot_free;
+    for (int i = 0; i < ENTRIES; i++)
       busy = busy || (state[i] != ENTRY_FREE);
   end
 

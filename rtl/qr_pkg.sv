@@ -16,6 +16,9 @@ package qr_pkg;
   localparam logic [RTO_W-1:0] RTO_MIN = 8'd64;
   localparam logic [RTO_W-1:0] RTO_CAP = 8'd255;
 
+  // Walk slots of each engine
+  localparam int WALK_SLOTS = 3;
+
   // Wheel
   localparam int BUCKETS     = 1024;
   localparam int SPILL_AHEAD = 4;
@@ -133,6 +136,7 @@ package qr_pkg;
     logic [SEQ_W-1:0]   seq;
     logic               flag;
     logic [RETRY_W-1:0] retry;
+    logic [1:0]         slot;
   } pc_req_t;
 
   // Event counters, one pulse bit each

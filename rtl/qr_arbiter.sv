@@ -1,0 +1,107 @@
+// ------------------------------------------------------------------
+// qr_arbiter.sv  Bank arbiter for one flow-table engine
+// ------------------------------------------------------------------
+module qr_arbiter
+  import qr_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            rst,
+
+  input  logic                            tx_valid,
+  input  tx_event_t                       tx,
+  output logic                            tx_pop,
+
+  input  logic                            ack_valid,
+  input  ack_event_t                      ack,
+  output logic                            ack_pop,
+
+  input  logic                            check_valid,
+  input  check_t                          check,
+  output logic                            check_ready,
+
+  input  logic                            chain_valid,
+  input  chain_result_t                   chain,
+  output logic                            chain_ready,
+
+  output logic                            request_valid,
+  output engine_req_t                     request,
+  input  logic                            request_ready,
+
+  input  logic                            walk_credit,
+  input  logic [WALK_SLOTS:0]             walk_valid,
+  input  logic [WALK_SLOTS:0][CONN_W-1:0] walk_conn
+);
+
+  // ==================================================================
+  // Selection
+  // ==================================================================
+  // ACK and CHECK need a free walk slot. Without one they wait, and a TX
+  // event may go ahead of them.
+  logic ack_turn;
+  logic check_ok;
+  logic ack_ok;
+  logic tx_held;
+  logic tx_ok;
+  logic pick_chain;
+  logic pick_check;
+  logic pick_ack;
+  logic pick_tx;
+
+  assign check_ok = check_valid && walk_credit;
+  assign ack_ok   = ack_valid && walk_credit;
+
+  // TX of a connection that holds a walk slot
+  always_comb begin
+    tx_held = 1'b0;
+    for (int i = 0; i <= WALK_SLOTS; i++) begin
+      if (walk_valid[i] && (walk_conn[i] == tx.conn))
+        tx_held = 1'b1;
+    end
+  end
+
+  assign tx_ok = tx_valid && !tx_held;
+
+  assign pick_chain = chain_valid;
+  assign pick_check = !pick_chain && check_ok;
+  assign pick_ack   = !pick_chain && !check_ok && ack_ok && (ack_turn || !tx_ok);
+  assign pick_tx    = !pick_chain && !check_ok && tx_ok && (!ack_turn || !ack_ok);
+
+  // ==================================================================
+  // Request
+  // ==================================================================
+  assign request_valid = pick_chain || pick_check || pick_ack || pick_tx;
+
+  always_comb begin
+    request.kind    = REQ_TX;
+    request.payload = 74'(tx);
+    if (pick_chain) begin
+      request.kind    = REQ_CHAIN;
+      request.payload = 74'(chain);
+    end else if (pick_check) begin
+      request.kind    = REQ_CHECK;
+      request.payload = 74'(check);
+    end else if (pick_ack) begin
+      request.kind    = REQ_ACK;
+      request.payload = 74'(ack);
+    end
+  end
+
+  // ==================================================================
+  // Pops
+  // ==================================================================
+  assign chain_ready = pick_chain && request_ready;
+  assign check_ready = pick_check && request_ready;
+  assign ack_pop     = pick_ack && request_ready;
+  assign tx_pop      = pick_tx && request_ready;
+
+  // ACK and TX turn
+  always_ff @(posedge clk) begin
+    if (rst)
+      ack_turn <= 1'b1;
+    else if (ack_pop)
+      ack_turn <= 1'b0;
+    else if (tx_pop)
+      ack_turn <= 1'b1;
+  end
+
+endmodule
