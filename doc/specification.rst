@@ -209,7 +209,8 @@ ticks, the smallest RTO) and at most 255 units (4,080 ticks, the cap). A
 stored RTO of 0 (after initialization) is read as 64. A non-zero RTO
 field of any TX or ACK event is stored, whether or not the event restarts
 the timer, and the restart uses the new value. A restart at tick ``now``
-sets the deadline ``now + 16 * rto``. The ``tail`` field of a TX event is
+sets the deadline ``now + 16 * rto``. Every rule of an event uses the
+value of ``now`` at the edge that grants the event to its engine. The ``tail`` field of a TX event is
 ignored when the chain is not valid.
 
 3.2 Timer record
@@ -297,7 +298,7 @@ At most one current wheel entry exists for each connection, tracked by
   - otherwise is a *real expiry*.
 
 * A real expiry with ``chain_valid`` clear disarms the timer and issues
-  nothing.
+  nothing, and is never an abort.
 * A real expiry with ``retry`` equal to or above the retry limit is an
   *abort*. The timer is disarmed, ``retry`` is cleared, and the page-chain
   unit issues a retransmit request with ``abort`` set, carrying the retry
@@ -401,7 +402,7 @@ The requests are listed below.
      - TX without ``append`` on the tail page
      - ``conn``, ``page`` (tail), ``seq`` (end), ``flag`` (tail is head)
    * - WALK
-     - ACK with a chain, or ``close``
+     - ACK with a chain, with ``flush`` set by ``close``
      - ``conn``, ``page`` (head), ``prev`` (tail), ``seq``, ``flag`` (flush)
    * - CLOSE
      - every chain result
@@ -540,8 +541,12 @@ register, one edge before the write. Reads fall on one phase and writes on
 the other, so an engine takes one event every two cycles. The write-back
 register still holds the last word written when the next event is in C.
 If the word addresses match, the whole 128-bit word is taken from it,
-because the other record of the word may also have changed. A read is
-issued on any edge that carries no write.
+because the other record of the word may also have changed. The
+write-back register cannot change on the edge that ends D, so the address
+match is made in D and the merged word is registered at the end of D. The
+loop that must close in one cycle is then the C registers, the next-state
+logic and the write-back register. A grant, and its read, may fall on any
+edge that carries no write.
 
 An uncontended ACK commits its record six cycles after it is presented at
 the pin: pin register, bank queue, grant and read, read register, compare,
@@ -554,7 +559,10 @@ flow-table macro on edge ``t + 5``. The RTL asserts this bound.
 Each arbiter sees four sources: the chain-result FIFO, the expiry check,
 the ACK queue and the TX queue of its bank. It grants at most one per
 engine slot, and only when the engine has room for the request's outputs
-and, for an ACK or an expiry check, a free walk slot. It holds back a TX
+and, for an ACK or an expiry check, a free walk slot. Room means that
+the engine's insert queue (two entries) and page-chain request queue (four
+entries) can each take one entry for the event in C and one for the new
+event. It holds back a TX
 event whose connection holds a walk slot of its engine.
 
 * In the base revision a chain result wins, then an expiry check, then ACK
