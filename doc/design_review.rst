@@ -7,9 +7,10 @@ work began. Concrete cases were worked through it step by step, and its
 budgets were computed again. Each row below gives a failing case that the
 plan allowed, its severity, the fix that the block specification now
 carries, and the test or run that covers it. Rows R1 to R14 come from that
-check. Rows S1 to S6 come from a second reading of the plan, and the
-specification fixes them as well. Section numbers refer to the block
-specification.
+check. Rows S1 to S6 come from a second reading of the plan, and rows S7
+to S13 from a review of the specification itself. The specification fixes
+them as well. Section numbers refer to the block specification, and runs
+are named as the testbench names them.
 
 1. Findings of the plan check
 =============================
@@ -38,8 +39,8 @@ The findings are listed below.
        one cycle early, and of the unit's busy state. The wheel gate opens
        on the tick. Every gate is forced open in reset, initialization and
        scan mode (section 9).
-     - Directed run: expiry on an idle bank. Directed run: chain result to
-       an idle engine. Four-state reset run.
+     - Run ``timers`` (expiry on an idle bank, chain result to an idle
+       engine). Run ``idle``. Four-state reset in run ``resets``.
    * - R2
      - 2,048 connections armed with an RTO of 200 ticks aim about ten
        entries at each bucket, and the scanner drains four per tick.
@@ -53,9 +54,8 @@ The findings are listed below.
        ticks, inside the wheel-rate budget. An insert whose forward spill
        range is full spills backward. Generation increments skip 0
        (sections 3.3, 4 and 10.3).
-     - Message model. Directed run: same-RTO arming burst. Directed run:
-       request and response re-arm churn, with spills and lateness
-       printed.
+     - Message model. Run ``wheel`` (same-RTO arming burst, then request
+       and response re-arm churn, with spills and lateness printed).
    * - R3
      - Bucket b is full, so a fifth entry spills to b + 1. At tick b + 1
        the deadline b, compared modulo 4,096, reads as 4,095 ticks ahead.
@@ -66,8 +66,9 @@ The findings are listed below.
      - Ticks and deadlines have 13 bits, and a deadline ``d`` is due when
        ``(now - d) mod 8192 < 4096``. The lateness bound is 8 ticks and
        the RTO cap 4,080 ticks (sections 3.1, 4 and 10.4).
-     - Directed runs: spilled entry, stalled scanner, and expiry held
-       across a tick boundary, in both revisions.
+     - Runs ``wheel`` (spilled entries), ``registers`` (scanner stopped
+       while ``CTRL.enable`` is clear) and ``timers`` (expiry against an
+       ACK near a tick boundary), in both revisions.
    * - R4
      - A chain holds P1, P2 and P3, ending at 1,000, 2,000 and 3,000. ACK1
        (1,500) releases P1, and its walk entry is freed. ACK2 (3,000)
@@ -79,8 +80,8 @@ The findings are listed below.
        chain result, which comes through the same in-order queue. Later
        walks of the connection merge into it and resume from its head
        (section 5.2).
-     - Message model. Directed run: two ACKs of one connection inside the
-       chain-result round trip.
+     - Message model. Run ``chains`` (two ACKs of one connection inside the
+       chain-result round trip).
    * - R5
      - An append to a non-empty chain costs 3 link accesses and every ACK
        walk at least 1. With every TX appending, 1.0 event per cycle needs
@@ -89,9 +90,9 @@ The findings are listed below.
      - Serious
      - TX events carry ``append``, and a TX that continues the tail page
        extends it. The cost of each operation is budgeted. The workload
-       appends on one TX in four, about 1.4 accesses per cycle (section
+       appends on one TX in four, about 1.75 accesses per cycle (section
        10.2).
-     - Workload run (``events_per_cycle``, with the link load printed).
+     - Run ``workload`` (``events_per_cycle``, with the link load printed).
    * - R6
      - The engine sent the retransmit request straight out and the refetch
        mark through the page-chain queue. A refetch-done could overtake the
@@ -102,8 +103,8 @@ The findings are listed below.
      - The page-chain unit sets ``refetch`` before it sends the retransmit
        request, sends none while a refetch is in flight, and counts a
        refetch-done without a refetch as an error (section 5.3).
-     - Directed run: refetch-done against each page state, before its
-       request and during a second expiry.
+     - Run ``chains`` (refetch-done against each page state). Run
+       ``retry`` (second expiry during a refetch).
    * - R7
      - A core reset cleared no macro. At power-up random wheel words looked
        occupied and random records armed, so spurious retransmit requests
@@ -115,10 +116,10 @@ The findings are listed below.
      - After a core reset, initialization writes every word of the ten
        macros in 2,048 cycles, with the readies low and the scanner
        stopped. The APB side then sends the configuration again. A core
-       reset is required after scan mode (section 7).
-     - Directed run: core reset in mid-traffic, with no old request seen
-       after it. Directed run: access in the first cycle after
-       initialization. Four-state reset run.
+       reset and an APB reset are required after scan mode (section 7).
+     - Run ``resets`` (core reset in mid-traffic, with no old request seen
+       after it, and four-state reset). Runs ``resets`` and ``registers``
+       (access in the first cycle after initialization).
    * - R8
      - TX events, ACK events, chain results and expiry checks need about
        1.5 engine slots per cycle at 1.0 event per cycle, and two engines
@@ -126,29 +127,29 @@ The findings are listed below.
      - Serious
      - The engine-slot budget is derived, and four engines are planned
        (section 10.1).
-     - Cell count of the first synthesis. Workload run.
+     - Cell count of the first synthesis. Run ``workload``.
    * - R9
      - Two inserts to one wheel word in consecutive cycles, or an insert
        during the scanner's write-back, lost an entry.
      - Minor
      - One sequencer serves the inserts and the scan, so no two of them
        work on one word at once and no bypass is needed (section 4).
-     - Pipeline model. Directed run: inserts to one bucket in consecutive
-       cycles.
+     - Pipeline model. Run ``wheel`` (inserts to one bucket in
+       consecutive cycles).
    * - R10
      - With a retry limit of 15 the count wrapped before it matched, so
        the connection never aborted.
      - Minor
      - An expiry aborts when ``retry`` before the increment equals the
        limit (section 3.3).
-     - Directed runs: retry limits of 0 and 15.
+     - Runs ``chains`` (retry limit 0) and ``retry`` (retry limit 15).
    * - R11
      - A ready was still high on the edge at which reset took effect, so
        an event was accepted into a block in reset.
      - Minor
      - The three input ready flops are cleared asynchronously by the raw
        ``rst_n`` and are not scanned (section 7).
-     - Directed run: reset asserted while valid is high.
+     - Run ``resets`` (reset asserted while valid is high).
    * - R12
      - The hold budget into the macros left out the 8 ps hold
        uncertainty.
@@ -193,14 +194,14 @@ specification already fixes each of them.
      - Serious
      - A TX without ``append`` sends EXTEND, which writes the tail's
        ``end_seq`` (sections 5.1 and 5.3).
-     - Directed run: ACK between two TX events on one page.
+     - Run ``chains`` (ACK between two TX events on one page).
    * - S2
      - ACKs that acknowledged nothing new restarted the timer, so the
        retransmission was put off for as long as the peer kept sending.
      - Serious
      - ``ack_data`` carries ``new_data``, and only an ACK with it set
        restarts the timer (section 3.3).
-     - Directed run: duplicate ACKs past the deadline.
+     - Run ``timers`` (ACK without ``new_data`` before the deadline).
    * - S3
      - An append that arrived while a walk emptied the chain linked behind
        a released page, and the record lost the new head.
@@ -208,18 +209,18 @@ specification already fixes each of them.
      - An APPEND against an empty stopped entry writes only its own link
        and becomes the entry's head and tail. The engine keeps its record
        when an empty result carries another tail (sections 5.2 and 5.4).
-     - Message model. Directed run: append inside the round trip of a walk
-       that empties the chain.
+     - Message model. Run ``chains`` (append inside the round trip of a
+       walk).
    * - S4
      - With the walk table full, a WALK at the head of an in-order queue
        waited for an entry that only the CLOSEs queued behind it could
        free.
      - Serious
-     - Walk credits reserve an entry, two for each engine, and the arbiter
-       grants an ACK or an abort only with a credit (sections 5.2 and
-       6.2).
-     - Message model. Directed run: ACKs to many connections of one bank
-       with long chains.
+     - Walk slots reserve an entry, three for each engine, and the arbiter
+       grants an ACK or an expiry check only while its engine has a free
+       slot (sections 5.2 and 6.2).
+     - Message model. Run ``chains`` (three connections of each bank with
+       three-page chains walked at once).
    * - S5
      - The record could not hold the time of its pending entry, so a
        restart could not tell an earlier deadline from a later one, and
@@ -227,13 +228,96 @@ specification already fixes each of them.
      - Serious
      - The record holds ``entry_time`` in units of 32 ticks. RTO kept in
        units of 16 ticks frees the bits (sections 3.1 to 3.3).
-     - Message model. Directed run: deadline moved earlier and later in
-       turn.
+     - Message model. Runs ``timers`` and ``wheel``.
    * - S6
      - An aborted connection kept its chain, so its pages never returned
        and the connection could not be reused.
      - Serious
      - ABORT sends the abort request and flushes the chain as a WALK with
        ``flush`` (section 5.3).
-     - Directed run: abort of a chain with held and free pages, then reuse
-       of the connection.
+     - Run ``chains`` (abort of a chain, then reuse of the connection).
+
+3. Cases from the review of the specification
+=============================================
+
+The seven cases below were found by a review of the specification
+itself. Each fix is now part of the specification.
+
+.. list-table:: Cases from the review of the specification
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S7
+     - An ACK covers every byte sent, and its walk stops on the covered
+       tail. A TX that continues the tail is served before the engine
+       handles the covered result, which then disarms the timer. The
+       connection is left with unacknowledged data and no timer.
+     - Serious
+     - The bank arbiter holds back TX events of a connection that holds a
+       walk slot, so a covered result reflects every byte sent (sections
+       5.4 and 6.2).
+     - Run ``chains`` (continuing TX extends the tail page). Run
+       ``workload``, with the bench's timer sweep.
+   * - S8
+     - An ACK covers the old end of the tail page, and a TX that extends
+       the same page is served just after it. The walk releases the page,
+       and the EXTEND then finds a released page, so the new data in it is
+       never retransmitted.
+     - Serious
+     - A covered tail stays in the chain until a flush or a later page
+       takes it (section 5.2).
+     - Message model. Run ``chains`` (ACK of a page's old end after an
+       extend).
+   * - S9
+     - A close flushes a chain, and its entry stops empty with its result
+       open. A WALK of the connection merges into the entry, resumes from
+       the released head and releases that page a second time.
+     - Serious
+     - A stopped entry that is empty does not resume on a merge (section
+       5.2).
+     - Message model. Run ``chains`` (close of a three-page chain, abort
+       and reuse), with every release checked once.
+   * - S10
+     - A refetch sets ``refetch`` on the entry's head while the record
+       still holds an older head, so the engine sends a blind EXTEND for
+       the page. The write clears the mark, and the page is released
+       while its refetch is in flight.
+     - Serious
+     - An EXTEND of the entry's head is a read-modify-write (sections 5.2
+       and 5.3).
+     - Message model. Run ``retry`` (extends of a head page with its
+       refetch in flight).
+   * - S11
+     - Once every ACK of a chain walks, two walk credits per engine held
+       the sustained workload at 0.96 events per cycle, below the goal of
+       1.0.
+     - Serious
+     - Three named walk slots per engine (sections 5.2 and 10.1).
+     - Run ``workload`` (``events_per_cycle``).
+   * - S12
+     - The page-chain unit frees an entry on a CLOSE, and the engine
+       sends a WALK to the same slot before it sees ``slot_free``. The
+       slot is then freed and given to another connection while its
+       entry is live again.
+     - Serious
+     - The engine keeps the slot on that ``slot_free`` when it has sent a
+       WALK or ABORT to the slot since its last CLOSE (section 5.2).
+     - Run ``chains`` (two ACKs of one connection inside the chain-result
+       round trip), with the slot ownership assertions of the RTL.
+   * - S13
+     - A re-insert near the scanner finds its buckets up to ``T + 4`` and
+       back to ``scan + 1`` full and waits for a scan. The inserts of the
+       other engines queue behind it until their arbiters stop granting.
+       A check for one of those engines then waits in the scanner's
+       output buffer, so the scanner never scans again, although the
+       wheel has free entries elsewhere.
+     - Serious
+     - The insert searches past ``T + 4`` up to ``scan + 1024`` and waits
+       only when all 4,096 entries are in use (sections 4 and 13.1).
+     - Run ``wheel`` (same-RTO arming burst and re-arm churn). Run
+       ``stress``.

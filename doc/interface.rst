@@ -53,17 +53,21 @@ block specification, section 2.1 (Field layouts).
 * Every ready and every output valid and payload comes straight from a
   flop, so none of them depends on the other side's signals in the same
   cycle.
+* An output holds its valid and payload until the transfer.
 * A sender on an input stream may raise or drop valid and change the
   payload in any cycle. Only the edges with both signals high count.
-* ``tx_ready`` and ``ack_ready`` can fall when the bank queue that the
-  event in the pin register needs is full. They are low while
-  ``CTRL.enable`` is clear, and during core reset and initialization.
+* ``tx_ready`` and ``ack_ready`` can fall when the event in the pin
+  register cannot move to its bank queue, which holds four events.
   ``rfd_ready`` can fall while the page-chain unit cannot take a
-  refetch-done, and it is low during core reset and initialization. The
-  testbench does not check the cycle at which a ready changes.
+  refetch-done. All three readies are low while ``CTRL.enable`` is clear,
+  and during core reset and initialization. The testbench does not check
+  the cycle at which a ready changes.
 
 2. Events
 =========
+
+Every rule below uses the tick ``now`` at the edge that grants the event
+to its engine.
 
 2.1 TX events
 -------------
@@ -81,15 +85,19 @@ rows but the first apply when ``cancel`` is clear.
      - ``armed`` is cleared, and nothing else changes.
    * - ``rto_ticks`` not 0
      - The stored RTO becomes ``rto_ticks`` rounded up to units of 16 ticks
-       and clamped to 64 to 255 units.
+       and clamped to 64 to 255 units, whether or not the timer restarts.
    * - Timer disarmed, or ``restart`` set
      - The timer restarts at ``now + 16 * rto``, and ``retry`` is cleared.
    * - ``append`` set
      - ``page`` joins the chain behind the tail with ending sequence
-       ``end_seq`` (APPEND). The ``tail`` field is compared with the
-       block's tail, and a mismatch is counted in ``ERRORS``.
-   * - ``append`` clear
+       ``end_seq`` (APPEND). On a connection with a chain, a ``tail``
+       field that differs from the block's tail is counted in ``ERRORS``
+       and the append still takes place. Without a chain the field is
+       ignored.
+   * - ``append`` clear, ``page`` is the tail of the chain
      - The tail page's ending sequence becomes ``end_seq`` (EXTEND).
+   * - ``append`` clear, otherwise
+     - Counted in ``ERRORS``, and the chain does not change.
 
 2.2 ACK events
 --------------
@@ -102,19 +110,23 @@ An ACK event acts on the record of ``conn`` as summarized below.
    * - Case
      - Effect
    * - ``rto`` not 0
-     - The stored RTO becomes ``rto``, clamped to 64 to 255 units.
+     - The stored RTO becomes ``rto``, clamped to 64 to 255 units, whether
+       or not the timer restarts.
    * - Timer armed and ``new_data`` set
      - The timer restarts at ``now + 16 * rto``, and ``retry`` is cleared.
        An ACK without ``new_data`` leaves the timer as it is.
    * - Connection has a chain
      - The chain is walked from its head, and each page whose ``end_seq``
        is covered by ``seq`` leaves the chain. The walk stops at the first
-       page that is not covered, or after the tail. A page without a
-       refetch in flight is released at once, and a page with one is
-       released on its refetch-done.
+       page that is not covered, or at the tail. A covered tail stays in
+       the chain, because a later TX may still extend it, and the timer
+       is then disarmed, because every byte sent has been acknowledged. A
+       page without a refetch in flight is released at once, and a page
+       with one is released on its refetch-done.
    * - ``close`` set
-     - The walk is a flush, so every page of the chain leaves it, and the
-       timer is disarmed.
+     - The walk is a flush, so every page of the chain leaves it, the
+       timer is disarmed and ``retry`` is cleared. ``close`` wins over
+       ``new_data``.
 
 2.3 Refetch-done
 ----------------
@@ -134,11 +146,15 @@ A retransmit request is sent for a real expiry of a connection with a
 chain. Its ``page`` is the head of the chain at the time the page-chain
 unit serves the request.
 
-* An expiry below the retry limit sets ``retry`` to the count after the
-  expiry, with ``abort`` clear. No request is sent while the head page
-  still has a refetch in flight from an earlier expiry.
-* An expiry at the retry limit sends a request with ``abort`` set and
+* An expiry below the retry limit sends a request with ``abort`` clear
+  and ``retry`` set to the count after the expiry. No request is sent
+  while the head page still has a refetch in flight from an earlier
+  expiry, or when a flush has just emptied the chain.
+* An expiry with ``retry`` at or above the retry limit sends a request
+  with ``abort`` set, carrying the retry count at the expiry, and
   flushes the chain. The timer is disarmed, and ``retry`` is cleared.
+  When a flush has just emptied the chain, the request carries the head
+  page that the record held at the expiry.
 * A real expiry of a connection without a chain sends nothing.
 
 An expiry check reaches its engine at most 8 ticks after its deadline, as
@@ -151,7 +167,9 @@ latency.
 
 Pages leave on ``rel_page`` in the order below.
 
-* A walk releases covered pages in chain order, from the head.
+* A walk releases covered pages in chain order, from the head. A covered
+  tail stays until a later page has been appended behind it or a flush
+  takes it.
 * A page held for its refetch is released when its refetch-done is
   served.
 * A close or an abort releases the whole chain in the same way.
@@ -168,7 +186,8 @@ The testbench checks the following at the release port.
 3.3 Counters
 ------------
 
-Each counter counts the events listed below.
+Each counter counts the events listed below. The counters are 32 bits
+wide and wrap.
 
 .. list-table:: Counted events
    :header-rows: 1
@@ -176,7 +195,8 @@ Each counter counts the events listed below.
    * - Counter
      - Counted event
    * - ``EVENTS``
-     - a transfer on ``tx_*`` or ``ack_*``
+     - a transfer on ``tx_*`` or ``ack_*``, counted at the pins, so up to
+       two per cycle
    * - ``EXPIRIES``
      - a real expiry, aborts and expiries without a chain included
    * - ``STALE``
@@ -184,8 +204,9 @@ Each counter counts the events listed below.
    * - ``SPILLS``
      - a wheel insert placed outside its first bucket
    * - ``ERRORS``
-     - a tail mismatch on an append, an EXTEND of a released page, or a
-       refetch-done for a page without a refetch in flight
+     - a tail mismatch on an append, a TX without ``append`` that does not
+       continue the tail, an EXTEND of a page that a flush has taken, or
+       a refetch-done for a page without a refetch in flight
    * - ``RELEASES``
      - a page released
 
@@ -211,11 +232,12 @@ The figures that the testbench can measure are listed below.
    * - Transfers on each stream
      - at most one per cycle
    * - Initialization after the core reset releases
-     - 2 cycles of synchronizer, then 2,048 cycles
+     - 2 cycles of synchronizer, then 2,048 cycles or until the
+       configuration has arrived, whichever is later
    * - Configuration write to the core
      - until ``STATUS`` bit 1 clears
    * - Counter read
-     - wait states until the value returns from the core
+     - about five wait states
 
 5. Reset and initialization
 ===========================
@@ -238,21 +260,28 @@ A core reset (``rst_n`` low) acts as follows.
 * Every record, wheel entry, page link, walk and counter of the core is
   lost. No request from before the reset appears after it, so pages that
   were in chains are not released by the block.
-* The APB side keeps running. ``STATUS`` bit 0 (core ready) is low, and
-  counter reads complete with ``pslverr`` until initialization ends.
+* The configuration held in the core returns to the reset values of
+  ``CTRL``, ``TICK`` and ``RETRY_LIMIT``.
+* The APB side keeps running. ``STATUS`` bit 0 (``core_ready``) is low,
+  and counter reads complete with ``pslverr`` until initialization ends.
+  So does a counter read that is waiting when the core reset asserts.
   Configuration registers keep their values, and writes to them complete
   as usual.
-* When initialization ends, the APB side sends every configuration
-  register to the core again.
+* While ``STATUS`` bit 0 reads 0, the APB side sends the configuration
+  again after every transfer. Initialization ends only after a transfer
+  has arrived, so events are accepted only under the programmed
+  configuration.
 
 5.2 APB reset
 -------------
 
 An APB reset (``presetn`` low) returns ``CTRL``, ``TICK``,
 ``RETRY_LIMIT`` and ``SCRATCH`` to their reset values and sends the
-configuration to the core. The core keeps running, and its streams go on
-with the reset configuration once it arrives. The counters sit in the
-core, so they keep their counts.
+configuration to the core. ``pready`` is low while ``presetn`` is
+asserted. A counter read in progress is abandoned, and a value that
+returns after the reset is dropped. The core keeps running, and its
+streams go on with the reset configuration once it arrives. The
+counters sit in the core, so they keep their counts.
 
 5.3 First cycles
 ----------------
@@ -272,19 +301,22 @@ The cycles around each reset are listed below.
        synchronizer stages.
    * - First cycle after initialization
      - ``tx_ready`` and ``ack_ready`` rise if ``CTRL.enable`` is set, and
-       ``rfd_ready`` rises. A valid held high from before is accepted on
-       the first edge at which its ready is high. ``STATUS`` bit 0 reads 1,
-       and every counter reads 0. The scanner starts.
+       so does ``rfd_ready``. A valid held high from before is accepted on
+       the first edge at which its ready is high. The counters start from
+       0, and the scanner starts. ``STATUS`` bit 0 reads 1 once the state
+       has passed its synchronizer.
    * - ``presetn`` asserts
-     - The access in progress is abandoned. The core goes on.
-   * - First ``pclk`` cycle after ``presetn`` releases
-     - The configuration at its reset values is sent to the core.
+     - The access in progress is abandoned, and ``pready`` is low. The
+       core goes on.
+   * - ``presetn`` releases
+     - After the two synchronizer stages, the configuration at its reset
+       values is sent to the core.
 
 5.4 Scan
 --------
 
-A core reset is required after scan mode, because shifting overwrites
-the core's state.
+A core reset and an APB reset are both required after scan mode,
+because shifting overwrites the state of both domains.
 
 6. Registers
 ============
@@ -304,27 +336,36 @@ The outcomes are listed below.
        read of ``STATUS``
      - none
      - ``pslverr`` low
+   * - Write of a read-only register
+     - none
+     - ``pslverr`` low, the write is ignored
    * - Read of a counter (``0x010`` to ``0x024``)
-     - until the value returns from the core
+     - about five, until the value returns from the core
      - ``pslverr`` low
-   * - Read of a counter during core reset or initialization
+   * - Read of a counter during core reset or initialization, or waiting
+       when the core reset asserts
      - not fixed
      - ``pslverr``
    * - Access with ``paddr[1:0]`` not 0, or to an unmapped address
      - not fixed
      - ``pslverr``
 
-A write to ``CTRL``, ``TICK`` or ``RETRY_LIMIT`` is sent to the core by a
-request and acknowledge handshake with held data, and ``STATUS`` bit 1 is
-set while it is in flight. A ``TICK`` value below 16 acts as 16.
+Writes to reserved bits are ignored, and reserved bits read 0.
+``CTRL``, ``TICK`` and ``RETRY_LIMIT`` are sent to the core together as
+one word, by a request and acknowledge handshake with held data.
+``STATUS`` bit 1 is set while a write is unsent or a transfer is in
+flight. A write during a transfer is sent when that transfer completes,
+with the latest values. A new ``TICK`` value takes effect at the next
+tick, and a value below 16 acts as 16.
 
-7. Requests that meet
-=====================
+7. Requests on one resource
+===========================
 
 All events of one connection pass through one bank queue pair, one
 arbiter and one engine, and an engine's page-chain requests pass through
-one in-order queue. The tables below give, for each place where requests
-can meet, the outcome or a statement that the order is free.
+one in-order queue. The tables below give, for each resource that
+several requests can reach together, the outcome or a statement that
+the order is free.
 
 7.1 One connection at the bank arbiter
 --------------------------------------
@@ -343,7 +384,22 @@ wrote, through the write-back bypass.
      - Served in stream order.
    * - A TX and an ACK, both waiting
      - Served in turn, so the order is free. The record ends as after
-       one of the two orders.
+       one of the two orders. A TX behind an ACK that walks waits until
+       the walk's slot is freed.
+   * - A TX while the connection holds a walk slot
+     - Held back until the engine frees the slot. The TX events behind
+       it in the bank queue wait too, while ACKs, expiry checks and chain
+       results of the bank go on.
+   * - A chain result with ``covered`` set, after an ACK that restarted
+       the timer
+     - The timer is disarmed. No TX of the connection was served during
+       the walk, so every byte sent has been acknowledged.
+   * - A TX with ``append`` and a walk of the same connection
+     - The TX is served before the ACK that starts the walk or after the
+       walk's slot is freed, so every chain result carries the record's
+       current tail.
+   * - An ACK or an expiry check while the engine has no free walk slot
+     - Waits for a free slot. A TX event may go ahead of it.
    * - An expiry check and an ACK, both waiting
      - The check is served first in the base revision. In the ECO
        revision the ACK is served first, and the check waits for the next
@@ -355,17 +411,15 @@ wrote, through the write-back bypass.
    * - Two expiry checks of one connection
      - Served in scan order. The second sees the ``gen`` and ``pending``
        left by the first.
-   * - A chain result after a TX with ``append`` of the same connection
-     - An empty result then carries an old tail, so the record is kept,
-       and a further result brings the new head (block specification,
-       section 5.4).
 
 7.2 One connection at the page-chain unit
 -----------------------------------------
 
-Requests of one connection meet at the page-chain unit only through its
-walk-table entry. The outcome for each request and each state of the
-entry is listed below.
+Requests of one connection reach the page-chain unit in the engine's
+order, and they act on each other only through the connection's
+walk-table entry. WALK and ABORT name the entry by the engine's walk
+slot. The outcome for each request and each state of the entry is
+listed below.
 
 .. list-table:: Requests against a walk-table entry
    :header-rows: 1
@@ -376,25 +430,32 @@ entry is listed below.
      - No entry
    * - WALK
      - Merges. ``seq`` becomes the later one, ``flush`` is ORed, and
-       ``tail`` is taken from the request.
-     - Merges, then resumes from the entry's head at once if no result is
-       open, or sets the resume flag.
-     - Allocates one of the engine's two entries and walks.
+       ``tail`` is taken from the request. If the merge lands while a
+       step is in flight and that step stops the walk, the entry resumes
+       unless it is empty, which can send one extra chain result.
+     - Merges. An entry that is not empty then resumes from its head at
+       once if no result is open, or sets the resume flag. An empty
+       entry does not resume.
+     - Allocates the entry of the named slot and walks.
    * - ABORT
      - Waits until the entry stops.
-     - Sends the retransmit request with the entry's head and merges as a
+     - Sends the retransmit request with the entry's head, or with its own
+       page if the entry is empty, and merges as a flush.
+     - Sends the retransmit request with its own page and walks as a
        flush.
-     - Sends the retransmit request with its head and walks as a flush.
    * - APPEND
      - Waits until the entry stops.
      - With an empty entry, writes only its own link, becomes the entry's
-       head and tail, and sets the resume flag or resumes at once.
-       Otherwise links behind ``prev`` and sets the entry's tail.
+       head and tail, clears ``flush``, and sends a chain result with the
+       new head at once or after the CLOSE. Otherwise links behind
+       ``prev`` and sets the entry's tail.
      - Writes its link and, with ``prev_valid``, links behind ``prev``.
    * - EXTEND
      - Waits until the entry stops.
-     - An EXTEND of a page that the walk released is counted in
-       ``ERRORS`` and ignored. Otherwise writes the tail's ``end_seq``.
+     - With an empty entry, the page has been taken by a flush, so the
+       EXTEND is counted in ``ERRORS`` and ignored. An EXTEND of the
+       entry's head reads and writes back the link. Otherwise it writes
+       the tail's ``end_seq``.
      - Writes the tail's ``end_seq``.
    * - REFETCH
      - Waits until the entry stops.
@@ -404,8 +465,14 @@ entry is listed below.
    * - CLOSE
      - Does not occur, because a walking entry has no open result.
      - Clears the open result. The walk then resumes if the resume flag
-       is set, or the entry is freed and its walk credit returns.
+       is set, or the entry is freed and the unit pulses ``slot_free``
+       for its slot one cycle later.
      - Does not occur.
+
+The engine frees its slot on the ``slot_free`` pulse, unless it has sent
+a WALK or ABORT to the slot since its last CLOSE to it. Such a request
+takes the entry again, so the slot stays in use until the next result
+is closed.
 
 7.3 One page
 ------------
@@ -413,7 +480,7 @@ entry is listed below.
 Two accesses to one link never overlap, because a page with a
 read-modify-write in flight is locked until its write. Requests of the
 connection that owns a page reach it in the engine's order, so only a
-refetch-done, which carries no connection, meets them in a free order.
+refetch-done, which carries no connection, reaches it in a free order.
 The outcomes are listed below.
 
 .. list-table:: Requests on one page
@@ -423,6 +490,10 @@ The outcomes are listed below.
      - Outcome
    * - APPEND, EXTEND, REFETCH or ABORT and a walk of the same chain
      - Ordered. The request waits while the walk runs (section 7.2).
+   * - A walk that covers the tail and a TX that extends it
+     - Ordered. The TX waits at the arbiter while the walk holds its
+       slot. The covered tail stays in the chain, so the EXTEND finds it,
+       and the page leaves with a later walk.
    * - Refetch-done and REFETCH
      - Order free. With the refetch-done first, the refetch ends and the
        REFETCH starts a new one and sends a request. With the REFETCH
@@ -434,7 +505,8 @@ The outcomes are listed below.
        releases it. The page is released once in both orders.
    * - Refetch-done and a walk that stops on the page
      - Order free. The walk stops, and the refetch ends.
-   * - Refetch-done and an EXTEND of a tail that is the head
+   * - Refetch-done and an EXTEND of the entry's head, or of a tail that
+       is the head
      - Order free. The EXTEND reads and writes back the link, so both
        changes are kept.
    * - Refetch-done and an APPEND that links behind the page
@@ -449,11 +521,13 @@ The outcomes are listed below.
 7.4 One wheel word
 ------------------
 
-Inserts, their spill probes and the scan run on one sequencer, so they
-never work on one wheel word at once. The order between inserts from
-different engines is free. It decides which insert takes the last free
-entry of a bucket and which one spills, so ``SPILLS`` depends on it. An
-insert never targets a bucket at or before ``scan``.
+Inserts, their searches and the scan run on one sequencer, so they never
+work on one wheel word at once. The sequencer takes inserts from the
+engines in round robin, and a scan goes first. Which insert takes the
+last free entry of a bucket depends on when each reaches the sequencer,
+so ``SPILLS`` depends on it and the order is free. An insert never uses
+a bucket at or before ``scan``. An insert near the scanner searches past
+``T + 4`` and waits only while every entry of the wheel is in use.
 
 7.5 One flow-table word
 -----------------------
@@ -465,9 +539,9 @@ consecutive slots keep both updates.
 7.6 Outputs, counters and configuration
 ---------------------------------------
 
-The remaining meetings are listed below.
+The remaining cases are listed below.
 
-.. list-table:: Other meetings
+.. list-table:: Other requests on one resource
    :header-rows: 1
 
    * - Requests
@@ -483,44 +557,21 @@ The remaining meetings are listed below.
    * - A counter read and an event that the counter counts
      - Order free. The value is taken when the request reaches the core.
    * - A configuration write and events in flight
-     - Order free as to the first event that sees the new value.
+     - Order free as to the first event that sees the new value. A new
+       ``TICK`` value takes effect at the next tick.
+   * - A configuration write during a transfer
+     - Sent when the transfer completes, with the latest values.
    * - A counter read and a core reset
-     - A read that starts during reset or initialization completes with
-       ``pslverr``.
+     - A read that starts during reset or initialization, or waits when
+       the core reset asserts, completes with ``pslverr``.
+   * - A counter read and an APB reset
+     - The access is abandoned, and a value that returns after the reset
+       is dropped.
 
 8. Points left open
 ===================
 
-The block specification does not yet settle the points below, so the
-testbench leaves them unchecked.
+The block specification does not yet settle the point below.
 
-#. Whether an output keeps valid and payload until its transfer.
-#. Whether ``CTRL.enable`` clear also holds ``rfd_ready`` low.
-#. Whether a non-zero RTO is stored by an event that does not restart
-   the timer.
-#. What a TX does beyond counting when its ``tail`` does not match, and
-   what ``tail`` means on a connection without a chain.
-#. The ``retry`` value of a retransmit request with ``abort`` set.
-#. When the walk credit of an expiry check, of an ACK without a chain,
-   and of a WALK or ABORT that merges into an entry returns.
-#. A WALK or ABORT that meets a stopped entry whose chain is empty.
-#. An EXTEND that meets a stopped entry whose head is the tail, while
-   the record still holds an older head.
-#. Whether a re-insert of a check that is not due sets ``pending`` and
-   ``entry_time`` again.
-#. An ACK that covers the tail page while a TX extending that page is
-   still queued.
-#. An APPEND that meets an empty stopped entry with ``flush`` set, such
-   as a reused connection after a close or an abort.
-#. Events accepted between the end of initialization and the arrival of
-   the re-sent configuration.
-#. A counter read that waits while the core reset asserts.
-#. The level of ``pready`` during an APB reset, and the first access
-   after it.
-#. Whether an APB reset is also required after scan mode.
-#. Writes to read-only registers, reserved bits, and counter width and
-   wrap.
-#. When a new ``TICK`` value takes effect, and a configuration write
-   while a transfer is in flight.
-#. An insert that waits near the scanner while the scanner waits on the
-   engine that holds it.
+#. An APB access whose setup phase falls in the two ``pclk`` cycles in
+   which the release of ``presetn`` passes its synchronizer.

@@ -19,8 +19,10 @@ timing-wheel macros and two 2048x39 page-link macros.
 Events enter on the west edge and results leave on the east edge.
 
 1. Ingress registers the TX, ACK and refetch-done streams at the pins. TX
-   and ACK events go to the queue of bank ``conn[1:0]``. Refetch-done goes
-   to the page-chain unit.
+   and ACK events go to the queue of bank ``conn[1:0]``, which holds four
+   events. An event moves from its pin register to the queue only while
+   the queue holds fewer than four. Refetch-done goes to the page-chain
+   unit.
 2. Each bank arbiter grants one request per engine slot from the bank's TX
    queue, ACK queue, expiry check and chain result.
 3. Each flow-table engine runs a read-modify-write of the record and sends
@@ -332,22 +334,41 @@ laid out as below.
 
 The wheel unit holds one sequencer for inserts and the scan, so the
 scanner and an insert never work on one word at once, and no insert
-needs a bypass. The scanner keeps ``scan``, the last tick it has scanned.
-When ``scan`` differs from ``now`` and its output buffer is empty, it
-scans bucket ``(scan + 1) mod 1024``. Entries with ``rounds`` of 0 are
-removed and sent as expiry checks, the others have ``rounds``
-decremented, and the word is written back. Then ``scan`` increments.
+needs a bypass. The sequencer holds one insert, taken from the engines'
+insert queues in round robin. A scan goes before the held insert.
+
+The scanner keeps ``scan``, the last tick it has scanned. Its output
+buffer is four due slots and one check register for each bank. A due
+slot moves to the check register of its bank when that register is
+empty, and the check register is offered to the bank arbiter. When
+``scan`` differs from ``now`` and every due slot and check register is
+empty, the scanner scans bucket ``(scan + 1) mod 1024``. Entries with
+``rounds`` of 0 are removed and placed in the due slots, the others have
+``rounds`` decremented, and the word is written back. Then ``scan``
+increments.
 
 An insert for deadline ``D`` targets tick ``T = D``, or ``scan + 1`` when
-``D`` is not after ``scan``. Its bucket is ``T mod 1024`` and its rounds
-are ``min(3, (T - scan - 1) >> 10)``. If the bucket is full, the insert
-spills forward to ``T + 1`` up to ``T + 4`` (S = 4). If those are full it
-spills backward to ``T - 1``, ``T - 2`` and so on while the target is
-after ``scan``. An entry placed early fires early and is re-inserted by
-its engine. If those are full too, the insert takes the first free entry
-after ``T + 4``, and it waits for the next scan only when all 4,096
-entries are in use. An insert beyond ``T + 4`` lies outside the lateness
-bound, which therefore holds only while the wheel-rate budget holds.
+``D`` is not after ``scan``. An entry placed at tick ``t`` goes to bucket
+``t mod 1024`` with ``rounds`` of ``min(3, (t - scan - 1) >> 10)``. One
+read of the four banks gives four consecutive buckets, and the insert
+searches the groups below in turn. Only buckets after ``scan`` are used.
+
+#. ``T`` to ``T + 3``, upward.
+#. ``T + 4``, then ``T - 1`` to ``T - 3``, downward.
+#. Four buckets at a time downward from ``T - 4`` to ``scan + 1``.
+#. Four buckets at a time upward from ``T + 5`` to ``scan + 1024``.
+
+The insert takes the first free entry in this order. It spills forward
+up to ``T + 4`` (S = 4) before it spills backward. An entry placed early
+fires early and is re-inserted by its engine. The groups cover every
+bucket, so an insert waits only when all 4,096 entries are in use. An
+insert that finds no free entry stays in the sequencer and tries again
+after ``scan`` has changed. An insert beyond ``T + 4`` lies outside the
+lateness bound, which therefore holds only while the wheel-rate budget
+holds.
+
+A simple insert or a scan takes 4 cycles, and each further group of
+buckets adds 3 cycles.
 
 The lateness bound is 8 ticks: 4 ticks of forward spill and up to 4 ticks
 of scanner and arbiter delay, which the wheel-rate budget of section 10
@@ -428,7 +449,10 @@ and a resume flag.
   request's), ``flush`` is ORed, and ``tail`` is taken from the request.
   A STOPPED entry that is not empty resumes from its ``head`` at once if
   no result is open, else it sets the resume flag. A STOPPED entry that is
-  empty does not resume, because its head has been released.
+  empty does not resume, because its head has been released. A merge
+  that lands while a walk step is in flight takes effect after that step.
+  If the step stops the walk and leaves the entry not empty, the entry
+  sets the resume flag, which can send one extra chain result.
 * Otherwise the request allocates the entry of the slot that it names.
 * Each engine keeps its three walk slots, each with a valid bit and a
   connection. A WALK or ABORT of a connection that holds a slot names that
@@ -469,8 +493,9 @@ waits until the entry stops. Against a stopped entry:
   EXTEND of a page that a flush released or holds is an error and is
   ignored.
 * REFETCH uses the entry's head, and issues nothing if the entry is
-  empty. ABORT uses the entry's head, and against an empty entry it
-  issues its retransmit request with ``abort`` set and reads no link.
+  empty. ABORT uses the entry's head. Against an empty entry, whose head
+  has been released, it reports the request's page in its retransmit
+  request with ``abort`` set and reads no link.
 
 5.3 Operations on links
 -----------------------
@@ -582,7 +607,11 @@ After the core reset releases, the initialization sequence writes zero to
 every word of all ten macros, the banks in parallel, in 2,048 cycles.
 Every input ready stays low and the scanner stays stopped until it ends.
 Initialization also waits until the configuration has arrived from the
-APB side, so that no event is accepted under default values.
+APB side, so that no event is accepted under default values. While
+``STATUS.core_ready`` reads 0, the APB side sends the configuration again
+after every transfer, so a transfer always arrives while initialization
+waits for it. The configuration held in the core resets to the reset
+values of ``CTRL``, ``TICK`` and ``RETRY_LIMIT``.
 
 * A core reset alone clears the core and its counters, and the APB side
   keeps running. It learns of the reset through a synchronizer and sends
@@ -630,12 +659,13 @@ register map is given below.
      - ``STATUS``
      - RO
      - 0x0
-     - bit 0 core ready, bit 1 configuration transfer in flight
+     - bit 0 ``core_ready``: initialization has ended, bit 1 a
+       configuration write is unsent or in flight
    * - 0x010
      - ``EVENTS``
      - RO
      - 0
-     - TX and ACK events accepted
+     - TX and ACK events accepted at the pins, up to two per cycle
    * - 0x014
      - ``EXPIRIES``
      - RO
@@ -668,13 +698,19 @@ register map is given below.
      - 32 bits for bus checks
 
 Writes to read-only registers and to reserved bits are ignored, and
-reserved bits read 0. Registers other than the counters answer without
-wait states. The counters are 32 bits wide and wrap. A new ``TICK`` value
-takes effect at the next tick. Configuration crosses to ``clk`` by a
-request and acknowledge handshake with held data, and a write during a
-transfer is sent when that transfer completes, with the latest values. A counter read asks the core for the counter by the same
-handshake, and ``pready`` stays low until it returns. An unmapped or
-misaligned address completes with ``pslverr``.
+reserved bits read 0. The counters are 32 bits wide and wrap. A new
+``TICK`` value takes effect at the next tick.
+
+``CTRL``, ``TICK`` and ``RETRY_LIMIT`` cross to ``clk`` together as one
+word, by a request and acknowledge handshake with held data. A write
+during a transfer is sent when that transfer completes, with the latest
+values. ``STATUS`` bit 1 is set while a write is unsent or a transfer is
+in flight.
+
+Registers other than the counters answer without wait states. A counter
+read asks the core for the counter by the same kind of handshake, and
+``pready`` stays low until the value returns, for about five wait
+states. An unmapped or misaligned address completes with ``pslverr``.
 
 9. Clock gating
 ===============
@@ -683,22 +719,35 @@ Six coarse clock gates sit near the clock root: one for each engine with
 its flow-table macro, one for the page-chain unit and one for the wheel
 unit. The tick counter, ingress, egress, the arbiters and the registers
 are not gated. Each gate's enable flop sits beside its gate. Its input is
-the OR of every request source of its unit, each taken one cycle before
-the request reaches the unit, and of the unit's busy state, which covers
-its pipeline, its pending writes and its output registers.
+the OR of the request sources of its unit and of the unit's busy state,
+which covers its pipeline, its pending writes and its output registers.
+The sources are listed below.
 
-* An engine's sources are its bank queues and the ingress registers that
-  feed them, its expiry check and its chain results.
-* The page-chain unit's sources are the engines' requests and
-  refetch-done.
-* The wheel unit's sources are the engines' inserts and the tick.
+* An engine's sources are the pin registers that hold an event of its
+  bank, its TX and ACK queue heads, the wheel's check register and due
+  slots of its bank, and its chain result. The pin registers are the
+  early source for the queues, and the due slots of the bank are the
+  wheel's early source for the check register.
+* The page-chain unit's sources are the engines' page-chain request
+  queues and the refetch-done pin register.
+* The wheel unit's sources are the engines' insert queues and the tick,
+  taken in the last cycle before ``now`` advances.
+
+An early source opens the gate by the cycle in which its request reaches
+the unit. Where the source is the request itself, an idle unit takes the
+request one cycle later. The refetch-done source is the pin register, so
+an idle page-chain unit takes refetch-done one cycle later, and the same
+holds for the engines' inserts, page-chain requests and chain results.
 
 The wheel unit's busy state also covers a scanner that is behind
-(``scan`` differs from ``now``), checks waiting in its output registers
-and an insert that waits for a free entry. A gated unit presents ready
-only while its gate is open. Every gate is
-forced open during reset and initialization and while ``scan_mode`` is
-set.
+(``scan`` differs from ``now``), checks waiting in its output buffer and
+an insert held in the sequencer. An engine's busy state also covers its
+walk slots in use, so that it sees every ``slot_free`` pulse.
+
+A valid or a pulse from a gated unit counts only while its gate is open,
+and a transfer between two gated units needs both gates open. A gated
+unit presents ready only while its gate is open. Every gate is forced
+open during reset and initialization and while ``scan_mode`` is set.
 
 10. Budgets
 ===========
@@ -729,18 +778,28 @@ Source                 Slots per cycle   Basis
 =====================  ================  ====================================
 TX events              0.50              half of the accepted events
 ACK events             0.50              half of the accepted events
-Chain results          0.50 at most      one for each walk, fewer on merges
+Chain results          0.50 at most      one for each ACK, fewer on merges
 Expiry checks          0.03 to 0.25      4 per tick at most, over 128 to 16
                                          cycles per tick
 Total                  1.53 to 1.75
 Available              2.00
 =====================  ================  ====================================
 
-An accepted event costs 1.5 slots on average, because each ACK brings a
-chain result, so the engines carry at most (2.0 - 0.03) / 1.5, about 1.3 events per cycle,
+An accepted event costs 1.5 slots on average, because each ACK of a
+connection with a chain walks and brings a chain result. The engines
+therefore carry at most (2.0 - 0.03) / 1.5, about 1.3 events per cycle,
 at the reset tick period of 128 cycles. Part of this margin is taken by
 queueing, because a TX or ACK that waits for a full bank queue holds back
-its whole stream. The workload run measures the figure.
+its whole stream. A TX event held back because its connection holds a
+walk slot also holds back the TX events behind it in its bank queue. The
+workload run measures the figure.
+
+Each walk holds one of its engine's three walk slots from the grant of
+its ACK until ``slot_free``. At 1.0 event per cycle each bank takes 0.125
+ACKs per cycle, so three slots allow an average hold of 24 cycles. With
+two slots per engine the workload settled at 0.96 events per cycle, which
+puts the average hold under load near 17 cycles, beyond the 16 that two
+slots allow.
 
 10.2 Page-link accesses
 -----------------------
@@ -759,32 +818,38 @@ EXTEND                                 1 or 2      blind write, or read and
                                                    head
 Each released page                     1           read
 Each page held for its refetch         2           read, write of ``held``
-Walk stop on an uncovered page         1           read
+Walk stop on an uncovered page or a    1           read
+covered tail
 REFETCH                                2           read, write of ``refetch``
 Refetch-done                           2           read, write
 =====================================  ==========  ============================
 
 At 1.0 event per cycle the workload makes the accesses below. In steady
-state a page is released for every page appended. Expiries are rare in
-the workload, because every connection is acknowledged well within its
-RTO. Each one adds 4 accesses (REFETCH and its refetch-done).
+state a page is released for every page appended. Every ACK of a
+connection with a chain walks, and a walk keeps the covered tail in the
+chain. Each connection takes about four ACKs for each page appended, so
+its chain is mostly the tail page alone, and an EXTEND then finds a
+tail that is the head. Expiries are rare in the workload, because every
+connection is acknowledged well within its RTO. Each one adds 4 accesses
+(REFETCH and its refetch-done).
 
 ==============================  ===========  ==================
 Operation                       Per cycle    Accesses per cycle
 ==============================  ===========  ==================
 APPEND to a non-empty chain     0.125        0.375
-EXTEND, tail not the head       0.375        0.375
+EXTEND, tail is the head        0.375        0.75
 Released pages                  0.125        0.125
-Walk stops                      0.5 at most  0.5
-Total                                        about 1.4
+Walk stops                      0.5          0.5
+Total                                        about 1.75
 ==============================  ===========  ==================
 
-This leaves 0.6 accesses per cycle of the 2.0. If every EXTEND met a
-one-page chain, the total would rise to 1.75. At the engine ceiling of
-about 1.3 events per cycle the load is about 1.8, so the link macros do
-not limit the throughput before the engines do. The load splits between
-the two macros by ``page[11]``, and the workload hands out pages from
-both halves. The bench prints the link load.
+This leaves 0.25 accesses per cycle of the 2.0, so the link macros limit
+the throughput before the engines do, at about 2.0 / 1.75 = 1.14 events
+per cycle. Runs of the page-chain unit on the sustained workload reached
+1.000 to 1.014 events per cycle, so the goal of 1.0 is met with little
+margin. The load splits between the two macros by ``page[11]``, and the
+workload hands out pages from both halves. The bench prints the link
+load.
 
 10.3 Wheel rate
 ---------------
@@ -805,15 +870,15 @@ stretch of W ticks can take about 3 x W deadlines, so the workload spreads its R
 over at least 512 buckets. The bench prints inserts, spills and the
 lateness seen.
 
-The insert sequencer serves the inserts and the scan one at a time. Each
-operation reads wheel words, updates one and writes it back. Because
-consecutive buckets lie in different banks, one read of the four banks
-covers four consecutive buckets, so a spill within ``T`` to ``T + 3``
-needs no further read. At the smallest tick period of 16 cycles the scan
-and the 3 inserts of the budget must fit in 16 cycles, so an operation
-may take at most 4 cycles, and spills beyond ``T + 3`` have no margin. At
-the reset period of 128 cycles the same operation time leaves room for
-about 31 inserts per tick.
+The insert sequencer serves the inserts and the scan one at a time.
+Because consecutive buckets lie in different banks, one read of the four
+banks covers a group of four consecutive buckets, so a spill within
+``T`` to ``T + 3`` needs no further read. A simple insert or a scan takes
+4 cycles, and each further group adds 3 (section 4). At the smallest tick
+period of 16 cycles the scan and the 3 inserts of the budget fill the 16
+cycles, so spills beyond ``T + 3`` have no margin. At the reset period of
+128 cycles the same operations leave room for about 31 inserts per tick.
+A search of all 256 groups takes 4 + 255 x 3 = 769 cycles.
 
 10.4 Lateness and the RTO cap
 -----------------------------
@@ -1133,25 +1198,33 @@ The wheel holds 4,096 entries. Every connection has at most one current
 entry, so the count can pass 2,048 only through stale entries, which are
 left each time a restart moves a pending deadline earlier. A wheel full of
 4,096 entries is therefore reached only when deadlines are moved earlier
-again and again. An insert that finds no free bucket waits for the next
-scan, and a waiting insert can stall its engine. The message model checks
-deadlock freedom with fewer entries than this.
+again and again.
 
-An insert searches the buckets from ``scan + 1`` to ``T + 4`` (section 4).
-For a restart or a real expiry, ``T`` lies at least 1,024 ticks after
-``scan``, so the search covers the whole wheel. A re-insert for a deadline
-near the scanner searches fewer buckets. It can wait while the wheel is
-far from full, for example when more connections share one deadline than
-the buckets before that deadline can hold.
+An insert takes the first free entry after ``T + 4`` when the buckets
+near its target are full, and it waits only when all 4,096 entries are in
+use (section 4). A re-insert near the scanner therefore does not wait
+while the wheel has free entries elsewhere.
+
+The risk that remains is an insert held on a nearly full wheel. While the
+sequencer holds it, no other insert is taken, so the insert queues of the
+other engines fill and their arbiters stop granting. If a check of such
+an engine waits in the scanner's output buffer, the scanner does not
+scan. An insert that has found no free entry is tried again only after a
+scan, so the block then deadlocks. A search over a nearly full wheel also
+holds the sequencer for up to 769 cycles (section 10.3), during which no
+bucket is scanned. The message model checks deadlock freedom on a
+scaled-down wheel only, not at the full size.
 
 13.2 Deadline density
 ---------------------
 
 The scanner takes at most 4 due entries per tick. Deadlines that crowd a
 stretch of ticks beyond this spill backward and fire early, and their
-re-inserts crowd the same stretch again as the scanner nears it. The
-lateness bound of 8 ticks then no longer holds for them, for example when
-many connections are armed at once with the same RTO.
+re-inserts crowd the same stretch again as the scanner nears it. Once the
+buckets before the target are full too, entries are placed after
+``T + 4`` and fire late. The lateness bound of 8 ticks then no longer
+holds for them, for example when many connections are armed at once with
+the same RTO.
 
 13.3 Back-pressure and pauses
 -----------------------------
@@ -1159,9 +1232,9 @@ many connections are armed at once with the same RTO.
 The lateness bound assumes that ``rtx_ready`` and ``rel_ready`` keep up.
 When either output is held off, the page-chain unit stops, the engines'
 request queues fill, the arbiters stop granting, and the scanner stops
-once its output buffer is full. The input readies then fall. The scanner
-also stops while ``CTRL.enable`` is clear. The tick counter runs on in
-both cases. A check that reaches its engine 4,096 or more ticks after its
+once a check waits in its output buffer. The input readies then fall.
+The scanner also stops while ``CTRL.enable`` is clear. The tick counter
+runs on in both cases. A check that reaches its engine 4,096 or more ticks after its
 deadline finds the deadline not due and is re-inserted instead of
 expiring.
 
@@ -1199,11 +1272,14 @@ from one half only halves the link budget of section 10.2.
 13.7 Walk table
 ---------------
 
-The walk table has two entries for each engine. A bank therefore has at
-most two walks or aborts open at a time, and its further ACKs wait for a
-walk credit. A walk reads one link for each page it passes, so a close
-or an abort of a long chain holds its entry for as many link reads as
-the chain has pages.
+The walk table has three entries for each engine, one for each of its
+named walk slots (sections 5.2 and 6.2). A bank therefore has at most
+three walks or aborts open at a time, and its further ACKs and expiry
+checks wait for a free slot. While a connection holds a slot, its TX
+events wait at the arbiter, and the TX events behind them in the bank
+queue wait too. A walk reads one link for each page it passes, so a close
+or an abort of a long chain holds its slot for as many link reads as the
+chain has pages.
 
 13.8 Generations and retries
 ----------------------------
