@@ -260,8 +260,9 @@ layout below.
      - ``chain_valid``
      - the chain holds at least one page
    * - 63
-     - reserved
-     - written 0
+     - ``acked``
+     - the chain holds one page, and every byte sent in it has been
+       acknowledged
 
 3.3 Timer rules
 ---------------
@@ -285,8 +286,14 @@ At most one current wheel entry exists for each connection, tracked by
   counted as an error, and the event is still applied. A TX event without
   ``append`` sends EXTEND only if the chain is valid and ``page`` equals
   the tail; otherwise it is counted as an error and sends nothing.
-* An ACK event sends a WALK only if ``chain_valid`` is set, with ``flush``
-  set by ``close``. An ACK with ``close`` disarms the timer and clears
+* ``acked`` is set by a chain result with ``covered`` set, and cleared by
+  every TX event that sends APPEND or EXTEND. A TX event with ``append``
+  while ``acked`` is set replaces the chain: its APPEND carries ``flag``
+  set, ``head`` and ``tail`` both become ``page``, and the page-chain unit
+  retires the old page. Without this rule the record's head would stay on
+  an acknowledged page, and an expiry would retransmit it.
+* An ACK event sends a WALK only if ``chain_valid`` is set and ``acked``
+  is clear, or ``close`` is set, with ``flush`` set by ``close``. An ACK with ``close`` disarms the timer and clears
   ``retry``, and ``close`` wins over ``new_data``.
 * An expiry check of generation ``g``:
 
@@ -418,7 +425,7 @@ The requests are listed below.
      - Fields used
    * - APPEND
      - TX with ``append``
-     - ``conn``, ``page``, ``prev`` (old tail), ``prev_valid``, ``seq`` (end)
+     - ``conn``, ``page``, ``prev`` (old tail), ``prev_valid``, ``seq`` (end), ``flag`` (retire ``prev``)
    * - EXTEND
      - TX without ``append`` on the tail page
      - ``conn``, ``page`` (tail), ``seq`` (end), ``flag`` (tail is head)
@@ -502,7 +509,9 @@ waits until the entry stops. Against a stopped entry:
 
 * APPEND writes the new link (``end_seq``, all flags clear). With
   ``prev_valid`` it then reads ``prev`` and writes it back with ``next``
-  set to the new page.
+  set to the new page. With ``flag`` set it reads ``prev`` instead and
+  retires it: the page is released if its ``refetch`` is clear, and
+  otherwise gets ``held`` set and waits for its refetch-done.
 * EXTEND writes ``end_seq`` of the tail. Only a head page can have
   ``refetch`` set, so a tail that is not the head is written blind with
   ``next`` and the flags clear. A tail that is the head is read and
@@ -621,7 +630,10 @@ values of ``CTRL``, ``TICK`` and ``RETRY_LIMIT``.
 * An APB reset alone returns the configuration registers to their reset
   values and sends them to the core. The core keeps running. ``pready``
   is low while ``presetn`` is asserted, and a counter value that returns
-  after an APB reset is dropped.
+  after an APB reset is dropped. An access that is in progress while the
+  release of ``presetn`` passes its synchronizer is held with ``pready``
+  low and completes after it, so an access may start in the first
+  ``pclk`` cycle after ``presetn`` rises.
 * A transfer at an output on the edge where the core reset takes effect
   completes, because valid was high before the edge.
 * A core reset and an APB reset are both required after scan mode.
@@ -658,7 +670,7 @@ register map is given below.
    * - 0x00C
      - ``STATUS``
      - RO
-     - 0x0
+     - 0x2
      - bit 0 ``core_ready``: initialization has ended, bit 1 a
        configuration write is unsent or in flight
    * - 0x010
@@ -699,7 +711,8 @@ register map is given below.
 
 Writes to read-only registers and to reserved bits are ignored, and
 reserved bits read 0. The counters are 32 bits wide and wrap. A new
-``TICK`` value takes effect at the next tick.
+``TICK`` value takes effect when it reaches the core: a period that has
+already run for the new value or longer ends at once.
 
 ``CTRL``, ``TICK`` and ``RETRY_LIMIT`` cross to ``clk`` together as one
 word, by a request and acknowledge handshake with held data. A write
