@@ -1,0 +1,97 @@
+# ------------------------------------------------------------------
+# tools.mk  Tool commands for synthesis, equivalence and simulation
+# ------------------------------------------------------------------
+# Included by the top Makefile, which sets TOP, BUILD, RTL_FILES,
+# BENCH_FILES, BENCH_TOP, FUNC_SDC, SYNTH_NETLIST, PLACED_NETLIST and
+# content_stamp.
+
+SYNTHESIS     := gatesyn
+EQUIVALENCE   := eqcheck
+SIMULATOR     := poppy
+PNR           := laypnr
+
+SYNTH_THREADS := 8
+EQUIV_THREADS := 4
+SIM_THREADS   := 4
+EQUIV_BUDGET  := 600
+
+TOOL_VERSIONS := $(shell $(SYNTHESIS) --version 2>/dev/null; $(EQUIVALENCE) --version 2>/dev/null)
+
+# ------------------------------------------------------------------
+# Libraries at the slow corner
+# ------------------------------------------------------------------
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SRAM_CELLS    := fakeram_256x128 fakeram_256x64 fakeram7_2048x39
+
+slow_libs = $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(1)VT_SS_nldm_211120.lib.gz \
+            $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(1)VT_SS_nldm_220122.lib.gz \
+            $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(1)VT_SS_nldm_211120.lib.gz \
+            $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(1)VT_SS_nldm_220123.lib \
+            $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)VT_SS_nldm_211120.lib.gz
+
+SLOW_LIBS := $(foreach vt,R L SL,$(call slow_libs,$(vt))) \
+             $(foreach sram,$(SRAM_CELLS),$(ASAP7_LIB_DIR)/$(sram).lib)
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+SYNTH_DIR     := $(patsubst %/,%,$(dir $(SYNTH_NETLIST)))
+SYNTH_INPUTS  := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(SYNTH_INPUTS),$(TOOL_VERSIONS) threads=$(SYNTH_THREADS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@echo "synthesis: $(TOP) at the slow corner, log in $(SYNTH_DIR)/synth.log"
+	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(SYNTH_DIR)/reports
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
+	    $(SYNTHESIS) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -30 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	@grep -h 'FLOW-040\|FLOW-042' $(SYNTH_DIR)/synth.log || true
+	@cat $(SYNTH_DIR)/reports/vt_mix.txt
+
+# ------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ------------------------------------------------------------------
+# Scan outputs are taken off both designs and scan_en is held low, so the
+# comparison is of functional mode.
+EQUIV_DIR    := $(BUILD)/equiv
+EQUIV_INPUTS := $(PLACED_NETLIST) $(RTL_FILES) tools/equiv.py
+
+$(EQUIV_DIR)/inputs.sha256: $(PLACED_NETLIST) FORCE
+	$(call content_stamp,$@,$(EQUIV_INPUTS),$(TOOL_VERSIONS) threads=$(EQUIV_THREADS))
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256 $(SYNTH_NETLIST)
+	@rm -f $@
+	python3 tools/equiv.py --top $(TOP) --netlist $(PLACED_NETLIST) --work $(EQUIV_DIR)/job \
+	    --rtl $(RTL_FILES) --lib $(SLOW_LIBS) --hints $(SYNTH_DIR)/hints \
+	    --clock clk pclk --remove-port scan_out --hold scan_en=0 \
+	    --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET)
+	touch $@
+
+# ------------------------------------------------------------------
+# Simulation of the testbench on the RTL
+# ------------------------------------------------------------------
+SEED ?= 1
+TEST ?= workload
+
+sim:
+	$(SIMULATOR) sim $(BENCH_FILES) $(RTL_FILES) --top $(BENCH_TOP) --seed $(SEED) \
+	    --threads $(SIM_THREADS) +test=$(TEST)
+
+# ------------------------------------------------------------------
+# Placed layout checks
+# ------------------------------------------------------------------
+# Runs scripts/check_placed.tcl in the router's shell on the placed DEF.
+PLACE_CHECK = $(PNR) -exit -no_splash -threads 4
+
+# ------------------------------------------------------------------
+# Installed tools
+# ------------------------------------------------------------------
+tools-present:
+	@for command in $(SYNTHESIS) $(PNR) $(EQUIVALENCE) $(SIMULATOR) openroad signoff; do \
+	    command -v $$command > /dev/null || { echo "tools: $$command is not installed"; exit 1; }; \
+	done
+
+.PHONY: sim tools-present
