@@ -1,0 +1,136 @@
+# ------------------------------------------------------------------
+# Makefile  Build, check and sign-off targets of quirpon_rts
+# ------------------------------------------------------------------
+# Tool commands stand in tools/tools.mk and the layout steps in
+# flow/layout.mk. Stages are remade when the content of their inputs
+# changes, not their dates.
+
+TOP            := quirpon_rts
+BUILD          := build
+SIGNOFF        := signoff
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+FUNC_SDC       := constraints/$(TOP)_func.sdc
+SCAN_SDC       := constraints/$(TOP)_scan.sdc
+PYTHON         := python3
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+# Checks of the sign-off run in CI; coverage joins at RTL freeze.
+SIGNOFF_CI_CHECKS := lock,design,bench,mutants
+
+# ------------------------------------------------------------------
+# Sources, from design.json
+# ------------------------------------------------------------------
+design_field = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
+
+RTL_FILES   := $(call design_field,["files"])
+BENCH_FILES := $(call design_field,["bench"]["files"])
+BENCH_TOP   := $(call design_field,["bench"]["top"].split())
+
+SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+
+# ------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------
+# $(call content_stamp,STAMP,INPUTS,SETTINGS) rewrites STAMP only when the
+# content of INPUTS or the SETTINGS text has changed. A missing input
+# stops the build.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).list
+	@echo '$(3)' >> $(1).list
+	@sha256sum < $(1).list > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
+endef
+
+# ------------------------------------------------------------------
+# Layout and model fragments
+# ------------------------------------------------------------------
+-include flow/layout.mk
+-include model/model.mk
+
+# The placement stage's results, unless the layout fragment names them
+PLACED_DEF     ?= $(BUILD)/layout/4_place.def
+PLACED_NETLIST ?= $(BUILD)/layout/4_place.v
+PLACE_LOGS     ?= $(wildcard $(BUILD)/layout/logs/place.log)
+
+include tools/tools.mk
+
+# Layout starts from the current synthesis
+layout-inputs: $(SYNTH_NETLIST)
+
+# ------------------------------------------------------------------
+# Main targets
+# ------------------------------------------------------------------
+.DEFAULT_GOAL := synth
+
+synth: $(SYNTH_NETLIST)
+
+equiv: $(EQUIV_DIR)/passed
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+early:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+# Constraints, macros and supplies of the placed block, in both modes.
+# The placement logs are searched too where the layout flow keeps them.
+check-place: $(PLACED_DEF)
+	@mkdir -p $(BUILD)/checks
+	@for mode in func scan; do \
+	    log=$(BUILD)/checks/place_$$mode.log; \
+	    CHECK_DEF=$(PLACED_DEF) CHECK_SDC=constraints/$(TOP)_$$mode.sdc CHECK_LOG=$$log \
+	    CHECK_LIBS="$(SLOW_LIBS)" $(PLACE_CHECK) -log $$log scripts/check_placed.tcl > /dev/null 2>&1; \
+	    status=$$?; \
+	    grep -h '^check_placed:' $$log; \
+	    if grep -i 'not found' $$log; then echo "check-place: $$mode constraints name objects that do not exist"; exit 1; fi; \
+	    test $$status -eq 0 || { echo "check-place: $$mode failed, see $$log"; exit 1; }; \
+	done
+	@if [ -n "$(PLACE_LOGS)" ]; then \
+	    if grep -H -i 'not found\|unconstrained endpoint\|unconnected\|\[ERROR' $(PLACE_LOGS); then \
+	        echo "check-place: the placement logs above show faults"; exit 1; \
+	    fi; \
+	else \
+	    echo "check-place: no placement log, so only the placed DEF was checked"; \
+	fi
+
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+CI_STEPS := signoff synth place check-place equiv early check-floorplan
+
+ci-signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS)
+
+ci-synth: synth
+ci-place: place
+ci-check-place: check-place
+ci-equiv: equiv
+ci-early: early
+ci-check-floorplan: check-floorplan
+
+ci:
+	@mkdir -p $(BUILD)/ci
+	@start=$$(date +%s); passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    step_start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory ci-$$step; then \
+	        passed=$$((passed + 1)); result=passed; \
+	    else \
+	        failed=$$((failed + 1)); result=FAILED; failures="$$failures $$step"; \
+	    fi; \
+	    echo "=== $$step $$result in $$(( $$(date +%s) - step_start )) s"; \
+	done; \
+	echo "=== total $$(( $$(date +%s) - start )) s; failed:$${failures:- none}"; \
+	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci/summary.txt; \
+	test $$failed -eq 0
+
+FORCE:
+
+.PHONY: synth equiv bench early check-place check-floorplan ci FORCE \
+        $(addprefix ci-,$(CI_STEPS))
