@@ -294,7 +294,6 @@ module qr_engine
 
   always_comb begin
     next_record           = c_record;
-    next_record.reserved  = 1'b0;
     restart               = 1'b0;
     insert_push           = 1'b0;
     insert_entry.conn     = c_conn;
@@ -320,6 +319,8 @@ module qr_engine
             next_record.rto = c_event_rto;
           restart = !c_record.armed || c_tx.restart;
 
+          // An acknowledged single page is retired and the new page
+          // starts the chain, so an expiry never refetches the old one.
           if (c_tx.append) begin
             pc_push             = 1'b1;
             pc_entry.op         = PC_APPEND;
@@ -327,19 +328,22 @@ module qr_engine
             pc_entry.prev       = c_record.tail;
             pc_entry.prev_valid = c_record.chain_valid;
             pc_entry.seq        = c_tx.end_seq;
+            pc_entry.flag       = c_record.chain_valid && c_record.acked;
             next_record.tail    = c_tx.page;
-            if (c_record.chain_valid) begin
+            next_record.acked   = 1'b0;
+            if (c_record.chain_valid)
               event_error = (c_tx.tail != c_record.tail);
-            end else begin
+            if (!c_record.chain_valid || c_record.acked) begin
               next_record.head        = c_tx.page;
               next_record.chain_valid = 1'b1;
             end
           end else if (c_record.chain_valid && (c_tx.page == c_record.tail)) begin
-            pc_push       = 1'b1;
-            pc_entry.op   = PC_EXTEND;
-            pc_entry.page = c_record.tail;
-            pc_entry.seq  = c_tx.end_seq;
-            pc_entry.flag = (c_record.head == c_record.tail);
+            pc_push           = 1'b1;
+            pc_entry.op       = PC_EXTEND;
+            pc_entry.page     = c_record.tail;
+            pc_entry.seq      = c_tx.end_seq;
+            pc_entry.flag     = (c_record.head == c_record.tail);
+            next_record.acked = 1'b0;
           end else begin
             event_error = 1'b1;
           end
@@ -351,7 +355,8 @@ module qr_engine
         if (!c_keep_rto)
           next_record.rto = c_event_rto;
 
-        if (c_record.chain_valid) begin
+        // An acknowledged chain has nothing to walk unless it is closed
+        if (c_record.chain_valid && (!c_record.acked || c_ack.close)) begin
           pc_push       = 1'b1;
           walk_used     = 1'b1;
           pc_entry.op   = PC_WALK;
@@ -421,8 +426,10 @@ module qr_engine
         pc_entry.op = PC_CLOSE;
         if (!c_chain.empty) begin
           next_record.head = c_chain.head;
-          if (c_chain.covered)
+          if (c_chain.covered) begin
             next_record.armed = 1'b0;
+            next_record.acked = 1'b1;
+          end
         end else if (c_chain.tail == c_record.tail) begin
           next_record.chain_valid = 1'b0;
           next_record.armed       = 1'b0;

@@ -52,6 +52,7 @@ module qr_page_chain
   localparam logic [2:0] KIND_WALK    = 3'd1;
   localparam logic [2:0] KIND_REFETCH = 3'd4;
   localparam logic [2:0] KIND_RFD     = 3'd5;
+  localparam logic [2:0] KIND_RETIRE  = 3'd6;
 
   logic [REQUESTERS-1:0]            request_valid;
   logic [REQUESTERS-1:0][11:0]      request_page;
@@ -145,8 +146,8 @@ module qr_page_chain
 
   logic [ENTRIES-1:0]       entry_release;
   logic [ENTRIES-1:0][11:0] entry_release_page;
-  logic [ENTRIES:0]         release_taken;
-  logic                  walk_busy;
+  logic [ENTRIES+4:0]       release_taken;
+  logic                     walk_busy;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -340,6 +341,62 @@ module qr_page_chain
   end
 
   // ------------------------------------------------------------------
+  // Retired pages
+  // ------------------------------------------------------------------
+  // Each executor has one release slot for the page that its APPEND
+  // retires. The retire read waits while a read of the executor is in
+  // flight or its slot is full, so a release always has room.
+  logic [3:0]       retire_wait;
+  logic [3:0]       retire_release;
+  logic [3:0][11:0] retire_page;
+  logic [3:0]       retire_response;
+  logic [3:0]       retire_free;
+  logic [3:0][11:0] retire_response_page;
+  logic [3:0]       retire_blocked;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      retire_response[e]      = 1'b0;
+      retire_free[e]          = 1'b0;
+      retire_response_page[e] = '0;
+      for (int b = 0; b < 2; b++) begin
+        if (response_valid[b] && (response_kind[b] == KIND_RETIRE)
+            && (response_tag[b] == TAG_W'(EXECUTOR_BASE + e))) begin
+          retire_response[e]      = 1'b1;
+          retire_free[e]          = !response_link[b].refetch;
+          retire_response_page[e] = {1'(b), response_address[b]};
+        end
+      end
+      retire_blocked[e] = (access_kind[e] == KIND_RETIRE) && (retire_wait[e] || retire_release[e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retire_wait    <= '0;
+      retire_release <= '0;
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        if (request_grant[EXECUTOR_BASE+e] && (access_kind[e] == KIND_RETIRE))
+          retire_wait[e] <= 1'b1;
+        else if (retire_response[e])
+          retire_wait[e] <= 1'b0;
+        if (retire_response[e] && retire_free[e])
+          retire_release[e] <= 1'b1;
+        else if (release_taken[ENTRIES+1+e])
+          retire_release[e] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (retire_response[e])
+        retire_page[e] <= retire_response_page[e];
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Requester assembly
   // ------------------------------------------------------------------
   always_comb begin
@@ -353,7 +410,7 @@ module qr_page_chain
       request_aux[i]   = step_aux[i];
     end
     for (int e = 0; e < 4; e++) begin
-      request_valid[EXECUTOR_BASE+e] = access_valid[e];
+      request_valid[EXECUTOR_BASE+e] = access_valid[e] && !retire_blocked[e];
       request_page[EXECUTOR_BASE+e]  = access_page[e];
       request_write[EXECUTOR_BASE+e] = access_write[e];
       request_data[EXECUTOR_BASE+e]  = access_data[e];
@@ -371,14 +428,14 @@ module qr_page_chain
   // ------------------------------------------------------------------
   // Release output
   // ------------------------------------------------------------------
-  logic [ENTRIES:0] release_source;
-  logic [ENTRIES:0] release_above;
-  logic [ENTRIES:0] release_upper;
-  logic [ENTRIES:0] release_pick;
-  logic [11:0]      release_pick_page;
-  logic             release_load;
+  logic [ENTRIES+4:0] release_source;
+  logic [ENTRIES+4:0] release_above;
+  logic [ENTRIES+4:0] release_upper;
+  logic [ENTRIES+4:0] release_pick;
+  logic [11:0]        release_pick_page;
+  logic               release_load;
 
-  assign release_source = {rfd_release, entry_release};
+  assign release_source = {retire_release, rfd_release, entry_release};
   assign release_upper  = release_source & release_above;
   assign release_pick   = (|release_upper) ? (release_upper & (~release_upper + 1'b1))
                                            : (release_source & (~release_source + 1'b1));
@@ -393,6 +450,10 @@ module qr_page_chain
     end
     if (release_pick[ENTRIES])
       release_pick_page = release_pick_page | rfd_release_page;
+    for (int e = 0; e < 4; e++) begin
+      if (release_pick[ENTRIES+1+e])
+        release_pick_page = release_pick_page | retire_page[e];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -472,6 +533,7 @@ module qr_page_chain
   // ------------------------------------------------------------------
   assign busy = |bank_busy || walk_busy || |executor_busy
              || (rfd_step != RFD_IDLE) || rfd_release
+             || |retire_wait || |retire_release
              || release_valid || rtx_valid
              || (error_pending != '0) || count_error;
 

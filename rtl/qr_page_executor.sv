@@ -65,6 +65,7 @@ module qr_page_executor
   localparam logic [2:0] KIND_APPEND  = 3'd2;
   localparam logic [2:0] KIND_EXTEND  = 3'd3;
   localparam logic [2:0] KIND_REFETCH = 3'd4;
+  localparam logic [2:0] KIND_RETIRE  = 3'd6;
 
   typedef enum logic [3:0] {
     STEP_IDLE,
@@ -165,6 +166,7 @@ module qr_page_executor
   logic [11:0]        plan_new_page;
   logic [11:0]        plan_prev;
   logic               plan_prev_valid;
+  logic               plan_retire;
   logic [23:0]        plan_seq;
   logic [3:0]         plan_retry;
   logic               plan_matched;
@@ -301,11 +303,17 @@ module qr_page_executor
       end
 
       // APPEND links behind prev unless the entry is empty. Without an
-      // entry the link of prev is left pending like an EXTEND.
+      // entry the link of prev is left pending like an EXTEND. A retired
+      // prev is read instead and released or held by the link bank.
       STEP_APPEND_NEW: begin
         if (access_grant) begin
           access_load = 1'b1;
-          if (plan_matched && plan_empty) begin
+          if (plan_retire) begin
+            access_valid_next = 1'b1;
+            access_page_next  = plan_prev;
+            access_kind_next  = KIND_RETIRE;
+            step_next         = STEP_IDLE;
+          end else if (plan_matched && plan_empty) begin
             step_next = STEP_APPEND_FINISH;
           end else if (plan_prev_valid) begin
             access_valid_next = 1'b1;
@@ -385,6 +393,7 @@ module qr_page_executor
       plan_new_page   <= request.page;
       plan_prev       <= request.prev;
       plan_prev_valid <= request.prev_valid;
+      plan_retire     <= (request.op == PC_APPEND) && request.flag;
       plan_seq        <= request.seq;
       plan_retry      <= request.retry;
       if (request.op == PC_ABORT) begin
@@ -446,6 +455,13 @@ module qr_page_executor
       slot_in_range : assert (request.slot < 2'(WALK_SLOTS));
       slot_owner    : assert (!named_used || (entry_conn[request.slot] == request.conn));
     end
+  end
+
+  // A retiring APPEND comes from a connection without a walk slot, so no
+  // entry can hold its connection.
+  always_ff @(posedge clk) begin
+    if (!rst && request_valid && (step == STEP_IDLE) && (request.op == PC_APPEND) && request.flag)
+      retire_unwalked : assert (!matched && request.prev_valid);
   end
 
 endmodule

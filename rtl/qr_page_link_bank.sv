@@ -43,6 +43,7 @@ module qr_page_link_bank
   localparam logic [2:0] KIND_EXTEND  = 3'd3;
   localparam logic [2:0] KIND_REFETCH = 3'd4;
   localparam logic [2:0] KIND_RFD     = 3'd5;
+  localparam logic [2:0] KIND_RETIRE  = 3'd6;
 
   // ------------------------------------------------------------------
   // Pipeline registers
@@ -240,6 +241,10 @@ module qr_page_link_bank
       end
       KIND_WALK: begin
         modify_write     = walk_hold;
+        modify_link.held = 1'b1;
+      end
+      KIND_RETIRE: begin
+        modify_write     = response_link.refetch;
         modify_link.held = 1'b1;
       end
       default: ;

@@ -55,7 +55,7 @@ package qr_pkg;
 
   // Timer record, two per flow-table word (conn[2] selects the half)
   typedef struct packed {
-    logic               reserved;
+    logic               acked;
     logic               chain_valid;
     logic [PAGE_W-1:0]  tail;
     logic [PAGE_W-1:0]  head;
