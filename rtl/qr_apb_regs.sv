@@ -54,7 +54,7 @@ module qr_apb_regs (
   logic        counter_wait;
   logic        counter_issued;
 
-  logic        setup;
+  logic        access_start;
   logic        access_end;
   logic [9:0]  index;
   logic        aligned;
@@ -73,13 +73,16 @@ module qr_apb_regs (
   // Address decode
   // ----------------------------------------------------------------
 
-  assign setup      = psel && !penable;
-  assign access_end = psel && penable && pready;
-  assign index      = paddr[11:2];
-  assign aligned    = (paddr[1:0] == 2'b00);
-  assign is_config  = aligned && (index == REG_CTRL || index == REG_TICK || index == REG_RETRY_LIMIT || index == REG_SCRATCH);
-  assign is_counter = aligned && (index >= REG_EVENTS) && (index <= REG_RELEASES);
-  assign is_mapped  = is_config || is_counter || (aligned && index == REG_STATUS);
+  // An access is decoded whenever it is selected and not yet answered, not
+  // only in its setup phase. A setup phase that fell in the reset release
+  // is then taken up in the access phase, so that access still completes.
+  assign access_start = psel && !pready && !counter_wait;
+  assign access_end   = psel && penable && pready;
+  assign index        = paddr[11:2];
+  assign aligned      = (paddr[1:0] == 2'b00);
+  assign is_config    = aligned && (index == REG_CTRL || index == REG_TICK || index == REG_RETRY_LIMIT || index == REG_SCRATCH);
+  assign is_counter   = aligned && (index >= REG_EVENTS) && (index <= REG_RELEASES);
+  assign is_mapped    = is_config || is_counter || (aligned && index == REG_STATUS);
 
   always_comb begin
     read_data = '0;
@@ -99,6 +102,7 @@ module qr_apb_regs (
 
   // Every response leaves from a flop: pready is raised at the end of the
   // setup phase for an access that needs no core data, giving no wait state.
+  // An access first seen in its access phase is answered one cycle later.
   always_ff @(posedge pclk) begin
     if (prst) begin
       prdata        <= '0;
@@ -109,7 +113,7 @@ module qr_apb_regs (
     end else if (access_end) begin
       pready  <= 1'b0;
       pslverr <= 1'b0;
-    end else if (setup) begin
+    end else if (access_start) begin
       if (pwrite) begin
         pready  <= 1'b1;
         pslverr <= !is_mapped;
@@ -157,7 +161,7 @@ module qr_apb_regs (
       tick_period <= TICK_RESET;
       retry_limit <= RETRY_LIMIT_RESET;
       scratch     <= '0;
-    end else if (setup && pwrite && aligned) begin
+    end else if (access_start && pwrite && aligned) begin
       case (index)
         REG_CTRL:        ctrl_enable <= pwdata[0];
         REG_TICK:        tick_period <= pwdata[15:0];
@@ -182,7 +186,7 @@ module qr_apb_regs (
   always_ff @(posedge pclk) begin
     if (prst) begin
       config_dirty <= 1'b1;
-    end else if (setup && pwrite && aligned && (index == REG_CTRL || index == REG_TICK || index == REG_RETRY_LIMIT)) begin
+    end else if (access_start && pwrite && aligned && (index == REG_CTRL || index == REG_TICK || index == REG_RETRY_LIMIT)) begin
       config_dirty <= 1'b1;
     end else if (config_valid && config_ready) begin
       config_dirty <= 1'b0;

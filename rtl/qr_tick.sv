@@ -13,36 +13,32 @@ module qr_tick
 
   localparam logic [15:0] PERIOD_MIN = 16'd16;
 
-  logic [15:0] period_next;
   logic [15:0] period;
   logic [15:0] cycle_count;
+  logic [15:0] count_next;
   logic        last_cycle;
 
-  assign period_next = (tick_period < PERIOD_MIN) ? PERIOD_MIN : tick_period;
-  assign last_cycle  = (cycle_count == period - 16'd1);
+  assign period     = (tick_period < PERIOD_MIN) ? PERIOD_MIN : tick_period;
+  assign count_next = last_cycle ? 16'd0 : cycle_count + 16'd1;
 
-  // A new period is taken at the start of each tick
+  // The period is compared every cycle with the value now in the core, so
+  // a count that already reaches a smaller new value ends the tick at once.
+  // The comparison is made one cycle ahead, and last_cycle doubles as the
+  // early wake-up that opens the wheel gate for the new value of now.
   always_ff @(posedge clk) begin
     if (rst) begin
       cycle_count <= '0;
-      period      <= period_next;
+      last_cycle  <= 1'b0;
       now         <= '0;
-    end else if (last_cycle) begin
-      cycle_count <= '0;
-      period      <= period_next;
-      now         <= now + 1'b1;
     end else begin
-      cycle_count <= cycle_count + 16'd1;
+      cycle_count <= count_next;
+      last_cycle  <= (count_next >= period - 16'd1);
+      if (last_cycle) begin
+        now <= now + 1'b1;
+      end
     end
   end
 
-  // High through the last cycle of each tick, so the wheel gate opens for the new value
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      tick_soon <= 1'b0;
-    end else begin
-      tick_soon <= (cycle_count == period - 16'd2);
-    end
-  end
+  assign tick_soon = last_cycle;
 
 endmodule
