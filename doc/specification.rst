@@ -542,7 +542,7 @@ acknowledged. On a chain result the engine sends CLOSE and then:
   ``covered`` set also clears ``armed``, because every byte sent has been
   acknowledged.
 * with ``empty`` set and the result's tail equal to the record's tail,
-  clears ``chain_valid`` and ``armed``.
+  clears ``chain_valid``, ``armed`` and ``acked``.
 * with ``empty`` set and another tail, changes nothing. This cannot occur
   while TX events wait for the walk slot, and the rule is kept so that the
   page-chain unit's append rules of section 5.2 stay complete.

@@ -433,6 +433,7 @@ module qr_engine
         end else if (c_chain.tail == c_record.tail) begin
           next_record.chain_valid = 1'b0;
           next_record.armed       = 1'b0;
+          next_record.acked       = 1'b0;
         end
       end
 
