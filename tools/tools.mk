@@ -54,8 +54,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # ------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
 # ------------------------------------------------------------------
-# Scan outputs are taken off both designs and scan_en is held low, so the
-# comparison is of functional mode.
+# Scan outputs are taken off both designs, and scan_en and scan_mode are
+# held low, so the comparison is of functional mode.
 EQUIV_DIR    := $(BUILD)/equiv
 EQUIV_INPUTS := $(PLACED_NETLIST) $(RTL_FILES) tools/equiv.py
 
@@ -66,7 +66,7 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256 $(SYNTH_NETLIST)
 	@rm -f $@
 	python3 tools/equiv.py --top $(TOP) --netlist $(PLACED_NETLIST) --work $(EQUIV_DIR)/job \
 	    --rtl $(RTL_FILES) --lib $(SLOW_LIBS) --hints $(SYNTH_DIR)/hints \
-	    --clock clk pclk --remove-port scan_out --hold scan_en=0 \
+	    --clock clk pclk --remove-port scan_out --hold scan_en=0 scan_mode=0 \
 	    --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET)
 	touch $@
 
@@ -79,6 +79,14 @@ TEST ?= workload
 sim:
 	$(SIMULATOR) sim $(BENCH_FILES) $(RTL_FILES) --top $(BENCH_TOP) --seed $(SEED) \
 	    --threads $(SIM_THREADS) +test=$(TEST)
+
+# ------------------------------------------------------------------
+# Project checks
+# ------------------------------------------------------------------
+# Commands that the scripts of the project checks call for simulation
+# and for analysis in the router's shell.
+CHECK_SIMULATE = $(PYTHON) tools/simulate.py
+CHECK_ANALYZE  = $(PYTHON) tools/analyze.py
 
 # ------------------------------------------------------------------
 # Placed layout checks
