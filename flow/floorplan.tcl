@@ -97,13 +97,16 @@ foreach label {P0 P1} name $link_banks {
   puts [format "%-4s %s" $label $name]
 }
 
-# Each column: instances top to bottom, orientation, and whether the
-# column stands against the column or the core edge east of it.
+# Each column: instances top to bottom, orientation, and what stands
+# east of it (the next column, a logic channel or the core edge). The
+# wheel column faces west into the engine channel and stands back to back
+# with link bank 0, so the page-chain channel takes the wheel channel's
+# width.
 set columns [list \
   [list [lrange $flow_tables 0 1] R0 abutted] \
-  [list [lrange $flow_tables 2 3] MY channel] \
-  [list $wheel_banks              MY channel] \
-  [list [lindex $link_banks 0]    MY channel] \
+  [list [lrange $flow_tables 2 3] MY engine] \
+  [list $wheel_banks              R0 abutted] \
+  [list [lindex $link_banks 0]    MY page] \
   [list [lindex $link_banks 1]    R0 edge]]
 
 proc master_size {inst_name} {
@@ -117,6 +120,7 @@ set column_height 0.0
 set blocked_area 0.0
 set group_width  0.0
 set group_height 0.0
+set halo_sides   0
 foreach column $columns {
   lassign $column names orient east
   set width 0.0
@@ -132,6 +136,7 @@ foreach column $columns {
   set group_height [expr {max($group_height, $height)}]
   if {$east ne "abutted"} {
     set halo_count [expr {$east eq "edge" ? 1 : 2}]
+    incr halo_sides $halo_count
     set blocked_area [expr {$blocked_area + \
       ($group_width + $halo_count * $macro_halo_x) * ($group_height + 2 * $macro_halo_y)}]
     set group_width 0.0
@@ -139,8 +144,8 @@ foreach column $columns {
   }
 }
 
-# Four macro groups, seven halo sides across the width
-set min_width [expr {$channel_west_min + 3 * $channel_min + $macro_width + 7 * $macro_halo_x}]
+set channel_sum [tcl::mathop::+ {*}[dict values $channel_widths]]
+set min_width [expr {$channel_sum + $macro_width + $halo_sides * $macro_halo_x}]
 set min_height [expr {$column_height + 2 * $macro_halo_y + 2 * $column_clearance}]
 
 # ------------------------------------------------------------------
@@ -178,14 +183,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Macro placement
 # ------------------------------------------------------------------
 # Spare width widens the logic channels in proportion to their minimum.
+set channel_spans {}
 set core_llx   $core_margin
 set core_lly   $core_margin
 set core_urx   [expr {$core_margin + $core_width}]
 set core_ury   [expr {$core_margin + $core_height}]
 set spare      [expr {$core_width - $min_width}]
-set channel_sum [expr {$channel_west_min + 3 * $channel_min}]
-set west_width [expr {$channel_west_min + $spare * $channel_west_min / $channel_sum}]
-set channel_width [expr {$channel_min + $spare * $channel_min / $channel_sum}]
+proc channel_width {name} {
+  set least [dict get $::channel_widths $name]
+  return [expr {$least + $::spare * $least / $::channel_sum}]
+}
+set west_width [channel_width west]
 
 # Macro origins: x on the site grid, y on the M4 track pitch so that the
 # left-edge pins sit on tracks in N and FN.
@@ -217,8 +225,11 @@ foreach column $columns {
     set y [expr {$y + $h}]
   }
   set column_x [expr {$x + $width}]
-  if {$east eq "channel"} {
-    set column_x [expr {$column_x + 2 * $macro_halo_x + $channel_width}]
+  if {[dict exists $channel_widths $east]} {
+    set left [expr {$column_x + $macro_halo_x}]
+    set column_x [expr {$column_x + 2 * $macro_halo_x + [channel_width $east]}]
+    dict set channel_spans $east [list $left [expr {$column_x - $macro_halo_x}]]
+    puts [format "Channel %-7s %7.3f to %7.3f um" $east $left [expr {$column_x - $macro_halo_x}]]
   }
 }
 
@@ -238,17 +249,13 @@ tapcell \
 # The placer fills macro channels to their ends, and routes leaving a
 # channel then overflow there. The density of its last rows is capped,
 # clear of the end caps, which the legalizer refuses under a blockage.
-set channel_edges {}
-foreach box $macro_boxes {
-  lappend channel_edges [lindex $box 0] [lindex $box 2]
-}
-set channel_edges [lsort -real -unique $channel_edges]
 set column_bottom [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 1}]]
 set column_top    [tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 3}]]
 set tap_width [to_um [[$db findMaster $tap_master] getWidth]]
-foreach {left right} [lrange $channel_edges 3 end-1] {
-  set x1 [expr {$left + $macro_halo_x + 2 * $tap_width}]
-  set x2 [expr {$right - $macro_halo_x - 2 * $tap_width}]
+foreach {name span} $channel_spans {
+  lassign $span left right
+  set x1 [expr {$left + 2 * $tap_width}]
+  set x2 [expr {$right - 2 * $tap_width}]
   foreach {y1 y2} [list $column_bottom [expr {$column_bottom + $mouth_depth}] \
                         [expr {$column_top - $mouth_depth}] $column_top] {
     set mouth [odb::dbBlockage_create $block \
@@ -277,7 +284,10 @@ proc ports_matching {patterns} {
 set strip_box   [lindex $macro_boxes end]
 set strip_lly   [expr {[lindex $strip_box 1] - $macro_halo_y}]
 set strip_ury   [expr {[lindex $strip_box 3] + $macro_halo_y}]
-set clock_x     [expr {$die_width / 2.0}]
+
+# clk enters below the engine channel, where the coarse gates and the
+# root of the tree sit.
+set clock_x     [expr {[tcl::mathop::+ {*}[dict get $channel_spans engine]] / 2.0}]
 
 set_io_pin_constraint -pin_names [ports_matching [dict get $pin_edges west]] -region left:*
 set_io_pin_constraint -pin_names [ports_matching {rtx_*}] \

@@ -9,11 +9,19 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $layout_dir/4_place.def
 
-# Display controls need the window, so the grid is taken out of this
-# session's copy to let the cells show.
-foreach net [[ord::get_db_block] getNets] {
+# Display controls need the window, so the grid and the supply pins are
+# taken out of this session's copy to let the cells show.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
   foreach wire [$net getSWires] {
     odb::dbSWire_destroy $wire
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach pin [$bterm getBPins] {
+      odb::dbBPin_destroy $pin
+    }
   }
 }
 

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# place.tcl  Global placement, scan stitching and legalization
+# place.tcl  Placement, scan stitching, repair and legalization
 # ------------------------------------------------------------------
 source [file join [file dirname [info script]] settings.tcl]
 
@@ -12,9 +12,28 @@ foreach lib [concat $slow_libs $macro_libs] {
 }
 read_db $layout_dir/3_scan_swap.odb
 read_sdc $sdc_file
+
+# Clock wires are estimated on M5, which carries the trunks at about a
+# third of the resistance that the platform's average gives.
 source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Standard cells without taps: count and area in um2
+proc logic_cells {} {
+  set count 0
+  set area  0.0
+  set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getName] ne $::tap_master} {
+      incr count
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+  }
+  return [list $count $area]
+}
 
 # ------------------------------------------------------------------
 # Global placement
@@ -29,11 +48,50 @@ unset_dont_touch [get_nets scan_en]
 # ------------------------------------------------------------------
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+lassign [logic_cells] cells_placed area_placed
+puts [format "Before repair: %d cells, %.1f um2" $cells_placed $area_placed]
+report_design_area
+
+# ------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------
+buffer_ports -buffer_cell $port_buffer
+
+# ------------------------------------------------------------------
+# Design rules
+# ------------------------------------------------------------------
+# The leaf nets of the scan_en tree keep the flops that stitching grouped
+# by location. The levels above span half the core and are left to repair
+# for slew. scan_mode is held by case analysis in both modes, so its net
+# to the clock gates is buffered only when asked for.
+foreach net [$block getNets] {
+  if {[string match scan_en_0_* [$net getName]]} {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
+set_max_fanout $max_fanout [current_design]
+estimate_parasitics -placement
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin \
+  -cap_margin $cap_margin -case_ports
+
+# ------------------------------------------------------------------
+# Setup at the slow corner
+# ------------------------------------------------------------------
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+
 # ------------------------------------------------------------------
 # Legalization
 # ------------------------------------------------------------------
 detailed_placement
 check_placement -verbose
+
+lassign [logic_cells] cells_repaired area_repaired
+puts [format "After repair: %d cells, %.1f um2; %+d cells (%+.1f%%), %+.1f um2 (%+.1f%%)" \
+  $cells_repaired $area_repaired [expr {$cells_repaired - $cells_placed}] \
+  [expr {100.0 * ($cells_repaired - $cells_placed) / $cells_placed}] \
+  [expr {$area_repaired - $area_placed}] [expr {100.0 * ($area_repaired - $area_placed) / $area_placed}]]
+report_design_area
 
 write_db      $layout_dir/4_place.odb
 write_def     $layout_dir/4_place.def
@@ -47,19 +105,19 @@ report_tns
 report_wns
 report_worst_slack -max
 report_worst_slack -min
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-  > $layout_dir/4_place_timing.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $layout_dir/4_place_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $layout_dir/4_place_electrical.rpt
-
-# Second figure without the scan_en paths, which the SDC times against
-# pclk and the crossing bound at once, for this report only.
-set_false_path -from [get_ports scan_en]
-puts "Without scan_en paths:"
-report_tns
-report_wns
 
 # ------------------------------------------------------------------
 # Congestion
 # ------------------------------------------------------------------
 global_route -verbose -allow_congestion -congestion_report_file $layout_dir/4_place_congestion.rpt
+
+# Setup again on the global routes, as a check of the placement estimate
+estimate_parasitics -global_routing
+puts "On global routes:"
+report_tns
+report_wns
+report_worst_slack -max

@@ -94,4 +94,62 @@ foreach {reason names} [list name $kept reset $asynchronous twin $no_twin] {
   }
 }
 
+# ------------------------------------------------------------------
+# Clock gate test pins
+# ------------------------------------------------------------------
+# Synthesis ties the test pin of the gates it infers low. scan_mode must
+# open every gate in shift, as it does the coarse gates of the RTL, so
+# each of those pins moves to the scan_mode net. Tie cells left without
+# a load are removed.
+set scan_mode [[$block findBTerm scan_mode] getNet]
+if {$scan_mode eq "NULL"} {
+  error "port scan_mode drives no net"
+}
+set gates_moved 0
+set gates_kept  0
+set old_nets    {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  set net [$test_pin getNet]
+  if {$net eq $scan_mode} {
+    incr gates_kept
+    continue
+  }
+  if {$net ne "NULL"} {
+    $test_pin disconnect
+    if {[lsearch -exact $old_nets $net] < 0} {
+      lappend old_nets $net
+    }
+  }
+  $test_pin connect $scan_mode
+  incr gates_moved
+}
+
+set ties_removed 0
+foreach net $old_nets {
+  if {[llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads   0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  set driver [lindex $drivers 0]
+  if {$loads == 0 && [llength $drivers] == 1 && [string match TIE* [[$driver getMaster] getName]]} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr ties_removed
+  }
+}
+puts "Clock gates: $gates_moved test pins moved to scan_mode, $gates_kept already on it,\
+  $ties_removed tie cells removed"
+
 write_db $layout_dir/3_scan_swap.odb

@@ -78,12 +78,20 @@ set scan_tree_share    0.01
 set macro_halo_x       2.16
 set macro_halo_y       1.08
 
-# Least widths of the logic channels between halos. The outline follows
-# the utilization target, so channels take the width left over; at the
-# netlist's cell area they come out narrower than the 12 um first planned.
+# Least widths of the logic channels between halos, west to east. The
+# outline follows the utilization target, and the width left over is
+# shared in proportion to these. They follow the cell area that each
+# channel holds once placed: ingress with engines 0 and 1 about 2,100 um2,
+# engines 2 and 3 with the wheel unit 1,600, and the page-chain unit,
+# the largest, 2,700. With equal 12 um channels the page-chain logic
+# spilled over the wheel channel and both core edges, and its paths to
+# the link banks were the longest in the block.
 # Rows of any length end in tap cells, which serve as end caps.
-set channel_west_min   24.0
-set channel_min        6.48
+set channel_widths {
+  west   15.0
+  engine 11.5
+  page   19.5
+}
 set macro_grid_x       0.054
 set macro_grid_y       0.048
 
@@ -152,3 +160,18 @@ set scan_fanout        24
 # ------------------------------------------------------------------
 set place_density      0.60
 set place_seed         1
+
+# Estimates: the platform's fitted value for signals, M5 for clocks
+set clock_wire_layer   M5
+
+# ------------------------------------------------------------------
+# Repair after stitching
+# ------------------------------------------------------------------
+# Port buffers are kept by later repairs, so they are sized once here.
+set port_buffer        BUFx4_ASAP7_75t_R
+set max_fanout         32
+set max_wire_length    100
+set slew_margin        10
+set cap_margin         10
+set setup_margin       0
+set repair_tns_percent 100

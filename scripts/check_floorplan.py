@@ -18,6 +18,11 @@ SETTING_NAMES = [
 ALLOWED_ORIENTS = {"N", "FN", "S", "FS"}
 CLOCK_OF_CHAIN = "clk"
 CLOCK_OF_LAST_CHAIN = "pclk"
+CLOCK_GATE_MASTER = "ICG*"
+CLOCK_GATE_TEST_PIN = "SE"
+SCAN_MODE_PORT = "scan_mode"
+REPEATER_MASTER = re.compile(r"^(BUF|HB|INV|CKINV)")
+INVERTER_PREFIXES = {"INV", "CKINV"}
 
 
 class CheckError(Exception):
@@ -300,6 +305,8 @@ def build_connectivity(design, masters):
                 direction = design["pins"].get(pin, {}).get("direction")
                 if direction == "INPUT":
                     drivers[net] = ("PIN", pin)
+                else:
+                    loads.setdefault(net, []).append(("PIN", pin))
                 continue
             pins_of.setdefault(owner, {})[pin] = net
             master = masters[design["components"][owner]["master"]]
@@ -308,6 +315,57 @@ def build_connectivity(design, masters):
             else:
                 loads.setdefault(net, []).append((owner, pin))
     return loads, drivers, pins_of
+
+
+def repeater_parity(owner, design, masters):
+    if owner == "PIN":
+        return None
+    name = design["components"][owner]["master"]
+    directions = masters[name]["pins"]
+    inputs = [pin for pin, direction in directions.items() if direction == "INPUT"]
+    outputs = [pin for pin, direction in directions.items() if direction == "OUTPUT"]
+    match = REPEATER_MASTER.match(name)
+    if match is None or len(inputs) != 1 or len(outputs) != 1:
+        return None
+    return 1 if match.group(1) in INVERTER_PREFIXES else 0
+
+
+def repeater_pin(owner, design, masters, pins_of, direction):
+    directions = masters[design["components"][owner]["master"]]["pins"]
+    pin = next(pin for pin, kind in directions.items() if kind == direction)
+    return pins_of[owner].get(pin)
+
+
+# Repair and port buffering put buffers and inverter pairs into nets, so
+# loads and drivers are followed through them with their parity.
+def reached_loads(net, loads, design, masters, pins_of):
+    reached = []
+    pending = [(net, 0)]
+    seen = set()
+    while pending:
+        current, parity = pending.pop()
+        if current is None or (current, parity) in seen:
+            continue
+        seen.add((current, parity))
+        for owner, pin in loads.get(current, []):
+            inverts = repeater_parity(owner, design, masters)
+            if inverts is None:
+                reached.append((owner, pin, parity))
+            else:
+                pending.append((repeater_pin(owner, design, masters, pins_of, "OUTPUT"), parity ^ inverts))
+    return reached
+
+
+def source_of(net, drivers, pins_of, design, masters):
+    parity = 0
+    for _ in range(64):
+        driver = drivers.get(net)
+        inverts = None if driver is None else repeater_parity(driver[0], design, masters)
+        if inverts is None:
+            return driver, parity
+        parity ^= inverts
+        net = repeater_pin(driver[0], design, masters, pins_of, "INPUT")
+    return None, parity
 
 
 def clock_root(net, drivers, pins_of, design, masters):
@@ -349,24 +407,27 @@ def check_chains(report, design, masters, settings):
         expected = CLOCK_OF_LAST_CHAIN if chain == last_chain else CLOCK_OF_CHAIN
         net = source
         flops = []
-        while design["pins"][sink]["net"] != net:
-            following = [owner for owner, pin in loads.get(net, []) if pin == "SI"]
+        broken = False
+        while ("PIN", sink, 0) not in (reached := reached_loads(net, loads, design, masters, pins_of)):
+            following = [owner for owner, pin, parity in reached if pin == "SI" and parity == 0]
             if len(following) != 1 or following[0] in flops:
                 faults.append(f"chain {chain} breaks after {len(flops)} flops")
+                broken = True
                 break
             flops.append(following[0])
             net = pins_of[following[0]].get("QN")
-        else:
-            roots = {clock_root(pins_of[flop]["CLK"], drivers, pins_of, design, masters) for flop in flops}
-            if roots != {expected}:
-                faults.append(f"chain {chain} is clocked by {sorted(map(str, roots))}, not {expected}")
-            last = flops[-1] if flops else None
-            data = drivers.get(pins_of[last].get("D")) if last else None
-            if data and data[0] != "PIN" and is_flop(pins_of[data[0]]):
-                root = clock_root(pins_of[data[0]]["CLK"], drivers, pins_of, design, masters)
-                if root != expected:
-                    faults.append(f"chain {chain} ends on {last}, the first stage of a synchronizer")
-            lengths[chain] = len(flops)
+        if broken:
+            continue
+        roots = {clock_root(pins_of[flop]["CLK"], drivers, pins_of, design, masters) for flop in flops}
+        if roots != {expected}:
+            faults.append(f"chain {chain} is clocked by {sorted(map(str, roots))}, not {expected}")
+        last = flops[-1] if flops else None
+        data = source_of(pins_of[last].get("D"), drivers, pins_of, design, masters)[0] if last else None
+        if data and data[0] != "PIN" and is_flop(pins_of[data[0]]):
+            root = clock_root(pins_of[data[0]]["CLK"], drivers, pins_of, design, masters)
+            if root != expected:
+                faults.append(f"chain {chain} ends on {last}, the first stage of a synchronizer")
+        lengths[chain] = len(flops)
     core = [lengths[chain] for chain in range(core_chains) if chain in lengths]
     balance = (max(core) - min(core)) / max(core) if core and max(core) else 1.0
     if len(core) == core_chains and balance > float(settings["scan_balance"]):
@@ -374,6 +435,23 @@ def check_chains(report, design, masters, settings):
     detail = f"{len(lengths)} chains of {', '.join(str(lengths[chain]) for chain in sorted(lengths))} flops"
     report.item(not faults and len(lengths) == last_chain + 1, "scan chains",
                 detail + (f"; {faults[0]}" if faults else ""))
+
+
+def check_clock_gates(report, design, masters):
+    _, drivers, pins_of = build_connectivity(design, masters)
+    gates = [name for name, entry in design["components"].items()
+             if fnmatch.fnmatchcase(entry["master"], CLOCK_GATE_MASTER)]
+    wrong = []
+    for gate in sorted(gates):
+        net = pins_of.get(gate, {}).get(CLOCK_GATE_TEST_PIN)
+        if net is None:
+            wrong.append(f"{gate} has no {CLOCK_GATE_TEST_PIN}")
+            continue
+        if source_of(net, drivers, pins_of, design, masters) != (("PIN", SCAN_MODE_PORT), 0):
+            wrong.append(f"{gate} {CLOCK_GATE_TEST_PIN} on {net}")
+    report.item(bool(gates) and not wrong, "clock gates",
+                f"{len(gates)} gates, {len(wrong)} with {CLOCK_GATE_TEST_PIN} not driven by {SCAN_MODE_PORT}"
+                + (f", first {wrong[0]}" if wrong else ""))
 
 
 def check_layers(report, design, settings, limits_path):
@@ -413,6 +491,7 @@ def main():
         check_pins(report, design, settings)
         check_orientations(report, design, masters)
         check_chains(report, design, masters, settings)
+        check_clock_gates(report, design, masters)
         check_layers(report, design, settings, arguments.limits)
     except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
         print(f"FAIL  input          {type(error).__name__}: {error}")

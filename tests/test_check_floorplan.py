@@ -27,6 +27,49 @@ MACRO INV
     DIRECTION OUTPUT ;
   END Y
 END INV
+MACRO BUFx2
+  CLASS CORE ;
+  SIZE 0.5 BY 1.0 ;
+  PIN A
+    DIRECTION INPUT ;
+  END A
+  PIN Y
+    DIRECTION OUTPUT ;
+  END Y
+END BUFx2
+MACRO INVx2
+  CLASS CORE ;
+  SIZE 0.5 BY 1.0 ;
+  PIN A
+    DIRECTION INPUT ;
+  END A
+  PIN Y
+    DIRECTION OUTPUT ;
+  END Y
+END INVx2
+MACRO ICGx1
+  CLASS CORE ;
+  SIZE 1.0 BY 1.0 ;
+  PIN CLK
+    DIRECTION INPUT ;
+  END CLK
+  PIN ENA
+    DIRECTION INPUT ;
+  END ENA
+  PIN SE
+    DIRECTION INPUT ;
+  END SE
+  PIN GCLK
+    DIRECTION OUTPUT ;
+  END GCLK
+END ICGx1
+MACRO TIELOx1
+  CLASS CORE ;
+  SIZE 0.5 BY 1.0 ;
+  PIN L
+    DIRECTION OUTPUT ;
+  END L
+END TIELOx1
 MACRO TAP
   CLASS CORE WELLTAP ;
   SIZE 0.2 BY 1.0 ;
@@ -65,14 +108,19 @@ def flop_pins():
 
 
 def design_def(macro_orient="N", flop_clocks=("clk", "clk", "clk", "clk", "pclk", "pclk"),
-               tx_location=(0, 60000), cell_location=(10000, 10000)):
+               tx_location=(0, 60000), cell_location=(10000, 10000), gate_test="scan_mode",
+               chain_repeater="BUFx2"):
     components = [f"- ram RAM + FIXED ( 40000 40000 ) {macro_orient} ;",
                   f"- inv0 INV + PLACED ( {cell_location[0]} {cell_location[1]} ) N ;",
-                  "- tap0 TAP + PLACED ( 2000 2000 ) N ;"]
+                  "- tap0 TAP + PLACED ( 2000 2000 ) N ;",
+                  "- gate0 ICGx1 + PLACED ( 30000 10000 ) N ;",
+                  "- gate_buffer BUFx2 + PLACED ( 30000 12000 ) N ;",
+                  "- tie0 TIELOx1 + PLACED ( 32000 12000 ) N ;",
+                  f"- chain_repeater {chain_repeater} + PLACED ( 26000 12000 ) N ;"]
     for index in range(6):
         components.append(f"- f{index} SDFF + PLACED ( {5000 + 3000 * index} 20000 ) N ;")
 
-    pin_nets = {"clk": "clk", "pclk": "pclk"}
+    pin_nets = {"clk": "clk", "pclk": "pclk", "scan_mode": "scan_mode"}
     for chain in range(3):
         pin_nets[f"scan_in[{chain}]"] = f"scan_in_{chain}"
         pin_nets[f"scan_out[{chain}]"] = f"q{2 * chain + 1}"
@@ -86,15 +134,26 @@ def design_def(macro_orient="N", flop_clocks=("clk", "clk", "clk", "clk", "pclk"
     pins.append("- rtx_valid + NET q1 + DIRECTION OUTPUT + USE SIGNAL "
                 "+ LAYER M4 ( 0 -12 ) ( 50 12 ) + PLACED ( 100000 60000 ) W ;")
 
+    buffered_test = " ( gate0 SE )" if gate_test == "scan_mode" else ""
+    tied_test = "" if gate_test == "scan_mode" else " ( gate0 SE )"
     nets = ["- tx0 ( PIN tx_data[0] ) ( inv0 A ) ;",
-            "- d ( inv0 Y ) " + " ".join(f"( f{index} D )" for index in range(6)) + " ;"]
+            "- d ( inv0 Y ) ( gate0 ENA ) " + " ".join(f"( f{index} D )" for index in range(6)) + " ;",
+            "- scan_mode ( PIN scan_mode ) ( gate_buffer A ) ;",
+            f"- scan_mode_buffered ( gate_buffer Y ){buffered_test} ;",
+            f"- tie_low ( tie0 L ){tied_test} ;",
+            "- gated ( gate0 GCLK ) ;"]
     for clock in ("clk", "pclk"):
         loads = " ".join(f"( f{index} CLK )" for index, name in enumerate(flop_clocks) if name == clock)
-        nets.append(f"- {clock} ( PIN {clock} ) {loads} ;")
+        gate = " ( gate0 CLK )" if clock == "clk" else ""
+        nets.append(f"- {clock} ( PIN {clock} ) {loads}{gate} ;")
     for chain in range(3):
         first, second = 2 * chain, 2 * chain + 1
         extra = " ( PIN rtx_valid )" if chain == 0 else ""
-        nets.append(f"- scan_in_{chain} ( PIN scan_in[{chain}] ) ( f{first} SI ) ;")
+        if chain == 1:
+            nets.append(f"- scan_in_{chain} ( PIN scan_in[{chain}] ) ( chain_repeater A ) ;")
+            nets.append(f"- scan_in_{chain}_repeated ( chain_repeater Y ) ( f{first} SI ) ;")
+        else:
+            nets.append(f"- scan_in_{chain} ( PIN scan_in[{chain}] ) ( f{first} SI ) ;")
         nets.append(f"- q{first} ( f{first} QN ) ( f{second} SI ) ;")
         nets.append(f"- q{second} ( f{second} QN ) ( PIN scan_out[{chain}] ){extra} ;")
 
@@ -170,3 +229,15 @@ def test_unreadable_def_fails(tmp_path):
     result = run_check(tmp_path, design_def().split("PINS")[0])
     assert result.returncode == 2
     assert failed_items(result) == ["input"]
+
+
+def test_clock_gate_test_pin_tied_low_fails(tmp_path):
+    result = run_check(tmp_path, design_def(gate_test="tie"))
+    assert result.returncode == 1
+    assert failed_items(result) == ["clock"]
+
+
+def test_inverter_in_chain_fails(tmp_path):
+    result = run_check(tmp_path, design_def(chain_repeater="INVx2"))
+    assert result.returncode == 1
+    assert failed_items(result) == ["scan"]

@@ -1,0 +1,262 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# check_idle_power.py  Idle power as a share of full load
+# ------------------------------------------------------------------
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import cell_models  # noqa: E402
+import netlist as netlist_reader  # noqa: E402
+
+ROOT = Path(__file__).resolve().parents[1]
+DEFAULT_SIMULATE = [sys.executable, str(ROOT / "tools" / "simulate.py")]
+DEFAULT_ANALYZE = [sys.executable, str(ROOT / "tools" / "analyze.py")]
+POWER_SCRIPT = ROOT / "scripts" / "activity_power.tcl"
+
+IDLE_LIMIT_PCT = 15.0
+RUNS = {"idle": ("idle_start_ns", "idle_end_ns"),
+        "workload": ("workload_start_ns", "workload_end_ns")}
+CELL_GROUPS = ("Sequential", "Combinational", "Clock")
+
+
+class CheckError(Exception):
+    pass
+
+
+# ------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------
+def simulate(args, sources, test, log_path, saif=None, window=None):
+    command = [*args.simulate, "--top", args.bench_top, "--gate", "--threads", str(args.threads)]
+    if saif:
+        command += ["--saif", str(saif), "--saif-from-ps", str(window[0]), "--stop-ps", str(window[1])]
+    command += [*sources, f"+test={test}"]
+    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    log_path.write_text(result.stdout)
+    if result.returncode != 0:
+        tail = "\n".join(result.stdout.splitlines()[-12:])
+        raise CheckError(f"the {test} run on the netlist failed (exit {result.returncode}), "
+                         f"see {log_path}\n{tail}")
+    return result.stdout
+
+
+def window_of(output, test, cycles, period_ns):
+    figures = dict(re.findall(r"^FIGURE (\w+) ([\d.]+)$", output, re.M))
+    start_name, end_name = RUNS[test]
+    if start_name not in figures or end_name not in figures:
+        raise CheckError(f"the {test} run printed no {start_name} and {end_name}")
+    start = float(figures[start_name])
+    end = float(figures[end_name])
+    if cycles:
+        end = min(end, start + cycles * period_ns)
+    return int(round(start * 1000)), int(round(end * 1000))
+
+
+# ------------------------------------------------------------------
+# Activity
+# ------------------------------------------------------------------
+# The simulator records nets only, and the analysis takes activity on cell
+# pins, so each pin is given the activity of its net.
+def read_net_activity(path, scope):
+    activity = {}
+    stack = []
+    duration = None
+    entry = re.compile(r"^\((\S+)\s+\(T0 (\d+)\)\s+\(T1 (\d+)\)\s+\(TX (\d+)\)\s+\(TC (\d+)\)")
+    with open(path) as stream:
+        for line in stream:
+            line = line.strip()
+            if line.startswith("(DURATION"):
+                duration = int(re.findall(r"\d+", line)[0])
+            elif line.startswith("(INSTANCE"):
+                stack.append(line.split(None, 1)[1].replace("\\", ""))
+            elif line.startswith("(NET") or line.startswith("(PORT"):
+                stack.append(None)
+            elif line == ")":
+                if stack:
+                    stack.pop()
+            elif line.startswith("(") and [s for s in stack if s] == scope:
+                match = entry.match(line)
+                if match:
+                    name = match.group(1).replace("\\", "")
+                    activity[name] = tuple(int(value) for value in match.groups()[1:])
+    if duration is None or not activity:
+        raise CheckError(f"{path} holds no activity under {'/'.join(scope)}")
+    return duration, activity
+
+
+def saif_name(name):
+    return re.sub(r"([^A-Za-z0-9_])", r"\\\1", name)
+
+
+def write_pin_activity(design, duration, activity, path, scope):
+    annotated = 0
+    lines = ['(SAIFILE', '(SAIFVERSION "2.0")', '(DIRECTION "backward")', "(DESIGN )",
+             "(DIVIDER / )", "(TIMESCALE 1 ps)", f"(DURATION {duration})"]
+    for name in scope:
+        lines.append(f"(INSTANCE {saif_name(name)}")
+
+    def record(pin, values):
+        t0, t1, tx, tc = values
+        return f"({saif_name(pin)} (T0 {t0}) (T1 {t1}) (TX {tx}) (TC {tc}))"
+
+    lines.append("(NET")
+    for port in design.inputs + design.outputs:
+        if port in activity:
+            lines.append(record(port, activity[port]))
+    lines.append(")")
+    for instance in design.instances.values():
+        pins = [(pin, activity[net]) for pin, net in instance.pins.items() if net in activity]
+        if not pins:
+            continue
+        lines.append(f"(INSTANCE {saif_name(instance.name)}")
+        lines.append("(PORT")
+        lines += [record(pin, values) for pin, values in pins]
+        lines.append(")")
+        lines.append(")")
+        annotated += len(pins)
+    lines += [")"] * len(scope)
+    lines.append(")")
+    path.write_text("\n".join(lines) + "\n")
+    return annotated
+
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+def analyze(args, saif_files, log_path):
+    # Both runs are analysed side by side, sharing the thread count.
+    threads = max(1, args.threads // len(saif_files))
+    jobs = {}
+    for test, saif in saif_files.items():
+        environment = dict(os.environ, POWER_DESIGN=str(Path(args.design).resolve()),
+                           POWER_SAIF=str(saif), POWER_SCOPE="/".join([args.bench_top, args.instance]),
+                           POWER_SPEF=str(Path(args.spef).resolve()) if args.spef else "",
+                           POWER_SDC=str(Path(args.sdc).resolve()) if args.sdc else "")
+        command = [*args.analyze, "--threads", str(threads), str(POWER_SCRIPT)]
+        log = log_path.with_name(f"{log_path.stem}_{test}.log")
+        stream = open(log, "w")
+        jobs[test] = (subprocess.Popen(command, stdout=stream, stderr=subprocess.STDOUT, text=True,
+                                       env=environment, cwd=ROOT), log, stream)
+
+    results = {}
+    for test, (job, log, stream) in jobs.items():
+        returncode = job.wait()
+        stream.close()
+        output = log.read_text()
+        groups = {}
+        for name, internal, switching, leakage, total in re.findall(
+                r"^(\w+)\s+([-\d.e+]+)\s+([-\d.e+]+)\s+([-\d.e+]+)\s+([-\d.e+]+)\s", output, re.M):
+            groups[name] = [float(value) for value in (internal, switching, leakage, total)]
+        annotated = re.findall(r"Annotated (\d+) pin activities", output)
+        parasitics = re.findall(r"^POWER_PARASITICS (.*)$", output, re.M)
+        if returncode != 0 or "Total" not in groups or not annotated:
+            tail = "\n".join(output.splitlines()[-12:])
+            raise CheckError(f"the power analysis of {test} failed (exit {returncode}), "
+                             f"see {log}\n{tail}")
+        results[test] = {"groups": groups, "annotated": int(annotated[-1]),
+                         "parasitics": parasitics[-1] if parasitics else "unknown"}
+    return results
+
+
+def cell_power(groups):
+    return [sum(groups[name][column] for name in CELL_GROUPS if name in groups) for column in range(4)]
+
+
+# ------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------
+def run(args):
+    started = time.time()
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+    for path in [args.netlist, args.design, *args.bench] + ([args.spef] if args.spef else []):
+        if not Path(path).is_file():
+            raise CheckError(f"{path} not found")
+    text = Path(args.netlist).read_text()
+    design = netlist_reader.parse(text, args.top)
+    models, missing = cell_models.write_models(work / "models", cell_models.netlist_masters(text))
+    if missing:
+        raise CheckError(f"no cell model for {', '.join(sorted(missing)[:8])}")
+    sources = [*args.bench, str(models), args.netlist]
+    scope = [args.bench_top, args.instance]
+
+    saif_files = {}
+    windows = {}
+    timings = {}
+    for test in RUNS:
+        begun = time.time()
+        output = simulate(args, sources, test, work / f"{test}_markers.log")
+        windows[test] = window_of(output, test, args.window_cycles, args.period_ns)
+        raw = work / f"{test}_nets.saif"
+        simulate(args, sources, test, work / f"{test}_activity.log", raw, windows[test])
+        duration, activity = read_net_activity(raw, scope)
+        saif_files[test] = work / f"{test}_pins.saif"
+        pins = write_pin_activity(design, duration, activity, saif_files[test], scope)
+        unknown = sum(1 for values in activity.values() if values[2] > 0.5 * duration)
+        timings[test] = time.time() - begun
+        print(f"  {test:8}  window {windows[test][0] / 1000:.1f} to {windows[test][1] / 1000:.1f} ns "
+              f"({(windows[test][1] - windows[test][0]) / 1000 / args.period_ns:.0f} cycles), "
+              f"{len(activity)} nets, {unknown} unknown over half the window, {pins} pins, "
+              f"simulated in {timings[test]:.0f} s")
+
+    begun = time.time()
+    results = analyze(args, saif_files, work / "power")
+    estimate = args.spef is None
+    label = "ESTIMATE: placed netlist, parasitics estimated from placement" if estimate \
+        else "routed netlist with extracted parasitics"
+    print(f"  power at the typical corner, {label}, analysed in {time.time() - begun:.0f} s")
+    print(f"  {'run (mW)':8}  {'internal':>9}  {'switching':>9}  {'leakage':>9}  {'cells':>9}  "
+          f"{'clock':>9}  {'macros':>9}  {'pins':>7}")
+    totals = {}
+    for test, result in results.items():
+        groups = result["groups"]
+        internal, switching, leakage, total = cell_power(groups)
+        totals[test] = total
+        print(f"  {test:8}  {internal * 1e3:>9.4g}  {switching * 1e3:>9.4g}  {leakage * 1e3:>9.4g}  "
+              f"{total * 1e3:>9.4g}  {groups.get('Clock', [0] * 4)[3] * 1e3:>9.4g}  "
+              f"{groups.get('Macro', [0] * 4)[3] * 1e3:>9.4g}  {result['annotated']:>7}")
+    if totals["workload"] <= 0:
+        raise CheckError("the workload run gives no standard-cell power")
+    ratio = 100.0 * totals["idle"] / totals["workload"]
+    print(f"  idle {totals['idle'] * 1e3:.3f} mW over full load {totals['workload'] * 1e3:.3f} mW "
+          f"= {ratio:.1f}% (limit {args.limit:g}%){' (estimate)' if estimate else ''}")
+    print(f"  total time {time.time() - started:.0f} s")
+    return ratio <= args.limit
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Standard-cell power of the idle run over the workload run.")
+    parser.add_argument("--netlist", required=True, help="netlist that is simulated")
+    parser.add_argument("--design", required=True, help="DEF or database of the same netlist")
+    parser.add_argument("--spef", help="extracted parasitics; without them they are estimated")
+    parser.add_argument("--sdc", help="constraints in place of the layout's")
+    parser.add_argument("--bench", nargs="+", required=True, help="testbench and macro models")
+    parser.add_argument("--bench-top", default="quirpon_rts_tb")
+    parser.add_argument("--instance", default="dut")
+    parser.add_argument("--top")
+    parser.add_argument("--period-ns", type=float, default=1.111)
+    parser.add_argument("--window-cycles", type=int, help="shorten each measured window to this many cycles")
+    parser.add_argument("--limit", type=float, default=IDLE_LIMIT_PCT)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--simulate", nargs="+", default=DEFAULT_SIMULATE)
+    parser.add_argument("--analyze", nargs="+", default=DEFAULT_ANALYZE)
+    args = parser.parse_args()
+    print(f"idle power: {args.netlist}")
+    try:
+        passed = run(args)
+    except (CheckError, ValueError, OSError) as error:
+        print(f"idle power: FAIL: {error}")
+        return 1
+    print(f"idle power: {'PASS' if passed else 'FAIL'}")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
