@@ -44,8 +44,9 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
-    "plusargs": ["+test=workload"]
+    "seconds": 10,
+    "plusargs": ["+test=workload", "+test=idle", "+test=timers", "+test=wheel", "+test=chains",
+                 "+test=tails", "+test=retry", "+test=resets", "+test=registers", "+test=stress +seed=2"]
   },
   "spec": "doc/specification.rst",
   "model": "model/quirpon_model.py",

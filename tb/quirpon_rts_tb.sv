@@ -1,0 +1,2561 @@
+// ------------------------------------------------------------------
+// quirpon_rts_tb.sv  Self-checking top-level testbench
+// ------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module quirpon_rts_tb;
+
+  // ================================================================
+  // Constants
+  // ================================================================
+  localparam logic [11:0] REG_CTRL        = 12'h000;
+  localparam logic [11:0] REG_TICK        = 12'h004;
+  localparam logic [11:0] REG_RETRY_LIMIT = 12'h008;
+  localparam logic [11:0] REG_STATUS      = 12'h00C;
+  localparam logic [11:0] REG_EVENTS      = 12'h010;
+  localparam logic [11:0] REG_EXPIRIES    = 12'h014;
+  localparam logic [11:0] REG_STALE       = 12'h018;
+  localparam logic [11:0] REG_SPILLS      = 12'h01C;
+  localparam logic [11:0] REG_ERRORS      = 12'h020;
+  localparam logic [11:0] REG_RELEASES    = 12'h024;
+  localparam logic [11:0] REG_SCRATCH     = 12'h028;
+
+  localparam int     CONNS   = 2048;
+  localparam int     PAGES   = 4096;
+  localparam int     SETTLE  = 300;
+  localparam longint NEVER   = 64'sd1 << 50;
+  localparam int     MAX_ERRORS = 20;
+
+  // ================================================================
+  // Clocks and pins
+  // ================================================================
+  real          period_ns = 1.111;
+  logic         clk     = 1'b0;
+  logic         pclk    = 1'b0;
+  logic         rst_n   = 1'b1;
+  logic         presetn = 1'b1;
+
+  logic         tx_valid  = 1'b0;
+  logic         tx_ready;
+  logic [73:0]  tx_data   = '0;
+  logic         ack_valid = 1'b0;
+  logic         ack_ready;
+  logic [44:0]  ack_data  = '0;
+  logic         rfd_valid = 1'b0;
+  logic         rfd_ready;
+  logic [11:0]  rfd_page  = '0;
+  logic         rtx_valid;
+  logic         rtx_ready = 1'b1;
+  logic [27:0]  rtx_data;
+  logic         rel_valid;
+  logic         rel_ready = 1'b1;
+  logic [11:0]  rel_page;
+  logic         psel      = 1'b0;
+  logic         penable   = 1'b0;
+  logic         pwrite    = 1'b0;
+  logic [11:0]  paddr     = '0;
+  logic [31:0]  pwdata    = '0;
+  logic [31:0]  prdata;
+  logic         pready;
+  logic         pslverr;
+  logic         scan_mode = 1'b0;
+  logic         scan_en   = 1'b0;
+  logic [8:0]   scan_in   = '0;
+  logic [8:0]   scan_out;
+
+  quirpon_rts dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .pclk      (pclk),
+    .presetn   (presetn),
+    .tx_valid  (tx_valid),
+    .tx_ready  (tx_ready),
+    .tx_data   (tx_data),
+    .ack_valid (ack_valid),
+    .ack_ready (ack_ready),
+    .ack_data  (ack_data),
+    .rfd_valid (rfd_valid),
+    .rfd_ready (rfd_ready),
+    .rfd_page  (rfd_page),
+    .rtx_valid (rtx_valid),
+    .rtx_ready (rtx_ready),
+    .rtx_data  (rtx_data),
+    .rel_valid (rel_valid),
+    .rel_ready (rel_ready),
+    .rel_page  (rel_page),
+    .psel      (psel),
+    .penable   (penable),
+    .pwrite    (pwrite),
+    .paddr     (paddr),
+    .pwdata    (pwdata),
+    .prdata    (prdata),
+    .pready    (pready),
+    .pslverr   (pslverr),
+    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // Core clock from +period_ns, APB clock on an odd phase
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #1.37;
+    forever #2.5 pclk = ~pclk;
+  end
+
+  // ================================================================
+  // Run control
+  // ================================================================
+  string        test_name = "workload";
+  int unsigned  seed = 1;
+  int unsigned  random_state = 32'h1234_5678;
+  longint       cycle = 0;
+  longint       watchdog_cycles = 200000;
+  int           error_count = 0;
+  bit           run_done = 1'b0;
+  bit           verbose = 1'b0;
+  int           apb_first_gap = 0;
+
+  function automatic void fail(input string message);
+    error_count++;
+    $display("ERROR %0.3f ns cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  function automatic int unsigned rnd();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int rnd_range(input int low, input int high);
+    return low + int'(rnd() % (high - low + 1));
+  endfunction
+
+  // ================================================================
+  // Scoreboard state
+  // ================================================================
+  int           tick_period = 128;
+  int           retry_limit = 7;
+  int           lat_in  = 16;
+  int           lat_out = 48;
+  int           late_allow = 0;
+  int           tol_extra = 0;
+  bit           tick_unknown = 1'b0;
+
+  // Pages
+  int           page_owner    [PAGES];
+  logic [23:0]  page_end      [PAGES];
+  bit           page_refetch  [PAGES];
+  bit           page_flush    [PAGES];
+  bit           page_optional [PAGES];
+  bit           page_reserved [PAGES];
+  int           page_next     [PAGES];
+  longint       page_released_at [PAGES];
+  int           free_pages[$];
+
+  // Sender view of each connection
+  logic [23:0]  snd_end   [CONNS];
+  logic [23:0]  ack_sent  [CONNS];
+  logic [23:0]  ack_acc   [CONNS];
+  int           tail_page [CONNS];
+  int           sv_head   [CONNS];
+  int           sv_tail   [CONNS];
+  bit           sv_acked  [CONNS];
+  int           acc_tail  [CONNS];
+  int           conn_rto  [CONNS];
+  int           conn_pages[CONNS][$];
+  bit           tx_busy   [CONNS];
+  bit           ack_busy  [CONNS];
+  longint       tx_acc_time [CONNS];
+  longint       last_event  [CONNS];
+
+  // Timer of each connection: 0 off, 1 armed, 2 disarm pending
+  int           t_state   [CONNS];
+  int           t_rto     [CONNS];
+  int           t_units   [CONNS];
+  int           t_retry   [CONNS];
+  int           t_retry_alt [CONNS];
+  longint       t_start   [CONNS];
+  longint       e_lo      [CONNS];
+  longint       e_hi      [CONNS];
+  longint       e_nom     [CONNS];
+  longint       race_until[CONNS];
+  int           race_retry[CONNS];
+  bit           race_abort[CONNS];
+  bit           close_on_rtx [CONNS];
+  bit           rfd_hold  [CONNS];
+  int           rtx_count [CONNS];
+  longint       rtx_first [CONNS];
+  longint       rtx_last  [CONNS];
+
+  // Wheel entries as the bench expects them, for the insert estimate
+  bit           w_pending [CONNS];
+  longint       w_fire    [CONNS];
+  longint       w_deadline[CONNS];
+  longint       w_tick;
+  longint       w_next_tick;
+
+  // Counts
+  longint       events_accepted;
+  longint       releases_seen;
+  longint       rtx_seen;
+  longint       aborts_seen;
+  longint       silent_expiries;
+  longint       maybe_expiries;
+  longint       errors_expected;
+  longint       link_accesses;
+  longint       inserts_estimate;
+  int           lateness_max;
+  int           lateness_samples;
+
+  // Throughput window
+  bit           measuring = 1'b0;
+  longint       window_events;
+  longint       window_cycles;
+  longint       window_links;
+  longint       window_tx_ready;
+  longint       window_ack_ready;
+  longint       window_tx;
+  longint       window_ack;
+  longint       window_inserts;
+  longint       window_tx_stall;
+  longint       window_ack_stall;
+  longint       window_tx_walking;
+  longint       window_rel;
+  longint       window_rtx;
+  longint       window_rfd_stall;
+  longint       window_tx_bank_stall [4];
+  longint       window_ack_bank_stall[4];
+  longint       last_ack_of [CONNS];
+  longint       window_walk_sum;
+  longint       window_walk_count;
+  longint       window_walk_max;
+  int           last_tx_conn  = 0;
+  int           last_ack_conn = 0;
+
+  // ================================================================
+  // Helpers on sequences and fields
+  // ================================================================
+  function automatic bit covers(input logic [23:0] a, input logic [23:0] b);
+    logic [23:0] diff;
+    diff = a - b;
+    return ~diff[23];
+  endfunction
+
+  function automatic int clamp_units(input int units);
+    if (units < 64)
+      return 64;
+    if (units > 255)
+      return 255;
+    return units;
+  endfunction
+
+  function automatic logic [73:0] tx_word(input int conn, input int page, input logic [23:0] end_seq,
+                                          input int rto_ticks, input bit append, input bit cancel,
+                                          input int tail, input bit restart);
+    logic [73:0] word;
+    word = '0;
+    word[10:0]  = conn[10:0];
+    word[22:11] = page[11:0];
+    word[46:23] = end_seq;
+    word[58:47] = rto_ticks[11:0];
+    word[59]    = append;
+    word[60]    = cancel;
+    word[72:61] = tail[11:0];
+    word[73]    = restart;
+    return word;
+  endfunction
+
+  function automatic logic [44:0] ack_word(input int conn, input logic [23:0] seq, input int rto,
+                                           input bit new_data, input bit close);
+    logic [44:0] word;
+    word = '0;
+    word[10:0]  = conn[10:0];
+    word[34:11] = seq;
+    word[42:35] = rto[7:0];
+    word[43]    = new_data;
+    word[44]    = close;
+    return word;
+  endfunction
+
+  // ================================================================
+  // Model reset
+  // ================================================================
+  function automatic void model_reset();
+    int start;
+    free_pages.delete();
+    start = rnd_range(0, PAGES - 1);
+    for (int i = 0; i < PAGES; i++) begin
+      int p;
+      p = (start + i * 7) % PAGES;
+      page_owner[p]       = -1;
+      page_end[p]         = '0;
+      page_refetch[p]     = 1'b0;
+      page_flush[p]       = 1'b0;
+      page_optional[p]    = 1'b0;
+      page_reserved[p]    = 1'b0;
+      page_next[p]        = -1;
+      page_released_at[p] = -1;
+      free_pages.push_back(p);
+    end
+    for (int c = 0; c < CONNS; c++) begin
+      logic [23:0] base;
+      base = 24'(rnd());
+      snd_end[c]     = base;
+      ack_sent[c]    = base;
+      ack_acc[c]     = base;
+      tail_page[c]   = 0;
+      sv_head[c]     = -1;
+      sv_tail[c]     = -1;
+      sv_acked[c]    = 1'b0;
+      acc_tail[c]    = -1;
+      conn_rto[c]    = rnd_range(1024, 4095);
+      conn_pages[c].delete();
+      tx_busy[c]     = 1'b0;
+      ack_busy[c]    = 1'b0;
+      tx_acc_time[c] = -NEVER;
+      last_event[c]  = -NEVER;
+      t_state[c]     = 0;
+      t_rto[c]       = 64;
+      t_units[c]     = 64;
+      t_retry[c]     = 0;
+      t_retry_alt[c] = -1;
+      t_start[c]     = 0;
+      e_lo[c]        = NEVER;
+      e_hi[c]        = NEVER;
+      e_nom[c]       = NEVER;
+      race_until[c]  = -1;
+      race_retry[c]  = 0;
+      race_abort[c]  = 1'b0;
+      close_on_rtx[c] = 1'b0;
+      rfd_hold[c]    = 1'b0;
+      rtx_count[c]   = 0;
+      rtx_first[c]   = -1;
+      rtx_last[c]    = -1;
+      w_pending[c]   = 1'b0;
+      w_fire[c]      = 0;
+      w_deadline[c]  = 0;
+      last_ack_of[c] = -NEVER;
+    end
+    w_tick      = 0;
+    w_next_tick = 0;
+    events_accepted  = 0;
+    releases_seen    = 0;
+    rtx_seen         = 0;
+    aborts_seen      = 0;
+    silent_expiries  = 0;
+    maybe_expiries   = 0;
+    errors_expected  = 0;
+    link_accesses    = 0;
+    inserts_estimate = 0;
+  endfunction
+
+  initial model_reset();
+
+  // ================================================================
+  // Sender view, updated when an event is put on the pins
+  // ================================================================
+  function automatic int alloc_page();
+    if (free_pages.size() == 0)
+      return -1;
+    return free_pages.pop_front();
+  endfunction
+
+  // An append to an acknowledged chain retires the old tail instead of
+  // linking behind it, so the new page starts the chain
+  function automatic void sv_append(input int c, input int p, input logic [23:0] end_seq);
+    if (sv_head[c] < 0)
+      link_accesses += 1;
+    else if (sv_acked[c])
+      link_accesses += 2;
+    else
+      link_accesses += 3;
+    page_owner[p]    = c;
+    page_end[p]      = end_seq;
+    page_refetch[p]  = 1'b0;
+    page_flush[p]    = 1'b0;
+    page_optional[p] = 1'b0;
+    page_next[p]     = -1;
+    conn_pages[c].push_back(p);
+    if (sv_head[c] < 0 || sv_acked[c])
+      sv_head[c] = p;
+    else
+      page_next[sv_tail[c]] = p;
+    sv_tail[c]   = p;
+    sv_acked[c]  = 1'b0;
+    tail_page[c] = p;
+    snd_end[c]   = end_seq;
+  endfunction
+
+  function automatic void sv_extend(input int c, input logic [23:0] end_seq);
+    int p;
+    p = sv_tail[c];
+    link_accesses += (p == sv_head[c]) ? 2 : 1;
+    page_end[p] = end_seq;
+    snd_end[c]  = end_seq;
+    sv_acked[c] = 1'b0;
+  endfunction
+
+  // The walk keeps the tail even when the ACK covers it
+  function automatic void sv_ack(input int c, input logic [23:0] seq);
+    ack_sent[c] = seq;
+    if (sv_head[c] < 0 || sv_acked[c])
+      return;
+    while (sv_head[c] != sv_tail[c] && covers(seq, page_end[sv_head[c]]))
+      sv_head[c] = page_next[sv_head[c]];
+    link_accesses += 1;
+    sv_acked[c] = covers(seq, page_end[sv_tail[c]]);
+  endfunction
+
+  function automatic void sv_close(input int c);
+    sv_head[c]  = -1;
+    sv_tail[c]  = -1;
+    sv_acked[c] = 1'b0;
+  endfunction
+
+  // ================================================================
+  // Timer model
+  // ================================================================
+  function automatic void set_window(input int c, input longint start, input int units);
+    t_units[c] = units;
+    t_start[c] = start;
+    e_lo[c]    = start + longint'(16 * units - 1) * tick_period - tol_extra;
+    e_hi[c]    = start + lat_in + longint'(16 * units + 8) * tick_period + lat_out + tol_extra + late_allow;
+    e_nom[c]   = start + longint'(16 * units) * tick_period;
+    if (tick_unknown)
+      e_hi[c] = NEVER;
+  endfunction
+
+  // An expiry already due may still be served ahead of the event now accepted
+  function automatic void note_race(input int c);
+    if (t_state[c] != 0 && cycle + lat_in + 2 * tick_period >= e_lo[c]) begin
+      race_until[c] = e_hi[c];
+      race_abort[c] = (t_retry[c] >= retry_limit);
+      race_retry[c] = race_abort[c] ? t_retry[c] : (t_retry[c] + 1) % 16;
+    end
+  endfunction
+
+  // A restart inserts only when no entry is pending or the new deadline
+  // lies before the pending entry's rounded time
+  function automatic void wheel_arm(input int c, input int units);
+    longint deadline;
+    deadline = w_tick + 16 * units;
+    w_deadline[c] = deadline;
+    if (!w_pending[c] || deadline < ((w_fire[c] + 31) / 32) * 32) begin
+      w_pending[c] = 1'b1;
+      w_fire[c]    = deadline;
+      inserts_estimate++;
+    end
+  endfunction
+
+  function automatic void timer_restart(input int c);
+    note_race(c);
+    t_state[c]     = 1;
+    t_retry[c]     = 0;
+    t_retry_alt[c] = -1;
+    set_window(c, cycle, t_rto[c]);
+    wheel_arm(c, t_rto[c]);
+  endfunction
+
+  // Either the old deadline stands or the event restarted the timer
+  function automatic void timer_union(input int c);
+    longint old_lo;
+    longint old_hi;
+    old_lo = e_lo[c];
+    old_hi = e_hi[c];
+    note_race(c);
+    set_window(c, cycle, t_rto[c]);
+    if (old_lo < e_lo[c])
+      e_lo[c] = old_lo;
+    if (old_hi > e_hi[c] && old_hi < NEVER)
+      e_hi[c] = old_hi;
+    if (t_retry[c] != 0)
+      t_retry_alt[c] = 0;
+  endfunction
+
+  function automatic void timer_disarm(input int c);
+    note_race(c);
+    t_state[c] = 0;
+  endfunction
+
+  function automatic bit page_covered(input int p);
+    return page_flush[p] || covers(ack_acc[page_owner[p]], page_end[p]);
+  endfunction
+
+  // Tail of its chain as accepted at the pins, which no walk releases
+  function automatic bit page_kept_tail(input int p);
+    return page_owner[p] >= 0 && acc_tail[page_owner[p]] == p && !page_flush[p];
+  endfunction
+
+  // Head as the flow table should hold it once every walk has settled
+  function automatic int model_head(input int c);
+    for (int i = 0; i < conn_pages[c].size(); i++) begin
+      if (!page_covered(conn_pages[c][i]))
+        return conn_pages[c][i];
+    end
+    return -1;
+  endfunction
+
+  function automatic bit page_of_conn(input int c, input int p);
+    for (int i = 0; i < conn_pages[c].size(); i++) begin
+      if (conn_pages[c][i] == p)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void flush_conn(input int c);
+    for (int i = 0; i < conn_pages[c].size(); i++)
+      page_flush[conn_pages[c][i]] = 1'b1;
+  endfunction
+
+  // ================================================================
+  // Stimulus queues
+  // ================================================================
+  logic [73:0]  tx_q[$];
+  int           tx_gap_q[$];
+  logic [44:0]  ack_q[$];
+  int           ack_gap_q[$];
+  int           rfd_sched_page[$];
+  longint       rfd_sched_time[$];
+  int           close_sched_conn[$];
+  longint       close_sched_time[$];
+  longint       tx_q_pushed = 0;
+  longint       tx_q_taken  = 0;
+  longint       ack_q_pushed = 0;
+  longint       ack_q_taken  = 0;
+  bit           tx_from_q  = 1'b0;
+  bit           ack_from_q = 1'b0;
+  bit           tx_took  = 1'b0;
+  bit           ack_took = 1'b0;
+  bit           rfd_took = 1'b0;
+  bit           tx_auto  = 1'b0;
+  bit           ack_auto = 1'b0;
+  bit           rfd_auto = 1'b1;
+  bit           regenerate = 1'b0;
+  int           out_backpressure = 0;
+  int           rfd_delay_max = 300;
+  longint       last_tx_accept = -1;
+  longint       last_ack_accept = -1;
+  longint       last_rel_accept = -1;
+
+  function automatic void tx_push(input logic [73:0] word, input int gap);
+    tx_q.push_back(word);
+    tx_gap_q.push_back(gap);
+    tx_q_pushed++;
+  endfunction
+
+  function automatic void ack_push(input logic [44:0] word, input int gap);
+    ack_q.push_back(word);
+    ack_gap_q.push_back(gap);
+    ack_q_pushed++;
+  endfunction
+
+  function automatic void rfd_schedule(input int p, input longint when);
+    rfd_sched_page.push_back(p);
+    rfd_sched_time.push_back(when);
+  endfunction
+
+  // Directed events
+  function automatic int do_append(input int c, input int rto_ticks, input int length, input int gap);
+    int p;
+    logic [23:0] end_seq;
+    p = alloc_page();
+    if (p < 0) begin
+      fail("page pool empty in a directed test");
+      return -1;
+    end
+    end_seq = snd_end[c] + 24'(length);
+    tx_push(tx_word(c, p, end_seq, rto_ticks, 1'b1, 1'b0, tail_page[c], 1'b0), gap);
+    sv_append(c, p, end_seq);
+    tx_busy[c] = 1'b1;
+    return p;
+  endfunction
+
+  function automatic void do_extend(input int c, input int length, input bit restart, input int rto_ticks,
+                                    input int gap);
+    logic [23:0] end_seq;
+    end_seq = snd_end[c] + 24'(length);
+    tx_push(tx_word(c, sv_tail[c], end_seq, rto_ticks, 1'b0, 1'b0, tail_page[c], restart), gap);
+    sv_extend(c, end_seq);
+    tx_busy[c] = 1'b1;
+  endfunction
+
+  function automatic void do_cancel(input int c, input int gap);
+    tx_push(tx_word(c, tail_page[c], snd_end[c], 0, 1'b0, 1'b1, tail_page[c], 1'b0), gap);
+    tx_busy[c] = 1'b1;
+  endfunction
+
+  function automatic void do_ack(input int c, input logic [23:0] seq, input bit new_data, input int rto,
+                                 input int gap);
+    ack_push(ack_word(c, seq, rto, new_data, 1'b0), gap);
+    sv_ack(c, seq);
+    ack_busy[c] = 1'b1;
+  endfunction
+
+  function automatic void do_close(input int c, input int gap);
+    ack_push(ack_word(c, ack_sent[c], 0, 1'b0, 1'b1), gap);
+    sv_close(c);
+    ack_busy[c] = 1'b1;
+  endfunction
+
+  // ================================================================
+  // Workload generators
+  // ================================================================
+  // Each connection keeps one RTO, drawn over 1,024 to 4,095 ticks, so its
+  // restarts never move a deadline earlier and the deadlines spread over
+  // far more than 512 buckets.
+  function automatic logic [73:0] gen_tx();
+    int c;
+    int p;
+    bit append;
+    int rto_ticks;
+    logic [23:0] end_seq;
+    c = rnd_range(0, CONNS - 1);
+    append = (sv_head[c] < 0) || (rnd() % 4 == 0);
+    if (append && free_pages.size() == 0) begin
+      if (sv_head[c] < 0) begin
+        tx_busy[c] = 1'b1;
+        return tx_word(c, tail_page[c], snd_end[c], 0, 1'b0, 1'b1, tail_page[c], 1'b0);
+      end
+      append = 1'b0;
+    end
+    end_seq = snd_end[c] + 24'(rnd_range(64, 1460));
+    rto_ticks = conn_rto[c];
+    tx_busy[c] = 1'b1;
+    if (append) begin
+      int tail;
+      tail = tail_page[c];
+      p = alloc_page();
+      sv_append(c, p, end_seq);
+      return tx_word(c, p, end_seq, rto_ticks, 1'b1, 1'b0, tail, 1'b0);
+    end
+    p = sv_tail[c];
+    sv_extend(c, end_seq);
+    return tx_word(c, p, end_seq, rto_ticks, 1'b0, 1'b0, tail_page[c], 1'b0);
+  endfunction
+
+  function automatic logic [73:0] gen_tx_for(input int c);
+    int p;
+    logic [23:0] end_seq;
+    p = alloc_page();
+    end_seq = snd_end[c] + 24'(rnd_range(64, 1460));
+    tx_busy[c] = 1'b1;
+    sv_append(c, p, end_seq);
+    return tx_word(c, p, end_seq, conn_rto[c], 1'b1, 1'b0, tail_page[c], 1'b0);
+  endfunction
+
+  // An ACK covers only data whose TX has settled, so no extend can race it
+  function automatic logic [44:0] gen_ack();
+    int c;
+    logic [23:0] seq;
+    c = rnd_range(0, CONNS - 1);
+    seq = ack_sent[c];
+    if (!tx_busy[c] && cycle - tx_acc_time[c] >= SETTLE && sv_head[c] >= 0) begin
+      if (rnd() % 8 == 0) begin
+        seq = snd_end[c];
+      end else begin
+        logic [23:0] candidate;
+        candidate = snd_end[c] - 24'(rnd_range(1, 32));
+        if (covers(candidate, ack_sent[c]))
+          seq = candidate;
+      end
+    end
+    sv_ack(c, seq);
+    ack_busy[c] = 1'b1;
+    return ack_word(c, seq, 0, 1'b1, 1'b0);
+  endfunction
+
+  // ================================================================
+  // Drivers, on the falling edge
+  // ================================================================
+  always @(negedge clk) begin
+    // TX
+    if (tx_valid && tx_took)
+      tx_valid = 1'b0;
+    tx_took = 1'b0;
+    if (tx_valid && regenerate && !tx_from_q && rst_n !== 1'b1)
+      tx_data = gen_tx();
+    if (!tx_valid) begin
+      if (tx_q.size() > 0) begin
+        if (tx_gap_q[0] > 0) begin
+          tx_gap_q[0]--;
+        end else begin
+          tx_data = tx_q.pop_front();
+          void'(tx_gap_q.pop_front());
+          tx_valid  = 1'b1;
+          tx_from_q = 1'b1;
+        end
+      end else if (tx_auto) begin
+        tx_data   = gen_tx();
+        tx_valid  = 1'b1;
+        tx_from_q = 1'b0;
+      end
+    end
+
+    // ACK
+    if (ack_valid && ack_took)
+      ack_valid = 1'b0;
+    ack_took = 1'b0;
+    if (ack_valid && regenerate && !ack_from_q && rst_n !== 1'b1)
+      ack_data = gen_ack();
+    regenerate = 1'b0;
+    if (!ack_valid) begin
+      if (ack_q.size() > 0) begin
+        if (ack_gap_q[0] > 0) begin
+          ack_gap_q[0]--;
+        end else begin
+          ack_data = ack_q.pop_front();
+          void'(ack_gap_q.pop_front());
+          ack_valid  = 1'b1;
+          ack_from_q = 1'b1;
+        end
+      end else if (ack_auto) begin
+        ack_data   = gen_ack();
+        ack_valid  = 1'b1;
+        ack_from_q = 1'b0;
+      end
+    end
+
+    // Refetch-done
+    if (rfd_valid && rfd_took)
+      rfd_valid = 1'b0;
+    rfd_took = 1'b0;
+    if (!rfd_valid) begin
+      for (int i = 0; i < rfd_sched_page.size(); i++) begin
+        if (rfd_sched_time[i] <= cycle) begin
+          rfd_page  = rfd_sched_page[i][11:0];
+          rfd_valid = 1'b1;
+          rfd_sched_page.delete(i);
+          rfd_sched_time.delete(i);
+          break;
+        end
+      end
+    end
+
+    // Scheduled closes
+    for (int i = 0; i < close_sched_conn.size(); i++) begin
+      if (close_sched_time[i] <= cycle) begin
+        do_close(close_sched_conn[i], 0);
+        close_sched_conn.delete(i);
+        close_sched_time.delete(i);
+        break;
+      end
+    end
+
+    // Output readies
+    if (out_backpressure != 0) begin
+      rtx_ready = (rnd() % 100) >= 40;
+      rel_ready = (rnd() % 100) >= 40;
+    end else begin
+      rtx_ready = 1'b1;
+      rel_ready = 1'b1;
+    end
+  end
+
+  // ================================================================
+  // Acceptance at the pins
+  // ================================================================
+  function automatic void on_tx(input logic [73:0] word);
+    int c;
+    int units;
+    c = int'(word[10:0]);
+    if (verbose)
+      $display("tx cycle %0d conn %0d page %0d end %06h rto_ticks %0d append %0d cancel %0d tail %0d restart %0d",
+               cycle, c, word[22:11], word[46:23], word[58:47], word[59], word[60], word[72:61], word[73]);
+    events_accepted++;
+    if (measuring)
+      window_events++;
+    tx_busy[c]     = 1'b0;
+    tx_acc_time[c] = cycle;
+    last_event[c]  = cycle;
+    if (word[60]) begin
+      timer_disarm(c);
+      return;
+    end
+    if (word[59])
+      acc_tail[c] = int'(word[22:11]);
+    if (word[58:47] != 0) begin
+      units = (int'(word[58:47]) + 15) / 16;
+      t_rto[c] = clamp_units(units);
+    end
+    if (t_state[c] == 0 || word[73]) begin
+      timer_restart(c);
+    end else if (t_state[c] == 2) begin
+      timer_union(c);
+      t_state[c] = 1;
+    end
+  endfunction
+
+  // A chain whose every byte is acknowledged disarms the timer through
+  // its chain result; an armed timer without a chain runs on
+  function automatic void on_ack(input logic [44:0] word);
+    int c;
+    c = int'(word[10:0]);
+    if (verbose)
+      $display("ack cycle %0d conn %0d seq %06h rto %0d new_data %0d close %0d", cycle, c, word[34:11],
+               word[42:35], word[43], word[44]);
+    events_accepted++;
+    if (measuring)
+      window_events++;
+    ack_busy[c]    = 1'b0;
+    last_event[c]  = cycle;
+    last_ack_of[c] = cycle;
+    if (covers(word[34:11], ack_acc[c]))
+      ack_acc[c] = word[34:11];
+    if (word[42:35] != 0)
+      t_rto[c] = clamp_units(int'(word[42:35]));
+    if (word[44]) begin
+      flush_conn(c);
+      acc_tail[c] = -1;
+      timer_disarm(c);
+      return;
+    end
+    if (word[43]) begin
+      if (t_state[c] == 1)
+        timer_restart(c);
+      else if (t_state[c] == 2)
+        timer_union(c);
+    end
+    if (t_state[c] != 0 && acc_tail[c] >= 0 && model_head(c) < 0) begin
+      note_race(c);
+      t_state[c] = 2;
+    end
+  endfunction
+
+  function automatic void on_rfd(input int p);
+    if (verbose)
+      $display("rfd cycle %0d page %0d refetch %0d", cycle, p, page_refetch[p]);
+    if (page_refetch[p]) begin
+      page_refetch[p] = 1'b0;
+      link_accesses += 2;
+    end else begin
+      errors_expected++;
+    end
+  endfunction
+
+  // An abort carries the retry count at its expiry and flushes the chain
+  function automatic void on_rtx(input logic [27:0] word);
+    int c;
+    int p;
+    int retry;
+    bit abort;
+    bit race;
+    bit abort_due;
+    bit abort_alt;
+    c     = int'(word[10:0]);
+    p     = int'(word[22:11]);
+    retry = int'(word[26:23]);
+    abort = word[27];
+    if (verbose)
+      $display("rtx cycle %0d conn %0d page %0d retry %0d abort %0d state %0d window %0d..%0d race %0d",
+               cycle, c, p, retry, abort, t_state[c], e_lo[c], e_hi[c], race_until[c]);
+    rtx_seen++;
+    rtx_count[c]++;
+    if (rtx_first[c] < 0)
+      rtx_first[c] = cycle;
+    rtx_last[c] = cycle;
+    race = (race_until[c] >= cycle);
+    race_until[c] = -1;
+
+    if (race) begin
+      if (abort != race_abort[c])
+        fail($sformatf("rtx conn %0d abort %0d, expected %0d for the expiry that met an event", c, abort, race_abort[c]));
+      else if (retry != race_retry[c])
+        fail($sformatf("rtx conn %0d abort %0d retry %0d, expected %0d", c, abort, retry, race_retry[c]));
+      t_rto[c] = (2 * t_rto[c] > 255) ? 255 : 2 * t_rto[c];
+      if (t_state[c] != 0)
+        e_hi[c] = t_start[c] + lat_in + longint'(16 * t_rto[c] + 8) * tick_period + lat_out + tol_extra + late_allow;
+    end else begin
+      if (t_state[c] != 1) begin
+        fail($sformatf("rtx conn %0d page %0d retry %0d abort %0d while its timer is not armed (state %0d)",
+                       c, p, retry, abort, t_state[c]));
+      end else begin
+        int late;
+        if (cycle < e_lo[c])
+          fail($sformatf("rtx conn %0d %0d cycles before its deadline window", c, e_lo[c] - cycle));
+        if (cycle > e_hi[c])
+          fail($sformatf("rtx conn %0d %0d cycles after its lateness bound", c, cycle - e_hi[c]));
+        late = int'((cycle - e_nom[c]) / tick_period);
+        if (late > lateness_max)
+          lateness_max = late;
+        lateness_samples++;
+        abort_due = (t_retry[c] >= retry_limit);
+        abort_alt = (t_retry_alt[c] >= 0) && (t_retry_alt[c] >= retry_limit);
+        if (abort != abort_due && !(t_retry_alt[c] >= 0 && abort == abort_alt))
+          fail($sformatf("rtx conn %0d abort %0d with retry %0d and limit %0d", c, abort, t_retry[c], retry_limit));
+        else if (abort && retry != t_retry[c] && !(t_retry_alt[c] >= 0 && retry == t_retry_alt[c]))
+          fail($sformatf("abort conn %0d retry %0d, expected the count at the expiry, %0d", c, retry, t_retry[c]));
+        else if (!abort && retry != (t_retry[c] + 1) % 16 && !(t_retry_alt[c] >= 0 && retry == t_retry_alt[c] + 1))
+          fail($sformatf("rtx conn %0d retry %0d, expected %0d", c, retry, (t_retry[c] + 1) % 16));
+        if (cycle - last_event[c] > SETTLE && model_head(c) != p)
+          fail($sformatf("rtx conn %0d page %0d, head page is %0d", c, p, model_head(c)));
+      end
+      if (abort) begin
+        t_state[c] = 0;
+        t_retry[c] = 0;
+      end else if (t_state[c] == 1) begin
+        t_retry[c]     = (t_retry[c] + 1) % 16;
+        t_retry_alt[c] = -1;
+        t_rto[c]       = (2 * t_rto[c] > 255) ? 255 : 2 * t_rto[c];
+        set_window(c, cycle - lat_out, t_rto[c]);
+        e_nom[c] = cycle + longint'(16 * t_rto[c]) * tick_period;
+        w_pending[c] = 1'b0;
+        wheel_arm(c, t_rto[c]);
+      end
+    end
+
+    if (!page_of_conn(c, p))
+      fail($sformatf("rtx conn %0d names page %0d, which the connection does not hold", c, p));
+    if (abort) begin
+      aborts_seen++;
+      flush_conn(c);
+      sv_close(c);
+      acc_tail[c] = -1;
+    end else begin
+      if (page_refetch[p])
+        fail($sformatf("rtx conn %0d page %0d while a refetch of the page is in flight", c, p));
+      page_refetch[p] = 1'b1;
+      link_accesses += 2;
+      if (rfd_auto && !rfd_hold[c])
+        rfd_schedule(p, cycle + rnd_range(16, rfd_delay_max));
+      if (close_on_rtx[c]) begin
+        close_on_rtx[c] = 1'b0;
+        close_sched_conn.push_back(c);
+        close_sched_time.push_back(cycle + 100);
+      end
+    end
+  endfunction
+
+  // The tail of a chain stays until a later page is appended or a flush
+  // takes it, even when every byte in it is acknowledged
+  function automatic void on_release(input int p);
+    int c;
+    c = page_owner[p];
+    if (verbose)
+      $display("rel cycle %0d page %0d conn %0d end %06h ack %06h flush %0d", cycle, p, c, page_end[p],
+               (c >= 0) ? ack_acc[c] : 24'h0, page_flush[p]);
+    releases_seen++;
+    link_accesses += 1;
+    if (measuring) begin
+      window_rel++;
+      if (c >= 0 && !page_refetch[p] && last_ack_of[c] >= 0 && tx_acc_time[c] < last_ack_of[c]) begin
+        window_walk_sum += cycle - last_ack_of[c];
+        window_walk_count++;
+        if (cycle - last_ack_of[c] > window_walk_max)
+          window_walk_max = cycle - last_ack_of[c];
+      end
+    end
+    if (c < 0) begin
+      fail($sformatf("page %0d released but not in use (last released at cycle %0d)", p, page_released_at[p]));
+      return;
+    end
+    if (page_refetch[p])
+      fail($sformatf("page %0d of conn %0d released while its refetch is in flight", p, c));
+    if (!page_covered(p))
+      fail($sformatf("page %0d of conn %0d released, end %06h not covered by ACK %06h", p, c, page_end[p], ack_acc[c]));
+    else if (page_kept_tail(p) && !page_optional[p])
+      fail($sformatf("page %0d of conn %0d released while it is the tail of its chain and not flushed", p, c));
+    for (int i = 0; i < conn_pages[c].size(); i++) begin
+      if (conn_pages[c][i] == p) begin
+        conn_pages[c].delete(i);
+        break;
+      end
+    end
+    page_owner[p]       = -1;
+    page_released_at[p] = cycle;
+    if (!page_reserved[p])
+      free_pages.push_back(p);
+  endfunction
+
+  // ================================================================
+  // Monitor, on the rising edge
+  // ================================================================
+  bit           x_check = 1'b0;
+  int           reset_low_cycles = 0;
+  bit           init_phase = 1'b0;
+  longint       first_ready_cycle = -1;
+  realtime      first_ready_ns = 0;
+  logic         rtx_valid_q = 1'b0;
+  logic         rtx_ready_q = 1'b0;
+  logic [27:0]  rtx_data_q;
+  logic         rel_valid_q = 1'b0;
+  logic         rel_ready_q = 1'b0;
+  logic [11:0]  rel_page_q;
+
+  always @(posedge clk) begin
+    cycle++;
+
+    if (x_check) begin
+      if ($isunknown({tx_ready, ack_ready, rfd_ready, rtx_valid, rel_valid}))
+        fail($sformatf("unknown on a valid or ready: tx_ready %b ack_ready %b rfd_ready %b rtx_valid %b rel_valid %b",
+                       tx_ready, ack_ready, rfd_ready, rtx_valid, rel_valid));
+      else if ((rtx_valid && $isunknown(rtx_data)) || (rel_valid && $isunknown(rel_page)))
+        fail("unknown on rtx_data or rel_page while valid");
+    end
+
+    if (rst_n !== 1'b1) begin
+      reset_low_cycles++;
+      if (tx_ready === 1'b1 || ack_ready === 1'b1 || rfd_ready === 1'b1)
+        fail("an input ready is high while rst_n is low");
+      if (reset_low_cycles > 3 && (rtx_valid === 1'b1 || rel_valid === 1'b1))
+        fail("an output valid is high during core reset");
+      rtx_valid_q = 1'b0;
+      rel_valid_q = 1'b0;
+    end else begin
+      reset_low_cycles = 0;
+      if (init_phase) begin
+        if (tx_ready === 1'b1) begin
+          init_phase = 1'b0;
+          first_ready_cycle = cycle;
+          first_ready_ns = $realtime;
+        end else if (rtx_valid === 1'b1 || rel_valid === 1'b1) begin
+          fail("an output valid is high during initialization");
+        end
+      end
+
+      // Outputs hold while stalled
+      if (rtx_valid_q && !rtx_ready_q && (rtx_valid !== 1'b1 || rtx_data !== rtx_data_q))
+        fail("rtx changed or dropped while stalled");
+      if (rel_valid_q && !rel_ready_q && (rel_valid !== 1'b1 || rel_page !== rel_page_q))
+        fail("rel changed or dropped while stalled");
+      rtx_valid_q = rtx_valid;
+      rtx_ready_q = rtx_ready;
+      rtx_data_q  = rtx_data;
+      rel_valid_q = rel_valid;
+      rel_ready_q = rel_ready;
+      rel_page_q  = rel_page;
+
+      if (tx_valid && tx_ready === 1'b1) begin
+        last_tx_conn = int'(tx_data[10:0]);
+        on_tx(tx_data);
+        tx_took = 1'b1;
+        last_tx_accept = cycle;
+        if (tx_from_q)
+          tx_q_taken++;
+      end
+      if (ack_valid && ack_ready === 1'b1) begin
+        last_ack_conn = int'(ack_data[10:0]);
+        on_ack(ack_data);
+        ack_took = 1'b1;
+        last_ack_accept = cycle;
+        if (ack_from_q)
+          ack_q_taken++;
+      end
+      if (rfd_valid && rfd_ready === 1'b1) begin
+        on_rfd(int'(rfd_page));
+        rfd_took = 1'b1;
+      end
+      if (rtx_valid === 1'b1 && rtx_ready)
+        on_rtx(rtx_data);
+      if (rel_valid === 1'b1 && rel_ready) begin
+        on_release(int'(rel_page));
+        last_rel_accept = cycle;
+      end
+    end
+
+    if (measuring) begin
+      window_cycles++;
+      window_tx_ready  += (tx_ready === 1'b1);
+      window_ack_ready += (ack_ready === 1'b1);
+      window_tx        += (tx_valid && tx_ready === 1'b1);
+      window_ack       += (ack_valid && ack_ready === 1'b1);
+      window_rtx       += (rtx_valid === 1'b1 && rtx_ready);
+      window_rfd_stall += (rfd_valid && rfd_ready !== 1'b1);
+      // A low ready means the event taken last still waits in its pin register
+      if (tx_valid && tx_ready !== 1'b1) begin
+        window_tx_stall++;
+        window_tx_bank_stall[last_tx_conn % 4]++;
+        if (cycle - last_ack_of[last_tx_conn] < 40)
+          window_tx_walking++;
+      end
+      if (ack_valid && ack_ready !== 1'b1) begin
+        window_ack_stall++;
+        window_ack_bank_stall[last_ack_conn % 4]++;
+      end
+    end
+  end
+
+  // APB outputs are never unknown once the APB reset has acted
+  int apb_reset_low = 0;
+
+  always @(posedge pclk) begin
+    if (presetn !== 1'b1)
+      apb_reset_low++;
+    else if (x_check && apb_reset_low > 3 && $isunknown({pready, pslverr}))
+      fail("pready or pslverr unknown");
+  end
+
+  // Wheel entries of the insert estimate, once a tick
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && cycle >= w_next_tick) begin
+      w_tick++;
+      w_next_tick = cycle + tick_period;
+      for (int c = 0; c < CONNS; c++) begin
+        if (w_pending[c] && w_fire[c] <= w_tick) begin
+          if (t_state[c] == 0) begin
+            w_pending[c] = 1'b0;
+          end else if (w_deadline[c] > w_tick) begin
+            w_fire[c] = w_deadline[c];
+            inserts_estimate++;
+          end
+        end
+      end
+    end
+  end
+
+  // Timer sweep: missing, silent and settled expiries
+  always @(posedge clk) begin
+    if (cycle % 32 == 0 && rst_n === 1'b1) begin
+      for (int c = 0; c < CONNS; c++) begin
+        if (t_state[c] == 2 && cycle > last_event[c] + SETTLE) begin
+          t_state[c] = 0;
+        end else if (t_state[c] == 1 && cycle > e_hi[c]) begin
+          int head;
+          head = model_head(c);
+          if (head < 0) begin
+            t_state[c] = 0;
+            maybe_expiries++;
+          end else if (page_refetch[head] && t_retry[c] < retry_limit) begin
+            silent_expiries++;
+            t_retry[c] = (t_retry[c] + 1) % 16;
+            t_rto[c]   = (2 * t_rto[c] > 255) ? 255 : 2 * t_rto[c];
+            e_lo[c]    = e_lo[c] + longint'(16 * t_rto[c] - 1) * tick_period;
+            e_hi[c]    = e_hi[c] + lat_in + longint'(16 * t_rto[c] + 8) * tick_period + lat_out;
+            e_nom[c]   = e_nom[c] + longint'(16 * t_rto[c]) * tick_period;
+            w_pending[c] = 1'b0;
+            wheel_arm(c, t_rto[c]);
+          end else begin
+            fail($sformatf("conn %0d: no %s by its lateness bound (head page %0d, retry %0d)",
+                           c, (t_retry[c] >= retry_limit) ? "abort" : "retransmit request", head, t_retry[c]));
+            t_state[c] = 0;
+          end
+        end
+      end
+    end
+  end
+
+  // ================================================================
+  // APB master
+  // ================================================================
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr, output bit done);
+    int waited;
+    done   = 1'b0;
+    slverr = 1'b0;
+    rdata  = '0;
+    @(negedge pclk);
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = write;
+    paddr   = address;
+    pwdata  = wdata;
+    @(negedge pclk);
+    penable = 1'b1;
+    waited  = 0;
+    while (!done) begin
+      @(posedge pclk);
+      if (presetn !== 1'b1)
+        break;
+      if ($isunknown(pready)) begin
+        fail($sformatf("pready unknown during access to %03h", address));
+        break;
+      end
+      if (pready === 1'b1) begin
+        done   = 1'b1;
+        rdata  = prdata;
+        slverr = pslverr;
+        if ($isunknown(pslverr) || (!write && !pslverr && $isunknown(prdata)))
+          fail($sformatf("unknown pslverr or prdata from %03h", address));
+      end else if (++waited > 5000) begin
+        fail($sformatf("APB access to %03h did not complete", address));
+        break;
+      end
+    end
+    @(negedge pclk);
+    psel    = 1'b0;
+    penable = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    bit slverr;
+    bit done;
+    apb_access(1'b1, address, value, unused, slverr, done);
+    if (!done || slverr)
+      fail($sformatf("APB write %03h = %08h: done %0d pslverr %0d", address, value, done, slverr));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] value);
+    bit slverr;
+    bit done;
+    apb_access(1'b0, address, '0, value, slverr, done);
+    if (!done || slverr)
+      fail($sformatf("APB read %03h: done %0d pslverr %0d", address, done, slverr));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    apb_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s reads %08h, expected %08h", name, value, expected));
+  endtask
+
+  task automatic apb_expect_error(input bit write, input logic [11:0] address, input string what);
+    logic [31:0] value;
+    bit slverr;
+    bit done;
+    apb_access(write, address, 32'hDEAD_BEEF, value, slverr, done);
+    if (!done || !slverr)
+      fail($sformatf("%s %s %03h: done %0d pslverr %0d, expected pslverr", what, write ? "write" : "read",
+                     address, done, slverr));
+  endtask
+
+  // First core-side read after initialization, with the delay of its crossing
+  task automatic read_after_init(input logic [11:0] address, output logic [31:0] value);
+    bit slverr;
+    bit done;
+    int attempts;
+    logic [31:0] status;
+    attempts = 0;
+    do begin
+      apb_access(1'b0, address, '0, value, slverr, done);
+      attempts++;
+    end while (done && slverr && attempts < 50);
+    $display("core-side read after initialization: %0d attempts, answered %0.1f ns after the first ready edge",
+             attempts, $realtime - first_ready_ns);
+    if (!done || slverr)
+      fail($sformatf("core-side read of %03h still refused 50 accesses after initialization", address));
+    else if (attempts > 3)
+      fail($sformatf("core-side read of %03h refused for %0d accesses after initialization", address, attempts - 1));
+    apb_read(REG_STATUS, status);
+    if (!status[0])
+      fail("STATUS core ready clear after initialization");
+  endtask
+
+  task automatic wait_config();
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    do begin
+      apb_read(REG_STATUS, status);
+      tries++;
+    end while (status[1] && tries < 200);
+    if (status[1])
+      fail("configuration transfer still in flight after 200 reads");
+  endtask
+
+  task automatic configure(input int tick, input int limit);
+    apb_write(REG_TICK, tick);
+    apb_write(REG_RETRY_LIMIT, limit);
+    wait_config();
+    tick_period = (tick < 16) ? 16 : tick;
+    retry_limit = limit;
+    wait_cycles(4 * 128);
+  endtask
+
+  // Counters against the bench's own counts
+  task automatic read_counter(input logic [11:0] address, output longint value);
+    logic [31:0] word;
+    apb_read(address, word);
+    value = word;
+  endtask
+
+  // Timers may still expire while the counters are read, so each count is
+  // held between the bench's figures from before and after its read
+  task automatic check_counters(input bit exact_expiries);
+    longint events;
+    longint expiries;
+    longint stale;
+    longint spills;
+    longint errors;
+    longint releases;
+    longint expiries_low;
+    longint errors_low;
+    longint releases_low;
+    read_counter(REG_EVENTS, events);
+    expiries_low = rtx_seen + silent_expiries;
+    read_counter(REG_EXPIRIES, expiries);
+    read_counter(REG_STALE, stale);
+    read_counter(REG_SPILLS, spills);
+    errors_low = errors_expected;
+    read_counter(REG_ERRORS, errors);
+    releases_low = releases_seen;
+    read_counter(REG_RELEASES, releases);
+    $display("counters: EVENTS %0d (bench %0d)  EXPIRIES %0d (bench %0d + %0d silent + up to %0d unseen)",
+             events, events_accepted, expiries, rtx_seen, silent_expiries, maybe_expiries);
+    $display("counters: STALE %0d  SPILLS %0d  ERRORS %0d (bench %0d)  RELEASES %0d (bench %0d)",
+             stale, spills, errors, errors_expected, releases, releases_seen);
+    if (events != events_accepted)
+      fail($sformatf("EVENTS %0d, bench accepted %0d", events, events_accepted));
+    if (releases < releases_low || releases > releases_seen)
+      fail($sformatf("RELEASES %0d, bench saw %0d to %0d", releases, releases_low, releases_seen));
+    if (errors < errors_low || errors > errors_expected)
+      fail($sformatf("ERRORS %0d, bench expects %0d to %0d", errors, errors_low, errors_expected));
+    if (expiries < expiries_low ||
+        (exact_expiries && expiries > rtx_seen + silent_expiries + maybe_expiries))
+      fail($sformatf("EXPIRIES %0d, bench expects %0d to %0d", expiries, expiries_low,
+                     rtx_seen + silent_expiries + maybe_expiries));
+  endtask
+
+  // ================================================================
+  // Sequencing helpers
+  // ================================================================
+  task automatic wait_cycles(input longint count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_inputs_idle();
+    int guard;
+    guard = 0;
+    while ((tx_q.size() > 0 || ack_q.size() > 0 || tx_valid || ack_valid) && guard < 200000) begin
+      @(negedge clk);
+      guard++;
+    end
+    if (guard >= 200000)
+      fail("stimulus queues did not drain");
+  endtask
+
+  task automatic wait_ready();
+    int count;
+    count = 0;
+    do begin
+      @(negedge clk);
+      count++;
+    end while (tx_ready !== 1'b1 && count < 20000);
+    if (count >= 20000)
+      fail("input readies never rose after reset");
+  endtask
+
+  // Wait for an rtx of one connection
+  task automatic wait_rtx(input int c, input int count, input longint limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while (rtx_count[c] < count && cycle < deadline)
+      @(negedge clk);
+    if (rtx_count[c] < count)
+      fail($sformatf("conn %0d: %0d retransmit requests seen, %0d expected", c, rtx_count[c], count));
+  endtask
+
+  // Quiesce, then every page that is covered must be gone
+  task automatic drain_check(input int quiet_cycles);
+    int guard;
+    bit seen_optional;
+    tx_auto  = 1'b0;
+    ack_auto = 1'b0;
+    wait_inputs_idle();
+    guard = 0;
+    while ((rfd_sched_page.size() > 0 || close_sched_conn.size() > 0 || rfd_valid) && guard < 100000) begin
+      @(negedge clk);
+      guard++;
+    end
+    wait_inputs_idle();
+    wait_cycles(quiet_cycles);
+    for (int p = 0; p < PAGES; p++) begin
+      if (page_owner[p] >= 0 && !page_optional[p] && page_covered(p) && !page_refetch[p] && !page_kept_tail(p))
+        fail($sformatf("page %0d of conn %0d covered (end %06h, ack %06h, flush %0d) but never released",
+                       p, page_owner[p], page_end[p], ack_acc[page_owner[p]], page_flush[p]));
+    end
+  endtask
+
+  task automatic close_all();
+    for (int c = 0; c < CONNS; c++) begin
+      if (conn_pages[c].size() > 0 || t_state[c] != 0)
+        do_close(c, 0);
+    end
+    wait_inputs_idle();
+  endtask
+
+  task automatic power_up();
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    repeat (6) @(posedge clk);
+    x_check = 1'b1;
+    #(period_ns * 0.3);
+    presetn = 1'b1;
+    repeat (4) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    init_phase = 1'b1;
+    wait_ready();
+  endtask
+
+  task automatic core_reset(input int hold);
+    @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    model_reset();
+    tx_q.delete();
+    tx_gap_q.delete();
+    ack_q.delete();
+    ack_gap_q.delete();
+    rfd_sched_page.delete();
+    rfd_sched_time.delete();
+    close_sched_conn.delete();
+    close_sched_time.delete();
+    tx_q_pushed  = 0;
+    tx_q_taken   = 0;
+    ack_q_pushed = 0;
+    ack_q_taken  = 0;
+    if (tx_valid && tx_from_q)
+      tx_valid = 1'b0;
+    if (ack_valid && ack_from_q)
+      ack_valid = 1'b0;
+    rfd_valid  = 1'b0;
+    regenerate = 1'b1;
+    repeat (hold) @(posedge clk);
+    #(period_ns * 0.21);
+    rst_n = 1'b1;
+    init_phase = 1'b1;
+  endtask
+
+  task automatic report_wheel(input string label);
+    longint spills;
+    longint stale;
+    longint expiries;
+    read_counter(REG_SPILLS, spills);
+    read_counter(REG_STALE, stale);
+    read_counter(REG_EXPIRIES, expiries);
+    $display("%s: inserts about %0d (bench), spills %0d, stale %0d, expiries %0d, largest lateness %0d ticks over %0d expiries",
+             label, inserts_estimate, spills, stale, expiries, lateness_max, lateness_samples);
+  endtask
+
+  // ================================================================
+  // Test: sustained workload
+  // ================================================================
+  task automatic test_workload(input bit stress);
+    real rate;
+    real first_half;
+    real links;
+    longint spills_before;
+    longint spills_after;
+    longint half_events;
+    longint half_cycles;
+    longint inserts_before;
+    longint arm_start;
+    int window;
+    int bank;
+
+    power_up();
+    if (stress) begin
+      configure(16, 7);
+      out_backpressure = 1;
+      lat_in  = 600;
+      lat_out = 600;
+    end
+
+    // Warm-up: arm every connection once, then run the mix until steady
+    arm_start = cycle;
+    for (int c = 0; c < CONNS; c++)
+      tx_push(gen_tx_for(c), 0);
+    wait_inputs_idle();
+    $display("arming: 2048 first TX events accepted in %0d cycles", cycle - arm_start);
+    wait_cycles(2000);
+    tx_auto  = 1'b1;
+    ack_auto = 1'b1;
+    wait_cycles(stress ? 4000 : 8000);
+
+    // Measurement window
+    window = stress ? 20000 : 60000;
+    read_counter(REG_SPILLS, spills_before);
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    window_events     = 0;
+    window_cycles     = 0;
+    window_links      = link_accesses;
+    window_tx_ready   = 0;
+    window_ack_ready  = 0;
+    window_tx         = 0;
+    window_ack        = 0;
+    lateness_max      = 0;
+    lateness_samples  = 0;
+    window_tx_stall   = 0;
+    window_ack_stall  = 0;
+    window_tx_walking = 0;
+    window_rel        = 0;
+    window_rtx        = 0;
+    window_rfd_stall  = 0;
+    window_walk_sum   = 0;
+    window_walk_count = 0;
+    window_walk_max   = 0;
+    foreach (window_tx_bank_stall[i]) begin
+      window_tx_bank_stall[i]  = 0;
+      window_ack_bank_stall[i] = 0;
+    end
+    inserts_before = inserts_estimate;
+    measuring = 1'b1;
+    wait_cycles(window / 2);
+    half_events = window_events;
+    half_cycles = window_cycles;
+    wait_cycles(window - window / 2);
+    measuring = 1'b0;
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    read_counter(REG_SPILLS, spills_after);
+    rate       = real'(window_events) / real'(window_cycles);
+    first_half = real'(half_events) / real'(half_cycles);
+    links      = real'(link_accesses - window_links) / real'(window_cycles);
+    if (!stress) begin
+      $display("FIGURE events_per_cycle %0.3f", rate);
+      if (rate < 1.0)
+        $display("note: events_per_cycle %0.3f is below the goal of 1.0", rate);
+    end else begin
+      $display("stress events per cycle %0.3f", rate);
+    end
+    $display("window: %0.3f events per cycle in the first half, %0.3f in the second", first_half,
+             real'(window_events - half_events) / real'(window_cycles - half_cycles));
+    $display("window: TX %0d ACK %0d in %0d cycles, tx_ready high %0.1f%%, ack_ready high %0.1f%%",
+             window_tx, window_ack, window_cycles, 100.0 * window_tx_ready / window_cycles,
+             100.0 * window_ack_ready / window_cycles);
+    $display("window: TX stalled %0d cycles (%0d of them on a connection with an ACK in the last 40 cycles), ACK stalled %0d cycles",
+             window_tx_stall, window_tx_walking, window_ack_stall);
+    for (bank = 0; bank < 4; bank++)
+      $display("window: bank %0d stalled TX %0d cycles, ACK %0d cycles", bank, window_tx_bank_stall[bank],
+               window_ack_bank_stall[bank]);
+    $display("window: releases %0d, retransmit requests %0d, refetch-done stalled %0d cycles", window_rel,
+             window_rtx, window_rfd_stall);
+    $display("page-link load estimate %0.2f accesses per cycle (%0d in %0d cycles)", links,
+             link_accesses - window_links, window_cycles);
+    if (window_walk_count > 0)
+      $display("window: ACK acceptance to release, average %0.1f cycles, largest %0d, over %0d releases",
+               real'(window_walk_sum) / real'(window_walk_count), window_walk_max, window_walk_count);
+    $display("wheel in the window: inserts about %0d (bench), spills %0d, largest lateness %0d ticks over %0d expiries",
+             inserts_estimate - inserts_before, spills_after - spills_before, lateness_max, lateness_samples);
+    drain_check(3000);
+    report_wheel("wheel");
+    check_counters(1'b0);
+  endtask
+
+  // ================================================================
+  // Test: idle, for power
+  // ================================================================
+  task automatic test_idle();
+    power_up();
+    wait_cycles(1000);
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    wait_cycles(20000);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    if (rtx_seen != 0 || releases_seen != 0)
+      fail("output requests while idle");
+    check_counters(1'b1);
+  endtask
+
+  // ================================================================
+  // Test: timers
+  // ================================================================
+  task automatic test_timers();
+    int c1, c2, c3, c4, c5, c6, c7, c8, c9, c10;
+    int p;
+    int q;
+    int units_seen;
+    logic [23:0] first_end;
+    logic [23:0] third_end;
+    int sweep[13];
+    longint accepted_at[13];
+    longint base_rtx;
+    int outcome[13];
+    int delta[13];
+    int threshold;
+    bit monotone;
+
+    power_up();
+    configure(16, 7);
+    lat_in  = 16;
+    lat_out = 48;
+
+    // ACK to release latency on an idle block, covered tail kept
+    c10 = 3 + 4 * 1;
+    p = do_append(c10, 1024, 1000, 0);
+    q = do_append(c10, 0, 1000, 0);
+    wait_inputs_idle();
+    wait_cycles(400);
+    do_ack(c10, snd_end[c10], 1'b1, 0, 0);
+    wait_inputs_idle();
+    while (page_owner[p] >= 0 && cycle < last_ack_accept + 2000)
+      @(negedge clk);
+    if (page_owner[p] >= 0)
+      fail("covered head page not released on an idle block");
+    else
+      $display("ack_to_release_cycles %0d (ACK pin acceptance to release on rel_page, idle block)",
+               page_released_at[p] - last_ack_accept);
+    wait_cycles(400);
+    if (page_owner[q] != c10)
+      fail("covered tail page left its chain without a later page or a flush");
+
+    // Arm one connection per case
+    c1 = 1 + 4 * 1;
+    c2 = 0 + 4 * 2;
+    c3 = 2 + 4 * 2;
+    c4 = 3 + 4 * 2;
+    c5 = 0 + 4 * 3;
+    c6 = 2 + 4 * 3;
+    c7 = 3 + 4 * 3;
+    c8 = 0 + 4 * 4;
+    c9 = 2 + 4 * 4;
+    void'(do_append(c1, 1024, 700, 0));
+    void'(do_append(c2, 1024, 700, 0));
+    first_end = snd_end[c2];
+    void'(do_append(c2, 0, 900, 0));
+    void'(do_append(c3, 1024, 700, 0));
+    third_end = snd_end[c3];
+    void'(do_append(c3, 0, 900, 0));
+    void'(do_append(c4, 1024, 700, 0));
+    void'(do_append(c5, 1024, 700, 0));
+    void'(do_append(c6, 2000, 700, 0));
+    void'(do_append(c7, 100, 700, 0));
+    void'(do_append(c8, 4095, 700, 0));
+    void'(do_append(c9, 1024, 700, 0));
+    foreach (close_on_rtx[c])
+      close_on_rtx[c] = (c == c1 || c == c2 || c == c3 || c == c5 || c == c6 || c == c7 || c == c8 || c == c9);
+    wait_inputs_idle();
+
+    wait_cycles(1000);
+    do_ack(c9, ack_sent[c9], 1'b1, 200, 0);
+    wait_cycles(1000);
+    do_cancel(c4, 0);
+    wait_cycles(1000);
+    do_extend(c5, 100, 1'b1, 0, 0);
+    wait_cycles(1000);
+    do_ack(c2, first_end, 1'b0, 0, 0);
+    do_ack(c3, third_end, 1'b1, 0, 0);
+    wait_inputs_idle();
+
+    // Idle bank 1 expiry, then the ordering sweep on the same bank. Each
+    // sweep ACK restarts a timer whose check is about to be served, so the
+    // crossover is the lead, at the pins, that an ACK needs over the edge
+    // of the expiry's rtx to reach its engine first. That lead holds the
+    // ACK's path to its commit (six cycles when uncontended) against the
+    // check's path from the wheel to rtx, so it bounds the commit latency
+    // only together with the latter and is printed, not checked. Only the
+    // order of the outcomes is checked.
+    wait_rtx(c1, 1, 30000);
+    wait_cycles(600);
+    for (int i = 0; i < 13; i++) begin
+      sweep[i] = 1 + 4 * (20 + i);
+      void'(do_append(sweep[i], 1024, 500, (i == 0) ? 0 : tick_period - 1));
+    end
+    wait_inputs_idle();
+    for (int i = 0; i < 13; i++)
+      accepted_at[i] = tx_acc_time[sweep[i]];
+    close_on_rtx[sweep[0]] = 1'b1;
+    wait_rtx(sweep[0], 1, 30000);
+    base_rtx = rtx_first[sweep[0]];
+    for (int i = 1; i < 13; i++) begin
+      longint target;
+      delta[i] = 3 * i + 2;
+      target = base_rtx + (accepted_at[i] - accepted_at[0]) - delta[i];
+      while (cycle < target - 1)
+        @(negedge clk);
+      do_ack(sweep[i], ack_sent[sweep[i]], 1'b1, 0, 0);
+      wait_inputs_idle();
+      delta[i] = int'(base_rtx + (accepted_at[i] - accepted_at[0]) - last_ack_accept);
+    end
+    wait_cycles(40 * tick_period);
+    threshold = -1;
+    monotone  = 1'b1;
+    for (int i = 1; i < 13; i++) begin
+      longint expected;
+      expected = base_rtx + (accepted_at[i] - accepted_at[0]);
+      outcome[i] = (rtx_first[sweep[i]] >= 0 && rtx_first[sweep[i]] < expected + 8 * tick_period) ? 1 : 0;
+      $display("ack against expiry: ACK %0d cycles before the expected rtx edge -> %s", delta[i],
+               outcome[i] ? "expiry served first, rtx issued" : "ACK served first, no rtx");
+      if (outcome[i] == 0 && threshold < 0)
+        threshold = delta[i];
+      if (outcome[i] == 1 && threshold >= 0)
+        monotone = 1'b0;
+    end
+    if (!monotone)
+      fail("ACK against expiry outcomes are not ordered by arrival time");
+    if (threshold < 0 || outcome[1] == 0)
+      $display("note: the sweep did not bracket the ACK-expiry crossover");
+    else
+      $display("ack against expiry crossover: an ACK accepted %0d or more cycles before the rtx edge wins", threshold);
+    for (int i = 1; i < 13; i++)
+      do_close(sweep[i], 0);
+    wait_inputs_idle();
+
+    // Remaining timers
+    wait_rtx(c2, 1, 80000);
+    wait_rtx(c3, 1, 80000);
+    wait_rtx(c5, 1, 80000);
+    wait_rtx(c6, 1, 80000);
+    wait_rtx(c7, 1, 80000);
+    wait_rtx(c9, 1, 80000);
+    wait_rtx(c8, 1, 80000);
+    if (rtx_count[c4] != 0)
+      fail("retransmit request after a cancel");
+    drain_check(1000);
+    foreach (rtx_count[c]) begin
+      if (rtx_count[c] > 1)
+        fail($sformatf("conn %0d: %0d retransmit requests, one expected", c, rtx_count[c]));
+    end
+    report_wheel("timers");
+    check_counters(1'b1);
+  endtask
+
+  // ================================================================
+  // Test: wheel burst, spills and re-arm churn
+  // ================================================================
+  task automatic test_wheel();
+    longint spills_before;
+    longint spills_after;
+    int burst[32];
+    int churn[64];
+    longint next_action[64];
+    longint churn_end;
+    int same[16];
+    longint group_start;
+
+    power_up();
+    configure(16, 7);
+    lat_in  = 32;
+    lat_out = 64;
+    read_counter(REG_SPILLS, spills_before);
+
+    // Same-RTO arming burst, back to back
+    late_allow = (32 / 4 + 4) * tick_period;
+    for (int i = 0; i < 32; i++) begin
+      burst[i] = (i % 4) + 4 * (100 + i / 4);
+      void'(do_append(burst[i], 1024, 800, 0));
+      close_on_rtx[burst[i]] = 1'b1;
+    end
+    wait_inputs_idle();
+    late_allow = 0;
+    $display("arming burst accepted over %0d cycles", tx_acc_time[burst[31]] - tx_acc_time[burst[0]] + 1);
+    wait_cycles(200);
+    read_counter(REG_SPILLS, spills_after);
+    $display("arming burst of 32: %0d spills", spills_after - spills_before);
+    foreach (burst[i])
+      wait_rtx(burst[i], 1, 40000);
+    report_wheel("burst");
+    lateness_max = 0;
+    lateness_samples = 0;
+
+    // One deadline from arms 16 ticks apart, one RTO unit shorter each.
+    // The burst above cannot bound its spills, because the inserts it
+    // queues delay the later grants and so spread the deadlines.
+    late_allow = (16 / 4 + 4) * tick_period;
+    read_counter(REG_SPILLS, spills_before);
+    group_start = cycle;
+    for (int i = 0; i < 16; i++) begin
+      same[i] = (i % 4) + 4 * (200 + i / 4);
+      while (cycle < group_start + i * 16 * tick_period)
+        @(negedge clk);
+      void'(do_append(same[i], 16 * (79 - i), 800, 0));
+      close_on_rtx[same[i]] = 1'b1;
+      wait_inputs_idle();
+      if (i == 0)
+        group_start = tx_acc_time[same[0]];
+    end
+    late_allow = 0;
+    wait_cycles(200);
+    read_counter(REG_SPILLS, spills_after);
+    $display("16 arms on one deadline: %0d spills", spills_after - spills_before);
+    if (spills_after - spills_before < 8)
+      fail($sformatf("16 arms on two deadline ticks gave %0d spills, at least 8 expected",
+                     spills_after - spills_before));
+    foreach (same[i])
+      wait_rtx(same[i], 1, 40000);
+    report_wheel("one deadline");
+    lateness_max = 0;
+    lateness_samples = 0;
+
+    // Re-arm churn: append, ACK everything, append again
+    foreach (churn[i]) begin
+      churn[i] = (i % 4) + 4 * (300 + i / 4);
+      next_action[i] = cycle + rnd_range(0, 400);
+    end
+    churn_end = cycle + 25000;
+    while (cycle < churn_end) begin
+      @(negedge clk);
+      foreach (churn[i]) begin
+        int c;
+        c = churn[i];
+        if (cycle >= next_action[i] && !tx_busy[c] && !ack_busy[c]) begin
+          if (sv_head[c] < 0 || sv_acked[c]) begin
+            void'(do_append(c, 1024, rnd_range(100, 1400), 0));
+            next_action[i] = cycle + rnd_range(SETTLE + 20, 800);
+          end else begin
+            do_ack(c, snd_end[c], 1'b1, 0, 0);
+            next_action[i] = cycle + rnd_range(100, 500);
+          end
+        end
+      end
+    end
+    wait_inputs_idle();
+    if (rtx_seen != 48)
+      fail($sformatf("%0d retransmit requests during churn, none expected", rtx_seen - 48));
+
+    // Leave every churn connection armed, then all must expire on time
+    foreach (churn[i]) begin
+      if (sv_head[churn[i]] < 0 || sv_acked[churn[i]])
+        void'(do_append(churn[i], 1024, 300, rnd_range(0, 30)));
+      close_on_rtx[churn[i]] = 1'b1;
+    end
+    wait_inputs_idle();
+    foreach (churn[i])
+      wait_rtx(churn[i], 1, 40000);
+    drain_check(1000);
+    report_wheel("churn");
+    check_counters(1'b1);
+  endtask
+
+  // ================================================================
+  // Test: page chains, refetch-done and abort
+  // ================================================================
+  task automatic test_chains();
+    int pair[12];
+    int pages[12][3];
+    logic [23:0] ends[12][3];
+    int late_append[8];
+    int first_page[8];
+    int second_page[8];
+    int ce1, ce2, cr1, cr2, cr3, cr4, cc, ct, ca;
+    int p;
+    int q;
+    int r;
+    int tail_bad;
+    logic [23:0] e1;
+    logic [23:0] e2;
+    int held_page;
+    int released_page;
+
+    power_up();
+    configure(16, 7);
+    lat_in  = 32;
+    lat_out = 64;
+
+    // Two ACKs of one connection inside the chain-result round trip
+    for (int i = 0; i < 12; i++) begin
+      pair[i] = (i % 4) + 4 * (40 + i);
+      for (int k = 0; k < 3; k++) begin
+        pages[i][k] = do_append(pair[i], 1024, 1000, 0);
+        ends[i][k]  = snd_end[pair[i]];
+      end
+    end
+    wait_inputs_idle();
+    wait_cycles(SETTLE + 50);
+    for (int i = 0; i < 12; i++) begin
+      do_ack(pair[i], ends[i][0] + 24'd500, 1'b1, 0, 40);
+      do_ack(pair[i], ends[i][2], 1'b1, 0, i);
+    end
+    wait_inputs_idle();
+
+    // Append a few cycles behind an ACK that covers the tail. The TX waits
+    // for the walk's slot, so the old page is retired in either order.
+    for (int i = 0; i < 8; i++) begin
+      late_append[i] = (i % 4) + 4 * (60 + i);
+      first_page[i] = do_append(late_append[i], 1024, 800, 0);
+    end
+    wait_inputs_idle();
+    wait_cycles(SETTLE + 50);
+    for (int i = 0; i < 8; i++) begin
+      do_ack(late_append[i], snd_end[late_append[i]], 1'b1, 0, 40);
+      wait_inputs_idle();
+      if (i > 0)
+        wait_cycles(i - 1);
+      second_page[i] = do_append(late_append[i], 1024, 600, 0);
+      wait_inputs_idle();
+    end
+    wait_cycles(SETTLE + 50);
+    for (int i = 0; i < 8; i++) begin
+      if (page_owner[first_page[i]] >= 0)
+        fail($sformatf("conn %0d: acknowledged page %0d not retired by the append behind it", late_append[i],
+                       first_page[i]));
+    end
+    for (int i = 0; i < 8; i += 2)
+      do_ack(late_append[i], snd_end[late_append[i]], 1'b1, 0, 0);
+    for (int i = 1; i < 8; i += 2)
+      close_on_rtx[late_append[i]] = 1'b1;
+    wait_inputs_idle();
+
+    // Continuing TX extends the tail page
+    ce1 = 0 + 4 * 80;
+    ce2 = 1 + 4 * 80;
+    void'(do_append(ce1, 1024, 1000, 0));
+    e1 = snd_end[ce1];
+    do_extend(ce1, 500, 1'b0, 0, 0);
+    void'(do_append(ce2, 1024, 1000, 0));
+    void'(do_append(ce2, 0, 1000, 0));
+    e2 = snd_end[ce2];
+    do_extend(ce2, 500, 1'b0, 0, 0);
+    wait_inputs_idle();
+    wait_cycles(SETTLE + 50);
+    do_ack(ce1, e1, 1'b1, 0, 0);
+    do_ack(ce2, e2, 1'b1, 0, 0);
+    wait_inputs_idle();
+    wait_cycles(SETTLE);
+    if (conn_pages[ce1].size() != 1 || conn_pages[ce2].size() != 1)
+      fail("an ACK of a page's old end released the extended page, or the earlier page stayed");
+    do_ack(ce1, snd_end[ce1], 1'b1, 0, 0);
+    do_ack(ce2, snd_end[ce2], 1'b1, 0, 0);
+    wait_inputs_idle();
+
+    // Refetch-done against each page state
+    cr1 = 2 + 4 * 81;
+    cr2 = 3 + 4 * 81;
+    cr3 = 0 + 4 * 82;
+    p = do_append(cr1, 1024, 700, 0);
+    held_page = do_append(cr2, 1024, 700, 0);
+    void'(do_append(cr2, 0, 700, 0));
+    q = do_append(cr3, 1024, 700, 0);
+    wait_inputs_idle();
+    rfd_schedule(p, cycle);
+    rfd_hold[cr2] = 1'b1;
+
+    // Refetch-done for a page already released
+    released_page = pages[0][0];
+    wait_cycles(SETTLE);
+    if (page_owner[released_page] >= 0) begin
+      fail("setup: page of the ACK pair test still in use");
+    end else begin
+      page_reserved[released_page] = 1'b1;
+      foreach (free_pages[i]) begin
+        if (free_pages[i] == released_page) begin
+          free_pages.delete(i);
+          break;
+        end
+      end
+      rfd_schedule(released_page, cycle);
+    end
+
+    // Close flushes every page
+    cc = 1 + 4 * 82;
+    void'(do_append(cc, 1024, 700, 0));
+    void'(do_append(cc, 0, 700, 0));
+    void'(do_append(cc, 0, 700, 0));
+    wait_inputs_idle();
+    wait_cycles(SETTLE);
+    do_close(cc, 0);
+
+    // Tail mismatch on an append: counted, and the append still applies
+    ct = 2 + 4 * 82;
+    void'(do_append(ct, 1024, 700, 0));
+    wait_inputs_idle();
+    wait_cycles(SETTLE);
+    r = alloc_page();
+    tail_bad = (tail_page[ct] + 5) % PAGES;
+    tx_push(tx_word(ct, r, snd_end[ct] + 24'd300, 0, 1'b1, 1'b0, tail_bad, 1'b0), 0);
+    sv_append(ct, r, snd_end[ct] + 24'd300);
+    errors_expected++;
+    wait_inputs_idle();
+    wait_cycles(SETTLE);
+    do_close(ct, 0);
+    wait_inputs_idle();
+
+    // Expiries: cr1 after its early refetch-done, cr2 held back, cr3 in chain
+    close_on_rtx[cr1] = 1'b1;
+    wait_rtx(cr1, 1, 30000);
+    wait_rtx(cr3, 1, 30000);
+    wait_rtx(cr2, 1, 30000);
+    wait_cycles(SETTLE);
+    do_ack(cr2, page_end[held_page], 1'b1, 0, 0);
+    wait_inputs_idle();
+    wait_cycles(2000);
+    if (page_owner[held_page] != cr2)
+      fail("held-back page left before its refetch-done");
+    rfd_schedule(held_page, cycle);
+    wait_cycles(SETTLE);
+    if (page_owner[held_page] >= 0)
+      fail("held-back page not released after its refetch-done");
+    do_close(cr2, 0);
+    wait_cycles(SETTLE);
+    do_ack(cr3, snd_end[cr3], 1'b1, 0, 0);
+    wait_inputs_idle();
+    for (int i = 1; i < 8; i += 2)
+      wait_rtx(late_append[i], 1, 30000);
+    drain_check(1000);
+    check_counters(1'b1);
+
+    // Abort with limit 0, flush, then reuse the connection
+    configure(16, 0);
+    ca = 3 + 4 * 83;
+    void'(do_append(ca, 1024, 700, 0));
+    void'(do_append(ca, 0, 700, 0));
+    void'(do_append(ca, 0, 700, 0));
+    wait_inputs_idle();
+    wait_rtx(ca, 1, 30000);
+    if (aborts_seen != 1)
+      fail("retry limit 0: the first expiry did not abort");
+    wait_cycles(2000);
+    if (conn_pages[ca].size() != 0)
+      fail("abort left pages in the chain");
+    void'(do_append(ca, 1024, 700, 0));
+    wait_inputs_idle();
+    wait_cycles(SETTLE);
+    do_ack(ca, snd_end[ca], 1'b1, 0, 0);
+    wait_inputs_idle();
+    wait_cycles(SETTLE);
+    void'(do_append(ca, 1024, 700, 0));
+    wait_inputs_idle();
+    wait_rtx(ca, 2, 30000);
+    if (aborts_seen != 2)
+      fail("reused connection did not abort at limit 0");
+    drain_check(2000);
+    check_counters(1'b1);
+  endtask
+
+  // ================================================================
+  // Test: kept tails, acknowledged chains and connection reuse
+  // ================================================================
+  task automatic test_tails();
+    int reuse;
+    int again;
+    int extend_acked;
+    int append_acked;
+    int retire_held;
+    int walk_extend[3];
+    int p1;
+    int p2;
+    int p3;
+    int old_tail;
+    int retired;
+    int kept[3];
+
+    power_up();
+    configure(16, 7);
+    lat_in  = 32;
+    lat_out = 64;
+
+    reuse        = 0 + 4 * 90;
+    again        = 1 + 4 * 90;
+    extend_acked = 2 + 4 * 90;
+    append_acked = 3 + 4 * 90;
+    retire_held  = 0 + 4 * 91;
+    foreach (walk_extend[i])
+      walk_extend[i] = (i + 1) + 4 * 91;
+
+    // Connection reuse after a close
+    p1 = do_append(reuse, 1024, 700, 0);
+    p2 = do_append(reuse, 0, 700, 0);
+    wait_inputs_idle();
+    wait_cycles(SETTLE);
+    do_close(reuse, 0);
+    wait_inputs_idle();
+    wait_cycles(SETTLE);
+    if (page_owner[p1] >= 0 || page_owner[p2] >= 0)
+      fail("close left a page in the chain");
+    old_tail = tail_page[reuse];
+    p3 = do_append(reuse, 1024, 700, 0);
+    if (old_tail != p2)
+      fail("setup: the reused connection's tail field does not name the flushed tail");
+    wait_inputs_idle();
+    wait_cycles(SETTLE);
+    do_ack(reuse, snd_end[reuse], 1'b1, 0, 0);
+    wait_inputs_idle();
+    wait_cycles(SETTLE);
+    if (page_owner[p3] != reuse)
+      fail("page appended after a close left its chain when acknowledged");
+
+    // ACK on an acknowledged chain: no walk, no restart
+    kept[0] = do_append(again, 1024, 700, 0);
+    kept[1] = do_append(extend_acked, 1024, 700, 0);
+    kept[2] = do_append(append_acked, 1024, 700, 0);
+    p1 = do_append(retire_held, 1024, 700, 0);
+    rfd_hold[retire_held] = 1'b1;
+    foreach (walk_extend[i])
+      void'(do_append(walk_extend[i], 1024, 700, 0));
+    wait_inputs_idle();
+    wait_cycles(SETTLE);
+    do_ack(again, snd_end[again], 1'b1, 0, 0);
+    do_ack(extend_acked, snd_end[extend_acked], 1'b1, 0, 0);
+    do_ack(append_acked, snd_end[append_acked], 1'b1, 0, 0);
+    wait_inputs_idle();
+    wait_cycles(SETTLE);
+    do_ack(again, snd_end[again], 1'b1, 0, 0);
+    do_ack(again, snd_end[again], 1'b0, 100, 0);
+    wait_inputs_idle();
+
+    // Extend of an acknowledged tail re-arms the timer
+    do_extend(extend_acked, 400, 1'b0, 0, 0);
+    close_on_rtx[extend_acked] = 1'b1;
+
+    // Append to an acknowledged chain retires the old page
+    p2 = do_append(append_acked, 1024, 500, 0);
+    close_on_rtx[append_acked] = 1'b1;
+    wait_inputs_idle();
+    wait_cycles(SETTLE);
+    if (page_owner[kept[2]] >= 0)
+      fail("acknowledged page not retired by the append behind it");
+    if (page_owner[kept[0]] != again || page_owner[kept[1]] != extend_acked)
+      fail("an acknowledged tail left its chain without an append or a flush");
+
+    // TX behind an ACK whose walk covers the tail
+    foreach (walk_extend[i]) begin
+      do_ack(walk_extend[i], snd_end[walk_extend[i]], 1'b1, 0, 0);
+      do_extend(walk_extend[i], 300, 1'b0, 0, 2 * i);
+      close_on_rtx[walk_extend[i]] = 1'b1;
+      wait_inputs_idle();
+      wait_cycles(SETTLE);
+    end
+
+    // Only the re-armed timers expire
+    wait_rtx(retire_held, 1, 30000);
+    wait_rtx(extend_acked, 1, 30000);
+    wait_rtx(append_acked, 1, 30000);
+    foreach (walk_extend[i])
+      wait_rtx(walk_extend[i], 1, 30000);
+    if (rtx_count[again] != 0 || rtx_count[reuse] != 0)
+      fail("retransmit request for a connection whose every byte was acknowledged");
+
+    // Retire of a page whose refetch is in flight
+    wait_cycles(SETTLE);
+    do_ack(retire_held, snd_end[retire_held], 1'b1, 0, 0);
+    wait_inputs_idle();
+    wait_cycles(SETTLE);
+    retired = p1;
+    p2 = do_append(retire_held, 1024, 500, 0);
+    wait_inputs_idle();
+    wait_cycles(2000);
+    if (page_owner[retired] != retire_held)
+      fail("retired page left before its refetch-done");
+    rfd_schedule(retired, cycle);
+    wait_cycles(SETTLE);
+    if (page_owner[retired] >= 0)
+      fail("retired page not released after its refetch-done");
+    rfd_hold[retire_held] = 1'b0;
+
+    // Close every connection, then every page must be gone
+    do_close(again, 0);
+    do_close(reuse, 0);
+    do_close(retire_held, 0);
+    wait_inputs_idle();
+    drain_check(1000);
+    for (int p = 0; p < PAGES; p++) begin
+      if (page_owner[p] >= 0 && !page_refetch[p])
+        fail($sformatf("page %0d of conn %0d still held after its connection closed", p, page_owner[p]));
+    end
+    report_wheel("tails");
+    check_counters(1'b1);
+  endtask
+
+  // ================================================================
+  // Test: retry limit 15 and a second expiry during a refetch
+  // ================================================================
+  task automatic test_retry();
+    int ca;
+    int cb;
+    int cz;
+    int pb;
+    power_up();
+    configure(16, 15);
+    lat_in  = 16;
+    lat_out = 48;
+    ca = 0;
+    cb = 1;
+    void'(do_append(ca, 1024, 700, 0));
+    pb = do_append(cb, 1024, 700, 0);
+    rfd_hold[cb] = 1'b1;
+    wait_inputs_idle();
+
+    fork
+      // Second expiry of cb falls while its first refetch is out
+      begin
+        wait_rtx(cb, 1, 30000);
+        while (silent_expiries == 0 && cycle < rtx_first[cb] + 60000)
+          @(negedge clk);
+        if (silent_expiries == 0)
+          fail("second expiry of cb never came due");
+        rfd_schedule(pb, cycle + 10);
+        rfd_hold[cb] = 1'b0;
+        wait_rtx(cb, 2, 90000);
+        do_close(cb, 0);
+      end
+
+      // Keep the RTO at its smallest between expiries of ca
+      begin
+        for (int n = 1; n <= 15; n++) begin
+          wait_rtx(ca, n, 60000);
+          wait_cycles(SETTLE);
+          do_extend(ca, 10, 1'b0, 1024, 0);
+        end
+        wait_rtx(ca, 16, 60000);
+      end
+    join
+    if (aborts_seen != 1)
+      fail("retry limit 15: sixteenth expiry did not abort");
+
+    // Limit lowered under the retry count: the next expiry aborts
+    cz = 2;
+    void'(do_append(cz, 1024, 700, 0));
+    wait_inputs_idle();
+    wait_rtx(cz, 1, 30000);
+    wait_cycles(SETTLE);
+    do_extend(cz, 10, 1'b0, 1024, 0);
+    wait_rtx(cz, 2, 60000);
+    configure(16, 1);
+    wait_rtx(cz, 3, 60000);
+    if (aborts_seen != 2)
+      fail("retry count 2 over a limit of 1: the expiry did not abort");
+    drain_check(1000);
+    check_counters(1'b1);
+  endtask
+
+  // ================================================================
+  // Test: resets
+  // ================================================================
+  task automatic test_resets();
+    logic [31:0] value;
+    bit slverr;
+    bit done;
+    int c_first;
+    int c_cfg;
+    longint accepted_first;
+    bit early_ready;
+
+    // Events wait on the pins through reset and initialization
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    c_first = 9;
+    void'(do_append(c_first, 1024, 700, 0));
+    do_ack(10, ack_sent[10], 1'b1, 0, 0);
+    rfd_schedule(77, 0);
+    repeat (6) @(posedge clk);
+    x_check = 1'b1;
+
+    // Initialization waits for the configuration
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    init_phase = 1'b1;
+    early_ready = 1'b0;
+    repeat (3000) begin
+      @(negedge clk);
+      early_ready |= (tx_ready === 1'b1 || ack_ready === 1'b1 || rfd_ready === 1'b1);
+    end
+    if (early_ready)
+      fail("an input ready rose while the APB reset held the configuration back");
+
+    // APB access in the first cycle after the APB reset
+    @(posedge pclk);
+    #1.1;
+    presetn = 1'b1;
+    repeat (apb_first_gap) @(posedge pclk);
+    apb_write(REG_SCRATCH, 32'h0BAD_F00D);
+    apb_expect(REG_SCRATCH, 32'h0BAD_F00D, "SCRATCH after the first access");
+    wait_ready();
+    @(negedge clk);
+    if (last_tx_accept != first_ready_cycle || last_ack_accept != first_ready_cycle)
+      fail($sformatf("events waiting at init end accepted at %0d and %0d, first ready edge %0d",
+                     last_tx_accept, last_ack_accept, first_ready_cycle));
+    read_after_init(REG_EVENTS, value);
+    if (value != 2)
+      fail($sformatf("EVENTS reads %0d just after initialization, expected 2", value));
+    configure(16, 0);
+    tol_extra = 0;
+    do_close(c_first, 0);
+    wait_inputs_idle();
+
+    // Traffic, then a core reset alone while valid is high
+    lat_in  = 600;
+    lat_out = 600;
+    tx_auto  = 1'b1;
+    ack_auto = 1'b1;
+    wait_cycles(3000);
+    if (!(tx_valid && ack_valid))
+      fail("setup: valids low before the core reset");
+    core_reset(12);
+    apb_expect_error(1'b0, REG_EVENTS, "first access after core reset release");
+    apb_write(REG_SCRATCH, 32'h1357_9BDF);
+    apb_expect(REG_SCRATCH, 32'h1357_9BDF, "SCRATCH during core initialization");
+    tol_extra = 3 * 128;
+    wait_ready();
+    @(negedge clk);
+    if (last_tx_accept != first_ready_cycle)
+      fail("TX held on the pins was not accepted on the first ready edge after initialization");
+    wait_cycles(2000);
+    tx_auto  = 1'b0;
+    ack_auto = 1'b0;
+    wait_inputs_idle();
+    close_all();
+    tol_extra = 0;
+    drain_check(1000);
+    apb_expect(REG_TICK, 32'd16, "TICK after core reset");
+    apb_expect(REG_RETRY_LIMIT, 32'd0, "RETRY_LIMIT after core reset");
+    check_counters(1'b0);
+
+    // Core reset with the APB side idle, which must send the configuration unasked
+    core_reset(8);
+    wait_ready();
+
+    // Configuration sent again: limit 0 and 16-cycle ticks must hold in the core
+    lat_in  = 16;
+    lat_out = 48;
+    c_cfg = 2 + 4 * 7;
+    void'(do_append(c_cfg, 1024, 700, 0));
+    wait_inputs_idle();
+    wait_rtx(c_cfg, 1, 30000);
+    if (aborts_seen != 1)
+      fail("retry limit 0 was not sent to the core again after its reset");
+    drain_check(500);
+
+    // APB reset alone in mid-traffic, core keeps running
+    lat_in  = 600;
+    lat_out = 600;
+    tx_auto  = 1'b1;
+    ack_auto = 1'b1;
+    wait_cycles(1500);
+    @(posedge pclk);
+    #0.9;
+    presetn = 1'b0;
+    tick_unknown = 1'b1;
+    foreach (e_hi[c])
+      if (t_state[c] != 0)
+        e_hi[c] = NEVER;
+    repeat (5) @(posedge pclk);
+    #1.3;
+    presetn = 1'b1;
+    retry_limit = 7;
+    repeat (apb_first_gap) @(posedge pclk);
+    apb_write(REG_SCRATCH, 32'h2468_ACE0);
+    apb_expect(REG_SCRATCH, 32'h2468_ACE0, "SCRATCH written in the first cycle after APB reset");
+    apb_expect(REG_CTRL, 32'h1, "CTRL after APB reset");
+    apb_expect(REG_TICK, 32'h80, "TICK after APB reset");
+    apb_expect(REG_RETRY_LIMIT, 32'h7, "RETRY_LIMIT after APB reset");
+    wait_config();
+    tick_period = 128;
+    wait_cycles(2000);
+    tick_unknown = 1'b0;
+    tx_auto  = 1'b0;
+    ack_auto = 1'b0;
+    wait_inputs_idle();
+    close_all();
+    drain_check(1000);
+    check_counters(1'b0);
+  endtask
+
+  // ================================================================
+  // Test: registers, enable and engine rate
+  // ================================================================
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] patterns[6];
+    logic [11:0] bad_addresses[10];
+    longint start_events;
+    longint start_cycle;
+    real rate;
+    int c;
+    int p;
+    bit ro_error;
+    bit ro_done;
+    longint held_deadline;
+
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    repeat (6) @(posedge clk);
+    x_check = 1'b1;
+    #(period_ns * 0.3);
+    presetn = 1'b1;
+    repeat (4) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    init_phase = 1'b1;
+    repeat (apb_first_gap) @(posedge pclk);
+
+    // Core state answers with an error until initialization ends
+    apb_expect_error(1'b0, REG_RELEASES, "during initialization");
+    apb_read(REG_STATUS, value);
+    if (value[0] && tx_ready !== 1'b1)
+      fail("STATUS reports core ready during initialization");
+    wait_ready();
+    wait_config();
+
+    // Reset values
+    apb_expect(REG_CTRL,        32'h1,  "CTRL reset value");
+    apb_expect(REG_TICK,        32'h80, "TICK reset value");
+    apb_expect(REG_RETRY_LIMIT, 32'h7,  "RETRY_LIMIT reset value");
+    apb_expect(REG_STATUS,      32'h1,  "STATUS after initialization");
+    apb_expect(REG_EVENTS,      32'h0,  "EVENTS reset value");
+    apb_expect(REG_EXPIRIES,    32'h0,  "EXPIRIES reset value");
+    apb_expect(REG_STALE,       32'h0,  "STALE reset value");
+    apb_expect(REG_SPILLS,      32'h0,  "SPILLS reset value");
+    apb_expect(REG_ERRORS,      32'h0,  "ERRORS reset value");
+    apb_expect(REG_RELEASES,    32'h0,  "RELEASES reset value");
+    apb_expect(REG_SCRATCH,     32'h0,  "SCRATCH reset value");
+
+    // Scratch patterns
+    patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h8000_0001, 32'h1234_5678};
+    foreach (patterns[i]) begin
+      apb_write(REG_SCRATCH, patterns[i]);
+      apb_expect(REG_SCRATCH, patterns[i], "SCRATCH pattern");
+    end
+    for (int b = 0; b < 32; b += 5) begin
+      apb_write(REG_SCRATCH, 32'h1 << b);
+      apb_expect(REG_SCRATCH, 32'h1 << b, "SCRATCH walking one");
+    end
+
+    // Field widths
+    apb_write(REG_TICK, 32'hFFFF_FFFF);
+    apb_expect(REG_TICK, 32'h0000_FFFF, "TICK field");
+    apb_write(REG_RETRY_LIMIT, 32'hFFFF_FFF5);
+    apb_expect(REG_RETRY_LIMIT, 32'h5, "RETRY_LIMIT field");
+    apb_write(REG_CTRL, 32'hFFFF_FFFF);
+    apb_expect(REG_CTRL, 32'h1, "CTRL field");
+    apb_write(REG_TICK, 32'h80);
+    apb_write(REG_RETRY_LIMIT, 32'h7);
+    wait_config();
+
+    // Read-only registers keep their values
+    apb_access(1'b1, REG_EVENTS, 32'h55, value, ro_error, ro_done);
+    apb_expect(REG_EVENTS, 32'h0, "EVENTS after a write");
+    apb_access(1'b1, REG_STATUS, 32'h2, value, ro_error, ro_done);
+    apb_expect(REG_STATUS, 32'h1, "STATUS after a write");
+
+    // Unmapped and misaligned addresses
+    bad_addresses = '{12'h02C, 12'h030, 12'h100, 12'h7FC, 12'hFFC, 12'h001, 12'h002, 12'h003, 12'h006, 12'h029};
+    apb_write(REG_SCRATCH, 32'hCAFE_0001);
+    foreach (bad_addresses[i]) begin
+      apb_expect_error(1'b0, bad_addresses[i], "unmapped or misaligned");
+      apb_expect_error(1'b1, bad_addresses[i], "unmapped or misaligned");
+    end
+    apb_expect(REG_SCRATCH, 32'hCAFE_0001, "SCRATCH after writes to bad addresses");
+    apb_expect(REG_CTRL, 32'h1, "CTRL after writes to bad addresses");
+
+    // Tick period below 16 acts as 16
+    apb_write(REG_TICK, 32'd5);
+    apb_expect(REG_TICK, 32'd5, "TICK below 16");
+    wait_config();
+    tick_period = 16;
+    lat_in  = 16;
+    lat_out = 48;
+    wait_cycles(512);
+
+    // One engine takes one event every two cycles
+    start_events = events_accepted;
+    for (int i = 0; i < 600; i++)
+      do_cancel(4 * (i % 512), 0);
+    wait_cycles(100);
+    start_cycle  = cycle;
+    start_events = events_accepted;
+    wait_cycles(400);
+    rate = real'(events_accepted - start_events) / real'(cycle - start_cycle);
+    $display("one bank: %0.3f events per cycle", rate);
+    if (rate > 0.505 || rate < 0.45)
+      fail($sformatf("one engine accepted %0.3f events per cycle, expected one per two cycles", rate));
+    wait_inputs_idle();
+    for (int i = 0; i < 800; i++)
+      do_cancel(i, 0);
+    wait_cycles(100);
+    start_cycle  = cycle;
+    start_events = events_accepted;
+    wait_cycles(400);
+    rate = real'(events_accepted - start_events) / real'(cycle - start_cycle);
+    $display("four banks, TX only: %0.3f events per cycle", rate);
+    if (rate < 0.95)
+      fail($sformatf("four engines accepted %0.3f TX per cycle", rate));
+    wait_inputs_idle();
+
+    // Disabled block takes no event, and its scanner stops
+    c = 5;
+    p = do_append(c, 1024, 700, 0);
+    wait_inputs_idle();
+    close_on_rtx[c] = 1'b1;
+    while (cycle < e_nom[c] - 40 * tick_period)
+      @(negedge clk);
+    e_hi[c] += 200 * tick_period;
+    held_deadline = e_nom[c];
+    apb_write(REG_CTRL, 32'h0);
+    wait_config();
+    wait_cycles(20);
+    void'(do_append(6, 1024, 700, 0));
+    wait_cycles(80 * tick_period);
+    if (tx_q_taken != tx_q_pushed - 1)
+      fail("a TX was accepted while CTRL.enable is 0");
+    if (rtx_count[c] != 0)
+      fail("an expiry fired while the scanner is stopped");
+    apb_write(REG_CTRL, 32'h1);
+    wait_config();
+    wait_inputs_idle();
+    close_on_rtx[6] = 1'b1;
+    wait_rtx(c, 1, 4000);
+    if (rtx_first[c] >= 0) begin
+      $display("expiry held by the stopped scanner came %0d ticks after its deadline",
+               (rtx_first[c] - held_deadline) / tick_period);
+      if (rtx_first[c] - held_deadline > 200 * tick_period)
+        fail("held expiry came far too late");
+    end
+    wait_rtx(6, 1, 40000);
+
+    // Error counter: refetch-done without a refetch
+    rfd_schedule(4000, cycle);
+    wait_cycles(200);
+    drain_check(1000);
+    check_counters(1'b1);
+  endtask
+
+  // ================================================================
+  // Main
+  // ================================================================
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    void'($value$plusargs("apb_first_gap=%d", apb_first_gap));
+
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+    if (random_state == 0)
+      random_state = 32'h1;
+    model_reset();
+    case (test_name)
+      "workload":  watchdog_cycles = 140000;
+      "stress":    watchdog_cycles = 80000;
+      "idle":      watchdog_cycles = 40000;
+      "timers":    watchdog_cycles = 160000;
+      "wheel":     watchdog_cycles = 170000;
+      "chains":    watchdog_cycles = 160000;
+      "tails":     watchdog_cycles = 120000;
+      "retry":     watchdog_cycles = 800000;
+      "resets":    watchdog_cycles = 130000;
+      "registers": watchdog_cycles = 120000;
+      default:     watchdog_cycles = 1000;
+    endcase
+    $display("quirpon_rts_tb: test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
+
+    // Resets fall after time zero so that asynchronous clears see an edge
+    #0.2;
+    case (test_name)
+      "workload":  test_workload(1'b0);
+      "stress":    test_workload(1'b1);
+      "idle":      test_idle();
+      "timers":    test_timers();
+      "wheel":     test_wheel();
+      "chains":    test_chains();
+      "tails":     test_tails();
+      "retry":     test_retry();
+      "resets":    test_resets();
+      "registers": test_registers();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // Watchdog and error limit
+  initial begin
+    wait (cycle > 10);
+    wait (cycle > watchdog_cycles || error_count >= MAX_ERRORS);
+    if (!run_done) begin
+      if (error_count < MAX_ERRORS)
+        fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+      else
+        $display("stopping after %0d errors", error_count);
+      finish_run();
+    end
+  end
+
+  task automatic finish_run();
+    run_done = 1'b1;
+    $display("cycles %0d, events %0d, releases %0d, rtx %0d (aborts %0d), silent expiries %0d",
+             cycle, events_accepted, releases_seen, rtx_seen, aborts_seen, silent_expiries);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $fatal(1, "%0d checks failed", error_count);
+    end
+    $finish;
+  endtask
+
+endmodule
