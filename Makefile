@@ -99,9 +99,73 @@ check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py
 
 # ------------------------------------------------------------------
+# Project checks
+# ------------------------------------------------------------------
+# Figures that sign-off does not measure. They run on the final netlist
+# once routing has written it, else on the placed one, whose power is then
+# an estimate from placement parasitics.
+FINAL_NETLIST ?= $(BUILD)/layout/final.v
+FINAL_DEF     ?= $(BUILD)/layout/final.def
+FINAL_SPEF    ?= $(BUILD)/layout/final.spef
+CTS_DB        ?= $(BUILD)/layout/5_cts.odb
+
+ifneq ($(wildcard $(FINAL_DEF)),)
+CHECK_NETLIST ?= $(FINAL_NETLIST)
+CHECK_DESIGN  ?= $(FINAL_DEF)
+CHECK_SPEF    ?= $(FINAL_SPEF)
+TREE_DB       ?= $(FINAL_DEF)
+else
+CHECK_NETLIST ?= $(PLACED_NETLIST)
+CHECK_DESIGN  ?= $(PLACED_DEF)
+CHECK_SPEF    ?=
+TREE_DB       ?= $(CTS_DB)
+endif
+
+CHECKS_DIR    := $(BUILD)/checks
+CHECK_THREADS := 4
+MACRO_MODELS  := $(filter tb/models/%,$(BENCH_FILES))
+CHECK_SPEF_ARG = $(if $(CHECK_SPEF),--spef $(CHECK_SPEF))
+
+check-scan-shift: $(CHECK_NETLIST)
+	$(PYTHON) scripts/check_scan_shift.py --netlist $(CHECK_NETLIST) --models $(MACRO_MODELS) \
+	    --work $(CHECKS_DIR)/scan_shift --threads $(CHECK_THREADS) --simulate $(CHECK_SIMULATE)
+
+check-four-state: $(CHECK_NETLIST)
+	$(PYTHON) scripts/check_four_state.py --sources $(RTL_FILES) $(MACRO_MODELS) \
+	    --work $(CHECKS_DIR)/four_state_rtl --threads $(CHECK_THREADS) --simulate $(CHECK_SIMULATE)
+	$(PYTHON) scripts/check_four_state.py --sources $(MACRO_MODELS) --netlist $(CHECK_NETLIST) \
+	    --work $(CHECKS_DIR)/four_state_netlist --threads $(CHECK_THREADS) --simulate $(CHECK_SIMULATE)
+
+check-vt-mix: $(CHECK_NETLIST)
+	$(PYTHON) scripts/check_vt_mix.py $(CHECK_NETLIST)
+
+check-idle-power: $(CHECK_NETLIST) $(CHECK_DESIGN)
+	$(PYTHON) scripts/check_idle_power.py --netlist $(CHECK_NETLIST) --design $(CHECK_DESIGN) \
+	    $(CHECK_SPEF_ARG) --bench $(BENCH_FILES) --bench-top $(BENCH_TOP) \
+	    --work $(CHECKS_DIR)/idle_power --threads $(CHECK_THREADS) \
+	    --simulate $(CHECK_SIMULATE) --analyze $(CHECK_ANALYZE)
+
+check-clock-tree:
+	$(PYTHON) scripts/check_clock_tree.py $(TREE_DB) $(CHECK_SPEF_ARG) \
+	    --log $(CHECKS_DIR)/clock_tree.log --threads $(CHECK_THREADS) --analyze $(CHECK_ANALYZE)
+
+PROJECT_CHECKS := check-scan-shift check-four-state check-vt-mix check-idle-power check-clock-tree
+
+checks:
+	@failed=""; \
+	for check in $(PROJECT_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	test -z "$$failed" || { echo "checks: failed:$$failed"; exit 1; }
+
+# Each check on small good and bad inputs of tests/cases
+test-scripts:
+	$(PYTHON) -m pytest -q tests
+
+# ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
-CI_STEPS := signoff synth place check-place equiv early check-floorplan
+CI_STEPS := signoff synth place check-place equiv early check-floorplan test-scripts
 
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS)
@@ -112,6 +176,7 @@ ci-check-place: check-place
 ci-equiv: equiv
 ci-early: early
 ci-check-floorplan: check-floorplan
+ci-test-scripts: test-scripts
 
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -133,4 +198,4 @@ ci:
 FORCE:
 
 .PHONY: synth equiv bench early check-place check-floorplan ci FORCE \
-        $(addprefix ci-,$(CI_STEPS))
+        $(addprefix ci-,$(CI_STEPS)) $(PROJECT_CHECKS) checks test-scripts ci-test-scripts

@@ -62,7 +62,8 @@ def window_of(output, test, cycles, period_ns):
 # Activity
 # ------------------------------------------------------------------
 # The simulator records nets only, and the analysis takes activity on cell
-# pins, so each pin is given the activity of its net.
+# pins, so each pin is given the activity of its net. The pins go in NET
+# blocks of their instances, because OpenROAD's reader skips PORT blocks.
 def read_net_activity(path, scope):
     activity = {}
     stack = []
@@ -115,7 +116,7 @@ def write_pin_activity(design, duration, activity, path, scope):
         if not pins:
             continue
         lines.append(f"(INSTANCE {saif_name(instance.name)}")
-        lines.append("(PORT")
+        lines.append("(NET")
         lines += [record(pin, values) for pin, values in pins]
         lines.append(")")
         lines.append(")")
