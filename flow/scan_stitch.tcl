@@ -128,7 +128,17 @@ dict for {chain flops} $chains {
     odb::dbNet_destroy $old
     set old $upstream
   }
-  $bterm connect $previous
+  # The last flop of a chain may have no reset, so the scan output is
+  # gated with scan_en to stay low in functional mode.
+  set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] scan_out_gate_$chain]
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [port_net scan_en]
+  [$gate findITerm Y] connect $gated
+  $bterm connect $gated
+  lassign [[lindex $flops end] getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
   puts [format "Scan chain %d: %5d flops on %-4s from %s to %s" $chain [llength $flops] \
     [clock_port [[[lindex $flops 0] findITerm CLK] getNet]] \
     [[lindex $flops 0] getName] [[lindex $flops end] getName]]

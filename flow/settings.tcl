@@ -153,6 +153,7 @@ set scan_chain_pclk    8
 set scan_balance       0.10
 set scan_keep_patterns {*ready_flop* *sync_stage* *reset_stage*}
 set scan_buffer        BUFx4_ASAP7_75t_R
+set scan_out_gate      AND2x2_ASAP7_75t_R
 set scan_fanout        24
 
 # ------------------------------------------------------------------

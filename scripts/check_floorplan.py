@@ -21,6 +21,8 @@ CLOCK_OF_LAST_CHAIN = "pclk"
 CLOCK_GATE_MASTER = "ICG*"
 CLOCK_GATE_TEST_PIN = "SE"
 SCAN_MODE_PORT = "scan_mode"
+SCAN_ENABLE_PORT = "scan_en"
+SCAN_OUT_GATE_MASTER = re.compile(r"^AND2x")
 REPEATER_MASTER = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTER_PREFIXES = {"INV", "CKINV"}
 
@@ -330,6 +332,16 @@ def repeater_parity(owner, design, masters):
     return 1 if match.group(1) in INVERTER_PREFIXES else 0
 
 
+# The layout gates each scan output with scan_en, which is high in shift.
+def scan_out_gate(owner, pin, design, masters, pins_of, drivers):
+    if drivers is None or owner == "PIN" or pin != "A":
+        return False
+    if not SCAN_OUT_GATE_MASTER.match(design["components"][owner]["master"]):
+        return False
+    enable = pins_of[owner].get("B")
+    return enable is not None and source_of(enable, drivers, pins_of, design, masters) == (("PIN", SCAN_ENABLE_PORT), 0)
+
+
 def repeater_pin(owner, design, masters, pins_of, direction):
     directions = masters[design["components"][owner]["master"]]["pins"]
     pin = next(pin for pin, kind in directions.items() if kind == direction)
@@ -338,7 +350,7 @@ def repeater_pin(owner, design, masters, pins_of, direction):
 
 # Repair and port buffering put buffers and inverter pairs into nets, so
 # loads and drivers are followed through them with their parity.
-def reached_loads(net, loads, design, masters, pins_of):
+def reached_loads(net, loads, design, masters, pins_of, drivers=None):
     reached = []
     pending = [(net, 0)]
     seen = set()
@@ -349,6 +361,8 @@ def reached_loads(net, loads, design, masters, pins_of):
         seen.add((current, parity))
         for owner, pin in loads.get(current, []):
             inverts = repeater_parity(owner, design, masters)
+            if inverts is None and scan_out_gate(owner, pin, design, masters, pins_of, drivers):
+                inverts = 0
             if inverts is None:
                 reached.append((owner, pin, parity))
             else:
@@ -408,7 +422,7 @@ def check_chains(report, design, masters, settings):
         net = source
         flops = []
         broken = False
-        while ("PIN", sink, 0) not in (reached := reached_loads(net, loads, design, masters, pins_of)):
+        while ("PIN", sink, 0) not in (reached := reached_loads(net, loads, design, masters, pins_of, drivers)):
             following = [owner for owner, pin, parity in reached if pin == "SI" and parity == 0]
             if len(following) != 1 or following[0] in flops:
                 faults.append(f"chain {chain} breaks after {len(flops)} flops")

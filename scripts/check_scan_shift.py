@@ -24,6 +24,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x")
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
+SCAN_OUT_GATE = re.compile(r"^AND2x")
 HELD_HIGH = ("scan_mode", "scan_en", "rst_n", "presetn")
 
 
@@ -53,7 +54,7 @@ def follow_repeaters(design, net):
             instance = design.instances[name]
             if SCAN_FLOP.match(instance.master) and pin == "SI":
                 found.append(("flop", name, inversions))
-            elif REPEATER.match(instance.master) and pin == "A":
+            elif (REPEATER.match(instance.master) or SCAN_OUT_GATE.match(instance.master)) and pin == "A":
                 output = instance.pins.get("Y")
                 if output:
                     pending.append((output, inversions + int(bool(INVERTER.match(instance.master)))))
