@@ -241,9 +241,12 @@ layout below.
    * - 17
      - ``pending``
      - a current wheel entry exists
-   * - 25:18
+   * - 24:18
      - ``entry_time``
-     - tick of the current entry in units of 32 ticks, rounded up
+     - tick of the current entry in units of 64 ticks, rounded up
+   * - 25
+     - ``head_refetch``
+     - a refetch of the head page may be in flight
    * - 33:26
      - ``rto``
      - RTO in units of 16 ticks
@@ -274,8 +277,8 @@ At most one current wheel entry exists for each connection, tracked by
 
 * A *restart* at deadline ``D`` sets ``armed``, ``deadline = D`` and
   ``retry = 0``. It inserts a new entry only if ``pending`` is clear or
-  ``D`` is before ``32 * entry_time``. An insert increments ``gen``, sets
-  ``pending`` and sets ``entry_time = ceil(D / 32) mod 256``.
+  ``D`` is before ``64 * entry_time``. An insert increments ``gen``, sets
+  ``pending`` and sets ``entry_time = ceil(D / 64) mod 128``.
 * A TX event restarts the timer if the timer is disarmed or ``restart`` is
   set. An ACK event restarts it if the timer is armed and ``new_data`` is
   set. A TX event with ``cancel`` set only clears ``armed``.
@@ -303,7 +306,7 @@ At most one current wheel entry exists for each connection, tracked by
     ``armed`` is clear.
   - otherwise, if ``deadline`` is not due, re-inserts an entry at
     ``deadline`` with the same generation, and sets ``pending`` and
-    ``entry_time = ceil(deadline / 32) mod 256`` again.
+    ``entry_time = ceil(deadline / 64) mod 128`` again.
   - otherwise is a *real expiry*.
 
 * A real expiry with ``chain_valid`` clear disarms the timer and issues
@@ -315,6 +318,14 @@ At most one current wheel entry exists for each connection, tracked by
 * Any other real expiry increments ``retry``, doubles ``rto`` up to the
   cap, sets ``deadline = now + 16 * rto``, inserts an entry with an
   incremented generation, and sends a refetch of the head page.
+* ``head_refetch`` is set by every REFETCH that the engine sends, and
+  cleared whenever ``head`` changes or the chain becomes empty. Refetch-done
+  does not reach the engine, so the bit may stay set after the refetch has
+  ended, which only costs an extra read. An EXTEND carries ``flag`` set, and
+  is then a read-modify-write, only when the tail is the head and
+  ``head_refetch`` is set. Every other EXTEND is a blind write, because no
+  other page of a chain can have ``refetch`` set. This keeps the common
+  EXTEND at one link access.
 
 4. Timing wheel
 ===============
@@ -428,7 +439,7 @@ The requests are listed below.
      - ``conn``, ``page``, ``prev`` (old tail), ``prev_valid``, ``seq`` (end), ``flag`` (retire ``prev``)
    * - EXTEND
      - TX without ``append`` on the tail page
-     - ``conn``, ``page`` (tail), ``seq`` (end), ``flag`` (tail is head)
+     - ``conn``, ``page`` (tail), ``seq`` (end), ``flag`` (read-modify-write)
    * - WALK
      - ACK with a chain, with ``flush`` set by ``close``
      - ``conn``, ``page`` (head), ``prev`` (tail), ``seq``, ``flag`` (flush)
@@ -512,10 +523,9 @@ waits until the entry stops. Against a stopped entry:
   set to the new page. With ``flag`` set it reads ``prev`` instead and
   retires it: the page is released if its ``refetch`` is clear, and
   otherwise gets ``held`` set and waits for its refetch-done.
-* EXTEND writes ``end_seq`` of the tail. Only a head page can have
-  ``refetch`` set, so a tail that is not the head is written blind with
-  ``next`` and the flags clear. A tail that is the head is read and
-  written back.
+* EXTEND writes ``end_seq`` of the tail. With ``flag`` clear the link is
+  written blind with ``next`` and the flags clear. With ``flag`` set it is
+  read and written back, so that ``refetch`` is kept.
 * REFETCH reads the head link. If ``refetch`` is clear it sets it and
   issues the retransmit request. If it is set, nothing is issued.
 * ABORT issues the retransmit request with ``abort`` set, sets no
@@ -534,9 +544,10 @@ waits until the entry stops. Against a stopped entry:
 -------------------------------
 
 While a connection holds a walk slot, its bank arbiter does not grant
-its TX events. A chain result therefore reflects every APPEND and EXTEND
-of the connection, and ``covered`` means that every byte sent has been
-acknowledged. On a chain result the engine sends CLOSE and then:
+its TX events or its expiry checks. A chain result therefore reflects
+every APPEND and EXTEND of the connection, ``covered`` means that every
+byte sent has been acknowledged, and a REFETCH or ABORT never meets a walk
+entry, so it always names the record's head. On a chain result the engine sends CLOSE and then:
 
 * with ``empty`` clear, sets ``head`` to the result's head, and with
   ``covered`` set also clears ``armed``, because every byte sent has been
@@ -596,8 +607,8 @@ engine slot, and only when the engine has room for the request's outputs
 and, for an ACK or an expiry check, a free walk slot. Room means that
 the engine's insert queue (two entries) and page-chain request queue (four
 entries) can each take one entry for the event in C and one for the new
-event. It holds back a TX
-event whose connection holds a walk slot of its engine.
+event. It holds back a TX event or an expiry check whose connection
+holds a walk slot of its engine.
 
 * In the base revision a chain result wins, then an expiry check, then ACK
   and TX in turn.

@@ -38,6 +38,7 @@ module qr_arbiter
   // ACK and CHECK need a free walk slot. Without one they wait, and a TX
   // event may go ahead of them.
   logic ack_turn;
+  logic check_held;
   logic check_ok;
   logic ack_ok;
   logic tx_held;
@@ -47,19 +48,21 @@ module qr_arbiter
   logic pick_ack;
   logic pick_tx;
 
-  assign check_ok = check_valid && walk_credit;
-  assign ack_ok   = ack_valid && walk_credit;
-
-  // TX of a connection that holds a walk slot
+  // TX and CHECK of a connection that holds a walk slot
   always_comb begin
-    tx_held = 1'b0;
+    tx_held    = 1'b0;
+    check_held = 1'b0;
     for (int i = 0; i <= WALK_SLOTS; i++) begin
       if (walk_valid[i] && (walk_conn[i] == tx.conn))
         tx_held = 1'b1;
+      if (walk_valid[i] && (walk_conn[i] == check.conn))
+        check_held = 1'b1;
     end
   end
 
-  assign tx_ok = tx_valid && !tx_held;
+  assign check_ok = check_valid && walk_credit && !check_held;
+  assign ack_ok   = ack_valid && walk_credit;
+  assign tx_ok    = tx_valid && !tx_held;
 
   assign pick_chain = chain_valid;
   assign pick_check = !pick_chain && check_ok;

@@ -148,7 +148,7 @@ module qr_engine
   logic [TICK_W-1:0] d_event_deadline;
   logic [TICK_W-1:0] d_event_round;
 
-  assign d_round_now      = d_now + TICK_W'(31);
+  assign d_round_now      = d_now + TICK_W'(63);
   assign d_event_deadline = d_now + TICK_W'({d_event_rto, 4'b0});
   assign d_event_round    = d_round_now + TICK_W'({d_event_rto, 4'b0});
 
@@ -202,7 +202,7 @@ module qr_engine
   logic [RTO_W-1:0]  c_event_rto;
   logic              c_keep_rto;
   logic [TICK_W-1:0] c_event_deadline;
-  logic [7:0]        c_event_time;
+  logic [6:0]        c_event_time;
   record_t           c_record;
   logic [63:0]       c_other;
   logic              c_slot_held;
@@ -225,7 +225,7 @@ module qr_engine
       c_event_rto      <= d_event_rto;
       c_keep_rto       <= d_keep_rto;
       c_event_deadline <= d_event_deadline;
-      c_event_time     <= d_event_round[TICK_W-1:5];
+      c_event_time     <= d_event_round[TICK_W-1:6];
       c_record         <= record_t'(d_record);
       c_other          <= d_other;
       c_slot_held      <= d_slot_held;
@@ -253,7 +253,7 @@ module qr_engine
   logic [TICK_W-1:0] kept_round;
   logic [TICK_W-1:0] doubled_deadline;
   logic [TICK_W-1:0] doubled_round;
-  logic [7:0]        reinsert_time;
+  logic [6:0]        reinsert_time;
   logic              kept_before;
   logic              event_before;
   logic              deadline_due;
@@ -261,23 +261,23 @@ module qr_engine
   assign stored_rto       = (c_record.rto == '0) ? RTO_MIN : c_record.rto;
   assign doubled_rto      = stored_rto[RTO_W-1] ? RTO_CAP : {stored_rto[RTO_W-2:0], 1'b0};
   assign next_gen         = (c_record.gen == '1) ? GEN_W'(1) : c_record.gen + GEN_W'(1);
-  assign entry_tick       = {c_record.entry_time, 5'b0};
+  assign entry_tick       = {c_record.entry_time, 6'b0};
   assign kept_deadline    = c_now + TICK_W'({stored_rto, 4'b0});
   assign kept_round       = c_round_now + TICK_W'({stored_rto, 4'b0});
   assign doubled_deadline = c_now + TICK_W'({doubled_rto, 4'b0});
   assign doubled_round    = c_round_now + TICK_W'({doubled_rto, 4'b0});
-  assign reinsert_time    = c_record.deadline[TICK_W-1:5] + 8'(|c_record.deadline[4:0]);
+  assign reinsert_time    = c_record.deadline[TICK_W-1:6] + 7'(|c_record.deadline[5:0]);
   assign kept_before      = tick_before(kept_deadline, entry_tick);
   assign event_before     = tick_before(c_event_deadline, entry_tick);
   assign deadline_due     = tick_due(c_now, c_record.deadline);
 
   // Restart target
   logic [TICK_W-1:0] restart_deadline;
-  logic [7:0]        restart_time;
+  logic [6:0]        restart_time;
   logic              restart_before;
 
   assign restart_deadline = c_keep_rto ? kept_deadline : c_event_deadline;
-  assign restart_time     = c_keep_rto ? kept_round[TICK_W-1:5] : c_event_time;
+  assign restart_time     = c_keep_rto ? kept_round[TICK_W-1:6] : c_event_time;
   assign restart_before   = c_keep_rto ? kept_before : event_before;
 
   // Next record and outputs
@@ -334,15 +334,18 @@ module qr_engine
             if (c_record.chain_valid)
               event_error = (c_tx.tail != c_record.tail);
             if (!c_record.chain_valid || c_record.acked) begin
-              next_record.head        = c_tx.page;
-              next_record.chain_valid = 1'b1;
+              next_record.head         = c_tx.page;
+              next_record.chain_valid  = 1'b1;
+              next_record.head_refetch = 1'b0;
             end
           end else if (c_record.chain_valid && (c_tx.page == c_record.tail)) begin
+            // Only a head that may carry a refetch is read and written
+            // back. Every other tail is written blind.
             pc_push           = 1'b1;
             pc_entry.op       = PC_EXTEND;
             pc_entry.page     = c_record.tail;
             pc_entry.seq      = c_tx.end_seq;
-            pc_entry.flag     = (c_record.head == c_record.tail);
+            pc_entry.flag     = (c_record.head == c_record.tail) && c_record.head_refetch;
             next_record.acked = 1'b0;
           end else begin
             event_error = 1'b1;
@@ -403,19 +406,20 @@ module qr_engine
             pc_entry.prev     = c_record.tail;
             pc_entry.retry    = c_record.retry;
           end else begin
-            next_record.retry      = c_record.retry + RETRY_W'(1);
-            next_record.rto        = doubled_rto;
-            next_record.deadline   = doubled_deadline;
-            next_record.gen        = next_gen;
-            next_record.pending    = 1'b1;
-            next_record.entry_time = doubled_round[TICK_W-1:5];
-            insert_push            = 1'b1;
-            insert_entry.gen       = next_gen;
-            insert_entry.deadline  = doubled_deadline;
-            pc_push                = 1'b1;
-            pc_entry.op            = PC_REFETCH;
-            pc_entry.page          = c_record.head;
-            pc_entry.retry         = c_record.retry + RETRY_W'(1);
+            next_record.retry        = c_record.retry + RETRY_W'(1);
+            next_record.rto          = doubled_rto;
+            next_record.deadline     = doubled_deadline;
+            next_record.gen          = next_gen;
+            next_record.pending      = 1'b1;
+            next_record.entry_time   = doubled_round[TICK_W-1:6];
+            next_record.head_refetch = 1'b1;
+            insert_push              = 1'b1;
+            insert_entry.gen         = next_gen;
+            insert_entry.deadline    = doubled_deadline;
+            pc_push                  = 1'b1;
+            pc_entry.op              = PC_REFETCH;
+            pc_entry.page            = c_record.head;
+            pc_entry.retry           = c_record.retry + RETRY_W'(1);
           end
         end
       end
@@ -426,14 +430,17 @@ module qr_engine
         pc_entry.op = PC_CLOSE;
         if (!c_chain.empty) begin
           next_record.head = c_chain.head;
+          if (c_chain.head != c_record.head)
+            next_record.head_refetch = 1'b0;
           if (c_chain.covered) begin
             next_record.armed = 1'b0;
             next_record.acked = 1'b1;
           end
         end else if (c_chain.tail == c_record.tail) begin
-          next_record.chain_valid = 1'b0;
-          next_record.armed       = 1'b0;
-          next_record.acked       = 1'b0;
+          next_record.chain_valid  = 1'b0;
+          next_record.armed        = 1'b0;
+          next_record.acked        = 1'b0;
+          next_record.head_refetch = 1'b0;
         end
       end
 
@@ -550,7 +557,7 @@ module qr_engine
 
   assign walk_credit = slots_open > (int'(d_walks) + int'(c_walks));
 
-  // Connections whose TX events the arbiter holds back
+  // Connections whose TX events and expiry checks the arbiter holds back
   always_comb begin
     for (int i = 0; i < WALK_SLOTS; i++) begin
       walk_valid[i] = slot_valid[i];
