@@ -129,11 +129,12 @@ dict for {chain flops} $chains {
     set old $upstream
   }
   # The last flop of a chain may have no reset, so the scan output is
-  # gated with scan_en to stay low in functional mode.
+  # gated with scan_mode to stay low in functional mode. scan_mode is held
+  # by case analysis in both modes, so the gate adds no timing path.
   set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] scan_out_gate_$chain]
   set gated [odb::dbNet_create $block scan_out_gated_$chain]
   [$gate findITerm A] connect $previous
-  [$gate findITerm B] connect [port_net scan_en]
+  [$gate findITerm B] connect [port_net scan_mode]
   [$gate findITerm Y] connect $gated
   $bterm connect $gated
   lassign [[lindex $flops end] getLocation] x y

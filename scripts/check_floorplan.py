@@ -21,7 +21,6 @@ CLOCK_OF_LAST_CHAIN = "pclk"
 CLOCK_GATE_MASTER = "ICG*"
 CLOCK_GATE_TEST_PIN = "SE"
 SCAN_MODE_PORT = "scan_mode"
-SCAN_ENABLE_PORT = "scan_en"
 SCAN_OUT_GATE_MASTER = re.compile(r"^AND2x")
 REPEATER_MASTER = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTER_PREFIXES = {"INV", "CKINV"}
@@ -332,14 +331,14 @@ def repeater_parity(owner, design, masters):
     return 1 if match.group(1) in INVERTER_PREFIXES else 0
 
 
-# The layout gates each scan output with scan_en, which is high in shift.
+# The layout gates each scan output with scan_mode, which is high in shift.
 def scan_out_gate(owner, pin, design, masters, pins_of, drivers):
     if drivers is None or owner == "PIN" or pin != "A":
         return False
     if not SCAN_OUT_GATE_MASTER.match(design["components"][owner]["master"]):
         return False
     enable = pins_of[owner].get("B")
-    return enable is not None and source_of(enable, drivers, pins_of, design, masters) == (("PIN", SCAN_ENABLE_PORT), 0)
+    return enable is not None and source_of(enable, drivers, pins_of, design, masters) == (("PIN", SCAN_MODE_PORT), 0)
 
 
 def repeater_pin(owner, design, masters, pins_of, direction):
