@@ -7,10 +7,11 @@ work began. Concrete cases were worked through it step by step, and its
 budgets were computed again. Each row below gives a failing case that the
 plan allowed, its severity, the fix that the block specification now
 carries, and the test or run that covers it. Rows R1 to R14 come from that
-check. Rows S1 to S6 come from a second reading of the plan, and rows S7
-to S13 from a review of the specification itself. The specification fixes
-them as well. Section numbers refer to the block specification, and runs
-are named as the testbench names them.
+check. Rows S1 to S6 come from a second reading of the plan, rows S7 to
+S13 from a review of the specification itself, and rows S14 to S16 from
+the project's own runs. The specification fixes them as well. Section
+numbers refer to the block specification, and runs are named as the
+testbench names them.
 
 1. Findings of the plan check
 =============================
@@ -226,7 +227,7 @@ specification already fixes each of them.
        restart could not tell an earlier deadline from a later one, and
        inserting on every restart overflowed the wheel.
      - Serious
-     - The record holds ``entry_time`` in units of 32 ticks. RTO kept in
+     - The record holds ``entry_time`` in units of 64 ticks. RTO kept in
        units of 16 ticks frees the bits (sections 3.1 to 3.3).
      - Message model. Runs ``timers`` and ``wheel``.
    * - S6
@@ -321,3 +322,58 @@ itself. Each fix is now part of the specification.
        only when all 4,096 entries are in use (sections 4 and 13.1).
      - Run ``wheel`` (same-RTO arming burst and re-arm churn). Run
        ``stress``.
+
+4. Cases from the project's runs
+================================
+
+The three cases below were found by the project's own runs of the RTL and
+the placed netlist. Each fix is now part of the design.
+
+.. list-table:: Cases from the project's runs
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S14
+     - The four-state run of the placed netlist left ``scan_out[7:2]``
+       unknown after reset, because the last flop of a chain had no
+       reset. The first fix gated each scan output with ``scan_en``,
+       which is free in functional mode, and so made a path from
+       ``scan_en`` on ``clk`` to ``scan_out[8]`` on ``pclk``, which the
+       placement run with that gate reported at -1,478.8 ps.
+     - Minor
+     - Each scan output leaves through an AND2 with ``scan_mode``, which
+       holds it at 0 in functional mode. ``scan_mode`` is held by case
+       analysis in both modes, so the gate adds no timing path (section
+       12.3).
+     - Four-state check and scan shift check on the placed netlist. The
+       floorplan check traces each scan output to its gate. The placement
+       run at 2246199 meets setup with +102.2 ps.
+   * - S15
+     - The sustained workload stalled at 0.963 events per cycle, with the
+       link macros near saturation (1.78 accesses per cycle by the bench's
+       estimate). Every EXTEND of a tail that was also the head was a
+       read-modify-write.
+     - Serious
+     - The record's ``head_refetch`` bit marks a head that may have a
+       refetch in flight. Only an EXTEND of such a head is a
+       read-modify-write, and the common EXTEND is one blind write
+       (sections 3.2, 3.3 and 10.2).
+     - Run ``workload`` (``events_per_cycle`` 1.129 at ad23273, with 1.72
+       link accesses per cycle counted at the macros).
+   * - S16
+     - An expiry check was served while a walk of its connection had
+       moved the head. Its REFETCH marked ``refetch`` on the walk entry's
+       head, while the record still held the old head, so
+       ``head_refetch`` did not follow the mark.
+     - Serious
+     - The bank arbiter holds back an expiry check while its connection
+       holds a walk slot, so a REFETCH or ABORT always names the record's
+       head (sections 5.4 and 6.2).
+     - Run ``timers`` (the sweep of ACKs against expiries of the same
+       connections). Run ``retry`` (extends of a head page with its
+       refetch in flight).

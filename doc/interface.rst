@@ -310,7 +310,10 @@ The cycles around each reset are listed below.
        core goes on.
    * - ``presetn`` releases
      - After the two synchronizer stages, the configuration at its reset
-       values is sent to the core.
+       values is sent to the core. An access may start in the first
+       ``pclk`` cycle after ``presetn`` rises. It is held with ``pready``
+       low until the release has passed the synchronizer, and then
+       completes.
 
 5.4 Scan
 --------
@@ -355,8 +358,9 @@ Writes to reserved bits are ignored, and reserved bits read 0.
 one word, by a request and acknowledge handshake with held data.
 ``STATUS`` bit 1 is set while a write is unsent or a transfer is in
 flight. A write during a transfer is sent when that transfer completes,
-with the latest values. A new ``TICK`` value takes effect at the next
-tick, and a value below 16 acts as 16.
+with the latest values. A new ``TICK`` value takes effect when it reaches
+the core, so a tick period that has already run for the new value or
+longer ends at once. A value below 16 acts as 16.
 
 7. Requests on one resource
 ===========================
@@ -390,6 +394,12 @@ wrote, through the write-back bypass.
      - Held back until the engine frees the slot. The TX events behind
        it in the bank queue wait too, while ACKs, expiry checks and chain
        results of the bank go on.
+   * - An expiry check while the connection holds a walk slot
+     - Held back until the engine frees the slot, so the check reads the
+       record that the walk's last chain result left, and a refetch or an
+       abort names the record's head. The later checks of the bank wait
+       behind it, and the scanner does not scan while it waits. ACKs, TX
+       events and chain results of the bank go on.
    * - A chain result with ``covered`` set, after an ACK that restarted
        the timer
      - The timer is disarmed. No TX of the connection was served during
@@ -402,8 +412,9 @@ wrote, through the write-back bypass.
      - Waits for a free slot. A TX event may go ahead of it.
    * - An expiry check and an ACK, both waiting
      - The check is served first in the base revision. In the ECO
-       revision the ACK is served first, and the check waits for the next
-       slot and then reads the record that the ACK wrote.
+       revision the ACK is served first. The check waits for the next slot,
+       or until the slot of the ACK's walk is freed if the ACK walks, and
+       then reads the record that the ACK and its walk left.
    * - An expiry check and a TX, both waiting
      - The check is served first.
    * - A chain result and any other request, both waiting
@@ -506,9 +517,10 @@ The outcomes are listed below.
    * - Refetch-done and a walk that stops on the page
      - Order free. The walk stops, and the refetch ends.
    * - Refetch-done and an EXTEND of the entry's head, or of a tail that
-       is the head
+       is the head while a refetch of it may be in flight
      - Order free. The EXTEND reads and writes back the link, so both
-       changes are kept.
+       changes are kept. Every other EXTEND is a blind write, because its
+       page has no refetch in flight.
    * - Refetch-done and an APPEND that links behind the page
      - Order free. The APPEND reads and writes back the link, so both
        changes are kept.
@@ -558,7 +570,9 @@ The remaining cases are listed below.
      - Order free. The value is taken when the request reaches the core.
    * - A configuration write and events in flight
      - Order free as to the first event that sees the new value. A new
-       ``TICK`` value takes effect at the next tick.
+       ``TICK`` value takes effect when it reaches the core, and a tick
+       period that has already run for the new value or longer ends at
+       once.
    * - A configuration write during a transfer
      - Sent when the transfer completes, with the latest values.
    * - A counter read and a core reset
@@ -567,11 +581,3 @@ The remaining cases are listed below.
    * - A counter read and an APB reset
      - The access is abandoned, and a value that returns after the reset
        is dropped.
-
-8. Points left open
-===================
-
-The block specification does not yet settle the point below.
-
-#. An APB access whose setup phase falls in the two ``pclk`` cycles in
-   which the release of ``presetn`` passes its synchronizer.

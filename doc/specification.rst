@@ -277,8 +277,16 @@ At most one current wheel entry exists for each connection, tracked by
 
 * A *restart* at deadline ``D`` sets ``armed``, ``deadline = D`` and
   ``retry = 0``. It inserts a new entry only if ``pending`` is clear or
-  ``D`` is before ``64 * entry_time``. An insert increments ``gen``, sets
-  ``pending`` and sets ``entry_time = ceil(D / 64) mod 128``.
+  ``D`` is before ``64 * entry_time``. An insert increments ``gen`` and
+  sets ``pending``.
+* Every insert for deadline ``D`` targets tick ``64 * floor(D / 64)`` if
+  that tick is after ``now``, and sets ``entry_time = floor(D / 64) mod
+  128``, so that the record holds the entry's tick exactly. Otherwise it
+  targets ``D`` itself and sets ``entry_time = ceil(D / 64) mod 128``. An
+  entry at the rounded tick fires up to 63 ticks early and is re-inserted
+  at its deadline. Rounding the first entry down keeps a restart to the
+  same deadline from inserting again, which would otherwise repeat at
+  every such restart and wrap the generation.
 * A TX event restarts the timer if the timer is disarmed or ``restart`` is
   set. An ACK event restarts it if the timer is armed and ``new_data`` is
   set. A TX event with ``cancel`` set only clears ``armed``.
@@ -304,9 +312,9 @@ At most one current wheel entry exists for each connection, tracked by
     is clear.
   - otherwise clears ``pending``, and is dropped (lazy cancel) if
     ``armed`` is clear.
-  - otherwise, if ``deadline`` is not due, re-inserts an entry at
-    ``deadline`` with the same generation, and sets ``pending`` and
-    ``entry_time = ceil(deadline / 64) mod 128`` again.
+  - otherwise, if ``deadline`` is not due, re-inserts an entry for
+    ``deadline`` by the insert rule below, with the same generation, and
+    sets ``pending`` again.
   - otherwise is a *real expiry*.
 
 * A real expiry with ``chain_valid`` clear disarms the timer and issues
@@ -788,42 +796,72 @@ Four engines each take one event every two cycles, which gives 2.0 engine
 slots per cycle. TX events, ACK events, chain results and expiry checks
 share them.
 
-The sustained workload offers a TX event and an ACK event in every cycle,
-each to a connection drawn uniformly from the 2,048, and must accept at
-least 1.0 event per cycle (bench figure ``events_per_cycle``). One TX in
-four appends a page, and the other three extend the tail page. Every ACK
-carries ``new_data``. Because ACK and TX are served in turn, the accepted
-events split evenly between them.
+The sustained workload is the testbench's run ``workload``. It offers a
+TX event and an ACK event in every cycle, each to a connection drawn
+uniformly from the 2,048, and must accept at least 1.0 event per cycle
+(bench figure ``events_per_cycle``). The mix is as follows.
 
-The slots used at 1.0 event per cycle are listed below.
+* A TX event appends a page when its connection has no chain, and on one
+  TX in four otherwise. The other TX events extend the tail page, each
+  by 64 to 1,460 sequence numbers.
+* Every ACK carries ``new_data`` and covers only data whose TX event has
+  been served. One ACK in eight covers every byte sent, and the others
+  stop 1 to 32 sequence numbers short of the end, so they leave the tail
+  page in the chain. An ACK to a connection whose last TX event is still
+  in flight repeats the sequence it last acknowledged.
+* Each connection keeps one RTO, drawn once from 1,024 to 4,095 ticks
+  and sent with every TX event, so a restart never moves a deadline
+  earlier.
+
+The run arms every connection with one TX event, runs the mix for 10,000
+cycles to settle, and then counts the events accepted in a 60,000-cycle
+window. The results before and after the ``head_refetch`` bit of section
+3.3 are listed below.
+
+===============================  ======================  ======================
+Figure                           Before (2cc946b)        After (ad23273)
+===============================  ======================  ======================
+Events accepted per cycle        0.963                   1.129
+TX events in the window          45,674                  50,343
+ACK events in the window         12,085                  17,390
+Link accesses per cycle          1.78 (bench estimate)   1.72 (probe at the
+                                                         macros)
+===============================  ======================  ======================
+
+The accepted events split about 74% TX and 26% ACK, not evenly. The
+arbiter serves ACK and TX in turn, but it grants an ACK only while its
+engine has a free walk slot. A waiting ACK fills its bank queue, and the
+full queue then holds back the whole ACK stream at the pin. In the run at
+ad23273 all three walk slots of an engine were busy in 28% to 64% of the
+cycles on engines 0 to 3, so the walk slots limit the ACKs.
+
+The slots used at the measured 1.129 events per cycle are listed below.
 
 =====================  ================  ====================================
 Source                 Slots per cycle   Basis
 =====================  ================  ====================================
-TX events              0.50              half of the accepted events
-ACK events             0.50              half of the accepted events
-Chain results          0.50 at most      one for each ACK, fewer on merges
+TX events              0.84              74% of the accepted events
+ACK events             0.29              26% of the accepted events
+Chain results          0.29 at most      one for each ACK, fewer on merges
 Expiry checks          0.03 to 0.25      4 per tick at most, over 128 to 16
                                          cycles per tick
-Total                  1.53 to 1.75
+Total                  1.45 to 1.67
 Available              2.00
 =====================  ================  ====================================
 
-An accepted event costs 1.5 slots on average, because each ACK of a
-connection with a chain walks and brings a chain result. The engines
-therefore carry at most (2.0 - 0.03) / 1.5, about 1.3 events per cycle,
-at the reset tick period of 128 cycles. Part of this margin is taken by
-queueing, because a TX or ACK that waits for a full bank queue holds back
-its whole stream. A TX event held back because its connection holds a
-walk slot also holds back the TX events behind it in its bank queue. The
-workload run measures the figure.
+At this mix an accepted event costs about 1.26 slots, because only an
+ACK brings a chain result. The engines could therefore carry about
+(2.0 - 0.03) / 1.26 = 1.56 events per cycle at the reset tick period of
+128 cycles, and they do not limit the workload. Part of this margin is
+taken by queueing, because a TX or ACK that waits for a full bank queue
+holds back its whole stream. A TX event held back because its connection
+holds a walk slot also holds back the TX events behind it in its bank
+queue.
 
 Each walk holds one of its engine's three walk slots from the grant of
-its ACK until ``slot_free``. At 1.0 event per cycle each bank takes 0.125
-ACKs per cycle, so three slots allow an average hold of 24 cycles. With
-two slots per engine the workload settled at 0.96 events per cycle, which
-puts the average hold under load near 17 cycles, beyond the 16 that two
-slots allow.
+its ACK until ``slot_free``. At 0.29 ACKs per cycle each bank takes about
+0.072 ACKs per cycle, so three slots allow an average hold of at most 41
+cycles.
 
 10.2 Page-link accesses
 -----------------------
@@ -836,10 +874,10 @@ Operation                              Accesses    Accesses made
 =====================================  ==========  ============================
 APPEND to a non-empty chain            3           new link, read and write of
                                                    ``prev``
+APPEND that retires ``prev``           2           new link, read of ``prev``
 APPEND to an empty chain               1           new link
-EXTEND                                 1 or 2      blind write, or read and
-                                                   write when the tail is the
-                                                   head
+EXTEND with ``flag`` clear             1           blind write
+EXTEND with ``flag`` set               2           read and write
 Each released page                     1           read
 Each page held for its refetch         2           read, write of ``held``
 Walk stop on an uncovered page or a    1           read
@@ -848,32 +886,40 @@ REFETCH                                2           read, write of ``refetch``
 Refetch-done                           2           read, write
 =====================================  ==========  ============================
 
-At 1.0 event per cycle the workload makes the accesses below. In steady
-state a page is released for every page appended. Every ACK of a
-connection with a chain walks, and a walk keeps the covered tail in the
-chain. Each connection takes about four ACKs for each page appended, so
-its chain is mostly the tail page alone, and an EXTEND then finds a
-tail that is the head. Expiries are rare in the workload, because every
+An EXTEND carries ``flag`` only when the tail is the head and
+``head_refetch`` is set (section 3.3), that is, only while a refetch of
+that page may be in flight. The common EXTEND is therefore one blind
+write. Before ``head_refetch``, every EXTEND of a tail that was also the
+head was a read-modify-write. A walk leaves the chain at its tail page
+whenever an ACK covers all but the last bytes sent, so many EXTENDs then
+cost 2 accesses. At 0.963 events per cycle the bench estimated 1.78
+accesses per cycle, close to the 2.0 of the macros.
+
+At the 1.129 events per cycle of the run at ad23273 the workload makes
+the accesses below. In steady state a page is released for every page
+appended. Every ACK of a connection with a chain walks unless the chain
+is already acknowledged (``acked``), and a walk keeps the tail in the
+chain. Expiries are rare in the workload, because every
 connection is acknowledged well within its RTO. Each one adds 4 accesses
 (REFETCH and its refetch-done).
 
 ==============================  ===========  ==================
 Operation                       Per cycle    Accesses per cycle
 ==============================  ===========  ==================
-APPEND to a non-empty chain     0.125        0.375
-EXTEND, tail is the head        0.375        0.75
-Released pages                  0.125        0.125
-Walk stops                      0.5          0.5
-Total                                        about 1.75
+APPEND, most to a non-empty     0.21         0.63 at most
+chain
+EXTEND, blind                   0.63         0.63
+Released pages                  0.21         0.21
+Walk stops                      0.29         0.29
+Total                                        about 1.76
 ==============================  ===========  ==================
 
-This leaves 0.25 accesses per cycle of the 2.0, so the link macros limit
-the throughput before the engines do, at about 2.0 / 1.75 = 1.14 events
-per cycle. Runs of the page-chain unit on the sustained workload reached
-1.000 to 1.014 events per cycle, so the goal of 1.0 is met with little
-margin. The load splits between the two macros by ``page[11]``, and the
-workload hands out pages from both halves. The bench prints the link
-load.
+A probe at the macros counted 1.72 accesses per cycle in the same run,
+which leaves about 0.28 of the 2.0. At this mix an event costs about 1.56
+accesses, so the link macros would limit the block near 2.0 / 1.56 =
+1.28 events per cycle, above the 1.129 that the walk slots allow. The
+load splits between the two macros by ``page[11]``, and the workload
+hands out pages from both halves. The bench prints the link load.
 
 10.3 Wheel rate
 ---------------
@@ -923,8 +969,9 @@ entry lies at most 4,088 ticks after ``scan``, inside the 4,096 ticks that
 1,024 buckets and 2 bits of ``rounds`` span.
 
 The bound holds while ``rtx_ready`` and ``rel_ready`` keep up, while
-``CTRL.enable`` is set, and while the wheel-rate budget of section 10.3
-holds.
+``CTRL.enable`` is set, while the wheel-rate budget of section 10.3
+holds, and while no check waits long for a walk of its own connection
+(section 13.7).
 
 10.5 Initialization
 -------------------
@@ -993,7 +1040,7 @@ The coarse clock gates sit near the clock root, so the clock reaches
 their enable flops about 250 ps before it reaches the leaf flops that
 launch the enable sources. The enable paths lose this insertion delay,
 which leaves about 650 ps for the OR of the sources and the route to the
-core centre.
+gate column in the engine channel (section 12.2).
 
 10.7 Hold timing
 ----------------
@@ -1064,25 +1111,33 @@ workload run's activity.
 
 The outline is a portrait rectangle with a height over width of 1.2.
 Utilization is the standard-cell area over the core area less the macros
-and their halos. It is 52% for the synthesized, scan-inserted netlist,
-which the project's floorplan check measures. Sign-off's figure counts the
-macros as used area and is about 68%.
+and their halos. The core is sized for 52% with the cell area of the
+synthesized netlist once every flop is swapped to a scan flop and the
+``scan_en`` tree is counted. Placement accepts 50% to 60%, which leaves
+room for the port buffers and repair cells, and the project's floorplan
+check measures the figure on the placed design. Sign-off's figure counts
+the macros as used area, as the last row of the table below does.
 
-The core area is the cell area divided by 0.52, plus the ten macros
-(15,201 um2) and their halos. The core must also be wider than the ten
-columns of section 11.2 (150.7 um) with their halos, and taller than the
-168 um macro stacks with their halos. The planning estimate of 50,000
-cells, about 8,000 um2, gives a core of about 170 x 204 um. The core size
-is set from the first synthesized netlist and is fixed at RTL freeze.
+The core area is this cell area divided by 0.52, plus the ten macros
+(15,201 um2) and their halos. The core must also be wider than the five
+macro columns, the least widths of the three channels of section 11.2 and
+the halos (148.1 um), and taller than the 168.6 um wheel stack with its
+halos and 6.48 um of rows above and below. The outline of the placement
+run at commit 2246199 is listed below. The outline follows from the cell
+area, and neither least size binds.
 
-=====================  ========================================
-Item                   Value
-=====================  ========================================
-Height over width      1.2
-Utilization            52% (about 68% with macros counted)
-Core width             to be set from the first synthesis
-Core height            to be set from the first synthesis
-=====================  ========================================
+=====================================  ========================================
+Item                                   Value
+=====================================  ========================================
+Height over width                      1.2 (1.201 on the row and site grid)
+Core                                   157.356 x 189.000 um (29,740 um2)
+Die                                    161.676 x 193.320 um, 2.16 um margin
+Cell area, netlist                     5,660 um2
+Cell area with scan flops and tree     6,414 um2 (10,198 flops)
+Utilization at the floorplan           51.8% (target 52%)
+Utilization after placement            54.4% of 12,404 um2
+Cells, taps and macros over the core   74.2%
+=====================================  ========================================
 
 11.2 Macros and channels
 ------------------------
@@ -1090,32 +1145,63 @@ Core height            to be set from the first synthesis
 The macros form vertical columns with logic channels between them. Their
 pins lie on one long edge in M4, which runs horizontally, so every macro
 keeps orientation N, FN, S or FS and its pin edge stays vertical. In
-orientation N the pins face west. The columns and channels from west to
-east are listed below.
+orientation N the pins face west. Each macro keeps a halo of 2.16 um at
+its sides and 1.08 um at its ends, which holds no rows. Columns that stand
+back to back keep 0.216 um apart and stacked macros 0.192 um, because a
+macro's end pins lie too near a neighbour's obstruction for the router
+otherwise. The columns and channels from west to east, as placed at
+2246199, are listed below.
 
-=====================  ===============================================  ======  ==================
+=====================  ===============================================  ======  ===========
 Region                 Contents                                         Width   Pins face
                                                                         (um)
-=====================  ===============================================  ======  ==================
-Ingress channel        pin registers, bank queues                       12
-Engine channel A       engines and arbiters 0 and 1                     12
-Flow-table column A    FT0 above FT1                                    16.7    west (N or FS)
-Flow-table column B    FT2 above FT3, back to back with column A        16.7    east (FN or S)
-Engine channel B       engines and arbiters 2 and 3, coarse clock       12
-                       gates at the core centre
-Wheel column           W0 to W3 stacked, 168 um                         16.7    east (FN or S)
-Wheel channel          insert sequencer, scanner, page-chain request    12
-                       queues
-Page-link strip 0      link bank 0                                      20.3    east (FN or S)
-Page-chain channel     walker, walk table, link pipelines               12
-Page-link strip 1      link bank 1, against the east edge               20.3    west (N or FS)
-=====================  ===============================================  ======  ==================
+=====================  ===============================================  ======  ===========
+West channel           pin registers, bank queues, engines and          18.0
+                       arbiters 0 and 1
+Flow-table column A    FT0 above FT1                                    16.7    west (N)
+Flow-table column B    FT2 above FT3, back to back with column A        16.7    east (FN)
+Engine channel         engines and arbiters 2 and 3, wheel unit,        13.8
+                       coarse clock gates
+Wheel column           W0 to W3 stacked, 168.6 um                       16.7    west (N)
+Page-link strip 0      link bank 0, back to back with the wheel column  20.3    east (FN)
+Page-chain channel     executors, walk table, link bank pipelines       23.4
+Page-link strip 1      link bank 1, against the east edge               20.3    west (N)
+=====================  ===============================================  ======  ===========
 
-The rest of the width is halos. The two page-link strips enclose the
-page-chain channel that serves both. Egress sits in the north-east and
-south-east corners, above and below strip 1, beside the east pins and
-next to the page-chain unit that drives both outputs. The APB registers
-and the synchronizers sit along the south edge beside the APB pins.
+The rest of the width is halos and gaps. The channel widths follow the
+cell area that each channel holds once placed, about 2,100 um2 in the west
+channel, 1,600 um2 in the engine channel and 2,700 um2 in the page-chain
+channel. Their least widths are 15.0, 11.5 and 19.5 um, and the width
+that the outline leaves over is shared in proportion to them. The wheel
+column faces west into the engine channel and stands back to back with
+page-link strip 0, so the plan has no wheel channel and the page-chain
+channel takes its width. The two page-link strips enclose the page-chain
+channel that serves both.
+
+The earlier plan had equal 12 um channels, and the page-chain logic had a
+7.9 um channel. It spilled into the neighbouring channels, and its
+bank-address paths ran through 24 logic levels over up to 574 um. The
+timing of the same netlist on the two plans is compared below. Slack is
+the worst setup slack at the slow corner after placement.
+
+=====================  ===============  ===============
+Plan                   Before repair    After repair
+=====================  ===============  ===============
+Equal 12 um channels   -420.6 ps        +55.7 ps
+Channels by cell area  -168 ps          +103.6 ps
+=====================  ===============  ===============
+
+The placement run at 2246199, with the scan-output gates of section 12.3,
+gives -201.2 ps before repair and +102.2 ps after it. Its worst path ends
+at the address input of link bank 0.
+
+Rows 6.48 um deep are kept above and below the macro columns for egress
+and the ends of the channels. Placement density in the last 8.64 um of
+each channel is capped at 50%, so that the routes that leave a channel do
+not overflow at its mouth. Egress sits in the north-east and south-east
+corners, above and below strip 1, beside the east pins and next to the
+page-chain unit that drives both outputs. The APB registers and the
+synchronizers sit along the south edge beside the APB pins.
 
 11.3 Pins
 ---------
@@ -1133,12 +1219,18 @@ South  APB, ``clk``, ``pclk``, ``rst_n``, ``presetn``,       105
 North  none                                                 0
 =====  ===================================================  ====
 
+The ``clk`` pin sits under the engine channel, where the coarse gates and
+the root of the clock tree are. Each ``clk`` scan chain has its two pins
+under its own eighth of the core width, from chain 0 in the west to chain
+7 in the east. ``rtx_*`` lies above strip 1 and ``rel_*`` below it.
+
 11.4 Routing and power grid
 ---------------------------
 
-Signals route on M1 to M7. The macros block M1 to M4, so the west-to-east
-buses cross the macro columns on M6, and north-south routes use M5 and
-M7. The power grid is built from the layers below.
+Signals route on M2 to M7, and M1 is left to cell pins and rails. Clocks
+route on M4 to M7. The macros block M1 to M4, so the west-to-east buses
+cross the macro columns on M6, and north-south routes use M5 and M7. The
+power grid is built from the layers below.
 
 * M1 rails along the standard-cell rows.
 * M5 and M6 straps. The M5 straps also cross every macro and connect to
@@ -1168,13 +1260,20 @@ Name           Kind        Value
 12.2 Clock distribution
 -----------------------
 
-``clk`` enters on the south edge and runs as a trunk to the core centre
-in engine channel B. The six coarse gates of section 9 sit there, each
-with its enable flop beside it, and the gated trees fan out from them.
-The ungated units take their clock from the same root. ``pclk`` enters on
-the south edge and clocks only the APB registers and the ``pclk`` side of
-the crossings, all placed near the south edge. Every clock gate, coarse
-or inserted by synthesis, is forced open while ``scan_mode`` is set.
+``clk`` enters on the south edge under the engine channel and runs as a
+trunk north to the core's mid-height. The six coarse gates of section 9
+stand there in a column at the centre of the engine channel, midway
+between flow-table column B and the wheel column, 1.08 um apart and three
+above and three below the mid-height. Each gate has its enable flop,
+and any buffer or inverter between that flop and the gate, beside it. The
+gated trees fan out from the column, and the ungated units take their
+clock from the same root. Each macro's clock pin is driven by a leaf
+buffer of its own, hung on the register tree of the same gate at the
+depth of the register leaves, so a macro is clocked with the registers
+that feed it. ``pclk`` enters on the south edge and clocks only the APB
+registers and the ``pclk`` side of the crossings, all placed near the
+south edge. Every clock gate, coarse or inserted by synthesis, is forced
+open while ``scan_mode`` is set.
 
 12.3 Scan chains
 ----------------
@@ -1195,9 +1294,16 @@ Chain          Clock      Ports
 * ``scan_mode`` forces every clock gate open and bypasses both reset
   synchronizers, so the raw resets reach the flops in test.
 * ``scan_en`` is driven through a buffer tree.
+* Each scan output leaves through an AND2 with ``scan_mode``. The last
+  flop of a chain may have no reset, and in functional mode, with
+  ``scan_mode`` low, the gate holds the output at 0, so it shows no
+  unknown value after reset. ``scan_mode`` is held by case analysis in
+  both modes, so the gate adds no timing path.
 
 The flops are swapped to scan flops after the floorplan and are stitched
-by placement after the first global placement.
+by placement after the first global placement. In the placement run at
+2246199 the eight ``clk`` chains hold 1,254 flops each and chain 8 holds
+156.
 
 12.4 Clock-domain crossings
 ---------------------------
@@ -1300,10 +1406,12 @@ The walk table has three entries for each engine, one for each of its
 named walk slots (sections 5.2 and 6.2). A bank therefore has at most
 three walks or aborts open at a time, and its further ACKs and expiry
 checks wait for a free slot. While a connection holds a slot, its TX
-events wait at the arbiter, and the TX events behind them in the bank
-queue wait too. A walk reads one link for each page it passes, so a close
-or an abort of a long chain holds its slot for as many link reads as the
-chain has pages.
+events and expiry checks wait at the arbiter, and the TX events behind
+them in the bank queue wait too. A held expiry check stays in its bank's
+check register, and the scanner does not scan while a check waits
+(section 4), so the walk also delays the expiries of other connections. A
+walk reads one link for each page it passes, so a close or an abort of a
+long chain holds its slot for as many link reads as the chain has pages.
 
 13.8 Generations and retries
 ----------------------------
