@@ -23,10 +23,10 @@ module qr_ingress
 
   // Bank queue heads, to the arbiters
   output logic [3:0]        tx_queue_valid,
-  output tx_event_t         tx_queue_head [4],
+  output tx_event_t [3:0]   tx_queue_head,
   input  logic [3:0]        tx_queue_pop,
   output logic [3:0]        ack_queue_valid,
-  output ack_event_t        ack_queue_head [4],
+  output ack_event_t [3:0]  ack_queue_head,
   input  logic [3:0]        ack_queue_pop,
 
   // Refetch-done, to the page-chain unit

@@ -10,12 +10,12 @@ module qr_page_chain
   input  logic [10:0]                init_addr,
 
   input  logic [3:0]                 pc_valid,
-  input  pc_req_t                    pc [4],
+  input  pc_req_t [3:0]              pc,
   output logic [3:0]                 pc_ready,
   output logic [3:0][WALK_SLOTS-1:0] slot_free,
 
   output logic [3:0]                 chain_valid,
-  output chain_result_t              chain [4],
+  output chain_result_t [3:0]        chain,
   input  logic [3:0]                 chain_ready,
 
   input  logic                       rfd_valid,

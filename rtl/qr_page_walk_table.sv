@@ -41,7 +41,7 @@ module qr_page_walk_table
 
   // Chain results, one output register per engine
   output logic [3:0]                      chain_valid,
-  output chain_result_t                   chain [4],
+  output chain_result_t [3:0]             chain,
   input  logic [3:0]                      chain_ready,
 
   // Released pages

@@ -13,12 +13,12 @@ module qr_wheel
 
   // Inserts from the engines
   input  logic [3:0]        insert_valid,
-  input  insert_t           insert [4],
+  input  insert_t [3:0]     insert,
   output logic [3:0]        insert_ready,
 
   // Expiry checks to the bank arbiters
   output logic [3:0]        check_valid,
-  output check_t            check [4],
+  output check_t [3:0]      check,
   input  logic [3:0]        check_ready,
   output logic [3:0]        check_pending,
 
@@ -178,8 +178,14 @@ module qr_wheel
       end
     end
 
+    // The free slot is written through a constant-index loop, because one
+    // reading of the RTL took the variable part-select on the left wrongly.
     place_word = read_word[place_bank];
-    place_word[16*free_slot[place_bank] +: 16] = {candidate_rounds[place_bank], hold.gen, hold.conn};
+    for (int slot = 0; slot < 4; slot++) begin
+      if (free_slot[place_bank] == 2'(slot)) begin
+        place_word[16*slot +: 16] = {candidate_rounds[place_bank], hold.gen, hold.conn};
+      end
+    end
 
     // Backward windows go on while their top bucket lies after scan. Far
     // windows go on until every bucket up to scan+1024 has been read.

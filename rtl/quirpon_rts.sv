@@ -219,10 +219,10 @@ module quirpon_rts
   // ----------------------------------------------------------------
 
   logic [3:0]        tx_queue_valid;
-  tx_event_t         tx_queue_head [4];
+  tx_event_t [3:0]   tx_queue_head;
   logic [3:0]        tx_queue_pop;
   logic [3:0]        ack_queue_valid;
-  ack_event_t        ack_queue_head [4];
+  ack_event_t [3:0]  ack_queue_head;
   logic [3:0]        ack_queue_pop;
   logic              rfd_out_valid;
   logic [PAGE_W-1:0] rfd_out_page;
@@ -264,19 +264,19 @@ module quirpon_rts
 
   // Wheel side
   logic [3:0]    wheel_check_valid;
-  check_t        wheel_check [4];
+  check_t [3:0]  wheel_check;
   logic [3:0]    wheel_check_ready;
   logic [3:0]    wheel_check_pending;
   logic [3:0]    wheel_insert_valid;
   logic [3:0]    wheel_insert_ready;
-  insert_t       engine_insert [4];
+  insert_t [3:0] engine_insert;
 
   // Page-chain side
   logic [3:0]    chain_valid;
-  chain_result_t chain [4];
+  chain_result_t [3:0] chain;
   logic [3:0]    chain_ready;
   logic [3:0]    page_request_valid;
-  pc_req_t       page_request [4];
+  pc_req_t [3:0] page_request;
   logic [3:0]    page_request_ready;
   logic [3:0][WALK_SLOTS-1:0] slot_free;
 
