@@ -8,7 +8,7 @@ budgets were computed again. Each row below gives a failing case that the
 plan allowed, its severity, the fix that the block specification now
 carries, and the test or run that covers it. Rows R1 to R14 come from that
 check. Rows S1 to S6 come from a second reading of the plan, rows S7 to
-S13 from a review of the specification itself, and rows S14 to S16 from
+S13 from a review of the specification itself, and rows S14 to S18 from
 the project's own runs. The specification fixes them as well. Section
 numbers refer to the block specification, and runs are named as the
 testbench names them.
@@ -377,3 +377,25 @@ the placed netlist. Each fix is now part of the design.
      - Run ``timers`` (the sweep of ACKs against expiries of the same
        connections). Run ``retry`` (extends of a head page with its
        refetch in flight).
+   * - S17
+     - A restart to the deadline that the record already holds inserted a
+       new wheel entry, because the deadline lies before its own rounded-up
+       entry time. Repeated restarts (TX events with ``restart``) flooded
+       the wheel and wrapped the generation. Found by the message model.
+       Rounding the first entry down instead put every entry on a 64-tick
+       grid, which broke the wheel-rate budget in runs ``wheel`` and
+       ``stress``.
+     - Serious
+     - A restart inserts only if its deadline is also before the stored
+       deadline, which never lies before the current entry (section 3.3).
+     - Message model. Runs ``wheel``, ``stress`` and ``timers``.
+   * - S18
+     - The mutation check's base run lost every expiry. The reading of the
+       RTL that the check uses took the wheel's variable part-select write
+       of a free slot wrongly, so one slot was overwritten and the
+       simulator and that reading disagreed.
+     - Minor
+     - The slot is written through a constant-index loop, and unit ports
+       carry packed arrays. A cycle-by-cycle comparison of the two
+       readings of the wheel then matched.
+     - The mutation check's base run.

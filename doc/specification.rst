@@ -276,17 +276,13 @@ At most one current wheel entry exists for each connection, tracked by
 0 marks an empty wheel entry.
 
 * A *restart* at deadline ``D`` sets ``armed``, ``deadline = D`` and
-  ``retry = 0``. It inserts a new entry only if ``pending`` is clear or
-  ``D`` is before ``64 * entry_time``. An insert increments ``gen`` and
-  sets ``pending``.
-* Every insert for deadline ``D`` targets tick ``64 * floor(D / 64)`` if
-  that tick is after ``now``, and sets ``entry_time = floor(D / 64) mod
-  128``, so that the record holds the entry's tick exactly. Otherwise it
-  targets ``D`` itself and sets ``entry_time = ceil(D / 64) mod 128``. An
-  entry at the rounded tick fires up to 63 ticks early and is re-inserted
-  at its deadline. Rounding the first entry down keeps a restart to the
-  same deadline from inserting again, which would otherwise repeat at
-  every such restart and wrap the generation.
+  ``retry = 0``. It inserts a new entry only if ``pending`` is clear, or
+  ``D`` is before both ``64 * entry_time`` and the stored ``deadline``.
+  An insert increments ``gen``, sets ``pending`` and sets ``entry_time =
+  ceil(D / 64) mod 128``. The current entry never lies after the stored
+  deadline, so the second condition costs nothing. Without it a restart
+  to the same deadline would insert again, because ``D`` is before its own
+  rounded-up entry time, and repeated restarts would wrap the generation.
 * A TX event restarts the timer if the timer is disarmed or ``restart`` is
   set. An ACK event restarts it if the timer is armed and ``new_data`` is
   set. A TX event with ``cancel`` set only clears ``armed``.
@@ -303,8 +299,8 @@ At most one current wheel entry exists for each connection, tracked by
   set, ``head`` and ``tail`` both become ``page``, and the page-chain unit
   retires the old page. Without this rule the record's head would stay on
   an acknowledged page, and an expiry would retransmit it.
-* An ACK event sends a WALK only if ``chain_valid`` is set and ``acked``
-  is clear, or ``close`` is set, with ``flush`` set by ``close``. An ACK with ``close`` disarms the timer and clears
+* An ACK event sends a WALK only if ``chain_valid`` is set and either
+  ``acked`` is clear or ``close`` is set. ``flush`` is set by ``close``. An ACK with ``close`` disarms the timer and clears
   ``retry``, and ``close`` wins over ``new_data``.
 * An expiry check of generation ``g``:
 
@@ -312,9 +308,9 @@ At most one current wheel entry exists for each connection, tracked by
     is clear.
   - otherwise clears ``pending``, and is dropped (lazy cancel) if
     ``armed`` is clear.
-  - otherwise, if ``deadline`` is not due, re-inserts an entry for
-    ``deadline`` by the insert rule below, with the same generation, and
-    sets ``pending`` again.
+  - otherwise, if ``deadline`` is not due, re-inserts an entry at
+    ``deadline`` with the same generation, and sets ``pending`` and
+    ``entry_time = ceil(deadline / 64) mod 128`` again.
   - otherwise is a *real expiry*.
 
 * A real expiry with ``chain_valid`` clear disarms the timer and issues

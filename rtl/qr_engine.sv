@@ -452,7 +452,7 @@ module qr_engine
       next_record.armed    = 1'b1;
       next_record.deadline = restart_deadline;
       next_record.retry    = '0;
-      if (!c_record.pending || restart_before) begin
+      if (!c_record.pending || (restart_before && tick_before(restart_deadline, c_record.deadline))) begin
         next_record.gen        = next_gen;
         next_record.pending    = 1'b1;
         next_record.entry_time = restart_time;
