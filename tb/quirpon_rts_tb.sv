@@ -396,7 +396,8 @@ module quirpon_rts_tb;
   function automatic void sv_extend(input int c, input logic [23:0] end_seq);
     int p;
     p = sv_tail[c];
-    link_accesses += (p == sv_head[c]) ? 2 : 1;
+    // A head page with a refetch in flight is read and written back
+    link_accesses += (p == sv_head[c] && page_refetch[p]) ? 2 : 1;
     page_end[p] = end_seq;
     snd_end[c]  = end_seq;
     sv_acked[c] = 1'b0;
