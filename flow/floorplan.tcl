@@ -130,6 +130,10 @@ foreach column $columns {
     set width [expr {max($width, $w)}]
     set height [expr {$height + $h}]
   }
+  set height [expr {$height + ([llength $names] - 1) * $macro_gap_y}]
+  if {$east eq "abutted"} {
+    set width [expr {$width + $macro_gap_x}]
+  }
   set macro_width [expr {$macro_width + $width}]
   set column_height [expr {max($column_height, $height)}]
   set group_width [expr {$group_width + $width}]
@@ -208,13 +212,21 @@ foreach column $columns {
     set height [expr {$height + $h}]
     set width  [expr {max($width, $w)}]
   }
+  set height [expr {$height + ([llength $names] - 1) * $macro_gap_y}]
   if {$east eq "edge"} {
     set x [expr {$core_llx + [snap [expr {$core_urx - $width - $core_llx}] $macro_grid_x down]}]
+
+    # Snapping moves this column off the channel's planned end, and the
+    # mouth blockages must stay clear of the end caps at the real one.
+    set channel [lindex [dict keys $channel_spans] end]
+    set left    [lindex [dict get $channel_spans $channel] 0]
+    dict set channel_spans $channel [list $left [expr {$x - $macro_halo_x}]]
   } else {
     set x [expr {$core_llx + [snap [expr {$column_x - $core_llx}] $macro_grid_x]}]
   }
 
-  # Stacked heights are whole track pitches, so only the bottom is snapped.
+  # Stacked heights and gaps are whole track pitches, so only the bottom
+  # is snapped.
   set y [snap [expr {$core_lly + ($core_height - $height) / 2.0}] $macro_grid_y down]
   foreach name [lreverse $names] {
     lassign [master_size $name] w h
@@ -222,9 +234,12 @@ foreach column $columns {
     [$block findInst $name] setPlacementStatus FIRM
     lappend macro_boxes [list $x $y [expr {$x + $w}] [expr {$y + $h}]]
     puts [format "Placed %-52s %-3s at %8.3f %8.3f" $name $orient $x $y]
-    set y [expr {$y + $h}]
+    set y [expr {$y + $h + $macro_gap_y}]
   }
   set column_x [expr {$x + $width}]
+  if {$east eq "abutted"} {
+    set column_x [expr {$column_x + $macro_gap_x}]
+  }
   if {[dict exists $channel_widths $east]} {
     set left [expr {$column_x + $macro_halo_x}]
     set column_x [expr {$column_x + 2 * $macro_halo_x + [channel_width $east]}]

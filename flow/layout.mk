@@ -1,24 +1,42 @@
 # ------------------------------------------------------------------
-# layout.mk  Layout stages from floorplan to global placement
+# layout.mk  Layout stages from floorplan to GDS
 # ------------------------------------------------------------------
 # The place-and-route command comes from tools/tools.mk. The default below
 # only serves where that file is not included.
-PNR            ?= openroad
-PICTURE        ?= openroad
-PYTHON         ?= python3
-LAYOUT_THREADS ?= 8
-LAYOUT_DIR     ?= build/layout
-LAYOUT_NETLIST ?= build/synth/quirpon_rts.v
-LAYOUT_SDC     ?= constraints/quirpon_rts_func.sdc
-LAYOUT_LOGS    := $(LAYOUT_DIR)/logs
+PNR             ?= openroad
+PICTURE         ?= openroad
+PYTHON          ?= python3
+LAYOUT_THREADS  ?= 8
+LAYOUT_DIR      ?= build/layout
+LAYOUT_NETLIST  ?= build/synth/quirpon_rts.v
+LAYOUT_SDC      ?= constraints/quirpon_rts_func.sdc
+LAYOUT_SCAN_SDC ?= constraints/quirpon_rts_scan.sdc
+LAYOUT_LOGS     := $(LAYOUT_DIR)/logs
 
 PLACED_DEF     := $(LAYOUT_DIR)/4_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/4_place.v
 PLACE_LOGS      = $(wildcard $(LAYOUT_LOGS)/place.log)
 LAYOUT_PICTURE := $(LAYOUT_DIR)/quirpon_rts_place.png
 
+CTS_DB         := $(LAYOUT_DIR)/5_cts.odb
+FINAL_DEF      := $(LAYOUT_DIR)/final.def
+FINAL_NETLIST  := $(LAYOUT_DIR)/final.v
+FINAL_SPEF     := $(LAYOUT_DIR)/final.spef
+FINAL_GDS      := $(LAYOUT_DIR)/final.gds
+ROUTE_PICTURE  := doc/images/quirpon_rts_route.png
+
+# Layout of the cells for the GDS; the SRAMs have none and stay black boxes
+LAYOUT_PLATFORM  ?= $(FLOW_HOME)/platforms/asap7
+STREAM_TECH      := $(LAYOUT_PLATFORM)/KLayout/asap7.lyt
+STREAM_LEFS      := $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                    $(foreach vt,R L SL,$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                    $(foreach sram,fakeram_256x128 fakeram_256x64 fakeram7_2048x39,$(LAYOUT_PLATFORM)/lef/$(sram).lef)
+STREAM_GDS       := $(foreach vt,R L SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM_BLACK_BOX := fakeram.*
+
 LAYOUT_ENV = LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
-             LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS)
+             LAYOUT_SCAN_SDC=$(LAYOUT_SCAN_SDC) LAYOUT_DIR=$(LAYOUT_DIR) \
+             LAYOUT_THREADS=$(LAYOUT_THREADS)
 
 # ------------------------------------------------------------------
 # Input stamps
@@ -47,6 +65,16 @@ SCAN_SWAP_INPUTS := $(LAYOUT_DIR)/2_pdn.odb flow/settings.tcl flow/scan_swap.tcl
 PLACE_INPUTS     := $(LAYOUT_DIR)/3_scan_swap.odb $(LAYOUT_SDC) flow/settings.tcl \
                     flow/place.tcl flow/scan_stitch.tcl
 PICTURE_INPUTS   := $(PLACED_DEF) flow/settings.tcl flow/picture.tcl
+CTS_INPUTS       := $(LAYOUT_DIR)/4_place.odb $(LAYOUT_SDC) $(LAYOUT_SCAN_SDC) \
+                    flow/settings.tcl flow/corners.tcl flow/cts.tcl
+GLOBAL_ROUTE_INPUTS := $(CTS_DB) $(LAYOUT_SDC) $(LAYOUT_SCAN_SDC) \
+                    flow/settings.tcl flow/corners.tcl flow/global_route.tcl
+ROUTE_INPUTS     := $(LAYOUT_DIR)/6_global_route.odb $(LAYOUT_SDC) $(LAYOUT_SCAN_SDC) \
+                    flow/settings.tcl flow/corners.tcl flow/route.tcl
+FINAL_INPUTS     := $(LAYOUT_DIR)/7_route.odb $(LAYOUT_SDC) $(LAYOUT_SCAN_SDC) \
+                    flow/settings.tcl flow/corners.tcl flow/final.tcl
+GDS_INPUTS       := $(FINAL_DEF) flow/stream.py $(STREAM_TECH) $(STREAM_LEFS) $(STREAM_GDS)
+ROUTE_PICTURE_INPUTS := $(FINAL_DEF) flow/settings.tcl flow/route_picture.tcl
 
 $(LAYOUT_DIR)/floorplan.stamp: layout-inputs
 	$(call layout_stamp,$@,$(FLOORPLAN_INPUTS))
@@ -62,6 +90,24 @@ $(LAYOUT_DIR)/place.stamp: $(LAYOUT_DIR)/3_scan_swap.odb layout-inputs
 
 $(LAYOUT_DIR)/picture.stamp: $(PLACED_DEF) layout-inputs
 	$(call layout_stamp,$@,$(PICTURE_INPUTS))
+
+$(LAYOUT_DIR)/cts.stamp: $(LAYOUT_DIR)/4_place.odb layout-inputs
+	$(call layout_stamp,$@,$(CTS_INPUTS))
+
+$(LAYOUT_DIR)/global_route.stamp: $(CTS_DB) layout-inputs
+	$(call layout_stamp,$@,$(GLOBAL_ROUTE_INPUTS))
+
+$(LAYOUT_DIR)/route.stamp: $(LAYOUT_DIR)/6_global_route.odb layout-inputs
+	$(call layout_stamp,$@,$(ROUTE_INPUTS))
+
+$(LAYOUT_DIR)/final.stamp: $(LAYOUT_DIR)/7_route.odb layout-inputs
+	$(call layout_stamp,$@,$(FINAL_INPUTS))
+
+$(LAYOUT_DIR)/gds.stamp: $(FINAL_DEF) layout-inputs
+	$(call layout_stamp,$@,$(GDS_INPUTS))
+
+$(LAYOUT_DIR)/route_picture.stamp: $(FINAL_DEF) layout-inputs
+	$(call layout_stamp,$@,$(ROUTE_PICTURE_INPUTS))
 
 # ------------------------------------------------------------------
 # Stages
@@ -86,6 +132,34 @@ $(LAYOUT_PICTURE): $(LAYOUT_DIR)/picture.stamp
 	@$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -no_splash -exit flow/picture.tcl \
 	    > $(LAYOUT_LOGS)/picture.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/picture.log; exit 1; }
 
+$(CTS_DB): $(LAYOUT_DIR)/cts.stamp
+	$(call layout_stage,flow/cts.tcl,cts)
+
+$(LAYOUT_DIR)/6_global_route.odb: $(LAYOUT_DIR)/global_route.stamp
+	$(call layout_stage,flow/global_route.tcl,global_route)
+
+$(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/route.stamp
+	$(call layout_stage,flow/route.tcl,route)
+
+$(LAYOUT_DIR)/final.done: $(LAYOUT_DIR)/final.stamp
+	$(call layout_stage,flow/final.tcl,final)
+	@touch $@
+
+$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(LAYOUT_DIR)/final.done
+	@test -f $@ || { echo "layout: $@ missing after the final stage"; exit 1; }
+
+$(FINAL_GDS): $(LAYOUT_DIR)/gds.stamp
+	@echo "layout: GDS $@, log in $(LAYOUT_LOGS)/gds.log"
+	@$(PYTHON) flow/stream.py --def $(FINAL_DEF) --top quirpon_rts --tech $(STREAM_TECH) \
+	    --lef $(STREAM_LEFS) --gds $(STREAM_GDS) --black-box '$(STREAM_BLACK_BOX)' --out $@ \
+	    > $(LAYOUT_LOGS)/gds.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/gds.log; rm -f $@; exit 1; }
+
+$(ROUTE_PICTURE): $(LAYOUT_DIR)/route_picture.stamp
+	@echo "layout: picture $@"
+	@$(LAYOUT_ENV) ROUTE_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -no_splash -exit \
+	    flow/route_picture.tcl > $(LAYOUT_LOGS)/route_picture.log 2>&1 \
+	    || { tail -20 $(LAYOUT_LOGS)/route_picture.log; exit 1; }
+
 # ------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------
@@ -93,6 +167,14 @@ floorplan: $(LAYOUT_DIR)/3_scan_swap.odb
 
 place: $(PLACED_DEF) $(PLACED_NETLIST) $(LAYOUT_PICTURE)
 
+cts: $(CTS_DB)
+
+global-route: $(LAYOUT_DIR)/6_global_route.odb
+
+route: $(LAYOUT_DIR)/7_route.odb
+
+final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_GDS) $(ROUTE_PICTURE)
+
 layout-inputs:
 
-.PHONY: floorplan place layout-inputs
+.PHONY: floorplan place cts global-route route final layout-inputs

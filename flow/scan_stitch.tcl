@@ -131,15 +131,23 @@ dict for {chain flops} $chains {
   # The last flop of a chain may have no reset, so the scan output is
   # gated with scan_mode to stay low in functional mode. scan_mode is held
   # by case analysis in both modes, so the gate adds no timing path.
+  # Port buffering skips nets that case analysis holds, so the gate gets
+  # its own output buffer here.
   set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] scan_out_gate_$chain]
   set gated [odb::dbNet_create $block scan_out_gated_$chain]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect [port_net scan_mode]
   [$gate findITerm Y] connect $gated
-  $bterm connect $gated
+  set buffer [odb::dbInst_create $block [$db findMaster $scan_buffer] scan_out_buffer_$chain]
+  set driven [odb::dbNet_create $block scan_out_driven_$chain]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $driven
+  $bterm connect $driven
   lassign [[lindex $flops end] getLocation] x y
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
+  foreach inst [list $gate $buffer] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
   puts [format "Scan chain %d: %5d flops on %-4s from %s to %s" $chain [llength $flops] \
     [clock_port [[[lindex $flops 0] findITerm CLK] getNet]] \
     [[lindex $flops 0] getName] [[lindex $flops end] getName]]

@@ -15,6 +15,7 @@ proc setting_from_env {name default} {
 set design_name    quirpon_rts
 set netlist_file   [setting_from_env LAYOUT_NETLIST build/synth/quirpon_rts.v]
 set sdc_file       [setting_from_env LAYOUT_SDC constraints/quirpon_rts_func.sdc]
+set scan_sdc_file  [setting_from_env LAYOUT_SCAN_SDC constraints/quirpon_rts_scan.sdc]
 set layout_dir     [setting_from_env LAYOUT_DIR build/layout]
 set platform_dir   [setting_from_env PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 
@@ -45,6 +46,16 @@ foreach vt $vt_names {
     lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
   }
   lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+
+# Fast corner, for hold. The SRAMs have one view, read at both corners.
+# Named by release, since the fast RVT gates lie under two names.
+set fast_libs      {}
+foreach vt $vt_names {
+  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_$release.lib.gz
+  }
+  lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
 }
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG*}
@@ -94,6 +105,13 @@ set channel_widths {
 }
 set macro_grid_x       0.054
 set macro_grid_y       0.048
+
+# Abutted columns and stacked macros keep these gaps. A macro's end pins
+# lie 48 nm from its corner, too near a neighbour's obstruction for the
+# router, and columns snapped to the site grid met 20 nm apart, under the
+# M4 spacing.
+set macro_gap_x        0.216
+set macro_gap_y        0.192
 
 # Pin layers and edges
 set pin_edges {
@@ -176,3 +194,54 @@ set slew_margin        10
 set cap_margin         10
 set setup_margin       0
 set repair_tns_percent 100
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+# The six coarse gates and their enable flops stand in a column at the
+# centre of the engine channel, above and below the core's mid-height.
+set gate_instances     {u_clock_control.g_gate*.u_gate.u_cell}
+set gate_pitch_y       1.08
+
+set clock_root_buffer  BUFx12_ASAP7_75t_L
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_span 30
+
+# ------------------------------------------------------------------
+# Repair after the tree
+# ------------------------------------------------------------------
+# Hold is padded to this margin at the fast corner, for the difference
+# between estimated and extracted wires.
+set cts_setup_margin   10
+set hold_margin        15
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+# Capacity held back from global routing, which spreads the wires for the
+# detailed router
+set route_adjustments {
+  M2 0.25
+  M3 0.15
+  M4 0.10
+  M5 0.05
+  M6 0.05
+  M7 0.05
+}
+set route_setup_margin 5
+
+# Fill of each threshold flavour, since a gap takes the implant of the
+# cells beside it.
+set fill_cells         {}
+foreach flavor $vt_flavors {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
+set extraction_rules   $platform_dir/rcx_patterns.rules
+
+# M8 carries the supply pins and M9 is unused; both lack a resistance
+# in the platform's values, which the drop analysis needs.
+set m8_resistance      8.4e-3
+set m9_resistance      8.9e-3
