@@ -8,7 +8,7 @@ budgets were computed again. Each row below gives a failing case that the
 plan allowed, its severity, the fix that the block specification now
 carries, and the test or run that covers it. Rows R1 to R14 come from that
 check. Rows S1 to S6 come from a second reading of the plan, rows S7 to
-S13 from a review of the specification itself, and rows S14 to S18 from
+S13 from a review of the specification itself, and rows S14 to S19 from
 the project's own runs. The specification fixes them as well. Section
 numbers refer to the block specification, and runs are named as the
 testbench names them.
@@ -399,3 +399,16 @@ the placed netlist. Each fix is now part of the design.
        carry packed arrays. A cycle-by-cycle comparison of the two
        readings of the wheel then matched.
      - The mutation check's base run.
+   * - S19
+     - With the stored-deadline condition of S17, a restart whose deadline
+       returned to the tick of the current entry, after a restart with a
+       longer RTO had moved the stored deadline later, inserted again.
+       Alternating two RTO values filled the wheel. Found by the message
+       model with the RTO free in each event.
+     - Serious
+     - A restart compares 64-tick units, ``ceil(D / 64)`` against
+       ``entry_time``. A deadline moved earlier inside the entry's unit
+       inserts nothing and may expire up to 63 ticks late, which the
+       lateness bound now states (sections 3.3 and 4).
+     - Message model, timer scope with the RTO free. Runs ``timers`` and
+       ``wheel``.

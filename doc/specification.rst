@@ -277,12 +277,14 @@ At most one current wheel entry exists for each connection, tracked by
 
 * A *restart* at deadline ``D`` sets ``armed``, ``deadline = D`` and
   ``retry = 0``. It inserts a new entry only if ``pending`` is clear, or
-  ``D`` is before both ``64 * entry_time`` and the stored ``deadline``.
-  An insert increments ``gen``, sets ``pending`` and sets ``entry_time =
-  ceil(D / 64) mod 128``. The current entry never lies after the stored
-  deadline, so the second condition costs nothing. Without it a restart
-  to the same deadline would insert again, because ``D`` is before its own
-  rounded-up entry time, and repeated restarts would wrap the generation.
+  ``ceil(D / 64)`` is before ``entry_time`` (as 7-bit serial numbers). An
+  insert increments ``gen``, sets ``pending`` and sets ``entry_time =
+  ceil(D / 64) mod 128``. Units are compared because the record holds the
+  entry's tick only to within 64 ticks: a finer compare inserts again
+  whenever a deadline returns into the unit of the current entry, and two
+  alternating RTO values then fill the wheel. A restart that moves the
+  deadline earlier inside the entry's unit therefore inserts nothing, and
+  its expiry can come up to 63 ticks late.
 * A TX event restarts the timer if the timer is disarmed or ``restart`` is
   set. An ACK event restarts it if the timer is armed and ``new_data`` is
   set. A TX event with ``cancel`` set only clears ``armed``.
@@ -394,7 +396,10 @@ buckets adds 3 cycles.
 
 The lateness bound is 8 ticks: 4 ticks of forward spill and up to 4 ticks
 of scanner and arbiter delay, which the wheel-rate budget of section 10
-keeps. The RTO cap of 4,080 ticks plus this bound stays below 4,096.
+keeps. A restart that moves the deadline earlier inside the 64-tick unit
+of the current entry adds up to 63 ticks (section 3.3). A check that
+comes up to 4,095 ticks late still reads as due, and one that comes early
+by up to the RTO cap of 4,080 ticks reads as not due, so neither aliases.
 
 5. Page chains
 ==============

@@ -267,8 +267,10 @@ module qr_engine
   assign doubled_deadline = c_now + TICK_W'({doubled_rto, 4'b0});
   assign doubled_round    = c_round_now + TICK_W'({doubled_rto, 4'b0});
   assign reinsert_time    = c_record.deadline[TICK_W-1:6] + 7'(|c_record.deadline[5:0]);
-  assign kept_before      = tick_before(kept_deadline, entry_tick);
-  assign event_before     = tick_before(c_event_deadline, entry_tick);
+  // Units of 64 ticks are compared, so a deadline that returns into the
+  // unit of the current entry inserts nothing.
+  assign kept_before      = tick_before({kept_round[TICK_W-1:6], 6'b0}, entry_tick);
+  assign event_before     = tick_before({c_event_time, 6'b0}, entry_tick);
   assign deadline_due     = tick_due(c_now, c_record.deadline);
 
   // Restart target
@@ -452,7 +454,7 @@ module qr_engine
       next_record.armed    = 1'b1;
       next_record.deadline = restart_deadline;
       next_record.retry    = '0;
-      if (!c_record.pending || (restart_before && tick_before(restart_deadline, c_record.deadline))) begin
+      if (!c_record.pending || restart_before) begin
         next_record.gen        = next_gen;
         next_record.pending    = 1'b1;
         next_record.entry_time = restart_time;
