@@ -277,7 +277,7 @@ At most one current wheel entry exists for each connection, tracked by
 
 * A *restart* at deadline ``D`` sets ``armed``, ``deadline = D`` and
   ``retry = 0``. It inserts a new entry only if ``pending`` is clear, or
-  ``ceil(D / 64)`` is before ``entry_time`` (as 7-bit serial numbers). An
+  ``(entry_time - ceil(D / 64)) mod 128`` lies between 1 and 63. An
   insert increments ``gen``, sets ``pending`` and sets ``entry_time =
   ceil(D / 64) mod 128``. Units are compared because the record holds the
   entry's tick only to within 64 ticks: a finer compare inserts again

@@ -248,7 +248,6 @@ module qr_engine
   logic [RTO_W-1:0]  stored_rto;
   logic [RTO_W-1:0]  doubled_rto;
   logic [GEN_W-1:0]  next_gen;
-  logic [TICK_W-1:0] entry_tick;
   logic [TICK_W-1:0] kept_deadline;
   logic [TICK_W-1:0] kept_round;
   logic [TICK_W-1:0] doubled_deadline;
@@ -261,7 +260,6 @@ module qr_engine
   assign stored_rto       = (c_record.rto == '0) ? RTO_MIN : c_record.rto;
   assign doubled_rto      = stored_rto[RTO_W-1] ? RTO_CAP : {stored_rto[RTO_W-2:0], 1'b0};
   assign next_gen         = (c_record.gen == '1) ? GEN_W'(1) : c_record.gen + GEN_W'(1);
-  assign entry_tick       = {c_record.entry_time, 6'b0};
   assign kept_deadline    = c_now + TICK_W'({stored_rto, 4'b0});
   assign kept_round       = c_round_now + TICK_W'({stored_rto, 4'b0});
   assign doubled_deadline = c_now + TICK_W'({doubled_rto, 4'b0});
@@ -269,8 +267,8 @@ module qr_engine
   assign reinsert_time    = c_record.deadline[TICK_W-1:6] + 7'(|c_record.deadline[5:0]);
   // Units of 64 ticks are compared, so a deadline that returns into the
   // unit of the current entry inserts nothing.
-  assign kept_before      = tick_before({kept_round[TICK_W-1:6], 6'b0}, entry_tick);
-  assign event_before     = tick_before({c_event_time, 6'b0}, entry_tick);
+  assign kept_before      = unit_before(kept_round[TICK_W-1:6], c_record.entry_time);
+  assign event_before     = unit_before(c_event_time, c_record.entry_time);
   assign deadline_due     = tick_due(c_now, c_record.deadline);
 
   // Restart target

@@ -164,6 +164,15 @@ package qr_pkg;
     return diff[TICK_W-1];
   endfunction
 
+  // 64-tick unit a lies strictly before unit b. A difference of exactly
+  // half the space reads as not before, so a deadline 4,096 ticks after
+  // the entry never counts as earlier.
+  function automatic logic unit_before(input logic [6:0] a, input logic [6:0] b);
+    logic [6:0] diff;
+    diff = a - b;
+    return diff[6] && (diff[5:0] != 6'd0);
+  endfunction
+
   // Sequence a covers sequence b: (a - b) mod 2^24 < 2^23
   function automatic logic seq_covers(input logic [SEQ_W-1:0] a, input logic [SEQ_W-1:0] b);
     logic [SEQ_W-1:0] diff;
