@@ -1,0 +1,1205 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# quirpon_model.py  Transaction-level reference model of Quirpon-RTS
+# ------------------------------------------------------------------
+
+from __future__ import annotations
+
+import argparse
+import sys
+from collections import deque
+from dataclasses import dataclass, field
+
+# ------------------------------------------------------------------
+# Sizes
+# ------------------------------------------------------------------
+
+CONNECTIONS   = 2048
+PAGES         = 4096
+ENGINES       = 4
+WALK_SLOTS    = 3
+BUCKETS       = 1024
+ENTRIES       = 4
+TICK_BITS     = 13
+TICKS         = 1 << TICK_BITS
+HALF_TICKS    = TICKS // 2
+SEQ_MOD       = 1 << 24
+SEQ_HALF      = 1 << 23
+RTO_UNIT      = 16
+RTO_MIN       = 64
+RTO_CAP       = 255
+ENTRY_UNIT    = 64
+ENTRY_TIMES   = 128
+SPILL         = 4
+MAX_ROUNDS    = 3
+
+
+def tick_before(a: int, b: int) -> bool:
+    return (a - b) % TICKS >= HALF_TICKS
+
+
+def tick_due(deadline: int, now: int) -> bool:
+    return (now - deadline) % TICKS < HALF_TICKS
+
+
+def entry_unit(tick: int) -> int:
+    return -(-tick // ENTRY_UNIT) % ENTRY_TIMES
+
+
+def unit_before(a: int, b: int) -> bool:
+    return (a - b) % ENTRY_TIMES >= ENTRY_TIMES // 2
+
+
+def seq_covers(a: int, b: int) -> bool:
+    return (a - b) % SEQ_MOD < SEQ_HALF
+
+
+def clamp_rto(units: int) -> int:
+    return max(RTO_MIN, min(RTO_CAP, units))
+
+
+# ------------------------------------------------------------------
+# Configuration
+# ------------------------------------------------------------------
+
+@dataclass
+class Rules:
+    """Readings of the specification kept as regressions.
+
+    The defaults are the specification as it stands.
+    """
+    # ACK with close sends a WALK even when the chain is not valid
+    close_walks_without_chain: bool = False
+    # restart compares ticks and the stored deadline, not units (N3)
+    restart_compares_ticks: bool = False
+    # restart compares ticks without the stored deadline (F1)
+    restart_ignores_deadline: bool = False
+
+
+@dataclass
+class Config:
+    tick_period: int = 0x80
+    retry_limit: int = 7
+    enable: bool = True
+    rules: Rules = field(default_factory=Rules)
+
+
+@dataclass
+class Counters:
+    events: int = 0
+    expiries: int = 0
+    stale: int = 0
+    spills: int = 0
+    errors: int = 0
+    releases: int = 0
+
+
+# ------------------------------------------------------------------
+# Messages
+# ------------------------------------------------------------------
+
+@dataclass
+class Request:
+    kind: str
+    conn: int
+    page: int = 0
+    prev: int = 0
+    prev_valid: bool = False
+    seq: int | None = None
+    flag: bool = False
+    retry: int = 0
+    slot: int = 0
+
+
+@dataclass
+class ChainResult:
+    conn: int
+    head: int
+    tail: int
+    empty: bool
+    covered: bool
+
+
+@dataclass
+class Retransmit:
+    conn: int
+    page: int
+    retry: int
+    abort: bool
+
+
+# ------------------------------------------------------------------
+# Timer record
+# ------------------------------------------------------------------
+
+@dataclass
+class Record:
+    armed: bool = False
+    gen: int = 0
+    deadline: int = 0
+    pending: bool = False
+    entry_time: int = 0
+    head_refetch: bool = False
+    rto: int = 0
+    retry: int = 0
+    head: int = 0
+    tail: int = 0
+    chain_valid: bool = False
+    acked: bool = False
+
+    @property
+    def rto_units(self) -> int:
+        return RTO_MIN if self.rto == 0 else self.rto
+
+    def pack(self) -> int:
+        word = int(self.armed)
+        word |= self.gen << 1
+        word |= self.deadline << 4
+        word |= int(self.pending) << 17
+        word |= self.entry_time << 18
+        word |= int(self.head_refetch) << 25
+        word |= self.rto << 26
+        word |= self.retry << 34
+        word |= self.head << 38
+        word |= self.tail << 50
+        word |= int(self.chain_valid) << 62
+        word |= int(self.acked) << 63
+        return word
+
+
+# ------------------------------------------------------------------
+# Timing wheel
+# ------------------------------------------------------------------
+
+@dataclass
+class WheelEntry:
+    conn: int
+    gen: int
+    rounds: int
+
+
+class TimingWheel:
+    def __init__(self, config: Config, counters: Counters):
+        self.config = config
+        self.counters = counters
+        self.buckets: list[list[WheelEntry]] = [[] for _ in range(BUCKETS)]
+        self.scan = 0
+        self.waiting: deque[tuple[int, int, int]] = deque()
+        self.waits = 0
+        self.inserts = 0
+        self.placements: list[tuple[int, int, int, int]] = []
+
+    def _free(self, tick: int) -> bool:
+        return len(self.buckets[tick % BUCKETS]) < ENTRIES
+
+    def _place(self, conn: int, gen: int, tick: int) -> None:
+        distance = (tick - self.scan - 1) % TICKS
+        rounds = min(MAX_ROUNDS, distance >> 10)
+        self.buckets[tick % BUCKETS].append(WheelEntry(conn, gen, rounds))
+
+    def candidates(self, target: int) -> list[int]:
+        ticks = [(target + k) % TICKS for k in range(SPILL + 1)]
+        tick = (target - 1) % TICKS
+        while tick_before(self.scan, tick):
+            ticks.append(tick)
+            tick = (tick - 1) % TICKS
+        tick = (target + SPILL + 1) % TICKS
+        while (tick - self.scan - 1) % TICKS < BUCKETS:
+            ticks.append(tick)
+            tick = (tick + 1) % TICKS
+        return ticks
+
+    def insert(self, conn: int, gen: int, tick: int) -> bool:
+        target = tick if tick_before(self.scan, tick) else (self.scan + 1) % TICKS
+        self.inserts += 1
+        for candidate in self.candidates(target):
+            if self._free(candidate):
+                self._place(conn, gen, candidate)
+                if candidate != target:
+                    self.counters.spills += 1
+                self.placements.append((conn, gen, target, candidate))
+                return True
+
+        self.waiting.append((conn, gen, tick))
+        self.waits += 1
+        return False
+
+    def scan_next(self) -> list[tuple[int, int]]:
+        bucket = self.buckets[(self.scan + 1) % BUCKETS]
+        due = [(entry.conn, entry.gen) for entry in bucket if entry.rounds == 0]
+        kept = [entry for entry in bucket if entry.rounds != 0]
+        for entry in kept:
+            entry.rounds -= 1
+        bucket[:] = kept
+        self.scan = (self.scan + 1) % TICKS
+        return due
+
+    def retry_waiting(self) -> None:
+        waiting, self.waiting = self.waiting, deque()
+        for conn, gen, tick in waiting:
+            self.inserts -= 1
+            self.insert(conn, gen, tick)
+
+    def occupancy(self) -> int:
+        return sum(len(bucket) for bucket in self.buckets)
+
+
+# ------------------------------------------------------------------
+# Flow-table engines
+# ------------------------------------------------------------------
+
+@dataclass
+class WalkSlot:
+    valid: bool = False
+    conn: int = 0
+    reopened: bool = False
+
+
+class FlowTable:
+    def __init__(self, config: Config, counters: Counters, wheel: TimingWheel):
+        self.config = config
+        self.counters = counters
+        self.wheel = wheel
+        self.records = [Record() for _ in range(CONNECTIONS)]
+        self.requests: list[deque[Request]] = [deque() for _ in range(ENGINES)]
+        self.slots = [[WalkSlot() for _ in range(WALK_SLOTS)] for _ in range(ENGINES)]
+        self.lateness: list[int] = []
+        self.now = 0
+
+    @staticmethod
+    def engine(conn: int) -> int:
+        return conn & (ENGINES - 1)
+
+    def _send(self, request: Request) -> None:
+        self.requests[self.engine(request.conn)].append(request)
+
+    # walk slots
+    def held_slot(self, conn: int) -> int | None:
+        for index, slot in enumerate(self.slots[self.engine(conn)]):
+            if slot.valid and slot.conn == conn:
+                return index
+        return None
+
+    def has_free_slot(self, engine: int) -> bool:
+        return any(not slot.valid for slot in self.slots[engine])
+
+    def _send_walk(self, request: Request) -> None:
+        slots = self.slots[self.engine(request.conn)]
+        index = self.held_slot(request.conn)
+        if index is None:
+            index = next(i for i, slot in enumerate(slots) if not slot.valid)
+            slots[index] = WalkSlot(True, request.conn)
+        slots[index].reopened = True
+        request.slot = index
+        self._send(request)
+
+    def slot_free(self, engine: int, index: int) -> None:
+        slot = self.slots[engine][index]
+        assert slot.valid, "slot_free for a free slot"
+        if not slot.reopened:
+            self.slots[engine][index] = WalkSlot()
+
+    # arbiter hold-back
+    def can_grant_tx(self, conn: int) -> bool:
+        return self.held_slot(conn) is None
+
+    def can_grant_ack(self, conn: int) -> bool:
+        return self.has_free_slot(self.engine(conn))
+
+    def can_grant_check(self, conn: int) -> bool:
+        return self.has_free_slot(self.engine(conn)) and self.held_slot(conn) is None
+
+    # timer rules
+    def _insert(self, conn: int, same_gen: bool = False) -> None:
+        record = self.records[conn]
+        if not same_gen:
+            record.gen = record.gen % 7 + 1
+        record.pending = True
+        record.entry_time = entry_unit(record.deadline)
+        self.wheel.insert(conn, record.gen, record.deadline)
+
+    def restart(self, conn: int) -> None:
+        record = self.records[conn]
+        deadline = (self.now + RTO_UNIT * record.rto_units) % TICKS
+        rules = self.config.rules
+        if rules.restart_compares_ticks or rules.restart_ignores_deadline:
+            entry_tick = (ENTRY_UNIT * record.entry_time) % TICKS
+            earlier = tick_before(deadline, entry_tick) and (
+                rules.restart_ignores_deadline or tick_before(deadline, record.deadline))
+        else:
+            earlier = unit_before(entry_unit(deadline), record.entry_time)
+        record.armed = True
+        record.deadline = deadline
+        record.retry = 0
+        if not record.pending or earlier:
+            self._insert(conn)
+
+    def _set_head(self, record: Record, page: int) -> None:
+        if record.head != page:
+            record.head_refetch = False
+        record.head = page
+
+    # events
+    def tx(self, conn: int, page: int, end_seq: int, rto_ticks: int,
+           append: bool, cancel: bool, tail: int, restart: bool) -> None:
+        record = self.records[conn]
+        self.counters.events += 1
+        if cancel:
+            record.armed = False
+            return
+
+        if rto_ticks:
+            record.rto = clamp_rto(-(-rto_ticks // RTO_UNIT))
+
+        if append:
+            if record.chain_valid and tail != record.tail:
+                self.counters.errors += 1
+            retire = record.chain_valid and record.acked
+            self._send(Request("APPEND", conn, page=page, prev=record.tail,
+                               prev_valid=record.chain_valid, seq=end_seq, flag=retire))
+            if not record.chain_valid or retire:
+                self._set_head(record, page)
+            record.chain_valid = True
+            record.tail = page
+            record.acked = False
+        elif record.chain_valid and page == record.tail:
+            flag = record.head == record.tail and record.head_refetch
+            self._send(Request("EXTEND", conn, page=page, seq=end_seq, flag=flag))
+            record.acked = False
+        else:
+            self.counters.errors += 1
+
+        if not record.armed or restart:
+            self.restart(conn)
+
+    def ack(self, conn: int, seq: int, rto: int, new_data: bool, close: bool) -> None:
+        record = self.records[conn]
+        self.counters.events += 1
+        if rto:
+            record.rto = clamp_rto(rto)
+
+        if close:
+            record.armed = False
+            record.retry = 0
+        elif record.armed and new_data:
+            self.restart(conn)
+
+        walks = record.chain_valid and (not record.acked or close)
+        if close and self.config.rules.close_walks_without_chain:
+            walks = True
+        if walks:
+            self._send_walk(Request("WALK", conn, page=record.head, prev=record.tail,
+                                    seq=seq, flag=close))
+
+    def expiry_check(self, conn: int, gen: int) -> None:
+        record = self.records[conn]
+        if gen != record.gen or not record.pending:
+            self.counters.stale += 1
+            return
+
+        record.pending = False
+        if not record.armed:
+            self.counters.stale += 1
+            return
+
+        if not tick_due(record.deadline, self.now):
+            self._insert(conn, same_gen=True)
+            return
+
+        # real expiry
+        self.counters.expiries += 1
+        self.lateness.append((self.now - record.deadline) % TICKS)
+        if not record.chain_valid:
+            record.armed = False
+        elif record.retry >= self.config.retry_limit:
+            self._send_walk(Request("ABORT", conn, page=record.head, prev=record.tail,
+                                    retry=record.retry))
+            record.armed = False
+            record.retry = 0
+        else:
+            record.retry += 1
+            record.rto = min(RTO_CAP, 2 * record.rto_units)
+            record.deadline = (self.now + RTO_UNIT * record.rto) % TICKS
+            self._insert(conn)
+            record.head_refetch = True
+            self._send(Request("REFETCH", conn, page=record.head, retry=record.retry))
+
+    def chain_result(self, result: ChainResult) -> None:
+        record = self.records[result.conn]
+        index = self.held_slot(result.conn)
+        assert index is not None, "chain result without a walk slot"
+        self.slots[self.engine(result.conn)][index].reopened = False
+        self._send(Request("CLOSE", result.conn, slot=index))
+        if not result.empty:
+            self._set_head(record, result.head)
+            if result.covered:
+                record.armed = False
+                record.acked = True
+        elif record.chain_valid and result.tail == record.tail:
+            record.chain_valid = False
+            record.armed = False
+            record.acked = False
+            record.head_refetch = False
+
+
+# ------------------------------------------------------------------
+# Page-chain unit
+# ------------------------------------------------------------------
+
+@dataclass
+class Link:
+    next: int = 0
+    end_seq: int = 0
+    refetch: bool = False
+    held: bool = False
+
+
+@dataclass
+class WalkEntry:
+    conn: int
+    head: int
+    tail: int
+    seq: int | None
+    flush: bool
+    empty: bool = False
+    walking: bool = True
+    open: bool = False
+    resume: bool = False
+
+
+class PageChain:
+    def __init__(self, config: Config, counters: Counters, flow: FlowTable):
+        self.config = config
+        self.counters = counters
+        self.flow = flow
+        self.links = [Link() for _ in range(PAGES)]
+        self.released = [True] * PAGES
+        self.walks: list[WalkEntry | None] = [None] * (ENGINES * WALK_SLOTS)
+        self.results: list[deque[ChainResult]] = [deque() for _ in range(ENGINES)]
+        self.retransmits: list[Retransmit] = []
+        self.releases: list[int] = []
+        self.stray_reads: list[int] = []
+
+    # walk table
+    def find(self, conn: int) -> int | None:
+        for index, entry in enumerate(self.walks):
+            if entry is not None and entry.conn == conn:
+                return index
+        return None
+
+    def _merge(self, index: int, seq: int | None, flush: bool, tail: int) -> None:
+        entry = self.walks[index]
+        if seq is not None and (entry.seq is None or not seq_covers(entry.seq, seq)):
+            entry.seq = seq
+        entry.flush |= flush
+        entry.tail = tail
+        if not entry.walking and not entry.empty:
+            if entry.open:
+                entry.resume = True
+            else:
+                entry.walking = True
+
+    def _read(self, page: int) -> Link:
+        if self.released[page]:
+            self.stray_reads.append(page)
+        return self.links[page]
+
+    def _release(self, page: int) -> None:
+        assert not self.released[page], f"page {page} released twice"
+        self.links[page] = Link()
+        self.released[page] = True
+        self.counters.releases += 1
+        self.releases.append(page)
+
+    def _retire(self, page: int) -> None:
+        link = self.links[page]
+        if link.refetch:
+            link.held = True
+        else:
+            self._release(page)
+
+    def _walk(self, index: int) -> None:
+        entry = self.walks[index]
+        while entry.walking:
+            page = entry.head
+            link = self._read(page)
+            covered = entry.flush or (entry.seq is not None and seq_covers(entry.seq, link.end_seq))
+            if not covered:
+                self._stop(index, covered=False)
+                return
+            if page == entry.tail and not entry.flush:
+                self._stop(index, covered=True)
+                return
+            if page == entry.tail:
+                entry.empty = True
+            else:
+                entry.head = link.next
+            self._retire(page)
+            if entry.empty:
+                self._stop(index, covered=False)
+                return
+
+    def _stop(self, index: int, covered: bool) -> None:
+        entry = self.walks[index]
+        entry.walking = False
+        entry.open = True
+        self.results[FlowTable.engine(entry.conn)].append(
+            ChainResult(entry.conn, entry.head, entry.tail, entry.empty, covered))
+
+    def _refetch(self, conn: int, page: int, retry: int) -> None:
+        link = self._read(page)
+        if not link.refetch:
+            link.refetch = True
+            self.retransmits.append(Retransmit(conn, page, retry, False))
+
+    # requests, False when the request waits for a walking entry
+    def serve(self, request: Request) -> bool:
+        index = self.find(request.conn)
+        entry = self.walks[index] if index is not None else None
+        if (entry is not None and entry.walking
+                and request.kind in ("APPEND", "EXTEND", "REFETCH", "ABORT")):
+            return False
+
+        handler = getattr(self, "_serve_" + request.kind.lower())
+        handler(request, index, entry)
+        return True
+
+    def _slot_index(self, request: Request) -> int:
+        return FlowTable.engine(request.conn) * WALK_SLOTS + request.slot
+
+    def _allocate(self, request: Request, seq: int | None, flush: bool) -> int:
+        index = self._slot_index(request)
+        assert self.walks[index] is None, "WALK or ABORT names a walk entry in use"
+        self.walks[index] = WalkEntry(request.conn, request.page, request.prev, seq, flush)
+        return index
+
+    def _serve_walk(self, request, index, entry) -> None:
+        if entry is not None:
+            self._merge(index, request.seq, request.flag, request.prev)
+        else:
+            index = self._allocate(request, request.seq, request.flag)
+        if self.walks[index].walking:
+            self._walk(index)
+
+    def _serve_abort(self, request, index, entry) -> None:
+        if entry is not None:
+            page = entry.head if not entry.empty else request.page
+            self.retransmits.append(Retransmit(request.conn, page, request.retry, True))
+            self._merge(index, None, True, request.prev)
+        else:
+            self.retransmits.append(Retransmit(request.conn, request.page, request.retry, True))
+            index = self._allocate(request, None, True)
+        if self.walks[index].walking:
+            self._walk(index)
+
+    def _serve_append(self, request, index, entry) -> None:
+        self.links[request.page] = Link(end_seq=request.seq)
+        self.released[request.page] = False
+        if entry is not None and entry.empty:
+            entry.head = entry.tail = request.page
+            entry.empty = False
+            entry.flush = False
+            entry.seq = None
+            if entry.open:
+                entry.resume = True
+            else:
+                self._stop(index, covered=False)
+            return
+
+        if request.prev_valid:
+            if request.flag:
+                self._read(request.prev)
+                self._retire(request.prev)
+            else:
+                self._read(request.prev).next = request.page
+        if entry is not None:
+            entry.tail = request.page
+
+    def _serve_extend(self, request, index, entry) -> None:
+        page = request.page
+        if self.released[page] or self.links[page].held:
+            self.counters.errors += 1
+            return
+        read_back = request.flag or (entry is not None and entry.head == page)
+        if read_back:
+            self.links[page].end_seq = request.seq
+        else:
+            self.links[page] = Link(end_seq=request.seq)
+
+    def _serve_refetch(self, request, index, entry) -> None:
+        if entry is not None:
+            if not entry.empty:
+                self._refetch(request.conn, entry.head, request.retry)
+        else:
+            self._refetch(request.conn, request.page, request.retry)
+
+    def _serve_close(self, request, index, entry) -> None:
+        index = self._slot_index(request)
+        entry = self.walks[index]
+        assert entry is not None and entry.open, f"CLOSE without an open result for {request.conn}"
+        entry.open = False
+        if entry.resume:
+            entry.resume = False
+            entry.walking = True
+            self._walk(index)
+        else:
+            self.walks[index] = None
+            self.flow.slot_free(FlowTable.engine(request.conn), request.slot)
+
+    def refetch_done(self, page: int) -> None:
+        link = self.links[page]
+        if not link.refetch:
+            self.counters.errors += 1
+            return
+        link.refetch = False
+        if link.held:
+            self._release(page)
+
+
+# ------------------------------------------------------------------
+# Block
+# ------------------------------------------------------------------
+
+class Quirpon:
+    def __init__(self, config: Config | None = None):
+        self.config = config or Config()
+        self.counters = Counters()
+        self.wheel = TimingWheel(self.config, self.counters)
+        self.flow = FlowTable(self.config, self.counters, self.wheel)
+        self.chain = PageChain(self.config, self.counters, self.flow)
+        self.held_tx: list[deque[tuple]] = [deque() for _ in range(ENGINES)]
+        self.held_acks: list[deque[tuple]] = [deque() for _ in range(ENGINES)]
+        self.held_checks: list[deque[tuple[int, int]]] = [deque() for _ in range(ENGINES)]
+
+    @property
+    def now(self) -> int:
+        return self.flow.now
+
+    @property
+    def retransmits(self) -> list[Retransmit]:
+        return self.chain.retransmits
+
+    @property
+    def releases(self) -> list[int]:
+        return self.chain.releases
+
+    def record(self, conn: int) -> Record:
+        return self.flow.records[conn]
+
+    # inputs, each held in its bank queue while the arbiter holds it back
+    def tx(self, conn: int, page: int = 0, end_seq: int = 0, rto_ticks: int = 0,
+           append: bool = False, cancel: bool = False, tail: int | None = None,
+           restart: bool = False, settle: bool = True) -> None:
+        if tail is None:
+            tail = self.record(conn).tail
+        self.held_tx[FlowTable.engine(conn)].append(
+            (conn, page, end_seq, rto_ticks, append, cancel, tail, restart))
+        self._grant_held()
+        if settle:
+            self.settle()
+
+    def ack(self, conn: int, seq: int, rto: int = 0, new_data: bool = True,
+            close: bool = False, settle: bool = True) -> None:
+        self.held_acks[FlowTable.engine(conn)].append((conn, seq, rto, new_data, close))
+        self._grant_held()
+        if settle:
+            self.settle()
+
+    def refetch_done(self, page: int, settle: bool = True) -> None:
+        self.chain.refetch_done(page)
+        if settle:
+            self.settle()
+
+    def tick(self, count: int = 1, settle: bool = True) -> None:
+        for _ in range(count):
+            self.flow.now = (self.flow.now + 1) % TICKS
+            if not self.config.enable:
+                continue
+            while self.wheel.scan != self.flow.now:
+                for conn, gen in self.wheel.scan_next():
+                    self.held_checks[FlowTable.engine(conn)].append((conn, gen))
+                self._grant_held()
+                self.wheel.retry_waiting()
+            if settle:
+                self.settle()
+
+    def run_until(self, tick: int, settle: bool = True) -> None:
+        while self.now != tick % TICKS:
+            self.tick(settle=settle)
+
+    # internal progress
+    def _grant_held(self) -> bool:
+        progress = False
+        for engine in range(ENGINES):
+            checks = self.held_checks[engine]
+            while checks and self.flow.can_grant_check(checks[0][0]):
+                self.flow.expiry_check(*checks.popleft())
+                progress = True
+            acks = self.held_acks[engine]
+            while acks and self.flow.can_grant_ack(acks[0][0]):
+                self.flow.ack(*acks.popleft())
+                progress = True
+            events = self.held_tx[engine]
+            while events and self.flow.can_grant_tx(events[0][0]):
+                self.flow.tx(*events.popleft())
+                progress = True
+        return progress
+
+    def serve_requests(self) -> bool:
+        progress = False
+        for queue in self.flow.requests:
+            while queue and self.chain.serve(queue[0]):
+                queue.popleft()
+                progress = True
+        return progress
+
+    def deliver_results(self) -> bool:
+        progress = False
+        for engine in range(ENGINES):
+            results = self.chain.results[engine]
+            while results:
+                self.flow.chain_result(results.popleft())
+                progress = True
+        return progress
+
+    def settle(self) -> None:
+        while self.serve_requests() | self.deliver_results() | self._grant_held():
+            pass
+
+    def idle(self) -> bool:
+        return (not any(self.flow.requests) and not any(self.chain.results)
+                and not any(self.held_acks) and not any(self.held_checks)
+                and not any(self.held_tx)
+                and all(entry is None for entry in self.chain.walks)
+                and not any(slot.valid for slots in self.flow.slots for slot in slots))
+
+    def chain_pages(self, conn: int) -> list[int]:
+        record = self.record(conn)
+        if not record.chain_valid:
+            return []
+        pages = [record.head]
+        while pages[-1] != record.tail and len(pages) <= PAGES:
+            pages.append(self.chain.links[pages[-1]].next)
+        return pages
+
+
+# ------------------------------------------------------------------
+# Self-test scenarios
+# ------------------------------------------------------------------
+
+def _expect(condition: bool, message: str) -> None:
+    if not condition:
+        raise AssertionError(message)
+
+
+def _expire(block: Quirpon, conn: int) -> None:
+    block.run_until(block.record(conn).deadline + 8)
+
+
+def scenario_insert_rule() -> None:
+    block = Quirpon()
+    conn = 5
+
+    # the entry goes at the deadline, entry_time rounded up
+    block.tick(46)
+    block.tx(conn, page=100, end_seq=1000, rto_ticks=4080, append=True)
+    record = block.record(conn)
+    _expect(record.gen == 1 and record.deadline == 4126, "first arm")
+    _expect(record.entry_time == 65 and block.wheel.placements[-1][2:] == (4126, 4126),
+            "entry at the deadline")
+
+    # 4136 lies in the entry's unit, which ends at 4160
+    block.tick(10)
+    block.tx(conn, page=100, end_seq=1200, restart=True)
+    _expect(record.gen == 1 and record.deadline == 4136, "later restart inserts nothing")
+
+    # an ACK that lowers the RTO moves the deadline before both
+    block.ack(conn, seq=500, rto=64)
+    _expect(record.gen == 2 and record.deadline == 56 + 1024, "earlier deadline inserts")
+    _expect(record.entry_time == 17 and block.wheel.placements[-1][2] == 1080,
+            "second entry at 1080")
+
+    block.run_until(1080 + 8)
+    _expect(block.counters.expiries == 1, "real expiry at 1080")
+    _expect(block.retransmits[-1] == Retransmit(conn, 100, 1, False), "refetch of the head")
+    stale = block.counters.stale
+    block.run_until(4126 + 8)
+    _expect(block.counters.stale == stale + 1, "gen 1 entry dropped as stale")
+
+
+def scenario_one_insert_per_expiry() -> None:
+    # on or off the 64-tick grid, a timer that runs out fires once
+    for offset in (6, 0):
+        block = Quirpon()
+        block.tick(offset)
+        block.tx(8, page=210, end_seq=10, rto_ticks=1024, append=True)
+        inserts = block.wheel.inserts
+        _expire(block, 8)
+        _expect(block.counters.expiries == 1 and block.counters.stale == 0, "one expiry")
+        _expect(block.wheel.inserts - inserts == 1,
+                f"deadline {1024 + offset}: one insert from the arm to the expiry")
+
+
+def scenario_late_inside_unit() -> None:
+    # a deadline moved earlier inside the entry's unit fires with the entry
+    block = Quirpon()
+    block.tx(6, page=220, end_seq=10, rto_ticks=1152, append=True)
+    record = block.record(6)
+    inserts = block.wheel.inserts
+    block.tick(65)
+    block.ack(6, seq=5, rto=64)
+    _expect(record.gen == 1 and record.deadline == 1089, "no insert inside unit 18")
+    _expect(block.wheel.inserts == inserts, "no insert")
+    block.run_until(1152 + 8)
+    _expect(block.counters.expiries == 1 and block.flow.lateness == [63],
+            "expiry 63 ticks late")
+
+
+def scenario_unit_half_space() -> None:
+    # units 80 and 16 lie half the space apart, so 80 reads as before 16
+    block = Quirpon()
+    block.tx(10, page=230, end_seq=10, rto_ticks=1024, append=True)
+    record = block.record(10)
+    block.tick(984)
+    block.ack(10, seq=5, rto=255)
+    _expect(record.deadline == 5064 and record.entry_time == 80 and record.gen == 2,
+            "later deadline inserts")
+
+
+def scenario_alternating_rto(rules: Rules) -> None:
+    # under the tick compare a restart back to the entry's tick inserts again
+    block = Quirpon(Config(rules=rules))
+    block.tick(6)
+    block.tx(7, page=200, end_seq=10, rto_ticks=1024, append=True)
+    record = block.record(7)
+    for _ in range(3):
+        block.tx(7, page=200, end_seq=20, rto_ticks=2048, restart=True)
+        block.tx(7, page=200, end_seq=20, rto_ticks=1024, restart=True)
+    entries = len(block.wheel.buckets[1030 % BUCKETS])
+    if rules.restart_compares_ticks:
+        _expect(record.gen == 4 and record.deadline == 1030, "one insert for each return")
+        _expect(block.wheel.occupancy() == 4 and entries == 4, "four entries at tick 1030")
+    else:
+        _expect(record.gen == 1 and record.deadline == 1030, "no insert")
+        _expect(block.wheel.occupancy() == 1 and entries == 1, "one entry at tick 1030")
+
+
+def scenario_lazy_cancel() -> None:
+    block = Quirpon()
+    conn = 9
+    block.tx(conn, page=300, end_seq=100, rto_ticks=1024, append=True)
+    block.tx(conn, page=300, end_seq=100, cancel=True)
+    _expect(not block.record(conn).armed and block.record(conn).pending, "cancel is lazy")
+    block.run_until(1088)
+    _expect(block.counters.stale == 1 and not block.record(conn).pending, "entry dropped")
+    _expect(block.counters.expiries == 0 and not block.retransmits, "no expiry")
+
+    # re-arm while the old entry is still pending: no insert, re-insert on check
+    block.tx(conn, page=300, end_seq=200, cancel=True)
+    block.tx(conn, page=300, end_seq=300, restart=True)
+    gen = block.record(conn).gen
+    block.tx(conn, page=300, end_seq=300, cancel=True)
+    block.tick(20)
+    block.tx(conn, page=300, end_seq=400)
+    _expect(block.record(conn).gen == gen, "restart behind a pending entry inserts nothing")
+    block.run_until(block.record(conn).deadline + 8)
+    _expect(block.counters.expiries == 1, "re-inserted entry expires at the new deadline")
+    _expect(max(block.flow.lateness) <= 8, "lateness within the bound")
+
+
+def scenario_abort_limits() -> None:
+    for limit in (0, 15):
+        block = Quirpon(Config(retry_limit=limit))
+        conn = 12
+        block.tx(conn, page=10, end_seq=100, rto_ticks=1024, append=True)
+        block.tx(conn, page=11, end_seq=200, append=True, tail=10)
+        for retry in range(1, limit + 1):
+            _expire(block, conn)
+            _expect(block.retransmits[-1] == Retransmit(conn, 10, retry, False), f"refetch {retry}")
+            block.refetch_done(10)
+        _expire(block, conn)
+        _expect(block.retransmits[-1] == Retransmit(conn, 10, limit, True), f"abort at limit {limit}")
+        _expect(sorted(block.releases) == [10, 11], "abort flushes the chain")
+        record = block.record(conn)
+        _expect(not record.armed and record.retry == 0 and not record.chain_valid, "disarmed")
+        _expect(block.counters.expiries == limit + 1, "aborts count as expiries")
+        _expect(block.idle(), "walk slot freed after the abort")
+
+    # a limit lowered under the retry count aborts at the next expiry
+    block = Quirpon(Config(retry_limit=7))
+    block.tx(13, page=20, end_seq=100, rto_ticks=1024, append=True)
+    for _ in range(2):
+        _expire(block, 13)
+        block.refetch_done(20)
+    block.config.retry_limit = 1
+    _expire(block, 13)
+    _expect(block.retransmits[-1] == Retransmit(13, 20, 2, True), "abort above the limit")
+
+
+def scenario_covered_tail() -> None:
+    block = Quirpon()
+    conn = 20
+    block.tx(conn, page=40, end_seq=100, rto_ticks=1024, append=True)
+    block.tx(conn, page=41, end_seq=150, append=True)
+
+    # an ACK of every byte releases 40 and keeps the tail as acked
+    block.ack(conn, seq=150)
+    record = block.record(conn)
+    _expect(block.releases == [40], "only the page before the tail released")
+    _expect(record.acked and not record.armed and record.head == 41, "tail kept and acked")
+    _expect(block.idle(), "slot freed")
+
+    # a further ACK walks nothing, an extend clears acked and re-arms
+    block.ack(conn, seq=150)
+    _expect(block.idle() and record.acked, "no walk on an acked chain")
+    block.tx(conn, page=41, end_seq=220)
+    _expect(not record.acked and record.armed and block.chain.links[41].end_seq == 220,
+            "extend of the acked tail")
+
+    # the old end of the tail never releases it
+    block.ack(conn, seq=150)
+    _expect(block.releases == [40] and record.chain_valid, "partly acknowledged tail stays")
+
+
+def scenario_append_retires_acked() -> None:
+    block = Quirpon()
+    conn = 21
+    block.tx(conn, page=45, end_seq=100, rto_ticks=1024, append=True)
+    block.ack(conn, seq=100)
+    _expect(block.record(conn).acked, "acked")
+    block.tx(conn, page=46, end_seq=180, append=True)
+    record = block.record(conn)
+    _expect(block.releases == [45], "acked page retired by the append")
+    _expect(record.head == 46 and record.tail == 46 and not record.acked, "chain replaced")
+    _expect(record.armed, "append re-arms")
+    _expire(block, conn)
+    _expect(block.retransmits[-1].page == 46, "expiry names the new page")
+
+
+def scenario_tx_waits_for_slot() -> None:
+    block = Quirpon()
+    conn = 22
+    block.tx(conn, page=47, end_seq=100, rto_ticks=1024, append=True)
+
+    # the walk's result is still out when the append and close arrive
+    block.ack(conn, seq=100, settle=False)
+    block.tx(conn, page=48, end_seq=200, append=True, settle=False)
+    _expect(len(block.held_tx[FlowTable.engine(conn)]) == 1, "TX held for the walk slot")
+    block.settle()
+    record = block.record(conn)
+    _expect(block.releases == [47] and record.head == 48 and record.tail == 48,
+            "append applied after the result retires the acked page")
+
+    # close, then reuse at once: the append waits for the flush result
+    block.ack(conn, seq=200, close=True, settle=False)
+    block.tx(conn, page=49, end_seq=300, append=True, settle=False)
+    block.settle()
+    _expect(48 in block.releases and 49 not in block.releases, "page after the close kept")
+    _expect(record.chain_valid and record.head == 49 and record.armed, "new chain")
+
+
+def scenario_slots() -> None:
+    block = Quirpon()
+    engine = 0
+    conns = [4 * index for index in range(1, 6)]
+    for index, conn in enumerate(conns):
+        block.tx(conn, page=500 + index, end_seq=100, rto_ticks=1024, append=True)
+        block.tx(conn, page=520 + index, end_seq=200, append=True)
+
+    # three walks hold the three slots, the fourth ACK waits
+    for conn in conns[:4]:
+        block.ack(conn, seq=100, settle=False)
+    _expect(all(slot.valid for slot in block.flow.slots[engine]), "three slots in use")
+    _expect(len(block.held_acks[engine]) == 1, "fourth ACK held")
+
+    # a second ACK of a walking connection merges into its slot
+    block.ack(conns[0], seq=200, settle=False)
+    block.settle()
+    _expect(block.idle(), "every slot back")
+    _expect(sorted(block.releases) == [500, 501, 502, 503], "walks done, covered tail kept")
+
+    # the engine keeps a slot that it has named again since its CLOSE
+    conn = conns[4]
+    block.ack(conn, seq=100, settle=False)
+    block.serve_requests()
+    block.deliver_results()
+    block.ack(conn, seq=200, close=True, settle=False)
+    block.serve_requests()
+    index = block.flow.held_slot(conn)
+    _expect(index is not None and block.chain.walks[engine * WALK_SLOTS + index] is not None,
+            "slot kept across the CLOSE")
+    block.settle()
+    _expect(block.idle() and not block.record(conn).chain_valid, "close done, slot freed")
+
+
+def scenario_extend_head_refetch() -> None:
+    block = Quirpon()
+    conn = 33
+    block.tx(conn, page=50, end_seq=100, rto_ticks=1024, append=True)
+    block.tx(conn, page=50, end_seq=150)
+    _expect(not block.record(conn).head_refetch, "blind extend")
+
+    # a refetch of the head that is the tail makes the extend read back
+    _expire(block, conn)
+    record = block.record(conn)
+    _expect(record.head_refetch and block.chain.links[50].refetch, "refetch marked")
+    block.tx(conn, page=50, end_seq=180)
+    _expect(block.chain.links[50].refetch and block.chain.links[50].end_seq == 180,
+            "read-back extend keeps refetch")
+
+    # a tail behind the head is written blind
+    block.tx(conn, page=51, end_seq=300, append=True)
+    block.tx(conn, page=51, end_seq=360)
+    _expect(block.chain.links[51].end_seq == 360, "blind extend of the tail")
+    block.ack(conn, seq=180)
+    _expect(block.chain.links[50].held and record.head == 51 and not record.head_refetch,
+            "head moves past the held page")
+    block.refetch_done(50)
+    _expect(block.releases == [50], "held page released on refetch-done")
+
+
+def scenario_held_page() -> None:
+    block = Quirpon()
+    conn = 44
+    block.tx(conn, page=70, end_seq=100, rto_ticks=1024, append=True)
+    block.tx(conn, page=71, end_seq=200, append=True)
+    _expire(block, conn)
+    _expect(block.retransmits[-1] == Retransmit(conn, 70, 1, False), "refetch of 70")
+
+    block.ack(conn, seq=100)
+    _expect(block.chain.links[70].held and block.releases == [], "covered page held back")
+    _expect(block.record(conn).head == 71, "head moves past the held page")
+    block.refetch_done(70)
+    _expect(block.releases == [70], "held page released on refetch-done")
+
+    errors = block.counters.errors
+    block.refetch_done(70)
+    block.refetch_done(71)
+    _expect(block.counters.errors == errors + 2, "refetch-done without refetch is an error")
+    _expect(block.releases == [70], "nothing else released")
+
+
+def scenario_empty_merge() -> None:
+    # a merge into a stopped empty entry does not resume it
+    block = Quirpon()
+    conn = 64
+    block.tx(conn, page=95, end_seq=100, rto_ticks=1024, append=True)
+    block.ack(conn, seq=100, close=True, settle=False)
+    block.serve_requests()
+    block.ack(conn, seq=100, close=True, settle=False)
+    block.serve_requests()
+    entry = block.chain.walks[block.chain.find(conn)]
+    _expect(entry.empty and not entry.walking and not entry.resume, "empty entry stays stopped")
+    block.settle()
+    _expect(block.releases == [95] and not block.chain.stray_reads, "no read of the released head")
+    _expect(block.idle() and not block.record(conn).chain_valid, "closed")
+
+
+def scenario_wheel_overload() -> None:
+    block = Quirpon()
+
+    # 64 connections of bank 0 share one deadline, more than the 20
+    # entries from scan to T + 4
+    conns = [4 * index for index in range(64)]
+    for index, conn in enumerate(conns):
+        block.tx(conn, page=index, end_seq=10, rto_ticks=1024, append=True)
+    block.run_until(1024 + 200)
+    _expect(block.counters.expiries == 64, "every timer expires")
+    _expect(block.wheel.waits == 0, "no insert waits while entries are free")
+    late = [place for place in block.wheel.placements if (place[3] - place[2]) % TICKS > SPILL
+            and (place[3] - place[2]) % TICKS < HALF_TICKS]
+    _expect(late, "entries placed after T + 4")
+
+
+def scenario_close_without_chain(rules: Rules) -> None:
+    # a second close finds no chain; read literally, it walks the old head
+    block = Quirpon(Config(rules=rules))
+    conn = 68
+    block.tx(conn, page=97, end_seq=100, rto_ticks=1024, append=True)
+    block.ack(conn, seq=100, close=True)
+    _expect(block.releases == [97] and not block.record(conn).chain_valid, "closed")
+    block.tx(4, page=97, end_seq=500, rto_ticks=1024, append=True)
+    block.ack(conn, seq=100, close=True)
+    if rules.close_walks_without_chain:
+        _expect(block.chain.stray_reads == [] and block.releases == [97, 97],
+                "released page of another connection flushed again")
+    else:
+        _expect(block.releases == [97] and block.idle(), "second close walks nothing")
+
+
+def scenario_same_deadline_restart(rules: Rules) -> None:
+    # deadline 1030 lies before its own entry time 1088
+    block = Quirpon(Config(rules=rules))
+    block.tick(6)
+    block.tx(7, page=200, end_seq=10, rto_ticks=1024, append=True)
+    record = block.record(7)
+    for _ in range(7):
+        block.tx(7, page=200, end_seq=20, restart=True)
+    current = [entry for bucket in block.wheel.buckets for entry in bucket
+               if entry.conn == 7 and entry.gen == record.gen]
+    if rules.restart_ignores_deadline:
+        _expect(record.gen == 1 and block.wheel.occupancy() == 8 and len(current) == 2,
+                "every restart inserts, and the wrap makes the first entry current")
+    else:
+        _expect(record.gen == 1 and block.wheel.occupancy() == 1,
+                "same-deadline restarts insert nothing")
+
+
+SCENARIOS = [
+    scenario_insert_rule,
+    scenario_one_insert_per_expiry,
+    scenario_late_inside_unit,
+    scenario_unit_half_space,
+    scenario_lazy_cancel,
+    scenario_abort_limits,
+    scenario_covered_tail,
+    scenario_append_retires_acked,
+    scenario_tx_waits_for_slot,
+    scenario_slots,
+    scenario_extend_head_refetch,
+    scenario_held_page,
+    scenario_empty_merge,
+    scenario_wheel_overload,
+]
+
+REGRESSIONS = [
+    (scenario_alternating_rto, "restart_compares_ticks"),
+    (scenario_same_deadline_restart, "restart_ignores_deadline"),
+    (scenario_close_without_chain, "close_walks_without_chain"),
+]
+
+
+def selftest() -> int:
+    runs = [(scenario.__name__[9:], scenario) for scenario in SCENARIOS]
+    for scenario, switch in REGRESSIONS:
+        for value in (False, True):
+            rules = Rules(**{switch: value})
+            label = f"{scenario.__name__[9:]} ({switch}={value})"
+            runs.append((label, lambda scenario=scenario, rules=rules: scenario(rules)))
+
+    passed = failed = 0
+    for name, run in runs:
+        try:
+            run()
+        except AssertionError as error:
+            failed += 1
+            print(f"FAIL {name}: {error}")
+        else:
+            passed += 1
+            print(f"ok   {name}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+def main() -> int:
+    parser = argparse.ArgumentParser(description="Quirpon-RTS reference model")
+    parser.add_argument("--selftest", action="store_true", help="run the built-in scenarios")
+    args = parser.parse_args()
+    if args.selftest:
+        return selftest()
+    parser.print_help()
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
