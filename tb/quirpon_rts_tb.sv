@@ -26,6 +26,19 @@ module quirpon_rts_tb;
   localparam longint NEVER   = 64'sd1 << 50;
   localparam int     MAX_ERRORS = 20;
 
+  // Edges from rst_n rising to the first input transfer: 2 synchronizer
+  // edges and 2,048 initialization writes come first, so the ready flops
+  // can be seen high no earlier than edge 2,051. The readies are registered
+  // behind the end of initialization, which gives 2,052 when the
+  // configuration has crossed in time.
+  localparam int     INIT_EDGES_MIN = 2 + 2048 + 1;
+  localparam int     INIT_EDGES     = 2 + 2048 + 2;
+
+  // An access set up in the first pclk cycle after presetn rises waits
+  // for the release to pass both synchronizer stages and is then answered
+  // from a flop
+  localparam int     APB_RELEASE_WAITS = 2;
+
   // ================================================================
   // Clocks and pins
   // ================================================================
@@ -120,6 +133,7 @@ module quirpon_rts_tb;
   bit           run_done = 1'b0;
   bit           verbose = 1'b0;
   int           apb_first_gap = 0;
+  int           apb_waits = 0;
 
   function automatic void fail(input string message);
     error_count++;
@@ -541,6 +555,8 @@ module quirpon_rts_tb;
   bit           rfd_auto = 1'b1;
   bit           regenerate = 1'b0;
   int           out_backpressure = 0;
+  bit           rtx_hold = 1'b0;
+  bit           rel_hold = 1'b0;
   int           rfd_delay_max = 300;
   longint       last_tx_accept = -1;
   longint       last_ack_accept = -1;
@@ -755,8 +771,8 @@ module quirpon_rts_tb;
       rtx_ready = (rnd() % 100) >= 40;
       rel_ready = (rnd() % 100) >= 40;
     end else begin
-      rtx_ready = 1'b1;
-      rel_ready = 1'b1;
+      rtx_ready = !rtx_hold;
+      rel_ready = !rel_hold;
     end
   end
 
@@ -982,6 +998,9 @@ module quirpon_rts_tb;
   int           reset_low_cycles = 0;
   bit           init_phase = 1'b0;
   longint       first_ready_cycle = -1;
+  longint       release_cycle = -1;
+  int           init_edges = -1;
+  bit           init_config_early = 1'b0;
   realtime      first_ready_ns = 0;
   logic         rtx_valid_q = 1'b0;
   logic         rtx_ready_q = 1'b0;
@@ -1010,12 +1029,22 @@ module quirpon_rts_tb;
       rtx_valid_q = 1'b0;
       rel_valid_q = 1'b0;
     end else begin
+      if (reset_low_cycles > 0)
+        release_cycle = cycle;
       reset_low_cycles = 0;
       if (init_phase) begin
         if (tx_ready === 1'b1) begin
           init_phase = 1'b0;
           first_ready_cycle = cycle;
           first_ready_ns = $realtime;
+          init_edges = int'(cycle - release_cycle) + 1;
+          $display("initialization: first ready edge is edge %0d after rst_n rose", init_edges);
+          if (init_edges < INIT_EDGES_MIN)
+            fail($sformatf("readies rose %0d edges after rst_n, before initialization could end (%0d)",
+                           init_edges, INIT_EDGES_MIN));
+          else if (init_config_early && init_edges > INIT_EDGES)
+            fail($sformatf("readies rose %0d edges after rst_n with the configuration in time, expected %0d",
+                           init_edges, INIT_EDGES));
         end else if (rtx_valid === 1'b1 || rel_valid === 1'b1) begin
           fail("an output valid is high during initialization");
         end
@@ -1083,14 +1112,22 @@ module quirpon_rts_tb;
     end
   end
 
-  // APB outputs are never unknown once the APB reset has acted
+  // APB outputs are never unknown once the APB reset has acted, and
+  // pready is low from the first pclk edge of an APB reset
   int apb_reset_low = 0;
+  int apb_reset_edges = 0;
 
   always @(posedge pclk) begin
-    if (presetn !== 1'b1)
+    if (presetn !== 1'b1) begin
       apb_reset_low++;
-    else if (x_check && apb_reset_low > 3 && $isunknown({pready, pslverr}))
-      fail("pready or pslverr unknown");
+      apb_reset_edges++;
+      if (apb_reset_edges > 1 && pready === 1'b1)
+        fail("pready high while presetn is low");
+    end else begin
+      apb_reset_edges = 0;
+      if (x_check && apb_reset_low > 3 && $isunknown({pready, pslverr}))
+        fail("pready or pslverr unknown");
+    end
   end
 
   // Wheel entries of the insert estimate, once a tick
@@ -1170,6 +1207,7 @@ module quirpon_rts_tb;
       end
       if (pready === 1'b1) begin
         done   = 1'b1;
+        apb_waits = waited;
         rdata  = prdata;
         slverr = pslverr;
         if ($isunknown(pslverr) || (!write && !pslverr && $isunknown(prdata)))
@@ -1216,6 +1254,13 @@ module quirpon_rts_tb;
     if (!done || !slverr)
       fail($sformatf("%s %s %03h: done %0d pslverr %0d, expected pslverr", what, write ? "write" : "read",
                      address, done, slverr));
+  endtask
+
+  task automatic check_release_waits();
+    $display("first APB access after presetn: %0d wait states", apb_waits);
+    if (apb_first_gap == 0 && apb_waits != APB_RELEASE_WAITS)
+      fail($sformatf("access set up in the first pclk cycle after presetn rose took %0d wait states, expected %0d",
+                     apb_waits, APB_RELEASE_WAITS));
   endtask
 
   // First core-side read after initialization, with the delay of its crossing
@@ -1384,6 +1429,7 @@ module quirpon_rts_tb;
     #(period_ns * 0.3);
     rst_n = 1'b1;
     init_phase = 1'b1;
+    init_config_early = 1'b1;
     wait_ready();
   endtask
 
@@ -1414,6 +1460,7 @@ module quirpon_rts_tb;
     #(period_ns * 0.21);
     rst_n = 1'b1;
     init_phase = 1'b1;
+    init_config_early = 1'b1;
   endtask
 
   task automatic report_wheel(input string label);
@@ -1562,6 +1609,12 @@ module quirpon_rts_tb;
     int delta[13];
     int threshold;
     bit monotone;
+    int early[16];
+    longint early_armed_at[16];
+    bit early_moved[16];
+    longint early_start;
+    int held[4];
+    longint hold_end;
 
     power_up();
     configure(16, 7);
@@ -1689,6 +1742,72 @@ module quirpon_rts_tb;
     wait_rtx(c8, 1, 80000);
     if (rtx_count[c4] != 0)
       fail("retransmit request after a cancel");
+
+    // Restarts that move a deadline two 64-tick units earlier, by a lower
+    // RTO on an ACK or on a TX with restart, 128 ticks after the arm. The
+    // arms lie 40 ticks apart and 160 ticks apart in each bank, so in every
+    // bank the arm and its restart round their entry times from both halves
+    // of a 256-tick span.
+    foreach (early[i]) begin
+      early[i] = i % 4 + 4 * (130 + i);
+      early_armed_at[i] = -1;
+      early_moved[i] = 1'b0;
+    end
+    early_start = cycle;
+    while (!early_moved[15]) begin
+      @(negedge clk);
+      foreach (early[i]) begin
+        int c;
+        c = early[i];
+        if (early_armed_at[i] < 0 && !tx_busy[c] && cycle >= early_start + longint'(40 * i) * tick_period) begin
+          void'(do_append(c, 1280, 600, 0));
+          close_on_rtx[c] = 1'b1;
+          early_armed_at[i] = 0;
+        end else if (early_armed_at[i] == 0 && !tx_busy[c]) begin
+          early_armed_at[i] = tx_acc_time[c];
+        end else if (early_armed_at[i] > 0 && !early_moved[i] && cycle >= early_armed_at[i] + 128 * tick_period) begin
+          if ((i / 4) % 2 == 0)
+            do_ack(c, ack_sent[c], 1'b1, 64, 0);
+          else
+            do_extend(c, 200, 1'b1, 1024, 0);
+          early_moved[i] = 1'b1;
+        end
+      end
+    end
+    wait_inputs_idle();
+    foreach (early[i]) begin
+      wait_rtx(early[i], 1, 30000);
+      if (rtx_first[early[i]] >= 0 && rtx_first[early[i]] >= early_armed_at[i] + 1216 * tick_period)
+        fail($sformatf("conn %0d: retransmit request %0d ticks after the arm, at the deadline from before the restart",
+                       early[i], (rtx_first[early[i]] - early_armed_at[i]) / tick_period));
+    end
+
+    // Four retransmit requests of one bank, 2 ticks apart, held at the pins
+    foreach (held[i]) begin
+      held[i] = 2 + 4 * (150 + i);
+      void'(do_append(held[i], 1024, 500, (i == 0) ? 0 : 2 * tick_period));
+      close_on_rtx[held[i]] = 1'b1;
+    end
+    wait_inputs_idle();
+    while (cycle < e_nom[held[0]] - 20 * tick_period)
+      @(negedge clk);
+    rtx_hold = 1'b1;
+    hold_end = e_nom[held[3]] + 40 * tick_period;
+    foreach (held[i])
+      e_hi[held[i]] += hold_end - cycle;
+    while (cycle < hold_end)
+      @(negedge clk);
+    if (rtx_valid !== 1'b1 || rtx_data[10:0] !== 11'(held[0]))
+      fail($sformatf("held retransmit request of conn %0d not shown at the pins (valid %b, conn %0d)", held[0],
+                     rtx_valid, rtx_data[10:0]));
+    rtx_hold = 1'b0;
+    foreach (held[i])
+      wait_rtx(held[i], 1, 4000);
+    for (int i = 1; i < 4; i++) begin
+      if (rtx_first[held[i]] <= rtx_first[held[i - 1]])
+        fail($sformatf("held retransmit requests out of order: conn %0d at cycle %0d, conn %0d at cycle %0d",
+                       held[i - 1], rtx_first[held[i - 1]], held[i], rtx_first[held[i]]));
+    end
     drain_check(1000);
     foreach (rtx_count[c]) begin
       if (rtx_count[c] > 1)
@@ -1824,6 +1943,8 @@ module quirpon_rts_tb;
     logic [23:0] e2;
     int held_page;
     int released_page;
+    int cw;
+    int walk_pages[6];
 
     power_up();
     configure(16, 7);
@@ -1971,6 +2092,31 @@ module quirpon_rts_tb;
       wait_rtx(late_append[i], 1, 30000);
     drain_check(1000);
     check_counters(1'b1);
+
+    // Five releases of one walk held at the pins, then given in chain order
+    cw = 1 + 4 * 84;
+    foreach (walk_pages[k])
+      walk_pages[k] = do_append(cw, 1024, 400, 0);
+    wait_inputs_idle();
+    wait_cycles(SETTLE);
+    rel_hold = 1'b1;
+    do_ack(cw, page_end[walk_pages[4]], 1'b1, 0, 0);
+    wait_inputs_idle();
+    wait_cycles(SETTLE);
+    if (rel_valid !== 1'b1 || rel_page !== 12'(walk_pages[0]))
+      fail($sformatf("held release of page %0d not shown at the pins (valid %b, page %0d)", walk_pages[0],
+                     rel_valid, rel_page));
+    rel_hold = 1'b0;
+    wait_cycles(SETTLE);
+    for (int k = 0; k < 5; k++) begin
+      if (page_owner[walk_pages[k]] >= 0)
+        fail($sformatf("page %0d not released after the pins were freed", walk_pages[k]));
+      else if (k > 0 && page_released_at[walk_pages[k]] <= page_released_at[walk_pages[k - 1]])
+        fail($sformatf("pages %0d and %0d released out of chain order", walk_pages[k - 1], walk_pages[k]));
+    end
+    do_close(cw, 0);
+    wait_inputs_idle();
+    drain_check(500);
 
     // Abort with limit 0, flush, then reuse the connection
     configure(16, 0);
@@ -2236,6 +2382,7 @@ module quirpon_rts_tb;
     presetn = 1'b1;
     repeat (apb_first_gap) @(posedge pclk);
     apb_write(REG_SCRATCH, 32'h0BAD_F00D);
+    check_release_waits();
     apb_expect(REG_SCRATCH, 32'h0BAD_F00D, "SCRATCH after the first access");
     wait_ready();
     @(negedge clk);
@@ -2312,6 +2459,7 @@ module quirpon_rts_tb;
     retry_limit = 7;
     repeat (apb_first_gap) @(posedge pclk);
     apb_write(REG_SCRATCH, 32'h2468_ACE0);
+    check_release_waits();
     apb_expect(REG_SCRATCH, 32'h2468_ACE0, "SCRATCH written in the first cycle after APB reset");
     apb_expect(REG_CTRL, 32'h1, "CTRL after APB reset");
     apb_expect(REG_TICK, 32'h80, "TICK after APB reset");
@@ -2354,6 +2502,7 @@ module quirpon_rts_tb;
     #(period_ns * 0.3);
     rst_n = 1'b1;
     init_phase = 1'b1;
+    init_config_early = 1'b1;
     repeat (apb_first_gap) @(posedge pclk);
 
     // Core state answers with an error until initialization ends
@@ -2448,6 +2597,20 @@ module quirpon_rts_tb;
     if (rate < 0.95)
       fail($sformatf("four engines accepted %0.3f TX per cycle", rate));
     wait_inputs_idle();
+
+    // Counter reads against exact counts over a range of values
+    for (int k = 0; k < 5; k++) begin
+      for (int i = 0; i < 1 + 45 * k * k; i++)
+        do_cancel((7 * i + k) % CONNS, 0);
+      for (int i = 0; i < k; i++)
+        rfd_schedule(3000 + 16 * k + i, cycle);
+      wait_inputs_idle();
+      wait_cycles(200);
+      apb_expect(REG_EVENTS, 32'(events_accepted), "EVENTS after a batch");
+      apb_expect(REG_ERRORS, 32'(errors_expected), "ERRORS after a batch");
+      apb_expect(REG_EXPIRIES, 32'(rtx_seen), "EXPIRIES after a batch");
+      apb_expect(REG_EVENTS, 32'(events_accepted), "EVENTS read again");
+    end
 
     // Disabled block takes no event, and its scanner stops
     c = 5;
