@@ -158,6 +158,17 @@ checks:
 	done; \
 	test -z "$$failed" || { echo "checks: failed:$$failed"; exit 1; }
 
+# ------------------------------------------------------------------
+# Whole sign-off
+# ------------------------------------------------------------------
+# The layout is rebuilt to its final views, then the sign-off command and
+# the project's checks judge it. Both run, and either failing fails.
+signoff: final
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
 # Each check on small good and bad inputs of tests/cases
 test-scripts:
 	$(PYTHON) -m pytest -q tests
@@ -197,5 +208,5 @@ ci:
 
 FORCE:
 
-.PHONY: synth equiv bench early check-place check-floorplan ci FORCE \
+.PHONY: synth equiv bench early check-place check-floorplan ci signoff FORCE \
         $(addprefix ci-,$(CI_STEPS)) $(PROJECT_CHECKS) checks test-scripts ci-test-scripts

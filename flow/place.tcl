@@ -62,8 +62,8 @@ buffer_ports -buffer_cell $port_buffer
 # ------------------------------------------------------------------
 # The leaf nets of the scan_en tree keep the flops that stitching grouped
 # by location. The levels above span half the core and are left to repair
-# for slew. scan_mode is held by case analysis in both modes, so its net
-# to the clock gates is buffered only when asked for.
+# for slew. scan_mode is held by case analysis in both modes, so repair
+# leaves it alone, and stitching has built its tree.
 foreach net [$block getNets] {
   if {[string match scan_en_0_* [$net getName]]} {
     set_dont_touch [get_nets [$net getName]]
@@ -72,7 +72,7 @@ foreach net [$block getNets] {
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin \
-  -cap_margin $cap_margin -case_ports
+  -cap_margin $cap_margin
 
 # ------------------------------------------------------------------
 # Setup at the slow corner

@@ -215,33 +215,62 @@ foreach iterm $enable_pins {
   lappend loads [list $iterm $x $y]
 }
 puts "scan_en: [llength $enable_buffers] placement buffers removed, [llength $loads] loads"
-set buffer_master [$db findMaster $scan_buffer]
-set level 0
-while {[llength $loads] > $scan_fanout} {
-  set next {}
-  set index 0
-  foreach group [location_groups $loads $scan_fanout] {
-    set name  scan_en_buffer_${level}_$index
-    set net   [odb::dbNet_create $block scan_en_${level}_$index]
-    set inst  [odb::dbInst_create $block $buffer_master $name]
-    foreach item $group {
-      set load [lindex $item 0]
-      $load disconnect
-      $load connect $net
+
+# Loads are grouped by location, a buffer drives each group, and the
+# buffers are grouped again until the port drives few enough.
+proc buffer_tree {root prefix loads fanout} {
+  set master [$::db findMaster $::scan_buffer]
+  set level 0
+  while {[llength $loads] > $fanout} {
+    set next {}
+    set index 0
+    foreach group [location_groups $loads $fanout] {
+      set net  [odb::dbNet_create $::block ${prefix}_${level}_$index]
+      set inst [odb::dbInst_create $::block $master ${prefix}_buffer_${level}_$index]
+      foreach item $group {
+        set load [lindex $item 0]
+        $load disconnect
+        $load connect $net
+      }
+      [$inst findITerm Y] connect $net
+      [$inst findITerm A] connect $root
+      lassign [lmap axis {1 2} {
+        expr {round(([tcl::mathfunc::max {*}[lmap item $group {lindex $item $axis}]] + \
+                     [tcl::mathfunc::min {*}[lmap item $group {lindex $item $axis}]]) / 2.0)}
+      }] x y
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      lappend next [list [$inst findITerm A] $x $y]
+      incr index
     }
-    [$inst findITerm Y] connect $net
-    [$inst findITerm A] connect $scan_enable
-    lassign [lmap axis {1 2} {
-      expr {round(([tcl::mathfunc::max {*}[lmap item $group {lindex $item $axis}]] + \
-                   [tcl::mathfunc::min {*}[lmap item $group {lindex $item $axis}]]) / 2.0)}
-    }] x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    lappend next [list [$inst findITerm A] $x $y]
-    incr index
+    puts "$prefix level $level: $index buffers"
+    set loads $next
+    incr level
   }
-  puts "scan_en level $level: $index buffers"
-  set loads $next
-  incr level
 }
+
+buffer_tree $scan_enable scan_en $loads $scan_fanout
+
+# scan_mode reaches every clock gate's test pin and the scan output gates.
+# Case analysis holds it in both modes, so design repair leaves its nets
+# alone. These pins leave the buffers that synthesis gave them and hang on
+# a tree of their own, built like the scan_en tree.
+set scan_mode_net [port_net scan_mode]
+set loads {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    set iterm [$inst findITerm SE]
+  } elseif {[string match scan_out_gate_* [$inst getName]]} {
+    set iterm [$inst findITerm B]
+  } else {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $scan_mode_net
+  lassign [$inst getLocation] x y
+  lappend loads [list $iterm $x $y]
+}
+puts "scan_mode: [llength $loads] test pins"
+buffer_tree $scan_mode_net scan_mode $loads $scan_mode_fanout
 global_connect

@@ -173,6 +173,9 @@ set scan_keep_patterns {*ready_flop* *sync_stage* *reset_stage*}
 set scan_buffer        BUFx4_ASAP7_75t_R
 set scan_out_gate      AND2x2_ASAP7_75t_R
 set scan_fanout        24
+# The clock gates' test pins lie far apart, and design repair leaves
+# their constant net alone, so its tree fans out less.
+set scan_mode_fanout   8
 
 # ------------------------------------------------------------------
 # Placement

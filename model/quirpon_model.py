@@ -47,7 +47,8 @@ def entry_unit(tick: int) -> int:
 
 
 def unit_before(a: int, b: int) -> bool:
-    return (a - b) % ENTRY_TIMES >= ENTRY_TIMES // 2
+    # Exactly half the unit space reads as not before (N4)
+    return (a - b) % ENTRY_TIMES > ENTRY_TIMES // 2
 
 
 def seq_covers(a: int, b: int) -> bool:
@@ -856,14 +857,15 @@ def scenario_late_inside_unit() -> None:
 
 
 def scenario_unit_half_space() -> None:
-    # units 80 and 16 lie half the space apart, so 80 reads as before 16
+    # units 80 and 16 lie half the space apart, and 80 must not read as
+    # before 16 (N4), so the later deadline inserts nothing
     block = Quirpon()
     block.tx(10, page=230, end_seq=10, rto_ticks=1024, append=True)
     record = block.record(10)
     block.tick(984)
     block.ack(10, seq=5, rto=255)
-    _expect(record.deadline == 5064 and record.entry_time == 80 and record.gen == 2,
-            "later deadline inserts")
+    _expect(record.deadline == 5064 and record.entry_time == 16 and record.gen == 1,
+            "later deadline inserts nothing")
 
 
 def scenario_alternating_rto(rules: Rules) -> None:

@@ -214,9 +214,10 @@ begin
   return (a + NSEQ - b) % NSEQ < NSEQ / 2;
 end;
 
+-- Exactly half the unit space reads as not before (N4)
 function UnitBefore(a: et_t; b: et_t): boolean;
 begin
-  return (a + NET - b) % NET >= NET / 2;
+  return (a + NET - b) % NET > NET / 2;
 end;
 
 function EntryUnit(t: tick_t): et_t;
