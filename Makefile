@@ -15,8 +15,8 @@ PYTHON         := python3
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-# Checks of the sign-off run in CI; coverage joins at RTL freeze.
-SIGNOFF_CI_CHECKS := lock,design,bench,mutants
+# Checks of the sign-off run in CI, coverage included from RTL freeze on.
+SIGNOFF_CI_CHECKS := lock,design,bench,mutants,coverage
 
 # ------------------------------------------------------------------
 # Sources, from design.json
