@@ -1034,7 +1034,8 @@ APB ports (``pclk``, 5.0 ns)             2,250       2,720
 
 Inputs therefore have 526 to 636 ps inside the block and outputs 581 to
 636 ps (526 ps for ``ack_ready``). On outputs the clock insertion delay to
-the port flop, about 250 ps, comes out of the budget. Every port flop is
+the port flop, about 250 ps planned and 330 ps measured by sign-off at
+SS on the routed layout (cae70ae), comes out of the budget. Every port flop is
 placed beside its pin, and no logic sits between a pin and its flop.
 
 The coarse clock gates sit near the clock root, so the clock reaches
@@ -1062,6 +1063,14 @@ Two or three delay buffers on each of the about 950 inputs give about
 2,500 hold cells. The cell estimate counts them, and the channels keep
 room for them. The macros can take a later clock tap instead, at the
 cost of setup margin on the paths into and out of the macros.
+
+The routed layout needed more. The flow's report of the first routed run
+(221f616) counts 5,172 hold buffers after the clock tree and 1,823 more
+after global routing, about 7,000 in all, of which about 2,900 sat on
+scan paths between neighbouring flops of a chain. Utilization with the
+macros counted rose to 77%, against the 68% planned. Reordering each
+chain by clock leaf after the tree would remove most of the scan-path
+buffers, and has not been done.
 
 10.8 IR drop
 ------------
@@ -1294,7 +1303,10 @@ Chain          Clock      Ports
 * No chain ends on a synchronizer.
 * ``scan_mode`` forces every clock gate open and bypasses both reset
   synchronizers, so the raw resets reach the flops in test.
-* ``scan_en`` is driven through a buffer tree.
+* ``scan_en`` is driven through a buffer tree. ``scan_mode`` has a tree of
+  its own to every clock gate's test pin and every scan output gate,
+  with a fanout of 8, because design repair leaves a net under case
+  analysis alone.
 * Each scan output leaves through an AND2 with ``scan_mode``. The last
   flop of a chain may have no reset, and in functional mode, with
   ``scan_mode`` low, the gate holds the output at 0, so it shows no

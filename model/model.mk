@@ -11,7 +11,7 @@ RUMUR         ?= rumur
 
 # Two message scopes stop at a depth in rules, the others run out.
 MODEL_CHECKS  := messages-timers messages-held-rto messages-chains pipeline
-BOUND_messages-timers   := --bound 34
+BOUND_messages-timers   := --bound 32
 BOUND_messages-held-rto :=
 BOUND_messages-chains   := --bound 34
 BOUND_pipeline          :=

@@ -57,3 +57,21 @@ folder.
      - --
      - --
      - --
+   * - `Whole sign-off <2026-12-20-signoff.rst>`_
+     - 221f616
+     - sign-off
+     - +29.4
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 7,631
+   * - `Whole sign-off <2026-12-20-signoff.rst>`_, SIGNOFF PASS
+     - d6561cb
+     - sign-off
+     - +40.4
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 7,494
