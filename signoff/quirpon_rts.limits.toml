@@ -3,7 +3,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                      # twice the planned 50,000 standard-cell instances
+cells = 72000                       # twice the 35,710 cells synthesized with four engines
 
 [limits]
 ir_drop_pct = 3                     # static drop on each rail
@@ -102,3 +102,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_events_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"             # outline fixed at RTL freeze: die 161.622 x 193.05 um, 52% starting utilization
+min = 31195
+max = 31207
