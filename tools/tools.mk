@@ -103,3 +103,11 @@ tools-present:
 	done
 
 .PHONY: sim tools-present
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+# Runs the scripts of flow/views.mk in the router's shell. Each corner's
+# timing model is written by a process of its own.
+VIEWS_THREADS := 4
+VIEWS_RUN      = $(PNR) -exit -no_splash -threads $(VIEWS_THREADS)
