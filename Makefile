@@ -47,6 +47,7 @@ endef
 # Layout and model fragments
 # ------------------------------------------------------------------
 -include flow/layout.mk
+-include flow/views.mk
 -include model/model.mk
 
 # The placement stage's results, unless the layout fragment names them
