@@ -411,10 +411,8 @@ wrote, through the write-back bypass.
    * - An ACK or an expiry check while the engine has no free walk slot
      - Waits for a free slot. A TX event may go ahead of it.
    * - An expiry check and an ACK, both waiting
-     - The check is served first in the base revision. In the ECO
-       revision the ACK is served first. The check waits for the next slot,
-       or until the slot of the ACK's walk is freed if the ACK walks, and
-       then reads the record that the ACK and its walk left.
+     - The check is served first in the base revision and the ACK in the
+       ECO revision (section 7.2).
    * - An expiry check and a TX, both waiting
      - The check is served first.
    * - A chain result and any other request, both waiting
@@ -423,7 +421,72 @@ wrote, through the write-back bypass.
      - Served in scan order. The second sees the ``gen`` and ``pending``
        left by the first.
 
-7.2 One connection at the page-chain unit
+7.2 An ACK and an expiry check of one connection
+------------------------------------------------
+
+The two revisions differ only in the order of an ACK and an expiry check
+of one connection at the bank arbiter (block specification, section 6.2,
+Bank arbiter). An ACK accepted at the pins on edge ``t`` can be granted
+from edge ``t + 2`` on. A check comes from the wheel and is not seen at
+the ports, so the outcome is given by the order at the arbiter. A slot is one grant of the bank's engine, every 2 cycles at
+most.
+
+The cases below assume an armed timer with a due deadline, RTO ``r``
+units below 128, retry count ``n`` below the retry limit, and a head page
+without a refetch in flight that the ACK does not cover. The ACK comes at
+tick ``now`` with ``new_data`` set, ``close`` clear and ``rto`` 0. The
+outcomes are listed below.
+
+.. list-table:: ACK and expiry check of one connection
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Order at the arbiter
+     - Base revision
+     - ECO revision
+   * - ACK granted one slot or more before the check reaches the arbiter
+     - No retransmit request. The check finds the deadline not due and
+       re-inserts its entry. The record ends with
+       ``deadline = now + 16 * r``, ``retry`` 0, ``rto`` ``r`` and ``gen``
+       unchanged.
+     - As in the base revision.
+   * - ACK and check both waiting in the same slot
+     - The check is granted first. A retransmit request carries the head
+       page, ``retry`` ``n + 1`` and ``abort`` clear, and ``EXPIRIES``
+       counts it. The ACK then restarts the timer, so the record ends with
+       ``rto`` ``2r``, ``deadline = now + 32 * r``, ``retry`` 0,
+       ``head_refetch`` set and ``gen`` incremented once.
+     - The ACK is granted first, and the check is held until the ACK has
+       passed C and any walk that it started has ended. No retransmit
+       request is sent, and ``EXPIRIES`` does not count. The record ends
+       as in the first row.
+   * - Check granted one slot or more before the ACK reaches the arbiter
+     - As the base revision in the same slot.
+     - As the base revision in the same slot.
+
+The variants below change these outcomes.
+
+* With ``n`` at the retry limit, the base revision's check in the same
+  slot sends a retransmit request with ``abort`` set and flushes the
+  chain, and the timer ends disarmed. The ECO revision sends nothing and
+  ends as in the first row, with ``retry`` cleared by the ACK.
+* With ``close`` set, the ECO revision sends nothing, the chain is
+  flushed and ``STALE`` counts the check. The base revision sends the
+  expiry's retransmit request first and then flushes.
+* Without ``new_data`` the ACK does not restart the timer, and both
+  revisions send the expiry's retransmit request. In the ECO revision it
+  comes after the ACK's walk.
+* An ACK whose walk covers every byte sent disarms the timer. The ECO
+  revision then drops the check, and ``STALE`` counts it. The base
+  revision sends the expiry's retransmit request first.
+
+A check yields to one ACK at most. Once the check is no longer held, it
+goes ahead of every further ACK of its connection. A further ACK of the
+connection that reaches the arbiter while the check is held may be
+granted before it, so the order of the check and that ACK is free. The
+check then reads the record that both ACKs left.
+
+7.3 One connection at the page-chain unit
 -----------------------------------------
 
 Requests of one connection reach the page-chain unit in the engine's
@@ -485,7 +548,7 @@ a WALK or ABORT to the slot since its last CLOSE to it. Such a request
 takes the entry again, so the slot stays in use until the next result
 is closed.
 
-7.3 One page
+7.4 One page
 ------------
 
 Two accesses to one link never overlap, because a page with a
@@ -500,7 +563,7 @@ The outcomes are listed below.
    * - Requests
      - Outcome
    * - APPEND, EXTEND, REFETCH or ABORT and a walk of the same chain
-     - Ordered. The request waits while the walk runs (section 7.2).
+     - Ordered. The request waits while the walk runs (section 7.3).
    * - A walk that covers the tail and a TX that extends it
      - Ordered. The TX waits at the arbiter while the walk holds its
        slot. The covered tail stays in the chain, so the EXTEND finds it,
@@ -530,7 +593,7 @@ The outcomes are listed below.
      - Not allowed. The buffer manager appends a page only after its
        release, and the block does not check this.
 
-7.4 One wheel word
+7.5 One wheel word
 ------------------
 
 Inserts, their searches and the scan run on one sequencer, so they never
@@ -541,14 +604,14 @@ so ``SPILLS`` depends on it and the order is free. An insert never uses
 a bucket at or before ``scan``. An insert near the scanner searches past
 ``T + 4`` and waits only while every entry of the wheel is in use.
 
-7.5 One flow-table word
+7.6 One flow-table word
 -----------------------
 
 Two connections that differ only in ``conn[2]`` share a flow-table word.
 The write-back bypass takes the whole word, so events of the two in
 consecutive slots keep both updates.
 
-7.6 Outputs, counters and configuration
+7.7 Outputs, counters and configuration
 ---------------------------------------
 
 The remaining cases are listed below.

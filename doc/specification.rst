@@ -617,12 +617,92 @@ and, for an ACK or an expiry check, a free walk slot. Room means that
 the engine's insert queue (two entries) and page-chain request queue (four
 entries) can each take one entry for the event in C and one for the new
 event. It holds back a TX event or an expiry check whose connection
-holds a walk slot of its engine.
+holds a walk slot of its engine. An ACK or an expiry check in C counts as
+holding a slot for its connection, and it takes the slot as it leaves C
+if it sends a WALK or an ABORT.
 
-* In the base revision a chain result wins, then an expiry check, then ACK
-  and TX in turn.
-* An expiry check and an ACK of the same connection are ordered the same
-  way in the base revision: the check is served first.
+The block ships in two revisions, which differ only in the grant order
+of this arbiter. The order of each is listed below, highest first.
+
+=====  =========================  ==========================================
+Rank   Base revision              ECO revision
+=====  =========================  ==========================================
+1      chain result               chain result
+2      expiry check               ACK of the expiry check's connection, once
+                                  for each check
+3      ACK and TX in turn         expiry check
+4                                 ACK and TX in turn
+=====  =========================  ==========================================
+
+In the base revision an expiry check and an ACK of one connection that
+wait together are served check first. The check can then find its
+deadline due and retransmit the head page, although the ACK behind it
+acknowledges new data and restarts the timer one slot later, on the
+doubled RTO. The ECO revision removes this spurious retransmission.
+
+In the ECO revision the arbiter compares ``check.conn`` with the ``conn``
+of the ACK at the head of the bank's ACK queue. If the two are equal and
+the check could be granted, the ACK is granted in its place, whatever
+the turn between ACK and TX, and the check is held. Both need a free walk
+slot, so the ACK can be granted whenever the check could. A flop in each
+arbiter (``check_yielded``) is set when an ACK is granted in this way and
+cleared when the check is granted. While it is set, the check keeps its
+base rank, so a check yields to one ACK at most and a stream of ACKs to
+its connection cannot hold it back. The flop is not cleared when
+``check_valid`` falls while the wheel's clock gate is closed, because the
+check register keeps its check until the grant.
+
+After the yield the check waits as follows.
+
+* In the next engine slot the ACK is in C and holds a slot for the
+  connection, so the check is held. A TX event, or another ACK at its
+  turn, may be granted in that slot.
+* If the ACK sends a WALK, it takes a walk slot as it leaves C, and the
+  check is held until the engine frees the slot after the walk's last
+  chain result (section 5.2). The chain result goes first at the
+  arbiter, sets the record's head and, with ``covered`` set, disarms the
+  timer.
+* Otherwise the check can be granted two engine slots after the ACK.
+
+The check is therefore granted at least 4 cycles after the ACK. The ACK's
+word has been written into the macro by the edge of the check's read,
+because a grant is written three edges later (section 6.1). An event of
+the same word that was granted in between is in the write-back register
+while the check is in D, and the bypass takes its word, which already
+holds the ACK's record. The check always reads the record that the ACK
+and its chain results left, and the ECO adds no bypass path. What the
+check then finds is listed below.
+
+====================================  ============================  ==========================
+ACK                                   Record after the ACK          Expiry check
+====================================  ============================  ==========================
+``close`` set                         disarmed                      dropped (``STALE``)
+``new_data`` set, timer armed         deadline ``now + 16 * rto``,  not due, re-inserted at
+                                      ``retry`` cleared             the new deadline
+Walk covers every byte sent           disarmed by the chain result  dropped (``STALE``)
+Neither ``close`` nor ``new_data``    deadline unchanged            real expiry
+====================================  ============================  ==========================
+
+The restart normally inserts no entry, because the new deadline lies
+after the unit of the pending entry, so the check stays current and
+re-inserts it. A late check with an RTO near the cap can put the new
+unit more than 64 units ahead, and the restart inserts a new entry, so
+the check is stale and dropped. Neither case sends a retransmit request.
+
+A held check reaches its engine later by two engine slots and, when the
+ACK walks, by the walk's hold of its slot. It ends in a real expiry only
+after an ACK with neither ``close`` nor ``new_data``. Such an ACK
+acknowledges no new byte, so its walk reads the head link, finds it not
+covered, and stops after one step. A check of the base revision that
+reaches the arbiter one slot after an ACK of its connection waits in the
+same way. The ECO revision therefore adds no wait that the base revision
+does not have, and it adds it once for each check at most. A probe in the
+arbiter counted three yields in the testbench's ten runs of the ECO
+revision, and the checks were granted 15, 16 and 26 cycles after their
+ACKs, up to 1.6 ticks at the smallest tick period. The 4 ticks that the
+lateness bound of section 10.4 keeps for the scanner and the arbiters
+cover this wait. The checks behind the held check wait as long, because
+the scanner does not scan while a check waits (section 4).
 
 7. Initialization and reset
 ===========================
@@ -959,7 +1039,9 @@ An entry fires at most 8 ticks after its deadline.
 * Forward spill places an entry at most S = 4 ticks late.
 * The scanner and the bank arbiter add at most 4 ticks. This covers the
   scan of a bucket once its tick has come and the wait of its checks
-  behind chain results at the arbiters. At the smallest tick period these
+  behind chain results at the arbiters. In the ECO revision it also
+  covers the wait of a check behind one ACK of its own connection and
+  that ACK's walk (section 6.2). At the smallest tick period these
   4 ticks are 64 cycles, or 32 slots of each engine.
 
 The RTO cap of 4,080 ticks plus the 8-tick bound is 4,088 ticks, below
@@ -1420,9 +1502,11 @@ named walk slots (sections 5.2 and 6.2). A bank therefore has at most
 three walks or aborts open at a time, and its further ACKs and expiry
 checks wait for a free slot. While a connection holds a slot, its TX
 events and expiry checks wait at the arbiter, and the TX events behind
-them in the bank queue wait too. A held expiry check stays in its bank's
-check register, and the scanner does not scan while a check waits
-(section 4), so the walk also delays the expiries of other connections. A
+them in the bank queue wait too. In the ECO revision a check that has
+yielded to an ACK of its connection waits in the same way for that ACK's
+walk. A held expiry check stays in its bank's check register, and the
+scanner does not scan while a check waits (section 4), so the walk also
+delays the expiries of other connections. A
 walk reads one link for each page it passes, so a close or an abort of a
 long chain holds its slot for as many link reads as the chain has pages.
 

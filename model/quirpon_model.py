@@ -77,12 +77,21 @@ class Rules:
     restart_ignores_deadline: bool = False
 
 
+REVISIONS = ("base", "eco")
+
+
 @dataclass
 class Config:
     tick_period: int = 0x80
     retry_limit: int = 7
     enable: bool = True
     rules: Rules = field(default_factory=Rules)
+    # "eco" grants an ACK ahead of an expiry check of its connection
+    revision: str = "base"
+
+    def __post_init__(self) -> None:
+        if self.revision not in REVISIONS:
+            raise ValueError(f"revision must be one of {', '.join(REVISIONS)}")
 
 
 @dataclass
@@ -671,6 +680,7 @@ class Quirpon:
         self.held_tx: list[deque[tuple]] = [deque() for _ in range(ENGINES)]
         self.held_acks: list[deque[tuple]] = [deque() for _ in range(ENGINES)]
         self.held_checks: list[deque[tuple[int, int]]] = [deque() for _ in range(ENGINES)]
+        self.check_yielded = [False] * ENGINES
 
     @property
     def now(self) -> int:
@@ -729,14 +739,29 @@ class Quirpon:
             self.tick(settle=settle)
 
     # internal progress
+    def _ack_first(self, engine: int) -> bool:
+        checks = self.held_checks[engine]
+        acks = self.held_acks[engine]
+        return (self.config.revision == "eco" and not self.check_yielded[engine]
+                and bool(acks) and acks[0][0] == checks[0][0])
+
     def _grant_held(self) -> bool:
         progress = False
         for engine in range(ENGINES):
             checks = self.held_checks[engine]
-            while checks and self.flow.can_grant_check(checks[0][0]):
-                self.flow.expiry_check(*checks.popleft())
-                progress = True
             acks = self.held_acks[engine]
+
+            # A check yields once to an ACK of its connection. Where the ACK
+            # walks, the walk slot then holds the check until the walk ends.
+            while checks and self.flow.can_grant_check(checks[0][0]):
+                if self._ack_first(engine):
+                    self.flow.ack(*acks.popleft())
+                    self.check_yielded[engine] = True
+                else:
+                    self.flow.expiry_check(*checks.popleft())
+                    self.check_yielded[engine] = False
+                progress = True
+
             while acks and self.flow.can_grant_ack(acks[0][0]):
                 self.flow.ack(*acks.popleft())
                 progress = True
@@ -1147,6 +1172,79 @@ def scenario_same_deadline_restart(rules: Rules) -> None:
                 "same-deadline restarts insert nothing")
 
 
+def scenario_ack_meets_expiry(revision: str) -> None:
+    # Walks of three other connections fill engine 0's walk slots, so the
+    # expiry check and the ACK of connection 4 wait together and meet.
+    def blocked_block(conn: int = 4) -> Quirpon:
+        block = Quirpon(Config(revision=revision))
+        if conn == 4:
+            block.tx(conn, page=600, end_seq=100, rto_ticks=1024, append=True)
+        else:
+            block.tx(conn, page=0, end_seq=0, rto_ticks=1024)
+        for index, other in enumerate((8, 12, 16)):
+            block.tx(other, page=610 + index, end_seq=100, rto_ticks=4080, append=True)
+        for other in (8, 12, 16):
+            block.ack(other, seq=50, settle=False)
+        _expect(not block.flow.has_free_slot(0), "engine 0 has no free walk slot")
+        return block
+
+    # same slot
+    block = blocked_block()
+    block.run_until(1024, settle=False)
+    _expect(len(block.held_checks[0]) == 1, "check waits for a walk slot")
+    block.ack(4, seq=50, settle=False)
+    gen = block.record(4).gen
+    block.settle()
+    record = block.record(4)
+    if revision == "base":
+        _expect(block.retransmits == [Retransmit(4, 600, 1, False)], "expiry served first")
+        _expect(block.counters.expiries == 1 and record.rto == 128, "RTO doubled by the expiry")
+        _expect(record.deadline == (1024 + 16 * 128) % TICKS, "ACK restarts on the doubled RTO")
+    else:
+        _expect(block.retransmits == [], "ACK served first, no retransmission")
+        _expect(block.counters.expiries == 0 and record.rto == 64, "RTO kept")
+        _expect(record.deadline == 2048 and record.gen == gen and record.pending,
+                "check re-inserts at the deadline that the ACK set")
+        _expect(not block.check_yielded[0], "yield cleared by the check's grant")
+    _expect(record.armed and record.retry == 0, "timer armed, retry cleared")
+    _expect(block.idle(), "slots freed")
+
+    # ACK one slot before the check
+    block = blocked_block()
+    block.run_until(1023, settle=False)
+    block.ack(4, seq=50, settle=False)
+    block.settle()
+    block.run_until(1040)
+    _expect(block.retransmits == [] and block.record(4).deadline == 1023 + 1024,
+            "ACK first in both revisions")
+
+    # ACK one slot after the check
+    block = blocked_block()
+    block.run_until(1024, settle=False)
+    block.settle()
+    block.ack(4, seq=50)
+    _expect(block.retransmits == [Retransmit(4, 600, 1, False)], "expiry first in both revisions")
+
+    # A duplicate ACK restarts nothing, so the check still expires
+    block = blocked_block()
+    block.run_until(1024, settle=False)
+    block.ack(4, seq=50, new_data=False, settle=False)
+    block.settle()
+    _expect(block.retransmits == [Retransmit(4, 600, 1, False)], "duplicate ACK, real expiry")
+
+    # A check yields to one ACK at most. Connection 20 has a timer and no
+    # chain, so its first ACK does not walk. The model then serves the
+    # check ahead of the second ACK, one of the two orders that the
+    # arbiter allows while the first ACK is in C.
+    block = blocked_block(conn=20)
+    block.run_until(1024, settle=False)
+    block.ack(20, seq=0, new_data=False, settle=False)
+    block.ack(20, seq=10, settle=False)
+    block.settle()
+    _expect(block.counters.expiries == 1 and not block.record(20).armed,
+            "second ACK waits behind the check that yielded")
+
+
 SCENARIOS = [
     scenario_insert_rule,
     scenario_one_insert_per_expiry,
@@ -1178,6 +1276,10 @@ def selftest() -> int:
             rules = Rules(**{switch: value})
             label = f"{scenario.__name__[9:]} ({switch}={value})"
             runs.append((label, lambda scenario=scenario, rules=rules: scenario(rules)))
+
+    for revision in REVISIONS:
+        runs.append((f"ack_meets_expiry (revision={revision})",
+                     lambda revision=revision: scenario_ack_meets_expiry(revision)))
 
     passed = failed = 0
     for name, run in runs:
