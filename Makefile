@@ -48,6 +48,7 @@ endef
 # ------------------------------------------------------------------
 -include flow/layout.mk
 -include flow/views.mk
+-include eco/eco.mk
 -include model/model.mk
 
 # The placement stage's results, unless the layout fragment names them

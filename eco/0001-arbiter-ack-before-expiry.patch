@@ -1,37 +1,45 @@
-# ------------------------------------------------------------------
-# 0001-arbiter-ack-before-expiry.patch  ACK ahead of its connection's expiry check
-# ------------------------------------------------------------------
 --- a/rtl/qr_arbiter.sv
 +++ b/rtl/qr_arbiter.sv
-@@ -39,6 +39,9 @@
+@@ -39,6 +39,10 @@
    // event may go ahead of them.
    logic ack_turn;
    logic check_held;
 +  logic check_yielded;
 +  logic same_conn;
-+  logic ack_first;
++  logic ack_restarts;
++  logic yield_check;
    logic check_ok;
    logic ack_ok;
    logic tx_held;
-@@ -64,9 +67,15 @@
+@@ -60,13 +64,24 @@
+     end
+   end
+ 
+-  assign check_ok = check_valid && walk_credit && !check_held;
++  // A check that has yielded to a restart or close of its connection can
++  // no longer expire, so it sends no REFETCH or ABORT and need not wait
++  // for that connection's walk.
++  assign check_ok = check_valid && walk_credit && (!check_held || check_yielded);
    assign ack_ok   = ack_valid && walk_credit;
    assign tx_ok    = tx_valid && !tx_held;
  
 +  // ACK ahead of a check of its connection
-+  // The check yields once. It then goes ahead of every ACK again, so a
-+  // stream of ACKs to one connection cannot hold back its expiry.
-+  assign same_conn = ack_valid && (ack.conn == check.conn);
-+  assign ack_first = check_ok && same_conn && !check_yielded;
++  // Only an ACK that restarts or closes the timer takes the check's place,
++  // and only once for each check, so a stream of ACKs cannot hold back an
++  // expiry. The bank bits of the two connections are equal by construction.
++  assign same_conn    = ack_valid && (ack.conn[CONN_W-1:2] == check.conn[CONN_W-1:2]);
++  assign ack_restarts = ack.new_data || ack.close;
++  assign yield_check  = same_conn && ack_restarts && !check_yielded;
 +
    assign pick_chain = chain_valid;
 -  assign pick_check = !pick_chain && check_ok;
 -  assign pick_ack   = !pick_chain && !check_ok && ack_ok && (ack_turn || !tx_ok);
-+  assign pick_check = !pick_chain && check_ok && !ack_first;
-+  assign pick_ack   = !pick_chain && ((!check_ok && ack_ok && (ack_turn || !tx_ok)) || ack_first);
++  assign pick_check = !pick_chain && check_ok && !yield_check;
++  assign pick_ack   = !pick_chain && (check_ok ? yield_check : (ack_ok && (ack_turn || !tx_ok)));
    assign pick_tx    = !pick_chain && !check_ok && tx_ok && (!ack_turn || !ack_ok);
  
    // ==================================================================
-@@ -107,4 +116,14 @@
+@@ -107,4 +122,14 @@
        ack_turn <= 1'b1;
    end
  
@@ -41,7 +49,7 @@
 +      check_yielded <= 1'b0;
 +    else if (check_ready)
 +      check_yielded <= 1'b0;
-+    else if (ack_pop && ack_first)
++    else if (ack_pop && check_ok)
 +      check_yielded <= 1'b1;
 +  end
 +
