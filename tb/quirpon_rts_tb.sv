@@ -561,6 +561,33 @@ module quirpon_rts_tb;
   longint       last_tx_accept = -1;
   longint       last_ack_accept = -1;
   longint       last_rel_accept = -1;
+  longint       ack_offer_cycle = -1;
+
+  // Offered mix of the generated streams. With shares of zero both streams
+  // are offered in every cycle and the block picks the mix.
+  int           mix_tx_share  = 0;
+  int           mix_ack_share = 0;
+  longint       mix_tx_taken  = 0;
+  longint       mix_ack_taken = 0;
+
+  // A new event is offered only while its stream is at most one share
+  // ahead of the mix, so a stalled stream holds the other back
+  function automatic bit tx_offer_open();
+    return (mix_tx_share == 0) ||
+           (mix_tx_taken * mix_ack_share <= mix_ack_taken * mix_tx_share + mix_tx_share);
+  endfunction
+
+  function automatic bit ack_offer_open();
+    return (mix_ack_share == 0) ||
+           (mix_ack_taken * mix_tx_share <= mix_tx_taken * mix_ack_share + mix_tx_share);
+  endfunction
+
+  function automatic void set_mix(input int tx_share, input int ack_share);
+    mix_tx_share  = tx_share;
+    mix_ack_share = ack_share;
+    mix_tx_taken  = 0;
+    mix_ack_taken = 0;
+  endfunction
 
   function automatic void tx_push(input logic [73:0] word, input int gap);
     tx_q.push_back(word);
@@ -709,7 +736,7 @@ module quirpon_rts_tb;
           tx_valid  = 1'b1;
           tx_from_q = 1'b1;
         end
-      end else if (tx_auto) begin
+      end else if (tx_auto && tx_offer_open()) begin
         tx_data   = gen_tx();
         tx_valid  = 1'b1;
         tx_from_q = 1'b0;
@@ -732,8 +759,9 @@ module quirpon_rts_tb;
           void'(ack_gap_q.pop_front());
           ack_valid  = 1'b1;
           ack_from_q = 1'b1;
+          ack_offer_cycle = cycle;
         end
-      end else if (ack_auto) begin
+      end else if (ack_auto && ack_offer_open()) begin
         ack_data   = gen_ack();
         ack_valid  = 1'b1;
         ack_from_q = 1'b0;
@@ -1069,6 +1097,8 @@ module quirpon_rts_tb;
         last_tx_accept = cycle;
         if (tx_from_q)
           tx_q_taken++;
+        else
+          mix_tx_taken++;
       end
       if (ack_valid && ack_ready === 1'b1) begin
         last_ack_conn = int'(ack_data[10:0]);
@@ -1077,6 +1107,8 @@ module quirpon_rts_tb;
         last_ack_accept = cycle;
         if (ack_from_q)
           ack_q_taken++;
+        else
+          mix_ack_taken++;
       end
       if (rfd_valid && rfd_ready === 1'b1) begin
         on_rfd(int'(rfd_page));
@@ -1477,42 +1509,25 @@ module quirpon_rts_tb;
   // ================================================================
   // Test: sustained workload
   // ================================================================
-  task automatic test_workload(input bit stress);
+  // One measurement window at the mix in force. With a fixed mix the
+  // accepted counts must keep to it within 1%.
+  task automatic measure_window(input string label, input string suffix, input int window,
+                                input bit figures, input bit power_window);
     real rate;
     real first_half;
     real links;
+    real share_error;
     longint spills_before;
     longint spills_after;
     longint half_events;
     longint half_cycles;
     longint inserts_before;
-    longint arm_start;
-    int window;
     int bank;
 
-    power_up();
-    if (stress) begin
-      configure(16, 7);
-      out_backpressure = 1;
-      lat_in  = 600;
-      lat_out = 600;
-    end
-
-    // Warm-up: arm every connection once, then run the mix until steady
-    arm_start = cycle;
-    for (int c = 0; c < CONNS; c++)
-      tx_push(gen_tx_for(c), 0);
-    wait_inputs_idle();
-    $display("arming: 2048 first TX events accepted in %0d cycles", cycle - arm_start);
-    wait_cycles(2000);
-    tx_auto  = 1'b1;
-    ack_auto = 1'b1;
-    wait_cycles(stress ? 4000 : 8000);
-
-    // Measurement window
-    window = stress ? 20000 : 60000;
+    // Counters
     read_counter(REG_SPILLS, spills_before);
-    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    if (power_window)
+      $display("FIGURE workload_start_ns %0.1f", $realtime);
     window_events     = 0;
     window_cycles     = 0;
     window_links      = link_accesses;
@@ -1536,43 +1551,101 @@ module quirpon_rts_tb;
       window_ack_bank_stall[i] = 0;
     end
     inserts_before = inserts_estimate;
+
+    // Window
+    @(negedge clk);
     measuring = 1'b1;
     wait_cycles(window / 2);
     half_events = window_events;
     half_cycles = window_cycles;
     wait_cycles(window - window / 2);
     measuring = 1'b0;
-    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    if (power_window)
+      $display("FIGURE workload_end_ns %0.1f", $realtime);
     read_counter(REG_SPILLS, spills_after);
+
+    // Figures
     rate       = real'(window_events) / real'(window_cycles);
     first_half = real'(half_events) / real'(half_cycles);
     links      = real'(link_accesses - window_links) / real'(window_cycles);
-    if (!stress) begin
-      $display("FIGURE events_per_cycle %0.3f", rate);
-      if (rate < 1.0)
-        $display("note: events_per_cycle %0.3f is below the goal of 1.0", rate);
-    end else begin
-      $display("stress events per cycle %0.3f", rate);
+    if (figures) begin
+      $display("FIGURE events_per_cycle%s %0.3f", suffix, rate);
+      $display("FIGURE link_accesses_per_cycle%s %0.3f", suffix, links);
     end
-    $display("window: %0.3f events per cycle in the first half, %0.3f in the second", first_half,
-             real'(window_events - half_events) / real'(window_cycles - half_cycles));
-    $display("window: TX %0d ACK %0d in %0d cycles, tx_ready high %0.1f%%, ack_ready high %0.1f%%",
+    $display("%s: %0.3f events per cycle, %0.3f in the first half, %0.3f in the second", label, rate,
+             first_half, real'(window_events - half_events) / real'(window_cycles - half_cycles));
+    $display("%s: TX %0d ACK %0d in %0d cycles, tx_ready high %0.1f%%, ack_ready high %0.1f%%", label,
              window_tx, window_ack, window_cycles, 100.0 * window_tx_ready / window_cycles,
              100.0 * window_ack_ready / window_cycles);
-    $display("window: TX stalled %0d cycles (%0d of them on a connection with an ACK in the last 40 cycles), ACK stalled %0d cycles",
-             window_tx_stall, window_tx_walking, window_ack_stall);
+    $display("%s: TX stalled %0d cycles (%0d of them on a connection with an ACK in the last 40 cycles), ACK stalled %0d cycles",
+             label, window_tx_stall, window_tx_walking, window_ack_stall);
     for (bank = 0; bank < 4; bank++)
-      $display("window: bank %0d stalled TX %0d cycles, ACK %0d cycles", bank, window_tx_bank_stall[bank],
+      $display("%s: bank %0d stalled TX %0d cycles, ACK %0d cycles", label, bank, window_tx_bank_stall[bank],
                window_ack_bank_stall[bank]);
-    $display("window: releases %0d, retransmit requests %0d, refetch-done stalled %0d cycles", window_rel,
+    $display("%s: releases %0d, retransmit requests %0d, refetch-done stalled %0d cycles", label, window_rel,
              window_rtx, window_rfd_stall);
-    $display("page-link load estimate %0.2f accesses per cycle (%0d in %0d cycles)", links,
+    $display("%s: page-link load estimate %0.2f accesses per cycle (%0d in %0d cycles)", label, links,
              link_accesses - window_links, window_cycles);
     if (window_walk_count > 0)
-      $display("window: ACK acceptance to release, average %0.1f cycles, largest %0d, over %0d releases",
+      $display("%s: ACK acceptance to release, average %0.1f cycles, largest %0d, over %0d releases", label,
                real'(window_walk_sum) / real'(window_walk_count), window_walk_max, window_walk_count);
-    $display("wheel in the window: inserts about %0d (bench), spills %0d, largest lateness %0d ticks over %0d expiries",
-             inserts_estimate - inserts_before, spills_after - spills_before, lateness_max, lateness_samples);
+    $display("%s: wheel inserts about %0d (bench), spills %0d, largest lateness %0d ticks over %0d expiries",
+             label, inserts_estimate - inserts_before, spills_after - spills_before, lateness_max,
+             lateness_samples);
+
+    // Mix
+    if (mix_tx_share != 0 && window_tx == 0) begin
+      fail($sformatf("%s: no TX accepted in the window", label));
+    end else if (mix_tx_share != 0) begin
+      share_error = real'(window_ack * mix_tx_share - window_tx * mix_ack_share) /
+                    real'(window_tx * mix_ack_share);
+      if (share_error > 0.01 || share_error < -0.01)
+        fail($sformatf("%s: TX %0d and ACK %0d are %0.2f%% off the mix of %0d:%0d", label, window_tx, window_ack,
+                       100.0 * share_error, mix_tx_share, mix_ack_share));
+    end
+  endtask
+
+  // The three mixes share one arming and run one after another, each
+  // after its own settling time. The saturated window comes last and
+  // gives the activity at full load. It starts with fewer free pages than
+  // a fresh run would.
+  task automatic test_workload(input bit stress);
+    longint arm_start;
+
+    power_up();
+    if (stress) begin
+      configure(16, 7);
+      out_backpressure = 1;
+      lat_in  = 600;
+      lat_out = 600;
+    end
+
+    // Warm-up: arm every connection once
+    arm_start = cycle;
+    for (int c = 0; c < CONNS; c++)
+      tx_push(gen_tx_for(c), 0);
+    wait_inputs_idle();
+    $display("arming: 2048 first TX events accepted in %0d cycles", cycle - arm_start);
+    wait_cycles(2000);
+    tx_auto  = 1'b1;
+    ack_auto = 1'b1;
+
+    // Mixes
+    if (stress) begin
+      wait_cycles(4000);
+      measure_window("stress", "", 20000, 1'b0, 1'b0);
+    end else begin
+      set_mix(1, 1);
+      wait_cycles(8000);
+      measure_window("mix 1:1", "", 40000, 1'b1, 1'b0);
+      set_mix(2, 1);
+      wait_cycles(16000);
+      measure_window("mix 2:1", "_2to1", 30000, 1'b1, 1'b0);
+      set_mix(0, 0);
+      wait_cycles(16000);
+      measure_window("saturation", "_saturation", 30000, 1'b1, 1'b1);
+    end
+
     drain_check(3000);
     report_wheel("wheel");
     check_counters(1'b0);
@@ -2598,6 +2671,22 @@ module quirpon_rts_tb;
       fail($sformatf("four engines accepted %0.3f TX per cycle", rate));
     wait_inputs_idle();
 
+    // Lone ACKs, one for each bank and record half
+    wait_cycles(200);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int half = 0; half < 2; half++) begin
+        c = 8 * (96 + 2 * bank + half) + 4 * half + bank;
+        do_ack(c, ack_sent[c], 1'b0, 40 + 2 * bank + half, 0);
+        wait_inputs_idle();
+        $display("lone ACK: bank %0d half %0d conn %0d offered on edge %0d, accepted on edge %0d", bank, half, c,
+                 ack_offer_cycle + 1, last_ack_accept);
+        if (last_ack_accept != ack_offer_cycle + 1)
+          fail($sformatf("lone ACK to conn %0d waited %0d cycles on an idle block", c,
+                         last_ack_accept - ack_offer_cycle - 1));
+        wait_cycles(64);
+      end
+    end
+
     // Counter reads against exact counts over a range of values
     for (int k = 0; k < 5; k++) begin
       for (int i = 0; i < 1 + 45 * k * k; i++)
@@ -2664,7 +2753,7 @@ module quirpon_rts_tb;
       random_state = 32'h1;
     model_reset();
     case (test_name)
-      "workload":  watchdog_cycles = 140000;
+      "workload":  watchdog_cycles = 210000;
       "stress":    watchdog_cycles = 80000;
       "idle":      watchdog_cycles = 40000;
       "timers":    watchdog_cycles = 160000;
