@@ -147,11 +147,16 @@ check-idle-power: $(CHECK_NETLIST) $(CHECK_DESIGN)
 	    --work $(CHECKS_DIR)/idle_power --threads $(CHECK_THREADS) \
 	    --simulate $(CHECK_SIMULATE) --analyze $(CHECK_ANALYZE)
 
+check-ack-commit:
+	$(PYTHON) scripts/check_ack_commit.py --work $(CHECKS_DIR)/ack_commit --threads $(CHECK_THREADS) \
+	    --simulate $(CHECK_SIMULATE)
+
 check-clock-tree:
 	$(PYTHON) scripts/check_clock_tree.py $(TREE_DB) $(CHECK_SPEF_ARG) \
 	    --log $(CHECKS_DIR)/clock_tree.log --threads $(CHECK_THREADS) --analyze $(CHECK_ANALYZE)
 
-PROJECT_CHECKS := check-scan-shift check-four-state check-vt-mix check-idle-power check-clock-tree
+PROJECT_CHECKS := check-scan-shift check-four-state check-vt-mix check-idle-power check-clock-tree \
+                  check-ack-commit
 
 checks:
 	@failed=""; \
@@ -178,7 +183,7 @@ test-scripts:
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
-CI_STEPS := signoff synth place check-place equiv early check-floorplan test-scripts
+CI_STEPS := signoff synth place check-place equiv early check-floorplan check-ack-commit test-scripts
 
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS)
@@ -189,6 +194,7 @@ ci-check-place: check-place
 ci-equiv: equiv
 ci-early: early
 ci-check-floorplan: check-floorplan
+ci-check-ack-commit: check-ack-commit
 ci-test-scripts: test-scripts
 
 ci:
