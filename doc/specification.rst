@@ -877,10 +877,15 @@ Four engines each take one event every two cycles, which gives 2.0 engine
 slots per cycle. TX events, ACK events, chain results and expiry checks
 share them.
 
-The sustained workload is the testbench's run ``workload``. It offers a
-TX event and an ACK event in every cycle, each to a connection drawn
-uniformly from the 2,048, and must accept at least 1.0 event per cycle
-(bench figure ``events_per_cycle``). The mix is as follows.
+The sustained workload is the testbench's run ``workload``. Its sources
+offer TX and ACK events at a fixed mix, each to a connection drawn
+uniformly from the 2,048, and the block must accept at least 1.0 event
+per cycle at a TX:ACK mix of 1:1 (bench figure ``events_per_cycle``). A
+source offers a new event only while its accepted count stays within one
+of its share of the other's, so a stream that stalls holds the other back,
+and the block cannot pick its own mix. The run fails if the accepted
+counts of a window differ from the mix by more than 1%. The events are as
+follows.
 
 * A TX event appends a page when its connection has no chain, and on one
   TX in four otherwise. The other TX events extend the tail page, each
@@ -894,29 +899,51 @@ uniformly from the 2,048, and must accept at least 1.0 event per cycle
   and sent with every TX event, so a restart never moves a deadline
   earlier.
 
-The run arms every connection with one TX event, runs the mix for 10,000
-cycles to settle, and then counts the events accepted in a 60,000-cycle
-window. The results before and after the ``head_refetch`` bit of section
-3.3 are listed below.
+The run arms every connection with one TX event and then measures three
+windows in turn: the 1:1 mix (8,000 cycles to settle, 40,000 measured),
+a 2:1 mix of one ACK for every two TX events, as with delayed ACKs
+(16,000 and 30,000), and saturation, where both sources offer an event
+in every cycle (16,000 and 30,000). The walk-slot holds and the ACK
+commit latency are read by a probe that is bound to the testbench from
+outside it (``make check-ack-commit``). The results of the run at
+9508615 are listed below.
 
-===============================  ======================  ======================
-Figure                           Before (2cc946b)        After (ad23273)
-===============================  ======================  ======================
-Events accepted per cycle        0.963                   1.129
-TX events in the window          45,674                  50,343
-ACK events in the window         12,085                  17,390
-Link accesses per cycle          1.78 (bench estimate)   1.72 (probe at the
-                                                         macros)
-===============================  ======================  ======================
+=============================  ============  ============  ============
+Figure                         1:1           2:1           Saturation
+=============================  ============  ============  ============
+Events accepted per cycle      1.027         1.078         1.110
+TX events in the window        20,534        21,563        25,109
+ACK events in the window       20,534        10,781        8,194
+Walk-slot hold, mean (cycles)  16.0          22.5          29.9
+Walk-slot hold, 99th           38            73            110
+percentile (cycles)
+Link accesses per cycle        1.35          1.60          1.73
+(bench estimate)
+=============================  ============  ============  ============
 
-The accepted events split about 74% TX and 26% ACK, not evenly. The
-arbiter serves ACK and TX in turn, but it grants an ACK only while its
-engine has a free walk slot. A waiting ACK fills its bank queue, and the
-full queue then holds back the whole ACK stream at the pin. In the run at
-ad23273 all three walk slots of an engine were busy in 28% to 64% of the
-cycles on engines 0 to 3, so the walk slots limit the ACKs.
+Rates over 2,000-cycle slices of a window vary by 3 to 5%, so each
+window figure is good to about 1%. Saturation has no steady state,
+because the free-page pool drains during the window, and it reads 1.131
+from a fresh start (run at d6561cb). At saturation the accepted events
+split about 75% TX and 25% ACK. The arbiter serves ACK and TX in turn,
+but it grants an ACK only while its engine has a free walk slot. A
+waiting ACK fills its bank queue, and the full queue then holds back the
+whole ACK stream at the pin, so the walk slots limit the ACKs.
 
-The slots used at the measured 1.129 events per cycle are listed below.
+At the 1:1 mix each bank takes 0.128 ACKs per cycle. With the measured
+mean hold of 16.0 cycles an engine holds 2.05 of its three walk slots on
+average, so the slots carry the 1:1 mix with a third in reserve. A
+99th-percentile hold of 38 cycles on every walk would need 4.9 slots,
+which is why ACKs still wait at times and the 1:1 figure lies only 2.7%
+above the goal.
+
+At the 1:1 mix the engines use 0.51 slots per cycle for TX events, 0.51
+for ACK events, at most 0.51 for chain results and 0.03 to 0.25 for
+expiry checks, 1.57 to 1.79 of the 2.00 available. The saturation mix is
+the case below.
+
+The slots used at the 1.129 events per cycle of the saturation run at
+ad23273 are listed below.
 
 =====================  ================  ====================================
 Source                 Slots per cycle   Basis
@@ -1000,7 +1027,9 @@ which leaves about 0.28 of the 2.0. At this mix an event costs about 1.56
 accesses, so the link macros would limit the block near 2.0 / 1.56 =
 1.28 events per cycle, above the 1.129 that the walk slots allow. The
 load splits between the two macros by ``page[11]``, and the workload
-hands out pages from both halves. The bench prints the link load.
+hands out pages from both halves. The bench prints the link load. At
+the 1:1 mix of the run at 9508615 it estimates 1.35 accesses per cycle,
+and 1.60 at the 2:1 mix, so the link macros do not limit either.
 
 10.3 Wheel rate
 ---------------
