@@ -97,8 +97,20 @@ check-place: $(PLACED_DEF)
 	    echo "check-place: no placement log, so only the placed DEF was checked"; \
 	fi
 
-check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py
+# The chains are reordered after the clock tree, so the routed DEF is
+# checked too once it exists.
+check-floorplan: $(PLACED_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF)
+	@if [ -f $(FINAL_DEF) ]; then \
+	    $(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF); \
+	else \
+	    echo "check-floorplan: no routed DEF yet, so only the placed one was checked"; \
+	fi
+
+# Hold buffers by class on the routed database
+report-hold-cells: $(FINAL_DEF)
+	HOLD_DESIGN=$(LAYOUT_DIR)/7_route.odb $(CHECK_ANALYZE) --threads $(CHECK_THREADS) \
+	    scripts/report_hold_cells.tcl
 
 # ------------------------------------------------------------------
 # Project checks
@@ -156,7 +168,7 @@ check-clock-tree:
 	    --log $(CHECKS_DIR)/clock_tree.log --threads $(CHECK_THREADS) --analyze $(CHECK_ANALYZE)
 
 PROJECT_CHECKS := check-scan-shift check-four-state check-vt-mix check-idle-power check-clock-tree \
-                  check-ack-commit
+                  check-ack-commit check-floorplan report-hold-cells
 
 checks:
 	@failed=""; \

@@ -1158,8 +1158,12 @@ gate column in the engine channel (section 12.2).
 10.7 Hold timing
 ----------------
 
-Hold is timed at FF with 5% OCV. The macros need 50 ps x 1.1 + 8 ps =
-63 ps of hold plus OCV on each input. The inputs are counted below.
+Hold is timed at FF with 5% OCV. Each macro input needs 50 ps of hold
+plus the 8 ps hold uncertainty, 58 ps in all. The 10% derate of the
+typical-only macro views applies to the macros' own delays and not to
+their hold checks. Repair pads every hold path by a further 15 ps at FF,
+which covers the difference between estimated and extracted wires. The
+macro inputs are counted below.
 
 =====================  =====  =======================================  ======
 Macro                  Count  Inputs each                              Total
@@ -1170,18 +1174,46 @@ Macro                  Count  Inputs each                              Total
 Total                                                                  952
 =====================  =====  =======================================  ======
 
-Two or three delay buffers on each of the about 950 inputs give about
-2,500 hold cells. The cell estimate counts them, and the channels keep
-room for them. The macros can take a later clock tap instead, at the
-cost of setup margin on the paths into and out of the macros.
+The registers that write a macro sit under fine clock gates inside the
+coarse gate of their unit. Each macro clock pin is driven by a tap buffer
+of its own, fed from the tree of the same coarse gate two levels above
+the register leaves. The macro clock then arrives no later than those
+registers. A tap at the register depth arrives about 45 ps after them
+at FF, because the large clock pin slows the tap buffer, and it took
+about two hold buffers on every macro input. The earlier tap costs setup
+margin on the address paths into the macros, which repair after the
+tree recovers.
 
-The routed layout needed more. The flow's report of the first routed run
-(221f616) counts 5,172 hold buffers after the clock tree and 1,823 more
-after global routing, about 7,000 in all, of which about 2,900 sat on
-scan paths between neighbouring flops of a chain. Utilization with the
-macros counted rose to 77%, against the 68% planned. Reordering each
-chain by clock leaf after the tree would remove most of the scan-path
-buffers, and has not been done.
+The scan chains are stitched by location after global placement, before
+the clock tree exists. After the tree each chain is reordered with its
+first and last flops kept. The flops between them are grouped by clock
+leaf, and the leaves by bands of 10 ps of clock arrival at SS. The bands
+run from the latest arrival to the earliest, so a shift step between
+bands launches no earlier than it captures. Inside a band the leaves
+follow their mean height, and inside a leaf each flop is followed by the
+nearest one. Chain lengths, ends and clock domains do not change.
+
+Hold buffers are counted by class on the routed database by a project
+script. A buffer belongs to scan shift when it feeds a scan input or a
+scan output, and to the macro inputs when it feeds a macro pin. The
+others are classed by the worst early path through them. The counts of
+the routed base at d6561cb and after these two changes are listed below.
+
+=====================================  ========  ========
+Class                                  Before    After
+=====================================  ========  ========
+Scan shift paths                       3,323     508
+SRAM macro inputs                      1,774     251
+Flop to flop across clock gates        88        75
+From ports and resets                  770       729
+Total                                  5,955     1,563
+Share of cells and macros              12.5%     3.6%
+=====================================  ========  ========
+
+The input ports are timed from the mean clock arrival with no minimum
+delay outside the block, so a port register clocked after the mean needs
+hold buffers on its input. These buffers follow from the port budgets of
+section 10.6 and are kept.
 
 10.8 IR drop
 ------------
@@ -1230,34 +1262,48 @@ workload run's activity.
 11.1 Outline
 ------------
 
-The outline is a portrait rectangle with a height over width of 1.2.
-Utilization is the standard-cell area over the core area less the macros
-and their halos. The core is sized for 52% with the cell area of the
-synthesized netlist once every flop is swapped to a scan flop and the
-``scan_en`` tree is counted. Placement accepts 50% to 60%, which leaves
-room for the port buffers and repair cells, and the project's floorplan
-check measures the figure on the placed design. Sign-off's figure counts
-the macros as used area, as the last row of the table below does.
+The outline is a portrait rectangle with a height over width of 1.2. It
+was computed at RTL freeze and is now fixed, so a later netlist raises or
+lowers the utilization and never moves the outline. The layout settings
+hold the core and die below, and the floorplan stops if the macro
+columns no longer fit them.
 
-The core area is this cell area divided by 0.52, plus the ten macros
-(15,201 um2) and their halos. The core must also be wider than the five
-macro columns, the least widths of the three channels of section 11.2 and
-the halos (148.1 um), and taller than the 168.6 um wheel stack with its
-halos and 6.48 um of rows above and below. The outline of the placement
-run at commit 2246199 is listed below. The outline follows from the cell
-area, and neither least size binds.
+Utilization is the standard-cell area over the core area less the macros
+and their halos. At RTL freeze the core was sized for 52% with the cell
+area of the synthesized netlist once every flop is swapped to a scan
+flop and the ``scan_en`` tree is counted. The core area is this cell area
+divided by 0.52, plus the ten macros and their halos (17,365 um2). Its
+width and height follow from the ratio of 1.2, rounded up to the site
+(0.054 um) and row (0.27 um) grid. The core must also be wider than the
+five macro columns, the least widths of the three channels of section
+11.2 and the halos (148.1 um), and taller than the 168.6 um wheel stack
+with its halos and 6.48 um of rows above and below. Neither least size
+binds.
+
+Placement accepts 50% to 60% against the fixed core, which leaves room
+for the port buffers and repair cells. The project's floorplan check
+measures the figure on the placed design, and fails when the placed die
+or the rows differ from the fixed outline by more than 0.5 nm. The die
+area is held to the specification's goal of 31,195 to 31,207 um2.
+Sign-off's utilization counts the macros as used area, as the last row
+of the table below does.
+
+The outline and the figures of the synthesized netlist at RTL freeze are
+listed below.
 
 =====================================  ========================================
 Item                                   Value
 =====================================  ========================================
-Height over width                      1.2 (1.201 on the row and site grid)
-Core                                   157.356 x 189.000 um (29,740 um2)
-Die                                    161.676 x 193.320 um, 2.16 um margin
-Cell area, netlist                     5,660 um2
-Cell area with scan flops and tree     6,414 um2 (10,198 flops)
-Utilization at the floorplan           51.8% (target 52%)
-Utilization after placement            54.4% of 12,404 um2
-Cells, taps and macros over the core   74.2%
+Height over width                      1.2 (1.200 on the row and site grid)
+Core                                   157.302 x 188.730 um (29,688 um2)
+Die                                    161.622 x 193.050 um (31,201 um2),
+                                       2.16 um margin
+Macros and halos                       17,365 um2
+Cell area, netlist                     5,651 um2
+Cell area with scan flops and tree     6,405 um2 (10,198 flops)
+Utilization at the floorplan           52.0% of 12,323 um2
+Utilization after placement            54.8%
+Cells, taps and macros over the core   74.4%
 =====================================  ========================================
 
 11.2 Macros and channels

@@ -141,11 +141,11 @@ report_cts
 # Macro clock taps
 # ------------------------------------------------------------------
 # Each macro gets a leaf buffer of its own beside its clock pin, fed from
-# the nearest net one level above the register leaves of its old clock
-# net, so that it keeps the registers' depth. Only buffers are followed,
-# so the tap has the gate's enable and the clock's polarity. Leaves that
-# feed only finer clock gates sit a level higher and are passed over.
-# The macro clock pin is a large load, which slows a shared leaf.
+# the nearest net macro_tap_levels above the register leaves of its old
+# clock net. Only buffers are followed, so the tap has the gate's enable
+# and the clock's polarity. Leaves that feed only finer clock gates sit a
+# level higher and are passed over. The macro clock pin is a large load,
+# which slows a shared leaf.
 proc tree_nets {net depth} {
   set nets {}
   set registers 0
@@ -200,7 +200,8 @@ foreach tap $macro_taps {
     puts "Macro clock [$inst getName] on [$leaf getName], which has no tree"
     continue
   }
-  set upper [lmap entry $nets {expr {[lindex $entry 1] == $depth - 1 ? $entry : [continue]}}]
+  set tap_depth [expr {max(0, $depth - $macro_tap_levels)}]
+  set upper [lmap entry $nets {expr {[lindex $entry 1] == $tap_depth ? $entry : [continue]}}]
   lassign [nearest_net $upper $pin_x $pin_y] parent level registers distance
   set master [[net_driver $leaf] getMaster]
   set name   [$inst getName]_clock
@@ -227,9 +228,43 @@ set ::clock_tree_built 1
 read_mode_constraints
 estimate_parasitics -placement
 
+# ------------------------------------------------------------------
+# Scan chains by clock leaf
+# ------------------------------------------------------------------
+# Chains were stitched by location, before any tree existed, and
+# neighbours on different gates needed hold buffers on most shift paths.
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
+
 puts "Tree before repair:"
 report_clock_tree_figures
 report_corner_slacks
+
+# ------------------------------------------------------------------
+# scan_mode repeaters held
+# ------------------------------------------------------------------
+# Case analysis holds scan_mode in both modes, so the timer sees no slew
+# on its tree and repair downsized its repeaters for area, which left
+# 0.34 ns of slew at the clock gates' test pins at SS. The repeaters keep
+# their placement sizes from here on.
+set held {}
+set pending [list [[$block findBTerm scan_mode] getNet]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[lsearch -exact $held $inst] < 0} {
+      lappend held $inst
+      $inst setDoNotTouch 1
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
+puts "scan_mode: [llength $held] repeaters held"
 
 # ------------------------------------------------------------------
 # Repair

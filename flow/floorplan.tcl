@@ -155,25 +155,17 @@ set min_height [expr {$column_height + 2 * $macro_halo_y + 2 * $column_clearance
 # ------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------
-set core_area   [expr {$scan_cell_area / $utilization_target + $blocked_area}]
-set core_width  [expr {sqrt($core_area / $aspect_ratio)}]
-set core_height [expr {$aspect_ratio * $core_width}]
-if {$core_width < $min_width} {
-  puts [format "Core width %.2f um is below the %.2f um that the macro columns need" \
-    $core_width $min_width]
-  set core_width  $min_width
-  set core_height [expr {$core_area / $core_width}]
+if {$core_width < $min_width || $core_height < $min_height} {
+  error [format "core %.3f x %.3f um is below the %.2f x %.2f um that the macro columns need" \
+    $core_width $core_height $min_width $min_height]
 }
-set core_height [expr {max($core_height, $min_height)}]
-set core_width  [snap $core_width 0.054]
-set core_height [snap $core_height 0.27]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 set free_area   [expr {$core_width * $core_height - $blocked_area}]
 puts [format "Core %.3f x %.3f um, die %.3f x %.3f um, aspect %.3f" \
   $core_width $core_height $die_width $die_height [expr {$core_height / $core_width}]]
-puts [format "Expected utilization %.1f%% of %.1f um2 free of macros and halos" \
-  [expr {100.0 * $scan_cell_area / $free_area}] $free_area]
+puts [format "Expected utilization %.1f%% of %.1f um2 free of macros and halos (target %.0f%%)" \
+  [expr {100.0 * $scan_cell_area / $free_area}] $free_area [expr {100.0 * $utilization_target}]]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -7,8 +7,8 @@ PNR             ?= openroad
 PICTURE         ?= openroad
 PYTHON          ?= python3
 LAYOUT_THREADS  ?= 8
-LAYOUT_DIR      ?= build/layout
-LAYOUT_NETLIST  ?= build/synth/quirpon_rts.v
+LAYOUT_DIR      ?= $(BUILD)/layout
+LAYOUT_NETLIST  ?= $(BUILD)/synth/quirpon_rts.v
 LAYOUT_SDC      ?= constraints/quirpon_rts_func.sdc
 LAYOUT_SCAN_SDC ?= constraints/quirpon_rts_scan.sdc
 LAYOUT_LOGS     := $(LAYOUT_DIR)/logs
@@ -66,7 +66,7 @@ PLACE_INPUTS     := $(LAYOUT_DIR)/3_scan_swap.odb $(LAYOUT_SDC) flow/settings.tc
                     flow/place.tcl flow/scan_stitch.tcl
 PICTURE_INPUTS   := $(PLACED_DEF) flow/settings.tcl flow/picture.tcl
 CTS_INPUTS       := $(LAYOUT_DIR)/4_place.odb $(LAYOUT_SDC) $(LAYOUT_SCAN_SDC) \
-                    flow/settings.tcl flow/corners.tcl flow/cts.tcl
+                    flow/settings.tcl flow/corners.tcl flow/cts.tcl flow/scan_reorder.tcl
 GLOBAL_ROUTE_INPUTS := $(CTS_DB) $(LAYOUT_SDC) $(LAYOUT_SCAN_SDC) \
                     flow/settings.tcl flow/corners.tcl flow/global_route.tcl
 ROUTE_INPUTS     := $(LAYOUT_DIR)/6_global_route.odb $(LAYOUT_SDC) $(LAYOUT_SCAN_SDC) \

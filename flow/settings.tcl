@@ -70,12 +70,17 @@ set macro_derate_early 0.90
 # Floorplan
 # ------------------------------------------------------------------
 set site_name          asap7sc7p5t
-set utilization_target 0.52
 
-# Accepted at placement, with the scan_en tree and repair cells included
-set utilization_band   {0.50 0.60}
-set aspect_ratio       1.2
+# Outline fixed at RTL freeze. A later netlist moves the utilization,
+# never the outline.
+set core_width         157.302
+set core_height        188.730
 set core_margin        2.16
+
+# Utilization at the synthesized scan netlist, and the band accepted at
+# placement with the scan_en tree and repair cells included
+set utilization_target 0.52
+set utilization_band   {0.50 0.60}
 
 # Rows kept above and below the macro columns, for egress and the ends
 # of the channels
@@ -173,6 +178,11 @@ set scan_keep_patterns {*ready_flop* *sync_stage* *reset_stage*}
 set scan_buffer        BUFx4_ASAP7_75t_R
 set scan_out_gate      AND2x2_ASAP7_75t_R
 set scan_fanout        24
+
+# Chains are reordered after the tree by clock leaf, in bands of this
+# much clock arrival (ps at the slow corner).
+set scan_reorder_band  10
+
 # The clock gates' test pins lie far apart, and design repair leaves
 # their constant net alone, so its tree fans out less.
 set scan_mode_fanout   8
@@ -210,6 +220,12 @@ set clock_root_buffer  BUFx12_ASAP7_75t_L
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_span 30
+
+# The registers that write the macros sit under finer gates and are
+# clocked about 45 ps ahead of a macro tapped at the register depth,
+# which took two hold buffers on each macro input. The taps hang one
+# level higher, no later than those registers.
+set macro_tap_levels   2
 
 # ------------------------------------------------------------------
 # Repair after the tree

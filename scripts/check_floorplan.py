@@ -11,7 +11,8 @@ import tomllib
 from pathlib import Path
 
 SETTING_NAMES = [
-    "tech_lef", "cell_lefs", "macro_lefs", "utilization_target", "utilization_band",
+    "tech_lef", "cell_lefs", "macro_lefs", "core_width", "core_height", "core_margin",
+    "utilization_target", "utilization_band",
     "macro_halo_x", "macro_halo_y", "signal_layers", "pin_edges",
     "scan_chains_clk", "scan_chain_pclk", "scan_balance",
 ]
@@ -217,9 +218,41 @@ class Report:
             self.failures += 1
 
 
-def check_utilization(report, design, masters, settings):
-    core = (min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
+def fixed_outline(settings):
+    margin = float(settings["core_margin"])
+    width = float(settings["core_width"])
+    height = float(settings["core_height"])
+    die = (0.0, 0.0, width + 2 * margin, height + 2 * margin)
+    core = (margin, margin, margin + width, margin + height)
+    return die, core
+
+
+def same_box(first, second, tolerance=0.0005):
+    return all(abs(a - b) <= tolerance for a, b in zip(first, second))
+
+
+def box_text(box):
+    return f"({box[0]:.3f} {box[1]:.3f}) ({box[2]:.3f} {box[3]:.3f})"
+
+
+# The outline is fixed at RTL freeze, so the placed die and the rows must
+# match the settings exactly.
+def check_outline(report, design, settings):
+    die, core = fixed_outline(settings)
+    rows = (min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
             max(row[2] for row in design["rows"]), max(row[3] for row in design["rows"]))
+    faults = []
+    if not same_box(design["die"], die):
+        faults.append(f"die {box_text(design['die'])} is not the fixed {box_text(die)}")
+    if not same_box(rows, core):
+        faults.append(f"rows span {box_text(rows)}, not the fixed core {box_text(core)}")
+    report.item(not faults, "outline",
+                f"die {die[2]:.3f} x {die[3]:.3f} um, core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um"
+                + (f"; {faults[0]}" if faults else ""))
+
+
+def check_utilization(report, design, masters, settings):
+    core = fixed_outline(settings)[1]
     halo_x = float(settings["macro_halo_x"])
     halo_y = float(settings["macro_halo_y"])
     cell_area = tap_area = macro_area = 0.0
@@ -241,7 +274,7 @@ def check_utilization(report, design, masters, settings):
     utilization = cell_area / free_area
     low, high = (float(value) for value in words(settings["utilization_band"]))
     report.item(low <= utilization <= high, "utilization",
-                f"{100 * utilization:.1f}% of {free_area:.0f} um2 free of macros and halos "
+                f"{100 * utilization:.1f}% of {free_area:.0f} um2 of the fixed core free of macros and halos "
                 f"(target {100 * float(settings['utilization_target']):.0f}%, accepted "
                 f"{100 * low:.0f}-{100 * high:.0f}%); cells, taps and macros over the core "
                 f"{100 * (cell_area + tap_area + macro_area) / core_area:.1f}%")
@@ -499,6 +532,7 @@ def main():
             raise CheckError(f"masters without a LEF: {', '.join(sorted(unknown))}")
         if not design["rows"]:
             raise CheckError("no rows in the DEF")
+        check_outline(report, design, settings)
         core, keepouts = check_utilization(report, design, masters, settings)
         check_keepouts(report, design, masters, keepouts)
         check_pins(report, design, settings)

@@ -84,8 +84,11 @@ END LIBRARY
 SETTINGS = """set tech_lef           {lef}
 set cell_lefs          {{}}
 set macro_lefs         {{}}
+set core_width         96.0
+set core_height        116.0
+set core_margin        2.0
 set utilization_target 0.5
-set utilization_band   {{0.0001 0.9}}
+set utilization_band   {{{band}}}
 set macro_halo_x       2.0
 set macro_halo_y       1.0
 set signal_layers      M2-M7
@@ -109,7 +112,7 @@ def flop_pins():
 
 def design_def(macro_orient="N", flop_clocks=("clk", "clk", "clk", "clk", "pclk", "pclk"),
                tx_location=(0, 60000), cell_location=(10000, 10000), gate_test="scan_mode",
-               chain_repeater="BUFx2"):
+               chain_repeater="BUFx2", die_width=100000):
     components = [f"- ram RAM + FIXED ( 40000 40000 ) {macro_orient} ;",
                   f"- inv0 INV + PLACED ( {cell_location[0]} {cell_location[1]} ) N ;",
                   "- tap0 TAP + PLACED ( 2000 2000 ) N ;",
@@ -163,7 +166,7 @@ def design_def(macro_orient="N", flop_clocks=("clk", "clk", "clk", "clk", "pclk"
     return f"""VERSION 5.8 ;
 DESIGN tiny ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 100000 120000 ) ;
+DIEAREA ( 0 0 ) ( {die_width} 120000 ) ;
 {rows}
 COMPONENTS {len(components)} ;
 {newline.join(components)}
@@ -178,11 +181,11 @@ END DESIGN
 """
 
 
-def run_check(tmp_path, def_text):
+def run_check(tmp_path, def_text, band="0.0001 0.9"):
     lef = tmp_path / "tiny.lef"
     lef.write_text(LEF.format(flop_pins=flop_pins()))
     settings = tmp_path / "settings.tcl"
-    settings.write_text(SETTINGS.format(lef=lef))
+    settings.write_text(SETTINGS.format(lef=lef, band=band))
     limits = tmp_path / "limits.toml"
     limits.write_text(LIMITS)
     placed = tmp_path / "placed.def"
@@ -241,3 +244,15 @@ def test_inverter_in_chain_fails(tmp_path):
     result = run_check(tmp_path, design_def(chain_repeater="INVx2"))
     assert result.returncode == 1
     assert failed_items(result) == ["scan"]
+
+
+def test_die_off_fixed_outline_fails(tmp_path):
+    result = run_check(tmp_path, design_def(die_width=101000))
+    assert result.returncode == 1
+    assert failed_items(result) == ["outline"]
+
+
+def test_utilization_outside_band_fails(tmp_path):
+    result = run_check(tmp_path, design_def(), band="0.50 0.60")
+    assert result.returncode == 1
+    assert failed_items(result) == ["utilization"]
