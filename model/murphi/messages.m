@@ -235,9 +235,9 @@ begin
   return (a + TICKS - b) % TICKS;
 end;
 
-function NextGen(g: gen_t): gen_t;
+function PrevGen(g: gen_t): gen_t;
 begin
-  if g = NGEN then return 1; else return g + 1; endif;
+  if g = 1 then return NGEN; else return g - 1; endif;
 end;
 
 function Outstanding(c: conn_t): 0..NSEQ;
@@ -327,11 +327,28 @@ begin
   return false;
 end;
 
--- A new generation that a stale entry still carries makes that entry
--- current again.
+-- The record's generation stays 1 once used.  A new generation moves
+-- every entry of the connection one step back instead, so that states
+-- that differ only in absolute generations are one state.  An entry
+-- that steps back onto 1 has wrapped and is current again.
 procedure NewGen(c: conn_t);
 begin
-  rec[c].gen := NextGen(rec[c].gen);
+  if rec[c].gen = 0 then
+    rec[c].gen := 1;
+  else
+    for b: bucket_t do
+      for s: entry_t do
+        if wheel[b][s].gen != 0 then
+          if wheel[b][s].conn = c then wheel[b][s].gen := PrevGen(wheel[b][s].gen); endif;
+        endif;
+      endfor;
+    endfor;
+    for s: entry_t do
+      if s < scount then
+        if sbuf[s].conn = c then sbuf[s].gen := PrevGen(sbuf[s].gen); endif;
+      endif;
+    endfor;
+  endif;
   wrapped[c] := Holds(c, rec[c].gen);
 end;
 
@@ -672,6 +689,34 @@ begin
   ins.valid := false;
 end;
 
+-- Rules read ticks only as differences, buckets as ticks modulo NBUCKET
+-- and units as ticks over ET_UNIT.  Moving every tick back by ET_UNIT
+-- and turning the wheel to match gives an equivalent state, so the tick
+-- does this whenever now reaches ET_UNIT.  Traces show now as 0 or 1.
+procedure ShiftTime();
+var turned: array [bucket_t] of array [entry_t] of wheel_entry_t;
+begin
+  now := TickSub(now, ET_UNIT);
+  scan := TickSub(scan, ET_UNIT);
+  for c: conn_t do
+    if !isundefined(rec[c].deadline) then
+      rec[c].deadline := TickSub(rec[c].deadline, ET_UNIT);
+    endif;
+    if !isundefined(rec[c].entry_time) then
+      rec[c].entry_time := (rec[c].entry_time + NET - 1) % NET;
+    endif;
+    if !isundefined(entry_at[c]) then
+      entry_at[c] := TickSub(entry_at[c], ET_UNIT);
+    endif;
+  endfor;
+  if ins.valid then ins.target := TickSub(ins.target, ET_UNIT); endif;
+
+  for b: bucket_t do
+    turned[b] := wheel[(b + ET_UNIT) % NBUCKET];
+  endfor;
+  wheel := turned;
+end;
+
 -- ------------------------------------------------------------------
 -- Guards shared with the deadlock check
 -- ------------------------------------------------------------------
@@ -747,6 +792,7 @@ end;
 
 startstate "reset"
 begin
+  assert 2 * RTO_MIN > RTO_CAP "back-off below the RTO cap";
   now := 0;
   scan := 0;
   for c: conn_t do
@@ -755,7 +801,7 @@ begin
     rec[c].gen := 0;
     rec[c].pending := false;
     rec[c].head_refetch := false;
-    rec[c].rto := RTO_MIN;
+    if !RTO_FROM_EVENTS then rec[c].rto := RTO_MIN; endif;
     rec[c].chain_valid := SCOPE_TIMERS & !SCOPE_CHAINS;
     rec[c].acked := false;
     snd[c] := 0;
@@ -912,17 +958,21 @@ ruleset c: conn_t; advance: 0..NSEQ/2; close: boolean do
 end;
 
 -- Timer scope: the chain always holds data and no walk slot is taken,
--- so TX arm and TX cancel stand for every event.
-ruleset c: conn_t; restart: boolean; rto: 0..2 do
+-- so TX arm and TX cancel stand for every event.  An event that keeps
+-- the stored RTO restarts like one that carries the same value, so with
+-- RTO_FROM_EVENTS each event carries its RTO and the record keeps none.
+ruleset c: conn_t; restart: boolean; long: boolean do
   rule "TX arm"
-    SCOPE_TIMERS & !SCOPE_CHAINS & !ins.valid
+    SCOPE_TIMERS & !SCOPE_CHAINS & !ins.valid & (!rec[c].armed | restart)
+    & (RTO_FROM_EVENTS | rec[c].gen = 0 | !long)
   ==>
   begin
     alias r: rec[c] do
       if RTO_FROM_EVENTS | r.gen = 0 then
-        if rto = 1 then r.rto := RTO_MIN; elsif rto = 2 then r.rto := RTO_CAP; endif;
+        if long then r.rto := RTO_CAP; else r.rto := RTO_MIN; endif;
       endif;
-      if !r.armed | restart then Restart(c); endif;
+      Restart(c);
+      if RTO_FROM_EVENTS then undefine r.rto; endif;
     end;
   end;
 end;
@@ -953,11 +1003,20 @@ begin
         Disarm(c);
       else
         r.retry := r.retry + 1;
-        if 2 * r.rto > RTO_CAP then r.rto := RTO_CAP; else r.rto := 2 * r.rto; endif;
-        r.deadline := TickAdd(now, r.rto);
+
+        -- Twice the smallest RTO exceeds the cap, so every back-off
+        -- lands on the cap whatever RTO the timer ran with.
+        if !RTO_FROM_EVENTS then r.rto := RTO_CAP; endif;
+        r.deadline := TickAdd(now, RTO_CAP);
         NewGen(c);
         InsertCurrent(c);
       endif;
+    endif;
+
+    -- Ghost flags of an idle timer
+    if !r.pending then
+      wrapped[c] := false;
+      late[c] := false;
     endif;
   end;
 end;
@@ -1129,6 +1188,7 @@ rule "tick"
 ==>
 begin
   now := TickAdd(now, 1);
+  if now = ET_UNIT then ShiftTime(); endif;
 end;
 
 ruleset p: page_t do
