@@ -9,9 +9,9 @@ plan allowed, its severity, the fix that the block specification now
 carries, and the test or run that covers it. Rows R1 to R14 come from that
 check. Rows S1 to S6 come from a second reading of the plan, rows S7 to
 S13 from a review of the specification itself, and rows S14 to S19 from
-the project's own runs. The specification fixes them as well. Section
-numbers refer to the block specification, and runs are named as the
-testbench names them.
+the project's own runs. The specification fixes them as well. Rows E1 to
+E8 come from the review of the ECO revision. Section numbers refer to the
+block specification, and runs are named as the testbench names them.
 
 1. Findings of the plan check
 =============================
@@ -326,7 +326,7 @@ itself. Each fix is now part of the specification.
 4. Cases from the project's runs
 ================================
 
-The three cases below were found by the project's own runs of the RTL and
+The six cases below were found by the project's own runs of the RTL and
 the placed netlist. Each fix is now part of the design.
 
 .. list-table:: Cases from the project's runs
@@ -412,3 +412,131 @@ the placed netlist. Each fix is now part of the design.
        lateness bound now states (sections 3.3 and 4).
      - Message model, timer scope with the RTO free. Runs ``timers`` and
        ``wheel``.
+
+5. Review of the ECO revision
+=============================
+
+The plan of the ECO revision, which grants an ACK ahead of an expiry
+check of its connection, was reviewed by a reviewer who had only the
+requirements, the specification and the plan. ``t`` is the edge on which
+the yielding ACK is granted, and X is the connection of the check. The
+findings and what became of them are listed below. Model targets are
+named as ``make`` names them.
+
+.. list-table:: Findings of the ECO review
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - All walk slots of bank 0 are busy. The ACK queue holds an ACK of
+       Y at the head and a ``new_data`` ACK of X behind it, and the check
+       of X is due. When a slot frees, the head is not X, so the check is
+       granted first, expires and sends REFETCH, and the ACK then restarts
+       the timer on the doubled RTO. The plan's usual case keeps the
+       spurious retransmission.
+     - Serious
+     - No change to the rule. The scope is stated: the ECO revision acts
+       only on the ACK at the head of the bank's ACK queue on an edge on
+       which the check could be granted, and an ACK behind another ACK or
+       in the pin register does not stop the expiry in either revision
+       (section 6.2).
+     - Directed bench case in run ``timers`` (ECO revision). Self-test
+       ``ack_meets_expiry``.
+   * - E2
+     - A duplicate ACK of X at the head and a ``new_data`` ACK of X
+       behind it. The check yields to the duplicate, which uses up its
+       one yield, and is then granted ahead of the ``new_data`` ACK and
+       expires.
+     - Moderate
+     - Only an ACK with ``new_data`` or ``close`` takes the check's
+       place. A duplicate ACK retransmits in both revisions, and its
+       ``rto`` field and covered pages are applied after the expiry
+       (section 6.2).
+     - Directed bench case in run ``timers`` (ECO revision). Self-test
+       ``ack_meets_expiry``. Model target ``model-pipeline-eco``, in
+       which a yield to a duplicate ACK sends a REFETCH beside its walk.
+   * - E3
+     - A yielded check waited for the ACK's whole walk, and the scanner
+       stops while a check waits. A ``close`` on a 64-page chain at a
+       tick period of 16 cycles holds every bank's checks for at least 4
+       ticks, and four yields in one bucket hold them for 60 to 164
+       cycles. The 4-tick share of the lateness bound was said to cover
+       this.
+     - Moderate
+     - A yielded check cannot expire, so it sends no REFETCH or ABORT
+       and is no longer held by the walk of its connection. It can be
+       granted on ``t + 2`` through the D-stage bypass, and a yield costs
+       one engine slot. Section 10.4 now states that its share covers no
+       wait for walk credit or for a walk of the check's connection, in
+       either revision.
+     - Directed bench cases in run ``timers`` (ECO revision), close on a
+       64-page chain at the smallest tick period with lateness and four
+       yields in one bucket. Self-test ``ack_meets_expiry``. Model target
+       ``model-pipeline-eco``. The base revision's wait for walk credit
+       is a stated condition of the bound and is not measured.
+   * - E4
+     - The plan's equations add one gate level to ``pick_check`` and two
+       to ``pick_ack`` on select paths with 47 to 56 ps of slack. The
+       200 ps quoted for the ``ack.conn`` compare belongs to the ACK
+       payload path, not to the new path from the queue head into the
+       selects.
+     - Moderate
+     - The compare covers ``conn[10:2]`` and is made beside the
+       walk-slot compare, and ``check_ok`` enters each pick as its last
+       input (section 6.2).
+     - Setup timing of the routed ECO database, not run yet.
+   * - E5
+     - A resynthesized arbiter adds about 149 instances, 596 for four,
+       over the limit of 500. The plan's count left out scan hold
+       buffers, repair and cells moved by legalization.
+     - Minor
+     - The ECO is a script of cell insertions on the routed base. Its
+       stage counts added, removed, resized and moved instances from the
+       routed database and fails when more than 500 are added or moved
+       (section 6.2).
+     - The ECO stage's count and the ECO revision's sign-off, not run
+       yet.
+   * - E6
+     - The new flop taken from a leaf behind a fine clock gate whose
+       enable is an ACK pop. The check's grant gives no edge, the flag
+       stays set, and the next check goes ahead of the ACK of its
+       connection.
+     - Minor
+     - The flop is clocked from the leaf of its arbiter's ``ack_turn``
+       flop. The arbiters are ungated units, so no clock gate lies
+       between the root and the flop (sections 6.2 and 12.2).
+     - Not covered by a test. The ECO revision's sign-off checks the
+       clock tree against the routed base, and has not run yet.
+   * - E7
+     - Section 6.1 allowed a grant on ``t + 1`` after an idle engine. A
+       yielded check granted there reads the word before the ACK's write
+       and misses it in the bypass, and its write on ``t + 4``
+       overwrites the ACK's restart.
+     - Minor
+     - Section 6.1 now states that a grant falls at least two edges after
+       the previous grant of its engine and never on a write edge. The
+       engine's ``request_ready`` already gave this.
+     - Model targets ``model-pipeline`` and ``model-pipeline-eco``,
+       which grant with this spacing and check every write. No RTL
+       assertion checks the spacing itself.
+   * - E8
+     - Nothing that the plan ran exercised E1 to E3. The ten bench runs
+       produced three yields, the ECO order was not model-checked, and no
+       test covered a core reset while ``check_yielded`` is set.
+     - Minor
+     - The reference model and the pipeline model follow the new rule,
+       with each ECO term shown to matter. The bench cases are listed in
+       the rows above.
+     - Self-test ``ack_meets_expiry``. Model target
+       ``model-pipeline-eco``. Directed bench cases in run ``timers``
+       (ECO revision), same slot, adjacent slots, room low in the yield
+       slot, a chain result between ACK and check, and core reset
+       mid-yield. The rise from 87 to 91 retransmit requests in run
+       ``stress`` is not explained yet. Equivalence, gate-level,
+       four-state and sign-off runs of the ECO revision have not been
+       made.

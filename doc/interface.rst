@@ -450,41 +450,50 @@ outcomes are listed below.
        ``deadline = now + 16 * r``, ``retry`` 0, ``rto`` ``r`` and ``gen``
        unchanged.
      - As in the base revision.
-   * - ACK and check both waiting in the same slot
+   * - ACK at the head of the bank's ACK queue on an edge on which the
+       check could be granted
      - The check is granted first. A retransmit request carries the head
        page, ``retry`` ``n + 1`` and ``abort`` clear, and ``EXPIRIES``
        counts it. The ACK then restarts the timer, so the record ends with
        ``rto`` ``2r``, ``deadline = now + 32 * r``, ``retry`` 0,
        ``head_refetch`` set and ``gen`` incremented once.
-     - The ACK is granted first, and the check is held until the ACK has
-       passed C and any walk that it started has ended. No retransmit
-       request is sent, and ``EXPIRIES`` does not count. The record ends
-       as in the first row.
+     - The ACK is granted first. The check is granted 2 cycles after it
+       at the earliest, reads the ACK's record and does not wait for the
+       ACK's walk. No retransmit request is sent, and ``EXPIRIES`` does
+       not count. The record ends as in the first row.
+   * - ACK behind another ACK in the bank's ACK queue, or in the pin
+       register, when the check is granted
+     - As the base revision at the queue head.
+     - As the base revision at the queue head.
    * - Check granted one slot or more before the ACK reaches the arbiter
-     - As the base revision in the same slot.
-     - As the base revision in the same slot.
+     - As the base revision at the queue head.
+     - As the base revision at the queue head.
 
 The variants below change these outcomes.
 
-* With ``n`` at the retry limit, the base revision's check in the same
-  slot sends a retransmit request with ``abort`` set and flushes the
-  chain, and the timer ends disarmed. The ECO revision sends nothing and
-  ends as in the first row, with ``retry`` cleared by the ACK.
+* With ``n`` at the retry limit, the base revision's check sends a
+  retransmit request with ``abort`` set and flushes the chain, and the
+  timer ends disarmed. The ECO revision sends nothing and ends as in the
+  first row, with ``retry`` cleared by the ACK.
 * With ``close`` set, the ECO revision sends nothing, the chain is
   flushed and ``STALE`` counts the check. The base revision sends the
   expiry's retransmit request first and then flushes.
-* Without ``new_data`` the ACK does not restart the timer, and both
-  revisions send the expiry's retransmit request. In the ECO revision it
-  comes after the ACK's walk.
-* An ACK whose walk covers every byte sent disarms the timer. The ECO
-  revision then drops the check, and ``STALE`` counts it. The base
-  revision sends the expiry's retransmit request first.
+* A duplicate ACK, with neither ``new_data`` nor ``close``, does not
+  restart the timer and does not take the check's place. Both revisions
+  grant the check first and send the expiry's retransmit request, and the
+  ACK's ``rto`` field and the pages that it covers are applied after the
+  expiry. A ``new_data`` ACK right behind the duplicate is second in the
+  queue, so both revisions retransmit in that case too.
+* An ACK whose walk covers every byte sent disarms the timer with its
+  chain result. In the ECO revision a check granted before that result
+  re-inserts its entry, which ``STALE`` counts when it comes due, and a
+  check granted after it is dropped and counted at once. No retransmit
+  request is sent. The base revision sends the expiry's retransmit
+  request first.
 
-A check yields to one ACK at most. Once the check is no longer held, it
-goes ahead of every further ACK of its connection. A further ACK of the
-connection that reaches the arbiter while the check is held may be
-granted before it, so the order of the check and that ACK is free. The
-check then reads the record that both ACKs left.
+A check yields to one ACK at most. After the yield it is granted ahead of
+every ACK of its bank, so a further ACK of the connection always comes
+after the check, and the check reads the record of the first ACK only.
 
 7.3 One connection at the page-chain unit
 -----------------------------------------

@@ -599,8 +599,10 @@ because the other record of the word may also have changed. The
 write-back register cannot change on the edge that ends D, so the address
 match is made in D and the merged word is registered at the end of D. The
 loop that must close in one cycle is then the C registers, the next-state
-logic and the write-back register. A grant, and its read, may fall on any
-edge that carries no write.
+logic and the write-back register. A grant falls at least two edges after
+the previous grant of its engine, and never on an edge that carries a
+write. The engine's ``request_ready`` is low while an event is in D and
+while a write is pending, which gives both rules.
 
 An uncontended ACK commits its record six cycles after it is presented at
 the pin: pin register, bank queue, grant and read, read register, compare,
@@ -628,8 +630,9 @@ of this arbiter. The order of each is listed below, highest first.
 Rank   Base revision              ECO revision
 =====  =========================  ==========================================
 1      chain result               chain result
-2      expiry check               ACK of the expiry check's connection, once
-                                  for each check
+2      expiry check               ACK at the queue head that restarts or
+                                  closes the check's connection, once for
+                                  each check
 3      ACK and TX in turn         expiry check
 4                                 ACK and TX in turn
 =====  =========================  ==========================================
@@ -638,40 +641,58 @@ In the base revision an expiry check and an ACK of one connection that
 wait together are served check first. The check can then find its
 deadline due and retransmit the head page, although the ACK behind it
 acknowledges new data and restarts the timer one slot later, on the
-doubled RTO. The ECO revision removes this spurious retransmission.
+doubled RTO. The ECO revision removes this spurious retransmission when
+the ACK is at the head of the bank's ACK queue.
 
-In the ECO revision the arbiter compares ``check.conn`` with the ``conn``
-of the ACK at the head of the bank's ACK queue. If the two are equal and
-the check could be granted, the ACK is granted in its place, whatever
-the turn between ACK and TX, and the check is held. Both need a free walk
-slot, so the ACK can be granted whenever the check could. A flop in each
-arbiter (``check_yielded``) is set when an ACK is granted in this way and
-cleared when the check is granted. While it is set, the check keeps its
-base rank, so a check yields to one ACK at most and a stream of ACKs to
-its connection cannot hold it back. The flop is not cleared when
-``check_valid`` falls while the wheel's clock gate is closed, because the
-check register keeps its check until the grant.
+In the ECO revision the arbiter compares ``check.conn[10:2]`` with
+``conn[10:2]`` of the ACK at the head of the bank's ACK queue. The bank
+bits need no compare, because the queue and the check register of a bank
+carry the same ``conn[1:0]``. If the two are equal, the ACK carries
+``new_data`` or ``close``, and the check could be granted, the ACK is
+granted in the check's place, whatever the turn between ACK and TX. Both
+need a free walk slot, so the ACK can be granted whenever the check
+could. A flop in each arbiter (``check_yielded``) is set when an ACK is
+granted in this way and cleared when the check is granted. While it is
+set, the check keeps its base rank, so a check yields to one ACK at most
+and a stream of ACKs to its connection cannot hold it back. After its
+yield the check goes ahead of every ACK of its bank, because an ACK needs
+the same walk credit, and only a TX event can pass it while no credit is
+left. The flop is
+not cleared when ``check_valid`` falls while the wheel's clock gate is
+closed, because the check register keeps its check until the grant.
 
-After the yield the check waits as follows.
+The rule has two limits, and both revisions behave alike outside them.
 
-* In the next engine slot the ACK is in C and holds a slot for the
-  connection, so the check is held. A TX event, or another ACK at its
-  turn, may be granted in that slot.
-* If the ACK sends a WALK, it takes a walk slot as it leaves C, and the
-  check is held until the engine frees the slot after the walk's last
-  chain result (section 5.2). The chain result goes first at the
-  arbiter, sets the record's head and, with ``covered`` set, disarms the
-  timer.
-* Otherwise the check can be granted two engine slots after the ACK.
+* A check meets an ACK only when the ACK is at the head of the bank's
+  ACK queue on an edge on which the check could be granted. An ACK that
+  waits behind another ACK, or is still in the pin register, does not
+  stop the expiry. For example, with an ACK of connection Y at the head
+  and a ``new_data`` ACK of X second in a full queue, the check of X is
+  granted first, and the spurious retransmission remains.
+* A duplicate ACK, with neither ``new_data`` nor ``close``, does not take
+  the check's place. It would not stop the expiry anyway. The check is
+  granted first and expires, and the duplicate's ``rto`` field and the
+  pages that it covers are applied after the expiry. A ``new_data`` ACK
+  behind the duplicate is then second in the queue.
 
-The check is therefore granted at least 4 cycles after the ACK. The ACK's
-word has been written into the macro by the edge of the check's read,
-because a grant is written three edges later (section 6.1). An event of
-the same word that was granted in between is in the write-back register
-while the check is in D, and the bypass takes its word, which already
-holds the ACK's record. The check always reads the record that the ACK
-and its chain results left, and the ECO adds no bypass path. What the
-check then finds is listed below.
+A check that has yielded can no longer expire. A ``new_data`` ACK
+restarts an armed timer at least 1,024 ticks ahead or finds it disarmed,
+and a ``close`` disarms it. Such a check sends no REFETCH or ABORT, so
+the arbiter does not hold it for a walk of its connection, and it still
+needs walk credit:
+``check_ok = check_valid && walk_credit && (!check_held || check_yielded)``.
+A REFETCH or ABORT therefore still never meets a walk entry (section
+5.4).
+
+The check can be granted in the next engine slot, two cycles after the
+ACK. The ACK granted on edge ``t`` loads the write-back register on
+``t + 2`` and is written into the macro on ``t + 3``. A check granted on
+``t + 2`` reads the old word, and in its D stage the address match takes
+the ACK's word from the write-back register (section 6.1). A check
+granted later reads the ACK's word from the macro, or from the
+write-back register when an event of the same word was granted in
+between. The check always reads the record that the ACK left, and the
+ECO adds no bypass path. What the check then finds is listed below.
 
 ====================================  ============================  ==========================
 ACK                                   Record after the ACK          Expiry check
@@ -679,30 +700,44 @@ ACK                                   Record after the ACK          Expiry check
 ``close`` set                         disarmed                      dropped (``STALE``)
 ``new_data`` set, timer armed         deadline ``now + 16 * rto``,  not due, re-inserted at
                                       ``retry`` cleared             the new deadline
-Walk covers every byte sent           disarmed by the chain result  dropped (``STALE``)
-Neither ``close`` nor ``new_data``    deadline unchanged            real expiry
+``new_data`` set, timer disarmed      disarmed                      dropped (``STALE``)
 ====================================  ============================  ==========================
 
+A walk that covers every byte sent disarms the timer only with its chain
+result. A check granted before that result re-inserts its entry, which
+is dropped when it comes due, and a check granted after it is dropped.
 The restart normally inserts no entry, because the new deadline lies
 after the unit of the pending entry, so the check stays current and
 re-inserts it. A late check with an RTO near the cap can put the new
 unit more than 64 units ahead, and the restart inserts a new entry, so
-the check is stale and dropped. Neither case sends a retransmit request.
+the check is stale and dropped. None of these cases sends a retransmit
+request.
 
-A held check reaches its engine later by two engine slots and, when the
-ACK walks, by the walk's hold of its slot. It ends in a real expiry only
-after an ACK with neither ``close`` nor ``new_data``. Such an ACK
-acknowledges no new byte, so its walk reads the head link, finds it not
-covered, and stops after one step. A check of the base revision that
-reaches the arbiter one slot after an ACK of its connection waits in the
-same way. The ECO revision therefore adds no wait that the base revision
-does not have, and it adds it once for each check at most. A probe in the
-arbiter counted three yields in the testbench's ten runs of the ECO
-revision, and the checks were granted 15, 16 and 26 cycles after their
-ACKs, up to 1.6 ticks at the smallest tick period. The 4 ticks that the
-lateness bound of section 10.4 keeps for the scanner and the arbiters
-cover this wait. The checks behind the held check wait as long, because
-the scanner does not scan while a check waits (section 4).
+A yield costs the check one engine slot when walk credit remains after
+the ACK. Otherwise the check waits for credit, as any check does. It
+never waits for the ACK's walk. The select is arranged so that the
+compare adds no gate level to the check paths. ``same_conn`` is computed
+from the queue head and the check register beside the walk-slot compare
+of ``check_held``, and ``check_ok`` enters each pick as its last input:
+
+.. code-block:: text
+
+   yield_check = same_conn && (ack.new_data || ack.close) && !check_yielded
+   pick_check  = !pick_chain && check_ok && !yield_check
+   pick_ack    = !pick_chain && (check_ok ? yield_check : (ack_ok && (ack_turn || !tx_ok)))
+
+The new paths start at the ACK queue heads, which lie in the west
+channel, so the compare of arbiters 2 and 3 crosses flow-table columns A
+and B. Their timing is read on the routed ECO database.
+
+The ECO revision is made by a script on the routed base database. The
+ECO stage counts the instances that it adds, removes, resizes and moves,
+taken from the routed database, and stops with an error when more than
+500 are added or moved. Each ``check_yielded`` flop is clocked from the
+leaf of its arbiter's ``ack_turn`` flop and joins the scan chain of its
+arbiter. The arbiters are ungated units (section 12.2), so no clock gate
+lies between the root and the flop, and the flop sees the edge of every
+grant that must clear it.
 
 7. Initialization and reset
 ===========================
@@ -1066,24 +1101,38 @@ A search of all 256 groups takes 4 + 255 x 3 = 769 cycles.
 An entry fires at most 8 ticks after its deadline.
 
 * Forward spill places an entry at most S = 4 ticks late.
-* The scanner and the bank arbiter add at most 4 ticks. This covers the
-  scan of a bucket once its tick has come and the wait of its checks
-  behind chain results at the arbiters. In the ECO revision it also
-  covers the wait of a check behind one ACK of its own connection and
-  that ACK's walk (section 6.2). At the smallest tick period these
-  4 ticks are 64 cycles, or 32 slots of each engine.
+* The scanner and the bank arbiters add at most 4 ticks. At the smallest
+  tick period these 4 ticks are 64 cycles, or 32 slots of each engine.
+  They cover the scan of a bucket once its tick has come, the slots of
+  its checks (four checks of one bank take 8 cycles) and the chain
+  results that rank ahead of them. In the ECO revision a yield adds one
+  engine slot to a check.
+
+The share does not cover a check that waits for walk credit or for a
+walk of its own connection, in either revision. A waiting check stays in
+its bank's check register, and the scanner does not scan while a check
+waits (section 4), so the wait delays the checks of every bank. A walk
+holds its slot for one link read per page it passes, so a close or an
+abort of a 64-page chain holds it for at least 64 cycles, which is 4
+ticks at the smallest period. At the 1:1 mix of the sustained workload
+an engine holds 2.05 of its three walk slots on average, and the 99th
+percentile of a hold is 38 to 110 cycles over the three mixes (section
+10.1), so such waits are common.
 
 The RTO cap of 4,080 ticks plus the 8-tick bound is 4,088 ticks, below
 4,096. A check that arrives up to 8 ticks late still finds its deadline
 due, and a new deadline at most 4,080 ticks ahead never reads as due. With
 the scanner up to 4 ticks behind ``now`` and 4 ticks of spill, a new
 entry lies at most 4,088 ticks after ``scan``, inside the 4,096 ticks that
-1,024 buckets and 2 bits of ``rounds`` span.
+1,024 buckets and 2 bits of ``rounds`` span. When the scanner falls more
+than 12 ticks behind, an entry at the RTO cap lies more than 4,096 ticks
+after ``scan``, fires one wheel turn early and is re-inserted by its
+check. No false expiry results.
 
 The bound holds while ``rtx_ready`` and ``rel_ready`` keep up, while
 ``CTRL.enable`` is set, while the wheel-rate budget of section 10.3
-holds, and while no check waits long for a walk of its own connection
-(section 13.7).
+holds, and while no check waits long for walk credit or for a walk of
+its own connection (section 13.7).
 
 10.5 Initialization
 -------------------
@@ -1577,13 +1626,14 @@ named walk slots (sections 5.2 and 6.2). A bank therefore has at most
 three walks or aborts open at a time, and its further ACKs and expiry
 checks wait for a free slot. While a connection holds a slot, its TX
 events and expiry checks wait at the arbiter, and the TX events behind
-them in the bank queue wait too. In the ECO revision a check that has
-yielded to an ACK of its connection waits in the same way for that ACK's
-walk. A held expiry check stays in its bank's check register, and the
-scanner does not scan while a check waits (section 4), so the walk also
-delays the expiries of other connections. A
-walk reads one link for each page it passes, so a close or an abort of a
-long chain holds its slot for as many link reads as the chain has pages.
+them in the bank queue wait too. A held expiry check stays in its bank's
+check register, and the scanner does not scan while a check waits
+(section 4), so in both revisions the walk also delays the expiries of
+every other connection of the block. In the ECO revision a check that
+has yielded to an ACK of its connection does not wait for that ACK's
+walk (section 6.2). A walk reads one link for each page it passes, so a
+close or an abort of a long chain holds its slot for as many link reads
+as the chain has pages.
 
 13.8 Generations and retries
 ----------------------------

@@ -10,11 +10,12 @@ MODEL_CFLAGS  := -O2 -mcx16
 RUMUR         ?= rumur
 
 # Two message scopes stop at a depth in rules, the others run out.
-MODEL_CHECKS  := messages-timers messages-held-rto messages-chains pipeline
+MODEL_CHECKS  := messages-timers messages-held-rto messages-chains pipeline pipeline-eco
 BOUND_messages-timers   := --bound 32
 BOUND_messages-held-rto :=
 BOUND_messages-chains   := --bound 34
 BOUND_pipeline          :=
+BOUND_pipeline-eco      :=
 
 .PHONY: model model-reference $(MODEL_CHECKS:%=model-%)
 
@@ -47,6 +48,9 @@ $(MODEL_BUILD)/messages-chains.m: $(MODEL_DIR)/murphi/messages.m $(MODEL_BUILD)/
 
 $(MODEL_BUILD)/pipeline.m: $(MODEL_DIR)/murphi/pipeline.m $(MODEL_BUILD)/rumur.version
 	cp $< $@
+
+$(MODEL_BUILD)/pipeline-eco.m: $(MODEL_DIR)/murphi/pipeline.m $(MODEL_BUILD)/rumur.version
+	sed -e 's/^\(  ECO_ORDER *: *\)[a-z]*;/\1true;/' $< > $@
 
 # ------------------------------------------------------------------
 # Verifiers

@@ -739,11 +739,22 @@ class Quirpon:
             self.tick(settle=settle)
 
     # internal progress
-    def _ack_first(self, engine: int) -> bool:
-        checks = self.held_checks[engine]
+    def _yield_check(self, engine: int) -> bool:
+        if self.config.revision != "eco" or self.check_yielded[engine]:
+            return False
         acks = self.held_acks[engine]
-        return (self.config.revision == "eco" and not self.check_yielded[engine]
-                and bool(acks) and acks[0][0] == checks[0][0])
+        if not acks:
+            return False
+        conn, _seq, _rto, new_data, close = acks[0]
+        return conn == self.held_checks[engine][0][0] and (new_data or close)
+
+    def _check_ok(self, engine: int) -> bool:
+        # A yielded check can no longer expire, so it does not wait for
+        # the walk of its connection.
+        conn = self.held_checks[engine][0][0]
+        if self.check_yielded[engine]:
+            return self.flow.has_free_slot(engine)
+        return self.flow.can_grant_check(conn)
 
     def _grant_held(self) -> bool:
         progress = False
@@ -751,10 +762,9 @@ class Quirpon:
             checks = self.held_checks[engine]
             acks = self.held_acks[engine]
 
-            # A check yields once to an ACK of its connection. Where the ACK
-            # walks, the walk slot then holds the check until the walk ends.
-            while checks and self.flow.can_grant_check(checks[0][0]):
-                if self._ack_first(engine):
+            # ACK that restarts or closes, ahead of the check, once
+            while checks and self._check_ok(engine):
+                if self._yield_check(engine):
                     self.flow.ack(*acks.popleft())
                     self.check_yielded[engine] = True
                 else:
@@ -1174,34 +1184,40 @@ def scenario_same_deadline_restart(rules: Rules) -> None:
 
 def scenario_ack_meets_expiry(revision: str) -> None:
     # Walks of three other connections fill engine 0's walk slots, so the
-    # expiry check and the ACK of connection 4 wait together and meet.
-    def blocked_block(conn: int = 4) -> Quirpon:
+    # expiry check and the ACKs of connection 4 wait together and meet
+    # once the slots free.
+    def blocked_block() -> Quirpon:
         block = Quirpon(Config(revision=revision))
-        if conn == 4:
-            block.tx(conn, page=600, end_seq=100, rto_ticks=1024, append=True)
-        else:
-            block.tx(conn, page=0, end_seq=0, rto_ticks=1024)
+        block.tx(4, page=600, end_seq=100, rto_ticks=1024, append=True)
         for index, other in enumerate((8, 12, 16)):
             block.tx(other, page=610 + index, end_seq=100, rto_ticks=4080, append=True)
         for other in (8, 12, 16):
             block.ack(other, seq=50, settle=False)
         _expect(not block.flow.has_free_slot(0), "engine 0 has no free walk slot")
+        block.run_until(1024, settle=False)
+        _expect(len(block.held_checks[0]) == 1, "check waits for a walk slot")
         return block
+
+    def free_slots(block: Quirpon) -> None:
+        block.serve_requests()
+        block.deliver_results()
+        block.serve_requests()
+        _expect(all(not slot.valid for slot in block.flow.slots[0]), "walk slots freed")
+
+    expiry = [Retransmit(4, 600, 1, False)]
 
     # same slot
     block = blocked_block()
-    block.run_until(1024, settle=False)
-    _expect(len(block.held_checks[0]) == 1, "check waits for a walk slot")
     block.ack(4, seq=50, settle=False)
     gen = block.record(4).gen
     block.settle()
     record = block.record(4)
     if revision == "base":
-        _expect(block.retransmits == [Retransmit(4, 600, 1, False)], "expiry served first")
+        _expect(block.retransmits == expiry, "same slot: expiry served first")
         _expect(block.counters.expiries == 1 and record.rto == 128, "RTO doubled by the expiry")
         _expect(record.deadline == (1024 + 16 * 128) % TICKS, "ACK restarts on the doubled RTO")
     else:
-        _expect(block.retransmits == [], "ACK served first, no retransmission")
+        _expect(block.retransmits == [], "same slot: ACK served first, no retransmission")
         _expect(block.counters.expiries == 0 and record.rto == 64, "RTO kept")
         _expect(record.deadline == 2048 and record.gen == gen and record.pending,
                 "check re-inserts at the deadline that the ACK set")
@@ -1210,39 +1226,83 @@ def scenario_ack_meets_expiry(revision: str) -> None:
     _expect(block.idle(), "slots freed")
 
     # ACK one slot before the check
-    block = blocked_block()
-    block.run_until(1023, settle=False)
-    block.ack(4, seq=50, settle=False)
-    block.settle()
+    block = Quirpon(Config(revision=revision))
+    block.tx(4, page=600, end_seq=100, rto_ticks=1024, append=True)
+    block.run_until(1023)
+    block.ack(4, seq=50)
     block.run_until(1040)
     _expect(block.retransmits == [] and block.record(4).deadline == 1023 + 1024,
-            "ACK first in both revisions")
+            "ACK one slot before: no expiry in both revisions")
 
     # ACK one slot after the check
     block = blocked_block()
-    block.run_until(1024, settle=False)
     block.settle()
     block.ack(4, seq=50)
-    _expect(block.retransmits == [Retransmit(4, 600, 1, False)], "expiry first in both revisions")
+    _expect(block.retransmits == expiry, "ACK one slot after: expiry in both revisions")
 
-    # A duplicate ACK restarts nothing, so the check still expires
+    # A duplicate ACK does not take the check's place. The expiry comes
+    # first, then the duplicate's RTO field, then the restart.
     block = blocked_block()
-    block.run_until(1024, settle=False)
-    block.ack(4, seq=50, new_data=False, settle=False)
+    block.ack(4, seq=50, rto=100, new_data=False, settle=False)
+    block.ack(4, seq=60, settle=False)
     block.settle()
-    _expect(block.retransmits == [Retransmit(4, 600, 1, False)], "duplicate ACK, real expiry")
+    record = block.record(4)
+    _expect(block.retransmits == expiry, "duplicate then new data: expiry in both revisions")
+    _expect(record.rto == 100 and record.deadline == 1024 + 16 * 100,
+            "duplicate's RTO applied after the expiry")
 
-    # A check yields to one ACK at most. Connection 20 has a timer and no
-    # chain, so its first ACK does not walk. The model then serves the
-    # check ahead of the second ACK, one of the two orders that the
-    # arbiter allows while the first ACK is in C.
-    block = blocked_block(conn=20)
-    block.run_until(1024, settle=False)
-    block.ack(20, seq=0, new_data=False, settle=False)
-    block.ack(20, seq=10, settle=False)
+    # Only the head of the ACK queue is compared. Connection 24 has no
+    # timer and no chain, so its ACK changes nothing.
+    block = blocked_block()
+    block.ack(24, seq=0, settle=False)
+    block.ack(4, seq=50, settle=False)
     block.settle()
-    _expect(block.counters.expiries == 1 and not block.record(20).armed,
-            "second ACK waits behind the check that yielded")
+    record = block.record(4)
+    _expect(block.retransmits == expiry, "ACK second in the queue: expiry in both revisions")
+    _expect(record.rto == 128 and record.deadline == 1024 + 16 * 128,
+            "ACK restarts on the doubled RTO")
+
+    # The yielded check is granted while the ACK's walk is still out, and
+    # re-inserts after a restart or is dropped after a close.
+    for close in (False, True):
+        block = blocked_block()
+        block.ack(4, seq=50, close=close, settle=False)
+        free_slots(block)
+        gen = block.record(4).gen
+        stale = block.counters.stale
+        block._grant_held()
+        record = block.record(4)
+        requests = [(request.kind, request.conn) for request in block.flow.requests[0]]
+        if revision == "base":
+            _expect(requests[:2] == [("REFETCH", 4), ("WALK", 4)], "base: expiry before the walk")
+        else:
+            _expect(not block.held_checks[0] and block.flow.held_slot(4) is not None,
+                    "check granted while its connection's walk is out")
+            _expect(requests == [("WALK", 4)], "no REFETCH or ABORT beside the walk")
+            if close:
+                _expect(block.counters.stale == stale + 1 and not record.pending,
+                        "check after a close is dropped")
+            else:
+                _expect(record.pending and record.gen == gen and record.deadline == 2048,
+                        "check after a restart re-inserts")
+        block.settle()
+        _expect(block.idle(), "walk done, slots freed")
+        _expect(len(block.retransmits) == (1 if revision == "base" else 0),
+                "retransmission only in the base revision")
+
+    # A check yields to one ACK at most. After the yield to the restart it
+    # goes ahead of the close behind it and re-inserts.
+    block = blocked_block()
+    block.ack(4, seq=50, settle=False)
+    block.ack(4, seq=60, close=True, settle=False)
+    block.settle()
+    record = block.record(4)
+    if revision == "base":
+        _expect(block.retransmits == expiry, "base: expiry first")
+    else:
+        _expect(block.retransmits == [] and block.counters.stale == 0,
+                "check granted between the two ACKs")
+        _expect(record.pending and not record.armed, "entry re-inserted, then the close")
 
 
 SCENARIOS = [

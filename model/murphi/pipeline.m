@@ -13,6 +13,7 @@ const
   NCOUNT      : 4;
   NEVENT      : 4;
   QLEN        : 2;
+  WALK_SLOTS  : 2;
 
   -- wheel: four buckets, one per bank, two entries each
   NBUCKET     : 4;
@@ -31,6 +32,11 @@ const
   -- The engine takes the whole word from the write-back register.
   WHOLE_WORD_BYPASS : true;
 
+  -- ECO revision of the bank arbiter. An ACK that restarts or closes the
+  -- timer goes ahead of the check of its connection, once for each check,
+  -- and the yielded check no longer waits for that connection's walk.
+  ECO_ORDER : false;
+
   -- A merge on the edge on which a step stops the walk sets the resume
   -- flag when the entry is not empty.  False drops the merge, and the
   -- check then reports a lost merge.
@@ -46,26 +52,57 @@ type
   word_t    : 0..NWORD-1;
   half_t    : 0..1;
   count_t   : 0..NCOUNT-1;
-  data_t    : array [half_t] of count_t;
+  timer_t   : enum { DUE, AHEAD, DISARMED };
+  record_t  : record
+    count : count_t;
+    timer : timer_t;
+  end;
+  data_t    : array [half_t] of record_t;
   source_t  : enum { SRC_RESULT, SRC_CHECK, SRC_ACK, SRC_TX };
+  pick_t    : enum { PICK_NONE, PICK_RESULT, PICK_CHECK, PICK_ACK, PICK_TX };
+  ack_kind_t : enum { ACK_NEW, ACK_DUP, ACK_CLOSE };
   qcount_t  : 0..QLEN;
   age_t     : 0..15;
+  wslot_t   : 0..WALK_SLOTS-1;
 
+  -- kind and walks belong to an ACK, met to a check
   event_t : record
     valid : boolean;
     conn  : conn_t;
+    kind  : ack_kind_t;
+    walks : boolean;
+    met   : boolean;
+  end;
+
+  entry_t : record
+    conn  : conn_t;
+    kind  : ack_kind_t;
+    walks : boolean;
   end;
 
   queue_t : record
     count : qcount_t;
-    conn  : array [0..QLEN-1] of conn_t;
+    entry : array [0..QLEN-1] of entry_t;
   end;
 
   stage_t : record
     valid  : boolean;
+    src    : source_t;
     conn   : conn_t;
+    kind   : ack_kind_t;
+    walks  : boolean;
+    met    : boolean;
     probe  : boolean;
     data   : data_t;
+  end;
+
+  -- owed: the page-chain unit still owes a chain result
+  -- inflight: a chain result is at the arbiter or in the pipeline
+  walk_slot_t : record
+    valid    : boolean;
+    conn     : conn_t;
+    owed     : boolean;
+    inflight : boolean;
   end;
 
   tick_t    : 0..TICKS-1;
@@ -93,7 +130,7 @@ var
 
 -- Flow-table bank
   mem       : array [word_t] of data_t;
-  expected  : array [conn_t] of count_t;
+  expected  : array [conn_t] of record_t;
   tx_pin    : event_t;
   ack_pin   : event_t;
   ack_probe : boolean;
@@ -102,6 +139,8 @@ var
   check     : event_t;
   result    : event_t;
   ack_turn  : boolean;
+  check_yielded : boolean;
+  slot      : array [wslot_t] of walk_slot_t;
   rd        : stage_t;
   dstage    : stage_t;
   wb_pending : boolean;
@@ -172,24 +211,128 @@ begin
   return (a + TICKS - b) % TICKS >= HALF;
 end;
 
-procedure Push(var q: queue_t; c: conn_t);
+procedure Push(var q: queue_t; e: entry_t);
 begin
   assert q.count < QLEN "bank queue overflow";
-  q.conn[q.count] := c;
+  q.entry[q.count] := e;
   q.count := q.count + 1;
 end;
 
 procedure Pop(var q: queue_t);
 begin
-  if q.count = 2 then q.conn[0] := q.conn[1]; endif;
+  if q.count = 2 then q.entry[0] := q.entry[1]; endif;
   q.count := q.count - 1;
-  undefine q.conn[q.count];
+  undefine q.entry[q.count];
+end;
+
+function Holds(c: conn_t): boolean;
+begin
+  return exists s: wslot_t do slot[s].valid & slot[s].conn = c endexists;
+end;
+
+function OpenSlots(): 0..WALK_SLOTS;
+var n: 0..WALK_SLOTS;
+begin
+  n := 0;
+  for s: wslot_t do
+    if !slot[s].valid then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+function Walks(e: stage_t): boolean;
+begin
+  return e.valid & (e.src = SRC_ACK | e.src = SRC_CHECK);
+end;
+
+function ResultOwed(c: conn_t): boolean;
+begin
+  return exists s: wslot_t do
+    slot[s].valid & slot[s].conn = c & slot[s].owed & !slot[s].inflight
+  endexists;
 end;
 
 function BankIdle(): boolean;
 begin
   return !tx_pin.valid & !ack_pin.valid & txq.count = 0 & ackq.count = 0
        & !check.valid & !result.valid & !rd.valid & !dstage.valid & !wb_pending;
+end;
+
+function SlotsFree(): boolean;
+begin
+  return forall s: wslot_t do !slot[s].valid endforall;
+end;
+
+-- ------------------------------------------------------------------
+-- Bank arbiter, on the registers before an edge
+-- ------------------------------------------------------------------
+
+function Credit(): boolean;
+var busy: 0..2;
+begin
+  busy := 0;
+  if Walks(rd) then busy := busy + 1; endif;
+  if Walks(dstage) then busy := busy + 1; endif;
+  return OpenSlots() > busy;
+end;
+
+function HeldBack(c: conn_t): boolean;
+begin
+  return Holds(c) | (Walks(dstage) & dstage.conn = c);
+end;
+
+function CheckOk(): boolean;
+begin
+  return check.valid & Credit() & (!HeldBack(check.conn) | (ECO_ORDER & check_yielded));
+end;
+
+-- the check's connection has an ACK that restarts or closes at the head
+function RestartAtHead(): boolean;
+begin
+  return check.valid & ackq.count > 0 & ackq.entry[0].conn = check.conn
+       & ackq.entry[0].kind != ACK_DUP;
+end;
+
+function Pick(): pick_t;
+var ack_ok : boolean;
+var tx_ok  : boolean;
+begin
+  ack_ok := ackq.count > 0 & Credit();
+  tx_ok := txq.count > 0 & !HeldBack(txq.entry[0].conn);
+  if result.valid then return PICK_RESULT; endif;
+  if CheckOk() then
+    if ECO_ORDER & RestartAtHead() & !check_yielded then
+      return PICK_ACK;
+    endif;
+    return PICK_CHECK;
+  endif;
+  if ack_ok & (ack_turn | !tx_ok) then return PICK_ACK; endif;
+  if tx_ok then return PICK_TX; endif;
+  return PICK_NONE;
+end;
+
+-- Timer outcome of an event on its record. A check arrives once the
+-- deadline has passed, so DUE stands for the deadline that the block had
+-- when it started, and a restart or an expiry moves it AHEAD.
+function Next(r: record_t; src: source_t; kind: ack_kind_t): record_t;
+var n: record_t;
+begin
+  n := r;
+  n.count := (r.count + 1) % NCOUNT;
+  switch src
+  case SRC_TX:
+    if r.timer = DISARMED then n.timer := AHEAD; endif;
+  case SRC_ACK:
+    if kind = ACK_CLOSE then
+      n.timer := DISARMED;
+    elsif kind = ACK_NEW & r.timer = DUE then
+      n.timer := AHEAD;
+    endif;
+  case SRC_CHECK:
+    if r.timer = DUE then n.timer := AHEAD; endif;
+  else
+  endswitch;
+  return n;
 end;
 
 -- ------------------------------------------------------------------
@@ -199,9 +342,15 @@ end;
 procedure ClearBank();
 begin
   for w: word_t do
-    for h: half_t do mem[w][h] := 0; endfor;
+    for h: half_t do
+      mem[w][h].count := 0;
+      mem[w][h].timer := DUE;
+    endfor;
   endfor;
-  for c: conn_t do expected[c] := 0; endfor;
+  for c: conn_t do
+    expected[c].count := 0;
+    expected[c].timer := DUE;
+  endfor;
   undefine tx_pin;
   tx_pin.valid := false;
   undefine ack_pin;
@@ -216,6 +365,11 @@ begin
   undefine result;
   result.valid := false;
   ack_turn := false;
+  check_yielded := false;
+  for s: wslot_t do
+    undefine slot[s];
+    slot[s].valid := false;
+  endfor;
   undefine rd;
   rd.valid := false;
   undefine dstage;
@@ -304,27 +458,57 @@ end;
 -- ------------------------------------------------------------------
 
 -- arrival 0 is none, 1 TX, 2 ACK, 3 expiry check, 4 chain result
-ruleset arrival: 0..4; c: conn_t do
+-- free names a walk slot that the page-chain unit frees on this edge
+-- room low stands for a full insert or page-chain request queue
+-- Checks come for connection 0 only. The ACKs of connections 1 and 2
+-- restart and walk, so they can fill the walk slots, and connection 1
+-- shares word 0 with connection 0.
+ruleset arrival: 0..4; c: conn_t; kind: ack_kind_t; walks: boolean;
+        free: 0..WALK_SLOTS; room: boolean do
   rule "bank edge"
-    focus = BANK & (arrival = 0 | events < NEVENT) & (arrival != 0 | c = 0)
+    focus = BANK
+    & (arrival = 0 | arrival = 4 | events < NEVENT)
+    & (arrival != 0 | c = 0)
+    & (arrival = 2 | (kind = ACK_NEW & !walks))
     & (arrival != 1 | !tx_pin.valid) & (arrival != 2 | !ack_pin.valid)
-    & (arrival != 3 | !check.valid) & (arrival != 4 | !result.valid)
+    & (arrival != 3 | !check.valid)
+    & (arrival != 3 | c = 0)
+    & (arrival != 2 | c = 0 | (kind = ACK_NEW & walks))
+    & (arrival != 4 | (!result.valid & ResultOwed(c)))
+    & (free = WALK_SLOTS | (slot[free].valid & !slot[free].owed & !slot[free].inflight))
   ==>
   var write_edge : boolean;
-  var grant      : boolean;
-  var src        : source_t;
-  var gconn      : conn_t;
-  var gprobe     : boolean;
+  var ready      : boolean;
+  var check_ok   : boolean;
+  var pick       : pick_t;
   var base       : data_t;
   var next_wb    : data_t;
+  var rec        : record_t;
+  var taken      : boolean;
+  var entry      : entry_t;
   var idle       : boolean;
   begin
-    idle := BankIdle();
+    idle := BankIdle() & SlotsFree();
     write_edge := wb_pending;
 
-    if probe_live then
+    -- arbiter, on the registers before the edge
+    ready := room & !rd.valid & !write_edge;
+    check_ok := CheckOk();
+    pick := Pick();
+
+    -- The check meets a restart or close of its connection at the head
+    -- of the ACK queue on an edge where it could be granted.
+    if ready & !result.valid & check_ok & RestartAtHead() then
+      check.met := true;
+    endif;
+
+    -- the age of a contended probe is not checked, so it stops counting
+    if probe_live & probe_clean then
       probe_age := probe_age + 1;
-      if arrival != 0 then probe_clean := false; endif;
+      if arrival != 0 | !room then
+        probe_clean := false;
+        probe_age := 0;
+      endif;
     endif;
 
     -- write
@@ -350,9 +534,52 @@ ruleset arrival: 0..4; c: conn_t do
           base[Half(dstage.conn)] := wb_data[Half(dstage.conn)];
         endif;
       endif;
+      rec := base[Half(dstage.conn)];
+
+      switch dstage.src
+      case SRC_TX:
+        assert !Holds(dstage.conn) "TX request meets a walk entry";
+      case SRC_CHECK:
+        if rec.timer = DUE then
+          assert !Holds(dstage.conn) "REFETCH or ABORT meets a walk entry";
+          if ECO_ORDER then
+            assert !dstage.met "expiry after meeting a restart or close of its connection";
+          endif;
+        endif;
+      case SRC_ACK:
+        -- WALK: merge into the connection's slot or take a free one
+        if dstage.walks then
+          taken := false;
+          for s: wslot_t do
+            if slot[s].valid & slot[s].conn = dstage.conn then
+              slot[s].owed := true;
+              taken := true;
+            endif;
+          endfor;
+          for s: wslot_t do
+            if !taken & !slot[s].valid then
+              slot[s].valid := true;
+              slot[s].conn := dstage.conn;
+              slot[s].owed := true;
+              slot[s].inflight := false;
+              taken := true;
+            endif;
+          endfor;
+          assert taken "WALK without a free walk slot";
+        endif;
+      case SRC_RESULT:
+        -- CLOSE of the result
+        for s: wslot_t do
+          if slot[s].valid & slot[s].conn = dstage.conn then
+            assert slot[s].inflight "chain result without an open slot";
+            slot[s].inflight := false;
+          endif;
+        endfor;
+      endswitch;
+
       next_wb := base;
-      next_wb[Half(dstage.conn)] := (base[Half(dstage.conn)] + 1) % NCOUNT;
-      expected[dstage.conn] := (expected[dstage.conn] + 1) % NCOUNT;
+      next_wb[Half(dstage.conn)] := Next(rec, dstage.src, dstage.kind);
+      expected[dstage.conn] := Next(expected[dstage.conn], dstage.src, dstage.kind);
       for h: half_t do
         if Word(dstage.conn) * 2 + h < NCONN then
           assert next_wb[h] = expected[Word(dstage.conn) * 2 + h] "lost record update";
@@ -367,6 +594,14 @@ ruleset arrival: 0..4; c: conn_t do
       dstage.valid := false;
     endif;
 
+    -- slot_free, unless a WALK on this edge took the entry again
+    if free != WALK_SLOTS then
+      if !slot[free].owed then
+        undefine slot[free];
+        slot[free].valid := false;
+      endif;
+    endif;
+
     -- read register
     if rd.valid then
       dstage := rd;
@@ -374,46 +609,60 @@ ruleset arrival: 0..4; c: conn_t do
       rd.valid := false;
     endif;
 
-    -- arbiter and read, never on a write edge and one event per two cycles
-    grant := false;
-    if !write_edge & !dstage.valid then
-      if result.valid then
-        grant := true; src := SRC_RESULT; gconn := result.conn;
-      elsif check.valid then
-        grant := true; src := SRC_CHECK; gconn := check.conn;
-      elsif ackq.count > 0 & (ack_turn | txq.count = 0) then
-        grant := true; src := SRC_ACK; gconn := ackq.conn[0];
-      elsif txq.count > 0 then
-        grant := true; src := SRC_TX; gconn := txq.conn[0];
-      endif;
-    endif;
-    gprobe := false;
-    if grant then
-      switch src
-      case SRC_RESULT: undefine result; result.valid := false;
-      case SRC_CHECK: undefine check; check.valid := false;
-      case SRC_ACK:
-        gprobe := ack_probe;
+    -- grant and read
+    if ready & pick != PICK_NONE then
+      undefine rd;
+      rd.valid := true;
+      rd.probe := false;
+      switch pick
+      case PICK_RESULT:
+        rd.src := SRC_RESULT;
+        rd.conn := result.conn;
+        undefine result;
+        result.valid := false;
+      case PICK_CHECK:
+        rd.src := SRC_CHECK;
+        rd.conn := check.conn;
+        rd.met := check.met;
+        undefine check;
+        check.valid := false;
+        check_yielded := false;
+      case PICK_ACK:
+        rd.src := SRC_ACK;
+        rd.conn := ackq.entry[0].conn;
+        rd.kind := ackq.entry[0].kind;
+        rd.walks := ackq.entry[0].walks;
+        rd.probe := ack_probe;
         ack_probe := false;
         Pop(ackq);
         ack_turn := false;
-      case SRC_TX: Pop(txq); ack_turn := true;
+        if check_ok then check_yielded := true; endif;
+      case PICK_TX:
+        rd.src := SRC_TX;
+        rd.conn := txq.entry[0].conn;
+        Pop(txq);
+        ack_turn := true;
       endswitch;
-      rd.valid := true;
-      rd.conn := gconn;
-      rd.probe := gprobe;
-      rd.data := mem[Word(gconn)];
-      if probe_live & !gprobe then probe_clean := false; endif;
+      rd.data := mem[Word(rd.conn)];
+      if probe_live & !rd.probe then
+        probe_clean := false;
+        probe_age := 0;
+      endif;
     endif;
 
-    -- pin registers into the bank queues
-    if tx_pin.valid then
-      Push(txq, tx_pin.conn);
+    -- pin registers into the bank queues, held while a queue is full
+    if tx_pin.valid & txq.count < QLEN then
+      undefine entry;
+      entry.conn := tx_pin.conn;
+      Push(txq, entry);
       undefine tx_pin;
       tx_pin.valid := false;
     endif;
-    if ack_pin.valid then
-      Push(ackq, ack_pin.conn);
+    if ack_pin.valid & ackq.count < QLEN then
+      entry.conn := ack_pin.conn;
+      entry.kind := ack_pin.kind;
+      entry.walks := ack_pin.walks;
+      Push(ackq, entry);
       undefine ack_pin;
       ack_pin.valid := false;
     endif;
@@ -421,9 +670,13 @@ ruleset arrival: 0..4; c: conn_t do
     -- new arrivals
     switch arrival
     case 1:
-      tx_pin.valid := true; tx_pin.conn := c;
+      tx_pin.valid := true;
+      tx_pin.conn := c;
     case 2:
-      ack_pin.valid := true; ack_pin.conn := c;
+      ack_pin.valid := true;
+      ack_pin.conn := c;
+      ack_pin.kind := kind;
+      ack_pin.walks := walks;
       if idle & !probe_live then
         probe_live := true;
         probe_clean := true;
@@ -431,12 +684,21 @@ ruleset arrival: 0..4; c: conn_t do
         ack_probe := true;
       endif;
     case 3:
-      check.valid := true; check.conn := c;
+      check.valid := true;
+      check.conn := c;
+      check.met := false;
     case 4:
-      result.valid := true; result.conn := c;
+      result.valid := true;
+      result.conn := c;
+      for s: wslot_t do
+        if slot[s].valid & slot[s].conn = c then
+          slot[s].owed := false;
+          slot[s].inflight := true;
+        endif;
+      endfor;
     else
     endswitch;
-    if arrival != 0 then events := events + 1; endif;
+    if arrival != 0 & arrival != 4 then events := events + 1; endif;
   end;
 end;
 
@@ -449,6 +711,24 @@ invariant "bank commits every event"
   | forall w: word_t do forall h: half_t do
       w * 2 + h >= NCONN | mem[w][h] = expected[w * 2 + h]
     endforall endforall;
+
+invariant "a connection holds one walk slot at most"
+  forall s: wslot_t do forall t: wslot_t do
+    s = t | !slot[s].valid | !slot[t].valid | slot[s].conn != slot[t].conn
+  endforall endforall;
+
+invariant "yield flag only with a waiting check"
+  !check_yielded | check.valid;
+
+-- Every step of the bank is bounded by its events, so a state that can
+-- still move on its next edge, with room and with the page-chain unit
+-- answering, cannot end in a deadlock.
+invariant "bank never stops with work left"
+  focus != BANK | (BankIdle() & SlotsFree())
+  | rd.valid | dstage.valid | wb_pending
+  | (tx_pin.valid & txq.count < QLEN) | (ack_pin.valid & ackq.count < QLEN)
+  | (exists s: wslot_t do slot[s].valid & !slot[s].inflight endexists)
+  | Pick() != PICK_NONE;
 
 -- ------------------------------------------------------------------
 -- Wheel sequencer, one rising edge
