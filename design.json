@@ -45,7 +45,7 @@
     "inc": [],
     "data": [],
     "seconds": 10,
-    "plusargs": ["+test=workload", "+test=idle", "+test=timers", "+test=wheel", "+test=chains",
+    "plusargs": ["+test=workload", "+test=idle", "+test=timers", "+test=ordering", "+test=wheel", "+test=chains",
                  "+test=tails", "+test=retry", "+test=resets", "+test=registers", "+test=stress +seed=2"]
   },
   "spec": "doc/specification.rst",

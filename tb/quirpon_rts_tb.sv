@@ -25,6 +25,7 @@ module quirpon_rts_tb;
   localparam int     SETTLE  = 300;
   localparam longint NEVER   = 64'sd1 << 50;
   localparam int     MAX_ERRORS = 20;
+  localparam int     SWEEP_POINTS = 20;
 
   // Edges from rst_n rising to the first input transfer: 2 synchronizer
   // edges and 2,048 initialization writes come first, so the ready flops
@@ -38,6 +39,19 @@ module quirpon_rts_tb;
   // for the release to pass both synchronizer stages and is then answered
   // from a flop
   localparam int     APB_RELEASE_WAITS = 2;
+
+  // Revision of the arbiter under test. The ECO revision grants an ACK
+  // that restarts or closes the timer ahead of its connection's check.
+  localparam bit     ECO_REVISION = 1'b0;
+
+  // Lead of an ACK at the pins over the rtx edge of an idle expiry from
+  // which the ACK is served first, in cycles
+  localparam int     CROSSOVER_BASE = 14;
+  localparam int     CROSSOVER_ECO  = 13;
+
+  // Largest lateness, in cycles past the nominal deadline, of an expiry
+  // that falls due just after a check of another bank was let go
+  localparam int     ORDERING_LATENESS = 2 * 16 + 48;
 
   // ================================================================
   // Clocks and pins
@@ -1675,12 +1689,13 @@ module quirpon_rts_tb;
     int units_seen;
     logic [23:0] first_end;
     logic [23:0] third_end;
-    int sweep[13];
-    longint accepted_at[13];
+    int sweep[SWEEP_POINTS];
+    longint accepted_at[SWEEP_POINTS];
     longint base_rtx;
-    int outcome[13];
-    int delta[13];
+    int outcome[SWEEP_POINTS];
+    int delta[SWEEP_POINTS];
     int threshold;
+    int crossover;
     bit monotone;
     int early[16];
     longint early_armed_at[16];
@@ -1752,28 +1767,30 @@ module quirpon_rts_tb;
     wait_inputs_idle();
 
     // Idle bank 1 expiry, then the ordering sweep on the same bank. Each
-    // sweep ACK restarts a timer whose check is about to be served, so the
-    // crossover is the lead, at the pins, that an ACK needs over the edge
-    // of the expiry's rtx to reach its engine first. That lead holds the
-    // ACK's path to its commit (six cycles when uncontended) against the
-    // check's path from the wheel to rtx, so it bounds the commit latency
-    // only together with the latter and is printed, not checked. Only the
-    // order of the outcomes is checked.
+    // sweep ACK restarts a timer whose check is about to be served, with
+    // one cycle more lead for each point. The points lie two ticks apart,
+    // so the wheel insert that follows each check is over before the next
+    // point's scan. The crossover is the lead, at the pins, that an ACK
+    // needs over the edge of the expiry's rtx to reach its engine first.
+    // Below the crossover of its revision the check is served first and
+    // retransmits. From it upward the ACK restarts the timer and no rtx
+    // follows. Between the two crossovers the ACK and the check meet in
+    // one arbitration slot.
     wait_rtx(c1, 1, 30000);
     wait_cycles(600);
-    for (int i = 0; i < 13; i++) begin
+    for (int i = 0; i < SWEEP_POINTS; i++) begin
       sweep[i] = 1 + 4 * (20 + i);
-      void'(do_append(sweep[i], 1024, 500, (i == 0) ? 0 : tick_period - 1));
+      void'(do_append(sweep[i], 1024, 500, (i == 0) ? 0 : 2 * tick_period - 1));
     end
     wait_inputs_idle();
-    for (int i = 0; i < 13; i++)
+    for (int i = 0; i < SWEEP_POINTS; i++)
       accepted_at[i] = tx_acc_time[sweep[i]];
     close_on_rtx[sweep[0]] = 1'b1;
     wait_rtx(sweep[0], 1, 30000);
     base_rtx = rtx_first[sweep[0]];
-    for (int i = 1; i < 13; i++) begin
+    for (int i = 1; i < SWEEP_POINTS; i++) begin
       longint target;
-      delta[i] = 3 * i + 2;
+      delta[i] = i + 4;
       target = base_rtx + (accepted_at[i] - accepted_at[0]) - delta[i];
       while (cycle < target - 1)
         @(negedge clk);
@@ -1782,26 +1799,41 @@ module quirpon_rts_tb;
       delta[i] = int'(base_rtx + (accepted_at[i] - accepted_at[0]) - last_ack_accept);
     end
     wait_cycles(40 * tick_period);
+
+    // Outcomes against the crossover of the revision
+    crossover = ECO_REVISION ? CROSSOVER_ECO : CROSSOVER_BASE;
     threshold = -1;
     monotone  = 1'b1;
-    for (int i = 1; i < 13; i++) begin
+    for (int i = 1; i < SWEEP_POINTS; i++) begin
       longint expected;
+      string  slot;
       expected = base_rtx + (accepted_at[i] - accepted_at[0]);
       outcome[i] = (rtx_first[sweep[i]] >= 0 && rtx_first[sweep[i]] < expected + 8 * tick_period) ? 1 : 0;
-      $display("ack against expiry: ACK %0d cycles before the expected rtx edge -> %s", delta[i],
+      if (delta[i] >= CROSSOVER_BASE)
+        slot = "ACK a slot or more ahead";
+      else if (delta[i] >= CROSSOVER_ECO)
+        slot = "same slot";
+      else
+        slot = "check a slot or more ahead";
+      $display("ack against expiry: ACK %0d cycles before the expected rtx edge (%s) -> %s", delta[i], slot,
                outcome[i] ? "expiry served first, rtx issued" : "ACK served first, no rtx");
       if (outcome[i] == 0 && threshold < 0)
         threshold = delta[i];
       if (outcome[i] == 1 && threshold >= 0)
         monotone = 1'b0;
+      if (outcome[i] != ((delta[i] < crossover) ? 1 : 0))
+        fail($sformatf("ACK %0d cycles before the rtx edge: %s, expected %s in the %s revision", delta[i],
+                       outcome[i] ? "rtx issued" : "no rtx", outcome[i] ? "no rtx" : "an rtx",
+                       ECO_REVISION ? "ECO" : "base"));
     end
     if (!monotone)
       fail("ACK against expiry outcomes are not ordered by arrival time");
     if (threshold < 0 || outcome[1] == 0)
-      $display("note: the sweep did not bracket the ACK-expiry crossover");
+      fail("the sweep did not bracket the ACK-expiry crossover");
     else
-      $display("ack against expiry crossover: an ACK accepted %0d or more cycles before the rtx edge wins", threshold);
-    for (int i = 1; i < 13; i++)
+      $display("ack against expiry crossover: an ACK accepted %0d or more cycles before the rtx edge wins (%s revision, expected %0d)",
+               threshold, ECO_REVISION ? "ECO" : "base", crossover);
+    for (int i = 1; i < SWEEP_POINTS; i++)
       do_close(sweep[i], 0);
     wait_inputs_idle();
 
@@ -1887,6 +1919,334 @@ module quirpon_rts_tb;
         fail($sformatf("conn %0d: %0d retransmit requests, one expected", c, rtx_count[c]));
     end
     report_wheel("timers");
+    check_counters(1'b1);
+  endtask
+
+  // ================================================================
+  // Test: ACK against expiry check at the bank arbiter
+  // ================================================================
+  localparam int MEET_NEW_DATA  = 0;
+  localparam int MEET_DUPLICATE = 1;
+  localparam int MEET_BEHIND    = 2;
+  localparam int MEET_CLOSE     = 3;
+
+  function automatic int by_revision(input int base_value, input int eco_value);
+    return ECO_REVISION ? eco_value : base_value;
+  endfunction
+
+  function automatic string revision_name();
+    return ECO_REVISION ? "ECO" : "base";
+  endfunction
+
+  function automatic void build_chain(input int c, input int pages, input int rto_ticks);
+    for (int i = 0; i < pages; i++)
+      void'(do_append(c, (i == 0) ? rto_ticks : 0, 300, 0));
+  endfunction
+
+  function automatic logic [23:0] page_end_of(input int c, input int index);
+    return page_end[conn_pages[c][index]];
+  endfunction
+
+  // A walk that releases pages stalls while rel_ready is low, so three
+  // such walks hold every walk slot of their engine. Each blocker ACK
+  // covers all but its tail page. The first ones fill the release
+  // registers, so a later blocker stalls on its first page.
+  task automatic stall_walks(input int blockers[3]);
+    rel_hold = 1'b1;
+    foreach (blockers[j]) begin
+      do_ack(blockers[j], page_end_of(blockers[j], conn_pages[blockers[j]].size() - 2), 1'b1, 0, 0);
+      wait_inputs_idle();
+      wait_cycles(40);
+    end
+  endtask
+
+  // The check of x comes due while every walk slot of its bank is held,
+  // and waits in its register with the ACKs of the case at the queue
+  // head. Freeing the slots lets the arbiter choose between them.
+  longint slots_freed_at;
+
+  task automatic meet_check(input string label, input int kind, input int x, input int blockers[3],
+                            input int other, input int late_conn,
+                            input int rtx_base, input int rtx_eco,
+                            input int expiries_base, input int expiries_eco,
+                            input int stale_base, input int stale_eco);
+    longint expiries_before;
+    longint expiries_after;
+    longint stale_before;
+    longint stale_after;
+    longint release_at;
+    int rtx_expected;
+    int expiries_expected;
+    int stale_expected;
+    int retry_before;
+    longint due;
+    longint late_due;
+
+    // Slots held, ACKs queued
+    due = e_nom[x];
+    while (cycle < due - 400)
+      @(negedge clk);
+    if (rtx_count[x] != 0)
+      fail($sformatf("%s: conn %0d retransmitted before the case started", label, x));
+    stall_walks(blockers);
+    retry_before = t_retry[x];
+    case (kind)
+      MEET_NEW_DATA:
+        do_ack(x, ack_sent[x], 1'b1, 0, 0);
+      MEET_DUPLICATE: begin
+        do_ack(x, ack_sent[x], 1'b0, 0, 0);
+        do_ack(x, ack_sent[x], 1'b1, 0, 0);
+      end
+      MEET_BEHIND: begin
+        do_ack(other, ack_sent[other], 1'b1, 0, 0);
+        do_ack(x, ack_sent[x], 1'b1, 0, 0);
+      end
+      default:
+        do_close(x, 0);
+    endcase
+    wait_inputs_idle();
+
+    // Either order is legal to the bench's timer model, and the case
+    // decides which one the revision must show
+    race_until[x] = NEVER;
+    race_abort[x] = 1'b0;
+    race_retry[x] = retry_before + 1;
+    read_counter(REG_EXPIRIES, expiries_before);
+    read_counter(REG_STALE, stale_before);
+
+    // Check waits in its register
+    while (cycle < due + 4 * tick_period)
+      @(negedge clk);
+    if (rtx_count[x] != 0)
+      fail($sformatf("%s: conn %0d retransmitted while no walk slot was free", label, x));
+
+    // Slots freed
+    late_due = (late_conn >= 0) ? e_nom[late_conn] : 0;
+    release_at = cycle;
+    slots_freed_at = release_at;
+    rel_hold = 1'b0;
+    wait_cycles(30 * tick_period);
+    read_counter(REG_EXPIRIES, expiries_after);
+    read_counter(REG_STALE, stale_after);
+    race_until[x] = -1;
+
+    // The case ACK restarted the timer when it was granted, after the
+    // slots were freed, not when it was accepted
+    if (t_state[x] == 1)
+      set_window(x, release_at, t_rto[x]);
+
+    // Outcome of the revision
+    rtx_expected      = by_revision(rtx_base, rtx_eco);
+    expiries_expected = by_revision(expiries_base, expiries_eco);
+    stale_expected    = by_revision(stale_base, stale_eco);
+    $display("ordering: %s: conn %0d rtx %0d, EXPIRIES +%0d, STALE +%0d (%s revision expects %0d, +%0d, +%0d)",
+             label, x, rtx_count[x], expiries_after - expiries_before, stale_after - stale_before,
+             revision_name(), rtx_expected, expiries_expected, stale_expected);
+    if (rtx_count[x] != rtx_expected)
+      fail($sformatf("%s: conn %0d sent %0d retransmit requests, the %s revision sends %0d", label, x,
+                     rtx_count[x], revision_name(), rtx_expected));
+    if (expiries_after - expiries_before != expiries_expected)
+      fail($sformatf("%s: EXPIRIES rose by %0d, the %s revision counts %0d", label,
+                     expiries_after - expiries_before, revision_name(), expiries_expected));
+    if (stale_after - stale_before != stale_expected)
+      fail($sformatf("%s: STALE rose by %0d, the %s revision counts %0d", label, stale_after - stale_before,
+                     revision_name(), stale_expected));
+
+    // Lateness of an expiry of another bank that falls due just after the
+    // slots are freed, while the scanner waits for this check
+    if (late_conn >= 0) begin
+      longint lateness;
+      wait_rtx(late_conn, 1, 4000);
+      lateness = rtx_first[late_conn] - late_due;
+      $display("ordering: %s: conn %0d due %0d cycles after the slots were freed, rtx %0d cycles after its nominal deadline",
+               label, late_conn, late_due - release_at, lateness);
+      if (lateness > ORDERING_LATENESS)
+        fail($sformatf("%s: conn %0d retransmitted %0d cycles after its nominal deadline, bound %0d", label,
+                       late_conn, lateness, ORDERING_LATENESS));
+    end
+  endtask
+
+  task automatic test_ordering();
+    int x[4];
+    int blockers[4][3];
+    int behind;
+    int late;
+    int x_reset;
+    int reset_blockers[3];
+    int fillers[6];
+    int tx_blockers[3][3];
+    longint tx_taken;
+    int first_conn;
+    longint follow_until;
+    longint armed_at;
+    longint taken_before;
+    longint taken_after;
+    longint due;
+    int rtx_after_meeting;
+    logic [31:0] value;
+
+    power_up();
+    configure(16, 7);
+    lat_in  = 16;
+    lat_out = 48;
+
+    // Case connections. Each case uses bank k and its own blockers, which
+    // run at the largest RTO and never expire within the run.
+    foreach (x[k]) begin
+      x[k] = k + 4 * 10;
+      for (int j = 0; j < 3; j++) begin
+        blockers[k][j] = k + 4 * (20 + 3 * k + j);
+        build_chain(blockers[k][j], 6, 4095);
+      end
+    end
+    behind = 2 + 4 * 40;
+    late   = 0 + 4 * 41;
+    build_chain(behind, 2, 4095);
+    for (int j = 0; j < 3; j++) begin
+      for (int k = 0; k < 3; k++) begin
+        tx_blockers[j][k] = 3 + 4 * (100 + 3 * j + k);
+        build_chain(tx_blockers[j][k], 6, 4095);
+      end
+    end
+    wait_inputs_idle();
+
+    // Cases 100 ticks apart. The 64-page chain is built early and its
+    // timer restarted in place, and the late connection is armed 6 ticks
+    // after that restart, so it falls due while the chain is flushed.
+    armed_at = cycle;
+    foreach (x[k]) begin
+      if (k == MEET_CLOSE) begin
+        while (cycle < armed_at + longint'(100 * k - 60) * tick_period)
+          @(negedge clk);
+        build_chain(x[k], 64, 1024);
+        wait_inputs_idle();
+      end
+      while (cycle < armed_at + longint'(100 * k) * tick_period)
+        @(negedge clk);
+      if (k == MEET_CLOSE)
+        do_extend(x[k], 100, 1'b1, 0, 0);
+      else
+        build_chain(x[k], 1, 1024);
+      wait_inputs_idle();
+    end
+    while (cycle < t_start[x[MEET_CLOSE]] + 6 * tick_period - 1)
+      @(negedge clk);
+    void'(do_append(late, 1024, 300, 0));
+    close_on_rtx[late] = 1'b1;
+    wait_inputs_idle();
+
+    // Expected outcomes, each as base then ECO revision: retransmit
+    // requests of the case connection, step of EXPIRIES, step of STALE.
+    // The close case also counts the late connection's expiry.
+    meet_check("new_data ACK and check in one slot", MEET_NEW_DATA, x[0], blockers[0], -1, -1,
+               1, 0,  1, 0,  0, 0);
+    follow_until = slots_freed_at + longint'(16 * 64 + 12) * tick_period;
+    rtx_after_meeting = rtx_count[x[0]];
+    meet_check("duplicate ACK then new_data ACK", MEET_DUPLICATE, x[1], blockers[1], -1, -1,
+               1, 1,  1, 1,  0, 0);
+    meet_check("ACK behind another connection's ACK", MEET_BEHIND, x[2], blockers[2], behind, -1,
+               1, 1,  1, 1,  0, 0);
+    meet_check("close ACK of a 64-page chain", MEET_CLOSE, x[3], blockers[3], -1, late,
+               1, 0,  2, 1,  0, 1);
+
+    // TX of a walking connection, once for each walk slot of bank 3. The
+    // held TX stops its queue, so only the first six of eight TX events
+    // are accepted while the walks stall.
+    for (int j = 0; j < 3; j++) begin
+      stall_walks(tx_blockers[j]);
+      tx_taken = tx_q_taken;
+      do_extend(tx_blockers[j][j], 100, 1'b0, 0, 0);
+      for (int f = 0; f < 7; f++)
+        void'(do_append(3 + 4 * (130 + 8 * j + f), 4095, 300, 0));
+      wait_cycles(200);
+      $display("ordering: TX behind the walk in slot %0d: %0d of 8 TX events accepted while the walks stall", j,
+               tx_q_taken - tx_taken);
+      if (tx_q_taken - tx_taken != 6)
+        fail($sformatf("TX behind the walk in slot %0d: %0d of 8 TX events accepted, expected 6", j,
+                       tx_q_taken - tx_taken));
+      rel_hold = 1'b0;
+      wait_inputs_idle();
+      wait_cycles(200);
+    end
+
+    // Reset case: two long blockers and a short one, so a short pulse of
+    // rel_ready frees exactly one slot. The case ACK covers three pages
+    // of four, and its own walk then stalls with the last slot.
+    x_reset = 0 + 4 * 50;
+    foreach (reset_blockers[j]) begin
+      reset_blockers[j] = 0 + 4 * (51 + j);
+      build_chain(reset_blockers[j], (j == 2) ? 2 : 24, 4095);
+    end
+    foreach (fillers[j])
+      fillers[j] = 0 + 4 * (60 + j);
+    build_chain(x_reset, 4, 1024);
+    wait_inputs_idle();
+
+    // Restarted timer of the first case: the ECO revision expires one
+    // RTO after the ACK, the base revision has already retransmitted and
+    // restarted on the doubled RTO
+    while (cycle < follow_until)
+      @(negedge clk);
+    $display("ordering: restarted timer of conn %0d: %0d rtx in %0d ticks after the meeting (%s revision expects %0d)",
+             x[0], rtx_count[x[0]] - rtx_after_meeting, 16 * 64 + 12, revision_name(), by_revision(0, 1));
+    if (rtx_count[x[0]] - rtx_after_meeting != by_revision(0, 1))
+      fail($sformatf("conn %0d: %0d retransmit requests one RTO after the meeting, the %s revision sends %0d",
+                     x[0], rtx_count[x[0]] - rtx_after_meeting, revision_name(), by_revision(0, 1)));
+
+    // Slots held, then the case ACK and six filler ACKs of the bank. Six
+    // ACKs fill the bank's ACK path up to the pins, so the last filler is
+    // accepted only once an ACK of the bank has been granted.
+    due = e_nom[x_reset];
+    while (cycle < due - 400)
+      @(negedge clk);
+    stall_walks(reset_blockers);
+    do_ack(x_reset, page_end_of(x_reset, 2), 1'b1, 0, 0);
+    foreach (fillers[j])
+      do_ack(fillers[j], ack_sent[fillers[j]], 1'b0, 0, 0);
+    while (ack_q.size() > 0)
+      @(negedge clk);
+    race_until[x_reset] = NEVER;
+    race_abort[x_reset] = 1'b0;
+    race_retry[x_reset] = 1;
+    while (cycle < due + 4 * tick_period)
+      @(negedge clk);
+    taken_before = ack_q_taken;
+    if (rtx_count[x_reset] != 0 || ack_valid !== 1'b1)
+      fail($sformatf("reset case: setup, conn %0d rtx %0d, last filler waiting %b", x_reset, rtx_count[x_reset],
+                     ack_valid));
+
+    // One slot freed
+    rel_hold = 1'b0;
+    wait_cycles(10);
+    rel_hold = 1'b1;
+    wait_cycles(200);
+    taken_after = ack_q_taken;
+    $display("ordering: reset case: conn %0d rtx %0d, ACKs of the bank accepted %0d after one slot was freed (%s revision expects %0d and %0d)",
+             x_reset, rtx_count[x_reset], taken_after - taken_before, revision_name(), by_revision(1, 0), 1);
+    if (rtx_count[x_reset] != by_revision(1, 0))
+      fail($sformatf("reset case: conn %0d sent %0d retransmit requests, the %s revision sends %0d", x_reset,
+                     rtx_count[x_reset], revision_name(), by_revision(1, 0)));
+    if (taken_after - taken_before != 1)
+      fail($sformatf("reset case: %0d ACKs accepted after one slot was freed, expected 1",
+                     taken_after - taken_before));
+
+    // Core reset while the check waits, with events on the pins through
+    // initialization. Nothing of the old state may reach the outputs.
+    core_reset(12);
+    rel_hold = 1'b0;
+    first_conn = 1 + 4 * 70;
+    void'(do_append(first_conn, 1024, 700, 0));
+    wait_ready();
+    @(negedge clk);
+    if (last_tx_accept != first_ready_cycle)
+      fail("TX held on the pins was not accepted on the first ready edge after initialization");
+    read_after_init(REG_EXPIRIES, value);
+    if (value != 0)
+      fail($sformatf("EXPIRIES reads %0d after the core reset", value));
+    wait_rtx(first_conn, 1, longint'(16 * 64 + 40) * tick_period);
+    if (rtx_seen != 1)
+      fail($sformatf("%0d retransmit requests after the core reset, expected only conn %0d's", rtx_seen, first_conn));
+    drain_check(1000);
     check_counters(1'b1);
   endtask
 
@@ -2757,6 +3117,7 @@ module quirpon_rts_tb;
       "stress":    watchdog_cycles = 80000;
       "idle":      watchdog_cycles = 40000;
       "timers":    watchdog_cycles = 160000;
+      "ordering":  watchdog_cycles = 90000;
       "wheel":     watchdog_cycles = 170000;
       "chains":    watchdog_cycles = 160000;
       "tails":     watchdog_cycles = 120000;
@@ -2774,6 +3135,7 @@ module quirpon_rts_tb;
       "stress":    test_workload(1'b1);
       "idle":      test_idle();
       "timers":    test_timers();
+      "ordering":  test_ordering();
       "wheel":     test_wheel();
       "chains":    test_chains();
       "tails":     test_tails();
