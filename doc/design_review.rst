@@ -10,7 +10,8 @@ carries, and the test or run that covers it. Rows R1 to R14 come from that
 check. Rows S1 to S6 come from a second reading of the plan, rows S7 to
 S13 from a review of the specification itself, and rows S14 to S19 from
 the project's own runs. The specification fixes them as well. Rows E1 to
-E8 come from the review of the ECO revision. Section numbers refer to the
+E8 come from the review of the ECO revision, and rows C1 to C5 from a
+reading of the routed base before hand-off. Section numbers refer to the
 block specification, and runs are named as the testbench names them.
 
 1. Findings of the plan check
@@ -445,8 +446,8 @@ named as ``make`` names them.
        which the check could be granted, and an ACK behind another ACK or
        in the pin register does not stop the expiry in either revision
        (section 6.2).
-     - Directed bench case in run ``timers`` (ECO revision). Self-test
-       ``ack_meets_expiry``.
+     - Run ``ordering``, ACK of X second in the queue (a retransmit
+       request in both revisions). Self-test ``ack_meets_expiry``.
    * - E2
      - A duplicate ACK of X at the head and a ``new_data`` ACK of X
        behind it. The check yields to the duplicate, which uses up its
@@ -457,9 +458,12 @@ named as ``make`` names them.
        place. A duplicate ACK retransmits in both revisions, and its
        ``rto`` field and covered pages are applied after the expiry
        (section 6.2).
-     - Directed bench case in run ``timers`` (ECO revision). Self-test
-       ``ack_meets_expiry``. Model target ``model-pipeline-eco``, in
-       which a yield to a duplicate ACK sends a REFETCH beside its walk.
+     - Run ``ordering``, duplicate ACK then ``new_data`` ACK (a
+       retransmit request in both revisions). That case does not tell a
+       yield to the duplicate from the rule as built, because both
+       retransmit. Model target ``model-pipeline-eco``, in which a yield
+       to a duplicate ACK sends a REFETCH beside its walk. Self-test
+       ``ack_meets_expiry``.
    * - E3
      - A yielded check waited for the ACK's whole walk, and the scanner
        stops while a check waits. A ``close`` on a 64-page chain at a
@@ -474,11 +478,13 @@ named as ``make`` names them.
        one engine slot. Section 10.4 now states that its share covers no
        wait for walk credit or for a walk of the check's connection, in
        either revision.
-     - Directed bench cases in run ``timers`` (ECO revision), close on a
-       64-page chain at the smallest tick period with lateness and four
-       yields in one bucket. Self-test ``ack_meets_expiry``. Model target
-       ``model-pipeline-eco``. The base revision's wait for walk credit
-       is a stated condition of the bound and is not measured.
+     - Run ``ordering``, ``close`` of a 64-page chain, in which an
+       expiry of another bank comes 23 cycles late in the base revision
+       and 33 in the ECO revision, against a bound of 80 (a yielded check
+       that still waited for the walk gave 291). Several yields in one
+       bucket are not tested. Self-test ``ack_meets_expiry``. Model
+       target ``model-pipeline-eco``. The base revision's wait for walk
+       credit is a stated condition of the bound and is not measured.
    * - E4
      - The plan's equations add one gate level to ``pick_check`` and two
        to ``pick_ack`` on select paths with 47 to 56 ps of slack. The
@@ -533,10 +539,81 @@ named as ``make`` names them.
        with each ECO term shown to matter. The bench cases are listed in
        the rows above.
      - Self-test ``ack_meets_expiry``. Model target
-       ``model-pipeline-eco``. Directed bench cases in run ``timers``
-       (ECO revision), same slot, adjacent slots, room low in the yield
-       slot, a chain result between ACK and check, and core reset
-       mid-yield. The rise from 87 to 91 retransmit requests in run
-       ``stress`` is not explained yet. Equivalence, gate-level,
-       four-state and sign-off runs of the ECO revision have not been
-       made.
+       ``model-pipeline-eco``. Run ``ordering``: the same slot (a
+       retransmit request in the base revision only), a core reset after
+       a yield, and the TX hold-back of each walk slot. Run ``timers``:
+       its sweep of ACK leads asserts the crossover of each revision (14
+       and 13 cycles before the retransmit edge), which covers the
+       adjacent slots. Room low in the yield slot and a chain result
+       between ACK and check are not tested, and ``check_yielded`` is not
+       visible at the pins, so the reset case is judged by its outputs.
+
+6. Findings of the closure review
+=================================
+
+The routed base was read once more before hand-off, against the
+specification's sections 10.1, 10.7 and 11.1, its floorplan script, its
+constraints and its testbench. Each finding was first shown by a run or
+a test, and the fix was then judged by another run. The findings are
+listed below.
+
+.. list-table:: Findings of the closure review
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The floorplan derived the core from the netlist's cell area on
+       every run, so any change to the RTL or to synthesis moved the
+       outline that the specification fixes at RTL freeze.
+     - Moderate
+     - The layout settings hold the frozen core (157.302 x 188.730 um)
+       and die. The floorplan check measures utilization against them and
+       fails when the placed die or rows differ (section 11.1).
+     - Floorplan check and its tests (a wrong die fails ``outline``).
+       The specification's die-area goal.
+   * - C2
+     - The workload offered a TX and an ACK in every cycle and counted
+       what was accepted, so the block chose the mix (74% TX). The figure
+       of 1.131 events per cycle did not show the rate for an even mix.
+     - Moderate
+     - The sources are held to a fixed mix. At 1:1 the block accepts
+       1.027 events per cycle, at 2:1 1.078 and at saturation 1.110
+       (section 10.1). The walk slots carry the 1:1 mix, so the RTL is
+       unchanged.
+     - Run ``workload``, which fails if a window's counts leave the mix
+       by more than 1%.
+   * - C3
+     - The bound of 6 cycles on an ACK's record commit was printed by a
+       sweep and not checked.
+     - Minor
+     - A probe bound to the testbench from outside measures a lone ACK of
+       every bank and record half, and fails above 6 cycles. All eight
+       took 6. The same run with a bound of 5 must fail.
+     - ``make check-ack-commit``.
+   * - C4
+     - The routed base carried 5,955 hold buffers, 12.5% of the cells and
+       macros. The chains were stitched before the clock tree, so most
+       shift steps crossed a clock gate (3,323 buffers), and the macro
+       clock taps arrived about 45 ps after the registers that write the
+       macros (1,774 buffers).
+     - Moderate
+     - Each chain is reordered after the tree by clock leaf and arrival
+       band, with its ends kept, and the macro taps hang two levels above
+       the register leaves. 1,563 hold buffers remain, 3.6% (section
+       10.7). The macro hold requirement is 58 ps, not 63 ps.
+     - ``make report-hold-cells``. Sign-off slack in both modes. Scan
+       shift check.
+   * - C5
+     - The message model's timer scope ran 584 s, over the five minutes
+       allowed for a model.
+     - Minor
+     - The timer scope counts ticks relative to ``now``, keeps relative
+       generations and no stored RTO, and clears flags once a timer has
+       no current entry. Sizes, depth and invariants are unchanged, and
+       the run takes 45 s. A seeded N4 fault still fails it.
+     - ``make model``.
