@@ -111,3 +111,19 @@ tools-present:
 # timing model is written by a process of its own.
 VIEWS_THREADS := 4
 VIEWS_RUN      = $(PNR) -exit -no_splash -threads $(VIEWS_THREADS)
+
+# ------------------------------------------------------------------
+# Functional ECO
+# ------------------------------------------------------------------
+# Commands that flow/eco.mk runs: synthesis of the patched copy with the
+# base script, the router's shell on the routed base database, its own
+# netlist edit (update_netlist keeps every cell that still serves and
+# proves the nets that it reuses), and the equivalence job of the ECO
+# netlist and of the base netlist.
+ECO_THREADS     := 4
+ECO_SYNTHESIZE   = $(SYNTHESIS) tools/synth.tcl
+ECO_PNR          = $(PNR) -exit -no_splash -threads $(ECO_THREADS)
+ECO_NETLIST_EDIT = update_netlist
+ECO_EQUIV        = python3 tools/equiv.py --top $(TOP) --lib $(SLOW_LIBS) \
+                   --clock clk pclk --remove-port scan_out --hold scan_en=0 scan_mode=0 \
+                   --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET)
