@@ -57,6 +57,7 @@ PLACED_NETLIST ?= $(BUILD)/layout/4_place.v
 PLACE_LOGS     ?= $(wildcard $(BUILD)/layout/logs/place.log)
 
 include tools/tools.mk
+-include flow/eco.mk
 
 # Layout starts from the current synthesis
 layout-inputs: $(SYNTH_NETLIST)
@@ -102,7 +103,7 @@ check-place: $(PLACED_DEF)
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF)
 	@if [ -f $(FINAL_DEF) ]; then \
-	    $(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF); \
+	    $(PYTHON) scripts/check_floorplan.py --routed --def $(FINAL_DEF); \
 	else \
 	    echo "check-floorplan: no routed DEF yet, so only the placed one was checked"; \
 	fi
@@ -159,9 +160,11 @@ check-idle-power: $(CHECK_NETLIST) $(CHECK_DESIGN)
 	    --work $(CHECKS_DIR)/idle_power --threads $(CHECK_THREADS) \
 	    --simulate $(CHECK_SIMULATE) --analyze $(CHECK_ANALYZE)
 
+ACK_COMMIT_DESIGN ?= design.json
+
 check-ack-commit:
-	$(PYTHON) scripts/check_ack_commit.py --work $(CHECKS_DIR)/ack_commit --threads $(CHECK_THREADS) \
-	    --simulate $(CHECK_SIMULATE)
+	$(PYTHON) scripts/check_ack_commit.py --design $(ACK_COMMIT_DESIGN) --work $(CHECKS_DIR)/ack_commit \
+	    --threads $(CHECK_THREADS) --simulate $(CHECK_SIMULATE)
 
 check-clock-tree:
 	$(PYTHON) scripts/check_clock_tree.py $(TREE_DB) $(CHECK_SPEF_ARG) \
@@ -178,15 +181,33 @@ checks:
 	test -z "$$failed" || { echo "checks: failed:$$failed"; exit 1; }
 
 # ------------------------------------------------------------------
-# Whole sign-off
+# Whole sign-off of both revisions
 # ------------------------------------------------------------------
-# The layout is rebuilt to its final views, then the sign-off command and
-# the project's checks judge it. Both run, and either failing fails.
+# The base layout is rebuilt to its final views, then the sign-off
+# command and the project's checks judge it. The ECO stage then runs on
+# the base's routed database and is judged the same way, and the hand-off
+# views of both revisions are written. Every step runs, and any failing
+# fails the target. SIGNOFF_ARGS passes --record or --release.
+SIGNOFF_ARGS   ?=
+ECO_CONFIG     := signoff/$(TOP)_eco.toml
+ECO_SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)-eco
+
 signoff: final
-	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	@status=0; failed=""; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || { status=1; failed="$$failed sign-off"; }; \
+	$(MAKE) --no-print-directory checks || { status=1; failed="$$failed checks"; }; \
+	$(MAKE) --no-print-directory eco || { status=1; failed="$$failed eco"; }; \
+	$(SIGNOFF) run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+	    || { status=1; failed="$$failed eco-sign-off"; }; \
+	$(MAKE) --no-print-directory eco-checks || { status=1; failed="$$failed eco-checks"; }; \
+	$(MAKE) --no-print-directory handoff || { status=1; failed="$$failed handoff"; }; \
+	echo "signoff: both revisions, failed:$${failed:- none}"; \
 	exit $$status
+
+# Hand-off views of both revisions, with their pin-order checks
+handoff:
+	$(MAKE) --no-print-directory views VIEWS_REVISION=base
+	$(MAKE) --no-print-directory views VIEWS_REVISION=eco
 
 # Each check on small good and bad inputs of tests/cases
 test-scripts:
@@ -228,5 +249,5 @@ ci:
 
 FORCE:
 
-.PHONY: synth equiv bench early check-place check-floorplan ci signoff FORCE \
+.PHONY: synth equiv bench early check-place check-floorplan ci signoff handoff FORCE \
         $(addprefix ci-,$(CI_STEPS)) $(PROJECT_CHECKS) checks test-scripts ci-test-scripts

@@ -217,6 +217,9 @@ class Report:
         if not passed:
             self.failures += 1
 
+    def note(self, name, detail):
+        print(f"NOTE  {name:<14} {detail}")
+
 
 def fixed_outline(settings):
     margin = float(settings["core_margin"])
@@ -251,7 +254,7 @@ def check_outline(report, design, settings):
                 + (f"; {faults[0]}" if faults else ""))
 
 
-def check_utilization(report, design, masters, settings):
+def check_utilization(report, design, masters, settings, routed):
     core = fixed_outline(settings)[1]
     halo_x = float(settings["macro_halo_x"])
     halo_y = float(settings["macro_halo_y"])
@@ -273,11 +276,17 @@ def check_utilization(report, design, masters, settings):
     free_area = core_area - union_area(keepouts)
     utilization = cell_area / free_area
     low, high = (float(value) for value in words(settings["utilization_band"]))
-    report.item(low <= utilization <= high, "utilization",
-                f"{100 * utilization:.1f}% of {free_area:.0f} um2 of the fixed core free of macros and halos "
-                f"(target {100 * float(settings['utilization_target']):.0f}%, accepted "
-                f"{100 * low:.0f}-{100 * high:.0f}%); cells, taps and macros over the core "
-                f"{100 * (cell_area + tap_area + macro_area) / core_area:.1f}%")
+    detail = (f"{100 * utilization:.1f}% of {free_area:.0f} um2 of the fixed core free of macros and halos "
+              f"(target {100 * float(settings['utilization_target']):.0f}%, accepted "
+              f"{100 * low:.0f}-{100 * high:.0f}%); cells, taps and macros over the core "
+              f"{100 * (cell_area + tap_area + macro_area) / core_area:.1f}%")
+
+    # The band holds for the placed design. The clock tree, hold repair
+    # and an ECO add cells after it, so a routed DEF only reports.
+    if routed:
+        report.note("utilization", detail + "; routed, so the band is not applied")
+    else:
+        report.item(low <= utilization <= high, "utilization", detail)
     return core, keepouts
 
 
@@ -519,6 +528,7 @@ def main():
     parser.add_argument("--def", dest="def_file", default="build/layout/4_place.def")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--limits", default="signoff/quirpon_rts.limits.toml")
+    parser.add_argument("--routed", action="store_true", help="a routed DEF: utilization is reported only")
     arguments = parser.parse_args()
 
     report = Report()
@@ -533,7 +543,7 @@ def main():
         if not design["rows"]:
             raise CheckError("no rows in the DEF")
         check_outline(report, design, settings)
-        core, keepouts = check_utilization(report, design, masters, settings)
+        core, keepouts = check_utilization(report, design, masters, settings, arguments.routed)
         check_keepouts(report, design, masters, keepouts)
         check_pins(report, design, settings)
         check_orientations(report, design, masters)

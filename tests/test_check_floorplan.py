@@ -181,7 +181,7 @@ END DESIGN
 """
 
 
-def run_check(tmp_path, def_text, band="0.0001 0.9"):
+def run_check(tmp_path, def_text, band="0.0001 0.9", routed=False):
     lef = tmp_path / "tiny.lef"
     lef.write_text(LEF.format(flop_pins=flop_pins()))
     settings = tmp_path / "settings.tcl"
@@ -191,7 +191,8 @@ def run_check(tmp_path, def_text, band="0.0001 0.9"):
     placed = tmp_path / "placed.def"
     placed.write_text(def_text)
     return subprocess.run([sys.executable, str(SCRIPT), "--def", str(placed), "--settings", str(settings),
-                           "--limits", str(limits)], capture_output=True, text=True)
+                           "--limits", str(limits)] + (["--routed"] if routed else []),
+                          capture_output=True, text=True)
 
 
 def failed_items(result):
@@ -256,3 +257,15 @@ def test_utilization_outside_band_fails(tmp_path):
     result = run_check(tmp_path, design_def(), band="0.50 0.60")
     assert result.returncode == 1
     assert failed_items(result) == ["utilization"]
+
+
+def test_routed_design_reports_utilization_only(tmp_path):
+    result = run_check(tmp_path, design_def(), band="0.50 0.60", routed=True)
+    assert result.returncode == 0, result.stdout
+    assert "NOTE  utilization" in result.stdout
+
+
+def test_routed_design_still_fails_outline(tmp_path):
+    result = run_check(tmp_path, design_def(die_width=101000), routed=True)
+    assert result.returncode == 1
+    assert failed_items(result) == ["outline"]

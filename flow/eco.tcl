@@ -1,0 +1,481 @@
+# ------------------------------------------------------------------
+# eco.tcl  Functional ECO on the routed base database
+# ------------------------------------------------------------------
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+set base_dir    [setting_from_env ECO_BASE_LAYOUT build/layout]
+set edit_file   [setting_from_env ECO_EDIT build/eco/edit/eco_edit.tcl]
+set max_changes [setting_from_env ECO_MAX_CHANGES 500]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_corner_libraries
+read_db $base_dir/7_route.odb
+set ::clock_tree_built 1
+read_mode_constraints
+
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+source $edit_file
+
+# ------------------------------------------------------------------
+# Netlist edit
+# ------------------------------------------------------------------
+global_route -start_incremental
+
+proc net_named {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO: net $name is not in the base database"
+  }
+  return $net
+}
+
+set touched_nets {}
+set old_nets     {}
+set new_cells    {}
+
+foreach name $eco_new_nets {
+  if {[odb::dbNet_create $block $name] eq "NULL"} {
+    error "ECO: net $name is in the base database already"
+  }
+}
+
+# Nets that keep their loads and get a new driver lose the old one
+set redriven_cells {}
+foreach entry $eco_redriven {
+  lassign $entry name cell pin
+  set inst [$block findInst $cell]
+  if {$inst eq "NULL"} {
+    error "ECO: driver $cell of $name is not in the base database"
+  }
+  [$inst findITerm $pin] disconnect
+  lappend redriven_cells $inst
+  lappend touched_nets $name
+}
+
+foreach cell $eco_new_cells {
+  lassign $cell name master pins
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  foreach {pin net} $pins {
+    [$inst findITerm $pin] connect [net_named $net]
+    lappend touched_nets $net
+  }
+  lappend new_cells $inst
+}
+
+foreach rewire $eco_rewires {
+  lassign $rewire name pin net
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "ECO: instance $name is not in the base database"
+  }
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [net_named $net]
+  lappend old_nets [$old getName]
+  lappend touched_nets [$old getName] $net
+}
+
+# ------------------------------------------------------------------
+# New flops as scan flops
+# ------------------------------------------------------------------
+# As in the base scan swap: DFF becomes SDFH of the same edge and
+# threshold, and a Q output gets an inverter behind QN. Each new flop
+# takes the clock leaf and scan enable of its reference flop and follows
+# it in that flop's chain.
+proc scan_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend loads $iterm
+    } elseif {[string match scan_out_gate_* [$inst getName]]} {
+      lappend loads $iterm
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      set beyond [scan_loads $output]
+      set all 0
+      foreach other [$output getITerms] {
+        if {[$other isInputSignal]} {
+          incr all
+        }
+      }
+      if {$all > 0 && [llength $beyond] == $all} {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
+}
+
+set new_flops {}
+foreach flop $eco_new_flops {
+  lassign $flop name master d_net outputs reference
+  if {![regexp {^DFF([HL])Q(N?)x(\d)_ASAP7_75t_(R|L|SL)$} $master -> edge inverted drive flavor]} {
+    error "ECO: new flop $name is a $master, which has no scan twin"
+  }
+  set ref [$block findInst $reference]
+  set scan_master [$db findMaster SDF${edge}x[expr {min($drive, 3)}]_ASAP7_75t_$flavor]
+  set inst [odb::dbInst_create $block $scan_master $name]
+
+  [$inst findITerm CLK] connect [[$ref findITerm CLK] getNet]
+  [$inst findITerm SE]  connect [[$ref findITerm SE] getNet]
+  [$inst findITerm D]   connect [net_named $d_net]
+  lappend touched_nets [[[$ref findITerm CLK] getNet] getName] [[[$ref findITerm SE] getNet] getName] $d_net
+
+  set outputs [dict create {*}$outputs]
+  if {[dict exists $outputs QN]} {
+    set qn [net_named [dict get $outputs QN]]
+  } else {
+    set qn [odb::dbNet_create $block ${name}_qn]
+  }
+  [$inst findITerm QN] connect $qn
+  if {[dict exists $outputs Q]} {
+    set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_$flavor] ${name}_q_inverter]
+    [$inverter findITerm A] connect $qn
+    [$inverter findITerm Y] connect [net_named [dict get $outputs Q]]
+    lappend new_cells $inverter
+    lappend touched_nets [dict get $outputs Q]
+  }
+
+  set chain_net [[$ref findITerm QN] getNet]
+  foreach iterm [scan_loads $chain_net] {
+    $iterm disconnect
+    $iterm connect $qn
+  }
+  [$inst findITerm SI] connect $chain_net
+  lappend touched_nets [$chain_net getName] [$qn getName]
+  lappend new_cells $inst
+  lappend new_flops $inst
+  puts "ECO: new flop $name on [[[$ref findITerm CLK] getNet] getName], after [$ref getName] in its chain"
+}
+
+# ------------------------------------------------------------------
+# Cells out of use
+# ------------------------------------------------------------------
+# Gates that lost every load stay where they are, with their inputs on
+# the old nets, so that no cell of the base is removed and its placement
+# stays as signed off. They are listed for the record.
+proc has_loads {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set unused_cells {}
+foreach name [lsort -unique $old_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [has_loads $net]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend unused_cells [$iterm getInst]
+    }
+  }
+}
+lappend unused_cells {*}$redriven_cells
+set unused_cells [lsort -unique $unused_cells]
+puts "ECO: [llength $new_cells] cells added, [llength $eco_rewires] pins moved,\
+  [llength $unused_cells] base cells out of use"
+
+# ------------------------------------------------------------------
+# Placement of the new cells
+# ------------------------------------------------------------------
+# Each new cell starts at the centroid of the cells that it connects to,
+# placed ones first; cells that only meet other new cells follow in
+# later passes.
+proc pin_centroid {inst} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if {$peer eq $inst || ![$peer isPlaced]} {
+        continue
+      }
+      lassign [$peer getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    return {}
+  }
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+               [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+set unplaced $new_cells
+for {set pass 0} {$pass < 8 && [llength $unplaced] > 0} {incr pass} {
+  set later {}
+  foreach inst $unplaced {
+    set point [pin_centroid $inst]
+    if {$point eq {}} {
+      lappend later $inst
+      continue
+    }
+    $inst setLocation {*}$point
+    $inst setPlacementStatus PLACED
+  }
+  set unplaced $later
+}
+if {[llength $unplaced] > 0} {
+  error "ECO: [llength $unplaced] new cells have no placed neighbour"
+}
+
+# Fill is taken out, every other cell is held, and the detailed placer
+# legalizes the new cells alone. Fill that no new cell overlaps then goes
+# back under its own name, and the gaps left are filled anew.
+set fill_masters {}
+foreach cell $fill_cells {
+  dict set fill_masters $cell 1
+}
+set fills {}
+set held {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[dict exists $fill_masters [$master getName]]} {
+    lappend fills [list [$inst getName] [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+    odb::dbInst_destroy $inst
+    continue
+  }
+  if {[lsearch -exact $new_cells $inst] >= 0} {
+    continue
+  }
+  lappend held [list $inst [$inst getPlacementStatus] {*}[$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+detailed_placement
+
+# ------------------------------------------------------------------
+# Timing of the change
+# ------------------------------------------------------------------
+# The new gates were chosen on an untimed view, and they lie on the
+# bypass path. They are taken to SLVT at twice the drive where the kit
+# has it. Base cells wait for the threshold swaps on extracted wires,
+# since a general repair here resizes and buffers far beyond the change.
+estimate_parasitics -placement
+puts "On placement estimates, before the new cells are sized:"
+report_corner_slacks
+
+set resized 0
+foreach inst $new_cells {
+  set master [[$inst getMaster] getName]
+  if {[$inst findITerm CLK] ne "NULL" || ![regexp {^(.*)x(\d+)(p\d+)?_ASAP7_75t_(R|L|SL)$} $master -> function drive fraction flavor]} {
+    continue
+  }
+  set choices [list ${function}x[expr {$drive * 2}]_ASAP7_75t_SL ${function}x$drive${fraction}_ASAP7_75t_SL]
+  foreach choice $choices {
+    set faster [$db findMaster $choice]
+    set usable [expr {$faster ne "NULL"}]
+    foreach pattern $dont_use_cells {
+      if {[string match $pattern $choice]} {
+        set usable 0
+      }
+    }
+    if {$usable} {
+      $inst swapMaster $faster
+      incr resized
+      break
+    }
+  }
+}
+
+# Nets that gained loads get buffers where slew or load would break a
+# limit. Every other net and every base cell is held, so the repair
+# cannot reach beyond the change. The margins cover the gap between
+# placement estimates and extracted wires.
+set open_nets {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND CLOCK}} {
+      dict set open_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+foreach rewire $eco_rewires {
+  dict set open_nets [lindex $rewire 2] 1
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $open_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+set held_cells {}
+set before_repair {}
+foreach inst [$block getInsts] {
+  dict set before_repair [$inst getName] 1
+  if {[lsearch -exact $new_cells $inst] < 0 && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+foreach object [concat $held_nets $held_cells] {
+  $object setDoNotTouch 0
+}
+set repair_buffers 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before_repair [$inst getName]]} {
+    lappend new_cells $inst
+    incr repair_buffers
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        lappend touched_nets [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+
+detailed_placement
+estimate_parasitics -placement
+puts "On placement estimates, $resized new cells sized, $repair_buffers buffers added for slew and load:"
+report_corner_slacks
+
+foreach entry $held {
+  lassign $entry inst status
+  $inst setPlacementStatus $status
+}
+check_placement -verbose
+
+set moved 0
+foreach entry $held {
+  lassign $entry inst status x y
+  if {[$inst getLocation] ne [list $x $y]} {
+    incr moved
+  }
+}
+
+set boxes {}
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set fills_restored 0
+set fills_dropped  0
+foreach fill $fills {
+  lassign $fill name master x y orient
+  set cell [$db findMaster $master]
+  set x_end [expr {$x + [$cell getWidth]}]
+  set y_end [expr {$y + [$cell getHeight]}]
+  set overlap 0
+  foreach box $boxes {
+    lassign $box left bottom right top
+    if {$x < $right && $x_end > $left && $y < $top && $y_end > $bottom} {
+      set overlap 1
+      break
+    }
+  }
+  if {$overlap} {
+    incr fills_dropped
+    continue
+  }
+  set inst [odb::dbInst_create $block $cell $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr fills_restored
+}
+set before [llength [$block getInsts]]
+filler_placement $fill_cells
+set fills_added [expr {[llength [$block getInsts]] - $before}]
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------
+# Change count
+# ------------------------------------------------------------------
+# The limit counts logic cells added or moved. Fill that goes back into
+# the gaps beside them is counted apart.
+set added [llength $new_cells]
+puts [format "ECO count: %d logic cells added, %d fill cells added, %d fill cells removed,\
+  %d cells moved, %d cells out of use" [llength $new_cells] $fills_added $fills_dropped \
+  $moved [llength $unused_cells]]
+set channel [open $layout_dir/eco_changes.txt w]
+puts $channel [format "%-28s %6d" "Logic cells added" [llength $new_cells]]
+puts $channel [format "%-28s %6d" "Fill cells added" $fills_added]
+puts $channel [format "%-28s %6d" "Fill cells removed" $fills_dropped]
+puts $channel [format "%-28s %6d" "Cells moved" $moved]
+puts $channel [format "%-28s %6d" "Base cells out of use" [llength $unused_cells]]
+puts $channel [format "%-28s %6d" "Pins moved" [llength $eco_rewires]]
+puts $channel [format "%-28s %6d" "Logic added and moved" [expr {$added + $moved}]]
+puts $channel ""
+foreach inst $unused_cells {
+  puts $channel "unused [$inst getName] [[$inst getMaster] getName]"
+}
+close $channel
+if {$added + $moved > $max_changes} {
+  error "ECO: [expr {$added + $moved}] instances added or moved, over the limit of $max_changes"
+}
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+# Nets whose pins changed lose their wires. Global routing then routes
+# them alone, and the detailed router takes the nets without wires.
+set destroyed 0
+foreach name [lsort -unique $touched_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO: wires of $destroyed nets removed"
+global_route -end_incremental -congestion_report_file $layout_dir/eco_congestion.rpt
+
+set drc_report $layout_dir/7_route_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -verbose 1
+
+set violations 0
+if {[file exists $drc_report]} {
+  set violations [llength [regexp -all -inline -line {^\s*violation type:} [read [open $drc_report]]]]
+}
+puts "Router violations: $violations"
+
+if {[check_antennas] > 0} {
+  repair_antennas -jumper_only
+  check_antennas -report_file $layout_dir/eco_antennas.rpt
+}
+global_connect
+
+
+write_db $layout_dir/eco_routed.odb
