@@ -139,6 +139,12 @@ endif
 CHECKS_DIR    := $(BUILD)/checks
 CHECK_THREADS := 4
 MACRO_MODELS  := $(filter tb/models/%,$(BENCH_FILES))
+
+# Sources that the checks simulate. The ECO revision's checks set these
+# to the patched copy; RTL_FILES itself feeds the base synthesis and must
+# never be overridden.
+CHECK_RTL_FILES   ?= $(RTL_FILES)
+CHECK_BENCH_FILES ?= $(BENCH_FILES)
 CHECK_SPEF_ARG = $(if $(CHECK_SPEF),--spef $(CHECK_SPEF))
 
 check-scan-shift: $(CHECK_NETLIST)
@@ -146,7 +152,7 @@ check-scan-shift: $(CHECK_NETLIST)
 	    --work $(CHECKS_DIR)/scan_shift --threads $(CHECK_THREADS) --simulate $(CHECK_SIMULATE)
 
 check-four-state: $(CHECK_NETLIST)
-	$(PYTHON) scripts/check_four_state.py --sources $(RTL_FILES) $(MACRO_MODELS) \
+	$(PYTHON) scripts/check_four_state.py --sources $(CHECK_RTL_FILES) $(MACRO_MODELS) \
 	    --work $(CHECKS_DIR)/four_state_rtl --threads $(CHECK_THREADS) --simulate $(CHECK_SIMULATE)
 	$(PYTHON) scripts/check_four_state.py --sources $(MACRO_MODELS) --netlist $(CHECK_NETLIST) \
 	    --work $(CHECKS_DIR)/four_state_netlist --threads $(CHECK_THREADS) --simulate $(CHECK_SIMULATE)
@@ -156,7 +162,7 @@ check-vt-mix: $(CHECK_NETLIST)
 
 check-idle-power: $(CHECK_NETLIST) $(CHECK_DESIGN)
 	$(PYTHON) scripts/check_idle_power.py --netlist $(CHECK_NETLIST) --design $(CHECK_DESIGN) \
-	    $(CHECK_SPEF_ARG) --bench $(BENCH_FILES) --bench-top $(BENCH_TOP) \
+	    $(CHECK_SPEF_ARG) --bench $(CHECK_BENCH_FILES) --bench-top $(BENCH_TOP) \
 	    --work $(CHECKS_DIR)/idle_power --threads $(CHECK_THREADS) \
 	    --simulate $(CHECK_SIMULATE) --analyze $(CHECK_ANALYZE)
 

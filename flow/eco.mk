@@ -166,8 +166,8 @@ eco-equiv: $(ECO_DIR)/equiv/passed $(ECO_DIR)/equiv_base/passed
 # the unpatched ones, which no patch touches.
 ECO_CHECK_SETTINGS = CHECK_NETLIST=$(ECO_LAYOUT)/final.v CHECK_DESIGN=$(ECO_LAYOUT)/final.def \
                      CHECK_SPEF=$(ECO_LAYOUT)/final.spef FINAL_DEF=$(ECO_LAYOUT)/final.def \
-                     RTL_FILES="$(call eco_design_files)" BENCH_FILES="$(ECO_BENCH_FILES)" \
-                     MACRO_MODELS="$(filter tb/models/%,$(BENCH_FILES))" CHECKS_DIR=$(ECO_CHECKS) \
+                     CHECK_RTL_FILES="$(call eco_design_files)" CHECK_BENCH_FILES="$(ECO_BENCH_FILES)" \
+                     CHECKS_DIR=$(ECO_CHECKS) \
                      TREE_DB=$(ECO_LAYOUT)/final.def ACK_COMMIT_DESIGN=$(ECO_DESIGN)
 
 eco-scan-shift: $(ECO_LAYOUT)/final.v

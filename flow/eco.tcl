@@ -202,6 +202,89 @@ puts "ECO: [llength $new_cells] cells added, [llength $eco_rewires] pins moved,\
   [llength $unused_cells] base cells out of use"
 
 # ------------------------------------------------------------------
+# Dead base cells
+# ------------------------------------------------------------------
+# A base cell that no longer drives a load is removed, and so is each
+# cell that then loses its last load. Registers, clock gates, macros and
+# clock-tree cells stay.
+proc removable {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+    if {[$iterm isOutputSignal] && [has_loads $net]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set removed_cells {}
+set unused_names {}
+foreach inst $unused_cells {
+  lappend unused_names [$inst getName]
+}
+set queue $unused_names
+while {[llength $queue] > 0} {
+  set name [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![removable $inst]} {
+    continue
+  }
+  set inputs  {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lappend touched_nets [$net getName]
+    if {[$iterm isOutputSignal]} {
+      lappend outputs $net
+    } else {
+      lappend inputs $net
+    }
+    $iterm disconnect
+  }
+  dict set removed_cells $name [[$inst getMaster] getName]
+  odb::dbInst_destroy $inst
+
+  foreach net $outputs {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  foreach net $inputs {
+    if {[has_loads $net]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend queue [[$iterm getInst] getName]
+      }
+    }
+  }
+}
+
+set unused_cells {}
+foreach name $unused_names {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend unused_cells $inst
+  }
+}
+puts "ECO: [dict size $removed_cells] dead base cells removed, [llength $unused_cells] kept"
+
+# ------------------------------------------------------------------
 # Placement of the new cells
 # ------------------------------------------------------------------
 # Each new cell starts at the centroid of the cells that it connects to,
@@ -429,10 +512,14 @@ puts $channel [format "%-28s %6d" "Logic cells added" [llength $new_cells]]
 puts $channel [format "%-28s %6d" "Fill cells added" $fills_added]
 puts $channel [format "%-28s %6d" "Fill cells removed" $fills_dropped]
 puts $channel [format "%-28s %6d" "Cells moved" $moved]
+puts $channel [format "%-28s %6d" "Base cells removed" [dict size $removed_cells]]
 puts $channel [format "%-28s %6d" "Base cells out of use" [llength $unused_cells]]
 puts $channel [format "%-28s %6d" "Pins moved" [llength $eco_rewires]]
 puts $channel [format "%-28s %6d" "Logic added and moved" [expr {$added + $moved}]]
 puts $channel ""
+dict for {name master} $removed_cells {
+  puts $channel "removed $name $master"
+}
 foreach inst $unused_cells {
   puts $channel "unused [$inst getName] [[$inst getMaster] getName]"
 }
