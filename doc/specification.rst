@@ -1520,9 +1520,12 @@ Chain          Clock      Ports
   both modes, so the gate adds no timing path.
 
 The flops are swapped to scan flops after the floorplan and are stitched
-by placement after the first global placement. In the placement run at
-2246199 the eight ``clk`` chains hold 1,254 flops each and chain 8 holds
-156.
+by placement after the first global placement. After the clock tree each
+chain is reordered by clock leaf with its ends kept (section 10.7). In
+the base revision the eight ``clk`` chains hold 1,254 flops each and chain
+8 holds 156. The ECO revision splices its four new flops into chains 0,
+1, 3 and 4 behind the ``ack_turn`` flop of each arbiter, which then hold
+1,255 flops (release run at 34d352b).
 
 12.4 Clock-domain crossings
 ---------------------------
