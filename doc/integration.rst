@@ -12,17 +12,20 @@ M9.
 Two revisions are delivered. The base revision is built from the frozen
 RTL. The ECO revision of section 8 is made from the base revision's routed
 database and keeps its ports, pins, outline, power grid and clock tree.
-Every figure below comes from the release run of commit 34d352b, a whole
-``make signoff`` from a clean checkout that rebuilt both revisions, signed
-off each of them, ran the project's checks on each routed netlist and
-wrote the views of section 1. Where the revisions differ, a figure is
+Every figure below comes from the recorded run of commit 34d352b, a whole
+``make signoff SIGNOFF_ARGS=--record`` from a clean checkout that rebuilt
+both revisions, signed off each of them, ran the project's checks on each
+routed netlist and wrote the views of section 1. Where the revisions differ, a figure is
 given for each.
 
 Sign-off ended with ``SIGNOFF PASS`` on both revisions, with 27 checks
 passed on the base revision and 28 on the ECO revision, whose
 configuration adds the frozen check of section 8. The lock check did not
 apply in either run, because the clean checkout had no locked copy to
-compare with. The project's checks passed on both routed netlists.
+compare with. The project's checks passed on both routed netlists. The
+release runs of the sign-off command, with its release bars and the lock
+check, were then made apart on the same built files (run record of the
+release).
 
 1. Hand-off views
 =================
@@ -157,7 +160,7 @@ the top does not have. The written files name that register
 ``u_apb_regs.prdata[25]$_SDFFE_PP0P_/CLK`` for ``pclk``, in both
 revisions) and hold plain numbers. Times are in ps and capacitance in fF,
 the units of the ASAP7 libraries, and the files hold no ``set_units``
-line. The release run does not time the written files again.
+line. The recorded run does not time the written files again.
 
 1.3 Pin order
 -------------

@@ -76,7 +76,7 @@ by class follow.
 
 A whole sign-off run of the rebuilt base, on the working tree after
 14c88c4, read +48.7 ps of setup and +13.4 ps of hold (d6561cb: +40.4 and +12.0), clock skew 51.2 ps and port
-skew 29.1 ps of the 30 ps allowed (22.5 ps before). Placement is the same
+skew 29.1 ps of the 55.6 ps allowed (22.5 ps before). Placement is the same
 as before, and the logic cells fell from 47,732 to 43,400. The port class
 follows from the port budgets, which time the inputs from the mean clock
 arrival with no minimum delay outside the block, and was left. The rise

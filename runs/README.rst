@@ -75,3 +75,48 @@ folder.
      - 0
      - 0
      - 7,494
+   * - `Workload at a fixed mix <2026-12-20-workload-mix.rst>`_, 1:1 TX:ACK
+     - 9508615
+     - testbench
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - `Hold cells by class <2026-12-21-hold-cells.rst>`_, chains reordered, macro taps higher
+     - 185ae10
+     - routing
+     - +45.9
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 7,133
+   * - `Functional ECO stage <2026-12-21-eco.rst>`_
+     - f65facd
+     - routing (ECO)
+     - +15.5
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - --
+   * - `Release <2026-12-21-release.rst>`_, base, SIGNOFF PASS
+     - 34d352b
+     - sign-off
+     - +48.7
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 7,136
+   * - `Release <2026-12-21-release.rst>`_, ECO, SIGNOFF PASS
+     - 34d352b
+     - sign-off
+     - +29.1
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 7,166
