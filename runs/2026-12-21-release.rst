@@ -16,7 +16,14 @@ because a release compares its figures with the record. A first attempt
 with both stopped at once with ``CI and releases compare figures with the
 record; write it in a run of your own``. The release runs were therefore
 made apart, on a checkout of the commit that holds the record and on the
-same built files. RELEASE_RUNS
+same built files. They
+ended as follows, one after the other::
+
+  SIGNOFF PASS quirpon_rts: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS quirpon_rts-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both passed ``lock`` and ``record``, so their figures lay within 2% of
+the recorded ones.
 
 The verdict lines of the recorded run follow::
 
