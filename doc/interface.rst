@@ -10,6 +10,11 @@ can be seen and checked at these ports. The field layouts, the timer and
 chain rules and the register map are those of the Quirpon-RTS block
 specification, which is cited below by section.
 
+Three revisions are delivered. The ECO revision grants an ACK ahead of
+an expiry check of its connection (section 7.2). The metal revision is
+the ECO revision with a larger least tick period (section 6). Everything
+else in this document holds for every revision.
+
 1. Streams
 ==========
 
@@ -360,7 +365,31 @@ one word, by a request and acknowledge handshake with held data.
 flight. A write during a transfer is sent when that transfer completes,
 with the latest values. A new ``TICK`` value takes effect when it reaches
 the core, so a tick period that has already run for the new value or
-longer ends at once. A value below 16 acts as 16.
+longer ends at once.
+
+The least tick period depends on the revision, as listed below. A
+smaller ``TICK`` value acts as the least period and reads back as
+written.
+
+.. list-table:: ``TICK`` by revision
+   :header-rows: 1
+
+   * - Revision
+     - Reset value
+     - Least period (cycles)
+     - Values that act as the least period
+   * - Base
+     - 0x80
+     - 16
+     - 0 to 15
+   * - ECO
+     - 0x80
+     - 16
+     - 0 to 15
+   * - Metal
+     - 0x80
+     - 32
+     - 0 to 31
 
 7. Requests on one resource
 ===========================
@@ -412,7 +441,7 @@ wrote, through the write-back bypass.
      - Waits for a free slot. A TX event may go ahead of it.
    * - An expiry check and an ACK, both waiting
      - The check is served first in the base revision and the ACK in the
-       ECO revision (section 7.2).
+       ECO and metal revisions (section 7.2).
    * - An expiry check and a TX, both waiting
      - The check is served first.
    * - A chain result and any other request, both waiting
@@ -424,9 +453,11 @@ wrote, through the write-back bypass.
 7.2 An ACK and an expiry check of one connection
 ------------------------------------------------
 
-The two revisions differ only in the order of an ACK and an expiry check
-of one connection at the bank arbiter (block specification, section 6.2,
-Bank arbiter). An ACK accepted at the pins on edge ``t`` can be granted
+The base and ECO revisions differ only in the order of an ACK and an
+expiry check of one connection at the bank arbiter (block specification,
+section 6.2, Bank arbiter). The metal revision orders them as the ECO
+revision does, and every outcome given below for the ECO revision holds
+for it too. An ACK accepted at the pins on edge ``t`` can be granted
 from edge ``t + 2`` on. A check comes from the wheel and is not seen at
 the ports, so the outcome is given by the order at the arbiter. A slot is one grant of the bank's engine, every 2 cycles at
 most.
@@ -443,7 +474,7 @@ outcomes are listed below.
 
    * - Order at the arbiter
      - Base revision
-     - ECO revision
+     - ECO and metal revisions
    * - ACK granted one slot or more before the check reaches the arbiter
      - No retransmit request. The check finds the deadline not due and
        re-inserts its entry. The record ends with
@@ -479,11 +510,11 @@ The variants below change these outcomes.
   flushed and ``STALE`` counts the check. The base revision sends the
   expiry's retransmit request first and then flushes.
 * A duplicate ACK, with neither ``new_data`` nor ``close``, does not
-  restart the timer and does not take the check's place. Both revisions
-  grant the check first and send the expiry's retransmit request, and the
+  restart the timer and does not take the check's place. Every revision
+  grants the check first and sends the expiry's retransmit request, and the
   ACK's ``rto`` field and the pages that it covers are applied after the
   expiry. A ``new_data`` ACK right behind the duplicate is second in the
-  queue, so both revisions retransmit in that case too.
+  queue, so every revision retransmits in that case too.
 * An ACK whose walk covers every byte sent disarms the timer with its
   chain result. In the ECO revision a check granted before that result
   re-inserts its entry, which ``STALE`` counts when it comes due, and a

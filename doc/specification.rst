@@ -201,7 +201,10 @@ The tables below give each data bus from bit 0 upward.
 -----------------------
 
 A free-running tick counter ``now`` (13 bits) advances once every
-``TICK_PERIOD`` core cycles. Every deadline is a 13-bit tick. A deadline
+``TICK_PERIOD`` core cycles. ``TICK_PERIOD`` is the value of the ``TICK``
+register raised to the least period of the revision, which is 16 cycles
+in the base and ECO revisions and 32 cycles in the metal revision
+(section 6.3). Every deadline is a 13-bit tick. A deadline
 ``d`` is due at tick ``now`` when ``(now - d) mod 8192 < 4096``. Tick ``a``
 is before tick ``b`` when ``(a - b) mod 8192 >= 4096``.
 
@@ -623,8 +626,9 @@ holds a walk slot of its engine. An ACK or an expiry check in C counts as
 holding a slot for its connection, and it takes the slot as it leaves C
 if it sends a WALK or an ABORT.
 
-The block ships in two revisions, which differ only in the grant order
-of this arbiter. The order of each is listed below, highest first.
+The base and ECO revisions differ only in the grant order of this
+arbiter, and the metal revision keeps the ECO revision's order (section
+6.3). The order of each is listed below, highest first.
 
 =====  =========================  ==========================================
 Rank   Base revision              ECO revision
@@ -739,6 +743,79 @@ arbiter. The arbiters are ungated units (section 12.2), so no clock gate
 lies between the root and the flop, and the flop sees the edge of every
 grant that must clear it.
 
+6.3 Metal revision
+------------------
+
+The metal revision is the ECO revision with a larger least tick period.
+``TICK`` values below 32 act as 32, where the base and ECO revisions
+raise values below 16 to 16 (section 8). At a tick of 16 cycles the scan
+and the three inserts of the wheel-rate budget fill the tick, and a spill
+beyond ``T + 3`` has no room left (section 10.3). In every other respect
+the metal revision behaves as the ECO revision, and each rule that this
+specification states for the ECO revision holds for it too. Its sign-off
+configuration is named ``quirpon_rts-metal``.
+
+In the RTL the change is one constant of the tick counter (``qr_tick``),
+whose ``PERIOD_MIN`` becomes 32. The patch applies on top of the ECO
+revision's arbiter patch.
+
+The base layers of the ECO revision are committed, so the metal revision
+is made by a script on the ECO revision's routed database that changes
+only signal wires and their vias. No cell is added, removed, moved or
+resized, and the script stops with an error if its edit would do so. The
+new logic is taken from the spare cells of section 11.5. The clock tree,
+the power grid, the scan chains and every flop stay as they are.
+
+The tick counter ends a tick when the cycle count reaches
+``period - 1``, where ``period`` is ``tick_period`` raised to the least
+period. In the ECO revision's routed netlist this compare, the count
+increment and the clamp to 16 form one cone of 123 cells that ends at the
+flop ``u_tick.last_cycle``. The metal ECO keeps the cone and changes the
+value that it reads. While ``tick_period`` is below 32, the cone reads
+32 in its place. The cone then never sees a value below 32, so its own
+clamp no longer acts, and the period becomes the larger of
+``tick_period`` and 32. ``tick_period`` is held in the flops
+``u_config_crossing.destination_data[16:1]``, which drive only their
+inverted outputs (QN). The added logic works on those outputs and is
+listed below.
+
+==================  ==========================================  ===========================
+Signal              Function                                    Cells
+==================  ==========================================  ===========================
+``below_32``        no bit of ``tick_period[15:5]`` is set      NAND4, NAND4, NAND3, NOR3
+``above_31``        inverse of ``below_32``                     INV
+Bits 4:0 to cone    inverted bit OR ``below_32``, so the bit    5 OR2
+                    reads 0 while ``below_32``
+Bit 5 to cone       inverted bit AND ``above_31``, so the bit   AND2
+                    reads 1 while ``below_32``
+Total                                                           11 cells, no flop
+==================  ==========================================  ===========================
+
+The estimate is 11 cells, or about 25 where the spares offer only
+two-input gates and inverters. The nets that are expected to change are
+the following.
+
+* The inverted outputs of ``destination_data[1]`` to ``[6]``
+  (``tick_period`` bits 0 to 5). Their 15 loads in the cone move to the
+  six new nets that drive the cone. Their scan-input loads and the
+  register's other loads stay on them.
+* The inverted outputs of ``destination_data[6]`` to ``[16]``
+  (``tick_period`` bits 5 to 15), which each gain one load in the
+  ``below_32`` compare.
+* The eleven output nets of the added cells.
+
+Sixteen existing nets are therefore rerouted and eleven are new. No net
+outside the configuration register and the tick counter changes.
+
+Only the paths from the configuration register into ``u_tick.last_cycle``
+change. Their worst setup slack at SS in the ECO revision is 239 ps, and
+the three added levels with the route to the spares should take about
+150 ps of it (estimate). Their hold slack, 69 ps at FF, can only grow.
+The register changes only when a configuration transfer arrives, but
+these paths keep the single-cycle check without exception. The metal
+revision's routed netlist is proved equivalent to the RTL with both
+patches, and is signed off at the same limits as the other revisions.
+
 7. Initialization and reset
 ===========================
 
@@ -797,6 +874,8 @@ register map is given below.
      - RW
      - 0x80
      - bits 15:0 tick period in core cycles, values below 16 act as 16
+       in the base and ECO revisions and values below 32 act as 32 in the
+       metal revision
    * - 0x008
      - ``RETRY_LIMIT``
      - RW
@@ -1089,9 +1168,14 @@ The insert sequencer serves the inserts and the scan one at a time.
 Because consecutive buckets lie in different banks, one read of the four
 banks covers a group of four consecutive buckets, so a spill within
 ``T`` to ``T + 3`` needs no further read. A simple insert or a scan takes
-4 cycles, and each further group adds 3 (section 4). At the smallest tick
-period of 16 cycles the scan and the 3 inserts of the budget fill the 16
-cycles, so spills beyond ``T + 3`` have no margin. At the reset period of
+4 cycles, and each further group adds 3 (section 4). At a tick period of
+16 cycles, the least in the base and ECO revisions, the scan and the 3
+inserts of the budget fill the 16 cycles, so spills beyond ``T + 3`` have
+no margin. The least period of the metal revision, 32 cycles, leaves 16
+cycles after the same operations. That is room for five further group
+reads, so each of the 3 inserts can search the second group (``T + 4``
+and ``T - 1`` to ``T - 3``) in 4 + 3 x 7 = 25 cycles with 7 to spare, or
+the tick can take (32 - 4) / 4 = 7 simple inserts. At the reset period of
 128 cycles the same operations leave room for about 31 inserts per tick.
 A search of all 256 groups takes 4 + 255 x 3 = 769 cycles.
 
@@ -1595,15 +1679,16 @@ expiring.
 
 RTO runs from 1,024 to 4,080 ticks, a ratio of about 4, so a timer
 doubles at most twice before it reaches the cap. The range in time
-follows from ``TICK`` as listed below.
+follows from ``TICK`` at 1.111 ns a cycle as listed below.
 
-==================  ============  =============  ==========
-``TICK`` (cycles)   Tick          Smallest RTO   RTO cap
-==================  ============  =============  ==========
-16                  17.8 ns       18.2 us        72.5 us
-128 (reset)         142 ns        146 us         580 us
-65,535              72.8 us       74.6 ms        297 ms
-==================  ============  =============  ==========
+==================  ============  =============  ==========  ===============
+``TICK`` (cycles)   Tick          Smallest RTO   RTO cap     Revisions
+==================  ============  =============  ==========  ===============
+16                  17.8 ns       18.2 us        72.5 us     base, ECO
+32                  35.6 ns       36.4 us        145 us      all
+128 (reset)         142 ns        146 us         580 us      all
+65,535              72.8 us       74.6 ms        297 ms      all
+==================  ============  =============  ==========  ===============
 
 13.5 Sequence window
 --------------------

@@ -77,7 +77,13 @@ class Rules:
     restart_ignores_deadline: bool = False
 
 
-REVISIONS = ("base", "eco")
+# Least tick period of each revision in core cycles
+LEAST_TICK_PERIOD = {
+    "base":  16,
+    "eco":   16,
+    "metal": 32,
+}
+REVISIONS = tuple(LEAST_TICK_PERIOD)
 
 
 @dataclass
@@ -86,12 +92,21 @@ class Config:
     retry_limit: int = 7
     enable: bool = True
     rules: Rules = field(default_factory=Rules)
-    # "eco" grants an ACK ahead of an expiry check of its connection
+    # "eco" and "metal" grant an ACK ahead of an expiry check of its
+    # connection, and "metal" raises TICK below 32 to 32
     revision: str = "base"
 
     def __post_init__(self) -> None:
         if self.revision not in REVISIONS:
             raise ValueError(f"revision must be one of {', '.join(REVISIONS)}")
+
+    @property
+    def period(self) -> int:
+        return max(self.tick_period, LEAST_TICK_PERIOD[self.revision])
+
+    @property
+    def ack_first(self) -> bool:
+        return self.revision != "base"
 
 
 @dataclass
@@ -681,6 +696,7 @@ class Quirpon:
         self.held_acks: list[deque[tuple]] = [deque() for _ in range(ENGINES)]
         self.held_checks: list[deque[tuple[int, int]]] = [deque() for _ in range(ENGINES)]
         self.check_yielded = [False] * ENGINES
+        self.cycle_count = 0
 
     @property
     def now(self) -> int:
@@ -734,13 +750,22 @@ class Quirpon:
             if settle:
                 self.settle()
 
+    # The period is read on every cycle, so a count that already reaches a
+    # smaller new TICK ends the tick on the next cycle.
+    def cycles(self, count: int = 1, settle: bool = True) -> None:
+        for _ in range(count):
+            self.cycle_count += 1
+            if self.cycle_count >= self.config.period:
+                self.cycle_count = 0
+                self.tick(settle=settle)
+
     def run_until(self, tick: int, settle: bool = True) -> None:
         while self.now != tick % TICKS:
             self.tick(settle=settle)
 
     # internal progress
     def _yield_check(self, engine: int) -> bool:
-        if self.config.revision != "eco" or self.check_yielded[engine]:
+        if not self.config.ack_first or self.check_yielded[engine]:
             return False
         acks = self.held_acks[engine]
         if not acks:
@@ -1305,6 +1330,53 @@ def scenario_ack_meets_expiry(revision: str) -> None:
         _expect(record.pending and not record.armed, "entry re-inserted, then the close")
 
 
+# TICK written: (period in the base and ECO revisions, in the metal revision)
+TICK_CLAMP = {
+    16: (16, 32),
+    24: (24, 32),
+    31: (31, 32),
+    32: (32, 32),
+    33: (33, 33),
+}
+
+
+def scenario_tick_minimum(revision: str) -> None:
+    column = 1 if revision == "metal" else 0
+    for value, periods in TICK_CLAMP.items():
+        period = periods[column]
+        block = Quirpon(Config(tick_period=value, revision=revision))
+        _expect(block.config.period == period, f"TICK {value}: period {period}")
+        block.cycles(period - 1)
+        _expect(block.now == 0, f"TICK {value}: no tick within {period - 1} cycles")
+        block.cycles(1)
+        _expect(block.now == 1, f"TICK {value}: tick after {period} cycles")
+        block.cycles(9 * period)
+        _expect(block.now == 10, f"TICK {value}: ten ticks in {10 * period} cycles")
+
+    # A TICK of 24 written after 28 cycles ends the tick at once in the
+    # base and ECO revisions, and the metal revision runs on to 32.
+    block = Quirpon(Config(revision=revision))
+    block.cycles(28)
+    block.config.tick_period = 24
+    block.cycles(1)
+    if revision == "metal":
+        _expect(block.now == 0, "metal: 29 cycles do not end a 32-cycle tick")
+        block.cycles(3)
+    _expect(block.now == 1 and block.cycle_count == 0, "tick ended by the smaller TICK")
+
+    # The smallest RTO at TICK 16 expires after 1,024 ticks of the clamped
+    # period: 16,384 cycles in the base and ECO revisions, 32,768 in metal.
+    block = Quirpon(Config(tick_period=16, revision=revision))
+    block.tx(3, page=700, end_seq=10, rto_ticks=1024, append=True)
+    cycle = 0
+    while not block.retransmits and cycle < 40000:
+        block.cycles(1)
+        cycle += 1
+    _expect(block.retransmits == [Retransmit(3, 700, 1, False)], "smallest RTO expires")
+    _expect(cycle == 1024 * TICK_CLAMP[16][column],
+            f"smallest RTO after {cycle} cycles, {1024 * TICK_CLAMP[16][column]} expected")
+
+
 SCENARIOS = [
     scenario_insert_rule,
     scenario_one_insert_per_expiry,
@@ -1340,6 +1412,9 @@ def selftest() -> int:
     for revision in REVISIONS:
         runs.append((f"ack_meets_expiry (revision={revision})",
                      lambda revision=revision: scenario_ack_meets_expiry(revision)))
+    for revision in REVISIONS:
+        runs.append((f"tick_minimum (revision={revision})",
+                     lambda revision=revision: scenario_tick_minimum(revision)))
 
     passed = failed = 0
     for name, run in runs:
