@@ -1066,7 +1066,8 @@ TX events              0.84              74% of the accepted events
 ACK events             0.29              26% of the accepted events
 Chain results          0.29 at most      one for each ACK, fewer on merges
 Expiry checks          0.03 to 0.25      4 per tick at most, over 128 to 16
-                                         cycles per tick
+                                         cycles per tick (32 in the metal
+                                         revision, 0.13 at most)
 Total                  1.45 to 1.67
 Available              2.00
 =====================  ================  ====================================
@@ -1186,7 +1187,8 @@ An entry fires at most 8 ticks after its deadline.
 
 * Forward spill places an entry at most S = 4 ticks late.
 * The scanner and the bank arbiters add at most 4 ticks. At the smallest
-  tick period these 4 ticks are 64 cycles, or 32 slots of each engine.
+  tick period these 4 ticks are 64 cycles, or 32 slots of each engine
+  (128 cycles and 64 slots in the metal revision).
   They cover the scan of a bucket once its tick has come, the slots of
   its checks (four checks of one bank take 8 cycles) and the chain
   results that rank ahead of them. In the ECO revision a yield adds one
