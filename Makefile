@@ -113,6 +113,10 @@ report-hold-cells: $(FINAL_DEF)
 	HOLD_DESIGN=$(LAYOUT_DIR)/7_route.odb $(CHECK_ANALYZE) --threads $(CHECK_THREADS) \
 	    scripts/report_hold_cells.tcl
 
+# Spare cells on the routed database against the database that placed them
+report-spares: $(FINAL_DEF) $(SPARES_DEF)
+	$(PYTHON) scripts/report_spares.py --def $(FINAL_DEF) --reference $(SPARES_DEF)
+
 # ------------------------------------------------------------------
 # Project checks
 # ------------------------------------------------------------------
@@ -255,5 +259,5 @@ ci:
 
 FORCE:
 
-.PHONY: synth equiv bench early check-place check-floorplan ci signoff handoff FORCE \
+.PHONY: synth equiv bench early check-place check-floorplan report-spares ci signoff handoff FORCE \
         $(addprefix ci-,$(CI_STEPS)) $(PROJECT_CHECKS) checks test-scripts ci-test-scripts

@@ -1539,6 +1539,106 @@ power grid is built from the layers below.
   its M4 supply stripes.
 * M8 top straps, which carry the block's supply pins.
 
+11.5 Spare cells
+----------------
+
+Spare cells are placed in the base layout so that a later change can be
+made in the metal layers alone. They stand in clusters of 20 cells, and
+each cluster has its own tie-high and tie-low cell, which hold every input
+of the cluster. Outputs are left open. The clusters are inserted after
+placement and before the clock tree, on legal sites, and are fixed there.
+The spare gates, the tie cells and the tie nets are marked dont_touch, so
+no later repair resizes a spare or buffers a tie net. The spare flops are
+left free, because the tree builder stops on a dont_touch flop. Their
+clock pin is tied low, which keeps them off the clock tree, and they
+belong to no scan chain.
+
+Every spare is an LVT cell. A metal-only change keeps the implant layers,
+so the threshold flavour of a spare can never be swapped later. LVT is one
+step faster than the RVT base, which pays for the wire to the cluster, and
+the leakage of 540 LVT cells is small beside the 43,000 cells of the
+block.
+
+One cluster holds 11 two-input or complex gates and five inverters or
+buffers. A change of 15 to 20 gates, such as a comparator or a clamp,
+therefore fits in two neighbouring clusters. The scan flops are of the
+type that scan insertion uses, so a new register can be stitched into a
+chain. The tie levels share the inputs out as 15 on the tie-high cell and
+24 on the tie-low cell, under the fanout limit of 32. The mix of one
+cluster is listed below.
+
+==========  ========================  =====  ===========
+Type        Cell                      Count  Inputs tied
+==========  ========================  =====  ===========
+Inverter    ``INVx2_ASAP7_75t_L``     3      low
+Buffer      ``BUFx2_ASAP7_75t_L``     2      low
+NAND2       ``NAND2x1_ASAP7_75t_L``   3      high
+NOR2        ``NOR2x1_ASAP7_75t_L``    3      low
+AOI21       ``AOI21x1_ASAP7_75t_L``   1      high
+OAI21       ``OAI21x1_ASAP7_75t_L``   1      low
+AOI22       ``AOI22x1_ASAP7_75t_L``   1      high
+XOR2        ``XOR2x1_ASAP7_75t_L``    1      high
+XNOR2       ``XNOR2x1_ASAP7_75t_L``   1      low
+Scan flop   ``SDFHx1_ASAP7_75t_L``    2      low
+Tie-high    ``TIEHIx1_ASAP7_75t_L``   1
+Tie-low     ``TIELOx1_ASAP7_75t_L``   1
+Total                                 20
+==========  ========================  =====  ===========
+
+Synthesis gives 35,710 logic cells, and 1.5% of them is 536 cells, or 27
+clusters. The clusters are placed on a grid of windows 26 um wide and
+27 um high over the core. A window receives one cluster for every 1,600
+placed logic cells in it, rounded, and none when it holds fewer than 600,
+so the clusters follow the logic and the windows over the macros are
+served only where the rows above and below the columns hold cells. Each
+cluster goes to the centroid of the cells of its window and then to the
+nearest free sites clear of the tap cells, the channel mouths and the
+coarse gate column (section 12.2). The base layout has 27 clusters (540
+cells, 1.51% of the synthesized logic cells), seven down each of the three
+channels at about 27 um and six in the rows above and below the macro
+columns.
+
+Every register of a unit must lie within 30 um of the centre of a
+cluster, measured along x plus y. Where a unit still has registers
+farther away after the grid, a cluster is added at their centroid. A spare
+that joins a path adds its own delay and a detour of twice the distance.
+The platform's wires carry 0.173 fF/um, and an LVT cell of drive 1 or 2
+adds about 5 ps/fF at SS, so the 60 um detour costs about 53 ps. With the
+spare's own delay of about 20 ps the change adds about 75 ps, which fits a
+path that has a tenth of the period (111 ps) free.
+
+Spares are named ``spare_c<k>_<type>_<n>`` (``spare_c4_nand2_1``), the
+tie cells ``spare_c<k>_tiehi`` and ``spare_c<k>_tielo``, and the tie nets
+``spare_c<k>_high`` and ``spare_c<k>_low``. A project report reads the
+routed layout against the layout written when the spares were placed. It
+fails when a spare is missing, moved or resized, when a spare input is not
+driven by the tie cells of its own cluster, when a spare output has a
+load, and when a unit is farther than 30 um from a cluster. The units are
+named by the prefixes of their cell names, and their largest distances on
+the routed base are listed below.
+
+======================================  ==========================  =========  ==========
+Unit                                    Cell prefixes               Registers  Distance
+                                                                               (um)
+======================================  ==========================  =========  ==========
+Ingress                                 ``u_ingress``               2,233      23.4
+Engine and arbiter 0                    ``g_bank[0]``               869        22.1
+Engine and arbiter 1                    ``g_bank[1]``               869        20.3
+Engine and arbiter 2                    ``g_bank[2]``               869        22.5
+Engine and arbiter 3                    ``g_bank[3]``               869        21.8
+Wheel, tick and initialization          ``u_wheel``, ``u_tick``,    508        23.5
+                                        ``u_init``
+Page-chain unit                         ``u_page_chain``            3,459      26.8
+Egress                                  ``u_egress``                84         25.6
+Counters                                ``u_counters``              209        19.8
+APB registers and crossings             ``u_apb_regs``,             228        19.5
+                                        ``u_config_crossing``,
+                                        ``u_counter_crossing``,
+                                        ``u_apb_reset_sync``
+Clock control and core reset            ``u_clock_control``,        8          20.7
+                                        ``u_core_reset_sync``
+======================================  ==========================  =========  ==========
+
 12. Clocking and scan
 =====================
 

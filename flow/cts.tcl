@@ -9,7 +9,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
 read_corner_libraries
-read_db $layout_dir/4_place.odb
+read_db $layout_dir/4_spares.odb
 read_sdc $sdc_file
 
 source $platform_dir/setRC.tcl

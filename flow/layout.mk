@@ -18,6 +18,8 @@ PLACED_NETLIST := $(LAYOUT_DIR)/4_place.v
 PLACE_LOGS      = $(wildcard $(LAYOUT_LOGS)/place.log)
 LAYOUT_PICTURE := $(LAYOUT_DIR)/quirpon_rts_place.png
 
+SPARES_DB      := $(LAYOUT_DIR)/4_spares.odb
+SPARES_DEF     := $(LAYOUT_DIR)/4_spares.def
 CTS_DB         := $(LAYOUT_DIR)/5_cts.odb
 FINAL_DEF      := $(LAYOUT_DIR)/final.def
 FINAL_NETLIST  := $(LAYOUT_DIR)/final.v
@@ -65,7 +67,8 @@ SCAN_SWAP_INPUTS := $(LAYOUT_DIR)/2_pdn.odb flow/settings.tcl flow/scan_swap.tcl
 PLACE_INPUTS     := $(LAYOUT_DIR)/3_scan_swap.odb $(LAYOUT_SDC) flow/settings.tcl \
                     flow/place.tcl flow/scan_stitch.tcl
 PICTURE_INPUTS   := $(PLACED_DEF) flow/settings.tcl flow/picture.tcl
-CTS_INPUTS       := $(LAYOUT_DIR)/4_place.odb $(LAYOUT_SDC) $(LAYOUT_SCAN_SDC) \
+SPARES_INPUTS    := $(LAYOUT_DIR)/4_place.odb flow/settings.tcl flow/spares.tcl
+CTS_INPUTS       := $(SPARES_DB) $(LAYOUT_SDC) $(LAYOUT_SCAN_SDC) \
                     flow/settings.tcl flow/corners.tcl flow/cts.tcl flow/scan_reorder.tcl
 GLOBAL_ROUTE_INPUTS := $(CTS_DB) $(LAYOUT_SDC) $(LAYOUT_SCAN_SDC) \
                     flow/settings.tcl flow/corners.tcl flow/global_route.tcl
@@ -91,7 +94,10 @@ $(LAYOUT_DIR)/place.stamp: $(LAYOUT_DIR)/3_scan_swap.odb layout-inputs
 $(LAYOUT_DIR)/picture.stamp: $(PLACED_DEF) layout-inputs
 	$(call layout_stamp,$@,$(PICTURE_INPUTS))
 
-$(LAYOUT_DIR)/cts.stamp: $(LAYOUT_DIR)/4_place.odb layout-inputs
+$(LAYOUT_DIR)/spares.stamp: $(LAYOUT_DIR)/4_place.odb layout-inputs
+	$(call layout_stamp,$@,$(SPARES_INPUTS))
+
+$(LAYOUT_DIR)/cts.stamp: $(SPARES_DB) layout-inputs
 	$(call layout_stamp,$@,$(CTS_INPUTS))
 
 $(LAYOUT_DIR)/global_route.stamp: $(CTS_DB) layout-inputs
@@ -132,6 +138,12 @@ $(LAYOUT_PICTURE): $(LAYOUT_DIR)/picture.stamp
 	@$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -no_splash -exit flow/picture.tcl \
 	    > $(LAYOUT_LOGS)/picture.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/picture.log; exit 1; }
 
+$(SPARES_DB): $(LAYOUT_DIR)/spares.stamp
+	$(call layout_stage,flow/spares.tcl,spares)
+
+$(SPARES_DEF): $(SPARES_DB)
+	@test -f $@ || { echo "layout: $@ missing after the spare cells"; exit 1; }
+
 $(CTS_DB): $(LAYOUT_DIR)/cts.stamp
 	$(call layout_stage,flow/cts.tcl,cts)
 
@@ -167,6 +179,8 @@ floorplan: $(LAYOUT_DIR)/3_scan_swap.odb
 
 place: $(PLACED_DEF) $(PLACED_NETLIST) $(LAYOUT_PICTURE)
 
+spares: $(SPARES_DB) $(SPARES_DEF)
+
 cts: $(CTS_DB)
 
 global-route: $(LAYOUT_DIR)/6_global_route.odb
@@ -177,4 +191,4 @@ final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_GDS) $(ROUTE_PICTURE)
 
 layout-inputs:
 
-.PHONY: floorplan place cts global-route route final layout-inputs
+.PHONY: floorplan place spares cts global-route route final layout-inputs

@@ -209,6 +209,59 @@ set setup_margin       0
 set repair_tns_percent 100
 
 # ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+# LVT, one step faster than the RVT base, because a metal-only change can
+# never swap a spare's threshold flavour later.
+# Each type: master, count in a cluster, and the tie level of its inputs.
+set spare_mix {
+  inv    INVx2_ASAP7_75t_L    3  low
+  buf    BUFx2_ASAP7_75t_L    2  low
+  nand2  NAND2x1_ASAP7_75t_L  3  high
+  nor2   NOR2x1_ASAP7_75t_L   3  low
+  aoi21  AOI21x1_ASAP7_75t_L  1  high
+  oai21  OAI21x1_ASAP7_75t_L  1  low
+  aoi22  AOI22x1_ASAP7_75t_L  1  high
+  xor2   XOR2x1_ASAP7_75t_L   1  high
+  xnor2  XNOR2x1_ASAP7_75t_L  1  low
+  sdfh   SDFHx1_ASAP7_75t_L   2  low
+}
+set spare_tie_high     TIEHIx1_ASAP7_75t_L
+set spare_tie_low      TIELOx1_ASAP7_75t_L
+set spare_prefix       spare_c
+set spare_rows         2
+
+# Grid of cluster windows. A window gets one cluster for each
+# spare_cells_each placed logic cells in it, and none below
+# spare_cells_least.
+set spare_pitch_x      26.0
+set spare_pitch_y      27.0
+set spare_cells_each   1600
+set spare_cells_least  600
+
+# Largest distance from a unit's register to the nearest cluster centre
+# (um, Manhattan). Units are named by the prefixes of their cells.
+set spare_distance     30.0
+set spare_units {
+  ingress     {u_ingress.}
+  bank0       {g_bank[0].}
+  bank1       {g_bank[1].}
+  bank2       {g_bank[2].}
+  bank3       {g_bank[3].}
+  wheel       {u_wheel. u_tick. u_init.}
+  page_chain  {u_page_chain.}
+  egress      {u_egress.}
+  counters    {u_counters.}
+  apb         {u_apb_regs. u_config_crossing. u_counter_crossing. u_apb_reset_sync.}
+  control     {u_clock_control. u_core_reset_sync.}
+}
+
+# The coarse gate column at the core's mid-height stays clear of spares
+# (half width and half height, um), since the tree stage places its gates
+# there.
+set spare_gate_keepout {6.0 5.0}
+
+# ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------
 # The six coarse gates and their enable flops stand in a column at the
