@@ -617,3 +617,97 @@ listed below.
        no current entry. Sizes, depth and invariants are unchanged, and
        the run takes 45 s. A seeded N4 fault still fails it.
      - ``make model``.
+
+7. Review of the spare cells and the metal revision
+===================================================
+
+The spare-cell plan (specification, section 11.5) and the plan of the
+metal revision (sections 6.3, 8, 10.3 and 13.4) were read against the
+requirements, the specification and the interface alone, before the RTL
+patch of the metal revision was written. Short gate chains were timed with
+the kit's slow and fast libraries to check the delay estimates. The
+findings are listed below, each with its failing case.
+
+.. list-table:: Findings of the review of the spare cells and the metal revision
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The clamp change of section 6.3 was costed with NAND4, NOR3 and
+       OR2 cells that no cluster held. Built from inverting two-input
+       spares it needs six levels, about 176 ps at SS, and with the detour
+       to the cluster about 240 ps against the 239 ps of slack on those
+       paths. No cell can be resized in metal to recover it.
+     - Major
+     - The cluster mix takes LVT AND2, OR2, NAND3 and NOR3 cells, so the
+       change needs four levels (section 11.5).
+     - Setup slack through the change, read before and after the metal
+       stage at SS and FF. Sign-off of the metal revision.
+   * - P2
+     - The cell table of section 6.3 could not be built from the spares,
+       and its net counts left out the tie nets of the clusters used.
+     - Moderate
+     - Section 6.3 lists the spares that the metal stage uses and the
+       nets that it changes, tie nets included, from the stage's change
+       list.
+     - The metal stage's change list and its check that no cell is
+       added, removed, moved or resized.
+   * - P3
+     - The spare report fails every used spare, since a used spare has a
+       loaded output and driven inputs, so it could not run on the metal
+       revision.
+     - Moderate
+     - The report takes the list of used spares that the metal stage
+       writes. Used spares must be present and unmoved, and every other
+       spare must stay tied with its output open.
+     - ``make report-spares`` on each revision, and its tests.
+   * - P4
+     - The inverted outputs of ``tick_period`` bits 0 to 5 lose their
+       loads in the cone, so their remaining loads (the next scan input
+       among them) switch up to about 30 ps earlier at FF, more than the
+       hold uncertainty, and no hold buffer can be added in metal.
+     - Moderate
+     - Every path from and through the edited nets is timed in both modes
+       at SS and FF before and after the stage, and the sign-off run of
+       the metal revision judges hold in both modes.
+     - Timing report of the metal stage. Sign-off of the metal revision.
+   * - P5
+     - The spares change the base below the clock tree, so the release
+       1.0 layouts and the figures taken from them no longer describe the
+       layout that the flow builds.
+     - Moderate
+     - Release 1.1 freezes the base with its spares, and the base and ECO
+       revisions are rebuilt and signed off on it. The figures of the
+       specification are taken again from the release run.
+     - Recorded ``make signoff`` of release 1.1.
+   * - P6
+     - Section 12.3 stated that every flop except the synchronizer stages
+       and the three ready flops is scanned, while the spare flops are
+       not.
+     - Minor
+     - Section 12.3 names the spare flops as unscanned until used, and a
+       change that uses one must time the leaf that it joins.
+     - Scan shift check on every revision.
+   * - P7
+     - The written placement rule of the clusters (one per 1,600 cells)
+       gave 22 clusters where the layout held 27.
+     - Minor
+     - Section 11.5 states the rule that the stage applies and derives the
+       count from it.
+     - ``make report-spares``.
+   * - P8
+     - Section 8 said that a tick which has already run for the new
+       ``TICK`` value ends at once. With ``TICK`` at 128, 25 cycles run
+       and 20 written, the metal revision ends the tick at 32, not at
+       once, since the value is first raised to the least period. The
+       base and ECO revisions do the same below 16.
+     - Minor
+     - Sections 8 and the interface compare the count with the period
+       after the raise to the least period.
+     - Reference model scenario ``tick_minimum``, which writes a smaller
+       value in the middle of a tick.
