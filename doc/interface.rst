@@ -364,8 +364,9 @@ one word, by a request and acknowledge handshake with held data.
 ``STATUS`` bit 1 is set while a write is unsent or a transfer is in
 flight. A write during a transfer is sent when that transfer completes,
 with the latest values. A new ``TICK`` value takes effect when it reaches
-the core, so a tick period that has already run for the new value or
-longer ends at once.
+the core, so a tick period that has already run for the new period or
+longer ends at once. The new period is the value raised to the least
+period below.
 
 The least tick period depends on the revision, as listed below. A
 smaller ``TICK`` value acts as the least period and reads back as
@@ -674,8 +675,8 @@ The remaining cases are listed below.
    * - A configuration write and events in flight
      - Order free as to the first event that sees the new value. A new
        ``TICK`` value takes effect when it reaches the core, and a tick
-       period that has already run for the new value or longer ends at
-       once.
+       period that has already run for the new period (the value raised
+       to the least period) or longer ends at once.
    * - A configuration write during a transfer
      - Sent when the transfer completes, with the latest values.
    * - A counter read and a core reset

@@ -926,7 +926,10 @@ register map is given below.
 Writes to read-only registers and to reserved bits are ignored, and
 reserved bits read 0. The counters are 32 bits wide and wrap. A new
 ``TICK`` value takes effect when it reaches the core: a period that has
-already run for the new value or longer ends at once.
+already run for the new period or longer ends at once. The new period is
+the value raised to the revision's least period, so with 25 cycles run a
+``TICK`` of 20 ends the tick at once in the base and ECO revisions and at
+the 32nd cycle in the metal revision.
 
 ``CTRL``, ``TICK`` and ``RETRY_LIMIT`` cross to ``clk`` together as one
 word, by a request and acknowledge handshake with held data. A write
