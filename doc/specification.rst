@@ -1546,7 +1546,7 @@ power grid is built from the layers below.
 ----------------
 
 Spare cells are placed in the base layout so that a later change can be
-made in the metal layers alone. They stand in clusters of 20 cells, and
+made in the metal layers alone. They stand in clusters of 23 cells, and
 each cluster has its own tie-high and tie-low cell, which hold every input
 of the cluster. Outputs are left open. The clusters are inserted after
 placement and before the clock tree, on legal sites, and are fixed there.
@@ -1559,56 +1559,72 @@ belong to no scan chain.
 Every spare is an LVT cell. A metal-only change keeps the implant layers,
 so the threshold flavour of a spare can never be swapped later. LVT is one
 step faster than the RVT base, which pays for the wire to the cluster, and
-the leakage of 540 LVT cells is small beside the 43,000 cells of the
+the leakage of 552 LVT cells is small beside the 43,000 cells of the
 block.
 
-One cluster holds 11 two-input or complex gates and five inverters or
-buffers. A change of 15 to 20 gates, such as a comparator or a clamp,
-therefore fits in two neighbouring clusters. The scan flops are of the
-type that scan insertion uses, so a new register can be stitched into a
-chain. The tie levels share the inputs out as 15 on the tie-high cell and
-24 on the tie-low cell, under the fanout limit of 32. The mix of one
-cluster is listed below.
+One cluster holds 16 gates and three inverters or buffers. The AND2, OR2,
+NAND3 and NOR3 cells let a change build a wide AND or OR and pass a
+positive-unate term without an inverter after every gate. The change of
+section 6.3 therefore reaches the cone in about four levels, where NAND2,
+NOR2 and inverters alone take six. A change of 15 to 30 gates fits in two
+neighbouring clusters. The scan flops are of the type that scan insertion
+uses, so a new register can be stitched into a chain. The tie levels share
+the inputs out as 18 on the tie-high cell and 29 on the tie-low cell,
+under the fanout limit of 32, and the spare stage stops when a mix would
+exceed it. The mix of one cluster is listed below.
 
 ==========  ========================  =====  ===========
 Type        Cell                      Count  Inputs tied
 ==========  ========================  =====  ===========
-Inverter    ``INVx2_ASAP7_75t_L``     3      low
-Buffer      ``BUFx2_ASAP7_75t_L``     2      low
+Inverter    ``INVx2_ASAP7_75t_L``     2      low
+Buffer      ``BUFx2_ASAP7_75t_L``     1      low
 NAND2       ``NAND2x1_ASAP7_75t_L``   3      high
 NOR2        ``NOR2x1_ASAP7_75t_L``    3      low
+NAND3       ``NAND3x1_ASAP7_75t_L``   1      high
+NOR3        ``NOR3x1_ASAP7_75t_L``    1      low
+AND2        ``AND2x2_ASAP7_75t_L``    2      high
+OR2         ``OR2x2_ASAP7_75t_L``     2      low
 AOI21       ``AOI21x1_ASAP7_75t_L``   1      high
 OAI21       ``OAI21x1_ASAP7_75t_L``   1      low
-AOI22       ``AOI22x1_ASAP7_75t_L``   1      high
 XOR2        ``XOR2x1_ASAP7_75t_L``    1      high
 XNOR2       ``XNOR2x1_ASAP7_75t_L``   1      low
 Scan flop   ``SDFHx1_ASAP7_75t_L``    2      low
 Tie-high    ``TIEHIx1_ASAP7_75t_L``   1
 Tie-low     ``TIELOx1_ASAP7_75t_L``   1
-Total                                 20
+Total                                 23
 ==========  ========================  =====  ===========
 
-Synthesis gives 35,710 logic cells, and 1.5% of them is 536 cells, or 27
-clusters. The clusters are placed on a grid of windows 26 um wide and
-27 um high over the core. A window receives one cluster for every 1,600
-placed logic cells in it, rounded, and none when it holds fewer than 600,
-so the clusters follow the logic and the windows over the macros are
-served only where the rows above and below the columns hold cells. Each
-cluster goes to the centroid of the cells of its window and then to the
-nearest free sites clear of the tap cells, the channel mouths and the
-coarse gate column (section 12.2). The base layout has 27 clusters (540
-cells, 1.51% of the synthesized logic cells), seven down each of the three
-channels at about 27 um and six in the rows above and below the macro
-columns.
+The core of 157.3 by 188.7 um is cut into a grid of six by five windows,
+each 26.25 um wide and 37.8 um high. Every window that holds at least 400
+placed logic cells receives exactly one cluster, and no window receives
+more. The six windows in the middle three rows of the two macro columns
+hold no cells and receive none. The other 24 windows hold 449 to 3,330
+cells each in the trial build, so the floor of 400 leaves out only the
+empty ones. The grid therefore gives 24 clusters: five down each of the
+three channels, four in the rows above and below the macro columns and
+five in the east column. That is 552 cells, or 1.55% of the 35,710
+synthesized logic cells. Each cluster
+goes to the centroid of the cells of its window and then to the nearest
+free sites clear of the tap cells, the channel mouths and the coarse gate
+column (section 12.2).
 
 Every register of a unit must lie within 30 um of the centre of a
-cluster, measured along x plus y. Where a unit still has registers
-farther away after the grid, a cluster is added at their centroid. A spare
+cluster, measured along x plus y. A corner of a window lies 32 um from its
+centre, so the grid alone does not ensure this. Where a unit still has
+registers farther away after the grid, a cluster is added at their
+centroid, and the stage fails when eight such clusters do not bring the
+unit within 30 um. The trial build needed none. A spare
 that joins a path adds its own delay and a detour of twice the distance.
 The platform's wires carry 0.173 fF/um, and an LVT cell of drive 1 or 2
 adds about 5 ps/fF at SS, so the 60 um detour costs about 53 ps. With the
 spare's own delay of about 20 ps the change adds about 75 ps, which fits a
 path that has a tenth of the period (111 ps) free.
+
+A spare flop has its clock pin tied low. A change that uses one moves that
+pin to a leaf net of the frozen clock tree, which adds about 5.2 fF of
+wire for 30 um and the pin load to that leaf, and the skew that follows
+can't be repaired in metal. Such a change must time every path of the
+leaf that it joins, for setup at SS and for hold at FF.
 
 Spares are named ``spare_c<k>_<type>_<n>`` (``spare_c4_nand2_1``), the
 tie cells ``spare_c<k>_tiehi`` and ``spare_c<k>_tielo``, and the tie nets
@@ -1616,29 +1632,39 @@ tie cells ``spare_c<k>_tiehi`` and ``spare_c<k>_tielo``, and the tie nets
 routed layout against the layout written when the spares were placed. It
 fails when a spare is missing, moved or resized, when a spare input is not
 driven by the tie cells of its own cluster, when a spare output has a
-load, and when a unit is farther than 30 um from a cluster. The units are
-named by the prefixes of their cell names, and their largest distances on
-the routed base are listed below.
+load, and when a unit is farther than 30 um from a cluster.
+
+A revision that uses spares gives the report the list of the spares that
+its change used, one name to a line, written by its ECO stage. A listed
+spare must still be present, unmoved and unresized, and none of its inputs
+may stay on the tie net of another cluster. Its output may have loads, and
+a listed tie cell may drive cells outside its cluster. Every spare that is
+not listed is checked as above, so the unused spares and the 30 um rule
+are still checked on that revision.
+
+The units are named by the prefixes of their cell names. Their largest
+distances on the routed base of a trial build are listed below, and the
+release run replaces them.
 
 ======================================  ==========================  =========  ==========
 Unit                                    Cell prefixes               Registers  Distance
                                                                                (um)
 ======================================  ==========================  =========  ==========
-Ingress                                 ``u_ingress``               2,233      23.4
-Engine and arbiter 0                    ``g_bank[0]``               869        22.1
-Engine and arbiter 1                    ``g_bank[1]``               869        20.3
-Engine and arbiter 2                    ``g_bank[2]``               869        22.5
-Engine and arbiter 3                    ``g_bank[3]``               869        21.8
-Wheel, tick and initialization          ``u_wheel``, ``u_tick``,    508        23.5
+Ingress                                 ``u_ingress``               2,233      27.8
+Engine and arbiter 0                    ``g_bank[0]``               869        26.5
+Engine and arbiter 1                    ``g_bank[1]``               869        26.8
+Engine and arbiter 2                    ``g_bank[2]``               869        27.0
+Engine and arbiter 3                    ``g_bank[3]``               869        26.6
+Wheel, tick and initialization          ``u_wheel``, ``u_tick``,    508        27.6
                                         ``u_init``
-Page-chain unit                         ``u_page_chain``            3,459      26.8
-Egress                                  ``u_egress``                84         25.6
-Counters                                ``u_counters``              209        19.8
-APB registers and crossings             ``u_apb_regs``,             228        19.5
+Page-chain unit                         ``u_page_chain``            3,459      28.3
+Egress                                  ``u_egress``                84         25.5
+Counters                                ``u_counters``              209        25.4
+APB registers and crossings             ``u_apb_regs``,             228        25.0
                                         ``u_config_crossing``,
                                         ``u_counter_crossing``,
                                         ``u_apb_reset_sync``
-Clock control and core reset            ``u_clock_control``,        8          20.7
+Clock control and core reset            ``u_clock_control``,        8          21.1
                                         ``u_core_reset_sync``
 ======================================  ==========================  =========  ==========
 
@@ -1683,8 +1709,11 @@ open while ``scan_mode`` is set.
 12.3 Scan chains
 ----------------
 
-Every flop is scanned except the synchronizer stages and the three input
-ready flops. The chains are listed below.
+Every flop is scanned except the synchronizer stages, the three input
+ready flops and the spare flops (section 11.5). A spare flop belongs to no
+chain until a change uses it, and the scan shift check counts the flops
+named ``spare_*`` apart from the design's own. The chains are listed
+below.
 
 =============  =========  ========================================
 Chain          Clock      Ports

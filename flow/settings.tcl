@@ -215,13 +215,16 @@ set repair_tns_percent 100
 # never swap a spare's threshold flavour later.
 # Each type: master, count in a cluster, and the tie level of its inputs.
 set spare_mix {
-  inv    INVx2_ASAP7_75t_L    3  low
-  buf    BUFx2_ASAP7_75t_L    2  low
+  inv    INVx2_ASAP7_75t_L    2  low
+  buf    BUFx2_ASAP7_75t_L    1  low
   nand2  NAND2x1_ASAP7_75t_L  3  high
   nor2   NOR2x1_ASAP7_75t_L   3  low
+  nand3  NAND3x1_ASAP7_75t_L  1  high
+  nor3   NOR3x1_ASAP7_75t_L   1  low
+  and2   AND2x2_ASAP7_75t_L   2  high
+  or2    OR2x2_ASAP7_75t_L    2  low
   aoi21  AOI21x1_ASAP7_75t_L  1  high
   oai21  OAI21x1_ASAP7_75t_L  1  low
-  aoi22  AOI22x1_ASAP7_75t_L  1  high
   xor2   XOR2x1_ASAP7_75t_L   1  high
   xnor2  XNOR2x1_ASAP7_75t_L  1  low
   sdfh   SDFHx1_ASAP7_75t_L   2  low
@@ -231,13 +234,12 @@ set spare_tie_low      TIELOx1_ASAP7_75t_L
 set spare_prefix       spare_c
 set spare_rows         2
 
-# Grid of cluster windows. A window gets one cluster for each
-# spare_cells_each placed logic cells in it, and none below
-# spare_cells_least.
-set spare_pitch_x      26.0
-set spare_pitch_y      27.0
-set spare_cells_each   1600
-set spare_cells_least  600
+# Grid of cluster windows, six across and five up the core. Every window
+# with at least spare_cells_least placed logic cells gets one cluster,
+# which leaves out the windows that lie wholly on the macro columns.
+set spare_pitch_x      26.25
+set spare_pitch_y      37.8
+set spare_cells_least  400
 
 # Largest distance from a unit's register to the nearest cluster centre
 # (um, Manhattan). Units are named by the prefixes of their cells.

@@ -173,6 +173,28 @@ foreach cell [lsort -decreasing -integer -index 3 [lmap cell $cluster_cells {
   lset row_cells $row [concat [lindex $row_cells $row] [list $cell]]
   lset row_widths $row [expr {[lindex $row_widths $row] + [lindex $cell 3]}]
 }
+
+# Tie loads against the fanout limit
+set tie_loads [dict create high 0 low 0]
+foreach cell $cluster_cells {
+  lassign $cell label master_name tie
+  if {$tie eq {}} {
+    continue
+  }
+  foreach mterm [[$db findMaster $master_name] getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
+      dict incr tie_loads $tie
+    }
+  }
+}
+dict for {tie loads} $tie_loads {
+  if {$loads > $max_fanout} {
+    error "the tie-$tie cell of a cluster would drive $loads inputs, over the fanout limit of $max_fanout"
+  }
+}
+puts [format "Spares: tie loads %d high and %d low, limit %d" \
+  [dict get $tie_loads high] [dict get $tie_loads low] $max_fanout]
+
 set cluster_width [tcl::mathfunc::max {*}$row_widths]
 puts [format "Spares: clusters of %d cells, %.3f um wide over %d rows" \
   [llength $cluster_cells] [to_um $cluster_width] $spare_rows]
@@ -276,9 +298,8 @@ proc add_cluster {target_x target_y reason} {
 # ------------------------------------------------------------------
 # Clusters on the window grid
 # ------------------------------------------------------------------
-# Each window's cells are cut into as many bands as it gets clusters,
-# along its longer side, and each cluster goes to its band's centroid,
-# so the clusters stand in the logic rather than on the macros.
+# Each cluster goes to the centroid of its window's cells, so the
+# clusters stand in the logic rather than on the macros.
 set pitch_x [to_dbu $spare_pitch_x]
 set pitch_y [to_dbu $spare_pitch_y]
 set columns [expr {int(ceil(double([$core dx]) / $pitch_x))}]
@@ -309,18 +330,7 @@ foreach key [lsort -dictionary [dict keys $windows]] {
   if {$count < $spare_cells_least} {
     continue
   }
-  set share [expr {max(1, int(round(double($count) / $spare_cells_each)))}]
-  set xs [lmap location $cells {lindex $location 0}]
-  set ys [lmap location $cells {lindex $location 1}]
-  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
-                  > ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
-  set sorted [lsort -integer -index $axis $cells]
-  for {set band 0} {$band < $share} {incr band} {
-    set first [expr {$band * $count / $share}]
-    set last  [expr {($band + 1) * $count / $share - 1}]
-    lassign [centroid [lrange $sorted $first $last]] x y
-    add_cluster $x $y "window $key, $count cells"
-  }
+  add_cluster {*}[centroid $cells] "window $key, $count cells"
 }
 
 # ------------------------------------------------------------------

@@ -21,6 +21,7 @@ CHAIN_CLOCKS = ["clk"] * 8 + ["pclk"]
 SHIFT_PERIOD_NS = 10.0
 EXTRA_BITS = 64
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
+SPARE = re.compile(r"^spare_")
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -234,11 +235,15 @@ def run(args):
             failures.append(f"chain {index}: flops of {', '.join(sorted(set(domains) - {clock}))} "
                             f"on a {clock} chain ({domains})")
 
+    # Spare flops stay off the chains until a change uses one, so they are
+    # counted apart from the design's own.
     scan_flops = {name for name, inst in design.instances.items() if SCAN_FLOP.match(inst.master)}
+    spare_flops = {name for name in scan_flops if SPARE.match(name)}
     stitched = set()
     for chain in chains.values():
         stitched.update(chain.get("flops", []))
-    unstitched = len(scan_flops - stitched)
+    unstitched = len(scan_flops - spare_flops - stitched)
+    spares_unstitched = len(spare_flops - stitched)
 
     rng = random.Random(args.seed)
     cycles = {}
@@ -288,7 +293,8 @@ def run(args):
               f"{shifted if shifted is not None else '-':>7}  "
               f"{('yes' if inverting else 'no') if shifted is not None else '-':7}  {domains or '-'}")
 
-    print(f"scan flops on no chain: {unstitched} of {len(scan_flops)}")
+    print(f"scan flops on no chain: {unstitched} of {len(scan_flops - spare_flops)}")
+    print(f"spare flops (spare_*) on no chain: {spares_unstitched} of {len(spare_flops)}")
     print(f"simulated {cycles['clk'] + cycles['pclk']} shift cycles at {SHIFT_PERIOD_NS:g} ns "
           f"in {time.time() - started:.0f} s, log in {log_path}")
     return failures

@@ -164,6 +164,25 @@ def read_def(path):
 
 
 # ------------------------------------------------------------------
+# Used spares
+# ------------------------------------------------------------------
+def read_used(path, prefix):
+    if path is None:
+        return set()
+    if not Path(path).is_file():
+        raise CheckError(f"used list {path} not found")
+    used = set()
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        name = line.split("#")[0].strip().replace("\\", "")
+        if not name:
+            continue
+        if not spare_parts(name, prefix):
+            raise CheckError(f"{path}:{number}: '{name}' is not a spare name")
+        used.add(name)
+    return used
+
+
+# ------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------
 def centre(entry, masters):
@@ -179,7 +198,7 @@ def spare_parts(name, prefix):
     return int(match.group(1)), match.group(2)
 
 
-def check(design, reference, masters, settings):
+def check(design, reference, masters, settings, used=frozenset()):
     faults = []
     prefix = settings["prefix"]
     tie_high, tie_low = settings["ties"]
@@ -214,6 +233,8 @@ def check(design, reference, masters, settings):
             faults.append(f"{name}: {found['status']}, not FIXED")
     for name in sorted(set(spares) - set(reference_spares)):
         faults.append(f"{name}: not in the reference")
+    for name in sorted(used - set(reference_spares)):
+        faults.append(f"{name}: listed as used, not in the reference")
 
     # Pins by connection
     pin_nets = {}
@@ -229,7 +250,31 @@ def check(design, reference, masters, settings):
             if pins.get(pin, {}).get("direction") == "OUTPUT":
                 drivers.setdefault(net, []).append(owner)
 
+    tie_owner = {}
+    for name, (entry, cluster, kind) in spares.items():
+        if kind in ("tiehi", "tielo"):
+            tie_owner[name] = cluster
+
+    # A used spare may take any signal, but never the tie of another
+    # cluster, whose spares must stay free to be used on their own.
+    for name in sorted(used & set(spares)):
+        entry, cluster, kind = spares[name]
+        for pin, info in masters[entry["master"]]["pins"].items():
+            if info["direction"] != "INPUT" or info["use"] in ("POWER", "GROUND"):
+                continue
+            net = pin_nets.get((name, pin))
+            from_port = net is not None and any(owner == "PIN" for owner, _ in design["nets"][net])
+            if net is None or not (drivers.get(net) or from_port):
+                faults.append(f"{name}/{pin}: input of a used spare floating")
+                continue
+            foreign = [owner for owner in drivers.get(net, [])
+                       if owner in tie_owner and tie_owner[owner] != cluster]
+            if foreign:
+                faults.append(f"{name}/{pin}: input of a used spare on {net}, the tie of {foreign[0]}")
+
     for name, (entry, cluster, kind) in sorted(spares.items()):
+        if name in used:
+            continue
         is_tie = entry["master"] in (tie_high, tie_low)
         for pin, info in masters[entry["master"]]["pins"].items():
             if info["use"] in ("POWER", "GROUND"):
@@ -296,6 +341,7 @@ def main():
     parser = argparse.ArgumentParser(description="Spare-cell clusters on the routed DEF")
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF")
     parser.add_argument("--reference", required=True, help="DEF written when the spares were placed")
+    parser.add_argument("--used", help="spares that the revision uses, one name a line")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--lef", nargs="*", help="cell list, by default the settings' cell LEFs")
     arguments = parser.parse_args()
@@ -305,7 +351,8 @@ def main():
         masters = read_lefs(arguments.lef or settings["lefs"])
         design = read_def(arguments.def_path)
         reference = read_def(arguments.reference)
-        spares, faults = check(design, reference, masters, settings)
+        used = read_used(arguments.used, settings["prefix"])
+        spares, faults = check(design, reference, masters, settings, used)
     except CheckError as error:
         print(f"report spares: FAIL, {error}")
         return 1
@@ -322,6 +369,11 @@ def main():
     for kind in sorted(by_type):
         for master, count in sorted(by_type[kind].items()):
             print(f"  {kind:8s} {master:24s} {count:5d}")
+    if arguments.used:
+        print(f"Used spares, {len(used)} listed in {arguments.used}:")
+        for name in sorted(used):
+            master = spares[name][0]["master"] if name in spares else "missing"
+            print(f"  {name:24s} {master}")
     print("Spares by cluster (centre in um):")
     for cluster in sorted(by_cluster):
         x, y = centres.get(cluster, (float("nan"), float("nan")))
@@ -347,7 +399,7 @@ def main():
     if faults:
         print(f"report spares: FAIL, {len(faults)} faults")
         return 1
-    print(f"report spares: PASS, {len(spares)} spare cells in {len(by_cluster)} clusters")
+    print(f"report spares: PASS, {len(spares)} spare cells in {len(by_cluster)} clusters, {len(used)} used")
     return 0
 
 

@@ -10,13 +10,16 @@ SCRIPT = ROOT / "scripts" / "report_spares.py"
 CASES = ROOT / "tests" / "cases"
 GOOD = CASES / "spares_good.def"
 SETTINGS = CASES / "spares_settings.tcl"
+USED = CASES / "spares_used.def"
+USED_LIST = CASES / "spares_used.txt"
 
 
-def run_report(design, reference=GOOD, settings=SETTINGS):
-    result = subprocess.run(
-        [sys.executable, str(SCRIPT), "--def", str(design), "--reference", str(reference),
-         "--settings", str(settings), "--lef", str(CASES / "spares.lef")],
-        capture_output=True, text=True)
+def run_report(design, reference=GOOD, settings=SETTINGS, used=None):
+    command = [sys.executable, str(SCRIPT), "--def", str(design), "--reference", str(reference),
+               "--settings", str(settings), "--lef", str(CASES / "spares.lef")]
+    if used is not None:
+        command += ["--used", str(used)]
+    result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -61,6 +64,58 @@ def test_missing_spare_fails(tmp_path):
     status, output = run_report(design)
     assert status == 1, output
     assert "spare_c0_inv_0: missing" in output
+
+
+def test_used_spare_passes():
+    status, output = run_report(USED, used=USED_LIST)
+    assert status == 0, output
+    assert "report spares: PASS, 5 spare cells in 1 clusters, 1 used" in output
+
+    status, output = run_report(USED)
+    assert status == 1, output
+    assert "spare_c0_nand2_0/Y: output drives 1 load(s), first u_north.g1/A" in output
+
+
+def test_unused_spare_with_load_fails(tmp_path):
+    design = edited(tmp_path, "( spare_c0_nand2_0 Y ) ( u_north.g1 A )",
+                    "( spare_c0_nand2_0 Y ) ( u_north.g1 A ) ;\n- n_other ( spare_c0_inv_0 Y ) ( u_south.r0 SI )",
+                    source=USED)
+    status, output = run_report(design, used=USED_LIST)
+    assert status == 1, output
+    assert "spare_c0_inv_0/Y: output drives 1 load(s), first u_south.r0/SI" in output
+    assert "spare_c0_nand2_0" not in output.split("Spares by cluster")[1]
+
+
+def test_used_spare_on_a_foreign_tie_fails(tmp_path):
+    design = edited(tmp_path, "- spare_c0_tiehi TIEHIx1 + FIXED ( 10540 10270 ) FS ;",
+                    "- spare_c0_tiehi TIEHIx1 + FIXED ( 10540 10270 ) FS ;\n"
+                    "- spare_c1_tiehi TIEHIx1 + FIXED ( 20000 10270 ) FS ;", source=USED)
+    design.write_text(design.read_text().replace(
+        "COMPONENTS 9 ;", "COMPONENTS 10 ;").replace(
+        "- spare_c0_high ( spare_c0_tiehi H ) ( spare_c0_nand2_0 B )",
+        "- spare_c0_high ( spare_c0_tiehi H ) ;\n- spare_c1_high ( spare_c1_tiehi H ) ( spare_c0_nand2_0 B )"))
+    reference = tmp_path / "reference.def"
+    reference.write_text(design.read_text())
+    status, output = run_report(design, reference=reference, used=USED_LIST)
+    assert status == 1, output
+    assert "spare_c0_nand2_0/B: input of a used spare on spare_c1_high, the tie of spare_c1_tiehi" in output
+
+
+def test_used_list_faults(tmp_path):
+    listed = tmp_path / "used.txt"
+    listed.write_text("spare_c0_nand2_0\nspare_c3_or2_1\n")
+    status, output = run_report(USED, used=listed)
+    assert status == 1, output
+    assert "spare_c3_or2_1: listed as used, not in the reference" in output
+
+    listed.write_text("u_north.g1\n")
+    status, output = run_report(USED, used=listed)
+    assert status == 1, output
+    assert "'u_north.g1' is not a spare name" in output
+
+    status, output = run_report(USED, used=tmp_path / "absent.txt")
+    assert status == 1, output
+    assert "used list" in output and "not found" in output
 
 
 def test_distance_over_the_limit_fails(tmp_path):

@@ -50,3 +50,18 @@ def test_missing_netlist_fails(tmp_path):
     status, output = run_check(tmp_path / "absent.v", tmp_path)
     assert status == 1
     assert "FAIL" in output
+
+
+def test_spare_flops_counted_apart(tmp_path):
+    netlist = tmp_path / "spares.v"
+    text = (CASES / "scan_good.v").read_text()
+    spares = (" wire spare_c0_low;\n"
+              " wire spare_c0_q;\n"
+              " TIELOx1_ASAP7_75t_L spare_c0_tielo (.L(spare_c0_low));\n"
+              " SDFHx1_ASAP7_75t_L spare_c0_sdfh_0 (.CLK(spare_c0_low), .D(spare_c0_low), "
+              ".SE(spare_c0_low), .SI(spare_c0_low), .QN(spare_c0_q));\n")
+    netlist.write_text(text.replace(" wire zero;\n", " wire zero;\n" + spares))
+    status, output = run_check(netlist, tmp_path / "work")
+    assert status == 0, output
+    assert "scan flops on no chain: 0 of 22" in output
+    assert "spare flops (spare_*) on no chain: 1 of 1" in output
