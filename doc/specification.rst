@@ -1315,7 +1315,7 @@ Total                                                                  952
 The registers that write a macro sit under fine clock gates inside the
 coarse gate of their unit. Each macro clock pin is driven by a tap buffer
 of its own, fed from the tree of the same coarse gate two levels above
-the register leaves. The macro clock then arrives no later than those
+the register leaves and placed beside that net's driver (section 12.2). The macro clock then arrives no later than those
 registers. A tap at the register depth arrives about 45 ps after them
 at FF, because the large clock pin slows the tap buffer, and it took
 about two hold buffers on every macro input. The earlier tap costs setup
@@ -1698,10 +1698,15 @@ between flow-table column B and the wheel column, 1.08 um apart and three
 above and three below the mid-height. Each gate has its enable flop,
 and any buffer or inverter between that flop and the gate, beside it. The
 gated trees fan out from the column, and the ungated units take their
-clock from the same root. Each macro's clock pin is driven by a leaf
-buffer of its own, hung on the register tree of the same gate at the
-depth of the register leaves, so a macro is clocked with the registers
-that feed it. ``pclk`` enters on the south edge and clocks only the APB
+clock from the same root. Each macro's clock pin is driven by a tap
+buffer of its own, hung on the register tree of the same gate two levels
+above the register leaves (section 10.7). The tap is of the root
+buffer's size and stands beside the driver of the net that feeds it, so
+the wire to the macro loads the tap and not that net. Taps placed at the
+macros put 106 um of wire on the wheel gate's first net, which clocked
+every wheel register about 10 ps later and set the port skew (29.1 ps in
+release 1.0, 21.4 ps in a trial with the taps at their drivers).
+``pclk`` enters on the south edge and clocks only the APB
 registers and the ``pclk`` side of the crossings, all placed near the
 south edge. Every clock gate, coarse or inserted by synthesis, is forced
 open while ``scan_mode`` is set.

@@ -140,12 +140,15 @@ report_cts
 # ------------------------------------------------------------------
 # Macro clock taps
 # ------------------------------------------------------------------
-# Each macro gets a leaf buffer of its own beside its clock pin, fed from
-# the nearest net macro_tap_levels above the register leaves of its old
-# clock net. Only buffers are followed, so the tap has the gate's enable
-# and the clock's polarity. Leaves that feed only finer clock gates sit a
-# level higher and are passed over. The macro clock pin is a large load,
-# which slows a shared leaf.
+# Each macro gets a buffer of its own, fed from the nearest net
+# macro_tap_levels above the register leaves of its old clock net. Only
+# buffers are followed, so the tap has the gate's enable and the clock's
+# polarity. Leaves that feed only finer clock gates sit a level higher and
+# are passed over. The macro clock pin is a large load, which slows a
+# shared leaf.
+# The tap is a root-size buffer beside the driver of that net, so the wire
+# to the macro is its own. Taps placed at the macros put 106 um of wire on
+# the wheel gate's first net and clocked all its registers 10 ps later.
 proc tree_nets {net depth} {
   set nets {}
   set registers 0
@@ -203,7 +206,7 @@ foreach tap $macro_taps {
   set tap_depth [expr {max(0, $depth - $macro_tap_levels)}]
   set upper [lmap entry $nets {expr {[lindex $entry 1] == $tap_depth ? $entry : [continue]}}]
   lassign [nearest_net $upper $pin_x $pin_y] parent level registers distance
-  set master [[net_driver $leaf] getMaster]
+  set master [[ord::get_db] findMaster $clock_root_buffer]
   set name   [$inst getName]_clock
   set buffer [odb::dbInst_create $block $master ${name}_buffer]
   set net    [odb::dbNet_create $block ${name}_net]
@@ -211,7 +214,8 @@ foreach tap $macro_taps {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  $buffer setLocation [expr {$pin_x - [$master getWidth]}] $pin_y
+  lassign [[net_driver $parent] getLocation] driver_x driver_y
+  $buffer setLocation $driver_x $driver_y
   $buffer setPlacementStatus PLACED
   puts [format "Macro clock %-50s on a %s from %s, %.1f um from its driver" [$inst getName] \
     [$master getName] [$parent getName] [expr {double($distance) / $dbu}]]
