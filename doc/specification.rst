@@ -1390,9 +1390,42 @@ once a tick for the scan of one bucket. What stays clocked is the clock
 trunk and the ungated units (tick counter, ingress, egress, arbiters and
 registers). Synthesis adds fine-grained gates to enabled register banks
 such as the bank queues, so the ungated units draw mainly clock-tree and
-leakage power. The SLVT limit of section 10.9 also bounds leakage. A
-project script computes the ratio from the idle run's activity and the
-workload run's activity.
+leakage power. The SLVT limit of section 10.9 also bounds leakage.
+
+A project script computes the ratio from activity of the routed netlist
+at the typical corner. Full load is the saturated window of the workload
+run. The idle run gives two windows of 20,000 cycles at the 128-cycle
+tick, and the larger of their two figures is held to the limit.
+
+* The first window starts 1,000 cycles after initialization, before any
+  event has arrived.
+* The parked window stands for a NIC whose hosts have parked their
+  connections. One connection of each bank first expires at a 16-cycle
+  tick and gets its refetch-done. Then every connection is armed with an
+  RTO of 1,056 to 4,080 ticks, and events arrive at a 1:1 mix for 4,000
+  cycles. The window opens once the queues have drained and 2,000 cycles
+  have passed without an event. About 1,900 timers are armed in it and
+  none falls due, and the scanner decrements the rounds of about two
+  entries in each bucket that it scans.
+
+The netlist is simulated from unknown register contents, and a net that
+stays unknown shows no toggles to the power analysis. Most datapath
+registers are written only by events, so in the first window 60% of the
+nets are unknown for more than half of it. The check, retransmit and
+refetch registers are written only by an expiry and its refetch-done,
+which is why the parked window follows expiries. At most 0.1% of the
+nets may be unknown for more than half of the parked window.
+
+A trial on the release 1.0 layout gave the figures below.
+
+======================  ========  ==============  ==========  ==============
+Window                  Cycles    Nets unknown    Cell power  Share of full
+                                                  (mW)        load
+======================  ========  ==============  ==========  ==============
+First idle              20,000    60.2%           1.712       12.4%
+Parked                  20,000    0.0%            1.737       12.6%
+Saturated workload      30,000    0.9%            13.837      100%
+======================  ========  ==============  ==========  ==============
 
 11. Floorplan
 =============

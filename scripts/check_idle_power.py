@@ -20,9 +20,18 @@ DEFAULT_ANALYZE = [sys.executable, str(ROOT / "tools" / "analyze.py")]
 POWER_SCRIPT = ROOT / "scripts" / "activity_power.tcl"
 
 IDLE_LIMIT_PCT = 15.0
-RUNS = {"idle": ("idle_start_ns", "idle_end_ns"),
-        "workload": ("workload_start_ns", "workload_end_ns")}
 CELL_GROUPS = ("Sequential", "Combinational", "Clock")
+
+# Windows by run, with the figures that mark them. The parked window
+# follows traffic that leaves the timers armed.
+WINDOWS = {"idle": ("idle", "idle_start_ns", "idle_end_ns"),
+           "parked": ("idle", "parked_start_ns", "parked_end_ns"),
+           "workload": ("workload", "workload_start_ns", "workload_end_ns")}
+IDLE_WINDOWS = ("idle", "parked")
+
+# An unknown net hides its toggles from the analysis. In the parked
+# window at most this share of the nets may be X for over half the window.
+PARKED_UNKNOWN_BOUND_PCT = 0.1
 
 
 class CheckError(Exception):
@@ -46,9 +55,9 @@ def simulate(args, sources, test, log_path, saif=None, window=None):
     return result.stdout
 
 
-def window_of(output, test, cycles, period_ns):
+def window_of(output, window, cycles, period_ns):
     figures = dict(re.findall(r"^FIGURE (\w+) ([\d.]+)$", output, re.M))
-    start_name, end_name = RUNS[test]
+    test, start_name, end_name = WINDOWS[window]
     if start_name not in figures or end_name not in figures:
         raise CheckError(f"the {test} run printed no {start_name} and {end_name}")
     start = float(figures[start_name])
@@ -131,22 +140,22 @@ def write_pin_activity(design, duration, activity, path, scope):
 # Power
 # ------------------------------------------------------------------
 def analyze(args, saif_files, log_path):
-    # Both runs are analysed side by side, sharing the thread count.
+    # The windows are analysed side by side, sharing the thread count.
     threads = max(1, args.threads // len(saif_files))
     jobs = {}
-    for test, saif in saif_files.items():
+    for window, saif in saif_files.items():
         environment = dict(os.environ, POWER_DESIGN=str(Path(args.design).resolve()),
                            POWER_SAIF=str(saif), POWER_SCOPE="/".join([args.bench_top, args.instance]),
                            POWER_SPEF=str(Path(args.spef).resolve()) if args.spef else "",
                            POWER_SDC=str(Path(args.sdc).resolve()) if args.sdc else "")
         command = [*args.analyze, "--threads", str(threads), str(POWER_SCRIPT)]
-        log = log_path.with_name(f"{log_path.stem}_{test}.log")
+        log = log_path.with_name(f"{log_path.stem}_{window}.log")
         stream = open(log, "w")
-        jobs[test] = (subprocess.Popen(command, stdout=stream, stderr=subprocess.STDOUT, text=True,
-                                       env=environment, cwd=ROOT), log, stream)
+        jobs[window] = (subprocess.Popen(command, stdout=stream, stderr=subprocess.STDOUT, text=True,
+                                         env=environment, cwd=ROOT), log, stream)
 
     results = {}
-    for test, (job, log, stream) in jobs.items():
+    for window, (job, log, stream) in jobs.items():
         returncode = job.wait()
         stream.close()
         output = log.read_text()
@@ -158,10 +167,10 @@ def analyze(args, saif_files, log_path):
         parasitics = re.findall(r"^POWER_PARASITICS (.*)$", output, re.M)
         if returncode != 0 or "Total" not in groups or not annotated:
             tail = "\n".join(output.splitlines()[-12:])
-            raise CheckError(f"the power analysis of {test} failed (exit {returncode}), "
+            raise CheckError(f"the power analysis of the {window} window failed (exit {returncode}), "
                              f"see {log}\n{tail}")
-        results[test] = {"groups": groups, "annotated": int(annotated[-1]),
-                         "parasitics": parasitics[-1] if parasitics else "unknown"}
+        results[window] = {"groups": groups, "annotated": int(annotated[-1]),
+                           "parasitics": parasitics[-1] if parasitics else "unknown"}
     return results
 
 
@@ -187,24 +196,27 @@ def run(args):
     sources = [*args.bench, str(models), args.netlist]
     scope = [args.bench_top, args.instance]
 
+    markers = {}
+    for test in dict.fromkeys(name for name, _, _ in WINDOWS.values()):
+        markers[test] = simulate(args, sources, test, work / f"{test}_markers.log")
+
     saif_files = {}
-    windows = {}
-    timings = {}
-    for test in RUNS:
+    unknown_share = {}
+    for window, (test, _, _) in WINDOWS.items():
         begun = time.time()
-        output = simulate(args, sources, test, work / f"{test}_markers.log")
-        windows[test] = window_of(output, test, args.window_cycles, args.period_ns)
-        raw = work / f"{test}_nets.saif"
-        simulate(args, sources, test, work / f"{test}_activity.log", raw, windows[test])
+        start, end = window_of(markers[test], window, args.window_cycles, args.period_ns)
+        raw = work / f"{window}_nets.saif"
+        simulate(args, sources, test, work / f"{window}_activity.log", raw, (start, end))
         duration, activity = read_net_activity(raw, scope)
-        saif_files[test] = work / f"{test}_pins.saif"
-        pins = write_pin_activity(design, duration, activity, saif_files[test], scope)
-        unknown = sum(1 for values in activity.values() if values[2] > 0.5 * duration)
-        timings[test] = time.time() - begun
-        print(f"  {test:8}  window {windows[test][0] / 1000:.1f} to {windows[test][1] / 1000:.1f} ns "
-              f"({(windows[test][1] - windows[test][0]) / 1000 / args.period_ns:.0f} cycles), "
-              f"{len(activity)} nets, {unknown} unknown over half the window, {pins} pins, "
-              f"simulated in {timings[test]:.0f} s")
+        saif_files[window] = work / f"{window}_pins.saif"
+        pins = write_pin_activity(design, duration, activity, saif_files[window], scope)
+        unknown = sorted(name for name, values in activity.items() if values[2] > 0.5 * duration)
+        (work / f"{window}_unknown_nets.txt").write_text("".join(f"{name}\n" for name in unknown))
+        unknown_share[window] = 100.0 * len(unknown) / len(activity)
+        print(f"  {window:8}  window {start / 1000:.1f} to {end / 1000:.1f} ns "
+              f"({(end - start) / 1000 / args.period_ns:.0f} cycles), {len(activity)} nets, "
+              f"{len(unknown)} ({unknown_share[window]:.1f}%) unknown over half the window, {pins} pins, "
+              f"simulated in {time.time() - begun:.0f} s")
 
     begun = time.time()
     results = analyze(args, saif_files, work / "power")
@@ -212,27 +224,37 @@ def run(args):
     label = "ESTIMATE: placed netlist, parasitics estimated from placement" if estimate \
         else "routed netlist with extracted parasitics"
     print(f"  power at the typical corner, {label}, analysed in {time.time() - begun:.0f} s")
-    print(f"  {'run (mW)':8}  {'internal':>9}  {'switching':>9}  {'leakage':>9}  {'cells':>9}  "
+    print(f"  {'window (mW)':11}  {'internal':>9}  {'switching':>9}  {'leakage':>9}  {'cells':>9}  "
           f"{'clock':>9}  {'macros':>9}  {'pins':>7}")
     totals = {}
-    for test, result in results.items():
+    for window, result in results.items():
         groups = result["groups"]
         internal, switching, leakage, total = cell_power(groups)
-        totals[test] = total
-        print(f"  {test:8}  {internal * 1e3:>9.4g}  {switching * 1e3:>9.4g}  {leakage * 1e3:>9.4g}  "
+        totals[window] = total
+        print(f"  {window:11}  {internal * 1e3:>9.4g}  {switching * 1e3:>9.4g}  {leakage * 1e3:>9.4g}  "
               f"{total * 1e3:>9.4g}  {groups.get('Clock', [0] * 4)[3] * 1e3:>9.4g}  "
               f"{groups.get('Macro', [0] * 4)[3] * 1e3:>9.4g}  {result['annotated']:>7}")
     if totals["workload"] <= 0:
         raise CheckError("the workload run gives no standard-cell power")
-    ratio = 100.0 * totals["idle"] / totals["workload"]
-    print(f"  idle {totals['idle'] * 1e3:.3f} mW over full load {totals['workload'] * 1e3:.3f} mW "
-          f"= {ratio:.1f}% (limit {args.limit:g}%){' (estimate)' if estimate else ''}")
+
+    ratios = {}
+    for window in IDLE_WINDOWS:
+        ratios[window] = 100.0 * totals[window] / totals["workload"]
+        print(f"  {window} {totals[window] * 1e3:.3f} mW over full load {totals['workload'] * 1e3:.3f} mW "
+              f"= {ratios[window]:.1f}%, {unknown_share[window]:.1f}% of nets unknown")
+    larger = max(ratios, key=ratios.get)
+    power_passed = ratios[larger] <= args.limit
+    print(f"  larger idle figure {ratios[larger]:.1f}% of full load, {larger} window (limit {args.limit:g}%)"
+          f"{' (estimate)' if estimate else ''}: {'PASS' if power_passed else 'FAIL'}")
+    known_passed = unknown_share["parked"] <= args.unknown_bound
+    print(f"  parked window {unknown_share['parked']:.1f}% of nets unknown over half the window "
+          f"(bound {args.unknown_bound:g}%): {'PASS' if known_passed else 'FAIL'}")
     print(f"  total time {time.time() - started:.0f} s")
-    return ratio <= args.limit
+    return power_passed and known_passed
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Standard-cell power of the idle run over the workload run.")
+    parser = argparse.ArgumentParser(description="Standard-cell power of both idle windows over the workload run.")
     parser.add_argument("--netlist", required=True, help="netlist that is simulated")
     parser.add_argument("--design", required=True, help="DEF or database of the same netlist")
     parser.add_argument("--spef", help="extracted parasitics; without them they are estimated")
@@ -244,6 +266,8 @@ def main():
     parser.add_argument("--period-ns", type=float, default=1.111)
     parser.add_argument("--window-cycles", type=int, help="shorten each measured window to this many cycles")
     parser.add_argument("--limit", type=float, default=IDLE_LIMIT_PCT)
+    parser.add_argument("--unknown-bound", type=float, default=PARKED_UNKNOWN_BOUND_PCT,
+                        help="largest share of nets unknown over half the parked window, in percent")
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--simulate", nargs="+", default=DEFAULT_SIMULATE)
