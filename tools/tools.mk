@@ -127,3 +127,16 @@ ECO_NETLIST_EDIT = update_netlist
 ECO_EQUIV        = python3 tools/equiv.py --top $(TOP) --lib $(SLOW_LIBS) \
                    --clock clk pclk --remove-port scan_out --hold scan_en=0 scan_mode=0 \
                    --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET)
+
+# ------------------------------------------------------------------
+# Metal-only ECO
+# ------------------------------------------------------------------
+# Commands that flow/metal.mk runs: synthesis of the metal revision's
+# patched copy with the base script, the router's shell on the ECO
+# revision's routed database, and the equivalence job of the metal
+# netlist.
+METAL_THREADS    := 4
+METAL_SYNTHESIZE  = $(SYNTHESIS) tools/synth.tcl
+METAL_PNR         = $(PNR) -exit -no_splash -threads $(METAL_THREADS)
+METAL_ROUTE_PNR   = $(PNR) -exit -no_splash -threads 8
+METAL_EQUIV       = $(ECO_EQUIV)
