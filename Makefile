@@ -58,6 +58,7 @@ PLACE_LOGS     ?= $(wildcard $(BUILD)/layout/logs/place.log)
 
 include tools/tools.mk
 -include flow/eco.mk
+-include flow/metal.mk
 
 # Layout starts from the current synthesis
 layout-inputs: $(SYNTH_NETLIST)
@@ -99,23 +100,39 @@ check-place: $(PLACED_DEF)
 	fi
 
 # The chains are reordered after the clock tree, so the routed DEF is
-# checked too once it exists.
+# checked too once it exists. A revision's checks name their own.
+ROUTED_DEF ?= $(FINAL_DEF)
+
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF)
-	@if [ -f $(FINAL_DEF) ]; then \
-	    $(PYTHON) scripts/check_floorplan.py --routed --def $(FINAL_DEF); \
+	@if [ -f $(ROUTED_DEF) ]; then \
+	    $(PYTHON) scripts/check_floorplan.py --routed --def $(ROUTED_DEF); \
 	else \
 	    echo "check-floorplan: no routed DEF yet, so only the placed one was checked"; \
 	fi
 
-# Hold buffers by class on the routed database
-report-hold-cells: $(FINAL_DEF)
-	HOLD_DESIGN=$(LAYOUT_DIR)/7_route.odb $(CHECK_ANALYZE) --threads $(CHECK_THREADS) \
+# Hold buffers by class on a routed database. HOLD_LAYOUT names the
+# revision's layout folder, the base's by default.
+HOLD_LAYOUT ?= $(LAYOUT_DIR)
+HOLD_DB     ?= $(HOLD_LAYOUT)/7_route.odb
+
+report-hold-cells: $(HOLD_DB)
+	HOLD_DESIGN=$(HOLD_DB) $(CHECK_ANALYZE) --threads $(CHECK_THREADS) \
 	    scripts/report_hold_cells.tcl
 
-# Spare cells on the routed database against the database that placed them
-report-spares: $(FINAL_DEF) $(SPARES_DEF)
-	$(PYTHON) scripts/report_spares.py --def $(FINAL_DEF) --reference $(SPARES_DEF)
+eco-report-hold-cells:
+	$(MAKE) --no-print-directory report-hold-cells HOLD_LAYOUT=$(ECO_LAYOUT)
+
+.PHONY: eco-report-hold-cells
+
+# Spare cells on a routed database against the base database that placed
+# them. A revision that uses spares names its DEF and its list of used ones.
+SPARES_ROUTED_DEF ?= $(FINAL_DEF)
+SPARES_USED       ?=
+
+report-spares: $(SPARES_ROUTED_DEF) $(SPARES_DEF)
+	$(PYTHON) scripts/report_spares.py --def $(SPARES_ROUTED_DEF) --reference $(SPARES_DEF) \
+	    $(if $(SPARES_USED),--used $(SPARES_USED))
 
 # ------------------------------------------------------------------
 # Project checks
@@ -181,7 +198,7 @@ check-clock-tree:
 	    --log $(CHECKS_DIR)/clock_tree.log --threads $(CHECK_THREADS) --analyze $(CHECK_ANALYZE)
 
 PROJECT_CHECKS := check-scan-shift check-four-state check-vt-mix check-idle-power check-clock-tree \
-                  check-ack-commit check-floorplan report-hold-cells
+                  check-ack-commit check-floorplan report-hold-cells report-spares
 
 checks:
 	@failed=""; \
@@ -191,16 +208,18 @@ checks:
 	test -z "$$failed" || { echo "checks: failed:$$failed"; exit 1; }
 
 # ------------------------------------------------------------------
-# Whole sign-off of both revisions
+# Whole sign-off of the three revisions
 # ------------------------------------------------------------------
 # The base layout is rebuilt to its final views, then the sign-off
 # command and the project's checks judge it. The ECO stage then runs on
-# the base's routed database and is judged the same way, and the hand-off
-# views of both revisions are written. Every step runs, and any failing
+# the base's routed database and the metal stage on the ECO's, each judged
+# the same way, and the hand-off views of every revision are written. Every step runs, and any failing
 # fails the target. SIGNOFF_ARGS passes --record or --release.
-SIGNOFF_ARGS   ?=
-ECO_CONFIG     := signoff/$(TOP)_eco.toml
-ECO_SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)-eco
+SIGNOFF_ARGS      ?=
+ECO_CONFIG        := signoff/$(TOP)_eco.toml
+ECO_SIGNOFF_OUT    = $(BUILD)/signoff/$(TOP)-eco
+METAL_CONFIG      := signoff/$(TOP)_metal.toml
+METAL_SIGNOFF_OUT  = $(BUILD)/signoff/$(TOP)-metal
 
 signoff: final
 	@status=0; failed=""; \
@@ -210,14 +229,19 @@ signoff: final
 	$(SIGNOFF) run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
 	    || { status=1; failed="$$failed eco-sign-off"; }; \
 	$(MAKE) --no-print-directory eco-checks || { status=1; failed="$$failed eco-checks"; }; \
+	$(MAKE) --no-print-directory metal || { status=1; failed="$$failed metal"; }; \
+	$(SIGNOFF) run $(METAL_CONFIG) --out $(METAL_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+	    || { status=1; failed="$$failed metal-sign-off"; }; \
+	$(MAKE) --no-print-directory metal-checks || { status=1; failed="$$failed metal-checks"; }; \
 	$(MAKE) --no-print-directory handoff || { status=1; failed="$$failed handoff"; }; \
-	echo "signoff: both revisions, failed:$${failed:- none}"; \
+	echo "signoff: three revisions, failed:$${failed:- none}"; \
 	exit $$status
 
-# Hand-off views of both revisions, with their pin-order checks
+# Hand-off views of every revision, with their pin-order checks
 handoff:
 	$(MAKE) --no-print-directory views VIEWS_REVISION=base
 	$(MAKE) --no-print-directory views VIEWS_REVISION=eco
+	$(MAKE) --no-print-directory views VIEWS_REVISION=metal
 
 # Each check on small good and bad inputs of tests/cases
 test-scripts:

@@ -1,62 +1,102 @@
 # ------------------------------------------------------------------
-# eco.mk  Patched source copy of the ECO revision
+# eco.mk  Patched source copies of the later revisions
 # ------------------------------------------------------------------
 BUILD  ?= build
 PYTHON ?= python3
 
-ECO_DIR     := $(BUILD)/eco
-ECO_SRC     := $(ECO_DIR)/src
-ECO_DESIGN  := $(ECO_SRC)/design.json
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPY    := rtl tb design.json
-ECO_INPUTS  := $(sort $(shell find rtl tb -type f)) design.json $(ECO_PATCHES) eco/eco.mk
+# Patch sets by number. Each revision applies its set in this order to
+# a fresh copy of rtl/, tb/ and design.json.
+ECO_PATCH_NUMBERS   := 0001 0002
+METAL_PATCH_NUMBERS := 0001 0002 0003 0004
 
-# Source lists of the copy. No patch changes the lists of design.json.
-ECO_RTL_FILES   = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_BENCH_FILES = $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+patch_files     = $(foreach number,$(1),$(wildcard eco/$(number)-*.patch))
+missing_patches = $(strip $(foreach number,$(1),$(if $(wildcard eco/$(number)-*.patch),,$(number))))
+
+ECO_PATCHES   := $(call patch_files,$(ECO_PATCH_NUMBERS))
+METAL_PATCHES := $(call patch_files,$(METAL_PATCH_NUMBERS))
+
+PATCH_COPY    := rtl tb design.json
+PATCH_SOURCES := $(sort $(shell find rtl tb -type f)) design.json eco/eco.mk
+
+ECO_DIR      := $(BUILD)/eco
+ECO_SRC      := $(ECO_DIR)/src
+ECO_DESIGN   := $(ECO_SRC)/design.json
+METAL_DIR    := $(BUILD)/metal
+METAL_SRC    := $(METAL_DIR)/src
+METAL_DESIGN := $(METAL_SRC)/design.json
+
+# Source lists of the copies. No patch changes the lists of design.json.
+ECO_RTL_FILES     = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_BENCH_FILES   = $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+METAL_RTL_FILES   = $(addprefix $(METAL_SRC)/,$(RTL_FILES))
+METAL_BENCH_FILES = $(addprefix $(METAL_SRC)/,$(BENCH_FILES))
 
 # ------------------------------------------------------------------
 # Copy and patch
 # ------------------------------------------------------------------
-$(ECO_DIR)/src.sha256: FORCE
-	$(call content_stamp,$@,$(ECO_INPUTS),$(ECO_COPY))
+# $(call patched_copy,DIR,NUMBERS,PATCHES) makes DIR/src from the sources
+# and the patches of the numbers given. A number without its patch stops
+# the build. The folder is part of the stamp, since design.json in the
+# copy names it. The old copy is removed first, and the new one is moved
+# in place only once every patch has applied without fuzz, so a reject
+# leaves no source for a later stage to pick up.
+define patched_copy
+$(1)/src.sha256: FORCE
+	@test -z "$(call missing_patches,$(2))" \
+	    || { echo "eco: no patch $(call missing_patches,$(2)) in eco/"; exit 1; }
+	$$(call content_stamp,$$@,$(PATCH_SOURCES) $(3),$(PATCH_COPY) $(2) $(1))
 
-# The old copy is removed first, and the new one is moved in place only
-# once every patch has applied without fuzz, so a reject leaves no source
-# for a later stage to pick up.
-$(ECO_DESIGN): $(ECO_DIR)/src.sha256
-	@rm -rf $(ECO_SRC) $(ECO_SRC).new
-	@mkdir -p $(ECO_SRC).new
-	cp -r $(ECO_COPY) $(ECO_SRC).new/
-	@for patch_file in $(ECO_PATCHES); do \
-	    echo "eco: applying $$patch_file"; \
+$(1)/src/design.json: $(1)/src.sha256
+	@rm -rf $(1)/src $(1)/src.new
+	@mkdir -p $(1)/src.new
+	cp -r $(PATCH_COPY) $(1)/src.new/
+	@for patch_file in $(3); do \
+	    echo "eco: applying $$$$patch_file to $(1)/src"; \
 	    patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch \
-	        -d $(ECO_SRC).new -i $(CURDIR)/$$patch_file \
-	        || { echo "eco: $$patch_file does not apply"; rm -rf $(ECO_SRC).new; exit 1; }; \
+	        -d $(1)/src.new -i $(CURDIR)/$$$$patch_file \
+	        || { echo "eco: $$$$patch_file does not apply"; rm -rf $(1)/src.new; exit 1; }; \
 	done
 
-# Source paths from the repository root into the copy
-	sed -i -e 's#"\(rtl\|tb\)/#"$(ECO_SRC)/\1/#g' $(ECO_SRC).new/design.json
+	sed -i -e 's#"\(rtl\|tb\)/#"$(1)/src/\1/#g' $(1)/src.new/design.json
 	@$(PYTHON) -c 'import json, sys; \
 	    design = json.load(open(sys.argv[1])); \
 	    outside = [path for path in design["files"] + design["bench"]["files"] if not path.startswith(sys.argv[2])]; \
 	    sys.exit("eco: sources outside the copy: " + " ".join(outside) if outside else None)' \
-	    $(ECO_SRC).new/design.json $(ECO_SRC)/ || { rm -rf $(ECO_SRC).new; exit 1; }
+	    $(1)/src.new/design.json $(1)/src/ || { rm -rf $(1)/src.new; exit 1; }
 
-	@mv $(ECO_SRC).new $(ECO_SRC)
-	@echo "eco: patched sources in $(ECO_SRC)"
+	@mv $(1)/src.new $(1)/src
+	@echo "eco: patched sources in $(1)/src"
+endef
+
+$(eval $(call patched_copy,$(ECO_DIR),$(ECO_PATCH_NUMBERS),$(ECO_PATCHES)))
+$(eval $(call patched_copy,$(METAL_DIR),$(METAL_PATCH_NUMBERS),$(METAL_PATCHES)))
 
 eco-src: $(ECO_DESIGN)
 
-# Patches still apply to the current sources
+metal-src: $(METAL_DESIGN)
+
+# Each set is whole and still applies, in order, to a copy of the
+# current sources
 eco-check-patches:
-	@for patch_file in $(ECO_PATCHES); do \
-	    patch -p1 --forward --batch --fuzz=0 --dry-run -i $$patch_file > /dev/null \
-	        || { echo "eco: $$patch_file does not apply to this checkout"; exit 1; }; \
+	@test -z "$(call missing_patches,$(sort $(ECO_PATCH_NUMBERS) $(METAL_PATCH_NUMBERS)))" \
+	    || { echo "eco: no patch $(call missing_patches,$(sort $(ECO_PATCH_NUMBERS) $(METAL_PATCH_NUMBERS))) in eco/"; exit 1; }
+	@for set in "$(ECO_PATCHES)" "$(METAL_PATCHES)"; do \
+	    scratch=$$(mktemp -d); \
+	    cp -r $(PATCH_COPY) $$scratch/; \
+	    for patch_file in $$set; do \
+	        patch -p1 --forward --batch --fuzz=0 --dry-run -d $$scratch -i $(CURDIR)/$$patch_file > /dev/null \
+	            && patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -d $$scratch \
+	               -i $(CURDIR)/$$patch_file > /dev/null \
+	            || { echo "eco: $$patch_file does not apply in its set"; rm -rf $$scratch; exit 1; }; \
+	    done; \
+	    rm -rf $$scratch; \
+	    echo "eco: $$set apply"; \
 	done
-	@echo "eco: $(words $(ECO_PATCHES)) patches apply"
 
 eco-clean:
-	rm -rf $(ECO_DIR)/src $(ECO_DIR)/src.new $(ECO_DIR)/src.sha256 $(ECO_DIR)/src.sha256.list
+	rm -rf $(ECO_SRC) $(ECO_SRC).new $(ECO_DIR)/src.sha256 $(ECO_DIR)/src.sha256.list
 
-.PHONY: eco-src eco-check-patches eco-clean
+metal-clean:
+	rm -rf $(METAL_SRC) $(METAL_SRC).new $(METAL_DIR)/src.sha256 $(METAL_DIR)/src.sha256.list
+
+.PHONY: eco-src metal-src eco-check-patches eco-clean metal-clean

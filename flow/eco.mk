@@ -123,14 +123,39 @@ $(ECO_LAYOUT)/final.done: $(ECO_LAYOUT)/final.stamp
 	@grep -h '^Slack' $(ECO_LOGS)/final.log
 	@touch $@
 
-$(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.spef: $(ECO_LAYOUT)/final.done
-	@test -f $@ || { echo "eco: $@ missing after the final stage"; exit 1; }
+# $(call revision_views,LAYOUT,STAGE) gives the final views of a
+# revision's layout folder and streams its GDS.
+define revision_views
+$(1)/final.def $(1)/final.v $(1)/final.spef: $(1)/final.done
+	@test -f $$@ || { echo "$(2): $$@ missing after the final stage"; exit 1; }
 
-$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def
-	@echo "eco: GDS $@, log in $(ECO_LOGS)/gds.log"
-	@$(PYTHON) flow/stream.py --def $(ECO_LAYOUT)/final.def --top $(TOP) --tech $(STREAM_TECH) \
-	    --lef $(STREAM_LEFS) --gds $(STREAM_GDS) --black-box '$(STREAM_BLACK_BOX)' --out $@ \
-	    > $(ECO_LOGS)/gds.log 2>&1 || { tail -20 $(ECO_LOGS)/gds.log; rm -f $@; exit 1; }
+$(1)/final.gds: $(1)/final.def
+	@echo "$(2): GDS $$@, log in $(1)/logs/gds.log"
+	@$$(PYTHON) flow/stream.py --def $(1)/final.def --top $$(TOP) --tech $$(STREAM_TECH) \
+	    --lef $$(STREAM_LEFS) --gds $$(STREAM_GDS) --black-box '$$(STREAM_BLACK_BOX)' --out $$@ \
+	    > $(1)/logs/gds.log 2>&1 || { tail -20 $(1)/logs/gds.log; rm -f $$@; exit 1; }
+endef
+
+$(eval $(call revision_views,$(ECO_LAYOUT),eco))
+
+# ------------------------------------------------------------------
+# Frozen-table exceptions
+# ------------------------------------------------------------------
+# The cells that the stage removed and the flops that it added are the
+# exceptions of the ECO configuration's frozen table. They are written
+# from the change list into the build, copied to the committed file by
+# eco-frozen, and the committed file must equal the build's.
+ECO_FROZEN       := signoff/$(TOP)_eco.frozen.toml
+ECO_FROZEN_BUILT := $(ECO_LAYOUT)/$(notdir $(ECO_FROZEN))
+
+$(ECO_FROZEN_BUILT): $(ECO_LAYOUT)/7_route.odb scripts/eco_frozen.py
+	@$(PYTHON) scripts/eco_frozen.py --changes $(ECO_LAYOUT)/eco_changes.txt --out $@
+
+eco-frozen: $(ECO_FROZEN_BUILT)
+	cp $(ECO_FROZEN_BUILT) $(ECO_FROZEN)
+
+eco-frozen-check: $(ECO_FROZEN_BUILT)
+	$(PYTHON) scripts/eco_frozen.py --changes $(ECO_LAYOUT)/eco_changes.txt --check $(ECO_FROZEN)
 
 # ------------------------------------------------------------------
 # Equivalence
@@ -158,14 +183,18 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 
 eco-edit: $(ECO_EDIT)
 
-eco-layout: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.spef $(ECO_LAYOUT)/final.gds
+eco-layout: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.spef $(ECO_LAYOUT)/final.gds \
+            $(ECO_FROZEN_BUILT)
 
 eco-equiv: $(ECO_DIR)/equiv/passed $(ECO_DIR)/equiv_base/passed
 
 # The patched RTL and bench go with the ECO layout. The macro models are
 # the unpatched ones, which no patch touches.
+# FINAL_DEF must not be set here: the layout rules are written on it,
+# and a new value gives the ECO's final DEF a second recipe.
 ECO_CHECK_SETTINGS = CHECK_NETLIST=$(ECO_LAYOUT)/final.v CHECK_DESIGN=$(ECO_LAYOUT)/final.def \
-                     CHECK_SPEF=$(ECO_LAYOUT)/final.spef FINAL_DEF=$(ECO_LAYOUT)/final.def \
+                     CHECK_SPEF=$(ECO_LAYOUT)/final.spef ROUTED_DEF=$(ECO_LAYOUT)/final.def \
+                     SPARES_ROUTED_DEF=$(ECO_LAYOUT)/final.def \
                      CHECK_RTL_FILES="$(call eco_design_files)" CHECK_BENCH_FILES="$(ECO_BENCH_FILES)" \
                      CHECKS_DIR=$(ECO_CHECKS) \
                      TREE_DB=$(ECO_LAYOUT)/final.def ACK_COMMIT_DESIGN=$(ECO_DESIGN)
@@ -175,15 +204,16 @@ eco-scan-shift: $(ECO_LAYOUT)/final.v
 
 # Project checks of the ECO layout, as the base runs them on its own
 ECO_PROJECT_CHECKS := check-scan-shift check-four-state check-vt-mix check-idle-power check-clock-tree \
-                      check-ack-commit check-floorplan
+                      check-ack-commit check-floorplan report-spares
 
 eco-checks: eco-layout
 	@failed=""; \
+	$(MAKE) --no-print-directory eco-frozen-check || failed="$$failed eco-frozen-check"; \
 	for check in $(ECO_PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_SETTINGS) || failed="$$failed $$check"; \
 	done; \
 	test -z "$$failed" || { echo "eco-checks: failed:$$failed"; exit 1; }
 
-eco: eco-layout eco-equiv eco-scan-shift
+eco: eco-layout eco-equiv eco-scan-shift eco-frozen-check
 
-.PHONY: eco eco-synth eco-edit eco-layout eco-equiv eco-scan-shift eco-checks
+.PHONY: eco eco-synth eco-edit eco-layout eco-equiv eco-scan-shift eco-checks eco-frozen eco-frozen-check

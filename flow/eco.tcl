@@ -29,6 +29,47 @@ set block [ord::get_db_block]
 source $edit_file
 
 # ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+# The spares and their ties must come out of the edit as they went in,
+# since a later metal-only change takes its gates from them.
+proc spare_state {} {
+  set state {}
+  foreach inst [$::block getInsts] {
+    if {![string match ${::spare_prefix}* [$inst getName]]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+                                         [$inst getOrient] [$inst getPlacementStatus] $pins]
+  }
+  return $state
+}
+set spares_before [spare_state]
+
+set named {}
+foreach rewire $eco_rewires {
+  lappend named [lindex $rewire 0] [lindex $rewire 2]
+}
+foreach entry $eco_redriven {
+  lappend named [lindex $entry 0] [lindex $entry 1]
+}
+foreach cell $eco_new_cells {
+  foreach {pin net} [lindex $cell 2] {
+    lappend named $net
+  }
+}
+foreach name $named {
+  if {[string match ${spare_prefix}* $name]} {
+    error "ECO: the edit names the spare cell or tie net $name"
+  }
+}
+
+# ------------------------------------------------------------------
 # Netlist edit
 # ------------------------------------------------------------------
 global_route -start_incremental
@@ -169,9 +210,9 @@ foreach flop $eco_new_flops {
 # ------------------------------------------------------------------
 # Cells out of use
 # ------------------------------------------------------------------
-# Gates that lost every load stay where they are, with their inputs on
-# the old nets, so that no cell of the base is removed and its placement
-# stays as signed off. They are listed for the record.
+# Gates whose every load moved to new logic, and drivers that lost their
+# net to a new driver. The next step removes them and the cells behind
+# them that then drive nothing.
 proc has_loads {net} {
   if {[llength [$net getBTerms]] > 0} {
     return 1
@@ -205,11 +246,14 @@ puts "ECO: [llength $new_cells] cells added, [llength $eco_rewires] pins moved,\
 # Dead base cells
 # ------------------------------------------------------------------
 # A base cell that no longer drives a load is removed, and so is each
-# cell that then loses its last load. Registers, clock gates, macros and
-# clock-tree cells stay.
+# cell that then loses its last load. Registers, clock gates, macros,
+# ties and clock-tree cells stay. Spare cells and their tie cells drive
+# nothing by design and are kept for later metal-only changes, so a
+# spare or a dont_touch cell is never removed.
 proc removable {inst} {
   set master [$inst getMaster]
-  if {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]} {
+  if {[$master isBlock] || [$inst isDoNotTouch] || [string match ${::spare_prefix}* [$inst getName]]
+      || [regexp {^(DFF|SDF|DHL|DLL|ICG|TIEHI|TIELO)} [$master getName]]} {
     return 0
   }
   foreach iterm [$inst getITerms] {
@@ -520,6 +564,9 @@ puts $channel ""
 dict for {name master} $removed_cells {
   puts $channel "removed $name $master"
 }
+foreach inst $new_flops {
+  puts $channel "flop [$inst getName] [[$inst getMaster] getName]"
+}
 foreach inst $unused_cells {
   puts $channel "unused [$inst getName] [[$inst getMaster] getName]"
 }
@@ -564,5 +611,12 @@ if {[check_antennas] > 0} {
 }
 global_connect
 
+set spares_after [spare_state]
+dict for {name state} $spares_before {
+  if {![dict exists $spares_after $name] || [dict get $spares_after $name] ne $state} {
+    error "ECO: spare cell $name was removed, moved or rewired"
+  }
+}
+puts "ECO: [dict size $spares_before] spare cells left as placed"
 
 write_db $layout_dir/eco_routed.odb

@@ -99,8 +99,11 @@ class Design:
 # The routed netlist as synthesis would have written it: scan flops
 # back to plain flops, clock and test pins on the roots of their buffer
 # trees, scan outputs tied low, no physical cells. Every gate keeps its
-# routed name, so an edit of this view names the routed database.
+# routed name, so an edit of this view names the routed database. Spare
+# cells and their ties are left out, so the edit can neither sweep nor
+# reuse them.
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE = re.compile(r"^spare_")
 SCAN_FLOP = re.compile(r"^SDF([HL])x(\d)_ASAP7_75t_(R|L|SL)$")
 
 
@@ -129,7 +132,7 @@ def write_view(routed, synthesized, text, path):
             statements.append(statement)
             continue
         master = instance.master
-        if PHYSICAL.match(master):
+        if PHYSICAL.match(master) or SPARE.match(name):
             continue
 
         # Scan outputs tied low

@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------
 # quirpon_rts_eco.toml  Sign-off configuration of the ECO revision
 # ------------------------------------------------------------------
-include = "signoff/quirpon_rts.limits.toml"
+include = ["signoff/quirpon_rts.limits.toml", "signoff/quirpon_rts_eco.frozen.toml"]
 name    = "quirpon_rts-eco"
 design  = "$eco/src/design.json"
 
@@ -18,22 +18,15 @@ gds   = "$eco/layout/final.gds"
 # ------------------------------------------------------------------
 # Frozen against the routed base
 # ------------------------------------------------------------------
+# The exceptions and their reason are written from the ECO stage's
+# change list into the included file, which must equal the build's.
 [frozen]
 start  = "$base/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["g_bank*.u_arbiter.check_yielded*",
-          "_39646_", "_39647_", "_39666_", "_39718_", "_39753_", "_39756_",
-          "_40211_", "_40213_", "_40245_", "_40254_", "_40256_", "_40258_",
-          "_40259_", "_40260_", "_41185_", "_41187_", "_41188_", "_41254_",
-          "_45866_", "_45868_", "_45891_", "_45892_", "_45915_", "_45916_",
-          "_46684_", "_46686_", "_46714_", "_46715_", "_47016_", "_47107_",
-          "_47108_", "_47134_", "_47135_", "rebuffer584", "rebuffer591", "rebuffer592",
-          "rebuffer597", "rebuffer598", "rebuffer652", "rebuffer653", "rebuffer660", "rebuffer661",
-          "rebuffer752", "rebuffer753", "rebuffer759", "rebuffer760", "rebuffer1958", "remap6057",
-          "remap6058", "remap6136", "remap6248", "remap6561", "remap6582", "remap7103",
-          "remap7163", "remap7202", "remap7203", "remap8200", "remap8201", "remap8241",
-          "remap8270", "remap8887", "remap8888", "remap8942", "remap8967"]
-reason = "The four new check_yielded flops join the clock leaf of their arbiter's ack_turn flop. The 65 listed base cells drive nothing once the arbiters are edited, and the ECO stage removes them (build/eco/layout/eco_changes.txt lists them). Base cells on late paths through the change only swap to SLVT of the same footprint."
+
+[[rebuilt]]
+committed = "signoff/quirpon_rts_eco.frozen.toml"
+built     = "$eco/layout/quirpon_rts_eco.frozen.toml"
 
 # ------------------------------------------------------------------
 # Modes
