@@ -768,49 +768,48 @@ the power grid, the scan chains and every flop stay as they are.
 
 The tick counter ends a tick when the cycle count reaches
 ``period - 1``, where ``period`` is ``tick_period`` raised to the least
-period. In the ECO revision's routed netlist this compare, the count
-increment and the clamp to 16 form one cone of 123 cells that ends at the
-flop ``u_tick.last_cycle``. The metal ECO keeps the cone and changes the
-value that it reads. While ``tick_period`` is below 32, the cone reads
-32 in its place. The cone then never sees a value below 32, so its own
-clamp no longer acts, and the period becomes the larger of
-``tick_period`` and 32. ``tick_period`` is held in the flops
+period. ``tick_period`` is held in the flops
 ``u_config_crossing.destination_data[16:1]``, which drive only their
-inverted outputs (QN). The added logic works on those outputs and is
-listed below.
+inverted outputs (QN), and synthesis builds ``period - 1`` from those
+outputs in the cone of the flop ``u_tick.last_cycle``. The detect of
+``tick_period < 16`` is an AND tree over the inverted bits 4 to 15, and
+its output forces the low bits of ``period - 1`` to ones. Bit 4 of
+``period - 1`` is an OAI21 of the inverted bit 4, the borrow into bit 4
+and a term of the lower bits.
 
-==================  ==========================================  ===========================
-Signal              Function                                    Cells
-==================  ==========================================  ===========================
-``below_32``        no bit of ``tick_period[15:5]`` is set      NAND4, NAND4, NAND3, NOR3
-``above_31``        inverse of ``below_32``                     INV
-Bits 4:0 to cone    inverted bit OR ``below_32``, so the bit    5 OR2
-                    reads 0 while ``below_32``
-Bit 5 to cone       inverted bit AND ``above_31``, so the bit   AND2
-                    reads 1 while ``below_32``
-Total                                                           11 cells, no flop
-==================  ==========================================  ===========================
+The change is found by synthesizing the metal RTL and editing the ECO
+revision's routed netlist until every register, macro and port sees the
+new netlist's function. Only ``u_tick.last_cycle`` changes its next
+state, and the edit is mapped onto spares as listed below.
 
-The estimate is 11 cells, or about 25 where the spares offer only
-two-input gates and inverters. The nets that are expected to change are
-the following.
+=================================  ================================================  =====================
+Change                             Function                                          Cells
+=================================  ================================================  =====================
+Detect input of inverted bit 4     tied high, so the tree detects                    none, a spare tie is
+                                   ``tick_period < 32``                              shared
+Enable of bit 4 of ``period - 1``  ``~((~tick_period[4] & borrow) | below_32)``      one spare AOI21
+=================================  ================================================  =====================
 
-* The inverted outputs of ``destination_data[1]`` to ``[6]``
-  (``tick_period`` bits 0 to 5). Their 15 loads in the cone move to the
-  six new nets that drive the cone. Their scan-input loads and the
-  register's other loads stay on them.
-* The inverted outputs of ``destination_data[6]`` to ``[16]``
-  (``tick_period`` bits 5 to 15), which each gain one load in the
-  ``below_32`` compare.
-* The eleven output nets of the added cells.
+The AND tree already holds the wider detect without bit 4, so the new
+threshold costs a pin move alone. The enable of bit 4 is a new function
+that no net of the routed netlist carries, so at least one gate is
+needed, and the AOI21 of a cluster is that gate. The change uses one
+spare gate and one spare tie, against the 11 cells estimated before the
+netlist was read. The AOI21's three inputs leave its cluster's tie nets,
+its output drives a new net into the OAI21, and the detect input leaves
+the inverted bit 4 for the shared tie. These nets, the tie nets among
+them, are routed again, seven in all, and no net outside the
+configuration register and the tick counter changes. The metal stage
+writes the spares that it uses and the nets that it changes to its
+change list, and the spare report reads the list.
 
-Sixteen existing nets are therefore rerouted and eleven are new. No net
-outside the configuration register and the tick counter changes.
+The loads that leave the inverted bit 4 make its remaining loads switch
+earlier, the scan input of the next chain flop among them, so every path
+from and through the changed nets is timed in both modes at SS and FF
+before and after the stage. Because no hold buffer can be added in
+metal, the sign-off run of the metal revision judges those paths as it
+judges the rest.
 
-Only the paths from the configuration register into ``u_tick.last_cycle``
-change. Their worst setup slack at SS in the ECO revision is 239 ps, and
-the three added levels with the route to the spares should take about
-150 ps of it (estimate). Their hold slack, 69 ps at FF, can only grow.
 The register changes only when a configuration transfer arrives, but
 these paths keep the single-cycle check without exception. The metal
 revision's routed netlist is proved equivalent to the RTL with both
