@@ -1668,7 +1668,20 @@ module quirpon_rts_tb;
   // ================================================================
   // Test: idle, for power
   // ================================================================
+  // The parked window follows traffic that leaves the connections armed,
+  // as on a NIC whose hosts have parked them. RTOs above 1,040 ticks give
+  // every entry rounds to decrement, and no timer falls due before the run
+  // ends. One expiry in each bank comes first, because only an expiry and
+  // its refetch-done load the check, retransmit and refetch registers,
+  // which would otherwise stay unknown.
   task automatic test_idle();
+    longint parked_tick;
+    longint earliest;
+    longint rtx_before;
+    longint releases_before;
+    int armed;
+    int rounds_left;
+
     power_up();
     wait_cycles(1000);
     $display("FIGURE idle_start_ns %0.1f", $realtime);
@@ -1676,6 +1689,60 @@ module quirpon_rts_tb;
     $display("FIGURE idle_end_ns %0.1f", $realtime);
     if (rtx_seen != 0 || releases_seen != 0)
       fail("output requests while idle");
+
+    // One expiry in each bank, on connections 0 to 3
+    configure(16, 7);
+    for (int c = 0; c < 4; c++)
+      void'(do_append(c, 1024, 1000, 0));
+    wait_inputs_idle();
+    for (int c = 0; c < 4; c++)
+      wait_rtx(c, 1, 1100 * tick_period);
+    for (int c = 0; c < 4; c++)
+      do_close(c, 0);
+    drain_check(500);
+    configure(128, 7);
+
+    // Traffic that arms every connection
+    for (int c = 0; c < CONNS; c++) begin
+      conn_rto[c] = rnd_range(1041, 4080);
+      tx_push(gen_tx_for(c), 0);
+    end
+    wait_inputs_idle();
+    set_mix(1, 1);
+    tx_auto  = 1'b1;
+    ack_auto = 1'b1;
+    wait_cycles(4000);
+    drain_check(2000);
+
+    // Parked window
+    rtx_before      = rtx_seen;
+    releases_before = releases_seen;
+    parked_tick     = w_tick;
+    $display("FIGURE parked_start_ns %0.1f", $realtime);
+    wait_cycles(20000);
+    $display("FIGURE parked_end_ns %0.1f", $realtime);
+    if (rtx_seen != rtx_before || releases_seen != releases_before)
+      fail("output requests in the parked window");
+
+    // Armed timers and scanned entries
+    armed       = 0;
+    rounds_left = 0;
+    earliest    = NEVER;
+    for (int c = 0; c < CONNS; c++) begin
+      if (t_state[c] == 0)
+        continue;
+      armed++;
+      if (e_lo[c] < earliest)
+        earliest = e_lo[c];
+      if (w_pending[c] && w_fire[c] > w_tick && (w_fire[c] - parked_tick - 1) % 1024 < w_tick - parked_tick)
+        rounds_left++;
+    end
+    $display("parked: %0d timers armed, about %0d wheel entries with rounds left in the %0d buckets scanned, earliest deadline %0d cycles after the window",
+             armed, rounds_left, w_tick - parked_tick, earliest - cycle);
+    if (earliest <= cycle)
+      fail("a timer fell due in the parked window");
+    if (rounds_left == 0)
+      fail("the parked window scanned no occupied bucket");
     check_counters(1'b1);
   endtask
 
@@ -3115,7 +3182,7 @@ module quirpon_rts_tb;
     case (test_name)
       "workload":  watchdog_cycles = 210000;
       "stress":    watchdog_cycles = 80000;
-      "idle":      watchdog_cycles = 40000;
+      "idle":      watchdog_cycles = 110000;
       "timers":    watchdog_cycles = 160000;
       "ordering":  watchdog_cycles = 90000;
       "wheel":     watchdog_cycles = 170000;
