@@ -84,29 +84,12 @@ foreach {layer adjustment} $route_adjustments {
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
-proc cell_named {name function} {
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} {
-    error "metal: cell $name is not in the ECO database"
-  }
-  if {![string match ${function}x* [[$inst getMaster] getName]]} {
-    error "metal: cell $name is a [[$inst getMaster] getName], not the $function of the tick clamp"
-  }
-  return $inst
-}
-
 proc pin_net {inst pin} {
   set net [[$inst findITerm $pin] getNet]
   if {$net eq "NULL"} {
     error "metal: [$inst getName]/$pin has no net"
   }
   return $net
-}
-
-proc expect_net {inst pin net} {
-  if {[[pin_net $inst $pin] getName] ne [$net getName]} {
-    error "metal: [$inst getName]/$pin is on [[pin_net $inst $pin] getName], not on [$net getName]"
-  }
 }
 
 # ------------------------------------------------------------------
@@ -130,19 +113,83 @@ if {$tick_flop eq {}} {
 }
 set tick_bit4_low [pin_net $tick_flop QN]
 
-set detect_gate  [cell_named _54159_ AND5]
-set detect_last  [cell_named _54160_ AND5]
-set borrow_gate  [cell_named _54163_ AO21]
-set bit4_gate    [cell_named _54196_ OAI21]
+# The clamp's cells are found from the flop by their wiring, since repair
+# may restructure the AND tree and rename its gates.
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+  }
+  return $loads
+}
 
-expect_net $detect_gate E  $tick_bit4_low
-expect_net $detect_last A  [pin_net $detect_gate Y]
-expect_net $borrow_gate B  [pin_net $detect_last Y]
-expect_net $bit4_gate   A1 $tick_bit4_low
-expect_net $bit4_gate   A2 [pin_net $borrow_gate Y]
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "metal: net [$net getName] has no driver"
+}
 
-set below_limit [pin_net $detect_last Y]
-set borrow      [pin_net $borrow_gate Y]
+proc has_function {inst function} {
+  return [string match ${function}x* [[$inst getMaster] getName]]
+}
+
+set bit4_gate {}
+foreach load [net_loads $tick_bit4_low] {
+  lassign $load inst pin
+  if {[has_function $inst OAI21] && $pin eq "A1"} {
+    set bit4_gate $inst
+  }
+}
+if {$bit4_gate eq {}} {
+  error "metal: no OAI21 of tick_period\[4\] on [$tick_bit4_low getName]"
+}
+set borrow      [pin_net $bit4_gate A2]
+set borrow_gate [net_driver_inst $borrow]
+if {![has_function $borrow_gate AO21]} {
+  error "metal: the borrow into bit 4 comes from [$borrow_gate getName], not from an AO21"
+}
+set below_limit [pin_net $borrow_gate B]
+set detect_last [net_driver_inst $below_limit]
+
+# Walk back from the detect's output through AND gates to the gate that
+# reads the inverted bit 4. Every net on the way must feed only the next
+# gate, or tying the bit high would change another function too.
+set detect_gate {}
+set detect_pin  {}
+set frontier    [list $detect_last]
+while {[llength $frontier] > 0 && $detect_gate eq {}} {
+  set next {}
+  foreach inst $frontier {
+    if {![regexp {^AND[2-5]x} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$net getName] eq [$tick_bit4_low getName]} {
+        set detect_gate $inst
+        set detect_pin  [[$iterm getMTerm] getName]
+        break
+      }
+      if {[llength [net_loads $net]] == 1} {
+        lappend next [net_driver_inst $net]
+      }
+    }
+  }
+  set frontier $next
+}
+if {$detect_gate eq {}} {
+  error "metal: no AND gate of the detect below 16 reads [$tick_bit4_low getName]"
+}
+puts [format "metal: detect %s/%s, detect output %s, borrow %s, bit 4 %s" [$detect_gate getName] \
+  $detect_pin [$below_limit getName] [$borrow_gate getName] [$bit4_gate getName]]
 
 # Every base cell that the synthesized difference edits must be one that
 # this change edits too, or the change sits in the wrong place.
@@ -294,7 +341,7 @@ move_pin $enable_spare A2 $borrow
 move_pin $enable_spare B  $below_limit
 move_pin $enable_spare Y  $enable
 move_pin $bit4_gate    B  $enable
-move_pin $detect_gate  E  $tie_high
+move_pin $detect_gate  $detect_pin  $tie_high
 
 foreach move $moved_pins {
   puts "metal: [join $move { }]"
