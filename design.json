@@ -46,7 +46,8 @@
     "data": [],
     "seconds": 10,
     "plusargs": ["+test=workload", "+test=idle", "+test=timers", "+test=ordering", "+test=wheel", "+test=chains",
-                 "+test=tails", "+test=retry", "+test=resets", "+test=registers", "+test=stress +seed=2"]
+                 "+test=tails", "+test=retry", "+test=resets", "+test=registers", "+test=stress +seed=2",
+                 "+test=tick"]
   },
   "spec": "doc/specification.rst",
   "model": "model/quirpon_model.py",

@@ -53,6 +53,11 @@ module quirpon_rts_tb;
   // that falls due just after a check of another bank was let go
   localparam int     ORDERING_LATENESS = 2 * 16 + 48;
 
+  // Revision of the tick counter. The metal revision takes a TICK value
+  // below 32 as 32, the older revisions take one below 16 as 16.
+  localparam bit     METAL_REVISION = 1'b0;
+  localparam int     TICK_MIN       = METAL_REVISION ? 32 : 16;
+
   // ================================================================
   // Clocks and pins
   // ================================================================
@@ -1347,7 +1352,7 @@ module quirpon_rts_tb;
     apb_write(REG_TICK, tick);
     apb_write(REG_RETRY_LIMIT, limit);
     wait_config();
-    tick_period = (tick < 16) ? 16 : tick;
+    tick_period = (tick < TICK_MIN) ? TICK_MIN : tick;
     retry_limit = limit;
     wait_cycles(4 * 128);
   endtask
@@ -1425,10 +1430,11 @@ module quirpon_rts_tb;
       fail("input readies never rose after reset");
   endtask
 
-  // Wait for an rtx of one connection
+  // Wait for an rtx of one connection. Limits are written for the
+  // shortest tick of 16 cycles and stretch with a longer shortest tick.
   task automatic wait_rtx(input int c, input int count, input longint limit);
     longint deadline;
-    deadline = cycle + limit;
+    deadline = cycle + limit * TICK_MIN / 16;
     while (rtx_count[c] < count && cycle < deadline)
       @(negedge clk);
     if (rtx_count[c] < count)
@@ -2327,7 +2333,7 @@ module quirpon_rts_tb;
     int churn[64];
     longint next_action[64];
     longint churn_end;
-    int same[16];
+    int same[20];
     longint group_start;
 
     power_up();
@@ -2357,15 +2363,17 @@ module quirpon_rts_tb;
 
     // One deadline from arms 16 ticks apart, one RTO unit shorter each.
     // The burst above cannot bound its spills, because the inserts it
-    // queues delay the later grants and so spread the deadlines.
-    late_allow = (16 / 4 + 4) * tick_period;
+    // queues delay the later grants and so spread the deadlines. The last
+    // four arms find the deadline's first window of four buckets full, so
+    // their inserts search the second window and land four ticks late.
+    late_allow = (20 / 4 + 4) * tick_period;
     read_counter(REG_SPILLS, spills_before);
     group_start = cycle;
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 20; i++) begin
       same[i] = (i % 4) + 4 * (200 + i / 4);
       while (cycle < group_start + i * 16 * tick_period)
         @(negedge clk);
-      void'(do_append(same[i], 16 * (79 - i), 800, 0));
+      void'(do_append(same[i], 16 * (83 - i), 800, 0));
       close_on_rtx[same[i]] = 1'b1;
       wait_inputs_idle();
       if (i == 0)
@@ -2374,9 +2382,9 @@ module quirpon_rts_tb;
     late_allow = 0;
     wait_cycles(200);
     read_counter(REG_SPILLS, spills_after);
-    $display("16 arms on one deadline: %0d spills", spills_after - spills_before);
+    $display("20 arms on one deadline: %0d spills", spills_after - spills_before);
     if (spills_after - spills_before < 8)
-      fail($sformatf("16 arms on two deadline ticks gave %0d spills, at least 8 expected",
+      fail($sformatf("20 arms on two deadline ticks gave %0d spills, at least 8 expected",
                      spills_after - spills_before));
     foreach (same[i])
       wait_rtx(same[i], 1, 40000);
@@ -2407,8 +2415,8 @@ module quirpon_rts_tb;
       end
     end
     wait_inputs_idle();
-    if (rtx_seen != 48)
-      fail($sformatf("%0d retransmit requests during churn, none expected", rtx_seen - 48));
+    if (rtx_seen != 52)
+      fail($sformatf("%0d retransmit requests during churn, none expected", rtx_seen - 52));
 
     // Leave every churn connection armed, then all must expire on time
     foreach (churn[i]) begin
@@ -2803,7 +2811,7 @@ module quirpon_rts_tb;
       // Second expiry of cb falls while its first refetch is out
       begin
         wait_rtx(cb, 1, 30000);
-        while (silent_expiries == 0 && cycle < rtx_first[cb] + 60000)
+        while (silent_expiries == 0 && cycle < rtx_first[cb] + 60000 * TICK_MIN / 16)
           @(negedge clk);
         if (silent_expiries == 0)
           fail("second expiry of cb never came due");
@@ -3064,11 +3072,11 @@ module quirpon_rts_tb;
     apb_expect(REG_SCRATCH, 32'hCAFE_0001, "SCRATCH after writes to bad addresses");
     apb_expect(REG_CTRL, 32'h1, "CTRL after writes to bad addresses");
 
-    // Tick period below 16 acts as 16
+    // Tick period below the shortest acts as the shortest
     apb_write(REG_TICK, 32'd5);
     apb_expect(REG_TICK, 32'd5, "TICK below 16");
     wait_config();
-    tick_period = 16;
+    tick_period = TICK_MIN;
     lat_in  = 16;
     lat_out = 48;
     wait_cycles(512);
@@ -3167,6 +3175,60 @@ module quirpon_rts_tb;
   endtask
 
   // ================================================================
+  // Test: tick period against TICK
+  // ================================================================
+  // One timer at the shortest RTO, 1,024 ticks, is armed for each TICK
+  // value. Its retransmit request comes 1,023 to 1,024 ticks after the
+  // grant plus a latency of tens of cycles, so the nearest whole number
+  // of cycles per tick is the period. +other_revision expects the other
+  // revision's periods, and the run must then fail.
+  localparam int TICK_RTO_TICKS = 1024;
+
+  function automatic int tick_expected(input int value, input bit metal);
+    int shortest;
+    shortest = metal ? 32 : 16;
+    return (value < shortest) ? shortest : value;
+  endfunction
+
+  task automatic test_tick();
+    int values[5];
+    bit metal;
+    int c;
+    longint elapsed;
+    int measured;
+    int expected;
+    string revision;
+
+    power_up();
+    lat_in  = 16;
+    lat_out = 48;
+    metal = METAL_REVISION ^ $test$plusargs("other_revision");
+    revision = metal ? "metal" : "base and ECO";
+    values = '{16, 24, 31, 32, 33};
+    foreach (values[i]) begin
+      configure(values[i], 7);
+      tick_period = tick_expected(values[i], metal);
+      c = 1 + 4 * (10 + i);
+      void'(do_append(c, TICK_RTO_TICKS, 500, 0));
+      close_on_rtx[c] = 1'b1;
+      wait_inputs_idle();
+      wait_rtx(c, 1, longint'(TICK_RTO_TICKS + 8) * 33);
+      elapsed  = rtx_first[c] - tx_acc_time[c];
+      measured = int'((elapsed + TICK_RTO_TICKS / 2) / TICK_RTO_TICKS);
+      expected = tick_expected(values[i], metal);
+      $display("tick: TICK %0d: rtx %0d cycles after the arm, %0d cycles a tick (%s revision expects %0d)",
+               values[i], elapsed, measured, revision, expected);
+      if (rtx_first[c] < 0 || measured != expected)
+        fail($sformatf("TICK %0d gives %0d-cycle ticks, the %s revision gives %0d", values[i], measured,
+                       revision, expected));
+      wait_cycles(300);
+      wait_inputs_idle();
+    end
+    drain_check(1000);
+    check_counters(1'b1);
+  endtask
+
+  // ================================================================
   // Main
   // ================================================================
   initial begin
@@ -3191,8 +3253,10 @@ module quirpon_rts_tb;
       "retry":     watchdog_cycles = 800000;
       "resets":    watchdog_cycles = 130000;
       "registers": watchdog_cycles = 120000;
+      "tick":      watchdog_cycles = 180000;
       default:     watchdog_cycles = 1000;
     endcase
+    watchdog_cycles = watchdog_cycles * TICK_MIN / 16;
     $display("quirpon_rts_tb: test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
 
     // Resets fall after time zero so that asynchronous clears see an edge
@@ -3209,6 +3273,7 @@ module quirpon_rts_tb;
       "retry":     test_retry();
       "resets":    test_resets();
       "registers": test_registers();
+      "tick":      test_tick();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
