@@ -1415,15 +1415,16 @@ refetch registers are written only by an expiry and its refetch-done,
 which is why the parked window follows expiries. At most 0.1% of the
 nets may be unknown for more than half of the parked window.
 
-A trial on the release 1.0 layout gave the figures below.
+Release 1.1's recorded run at 74c459c gave the figures below on the
+routed base revision. The ECO revision gave 12.4% and 12.6%.
 
 ======================  ========  ==============  ==========  ==============
 Window                  Cycles    Nets unknown    Cell power  Share of full
                                                   (mW)        load
 ======================  ========  ==============  ==========  ==============
-First idle              20,000    60.2%           1.712       12.4%
-Parked                  20,000    0.0%            1.737       12.6%
-Saturated workload      30,000    0.9%            13.837      100%
+First idle              20,018    60.5%           1.712       12.4%
+Parked                  20,018    0.0%            1.736       12.5%
+Saturated workload      30,027    0.9%            13.841      100%
 ======================  ========  ==============  ==========  ==============
 
 11. Floorplan
@@ -1631,8 +1632,8 @@ each 26.25 um wide and 37.8 um high. Every window that holds at least 400
 placed logic cells receives exactly one cluster, and no window receives
 more. The six windows in the middle three rows of the two macro columns
 hold no cells and receive none. The other 24 windows hold 449 to 3,330
-cells each in the trial build, so the floor of 400 leaves out only the
-empty ones. The grid therefore gives 24 clusters: five down each of the
+cells each in release 1.1's recorded run at 74c459c, so the floor of 400
+leaves out only the empty ones. The grid therefore gives 24 clusters: five down each of the
 three channels, four in the rows above and below the macro columns and
 five in the east column. That is 552 cells, or 1.55% of the 35,710
 synthesized logic cells. Each cluster
@@ -1645,7 +1646,7 @@ cluster, measured along x plus y. A corner of a window lies 32 um from its
 centre, so the grid alone does not ensure this. Where a unit still has
 registers farther away after the grid, a cluster is added at their
 centroid, and the stage fails when eight such clusters do not bring the
-unit within 30 um. The trial build needed none. A spare
+unit within 30 um. Release 1.1's recorded run needed none. A spare
 that joins a path adds its own delay and a detour of twice the distance.
 The platform's wires carry 0.173 fF/um, and an LVT cell of drive 1 or 2
 adds about 5 ps/fF at SS, so the 60 um detour costs about 53 ps. With the
@@ -1675,8 +1676,8 @@ not listed is checked as above, so the unused spares and the 30 um rule
 are still checked on that revision.
 
 The units are named by the prefixes of their cell names. Their largest
-distances on the routed base of a trial build are listed below, and the
-release run replaces them.
+distances on the routed base of release 1.1's recorded run at 74c459c
+are listed below.
 
 ======================================  ==========================  =========  ==========
 Unit                                    Cell prefixes               Registers  Distance
@@ -1685,7 +1686,7 @@ Unit                                    Cell prefixes               Registers  D
 Ingress                                 ``u_ingress``               2,233      27.8
 Engine and arbiter 0                    ``g_bank[0]``               869        26.5
 Engine and arbiter 1                    ``g_bank[1]``               869        26.8
-Engine and arbiter 2                    ``g_bank[2]``               869        27.0
+Engine and arbiter 2                    ``g_bank[2]``               869        27.1
 Engine and arbiter 3                    ``g_bank[3]``               869        26.6
 Wheel, tick and initialization          ``u_wheel``, ``u_tick``,    508        27.6
                                         ``u_init``
@@ -1737,7 +1738,8 @@ buffer's size and stands beside the driver of the net that feeds it, so
 the wire to the macro loads the tap and not that net. Taps placed at the
 macros put 106 um of wire on the wheel gate's first net, which clocked
 every wheel register about 10 ps later and set the port skew (29.1 ps in
-release 1.0, 21.4 ps in a trial with the taps at their drivers).
+release 1.0, 21.3 ps in release 1.1's recorded run at 74c459c with the
+taps at their drivers).
 ``pclk`` enters on the south edge and clocks only the APB
 registers and the ``pclk`` side of the crossings, all placed near the
 south edge. Every clock gate, coarse or inserted by synthesis, is forced
