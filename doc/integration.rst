@@ -9,34 +9,57 @@ in VDD and VSS straps on M8. The top places the block, routes to its edge
 pins, drives its clocks, resets and scan ports, and joins its straps from
 M9.
 
-Two revisions are delivered. The base revision is built from the frozen
-RTL. The ECO revision of section 8 is made from the base revision's routed
-database and keeps its ports, pins, outline, power grid and clock tree.
-Every figure below comes from the recorded run of commit 34d352b, a whole
-``make signoff SIGNOFF_ARGS=--record`` from a clean checkout that rebuilt
-both revisions, signed off each of them, ran the project's checks on each
-routed netlist and wrote the views of section 1. Where the revisions differ, a figure is
-given for each.
+Three revisions are delivered. The base revision is built from the
+frozen RTL, with the spare cells of section 8 in its layout. The ECO
+revision of section 9 is made from the base revision's routed database,
+and the metal revision of section 10 from the ECO revision's. Both keep
+the base revision's ports, pins, outline, power grid and clock tree.
+Every figure below comes from the recorded run of release 1.1 at commit
+74c459c, a whole ``make signoff SIGNOFF_ARGS=--record`` from a clean
+checkout that rebuilt the three revisions, signed off each of them, ran
+the project's checks on each routed netlist and wrote the views of
+section 1. Where the revisions differ, a figure is given for each. A
+figure given for the ECO revision alone also holds for the metal
+revision, unless section 10 gives its own.
 
-Sign-off ended with ``SIGNOFF PASS`` on both revisions, with 27 checks
-passed on the base revision and 28 on the ECO revision, whose
-configuration adds the frozen check of section 8. The lock check did not
-apply in either run, because the clean checkout had no locked copy to
-compare with. The project's checks passed on both routed netlists. The
-release runs of the sign-off command, with its release bars and the lock
-check, were then made apart on the same built files (run record of the
-release).
+Sign-off ended with ``SIGNOFF PASS`` on the three revisions, with 28, 30
+and 29 checks passed on the base, ECO and metal revisions. The ECO
+revision's configuration adds the frozen check of section 9, and the metal
+revision's adds the frozen check and the goal of section 10. The project's
+checks passed on the base and ECO routed netlists, and on the metal
+netlist as well. The release runs
+of the sign-off command, with its release bars and the lock check, were
+made apart on the same built files (run record of release 1.1).
 
 1. Hand-off views
 =================
 
-``make handoff`` writes the views of both revisions, those of the base
-revision into ``build/views/base`` and those of the ECO revision into
-``build/views/eco``. One revision alone is built by
-``make views VIEWS_REVISION=base`` or ``make views VIEWS_REVISION=eco``.
-The views are written from the routed database of the revision
-(``build/layout`` or ``build/eco/layout``) and are not kept in the
-repository. The files of one revision are listed below.
+``make handoff`` writes the views of the three revisions, each from the
+routed database of its revision into a folder of its own, as listed
+below. One revision alone is built by ``make views VIEWS_REVISION=base``,
+``eco`` or ``metal``. The views are not kept in the repository.
+
+.. list-table:: Views by revision
+   :header-rows: 1
+
+   * - Revision
+     - Routed database
+     - Views
+     - Sign-off configuration
+   * - Base
+     - ``build/layout``
+     - ``build/views/base``
+     - ``quirpon_rts``
+   * - ECO
+     - ``build/eco/layout``
+     - ``build/views/eco``
+     - ``quirpon_rts-eco``
+   * - Metal
+     - ``build/metal/layout``
+     - ``build/views/metal``
+     - ``quirpon_rts-metal``
+
+Every revision ships the same files, which are listed below.
 
 .. list-table:: Views of one revision
    :header-rows: 1
@@ -48,8 +71,8 @@ repository. The files of one revision are listed below.
        SRAMs are empty cells (``fakeram_256x128``, ``fakeram_256x64``,
        ``fakeram7_2048x39``) whose layout the top's GDS merge supplies.
    * - ``quirpon_rts.v``
-     - Logical netlist of logic, clock tree, tie cells and SRAMs. Fill,
-       decap and tap cells are left out. It serves simulation,
+     - Logical netlist of logic, clock tree, tie cells, spare cells and
+       SRAMs. Fill, decap and tap cells are left out. It serves simulation,
        equivalence and timing.
    * - ``quirpon_rts_physical.v``
      - Physical netlist of every placed instance, fill, decap and taps
@@ -71,31 +94,33 @@ repository. The files of one revision are listed below.
      - Constraints of functional mode and scan shift, written from the
        routed block.
 
-The abstract and both mode constraint files are the same in the two
-revisions. The instance counts of the netlists differ and are listed
-below.
+The abstract and both mode constraint files are the same in the three
+revisions. The instance counts of the netlists differ between the base
+and ECO revisions and are listed below. The metal revision has exactly
+the ECO revision's instances.
 
 .. list-table:: Instances of the netlists
    :header-rows: 1
 
    * - Netlist
      - Base
-     - ECO
+     - ECO and metal
    * - ``quirpon_rts.v``
-     - 43,482
-     - 43,710
+     - 44,098
+     - 44,341
    * - ``quirpon_rts_physical.v``
-     - 94,533
-     - 94,992
+     - 94,644
+     - 95,045
 
-The logical netlist holds the ten SRAMs and 43,472 standard cells in the
-base revision, 43,700 in the ECO revision. Of the base revision's cells,
-1,563 are hold buffers (3.6% of its cells and macros), 729 of them on
-paths from ports and resets and 508 on scan shift paths. The hold-buffer
-report was run on the base revision only.
+The logical netlist holds the ten SRAMs and 44,088 standard cells in the
+base revision, 552 spare cells included, and 44,331 in the ECO and metal
+revisions. In every revision 1,678 cells are hold buffers: 591 on scan
+shift paths, 310 on SRAM inputs, 185 between clock gates, 1 between
+leaves of one gate and 591 on ports and resets. The ECO and metal counts
+were taken by the hold-cell report on the run's databases after the run.
 
-The build reads the views back before the pin-order check. In both
-revisions the netlist links with 286 ports, the abstract reads back at
+The build reads the views back before the pin-order check. In every
+revision the netlist links with 286 ports, the abstract reads back at
 161.622 x 193.050 um with 286 signal pins, and each of the three models
 has 286 ports.
 
@@ -105,7 +130,7 @@ has 286 ports.
 Each model is written by a session that loads only the libraries of its
 corner, so the fast model holds the fast corner's clock-to-output
 (section 4). The SRAMs have a typical view only, which is read at every
-corner (section 9). The models are written without the ports' driving
+corner (section 11). The models are written without the ports' driving
 cells, and the top times its drivers through the models' input tables.
 In functional mode ``scan_mode`` holds the nine scan outputs at 0, so the
 models give them no arc. Scan shift at the top is timed from the netlist,
@@ -119,7 +144,7 @@ any cell, and must not derate the checks a second time.
 The sessions time the block with the router's timer, which reads less
 setup slack at SS than sign-off does. The slow model's least ``clk``
 period is the 1,111 ps period less the router's setup slack. The figures
-of both revisions are listed below.
+of the three revisions are listed below.
 
 .. list-table:: Slack and least period of the models
    :header-rows: 1
@@ -127,26 +152,36 @@ of both revisions are listed below.
    * - Figure
      - Base
      - ECO
+     - Metal
    * - Setup slack at SS, router's timer (ps)
-     - +45.9
-     - +15.5
+     - +35.5
+     - +0.6
+     - +0.6
    * - Setup slack at SS, sign-off (ps)
-     - +48.7
-     - +29.1
+     - +55.1
+     - +23.1
+     - +23.1
    * - Hold slack at FF, router's timer (ps)
-     - +14.1
-     - +14.1
+     - +10.4
+     - +10.4
+     - +10.4
    * - Hold slack at FF, sign-off (ps)
-     - +13.4
-     - +13.4
+     - +10.8
+     - +10.8
+     - +10.8
    * - Least ``clk`` period, slow model (ps)
-     - 1,065.1
-     - 1,095.5
+     - 1,075.5
+     - 1,110.4
+     - 1,110.4
+
+The router's figures above are those of the final layout stage of each
+revision, on the same routed database and parasitics.
 
 The kit's extraction rules describe one process corner, so the three
 parasitic files of a revision are nearly the same. In each revision they
-differ in fewer than 100 of their 2.5 million lines, and each of those
-lines differs in its value alone, by 4.8% at most.
+differ in 60 or 61 of their 2.5 million lines. Five of those lines, all
+in one net, list its nodes in another order, and every other line differs
+in its value alone, by 1.6% at most.
 
 1.2 Mode constraints
 --------------------
@@ -156,11 +191,12 @@ constraints as the final layout stage does, rather than copied from them.
 The project's constraints take the reference register of each port budget
 from the routed clock tree, through a helper of the sign-off command that
 the top does not have. The written files name that register
-(``u_ingress.tx_queue[3][222]$_DFFE_PP_/CLK`` for ``clk`` and
-``u_apb_regs.prdata[25]$_SDFFE_PP0P_/CLK`` for ``pclk``, in both
-revisions) and hold plain numbers. Times are in ps and capacitance in fF,
-the units of the ASAP7 libraries, and the files hold no ``set_units``
-line. The recorded run does not time the written files again.
+(``u_page_chain.gen_bank[1].u_bank.response_link[0]$_DFFE_PP_/CLK`` for
+``clk`` and ``u_apb_regs.prdata[20]$_SDFFE_PP0P_/CLK`` for ``pclk``, in
+every revision) and hold plain numbers. Times are in ps and capacitance
+in fF, the units of the ASAP7 libraries, and the files hold no
+``set_units`` line. The recorded run
+does not time the written files again.
 
 1.3 Pin order
 -------------
@@ -179,14 +215,14 @@ also runs alone. It compares the RTL top module, both netlists, the
 abstract, the three models and the three parasitic files with the port
 table, and holds the stream table of the Quirpon-RTS interface, section 1
 (Streams), to the same order. Any difference in order, width or direction
-fails it. All eleven sources pass in both revisions.
+fails it. All eleven sources pass in every revision.
 
 2. Pins
 =======
 
 Signal pins are 0.024 um wide and 0.084 um deep, on M4 on the west and east
-edges and on M5 on the south edge, with a least pitch of 0.096 um. The two
-revisions have the same pins. They are listed below by edge, with the span
+edges and on M5 on the south edge, with a least pitch of 0.096 um. The
+three revisions have the same pins. They are listed below by edge, with the span
 of their centres along the edge, measured from the lower-left corner of
 the die in the routed DEF.
 
@@ -293,18 +329,22 @@ shift sets ``scan_mode`` and ``scan_en`` to 1. The clocks are listed below.
      - 30
      - 8
 
-The block builds the trees of both clocks inside its outline, and the
-SRAM clock taps hang two levels above the register leaves. The ECO
-revision keeps the base revision's tree and adds one flop to four of its
-leaves. The top treats each clock pin as a sink with the block's insertion
-delay, and must reach it earlier than the top's registers by that delay,
-so that the block's port registers are clocked with the top's. The port
-budgets of section 4 count from the mean arrival at the block's
-registers.
+The block builds the trees of both clocks inside its outline. Each SRAM
+clock pin is driven by a tap buffer of the root buffer's size, which
+hangs two levels above the register leaves and stands beside the driver
+of the net that feeds it. The spare flops of section 8 have their clock
+pin tied low and are not on the tree. The ECO revision keeps the base
+revision's tree and adds one flop to four of its leaves, and the metal
+revision keeps the ECO revision's tree as it is. The top treats each
+clock pin as a sink with the block's insertion delay, and must reach it
+earlier than the top's registers by that delay, so that the block's port
+registers are clocked with the top's. The port budgets of section 4
+count from the mean arrival at the block's registers.
 
-The insertion delays are listed below. The mean arrival is sign-off's, with
-OCV and behind the port driver of section 4. The least and greatest delays
-are the models' nominal clock-tree tables at 0 ps input transition.
+The insertion delays are listed below. The mean arrival is sign-off's,
+with OCV and behind the port driver of section 4. The least and greatest
+delays are the models' nominal clock-tree tables at 0 ps input
+transition. The metal revision's are those of the ECO revision.
 
 .. list-table:: Insertion delay (ps)
    :header-rows: 1
@@ -317,46 +357,48 @@ are the models' nominal clock-tree tables at 0 ps input transition.
      - ``pclk`` least to greatest
    * - SS
      - base
-     - 321.7
-     - 269.6 to 341.3
-     - 74.8
-     - 63.3 to 69.2
+     - 326.5
+     - 231.8 to 338.1
+     - 75.6
+     - 62.6 to 69.0
    * - SS
      - ECO
-     - 322.1
-     - 270.3 to 342.0
-     - 74.8
-     - 63.2 to 69.2
+     - 327.0
+     - 232.1 to 339.0
+     - 75.6
+     - 62.6 to 69.0
    * - TT
      - base
-     - 234.9
-     - 196.7 to 248.3
-     - 54.6
-     - 46.9 to 51.4
+     - 239.3
+     - 171.3 to 247.1
+     - 55.1
+     - 46.6 to 51.5
    * - TT
      - ECO
-     - 235.3
-     - 197.1 to 248.7
-     - 54.6
-     - 46.8 to 51.4
+     - 239.7
+     - 171.5 to 247.7
+     - 55.1
+     - 46.6 to 51.5
    * - FF
      - base
-     - 184.9
-     - 154.6 to 195.1
-     - 43.3
-     - 37.4 to 41.4
+     - 189.3
+     - 137.2 to 199.5
+     - 43.4
+     - 36.8 to 41.7
    * - FF
      - ECO
-     - 185.2
-     - 154.9 to 195.5
-     - 43.3
-     - 37.4 to 41.4
+     - 189.7
+     - 137.3 to 199.8
+     - 43.4
+     - 36.8 to 41.7
 
-Sign-off reads 29.1 ps of skew across the 10,035 ``clk`` port registers
-of the base revision at SS, and 28.9 ps across the 10,039 of the ECO
-revision, against its bound of 55.55 ps (5% of the period). The
-project's clock-tree check, at SS without OCV and behind the port driver,
-gives the figures below.
+Sign-off reads 21.3 ps of skew across the 10,035 ``clk`` port registers
+of the base revision at SS, 21.5 ps across the 10,039 of the ECO revision
+and 21.5 ps in the metal revision, against its bound of 55.55 ps (5% of
+the period). The project's clock-tree check, at SS without OCV and behind
+the port driver, gives the figures below. It passed on the three
+revisions, and its figures for the metal revision are those of the ECO
+revision.
 
 .. list-table:: Clock-tree check at SS
    :header-rows: 1
@@ -370,36 +412,36 @@ gives the figures below.
    * - ``clk``
      - base
      - 10,051
-     - 279.2
-     - 325.9
-     - 352.6
+     - 242.6
+     - 331.3
+     - 350.6
    * - ``clk``
      - ECO
      - 10,055
-     - 279.8
-     - 326.6
-     - 353.2
+     - 242.9
+     - 331.8
+     - 351.4
    * - ``pclk``
      - base
      - 164
-     - 71.4
-     - 77.9
+     - 71.9
      - 78.9
+     - 80.0
    * - ``pclk``
      - ECO
      - 164
-     - 71.3
-     - 77.9
+     - 71.9
      - 78.9
+     - 80.0
 
 4. Port budgets
 ===============
 
 The block was closed against the budgets below, which come from the
-specification's limits and the functional constraints. Both revisions
-use the same constraints. A budget is the time taken outside the block,
-counted from the mean clock arrival at the block's registers (section 3).
-The minimum is 0 ps throughout.
+specification's limits and the functional constraints. The three
+revisions use the same constraints. A budget is the time taken outside
+the block, counted from the mean clock arrival at the block's registers
+(section 3). The minimum is 0 ps throughout.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -462,10 +504,12 @@ hold check.
 
 Seen from the block's pins, the models give the figures below, relative to
 the clock edge at the block's clock pin. Each is the first entry of its
-table (0 ps transitions, least load), and the models hold the full tables.
-Each cell gives the base revision's figure and then the ECO revision's.
-The hold requirement at the west inputs follows from the block's
-insertion delay.
+table (0 ps transitions, least load), and the models hold the full
+tables. Each cell gives the base revision's figure and then the ECO
+revision's. The metal change touches no path to or from a port, and the
+metal revision's models agree with the ECO revision's to within 0.1 ps in
+every entry of these tables. The hold requirement at the west inputs follows
+from the block's insertion delay.
 
 .. list-table:: Port timing at the pins, base / ECO (ps)
    :header-rows: 1
@@ -477,67 +521,67 @@ insertion delay.
      - FF
    * - West inputs (``tx_*``, ``ack_*``, ``rfd_*``)
      - setup, worst
-     - 121.6 / 120.9
-     - 67.3 / 62.2
-     - 46.5 / 41.1
+     - 139.3 / 142.6
+     - 71.6 / 73.7
+     - 37.7 / 39.1
    * - West inputs
      - hold, worst
-     - 182.5 / 183.0
-     - 140.4 / 140.8
-     - 118.0 / 118.3
+     - 216.5 / 216.8
+     - 169.0 / 169.7
+     - 140.1 / 140.3
    * - ``tx_ready``, ``ack_ready``, ``rfd_ready``
      - clock to output
-     - 409.4 to 490.7 /
-       410.1 to 491.1
-     - 293.0 to 345.0 /
-       293.6 to 345.3
-     - 226.2 to 262.1 /
-       226.5 to 262.4
+     - 445.8 to 490.1 /
+       446.2 to 489.0
+     - 323.8 to 345.9 /
+       323.5 to 346.7
+     - 250.2 to 268.2 /
+       249.8 to 268.9
    * - East outputs (``rtx_valid``, ``rtx_data``, ``rel_valid``,
        ``rel_page``)
      - clock to output
-     - 416.3 to 479.9 /
-       416.7 to 480.3
-     - 298.6 to 338.0 /
-       298.9 to 338.3
-     - 230.5 to 257.1 /
-       230.8 to 257.4
+     - 411.1 to 480.9 /
+       411.4 to 481.2
+     - 294.0 to 342.6 /
+       294.3 to 342.8
+     - 226.4 to 263.1 /
+       226.6 to 263.2
    * - ``rtx_ready``, ``rel_ready``
      - setup, worst
-     - 39.0 / 38.4
-     - 8.6 / 8.2
-     - -3.3 / -3.6
+     - 20.9 / 20.6
+     - -6.6 / -6.8
+     - -16.6 / -16.8
    * - ``rtx_ready``, ``rel_ready``
      - hold, worst
-     - 161.0 / 161.7
-     - 128.0 / 128.5
-     - 106.5 / 106.9
+     - 199.5 / 199.8
+     - 153.2 / 153.5
+     - 124.0 / 124.2
    * - APB inputs
      - setup, worst
-     - 711.5 / 711.5
-     - 460.5 / 460.6
-     - 324.0 / 324.0
+     - 707.7 / 707.7
+     - 457.6 / 457.6
+     - 320.8 / 320.8
    * - APB inputs
      - hold, worst
-     - 9.0 / 9.0
-     - 14.2 / 14.2
-     - 13.9 / 13.9
+     - 10.6 / 10.6
+     - 12.8 / 12.8
+     - 13.8 / 13.8
    * - APB outputs
      - clock to output
-     - 157.7 to 231.8 /
-       157.6 to 231.8
-     - 112.7 to 158.0 /
-       112.7 to 158.0
-     - 86.5 to 116.5 /
-       86.5 to 116.5
+     - 176.6 to 234.4 /
+       176.6 to 234.4
+     - 123.2 to 159.0 /
+       123.2 to 159.0
+     - 92.5 to 116.7 /
+       92.5 to 116.7
 
 5. Reset and initialization
 ===========================
 
 The two clock domains reset separately, as the Quirpon-RTS block
 specification, section 7 (Initialization and reset), and the Quirpon-RTS
-interface, section 5 (Reset and initialization), state. Both revisions
-reset alike. The resets are listed below.
+interface, section 5 (Reset and initialization), state. The three
+revisions reset alike. The resets are listed below.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -573,8 +617,10 @@ domains.
 6. Power and IR drop
 ====================
 
-The power figures below come from the sign-off runs of both revisions on
-the workload run at TT, unless the row names another run.
+The power figures below come from the sign-off runs of the base and ECO
+revisions on the workload run at TT, unless the row names another run.
+Those of the metal
+revision are given in section 10.
 
 .. list-table:: Power
    :header-rows: 1
@@ -584,38 +630,39 @@ the workload run at TT, unless the row names another run.
      - ECO
      - Run
    * - Total power, workload
-     - 66.91 mW
-     - 66.97 mW
+     - 66.92 mW
+     - 66.98 mW
      - sign-off ``power``
-   * - SRAMs, an estimate (section 9)
+   * - SRAMs, an estimate (section 11)
      - 54.37 mW
      - 54.37 mW
      - sign-off ``power``
    * - Standard cells
-     - 12.54 mW (clock tree 3.83, sequential 4.94, combinational 3.76)
-     - 12.60 mW (clock tree 3.84, sequential 4.95, combinational 3.82)
+     - 12.56 mW (clock tree 3.89, sequential 4.94, combinational 3.72)
+     - 12.62 mW (clock tree 3.90, sequential 4.95, combinational 3.77)
      - sign-off ``power``
-   * - Idle over full-load standard-cell power, limit 15%
-     - 12.4% (1.712 of 13.837 mW)
-     - 12.4% (1.727 of 13.905 mW)
+   * - Idle over full-load standard-cell power, the larger of the idle
+       and parked windows, limit 15%
+     - 12.5% (1.736 of 13.841 mW, parked window)
+     - 12.6% (1.751 of 13.900 mW, parked window)
      - idle-power check on the routed netlist
    * - Static IR drop, VDD
-     - 0.835% (5.85 mV)
-     - 0.842% (5.90 mV)
+     - 0.943% (6.60 mV)
+     - 0.947% (6.63 mV)
      - sign-off ``ir``
    * - Static IR drop, VSS
-     - 0.687% (4.81 mV)
-     - 0.694% (4.86 mV)
+     - 0.902% (6.31 mV)
+     - 0.906% (6.34 mV)
      - sign-off ``ir``
 
 The specification's IR-drop limit is 3% per rail at TT, 21 mV of the
 0.70 V supply, from the bumps to the cells. Sign-off fed the block's grid
 along its 18 M8 straps on each rail, so the figures above are the drop
-inside the block alone. The drops of the two levels add. Against the ECO
-revision's larger drop, the top's grid may drop at most 15.10 mV (2.16%)
-on VDD and 16.14 mV (2.31%) on VSS between the bumps and the block's M8
-straps. The ECO revision keeps the power grid, and the special nets of the
-two routed DEF files are the same.
+inside the block alone. The drops of the two levels add. Against the
+largest drop of the three revisions, the top's grid may drop at most
+14.3 mV on VDD and 14.6 mV on VSS between the bumps and the block's M8
+straps. The ECO and metal revisions keep the power grid, and the special
+nets of the three routed DEF files are the same.
 
 7. Scan chains
 ==============
@@ -628,8 +675,10 @@ reads 0 in functional mode. The chains are stitched after placement and
 reordered by clock leaf after the clock tree, with their end flops kept,
 so the shift order must be taken from the routed netlist of the
 revision. The chains are listed below, with the position of their pins
-on the south edge. The lengths are those that the scan-shift check of
-each revision's routed netlist shifted through.
+on the south edge. The lengths are
+those that the scan-shift check of each revision's routed netlist shifted
+through. The metal revision adds no flop and keeps the ECO revision's
+chains.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -696,16 +745,53 @@ each revision's routed netlist shifted through.
      - 32.748
 
 The chains hold 10,188 flops in the base revision and 10,192 in the ECO
-revision, all flops of the block except the synchronizer stages and the
-three input ready flops. In the ECO revision the ``check_yielded`` flop of
-each arbiter follows that arbiter's ``ack_turn`` flop in its chain. The
-scan flops pass the chain on from their inverted output, so a chain of an
-odd number of flops delivers its shifted data inverted at ``scan_out``.
-The scan-shift check found chains 0, 1, 3 and 4 of the ECO revision
-inverting and every other chain of both revisions not inverting. The
-top's test patterns must expect that inversion in the ECO revision.
+and metal revisions, all flops of the block except the
+synchronizer stages, the three input ready flops and the 48 spare flops
+of section 8. The spare flops are on no chain until a change uses one,
+and their scan inputs and enables are tied low. In the ECO and metal
+revisions the ``check_yielded`` flop of each arbiter follows that
+arbiter's ``ack_turn`` flop in its chain. The scan flops pass the chain on
+from their inverted output, so a chain of an odd number of flops delivers
+its shifted data inverted at ``scan_out``. The scan-shift check found
+chains 0, 1, 3 and 4 of the ECO and metal revisions inverting and every
+other chain of the three revisions not inverting. The top's test
+patterns must expect that inversion in the ECO and metal revisions.
 
-8. ECO revision
+8. Spare cells
+==============
+
+The base layout carries spare cells, so that a later change of the block
+can be made in the metal layers alone. They are placed after placement
+and before the clock tree, in 24 clusters of 23 LVT cells, 552 cells in
+all. The core is cut into a grid of six by five windows, and each
+window that holds at least 400 logic cells receives one cluster. The
+clusters therefore stand down the three channels, in the rows above and
+below the macro columns and in the east column, and every register of the
+block lies within 30 um of a cluster centre (largest distance 28.3 um,
+in the page-chain unit).
+The ECO and metal revisions keep every spare in its place.
+
+Each cluster holds two inverters, a buffer, three NAND2, three NOR2, a
+NAND3, a NOR3, two AND2, two OR2, an AOI21, an OAI21, an XOR2, an XNOR2,
+two scan flops and its own tie-high and tie-low cell. Every input of a
+spare is held by the tie cells of its cluster, and every output is open.
+A later metal change can rewire these gates, and a change of 15 to 30
+gates fits in two neighbouring clusters. A spare flop can become a new
+register, but its clock pin must then move onto a leaf of the frozen
+tree, and every path of that leaf must be timed again at SS and FF. The
+threshold flavour of a spare can't be changed in metal.
+
+Spares are named ``spare_c<k>_<type>_<n>`` and the tie cells
+``spare_c<k>_tiehi`` and ``spare_c<k>_tielo``, so the top's tools can
+tell them from the design's own cells. ``make report-spares`` reads a
+routed layout against the layout in which the spares were placed. It
+fails when a spare is missing, moved or resized, when an unused spare has
+an input off its cluster's ties or a loaded output, and when a unit lies
+farther than 30 um from a cluster. A revision that uses spares gives the
+report its list of used spares. The report passed on the base and ECO
+revisions, and on the metal revision with its two used spares listed.
+
+9. ECO revision
 ===============
 
 In the ECO revision, an ACK with ``new_data`` or ``close`` at the head of
@@ -715,63 +801,135 @@ the ACK left. A check that has yielded no longer waits for that
 connection's walk. The Quirpon-RTS block specification, section 6.2
 (Bank arbiter), describes the change, and the Quirpon-RTS interface,
 section 7.2 (An ACK and an expiry check of one connection), gives its
-outcomes at the ports. Both revisions are delivered because the
+outcomes at the ports. The base revision is still delivered because the
 retransmission behaviour of the ECO revision must be qualified again
 before it replaces the base.
 
 The ECO stage edits the routed base database. It places and routes the
 new cells alone, then swaps cells on the late paths through the change to
-SLVT of the same footprint. The changes against the base revision are
-listed below.
+SLVT of the same footprint. It uses no spare cell. The changes against
+the base revision are listed below.
 
 .. list-table:: Changes of the ECO revision
    :header-rows: 1
 
    * - Change
      - Count
-   * - Logic cells added (282 gates, 4 flops, 7 buffers for slew and
-       load)
-     - 293
+   * - Logic cells added, 4 flops among them
+     - 309
    * - Base cells removed, which drive nothing after the edit
-     - 65
+     - 66
    * - Base cells swapped to SLVT
-     - 275
+     - 235
    * - Base cells moved
      - 0
    * - Gate input pins moved to another net
-     - 89
+     - 90
    * - Fill cells added and removed
-     - 611 and 380
+     - 580 added, 422 removed
 
 The four new flops are the ``check_yielded`` flops of the arbiters, each
 clocked from the leaf of its arbiter's ``ack_turn`` flop. Sign-off counts
-293 cells added or moved, against the specification's limit of 500. Its
-frozen check finds no change to the ports, pins, pin order, outline,
-clock tree or placement of the base revision beyond the four new flops on
-the tree and the 65 removed cells. The equivalence check of the ECO stage
-proves the routed ECO netlist equal to the patched RTL, and sign-off's
-own check does the same.
+309 cells added or moved, against the specification's limit of
+500. Its frozen check finds no change to the ports, pins, pin order,
+outline, clock tree or placement of the base revision beyond the four new
+flops on the tree and the removed cells, which the frozen exceptions list.
+The equivalence check of the ECO stage proves the routed ECO netlist
+equal to the patched RTL, and sign-off's own check does the same.
 
-The worst setup path of the ECO revision at SS runs from the wheel's
-check register (``u_wheel.check[13]``) through the new arbiter cells to
-the address pins of the flow-table SRAM of bank 0, with +29.1 ps of
-slack. Before the threshold swaps the router's timer read -139.6 ps on
-that layout. The worst hold slack at FF, +13.4 ps, is on the same path as
-in the base revision.
+The worst setup path of the ECO revision at SS runs from
+``u_ingress.ack_read_pointer[3][0]`` to the address pin ``addr_in[0]`` of
+the SRAM of engine 3 (``g_bank[3].u_engine.u_sram.u_macro``), with
++23.1 ps of slack. The worst hold slack at FF is +10.8 ps, from
+``scan_in[8]`` to the scan input of ``u_apb_regs.counter_wait``.
 
-9. Estimates
-============
+10. Metal revision
+==================
+
+The metal revision is the ECO revision with a least tick period of 32
+cycles. ``TICK`` values from 0 to 31 act as 32 and read back as written,
+where the base and ECO revisions raise values below 16 to 16 (Quirpon-RTS
+interface, section 6, Registers). This is the only difference that can be
+seen at the ports. The ports, pins, pin order, outline, abstract, mode
+constraints, clock tree, scan chains and power grid are those of the ECO
+revision, and the revision ships the same views (section 1). The
+Quirpon-RTS block specification, section 6.3 (Metal revision), describes
+the change.
+
+The metal stage edits the ECO revision's routed database in the signal
+wires and their vias alone. No cell is added, removed, moved or resized,
+and the stage stops with an error if its edit would do so. One spare
+AOI21 gives the new gate, a spare tie-high cell is shared, and 7 nets
+are routed again, the tie nets among them. The
+spares that it used are listed below.
+
+.. list-table:: Spares used by the metal revision
+   :header-rows: 1
+
+   * - Spare
+     - Cell
+   * - ``spare_c12_aoi21_0``
+     - ``AOI21x1_ASAP7_75t_L``
+   * - ``spare_c7_tiehi``
+     - ``TIEHIx1_ASAP7_75t_L``, shared
+
+The sign-off configuration ``quirpon_rts-metal`` freezes the base layers,
+ports, pins, pin order, outline and clock tree against the routed ECO
+revision, and its goal allows no changed cell. The routed metal netlist
+is proved equal to the RTL with every patch applied. No hold buffer can
+be added in metal, so every path from or through the changed nets is
+timed in both modes at SS and FF before and after the stage, and
+sign-off judges hold on them as on every other path. The figures in
+which the metal revision differs from the ECO revision are listed below.
+
+.. list-table:: Figures of the metal revision
+   :header-rows: 1
+
+   * - Figure
+     - ECO
+     - Metal
+   * - Setup slack at SS, sign-off (ps)
+     - +23.1
+     - +23.1
+   * - Hold slack at FF, sign-off (ps)
+     - +10.8
+     - +10.8
+   * - Worst setup through the changed nets, SS, functional (ps)
+     - +244.8
+     - +198.2
+   * - Worst hold through the changed nets, FF, functional (ps)
+     - +31.2
+     - +46.3
+   * - Least ``clk`` period, slow model (ps)
+     - 1,110.4
+     - 1,110.4
+   * - Port skew, ``clk``, SS (ps)
+     - 21.5
+     - 21.5
+   * - Total power, workload (mW)
+     - 66.98
+     - 66.98
+   * - Idle over full-load standard-cell power
+     - 12.6%
+     - 12.6% (1.752 of 13.900 mW, parked window)
+   * - Static IR drop, VDD and VSS
+     - 0.947% and 0.906%
+     - 0.947% and 0.906%
+
+11. Estimates
+=============
 
 The SRAM macros have a typical-only timing view, and sign-off takes their
-power from the specification's figures. In both revisions the following
+power from the specification's figures. In every revision the following
 figures rest on these and are estimates:
 
 * the setup and hold slack of the paths into and out of the SRAMs at SS
   and FF, which the constraints time with a 10% derate on the SRAMs, and
   the slow model's least ``clk`` period, which such a path sets,
-* the SRAM power of section 6 and the total power that includes it,
-* the static IR drop of section 6, which draws the SRAM currents from
-  those figures.
+* the SRAM power of sections 6 and 10 and the total power that includes
+  it,
+* the static IR drop of sections 6 and 10, which draws the SRAM currents
+  from those figures.
 
 The pin timing of section 4 and the insertion delays of section 3 do not
 pass through an SRAM, apart from the load of the SRAMs' clock pins on the
