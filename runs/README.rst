@@ -120,3 +120,30 @@ folder.
      - 0
      - 0
      - 7,166
+   * - `Release 1.1 <2026-12-21-release-1.1.rst>`_, base, SIGNOFF PASS
+     - 74c459c
+     - sign-off
+     - +55.1
+     - 0
+     - +10.8
+     - --
+     - 0
+     - 7,219
+   * - `Release 1.1 <2026-12-21-release-1.1.rst>`_, ECO, SIGNOFF PASS
+     - 74c459c
+     - sign-off
+     - +23.1
+     - 0
+     - +10.8
+     - --
+     - 0
+     - 7,250
+   * - `Release 1.1 <2026-12-21-release-1.1.rst>`_, metal, SIGNOFF PASS
+     - 74c459c
+     - sign-off
+     - +23.1
+     - 0
+     - +10.8
+     - --
+     - 0
+     - 7,250
