@@ -36,7 +36,7 @@ SLOW_LIBS := $(foreach vt,R L SL,$(call slow_libs,$(vt))) \
 # Synthesis
 # ------------------------------------------------------------------
 SYNTH_DIR     := $(patsubst %/,%,$(dir $(SYNTH_NETLIST)))
-SYNTH_INPUTS  := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+SYNTH_INPUTS  := $(RTL_FILES) $(FUNC_SDC) $(SDC_INCLUDES) tools/synth.tcl
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,$@,$(SYNTH_INPUTS),$(TOOL_VERSIONS) threads=$(SYNTH_THREADS))
