@@ -12,6 +12,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 FUNC_SDC       := constraints/$(TOP)_func.sdc
 SCAN_SDC       := constraints/$(TOP)_scan.sdc
 PYTHON         := python3
+DESIGN         ?= design.json
 
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -19,9 +20,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_CI_CHECKS := lock,design,bench,mutants,coverage
 
 # ------------------------------------------------------------------
-# Sources, from design.json
+# Sources, from design.json or a speed grade's copy of it
 # ------------------------------------------------------------------
-design_field = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
+design_field = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))$(1)))')
 
 RTL_FILES   := $(call design_field,["files"])
 BENCH_FILES := $(call design_field,["bench"]["files"])
@@ -59,6 +60,7 @@ PLACE_LOGS     ?= $(wildcard $(BUILD)/layout/logs/place.log)
 include tools/tools.mk
 -include flow/eco.mk
 -include flow/metal.mk
+-include flow/grade.mk
 
 # Layout starts from the current synthesis
 layout-inputs: $(SYNTH_NETLIST)
@@ -187,7 +189,7 @@ check-idle-power: $(CHECK_NETLIST) $(CHECK_DESIGN)
 	    --work $(CHECKS_DIR)/idle_power --threads $(CHECK_THREADS) \
 	    --simulate $(CHECK_SIMULATE) --analyze $(CHECK_ANALYZE)
 
-ACK_COMMIT_DESIGN ?= design.json
+ACK_COMMIT_DESIGN ?= $(DESIGN)
 
 check-ack-commit:
 	$(PYTHON) scripts/check_ack_commit.py --design $(ACK_COMMIT_DESIGN) --work $(CHECKS_DIR)/ack_commit \

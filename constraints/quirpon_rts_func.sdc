@@ -3,7 +3,14 @@
 # ------------------------------------------------------------------
 # Times in ps, capacitance in fF.
 
-set clk_period  1111
+# A speed grade sets clk_period and crossing_bound before it reads this
+# file. The 900 MHz part takes the values below.
+if {![info exists clk_period]} {
+    set clk_period 1111
+}
+if {![info exists crossing_bound]} {
+    set crossing_bound 1100
+}
 set pclk_period 5000
 set built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
@@ -100,13 +107,13 @@ port_budget input  $core $scan_core [get_ports {scan_en scan_mode}]
 # ------------------------------------------------------------------
 # rst_n asserts asynchronously and is released through a synchroniser on
 # clk, so its paths need a bound but no hold check.
-set_max_delay 1100 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 # rst_n releases through a synchroniser, so hold has no meaning here.
 set_false_path -hold -from [get_ports rst_n]
 
 # presetn asserts asynchronously and is released through a synchroniser
 # on pclk, so its paths need a bound but no hold check.
-set_max_delay 1100 -ignore_clock_latency -from [get_ports presetn]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports presetn]
 # presetn releases through a synchroniser, so hold has no meaning here.
 set_false_path -hold -from [get_ports presetn]
 
@@ -116,12 +123,12 @@ set_false_path -hold -from [get_ports presetn]
 # clk and pclk are asynchronous. Configuration and counter values cross
 # as held data behind a synchronised request or acknowledge, so a path
 # needs only a bound under one core cycle.
-set_max_delay 1100 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Held data and synchronised handshakes make hold between the clocks moot.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # The same bound holds from the APB side into the core, for the held
 # configuration words and the request toggles.
-set_max_delay 1100 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Held data and synchronised handshakes make hold between the clocks moot.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

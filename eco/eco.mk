@@ -8,12 +8,14 @@ PYTHON ?= python3
 # a fresh copy of rtl/, tb/ and design.json.
 ECO_PATCH_NUMBERS   := 0001 0002
 METAL_PATCH_NUMBERS := 0001 0002 0003 0004
+GRADE_PATCH_NUMBERS := 0001 0002 0003 0004 0005
 
 patch_files     = $(foreach number,$(1),$(wildcard eco/$(number)-*.patch))
 missing_patches = $(strip $(foreach number,$(1),$(if $(wildcard eco/$(number)-*.patch),,$(number))))
 
 ECO_PATCHES   := $(call patch_files,$(ECO_PATCH_NUMBERS))
 METAL_PATCHES := $(call patch_files,$(METAL_PATCH_NUMBERS))
+GRADE_PATCHES := $(call patch_files,$(GRADE_PATCH_NUMBERS))
 
 PATCH_COPY    := rtl tb design.json
 PATCH_SOURCES := $(sort $(shell find rtl tb -type f)) design.json eco/eco.mk
@@ -24,6 +26,9 @@ ECO_DESIGN   := $(ECO_SRC)/design.json
 METAL_DIR    := $(BUILD)/metal
 METAL_SRC    := $(METAL_DIR)/src
 METAL_DESIGN := $(METAL_SRC)/design.json
+GRADE_DIR    := $(BUILD)/1ghz
+GRADE_SRC    := $(GRADE_DIR)/src
+GRADE_DESIGN := $(GRADE_SRC)/design.json
 
 # Source lists of the copies. No patch changes the lists of design.json.
 ECO_RTL_FILES     = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
@@ -70,17 +75,20 @@ endef
 
 $(eval $(call patched_copy,$(ECO_DIR),$(ECO_PATCH_NUMBERS),$(ECO_PATCHES)))
 $(eval $(call patched_copy,$(METAL_DIR),$(METAL_PATCH_NUMBERS),$(METAL_PATCHES)))
+$(eval $(call patched_copy,$(GRADE_DIR),$(GRADE_PATCH_NUMBERS),$(GRADE_PATCHES)))
 
 eco-src: $(ECO_DESIGN)
 
 metal-src: $(METAL_DESIGN)
 
+grade-src: $(GRADE_DESIGN)
+
 # Each set is whole and still applies, in order, to a copy of the
 # current sources
 eco-check-patches:
-	@test -z "$(call missing_patches,$(sort $(ECO_PATCH_NUMBERS) $(METAL_PATCH_NUMBERS)))" \
-	    || { echo "eco: no patch $(call missing_patches,$(sort $(ECO_PATCH_NUMBERS) $(METAL_PATCH_NUMBERS))) in eco/"; exit 1; }
-	@for set in "$(ECO_PATCHES)" "$(METAL_PATCHES)"; do \
+	@test -z "$(call missing_patches,$(sort $(ECO_PATCH_NUMBERS) $(METAL_PATCH_NUMBERS) $(GRADE_PATCH_NUMBERS)))" \
+	    || { echo "eco: no patch $(call missing_patches,$(sort $(ECO_PATCH_NUMBERS) $(METAL_PATCH_NUMBERS) $(GRADE_PATCH_NUMBERS))) in eco/"; exit 1; }
+	@for set in "$(ECO_PATCHES)" "$(METAL_PATCHES)" "$(GRADE_PATCHES)"; do \
 	    scratch=$$(mktemp -d); \
 	    cp -r $(PATCH_COPY) $$scratch/; \
 	    for patch_file in $$set; do \
@@ -99,4 +107,4 @@ eco-clean:
 metal-clean:
 	rm -rf $(METAL_SRC) $(METAL_SRC).new $(METAL_DIR)/src.sha256 $(METAL_DIR)/src.sha256.list
 
-.PHONY: eco-src metal-src eco-check-patches eco-clean metal-clean
+.PHONY: eco-src metal-src grade-src eco-check-patches eco-clean metal-clean

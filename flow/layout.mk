@@ -11,6 +11,8 @@ LAYOUT_DIR      ?= $(BUILD)/layout
 LAYOUT_NETLIST  ?= $(BUILD)/synth/quirpon_rts.v
 LAYOUT_SDC      ?= constraints/quirpon_rts_func.sdc
 LAYOUT_SCAN_SDC ?= constraints/quirpon_rts_scan.sdc
+LAYOUT_SETTINGS ?=
+SDC_INCLUDES    ?=
 LAYOUT_LOGS     := $(LAYOUT_DIR)/logs
 
 PLACED_DEF     := $(LAYOUT_DIR)/4_place.def
@@ -25,7 +27,7 @@ FINAL_DEF      := $(LAYOUT_DIR)/final.def
 FINAL_NETLIST  := $(LAYOUT_DIR)/final.v
 FINAL_SPEF     := $(LAYOUT_DIR)/final.spef
 FINAL_GDS      := $(LAYOUT_DIR)/final.gds
-ROUTE_PICTURE  := doc/images/quirpon_rts_route.png
+ROUTE_PICTURE  ?= doc/images/quirpon_rts_route.png
 
 # Layout of the cells for the GDS; the SRAMs have none and stay black boxes
 LAYOUT_PLATFORM  ?= $(FLOW_HOME)/platforms/asap7
@@ -38,7 +40,7 @@ STREAM_BLACK_BOX := fakeram.*
 
 LAYOUT_ENV = LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
              LAYOUT_SCAN_SDC=$(LAYOUT_SCAN_SDC) LAYOUT_DIR=$(LAYOUT_DIR) \
-             LAYOUT_THREADS=$(LAYOUT_THREADS)
+             LAYOUT_THREADS=$(LAYOUT_THREADS) $(if $(LAYOUT_SETTINGS),LAYOUT_SETTINGS=$(LAYOUT_SETTINGS))
 
 # ------------------------------------------------------------------
 # Input stamps
@@ -61,23 +63,23 @@ define layout_stage
 	    || { tail -30 $(LAYOUT_LOGS)/$(2).log; exit 1; }
 endef
 
-FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) flow/settings.tcl flow/floorplan.tcl
-PDN_INPUTS       := $(LAYOUT_DIR)/1_floorplan.odb flow/settings.tcl flow/pdn.tcl
-SCAN_SWAP_INPUTS := $(LAYOUT_DIR)/2_pdn.odb flow/settings.tcl flow/scan_swap.tcl
-PLACE_INPUTS     := $(LAYOUT_DIR)/3_scan_swap.odb $(LAYOUT_SDC) flow/settings.tcl \
+FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) flow/settings.tcl $(LAYOUT_SETTINGS) flow/floorplan.tcl
+PDN_INPUTS       := $(LAYOUT_DIR)/1_floorplan.odb flow/settings.tcl $(LAYOUT_SETTINGS) flow/pdn.tcl
+SCAN_SWAP_INPUTS := $(LAYOUT_DIR)/2_pdn.odb flow/settings.tcl $(LAYOUT_SETTINGS) flow/scan_swap.tcl
+PLACE_INPUTS     := $(LAYOUT_DIR)/3_scan_swap.odb $(LAYOUT_SDC) $(SDC_INCLUDES) flow/settings.tcl $(LAYOUT_SETTINGS) \
                     flow/place.tcl flow/scan_stitch.tcl
-PICTURE_INPUTS   := $(PLACED_DEF) flow/settings.tcl flow/picture.tcl
-SPARES_INPUTS    := $(LAYOUT_DIR)/4_place.odb flow/settings.tcl flow/spares.tcl
-CTS_INPUTS       := $(SPARES_DB) $(LAYOUT_SDC) $(LAYOUT_SCAN_SDC) \
-                    flow/settings.tcl flow/corners.tcl flow/cts.tcl flow/scan_reorder.tcl
-GLOBAL_ROUTE_INPUTS := $(CTS_DB) $(LAYOUT_SDC) $(LAYOUT_SCAN_SDC) \
-                    flow/settings.tcl flow/corners.tcl flow/global_route.tcl
-ROUTE_INPUTS     := $(LAYOUT_DIR)/6_global_route.odb $(LAYOUT_SDC) $(LAYOUT_SCAN_SDC) \
-                    flow/settings.tcl flow/corners.tcl flow/route.tcl
-FINAL_INPUTS     := $(LAYOUT_DIR)/7_route.odb $(LAYOUT_SDC) $(LAYOUT_SCAN_SDC) \
-                    flow/settings.tcl flow/corners.tcl flow/final.tcl
+PICTURE_INPUTS   := $(PLACED_DEF) flow/settings.tcl $(LAYOUT_SETTINGS) flow/picture.tcl
+SPARES_INPUTS    := $(LAYOUT_DIR)/4_place.odb flow/settings.tcl $(LAYOUT_SETTINGS) flow/spares.tcl
+CTS_INPUTS       := $(SPARES_DB) $(LAYOUT_SDC) $(SDC_INCLUDES) $(LAYOUT_SCAN_SDC) \
+                    flow/settings.tcl $(LAYOUT_SETTINGS) flow/corners.tcl flow/cts.tcl flow/scan_reorder.tcl
+GLOBAL_ROUTE_INPUTS := $(CTS_DB) $(LAYOUT_SDC) $(SDC_INCLUDES) $(LAYOUT_SCAN_SDC) \
+                    flow/settings.tcl $(LAYOUT_SETTINGS) flow/corners.tcl flow/global_route.tcl
+ROUTE_INPUTS     := $(LAYOUT_DIR)/6_global_route.odb $(LAYOUT_SDC) $(SDC_INCLUDES) $(LAYOUT_SCAN_SDC) \
+                    flow/settings.tcl $(LAYOUT_SETTINGS) flow/corners.tcl flow/route.tcl
+FINAL_INPUTS     := $(LAYOUT_DIR)/7_route.odb $(LAYOUT_SDC) $(SDC_INCLUDES) $(LAYOUT_SCAN_SDC) \
+                    flow/settings.tcl $(LAYOUT_SETTINGS) flow/corners.tcl flow/final.tcl
 GDS_INPUTS       := $(FINAL_DEF) flow/stream.py $(STREAM_TECH) $(STREAM_LEFS) $(STREAM_GDS)
-ROUTE_PICTURE_INPUTS := $(FINAL_DEF) flow/settings.tcl flow/route_picture.tcl
+ROUTE_PICTURE_INPUTS := $(FINAL_DEF) flow/settings.tcl $(LAYOUT_SETTINGS) flow/route_picture.tcl
 
 $(LAYOUT_DIR)/floorplan.stamp: layout-inputs
 	$(call layout_stamp,$@,$(FLOORPLAN_INPUTS))

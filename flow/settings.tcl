@@ -319,3 +319,12 @@ set extraction_rules   $platform_dir/rcx_patterns.rules
 # in the platform's values, which the drop analysis needs.
 set m8_resistance      8.4e-3
 set m9_resistance      8.9e-3
+
+# ------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------
+# A speed grade's own values follow the part's and replace them.
+set grade_settings [setting_from_env LAYOUT_SETTINGS ""]
+if {$grade_settings ne ""} {
+  source $grade_settings
+}
