@@ -3,6 +3,7 @@
 # check_idle_power.py  Idle power as a share of full load
 # ------------------------------------------------------------------
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -20,6 +21,9 @@ DEFAULT_ANALYZE = [sys.executable, str(ROOT / "tools" / "analyze.py")]
 POWER_SCRIPT = ROOT / "scripts" / "activity_power.tcl"
 
 IDLE_LIMIT_PCT = 15.0
+REFERENCE_SHARE_PCT = 15.0
+RESULT_NAME = "result.json"
+CHECK_NAME = "idle power"
 CELL_GROUPS = ("Sequential", "Combinational", "Clock")
 
 # Windows by run, with the figures that mark them. The parked window
@@ -46,6 +50,8 @@ def simulate(args, sources, test, log_path, saif=None, window=None):
     if saif:
         command += ["--saif", str(saif), "--saif-from-ps", str(window[0]), "--stop-ps", str(window[1])]
     command += [*sources, f"+test={test}"]
+    if args.bench_period_ns is not None:
+        command.append(f"+period_ns={args.bench_period_ns}")
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     log_path.write_text(result.stdout)
     if result.returncode != 0:
@@ -179,12 +185,82 @@ def cell_power(groups):
 
 
 # ------------------------------------------------------------------
+# Result and reference
+# ------------------------------------------------------------------
+def read_reference(path, own_result):
+    path = Path(path)
+    if not path.is_file():
+        raise CheckError(f"reference {path} not found")
+    if path.resolve() == own_result.resolve():
+        raise CheckError(f"reference {path} is the result file of this run")
+    try:
+        reference = json.loads(path.read_text())
+    except (OSError, UnicodeDecodeError, ValueError) as error:
+        raise CheckError(f"reference {path} cannot be read: {error}")
+    if not isinstance(reference, dict) or reference.get("check") != CHECK_NAME:
+        raise CheckError(f"reference {path} is not a result of the idle-power check")
+    windows = reference.get("windows")
+    workload = windows.get("workload") if isinstance(windows, dict) else None
+    power = workload.get("cells_mw") if isinstance(workload, dict) else None
+    if isinstance(power, bool) or not isinstance(power, (int, float)) or power <= 0:
+        raise CheckError(f"reference {path} holds no positive workload power (windows.workload.cells_mw)")
+    if reference.get("parasitics") not in ("extracted", "estimated"):
+        raise CheckError(f"reference {path} does not say how its parasitics were found")
+    return reference
+
+
+def reference_verdict(args, reference, totals, parasitics, estimate):
+    full_load = reference["windows"]["workload"]["cells_mw"]
+    bound = args.reference_share / 100.0 * full_load
+    larger = max(IDLE_WINDOWS, key=totals.get)
+    power = totals[larger] * 1e3
+    verdict = {"reference": str(args.reference), "reference_netlist": reference.get("netlist"),
+               "reference_workload_mw": full_load, "share_pct": args.reference_share, "bound_mw": bound,
+               "window": larger, "cells_mw": power, "passed": power <= bound}
+
+    # A placement estimate and extracted parasitics give different power,
+    # so only runs of the same kind are compared.
+    mismatch = ""
+    if reference["parasitics"] != parasitics:
+        verdict["passed"] = False
+        mismatch = f", reference parasitics {reference['parasitics']} where this run's are {parasitics}"
+        verdict["fault"] = mismatch[2:]
+    print(f"  larger idle power {power:.4g} mW, {larger} window, against {args.reference_share:g}% of "
+          f"full load {full_load:.4g} mW = {bound:.4g} mW (reference {args.reference}{mismatch})"
+          f"{' (estimate)' if estimate else ''}: {'PASS' if verdict['passed'] else 'FAIL'}")
+    return verdict
+
+
+def write_result(path, args, windows, verdicts, parasitics, period):
+    result = {"check": CHECK_NAME, "netlist": str(args.netlist), "design": str(args.design),
+              "parasitics": parasitics, "period_ns": period, "windows": windows, "verdicts": verdicts,
+              "passed": all(verdict["passed"] for verdict in verdicts.values())}
+    temporary = path.with_name(path.name + ".partial")
+    temporary.write_text(json.dumps(result, indent=2) + "\n")
+    os.replace(temporary, path)
+
+
+# ------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------
 def run(args):
     started = time.time()
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
+
+    # A result left by an earlier run must never serve as another
+    # revision's reference after this run fails.
+    result_path = work / RESULT_NAME
+    reference = read_reference(args.reference, result_path) if args.reference else None
+    result_path.unlink(missing_ok=True)
+
+    period = args.period_ns
+    if args.bench_period_ns is not None:
+        if args.bench_period_ns <= 0:
+            raise CheckError(f"bench period {args.bench_period_ns} ns is not positive")
+        period = args.bench_period_ns
+        print(f"  bench clock period {period:g} ns (+period_ns={args.bench_period_ns})")
+
     for path in [args.netlist, args.design, *args.bench] + ([args.spef] if args.spef else []):
         if not Path(path).is_file():
             raise CheckError(f"{path} not found")
@@ -202,9 +278,10 @@ def run(args):
 
     saif_files = {}
     unknown_share = {}
+    spans = {}
     for window, (test, _, _) in WINDOWS.items():
         begun = time.time()
-        start, end = window_of(markers[test], window, args.window_cycles, args.period_ns)
+        start, end = window_of(markers[test], window, args.window_cycles, period)
         raw = work / f"{window}_nets.saif"
         simulate(args, sources, test, work / f"{window}_activity.log", raw, (start, end))
         duration, activity = read_net_activity(raw, scope)
@@ -213,8 +290,9 @@ def run(args):
         unknown = sorted(name for name, values in activity.items() if values[2] > 0.5 * duration)
         (work / f"{window}_unknown_nets.txt").write_text("".join(f"{name}\n" for name in unknown))
         unknown_share[window] = 100.0 * len(unknown) / len(activity)
+        spans[window] = (start, end)
         print(f"  {window:8}  window {start / 1000:.1f} to {end / 1000:.1f} ns "
-              f"({(end - start) / 1000 / args.period_ns:.0f} cycles), {len(activity)} nets, "
+              f"({(end - start) / 1000 / period:.0f} cycles), {len(activity)} nets, "
               f"{len(unknown)} ({unknown_share[window]:.1f}%) unknown over half the window, {pins} pins, "
               f"simulated in {time.time() - begun:.0f} s")
 
@@ -249,8 +327,25 @@ def run(args):
     known_passed = unknown_share["parked"] <= args.unknown_bound
     print(f"  parked window {unknown_share['parked']:.1f}% of nets unknown over half the window "
           f"(bound {args.unknown_bound:g}%): {'PASS' if known_passed else 'FAIL'}")
+
+    parasitics = "estimated" if estimate else "extracted"
+    verdicts = {"share": {"window": larger, "share_pct": ratios[larger], "limit_pct": args.limit,
+                          "passed": power_passed},
+                "parked_unknown": {"unknown_pct": unknown_share["parked"], "bound_pct": args.unknown_bound,
+                                   "passed": known_passed}}
+    if reference is not None:
+        verdicts["reference"] = reference_verdict(args, reference, totals, parasitics, estimate)
+
+    windows = {}
+    for window, (start, end) in spans.items():
+        windows[window] = {"cells_mw": totals[window] * 1e3,
+                           "share_pct": 100.0 * totals[window] / totals["workload"],
+                           "unknown_pct": unknown_share[window], "period_ns": period,
+                           "start_ns": start / 1000, "end_ns": end / 1000,
+                           "cycles": round((end - start) / 1000 / period)}
+    write_result(result_path, args, windows, verdicts, parasitics, period)
     print(f"  total time {time.time() - started:.0f} s")
-    return power_passed and known_passed
+    return all(verdict["passed"] for verdict in verdicts.values())
 
 
 def main():
@@ -263,11 +358,17 @@ def main():
     parser.add_argument("--bench-top", default="quirpon_rts_tb")
     parser.add_argument("--instance", default="dut")
     parser.add_argument("--top")
-    parser.add_argument("--period-ns", type=float, default=1.111)
+    parser.add_argument("--period-ns", type=float, default=1.111,
+                        help="clock period of the bench's default clock, for cycle counts")
+    parser.add_argument("--bench-period-ns", type=float,
+                        help="run every simulation at this clock period (+period_ns) and count cycles with it")
     parser.add_argument("--window-cycles", type=int, help="shorten each measured window to this many cycles")
     parser.add_argument("--limit", type=float, default=IDLE_LIMIT_PCT)
     parser.add_argument("--unknown-bound", type=float, default=PARKED_UNKNOWN_BOUND_PCT,
                         help="largest share of nets unknown over half the parked window, in percent")
+    parser.add_argument("--reference", help="result.json of another revision from this check")
+    parser.add_argument("--reference-share", type=float, default=REFERENCE_SHARE_PCT,
+                        help="largest idle power as a share of the reference's workload power, in percent")
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--simulate", nargs="+", default=DEFAULT_SIMULATE)
