@@ -7,22 +7,24 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------
 # Chains as stitched
 # ------------------------------------------------------------------
-# Loads of a net through buffers, which repair may have put on the
-# shared QN nets
-proc buffered_loads {net} {
+# Loads of a net through buffers and inverters, which repair may have
+# put on the shared QN nets. Each load comes with the count of inverters
+# before it, since a scan input must see the flop's QN itself.
+proc buffered_loads {net {inversions 0}} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master -> kind]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
-        lappend loads {*}[buffered_loads $output]
+        lappend loads {*}[buffered_loads $output [expr {$inversions + ($kind eq "INV")}]]
       }
     } else {
-      lappend loads $iterm
+      lappend loads [list $iterm $inversions]
     }
   }
   return $loads
@@ -34,7 +36,11 @@ proc chain_flops {chain} {
   while {1} {
     set next {}
     set ended 0
-    foreach iterm [buffered_loads $net] {
+    foreach load [buffered_loads $net] {
+      lassign $load iterm inversions
+      if {$inversions % 2} {
+        continue
+      }
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend next $inst
@@ -163,7 +169,7 @@ while {[$block findBTerm scan_in\[$chain\]] ne "NULL"} {
   incr chain
 }
 
-# Buffers that fed only scan inputs are left without loads
+# Buffers and inverters that fed only scan inputs are left without loads
 set removed 0
 set pending $old_nets
 while {[llength $pending] > 0} {
@@ -181,7 +187,7 @@ while {[llength $pending] > 0} {
         incr loads
       }
     }
-    if {$loads > 0 || $driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    if {$loads > 0 || $driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
       continue
     }
     set input [[$driver findITerm A] getNet]
@@ -194,4 +200,4 @@ while {[llength $pending] > 0} {
   }
   set pending $next
 }
-puts "Scan reorder: $removed buffers without loads removed"
+puts "Scan reorder: $removed buffers and inverters without loads removed"
