@@ -711,3 +711,62 @@ findings are listed below, each with its failing case.
        after the raise to the least period.
      - Reference model scenario ``tick_minimum``, which writes a smaller
        value in the middle of a tick.
+
+8. Review of the 1 GHz speed grade
+==================================
+
+The plan of the 1 GHz speed grade (specification, section 14) was read
+against the specification's limits for the grade, with its port budgets,
+idle bound and cell ceiling worked through at the new period. The
+findings are listed below, each with its failing case.
+
+.. list-table:: Findings of the review of the 1 GHz speed grade
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The plan scaled every port budget with the period, so the ACK
+       inputs would have 500 ps outside the block in place of 555 ps.
+       The grade takes the place of the 900 MHz part in the same NIC
+       floorplan, and the route from the RX parser across the die is no
+       shorter. A block that uses the inside time left by the scaled
+       budgets passes sign-off and then misses by up to 55 ps on the ACK
+       ports, and by 45 to 50 ps on the other streams, once it sits in
+       the NIC.
+     - Serious
+     - The limits keep every port budget at its 900 MHz figure in
+       picoseconds. The ACK ports then have 1,000 - 555 - 30 = 415 ps
+       inside the block, which is enough for a register beside its pin
+       (section 14.3).
+     - Sign-off ``sdc`` and ``slack`` on ``quirpon_rts_1ghz``.
+   * - V2
+     - The idle limit was a share of full load alone. Full load rises
+       with the clock to about 15.4 mW, so 15% of it lets idle power
+       reach about 2.32 mW, 11% above the 2.085 mW that the metal
+       revision may draw at 900 MHz. The NIC's standby budget, which set
+       the limit, does not rise with the clock.
+     - Minor
+     - The grade's idle power must also stay within 15% of the metal
+       revision's full-load power from the same check, in milliwatts.
+       With the clock alone the parked window is estimated at 1.94 mW, so
+       threshold swaps are made only on failing paths (section 14.5).
+     - Idle-power check on the grade, first and parked windows, against
+       both bounds.
+   * - V3
+     - The ceiling of 76,000 cells is twice the estimate of 38,000, and
+       the fixed core reaches the 60% top of the placement band near
+       39,100 cells. The ceiling therefore never binds, and a netlist
+       grown by repair could overfill the core while every limit passes.
+       At the estimate the grade places at about 58%.
+     - Moderate
+     - Not adopted as a limit. The ceiling stays at twice the estimate,
+       as for every level, and utilization stays the project's measure.
+       The floorplan check holds the grade to the band of 50% to 60%
+       after placement, and a miss is recorded with its cause (section
+       14.6).
+     - Floorplan check on the grade.

@@ -15,6 +15,11 @@ an expiry check of its connection (section 7.2). The metal revision is
 the ECO revision with a larger least tick period (section 6). Everything
 else in this document holds for every revision.
 
+The 1 GHz speed grade runs ``clk`` at 1.000 ns in place of 1.111 ns and
+behaves as the metal revision. ``pclk`` stays at 5.0 ns, and every other
+figure at its ports, the port budgets and every count of cycles included,
+is that of the 900 MHz part (block specification, section 14).
+
 1. Streams
 ==========
 

@@ -984,7 +984,9 @@ open during reset and initialization and while ``scan_mode`` is set.
 The budgets below are derived for the sustained workload and for the
 slow and fast corners. Figures marked as estimates rest on typical-only
 SRAM timing or on planning cell counts, and are replaced by measured
-figures as the flow reaches each stage.
+figures as the flow reaches each stage. The budgets are those of the
+900 MHz part, and section 14 gives the figures that differ for the 1 GHz
+speed grade.
 
 10.1 Engine slots
 -----------------
@@ -1281,9 +1283,11 @@ APB ports (``pclk``, 5.0 ns)             2,250       2,720
 =======================================  ==========  ==============
 
 Inputs therefore have 526 to 636 ps inside the block and outputs 581 to
-636 ps (526 ps for ``ack_ready``). On outputs the clock insertion delay to
-the port flop, about 250 ps planned and 330 ps measured by sign-off at
-SS on the routed layout (cae70ae), comes out of the budget. Every port flop is
+636 ps (526 ps for ``ack_ready``). The budgets count from the mean clock
+arrival at the registers, so the clock insertion delay to a port flop
+(330 ps measured by sign-off at SS on the routed layout at cae70ae) does
+not come out of them. Only the port flop's offset from that mean does,
+and sign-off holds it within 5% of the period. Every port flop is
 placed beside its pin, and no logic sits between a pin and its flop.
 
 The coarse clock gates sit near the clock root, so the clock reaches
@@ -1904,3 +1908,220 @@ current again once seven further inserts have brought the generation
 back to its value. Its check then compares the record's own deadline, so
 it re-inserts or expires at or after the deadline. The alias costs a wheel entry and never causes an early
 retransmission. The retry limit is 0 to 15.
+
+14. 1 GHz speed grade
+=====================
+
+The speed grade ``quirpon_rts_1ghz`` runs ``clk`` at 1.000 ns (1 GHz). It
+is a drop-in for the 900 MHz part in the NIC floorplan, so it keeps the
+ports, their order and pin positions, the die of 161.622 x 193.05 um, the
+ten macros, the clocks ``clk`` and ``pclk``, the modes ``func`` and
+``scan``, the port prefixes and the nine scan chains. Its function is that
+of the metal revision (section 6.3), and it runs that revision's testbench
+unchanged.
+
+The grade is built in full from the RTL at its own period and is not an
+ECO. Synthesis, floorplan, power grid, placement, spare cells, clock tree
+and routing all run again from the plan of section 11. An RTL change that
+timing needs is a further patch on the metal revision's sources, and it
+must keep the ACK commit within 6 cycles and pass the unchanged testbench.
+The 900 MHz revisions stay as released.
+
+14.1 Targets
+------------
+
+The targets of the grade are set against those of the 900 MHz part below.
+
+==================================  ======================  ======================
+Item                                900 MHz part            1 GHz grade
+==================================  ======================  ======================
+``clk`` period                      1.111 ns                1.000 ns
+Crossing bound (``set_max_delay``)  1.1 ns                  1.0 ns
+Port budgets outside the block      section 10.6            unchanged in ps
+Port flop offset from the mean      at most 55.6 ps         at most 50 ps
+clock arrival (section 10.6)
+SRAM power, 256x128, 256x64 and     4, 3 and 5 mW           4.45, 3.34 and 5.56 mW
+2048x39 macros
+Idle power                          15% of full load        15% of full load, and
+                                                            at most 2.085 mW
+ACK commit, uncontended             6 cycles (6.67 ns)      6 cycles (6.00 ns)
+Sustained workload at 1:1           1.0 event per cycle     1.0 event per cycle
+Scan shift                          100 MHz                 100 MHz
+Uncertainty, setup and hold         30 and 8 ps             30 and 8 ps
+Hold corner                         FF                      FF
+OCV, cells and SRAM views           5% and 10%              5% and 10%
+Static IR drop per rail             3%                      3%
+Signal layers                       M1 to M7                M1 to M7
+SLVT share of cells                 28%                     28%
+Utilization after placement         50% to 60%              50% to 60%
+Spare cells                         section 11.5            section 11.5
+==================================  ======================  ======================
+
+The port budgets keep their 900 MHz figures in picoseconds, because the
+grade sits in the same place in the NIC and the wires to its pins do not
+shorten with the clock. The ACK budget of 555 ps is mostly the route from
+the RX parser across the die. The crossing bound stays at one ``clk``
+period for the reason given in section 12.4. SRAM power scales with the
+clock and is rounded up. The idle limit gains a bound in milliwatts,
+because the NIC's standby budget that sets it does not grow with the
+clock (section 14.5). Times that sections 10.5 and 13.4 give at 1.111 ns
+a cycle are 10% shorter, so at the least tick of 32 cycles RTO runs from
+32.8 to 131 us.
+
+14.2 Setup budget
+-----------------
+
+Setup is timed at SS, 0.63 V and 100 C with 5% OCV. The flop-to-flop
+budget at 1.000 ns is derived below beside that of section 10.6, with the
+same estimates of flop setup and clock-to-output.
+
+===============================  ===========  ===========
+Item                             900 MHz      1 GHz
+                                 (ps)         (ps)
+===============================  ===========  ===========
+Clock period                     1,111        1,000
+Setup uncertainty                -30          -30
+Flop setup                       -35          -35
+Flop clock-to-output             -85          -85
+Remaining                        961          850
+5% derate                        -48          -43
+Logic and wire                   about 900    about 800
+===============================  ===========  ===========
+
+The fixed items keep their picoseconds, so logic and wire lose 12% where
+the period loses 10%. The engine bypass loop of about 20 levels at 35 ps
+leaves about 100 ps for its fan-out and wire, half of the 900 MHz figure.
+The clock-gate enable paths still lose about 250 ps of insertion delay,
+which leaves about 550 ps for the OR of the sources and the route to the
+gate column.
+
+In release 1.1's recorded run at 74c459c the ECO and metal revisions met
+setup with +23.1 ps at 1.111 ns, on the path from
+``u_ingress.ack_read_pointer[3][0]`` to the address of the SRAM of engine
+3, so the same netlist would miss by about 88 ps at 1.000 ns. The worst
+classes are the ACK read pointer into an engine's SRAM address, the
+wheel's check into the bank arbiters and the engine bypass compare. Each
+class is read after placement and fixed at its cause. Placement and
+floorplan changes inside the fixed outline come first, threshold swaps
+within the limits of section 14.5 next, and RTL retiming last, where a
+path holds more logic than a cycle.
+
+14.3 Port budgets
+-----------------
+
+Each port's time inside the block is the clock period less the external
+delay and the 30 ps uncertainty. The figures at both periods are listed
+below.
+
+=============================  ==========  ============  ============
+Ports                          External    Inside at     Inside at
+                               (ps)        900 MHz (ps)  1 GHz (ps)
+=============================  ==========  ============  ============
+``tx_*``                       445         636           525
+``ack_*``                      555         526           415
+``rfd_*``                      445         636           525
+``rtx_*``                      500         581           470
+``rel_*``                      445         636           525
+APB ports (``pclk``, 5.0 ns)   2,250       2,720         2,720
+=============================  ==========  ============  ============
+
+Every port is a register beside its pin with no logic between them. On
+``ack_ready``, the tightest, the 415 ps hold a clock-to-output of about
+85 ps and an offset of up to 50 ps from the mean clock arrival, and leave
+about 280 ps for the wire to the pin.
+
+14.4 SRAM paths
+---------------
+
+The SRAM views are characterized at the typical corner alone (0.7 V,
+25 C) and are timed with a 10% derate in place of a slow view, so the
+figures in this section are estimates. Each of the three views gives a
+read access time of 218 ps and a setup and hold of 50 ps on every input,
+whatever the slew and load. The read data is therefore taken
+218 x 1.1 = 240 ps after the macro clock. A path from a read to the next
+register has 1,000 - 30 - 240 - 35 = 695 ps of logic and wire, or about
+660 ps after the 5% derate, against about 765 ps at 900 MHz. The D stage
+of an engine only registers the read word, so its 300 ps of section 10.6
+fit as before. A path into a macro input has 1,000 - 30 - 85 - 50 =
+835 ps, or about 790 ps after the derate, less the lead of the macro's
+clock tap (section 10.7).
+
+14.5 Idle power and threshold mix
+---------------------------------
+
+Idle power is measured as in section 10.10, with the same windows counted
+in cycles. The larger of the first and the parked window must be at most
+15% of the grade's own full load, and at most 15% of the metal revision's
+full-load power from the same check. In release 1.1's recorded run at
+74c459c the metal revision drew 13.900 mW of standard-cell power at full
+load and 1.752 mW in the parked window, so the second bound is 2.085 mW.
+
+The switching power of each window rises with the clock and its leakage
+does not. The metal revision's figures scaled to 1.000 ns give the
+estimates below.
+
+===================================  ==========  ==========  ============
+Window or bound                      900 MHz     Leakage     1 GHz
+                                     (mW)        (mW)        estimate (mW)
+===================================  ==========  ==========  ============
+Parked window                        1.752       0.047       1.94
+Saturated workload                   13.900      0.036       15.44
+15% of the grade's full load                                 2.32
+15% of the metal revision's full                             2.085
+load
+===================================  ==========  ==========  ============
+
+The bound in milliwatts is the tighter by about 0.23 mW. Before any
+threshold swap it leaves about 0.14 mW, or 7%, and that margin must also
+take the cells that repair adds at the shorter period.
+
+Leakage rises about tenfold with each threshold step. Averaged over its
+input states at the typical corner, a ``NAND2x1`` of the kit leaks 46 pW
+as RVT, 426 pW as LVT and 4,270 pW as SLVT, and a ``DFFHQNx1`` 115, 1,111
+and 11,270 pW. SLVT may take 28% of the cells, about 12,600 of some
+45,000. The SLVT cells of the metal revision average about 7 nW each in
+the same Liberty, so the whole share taken from RVT would add about
+0.1 mW, most of the margin. The idle check counts the leakage of every cell,
+gated or not. A swap is therefore made only on a cell of a failing path
+and by its slack, never across a unit or a class of cells, since a swap
+on a path that already meets timing costs idle power and gains nothing.
+
+14.6 Floorplan
+--------------
+
+The grade keeps the outline, core, macro columns, channels and pins of
+section 11, fixed at RTL freeze. Its netlist is larger, so utilization
+rises in the same core, which holds 12,323 um2 of cells once the macros
+and their halos are taken out. In release 1.1's recorded run the base
+placed at 54.8% from 35,710 synthesized cells, about 0.19 um2 of placed
+area for each synthesized cell. The grade is estimated at 38,000 cells,
+the 36,005 of the metal revision's synthesis plus timing repair, which
+gives about 7,190 um2 or 58% after placement. The top of the band,
+7,394 um2, is reached near 39,100 cells.
+
+The floorplan check holds the grade to the band of 50% to 60% after
+placement and to the fixed die, and the die area is held to the
+specification's goal of 31,195 to 31,207 um2. A netlist that overfills
+the band gets no larger outline, because the part must stay a drop-in.
+The specification's ceiling of 76,000 cells, twice the estimate, never
+binds before the core is full, so the band is the measure that does. A
+spare that joins a path adds about 75 ps (section 11.5), which still fits
+a path with a tenth of the period (100 ps) free.
+
+14.7 Build and sign-off
+-----------------------
+
+The grade is built into ``build/1ghz/`` by ``make grade-TARGET``, which
+makes the block's TARGET with the grade's sources, constraints and
+settings (``make grade-synth``, ``grade-place``, ``grade-final`` and
+``grade-checks``). Its sources are those of the metal revision with the
+clock of the design description set to 1.000 ns. The sign-off
+configuration ``signoff/quirpon_rts_1ghz.toml`` includes the
+specification's limits in ``signoff/quirpon_rts_1ghz.limits.toml``. The
+constraints are ``constraints/quirpon_rts_1ghz_func.sdc`` and
+``constraints/quirpon_rts_1ghz_scan.sdc``. The functional file sets the
+period and the crossing bound and then reads the constraints of the
+900 MHz part, so every port budget and exception is shared. The layout
+settings of ``flow/settings_1ghz.tcl`` are read after those of the part.
+Measured figures of the grade are kept in the run records and the
+README.
