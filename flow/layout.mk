@@ -175,6 +175,30 @@ $(ROUTE_PICTURE): $(LAYOUT_DIR)/route_picture.stamp
 	    || { tail -20 $(LAYOUT_LOGS)/route_picture.log; exit 1; }
 
 # ------------------------------------------------------------------
+# Overview picture
+# ------------------------------------------------------------------
+# Units, macros and data flow of the routed layout. The script draws its
+# labels and colours through the viewer's own window, so it runs with the
+# window offscreen. The picture is kept to 64 colours for the README.
+OVERVIEW_PICTURE        ?= doc/images/quirpon_rts_overview.png
+OVERVIEW_PICTURE_INPUTS := $(FINAL_DEF) flow/settings.tcl $(LAYOUT_SETTINGS) flow/overview_picture.tcl
+
+$(LAYOUT_DIR)/overview_picture.stamp: $(FINAL_DEF) layout-inputs
+	$(call layout_stamp,$@,$(OVERVIEW_PICTURE_INPUTS))
+
+$(OVERVIEW_PICTURE): $(LAYOUT_DIR)/overview_picture.stamp
+	@mkdir -p $(LAYOUT_LOGS)
+	@echo "layout: picture $@, log in $(LAYOUT_LOGS)/overview_picture.log"
+	@$(LAYOUT_ENV) OVERVIEW_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(PICTURE) -gui -no_init -no_splash -no_settings \
+	    -threads $(LAYOUT_THREADS) -exit flow/overview_picture.tcl > $(LAYOUT_LOGS)/overview_picture.log 2>&1 \
+	    || { tail -20 $(LAYOUT_LOGS)/overview_picture.log; exit 1; }
+	@convert $@ -colors 64 PNG8:$@
+
+overview-picture: $(OVERVIEW_PICTURE)
+
+.PHONY: overview-picture
+
+# ------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------
 floorplan: $(LAYOUT_DIR)/3_scan_swap.odb
@@ -189,7 +213,7 @@ global-route: $(LAYOUT_DIR)/6_global_route.odb
 
 route: $(LAYOUT_DIR)/7_route.odb
 
-final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_GDS) $(ROUTE_PICTURE)
+final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_GDS) $(ROUTE_PICTURE) $(OVERVIEW_PICTURE)
 
 layout-inputs:
 
