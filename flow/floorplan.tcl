@@ -319,9 +319,54 @@ foreach name [ports_matching [dict get $pin_edges south]] {
   }
 }
 set_io_pin_constraint -pin_names $south_ports -region bottom:*
-place_pins \
-  -hor_layers       $pin_hor_layer \
-  -ver_layers       $pin_ver_layer \
-  -corner_avoidance $pin_corner_keepout
+
+# A layout that replaces a part in place takes the part's pins, box for
+# box, from the pin list of its floorplan. The placer would move them
+# with the netlist.
+if {$pin_reference eq ""} {
+  place_pins \
+    -hor_layers       $pin_hor_layer \
+    -ver_layers       $pin_ver_layer \
+    -corner_avoidance $pin_corner_keepout
+} else {
+  set tech   [$db getTech]
+  set source [open $pin_reference]
+  set boxes  0
+  foreach line [split [read $source] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name layer_name x1 y1 x2 y2 status
+    set bterm [$block findBTerm $name]
+    set layer [$tech findLayer $layer_name]
+    if {$bterm eq "NULL" || $layer eq "NULL"} {
+      error "pin $name on $layer_name in $pin_reference has no port or layer here"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus $status
+    incr boxes
+  }
+  close $source
+  foreach bterm [$block getBTerms] {
+    if {[llength [$bterm getBPins]] == 0 && [$bterm getSigType] ni {POWER GROUND}} {
+      error "port [$bterm getName] has no pin in $pin_reference"
+    }
+  }
+  puts "Pins: $boxes boxes from $pin_reference"
+}
+
+# Pin list, one box a line in database units, for a layout that replaces
+# this one
+set pin_list [open $layout_dir/1_floorplan_pins.txt w]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      puts $pin_list [list [$bterm getName] [[$box getTechLayer] getName] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$bpin getPlacementStatus]]
+    }
+  }
+}
+close $pin_list
 
 write_db $layout_dir/1_floorplan.odb

@@ -11,12 +11,18 @@ GRADE_FUNC_SDC := constraints/$(GRADE_NAME)_func.sdc
 GRADE_SCAN_SDC := constraints/$(GRADE_NAME)_scan.sdc
 GRADE_SETTINGS := flow/settings_1ghz.tcl
 GRADE_PICTURE  := doc/images/$(GRADE_NAME)_route.png
+GRADE_OVERVIEW := doc/images/$(GRADE_NAME)_overview.png
+
+# The grade is a drop-in, so its pins are those of the part's floorplan.
+# The part's floorplan stage writes the list with its database.
+GRADE_PIN_REFERENCE := $(BUILD)/layout/1_floorplan_pins.txt
 
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) DESIGN=$(GRADE_DESIGN) \
              SIGNOFF_CONFIG=$(GRADE_CONFIG) FUNC_SDC=$(GRADE_FUNC_SDC) SCAN_SDC=$(GRADE_SCAN_SDC) \
              LAYOUT_SDC=$(GRADE_FUNC_SDC) LAYOUT_SCAN_SDC=$(GRADE_SCAN_SDC) \
              SDC_INCLUDES="$(FUNC_SDC) $(SCAN_SDC)" LAYOUT_SETTINGS=$(GRADE_SETTINGS) \
-             ROUTE_PICTURE=$(GRADE_PICTURE) VIEWS_DIR=$(GRADE_DIR)/views \
+             PIN_REFERENCE=$(GRADE_PIN_REFERENCE) ROUTE_PICTURE=$(GRADE_PICTURE) OVERVIEW_PICTURE=$(GRADE_OVERVIEW) \
+             VIEWS_DIR=$(GRADE_DIR)/views \
              VIEWS_FUNC_SDC=$(GRADE_FUNC_SDC) VIEWS_SCAN_SDC=$(GRADE_SCAN_SDC) \
              IDLE_PERIOD_ARG="--bench-period-ns 1.0" IDLE_REFERENCE=$(METAL_CHECKS)/idle_power/result.json \
              GRADE_BUILD=1
@@ -27,7 +33,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) DESIGN=$(GRADE_DESI
 # grade-TARGET makes TARGET of the block for the grade, for example
 # grade-place, grade-final or grade-checks.
 ifndef GRADE_BUILD
-grade-%: $(GRADE_DESIGN)
+grade-%: $(GRADE_DESIGN) $(GRADE_PIN_REFERENCE)
 	+$(GRADE_MAKE) $*
 
 # ------------------------------------------------------------------

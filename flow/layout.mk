@@ -13,6 +13,7 @@ LAYOUT_SDC      ?= constraints/quirpon_rts_func.sdc
 LAYOUT_SCAN_SDC ?= constraints/quirpon_rts_scan.sdc
 LAYOUT_SETTINGS ?=
 SDC_INCLUDES    ?=
+PIN_REFERENCE   ?=
 LAYOUT_LOGS     := $(LAYOUT_DIR)/logs
 
 PLACED_DEF     := $(LAYOUT_DIR)/4_place.def
@@ -40,7 +41,8 @@ STREAM_BLACK_BOX := fakeram.*
 
 LAYOUT_ENV = LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
              LAYOUT_SCAN_SDC=$(LAYOUT_SCAN_SDC) LAYOUT_DIR=$(LAYOUT_DIR) \
-             LAYOUT_THREADS=$(LAYOUT_THREADS) $(if $(LAYOUT_SETTINGS),LAYOUT_SETTINGS=$(LAYOUT_SETTINGS))
+             LAYOUT_THREADS=$(LAYOUT_THREADS) $(if $(LAYOUT_SETTINGS),LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)) \
+             $(if $(PIN_REFERENCE),PIN_REFERENCE=$(PIN_REFERENCE))
 
 # ------------------------------------------------------------------
 # Input stamps
@@ -63,7 +65,7 @@ define layout_stage
 	    || { tail -30 $(LAYOUT_LOGS)/$(2).log; exit 1; }
 endef
 
-FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) flow/settings.tcl $(LAYOUT_SETTINGS) flow/floorplan.tcl
+FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(PIN_REFERENCE) flow/settings.tcl $(LAYOUT_SETTINGS) flow/floorplan.tcl
 PDN_INPUTS       := $(LAYOUT_DIR)/1_floorplan.odb flow/settings.tcl $(LAYOUT_SETTINGS) flow/pdn.tcl
 SCAN_SWAP_INPUTS := $(LAYOUT_DIR)/2_pdn.odb flow/settings.tcl $(LAYOUT_SETTINGS) flow/scan_swap.tcl
 PLACE_INPUTS     := $(LAYOUT_DIR)/3_scan_swap.odb $(LAYOUT_SDC) $(SDC_INCLUDES) flow/settings.tcl $(LAYOUT_SETTINGS) \
@@ -131,6 +133,9 @@ $(LAYOUT_DIR)/3_scan_swap.odb: $(LAYOUT_DIR)/scan_swap.stamp
 
 $(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/place.stamp
 	$(call layout_stage,flow/place.tcl,place)
+
+$(LAYOUT_DIR)/1_floorplan_pins.txt: $(LAYOUT_DIR)/1_floorplan.odb
+	@test -f $@ || { echo "layout: $@ missing after the floorplan"; exit 1; }
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_DIR)/4_place.odb
 	@test -f $@ || { echo "layout: $@ missing after placement"; exit 1; }

@@ -128,6 +128,9 @@ set pin_hor_layer      M4
 set pin_ver_layer      M5
 set pin_corner_keepout 1.08
 
+# Pin list of the part that a replacing layout takes; none for the part
+set pin_reference      [setting_from_env PIN_REFERENCE ""]
+
 set tap_master         TAPCELL_ASAP7_75t_R
 set tap_distance       25
 
