@@ -35,13 +35,13 @@ SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 # ------------------------------------------------------------------
 # $(call content_stamp,STAMP,INPUTS,SETTINGS) rewrites STAMP only when the
 # content of INPUTS or the SETTINGS text has changed. A missing input
-# stops the build.
+# stops the build. The scratch files carry the shell's process number,
+# since checks run by a second make look at the same stamps.
 define content_stamp
 	@mkdir -p $(dir $(1))
-	@sha256sum $(2) > $(1).list
-	@echo '$(3)' >> $(1).list
-	@sha256sum < $(1).list > $(1).new
-	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
+	@{ sha256sum $(2) && echo '$(3)'; } > $(1).list.$$$$ && mv $(1).list.$$$$ $(1).list
+	@sha256sum < $(1).list > $(1).new.$$$$ \
+	    && if cmp -s $(1).new.$$$$ $(1); then rm -f $(1).new.$$$$; else mv $(1).new.$$$$ $(1); fi
 endef
 
 # ------------------------------------------------------------------
@@ -84,9 +84,10 @@ early:
 # The placement logs are searched too where the layout flow keeps them.
 check-place: $(PLACED_DEF)
 	@mkdir -p $(BUILD)/checks
-	@for mode in func scan; do \
+	@for pair in func:$(FUNC_SDC) scan:$(SCAN_SDC); do \
+	    mode=$${pair%%:*}; \
 	    log=$(BUILD)/checks/place_$$mode.log; \
-	    CHECK_DEF=$(PLACED_DEF) CHECK_SDC=constraints/$(TOP)_$$mode.sdc CHECK_LOG=$$log \
+	    CHECK_DEF=$(PLACED_DEF) CHECK_SDC=$${pair#*:} CHECK_LOG=$$log \
 	    CHECK_LIBS="$(SLOW_LIBS)" $(PLACE_CHECK) -log $$log scripts/check_placed.tcl > /dev/null 2>&1; \
 	    status=$$?; \
 	    grep -h '^check_placed:' $$log; \
@@ -214,40 +215,64 @@ checks:
 	test -z "$$failed" || { echo "checks: failed:$$failed"; exit 1; }
 
 # ------------------------------------------------------------------
-# Whole sign-off of the three revisions
+# Whole sign-off of the four configurations
 # ------------------------------------------------------------------
-# The base layout is rebuilt to its final views, then the sign-off
-# command and the project's checks judge it. The ECO stage then runs on
-# the base's routed database and the metal stage on the ECO's, each judged
-# the same way, and the hand-off views of every revision are written. Every step runs, and any failing
-# fails the target. SIGNOFF_ARGS passes --record or --release.
+# Every layout is built first: the base to its final views, the ECO stage
+# on the base's routed database, the metal stage on the ECO's and the
+# 1 GHz grade from its own synthesis. The sign-off command then judges
+# each in turn, one run at a time. Beside it a second make runs the
+# project's checks of each revision, in two chains, and the grade's idle
+# check comes after the metal revision's, whose full load bounds it.
+# Hand-off views come last. Every step runs, and any failing fails the
+# target. SIGNOFF_ARGS passes --record or --release.
 SIGNOFF_ARGS      ?=
 ECO_CONFIG        := signoff/$(TOP)_eco.toml
 ECO_SIGNOFF_OUT    = $(BUILD)/signoff/$(TOP)-eco
 METAL_CONFIG      := signoff/$(TOP)_metal.toml
 METAL_SIGNOFF_OUT  = $(BUILD)/signoff/$(TOP)-metal
+CHECK_CHAINS      := "checks eco-checks" "metal-checks grade-checks"
+CHECK_LOGS         = $(BUILD)/signoff-checks
 
-signoff: final
+signoff:
+	@mkdir -p $(CHECK_LOGS)
+	@rm -f $(CHECK_LOGS)/*.log $(CHECK_LOGS)/*.status
 	@status=0; failed=""; \
+	for layout in final eco metal grade-final; do \
+	    $(MAKE) --no-print-directory $$layout || { status=1; failed="$$failed $$layout"; }; \
+	done; \
+	for chain in $(CHECK_CHAINS); do \
+	    ( for check in $$chain; do \
+	          echo "signoff: $$check started, log in $(CHECK_LOGS)/$$check.log"; \
+	          $(MAKE) --no-print-directory $$check > $(CHECK_LOGS)/$$check.log 2>&1; \
+	          echo $$? > $(CHECK_LOGS)/$$check.status; \
+	      done ) & \
+	done; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || { status=1; failed="$$failed sign-off"; }; \
-	$(MAKE) --no-print-directory checks || { status=1; failed="$$failed checks"; }; \
-	$(MAKE) --no-print-directory eco || { status=1; failed="$$failed eco"; }; \
 	$(SIGNOFF) run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
 	    || { status=1; failed="$$failed eco-sign-off"; }; \
-	$(MAKE) --no-print-directory eco-checks || { status=1; failed="$$failed eco-checks"; }; \
-	$(MAKE) --no-print-directory metal || { status=1; failed="$$failed metal"; }; \
 	$(SIGNOFF) run $(METAL_CONFIG) --out $(METAL_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
 	    || { status=1; failed="$$failed metal-sign-off"; }; \
-	$(MAKE) --no-print-directory metal-checks || { status=1; failed="$$failed metal-checks"; }; \
+	$(SIGNOFF) run $(GRADE_CONFIG) $(SIGNOFF_ARGS) || { status=1; failed="$$failed grade-sign-off"; }; \
 	$(MAKE) --no-print-directory handoff || { status=1; failed="$$failed handoff"; }; \
-	echo "signoff: three revisions, failed:$${failed:- none}"; \
+	wait; \
+	for chain in $(CHECK_CHAINS); do \
+	    for check in $$chain; do \
+	        echo "signoff: $$check"; \
+	        grep -h 'PASS\|FAIL' $(CHECK_LOGS)/$$check.log | tail -40; \
+	        test "$$(cat $(CHECK_LOGS)/$$check.status 2>/dev/null)" = 0 || { status=1; failed="$$failed $$check"; }; \
+	    done; \
+	done; \
+	echo "signoff: four configurations, failed:$${failed:- none}"; \
 	exit $$status
 
-# Hand-off views of every revision, with their pin-order checks
+# Hand-off views of every revision and of the grade, with their pin-order
+# checks, and the grade's drop-in check against the part
 handoff:
 	$(MAKE) --no-print-directory views VIEWS_REVISION=base
 	$(MAKE) --no-print-directory views VIEWS_REVISION=eco
 	$(MAKE) --no-print-directory views VIEWS_REVISION=metal
+	$(MAKE) --no-print-directory grade-views
+	$(MAKE) --no-print-directory check-drop-in
 
 # Each check on small good and bad inputs of tests/cases
 test-scripts:
@@ -256,7 +281,8 @@ test-scripts:
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
-CI_STEPS := signoff synth place check-place equiv early check-floorplan check-ack-commit test-scripts
+CI_STEPS := signoff synth place check-place equiv early check-floorplan check-ack-commit test-scripts \
+            grade-signoff grade-place grade-check-place grade-early grade-check-floorplan
 
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS)
@@ -269,6 +295,16 @@ ci-early: early
 ci-check-floorplan: check-floorplan
 ci-check-ack-commit: check-ack-commit
 ci-test-scripts: test-scripts
+
+# The grade's lock, design and bench, and its placement with the early
+# check of its constraints and taps
+ci-grade-signoff:
+	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-grade
+
+ci-grade-place: grade-place
+ci-grade-check-place: grade-check-place
+ci-grade-early: grade-early
+ci-grade-check-floorplan: grade-check-floorplan
 
 ci:
 	@mkdir -p $(BUILD)/ci

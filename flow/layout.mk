@@ -52,8 +52,8 @@ LAYOUT_ENV = LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
 # and never on a new date alone. Every stamp is looked at on each call.
 define layout_stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo '$(LAYOUT_ENV)'; } > $(1).new
-	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
+	@{ sha256sum $(2); echo '$(LAYOUT_ENV)'; } > $(1).new.$$$$ \
+	    && if cmp -s $(1).new.$$$$ $(1); then rm -f $(1).new.$$$$; else mv $(1).new.$$$$ $(1); fi
 endef
 
 # $(call layout_stage,SCRIPT,LOG) runs one stage and shows the end of its log
