@@ -6,7 +6,6 @@ source [file join [file dirname [info script]] corners.tcl]
 
 set corner    [setting_from_env VIEWS_CORNER slow]
 set views_dir [setting_from_env VIEWS_DIR build/views/base]
-set work_dir  $views_dir/work
 
 # ------------------------------------------------------------------
 # Libraries of this corner alone
@@ -36,25 +35,20 @@ read_db $layout_dir/7_route.odb
 # Functional constraints without port drivers
 # ------------------------------------------------------------------
 # A port's driving cell must not enter the model's arcs, so
-# set_driving_cell is dropped. The top times its drivers through the
-# model's input tables. The derates stay. The model's setup and hold
-# checks take them, and its clock-to-output and clock-tree tables are
-# written without them.
-file mkdir $work_dir
-set model_sdc $work_dir/${design_name}_func_$corner.sdc
-set source [open $sdc_file]
-set lines [split [read $source] "\n"]
-close $source
-set stripped [open $model_sdc w]
-foreach line $lines {
-  if {![regexp {^\s*set_driving_cell\M} $line]} {
-    puts $stripped $line
-  }
+# set_driving_cell does nothing while the SDC and the files that it
+# sources are read. The top times its drivers through the model's input
+# tables. The derates stay. The model's setup and hold checks take them,
+# and its clock-to-output and clock-tree tables are written without them.
+rename set_driving_cell port_driver_command
+proc set_driving_cell {args} {
+  puts "Model constraints: set_driving_cell left out on [llength [lindex $args end]] ports"
 }
-close $stripped
 
 set ::clock_tree_built 1
-read_sdc $model_sdc
+read_sdc $sdc_file
+
+rename set_driving_cell {}
+rename port_driver_command set_driving_cell
 
 # ------------------------------------------------------------------
 # Parasitics
