@@ -770,3 +770,86 @@ findings are listed below, each with its failing case.
        after placement, and a miss is recorded with its cause (section
        14.6).
      - Floorplan check on the grade.
+   * - V4
+     - The bench drives ``clk`` from ``+period_ns`` and falls back to
+       1.111 ns without it. Idle and workload runs of the grade at that
+       period would read its switching power 10% low, and a grade that
+       draws 2.20 mW in the parked window at 1.000 ns would read about
+       1.99 mW and pass the bound of 2.085 mW.
+     - Serious
+     - The idle check runs every simulation of the grade with
+       ``+period_ns=1.0`` and prints the period that it used. The metal
+       revision's runs stay at its own 1.111 ns. The bound comes from the
+       result file that the same check writes for the metal revision
+       earlier in the same ``make signoff``, which records its period and
+       its parasitics. A reference that is not a result of the check, or
+       whose parasitics were found another way, fails the check. The
+       sign-off command's bench runs and its activity for power and IR
+       drop take ``+period_ns`` from the design description, which gives
+       1.0 for the grade (section 14.5).
+     - Idle-power check on the grade and on the metal revision. The
+       script test that ``+period_ns`` reaches every simulation of the
+       check, in ``make test-scripts``. The period recorded in the
+       reference is not compared with 1.111 ns.
+   * - V5
+     - The port budgets count from the mean clock arrival at the
+       registers, so the clock insertion delay, about 330 ps at SS on the
+       part, lies outside what sign-off checks. The NIC balances its tree
+       against that delay. If the grade's mean arrival were 25 ps later,
+       its RTX outputs would leave 25 ps later in a NIC balanced for the
+       part.
+     - Moderate
+     - No limit is added. The insertion delay is a stated figure, and
+       balancing to it is an integration rule. Section 3 of the
+       integration notes and the hand-off timing models carry the clock
+       latency of each revision, and the grade's run record compares its
+       insertion delay at SS and FF with the metal revision's. The NIC
+       must balance its tree to the figure of the part that it places,
+       and the insertion delay is among the figures that the integrator
+       takes from the grade's own views (section 14.1).
+     - Latency reported by the clock-tree check on the grade and on the
+       metal revision. The comparison table of the grade's run record.
+   * - V6
+     - Section 14.6 kept the channels of section 11 fixed, while section
+       14.2 named floorplan changes as the first fix for a failing path.
+       An implementer could not tell whether a unit may move.
+     - Moderate
+     - Section 14.6 lists what stays fixed. These are the outline, the
+       die, the position and orientation of every macro, with the channel
+       widths that follow from them, and the pins with their order. What
+       may change for the grade is the placement of logic inside the
+       core, a unit's channel included, the density settings and the
+       repair and threshold choices. Section
+       14.2 adds that no register may be added between the head of an ACK
+       queue and the address of an engine's SRAM, because the ACK commit
+       has no cycle to spare.
+     - Floorplan check and drop-in check on the grade.
+       ``make check-ack-commit`` on the grade. No check compares the
+       macro positions with the part's.
+   * - V7
+     - Section 14.7 said that the grade's functional constraints set the
+       period and the crossing bound and then read the part's. Read
+       alone, this suggests that the part's 1.111 ns and 1.1 ns are set
+       last and win.
+     - Minor
+     - Section 14.7 states that the part's constraints take
+       ``clk_period`` and ``crossing_bound`` from variables that get
+       their 900 MHz values only where none is set, and that the grade's
+       file sets both first.
+     - Sign-off ``sdc`` and the clock limits of ``quirpon_rts_1ghz``
+       (``clk`` at 1.000 ns). The flow's own timing reports of the grade.
+   * - V8
+     - ``TICK`` counts core cycles in 16 bits, so the longest tick falls
+       from 72.8 us at 900 MHz to 65.5 us on the grade, and the RTO cap
+       at that tick from 297 ms to 267 ms. Software that keeps its
+       ``TICK`` values gets timers 10% shorter in real time. At the reset
+       value of 128 cycles the smallest RTO falls from 146 us to 131 us,
+       and at the least tick of 32 cycles from 36.4 us to 32.8 us.
+     - Minor
+     - Section 14.1 and the interface state that ``TICK`` counts core
+       cycles, that software keeps real time by writing 1.111 times its
+       900 MHz value, and the grade's range. A setting above 58,987
+       cycles at 1.111 ns (65.5 us) has no equivalent on the grade, which
+       section 13.4 lists as a limit. The RTL is unchanged.
+     - Reference model and bench run ``tick``, which count cycles. The
+       text of sections 13.4 and 14.1.

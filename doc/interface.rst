@@ -18,7 +18,13 @@ else in this document holds for every revision.
 The 1 GHz speed grade runs ``clk`` at 1.000 ns in place of 1.111 ns and
 behaves as the metal revision. ``pclk`` stays at 5.0 ns, and every other
 figure at its ports, the port budgets and every count of cycles included,
-is that of the 900 MHz part (block specification, section 14).
+is that of the 900 MHz part (block specification, section 14), with two
+exceptions. The clock insertion delay is measured on the grade and is
+given with its hand-off views. ``TICK`` counts core cycles, so the same
+value gives ticks and timers 10% shorter in real time. Software keeps
+their real time by writing 1.111 times its 900 MHz value, and the
+longest tick falls from 72.8 us to 65.5 us (block specification, section
+14.1).
 
 1. Streams
 ==========
@@ -396,6 +402,9 @@ written.
      - 0x80
      - 32
      - 0 to 31
+
+The 1 GHz grade takes the metal revision's row, with ``TICK`` in cycles
+of 1.000 ns, so its ticks run from 32 ns to 65.5 us.
 
 7. Requests on one resource
 ===========================

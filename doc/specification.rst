@@ -1867,6 +1867,11 @@ follows from ``TICK`` at 1.111 ns a cycle as listed below.
 65,535              72.8 us       74.6 ms        297 ms      all
 ==================  ============  =============  ==========  ===============
 
+The 1 GHz grade counts ``TICK`` in cycles of 1.000 ns, so its longest
+tick is 65.5 us and its RTO cap 267 ms. A NIC that needs a tick above
+58,987 cycles at 1.111 ns (65.5 us) has no equivalent setting on the
+grade (section 14.1).
+
 13.5 Sequence window
 --------------------
 
@@ -1964,9 +1969,36 @@ the RX parser across the die. The crossing bound stays at one ``clk``
 period for the reason given in section 12.4. SRAM power scales with the
 clock and is rounded up. The idle limit gains a bound in milliwatts,
 because the NIC's standby budget that sets it does not grow with the
-clock (section 14.5). Times that sections 10.5 and 13.4 give at 1.111 ns
-a cycle are 10% shorter, so at the least tick of 32 cycles RTO runs from
-32.8 to 131 us.
+clock (section 14.5). Initialization keeps its 2,048 cycles of section
+10.5 and takes 2.05 us.
+
+The drop-in does not extend to the clock insertion delay. The port
+budgets count from the mean clock arrival at the registers (section
+10.6), so the delay from the ``clk`` pin to that mean, about 330 ps at SS
+on the part, lies outside what sign-off checks. The grade's tree is built
+anew, so its delay can differ. The integrator takes the insertion delay
+from the grade's hand-off views, with the rest of its timing models, and
+the NIC's tree must be balanced to the figure of the part that is
+placed. The grade's run record compares its insertion delay at SS and
+FF with the metal revision's.
+
+``TICK`` counts core cycles, so a value written for the 900 MHz part
+gives ticks and timers 10% shorter on the grade. Software keeps their
+real time by writing 1.111 times its 900 MHz value, rounded to a whole
+cycle (142 in place of the reset value of 128). The 16-bit field reaches
+a tick of 65.5 us on the grade against 72.8 us on the part, and a
+900 MHz setting above 58,987 cycles has no equivalent (section 13.4).
+The tick and the RTO range of 1,024 to 4,080 ticks are listed below at
+both periods for the least, the reset and the largest value.
+
+=================  ========  ========  ==============  ==============
+``TICK`` (cycles)  Tick      Tick      RTO at          RTO at
+                   900 MHz   1 GHz     900 MHz         1 GHz
+=================  ========  ========  ==============  ==============
+32 (least)         35.6 ns   32.0 ns   36.4 to 145 us  32.8 to 131 us
+128 (reset)        142 ns    128 ns    146 to 580 us   131 to 522 us
+65,535             72.8 us   65.5 us   74.6 to 297 ms  67.1 to 267 ms
+=================  ========  ========  ==============  ==============
 
 14.2 Setup budget
 -----------------
@@ -2004,7 +2036,10 @@ wheel's check into the bank arbiters and the engine bypass compare. Each
 class is read after placement and fixed at its cause. Placement and
 floorplan changes inside the fixed outline come first, threshold swaps
 within the limits of section 14.5 next, and RTL retiming last, where a
-path holds more logic than a cycle.
+path holds more logic than a cycle. Section 14.6 gives what a floorplan
+change may touch. No register may be added between the head of an ACK
+queue and the address of an engine's SRAM, because the ACK commit of 6
+cycles has no cycle to spare.
 
 14.3 Port budgets
 -----------------
@@ -2050,7 +2085,9 @@ clock tap (section 10.7).
 ---------------------------------
 
 Idle power is measured as in section 10.10, with the same windows counted
-in cycles. The larger of the first and the parked window must be at most
+in cycles. Every run of the check drives ``clk`` at 1.000 ns on the grade
+and at 1.111 ns on the metal revision, because switching power follows
+the clock. The larger of the first and the parked window must be at most
 15% of the grade's own full load, and at most 15% of the metal revision's
 full-load power from the same check. In release 1.1's recorded run at
 74c459c the metal revision drew 13.900 mW of standard-cell power at full
@@ -2089,15 +2126,25 @@ on a path that already meets timing costs idle power and gains nothing.
 14.6 Floorplan
 --------------
 
-The grade keeps the outline, core, macro columns, channels and pins of
-section 11, fixed at RTL freeze. Its netlist is larger, so utilization
-rises in the same core, which holds 12,323 um2 of cells once the macros
-and their halos are taken out. In release 1.1's recorded run the base
-placed at 54.8% from 35,710 synthesized cells, about 0.19 um2 of placed
-area for each synthesized cell. The grade is estimated at 38,000 cells,
-the 36,005 of the metal revision's synthesis plus timing repair, which
-gives about 7,190 um2 or 58% after placement. The top of the band,
-7,394 um2, is reached near 39,100 cells.
+The grade keeps the outline, die and core of section 11, the position
+and orientation of every macro, and the pins with their order, all fixed
+at RTL freeze. The channel widths between the macro columns follow from
+the macro positions, so they stay too. Inside the core the grade may
+change the placement of logic, including the channel that holds a unit,
+the placement density and the density caps at the channel mouths, and
+its repair and threshold choices. The pins are not placed again. The
+grade's floorplan stage copies every pin box of the part from the pin
+list that the part's floorplan stage writes, because the pin placer
+would move them with the grade's netlist.
+
+The grade's netlist is larger, so utilization rises in the same core,
+which holds 12,323 um2 of cells once the macros and their halos are taken
+out. In release 1.1's recorded run the base placed at 54.8% from 35,710
+synthesized cells, about 0.19 um2 of placed area for each synthesized
+cell. The grade is estimated at 38,000 cells, the 36,005 of the metal
+revision's synthesis plus timing repair, which gives about 7,190 um2 or
+58% after placement. The top of the band, 7,394 um2, is reached near
+39,100 cells.
 
 The floorplan check holds the grade to the band of 50% to 60% after
 placement and to the fixed die, and the die area is held to the
@@ -2119,9 +2166,12 @@ clock of the design description set to 1.000 ns. The sign-off
 configuration ``signoff/quirpon_rts_1ghz.toml`` includes the
 specification's limits in ``signoff/quirpon_rts_1ghz.limits.toml``. The
 constraints are ``constraints/quirpon_rts_1ghz_func.sdc`` and
-``constraints/quirpon_rts_1ghz_scan.sdc``. The functional file sets the
-period and the crossing bound and then reads the constraints of the
-900 MHz part, so every port budget and exception is shared. The layout
-settings of ``flow/settings_1ghz.tcl`` are read after those of the part.
-Measured figures of the grade are kept in the run records and the
-README.
+``constraints/quirpon_rts_1ghz_scan.sdc``. The part's functional
+constraints take the ``clk`` period and the crossing bound from the
+variables ``clk_period`` and ``crossing_bound``, which get the 900 MHz
+values of 1,111 ps and 1,100 ps only where no value has been set. The
+grade's functional file sets both to 1,000 ps before it reads the part's
+file, so the grade's values hold and every port budget and exception is
+shared. The layout settings of ``flow/settings_1ghz.tcl`` are read after
+those of the part. Measured figures of the grade are kept in the run
+records and the README.
