@@ -4,6 +4,12 @@
 # Times in ps, capacitance in fF.
 
 set shift_period 10000
+
+# The crossings keep their functional bound. A speed grade sets
+# crossing_bound before it reads this file.
+if {![info exists crossing_bound]} {
+    set crossing_bound 1100
+}
 set built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
 # ------------------------------------------------------------------
@@ -72,11 +78,11 @@ port_budget output $apb 2500 [get_ports {prdata[*] pready pslverr scan_out[8]}]
 # ------------------------------------------------------------------
 # No chain mixes the clocks, so the only paths between them are the
 # functional crossings, which keep their functional bound.
-set_max_delay 1100 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Held data and synchronised handshakes make hold between the clocks moot.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # The functional bound holds from the APB side into the core as well.
-set_max_delay 1100 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Held data and synchronised handshakes make hold between the clocks moot.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
