@@ -25,7 +25,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) DESIGN=$(GRADE_DESI
              VIEWS_DIR=$(GRADE_DIR)/views \
              VIEWS_FUNC_SDC=$(GRADE_FUNC_SDC) VIEWS_SCAN_SDC=$(GRADE_SCAN_SDC) \
              IDLE_PERIOD_ARG="--bench-period-ns 1.0" IDLE_REFERENCE=$(METAL_CHECKS)/idle_power/result.json \
-             GRADE_BUILD=1
+             MACRO_MODELS="$(MACRO_MODELS)" GRADE_BUILD=1
 
 # ------------------------------------------------------------------
 # Targets
