@@ -124,6 +124,31 @@ $(METAL_DIR)/equiv/passed: $(METAL_LAYOUT)/final.v
 	@touch $@
 
 # ------------------------------------------------------------------
+# Control of the equivalence job
+# ------------------------------------------------------------------
+# The unchanged ECO netlist must be told apart from the metal RTL. On the
+# whole block the job ends with no answer, so the control compares the
+# tick unit alone: the registers of u_tick and the gates before them, cut
+# at the configuration flops and the core reset synchronizer. The metal
+# netlist must pass the same cut, and the ECO netlist must fail it.
+METAL_CONTROL_DIR      ?= $(METAL_DIR)/equiv_control
+METAL_CONTROL_INSTANCE := u_tick
+METAL_CONTROL_MODULE   := qr_tick
+METAL_CONTROL_CUTS     := 'u_config_crossing.destination_data[16:1]=tick_period[15:0]' \
+                          'u_core_reset_sync.reset_stage2=~rst' \
+                          'u_tick.now[12:0]=now[12:0]' 'u_tick.last_cycle=tick_soon'
+METAL_CONTROL_JOB       = $(METAL_EQUIV) --rtl $(call metal_design_files) \
+                          --cone $(METAL_CONTROL_INSTANCE) $(METAL_CONTROL_MODULE) --cut $(METAL_CONTROL_CUTS)
+
+$(METAL_CONTROL_DIR)/passed: $(METAL_LAYOUT)/final.v $(METAL_BASE_LAYOUT)/final.v tools/equiv.py
+	@rm -f $@
+	$(METAL_CONTROL_JOB) --netlist $(METAL_LAYOUT)/final.v --work $(METAL_CONTROL_DIR)/metal
+	@status=0; \
+	$(METAL_CONTROL_JOB) --netlist $(METAL_BASE_LAYOUT)/final.v --work $(METAL_CONTROL_DIR)/eco || status=$$?; \
+	test $$status -eq 1 || { echo "metal-equiv-control: the ECO netlist was not told apart (exit $$status)"; exit 1; }
+	@touch $@
+
+# ------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------
 metal-synth: $(METAL_SYNTH_NETLIST)
@@ -134,6 +159,8 @@ metal-layout: $(METAL_LAYOUT)/final.def $(METAL_LAYOUT)/final.v $(METAL_LAYOUT)/
               $(METAL_LAYOUT)/final.gds
 
 metal-equiv: $(METAL_DIR)/equiv/passed
+
+metal-equiv-control: $(METAL_CONTROL_DIR)/passed
 
 # The metal revision's RTL and bench go with its layout. The macro
 # models are the unpatched ones, which no patch touches.
@@ -154,6 +181,6 @@ metal-checks: metal-layout
 	done; \
 	test -z "$$failed" || { echo "metal-checks: failed:$$failed"; exit 1; }
 
-metal: metal-layout metal-equiv metal-scan-shift
+metal: metal-layout metal-equiv metal-equiv-control metal-scan-shift
 
-.PHONY: metal metal-synth metal-edit metal-layout metal-equiv metal-scan-shift metal-checks
+.PHONY: metal metal-synth metal-edit metal-layout metal-equiv metal-equiv-control metal-scan-shift metal-checks
