@@ -147,3 +147,21 @@ folder.
      - --
      - 0
      - 7,250
+   * - `1 GHz trial <2026-12-21-1ghz-trial.rst>`_, placement, pins by the pin placer
+     - 40a27b0
+     - placement
+     - +1.3 (global routes)
+     - 0
+     - --
+     - 0
+     - --
+     - 6,782
+   * - `1 GHz trial <2026-12-21-1ghz-trial.rst>`_, full pass, SIGNOFF FAIL (sdc, record)
+     - 40a27b0
+     - sign-off
+     - +47.7
+     - 0
+     - +13.9
+     - --
+     - 0
+     - 7,326
