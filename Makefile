@@ -137,6 +137,16 @@ report-spares: $(SPARES_ROUTED_DEF) $(SPARES_DEF)
 	$(PYTHON) scripts/report_spares.py --def $(SPARES_ROUTED_DEF) --reference $(SPARES_DEF) \
 	    $(if $(SPARES_USED),--used $(SPARES_USED))
 
+# Worst setup paths by class, on global routes of the placed database or
+# on a routed one with its parasitics (PATHS_DB, PATHS_SPEF)
+PATHS_DB   ?= $(LAYOUT_DIR)/4_place.odb
+PATHS_SPEF ?=
+
+report-path-classes: $(PATHS_DB)
+	$(PYTHON) scripts/report_path_classes.py --design $(PATHS_DB) --sdc $(FUNC_SDC) \
+	    $(if $(PATHS_SPEF),--spef $(PATHS_SPEF)) --work $(BUILD)/checks/path_classes \
+	    --threads 4 --analyze $(CHECK_ANALYZE)
+
 # ------------------------------------------------------------------
 # Project checks
 # ------------------------------------------------------------------
@@ -325,5 +335,5 @@ ci:
 
 FORCE:
 
-.PHONY: synth equiv bench early check-place check-floorplan report-spares ci signoff handoff FORCE \
+.PHONY: synth equiv bench early check-place check-floorplan report-spares report-path-classes ci signoff handoff FORCE \
         $(addprefix ci-,$(CI_STEPS)) $(PROJECT_CHECKS) checks test-scripts ci-test-scripts
