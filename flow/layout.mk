@@ -197,7 +197,7 @@ $(OVERVIEW_PICTURE): $(LAYOUT_DIR)/overview_picture.stamp
 	@$(LAYOUT_ENV) OVERVIEW_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(PICTURE) -gui -no_init -no_splash -no_settings \
 	    -threads $(LAYOUT_THREADS) -exit flow/overview_picture.tcl > $(LAYOUT_LOGS)/overview_picture.log 2>&1 \
 	    || { tail -20 $(LAYOUT_LOGS)/overview_picture.log; exit 1; }
-	@convert $@ -colors 64 PNG8:$@
+	@convert $@ -strip -colors 64 PNG8:$@
 
 overview-picture: $(OVERVIEW_PICTURE)
 
