@@ -227,53 +227,28 @@ checks:
 # ------------------------------------------------------------------
 # Whole sign-off of the four configurations
 # ------------------------------------------------------------------
-# Every layout is built first: the base to its final views, the ECO stage
-# on the base's routed database, the metal stage on the ECO's and the
-# 1 GHz grade from its own synthesis. The sign-off command then judges
-# each in turn, one run at a time. Beside it a second make runs the
-# project's checks of each revision, in two chains, and the grade's idle
-# check comes after the metal revision's, whose full load bounds it.
-# Hand-off views come last. Every step runs, and any failing fails the
-# target. SIGNOFF_ARGS passes --record or --release.
+# flow/signoff_all.sh runs the steps: the base's floorplan, then the base,
+# its ECO stage and the metal stage in one line and the 1 GHz grade from
+# its own synthesis beside them; the sign-off command on each as soon as
+# its layout is done, one run at a time; the project's checks of each
+# revision in two chains beside them, the grade's idle check after the
+# metal revision's, whose full load bounds it; hand-off views last. Step
+# logs and status files go to $(CHECK_LOGS). Every step runs unless the
+# layout that it needs failed, and any failing step fails the target.
+# SIGNOFF_ARGS passes --record or --release.
 SIGNOFF_ARGS      ?=
 ECO_CONFIG        := signoff/$(TOP)_eco.toml
 ECO_SIGNOFF_OUT    = $(BUILD)/signoff/$(TOP)-eco
 METAL_CONFIG      := signoff/$(TOP)_metal.toml
 METAL_SIGNOFF_OUT  = $(BUILD)/signoff/$(TOP)-metal
-CHECK_CHAINS      := "checks eco-checks" "metal-checks grade-checks"
 CHECK_LOGS         = $(BUILD)/signoff-checks
 
 signoff:
-	@mkdir -p $(CHECK_LOGS)
-	@rm -f $(CHECK_LOGS)/*.log $(CHECK_LOGS)/*.status
-	@status=0; failed=""; \
-	for layout in final eco metal grade-final; do \
-	    $(MAKE) --no-print-directory $$layout || { status=1; failed="$$failed $$layout"; }; \
-	done; \
-	for chain in $(CHECK_CHAINS); do \
-	    ( for check in $$chain; do \
-	          echo "signoff: $$check started, log in $(CHECK_LOGS)/$$check.log"; \
-	          $(MAKE) --no-print-directory $$check > $(CHECK_LOGS)/$$check.log 2>&1; \
-	          echo $$? > $(CHECK_LOGS)/$$check.status; \
-	      done ) & \
-	done; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || { status=1; failed="$$failed sign-off"; }; \
-	$(SIGNOFF) run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
-	    || { status=1; failed="$$failed eco-sign-off"; }; \
-	$(SIGNOFF) run $(METAL_CONFIG) --out $(METAL_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
-	    || { status=1; failed="$$failed metal-sign-off"; }; \
-	$(SIGNOFF) run $(GRADE_CONFIG) $(SIGNOFF_ARGS) || { status=1; failed="$$failed grade-sign-off"; }; \
-	$(MAKE) --no-print-directory handoff || { status=1; failed="$$failed handoff"; }; \
-	wait; \
-	for chain in $(CHECK_CHAINS); do \
-	    for check in $$chain; do \
-	        echo "signoff: $$check"; \
-	        grep -h 'PASS\|FAIL' $(CHECK_LOGS)/$$check.log | tail -40; \
-	        test "$$(cat $(CHECK_LOGS)/$$check.status 2>/dev/null)" = 0 || { status=1; failed="$$failed $$check"; }; \
-	    done; \
-	done; \
-	echo "signoff: four configurations, failed:$${failed:- none}"; \
-	exit $$status
+	MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)" LOGS=$(CHECK_LOGS) \
+	PIN_LIST=$(BUILD)/layout/1_floorplan_pins.txt BASE_CONFIG=$(SIGNOFF_CONFIG) \
+	ECO_CONFIG=$(ECO_CONFIG) ECO_OUT=$(ECO_SIGNOFF_OUT) \
+	METAL_CONFIG=$(METAL_CONFIG) METAL_OUT=$(METAL_SIGNOFF_OUT) GRADE_CONFIG=$(GRADE_CONFIG) \
+	bash flow/signoff_all.sh
 
 # Hand-off views of every revision and of the grade, with their pin-order
 # checks, and the grade's drop-in check against the part

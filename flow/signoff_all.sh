@@ -1,0 +1,98 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------
+# signoff_all.sh  Whole sign-off of the four configurations (make signoff)
+# ------------------------------------------------------------------
+# The layouts run in two lines once the base's floorplan has written its
+# pin list: the base, its ECO stage and the metal stage one after the
+# other, and the 1 GHz grade beside them from its own synthesis. The
+# sign-off command judges each configuration as soon as its layout is
+# done, one run at a time and always in the same order. The project's
+# checks run in two chains beside them, each check once its layout is
+# done; the grade's idle check follows the metal revision's, whose full
+# load bounds it. Hand-off views come after the last sign-off run. Every
+# step runs unless the layout that it needs failed, and any failing step
+# fails the whole.
+#
+# Make passes: MAKE, SIGNOFF, SIGNOFF_ARGS, LOGS (a folder for the step
+# logs and status files), PIN_LIST (the base's floorplan pin list), and
+# the configurations and output folders BASE_CONFIG, ECO_CONFIG,
+# ECO_OUT, METAL_CONFIG, METAL_OUT and GRADE_CONFIG.
+set -u
+: "${MAKE:?}" "${SIGNOFF:?}" "${LOGS:?}" "${PIN_LIST:?}"
+: "${BASE_CONFIG:?}" "${ECO_CONFIG:?}" "${ECO_OUT:?}" "${METAL_CONFIG:?}" "${METAL_OUT:?}" "${GRADE_CONFIG:?}"
+SIGNOFF_ARGS=${SIGNOFF_ARGS:-}
+
+mkdir -p "$LOGS"
+rm -f "$LOGS"/*.log "$LOGS"/*.status
+
+# step NAME COMMAND...: runs COMMAND with its output in LOGS/NAME.log and
+# its exit status in LOGS/NAME.status
+step() {
+    local name=$1
+    shift
+    echo "signoff: $name started $(date -u +%H:%M:%S), log in $LOGS/$name.log"
+    "$@" > "$LOGS/$name.log" 2>&1
+    echo $? > "$LOGS/$name.status"
+    echo "signoff: $name ended $(date -u +%H:%M:%S) with status $(cat "$LOGS/$name.status")"
+}
+
+# after NAME: waits for step NAME and succeeds if it passed
+after() {
+    while [ ! -f "$LOGS/$1.status" ]; do sleep 15; done
+    [ "$(cat "$LOGS/$1.status")" = 0 ]
+}
+
+# skip NAME NEEDED: records that step NAME did not run
+skip() {
+    echo "signoff: $1 not run, since $2 failed" | tee "$LOGS/$1.log"
+    echo 1 > "$LOGS/$1.status"
+}
+
+# step_after NEEDED NAME COMMAND...: runs the step once NEEDED has passed
+step_after() {
+    local needed=$1 name=$2
+    shift 2
+    if after "$needed"; then step "$name" "$@"; else skip "$name" "$needed"; fi
+}
+
+mk() { "$MAKE" --no-print-directory "$@"; }
+
+step floorplan mk "$PIN_LIST"
+
+# Layout lines
+( step_after floorplan final mk final
+  step_after final eco mk eco
+  step_after eco metal mk metal ) &
+step_after floorplan grade-final mk grade-final &
+
+# Sign-off runs, one at a time in a fixed order, then the hand-off views
+( step_after final sign-off $SIGNOFF run "$BASE_CONFIG" $SIGNOFF_ARGS
+  step_after eco eco-sign-off $SIGNOFF run "$ECO_CONFIG" --out "$ECO_OUT" $SIGNOFF_ARGS
+  step_after metal metal-sign-off $SIGNOFF run "$METAL_CONFIG" --out "$METAL_OUT" $SIGNOFF_ARGS
+  step_after grade-final grade-sign-off $SIGNOFF run "$GRADE_CONFIG" $SIGNOFF_ARGS
+  after metal && after grade-final && step handoff mk handoff || skip handoff "a layout" ) &
+
+# Project checks in two chains
+( step_after final checks mk checks
+  step_after eco eco-checks mk eco-checks ) &
+( step_after metal metal-checks mk metal-checks
+  step_after grade-final grade-checks mk grade-checks ) &
+
+wait
+
+steps="floorplan final eco metal grade-final sign-off eco-sign-off metal-sign-off grade-sign-off
+       handoff checks eco-checks metal-checks grade-checks"
+failed=""
+for name in $steps; do
+    case $name in
+        *sign-off)
+            echo "signoff: $name"
+            tail -n 1 "$LOGS/$name.log" ;;
+        *checks)
+            echo "signoff: $name"
+            grep -h 'PASS\|FAIL' "$LOGS/$name.log" | tail -40 ;;
+    esac
+    [ "$(cat "$LOGS/$name.status" 2>/dev/null)" = 0 ] || failed="$failed $name"
+done
+echo "signoff: four configurations, failed:${failed:- none}"
+[ -z "$failed" ]
