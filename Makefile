@@ -283,7 +283,7 @@ ci-test-scripts: test-scripts
 
 # The grade's lock, design and bench, and its placement with the early
 # check of its constraints and taps
-ci-grade-signoff:
+ci-grade-signoff: $(GRADE_DESIGN)
 	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-grade
 
 ci-grade-place: grade-place
