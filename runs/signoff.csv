@@ -76,3 +76,28 @@ quirpon_rts-metal,setup_slack_ns,0.023117
 quirpon_rts-metal,synth_cells,36005
 quirpon_rts-metal,timed_endpoints,54031
 quirpon_rts-metal,wire_length_um,458176
+quirpon_rts_1ghz,bench_events_per_cycle,1.027
+quirpon_rts_1ghz,bench_events_per_cycle_2to1,1.085
+quirpon_rts_1ghz,bench_events_per_cycle_saturation,1.119
+quirpon_rts_1ghz,bench_idle_end_ns,23061
+quirpon_rts_1ghz,bench_idle_start_ns,3061
+quirpon_rts_1ghz,bench_link_accesses_per_cycle,1.345
+quirpon_rts_1ghz,bench_link_accesses_per_cycle_2to1,1.595
+quirpon_rts_1ghz,bench_link_accesses_per_cycle_saturation,1.72
+quirpon_rts_1ghz,bench_parked_end_ns,94212
+quirpon_rts_1ghz,bench_parked_start_ns,74212
+quirpon_rts_1ghz,bench_workload_end_ns,154672
+quirpon_rts_1ghz,bench_workload_start_ns,124671
+quirpon_rts_1ghz,cell_area_um2,7312.22
+quirpon_rts_1ghz,core_area_um2,29687.6
+quirpon_rts_1ghz,die_area_um2,31201.1
+quirpon_rts_1ghz,excepted_endpoints,576
+quirpon_rts_1ghz,exceptions,15
+quirpon_rts_1ghz,hold_slack_ns,0.012799
+quirpon_rts_1ghz,max_delays_ns,1
+quirpon_rts_1ghz,period_ns,1
+quirpon_rts_1ghz,power_mw,74.6197
+quirpon_rts_1ghz,setup_slack_ns,0.051651
+quirpon_rts_1ghz,synth_cells,36100
+quirpon_rts_1ghz,timed_endpoints,54030
+quirpon_rts_1ghz,wire_length_um,453168
