@@ -103,4 +103,10 @@ views: $(VIEWS_FILES) $(VIEWS_DIR)/read.done
 check-pin-order:
 	$(PYTHON) scripts/check_pin_order.py --top $(TOP) check $(PIN_ORDER_TABLES) $(PIN_ORDER_VIEWS)
 
-.PHONY: views check-pin-order
+# Port timing of the written models by port group, for the integration
+# notes: first table entries at each corner
+report-port-timing:
+	$(PYTHON) scripts/report_port_timing.py --groups scripts/port_timing_groups.json \
+	    SS=$(VIEWS_DIR)/$(TOP)_slow.lib TT=$(VIEWS_DIR)/$(TOP)_typical.lib FF=$(VIEWS_DIR)/$(TOP)_fast.lib
+
+.PHONY: views check-pin-order report-port-timing
