@@ -9,35 +9,43 @@ in VDD and VSS straps on M8. The top places the block, routes to its edge
 pins, drives its clocks, resets and scan ports, and joins its straps from
 M9.
 
-Three revisions are delivered. The base revision is built from the
-frozen RTL, with the spare cells of section 8 in its layout. The ECO
-revision of section 9 is made from the base revision's routed database,
-and the metal revision of section 10 from the ECO revision's. Both keep
-the base revision's ports, pins, outline, power grid and clock tree.
-Every figure below comes from the recorded run of release 1.1 at commit
-74c459c, a whole ``make signoff SIGNOFF_ARGS=--record`` from a clean
-checkout that rebuilt the three revisions, signed off each of them, ran
-the project's checks on each routed netlist and wrote the views of
-section 1. Where the revisions differ, a figure is given for each. A
-figure given for the ECO revision alone also holds for the metal
-revision, unless section 10 gives its own.
+Three 900 MHz revisions are delivered, and a 1 GHz speed grade. The
+base revision is built from the frozen RTL, with the spare cells of
+section 8 in its layout. The ECO revision of section 9 is made from the
+base revision's routed database, and the metal revision of section 10
+from the ECO revision's. Both keep the base revision's ports, pins,
+outline, power grid and clock tree. The speed grade
+``quirpon_rts_1ghz`` of section 12 has the metal revision's function and
+is built in full from its RTL at 1.000 ns, with the same ports, pins,
+outline and macros.
 
-Sign-off ended with ``SIGNOFF PASS`` on the three revisions, with 28, 30
-and 29 checks passed on the base, ECO and metal revisions. The ECO
-revision's configuration adds the frozen check of section 9, and the metal
-revision's adds the frozen check and the goal of section 10. The project's
-checks passed on the base and ECO routed netlists, and on the metal
-netlist as well. The release runs
-of the sign-off command, with its release bars and the lock check, were
-made apart on the same built files (run record of release 1.1).
+Unless a section names another run, every figure below comes from the
+recorded run of release 2.0 at commit 319894a, a whole ``make signoff
+SIGNOFF_ARGS=--record`` from a clean checkout that rebuilt the four
+configurations, signed off each of them, ran the project's checks on each
+routed netlist and wrote the views of section 1. The three 900 MHz
+revisions rebuilt to release 1.1's figures (recorded at 74c459c) in
+every figure that these notes give. Where the revisions differ, a figure
+is given for each. A figure given for the ECO revision alone also holds
+for the metal revision, unless section 10 gives its own.
+
+Sign-off ended with ``SIGNOFF PASS`` on the three 900 MHz revisions, with
+28, 30 and 29 checks passed on the base, ECO and metal revisions, and
+``SIGNOFF PASS`` on the grade with 28 checks passed. The ECO revision's configuration adds the
+frozen check of section 9, and the metal revision's adds the frozen check
+and the goal of section 10. The project's checks passed on every routed
+netlist. The release runs of the sign-off command, with its release bars
+and the lock check, were made apart on the same built files (run record
+of release 2.0).
 
 1. Hand-off views
 =================
 
-``make handoff`` writes the views of the three revisions, each from the
-routed database of its revision into a folder of its own, as listed
-below. One revision alone is built by ``make views VIEWS_REVISION=base``,
-``eco`` or ``metal``. The views are not kept in the repository.
+``make handoff`` writes the views of the three revisions and of the
+speed grade, each from the routed database of its configuration into a
+folder of its own, as listed below. One revision alone is built by
+``make views VIEWS_REVISION=base``, ``eco`` or ``metal``, and the grade's
+by ``make grade-views``. The views are not kept in the repository.
 
 .. list-table:: Views by revision
    :header-rows: 1
@@ -58,6 +66,10 @@ below. One revision alone is built by ``make views VIEWS_REVISION=base``,
      - ``build/metal/layout``
      - ``build/views/metal``
      - ``quirpon_rts-metal``
+   * - 1 GHz grade
+     - ``build/1ghz/layout``
+     - ``build/1ghz/views``
+     - ``quirpon_rts_1ghz``
 
 Every revision ships the same files, which are listed below.
 
@@ -117,7 +129,8 @@ base revision, 552 spare cells included, and 44,331 in the ECO and metal
 revisions. In every revision 1,678 cells are hold buffers: 591 on scan
 shift paths, 310 on SRAM inputs, 185 between clock gates, 1 between
 leaves of one gate and 591 on ports and resets. The ECO and metal counts
-were taken by the hold-cell report on the run's databases after the run.
+were taken by the hold-cell report on release 1.1's databases after its
+run. The grade's figures are given in section 12.
 
 The build reads the views back before the pin-order check. In every
 revision the netlist links with 286 ports, the abstract reads back at
@@ -503,7 +516,8 @@ so their paths are bounded at 1,100 ps without clock latency and have no
 hold check.
 
 Seen from the block's pins, the models give the figures below, relative to
-the clock edge at the block's clock pin. Each is the first entry of its
+the clock edge at the block's clock pin, as ``make report-port-timing``
+prints them. Each is the first entry of its
 table (0 ps transitions, least load), and the models hold the full
 tables. Each cell gives the base revision's figure and then the ECO
 revision's. The metal change touches no path to or from a port, and the
@@ -534,7 +548,7 @@ from the block's insertion delay.
      - 445.8 to 490.1 /
        446.2 to 489.0
      - 323.8 to 345.9 /
-       323.5 to 346.7
+       323.4 to 346.7
      - 250.2 to 268.2 /
        249.8 to 268.9
    * - East outputs (``rtx_valid``, ``rtx_data``, ``rel_valid``,
@@ -554,7 +568,7 @@ from the block's insertion delay.
    * - ``rtx_ready``, ``rel_ready``
      - hold, worst
      - 199.5 / 199.8
-     - 153.2 / 153.5
+     - 153.2 / 153.4
      - 124.0 / 124.2
    * - APB inputs
      - setup, worst
@@ -934,3 +948,245 @@ figures rest on these and are estimates:
 The pin timing of section 4 and the insertion delays of section 3 do not
 pass through an SRAM, apart from the load of the SRAMs' clock pins on the
 tree.
+
+12. 1 GHz speed grade
+=====================
+
+The speed grade ``quirpon_rts_1ghz`` runs ``clk`` at 1.000 ns. It has the
+metal revision's function and RTL, and it is built in full from that RTL
+at its own period with its own constraints, so its netlist, placement,
+clock tree and wiring are its own. It keeps the part's ports, pin order,
+pin shapes and positions, outline, macros and their positions, clocks,
+modes and nine scan chains (Quirpon-RTS block specification, section
+14). Its views are those of section 1, in ``build/1ghz/views``.
+
+12.1 Drop-in
+------------
+
+The grade's abstract is compared with the metal revision's by ``make
+check-drop-in`` (``scripts/check_drop_in.py``), which fails on any
+difference in outline, pin names, pin layers or pin shapes. In the
+recorded run it printed::
+
+  PASS  outline  161.622 BY 193.05 um
+  PASS  pins     288 pins
+  PASS  layers   pins on M4, M5, M8
+  PASS  shapes   322 shapes
+  drop-in: PASS
+
+The netlist links with 286 ports, the abstract reads back at 161.622 x
+193.050 um with 286 signal pins, each model has 286 ports, and the
+pin-order check passed on every view. The logical netlist has 44,837
+instances (44,827 standard cells and the ten SRAMs) and the physical
+netlist 94,555. The grade's chains hold 1,254 or 1,255 flops in another
+order of chains than the metal revision's, 10,192 flops in all, so scan
+patterns are generated for each part.
+
+What the drop-in does not cover is the clock insertion delay and the
+timing at the pins, which follow the grade's own tree and netlist
+(sections 12.2 and 12.3). The top reads both from the grade's models, as
+for any revision, and balances its tree to the part that it places.
+
+12.2 Clocks
+-----------
+
+``clk`` runs at 1,000 ps in functional mode and ``pclk`` at 5,000 ps, with
+the uncertainties of section 3. Scan shift runs both at 10,000 ps. The
+insertion delays of the grade are listed below beside the metal
+revision's, in the form of section 3.
+
+.. list-table:: Insertion delay, grade against metal revision (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Configuration
+     - ``clk`` mean
+     - ``clk`` least to greatest
+     - ``pclk`` mean
+     - ``pclk`` least to greatest
+   * - SS
+     - metal
+     - 327.0
+     - 232.1 to 339.0
+     - 75.6
+     - 62.6 to 69.0
+   * - SS
+     - grade
+     - 316.4
+     - 247.2 to 332.0
+     - 73.7
+     - 61.3 to 67.8
+   * - TT
+     - metal
+     - 239.7
+     - 171.5 to 247.7
+     - 55.1
+     - 46.6 to 51.5
+   * - TT
+     - grade
+     - 231.4
+     - 180.7 to 240.5
+     - 54.2
+     - 45.7 to 51.0
+   * - FF
+     - metal
+     - 189.7
+     - 137.3 to 199.8
+     - 43.4
+     - 36.8 to 41.7
+   * - FF
+     - grade
+     - 182.8
+     - 142.7 to 192.3
+     - 43.2
+     - 36.6 to 41.6
+
+The grade's mean ``clk`` arrival is 10.6 ps earlier than the metal
+revision's at SS and 6.9 ps earlier at FF. A NIC that takes either part
+at one site balances its tree to the part that is placed, or holds the
+difference in its own margins. Sign-off reads 21.4 ps of skew across the
+grade's 10,039 ``clk`` port registers at SS, against its bound of 50 ps.
+The project's clock-tree check gave ``clk`` 10,055 sinks from 255.1 to
+341.7 ps, mean 322.1 ps, and ``pclk`` 164 sinks from 69.3 to 77.4 ps,
+mean 76.4 ps.
+
+12.3 Port timing
+----------------
+
+The grade keeps the part's port budgets in picoseconds (section 4): the
+NIC's wires to the pins do not shorten with the clock. The models give
+the figures below, in the form of section 4, by ``make
+grade-report-port-timing`` (``scripts/report_port_timing.py``); the
+metal revision's are those of section 4's ECO column.
+
+.. list-table:: Port timing at the pins, grade (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - SS
+     - TT
+     - FF
+   * - West inputs (``tx_*``, ``ack_*``, ``rfd_*``)
+     - setup, worst
+     - 66.8
+     - 29.7
+     - 8.6
+   * - West inputs
+     - hold, worst
+     - 198.6
+     - 149.3
+     - 125.3
+   * - ``tx_ready``, ``ack_ready``, ``rfd_ready``
+     - clock to output
+     - 409.5 to 472.5
+     - 291.9 to 334.3
+     - 225.1 to 256.2
+   * - East outputs (``rtx_valid``, ``rtx_data``, ``rel_valid``,
+       ``rel_page``)
+     - clock to output
+     - 419.6 to 471.7
+     - 300.5 to 335.1
+     - 232.4 to 257.3
+   * - ``rtx_ready``, ``rel_ready``
+     - setup, worst
+     - 85.4
+     - 31.2
+     - 8.1
+   * - ``rtx_ready``, ``rel_ready``
+     - hold, worst
+     - 171.1
+     - 137.2
+     - 114.5
+   * - APB inputs
+     - setup, worst
+     - 687.6
+     - 448.5
+     - 320.1
+   * - APB inputs
+     - hold, worst
+     - 9.7
+     - 13.0
+     - 14.7
+   * - APB outputs
+     - clock to output
+     - 171.2 to 248.3
+     - 120.0 to 168.5
+     - 90.7 to 123.6
+
+Set against the metal revision's models at SS, the grade moves both
+ways. The west inputs need 75.8 ps less setup and 18.2 ps less hold, and
+``rtx_ready`` and ``rel_ready`` need 64.8 ps more setup and 28.7 ps less
+hold. The latest clock-to-output falls by 16.5 ps at the ready outputs
+and by 9.5 ps at the east outputs, and rises by 13.9 ps at the APB
+outputs. The earliest clock-to-output falls by 36.7 ps at the ready
+outputs and by 5.4 ps at the APB outputs, which the top's hold checks
+must take, and rises by 8.2 ps at the east outputs. A top closed on the
+metal revision's models is therefore timed again with the grade's, at
+the grade's period; no margin carries over.
+
+The models' checks carry the grade's OCV as in section 1.1. The
+router's timer read +36.7 ps of setup at SS and +13.7 ps of hold at FF
+on the routed grade, against sign-off's +51.7 ps and +12.8 ps, and the
+slow model's least ``clk`` period is 963.3 ps.
+
+12.4 Power and IR drop
+----------------------
+
+.. list-table:: Power of the grade
+   :header-rows: 1
+
+   * - Figure
+     - Grade
+     - Run
+   * - Total power, workload at TT
+     - 74.62 mW
+     - sign-off ``power``
+   * - SRAMs, an estimate at the grade's figures (section 11)
+     - 60.37 mW
+     - sign-off ``power``
+   * - Standard cells
+     - 14.25 mW (clock tree 4.37, sequential 5.54, combinational 4.35),
+       leakage 1.34 mW
+     - sign-off ``power``
+   * - Idle over full-load standard-cell power, larger window, limit 15%
+     - 12.2% (1.931 of 15.815 mW, parked window)
+     - idle-power check, bench at 1.000 ns
+   * - Idle power against 15% of the metal revision's full load
+     - 1.931 mW against 2.085 mW
+     - idle-power check, metal revision's full load at 1.111 ns
+   * - Static IR drop, VDD
+     - 0.733% (5.13 mV)
+     - sign-off ``ir``
+   * - Static IR drop, VSS
+     - 0.626% (4.38 mV)
+     - sign-off ``ir``
+
+The grade's grid is the part's, and its drop inside the block is lower
+than the 900 MHz revisions'. A site that may take either part keeps the
+top's budget of section 6, 14.3 mV on VDD and 14.6 mV on VSS, which the
+900 MHz part sets.
+
+12.5 Tick period
+----------------
+
+``TICK`` counts core cycles, so a value written for the 900 MHz part gives
+ticks and retransmission timeouts about 10% shorter on the grade. To keep
+real time, software writes 1.111 times its 900 MHz value, rounded to a
+whole cycle (142 in place of the reset value of 128). The 16-bit field
+reaches a tick of 65.5 us on the grade, against 72.8 us on the part, so a
+900 MHz setting above 58,987 cycles has no equivalent (Quirpon-RTS block
+specification, section 14.1). The block cannot tell software which part
+it is, so software must learn which part is fitted from outside the
+block.
+
+12.6 Spare cells and hold buffers
+---------------------------------
+
+The grade's spare stage, the base's, places 552 spare cells in 24
+clusters (section 8), and none is used. The largest distance from a unit's register to its
+nearest cluster is 28.2 um (the wheel), within 30 um. Of the grade's
+44,827 standard cells 1,972 are hold buffers: 675 on scan shift paths,
+401 on SRAM inputs, 167 between clock gates, 2 between leaves of one gate
+and 727 on ports and resets.
+
