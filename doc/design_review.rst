@@ -853,3 +853,12 @@ findings are listed below, each with its failing case.
        section 13.4 lists as a limit. The RTL is unchanged.
      - Reference model and bench run ``tick``, which count cycles. The
        text of sections 13.4 and 14.1.
+
+The recorded run of release 2.0 at 319894a ran every check in the column
+"Covered by" on the grade, and each passed: sign-off ``sdc``, ``slack``
+and the clock limits, the idle-power check with both bounds (1.931 mW
+against 2.085 mW, 12.2% against 15%), the floorplan check (55.0% after
+placement), the drop-in check, the ACK commit check and the clock-tree
+check (run record of the grade's full pass). The grade's insertion delay
+is set against the metal revision's there and in the integration notes,
+section 12.2.
