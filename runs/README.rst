@@ -165,3 +165,48 @@ folder.
      - --
      - 0
      - 7,326
+   * - `1 GHz full pass <2026-12-21-1ghz-closure.rst>`_, the part's pins, SIGNOFF PASS
+     - 319894a
+     - sign-off
+     - +51.7
+     - 0
+     - +12.8
+     - --
+     - 0
+     - 7,312
+   * - `Release 2.0 <2026-12-21-release-2.0.rst>`_, base, SIGNOFF PASS
+     - 319894a
+     - sign-off
+     - +55.1
+     - 0
+     - +10.8
+     - --
+     - 0
+     - 7,219
+   * - `Release 2.0 <2026-12-21-release-2.0.rst>`_, ECO, SIGNOFF PASS
+     - 319894a
+     - sign-off
+     - +23.1
+     - 0
+     - +10.8
+     - --
+     - 0
+     - 7,250
+   * - `Release 2.0 <2026-12-21-release-2.0.rst>`_, metal, SIGNOFF PASS
+     - 319894a
+     - sign-off
+     - +23.1
+     - 0
+     - +10.8
+     - --
+     - 0
+     - 7,250
+   * - `Release 2.0 <2026-12-21-release-2.0.rst>`_, 1 GHz grade, SIGNOFF PASS
+     - 319894a
+     - sign-off
+     - +51.7
+     - 0
+     - +12.8
+     - --
+     - 0
+     - 7,312
