@@ -2173,6 +2173,6 @@ values of 1,111 ps and 1,100 ps only where no value has been set. The
 grade's functional file sets both to 1,000 ps before it reads the part's
 file, so the grade's values hold and every port budget and exception is
 shared. The part's scan constraints take ``crossing_bound`` in the
-same way, and the grade's scan file sets it to 1,000 ps. The layout settings of ``flow/settings_1ghz.tcl`` are read after
-those of the part. Measured figures of the grade are kept in the run
-records and the README.
+same way, and the grade's scan file sets it to 1,000 ps. The grade
+runs the part's layout settings unchanged. Measured figures of the grade
+are kept in the run records and the README.

@@ -3,13 +3,13 @@
 # ------------------------------------------------------------------
 # The grade is a full implementation of the metal revision's sources at
 # its own clock. Each target runs the block's own target in a make of its
-# own, with the grade's sources, constraints, settings and build folder.
+# own, with the grade's sources, constraints and build folder. The grade
+# runs the part's layout settings unchanged.
 
 GRADE_NAME     := quirpon_rts_1ghz
 GRADE_CONFIG   := signoff/$(GRADE_NAME).toml
 GRADE_FUNC_SDC := constraints/$(GRADE_NAME)_func.sdc
 GRADE_SCAN_SDC := constraints/$(GRADE_NAME)_scan.sdc
-GRADE_SETTINGS := flow/settings_1ghz.tcl
 GRADE_PICTURE  := doc/images/$(GRADE_NAME)_route.png
 GRADE_OVERVIEW := doc/images/$(GRADE_NAME)_overview.png
 
@@ -20,7 +20,7 @@ GRADE_PIN_REFERENCE := $(BUILD)/layout/1_floorplan_pins.txt
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) DESIGN=$(GRADE_DESIGN) \
              SIGNOFF_CONFIG=$(GRADE_CONFIG) FUNC_SDC=$(GRADE_FUNC_SDC) SCAN_SDC=$(GRADE_SCAN_SDC) \
              LAYOUT_SDC=$(GRADE_FUNC_SDC) LAYOUT_SCAN_SDC=$(GRADE_SCAN_SDC) \
-             SDC_INCLUDES="$(FUNC_SDC) $(SCAN_SDC)" LAYOUT_SETTINGS=$(GRADE_SETTINGS) \
+             SDC_INCLUDES="$(FUNC_SDC) $(SCAN_SDC)" \
              PIN_REFERENCE=$(GRADE_PIN_REFERENCE) ROUTE_PICTURE=$(GRADE_PICTURE) OVERVIEW_PICTURE=$(GRADE_OVERVIEW) \
              VIEWS_DIR=$(GRADE_DIR)/views \
              VIEWS_FUNC_SDC=$(GRADE_FUNC_SDC) VIEWS_SCAN_SDC=$(GRADE_SCAN_SDC) \
