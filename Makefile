@@ -126,7 +126,13 @@ report-hold-cells: $(HOLD_DB)
 eco-report-hold-cells:
 	$(MAKE) --no-print-directory report-hold-cells HOLD_LAYOUT=$(ECO_LAYOUT)
 
-.PHONY: eco-report-hold-cells
+# The same buffers by cause at the fast corner, after the class table. A
+# speed grade names its own constraints in LAYOUT_SDC and LAYOUT_SCAN_SDC.
+report-hold-causes: $(HOLD_DB)
+	HOLD_DESIGN=$(HOLD_DB) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_SCAN_SDC=$(LAYOUT_SCAN_SDC) \
+	    $(CHECK_ANALYZE) --threads $(CHECK_THREADS) scripts/report_hold_causes.tcl
+
+.PHONY: eco-report-hold-cells report-hold-causes
 
 # Spare cells on a routed database against the base database that placed
 # them. A revision that uses spares names its DEF and its list of used ones.

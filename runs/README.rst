@@ -210,3 +210,12 @@ folder.
      - --
      - 0
      - 7,312
+   * - `Hold buffers by cause <2026-12-21-hold-causes.rst>`_, metal revision and 1 GHz grade
+     - 319894a databases, report on 1d384e0
+     - routing (analysis)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --

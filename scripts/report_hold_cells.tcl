@@ -144,6 +144,7 @@ foreach class $classes {
 }
 set masters [dict create]
 set relations [dict create]
+set cell_classes [dict create]
 set total 0
 foreach inst [$block getInsts] {
   if {![regexp $hold_pattern [$inst getName]]} {
@@ -194,6 +195,7 @@ foreach inst [$block getInsts] {
     }
   }
   dict incr relations "$class $relation"
+  dict set cell_classes [$inst getName] $class
   incr count($class)
   if {[info exists ::env(HOLD_LIST)] && $::env(HOLD_LIST) ne ""} {
     puts "HOLD_CELL [$inst getName] $class $relation $start $end"
