@@ -159,8 +159,8 @@ if {$core_width < $min_width || $core_height < $min_height} {
   error [format "core %.3f x %.3f um is below the %.2f x %.2f um that the macro columns need" \
     $core_width $core_height $min_width $min_height]
 }
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
+set die_width   [expr {$core_width + 2 * $core_margin_x}]
+set die_height  [expr {$core_height + 2 * $core_margin_y}]
 set free_area   [expr {$core_width * $core_height - $blocked_area}]
 puts [format "Core %.3f x %.3f um, die %.3f x %.3f um, aspect %.3f" \
   $core_width $core_height $die_width $die_height [expr {$core_height / $core_width}]]
@@ -169,8 +169,8 @@ puts [format "Expected utilization %.1f%% of %.1f um2 free of macros and halos (
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin \
-                   [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
+  -core_area [list $core_margin_x $core_margin_y \
+                   [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]] \
   -site      $site_name
 source $tracks_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -180,10 +180,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ------------------------------------------------------------------
 # Spare width widens the logic channels in proportion to their minimum.
 set channel_spans {}
-set core_llx   $core_margin
-set core_lly   $core_margin
-set core_urx   [expr {$core_margin + $core_width}]
-set core_ury   [expr {$core_margin + $core_height}]
+set core_llx   $core_margin_x
+set core_lly   $core_margin_y
+set core_urx   [expr {$core_margin_x + $core_width}]
+set core_ury   [expr {$core_margin_y + $core_height}]
 set spare      [expr {$core_width - $min_width}]
 proc channel_width {name} {
   set least [dict get $::channel_widths $name]
@@ -331,11 +331,63 @@ if {$pin_reference eq ""} {
 } else {
   set tech   [$db getTech]
   set source [open $pin_reference]
-  set boxes  0
+  set lines  {}
   foreach line [split [read $source] "\n"] {
-    if {$line eq ""} {
-      continue
+    if {$line ne ""} {
+      lappend lines $line
     }
+  }
+  close $source
+
+  # A narrower derivative keeps the west pins where they are and moves the
+  # east pins with the east edge. The south pins keep their order west to
+  # east and are spread over the narrower edge, each on a track of its
+  # layer east of the one before, so that no two share a track.
+  set reference_width [tcl::mathfunc::max {*}[lmap line $lines {lindex $line 4}]]
+  set die_xmax [[$block getDieArea] xMax]
+  if {$reference_width != $die_xmax} {
+    set shift [expr {$die_xmax - $reference_width}]
+    set south {}
+    set moved {}
+    foreach line $lines {
+      lassign $line name layer_name x1 y1 x2 y2 status
+      if {$x2 == $reference_width} {
+        set line [list $name $layer_name [expr {$x1 + $shift}] $y1 [expr {$x2 + $shift}] $y2 $status]
+      } elseif {$y1 == 0} {
+        lappend south $line
+        continue
+      }
+      lappend moved $line
+    }
+    set last_track -1
+    foreach line [lsort -integer -index 2 $south] {
+      lassign $line name layer_name x1 y1 x2 y2 status
+      set grid   [$block findTrackGrid [$tech findLayer $layer_name]]
+      set tracks [$grid getGridX]
+      set half   [expr {($x2 - $x1) / 2}]
+      set target [expr {round(double($x1 + $half) * $die_xmax / $reference_width)}]
+      set track  [expr {$last_track + 1}]
+      while {$track + 1 < [llength $tracks] && [lindex $tracks $track] < $target} {
+        incr track
+      }
+      if {$track > $last_track + 1 && \
+          $target - [lindex $tracks [expr {$track - 1}]] < [lindex $tracks $track] - $target} {
+        incr track -1
+      }
+      set centre [lindex $tracks $track]
+      if {$centre + $half > $die_xmax} {
+        error "south pin $name finds no track on $layer_name inside the die"
+      }
+      lappend moved [list $name $layer_name [expr {$centre - $half}] $y1 [expr {$centre + $half}] $y2 $status]
+      set last_track $track
+    }
+    set lines $moved
+    puts [format "Pins: east pins moved %.3f um, %d south pins spread over the narrower edge" \
+      [to_um $shift] [llength $south]]
+  }
+
+  set boxes 0
+  foreach line $lines {
     lassign $line name layer_name x1 y1 x2 y2 status
     set bterm [$block findBTerm $name]
     set layer [$tech findLayer $layer_name]
@@ -347,7 +399,6 @@ if {$pin_reference eq ""} {
     $bpin setPlacementStatus $status
     incr boxes
   }
-  close $source
   foreach bterm [$block getBTerms] {
     if {[llength [$bterm getBPins]] == 0 && [$bterm getSigType] ni {POWER GROUND}} {
       error "port [$bterm getName] has no pin in $pin_reference"

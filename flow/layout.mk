@@ -12,6 +12,7 @@ LAYOUT_NETLIST  ?= $(BUILD)/synth/quirpon_rts.v
 LAYOUT_SDC      ?= constraints/quirpon_rts_func.sdc
 LAYOUT_SCAN_SDC ?= constraints/quirpon_rts_scan.sdc
 LAYOUT_SETTINGS ?=
+LAYOUT_VARIANT  ?=
 SDC_INCLUDES    ?=
 PIN_REFERENCE   ?=
 LAYOUT_LOGS     := $(LAYOUT_DIR)/logs
@@ -42,7 +43,8 @@ STREAM_BLACK_BOX := fakeram.*
 LAYOUT_ENV = LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
              LAYOUT_SCAN_SDC=$(LAYOUT_SCAN_SDC) LAYOUT_DIR=$(LAYOUT_DIR) \
              LAYOUT_THREADS=$(LAYOUT_THREADS) $(if $(LAYOUT_SETTINGS),LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)) \
-             $(if $(PIN_REFERENCE),PIN_REFERENCE=$(PIN_REFERENCE))
+             $(if $(PIN_REFERENCE),PIN_REFERENCE=$(PIN_REFERENCE)) \
+             $(if $(LAYOUT_VARIANT),LAYOUT_VARIANT=$(LAYOUT_VARIANT))
 
 # ------------------------------------------------------------------
 # Input stamps

@@ -75,7 +75,8 @@ set site_name          asap7sc7p5t
 # never the outline.
 set core_width         157.302
 set core_height        188.730
-set core_margin        2.16
+set core_margin_x      2.16
+set core_margin_y      2.16
 
 # Utilization at the synthesized scan netlist, and the band accepted at
 # placement with the scan_en tree and repair cells included
@@ -324,10 +325,10 @@ set m8_resistance      8.4e-3
 set m9_resistance      8.9e-3
 
 # ------------------------------------------------------------------
-# Speed grade
+# Derivatives
 # ------------------------------------------------------------------
-# A speed grade's own values follow the part's and replace them.
-set grade_settings [setting_from_env LAYOUT_SETTINGS ""]
-if {$grade_settings ne ""} {
-  source $grade_settings
+# A derivative's own values follow the part's and replace them.
+set derivative_settings [setting_from_env LAYOUT_SETTINGS ""]
+if {$derivative_settings ne ""} {
+  source $derivative_settings
 }

@@ -11,7 +11,7 @@ import tomllib
 from pathlib import Path
 
 SETTING_NAMES = [
-    "tech_lef", "cell_lefs", "macro_lefs", "core_width", "core_height", "core_margin",
+    "tech_lef", "cell_lefs", "macro_lefs", "core_width", "core_height", "core_margin_x", "core_margin_y",
     "utilization_target", "utilization_band",
     "macro_halo_x", "macro_halo_y", "signal_layers", "pin_edges",
     "scan_chains_clk", "scan_chain_pclk", "scan_balance",
@@ -222,11 +222,12 @@ class Report:
 
 
 def fixed_outline(settings):
-    margin = float(settings["core_margin"])
+    margin_x = float(settings["core_margin_x"])
+    margin_y = float(settings["core_margin_y"])
     width = float(settings["core_width"])
     height = float(settings["core_height"])
-    die = (0.0, 0.0, width + 2 * margin, height + 2 * margin)
-    core = (margin, margin, margin + width, margin + height)
+    die = (0.0, 0.0, width + 2 * margin_x, height + 2 * margin_y)
+    core = (margin_x, margin_y, margin_x + width, margin_y + height)
     return die, core
 
 

@@ -86,7 +86,8 @@ set cell_lefs          {{}}
 set macro_lefs         {{}}
 set core_width         96.0
 set core_height        116.0
-set core_margin        2.0
+set core_margin_x      2.0
+set core_margin_y      2.0
 set utilization_target 0.5
 set utilization_band   {{{band}}}
 set macro_halo_x       2.0
