@@ -266,6 +266,18 @@ GROUPS = (("outline", compare_outline), ("pins", compare_pins),
           ("layers", compare_layers), ("shapes", compare_shapes))
 
 
+def judge(tool, rules, *abstracts):
+    failed = False
+    for label, compare in rules:
+        summary, faults = compare(*abstracts)
+        print(f"  {'FAIL' if faults else 'PASS'}  {label:8} {summary}")
+        for fault in faults:
+            print(f"        {fault}")
+        failed |= bool(faults)
+    print(f"{tool}: {'FAIL' if failed else 'PASS'}")
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the outline and pins of a candidate abstract "
                                                  "with those of the part it replaces.")
@@ -282,15 +294,7 @@ def main():
         return 1
     print(f"drop-in: {candidate.name} of {args.candidate} against {reference.name} of {args.reference}")
 
-    failed = False
-    for label, compare in GROUPS:
-        summary, faults = compare(reference, candidate)
-        print(f"  {'FAIL' if faults else 'PASS'}  {label:8} {summary}")
-        for fault in faults:
-            print(f"        {fault}")
-        failed |= bool(faults)
-    print(f"drop-in: {'FAIL' if failed else 'PASS'}")
-    return 1 if failed else 0
+    return judge("drop-in", GROUPS, reference, candidate)
 
 
 if __name__ == "__main__":
