@@ -61,6 +61,7 @@ include tools/tools.mk
 -include flow/eco.mk
 -include flow/metal.mk
 -include flow/grade.mk
+-include flow/compact.mk
 
 # Layout starts from the current synthesis
 layout-inputs: $(SYNTH_NETLIST)
@@ -106,10 +107,12 @@ check-place: $(PLACED_DEF)
 # checked too once it exists. A revision's checks name their own.
 ROUTED_DEF ?= $(FINAL_DEF)
 
+FLOORPLAN_LIMITS ?= signoff/$(TOP).limits.toml
+
 check-floorplan: $(PLACED_DEF)
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --limits $(FLOORPLAN_LIMITS)
 	@if [ -f $(ROUTED_DEF) ]; then \
-	    $(PYTHON) scripts/check_floorplan.py --routed --def $(ROUTED_DEF); \
+	    $(PYTHON) scripts/check_floorplan.py --routed --def $(ROUTED_DEF) --limits $(FLOORPLAN_LIMITS); \
 	else \
 	    echo "check-floorplan: no routed DEF yet, so only the placed one was checked"; \
 	fi
@@ -231,14 +234,15 @@ checks:
 	test -z "$$failed" || { echo "checks: failed:$$failed"; exit 1; }
 
 # ------------------------------------------------------------------
-# Whole sign-off of the four configurations
+# Whole sign-off of the five configurations
 # ------------------------------------------------------------------
 # flow/signoff_all.sh runs the steps: the base's floorplan, then the base,
-# its ECO stage and the metal stage in one line and the 1 GHz grade from
-# its own synthesis beside them; the sign-off command on each as soon as
-# its layout is done, one run at a time; the project's checks of each
-# revision in two chains beside them, the grade's idle check after the
-# metal revision's, whose full load bounds it; hand-off views last. Step
+# its ECO stage and the metal stage in one line, and the 1 GHz grade and
+# the compact derivative beside them from their own synthesis; the
+# sign-off command on each as soon as its layout is done, one run at a
+# time; the project's checks of each configuration in three chains beside
+# them, the idle checks of the grade and the compact after the metal
+# revision's, whose full load bounds them; hand-off views last. Step
 # logs and status files go to $(CHECK_LOGS). Every step runs unless the
 # layout that it needs failed, and any failing step fails the target.
 # SIGNOFF_ARGS passes --record or --release.
@@ -254,16 +258,19 @@ signoff:
 	PIN_LIST=$(BUILD)/layout/1_floorplan_pins.txt BASE_CONFIG=$(SIGNOFF_CONFIG) \
 	ECO_CONFIG=$(ECO_CONFIG) ECO_OUT=$(ECO_SIGNOFF_OUT) \
 	METAL_CONFIG=$(METAL_CONFIG) METAL_OUT=$(METAL_SIGNOFF_OUT) GRADE_CONFIG=$(GRADE_CONFIG) \
-	bash flow/signoff_all.sh
+	COMPACT_CONFIG=$(COMPACT_CONFIG) bash flow/signoff_all.sh
 
-# Hand-off views of every revision and of the grade, with their pin-order
-# checks, and the grade's drop-in check against the part
+# Hand-off views of every revision, the grade and the compact, with their
+# pin-order checks, the grade's drop-in check and the compact's pin check
+# against the part
 handoff:
 	$(MAKE) --no-print-directory views VIEWS_REVISION=base
 	$(MAKE) --no-print-directory views VIEWS_REVISION=eco
 	$(MAKE) --no-print-directory views VIEWS_REVISION=metal
 	$(MAKE) --no-print-directory grade-views
+	$(MAKE) --no-print-directory compact-views
 	$(MAKE) --no-print-directory check-drop-in
+	$(MAKE) --no-print-directory check-slot-pins
 
 # Each check on small good and bad inputs of tests/cases
 test-scripts:
@@ -273,7 +280,8 @@ test-scripts:
 # Continuous integration
 # ------------------------------------------------------------------
 CI_STEPS := signoff synth place check-place equiv early check-floorplan check-ack-commit test-scripts \
-            grade-signoff grade-place grade-check-place grade-early grade-check-floorplan
+            grade-signoff grade-place grade-check-place grade-early grade-check-floorplan \
+            compact-signoff compact-place compact-check-place compact-early compact-check-floorplan
 
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS)
@@ -296,6 +304,15 @@ ci-grade-place: grade-place
 ci-grade-check-place: grade-check-place
 ci-grade-early: grade-early
 ci-grade-check-floorplan: grade-check-floorplan
+
+# The same for the compact derivative
+ci-compact-signoff: $(COMPACT_DESIGN)
+	$(SIGNOFF) run $(COMPACT_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-compact
+
+ci-compact-place: compact-place
+ci-compact-check-place: compact-check-place
+ci-compact-early: compact-early
+ci-compact-check-floorplan: compact-check-floorplan
 
 ci:
 	@mkdir -p $(BUILD)/ci

@@ -6,29 +6,34 @@ PYTHON ?= python3
 
 # Patch sets by number. Each revision applies its set in this order to
 # a fresh copy of rtl/, tb/ and design.json.
-ECO_PATCH_NUMBERS   := 0001 0002
-METAL_PATCH_NUMBERS := 0001 0002 0003 0004
-GRADE_PATCH_NUMBERS := 0001 0002 0003 0004 0005
+ECO_PATCH_NUMBERS     := 0001 0002
+METAL_PATCH_NUMBERS   := 0001 0002 0003 0004
+GRADE_PATCH_NUMBERS   := 0001 0002 0003 0004 0005
+COMPACT_PATCH_NUMBERS := $(METAL_PATCH_NUMBERS)
 
 patch_files     = $(foreach number,$(1),$(wildcard eco/$(number)-*.patch))
 missing_patches = $(strip $(foreach number,$(1),$(if $(wildcard eco/$(number)-*.patch),,$(number))))
 
-ECO_PATCHES   := $(call patch_files,$(ECO_PATCH_NUMBERS))
-METAL_PATCHES := $(call patch_files,$(METAL_PATCH_NUMBERS))
-GRADE_PATCHES := $(call patch_files,$(GRADE_PATCH_NUMBERS))
+ECO_PATCHES     := $(call patch_files,$(ECO_PATCH_NUMBERS))
+METAL_PATCHES   := $(call patch_files,$(METAL_PATCH_NUMBERS))
+GRADE_PATCHES   := $(call patch_files,$(GRADE_PATCH_NUMBERS))
+COMPACT_PATCHES := $(call patch_files,$(COMPACT_PATCH_NUMBERS))
 
 PATCH_COPY    := rtl tb design.json
 PATCH_SOURCES := $(sort $(shell find rtl tb -type f)) design.json eco/eco.mk
 
-ECO_DIR      := $(BUILD)/eco
-ECO_SRC      := $(ECO_DIR)/src
-ECO_DESIGN   := $(ECO_SRC)/design.json
-METAL_DIR    := $(BUILD)/metal
-METAL_SRC    := $(METAL_DIR)/src
-METAL_DESIGN := $(METAL_SRC)/design.json
-GRADE_DIR    := $(BUILD)/1ghz
-GRADE_SRC    := $(GRADE_DIR)/src
-GRADE_DESIGN := $(GRADE_SRC)/design.json
+ECO_DIR        := $(BUILD)/eco
+ECO_SRC        := $(ECO_DIR)/src
+ECO_DESIGN     := $(ECO_SRC)/design.json
+METAL_DIR      := $(BUILD)/metal
+METAL_SRC      := $(METAL_DIR)/src
+METAL_DESIGN   := $(METAL_SRC)/design.json
+GRADE_DIR      := $(BUILD)/1ghz
+GRADE_SRC      := $(GRADE_DIR)/src
+GRADE_DESIGN   := $(GRADE_SRC)/design.json
+COMPACT_DIR    := $(BUILD)/compact
+COMPACT_SRC    := $(COMPACT_DIR)/src
+COMPACT_DESIGN := $(COMPACT_SRC)/design.json
 
 # Source lists of the copies. No patch changes the lists of design.json.
 ECO_RTL_FILES     = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
@@ -76,12 +81,15 @@ endef
 $(eval $(call patched_copy,$(ECO_DIR),$(ECO_PATCH_NUMBERS),$(ECO_PATCHES)))
 $(eval $(call patched_copy,$(METAL_DIR),$(METAL_PATCH_NUMBERS),$(METAL_PATCHES)))
 $(eval $(call patched_copy,$(GRADE_DIR),$(GRADE_PATCH_NUMBERS),$(GRADE_PATCHES)))
+$(eval $(call patched_copy,$(COMPACT_DIR),$(COMPACT_PATCH_NUMBERS),$(COMPACT_PATCHES)))
 
 eco-src: $(ECO_DESIGN)
 
 metal-src: $(METAL_DESIGN)
 
 grade-src: $(GRADE_DESIGN)
+
+compact-src: $(COMPACT_DESIGN)
 
 # Each set is whole and still applies, in order, to a copy of the
 # current sources
@@ -107,4 +115,4 @@ eco-clean:
 metal-clean:
 	rm -rf $(METAL_SRC) $(METAL_SRC).new $(METAL_DIR)/src.sha256 $(METAL_DIR)/src.sha256.list
 
-.PHONY: eco-src metal-src grade-src eco-check-patches eco-clean metal-clean
+.PHONY: eco-src metal-src grade-src compact-src eco-check-patches eco-clean metal-clean

@@ -1,25 +1,26 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------
-# signoff_all.sh  Whole sign-off of the four configurations (make signoff)
+# signoff_all.sh  Whole sign-off of the five configurations (make signoff)
 # ------------------------------------------------------------------
-# The layouts run in two lines once the base's floorplan has written its
+# The layouts run in three lines once the base's floorplan has written its
 # pin list: the base, its ECO stage and the metal stage one after the
-# other, and the 1 GHz grade beside them from its own synthesis. The
-# sign-off command judges each configuration as soon as its layout is
-# done, one run at a time and always in the same order. The project's
-# checks run in two chains beside them, each check once its layout is
-# done; the grade's idle check follows the metal revision's, whose full
-# load bounds it. Hand-off views come after the last sign-off run. Every
-# step runs unless the layout that it needs failed, and any failing step
-# fails the whole.
+# other, and the 1 GHz grade and the compact derivative beside them, each
+# from its own synthesis. The sign-off command judges each configuration
+# as soon as its layout is done, one run at a time and always in the same
+# order. The project's checks run in three chains beside them, each check
+# once its layout is done; the idle checks of the grade and the compact
+# follow the metal revision's, whose full load bounds them. Hand-off views
+# come after the last sign-off run. Every step runs unless the layout that
+# it needs failed, and any failing step fails the whole.
 #
 # Make passes: MAKE, SIGNOFF, SIGNOFF_ARGS, LOGS (a folder for the step
 # logs and status files), PIN_LIST (the base's floorplan pin list), and
 # the configurations and output folders BASE_CONFIG, ECO_CONFIG,
-# ECO_OUT, METAL_CONFIG, METAL_OUT and GRADE_CONFIG.
+# ECO_OUT, METAL_CONFIG, METAL_OUT, GRADE_CONFIG and COMPACT_CONFIG.
 set -u
 : "${MAKE:?}" "${SIGNOFF:?}" "${LOGS:?}" "${PIN_LIST:?}"
-: "${BASE_CONFIG:?}" "${ECO_CONFIG:?}" "${ECO_OUT:?}" "${METAL_CONFIG:?}" "${METAL_OUT:?}" "${GRADE_CONFIG:?}"
+: "${BASE_CONFIG:?}" "${ECO_CONFIG:?}" "${ECO_OUT:?}" "${METAL_CONFIG:?}" "${METAL_OUT:?}"
+: "${GRADE_CONFIG:?}" "${COMPACT_CONFIG:?}"
 SIGNOFF_ARGS=${SIGNOFF_ARGS:-}
 
 mkdir -p "$LOGS"
@@ -64,24 +65,29 @@ step floorplan mk "$PIN_LIST"
   step_after final eco mk eco
   step_after eco metal mk metal ) &
 step_after floorplan grade-final mk grade-final &
+step_after floorplan compact-final mk compact-final &
 
 # Sign-off runs, one at a time in a fixed order, then the hand-off views
 ( step_after final sign-off $SIGNOFF run "$BASE_CONFIG" $SIGNOFF_ARGS
   step_after eco eco-sign-off $SIGNOFF run "$ECO_CONFIG" --out "$ECO_OUT" $SIGNOFF_ARGS
   step_after metal metal-sign-off $SIGNOFF run "$METAL_CONFIG" --out "$METAL_OUT" $SIGNOFF_ARGS
   step_after grade-final grade-sign-off $SIGNOFF run "$GRADE_CONFIG" $SIGNOFF_ARGS
-  after metal && after grade-final && step handoff mk handoff || skip handoff "a layout" ) &
+  step_after compact-final compact-sign-off $SIGNOFF run "$COMPACT_CONFIG" $SIGNOFF_ARGS
+  after metal && after grade-final && after compact-final && step handoff mk handoff \
+      || skip handoff "a layout" ) &
 
-# Project checks in two chains
+# Project checks in three chains
 ( step_after final checks mk checks
   step_after eco eco-checks mk eco-checks ) &
 ( step_after metal metal-checks mk metal-checks
   step_after grade-final grade-checks mk grade-checks ) &
+( after metal-checks; step_after compact-final compact-checks mk compact-checks ) &
 
 wait
 
-steps="floorplan final eco metal grade-final sign-off eco-sign-off metal-sign-off grade-sign-off
-       handoff checks eco-checks metal-checks grade-checks"
+steps="floorplan final eco metal grade-final compact-final
+       sign-off eco-sign-off metal-sign-off grade-sign-off compact-sign-off
+       handoff checks eco-checks metal-checks grade-checks compact-checks"
 failed=""
 for name in $steps; do
     case $name in
@@ -94,5 +100,5 @@ for name in $steps; do
     esac
     [ "$(cat "$LOGS/$name.status" 2>/dev/null)" = 0 ] || failed="$failed $name"
 done
-echo "signoff: four configurations, failed:${failed:- none}"
+echo "signoff: five configurations, failed:${failed:- none}"
 [ -z "$failed" ]
