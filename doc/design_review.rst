@@ -862,3 +862,84 @@ placement), the drop-in check, the ACK commit check and the clock-tree
 check (run record of the grade's full pass). The grade's insertion delay
 is set against the metal revision's there and in the integration notes,
 section 12.2.
+
+9. Review of the compact derivative
+===================================
+
+The plan of the compact derivative (specification, section 15) was read
+against the specification's limits for the compact, the part's floorplan
+settings and its run records, with the width of the NIC's slot worked
+through face by face. The findings are listed below, each with its
+failing case.
+
+.. list-table:: Findings of the review of the compact derivative
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - At 151.77 um with the part's halos and margins the channels sum
+       to 45.4 um, below the least widths of 46 um in the part's
+       settings. About 6,400 um2 of logic in 45.4 by 188.7 um places near
+       75%, and the page-chain channel's tightest global-route window,
+       117% at 23.4 um in the speed grade, was expected to pass 140% at
+       19 um.
+     - Serious
+     - Width is taken first from space without logic, and the trial
+       compares floorplans that take it from the halos and margins, from
+       the margins with narrower channels, and from the channels alone.
+       Detailed routing starts only with no overflow and setup at or
+       above zero on global routes.
+     - The trial's global routes and path classes on each floorplan
+       (run record of the compact's trial).
+   * - W2
+     - With the height kept, the rows above and below the macro columns
+       stay about 9 um deep and are already in the free area, so a
+       floorplan that moves logic into them adds no room. A column order
+       with the two page-link strips back to back still has five halo
+       faces and turns one strip's pins to the die edge.
+     - Serious
+     - The trial's floorplans differ in where the width comes from, and
+       moving logic into the rows may be used inside any of them. The
+       column order is the part's.
+     - The trial's table of floorplans.
+   * - W3
+     - The scan netlist of about 6,420 um2 in 10,490 um2 of free core
+       starts at 61%, so the part's band of 50% to 60% after placement
+       fails on every run of the compact, while the smaller outline is
+       the NIC's requirement.
+     - Serious
+     - The part's start of 52% and its band belong to its outline. The
+       specification states the compact's start (59.1%) and its band
+       (57% to 67%) from the chosen outline before the first full
+       layout (section 15.3).
+     - The floorplan check on the compact, seen to fail once with the
+       band of another outline.
+   * - W4
+     - An area bound alone passes outlines that do not fit the slot. A
+       die of 146.0 by 200.6 um (29,288 um2) passes the area goal but
+       overruns the NIC's 193.05 um row and moves every west and east
+       pin.
+     - Serious
+     - The specification's limits bound the die height to 193.045 to
+       193.055 um and the width to 151.60 to 151.77 um beside the area.
+       A pin check compares the compact's abstract with the part's: the
+       west and east pins' heights, layers and shapes and the south
+       pins' order (section 15.4).
+     - Sign-off ``goals`` and the pin check (``make check-slot-pins``),
+       whose tests fail on a moved, missing or reordered pin.
+   * - W5
+     - Six windows of 26.25 um across fit the part's core. In the
+       compact the sixth window column lies on the east page-link strip
+       in the middle rows, which leaves at most 21 clusters.
+     - Moderate
+     - The grid is set from the compact's core, six windows of 24.93 um
+       across and six of 31.46 um up, which puts a window on each channel
+       and on the rows above and below each macro column and keeps 24
+       clusters. A count below the part's 24 would be stated with its
+       cause (section 15.5).
+     - The spare report and its distance rule on the compact.

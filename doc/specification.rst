@@ -2176,3 +2176,154 @@ shared. The part's scan constraints take ``crossing_bound`` in the
 same way, and the grade's scan file sets it to 1,000 ps. The grade
 runs the part's layout settings unchanged. Measured figures of the grade
 are kept in the run records and the README.
+
+15. Compact derivative
+======================
+
+The compact derivative ``quirpon_rts_compact`` fills the NIC's narrower
+slot, whose rows of blocks keep the height of 193.05 um and give each
+block a width of 151.77 um. It has the function of the metal revision
+(section 6.3) and runs that revision's testbench unchanged. It is built
+in full from the RTL in its own outline, with the part's constraints,
+and is not an ECO. The released revisions and the 1 GHz grade stay as
+they are.
+
+The compact keeps the ports and their order, the west and east pins at
+the part's heights with their layers and shapes, the die height, the ten
+macros with their pins on M4, the clocks ``clk`` and ``pclk``, the modes
+``func`` and ``scan``, the port prefixes, the nine scan chains, the mix
+and count of spare cells, and every 900 MHz timing, power and test
+target of section 14.1's first column. The idle limit also keeps the
+grade's bound of 2.085 mW, 15% of the metal revision's full load.
+
+15.1 Outline
+------------
+
+The outline targets of the compact are set against the part's below.
+
+==========================  =====================  =========================
+Item                        Part                   Compact
+==========================  =====================  =========================
+Die width                   161.622 um             151.60 to 151.77 um
+Die height                  193.05 um              193.045 to 193.055 um
+Die area                    31,201 um2             at most 29,300 um2
+West and east core margins  2.16 um                1.08 um
+South and north margins     2.16 um                2.16 um
+==========================  =====================  =========================
+
+The die is 151.740 by 193.050 um (29,293 um2, 6.1% less than the part).
+The core is 2,770 sites of 0.054 um wide (149.580 um) and keeps the
+part's 188.730 um of height. The die's width is the core plus two
+margins of 1.08 um, the largest that lies on the site grid inside the
+slot.
+
+15.2 Width budget
+-----------------
+
+The width is taken first from space that holds no logic, then from the
+channels. The part's west and east margins (2.16 um) hold only the pins'
+landing, so they are halved. The five halos that face a channel lie on
+the SRAM pin faces, because every column turns its pins towards its
+channel (section 11.2). Three floorplans were compared at placement and
+global route, as the run record of the compact's trial gives. The one that keeps the halos and narrows the
+channels, each in proportion to the cell area that it holds once placed,
+was taken, and the widths follow in the table below.
+
+=================================  =========  ===============  ===========  ========
+Item (um)                          Part       Compact          Halos and    Channels
+                                              (taken)          margins      alone
+                                                               halved
+=================================  =========  ===============  ===========  ========
+Die width                          161.622    151.740          151.740      151.740
+Core width                         157.302    149.580          149.580      147.420
+West and east margins              2.16       1.08             1.08         2.16
+Macro columns with their gaps      91.25      91.25            91.25        91.25
+Halos on the five channel faces    10.80      10.80            5.40         10.80
+West channel                       18.04      15.61            17.28        14.90
+Engine channel                     13.81      11.86            13.23        11.34
+Page-chain channel                 23.42      20.10            22.44        19.17
+Free core (um2)                    12,323     10,865           11,784       10,458
+Starting utilization               52.0%      59.1%            54.5%        61.5%
+=================================  =========  ===============  ===========  ========
+
+The channel widths are shared in the proportion of the cell area that
+each channel held in the part's placement (2,100, 1,600 and 2,700 um2 of
+6,400 um2). The starting utilization is the synthesized scan netlist
+with the ``scan_en`` tree (6,427 um2 in the compact's first synthesis)
+over the core free of macros and halos.
+
+15.3 Utilization band
+---------------------
+
+The compact starts at 59.1% of its free core. The floorplan check holds
+it to a band of 57% to 67% after placement, which keeps the part's
+rule: two points under the start, for a netlist that repair shrinks, and
+eight over it, for the repair cells, the ``scan_en`` tree and the spare
+cells (2.8 points in the part's placement) and a larger netlist. The
+part's band of 50% to 60% belongs to its own outline. Cells, taps and
+macros over the whole core come to about 78%, against 74% in the part.
+
+15.4 Pins
+---------
+
+The west pins keep the part's boxes, and the east pins keep their
+heights and move 9.882 um west with the east edge. The south pins keep
+their order west to east and are spread over the narrower edge: each
+goes to the M5 track nearest its position scaled by the ratio of the die
+widths (0.939), or to the next track east of the pin before it where two
+would meet. The floorplan stage derives all of this from the part's pin
+list, so no pin is placed by the pin placer. A pin check compares the
+compact's abstract with the part's: the same pin names, layers and
+shapes, the west pins in place, the east pins at the part's heights,
+the south pins in the part's order, the die height equal and the width
+inside the slot. Supply straps are compared by layer and height alone,
+since they span the narrower core.
+
+15.5 Spare cells and hold cells
+-------------------------------
+
+The spare grid is cut into six by six windows, each a sixth of the
+compact's core wide (24.93 um) and high (31.46 um), with the floor of 400
+placed logic cells for a cluster (section 11.5). Across the narrower core
+the windows' columns fall alternately on a channel and on a macro column,
+and the east page-link column reaches the core's east edge. Six lines of
+windows give the three channels six clusters each, and each macro column
+one in the rows above it and one below, which keeps the part's 24
+clusters of 552 cells. Six by five windows, as in the part, give 21
+clusters. Every register must lie within 30 um (Manhattan) of a
+cluster's centre, as in the part.
+
+The hold cells of the part lie on ports, scan shift steps, SRAM inputs
+and paths between clock gates. The port and reset class is set by the
+minimum input delay of 0 and the 5% OCV on the mean clock arrival, so a
+smaller tree shrinks it by about 1 ps for every 10 ps of insertion
+delay. The SRAM input class is set by the macro's hold time of 50 ps and
+the skew from the writing register to the macro clock pin, which the
+macro clock taps hold down (section 10.7). The compact's hold repair
+keeps the part's settings, and its cells are reported by class and
+cause against the metal revision's.
+
+15.6 Figures against the metal revision
+---------------------------------------
+
+The compact's results are reported beside the metal revision's: die and
+cell area, wire length, total and standard-cell power at full load, idle
+power in mW, hold buffers by class, and setup and hold slack. The trial
+floorplans are judged on the placed utilization of the free core, the
+global route's overflow and tightest window, the worst setup paths by
+class and the wire length. Detailed routing starts only with no overflow
+and setup at or above zero on global routes.
+
+15.7 Build and sign-off
+-----------------------
+
+The compact is built into ``build/compact/`` by ``make compact-TARGET``,
+which makes the block's TARGET with the compact's sources, settings and
+build folder (``make compact-synth``, ``compact-place``,
+``compact-final`` and ``compact-checks``). Its sources are those of the
+metal revision. Its constraints are the part's. The layout settings in
+``flow/settings_compact.tcl`` are read after the part's and set the
+outline, the channels, the band and the spare grid. The sign-off
+configuration ``signoff/quirpon_rts_compact.toml`` includes the
+specification's limits in ``signoff/quirpon_rts_compact.limits.toml``.
+The pin check runs as ``make check-slot-pins`` on the hand-off abstract.
