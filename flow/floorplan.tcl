@@ -341,11 +341,19 @@ if {$pin_reference eq ""} {
 
   # A narrower derivative keeps the west pins where they are and moves the
   # east pins with the east edge. The south pins keep their order west to
-  # east and are spread over the narrower edge, each on a track of its
-  # layer east of the one before, so that no two share a track.
+  # east. Each is mapped from the part's core span to this one, which keeps
+  # every scan pin pair below its eighth and clk below the engine channel,
+  # and goes to the nearest track of its layer at least two tracks east of
+  # the pin before it, the pin placer's spacing in the part, clear of the
+  # corners.
   set reference_width [tcl::mathfunc::max {*}[lmap line $lines {lindex $line 4}]]
   set die_xmax [[$block getDieArea] xMax]
   if {$reference_width != $die_xmax} {
+    lassign $part_core_x part_llx part_urx
+    set scale     [expr {$core_width / ($part_urx - $part_llx)}]
+    set part_llx  [expr {round($part_llx * $dbu)}]
+    set core_left [expr {round($core_llx * $dbu)}]
+    set keepout   [expr {round($pin_corner_keepout * $dbu)}]
     set shift [expr {$die_xmax - $reference_width}]
     set south {}
     set moved {}
@@ -359,24 +367,26 @@ if {$pin_reference eq ""} {
       }
       lappend moved $line
     }
-    set last_track -1
+    set last_track -2
     foreach line [lsort -integer -index 2 $south] {
       lassign $line name layer_name x1 y1 x2 y2 status
       set grid   [$block findTrackGrid [$tech findLayer $layer_name]]
       set tracks [$grid getGridX]
       set half   [expr {($x2 - $x1) / 2}]
-      set target [expr {round(double($x1 + $half) * $die_xmax / $reference_width)}]
-      set track  [expr {$last_track + 1}]
+      set target [expr {round($core_left + double($x1 + $half - $part_llx) * $scale)}]
+      set target [expr {max($target, $keepout + $half)}]
+      set track  [expr {$last_track + 2}]
       while {$track + 1 < [llength $tracks] && [lindex $tracks $track] < $target} {
         incr track
       }
-      if {$track > $last_track + 1 && \
-          $target - [lindex $tracks [expr {$track - 1}]] < [lindex $tracks $track] - $target} {
+      set previous [lindex $tracks [expr {$track - 1}]]
+      if {$track > $last_track + 2 && $previous >= $keepout + $half && \
+          $target - $previous < [lindex $tracks $track] - $target} {
         incr track -1
       }
       set centre [lindex $tracks $track]
-      if {$centre + $half > $die_xmax} {
-        error "south pin $name finds no track on $layer_name inside the die"
+      if {$centre + $half > $die_xmax - $keepout} {
+        error "south pin $name finds no track on $layer_name clear of the corner"
       }
       lappend moved [list $name $layer_name [expr {$centre - $half}] $y1 [expr {$centre + $half}] $y2 $status]
       set last_track $track

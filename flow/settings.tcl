@@ -327,7 +327,9 @@ set m9_resistance      8.9e-3
 # ------------------------------------------------------------------
 # Derivatives
 # ------------------------------------------------------------------
-# A derivative's own values follow the part's and replace them.
+# A derivative's own values follow the part's and replace them. The
+# part's core span is kept, since a derivative maps the part's pins from it.
+set part_core_x [list $core_margin_x [expr {$core_margin_x + $core_width}]]
 set derivative_settings [setting_from_env LAYOUT_SETTINGS ""]
 if {$derivative_settings ne ""} {
   source $derivative_settings
