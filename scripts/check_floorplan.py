@@ -291,6 +291,36 @@ def check_utilization(report, design, masters, settings, routed):
     return core, keepouts
 
 
+# Cell area in each channel between the macro columns, over the columns'
+# height. Reported only: the free-core band and the global routes judge.
+def report_channels(report, design, masters, core, keepouts):
+    bottom = min(box[1] for box in keepouts)
+    top = max(box[3] for box in keepouts)
+    edges = sorted((box[0], box[2]) for box in keepouts)
+    gaps = []
+    left = core[0]
+    for x1, x2 in edges:
+        if x1 - left > 1.0:
+            gaps.append((left, x1))
+        left = max(left, x2)
+    if core[2] - left > 1.0:
+        gaps.append((left, core[2]))
+    areas = [0.0] * len(gaps)
+    for entry in design["components"].values():
+        master = masters[entry["master"]]
+        if master["class"] != "CORE" or entry["location"] is None:
+            continue
+        x, y = entry["location"]
+        if not bottom <= y < top:
+            continue
+        for index, (x1, x2) in enumerate(gaps):
+            if x1 <= x < x2:
+                areas[index] += master["size"][0] * master["size"][1]
+    shares = [f"{x2 - x1:.2f} um at {100 * area / ((x2 - x1) * (top - bottom)):.1f}%"
+              for (x1, x2), area in zip(gaps, areas)]
+    report.note("channels", "cells over the channels west to east: " + ", ".join(shares))
+
+
 def check_keepouts(report, design, masters, keepouts):
     intruders = []
     for name, entry in design["components"].items():
@@ -329,6 +359,25 @@ def check_pins(report, design, settings):
             wrong.append(f"{name} on the {pin_side(entry['location'], design['die'])} edge, not {expected}")
     report.item(not wrong, "pin sides",
                 f"{len(design['pins'])} pins, {len(wrong)} misplaced" + (f", first {wrong[0]}" if wrong else ""))
+
+
+# Each core chain keeps its two pins below its eighth of the core width
+def check_scan_pins(report, design, settings):
+    core = fixed_outline(settings)[1]
+    chains = int(settings["scan_chains_clk"])
+    eighth = (core[2] - core[0]) / chains
+    wrong = []
+    for chain in range(chains):
+        low, high = core[0] + chain * eighth, core[0] + (chain + 1) * eighth
+        for name in (f"scan_in[{chain}]", f"scan_out[{chain}]"):
+            entry = design["pins"].get(name)
+            if entry is None or entry["location"] is None:
+                wrong.append(f"{name} missing or unplaced")
+            elif not low <= entry["location"][0] <= high:
+                wrong.append(f"{name} at x {entry['location'][0]:.3f}, outside {low:.3f} to {high:.3f}")
+    report.item(not wrong, "scan pins",
+                f"{2 * chains} pins below the eighths of the core, {len(wrong)} outside"
+                + (f", first {wrong[0]}" if wrong else ""))
 
 
 def check_orientations(report, design, masters):
@@ -545,8 +594,10 @@ def main():
             raise CheckError("no rows in the DEF")
         check_outline(report, design, settings)
         core, keepouts = check_utilization(report, design, masters, settings, arguments.routed)
+        report_channels(report, design, masters, core, keepouts)
         check_keepouts(report, design, masters, keepouts)
         check_pins(report, design, settings)
+        check_scan_pins(report, design, settings)
         check_orientations(report, design, masters)
         check_chains(report, design, masters, settings)
         check_clock_gates(report, design, masters)

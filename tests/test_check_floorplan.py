@@ -113,7 +113,7 @@ def flop_pins():
 
 def design_def(macro_orient="N", flop_clocks=("clk", "clk", "clk", "clk", "pclk", "pclk"),
                tx_location=(0, 60000), cell_location=(10000, 10000), gate_test="scan_mode",
-               chain_repeater="BUFx2", die_width=100000):
+               chain_repeater="BUFx2", die_width=100000, scan_in_1_x=60000):
     components = [f"- ram RAM + FIXED ( 40000 40000 ) {macro_orient} ;",
                   f"- inv0 INV + PLACED ( {cell_location[0]} {cell_location[1]} ) N ;",
                   "- tap0 TAP + PLACED ( 2000 2000 ) N ;",
@@ -128,11 +128,13 @@ def design_def(macro_orient="N", flop_clocks=("clk", "clk", "clk", "clk", "pclk"
     for chain in range(3):
         pin_nets[f"scan_in[{chain}]"] = f"scan_in_{chain}"
         pin_nets[f"scan_out[{chain}]"] = f"q{2 * chain + 1}"
+    pin_x = {name: 10000 + 5000 * index for index, name in enumerate(pin_nets)}
+    pin_x.update({"scan_in[1]": scan_in_1_x, "scan_out[1]": 65000, "scan_in[2]": 70000, "scan_out[2]": 75000})
     pins = []
-    for index, (name, net) in enumerate(pin_nets.items()):
+    for name, net in pin_nets.items():
         direction = "OUTPUT" if name.startswith("scan_out") else "INPUT"
         pins.append(f"- {name} + NET {net} + DIRECTION {direction} + USE SIGNAL "
-                    f"+ LAYER M5 ( -12 0 ) ( 12 50 ) + PLACED ( {10000 + 5000 * index} 0 ) N ;")
+                    f"+ LAYER M5 ( -12 0 ) ( 12 50 ) + PLACED ( {pin_x[name]} 0 ) N ;")
     pins.append(f"- tx_data[0] + NET tx0 + DIRECTION INPUT + USE SIGNAL "
                 f"+ LAYER M4 ( 0 -12 ) ( 50 12 ) + PLACED ( {tx_location[0]} {tx_location[1]} ) E ;")
     pins.append("- rtx_valid + NET q1 + DIRECTION OUTPUT + USE SIGNAL "
@@ -222,6 +224,13 @@ def test_pin_on_wrong_edge_fails(tmp_path):
     result = run_check(tmp_path, design_def(tx_location=(100000, 60000)))
     assert result.returncode == 1
     assert failed_items(result) == ["pin"]
+
+
+def test_scan_pin_outside_its_chain_share_fails(tmp_path):
+    result = run_check(tmp_path, design_def(scan_in_1_x=35000))
+    assert result.returncode == 1
+    assert failed_items(result) == ["scan"]
+    assert "scan_in[1] at x 35.000, outside 50.000 to 98.000" in result.stdout
 
 
 def test_mixed_clock_chain_fails(tmp_path):
