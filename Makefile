@@ -141,10 +141,11 @@ report-hold-causes: $(HOLD_DB)
 # them. A revision that uses spares names its DEF and its list of used ones.
 SPARES_ROUTED_DEF ?= $(FINAL_DEF)
 SPARES_USED       ?=
+SPARES_CLUSTERS   ?= 24
 
 report-spares: $(SPARES_ROUTED_DEF) $(SPARES_DEF)
 	$(PYTHON) scripts/report_spares.py --def $(SPARES_ROUTED_DEF) --reference $(SPARES_DEF) \
-	    $(if $(SPARES_USED),--used $(SPARES_USED))
+	    --clusters $(SPARES_CLUSTERS) $(if $(SPARES_USED),--used $(SPARES_USED))
 
 # Worst setup paths by class, on global routes of the placed database or
 # on a routed one with its parasitics (PATHS_DB, PATHS_SPEF)

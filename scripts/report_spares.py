@@ -344,6 +344,7 @@ def main():
     parser.add_argument("--used", help="spares that the revision uses, one name a line")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--lef", nargs="*", help="cell list, by default the settings' cell LEFs")
+    parser.add_argument("--clusters", type=int, help="number of clusters that the layout must keep")
     arguments = parser.parse_args()
 
     try:
@@ -393,6 +394,9 @@ def main():
             print(f"  {unit:12s} {count:6d} registers {distance:7.1f} um  {name}")
             if distance > limit + 1e-6:
                 faults.append(f"unit {unit}: {name} is {distance:.1f} um from the nearest cluster")
+
+    if arguments.clusters is not None and len(by_cluster) != arguments.clusters:
+        faults.append(f"{len(by_cluster)} clusters, not the {arguments.clusters} required")
 
     for fault in faults:
         print(f"  FAULT {fault}")

@@ -14,11 +14,13 @@ USED = CASES / "spares_used.def"
 USED_LIST = CASES / "spares_used.txt"
 
 
-def run_report(design, reference=GOOD, settings=SETTINGS, used=None):
+def run_report(design, reference=GOOD, settings=SETTINGS, used=None, clusters=None):
     command = [sys.executable, str(SCRIPT), "--def", str(design), "--reference", str(reference),
                "--settings", str(settings), "--lef", str(CASES / "spares.lef")]
     if used is not None:
         command += ["--used", str(used)]
+    if clusters is not None:
+        command += ["--clusters", str(clusters)]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -36,6 +38,14 @@ def test_tied_cluster_passes():
     assert status == 0, output
     assert "report spares: PASS, 5 spare cells in 1 clusters" in output
     assert "north             1 registers    16.8 um" in output
+
+
+def test_cluster_count_is_held():
+    status, output = run_report(GOOD, clusters=1)
+    assert status == 0, output
+    status, output = run_report(GOOD, clusters=24)
+    assert status == 1, output
+    assert "FAULT 1 clusters, not the 24 required" in output
 
 
 def test_floating_input_and_loaded_output_fail():
