@@ -943,3 +943,95 @@ failing case.
        clusters. A count below the part's 24 would be stated with its
        cause (section 15.5).
      - The spare report and its distance rule on the compact.
+
+A second reader, with only the requirements, the specification and the
+plan, hunted faults in section 15 of the specification after the trial
+and before the first full layout of the compact. The findings follow.
+
+.. list-table:: Findings of the second reading of the compact derivative
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W6
+     - The first text of section 15.5 cut the core into six by five
+       windows of 24.93 um. Window column 5 then holds only a 2.5 um strip
+       of the page-chain channel, about 345 cells, under the floor of
+       400, and the grid gives 21 clusters (483 cells) where the compact
+       must keep the part's 24.
+     - Serious
+     - Six by six windows (24.93 by 31.46 um), which put six clusters in
+       each channel and one above and one below each macro column; the
+       trial placement took 24 clusters of 552 cells, the largest
+       distance 26.8 um. The spare report gains a required cluster count,
+       24 for every layout.
+     - Spare stage log and the spare report on the compact; the script
+       test of a wrong cluster count.
+   * - W7
+     - The taken floorplan keeps the halos and narrows every channel,
+       which was estimated at about 71% density inside the channels,
+       while the free-core band of 57% to 67% averages over the rows
+       above and below the columns and would pass channel interiors near
+       79%.
+     - Serious
+     - Section 15.2 states the trial's deciding figures (tightest window
+       120% on a 256x128 face with halved halos, 114% away from the faces
+       with the halos kept). The floorplan check reports the cell density
+       of each channel over the columns' height: 64%, 59% and 59% in the
+       trial placement, against 57%, 53% and 54% in the part. No bound
+       was added, since the global routes judge routability.
+     - The floorplan check's channel line and the global routes of the
+       compact (run records of the trial and the full pass).
+   * - W8
+     - Insertion delay and the hand-off views were not listed for the
+       compact. A top that keeps the part's 330 ps from ``clk`` to the
+       mean register clock when the compact's smaller tree comes out
+       20 ps earlier takes 20 ps of unchecked skew on every west and east
+       port path.
+     - Moderate
+     - Section 15.6 reports the insertion delay at SS and FF against the
+       metal revision's and tells a top to take it and the port timing
+       from the compact's models. Section 15.7 lists the hand-off views.
+     - The clock-tree check on the compact, its hand-off Liberty and the
+       integration notes.
+   * - W9
+     - Scaling the south pins about the die's origin by 0.939 collapses
+       about one gap in eight of two tracks to a single track, and with
+       the margin change a chain 7 scan pin of the part (139.80 to
+       140.49 um) lands at 131.27 to 131.92 um, inside chain 6's eighth.
+     - Moderate
+     - The south pins are mapped from the part's core span to the
+       compact's and kept at least two M5 tracks apart and 1.08 um from
+       the corners (section 15.4). The floorplan check now checks that
+       every core chain's two scan pins lie below its eighth. East pins
+       must equal the part's boxes moved by the width difference, which
+       the pin check compares.
+     - The floorplan check on the compact and its script test of a pin
+       outside its eighth; the pin check.
+   * - W10
+     - Section 15 kept every target of section 14.1's first column,
+       which includes the part's band of 50% to 60% and its spare grid,
+       and section 15.3 counted the ``scan_en`` tree in its headroom
+       though the start already holds it.
+     - Moderate
+     - Section 15 excepts the band and the grid, which sections 15.3 and
+       15.5 set, and the headroom names the repair and spare cells.
+     - Text of sections 15, 15.3 and 15.5; the compact's settings.
+   * - W11
+     - The channel widths of section 15.2 (15.61, 11.86 and 20.10 um)
+       follow neither the cell-area shares (15.59, 11.88 and 20.05 um)
+       nor the least widths of section 11.2, and seem to sum past the
+       core.
+     - Minor
+     - The least widths (15.5, 11.8 and 20.0 um) are the cell-area
+       shares rounded down, the rest is shared as in section 11.2, and
+       the table gives the widths as placed on the site and macro grids.
+       The east page-link column is snapped inside the core's east edge,
+       so the page-chain channel takes what is left.
+     - The floorplan stage, which stops when the columns and least
+       widths do not fit the core and places the east column against the
+       core's east edge.

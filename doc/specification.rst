@@ -2193,8 +2193,10 @@ the part's heights with their layers and shapes, the die height, the ten
 macros with their pins on M4, the clocks ``clk`` and ``pclk``, the modes
 ``func`` and ``scan``, the port prefixes, the nine scan chains, the mix
 and count of spare cells, and every 900 MHz timing, power and test
-target of section 14.1's first column. The idle limit also keeps the
-grade's bound of 2.085 mW, 15% of the metal revision's full load.
+target of section 14.1's first column, except the utilization band and
+the spare grid, which sections 15.3 and 15.5 set for the compact's
+outline. The idle limit also keeps the grade's bound of 2.085 mW, 15%
+of the metal revision's full load.
 
 15.1 Outline
 ------------
@@ -2222,12 +2224,17 @@ slot.
 
 The width is taken first from space that holds no logic, then from the
 channels. The part's west and east margins (2.16 um) hold only the pins'
-landing, so they are halved. The five halos that face a channel lie on
-the SRAM pin faces, because every column turns its pins towards its
-channel (section 11.2). Three floorplans were compared at placement and
-global route, as the run record of the compact's trial gives. The one that keeps the halos and narrows the
-channels, each in proportion to the cell area that it holds once placed,
-was taken, and the widths follow in the table below.
+landing, so they are halved. The five halos that face a channel hold no
+logic either, but they lie on the SRAM pin faces, because every column
+turns its pins towards its channel (section 11.2), and the routes into
+those pins pass through them. Three floorplans were compared at
+placement and global route (run record of the compact's trial). With the
+halos halved, global routing was tightest on the face of a 256x128
+column, at 120% of what detailed routing can fill, and the worst setup
+slack on global routes was +34.1 ps. With the halos kept and the
+channels narrowed, the tightest window was 114%, away from any SRAM
+face, and the worst slack +85.0 ps, with 4% less wire. That floorplan was
+taken, and its widths follow in the table below.
 
 =================================  =========  ===============  ===========  ========
 Item (um)                          Part       Compact          Halos and    Channels
@@ -2246,11 +2253,18 @@ Free core (um2)                    12,323     10,865           11,784       10,4
 Starting utilization               52.0%      59.1%            54.5%        61.5%
 =================================  =========  ===============  ===========  ========
 
-The channel widths are shared in the proportion of the cell area that
-each channel held in the part's placement (2,100, 1,600 and 2,700 um2 of
-6,400 um2). The starting utilization is the synthesized scan netlist
-with the ``scan_en`` tree (6,427 um2 in the compact's first synthesis)
-over the core free of macros and halos.
+The least channel widths in the compact's settings (15.5, 11.8 and
+20.0 um) are the 47.5 um left for channels, shared in the proportion of
+the cell area that each channel held in the part's placement (2,100,
+1,600 and 2,700 um2 of 6,400 um2) and rounded down. The rest is shared
+in proportion to them, as in section 11.2, and the table gives the
+widths that the floorplan stage placed on the site and macro grids. The
+starting utilization is the synthesized scan netlist with the
+``scan_en`` tree (6,427 um2 in the compact's first synthesis) over the
+core free of macros and halos. Over the height of the macro columns the
+placed cells fill 64%, 59% and 59% of the three channels, against 57%,
+53% and 54% in the part. The floorplan check reports these figures
+without a bound, since the global routes judge them.
 
 15.3 Utilization band
 ---------------------
@@ -2258,8 +2272,8 @@ over the core free of macros and halos.
 The compact starts at 59.1% of its free core. The floorplan check holds
 it to a band of 57% to 67% after placement, which keeps the part's
 rule: two points under the start, for a netlist that repair shrinks, and
-eight over it, for the repair cells, the ``scan_en`` tree and the spare
-cells (2.8 points in the part's placement) and a larger netlist. The
+eight over it, for the repair and spare cells (2.8 points in the part's
+placement) and a larger netlist. The
 part's band of 50% to 60% belongs to its own outline. Cells, taps and
 macros over the whole core come to about 78%, against 74% in the part.
 
@@ -2268,10 +2282,15 @@ macros over the whole core come to about 78%, against 74% in the part.
 
 The west pins keep the part's boxes, and the east pins keep their
 heights and move 9.882 um west with the east edge. The south pins keep
-their order west to east and are spread over the narrower edge: each
-goes to the M5 track nearest its position scaled by the ratio of the die
-widths (0.939), or to the next track east of the pin before it where two
-would meet. The floorplan stage derives all of this from the part's pin
+their order west to east. Each is mapped from the part's core span
+(2.160 to 159.462 um) to the compact's (1.080 to 150.660 um), a scale of
+0.951, and goes to the nearest M5 track at least two tracks (96 nm) east
+of the pin before it, which is the spacing that the pin placer kept in
+the part, and at least 1.08 um from the die's corners. The mapping
+keeps each core chain's ``scan_in`` and ``scan_out`` pins below its
+eighth of the core, which the floorplan check checks, and ``clk`` under
+the engine channel (61.644 um, against the channel's 54.68 to
+66.54 um). The floorplan stage derives all of this from the part's pin
 list, so no pin is placed by the pin placer. A pin check compares the
 compact's abstract with the part's: the same pin names, layers and
 shapes, the west pins in place, the east pins at the part's heights,
@@ -2291,7 +2310,8 @@ windows give the three channels six clusters each, and each macro column
 one in the rows above it and one below, which keeps the part's 24
 clusters of 552 cells. Six by five windows, as in the part, give 21
 clusters. Every register must lie within 30 um (Manhattan) of a
-cluster's centre, as in the part.
+cluster's centre, as in the part, and the spare report fails any layout
+that keeps other than 24 clusters.
 
 The hold cells of the part lie on ports, scan shift steps, SRAM inputs
 and paths between clock gates. The port and reset class is set by the
@@ -2308,7 +2328,11 @@ cause against the metal revision's.
 
 The compact's results are reported beside the metal revision's: die and
 cell area, wire length, total and standard-cell power at full load, idle
-power in mW, hold buffers by class, and setup and hold slack. The trial
+power in mW, hold buffers by class, setup and hold slack, and the
+insertion delay from the ``clk`` pin to the mean register clock at SS
+and FF. The port budgets count from that mean (section 10.6), so a top
+that holds the compact must take the insertion delay and port timing
+from the compact's own timing models, not from the part's. The trial
 floorplans are judged on the placed utilization of the free core, the
 global route's overflow and tightest window, the worst setup paths by
 class and the wire length. Detailed routing starts only with no overflow
@@ -2326,4 +2350,8 @@ metal revision. Its constraints are the part's. The layout settings in
 outline, the channels, the band and the spare grid. The sign-off
 configuration ``signoff/quirpon_rts_compact.toml`` includes the
 specification's limits in ``signoff/quirpon_rts_compact.limits.toml``.
-The pin check runs as ``make check-slot-pins`` on the hand-off abstract.
+The hand-off views are made as for the part by ``make compact-views``
+into ``build/compact/views/``: GDS, abstract, netlists, Liberty models
+and parasitics at the three corners, and the mode constraints, with the
+pin-order check. The pin check runs as ``make check-slot-pins`` on that
+abstract against the metal revision's.
