@@ -219,3 +219,30 @@ folder.
      - --
      - --
      - --
+   * - `Compact trial <2026-12-21-compact-trial.rst>`_, halos and margins halved
+     - fceb38c
+     - placement
+     - +34.1 (global routes)
+     - 0
+     - --
+     - 0
+     - --
+     - 6,788
+   * - `Compact trial <2026-12-21-compact-trial.rst>`_, margins halved, channels narrowed (taken)
+     - fceb38c
+     - placement
+     - +85.0 (global routes)
+     - 0
+     - --
+     - 0
+     - --
+     - 6,771
+   * - `Compact trial <2026-12-21-compact-trial.rst>`_, channels alone
+     - fceb38c
+     - placement
+     - +47.2 (global routes)
+     - 0
+     - --
+     - 0
+     - --
+     - 6,798
