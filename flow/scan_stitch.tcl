@@ -218,10 +218,13 @@ puts "scan_en: [llength $enable_buffers] placement buffers removed, [llength $lo
 
 # Loads are grouped by location, a buffer drives each group, and the
 # buffers are grouped again until the port drives few enough.
-proc buffer_tree {root prefix loads fanout} {
+proc buffer_tree {root prefix loads fanout {upper_buffer ""}} {
   set master [$::db findMaster $::scan_buffer]
   set level 0
   while {[llength $loads] > $fanout} {
+    if {$level > 0 && $upper_buffer ne ""} {
+      set master [$::db findMaster $upper_buffer]
+    }
     set next {}
     set index 0
     foreach group [location_groups $loads $fanout] {
@@ -272,5 +275,5 @@ foreach inst [$block getInsts] {
   lappend loads [list $iterm $x $y]
 }
 puts "scan_mode: [llength $loads] test pins"
-buffer_tree $scan_mode_net scan_mode $loads $scan_mode_fanout
+buffer_tree $scan_mode_net scan_mode $loads $scan_mode_fanout $scan_mode_upper_buffer
 global_connect

@@ -188,8 +188,10 @@ set scan_fanout        24
 set scan_reorder_band  10
 
 # The clock gates' test pins lie far apart, and design repair leaves
-# their constant net alone, so its tree fans out less.
+# their constant net alone, so its tree fans out less. Its levels above
+# the leaves take this buffer.
 set scan_mode_fanout   8
+set scan_mode_upper_buffer $scan_buffer
 
 # ------------------------------------------------------------------
 # Placement

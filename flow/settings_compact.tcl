@@ -57,3 +57,11 @@ set utilization_band   {0.57 0.67}
 # and below those columns, so 24 windows hold logic, as in the part.
 set spare_pitch_x      [expr {$core_width / 6}]
 set spare_pitch_y      [expr {$core_height / 6}]
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+# Repair leaves the constant scan_mode tree alone. In the narrower core
+# a net of its second level spans 123 um, and a BUFx4 gave its far pins
+# 0.328 ns of slew against the 0.32 ns limit.
+set scan_mode_upper_buffer BUFx8_ASAP7_75t_R
