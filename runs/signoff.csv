@@ -101,3 +101,28 @@ quirpon_rts_1ghz,setup_slack_ns,0.051651
 quirpon_rts_1ghz,synth_cells,36100
 quirpon_rts_1ghz,timed_endpoints,54030
 quirpon_rts_1ghz,wire_length_um,453168
+quirpon_rts_compact,bench_events_per_cycle,1.027
+quirpon_rts_compact,bench_events_per_cycle_2to1,1.078
+quirpon_rts_compact,bench_events_per_cycle_saturation,1.11
+quirpon_rts_compact,bench_idle_end_ns,25643.8
+quirpon_rts_compact,bench_idle_start_ns,3403.8
+quirpon_rts_compact,bench_link_accesses_per_cycle,1.345
+quirpon_rts_compact,bench_link_accesses_per_cycle_2to1,1.602
+quirpon_rts_compact,bench_link_accesses_per_cycle_saturation,1.727
+quirpon_rts_compact,bench_parked_end_ns,104714
+quirpon_rts_compact,bench_parked_start_ns,82473.7
+quirpon_rts_compact,bench_workload_end_ns,171982
+quirpon_rts_compact,bench_workload_start_ns,138621
+quirpon_rts_compact,cell_area_um2,7278
+quirpon_rts_compact,core_area_um2,28230.2
+quirpon_rts_compact,die_area_um2,29293.4
+quirpon_rts_compact,excepted_endpoints,574
+quirpon_rts_compact,exceptions,15
+quirpon_rts_compact,hold_slack_ns,0.013804
+quirpon_rts_compact,max_delays_ns,1.1
+quirpon_rts_compact,period_ns,1.111
+quirpon_rts_compact,power_mw,67.0196
+quirpon_rts_compact,setup_slack_ns,0.066734
+quirpon_rts_compact,synth_cells,36005
+quirpon_rts_compact,timed_endpoints,54029
+quirpon_rts_compact,wire_length_um,436498
