@@ -17,7 +17,10 @@ from the ECO revision's. Both keep the base revision's ports, pins,
 outline, power grid and clock tree. The speed grade
 ``quirpon_rts_1ghz`` of section 12 has the metal revision's function and
 is built in full from its RTL at 1.000 ns, with the same ports, pins,
-outline and macros.
+outline and macros. The compact derivative ``quirpon_rts_compact`` of
+section 13 has the metal revision's function at 900 MHz and is built in
+full from its RTL in the NIC's narrower slot, 151.740 x 193.05 um, with
+the same ports and macros.
 
 Unless a section names another run, every figure below comes from the
 recorded run of release 2.0 at commit 319894a, a whole ``make signoff
@@ -25,13 +28,17 @@ SIGNOFF_ARGS=--record`` from a clean checkout that rebuilt the four
 configurations, signed off each of them, ran the project's checks on each
 routed netlist and wrote the views of section 1. The three 900 MHz
 revisions rebuilt to release 1.1's figures (recorded at 74c459c) in
-every figure that these notes give. Where the revisions differ, a figure
+every figure that these notes give. The compact's figures in section 13
+come from the recorded run of release 2.1 at commit 80f0ba5, in which
+the other four configurations rebuilt to the same recorded figures. Where the revisions differ, a figure
 is given for each. A figure given for the ECO revision alone also holds
 for the metal revision, unless section 10 gives its own.
 
 Sign-off ended with ``SIGNOFF PASS`` on the three 900 MHz revisions, with
 28, 30 and 29 checks passed on the base, ECO and metal revisions, and
-``SIGNOFF PASS`` on the grade with 28 checks passed. The ECO revision's configuration adds the
+``SIGNOFF PASS`` on the grade with 28 checks passed, and in release
+2.1's recorded run on the compact with 28 checks passed. The ECO
+revision's configuration adds the
 frozen check of section 9, and the metal revision's adds the frozen check
 and the goal of section 10. The project's checks passed on every routed
 netlist. The release runs of the sign-off command, with its release bars
@@ -41,11 +48,12 @@ of release 2.0).
 1. Hand-off views
 =================
 
-``make handoff`` writes the views of the three revisions and of the
-speed grade, each from the routed database of its configuration into a
-folder of its own, as listed below. One revision alone is built by
-``make views VIEWS_REVISION=base``, ``eco`` or ``metal``, and the grade's
-by ``make grade-views``. The views are not kept in the repository.
+``make handoff`` writes the views of the three revisions, the speed
+grade and the compact, each from the routed database of its
+configuration into a folder of its own, as listed below. One revision
+alone is built by ``make views VIEWS_REVISION=base``, ``eco`` or
+``metal``, the grade's by ``make grade-views`` and the compact's by
+``make compact-views``. The views are not kept in the repository.
 
 .. list-table:: Views by revision
    :header-rows: 1
@@ -70,6 +78,10 @@ by ``make grade-views``. The views are not kept in the repository.
      - ``build/1ghz/layout``
      - ``build/1ghz/views``
      - ``quirpon_rts_1ghz``
+   * - Compact
+     - ``build/compact/layout``
+     - ``build/compact/views``
+     - ``quirpon_rts_compact``
 
 Every revision ships the same files, which are listed below.
 
@@ -130,7 +142,8 @@ revisions. In every revision 1,678 cells are hold buffers: 591 on scan
 shift paths, 310 on SRAM inputs, 185 between clock gates, 1 between
 leaves of one gate and 591 on ports and resets. The ECO and metal counts
 were taken by the hold-cell report on release 1.1's databases after its
-run. The grade's figures are given in section 12.
+run. The figures of the grade and the compact are given in sections 12
+and 13.
 
 The build reads the views back before the pin-order check. In every
 revision the netlist links with 286 ports, the abstract reads back at
@@ -1190,3 +1203,219 @@ nearest cluster is 28.2 um (the wheel), within 30 um. Of the grade's
 401 on SRAM inputs, 167 between clock gates, 2 between leaves of one gate
 and 727 on ports and resets.
 
+
+13. Compact derivative
+======================
+
+The compact derivative ``quirpon_rts_compact`` fits the NIC's slot of
+151.77 um. It has the metal revision's function, RTL and bench, runs
+``clk`` at 1.111 ns with the part's constraints, and is built in full
+from that RTL in its own outline, so its netlist, placement, clock tree
+and wiring are its own (Quirpon-RTS block specification, section 15).
+Its views are those of section 1, in ``build/compact/views``.
+
+13.1 Outline and pins
+---------------------
+
+The die is 151.740 by 193.050 um (29,293 um2), 9.882 um narrower than
+the part and of the same height. The pins keep the part's names, layers
+and shapes. The west pins keep the part's positions, the east pins keep
+their heights and lie on the new east edge, and the south pins keep the
+part's order west to east at new positions. The pin counts by edge are
+those of section 2.
+
+The compact's abstract is compared with the metal revision's by ``make
+check-slot-pins`` (``scripts/check_slot_pins.py``). In the recorded run
+it printed::
+
+  PASS  names    288 pins, 322 shapes
+  PASS  west     137 pins
+  PASS  east     44 pins, shifted -9.882 um
+  PASS  south    105 pins
+  PASS  outline  151.74 BY 193.05 um, part 161.622 BY 193.05
+  PASS  edges    west 137, east 44, south 105, north 0
+  slot-pins: PASS
+
+The supply straps on M8 span the narrower core, so they are compared by
+layer and height alone. The south pins lie on M5 at least 96 nm apart,
+each core scan chain's two pins below its eighth of the core, and
+``clk`` at 61.644 um under the engine channel. A top that routes to the
+south edge therefore takes the compact's own pin positions from its
+abstract. The netlist links with 286 ports, the abstract reads back at
+151.740 x 193.050 um with 286 signal pins, each model has 286 ports, and
+the pin-order check passed on every view.
+
+13.2 Clocks
+-----------
+
+The clocks and their uncertainties are those of section 3. The
+insertion delays of the compact are listed below beside the metal
+revision's, in the form of section 3.
+
+.. list-table:: Insertion delay, compact against metal revision (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Configuration
+     - ``clk`` mean
+     - ``clk`` least to greatest
+     - ``pclk`` mean
+     - ``pclk`` least to greatest
+   * - SS
+     - metal
+     - 327.0
+     - 232.1 to 339.0
+     - 75.6
+     - 62.6 to 69.0
+   * - SS
+     - compact
+     - 311.7
+     - 243.0 to 327.1
+     - 72.2
+     - 60.5 to 67.1
+   * - TT
+     - metal
+     - 239.7
+     - 171.5 to 247.7
+     - 55.1
+     - 46.6 to 51.5
+   * - TT
+     - compact
+     - 227.8
+     - 179.2 to 240.3
+     - 53.1
+     - 45.1 to 50.2
+   * - FF
+     - metal
+     - 189.7
+     - 137.3 to 199.8
+     - 43.4
+     - 36.8 to 41.7
+   * - FF
+     - compact
+     - 180.0
+     - 142.4 to 190.9
+     - 42.1
+     - 36.1 to 40.5
+
+The smaller core gives a shorter tree, and the compact's mean ``clk``
+arrival is 15.3 ps earlier than the metal revision's at SS and 9.7 ps
+earlier at FF. A top balances its tree to the compact's own figures. Sign-off reads
+23.7 ps of skew across the ``clk`` port registers at SS, against
+the bound of 55.6 ps. The project's clock-tree check gave ``clk`` 10,055
+sinks from 251.5 to 337.2 ps, mean 315.6 ps, and ``pclk`` 164 sinks from
+68.3 to 76.5 ps, mean 75.1 ps.
+
+13.3 Port timing
+----------------
+
+The compact keeps the port budgets of section 4. Its models give the
+figures below, in the form of section 4, by ``make
+compact-report-port-timing`` (``scripts/report_port_timing.py``), beside
+the metal revision's by ``make report-port-timing
+VIEWS_DIR=build/views/metal``.
+
+.. list-table:: Port timing at the pins, compact against metal revision (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - Compact SS, TT, FF
+     - Metal SS, TT, FF
+   * - West inputs (``tx_*``, ``ack_*``, ``rfd_*``)
+     - setup, worst
+     - 120.7, 52.5, 23.0
+     - 142.6, 73.7, 39.1
+   * - West inputs
+     - hold, worst
+     - 217.8, 166.0, 134.1
+     - 216.8, 169.7, 140.3
+   * - ``tx_ready``, ``ack_ready``, ``rfd_ready``
+     - clock to output
+     - 413.4 to 454.0, 296.3 to 323.1, 228.2 to 249.1
+     - 446.2 to 489.0, 323.4 to 346.7, 249.8 to 268.9
+   * - East outputs (``rtx_valid``, ``rtx_data``, ``rel_valid``,
+       ``rel_page``)
+     - clock to output
+     - 388.9 to 449.3, 281.0 to 319.3, 219.0 to 246.5
+     - 411.4 to 481.2, 294.3 to 342.8, 226.6 to 263.2
+   * - ``rtx_ready``, ``rel_ready``
+     - setup, worst
+     - 11.0, -10.1, -15.9
+     - 20.6, -6.8, -16.8
+   * - ``rtx_ready``, ``rel_ready``
+     - hold, worst
+     - 199.7, 153.6, 128.1
+     - 199.8, 153.4, 124.2
+   * - APB inputs
+     - setup, worst
+     - 692.5, 451.6, 319.4
+     - 707.7, 457.6, 320.8
+   * - APB inputs
+     - hold, worst
+     - 11.1, 14.1, 13.9
+     - 10.6, 12.8, 13.8
+   * - APB outputs
+     - clock to output
+     - 160.6 to 221.5, 114.8 to 150.4, 87.8 to 110.3
+     - 176.6 to 234.4, 123.2 to 159.0, 92.5 to 116.7
+
+The compact's outputs leave up to 35 ps earlier and its inputs need up
+to 22 ps less setup at SS, because its clock arrives earlier.
+Sign-off's ``slack`` check times every port against the budgets of
+section 4.
+
+13.4 Power and IR drop
+----------------------
+
+.. list-table:: Power of the compact
+   :header-rows: 1
+
+   * - Figure
+     - Compact
+     - Metal revision
+     - Run
+   * - Total power, workload at TT
+     - 67.02 mW
+     - 66.98 mW
+     - sign-off ``power``
+   * - SRAMs, an estimate at the specification's figures (section 11)
+     - 54.38 mW
+     - 54.36 mW
+     - sign-off ``power``
+   * - Standard cells
+     - 12.64 (clock tree 3.78, sequential 5.01, combinational 3.86) mW, leakage 1.36 mW
+     - 12.62 mW, leakage 1.33 mW
+     - sign-off ``power``
+   * - Idle over full-load standard-cell power, larger window, limit 15%
+     - 12.4% (1.723 of 13.932 mW, parked window)
+     - 12.6% (1.752 of 13.900 mW, parked window)
+     - idle-power check
+   * - Idle power against 15% of the metal revision's full load
+     - 1.723 mW against 2.085 mW
+     - --
+     - idle-power check
+   * - Static IR drop, VDD
+     - 0.627% (4.39 mV)
+     - 0.95% (6.63 mV)
+     - sign-off ``ir``
+   * - Static IR drop, VSS
+     - 0.517% (3.62 mV)
+     - 0.91% (6.34 mV)
+     - sign-off ``ir``
+
+The compact's grid is the part's over a narrower core, and its drop is
+lower than the metal revision's. A site that may take either part keeps
+the top's budget of section 6.
+
+13.5 Spare cells and hold buffers
+---------------------------------
+
+The compact's spare stage cuts its core into six by six windows and
+places 552 spare cells in 24 clusters of the mix of section 8, the
+part's count, and none is used. The largest distance from a unit's
+register to its nearest cluster is 25.7 um (the page-chain unit), within
+30 um. Of the compact's 44,677 standard cells 1,854 are hold
+buffers: 680 on scan shift paths, 569 on SRAM inputs, 199 between clock
+gates and 406 on ports and resets, against 1,678 in the metal revision
+(run record of the compact's full pass).

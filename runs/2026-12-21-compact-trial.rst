@@ -10,7 +10,7 @@ different places were placed and globally routed beside the part's
 placement, and judged on the placed utilization of the free core, the
 channels' density, the global route's overflow and tightest window, the
 worst setup paths by class and the wire length. The sources were those
-of commit fceb38c with the trial floorplans selected by
+of commit fffc25e with the trial floorplans selected by
 ``COMPACT_VARIANT``, each in a build folder of its own::
 
     make compact-place COMPACT_DIR=build/trial-halos COMPACT_VARIANT=halos
