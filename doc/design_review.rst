@@ -1035,3 +1035,13 @@ and before the first full layout of the compact. The findings follow.
      - The floorplan stage, which stops when the columns and least
        widths do not fit the core and places the east column against the
        core's east edge.
+
+The recorded run of release 2.1 at 80f0ba5 ran every check in the column
+"Covered by" on the compact, and each passed: sign-off ``goals`` with
+the die at 151.740 by 193.050 um, the pin check, the floorplan check
+with its band (62.4% after placement), scan pins and channel line, the
+spare report with 24 clusters and a largest distance of 25.7 um, and the
+clock-tree check (run record of release 2.1). The trial's global routes
+and path classes are in the run record of the compact's trial, and the
+insertion delay and port timing against the metal revision's are in the
+integration notes, section 13.
