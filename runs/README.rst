@@ -220,7 +220,7 @@ folder.
      - --
      - --
    * - `Compact trial <2026-12-21-compact-trial.rst>`_, halos and margins halved
-     - fceb38c
+     - fffc25e
      - placement
      - +34.1 (global routes)
      - 0
@@ -229,7 +229,7 @@ folder.
      - --
      - 6,788
    * - `Compact trial <2026-12-21-compact-trial.rst>`_, margins halved, channels narrowed (taken)
-     - fceb38c
+     - fffc25e
      - placement
      - +85.0 (global routes)
      - 0
@@ -238,7 +238,7 @@ folder.
      - --
      - 6,771
    * - `Compact trial <2026-12-21-compact-trial.rst>`_, channels alone
-     - fceb38c
+     - fffc25e
      - placement
      - +47.2 (global routes)
      - 0
@@ -246,3 +246,66 @@ folder.
      - 0
      - --
      - 6,798
+   * - `Compact full pass <2026-12-21-compact-closure.rst>`_, first layout, SIGNOFF FAIL (electrical, record)
+     - 63b7f34
+     - sign-off
+     - +49.4
+     - 0
+     - +14.1
+     - --
+     - 0
+     - 7,291
+   * - `Compact full pass <2026-12-21-compact-closure.rst>`_, BUFx8 above the scan_mode leaves, SIGNOFF PASS
+     - 80f0ba5
+     - sign-off
+     - +66.7
+     - 0
+     - +13.8
+     - --
+     - 0
+     - 7,278
+   * - `Release 2.1 <2026-12-21-release-2.1.rst>`_, base, SIGNOFF PASS
+     - 80f0ba5
+     - sign-off
+     - +55.1
+     - 0
+     - +10.8
+     - --
+     - 0
+     - 7,219
+   * - `Release 2.1 <2026-12-21-release-2.1.rst>`_, ECO, SIGNOFF PASS
+     - 80f0ba5
+     - sign-off
+     - +23.1
+     - 0
+     - +10.8
+     - --
+     - 0
+     - 7,250
+   * - `Release 2.1 <2026-12-21-release-2.1.rst>`_, metal, SIGNOFF PASS
+     - 80f0ba5
+     - sign-off
+     - +23.1
+     - 0
+     - +10.8
+     - --
+     - 0
+     - 7,250
+   * - `Release 2.1 <2026-12-21-release-2.1.rst>`_, 1 GHz grade, SIGNOFF PASS
+     - 80f0ba5
+     - sign-off
+     - +51.7
+     - 0
+     - +12.8
+     - --
+     - 0
+     - 7,312
+   * - `Release 2.1 <2026-12-21-release-2.1.rst>`_, compact, SIGNOFF PASS
+     - 80f0ba5
+     - sign-off
+     - +66.7
+     - 0
+     - +13.8
+     - --
+     - 0
+     - 7,278
