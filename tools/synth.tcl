@@ -2,13 +2,18 @@
 # synth.tcl  Block synthesis at the slow corner
 # ------------------------------------------------------------------
 # Run as: gatesyn tools/synth.tcl
-# Environment: SYNTH_TOP, SYNTH_FILES, SYNTH_SDC, SYNTH_OUT, SYNTH_THREADS
+# Environment: SYNTH_TOP, SYNTH_FILES, SYNTH_SDC, SYNTH_OUT, SYNTH_THREADS,
+# SYNTH_GATING_MIN_BITS (16 unless set)
 
 set top     $env(SYNTH_TOP)
 set sources $env(SYNTH_FILES)
 set sdc     $env(SYNTH_SDC)
 set out     $env(SYNTH_OUT)
 set threads $env(SYNTH_THREADS)
+set gating_min_bits 16
+if {[info exists env(SYNTH_GATING_MIN_BITS)] && $env(SYNTH_GATING_MIN_BITS) ne ""} {
+    set gating_min_bits $env(SYNTH_GATING_MIN_BITS)
+}
 
 set platform $env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
@@ -76,7 +81,7 @@ set_reset_inputs {rst_n presetn}
 
 # Enables that pay for a gate get the kit's ICG. Its test pin is left
 # for scan insertion to tie to the shift enable.
-set_clock_gating -auto -cells ICGx1_ASAP7_75t_R -min_bits 16
+set_clock_gating -auto -cells ICGx1_ASAP7_75t_R -min_bits $gating_min_bits
 
 read_sdc -read_dir /opt/signoff $sdc
 
