@@ -62,6 +62,10 @@ include tools/tools.mk
 -include flow/metal.mk
 -include flow/grade.mk
 -include flow/compact.mk
+-include flow/lowpower.mk
+-include flow/power.mk
+-include flow/trace.mk
+-include flow/irmap.mk
 
 # Layout starts from the current synthesis
 layout-inputs: $(SYNTH_NETLIST)

@@ -10,6 +10,7 @@ ECO_PATCH_NUMBERS     := 0001 0002
 METAL_PATCH_NUMBERS   := 0001 0002 0003 0004
 GRADE_PATCH_NUMBERS   := 0001 0002 0003 0004 0005
 COMPACT_PATCH_NUMBERS := $(METAL_PATCH_NUMBERS)
+LP_PATCH_NUMBERS      := $(METAL_PATCH_NUMBERS)
 
 patch_files     = $(foreach number,$(1),$(wildcard eco/$(number)-*.patch))
 missing_patches = $(strip $(foreach number,$(1),$(if $(wildcard eco/$(number)-*.patch),,$(number))))
@@ -18,6 +19,7 @@ ECO_PATCHES     := $(call patch_files,$(ECO_PATCH_NUMBERS))
 METAL_PATCHES   := $(call patch_files,$(METAL_PATCH_NUMBERS))
 GRADE_PATCHES   := $(call patch_files,$(GRADE_PATCH_NUMBERS))
 COMPACT_PATCHES := $(call patch_files,$(COMPACT_PATCH_NUMBERS))
+LP_PATCHES      := $(call patch_files,$(LP_PATCH_NUMBERS))
 
 PATCH_COPY    := rtl tb design.json
 PATCH_SOURCES := $(sort $(shell find rtl tb -type f)) design.json eco/eco.mk
@@ -34,6 +36,9 @@ GRADE_DESIGN   := $(GRADE_SRC)/design.json
 COMPACT_DIR    := $(BUILD)/compact
 COMPACT_SRC    := $(COMPACT_DIR)/src
 COMPACT_DESIGN := $(COMPACT_SRC)/design.json
+LP_DIR         := $(BUILD)/lp
+LP_SRC         := $(LP_DIR)/src
+LP_DESIGN      := $(LP_SRC)/design.json
 
 # Source lists of the copies. No patch changes the lists of design.json.
 ECO_RTL_FILES     = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
@@ -82,6 +87,7 @@ $(eval $(call patched_copy,$(ECO_DIR),$(ECO_PATCH_NUMBERS),$(ECO_PATCHES)))
 $(eval $(call patched_copy,$(METAL_DIR),$(METAL_PATCH_NUMBERS),$(METAL_PATCHES)))
 $(eval $(call patched_copy,$(GRADE_DIR),$(GRADE_PATCH_NUMBERS),$(GRADE_PATCHES)))
 $(eval $(call patched_copy,$(COMPACT_DIR),$(COMPACT_PATCH_NUMBERS),$(COMPACT_PATCHES)))
+$(eval $(call patched_copy,$(LP_DIR),$(LP_PATCH_NUMBERS),$(LP_PATCHES)))
 
 eco-src: $(ECO_DESIGN)
 
@@ -91,12 +97,14 @@ grade-src: $(GRADE_DESIGN)
 
 compact-src: $(COMPACT_DESIGN)
 
+lp-src: $(LP_DESIGN)
+
 # Each set is whole and still applies, in order, to a copy of the
 # current sources
 eco-check-patches:
-	@test -z "$(call missing_patches,$(sort $(ECO_PATCH_NUMBERS) $(METAL_PATCH_NUMBERS) $(GRADE_PATCH_NUMBERS)))" \
-	    || { echo "eco: no patch $(call missing_patches,$(sort $(ECO_PATCH_NUMBERS) $(METAL_PATCH_NUMBERS) $(GRADE_PATCH_NUMBERS))) in eco/"; exit 1; }
-	@for set in "$(ECO_PATCHES)" "$(METAL_PATCHES)" "$(GRADE_PATCHES)"; do \
+	@test -z "$(call missing_patches,$(sort $(ECO_PATCH_NUMBERS) $(METAL_PATCH_NUMBERS) $(GRADE_PATCH_NUMBERS) $(LP_PATCH_NUMBERS)))" \
+	    || { echo "eco: no patch $(call missing_patches,$(sort $(ECO_PATCH_NUMBERS) $(METAL_PATCH_NUMBERS) $(GRADE_PATCH_NUMBERS) $(LP_PATCH_NUMBERS))) in eco/"; exit 1; }
+	@for set in "$(ECO_PATCHES)" "$(METAL_PATCHES)" "$(GRADE_PATCHES)" "$(LP_PATCHES)"; do \
 	    scratch=$$(mktemp -d); \
 	    cp -r $(PATCH_COPY) $$scratch/; \
 	    for patch_file in $$set; do \
@@ -115,4 +123,4 @@ eco-clean:
 metal-clean:
 	rm -rf $(METAL_SRC) $(METAL_SRC).new $(METAL_DIR)/src.sha256 $(METAL_DIR)/src.sha256.list
 
-.PHONY: eco-src metal-src grade-src compact-src eco-check-patches eco-clean metal-clean
+.PHONY: eco-src metal-src grade-src compact-src lp-src eco-check-patches eco-clean metal-clean

@@ -1,0 +1,46 @@
+# ------------------------------------------------------------------
+# lowpower.mk  Build and checks of the low-power revision
+# ------------------------------------------------------------------
+# The low-power revision is a full implementation of the metal
+# revision's sources with the power patch, in the part's outline and
+# pins. Each target runs the block's own target in a make of its own,
+# with the revision's sources, synthesis settings and build folder. Its
+# constraints and layout settings are the part's.
+
+LP_NAME     := quirpon_rts_lp
+LP_CONFIG   := signoff/$(LP_NAME).toml
+LP_LIMITS   := signoff/$(LP_NAME).limits.toml
+LP_PICTURE  := doc/images/$(LP_NAME)_route.png
+LP_OVERVIEW := doc/images/$(LP_NAME)_overview.png
+
+# Enables of this many register bits or more get a synthesis clock gate
+LP_GATING_MIN_BITS := 4
+
+# The revision is a drop-in, so its pins are those of the part's
+# floorplan, which writes the list with its database.
+LP_PIN_REFERENCE := $(BUILD)/layout/1_floorplan_pins.txt
+
+LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_DIR) DESIGN=$(LP_DESIGN) \
+          SIGNOFF_CONFIG=$(LP_CONFIG) FLOORPLAN_LIMITS=$(LP_LIMITS) \
+          SYNTH_GATING_MIN_BITS=$(LP_GATING_MIN_BITS) PIN_REFERENCE=$(LP_PIN_REFERENCE) \
+          ROUTE_PICTURE=$(LP_PICTURE) OVERVIEW_PICTURE=$(LP_OVERVIEW) VIEWS_DIR=$(LP_DIR)/views \
+          IDLE_REFERENCE=$(METAL_CHECKS)/idle_power/result.json \
+          MACRO_MODELS="$(MACRO_MODELS)" LP_BUILD=1 COMPACT_BUILD=1 GRADE_BUILD=1
+
+# ------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------
+# lp-TARGET makes TARGET of the block for the revision, for example
+# lp-place, lp-final or lp-checks.
+ifndef LP_BUILD
+lp-%: $(LP_DESIGN) $(LP_PIN_REFERENCE)
+	+$(LP_MAKE) $*
+endif
+
+# ------------------------------------------------------------------
+# Port traces against the metal revision
+# ------------------------------------------------------------------
+lp-compare-port-traces: $(LP_DESIGN) $(METAL_DESIGN)
+	$(MAKE) --no-print-directory compare-port-traces TRACE_CANDIDATE=$(LP_DESIGN)
+
+.PHONY: lp-compare-port-traces
