@@ -65,3 +65,16 @@ def write_models(folder, masters, model_dir=None):
 
 def netlist_masters(netlist_text):
     return set(re.findall(r"^\s*(\w+_ASAP7_75t_(?:R|L|SL))\b", netlist_text, re.M))
+
+
+def models_for_sources(paths, folder):
+    """Models of the kit cells that the given sources instantiate, or None."""
+    masters = set()
+    for path in paths:
+        masters |= netlist_masters(Path(path).read_text())
+    if not masters:
+        return None
+    models, missing = write_models(Path(folder) / "models", masters)
+    if missing:
+        raise FileNotFoundError(f"no cell model for {', '.join(sorted(missing)[:8])}")
+    return models

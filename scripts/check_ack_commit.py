@@ -100,13 +100,8 @@ def sources(design, work):
             raise CheckError(f"{path} not found")
 
     # Kit cells instantiated in the RTL (clock gates) need models.
-    masters = set()
-    for path in design["files"]:
-        masters |= cell_models.netlist_masters(Path(path).read_text())
-    if masters:
-        models, missing = cell_models.write_models(work / "models", masters)
-        if missing:
-            raise CheckError(f"no cell model for {', '.join(sorted(missing)[:8])}")
+    models = cell_models.models_for_sources(design["files"], work)
+    if models:
         files.append(str(models))
     return files
 

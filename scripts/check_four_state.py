@@ -39,13 +39,8 @@ def main():
                 raise FileNotFoundError(f"{path} not found")
 
         # Kit cells instantiated in the RTL (clock gates) need models too.
-        masters = set()
-        for path in args.sources + ([args.netlist] if args.netlist else []):
-            masters |= cell_models.netlist_masters(Path(path).read_text())
-        if masters:
-            models, missing = cell_models.write_models(work / "models", masters)
-            if missing:
-                raise FileNotFoundError(f"no cell model for {', '.join(sorted(missing)[:8])}")
+        models = cell_models.models_for_sources(args.sources + ([args.netlist] if args.netlist else []), work)
+        if models:
             files.append(str(models))
             gate = ["--gate"]
         if args.netlist:
