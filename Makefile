@@ -210,13 +210,15 @@ check-vt-mix: $(CHECK_NETLIST)
 
 IDLE_PERIOD_ARG ?=
 IDLE_REFERENCE  ?=
+IDLE_BOUND_MW   ?=
 
 check-idle-power: $(CHECK_NETLIST) $(CHECK_DESIGN)
 	$(PYTHON) scripts/check_idle_power.py --netlist $(CHECK_NETLIST) --design $(CHECK_DESIGN) \
 	    $(CHECK_SPEF_ARG) --bench $(CHECK_BENCH_FILES) --bench-top $(BENCH_TOP) \
 	    --work $(CHECKS_DIR)/idle_power --threads $(CHECK_THREADS) \
 	    --simulate $(CHECK_SIMULATE) --analyze $(CHECK_ANALYZE) \
-	    $(IDLE_PERIOD_ARG) $(if $(IDLE_REFERENCE),--reference $(IDLE_REFERENCE))
+	    $(IDLE_PERIOD_ARG) $(if $(IDLE_REFERENCE),--reference $(IDLE_REFERENCE)) \
+	    $(if $(IDLE_BOUND_MW),--bound-mw $(IDLE_BOUND_MW))
 
 ACK_COMMIT_DESIGN ?= $(DESIGN)
 

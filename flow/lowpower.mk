@@ -13,6 +13,10 @@ LP_LIMITS   := signoff/$(LP_NAME).limits.toml
 LP_PICTURE  := doc/images/$(LP_NAME)_route.png
 LP_OVERVIEW := doc/images/$(LP_NAME)_overview.png
 
+# Bounds of the revision's own power targets, in mW
+LP_CELL_BOUND_MW := 11.10
+LP_IDLE_BOUND_MW := 1.40
+
 # Enables of this many register bits or more get a synthesis clock gate
 LP_GATING_MIN_BITS := 4
 
@@ -24,7 +28,7 @@ LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_DIR) DESIGN=$(LP_DESIGN) \
           SIGNOFF_CONFIG=$(LP_CONFIG) FLOORPLAN_LIMITS=$(LP_LIMITS) \
           SYNTH_GATING_MIN_BITS=$(LP_GATING_MIN_BITS) PIN_REFERENCE=$(LP_PIN_REFERENCE) \
           ROUTE_PICTURE=$(LP_PICTURE) OVERVIEW_PICTURE=$(LP_OVERVIEW) VIEWS_DIR=$(LP_DIR)/views \
-          IDLE_REFERENCE=$(METAL_CHECKS)/idle_power/result.json \
+          IDLE_REFERENCE=$(METAL_CHECKS)/idle_power/result.json IDLE_BOUND_MW=$(LP_IDLE_BOUND_MW) \
           MACRO_MODELS="$(MACRO_MODELS)" LP_BUILD=1 COMPACT_BUILD=1 GRADE_BUILD=1
 
 # ------------------------------------------------------------------
@@ -44,3 +48,17 @@ lp-compare-port-traces: $(LP_DESIGN) $(METAL_DESIGN)
 	$(MAKE) --no-print-directory compare-port-traces TRACE_CANDIDATE=$(LP_DESIGN)
 
 .PHONY: lp-compare-port-traces
+
+# ------------------------------------------------------------------
+# Power targets against the metal revision
+# ------------------------------------------------------------------
+# Standard-cell power by group and the mean clk insertion delay at each
+# corner, from the sign-off reports of both
+LP_REPORT    := $(BUILD)/signoff/$(LP_NAME)/report.json
+METAL_REPORT ?= $(METAL_SIGNOFF_OUT)/report.json
+
+lp-check-power-targets:
+	$(PYTHON) scripts/check_power_targets.py --report $(LP_REPORT) --reference $(METAL_REPORT) \
+	    --cell-bound-mw $(LP_CELL_BOUND_MW)
+
+.PHONY: lp-check-power-targets

@@ -335,6 +335,13 @@ def run(args):
                                    "passed": known_passed}}
     if reference is not None:
         verdicts["reference"] = reference_verdict(args, reference, totals, parasitics, estimate)
+    if args.bound_mw is not None:
+        for window in IDLE_WINDOWS:
+            power = totals[window] * 1e3
+            verdicts[f"bound_{window}"] = {"cells_mw": power, "bound_mw": args.bound_mw,
+                                           "passed": power <= args.bound_mw}
+            print(f"  {window} {power:.4g} mW against the bound of {args.bound_mw:g} mW"
+                  f"{' (estimate)' if estimate else ''}: {'PASS' if power <= args.bound_mw else 'FAIL'}")
 
     windows = {}
     for window, (start, end) in spans.items():
@@ -369,6 +376,8 @@ def main():
     parser.add_argument("--reference", help="result.json of another revision from this check")
     parser.add_argument("--reference-share", type=float, default=REFERENCE_SHARE_PCT,
                         help="largest idle power as a share of the reference's workload power, in percent")
+    parser.add_argument("--bound-mw", type=float,
+                        help="largest standard-cell power of each idle window, in mW")
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--simulate", nargs="+", default=DEFAULT_SIMULATE)

@@ -136,3 +136,13 @@ def test_bench_period_reaches_every_run(tmp_path):
         assert "+period_ns=1.0" in (tmp_path / f"{log}.log").read_text(), log
     result = json.loads((tmp_path / "result.json").read_text())
     assert {figures["period_ns"] for figures in result["windows"].values()} == {1.0}
+
+
+def test_idle_bound(tmp_path):
+    status, output = run_check("gated", tmp_path / "loose", options=("--bound-mw", "1000"))
+    assert status == 0, output
+    assert "parked" in output and "against the bound of 1000 mW (estimate): PASS" in output
+    status, output = run_check("gated", tmp_path / "tight", options=("--bound-mw", "0"))
+    assert status == 1, output
+    assert "against the bound of 0 mW (estimate): FAIL" in output
+    assert "idle power: FAIL" in output
