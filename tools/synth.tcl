@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 # Run as: gatesyn tools/synth.tcl
 # Environment: SYNTH_TOP, SYNTH_FILES, SYNTH_SDC, SYNTH_OUT, SYNTH_THREADS,
-# SYNTH_GATING_MIN_BITS (16 unless set)
+# SYNTH_GATING_MIN_BITS (16 unless set), SYNTH_GATING_MAX_BITS (optional)
 
 set top     $env(SYNTH_TOP)
 set sources $env(SYNTH_FILES)
@@ -13,6 +13,10 @@ set threads $env(SYNTH_THREADS)
 set gating_min_bits 16
 if {[info exists env(SYNTH_GATING_MIN_BITS)] && $env(SYNTH_GATING_MIN_BITS) ne ""} {
     set gating_min_bits $env(SYNTH_GATING_MIN_BITS)
+}
+set gating_options {}
+if {[info exists env(SYNTH_GATING_MAX_BITS)] && $env(SYNTH_GATING_MAX_BITS) ne ""} {
+    set gating_options [list -max_bits $env(SYNTH_GATING_MAX_BITS)]
 }
 
 set platform $env(FLOW_HOME)/platforms/asap7
@@ -81,7 +85,7 @@ set_reset_inputs {rst_n presetn}
 
 # Enables that pay for a gate get the kit's ICG. Its test pin is left
 # for scan insertion to tie to the shift enable.
-set_clock_gating -auto -cells ICGx1_ASAP7_75t_R -min_bits $gating_min_bits
+set_clock_gating -auto -cells ICGx1_ASAP7_75t_R -min_bits $gating_min_bits {*}$gating_options
 
 read_sdc -read_dir /opt/signoff $sdc
 

@@ -12,8 +12,10 @@ PNR           := laypnr
 
 SYNTH_THREADS := 8
 
-# Fewest register bits on one enable that get a clock gate
+# Fewest register bits on one enable that get a clock gate, and the most
+# behind one gate (left to synthesis unless set)
 SYNTH_GATING_MIN_BITS ?= 16
+SYNTH_GATING_MAX_BITS ?=
 EQUIV_THREADS := 4
 SIM_THREADS   := 4
 EQUIV_BUDGET  := 600
@@ -42,13 +44,13 @@ SYNTH_DIR     := $(patsubst %/,%,$(dir $(SYNTH_NETLIST)))
 SYNTH_INPUTS  := $(RTL_FILES) $(FUNC_SDC) $(SDC_INCLUDES) tools/synth.tcl
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(SYNTH_INPUTS),$(TOOL_VERSIONS) threads=$(SYNTH_THREADS) gating=$(SYNTH_GATING_MIN_BITS))
+	$(call content_stamp,$@,$(SYNTH_INPUTS),$(TOOL_VERSIONS) threads=$(SYNTH_THREADS) gating=$(SYNTH_GATING_MIN_BITS)/$(SYNTH_GATING_MAX_BITS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@echo "synthesis: $(TOP) at the slow corner, log in $(SYNTH_DIR)/synth.log"
 	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(SYNTH_DIR)/reports
 	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
-	SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_GATING_MIN_BITS=$(SYNTH_GATING_MIN_BITS) \
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_GATING_MIN_BITS=$(SYNTH_GATING_MIN_BITS) SYNTH_GATING_MAX_BITS=$(SYNTH_GATING_MAX_BITS) \
 	    $(SYNTHESIS) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -30 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	@grep -h 'FLOW-040\|FLOW-042' $(SYNTH_DIR)/synth.log || true
