@@ -10,7 +10,7 @@ ECO_PATCH_NUMBERS     := 0001 0002
 METAL_PATCH_NUMBERS   := 0001 0002 0003 0004
 GRADE_PATCH_NUMBERS   := 0001 0002 0003 0004 0005
 COMPACT_PATCH_NUMBERS := $(METAL_PATCH_NUMBERS)
-LP_PATCH_NUMBERS      := $(METAL_PATCH_NUMBERS)
+LP_PATCH_NUMBERS      := $(METAL_PATCH_NUMBERS) 0006
 
 patch_files     = $(foreach number,$(1),$(wildcard eco/$(number)-*.patch))
 missing_patches = $(strip $(foreach number,$(1),$(if $(wildcard eco/$(number)-*.patch),,$(number))))

@@ -18,7 +18,8 @@ LP_CELL_BOUND_MW := 11.10
 LP_IDLE_BOUND_MW := 1.40
 
 # Enables of this many register bits or more get a synthesis clock gate
-LP_GATING_MIN_BITS := 4
+LP_GATING_MIN_BITS := 8
+LP_GATING_MAX_BITS := 16
 
 # The revision is a drop-in, so its pins are those of the part's
 # floorplan, which writes the list with its database.
@@ -26,7 +27,8 @@ LP_PIN_REFERENCE := $(BUILD)/layout/1_floorplan_pins.txt
 
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_DIR) DESIGN=$(LP_DESIGN) \
           SIGNOFF_CONFIG=$(LP_CONFIG) FLOORPLAN_LIMITS=$(LP_LIMITS) \
-          SYNTH_GATING_MIN_BITS=$(LP_GATING_MIN_BITS) PIN_REFERENCE=$(LP_PIN_REFERENCE) \
+          SYNTH_GATING_MIN_BITS=$(LP_GATING_MIN_BITS) SYNTH_GATING_MAX_BITS=$(LP_GATING_MAX_BITS) \
+          PIN_REFERENCE=$(LP_PIN_REFERENCE) \
           ROUTE_PICTURE=$(LP_PICTURE) OVERVIEW_PICTURE=$(LP_OVERVIEW) VIEWS_DIR=$(LP_DIR)/views \
           IDLE_REFERENCE=$(METAL_CHECKS)/idle_power/result.json IDLE_BOUND_MW=$(LP_IDLE_BOUND_MW) \
           MACRO_MODELS="$(MACRO_MODELS)" LP_BUILD=1 COMPACT_BUILD=1 GRADE_BUILD=1
@@ -62,3 +64,23 @@ lp-check-power-targets:
 	    --cell-bound-mw $(LP_CELL_BOUND_MW)
 
 .PHONY: lp-check-power-targets
+
+# ------------------------------------------------------------------
+# Power of a saved stage
+# ------------------------------------------------------------------
+# The idle-power check on the netlist of a layout stage, with parasitics
+# estimated from placement, to judge a step after the tree or global
+# routing. STAGE names the database in the layout folder.
+STAGE           ?= 6_global_route
+STAGE_LAYOUT    ?= $(LAYOUT_DIR)
+STAGE_DIR       := $(BUILD)/checks/stage_$(STAGE)
+
+stage-idle-power: $(STAGE_LAYOUT)/$(STAGE).odb
+	@mkdir -p $(STAGE_DIR)
+	STAGE_DB=$(STAGE_LAYOUT)/$(STAGE).odb STAGE_OUT=$(STAGE_DIR)/$(STAGE) \
+	    $(CHECK_ANALYZE) --threads 2 scripts/write_stage_netlist.tcl > $(STAGE_DIR)/write.log 2>&1 \
+	    || { tail -20 $(STAGE_DIR)/write.log; exit 1; }
+	$(MAKE) --no-print-directory check-idle-power CHECK_NETLIST=$(STAGE_DIR)/$(STAGE).v \
+	    CHECK_DESIGN=$(STAGE_DIR)/$(STAGE).def CHECK_SPEF= CHECKS_DIR=$(STAGE_DIR) IDLE_REFERENCE=
+
+.PHONY: stage-idle-power
