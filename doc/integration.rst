@@ -691,6 +691,22 @@ largest drop of the three revisions, the top's grid may drop at most
 straps. The ECO and metal revisions keep the power grid, and the special
 nets of the three routed DEF files are the same.
 
+The base's worst drop is a local weakness of its grid. It lies at the
+west end of the engine channel's rails (x 58.6 um, y 28.9 um), where the
+rails run 3.84 um on VDD and 3.65 um on VSS past their first M5 strap and
+two BUFx12 clock buffers that serve the SRAM of ``g_bank[3]`` draw
+55 uA; 3.2 mV of the 6.60 mV is lost along that rail end. Away from the
+rail ends the drop stays at or below that of the SRAM nodes (4.50 mV on
+VDD and 3.82 mV on VSS), and the mean over the grid is 1.62 mV. The ECO
+and metal revisions keep the placement and the same worst point. The
+1 GHz grade's and the compact's lower figures (5.13 and 4.39 mV on VDD)
+come from where their clock buffers fell, not from a stronger grid, so
+the top's budget above holds for every configuration that may take the
+slot and a lower block figure must not widen it. The worst point lies
+1.43 um from the M8 strap at y 26.66 to 27.46 um, so the top's drop on
+that strap near x 58 um adds to it in full (run record of the static IR
+drop maps).
+
 7. Scan chains
 ==============
 
