@@ -114,7 +114,28 @@ proc path_figures {path_end scene through} {
     capture   [picoseconds [$path_end target_clk_arrival]] \
     required  [picoseconds [$path_end data_required_time]] \
     launch    $launch \
-    reference $reference]
+    reference $reference \
+    arrival   [picoseconds [$path_end data_arrival_time]] \
+    buffers   [hold_delay $path_end]]
+}
+
+# Delay of the hold buffers on a path, input pin to output pin, in ps
+proc hold_delay {path_end} {
+  set delay 0.0
+  set previous {}
+  foreach point [$path_end points] {
+    set pin_name [get_full_name [$point pin]]
+    set arrival [picoseconds [$point arrival]]
+    if {[regexp {^(hold[0-9]+)/Y$} $pin_name -> inst_name]} {
+      lassign $previous previous_name previous_arrival
+      if {[owner $previous_name] ne $inst_name} {
+        error "hold buffer $inst_name has no input point ahead of its output on a path to [get_full_name [$path_end endpoint]]"
+      }
+      set delay [expr {$delay + $arrival - $previous_arrival}]
+    }
+    set previous [list $pin_name $arrival]
+  }
+  return $delay
 }
 
 proc hold_chain {path_end} {
@@ -165,6 +186,39 @@ dict for {name class} $cell_classes {
   dict set figures $name $record
 }
 
+# Every data, address and control input of the macros, buffered or not.
+# A pin that no path reaches (clock or tied) is counted apart.
+set sram_figures [dict create]
+set sram_untimed 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+    set worst ""
+    foreach scene $fast_scenes {
+      set path_end [worst_path_end $scene $pin_name "" $pin_name]
+      if {$path_end ne "" && ($worst eq "" || [$path_end slack] < $worst)} {
+        set worst [$path_end slack]
+        set record [path_figures $path_end $scene $pin_name]
+        dict set record scene $scene
+      }
+    }
+    if {$worst eq ""} {
+      incr sram_untimed
+      continue
+    }
+    dict set sram_figures $pin_name $record
+  }
+}
+if {[dict size $sram_figures] == 0} {
+  error "no timed path into any SRAM input"
+}
+
 # ------------------------------------------------------------------
 # The same paths without the SRAM derate, then without any derate
 # ------------------------------------------------------------------
@@ -198,6 +252,15 @@ dict for {name record} $figures {
   if {![dict exists $means $clock,$scene]} {
     dict set means $clock,$scene [mean_clock_arrival $clock $scene]
   }
+}
+
+dict for {pin_name record} $sram_figures {
+  set scene [dict get $record scene]
+  set path_end [worst_path_end $scene $pin_name [dict get $record start] $pin_name]
+  if {$path_end eq ""} {
+    error "the path into $pin_name from [dict get $record start] is gone without derates"
+  }
+  dict set sram_figures $pin_name nominal [path_figures $path_end $scene $pin_name]
 }
 
 # ------------------------------------------------------------------
@@ -334,3 +397,124 @@ foreach name $untimed {
   puts "HOLD_UNTIMED $name [dict get $cell_classes $name]"
 }
 puts "HOLD_CAUSE_TOTAL [dict size $figures] untimed [llength $untimed]"
+
+# ------------------------------------------------------------------
+# Data-path delay by class
+# ------------------------------------------------------------------
+# Delays without derates, as the skew above: data from the launching
+# clock pin (or the port's launch) to the capture pin, the hold buffers'
+# own delay, and bare, the data delay without them. The bare slack is the
+# slack as timed less the buffers' delay as timed, which repair had to
+# raise to the hold margin. A path is a start and end pair, so a chain
+# of buffers counts once.
+proc percentile {numbers fraction} {
+  set sorted [lsort -real $numbers]
+  set position [expr {$fraction * ([llength $sorted] - 1)}]
+  set lower [expr {int($position)}]
+  set upper [expr {min($lower + 1, [llength $sorted] - 1)}]
+  set weight [expr {$position - $lower}]
+  return [expr {(1 - $weight) * [lindex $sorted $lower] + $weight * [lindex $sorted $upper]}]
+}
+
+proc data_figures {record} {
+  set nominal [dict get $record nominal]
+  set launch  [dict get $nominal launch]
+  set data    [expr {[dict get $nominal arrival] - $launch}]
+  return [dict create \
+    data       $data \
+    buffers    [dict get $nominal buffers] \
+    bare       [expr {$data - [dict get $nominal buffers]}] \
+    skew       [expr {[dict get $nominal capture] + [dict get $nominal crpr] - $launch}] \
+    bare_slack [expr {[dict get $record slack] - [dict get $record buffers]}]]
+}
+
+proc data_columns {paths} {
+  set columns [dict create]
+  dict for {key path} $paths {
+    dict for {column value} $path {
+      dict lappend columns $column $value
+    }
+  }
+  return $columns
+}
+
+set class_paths [dict create]
+dict for {name record} $figures {
+  set class [dict get $cell_classes $name]
+  set key "[dict get $record start] [dict get $record end]"
+  set path [data_figures $record]
+  if {[dict exists $class_paths $class $key]
+      && [dict get $class_paths $class $key bare_slack] <= [dict get $path bare_slack]} {
+    continue
+  }
+  dict set class_paths $class $key $path
+}
+
+puts ""
+puts "Data-path delay of each class at FF, ps: distinct paths and their buffers, data delay without"
+puts "derates from the launching clock pin to the capture pin as mean, median and 10th percentile,"
+puts "the hold buffers' own delay, the data delay without them, median skew, and median slack as"
+puts "timed less the buffers' delay"
+puts [format "  %-6s %6s %7s   %6s %6s %6s   %6s   %6s %6s %6s   %6s %6s" Class Paths Buffers \
+  Mean Median P10 Buffer Mean Median P10 Skew Bare]
+foreach class $classes {
+  if {![dict exists $class_paths $class]} {
+    continue
+  }
+  set columns [data_columns [dict get $class_paths $class]]
+  set row [list \
+    [mean [dict get $columns data]] [median [dict get $columns data]] [percentile [dict get $columns data] 0.1] \
+    [median [dict get $columns buffers]] \
+    [mean [dict get $columns bare]] [median [dict get $columns bare]] [percentile [dict get $columns bare] 0.1] \
+    [median [dict get $columns skew]] [median [dict get $columns bare_slack]]]
+  set paths [dict size [dict get $class_paths $class]]
+  puts [format "  %-6s %6d %7d   %6.1f %6.1f %6.1f   %6.1f   %6.1f %6.1f %6.1f   %6.1f %6.1f" \
+    $class $paths $count($class) {*}$row]
+  puts [format "HOLD_DATA %s paths %d data %.1f %.1f %.1f buffer %.1f bare %.1f %.1f %.1f skew %.1f bare_slack %.1f" \
+    $class $paths {*}$row]
+}
+
+# Every SRAM input, by macro and in all; short are the pins whose bare
+# slack lies under the hold margin that repair pads to
+set macro_paths [dict create]
+dict for {pin_name record} $sram_figures {
+  set path [data_figures $record]
+  dict set macro_paths [owner $pin_name] $pin_name $path
+  dict set macro_paths all $pin_name $path
+  if {$list_paths} {
+    puts [format "HOLD_SRAM_PIN %s %s %s %s" $pin_name [dict get $record start] [dict get $record scene] \
+      [join [lmap column {data buffers bare skew bare_slack} {format "%s %.2f" $column [dict get $path $column]}]]]
+  }
+}
+
+puts ""
+puts "Every SRAM input at FF, ps: timed pins, those with hold buffers on their worst path and those"
+puts "whose bare slack lies under the $hold_margin ps hold margin, data delay without buffers and"
+puts "without derates as mean, median and 10th percentile, skew as median and 90th percentile, and"
+puts "bare slack as median and 10th percentile"
+puts [format "  %-48s %5s %8s %6s   %6s %6s %6s   %6s %6s   %6s %6s" Macro Pins Buffered Short \
+  Mean Median P10 Skew P90 Bare P10]
+foreach macro [concat [lsort [lsearch -all -inline -exact -not [dict keys $macro_paths] all]] all] {
+  set paths [dict get $macro_paths $macro]
+  set buffered 0
+  set short 0
+  dict for {pin_name path} $paths {
+    if {[dict get $path buffers] > 0} {
+      incr buffered
+    }
+    if {[dict get $path bare_slack] < $hold_margin} {
+      incr short
+    }
+  }
+  set columns [data_columns $paths]
+  set row [list \
+    [mean [dict get $columns bare]] [median [dict get $columns bare]] [percentile [dict get $columns bare] 0.1] \
+    [median [dict get $columns skew]] [percentile [dict get $columns skew] 0.9] \
+    [median [dict get $columns bare_slack]] [percentile [dict get $columns bare_slack] 0.1]]
+  puts [format "  %-48s %5d %8d %6d   %6.1f %6.1f %6.1f   %6.1f %6.1f   %6.1f %6.1f" \
+    $macro [dict size $paths] $buffered $short {*}$row]
+  if {$macro eq "all"} {
+    puts [format "HOLD_SRAM_PINS timed %d untimed %d buffered %d short %d bare %.1f %.1f %.1f skew %.1f %.1f bare_slack %.1f %.1f" \
+      [dict size $paths] $sram_untimed $buffered $short {*}$row]
+  }
+}
