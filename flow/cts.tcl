@@ -128,13 +128,15 @@ foreach inst [$block getInsts] {
 # Trees
 # ------------------------------------------------------------------
 estimate_parasitics -placement
+set slew_options [expr {$clock_max_slew eq "" ? {} : [list -max_slew $clock_max_slew]}]
 clock_tree_synthesis \
   -root_buf                     $clock_root_buffer \
   -buf_list                     $clock_buffers \
   -sink_clustering_enable \
   -sink_clustering_size         $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_span \
-  -balance_levels
+  -balance_levels \
+  {*}$slew_options
 report_cts
 
 # ------------------------------------------------------------------

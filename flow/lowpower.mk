@@ -21,6 +21,9 @@ LP_IDLE_BOUND_MW := 1.40
 LP_GATING_MIN_BITS := 8
 LP_GATING_MAX_BITS := 16
 
+# Layout settings read after the part's
+LP_SETTINGS ?= flow/settings_lp.tcl
+
 # The revision is a drop-in, so its pins are those of the part's
 # floorplan, which writes the list with its database.
 LP_PIN_REFERENCE := $(BUILD)/layout/1_floorplan_pins.txt
@@ -28,10 +31,11 @@ LP_PIN_REFERENCE := $(BUILD)/layout/1_floorplan_pins.txt
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_DIR) DESIGN=$(LP_DESIGN) \
           SIGNOFF_CONFIG=$(LP_CONFIG) FLOORPLAN_LIMITS=$(LP_LIMITS) \
           SYNTH_GATING_MIN_BITS=$(LP_GATING_MIN_BITS) SYNTH_GATING_MAX_BITS=$(LP_GATING_MAX_BITS) \
-          PIN_REFERENCE=$(LP_PIN_REFERENCE) \
+          PIN_REFERENCE=$(LP_PIN_REFERENCE) $(if $(LP_SETTINGS),LAYOUT_SETTINGS=$(LP_SETTINGS)) \
           ROUTE_PICTURE=$(LP_PICTURE) OVERVIEW_PICTURE=$(LP_OVERVIEW) VIEWS_DIR=$(LP_DIR)/views \
           IDLE_REFERENCE=$(METAL_CHECKS)/idle_power/result.json IDLE_BOUND_MW=$(LP_IDLE_BOUND_MW) \
-          MACRO_MODELS="$(MACRO_MODELS)" LP_BUILD=1 COMPACT_BUILD=1 GRADE_BUILD=1
+          MACRO_MODELS="$(MACRO_MODELS)" LP_BUILD=1 COMPACT_BUILD=1 GRADE_BUILD=1 \
+          $(if $(LP_VARIANT),LAYOUT_VARIANT=$(LP_VARIANT))
 
 # ------------------------------------------------------------------
 # Targets
@@ -41,6 +45,33 @@ LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_DIR) DESIGN=$(LP_DESIGN) \
 ifndef LP_BUILD
 lp-%: $(LP_DESIGN) $(LP_PIN_REFERENCE)
 	+$(LP_MAKE) $*
+
+# ------------------------------------------------------------------
+# Drop-in check against the metal revision
+# ------------------------------------------------------------------
+LP_LEF := $(LP_DIR)/views/$(TOP).lef
+
+lp-check-drop-in:
+	$(PYTHON) scripts/check_drop_in.py --reference $(PART_LEF) --candidate $(LP_LEF)
+
+# ------------------------------------------------------------------
+# Checks of the revision beyond the block's own
+# ------------------------------------------------------------------
+# The block's project checks, then the hold causes, the power split and
+# the trace compare; the power targets need the sign-off report.
+LP_CHECKS := lp-checks-block lp-report-hold-causes lp-report-power-split lp-compare-port-traces
+
+lp-checks-block: $(LP_DESIGN) $(LP_PIN_REFERENCE)
+	+$(LP_MAKE) checks
+
+lp-all-checks:
+	@failed=""; \
+	for check in $(LP_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	test -z "$$failed" || { echo "lp-all-checks: failed:$$failed"; exit 1; }
+
+.PHONY: lp-check-drop-in lp-checks-block lp-all-checks
 endif
 
 # ------------------------------------------------------------------

@@ -282,6 +282,10 @@ set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_span 30
 
+# Slew aimed at on register clock pins, in ps at the slow corner. Empty
+# leaves the libraries' aim of 37.5 ps.
+set clock_max_slew     ""
+
 # The registers that write the macros sit under finer gates and are
 # clocked about 45 ps ahead of a macro tapped at the register depth,
 # which took two hold buffers on each macro input. The taps hang one
