@@ -43,7 +43,7 @@
    end
 --- a/rtl/qr_engine.sv
 +++ b/rtl/qr_engine.sv
-@@ -9,6 +9,7 @@
+@@ -9,11 +9,13 @@
    input  logic                            clk,
    input  logic                            rst,
    input  logic                            init_active,
@@ -51,18 +51,25 @@
    input  logic [10:0]                     init_addr,
    input  logic [TICK_W-1:0]               now,
    input  logic [RETRY_W-1:0]              retry_limit,
-@@ -107,7 +108,22 @@
+ 
+   input  logic                            request_valid,
++  input  logic                            request_pending,
+   input  engine_req_t                     request,
+   output logic                            request_ready,
+ 
+@@ -107,7 +109,23 @@
        d_valid <= grant;
    end
  
 -  always_ff @(posedge clk) begin
 +  // The request registers load on the grant, which comes late from the
-+  // arbiter. Their fine gate opens on the early term of the grant, an
-+  // empty stage, and is open in reset, initialization and scan mode.
++  // arbiter. Their fine gate opens on its early terms, an empty stage and
++  // a pending source, whose valids the arbiter takes from registers. It is
++  // open in reset, initialization and scan mode.
 +  logic d_gate_enable;
 +  logic d_clk;
 +
-+  assign d_gate_enable = !d_valid || rst || init_active;
++  assign d_gate_enable = (!d_valid && request_pending) || rst || init_active;
 +
 +  qr_clock_gate u_request_gate (
 +    .clk         (clk),
@@ -180,7 +187,7 @@
    // ------------------------------------------------------------------
 --- a/rtl/quirpon_rts.sv
 +++ b/rtl/quirpon_rts.sv
-@@ -334,6 +334,7 @@
+@@ -334,10 +334,13 @@
        .clk           (gated_clk[bank]),
        .rst           (rst),
        .init_active   (init_active),
@@ -188,7 +195,13 @@
        .init_addr     (init_addr),
        .now           (now),
        .retry_limit   (retry_limit),
-@@ -415,6 +416,7 @@
+       .request_valid (engine_request_valid[bank]),
++      .request_pending (tx_queue_valid[bank] || ack_queue_valid[bank] || arbiter_check_valid
++                        || arbiter_chain_valid),
+       .request       (engine_request[bank]),
+       .request_ready (engine_request_ready[bank]),
+       .walk_credit   (engine_walk_credit[bank]),
+@@ -415,6 +418,7 @@
      .clk           (gated_clk[GATE_PAGE_CHAIN]),
      .rst           (rst),
      .init_active   (init_active),
@@ -196,7 +209,7 @@
      .init_addr     (init_addr),
      .pc_valid      (page_request_valid),
      .pc            (page_request),
-@@ -472,6 +474,8 @@
+@@ -472,6 +476,8 @@
    qr_counters u_counters (
      .clk           (clk),
      .rst           (rst),
