@@ -241,7 +241,7 @@ checks:
 	test -z "$$failed" || { echo "checks: failed:$$failed"; exit 1; }
 
 # ------------------------------------------------------------------
-# Whole sign-off of the five configurations
+# Whole sign-off of the six configurations
 # ------------------------------------------------------------------
 # flow/signoff_all.sh runs the steps: the base's floorplan, then the base,
 # its ECO stage and the metal stage in one line, and the 1 GHz grade and
@@ -265,10 +265,11 @@ signoff:
 	PIN_LIST=$(BUILD)/layout/1_floorplan_pins.txt BASE_CONFIG=$(SIGNOFF_CONFIG) \
 	ECO_CONFIG=$(ECO_CONFIG) ECO_OUT=$(ECO_SIGNOFF_OUT) \
 	METAL_CONFIG=$(METAL_CONFIG) METAL_OUT=$(METAL_SIGNOFF_OUT) GRADE_CONFIG=$(GRADE_CONFIG) \
-	COMPACT_CONFIG=$(COMPACT_CONFIG) bash flow/signoff_all.sh
+	COMPACT_CONFIG=$(COMPACT_CONFIG) LP_CONFIG=$(LP_CONFIG) bash flow/signoff_all.sh
 
-# Hand-off views of every revision, the grade and the compact, with their
-# pin-order checks, the grade's drop-in check and the compact's pin check
+# Hand-off views of every revision, the grade, the compact and the
+# low-power revision, with their pin-order checks, the drop-in checks of
+# the grade and the low-power revision and the compact's pin check
 # against the part
 handoff:
 	$(MAKE) --no-print-directory views VIEWS_REVISION=base
@@ -276,8 +277,10 @@ handoff:
 	$(MAKE) --no-print-directory views VIEWS_REVISION=metal
 	$(MAKE) --no-print-directory grade-views
 	$(MAKE) --no-print-directory compact-views
+	$(MAKE) --no-print-directory lp-views
 	$(MAKE) --no-print-directory check-drop-in
 	$(MAKE) --no-print-directory check-slot-pins
+	$(MAKE) --no-print-directory lp-check-drop-in
 
 # Each check on small good and bad inputs of tests/cases
 test-scripts:
