@@ -291,7 +291,8 @@ test-scripts:
 # ------------------------------------------------------------------
 CI_STEPS := signoff synth place check-place equiv early check-floorplan check-ack-commit test-scripts \
             grade-signoff grade-place grade-check-place grade-early grade-check-floorplan \
-            compact-signoff compact-place compact-check-place compact-early compact-check-floorplan
+            compact-signoff compact-place compact-check-place compact-early compact-check-floorplan \
+            lp-signoff lp-compare-port-traces
 
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS)
@@ -323,6 +324,13 @@ ci-compact-place: compact-place
 ci-compact-check-place: compact-check-place
 ci-compact-early: compact-early
 ci-compact-check-floorplan: compact-check-floorplan
+
+# The low-power revision's lock, design and bench, and its port traces
+# against the metal revision
+ci-lp-signoff: $(LP_DESIGN)
+	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-lp
+
+ci-lp-compare-port-traces: lp-compare-port-traces
 
 ci:
 	@mkdir -p $(BUILD)/ci

@@ -17,9 +17,11 @@ LP_OVERVIEW := doc/images/$(LP_NAME)_overview.png
 LP_CELL_BOUND_MW := 11.10
 LP_IDLE_BOUND_MW := 1.40
 
-# Enables of this many register bits or more get a synthesis clock gate
+# Enables of 8 register bits or more get a synthesis clock gate, with up
+# to 64 bits behind one gate. The 189 enables of the revision's synthesis
+# came as 607 gates of at most 16 bits, each with its clock feed and leaf.
 LP_GATING_MIN_BITS := 8
-LP_GATING_MAX_BITS := 16
+LP_GATING_MAX_BITS := 64
 
 # Layout settings read after the part's
 LP_SETTINGS ?= flow/settings_lp.tcl

@@ -18,7 +18,12 @@ set macro_tap_levels   3
 # insertion delay at SS up by about 28 ps, past the bound of 10 ps, and
 # is not used.
 set lp_variant [setting_from_env LAYOUT_VARIANT ""]
-if {$lp_variant eq "slow-leaves"} {
-  set macro_tap_levels 2
-  set clock_max_slew   55
+switch -- $lp_variant {
+  slow-leaves {
+    set macro_tap_levels 2
+    set clock_max_slew   55
+  }
+  leaves-42 {
+    set clock_max_slew   42
+  }
 }
