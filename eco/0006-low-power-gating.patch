@@ -9,7 +9,7 @@
  
    // One bit per source that may pulse in the same cycle
    input  logic [1:0]  event_pulse,
-@@ -58,13 +60,26 @@
+@@ -58,15 +60,32 @@
      increment[5] = 3'(release_pulse_q);
    end
  
@@ -31,16 +31,22 @@
 +      .gated_clk   (count_clk[counter])
 +    );
 +
++    logic [31:0] value;
++
 +    always_ff @(posedge count_clk[counter]) begin
        if (rst) begin
 -        count[i] <= '0;
-+        count[counter] <= '0;
++        value <= '0;
        end else begin
 -        count[i] <= count[i] + 32'(increment[i]);
-+        count[counter] <= count[counter] + 32'(increment[counter]);
++        value <= value + 32'(increment[counter]);
        end
      end
++
++    assign count[counter] = value;
    end
+ 
+   // Read mux
 --- a/rtl/qr_engine.sv
 +++ b/rtl/qr_engine.sv
 @@ -9,11 +9,13 @@
@@ -150,7 +156,7 @@
  
    // Executor commands, one port per engine
    input  logic [3:0]                      command_valid,
-@@ -416,10 +418,31 @@
+@@ -416,10 +418,32 @@
        if (result_set[i])
          result[i] <= result_next[i];
      end
@@ -162,9 +168,8 @@
 +  // An engine's chain output loads when the engine takes it, which comes
 +  // late from its arbiter. Its fine gate opens on the early term, a
 +  // pending result, and is open in reset, initialization and scan mode.
-+  logic [3:0]    chain_gate_enable;
-+  logic [3:0]    chain_clk;
-+  chain_result_t chain_held [4];
++  logic [3:0] chain_gate_enable;
++  logic [3:0] chain_clk;
 +
 +  for (genvar engine = 0; engine < 4; engine++) begin : g_chain_gate
 +    assign chain_gate_enable[engine] = chain_pending[engine] || rst || init_active;
@@ -176,12 +181,14 @@
 +      .gated_clk   (chain_clk[engine])
 +    );
 +
++    chain_result_t held;
++
 +    always_ff @(posedge chain_clk[engine]) begin
 +      if (chain_load[engine] && chain_pending[engine])
-+        chain_held[engine] <= chain_pick[engine];
++        held <= chain_pick[engine];
      end
 +
-+    assign chain[engine] = chain_held[engine];
++    assign chain[engine] = held;
    end
  
    // ------------------------------------------------------------------
