@@ -117,3 +117,18 @@ stage-idle-power: $(STAGE_LAYOUT)/$(STAGE).odb
 	    CHECK_DESIGN=$(STAGE_DIR)/$(STAGE).def CHECK_SPEF= CHECKS_DIR=$(STAGE_DIR) IDLE_REFERENCE=
 
 .PHONY: stage-idle-power
+
+# ------------------------------------------------------------------
+# Register clock arrival by unit
+# ------------------------------------------------------------------
+# UNITS_GATE_CELL times the routed tree with the RTL clock gates in
+# another size, as a what-if.
+UNITS_LAYOUT    ?= $(LAYOUT_DIR)
+UNITS_GATE_CELL ?=
+
+report-clock-units: $(UNITS_LAYOUT)/final.def
+	UNITS_DESIGN=$(UNITS_LAYOUT)/final.def UNITS_SPEF=$(UNITS_LAYOUT)/final.spef \
+	UNITS_GATE_CELL=$(UNITS_GATE_CELL) $(CHECK_ANALYZE) --threads 2 scripts/report_clock_units.tcl \
+	    | grep '^CLOCK_'
+
+.PHONY: report-clock-units

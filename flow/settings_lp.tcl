@@ -7,18 +7,21 @@
 # ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------
-# The fine gates put one more level between the coarse gates and the
-# registers that write the SRAMs, so a tap two levels above the register
-# leaves came 2 to 11 ps after those registers at FF at three engine
-# SRAMs, and 1,064 hold buffers sat on SRAM inputs against the metal
-# revision's 310. The taps hang one level higher.
+# With the part's taps two levels above the register leaves, the macro
+# clocks of three engine SRAMs and of wheel SRAM 0 came 2 to 56 ps after
+# their writing registers at FF, and 1,064 hold buffers sat on SRAM
+# inputs against the metal revision's 310. The taps hang one level
+# higher, which leaves 160 to 326.
 set macro_tap_levels   3
 
-# A trial variant aims the leaves at a slower edge. It moved the mean
-# insertion delay at SS up by about 28 ps, past the bound of 10 ps, and
-# is not used.
+# Trial variants, none used: the part's taps (part-taps), and leaves
+# aimed at a slower edge (slow-leaves at 55 ps, leaves-42 at 42 ps),
+# which moved the mean insertion delay at SS up.
 set lp_variant [setting_from_env LAYOUT_VARIANT ""]
 switch -- $lp_variant {
+  part-taps {
+    set macro_tap_levels 2
+  }
   slow-leaves {
     set macro_tap_levels 2
     set clock_max_slew   55
