@@ -1045,3 +1045,226 @@ clock-tree check (run record of release 2.1). The trial's global routes
 and path classes are in the run record of the compact's trial, and the
 insertion delay and port timing against the metal revision's are in the
 integration notes, section 13.
+
+10. Review of the low-power revision
+====================================
+
+The plan of the low-power revision (specification, section 16) was read
+against the requirements, the specification's clock gating, budgets and
+clock tree, the integration notes on power and the synthesis script,
+with the budgets and mode changes worked through at their limits. The
+findings are listed below, each with its failing case.
+
+.. list-table:: Findings of the review of the low-power revision
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - On the same metal netlist and workload, sign-off's power gives
+       12.62 mW of standard cells with 1.33 mW of leakage and the
+       idle-power check 13.900 mW with 0.036 mW. The idle share of 12.6%
+       is taken against 13.900 mW (13.9% against 12.62 mW). If the
+       1.33 mW were the standard cells', it would be 87% of the 1.52 mW to
+       be saved, while the plan had set threshold aside.
+     - Serious
+     - The two figures are reconciled before the power split, each
+       target is predicted with the figure that judges it, and threshold
+       is judged from the reconciled split (section 16.2).
+     - The power split's run record and the idle-power check on the
+       revision.
+   * - X2
+     - The worst setup path, an ingress read pointer to engine 3's SRAM
+       address at +23.1 ps, which the wheel's check shares, lies on the
+       queue outputs and macro buses that the plan names. One isolating
+       gate costs about 35 ps at SS and leaves -11.9 ps, and a holding
+       register breaks the ACK's write on t+5.
+     - Serious
+     - The worst classes take no isolation, a new enable on them comes
+       from a registered early signal, and a change counts only with
+       placed slack at or above zero (section 16.3).
+     - Path classes at placement and sign-off ``slack`` on the revision.
+   * - X3
+     - The top clocks the block 327.0, 239.7 and 189.7 ps ahead of its
+       own registers at SS, TT and FF. A tree 40 ps shorter at SS leaves
+       ACK 515 ps outside the block instead of 555, and the outputs come
+       23 ps early at FF.
+     - Serious
+     - The mean ``clk`` insertion delay stays within 10 ps of the metal
+       revision's at each corner, and tree savings come below the trunk
+       (section 16.4).
+     - The clock-tree check with its insertion-delay bound and the port
+       timing of the revision's models.
+   * - X4
+     - An ACK taken on edge t loads its queue on t+1 to commit on t+5.
+       An enable flop sees the pin register's valid at t+1, its gate
+       passes a clock on t+2, and the commit lands on t+6. Under the rule
+       that a gated unit shows ready only while open, ``ack_ready`` would
+       fall at idle where the metal revision holds it high.
+     - Moderate
+     - The pin registers, the ready flops and the first queue load stay
+       ungated, or sit under fine gates enabled in the same cycle by the
+       pin register's valid. Coarse gates go only after the queue heads
+       (section 16.3).
+     - The ACK commit check and the port trace compare against the metal
+       revision.
+   * - X5
+     - The SRAM figure moves between builds of one function (54.36,
+       54.37 and 54.38 mW). At 54.38 mW a revision that meets 11.10 mW
+       shows 65.48 mW and fails a goal of 65.46 mW, while quieter macro
+       buses lower the SRAM figure and let standard cells above 11.10 mW
+       pass.
+     - Moderate
+     - The specification's goal is 65.50 mW, a backstop. The
+       standard-cell figure from the groups of sign-off power, the idle
+       figure and the insertion delay bind as the project's own checks,
+       and a lower SRAM figure counts toward none (section 16.1).
+     - Sign-off ``goals`` and the project's power checks on the
+       revision.
+
+A second reader, with only the requirements, the plan, section 16 of
+the specification and the power patch, hunted faults in the revision
+after its first trial layout and before its full pass, and counted each
+new gate's open share with a probe of its own on the workload and idle
+runs. The findings follow.
+
+.. list-table:: Findings of the second reading of the low-power revision
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X6
+     - The changes of section 16.4 add up to -1.23 mW, 11.39 mW, and two
+       predictions are too large: the request gates open 47% to 56% of
+       the cycles against 32% with a grant, worth about 0.15 mW, and
+       the counters about 0.145 mW. Corrected, the plan reaches about
+       11.58 mW, over the bound.
+     - Serious
+     - Each step was measured by sign-off's power: 11.47 mW with the
+       first patch, 11.19 mW with the request gates closed unless a
+       source is pending and the taps moved. The 189 enables of
+       synthesis had come as 607 gates of at most 16 bits, each with
+       its own clock feed, and up to 64 bits behind one gate took them
+       to 259 gates. The full pass gives 10.61 mW (section 16.4).
+     - Sign-off ``power`` and ``make lp-check-power-targets`` on the
+       revision (run record of the low-power revision).
+   * - X7
+     - No counter gate opens in the parked window, so the counters save
+       their clock pins, about 0.18 mW, and the ingress heads about
+       0.13 mW. Parked comes to about 1.44 mW and the first idle window
+       to about 1.41 mW, over 1.40 mW.
+     - Serious
+     - Both windows are judged on the revision's routed netlist. The
+       estimates on global routes already fell from 1.586 and 1.561 mW
+       (the metal sources through the same flow) to 1.076 and 1.056 mW
+       with the first patch, beyond the prediction, because the gates
+       also stop the clock-tree leaves behind them.
+     - The idle-power check with ``--bound-mw 1.40`` on both windows.
+   * - X8
+     - Moving the macro taps one level up removes a 35.6 ps stage from
+       the capture clock of the worst path (ACK read pointer to engine
+       3's SRAM address, +23.1 ps), about -12.5 ps, and no register
+       that writes a flow-table SRAM gains a gate level, so the stated
+       reason does not hold.
+     - Serious
+     - The reason is restated from the first layout's measured macro
+       clock lag (section 16.5). With the taps moved, setup at SS is
+       +73.9 ps in the full pass. The taps also hung the wheel's four
+       taps on its coarse gate's output, and the mean insertion at SS
+       is 12.2 ps above the metal revision's, a listed miss that the
+       part's taps did not mend.
+     - Sign-off ``slack`` and the insertion-delay bound of
+       ``make lp-check-power-targets``.
+   * - X9
+     - The engines' request registers are endpoints of the worst setup
+       class (``d_payload[37]`` at +23.9 ps), and their new gate moves
+       their clock, while section 16.4 said that no change touches
+       that class.
+     - Serious
+     - Section 16.4 names the class and judges it with slack at or
+       above zero on global routes and at sign-off.
+     - Global-route timing of the layout stage and sign-off ``slack``.
+   * - X10
+     - The bound on the mean insertion delay does not bound the port
+       registers. The 1 GHz grade moved the mean by -10.6 ps and
+       ``ack_ready_flop`` by -42.5 ps, which at the top would leave the
+       ACK 525 ps outside the block instead of 555 ps.
+     - Serious
+     - The revision's port timing, from its own models at SS, TT and
+       FF, is set against the metal revision's in the integration
+       notes, so that a top takes each port's requirement from the
+       revision's models.
+     - ``make report-port-timing`` on both revisions' views
+       (integration notes, section 14).
+   * - X11
+     - The 11.10 mW bound is judged on the whole workload run, of which
+       the saturated window is 19%, and gating saves most at low
+       activity, so the bound can pass while the saturated window
+       falls by less than 12%.
+     - Moderate
+     - The bound stays where the specification's target puts it, on
+       sign-off's window. The idle check's saturated-window figure of
+       the revision is reported beside the metal revision's 13.900 mW.
+     - The idle-power check's workload window on the revision (run
+       record of the low-power revision).
+   * - X12
+     - Section 16.4 said the pin registers keep their clocking, while
+       the patch puts the raw ``tx_valid``, ``ack_valid`` and
+       ``rfd_valid`` pins into the head gates' enables.
+     - Minor
+     - Section 16.4 describes what is built, the push of the same cycle
+       as hazard X4 allows.
+     - Sign-off ``slack`` of the port to gate-enable paths.
+   * - X13
+     - The new gates take ``scan_mode`` as their test enable, which is
+       set in shift and capture, so no scan pattern sees their
+       functional enables; ``request_pending`` stuck at 0 passes every
+       pattern.
+     - Minor
+     - None in this revision. Every clock gate of the part, coarse or
+       inserted by synthesis, is forced open by ``scan_mode`` in the
+       same way (section 12.2), and the weakness is listed in the
+       README.
+     - None.
+   * - X14
+     - The reset and initialization terms of the request and chain
+       gates, and the initialization term of the counters' gates,
+       change no register in any cycle, so their mutants cannot be
+       killed.
+     - Minor
+     - Kept, because every new gate must be open in reset and
+       initialization. Sign-off replaces a mutant that a proof shows to
+       change no output.
+     - Sign-off ``mutants`` on the revision.
+   * - X15
+     - The trace compare holds ``scan_mode`` low, and the rebuilt chains
+       shift in another order, so "every port in every cycle" does not
+       hold for ``scan_out`` in shift.
+     - Minor
+     - The claim is limited to functional mode, and the chain order and
+       patterns are the revision's own (section 16).
+     - The scan shift check on the revision's netlist.
+   * - X16
+     - The standard cells' leakage share was given as 0.4% (it is
+       0.29%), and the three causes of section 16.2 sum to 1.31 mW
+       against a gap of 1.28 mW.
+     - Minor
+     - Section 16.2 corrected, with the simulators' +0.03 mW.
+     - None needed.
+
+The full pass of the revision at 53fa5c2 ran the checks in the column
+"Covered by" of rows X1 to X16 (run record of the low-power revision).
+Each passed except the bound of X3 on the mean insertion delay at SS,
+which is 12.2 ps above the metal revision's against 10 ps and stands as
+a miss with its attempts in section 16.5 of the specification. Sign-off
+``mutants`` passed with survivors that the bench cannot reach, among
+them a carry bit of a counter and the test enable of a fine gate, which
+the README lists.

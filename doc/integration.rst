@@ -701,8 +701,10 @@ VDD and 3.82 mV on VSS), and the mean over the grid is 1.62 mV. The ECO
 and metal revisions keep the placement and the same worst point. The
 1 GHz grade's and the compact's lower figures (5.13 and 4.39 mV on VDD)
 come from where their clock buffers fell, not from a stronger grid, so
-the top's budget above holds for every configuration that may take the
-slot and a lower block figure must not widen it. The worst point lies
+a lower block figure must not widen the top's budget above. The
+low-power revision's clock buffers fell at the east end of the same
+rails and give a larger drop, which narrows the budget where it may sit
+(section 14.4). The worst point lies
 1.43 um from the M8 strap at y 26.66 to 27.46 um, so the top's drop on
 that strap near x 58 um adds to it in full (run record of the static IR
 drop maps).
@@ -1435,3 +1437,176 @@ register to its nearest cluster is 25.7 um (the page-chain unit), within
 buffers: 680 on scan shift paths, 569 on SRAM inputs, 199 between clock
 gates and 406 on ports and resets, against 1,678 in the metal revision
 (run record of the compact's full pass).
+
+14. Low-power revision
+======================
+
+The low-power revision ``quirpon_rts_lp`` has the metal revision's
+function and bench, runs ``clk`` at 1.111 ns with the part's constraints,
+and is built in full from the metal revision's RTL with the power patch,
+so its netlist, placement, clock tree and wiring are its own
+(Quirpon-RTS block specification, section 16). Its views are those of
+section 1, in ``build/lp/views``. The figures below come from its full
+pass at 53fa5c2 (run record of the low-power revision), beside the
+metal revision's from release 2.1's recorded run.
+
+14.1 Drop-in
+------------
+
+The revision's abstract is compared with the metal revision's by ``make
+lp-check-drop-in`` (``scripts/check_drop_in.py``), which printed::
+
+  PASS  outline  161.622 BY 193.05 um
+  PASS  pins     288 pins
+  PASS  layers   pins on M4, M5, M8
+  PASS  shapes   322 shapes
+  drop-in: PASS
+
+The macros, their orientations, the clocks, the modes, the port
+prefixes and the nine scan chains are the part's. In functional mode
+every output carries the metal revision's value in every cycle of every
+bench test (``make lp-compare-port-traces``, 12 tests, 2,961,395
+cycles). The scan chains are stitched again in the rebuild, so a tester
+takes the revision's own chain order and patterns.
+
+14.2 Clocks
+-----------
+
+The insertion delays from the ``clk`` pin to the mean register clock,
+sign-off's mean arrival, are listed below.
+
+.. list-table:: Mean ``clk`` insertion delay (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Low-power revision
+     - Metal revision
+     - Difference
+   * - SS
+     - 339.2
+     - 327.0
+     - +12.2
+   * - TT
+     - 247.9
+     - 239.7
+     - +8.3
+   * - FF
+     - 195.7
+     - 189.7
+     - +6.0
+
+The tree has 1,380 clock buffers against the metal revision's 1,245 and
+279 clock gates against 542 (clock-tree check), and sign-off's port skew
+is 45.6 ps at SS.
+
+14.3 Port timing
+----------------
+
+The revision keeps the port budgets of section 4. Its models give the
+figures below, in the form of section 4, by ``make
+lp-report-port-timing`` (``scripts/report_port_timing.py``), beside the
+metal revision's by ``make report-port-timing
+VIEWS_DIR=build/views/metal``.
+
+.. list-table:: Port timing at the pins, low-power against metal revision (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - Low-power SS, TT, FF
+     - Metal SS, TT, FF
+   * - West inputs (``tx_*``, ``ack_*``, ``rfd_*``)
+     - setup, worst
+     - 70.1, 32.0, 7.8
+     - 142.6, 73.7, 39.1
+   * - West inputs (``tx_*``, ``ack_*``, ``rfd_*``)
+     - hold, worst
+     - 226.9, 173.7, 142.2
+     - 216.8, 169.7, 140.3
+   * - ``tx_ready``, ``ack_ready``, ``rfd_ready``
+     - clock to output
+     - 437.9 to 499.0, 315.3 to 351.8, 244.7 to 268.4
+     - 446.2 to 489.0, 323.4 to 346.7, 249.8 to 268.9
+   * - East outputs (``rtx_valid``, ``rtx_data``, ``rel_valid``,
+       ``rel_page``)
+     - clock to output
+     - 446.8 to 511.0, 315.2 to 362.6, 240.6 to 277.7
+     - 411.4 to 481.2, 294.3 to 342.8, 226.6 to 263.2
+   * - ``rtx_ready``, ``rel_ready``
+     - setup, worst
+     - -4.6, -29.7, -33.8
+     - 20.6, -6.8, -16.8
+   * - ``rtx_ready``, ``rel_ready``
+     - hold, worst
+     - 195.7, 145.5, 118.2
+     - 199.8, 153.4, 124.2
+   * - APB inputs
+     - setup, worst
+     - 737.2, 471.4, 326.9
+     - 707.7, 457.6, 320.8
+   * - APB inputs
+     - hold, worst
+     - 12.3, 14.0, 14.6
+     - 10.6, 12.8, 13.8
+   * - APB outputs
+     - clock to output
+     - 155.5 to 231.7, 110.2 to 158.6, 84.5 to 117.0
+     - 176.6 to 234.4, 123.2 to 159.0, 92.5 to 116.7
+
+A mean insertion delay within 10 ps does not bound each port's
+registers, so a top that holds the revision takes each port's
+requirement from the revision's own models. Sign-off's ``slack`` check
+times every port against the budgets of section 4.
+
+14.4 Power and IR drop
+----------------------
+
+.. list-table:: Power of the low-power revision
+   :header-rows: 1
+
+   * - Figure
+     - Low-power revision
+     - Metal revision
+     - Run
+   * - Standard cells, sign-off's window
+     - 10.61 mW (clock 2.83, sequential 3.84, combinational 3.95)
+     - 12.62 mW (clock 3.90, sequential 4.95, combinational 3.77)
+     - sign-off ``power``, ``make lp-check-power-targets``
+   * - SRAMs, an estimate at the specification's figures (section 11)
+     - 54.38 mW
+     - 54.36 mW
+     - sign-off ``power``
+   * - Total power, workload at TT
+     - 64.99 mW
+     - 66.98 mW
+     - sign-off ``power``
+   * - Standard cells, steady workload window
+     - 11.80 mW
+     - 13.900 mW
+     - idle-power check
+   * - Idle, parked and first idle windows
+     - 1.003 and 0.982 mW
+     - 1.752 and 1.726 mW
+     - idle-power check
+   * - Static IR drop, VDD and VSS
+     - 1.19% (8.31 mV), 0.65% (4.56 mV)
+     - 0.95% (6.63 mV), 0.91% (6.34 mV)
+     - sign-off ``ir``
+
+The revision's grid is the part's. Its VDD drop, the largest of the
+configurations that may take the part's place, lies at the east end of
+the engine channel's rails (x 71.5 um, y 25.7 um), the same local
+weakness as the base's worst point (section 6), under a level-0 clock
+buffer of a coarse gate's branch. Against it the top may drop at most
+12.6 mV on VDD between the bumps and the block's M8 straps where the
+revision may sit, and the budget of section 6 on VSS.
+
+14.5 Spare cells and hold buffers
+---------------------------------
+
+The revision's spare stage places 552 spare cells in 24 clusters of the
+mix of section 8, the part's grid and count, and none is used. Of its
+44,796 standard cells 2,409 are hold buffers: 1,000 on scan
+shift paths, 160 on SRAM inputs, 509 between clock gates
+and 739 on ports and resets, against 1,678 in the metal revision
+(run record of the low-power revision).

@@ -2355,3 +2355,257 @@ into ``build/compact/views/``: GDS, abstract, netlists, Liberty models
 and parasitics at the three corners, and the mode constraints, with the
 pin-order check. The pin check runs as ``make check-slot-pins`` on that
 abstract against the metal revision's.
+
+16. Low-power revision
+======================
+
+The low-power revision ``quirpon_rts_lp`` lowers the standard-cell power
+of the 900 MHz part for the NIC's next power budget, which asks each of
+its eight blocks for at least 12% less at full load and 20% less while
+connections are parked. It has the function of the metal revision
+(section 6.3), runs that revision's testbench unchanged, and is built in
+full from a patched copy of the metal revision's RTL in the part's
+outline. It is a drop-in for the part: ports, pin order, pin shapes and
+places, die, macros and their orientations, the clocks ``clk`` and
+``pclk``, the modes ``func`` and ``scan``, the port prefixes, the nine
+scan chains and the base's spare mix and count. In functional mode
+every output port carries the metal revision's value in every cycle, so
+the NIC needs no new qualification of retransmission behaviour. The
+scan chains are stitched again in the rebuild, so the chain order and
+the test patterns are the revision's own. The released
+configurations stay as they are.
+
+16.1 Targets
+------------
+
+The power targets are set against the metal revision's figures in
+release 2.1's recorded run, on the same workload window, corner and
+extraction.
+
+==============================  ==================  ========================  ===================
+Figure                          Metal revision      Low-power target          Judged by
+==============================  ==================  ========================  ===================
+Standard cells (clock,          12.62 mW            at most 11.10 mW          sign-off power
+sequential and combinational    (3.90, 4.95, 3.77)                            groups
+groups)
+Idle, parked and first idle     1.752 and 1.726 mW  at most 1.40 mW each,     idle-power check
+windows, standard cells                             and 15% of the
+                                                    revision's full load
+Mean ``clk`` insertion delay    327.0, 239.7 and    within 10 ps of each      sign-off clock
+at SS, TT and FF                189.7 ps                                      arrivals
+SRAM figure                     54.36 mW            reported, no target       sign-off power
+Total power (``power_mw``)      66.98 mW            at most 65.50 mW          sign-off goals
+==============================  ==================  ========================  ===================
+
+Every other 900 MHz target of section 14.1's first column holds
+unchanged, the part's utilization band and spare grid included. The
+locked total of 65.50 mW is 11.10 mW of standard cells beside the SRAM
+figure with 0.04 mW for its spread between builds, and is a backstop. A
+lower SRAM figure counts toward no target. The standard-cell and
+insertion-delay targets are judged by ``make lp-check-power-targets`` on
+both sign-off reports, and the idle bound by the idle-power check.
+
+16.2 Power measurements
+-----------------------
+
+Sign-off's power and the idle-power check measure the same netlist at
+the typical corner (0.70 V, 25 C) and differ in what they cover.
+
+==================  ===============================  ===============================
+Item                Sign-off power                   Idle-power check
+==================  ===============================  ===============================
+Window              whole workload run, 0 to         steady workload window, 138.6
+                    175.7 us, reset, initialization  to 172.0 us (30,027 cycles),
+                    and arming included              and the idle windows
+Activity            two-state simulation, every pin  simulator's activity of nets,
+                                                     given to their pins
+Clocks              propagated through the tree      ideal
+Parasitics          sign-off's own extraction        the router's extraction
+Cells               standard cells and SRAMs         standard cells only
+Metal revision      12.62 mW, leakage 1.33 mW        13.900 mW, leakage 0.036 mW
+==================  ===============================  ===============================
+
+Of sign-off's 1.33 mW of leakage, 1.289 mW is the ten SRAMs' and
+0.037 mW the standard cells', which the idle check's 0.036 mW matches.
+Threshold is therefore no lever: the standard cells together leak 0.29%
+of their power. Of the 1.28 mW between the two full-load figures, the
+window makes 1.01 mW, ideal clocks 0.15 mW and parasitics 0.15 mW, and
+the simulators differ by 0.03 mW the other way (run record of the power
+split). Each
+target is predicted with the analysis that judges it: the standard-cell
+bound with sign-off's window, the idle bound with the parked and first
+idle windows.
+
+16.3 Where the power is
+-----------------------
+
+``make report-power-split`` gives every instance's power by unit and
+class. The metal revision's split on sign-off's window is summarized
+below (run record of the power split).
+
+=====================================  =========  ==============  ==========
+Class                                  Sign-off   Steady          Parked
+                                       window     workload        window
+=====================================  =========  ==============  ==========
+Clock buffers                          3.618      3.797           0.890
+Clock gates                            0.370      0.391           0.065
+Flops under a synthesis gate           2.596      2.909           0.172
+Flops under a coarse gate only         1.901      1.983           0.011
+Ungated flops                          0.571      0.575           0.562
+Hold buffers                           0.191      0.218           0.001
+Data-path logic                        3.644      4.026           0.052
+Total (mW)                             12.890     13.900          1.752
+=====================================  =========  ==============  ==========
+
+At full load the coarse gates of the engines and the page-chain unit
+are open 92% to 100% of the time, so 1,891 flops that have no fine gate
+are clocked on nearly every edge. Synthesis had left 864 register bits
+ungated in sets under 16 bits, 884 of the flops under the page-chain
+gate alone belong to the walk table, and 655 bits keep a late enable
+(the engines' request registers and the walk table's chain outputs).
+While parked, the ingress head registers reload from the pins on every
+edge because an empty head loads, and the six event counters add their
+increment, mostly zero, on every edge.
+
+16.4 Changes
+------------
+
+Each change is listed with the registers it covers, their power in the
+metal revision's split on sign-off's window and the saving predicted
+before the layout. The predictions take each register's clocked share
+from the enables in the workload run.
+
+=====================================  =====  ========  ==========  ==========
+Change                                 Flops  Metal     Predicted   Predicted
+                                              (mW)      full load   parked
+=====================================  =====  ========  ==========  ==========
+Synthesis gates enables of 8 bits or   828    0.65      -0.55       0
+more (walk-table entries, retired
+and released pages, skid entries)
+Fine gates on the event counters       192    0.218     -0.18       -0.21
+Fine gates on the engines' request     368    0.449     -0.30       0
+registers
+Fine gates on the walk table's chain   148    0.159     -0.13       0
+outputs
+Ingress heads load only with an event  131    0.162     -0.02       -0.15
+=====================================  =====  ========  ==========  ==========
+
+The predicted total is about 1.2 mW on sign-off's window, to about
+11.4 mW, and 0.36 mW in the parked window, to about 1.39 mW. A gated
+flop still draws internal power when its data input moves, so the
+predictions keep 0.05 to 0.1 uW of each closed flop. Each new clock gate
+adds about 0.6 uW at full load.
+
+Measured by sign-off's power on routed layouts, the patch with gates of
+at most 16 bits gave 11.47 mW, and closing the request gates unless a
+source is pending gave 11.19 mW. The 189 distinct enables of synthesis
+then came as 607 gates, since a set wider than the bound is cut into
+gates that share one enable, each a clock sink with its own feed and
+leaf. With up to 64 bits behind a gate there are 259 gates, and the full
+pass gives 10.61 mW (clock 2.83, sequential 3.84, combinational
+3.95 mW), 1.003 mW parked and 0.982 mW in the first idle window (run
+record of the low-power revision).
+
+No change adds isolation or logic on a data path. The engines' request
+registers are endpoints of the worst setup class (an ingress read
+pointer to engine 3's request payload and SRAM address, which the
+wheel's check shares), and their new gate moves their clock, so that
+class is judged at placement, on global routes and at sign-off with
+slack at or above zero. The ready flops and the queue loads keep their
+clocking. The ingress head registers, which capture from the pins, sit
+under synthesis gates whose enable is the push of the same cycle, the
+pin's valid with the ready flop, as hazard X4 of the design review
+allows, so the pins' valids now reach those gates' enables. The egress
+output registers keep reloading while empty, because their value is
+seen at the ports in every cycle.
+
+The new fine gates are listed below with their enables. A register
+behind a gate loads only in cycles in which the gate is open, so each
+enable covers every cycle in which its registers load. Every gate is
+open in reset, during initialization and while ``scan_mode`` is set,
+and none has an enable flop of its own, so the scan chains keep their
+flops and their balance.
+
+==========================================  ==========================  ==============================
+Gate                                        Registers                   Enable
+==========================================  ==========================  ==============================
+``u_counters.g_count[i].u_gate``            event counter i (32 bits)   the counter's increment is
+                                                                        not zero, from the registered
+                                                                        pulses
+``g_bank[b].u_engine.u_request_gate``       request kind, payload,      the request stage is empty and
+                                            connection and time         one of the bank's TX queue,
+                                            (92 bits)                   ACK queue, check or chain
+                                                                        valids is set
+``u_page_chain.u_walk_table.``              chain output of engine e    a chain result of engine e is
+``g_chain_gate[e].u_gate``                  (37 bits)                   pending
+==========================================  ==========================  ==============================
+
+An engine's request registers load on the grant, which the arbiter
+derives from the queue heads' contents and arrives late. The gate's
+enable takes only its early terms, an empty stage (``d_valid`` low) and
+the valids that the arbiter picks from, which come from registers or
+from the queues' counts. A grant needs both. The chain outputs load
+when their engine takes them, which also comes from the arbiter, and
+the gate opens on the pending result that every such load needs. The
+counters' increments are sums of pulses registered in the counters, so
+each gate opens in the cycle in which its counter moves.
+
+16.5 Clock tree
+---------------
+
+The NIC's top is balanced on the metal revision's insertion delay, so
+the mean ``clk`` arrival at the registers must stay within 10 ps of
+327.0, 239.7 and 189.7 ps at SS, TT and FF. The trunk, the tree's
+buffers, clusters and slew aim and the macro clock taps are the part's.
+Three trials changed the tree and are not used (run record of the
+low-power revision). Taps three levels above the register leaves, for
+the macro clocks of three engine SRAMs and of wheel SRAM 0 that arrived
+2 to 56 ps after their writing registers at FF, took the SRAM-input
+hold buffers from 1,064 to 326, but hung the wheel's four taps on its
+coarse gate's output, slowed the wheel's branch by about 50 ps and put
+the mean at SS 12 to 16 ps above the metal revision's. Leaves aimed at a
+slower edge than the libraries' 33 ps moved the mean up by about 28 ps
+at 55 ps, and by 15.9 ps at 42 ps with no fall in power.
+
+The full pass misses the bound at SS: its mean is 339.2 ps, 12.2 ps above
+the metal revision's, and 247.9 and 195.7 ps at TT and FF, within the
+bound. The trunk keeps its delay, and the registers of every gated unit
+arrive later, the wheel's most. The part's taps, gates of 32 or 40
+bits and a slower leaf edge each left the mean at SS 13 to 16 ps above
+the metal revision's, stronger RTL gates timed on a routed tree would
+take about 3.5 ps off, and trees of equal logic differ by about 7 ps, so
+the miss stands with its best figure. A top that holds the revision takes
+its insertion delay and port timing from the revision's own models.
+
+16.6 Figures against the metal revision
+---------------------------------------
+
+The revision's results are reported beside the metal revision's:
+standard-cell power by group, the SRAM figure, idle power in both
+windows, clock-tree cells and insertion delay at each corner, flops
+under a gate, hold buffers by class, setup and hold slack and the SLVT
+share. Each step is judged at placement and after the tree, with power
+estimated from the workload's activity on that netlist, and set
+predicted against measured. Detailed routing starts only with no
+overflow and setup at or above zero on global routes.
+
+16.7 Build and sign-off
+-----------------------
+
+The revision is built into ``build/lp/`` by ``make lp-TARGET``, which
+makes the block's TARGET with the revision's sources, synthesis
+settings, layout settings and build folder (``make lp-synth``,
+``lp-place``, ``lp-final`` and ``lp-checks``). Its sources are the metal
+revision's with the power patch ``eco/0006-low-power-gating.patch``, and
+its constraints are the part's. Synthesis gates enables of 8 bits or
+more, with up to 64 bits behind one gate. The layout settings in
+``flow/settings_lp.tcl`` are read after the part's and hold only the
+trial variants of section 16.5, selected by ``LP_VARIANT``. The sign-off configuration ``signoff/quirpon_rts_lp.toml``
+includes the specification's limits in
+``signoff/quirpon_rts_lp.limits.toml``. ``make lp-all-checks`` runs the
+block's project checks on the revision, the hold causes, the power
+split and the port trace compare against the metal revision, and
+``make lp-check-power-targets`` judges the power targets once both
+sign-off reports exist. The hand-off views are made by ``make lp-views``
+into ``build/lp/views/``, with the drop-in check ``make
+lp-check-drop-in`` against the metal revision's abstract.

@@ -309,3 +309,66 @@ folder.
      - --
      - 0
      - 7,278
+   * - `Power split <2026-12-22-power-split.rst>`_, metal revision, three windows
+     - 80f0ba5 database, report on 8f68361
+     - routing (analysis)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - `Low-power steps <2026-12-22-lp-closure.rst>`_, step 1, first patch, gates of 8 to 16 bits
+     - e9bb583
+     - routing, partial sign-off
+     - +89.9
+     - 0
+     - +10.7
+     - --
+     - --
+     - --
+   * - `Low-power steps <2026-12-22-lp-closure.rst>`_, step 2, request gates on a pending source, taps three levels up
+     - cf6a1cc
+     - routing, partial sign-off
+     - +43.2
+     - 0
+     - +13.4
+     - --
+     - --
+     - --
+   * - `Low-power steps <2026-12-22-lp-closure.rst>`_, trial, leaves at 42 ps (``LP_GATING_MAX_BITS=16 LP_VARIANT=leaves-42``)
+     - 5484f39
+     - routing, partial sign-off
+     - +46.4
+     - 0
+     - +14.2
+     - --
+     - --
+     - --
+   * - `Low-power steps <2026-12-22-lp-closure.rst>`_, step 3, gates of up to 64 bits
+     - 5484f39
+     - routing, partial sign-off
+     - +61.1
+     - 0
+     - +13.6
+     - --
+     - --
+     - --
+   * - `Low-power full pass <2026-12-22-lp-closure.rst>`_, SIGNOFF FAIL (record), insertion at SS +12.2 ps
+     - 53fa5c2
+     - sign-off
+     - +73.9
+     - 0
+     - +11.8
+     - --
+     - 0
+     - 7,215
+   * - `Low-power full pass <2026-12-22-lp-closure.rst>`_, trials, gates of 32 and 40 bits (``LP_GATING_MAX_BITS``)
+     - 53fa5c2
+     - routing, partial sign-off
+     - +63.9, +53.1
+     - 0
+     - +12.8, +13.8
+     - --
+     - --
+     - --
