@@ -160,9 +160,7 @@ release 2.1's recorded run printed::
   clk mean insertion at FF 195.7 ps against 189.7 ps (+6.0 ps, within 10): PASS
 
 The project's checks (``make lp-all-checks``) and the hand-off views
-gave the figures below. The power split of the full pass was stopped by
-a later layout before it wrote its tables, and the split of step 2 stands
-in section 1.
+gave the figures below.
 
 .. list-table:: Full pass against the metal revision
    :header-rows: 1
@@ -262,6 +260,102 @@ listed as a miss with its best figure on the last RTL, +12.2 ps at SS,
 +8.3 ps at TT and +6.0 ps at FF, and the integration notes give the
 revision's own insertion delay and port timing for a top that holds it.
 
+The power split of the full pass (``make lp-report-power-split``, run
+again on its routed netlist) is set against the metal revision's below,
+by class, in mW. The split's analysis has ideal clocks and the router's
+extraction, so its sign-off window reads 10.83 mW where sign-off reads
+10.61 mW, as it read 12.89 against 12.62 mW for the metal revision.
+
+.. list-table:: Power split by class, metal revision against low-power revision (mW)
+   :header-rows: 1
+
+   * - Class
+     - Sign-off window
+     - Steady workload
+     - Parked
+   * - Clock buffers
+     - 3.618, 2.699
+     - 3.797, 2.851
+     - 0.890, 0.566
+   * - Clock gates (RTL and synthesis)
+     - 0.370, 0.177
+     - 0.391, 0.187
+     - 0.065, 0.027
+   * - Flops under a gate
+     - 4.497, 3.629
+     - 4.892, 4.009
+     - 0.183, 0.062
+   * - Ungated flops
+     - 0.571, 0.301
+     - 0.575, 0.303
+     - 0.562, 0.289
+   * - Hold buffers
+     - 0.191, 0.233
+     - 0.218, 0.279
+     - 0.001, 0.001
+   * - Data-path logic
+     - 3.644, 3.790
+     - 4.026, 4.169
+     - 0.052, 0.058
+   * - Total
+     - 12.890, 10.830
+     - 13.900, 11.798
+     - 1.752, 1.003
+
+The request gates are open 45% to 61% of the steady window, the chain
+gates 7%, the EVENTS counter's gate 89% and the RELEASES counter's 21%,
+and the other four counters' gates never open. While parked, the trunk
+and the ungated flops (the tick counter, the crossings, the APB
+registers and the ingress's ready flops and pointers) are most of what
+is left.
+
+The hold-cause report (``make lp-report-hold-causes``) with the data-path
+table of each class gives the figures below for the full pass. The SRAM
+class is small because the macro clocks of engines 0 to 2, the page-link
+SRAMs and wheel SRAMs 1 to 3 lead their writing registers by 12 to 45 ps
+at FF; engine 3's SRAM (103 of 138 inputs buffered, skew +8.7 ps) and
+wheel SRAM 0 (+21.9 ps) still trail theirs. The scan and gate classes
+grew with the gates, as scan steps and register paths cross between
+gates' leaves.
+
+.. list-table:: Hold buffers by class at FF, full pass (ps)
+   :header-rows: 1
+
+   * - Class
+     - Paths
+     - Buffers
+     - Data delay, median
+     - Without buffers, median
+     - Skew, median
+   * - Scan
+     - 794
+     - 1,000
+     - 59.7
+     - 41.1
+     - 4.8
+   * - SRAM inputs
+     - 137
+     - 160
+     - 106.6
+     - 83.8
+     - 8.8
+   * - Between gates
+     - 411
+     - 509
+     - 88.9
+     - 64.4
+     - 14.6
+   * - Ports and resets
+     - 303
+     - 739
+     - 69.4
+     - 32.2
+     - 7.1
+
+``make lp-equiv`` proved the revision's placed netlist equal to its RTL
+(exit 0). It ran at 46e413b, whose layout settings differ from
+53fa5c2's only in comments and trial variants.
+
 The routed revision of the full pass, without its wiring, is shown
 below (``make lp-overview-picture``).
 
@@ -273,9 +367,16 @@ below (``make lp-overview-picture``).
 5. Not checked
 ==============
 
-The power split of the full pass was not completed. Equivalence of the
-revision's RTL with the metal revision's RTL was not run, because the
-ingress heads hold other values than the metal revision's while empty
-and no output sees them; the port trace compare stands in for it over
-the bench. The SRAM power is the specification's estimate, and the
-gated flops' saving assumes sign-off's activity, which has no glitches.
+The revision's RTL is not proved equal to the metal revision's. The
+equivalence job of ``make equiv``, run by hand on the metal revision's
+synthesized netlist of release 2.1's recorded run against the revision's
+RTL, with both clocks and with ``scan_en`` and ``scan_mode`` held at 0,
+ended with no answer (exit 2) after 838 s of its 900 s, having found no
+relation between the registers. The ingress heads hold other values than
+the metal revision's while empty, which no output sees, and the port
+trace compare stands in over the bench. The SRAM power is the
+specification's estimate, and the gated flops' saving assumes sign-off's
+activity, which has no glitches. The mean insertion delay at SS misses
+its bound (section 4), and sign-off's ``record`` check waits for the
+recorded run of release 2.2. CI's time on an idle machine was not
+measured.
