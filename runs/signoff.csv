@@ -126,3 +126,28 @@ quirpon_rts_compact,setup_slack_ns,0.066734
 quirpon_rts_compact,synth_cells,36005
 quirpon_rts_compact,timed_endpoints,54029
 quirpon_rts_compact,wire_length_um,436498
+quirpon_rts_lp,bench_events_per_cycle,1.027
+quirpon_rts_lp,bench_events_per_cycle_2to1,1.078
+quirpon_rts_lp,bench_events_per_cycle_saturation,1.11
+quirpon_rts_lp,bench_idle_end_ns,25643.8
+quirpon_rts_lp,bench_idle_start_ns,3403.8
+quirpon_rts_lp,bench_link_accesses_per_cycle,1.345
+quirpon_rts_lp,bench_link_accesses_per_cycle_2to1,1.602
+quirpon_rts_lp,bench_link_accesses_per_cycle_saturation,1.727
+quirpon_rts_lp,bench_parked_end_ns,104714
+quirpon_rts_lp,bench_parked_start_ns,82473.7
+quirpon_rts_lp,bench_workload_end_ns,171982
+quirpon_rts_lp,bench_workload_start_ns,138621
+quirpon_rts_lp,cell_area_um2,7214.9
+quirpon_rts_lp,core_area_um2,29687.6
+quirpon_rts_lp,die_area_um2,31201.1
+quirpon_rts_lp,excepted_endpoints,578
+quirpon_rts_lp,exceptions,15
+quirpon_rts_lp,hold_slack_ns,0.011822
+quirpon_rts_lp,max_delays_ns,1.1
+quirpon_rts_lp,period_ns,1.111
+quirpon_rts_lp,power_mw,64.9854
+quirpon_rts_lp,setup_slack_ns,0.073874
+quirpon_rts_lp,synth_cells,35713
+quirpon_rts_lp,timed_endpoints,53505
+quirpon_rts_lp,wire_length_um,460773
