@@ -2599,9 +2599,10 @@ settings, layout settings and build folder (``make lp-synth``,
 revision's with the power patch ``eco/0006-low-power-gating.patch``, and
 its constraints are the part's. Synthesis gates enables of 8 bits or
 more, with up to 64 bits behind one gate. The layout settings in
-``flow/settings_lp.tcl`` are read after the part's and hold only the
-trial variants of section 16.5, selected by ``LP_VARIANT``. The sign-off configuration ``signoff/quirpon_rts_lp.toml``
-includes the specification's limits in
+``flow/settings_lp.tcl`` are read after the part's and hold the macro
+taps three levels above the register leaves and the trial variants of
+section 16.5, selected by ``LP_VARIANT``. The sign-off configuration
+``signoff/quirpon_rts_lp.toml`` includes the specification's limits in
 ``signoff/quirpon_rts_lp.limits.toml``. ``make lp-all-checks`` runs the
 block's project checks on the revision, the hold causes, the power
 split and the port trace compare against the metal revision, and

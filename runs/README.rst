@@ -372,3 +372,57 @@ folder.
      - --
      - --
      - --
+   * - `Release 2.2 <2026-12-22-release-2.2.rst>`_, base, SIGNOFF PASS
+     - a5cc4d9
+     - sign-off
+     - +55.1
+     - 0
+     - +10.8
+     - --
+     - 0
+     - 7,219
+   * - `Release 2.2 <2026-12-22-release-2.2.rst>`_, ECO, SIGNOFF PASS
+     - a5cc4d9
+     - sign-off
+     - +23.1
+     - 0
+     - +10.8
+     - --
+     - 0
+     - 7,250
+   * - `Release 2.2 <2026-12-22-release-2.2.rst>`_, metal, SIGNOFF PASS
+     - a5cc4d9
+     - sign-off
+     - +23.1
+     - 0
+     - +10.8
+     - --
+     - 0
+     - 7,250
+   * - `Release 2.2 <2026-12-22-release-2.2.rst>`_, 1 GHz grade, SIGNOFF PASS
+     - a5cc4d9
+     - sign-off
+     - +51.7
+     - 0
+     - +12.8
+     - --
+     - 0
+     - 7,312
+   * - `Release 2.2 <2026-12-22-release-2.2.rst>`_, compact, SIGNOFF PASS
+     - a5cc4d9
+     - sign-off
+     - +66.7
+     - 0
+     - +13.8
+     - --
+     - 0
+     - 7,278
+   * - `Release 2.2 <2026-12-22-release-2.2.rst>`_, low-power, SIGNOFF PASS, power-target check failed on the mean insertion at SS (+12.2 ps)
+     - a5cc4d9
+     - sign-off
+     - +73.9
+     - 0
+     - +11.8
+     - --
+     - 0
+     - 7,215
