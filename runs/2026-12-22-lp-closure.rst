@@ -379,4 +379,4 @@ specification's estimate, and the gated flops' saving assumes sign-off's
 activity, which has no glitches. The mean insertion delay at SS misses
 its bound (section 4), and sign-off's ``record`` check waits for the
 recorded run of release 2.2. CI's time on an idle machine was not
-measured.
+measured in this record; the README gives it (11 minutes at 21f5ac5).
