@@ -1268,3 +1268,220 @@ a miss with its attempts in section 16.5 of the specification. Sign-off
 ``mutants`` passed with survivors that the bench cannot reach, among
 them a carry bit of a counter and the test enable of a fine gate, which
 the README lists.
+
+11. Review of the second ECO revision
+=====================================
+
+The plan of the second ECO revision (specification, section 6.4) was
+read against the specification's engine, arbiter, budget and clock
+gating sections, rows E1 to E8, the arbiter RTL, the first ECO's
+patches and the ECO and metal run records, with cases worked through in
+operation, at limits, in errors and mode changes, and against the
+budgets, which gave rows Z1 to Z4. Rows Z5 to Z15 come from a second
+reading, with only the requirements, the specification and the plan,
+after the specification had taken the fixes of Z1 to Z4 and before the
+first layout of the revision. X is the connection of the check. The
+findings are listed below.
+
+.. list-table:: Findings of the review of the second ECO revision
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - One flag per bank, set while any queued ACK matches the check,
+       keeps the check waiting for ACKs that arrive later. The check of X
+       loads while an ACK A1 of X is queued, and A2 of X enters from the
+       pin register on the next edge. After A1 is granted the flag still
+       matches A2. At saturation a bank grants an ACK about every 14
+       cycles, so if X sends half of the bank's ACKs the check waits
+       about 220 cycles, past the 128-cycle share of the lateness bound,
+       and the scanner serves no bank meanwhile. The same flag also holds
+       the check for an ACK that reaches the queue just after it, so the
+       pin-register case no longer shows its stated retransmit request.
+     - Serious
+     - A 3-bit count per bank of the ACK grants that the check must wait
+       for, loaded from the queue's next state when the check loads and
+       decremented on each ACK grant of the bank. The RTL asserts that
+       it never exceeds the queue's count (section 6.4).
+     - Bench cases with several ACKs of X queued and more arriving, and
+       the pin-register case. RTL assertion on the count.
+   * - Z2
+     - A waiting check holds walk credit and the scanner. Two walk slots
+       of bank 0 are held and one is free, and the queue holds a
+       ``close`` of Y on a 64-page chain, then a ``new_data`` ACK of X.
+       The close takes the last slot, the ACK of X waits for a walk to
+       end, and the check then waits for another, two walk releases of
+       38 to 110 cycles each, while the check path is blocked and an
+       expiry of another bank runs later than the 80 cycles that row E3
+       holds. With every slot free, the case with the ACK fourth in the
+       queue fails the same way.
+     - Moderate
+     - A check that must wait moves to a one-entry holding register
+       beside its arbiter, so the scanner goes on, and is granted from
+       there without walk credit, because it cannot expire (sections 6.4
+       and 10.4).
+     - Bench cases behind a ``close`` of a long chain and with every walk
+       slot held, each measuring the lateness of another bank's expiry.
+   * - Z3
+     - The change will not fit 500 instances. The first ECO added 293 to
+       309 cells for one 9-bit compare, a few gates and a flop per
+       arbiter, most of them the engines' request selects rebuilt. This
+       change rebuilds the same selects and adds four 9-bit compares
+       with valid masks per bank, about 280 cells, and 44 bits per bank
+       would cross the flow-table columns to arbiters 2 and 3 with
+       repeaters, about 500 to 580 cells before Z1 and Z2.
+     - Moderate
+     - The compares sit beside the bank queues in the ingress channel,
+       so only the check's connection bits and the count cross the
+       columns. The change's budget is 1,000 instances added and none
+       moved, and the stage is first run on a copy of the metal
+       revision's database with a trial patch to count the cells.
+     - The ECO stage's count and its error past the budget. The trial
+       count.
+   * - Z4
+     - The equivalence control cannot decide on the arbiter's cone. The
+       metal revision's control decided only because the tick unit's
+       inputs are registers. The arbiter's inputs are ingress read-pointer
+       multiplexers and engine logic, so the netlist's free inputs have
+       no partner in the reference, and the job reports a difference for
+       every netlist or ends with no answer.
+     - Moderate
+     - The control's cone is cut at a register boundary that holds the
+       whole change: the arbiters, the bank queues with their pointers
+       and counts, the wheel's check registers and the engines' walk-slot
+       and request state. The revision's netlist must pass there and the
+       metal revision's fail. A copy of the revision's netlist with one
+       compare input tied is the fallback control.
+     - The equivalence job and its control, with both exit codes
+       recorded.
+   * - Z5
+     - The count falls on every ACK grant of the bank, so it wraps below
+       zero. A check of X loads with a count of 0 while X holds a walk
+       slot, and an ACK of Y is granted: the count reads 7, the check
+       moves to ``H`` and either waits for seven ACKs, stopping the
+       bank's checks and the scanner, or is granted without walk credit
+       while its timer is still due, and sends a REFETCH beside the walk.
+     - Serious
+     - The count falls only while it is not zero (section 6.4). The
+       grant of a check from ``H`` is marked to the engine, which takes
+       no walk slot for it, and the engine asserts that such a check
+       neither expires nor walks.
+     - RTL assertions on the count against the queue's count and on a
+       held check at the engine. Bench case with a check of X held back
+       by X's walk while ACKs of Y are granted.
+   * - Z6
+     - The count was taken only when the check loaded, so a check that
+       then waits with a count of 0, for an engine slot or for walk
+       credit, no longer yields to an ACK of its connection that reaches
+       the queue head meanwhile. The metal revision yields there, so the
+       revision would send retransmit requests that the metal revision
+       does not.
+     - Serious
+     - While the check in ``C`` owns a zero count, the count loads again
+       on every edge until the check is granted or moves to ``H``
+       (section 6.4). A check moves at most once.
+     - Bench case with the ACK arriving while the check waits for walk
+       credit, and the trace compare of the revision against the metal
+       revision over the released bench.
+   * - Z7
+     - The count and its zero flag load from the queue after this edge's
+       pop, and the pop is the pick on the worst setup class. The count
+       path would run from the ACK read pointer through the pick, back to
+       the ingress channel, through the compare and the encode, and back
+       to the arbiter, about 6 levels and 108 um after the pick.
+     - Serious
+     - The compares take the queue after the edge's push and before its
+       pop, from registers and the pin register only, and the arbiter
+       takes the pop off the position beside the count flop. A held check
+       is selected with the check register by the ``held_valid`` flop
+       ahead of the request multiplexer.
+     - Setup classes of the routed revision at SS, with the count
+       endpoints and the metal revision's worst class read apart (run
+       record of the second ECO).
+   * - Z8
+     - A check that reaches ``C`` while ``H`` is full stops the scanner
+       for the held check's whole wait. With every walk slot held by a
+       ``close`` of a 64-page chain and a count of 4, that wait spans
+       four walk releases, and the check behind it needs a fifth, 110 to
+       200 cycles, more than the 4-tick share.
+     - Moderate
+     - No second count: the plan keeps one holding register per bank.
+       Section 10.4 states the stop as up to five walk releases, and
+       the bound of 8 ticks holds only without such waits, as it does
+       for any check that waits for walk credit.
+     - Bench case with two checks of one bank and the holding register
+       full, measuring the lateness of another bank's expiry. Listed as
+       a weakness.
+   * - Z9
+     - The budget of 1,000 instances exceeds the 500 that the
+       requirements set for the functional ECO, and the per-bank logic
+       may reach about 205 cells, 830 in all.
+     - Moderate
+     - No change. The 500 instances are the first functional ECO's
+       budget. The second ECO's budget of 1,000 added and none moved is
+       its own, and the trial count came first.
+     - The trial count and the stage's count, with its error past the
+       budget.
+   * - Z10
+     - Nineteen new flops on each arbiter's ``ack_turn`` leaf roughly
+       double that leaf's load on a frozen tree, delay its arrival by
+       about 15 to 30 ps at SS and move the arbiter's launch on the worst
+       setup class.
+     - Moderate
+     - The stage reads the leaf's load, slew and arrival before and
+       after, and the sign-off run times every path of the changed
+       leaves at SS and FF.
+     - Sign-off slack, electrical and clock-tree checks on the routed
+       revision, and the scan shift check of its chains.
+   * - Z11
+     - The interface described the count as a number of matching ACKs,
+       which for a queue holding an ACK of Y and then an ACK of X gives 1
+       and a retransmit request, where the specification gives 2 and
+       none.
+     - Moderate
+     - The interface states the queue position of the last matching ACK,
+       with that example (interface, section 7.2).
+     - Bench case with the ACK of X second in the queue.
+   * - Z12
+     - The interface said that everything else holds for every revision,
+       but a held check is not held back by its connection's walk, lets
+       TX events go first while it waits, and is an engine gate source,
+       and the ``TICK`` tables had no row for the revision.
+     - Minor
+     - Each place names the revision's exception (specification,
+       sections 5.4, 8, 9 and 13.7, interface, sections 6 and 7.1).
+     - None needed.
+   * - Z13
+     - The control with the metal netlist fails only because the new
+       flops have no partner, which does not show that the changed
+       function is compared, and the cone leaves out the engines' gate
+       enables and the removed ``check_yielded`` flops.
+     - Minor
+     - The control with one compare input tied in a copy of the
+       revision's netlist runs beside the metal netlist's, and the run
+       record gives both exit codes.
+     - The equivalence job and both controls.
+   * - Z14
+     - ``count_loaded`` was called a mark without saying whether it is a
+       flop, the reset value of the zero flag was not given, and the
+       held grant's need for engine room and its use of walk credit were
+       left open.
+     - Minor
+     - The owner is derived as ``check_valid && !held_valid``, the zero
+       flag resets to 1, a held grant needs ``request_ready`` and
+       reserves no walk slot (section 6.4).
+     - Four-state check of the revision's RTL and netlist.
+   * - Z15
+     - Section 10.4 gave the held check 16 cycles, leaving out the chain
+       result that each walking ACK returns at rank 1, and said the check
+       behind it is granted one cycle after the held check's grant.
+     - Minor
+     - Section 10.4 now gives 13 slots, 26 cycles, and a grant at least
+       two cycles after the held check's.
+     - Bench cases print the wait of each held check and of the check
+       behind it.

@@ -10,10 +10,12 @@ can be seen and checked at these ports. The field layouts, the timer and
 chain rules and the register map are those of the Quirpon-RTS block
 specification, which is cited below by section.
 
-Three revisions are delivered. The ECO revision grants an ACK ahead of
+Four revisions are delivered. The ECO revision grants an ACK ahead of
 an expiry check of its connection (section 7.2). The metal revision is
-the ECO revision with a larger least tick period (section 6). Everything
-else in this document holds for every revision.
+the ECO revision with a larger least tick period (section 6). The second
+ECO revision is the metal revision with every queued ACK of a connection
+ahead of its expiry check (section 7.2). Everything else in this
+document holds for every revision.
 
 The 1 GHz speed grade runs ``clk`` at 1.000 ns in place of 1.111 ns and
 behaves as the metal revision. ``pclk`` stays at 5.0 ns, and every other
@@ -402,6 +404,10 @@ written.
      - 0x80
      - 32
      - 0 to 31
+   * - Second ECO
+     - 0x80
+     - 32
+     - 0 to 31
 
 The 1 GHz grade takes the metal revision's row, with ``TICK`` in cycles
 of 1.000 ns, so its ticks run from 32 ns to 65.5 us.
@@ -441,7 +447,9 @@ wrote, through the write-back bypass.
    * - An expiry check while the connection holds a walk slot
      - Held back until the engine frees the slot, so the check reads the
        record that the walk's last chain result left, and a refetch or an
-       abort names the record's head. The later checks of the bank wait
+       abort names the record's head. In the second ECO revision a check
+       that waits for counted ACKs of its connection is not held back
+       once they are granted (section 7.2). The later checks of the bank wait
        behind it, and the scanner does not scan while it waits. ACKs, TX
        events and chain results of the bank go on.
    * - A chain result with ``covered`` set, after an ACK that restarted
@@ -456,9 +464,11 @@ wrote, through the write-back bypass.
      - Waits for a free slot. A TX event may go ahead of it.
    * - An expiry check and an ACK, both waiting
      - The check is served first in the base revision and the ACK in the
-       ECO and metal revisions (section 7.2).
+       ECO, metal and second ECO revisions (section 7.2).
    * - An expiry check and a TX, both waiting
-     - The check is served first.
+     - The check is served first, unless in the second ECO revision it
+       waits for counted ACKs of its connection, which take their turns
+       with TX events first.
    * - A chain result and any other request, both waiting
      - The chain result is served first.
    * - Two expiry checks of one connection
@@ -468,11 +478,16 @@ wrote, through the write-back bypass.
 7.2 An ACK and an expiry check of one connection
 ------------------------------------------------
 
-The base and ECO revisions differ only in the order of an ACK and an
-expiry check of one connection at the bank arbiter (block specification,
-section 6.2, Bank arbiter). The metal revision orders them as the ECO
-revision does, and every outcome given below for the ECO revision holds
-for it too. An ACK accepted at the pins on edge ``t`` can be granted
+The revisions differ only in the order of an ACK and an expiry check
+of one connection at the bank arbiter (block specification, sections 6.2
+and 6.4). The metal revision orders them as the ECO revision does, and
+every outcome given below for the ECO revision holds for it too. The
+second ECO revision takes, when the check arrives at its bank and on
+every edge while it waits with nothing counted, the queue position of
+the last ``new_data`` or ``close`` ACK of the check's connection in the
+bank's ACK queue, and grants the check only after that many ACKs of the
+bank. With an ACK of Y at the head and an ACK of X second, the check of
+X waits for two ACK grants. An ACK accepted at the pins on edge ``t`` can be granted
 from edge ``t + 2`` on. A check comes from the wheel and is not seen at
 the ports, so the outcome is given by the order at the arbiter. A slot is one grant of the bank's engine, every 2 cycles at
 most.
@@ -485,16 +500,18 @@ outcomes are listed below.
 
 .. list-table:: ACK and expiry check of one connection
    :header-rows: 1
-   :widths: 22 39 39
+   :widths: 19 27 27 27
 
    * - Order at the arbiter
      - Base revision
      - ECO and metal revisions
+     - Second ECO revision
    * - ACK granted one slot or more before the check reaches the arbiter
      - No retransmit request. The check finds the deadline not due and
        re-inserts its entry. The record ends with
        ``deadline = now + 16 * r``, ``retry`` 0, ``rto`` ``r`` and ``gen``
        unchanged.
+     - As in the base revision.
      - As in the base revision.
    * - ACK at the head of the bank's ACK queue on an edge on which the
        check could be granted
@@ -507,11 +524,27 @@ outcomes are listed below.
        at the earliest, reads the ACK's record and does not wait for the
        ACK's walk. No retransmit request is sent, and ``EXPIRIES`` does
        not count. The record ends as in the first row.
-   * - ACK behind another ACK in the bank's ACK queue, or in the pin
-       register, when the check is granted
+     - As the ECO revision.
+   * - ACK second, third or fourth in the bank's ACK queue when the check
+       arrives at its bank
      - As the base revision at the queue head.
      - As the base revision at the queue head.
+     - The ACKs ahead of it and the ACK are granted first, in queue
+       order and in their turns with TX events, and the check after
+       them. No retransmit request is sent, and the record ends as in
+       the first row.
+   * - ACK in the pin register when the check arrives at its bank, or
+       later
+     - As the base revision at the queue head.
+     - As the base revision at the queue head, unless the ACK reaches the
+       queue head while the check could be granted.
+     - As the base revision at the queue head if the check is granted
+       before the ACK reaches the queue. If the check still waits in the
+       check path when the ACK is queued, for walk credit, an engine slot
+       or a held check of its bank, the ACK is counted and no retransmit
+       request is sent.
    * - Check granted one slot or more before the ACK reaches the arbiter
+     - As the base revision at the queue head.
      - As the base revision at the queue head.
      - As the base revision at the queue head.
 
@@ -537,9 +570,32 @@ The variants below change these outcomes.
   request is sent. The base revision sends the expiry's retransmit
   request first.
 
-A check yields to one ACK at most. After the yield it is granted ahead of
-every ACK of its bank, so a further ACK of the connection always comes
-after the check, and the check reads the record of the first ACK only.
+In the ECO and metal revisions a check yields to one ACK at most. After
+the yield it is granted ahead of every ACK of its bank, so a further ACK
+of the connection always comes after the check, and the check reads the
+record of the first ACK only.
+
+In the second ECO revision the check waits for the last counted ACK of
+its connection, so it reads the record that this ACK left, and the
+variants above read as follows.
+
+* With several ``new_data`` or ``close`` ACKs of the connection queued,
+  the check comes after the last of them. Duplicate ACKs and ACKs of
+  other connections between them are granted before the check too. An
+  ACK of the connection that reaches the queue after the check arrived
+  is granted after the check, if the check is granted first.
+* A duplicate ACK followed by a ``new_data`` ACK of the same connection
+  sends no retransmit request, because the ``new_data`` ACK is counted.
+  A duplicate ACK alone still lets the check expire first.
+* With ``n`` at the retry limit, or with ``close`` set, the outcome is
+  that of the ECO revision.
+* A check that waits for its ACKs leaves the check path, so the checks of
+  the other banks go on. A second check of the same bank that arrives
+  meanwhile waits in the check path until the first is granted, and its
+  own count then loads. Its outcome is given by the rows above, taken
+  at that edge.
+* A core reset drops a waiting check with the rest of the core's state
+  (section 5.1).
 
 7.3 One connection at the page-chain unit
 -----------------------------------------

@@ -556,7 +556,9 @@ waits until the entry stops. Against a stopped entry:
 -------------------------------
 
 While a connection holds a walk slot, its bank arbiter does not grant
-its TX events or its expiry checks. A chain result therefore reflects
+its TX events or its expiry checks, except a check that the second ECO
+revision grants from its holding register, which cannot expire and
+sends no REFETCH or ABORT (section 6.4). A chain result therefore reflects
 every APPEND and EXTEND of the connection, ``covered`` means that every
 byte sent has been acknowledged, and a REFETCH or ABORT never meets a walk
 entry, so it always names the record's head. On a chain result the engine sends CLOSE and then:
@@ -628,18 +630,21 @@ if it sends a WALK or an ABORT.
 
 The base and ECO revisions differ only in the grant order of this
 arbiter, and the metal revision keeps the ECO revision's order (section
-6.3). The order of each is listed below, highest first.
+6.3). The second ECO revision replaces the ECO revision's order with a
+count of queued ACKs and a holding register (section 6.4). The order of
+each is listed below, highest first.
 
-=====  =========================  ==========================================
-Rank   Base revision              ECO revision
-=====  =========================  ==========================================
-1      chain result               chain result
-2      expiry check               ACK at the queue head that restarts or
-                                  closes the check's connection, once for
-                                  each check
-3      ACK and TX in turn         expiry check
-4                                 ACK and TX in turn
-=====  =========================  ==========================================
+=====  ===================  =================================  ==================================
+Rank   Base revision        ECO and metal revisions            Second ECO revision
+=====  ===================  =================================  ==================================
+1      chain result         chain result                       chain result
+2      expiry check         ACK at the queue head that         held check whose count is zero,
+                            restarts or closes the check's     without walk credit
+                            connection, once for each check
+3      ACK and TX in turn   expiry check                       expiry check whose count is
+                                                               loaded and zero
+4                           ACK and TX in turn                 ACK and TX in turn
+=====  ===================  =================================  ==================================
 
 In the base revision an expiry check and an ACK of one connection that
 wait together are served check first. The check can then find its
@@ -815,6 +820,111 @@ these paths keep the single-cycle check without exception. The metal
 revision's routed netlist is proved equivalent to the RTL with both
 patches, and is signed off at the same limits as the other revisions.
 
+6.4 Second ECO revision
+-----------------------
+
+The second ECO revision, ``quirpon_rts-eco2``, makes an expiry check
+yield to every ACK of its connection that its bank's ACK queue holds
+when the check arrives, wherever the ACK stands in the queue. In the ECO
+and metal revisions only the ACK at the head takes the check's place, so
+an ACK of X behind an ACK of Y loses to the check of X, which expires and
+sends a spurious retransmit request (design review, row E1). In every
+other respect the revision is the metal revision, ``TICK`` minimum of 32
+included.
+
+Each bank has, beside its arbiter, a 3-bit count ``N`` and a one-entry
+holding register ``H`` for a check (connection and generation, with a
+valid bit). The check register of the wheel is called ``C`` below. An
+ACK of the bank's queue matches a check when its connection equals the
+check's and it has ``new_data`` or ``close`` set.
+
+* The count loads on every edge after which ``C`` holds a check and
+  ``H`` is empty, if ``C`` loads a new check on that edge, if the check
+  in ``H`` is granted on it, or if the count is zero. It takes the
+  position, counted from 1 at the head, of the last matching ACK in the
+  bank's ACK queue as the queue stands after that edge, or 0 when no ACK
+  matches. An ACK popped on that edge is no longer counted, and an ACK
+  pushed on it is. A check that waits in ``C`` with a zero count, for
+  walk credit or an engine slot, therefore counts an ACK of its
+  connection that reaches the queue meanwhile, as the metal revision's
+  yield at the queue head would.
+* Otherwise the count falls by one on each ACK grant of the bank while
+  it is not zero, and it never wraps. It never exceeds the number of
+  ACKs in the queue, and the RTL asserts this.
+* A check in ``C`` whose count is not zero is never granted from ``C``.
+  On the next edge it moves to ``H`` and leaves the wheel's check path,
+  which loads the bank's next check. The count goes on falling for the
+  check in ``H``.
+* The check in ``H`` is granted when the count is zero, at rank 2. It
+  needs no walk credit and is not held by a walk of its connection. The
+  RTL asserts that it is never granted while the count is not zero.
+* A check in ``C`` whose count loaded as zero is granted at rank 3 as in
+  the base revision, with walk credit and held while its connection
+  holds a walk slot.
+* A check that reaches ``C`` while ``H`` is full waits there, as any
+  waiting check does. Its count loads on the edge on which the check in
+  ``H`` is granted.
+* ACK and TX events keep their turn and their queue order, and chain
+  results keep rank 1. The ECO revision's ``check_yielded`` flop is
+  removed, because an ACK at the head is the case of a count of 1.
+* A core reset clears ``H`` and every count.
+
+An ACK that is still in the pin register when the check is granted
+from ``C`` does not hold the check back, so the check can still expire
+ahead of it and send a retransmit request. An ACK of the connection that
+reaches the queue after the check has moved to ``H`` is granted after
+the check, which by then cannot expire. A duplicate ACK,
+with neither ``new_data`` nor ``close``, does not hold it back either.
+These are the stated scope of the revision.
+
+A held check cannot expire. Once the count is zero, every counted ACK
+has been granted, and the last matching one restarted or closed the
+check's connection. A ``close`` disarms the timer. A ``new_data`` ACK
+restarts an armed timer at least 1,024 ticks ahead or finds it
+disarmed. A TX event or a chain result granted between that ACK and
+the check leaves the check stale, dropped or not due. The held check
+therefore sends no REFETCH or ABORT, so it needs neither walk credit nor
+the end of its connection's walk, only room in the engine's insert
+queue. It reads the record that the ACKs left through the engine's
+bypass, as the ECO revision's yielded check does (section 6.2, table of
+outcomes).
+
+The revision's grant equations are listed below. ``count_zero`` is a
+flop that holds ``N == 0``, loaded with the count, and ``count_loaded``
+marks the check in ``C`` that owns the count.
+
+.. code-block:: text
+
+   pick_held  = !pick_chain && held_valid && count_zero
+   check_ok   = check_valid && count_loaded && walk_credit && !check_held
+   pick_check = !pick_chain && !pick_held && check_ok && count_zero
+   pick_ack   = !pick_chain && !pick_held && !(check_ok && count_zero) && ack_ok && (ack_turn || !tx_ok)
+   pick_tx    = !pick_chain && !pick_held && !(check_ok && count_zero) && tx_ok && (!ack_turn || !ack_ok)
+   move_held  = check_valid && count_loaded && !count_zero
+
+The four compares of a bank sit beside its ACK queue in the ingress
+channel and work on the queue's next state and on the next value of the
+check's connection bits (``conn[10:2]``, the bank bits being equal by
+construction). Only those 9 bits go from the wheel to the ingress
+channel and a 3-bit position comes back to each arbiter, so no
+queue entry crosses the flow-table columns. The pick takes
+``count_zero``, a flop output, as its last input, so the worst setup
+class of the metal revision, an ingress read pointer to engine 3's SRAM
+address that the wheel's check shares, gains no gate level.
+
+The new flops are the count, its zero flag and the holding register of
+each bank, 19 per bank and 76 in all. They are clocked from the leaf of
+their arbiter's ``ack_turn`` flop, with no clock gate between the root
+and the flop, and join the scan chain of that arbiter. The engine's
+clock gate opens for a held check as it does for a check in ``C``.
+
+The revision is made by a script on the metal revision's routed
+database. It may add at most 1,000 instances and move none, and it
+stops with an error past either limit. The new cells go into free sites
+beside the bank queues and the arbiters. Spare cells are kept for later
+metal changes, and any that the stage uses are counted (section 11.5).
+The routed database keeps every target of the 900 MHz part.
+
 7. Initialization and reset
 ===========================
 
@@ -874,7 +984,7 @@ register map is given below.
      - 0x80
      - bits 15:0 tick period in core cycles, values below 16 act as 16
        in the base and ECO revisions and values below 32 act as 32 in the
-       metal revision
+       metal and second ECO revisions
    * - 0x008
      - ``RETRY_LIMIT``
      - RW
@@ -956,7 +1066,8 @@ The sources are listed below.
   bank, its TX and ACK queue heads, the wheel's check register and due
   slots of its bank, and its chain result. The pin registers are the
   early source for the queues, and the due slots of the bank are the
-  wheel's early source for the check register.
+  wheel's early source for the check register. In the second ECO
+  revision the bank's holding register is a source too.
 * The page-chain unit's sources are the engines' page-chain request
   queues and the refetch-done pin register.
 * The wheel unit's sources are the engines' insert queues and the tick,
@@ -1208,6 +1319,31 @@ ticks at the smallest period. At the 1:1 mix of the sustained workload
 an engine holds 2.05 of its three walk slots on average, and the 99th
 percentile of a hold is 38 to 110 cycles over the three mixes (section
 10.1), so such waits are common.
+
+In the second ECO revision a check that must wait for queued ACKs
+leaves the check path for its bank's holding register one cycle after
+its count loads, so the scanner goes on and the checks of the other
+banks keep the 4-tick share. A held check waits for at most four ACK
+grants of its bank. ACK and TX events take turns, every counted ACK
+that walks returns a chain result at rank 1, and each grant uses an
+engine slot of two cycles. Four ACKs, four TX events, four chain
+results and the held check's own grant take 13 slots, 26 cycles, when
+no ACK waits for walk credit. Each ACK still needs walk credit, and with
+four counted ACKs that walk at least one of them waits for a walk
+release, because the engine has three walk slots.
+
+A check that reaches ``C`` while the holding register is full waits
+there for the held check's grant, and the scanner stops meanwhile. Its
+count then loads, and it moves to the holding register one cycle later
+or is granted as a base check, at least two cycles after the held
+check's grant and with walk credit. The stop therefore lasts up to the
+held check's remaining wait, which can include a walk release for each
+counted ACK, plus the second check's own wait for credit, so up to five
+walk releases in all. With every walk slot held by a ``close`` of a
+64-page chain, this is more than the 4-tick share, and the checks of
+every bank come late by it, as they do behind any check that waits for
+walk credit. A held check cannot expire, so its own wait sends no
+retransmit request late.
 
 The RTO cap of 4,080 ticks plus the 8-tick bound is 4,088 ticks, below
 4,096. A check that arrives up to 8 ticks late still finds its deadline
@@ -1899,9 +2035,10 @@ events and expiry checks wait at the arbiter, and the TX events behind
 them in the bank queue wait too. A held expiry check stays in its bank's
 check register, and the scanner does not scan while a check waits
 (section 4), so in both revisions the walk also delays the expiries of
-every other connection of the block. In the ECO revision a check that
-has yielded to an ACK of its connection does not wait for that ACK's
-walk (section 6.2). A walk reads one link for each page it passes, so a
+every other connection of the block. In the ECO and metal revisions a
+check that has yielded to an ACK of its connection does not wait for
+that ACK's walk (section 6.2), and in the second ECO revision neither
+does a check in the holding register (section 6.4). A walk reads one link for each page it passes, so a
 close or an abort of a long chain holds its slot for as many link reads
 as the chain has pages.
 
