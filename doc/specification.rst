@@ -2693,26 +2693,25 @@ each gate opens in the cycle in which its counter moves.
 The NIC's top is balanced on the metal revision's insertion delay, so
 the mean ``clk`` arrival at the registers must stay within 10 ps of
 327.0, 239.7 and 189.7 ps at SS, TT and FF. The trunk, the tree's
-buffers, clusters and slew aim and the macro clock taps are the part's.
-Three trials changed the tree and are not used (run record of the
-low-power revision). Taps three levels above the register leaves, for
-the macro clocks of three engine SRAMs and of wheel SRAM 0 that arrived
-2 to 56 ps after their writing registers at FF, took the SRAM-input
-hold buffers from 1,064 to 326, but hung the wheel's four taps on its
-coarse gate's output, slowed the wheel's branch by about 50 ps and put
-the mean at SS 12 to 16 ps above the metal revision's. Leaves aimed at a
-slower edge than the libraries' 33 ps moved the mean up by about 28 ps
-at 55 ps, and by 15.9 ps at 42 ps with no fall in power.
+buffers, clusters and slew aim are the part's. The macro clock taps hang
+three levels above the register leaves, for the macro clocks of three
+engine SRAMs and of wheel SRAM 0 that arrived 2 to 56 ps after their
+writing registers at FF, which took the SRAM-input hold buffers from
+1,064 to 326. At that level the wheel's four taps land on its coarse
+gate's output, an ICGx1, and loaded it after the tree was balanced, which
+made the wheel's registers about 50 ps late. Every tap on a clock gate's
+output is therefore fed through one ``BUFx4_ASAP7_75t_L`` beside the gate
+(``macro_tap_feed``). The part's taps and leaves aimed at a slower edge
+(55 and 42 ps) raised the mean at SS and are not used (run record of the
+low-power revision).
 
-The full pass misses the bound at SS: its mean is 339.2 ps, 12.2 ps above
-the metal revision's, and 247.9 and 195.7 ps at TT and FF, within the
-bound. The trunk keeps its delay, and the registers of every gated unit
-arrive later, the wheel's most. The part's taps, gates of 32 or 40
-bits and a slower leaf edge each left the mean at SS 13 to 16 ps above
-the metal revision's, stronger RTL gates timed on a routed tree would
-take about 3.5 ps off, and trees of equal logic differ by about 7 ps, so
-the miss stands with its best figure. A top that holds the revision takes
-its insertion delay and port timing from the revision's own models.
+With the feed, the mean is 334.6, 244.4 and 192.7 ps at SS, TT and FF
+(+7.6, +4.7 and +3.0 ps), the skew at SS 42.4 ps and the port skew
+22.5 ps, against 339.2 ps, 66.6 ps and 45.6 ps without it. Trees of
+equal logic have differed by about 7 ps, so a change elsewhere in the
+netlist can use up the 2.4 ps margin at SS. A top that holds the
+revision takes its insertion delay and port timing from the revision's
+own models.
 
 16.6 Figures against the metal revision
 ---------------------------------------

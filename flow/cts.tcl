@@ -226,6 +226,52 @@ global_connect
 detailed_placement
 
 # ------------------------------------------------------------------
+# Feeds for taps on clock gates
+# ------------------------------------------------------------------
+# A tap on a clock gate's output loads the gate after the tree was
+# balanced, which slows every register below it. With macro_tap_feed set,
+# the taps of such a net share one small buffer beside the gate.
+if {$macro_tap_feed} {
+  set feed_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+  set gate_taps [dict create]
+  foreach tap $macro_taps {
+    set buffer [$block findInst [[lindex $tap 0] getName]_clock_buffer]
+    if {$buffer eq "NULL"} {
+      continue
+    }
+    set parent [[$buffer findITerm A] getNet]
+    set driver [net_driver $parent]
+    if {$driver ne "NULL" && [string match ICG* [[$driver getMaster] getName]]} {
+      dict lappend gate_taps [$parent getName] $buffer
+    }
+  }
+
+  dict for {parent_name buffers} $gate_taps {
+    set parent [$block findNet $parent_name]
+    set driver [net_driver $parent]
+    set name   [$driver getName]_tap_feed
+    set feed   [odb::dbInst_create $block $feed_master ${name}_buffer]
+    set net    [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$feed findITerm A] connect $parent
+    [$feed findITerm Y] connect $net
+    foreach buffer $buffers {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $net
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    $feed setLocation $driver_x $driver_y
+    $feed setPlacementStatus PLACED
+    puts [format "Tap feed %s on %s drives %d macro taps" [$feed getName] $parent_name [llength $buffers]]
+  }
+  if {[dict size $gate_taps] == 0} {
+    puts "Tap feed: no macro tap hangs on a clock gate's output"
+  }
+  global_connect
+  detailed_placement
+}
+
+# ------------------------------------------------------------------
 # Constraints with the built tree
 # ------------------------------------------------------------------
 # Port budgets count from the mean arrival at the registers, which the

@@ -292,6 +292,9 @@ set clock_max_slew     ""
 # level higher, no later than those registers.
 set macro_tap_levels   2
 
+# Taps on a clock gate's output fed through one buffer beside the gate
+set macro_tap_feed     0
+
 # ------------------------------------------------------------------
 # Repair after the tree
 # ------------------------------------------------------------------

@@ -14,6 +14,10 @@
 # higher, which leaves 160 to 326.
 set macro_tap_levels   3
 
+# Taps on a clock gate's output are fed through one buffer beside the gate,
+# since the wheel's four taps loaded its ICGx1 and made its registers 50 ps late.
+set macro_tap_feed     1
+
 # Trial variants, none used: the part's taps (part-taps), and leaves
 # aimed at a slower edge (slow-leaves at 55 ps, leaves-42 at 42 ps),
 # which moved the mean insertion delay at SS up.

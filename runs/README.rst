@@ -426,3 +426,12 @@ folder.
      - --
      - 0
      - 7,215
+   * - `Low-power clock tree <2026-12-22-lp-clock-tree.rst>`_, trial adopted, the wheel's SRAM taps fed through one buffer (``macro_tap_feed``), insertion at SS +7.6 ps
+     - a77fc40 with the trial script
+     - routing, partial sign-off
+     - +67.9
+     - 0
+     - +13.3
+     - --
+     - --
+     - --
