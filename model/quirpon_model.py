@@ -32,6 +32,7 @@ ENTRY_UNIT    = 64
 ENTRY_TIMES   = 128
 SPILL         = 4
 MAX_ROUNDS    = 3
+ACK_QUEUE     = 4
 
 
 def tick_before(a: int, b: int) -> bool:
@@ -76,12 +77,31 @@ class Rules:
     # restart compares ticks without the stored deadline (F1)
     restart_ignores_deadline: bool = False
 
+    # Revision eco2, each switch removing one term of its grant rule
+    # count taken from the queue before the load edge
+    count_from_present_state: bool = False
+    # count of the first matching ACK, not the last
+    count_first_match: bool = False
+    # one flag per bank over the present queue instead of a count (Z1)
+    count_is_flag: bool = False
+    # count not decremented on ACK grants
+    count_not_decremented: bool = False
+    # waiting check stays in the wheel's check register (Z2)
+    check_waits_in_check_path: bool = False
+    # held check needs walk credit and waits for its connection's walk
+    held_check_needs_credit: bool = False
+    # a check that reaches C while H is full loads the count
+    second_check_takes_count: bool = False
+    # count loaded once, not again while the check waits in C with zero (Z6)
+    count_loaded_once: bool = False
+
 
 # Least tick period of each revision in core cycles
 LEAST_TICK_PERIOD = {
     "base":  16,
     "eco":   16,
     "metal": 32,
+    "eco2":  32,
 }
 REVISIONS = tuple(LEAST_TICK_PERIOD)
 
@@ -93,7 +113,8 @@ class Config:
     enable: bool = True
     rules: Rules = field(default_factory=Rules)
     # "eco" and "metal" grant an ACK ahead of an expiry check of its
-    # connection, and "metal" raises TICK below 32 to 32
+    # connection, "metal" and "eco2" raise TICK below 32 to 32, and
+    # "eco2" holds a check for every restarting ACK queued ahead of it
     revision: str = "base"
 
     def __post_init__(self) -> None:
@@ -106,7 +127,7 @@ class Config:
 
     @property
     def ack_first(self) -> bool:
-        return self.revision != "base"
+        return self.revision in ("eco", "metal")
 
 
 @dataclass
@@ -694,9 +715,22 @@ class Quirpon:
         self.chain = PageChain(self.config, self.counters, self.flow)
         self.held_tx: list[deque[tuple]] = [deque() for _ in range(ENGINES)]
         self.held_acks: list[deque[tuple]] = [deque() for _ in range(ENGINES)]
+        self.ack_pins: list[deque[tuple]] = [deque() for _ in range(ENGINES)]
         self.held_checks: list[deque[tuple[int, int]]] = [deque() for _ in range(ENGINES)]
         self.check_yielded = [False] * ENGINES
         self.cycle_count = 0
+
+        # revision eco2: wheel check register C, holding register H, count N
+        self.check_register: list[tuple[int, int] | None] = [None] * ENGINES
+        self.count_loaded = [False] * ENGINES
+        self.count = [0] * ENGINES
+        self.holding: list[tuple[int, int] | None] = [None] * ENGINES
+        self.held_in_check_path = [False] * ENGINES
+        # own count of the check that waits, kept apart from N so that
+        # the rule's checks hold when a switch corrupts N
+        self.own_count = [0] * ENGINES
+        self.grants: list[list[tuple[str, int]]] = [[] for _ in range(ENGINES)]
+        self.faults: list[str] = []
 
     @property
     def now(self) -> int:
@@ -725,9 +759,12 @@ class Quirpon:
         if settle:
             self.settle()
 
+    # With pin set, the ACK waits in the pin register and reaches the queue
+    # on the next arbiter edge, after that edge's grant.
     def ack(self, conn: int, seq: int, rto: int = 0, new_data: bool = True,
-            close: bool = False, settle: bool = True) -> None:
-        self.held_acks[FlowTable.engine(conn)].append((conn, seq, rto, new_data, close))
+            close: bool = False, settle: bool = True, pin: bool = False) -> None:
+        queues = self.ack_pins if pin else self.held_acks
+        queues[FlowTable.engine(conn)].append((conn, seq, rto, new_data, close))
         self._grant_held()
         if settle:
             self.settle()
@@ -740,15 +777,25 @@ class Quirpon:
     def tick(self, count: int = 1, settle: bool = True) -> None:
         for _ in range(count):
             self.flow.now = (self.flow.now + 1) % TICKS
-            if not self.config.enable:
-                continue
-            while self.wheel.scan != self.flow.now:
-                for conn, gen in self.wheel.scan_next():
-                    self.held_checks[FlowTable.engine(conn)].append((conn, gen))
-                self._grant_held()
-                self.wheel.retry_waiting()
+            self._scan()
             if settle:
                 self.settle()
+
+    # The scanner reads the next bucket only when every bank's check path
+    # is empty, so a check that waits there delays the other banks.
+    def _check_path_empty(self) -> bool:
+        return not any(self.held_checks) and all(check is None for check in self.check_register)
+
+    def _scan(self) -> bool:
+        progress = False
+        while (self.config.enable and self.wheel.scan != self.flow.now
+               and self._check_path_empty()):
+            for conn, gen in self.wheel.scan_next():
+                self.held_checks[FlowTable.engine(conn)].append((conn, gen))
+            self._grant_held()
+            self.wheel.retry_waiting()
+            progress = True
+        return progress
 
     # The period is read on every cycle, so a count that already reaches a
     # smaller new TICK ends the tick on the next cycle.
@@ -782,6 +829,8 @@ class Quirpon:
         return self.flow.can_grant_check(conn)
 
     def _grant_held(self) -> bool:
+        if self.config.revision == "eco2":
+            return self._grant_eco2()
         progress = False
         for engine in range(ENGINES):
             checks = self.held_checks[engine]
@@ -797,6 +846,11 @@ class Quirpon:
                     self.check_yielded[engine] = False
                 progress = True
 
+            pins = self.ack_pins[engine]
+            while pins:
+                acks.append(pins.popleft())
+                progress = True
+
             while acks and self.flow.can_grant_ack(acks[0][0]):
                 self.flow.ack(*acks.popleft())
                 progress = True
@@ -805,6 +859,149 @@ class Quirpon:
                 self.flow.tx(*events.popleft())
                 progress = True
         return progress
+
+    # revision eco2, one arbiter edge at a time
+    def _matches(self, engine: int, conn: int, queue: list[tuple]) -> list[int]:
+        return [position for position, (ack_conn, _seq, _rto, new_data, close)
+                in enumerate(list(queue)[:ACK_QUEUE], start=1)
+                if ack_conn == conn and (new_data or close)]
+
+    def _load_count(self, engine: int, conn: int, before: list[tuple]) -> int:
+        rules = self.config.rules
+        after = list(self.held_acks[engine])
+        positions = self._matches(engine, conn, before if rules.count_from_present_state else after)
+        if not positions:
+            return 0
+        if rules.count_is_flag:
+            return 1
+        return positions[0] if rules.count_first_match else positions[-1]
+
+    def _held_ok(self, engine: int, conn: int) -> bool:
+        if self.config.rules.held_check_needs_credit:
+            return self.flow.can_grant_check(conn)
+        return True
+
+    def _eco2_edge(self, engine: int) -> bool:
+        rules = self.config.rules
+        flow = self.flow
+        checks = self.held_checks[engine]
+        acks = self.held_acks[engine]
+        events = self.held_tx[engine]
+        check = self.check_register[engine]
+        held = self.holding[engine]
+        count = self.count[engine]
+        before = list(acks)
+        in_path = self.held_in_check_path[engine]
+
+        # pick on the registers before the edge
+        if held is not None and count == 0 and self._held_ok(engine, held[0]):
+            pick = "held"
+        elif (check is not None and in_path and count == 0
+              and self._held_ok(engine, check[0])):
+            pick = "held"
+        elif (check is not None and self.count_loaded[engine] and not in_path
+              and held is None and count == 0 and flow.can_grant_check(check[0])):
+            pick = "check"
+        elif acks and flow.can_grant_ack(acks[0][0]):
+            pick = "ack"
+        elif events and flow.can_grant_tx(events[0][0]):
+            pick = "tx"
+        else:
+            pick = None
+
+        # a counted check leaves C for H on the edge after its load
+        move = (check is not None and self.count_loaded[engine] and count != 0
+                and held is None and not in_path)
+        if move and rules.check_waits_in_check_path:
+            self.held_in_check_path[engine] = True
+            move = False
+
+        granted = pick is not None
+        if granted:
+            source = {"held": held or check, "check": check, "ack": before[0] if before else None,
+                      "tx": events[0] if events else None}[pick]
+            self.grants[engine].append((pick, source[0]))
+        if pick == "held":
+            if self.own_count[engine] != 0:
+                self.faults.append(f"held check of {(held or check)[0]} granted with "
+                                   f"{self.own_count[engine]} counted ACKs queued")
+            if held is not None:
+                flow.expiry_check(*held)
+                self.holding[engine] = None
+            else:
+                flow.expiry_check(*check)
+                self.check_register[engine] = None
+                self.held_in_check_path[engine] = False
+                self.count_loaded[engine] = False
+        elif pick == "check":
+            flow.expiry_check(*check)
+            self.check_register[engine] = None
+            self.count_loaded[engine] = False
+        elif pick == "ack":
+            flow.ack(*acks.popleft())
+        elif pick == "tx":
+            flow.tx(*events.popleft())
+
+        if move:
+            self.holding[engine] = check
+            self.check_register[engine] = None
+            self.count_loaded[engine] = False
+
+        # pin register into the queue
+        pins = self.ack_pins[engine]
+        pushed = bool(pins) and len(acks) < ACK_QUEUE
+        if pushed:
+            acks.append(pins.popleft())
+
+        # C loads the bank's next check from the scanner
+        loaded = False
+        if self.check_register[engine] is None and checks:
+            self.check_register[engine] = checks.popleft()
+            self.count_loaded[engine] = False
+            loaded = True
+
+        # Count load from the queue after this edge, else decrement. A
+        # check that still waits in C with a zero count loads it again.
+        check = self.check_register[engine]
+        reload = (self.count_loaded[engine] and count == 0 and not in_path
+                  and not rules.count_loaded_once)
+        load = check is not None and self.holding[engine] is None and (
+            loaded or (pick == "held" and held is not None) or reload)
+        if rules.second_check_takes_count and check is not None and loaded:
+            load = True
+        owner = self.holding[engine] or check
+        if load:
+            self.count[engine] = self._load_count(engine, check[0], before)
+            self.count_loaded[engine] = True
+            if self.holding[engine] is None:
+                positions = self._matches(engine, check[0], acks) or [0]
+                self.own_count[engine] = positions[0] if rules.count_first_match else positions[-1]
+        elif pick == "ack":
+            if not rules.count_not_decremented:
+                self.count[engine] = max(0, count - 1)
+            self.own_count[engine] = max(0, self.own_count[engine] - 1)
+        if rules.count_is_flag and owner is not None and not load:
+            self.count[engine] = int(bool(self._matches(engine, owner[0], acks)))
+        if owner is None:
+            self.count[engine] = 0
+            self.own_count[engine] = 0
+
+        if owner is not None and self.count[engine] > min(len(acks), ACK_QUEUE):
+            fault = f"count {self.count[engine]} above the queue's {len(acks)} ACKs"
+            if fault not in self.faults:
+                self.faults.append(fault)
+        return granted or move or pushed or loaded or (load and self.count[engine] != count)
+
+    def _grant_eco2(self) -> bool:
+        progress = False
+        for engine in range(ENGINES):
+            while self._eco2_edge(engine):
+                progress = True
+        return progress
+
+    def core_reset(self) -> None:
+        config = self.config
+        self.__init__(config)
 
     def serve_requests(self) -> bool:
         progress = False
@@ -824,13 +1021,17 @@ class Quirpon:
         return progress
 
     def settle(self) -> None:
-        while self.serve_requests() | self.deliver_results() | self._grant_held():
+        while (self.serve_requests() | self.deliver_results() | self._grant_held()
+               | self._scan()):
             pass
 
     def idle(self) -> bool:
         return (not any(self.flow.requests) and not any(self.chain.results)
-                and not any(self.held_acks) and not any(self.held_checks)
+                and not any(self.held_acks) and not any(self.ack_pins)
+                and not any(self.held_checks)
                 and not any(self.held_tx)
+                and all(check is None for check in self.check_register)
+                and all(check is None for check in self.holding)
                 and all(entry is None for entry in self.chain.walks)
                 and not any(slot.valid for slots in self.flow.slots for slot in slots))
 
@@ -1330,6 +1531,414 @@ def scenario_ack_meets_expiry(revision: str) -> None:
         _expect(record.pending and not record.armed, "entry re-inserted, then the close")
 
 
+# ------------------------------------------------------------------
+# Revision eco2
+# ------------------------------------------------------------------
+
+X_CONN = 4
+X_PAGE = 600
+X_EXPIRY = [Retransmit(X_CONN, X_PAGE, 1, False)]
+
+
+def _walks_out(revision: str, rules: Rules | None = None,
+               others: tuple[int, ...] = (8, 12, 16),
+               timers: tuple[tuple[int, int, int], ...] = ()) -> Quirpon:
+    # Connection 4 falls due at tick 1024. The walks of the other
+    # connections hold engine 0's walk slots, with their results out.
+    block = Quirpon(Config(revision=revision, rules=rules or Rules()))
+    block.tx(X_CONN, page=X_PAGE, end_seq=100, rto_ticks=1024, append=True)
+    for conn, page, rto_ticks in timers:
+        block.tx(conn, page=page, end_seq=10, rto_ticks=rto_ticks, append=True)
+    for index, other in enumerate(others):
+        block.tx(other, page=610 + index, end_seq=100, rto_ticks=4080, append=True)
+    for other in others:
+        block.ack(other, seq=50, settle=False)
+    return block
+
+
+def _end_walk(block: Quirpon, engine: int = 0) -> int:
+    # the oldest walk returns its result and frees its slot
+    requests, results = block.flow.requests[engine], block.chain.results[engine]
+    while not results:
+        _expect(block.chain.serve(requests.popleft()), "request served")
+    result = results.popleft()
+    block.flow.chain_result(result)
+    while True:
+        request = requests.popleft()
+        _expect(block.chain.serve(request), "request served")
+        if request.kind == "CLOSE" and request.conn == result.conn:
+            break
+    block._grant_held()
+    return result.conn
+
+
+def _free_slots(block: Quirpon) -> None:
+    block.serve_requests()
+    block.deliver_results()
+    block.serve_requests()
+
+
+def scenario_queue_positions(revision: str) -> None:
+    # Connections 24, 28 and 32 have no timer and no chain, so their ACKs
+    # change nothing and take no walk slot.
+    for position in range(1, ACK_QUEUE + 1):
+        block = _walks_out(revision)
+        for other in (24, 28, 32)[:position - 1]:
+            block.ack(other, seq=0, settle=False)
+        block.ack(X_CONN, seq=50, settle=False)
+        block.run_until(1024, settle=False)
+        if revision == "eco2":
+            _expect(block.holding[0] == (X_CONN, 1) and block.count[0] == position,
+                    f"position {position}: check held with count {position}")
+            _expect(block._check_path_empty(), "check path free")
+        block.settle()
+        record = block.record(X_CONN)
+        if revision == "eco2" or position == 1:
+            _expect(block.retransmits == [], f"position {position}: no retransmission")
+            _expect(record.pending and record.gen == 1 and record.deadline == 2048,
+                    f"position {position}: check re-inserted at the ACK's deadline")
+        else:
+            _expect(block.retransmits == X_EXPIRY, f"position {position}: expiry")
+            _expect(record.rto == 128, f"position {position}: RTO doubled")
+        _expect(block.idle() and not block.faults, "block idle")
+
+    # a core reset clears H and N with the rest of the core
+    block = _walks_out(revision)
+    block.ack(24, seq=0, settle=False)
+    block.ack(X_CONN, seq=50, settle=False)
+    block.run_until(1024, settle=False)
+    block.core_reset()
+    _expect(block.holding == [None] * ENGINES and block.count == [0] * ENGINES,
+            "reset clears H and N")
+    block.run_until(3000)
+    _expect(block.idle() and block.retransmits == [] and block.counters.expiries == 0,
+            "nothing held survives the reset")
+
+
+def scenario_duplicate_ack(revision: str) -> None:
+    # a duplicate alone is no match, the expiry comes first in both revisions
+    block = _walks_out(revision)
+    block.ack(X_CONN, seq=50, rto=100, new_data=False, settle=False)
+    block.run_until(1024, settle=False)
+    block.settle()
+    record = block.record(X_CONN)
+    _expect(block.retransmits == X_EXPIRY, "duplicate: expiry")
+    _expect(record.rto == 100 and record.deadline == 1024 + 16 * 128,
+            "duplicate's RTO applied after the expiry")
+
+    # behind a duplicate, a restart is second in the queue
+    block = _walks_out(revision)
+    block.ack(X_CONN, seq=50, new_data=False, settle=False)
+    block.ack(X_CONN, seq=60, settle=False)
+    block.run_until(1024, settle=False)
+    if revision == "eco2":
+        _expect(block.count[0] == 2, "duplicate counted as a position")
+    block.settle()
+    _expect(block.retransmits == ([] if revision == "eco2" else X_EXPIRY),
+            "restart behind a duplicate")
+
+
+def scenario_pin_register_ack(revision: str) -> None:
+    # the check is granted at once, ahead of the later ACK
+    block = Quirpon(Config(revision=revision))
+    block.tx(X_CONN, page=X_PAGE, end_seq=100, rto_ticks=1024, append=True)
+    block.run_until(1024)
+    block.ack(X_CONN, seq=50)
+    _expect(block.retransmits == X_EXPIRY, "check granted before the ACK arrives")
+
+    # Walk credit returns on the edge on which the ACK leaves the pin
+    # register, so the check is granted at its first chance.
+    block = _walks_out(revision)
+    block.run_until(1024, settle=False)
+    _free_slots(block)
+    block.ack(X_CONN, seq=50, settle=False, pin=True)
+    if revision == "eco2":
+        _expect(block.grants[0][-2:] == [("check", X_CONN), ("ack", X_CONN)],
+                "check granted on the ACK's push edge")
+    block.settle()
+    _expect(block.retransmits == X_EXPIRY, "ACK pushed on the grant edge")
+
+    # The ACK reaches the queue while the check waits in C for walk credit.
+    block = _walks_out(revision)
+    block.run_until(1024, settle=False)
+    block.ack(X_CONN, seq=50, settle=False, pin=True)
+    if revision == "eco2":
+        _expect(block.holding[0] == (X_CONN, 1) and block.count[0] == 1,
+                "count reloaded, check held")
+    block.settle()
+    _expect(block.retransmits == [], "ACK queued while the check waits")
+
+
+def scenario_ack_while_waiting(rules: Rules) -> None:
+    # X's ACK behind one of Y reaches the queue after the check has
+    # loaded a count of 0 and while it waits for walk credit
+    block = _walks_out("eco2", rules)
+    block.run_until(1024, settle=False)
+    _expect(block.check_register[0] == (X_CONN, 1) and block.count[0] == 0,
+            "check in C with a zero count")
+    block.ack(24, seq=0, settle=False, pin=True)
+    block.ack(X_CONN, seq=50, settle=False, pin=True)
+    block.settle()
+    if rules.count_loaded_once:
+        _expect(block.retransmits == X_EXPIRY, "loaded once: expiry ahead of the ACK")
+        _expect(block.grants[0][-3:] == [("check", X_CONN), ("ack", 24), ("ack", X_CONN)],
+                f"check granted from C, {block.grants[0][-3:]}")
+    else:
+        _expect(block.retransmits == [] and block.record(X_CONN).pending,
+                "reloaded: no retransmission, check re-inserted")
+        _expect(block.grants[0][-3:] == [("ack", 24), ("ack", X_CONN), ("held", X_CONN)],
+                f"check held until the ACK, {block.grants[0][-3:]}")
+    _expect(block.idle() and not block.faults, "block idle")
+
+
+# Cases of the revision comparison, each returning the block settled
+def _case_head(revision: str) -> Quirpon:
+    block = _walks_out(revision)
+    block.ack(X_CONN, seq=50, settle=False)
+    block.run_until(1024, settle=False)
+    block.settle()
+    return block
+
+
+def _case_behind_other(revision: str, others: int = 1, close: bool = False) -> Quirpon:
+    block = _walks_out(revision)
+    for other in (24, 28, 32)[:others]:
+        block.ack(other, seq=0, settle=False)
+    block.ack(X_CONN, seq=50, close=close, settle=False)
+    block.run_until(1024, settle=False)
+    block.settle()
+    return block
+
+
+def _case_duplicate(revision: str, restart: bool = False) -> Quirpon:
+    block = _walks_out(revision)
+    block.ack(X_CONN, seq=50, new_data=False, settle=False)
+    if restart:
+        block.ack(X_CONN, seq=60, settle=False)
+    block.run_until(1024, settle=False)
+    block.settle()
+    return block
+
+
+def _case_restart_then_close(revision: str) -> Quirpon:
+    block = _walks_out(revision)
+    block.ack(X_CONN, seq=50, settle=False)
+    block.ack(X_CONN, seq=60, close=True, settle=False)
+    block.run_until(1024, settle=False)
+    block.settle()
+    return block
+
+
+def _case_slot_before(revision: str) -> Quirpon:
+    block = Quirpon(Config(revision=revision))
+    block.tx(X_CONN, page=X_PAGE, end_seq=100, rto_ticks=1024, append=True)
+    block.run_until(1023)
+    block.ack(X_CONN, seq=50)
+    block.run_until(1040)
+    return block
+
+
+def _case_after_grant(revision: str) -> Quirpon:
+    block = Quirpon(Config(revision=revision))
+    block.tx(X_CONN, page=X_PAGE, end_seq=100, rto_ticks=1024, append=True)
+    block.run_until(1024)
+    block.ack(X_CONN, seq=50)
+    return block
+
+
+def _case_waiting(revision: str, others: int = 0, on_grant_edge: bool = False) -> Quirpon:
+    block = _walks_out(revision)
+    block.run_until(1024, settle=False)
+    if on_grant_edge:
+        _free_slots(block)
+    for other in (24, 28, 32)[:others]:
+        block.ack(other, seq=0, settle=False, pin=True)
+    block.ack(X_CONN, seq=50, settle=False, pin=True)
+    block.settle()
+    return block
+
+
+def _case_second_check(revision: str) -> Quirpon:
+    block = _walks_out(revision, timers=((20, 640, 1040),))
+    block.ack(24, seq=0, settle=False)
+    block.ack(X_CONN, seq=50, settle=False)
+    block.run_until(1040, settle=False)
+    block.ack(20, seq=5, settle=False, pin=True)
+    block.settle()
+    return block
+
+
+# case: (builder, whether metal retransmits, whether eco2 does)
+COMPARISON = {
+    "restart of X at the queue head":
+        (_case_head, False, False),
+    "restart of X second, behind Y":
+        (lambda revision: _case_behind_other(revision, 1), True, False),
+    "restart of X fourth, behind three":
+        (lambda revision: _case_behind_other(revision, 3), True, False),
+    "close of X second, behind Y":
+        (lambda revision: _case_behind_other(revision, 1, close=True), True, False),
+    "duplicate of X alone":
+        (_case_duplicate, True, True),
+    "restart of X behind a duplicate":
+        (lambda revision: _case_duplicate(revision, restart=True), True, False),
+    "restart, then close of X":
+        (_case_restart_then_close, False, False),
+    "ACK of X one slot before the check":
+        (_case_slot_before, False, False),
+    "ACK of X after the check's grant":
+        (_case_after_grant, True, True),
+    "ACK of X pushed on the check's grant edge":
+        (lambda revision: _case_waiting(revision, on_grant_edge=True), True, True),
+    "ACK of X queued while the check waits for credit":
+        (_case_waiting, False, False),
+    "ACK of X queued behind Y while the check waits":
+        (lambda revision: _case_waiting(revision, 1), True, False),
+    "second check of the bank while H is full":
+        (_case_second_check, True, False),
+}
+
+
+def scenario_no_regression() -> None:
+    for case, (build, metal, eco2) in COMPARISON.items():
+        sent = {}
+        for revision, expected in (("metal", metal), ("eco2", eco2)):
+            block = build(revision)
+            _expect(block.idle() and not block.faults, f"{case}, {revision}: block idle")
+            sent[revision] = {(request.conn, request.page) for request in block.retransmits}
+            _expect(bool(block.retransmits) == expected,
+                    f"{case}, {revision}: {block.retransmits}")
+        _expect(sent["eco2"] <= sent["metal"], f"{case}: eco2 retransmits where metal does not")
+
+
+def scenario_acks_arriving(rules: Rules) -> None:
+    # X, Y, X queued at the load, two ACKs of X arrive after it
+    block = _walks_out("eco2", rules)
+    block.ack(X_CONN, seq=50, settle=False)
+    block.ack(24, seq=0, settle=False)
+    block.ack(X_CONN, seq=55, settle=False)
+    block.run_until(1024, settle=False)
+    start = len(block.grants[0])
+    block.ack(X_CONN, seq=60, settle=False)
+    block.ack(X_CONN, seq=65, settle=False)
+    block.settle()
+    _expect(block.retransmits == [] and block.idle(), "no retransmission")
+    grants = block.grants[0][start:].index(("held", X_CONN))
+    if rules.count_is_flag:
+        _expect(grants == 5, f"flag: check waits for all five ACKs of its bank, {grants}")
+    else:
+        _expect(grants == 3, f"count: check granted after three ACK grants, {grants}")
+
+
+def scenario_last_match(rules: Rules) -> None:
+    # a restart, another connection's ACK, then a close of X
+    block = _walks_out("eco2", rules)
+    block.ack(X_CONN, seq=50, settle=False)
+    block.ack(24, seq=0, settle=False)
+    block.ack(X_CONN, seq=60, close=True, settle=False)
+    block.run_until(1024, settle=False)
+    inserts = block.wheel.inserts
+    block.settle()
+    block.run_until(2100)
+    _expect(block.retransmits == [] and block.counters.expiries == 0, "no expiry")
+    if rules.count_first_match:
+        _expect(block.wheel.inserts == inserts + 1 and block.counters.stale == 1,
+                "first match: check re-inserts after the restart, dropped after the close")
+    else:
+        _expect(block.wheel.inserts == inserts and block.counters.stale == 1,
+                "last match: check dropped after the close, nothing inserted")
+
+
+def scenario_count_load(rules: Rules) -> None:
+    # Y and X queued, walk credit back on the edge that loads the check,
+    # and Y is granted on that edge
+    block = _walks_out("eco2", rules)
+    block.ack(24, seq=0, settle=False)
+    block.ack(X_CONN, seq=50, settle=False)
+    block.run_until(1023, settle=False)
+    _free_slots(block)
+    start = len(block.grants[0])
+    block.tick(settle=False)
+    block.settle()
+    order = block.grants[0][start:]
+    block.run_until(2100)
+    record = block.record(X_CONN)
+    if rules.count_from_present_state or rules.count_not_decremented:
+        _expect(order == [("ack", 24), ("ack", X_CONN)], "Y granted on the load edge, then X")
+        _expect(block.holding[0] == (X_CONN, 1) and block.count[0] == 1,
+                "check held with a count of 1 and an empty queue")
+        first = "count 2 above the queue's 1 ACKs" if rules.count_from_present_state \
+            else "count 1 above the queue's 0 ACKs"
+        _expect(block.faults[0] == first, f"count above the queue, {block.faults}")
+        _expect(record.pending and block.counters.expiries == 0, "timer never checked again")
+    else:
+        _expect(order == [("ack", 24), ("ack", X_CONN), ("held", X_CONN)],
+                "Y granted on the load edge, X, then the held check")
+        _expect(block.holding[0] is None and not block.faults, "held check granted")
+        _expect(block.counters.expiries == 1 and block.retransmits == X_EXPIRY,
+                "re-inserted entry expires at 2048")
+
+
+def scenario_behind_close(rules: Rules) -> None:
+    # Two walk slots held, a close of Y's chain of eight pages takes the
+    # last. Connection 5 of bank 1 falls due at tick 1040.
+    block = Quirpon(Config(revision="eco2", rules=rules))
+    block.tx(X_CONN, page=X_PAGE, end_seq=100, rto_ticks=1024, append=True)
+    pages = [620 + index for index in range(8)]
+    for page in pages:
+        block.tx(16, page=page, end_seq=page, rto_ticks=4080, append=True)
+    block.tx(5, page=700, end_seq=10, rto_ticks=1040, append=True)
+    for index, other in enumerate((8, 12)):
+        block.tx(other, page=610 + index, end_seq=100, rto_ticks=4080, append=True)
+    for other in (8, 12):
+        block.ack(other, seq=50, settle=False)
+    block.ack(16, seq=0, close=True, settle=False)
+    block.ack(X_CONN, seq=50, settle=False)
+    _expect(len(block.held_acks[0]) == 1 and not block.flow.has_free_slot(0),
+            "close granted, X waits for walk credit")
+    block.run_until(1024, settle=False)
+    _expect(block.count[0] == 1, "check counts X")
+    block.run_until(1046, settle=False)
+    _end_walk(block)
+    _expect(not block.held_acks[0] and not block.flow.has_free_slot(0)
+            and block.flow.held_slot(X_CONN) is not None, "X granted, its walk takes the slot")
+    if rules.held_check_needs_credit:
+        _expect(block.holding[0] == (X_CONN, 1), "held check waits for a walk to end")
+    else:
+        _expect(block.holding[0] is None and block.record(X_CONN).pending,
+                "held check granted with every slot held and X's walk out")
+    block.settle()
+    lateness = block.flow.lateness
+    _expect(block.retransmits == [Retransmit(5, 700, 1, False)] and block.idle(),
+            "expiry of connection 5 alone")
+    if rules.check_waits_in_check_path:
+        _expect(lateness == [6], f"scanner held by the check, bank 1 late by {lateness}")
+    else:
+        _expect(lateness == [0], f"scanner goes on, bank 1 on time, {lateness}")
+    _expect(sorted(block.releases) == pages, "close flushed the chain")
+
+
+def scenario_second_check(rules: Rules) -> None:
+    # connection 20 of bank 0 falls due at 1040, while the check of X is held
+    block = _walks_out("eco2", rules, timers=((20, 640, 1040),))
+    block.ack(24, seq=0, settle=False)
+    block.ack(X_CONN, seq=50, settle=False)
+    block.run_until(1040, settle=False)
+    _expect(block.check_register[0] == (20, 1), "second check in C")
+    if not rules.second_check_takes_count:
+        _expect(block.holding[0] == (X_CONN, 1), "X held")
+    block.settle()
+    expiry_20 = Retransmit(20, 640, 1, False)
+    if rules.second_check_takes_count:
+        _expect(block.retransmits == X_EXPIRY + [expiry_20], "X expires ahead of its ACK")
+        _expect(block.faults == ["held check of 4 granted with 2 counted ACKs queued"],
+                "held check granted early")
+    else:
+        _expect(block.retransmits == [expiry_20] and not block.faults,
+                "second check waits for H, X does not expire")
+        _expect(block.record(X_CONN).pending, "X re-inserted")
+
+
 # TICK written: (period in the base and ECO revisions, in the metal revision)
 TICK_CLAMP = {
     16: (16, 32),
@@ -1341,7 +1950,7 @@ TICK_CLAMP = {
 
 
 def scenario_tick_minimum(revision: str) -> None:
-    column = 1 if revision == "metal" else 0
+    column = 1 if LEAST_TICK_PERIOD[revision] == 32 else 0
     for value, periods in TICK_CLAMP.items():
         period = periods[column]
         block = Quirpon(Config(tick_period=value, revision=revision))
@@ -1359,13 +1968,14 @@ def scenario_tick_minimum(revision: str) -> None:
     block.cycles(28)
     block.config.tick_period = 24
     block.cycles(1)
-    if revision == "metal":
-        _expect(block.now == 0, "metal: 29 cycles do not end a 32-cycle tick")
+    if column:
+        _expect(block.now == 0, f"{revision}: 29 cycles do not end a 32-cycle tick")
         block.cycles(3)
     _expect(block.now == 1 and block.cycle_count == 0, "tick ended by the smaller TICK")
 
     # The smallest RTO at TICK 16 expires after 1,024 ticks of the clamped
-    # period: 16,384 cycles in the base and ECO revisions, 32,768 in metal.
+    # period: 16,384 cycles in the base and ECO revisions, 32,768 in the
+    # metal revision and eco2.
     block = Quirpon(Config(tick_period=16, revision=revision))
     block.tx(3, page=700, end_seq=10, rto_ticks=1024, append=True)
     cycle = 0
@@ -1398,6 +2008,21 @@ REGRESSIONS = [
     (scenario_alternating_rto, "restart_compares_ticks"),
     (scenario_same_deadline_restart, "restart_ignores_deadline"),
     (scenario_close_without_chain, "close_walks_without_chain"),
+    (scenario_count_load, "count_from_present_state"),
+    (scenario_last_match, "count_first_match"),
+    (scenario_acks_arriving, "count_is_flag"),
+    (scenario_count_load, "count_not_decremented"),
+    (scenario_behind_close, "check_waits_in_check_path"),
+    (scenario_behind_close, "held_check_needs_credit"),
+    (scenario_second_check, "second_check_takes_count"),
+    (scenario_ack_while_waiting, "count_loaded_once"),
+]
+
+# metal revision against eco2
+COMPARED = [
+    scenario_queue_positions,
+    scenario_duplicate_ack,
+    scenario_pin_register_ack,
 ]
 
 
@@ -1409,9 +2034,14 @@ def selftest() -> int:
             label = f"{scenario.__name__[9:]} ({switch}={value})"
             runs.append((label, lambda scenario=scenario, rules=rules: scenario(rules)))
 
-    for revision in REVISIONS:
+    for revision in ("base", "eco", "metal"):
         runs.append((f"ack_meets_expiry (revision={revision})",
                      lambda revision=revision: scenario_ack_meets_expiry(revision)))
+    runs.append(("no_regression (metal against eco2)", scenario_no_regression))
+    for scenario in COMPARED:
+        for revision in ("metal", "eco2"):
+            runs.append((f"{scenario.__name__[9:]} (revision={revision})",
+                         lambda scenario=scenario, revision=revision: scenario(revision)))
     for revision in REVISIONS:
         runs.append((f"tick_minimum (revision={revision})",
                      lambda revision=revision: scenario_tick_minimum(revision)))

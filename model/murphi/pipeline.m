@@ -37,6 +37,20 @@ const
   -- and the yielded check no longer waits for that connection's walk.
   ECO_ORDER : false;
 
+  -- Revision eco2. A check waits for every restarting or closing ACK of
+  -- its connection that the queue holds after its count loads, in a
+  -- holding register once the count is not zero. ECO_ORDER stays false.
+  ECO2_ORDER : false;
+
+  -- Each of these removes one term of the eco2 rule, so that a run can
+  -- show what the term guards.
+  ECO2_PRESENT_COUNT : false;
+  ECO2_FIRST_MATCH   : false;
+  ECO2_NO_DECREMENT  : false;
+  ECO2_HELD_CREDIT   : false;
+  ECO2_SECOND_LOADS  : false;
+  ECO2_LOAD_ONCE     : false;
+
   -- A merge on the edge on which a step stops the walk sets the resume
   -- flag when the entry is not empty.  False drops the merge, and the
   -- check then reports a lost merge.
@@ -59,7 +73,7 @@ type
   end;
   data_t    : array [half_t] of record_t;
   source_t  : enum { SRC_RESULT, SRC_CHECK, SRC_ACK, SRC_TX };
-  pick_t    : enum { PICK_NONE, PICK_RESULT, PICK_CHECK, PICK_ACK, PICK_TX };
+  pick_t    : enum { PICK_NONE, PICK_RESULT, PICK_HELD, PICK_CHECK, PICK_ACK, PICK_TX };
   ack_kind_t : enum { ACK_NEW, ACK_DUP, ACK_CLOSE };
   qcount_t  : 0..QLEN;
   age_t     : 0..15;
@@ -92,6 +106,7 @@ type
     kind   : ack_kind_t;
     walks  : boolean;
     met    : boolean;
+    metal_yield : boolean;
     probe  : boolean;
     data   : data_t;
   end;
@@ -140,6 +155,11 @@ var
   result    : event_t;
   ack_turn  : boolean;
   check_yielded : boolean;
+  held      : event_t;
+  ncount    : qcount_t;
+  nloaded   : boolean;
+  -- ghost: counted ACKs still queued ahead of the waiting check
+  own       : qcount_t;
   slot      : array [wslot_t] of walk_slot_t;
   rd        : stage_t;
   dstage    : stage_t;
@@ -255,7 +275,7 @@ end;
 function BankIdle(): boolean;
 begin
   return !tx_pin.valid & !ack_pin.valid & txq.count = 0 & ackq.count = 0
-       & !check.valid & !result.valid & !rd.valid & !dstage.valid & !wb_pending;
+       & !check.valid & !held.valid & !result.valid & !rd.valid & !dstage.valid & !wb_pending;
 end;
 
 function SlotsFree(): boolean;
@@ -293,6 +313,36 @@ begin
        & ackq.entry[0].kind != ACK_DUP;
 end;
 
+-- eco2 count: position of the last (or first) matching ACK in a queue
+function Position(q: queue_t; c: conn_t; first: boolean): qcount_t;
+var n: qcount_t;
+begin
+  n := 0;
+  for i: 0..QLEN-1 do
+    if i < q.count & (n = 0 | !first) then
+      if q.entry[i].conn = c & q.entry[i].kind != ACK_DUP then n := i + 1; endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+function HeldOk(): boolean;
+begin
+  return held.valid & ncount = 0
+       & (!ECO2_HELD_CREDIT | (Credit() & !HeldBack(held.conn)));
+end;
+
+function Eco2CheckOk(): boolean;
+begin
+  return check.valid & nloaded & !held.valid & ncount = 0
+       & Credit() & !HeldBack(check.conn);
+end;
+
+function MoveHeld(): boolean;
+begin
+  return ECO2_ORDER & check.valid & nloaded & ncount != 0 & !held.valid;
+end;
+
 function Pick(): pick_t;
 var ack_ok : boolean;
 var tx_ok  : boolean;
@@ -300,7 +350,10 @@ begin
   ack_ok := ackq.count > 0 & Credit();
   tx_ok := txq.count > 0 & !HeldBack(txq.entry[0].conn);
   if result.valid then return PICK_RESULT; endif;
-  if CheckOk() then
+  if ECO2_ORDER then
+    if HeldOk() then return PICK_HELD; endif;
+    if Eco2CheckOk() then return PICK_CHECK; endif;
+  elsif CheckOk() then
     if ECO_ORDER & RestartAtHead() & !check_yielded then
       return PICK_ACK;
     endif;
@@ -366,6 +419,11 @@ begin
   result.valid := false;
   ack_turn := false;
   check_yielded := false;
+  undefine held;
+  held.valid := false;
+  ncount := 0;
+  nloaded := false;
+  own := 0;
   for s: wslot_t do
     undefine slot[s];
     slot[s].valid := false;
@@ -472,7 +530,7 @@ ruleset arrival: 0..4; c: conn_t; kind: ack_kind_t; walks: boolean;
     & (arrival = 2 | (kind = ACK_NEW & !walks))
     & (arrival != 1 | !tx_pin.valid) & (arrival != 2 | !ack_pin.valid)
     & (arrival != 3 | !check.valid)
-    & (arrival != 3 | c = 0)
+    & (arrival != 3 | c = 0 | (ECO2_ORDER & c = 1))
     & (arrival != 2 | c = 0 | (kind = ACK_NEW & walks))
     & (arrival != 4 | (!result.valid & ResultOwed(c)))
     & (free = WALK_SLOTS | (slot[free].valid & !slot[free].owed & !slot[free].inflight))
@@ -487,6 +545,11 @@ ruleset arrival: 0..4; c: conn_t; kind: ack_kind_t; walks: boolean;
   var taken      : boolean;
   var entry      : entry_t;
   var idle       : boolean;
+  var move       : boolean;
+  var popped     : boolean;
+  var loaded     : boolean;
+  var before     : queue_t;
+  var owner      : conn_t;
   begin
     idle := BankIdle() & SlotsFree();
     write_edge := wb_pending;
@@ -495,6 +558,10 @@ ruleset arrival: 0..4; c: conn_t; kind: ack_kind_t; walks: boolean;
     ready := room & !rd.valid & !write_edge;
     check_ok := CheckOk();
     pick := Pick();
+    move := MoveHeld();
+    before := ackq;
+    popped := false;
+    loaded := false;
 
     -- The check meets a restart or close of its connection at the head
     -- of the ACK queue on an edge where it could be granted.
@@ -544,6 +611,10 @@ ruleset arrival: 0..4; c: conn_t; kind: ack_kind_t; walks: boolean;
           assert !Holds(dstage.conn) "REFETCH or ABORT meets a walk entry";
           if ECO_ORDER then
             assert !dstage.met "expiry after meeting a restart or close of its connection";
+          endif;
+          if ECO2_ORDER then
+            assert !dstage.met "expiry while a counted restarting ACK of its connection is queued ahead";
+            assert !dstage.metal_yield "expiry where the metal revision yields to an ACK of its connection";
           endif;
         endif;
       case SRC_ACK:
@@ -620,10 +691,23 @@ ruleset arrival: 0..4; c: conn_t; kind: ack_kind_t; walks: boolean;
         rd.conn := result.conn;
         undefine result;
         result.valid := false;
+      case PICK_HELD:
+        assert own = 0 "held check granted with a non-zero count";
+        rd.src := SRC_CHECK;
+        rd.conn := held.conn;
+        rd.met := own != 0;
+        rd.metal_yield := false;
+        undefine held;
+        held.valid := false;
       case PICK_CHECK:
         rd.src := SRC_CHECK;
         rd.conn := check.conn;
         rd.met := check.met;
+        if ECO2_ORDER then
+          rd.met := own != 0;
+          rd.metal_yield := check.met;
+          nloaded := false;
+        endif;
         undefine check;
         check.valid := false;
         check_yielded := false;
@@ -635,8 +719,9 @@ ruleset arrival: 0..4; c: conn_t; kind: ack_kind_t; walks: boolean;
         rd.probe := ack_probe;
         ack_probe := false;
         Pop(ackq);
+        popped := true;
         ack_turn := false;
-        if check_ok then check_yielded := true; endif;
+        if check_ok & ECO_ORDER then check_yielded := true; endif;
       case PICK_TX:
         rd.src := SRC_TX;
         rd.conn := txq.entry[0].conn;
@@ -687,6 +772,7 @@ ruleset arrival: 0..4; c: conn_t; kind: ack_kind_t; walks: boolean;
       check.valid := true;
       check.conn := c;
       check.met := false;
+      loaded := true;
     case 4:
       result.valid := true;
       result.conn := c;
@@ -699,6 +785,39 @@ ruleset arrival: 0..4; c: conn_t; kind: ack_kind_t; walks: boolean;
     else
     endswitch;
     if arrival != 0 & arrival != 4 then events := events + 1; endif;
+
+    -- eco2: move to H, then load or decrement the count on the queue
+    -- as it stands after this edge. A check that still waits in C with
+    -- a zero count loads it again.
+    if ECO2_ORDER then
+      if move then
+        held.valid := true;
+        held.conn := check.conn;
+        held.met := false;
+        undefine check;
+        check.valid := false;
+        nloaded := false;
+      endif;
+      if check.valid & !held.valid
+         & (loaded | (ready & pick = PICK_HELD) | (!ECO2_LOAD_ONCE & nloaded & ncount = 0))
+         | (ECO2_SECOND_LOADS & loaded) then
+        if ECO2_PRESENT_COUNT then
+          ncount := Position(before, check.conn, ECO2_FIRST_MATCH);
+        else
+          ncount := Position(ackq, check.conn, ECO2_FIRST_MATCH);
+        endif;
+        nloaded := true;
+        if !held.valid then own := Position(ackq, check.conn, ECO2_FIRST_MATCH); endif;
+      elsif popped then
+        if !ECO2_NO_DECREMENT & ncount > 0 then ncount := ncount - 1; endif;
+        if own > 0 then own := own - 1; endif;
+      endif;
+      if !check.valid & !held.valid then
+        ncount := 0;
+        own := 0;
+        nloaded := false;
+      endif;
+    endif;
   end;
 end;
 
@@ -720,6 +839,12 @@ invariant "a connection holds one walk slot at most"
 invariant "yield flag only with a waiting check"
   !check_yielded | check.valid;
 
+invariant "count never exceeds the queue count"
+  !ECO2_ORDER | ncount <= ackq.count;
+
+invariant "a check in C with H empty owns the count"
+  !ECO2_ORDER | focus != BANK | !check.valid | held.valid | nloaded;
+
 -- Every step of the bank is bounded by its events, so a state that can
 -- still move on its next edge, with room and with the page-chain unit
 -- answering, cannot end in a deadlock.
@@ -728,7 +853,7 @@ invariant "bank never stops with work left"
   | rd.valid | dstage.valid | wb_pending
   | (tx_pin.valid & txq.count < QLEN) | (ack_pin.valid & ackq.count < QLEN)
   | (exists s: wslot_t do slot[s].valid & !slot[s].inflight endexists)
-  | Pick() != PICK_NONE;
+  | MoveHeld() | Pick() != PICK_NONE;
 
 -- ------------------------------------------------------------------
 -- Wheel sequencer, one rising edge
