@@ -1382,9 +1382,9 @@ findings are listed below.
        revision would send retransmit requests that the metal revision
        does not.
      - Serious
-     - While the check in ``C`` owns a zero count, the count loads again
-       on every edge until the check is granted or moves to ``H``
-       (section 6.4). A check moves at most once.
+     - While a check's count is zero, the count loads again on every
+       edge until the check is granted (section 6.4). Once it is not
+       zero, it only falls.
      - Bench case with the ACK arriving while the check waits for walk
        credit, and the trace compare of the revision against the metal
        revision over the released bench.
@@ -1472,9 +1472,11 @@ findings are listed below.
        held grant's need for engine room and its use of walk credit were
        left open.
      - Minor
-     - The owner is derived as ``check_valid && !held_valid``, the zero
-       flag resets to 1, a held grant needs ``request_ready`` and
-       reserves no walk slot (section 6.4).
+     - ``count_owner`` and ``count_clear`` are flops that reset to 0, so
+       no check is granted before its count has loaded. A grant needs
+       ``request_ready``, and a check that waited for ACKs is marked in
+       its request so that the engine's assertions do not take it for a
+       check that may walk (section 6.4).
      - Four-state check of the revision's RTL and netlist.
    * - Z15
      - Section 10.4 gave the held check 16 cycles, leaving out the chain
@@ -1485,3 +1487,18 @@ findings are listed below.
        two cycles after the held check's.
      - Bench cases print the wait of each held check and of the check
        behind it.
+   * - Z16
+     - Found on the trial layouts, not by a reading. Counts loaded from
+       the next state of the wheel's check register put the wheel's due
+       slots, the flow-table columns, the compares and the count in one
+       cycle, 19 to 20 levels, and missed setup at SS by 218 to 337 ps.
+       Compares fed from the check register itself loaded its outputs
+       with a wire across the columns and left the metal revision's
+       worst class 107 ps short.
+     - Serious
+     - Every check moves into the holding register, the compares read a
+       copy of its connection beside the queues, and the count loads one
+       edge after the move (section 6.4). This also takes a check that
+       waits for walk credit out of the scanner's way.
+     - The trial record of the second ECO revision, which gives each
+       structure's count and slack.

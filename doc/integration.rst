@@ -1450,6 +1450,15 @@ section 1, in ``build/lp/views``. The figures below come from its full
 pass at 53fa5c2 (run record of the low-power revision), beside the
 metal revision's from release 2.1's recorded run.
 
+Since then the wheel's SRAM clock taps are fed through one buffer beside
+the wheel's coarse gate (specification, section 16.5). On that build
+the mean insertion delay is 334.6, 244.4 and 192.7 ps at SS, TT and FF,
+within 10 ps of the metal revision's at each corner, the port skew is
+22.5 ps, the standard cells draw 10.745 mW in sign-off's window and
+2,571 cells are hold buffers (run record of the low-power clock tree).
+The tables below keep the full pass's figures until a recorded run
+gives the whole set for that build.
+
 14.1 Drop-in
 ------------
 

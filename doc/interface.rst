@@ -539,10 +539,10 @@ outcomes are listed below.
      - As the base revision at the queue head, unless the ACK reaches the
        queue head while the check could be granted.
      - As the base revision at the queue head if the check is granted
-       before the ACK reaches the queue. If the check still waits in the
-       check path when the ACK is queued, for walk credit, an engine slot
-       or a held check of its bank, the ACK is counted and no retransmit
-       request is sent.
+       before the ACK reaches the queue. If the check still waits with
+       nothing counted when the ACK is queued, for walk credit, an engine
+       slot, a check of its bank ahead of it or its count's first load,
+       the ACK is counted and no retransmit request is sent.
    * - Check granted one slot or more before the ACK reaches the arbiter
      - As the base revision at the queue head.
      - As the base revision at the queue head.
@@ -589,11 +589,12 @@ variants above read as follows.
   A duplicate ACK alone still lets the check expire first.
 * With ``n`` at the retry limit, or with ``close`` set, the outcome is
   that of the ECO revision.
-* A check that waits for its ACKs leaves the check path, so the checks of
-  the other banks go on. A second check of the same bank that arrives
-  meanwhile waits in the check path until the first is granted, and its
-  own count then loads. Its outcome is given by the rows above, taken
-  at that edge.
+* Every check leaves the wheel for a holding register beside its
+  arbiter, so a check that waits for its ACKs or for walk credit does
+  not hold back the checks of the other banks. A second check of the
+  same bank that arrives meanwhile waits in the wheel until the first is
+  granted, then moves and takes its own count. Its outcome is given by
+  the rows above, taken from that edge on.
 * A core reset drops a waiting check with the rest of the core's state
   (section 5.1).
 

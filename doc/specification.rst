@@ -638,12 +638,12 @@ each is listed below, highest first.
 Rank   Base revision        ECO and metal revisions            Second ECO revision
 =====  ===================  =================================  ==================================
 1      chain result         chain result                       chain result
-2      expiry check         ACK at the queue head that         held check whose count is zero,
-                            restarts or closes the check's     without walk credit
-                            connection, once for each check
-3      ACK and TX in turn   expiry check                       expiry check whose count is
-                                                               loaded and zero
-4                           ACK and TX in turn                 ACK and TX in turn
+2      expiry check         ACK at the queue head that         expiry check in the holding
+                            restarts or closes the check's     register whose count has loaded
+                            connection, once for each check    and is zero, without walk credit
+                                                               once it has waited for ACKs
+3      ACK and TX in turn   expiry check                       ACK and TX in turn
+4                           ACK and TX in turn
 =====  ===================  =================================  ==================================
 
 In the base revision an expiry check and an ACK of one connection that
@@ -832,91 +832,92 @@ sends a spurious retransmit request (design review, row E1). In every
 other respect the revision is the metal revision, ``TICK`` minimum of 32
 included.
 
-Each bank has, beside its arbiter, a 3-bit count ``N`` and a one-entry
-holding register ``H`` for a check (connection and generation, with a
-valid bit). The check register of the wheel is called ``C`` below. An
+Each bank has, beside its arbiter, a one-entry holding register ``H``
+for a check (connection and generation, with a valid bit) and a 3-bit
+count ``N``. The check register of the wheel is called ``C`` below. An
 ACK of the bank's queue matches a check when its connection equals the
 check's and it has ``new_data`` or ``close`` set.
 
-* The count loads on every edge after which ``C`` holds a check and
-  ``H`` is empty, if ``C`` loads a new check on that edge, if the check
-  in ``H`` is granted on it, or if the count is zero. It takes the
-  position, counted from 1 at the head, of the last matching ACK in the
-  bank's ACK queue as the queue stands after that edge, or 0 when no ACK
-  matches. An ACK popped on that edge is no longer counted, and an ACK
-  pushed on it is. A check that waits in ``C`` with a zero count, for
-  walk credit or an engine slot, therefore counts an ACK of its
-  connection that reaches the queue meanwhile, as the metal revision's
-  yield at the queue head would.
-* Otherwise the count falls by one on each ACK grant of the bank while
-  it is not zero, and it never wraps. It never exceeds the number of
-  ACKs in the queue, and the RTL asserts this.
-* A check in ``C`` whose count is not zero is never granted from ``C``.
-  On the next edge it moves to ``H`` and leaves the wheel's check path,
-  which loads the bank's next check. The count goes on falling for the
-  check in ``H``.
-* The check in ``H`` is granted when the count is zero, at rank 2. It
-  needs no walk credit and is not held by a walk of its connection. The
-  RTL asserts that it is never granted while the count is not zero.
-* A check in ``C`` whose count loaded as zero is granted at rank 3 as in
+* A check moves from ``C`` into ``H`` on the first edge on which ``H``
+  is empty, and the wheel then loads the bank's next check into ``C``.
+  A check that waits in ``H``, for its ACKs, for walk credit or for a
+  walk of its connection, therefore does not stop the scanner.
+* The count loads on the first edge after the check moves into ``H``,
+  and again on every later edge while it is zero and the check has not
+  been granted. It takes the position, counted from 1 at the head, of
+  the last matching ACK in the bank's ACK queue as the queue stands
+  after that edge, or 0 when no ACK matches. An ACK popped on that edge
+  is no longer counted, and an ACK pushed on it is. A check that waits
+  with a zero count therefore counts an ACK of its connection that
+  reaches the queue meanwhile, as the metal revision's yield at the
+  queue head would.
+* Once the count is not zero, it falls by one on each ACK grant of the
+  bank and is not loaded again. It never wraps and never exceeds the
+  number of ACKs in the queue, and the RTL asserts this.
+* The check in ``H`` is granted at rank 2 once its count has loaded and
+  is zero. A check whose count was never above zero is granted as in
   the base revision, with walk credit and held while its connection
-  holds a walk slot.
-* A check that reaches ``C`` while ``H`` is full waits there, as any
-  waiting check does. Its count loads on the edge on which the check in
-  ``H`` is granted.
+  holds a walk slot. A check whose count was above zero has waited for
+  a restart or a close of its connection, needs no walk credit and is
+  not held by a walk of its connection (``held_free``). The RTL asserts
+  that a check is never granted while its count is not zero.
+* A check that reaches ``C`` while ``H`` is full waits there, and the
+  scanner stops meanwhile, as it does behind any waiting check.
 * ACK and TX events keep their turn and their queue order, and chain
   results keep rank 1. The ECO revision's ``check_yielded`` flop is
   removed, because an ACK at the head is the case of a count of 1.
-* A core reset clears ``H`` and every count.
+* A core reset clears ``H`` and the count.
 
 An ACK that is still in the pin register when the check is granted
-from ``C`` does not hold the check back, so the check can still expire
-ahead of it and send a retransmit request. An ACK of the connection that
-reaches the queue after the check has moved to ``H`` is granted after
-the check, which by then cannot expire. A duplicate ACK,
-with neither ``new_data`` nor ``close``, does not hold it back either.
-These are the stated scope of the revision.
+does not hold the check back, so the check can still expire ahead of it
+and send a retransmit request. An ACK of the connection that reaches
+the queue after the count has become non-zero is granted after the
+check, which by then cannot expire. A duplicate ACK, with neither
+``new_data`` nor ``close``, does not hold the check back. These are the
+stated scope of the revision.
 
-A held check cannot expire. Once the count is zero, every counted ACK
-has been granted, and the last matching one restarted or closed the
-check's connection. A ``close`` disarms the timer. A ``new_data`` ACK
-restarts an armed timer at least 1,024 ticks ahead or finds it
-disarmed. A TX event or a chain result granted between that ACK and
-the check leaves the check stale, dropped or not due. The held check
-therefore sends no REFETCH or ABORT, so it needs neither walk credit nor
-the end of its connection's walk, only room in the engine's insert
-queue. It reads the record that the ACKs left through the engine's
-bypass, as the ECO revision's yielded check does (section 6.2, table of
-outcomes).
+A check whose count was above zero cannot expire. Once the count is
+zero again, every counted ACK has been granted, and the last matching
+one restarted or closed the check's connection. A ``close`` disarms the
+timer. A ``new_data`` ACK restarts an armed timer at least 1,024 ticks
+ahead or finds it disarmed. A TX event or a chain result granted
+between that ACK and the check leaves the check stale, dropped or not
+due. The check therefore sends no REFETCH or ABORT, so it needs neither
+walk credit nor the end of its connection's walk, only room in the
+engine's insert queue. It reads the record that the ACKs left through
+the engine's bypass, as the ECO revision's yielded check does (section
+6.2, table of outcomes). Its request carries ``held_free`` in payload
+bit 14, and the engine asserts that such a check neither expires nor
+walks.
 
-The revision's grant equations are listed below. ``count_zero`` is a
-flop that holds ``N == 0``, loaded with the count, and ``count_loaded``
-marks the check in ``C`` that owns the count.
+The revision's grant equations are listed below. ``count_clear`` is a
+flop that is set while the count has loaded and is zero.
 
 .. code-block:: text
 
-   pick_held  = !pick_chain && held_valid && count_zero
-   check_ok   = check_valid && count_loaded && walk_credit && !check_held
-   pick_check = !pick_chain && !pick_held && check_ok && count_zero
-   pick_ack   = !pick_chain && !pick_held && !(check_ok && count_zero) && ack_ok && (ack_turn || !tx_ok)
-   pick_tx    = !pick_chain && !pick_held && !(check_ok && count_zero) && tx_ok && (!ack_turn || !ack_ok)
-   move_held  = check_valid && count_loaded && !count_zero
+   check_ready = check_valid && !held_valid
+   check_ok    = held_valid && (held_free || (walk_credit && !check_held)) && count_clear
+   pick_check  = !pick_chain && check_ok
+   pick_ack    = !pick_chain && !check_ok && ack_ok && (ack_turn || !tx_ok)
+   pick_tx     = !pick_chain && !check_ok && tx_ok && (!ack_turn || !ack_ok)
 
-The four compares of a bank sit beside its ACK queue in the ingress
-channel and work on the queue's next state and on the next value of the
-check's connection bits (``conn[10:2]``, the bank bits being equal by
-construction). Only those 9 bits go from the wheel to the ingress
-channel and a 3-bit position comes back to each arbiter, so no
-queue entry crosses the flow-table columns. The pick takes
-``count_zero``, a flop output, as its last input, so the worst setup
-class of the metal revision, an ingress read pointer to engine 3's SRAM
-address that the wheel's check shares, gains no gate level.
+The four compares of a bank and the compare of the ACK that enters the
+queue sit beside the bank's ACK queue in the ingress channel. They read
+a copy of the check's connection bits (``conn[10:2]``, the bank bits
+being equal by construction), which follows ``C`` while ``H`` is empty,
+and the queue before the edge's pop, which the arbiter takes off. Only
+those 9 bits cross from the wheel to the ingress channel and a 3-bit
+position comes back to each arbiter, so no queue entry crosses the
+flow-table columns. ``count_clear``, a flop output, enters ``check_ok``
+last.
 
-The new flops are the count, its zero flag and the holding register of
-each bank, 19 per bank and 76 in all. They are clocked from the leaf of
-their arbiter's ``ack_turn`` flop, with no clock gate between the root
-and the flop, and join the scan chain of that arbiter. The engine's
-clock gate opens for a held check as it does for a check in ``C``.
+The new flops are the holding register with its valid bit, the count,
+``count_clear``, ``count_owner`` and ``held_free`` of each arbiter, and
+the 9-bit copy of each bank in the ingress channel, 120 in all. The
+arbiters and the ingress unit are ungated, so no clock gate lies between
+the root and any of them, and each joins the scan chain of the flop
+whose leaf it takes. The engine's clock gate opens for a check in ``H``
+as it does for a check in ``C``.
 
 The revision is made by a script on the metal revision's routed
 database. It may add at most 1,000 instances and move none, and it
@@ -1320,30 +1321,28 @@ an engine holds 2.05 of its three walk slots on average, and the 99th
 percentile of a hold is 38 to 110 cycles over the three mixes (section
 10.1), so such waits are common.
 
-In the second ECO revision a check that must wait for queued ACKs
-leaves the check path for its bank's holding register one cycle after
-its count loads, so the scanner goes on and the checks of the other
-banks keep the 4-tick share. A held check waits for at most four ACK
-grants of its bank. ACK and TX events take turns, every counted ACK
-that walks returns a chain result at rank 1, and each grant uses an
-engine slot of two cycles. Four ACKs, four TX events, four chain
-results and the held check's own grant take 13 slots, 26 cycles, when
-no ACK waits for walk credit. Each ACK still needs walk credit, and with
-four counted ACKs that walk at least one of them waits for a walk
-release, because the engine has three walk slots.
+In the second ECO revision every check leaves the check path for its
+bank's holding register as soon as that register is empty, so a check
+that waits there, for its ACKs, for walk credit or for its
+connection's walk, does not stop the scanner, and the checks of the
+other banks keep the 4-tick share. A check that waits for ACKs waits
+for at most four ACK grants of its bank. ACK and TX events take turns,
+every counted ACK that walks returns a chain result at rank 1, and each
+grant uses an engine slot of two cycles. Four ACKs, four TX events,
+four chain results and the check's own grant take 13 slots, 26 cycles,
+when no ACK waits for walk credit. Each ACK still needs walk credit,
+and with four counted ACKs that walk at least one of them waits for a
+walk release, because the engine has three walk slots.
 
-A check that reaches ``C`` while the holding register is full waits
-there for the held check's grant, and the scanner stops meanwhile. Its
-count then loads, and it moves to the holding register one cycle later
-or is granted as a base check, at least two cycles after the held
-check's grant and with walk credit. The stop therefore lasts up to the
-held check's remaining wait, which can include a walk release for each
-counted ACK, plus the second check's own wait for credit, so up to five
-walk releases in all. With every walk slot held by a ``close`` of a
-64-page chain, this is more than the 4-tick share, and the checks of
+A second check of the bank that reaches ``C`` while the holding
+register is full waits there, and the scanner stops meanwhile. The stop
+lasts until the first check is granted, which can include a walk
+release for each of its counted ACKs or, for a check that waits for
+walk credit, one release. With every walk slot held by a ``close`` of a
+64-page chain this is more than the 4-tick share, and the checks of
 every bank come late by it, as they do behind any check that waits for
-walk credit. A held check cannot expire, so its own wait sends no
-retransmit request late.
+walk credit in the other revisions. A check that has waited for ACKs
+cannot expire, so its own wait sends no retransmit request late.
 
 The RTO cap of 4,080 ticks plus the 8-tick bound is 4,088 ticks, below
 4,096. A check that arrives up to 8 ticks late still finds its deadline
