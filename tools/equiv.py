@@ -13,6 +13,13 @@ runs in the real folder with its inputs one folder below.
 With --cone the job is narrowed to one instance. Its registers and the
 gates that feed them are cut out of the netlist, and the golden is the
 RTL module of that instance alone, held in a wrapper of the same name.
+
+With --keep the whole top is cut at its registers in both designs. The
+registers that no pattern names are taken out of the netlist and of the
+reference, and each becomes an input of the same name in both, so the
+job compares only the next state of the kept registers, which drive the
+outputs. --tie forces one gate input in a copy of the netlist, to show
+that a job can tell such a fault apart.
 """
 
 import argparse
@@ -22,6 +29,7 @@ import re
 import shutil
 import subprocess
 import sys
+import traceback
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
 import netlist as netlist_reader  # noqa: E402
@@ -43,7 +51,15 @@ def parse_arguments():
     parser.add_argument("--cone", nargs=2, metavar=("INSTANCE", "MODULE"),
                         help="compare one instance of the netlist with its RTL module alone")
     parser.add_argument("--cut", nargs="*", default=[], help="REGISTER=PORT, ~PORT for the complement")
-    return parser.parse_args()
+    parser.add_argument("--keep", nargs="+", metavar="PATTERN",
+                        help="cut the whole top at every register that no pattern names (* matches any text)")
+    parser.add_argument("--tie", metavar="REGISTER:PARTNER=VALUE",
+                        help="tie the input that REGISTER drives, through buffers and inverters, on the first "
+                             "gate that also reads a register whose name starts with PARTNER")
+    arguments = parser.parse_args()
+    if arguments.keep and arguments.cone:
+        parser.error("--keep and --cone exclude each other")
+    return arguments
 
 
 def drop_output_ports(text, top, ports):
@@ -69,10 +85,12 @@ def drop_output_ports(text, top, ports):
 # Cone of one instance
 # ------------------------------------------------------------------
 SEQUENTIAL_GROUPS = re.compile(r"^\s*(ff|latch|memory|statetable|clock_gating_integrated_cell)\b", re.M)
+REGISTER_GROUPS = re.compile(r"^\s*(ff|latch)\b", re.M)
+CLOCK_GATE = re.compile(r"^\s*clock_gating_integrated_cell\b", re.M)
 
 
-def sequential_cells(libraries):
-    """Names of the library cells that hold state."""
+def sequential_cells(libraries, registers_only=False):
+    """Names of the library cells that hold state, or of the flops and latches alone."""
     cells = set()
     for library in libraries:
         opener = gzip.open if library.endswith(".gz") else open
@@ -82,7 +100,11 @@ def sequential_cells(libraries):
                   re.finditer(r"^\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)", text, re.M)]
         for number, (start, name) in enumerate(starts):
             end = starts[number + 1][0] if number + 1 < len(starts) else len(text)
-            if SEQUENTIAL_GROUPS.search(text, start, end):
+            if registers_only:
+                holds_state = REGISTER_GROUPS.search(text, start, end) and not CLOCK_GATE.search(text, start, end)
+            else:
+                holds_state = SEQUENTIAL_GROUPS.search(text, start, end)
+            if holds_state:
                 cells.add(name)
     return cells
 
@@ -249,6 +271,214 @@ def cut_cone(text, top, instance, module, wrapper, cuts, holds, clocks, sequenti
     return "\n".join(lines) + "\n", "\n".join(golden) + "\n", sorted(clock_ports), summary
 
 
+# ------------------------------------------------------------------
+# Top cut at its registers
+# ------------------------------------------------------------------
+REFERENCE_REGISTER = re.compile(r"\\\$(\w*dff\w*)\s+#\((.*?)\)\s*(\S+)\s*\((.*?)\);", re.S)
+INSTANCE = re.compile(r"(\\\S+|\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
+PIN = re.compile(r"\.(\w+)\s*\(\s*((?:\\\S+\s*)|[^()]*?)\s*\)")
+BUFFERS = ("BUF", "INV", "HB")
+
+
+def name_matcher(patterns):
+    expressions = [re.compile(".*".join(re.escape(part) for part in pattern.split("*")) + r"\Z")
+                   for pattern in patterns]
+    return lambda name: any(expression.match(name) for expression in expressions)
+
+
+def register_port(prefix, word):
+    return prefix + re.sub(r"\W", "_", word).strip("_")
+
+
+def width_text(width):
+    return f"[{width[0]}:{width[1]}] " if width else ""
+
+
+def reference_registers(text):
+    """Registers of the reference as (start, end, word, range)."""
+    ranges = {}
+    for match in re.finditer(r"^\s*wire\s+(?:\[(\d+):(\d+)\]\s*)?(\\\S+|\w+)\s*;", text, re.M):
+        ranges[netlist_reader.clean_name(match.group(3))] = (
+            (int(match.group(1)), int(match.group(2))) if match.group(1) else None)
+    registers = []
+    for match in REFERENCE_REGISTER.finditer(text):
+        output = re.fullmatch(r"(?s).*\.Q\(\s*(\\\S+|\w+)\s*\)\s*", match.group(4))
+        if not output:
+            sys.exit(f"equiv: register {match.group(3)} of the reference has no plain output net")
+        word = netlist_reader.clean_name(output.group(1))
+        if word not in ranges:
+            sys.exit(f"equiv: the reference does not declare {word}")
+        registers.append((match.start(), match.end(), word, ranges[word]))
+    if not registers:
+        sys.exit("equiv: the reference has no register")
+    return registers
+
+
+def replace_ports(text, top, inputs, outputs, assigns):
+    """Drop the outputs of the top and add new ports, given as (name, range), and assigns."""
+    if len(re.findall(r"^\s*module\b", text, re.M)) != 1:
+        sys.exit("equiv: the cut needs a file with the top alone")
+    header = re.search(r"module\s+%s\s*\((.*?)\)\s*;" % re.escape(top), text, re.S)
+    if not header:
+        sys.exit(f"equiv: module {top} not found")
+    declared = re.compile(r"^\s*output\s+(?:\[[^\]]*\]\s*)?(\\\S+|\w+)\s*;[ \t]*\n?", re.M)
+    dropped = {netlist_reader.clean_name(match.group(1)) for match in declared.finditer(text)}
+    names = [name.strip() for name in header.group(1).split(",")]
+    kept = [name for name in names if netlist_reader.clean_name(name) not in dropped]
+    ports = kept + [name for name, _ in inputs + outputs]
+    declarations = [f"  input {width_text(width)}{name};" for name, width in inputs]
+    declarations += [f"  output {width_text(width)}{name};" for name, width in outputs]
+
+    # An output that the file also declares as a wire loses its line
+    def as_wire(match):
+        name = re.escape(match.group(1))
+        if re.search(r"^\s*wire\s+(?:\[[^\]]*\]\s*)?%s\s*;" % name, text, re.M):
+            return ""
+        return match.group(0).replace("output", "wire", 1)
+
+    body = declared.sub(as_wire, text[header.end():])
+    text = text[:header.start(1)] + ", ".join(ports) + text[header.end(1):header.end()] + "\n" \
+        + "\n".join(declarations) + body
+    end = text.rindex("endmodule")
+    return text[:end] + "\n".join(f"  assign {target} = {value};" for target, value in assigns) + "\n" + text[end:]
+
+
+def cut_top(netlist, reference, top, keep, flops):
+    """Cut the netlist and the reference at every register that keep does not name.
+
+    Each kept register bit that the netlist holds drives an output of its
+    own in both designs. A kept bit that synthesis removed stays inside
+    the reference unseen, and a cut flop of the netlist with no register
+    in the reference reads an input that the reference leaves unread.
+    """
+    registers = reference_registers(reference)
+
+    # Bits of the reference's registers, named as the netlist names them
+    bit_ports, cut_words = {}, []
+    for _, _, word, width in registers:
+        kept = keep(word)
+        port = register_port("keep_" if kept else "cut_", word)
+        if not kept:
+            cut_words.append((port, width, word))
+        for bit in netlist_reader.port_bits(word, width):
+            index = re.search(r"\[(\d+)\]$", bit).group(1) if width else None
+            if kept:
+                bit_ports[bit] = (True, f"{port}_{index}" if width else port,
+                                  f"{escaped(word)}[{index}]" if width else escaped(word))
+            else:
+                bit_ports[bit] = (False, f"{port}[{index}]" if width else port, None)
+    names = [port for kept, port, _ in bit_ports.values() if kept] + [port for port, _, _ in cut_words]
+    if len(set(names)) != len(names):
+        sys.exit("equiv: two registers of the reference give one port name")
+
+    # Netlist: cut registers go, kept ones drive the outputs
+    text = netlist_reader.strip_comments(netlist)
+    pieces, assigns, driven, free, unpaired, cut_cells = [], [], {}, {}, [], 0
+    for statement in netlist_reader.statements(text):
+        match = INSTANCE.match(" ".join(statement.split()))
+        if not match or netlist_reader.clean_name(match.group(1)) not in flops:
+            pieces.append(statement)
+            continue
+        name = netlist_reader.clean_name(match.group(2))
+        base = name.split("$", 1)[0]
+        pins = {pin: net.strip() for pin, net in PIN.findall(match.group(3)) if net.strip()}
+        nets = {pin: net + " " * net.startswith("\\") for pin, net in pins.items()}
+        kept, port_bit, _ = bit_ports.get(base, (keep(base), None, None))
+        if kept:
+            pieces.append(statement)
+            if port_bit is None:
+                unpaired.append(base)
+            elif port_bit not in driven and ("Q" in nets or "QN" in nets):
+                driven[port_bit] = nets["Q"] if "Q" in nets else "~" + nets["QN"]
+            continue
+        if port_bit is None:
+            port_bit = register_port("free_", base)
+            free[port_bit] = base
+        cut_cells += 1
+        assigns += [(nets[pin], inverted + port_bit) for pin, inverted in (("Q", ""), ("QN", "~")) if pin in nets]
+
+    kept_bits = [(bit, port, value) for bit, (kept, port, value) in bit_ports.items() if kept]
+    missing = [bit for bit, port, _ in kept_bits if port not in driven]
+    kept_outputs = [(port, None) for _, port, _ in kept_bits if port in driven]
+    cut_inputs = [(port, width) for port, width, _ in cut_words] + [(port, None) for port in sorted(free)]
+    assigns += sorted(driven.items())
+    body = "".join(piece + ("\n" if piece.startswith("endmodule") else " ;\n") for piece in pieces)
+    netlist = replace_ports(body, top, cut_inputs, kept_outputs, assigns)
+
+    # Reference: the same cut
+    pieces, position = [], 0
+    for start, end, word, _ in registers:
+        if not keep(word):
+            pieces.append(reference[position:start])
+            position = end
+    pieces.append(reference[position:])
+    reference_assigns = [(escaped(word), port) for port, _, word in cut_words]
+    reference_assigns += [(port, value) for _, port, value in kept_bits if port in driven]
+    reference = replace_ports("".join(pieces), top, cut_inputs, kept_outputs, reference_assigns)
+
+    summary = (f"top cut at its registers: {len(bit_ports)} register bits in the RTL, {len(kept_bits)} kept, "
+               f"{len(kept_outputs)} of them compared; {cut_cells} flops of the netlist cut, {len(free)} of them "
+               f"with no register in the RTL")
+    for label, listed in (("kept bits of the RTL have no flop in the netlist", missing),
+                          ("cut flops of the netlist have no register in the RTL", sorted(free.values())),
+                          ("kept flops of the netlist have no register in the RTL", sorted(set(unpaired)))):
+        if listed:
+            summary += f"\nequiv: {len(listed)} {label}, such as {' '.join(listed[:6])}"
+    return netlist, reference, summary
+
+
+def tie_input(netlist, top, tie, flops):
+    """Tie one gate input of a copy of the netlist, found from the registers that the gate reads."""
+    match = re.fullmatch(r"(.+?):(.+)=([01])", tie)
+    if not match:
+        sys.exit(f"equiv: the tie {tie} is not REGISTER:PARTNER=VALUE")
+    register, partner, value = match.groups()
+    design = netlist_reader.parse(netlist, top)
+
+    def reach(names):
+        nets = [net for cell in design.instances.values() if cell.master in flops
+                and names(cell.name.split("$", 1)[0]) for pin, net in cell.pins.items() if pin in ("Q", "QN")]
+        seen = set()
+        while nets:
+            net = nets.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for name, pin in design.loads.get(net, []):
+                cell = design.instances.get(name)
+                if cell and cell.master.startswith(BUFFERS):
+                    nets += [out for out_pin, out in cell.pins.items()
+                             if netlist_reader.is_output_pin(cell.master, out_pin)]
+        return seen
+
+    own = reach(lambda base: base == register)
+    if not own:
+        sys.exit(f"equiv: the netlist has no flop {register}")
+    others = reach(lambda base: base.startswith(partner))
+    choices = []
+    for net in own:
+        for name, pin in design.loads.get(net, []):
+            cell = design.instances.get(name)
+            if cell is None or cell.master.startswith(BUFFERS) or cell.master in flops:
+                continue
+            if any(other in others for other_pin, other in cell.pins.items() if other_pin != pin
+                   and not netlist_reader.is_output_pin(cell.master, other_pin)):
+                choices.append((name, pin, cell.master))
+    if not choices:
+        sys.exit(f"equiv: no gate reads both {register} and a register of {partner}")
+    name, pin, master = sorted(choices)[0]
+    statement = re.compile(r"(^\s*\S+\s+%s\s*\()(.*?)(\)\s*;)" % re.escape(escaped(name)), re.M | re.S)
+    found = statement.search(netlist)
+    if not found:
+        sys.exit(f"equiv: instance {name} not found in the netlist text")
+    pins, count = re.subn(r"\.%s\s*\(\s*(?:\\\S+\s*|[^()]*?)\s*\)" % pin, f".{pin}(1'b{value})", found.group(2))
+    if count != 1:
+        sys.exit(f"equiv: pin {pin} of {name} not found")
+    print(f"equiv: pin {pin} of {name} ({master}) tied to {value}; the gate reads {register} "
+          f"and a register of {partner}, {len(choices)} such gates in all")
+    return netlist[:found.start(2)] + pins + netlist[found.end(2):]
+
+
 def main():
     arguments = parse_arguments()
     work = os.path.realpath(arguments.work)
@@ -262,6 +492,9 @@ def main():
     # Candidate
     with open(arguments.netlist) as source:
         netlist = source.read()
+    flops = sequential_cells(arguments.lib, registers_only=True) if arguments.keep or arguments.tie else set()
+    if arguments.tie:
+        netlist = tie_input(netlist, arguments.top, arguments.tie, flops)
     if arguments.cone:
         instance, module = arguments.cone
         top = re.sub(r"\W", "_", f"{arguments.top}_{instance}_cone")
@@ -273,7 +506,7 @@ def main():
         sources.append(os.path.join(inputs, "cone.sv"))
         with open(sources[-1], "w") as target:
             target.write(wrapper)
-    elif arguments.remove_port:
+    elif arguments.remove_port and not arguments.keep:
         netlist = drop_output_ports(netlist, arguments.top, arguments.remove_port)
     with open(os.path.join(inputs, "net.v"), "w") as target:
         target.write(netlist)
@@ -293,6 +526,16 @@ def main():
         print(result.stdout)
         sys.exit(f"equiv: the reference was not written (exit {result.returncode})")
 
+    # Both designs are cut once the reference names the registers
+    if arguments.keep:
+        with open(os.path.join(inputs, "ref.v")) as source:
+            reference = source.read()
+        netlist, reference, summary = cut_top(netlist, reference, top, name_matcher(arguments.keep), flops)
+        print(f"equiv: {summary}")
+        for name, design in (("net.v", netlist), ("ref.v", reference)):
+            with open(os.path.join(inputs, name), "w") as target:
+                target.write(design)
+
     # An x in the reference lets any value pass only where the findings
     # show that the RTL leaves a value open.
     with open(os.path.join(inputs, "ref.findings")) as findings:
@@ -301,7 +544,7 @@ def main():
 
     # Hints of the whole design name ports that a cone lacks.
     hints = []
-    for number, folder in enumerate([] if arguments.cone else arguments.hints):
+    for number, folder in enumerate([] if arguments.cone or arguments.keep else arguments.hints):
         if os.path.isdir(folder):
             copy = os.path.join(inputs, f"hints{number}")
             shutil.copytree(folder, copy)
@@ -333,7 +576,7 @@ def main():
         job.append("constants: {" + ", ".join(f"{port}: {value}" for port, value in holds.items()) + "}")
     if hints:
         job.append(f"hints: {listed(hints)}")
-    if arguments.cone:
+    if arguments.cone or arguments.keep:
         job.append("trace_vcd: 'difference.vcd'")
     with open(os.path.join(work, "job.yaml"), "w") as target:
         target.write("\n".join(job) + "\n")
@@ -345,4 +588,16 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    # A job that cannot be set up must not pass for a difference, which
+    # the checker reports as exit 1, so the script's own errors and crashes
+    # end with 6.
+    try:
+        main()
+    except SystemExit as stop:
+        if isinstance(stop.code, str):
+            print(stop.code, file=sys.stderr)
+            sys.exit(6)
+        raise
+    except Exception:
+        traceback.print_exc()
+        sys.exit(6)

@@ -145,3 +145,15 @@ METAL_SYNTHESIZE  = $(SYNTHESIS) tools/synth.tcl
 METAL_PNR         = $(PNR) -exit -no_splash -threads $(METAL_THREADS)
 METAL_ROUTE_PNR   = $(PNR) -exit -no_splash -threads 8
 METAL_EQUIV       = $(ECO_EQUIV)
+
+# ------------------------------------------------------------------
+# Second functional ECO
+# ------------------------------------------------------------------
+# Commands that flow/eco2.mk runs: the first ECO's synthesis script,
+# netlist edit and equivalence job, and the router's shell on the metal
+# revision's routed database.
+ECO2_THREADS     := 4
+ECO2_SYNTHESIZE   = $(SYNTHESIS) tools/synth.tcl
+ECO2_PNR          = $(PNR) -exit -no_splash -threads $(ECO2_THREADS)
+ECO2_NETLIST_EDIT = update_netlist
+ECO2_EQUIV        = $(ECO_EQUIV)
