@@ -11,6 +11,7 @@ METAL_PATCH_NUMBERS   := 0001 0002 0003 0004
 GRADE_PATCH_NUMBERS   := 0001 0002 0003 0004 0005
 COMPACT_PATCH_NUMBERS := $(METAL_PATCH_NUMBERS)
 LP_PATCH_NUMBERS      := $(METAL_PATCH_NUMBERS) 0006
+ECO2_PATCH_NUMBERS    := $(METAL_PATCH_NUMBERS) 0007 0008
 
 patch_files     = $(foreach number,$(1),$(wildcard eco/$(number)-*.patch))
 missing_patches = $(strip $(foreach number,$(1),$(if $(wildcard eco/$(number)-*.patch),,$(number))))
@@ -20,6 +21,7 @@ METAL_PATCHES   := $(call patch_files,$(METAL_PATCH_NUMBERS))
 GRADE_PATCHES   := $(call patch_files,$(GRADE_PATCH_NUMBERS))
 COMPACT_PATCHES := $(call patch_files,$(COMPACT_PATCH_NUMBERS))
 LP_PATCHES      := $(call patch_files,$(LP_PATCH_NUMBERS))
+ECO2_PATCHES    := $(call patch_files,$(ECO2_PATCH_NUMBERS))
 
 PATCH_COPY    := rtl tb design.json
 PATCH_SOURCES := $(sort $(shell find rtl tb -type f)) design.json eco/eco.mk
@@ -39,6 +41,9 @@ COMPACT_DESIGN := $(COMPACT_SRC)/design.json
 LP_DIR         := $(BUILD)/lp
 LP_SRC         := $(LP_DIR)/src
 LP_DESIGN      := $(LP_SRC)/design.json
+ECO2_DIR       := $(BUILD)/eco2
+ECO2_SRC       := $(ECO2_DIR)/src
+ECO2_DESIGN    := $(ECO2_SRC)/design.json
 
 # Source lists of the copies. No patch changes the lists of design.json.
 ECO_RTL_FILES     = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
@@ -88,6 +93,7 @@ $(eval $(call patched_copy,$(METAL_DIR),$(METAL_PATCH_NUMBERS),$(METAL_PATCHES))
 $(eval $(call patched_copy,$(GRADE_DIR),$(GRADE_PATCH_NUMBERS),$(GRADE_PATCHES)))
 $(eval $(call patched_copy,$(COMPACT_DIR),$(COMPACT_PATCH_NUMBERS),$(COMPACT_PATCHES)))
 $(eval $(call patched_copy,$(LP_DIR),$(LP_PATCH_NUMBERS),$(LP_PATCHES)))
+$(eval $(call patched_copy,$(ECO2_DIR),$(ECO2_PATCH_NUMBERS),$(ECO2_PATCHES)))
 
 eco-src: $(ECO_DESIGN)
 
@@ -99,12 +105,14 @@ compact-src: $(COMPACT_DESIGN)
 
 lp-src: $(LP_DESIGN)
 
+eco2-src: $(ECO2_DESIGN)
+
 # Each set is whole and still applies, in order, to a copy of the
 # current sources
 eco-check-patches:
-	@test -z "$(call missing_patches,$(sort $(ECO_PATCH_NUMBERS) $(METAL_PATCH_NUMBERS) $(GRADE_PATCH_NUMBERS) $(LP_PATCH_NUMBERS)))" \
-	    || { echo "eco: no patch $(call missing_patches,$(sort $(ECO_PATCH_NUMBERS) $(METAL_PATCH_NUMBERS) $(GRADE_PATCH_NUMBERS) $(LP_PATCH_NUMBERS))) in eco/"; exit 1; }
-	@for set in "$(ECO_PATCHES)" "$(METAL_PATCHES)" "$(GRADE_PATCHES)" "$(LP_PATCHES)"; do \
+	@test -z "$(call missing_patches,$(sort $(ECO_PATCH_NUMBERS) $(METAL_PATCH_NUMBERS) $(GRADE_PATCH_NUMBERS) $(LP_PATCH_NUMBERS) $(ECO2_PATCH_NUMBERS)))" \
+	    || { echo "eco: no patch $(call missing_patches,$(sort $(ECO_PATCH_NUMBERS) $(METAL_PATCH_NUMBERS) $(GRADE_PATCH_NUMBERS) $(LP_PATCH_NUMBERS) $(ECO2_PATCH_NUMBERS))) in eco/"; exit 1; }
+	@for set in "$(ECO_PATCHES)" "$(METAL_PATCHES)" "$(GRADE_PATCHES)" "$(LP_PATCHES)" "$(ECO2_PATCHES)"; do \
 	    scratch=$$(mktemp -d); \
 	    cp -r $(PATCH_COPY) $$scratch/; \
 	    for patch_file in $$set; do \
@@ -123,4 +131,4 @@ eco-clean:
 metal-clean:
 	rm -rf $(METAL_SRC) $(METAL_SRC).new $(METAL_DIR)/src.sha256 $(METAL_DIR)/src.sha256.list
 
-.PHONY: eco-src metal-src grade-src compact-src lp-src eco-check-patches eco-clean metal-clean
+.PHONY: eco-src metal-src grade-src compact-src lp-src eco2-src eco-check-patches eco-clean metal-clean
