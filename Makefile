@@ -60,6 +60,7 @@ PLACE_LOGS     ?= $(wildcard $(BUILD)/layout/logs/place.log)
 include tools/tools.mk
 -include flow/eco.mk
 -include flow/metal.mk
+-include flow/eco2.mk
 -include flow/grade.mk
 -include flow/compact.mk
 -include flow/lowpower.mk
@@ -241,10 +242,10 @@ checks:
 	test -z "$$failed" || { echo "checks: failed:$$failed"; exit 1; }
 
 # ------------------------------------------------------------------
-# Whole sign-off of the six configurations
+# Whole sign-off of the seven configurations
 # ------------------------------------------------------------------
 # flow/signoff_all.sh runs the steps: the base's floorplan, then the base,
-# its ECO stage and the metal stage in one line, and the 1 GHz grade and
+# its ECO stage, the metal stage and the second ECO stage in one line, and the 1 GHz grade and
 # the compact derivative beside them from their own synthesis; the
 # sign-off command on each as soon as its layout is done, one run at a
 # time; the project's checks of each configuration in three chains beside
@@ -258,29 +259,34 @@ ECO_CONFIG        := signoff/$(TOP)_eco.toml
 ECO_SIGNOFF_OUT    = $(BUILD)/signoff/$(TOP)-eco
 METAL_CONFIG      := signoff/$(TOP)_metal.toml
 METAL_SIGNOFF_OUT  = $(BUILD)/signoff/$(TOP)-metal
+ECO2_CONFIG       := signoff/$(TOP)-eco2.toml
+ECO2_SIGNOFF_OUT   = $(BUILD)/signoff/$(TOP)-eco2
 CHECK_LOGS         = $(BUILD)/signoff-checks
 
 signoff:
 	MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)" LOGS=$(CHECK_LOGS) \
 	PIN_LIST=$(BUILD)/layout/1_floorplan_pins.txt BASE_CONFIG=$(SIGNOFF_CONFIG) \
 	ECO_CONFIG=$(ECO_CONFIG) ECO_OUT=$(ECO_SIGNOFF_OUT) \
-	METAL_CONFIG=$(METAL_CONFIG) METAL_OUT=$(METAL_SIGNOFF_OUT) GRADE_CONFIG=$(GRADE_CONFIG) \
+	METAL_CONFIG=$(METAL_CONFIG) METAL_OUT=$(METAL_SIGNOFF_OUT) \
+	ECO2_CONFIG=$(ECO2_CONFIG) ECO2_OUT=$(ECO2_SIGNOFF_OUT) GRADE_CONFIG=$(GRADE_CONFIG) \
 	COMPACT_CONFIG=$(COMPACT_CONFIG) LP_CONFIG=$(LP_CONFIG) bash flow/signoff_all.sh
 
 # Hand-off views of every revision, the grade, the compact and the
 # low-power revision, with their pin-order checks, the drop-in checks of
-# the grade and the low-power revision and the compact's pin check
-# against the part
+# the grade, the low-power and second ECO revisions and the compact's pin
+# check against the part
 handoff:
 	$(MAKE) --no-print-directory views VIEWS_REVISION=base
 	$(MAKE) --no-print-directory views VIEWS_REVISION=eco
 	$(MAKE) --no-print-directory views VIEWS_REVISION=metal
+	$(MAKE) --no-print-directory views VIEWS_REVISION=eco2
 	$(MAKE) --no-print-directory grade-views
 	$(MAKE) --no-print-directory compact-views
 	$(MAKE) --no-print-directory lp-views
 	$(MAKE) --no-print-directory check-drop-in
 	$(MAKE) --no-print-directory check-slot-pins
 	$(MAKE) --no-print-directory lp-check-drop-in
+	$(MAKE) --no-print-directory eco2-check-drop-in
 
 # Each check on small good and bad inputs of tests/cases
 test-scripts:
@@ -292,7 +298,7 @@ test-scripts:
 CI_STEPS := signoff synth place check-place equiv early check-floorplan check-ack-commit test-scripts \
             grade-signoff grade-place grade-check-place grade-early grade-check-floorplan \
             compact-signoff compact-place compact-check-place compact-early compact-check-floorplan \
-            lp-signoff lp-compare-port-traces
+            lp-signoff lp-compare-port-traces eco2-signoff
 
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS)
@@ -331,6 +337,10 @@ ci-lp-signoff: $(LP_DESIGN)
 	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-lp
 
 ci-lp-compare-port-traces: lp-compare-port-traces
+
+# The second ECO revision's lock, design and bench on its patched RTL
+ci-eco2-signoff: $(ECO2_DESIGN)
+	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-eco2
 
 ci:
 	@mkdir -p $(BUILD)/ci

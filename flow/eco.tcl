@@ -7,6 +7,12 @@ source [file join [file dirname [info script]] corners.tcl]
 set base_dir    [setting_from_env ECO_BASE_LAYOUT build/layout]
 set edit_file   [setting_from_env ECO_EDIT build/eco/edit/eco_edit.tcl]
 set max_changes [setting_from_env ECO_MAX_CHANGES 500]
+set max_moved   [setting_from_env ECO_MAX_MOVED ""]
+set flop_drive  [setting_from_env ECO_FLOP_DRIVE ""]
+set flop_flavor [setting_from_env ECO_FLOP_FLAVOR ""]
+set flop_leaf   [setting_from_env ECO_FLOP_LEAF reference]
+set hold_margin [setting_from_env ECO_HOLD_MARGIN ""]
+set leaf_reach  [setting_from_env ECO_FLOP_LEAF_REACH 20]
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -130,12 +136,13 @@ foreach rewire $eco_rewires {
 }
 
 # ------------------------------------------------------------------
-# New flops as scan flops
+# Chains behind redriven flops
 # ------------------------------------------------------------------
-# As in the base scan swap: DFF becomes SDFH of the same edge and
-# threshold, and a Q output gets an inverter behind QN. Each new flop
-# takes the clock leaf and scan enable of its reference flop and follows
-# it in that flop's chain.
+# The view has no scan pins, so an edit that gives a flop's output net a
+# new driver takes the chain behind that flop along with it. The scan
+# loads go back to the flop on a net of their own, and the flop stays.
+# This runs before the new flops are spliced in, since a new flop may be
+# the net's new driver and its chain loads must stay with it.
 proc scan_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -165,14 +172,50 @@ proc scan_loads {net} {
   return $loads
 }
 
+foreach entry $eco_redriven {
+  lassign $entry name cell pin
+  set inst [$block findInst $cell]
+  if {[$inst findITerm SI] eq "NULL"} {
+    continue
+  }
+  set chain_loads [scan_loads [net_named $name]]
+  if {[llength $chain_loads] == 0} {
+    continue
+  }
+  set chain_net [odb::dbNet_create $block ${name}_chain]
+  if {$chain_net eq "NULL"} {
+    error "ECO: net ${name}_chain is in the base database already"
+  }
+  [$inst findITerm $pin] connect $chain_net
+  foreach iterm $chain_loads {
+    $iterm disconnect
+    $iterm connect $chain_net
+  }
+  set redriven_cells [lsearch -all -inline -not -exact $redriven_cells $inst]
+  lappend touched_nets [$chain_net getName]
+  puts "ECO: chain behind [$inst getName] kept on [$chain_net getName]"
+}
+
+# ------------------------------------------------------------------
+# New flops as scan flops
+# ------------------------------------------------------------------
+# As in the base scan swap: DFF becomes SDFH of the same edge and
+# threshold, and a Q output gets an inverter behind QN. ECO_FLOP_DRIVE
+# and ECO_FLOP_FLAVOR set another drive and threshold. Each new flop
+# takes the clock leaf and scan enable of its reference flop and follows
+# it in that flop's chain, and may move to another leaf once placed.
 set new_flops {}
+set chain_tails {}
+set spliced {}
 foreach flop $eco_new_flops {
   lassign $flop name master d_net outputs reference
   if {![regexp {^DFF([HL])Q(N?)x(\d)_ASAP7_75t_(R|L|SL)$} $master -> edge inverted drive flavor]} {
     error "ECO: new flop $name is a $master, which has no scan twin"
   }
   set ref [$block findInst $reference]
-  set scan_master [$db findMaster SDF${edge}x[expr {min($drive, 3)}]_ASAP7_75t_$flavor]
+  set scan_drive  [expr {$flop_drive eq "" ? min($drive, 3) : $flop_drive}]
+  set scan_flavor [expr {$flop_flavor eq "" ? $flavor : $flop_flavor}]
+  set scan_master [$db findMaster SDF${edge}x${scan_drive}_ASAP7_75t_$scan_flavor]
   set inst [odb::dbInst_create $block $scan_master $name]
 
   [$inst findITerm CLK] connect [[$ref findITerm CLK] getNet]
@@ -201,6 +244,10 @@ foreach flop $eco_new_flops {
     $iterm connect $qn
   }
   [$inst findITerm SI] connect $chain_net
+  if {![dict exists $chain_tails $reference]} {
+    dict set chain_tails $reference [$inst getName]
+  }
+  dict lappend spliced $reference [$inst getName]
   lappend touched_nets [$chain_net getName] [$qn getName]
   lappend new_cells $inst
   lappend new_flops $inst
@@ -405,6 +452,174 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # ------------------------------------------------------------------
+# Clock leaves of the new flops
+# ------------------------------------------------------------------
+# With ECO_FLOP_LEAF=nearest, each new flop leaves its reference flop's
+# leaf for an ungated leaf of the same clock whose buffer lies within the
+# reach of its legal place, the one with the fewest sinks for its drive,
+# and stays where there is none. A reference leaf with a weak buffer
+# would otherwise take every new flop of its unit and arrive late where
+# the new flops launch the critical paths. The new flop that hands each
+# chain back to the base flops keeps the reference leaf, so the shift
+# path into the next base flop sees the skew that it had before.
+
+# Root net of a leaf buffer's tree, or "" behind a clock gate
+proc leaf_root {inst} {
+  set root ""
+  for {set depth 0} {$inst ne "NULL" && $depth < 64} {incr depth} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set source NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set source [$iterm getNet]
+      }
+    }
+    if {$source eq "NULL"} {
+      return $root
+    }
+    set root [$source getName]
+    set inst NULL
+    foreach iterm [$source getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+  }
+  return $root
+}
+
+set shift_cells {}
+if {$flop_leaf eq "nearest"} {
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver NULL
+    set sinks 0
+    set clocks_flop 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr sinks
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+          set clocks_flop 1
+        }
+      }
+    }
+    if {$driver eq "NULL" || !$clocks_flop || ![regexp {^BUFx(\d+)} [[$driver getMaster] getName] -> strength]} {
+      continue
+    }
+    set root [leaf_root $driver]
+    if {$root eq ""} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    dict set leaves [$net getName] [list $x $y $strength $sinks $root]
+  }
+
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $new_flops] {
+    lassign [$inst getLocation] x y
+    set clock_pin [$inst findITerm CLK]
+    set old_leaf [[$clock_pin getNet] getName]
+    if {![dict exists $leaves $old_leaf]} {
+      puts "ECO: new flop [$inst getName] stays on $old_leaf, which is not an ungated leaf"
+      continue
+    }
+    if {[$inst getName] in [dict values $chain_tails]} {
+      puts "ECO: new flop [$inst getName] stays on $old_leaf, since it hands the chain back to base flops"
+      continue
+    }
+    set clock_root [lindex [dict get $leaves $old_leaf] 4]
+    set best ""
+    set best_cost 0
+    set best_distance 0
+    dict for {name leaf} $leaves {
+      lassign $leaf leaf_x leaf_y strength sinks root
+      if {$root ne $clock_root} {
+        continue
+      }
+      set distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}]
+      if {$distance > $leaf_reach} {
+        continue
+      }
+      set cost [expr {($sinks + 1) / double($strength)}]
+      if {$best eq "" || $cost < $best_cost || ($cost == $best_cost && $distance < $best_distance)} {
+        set best $name
+        set best_cost $cost
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts "ECO: new flop [$inst getName] stays on $old_leaf, no ungated leaf within $leaf_reach um"
+      continue
+    }
+    if {$best ne $old_leaf} {
+      $clock_pin disconnect
+      $clock_pin connect [$block findNet $best]
+      dict set leaves $old_leaf [lreplace [dict get $leaves $old_leaf] 3 3 [expr {[lindex [dict get $leaves $old_leaf] 3] - 1}]]
+      dict set leaves $best [lreplace [dict get $leaves $best] 3 3 [expr {[lindex [dict get $leaves $best] 3] + 1}]]
+      lappend touched_nets $best
+    }
+    puts [format "ECO: new flop %s on %s, %.1f um from its buffer" [$inst getName] $best $best_distance]
+  }
+
+  # Behind each reference flop the new flops are chained again by leaf,
+  # the reference leaf first and the chain tail last. Each shift link
+  # from one leaf to another goes through a buffer, since the leaves can
+  # differ by more than a bare QN to SI path covers at the fast corner.
+  dict for {reference names} $spliced {
+    set previous_leaf [[[[$block findInst $reference] findITerm CLK] getNet] getName]
+    set previous_net  [[[$block findInst [lindex $names end]] findITerm SI] getNet]
+    set groups {}
+    foreach name [lrange $names 1 end] {
+      dict lappend groups [[[[$block findInst $name] findITerm CLK] getNet] getName] $name
+    }
+    set order {}
+    if {[dict exists $groups $previous_leaf]} {
+      lappend order {*}[dict get $groups $previous_leaf]
+    }
+    foreach leaf [lsort [dict keys $groups]] {
+      if {$leaf ne $previous_leaf} {
+        lappend order {*}[dict get $groups $leaf]
+      }
+    }
+    lappend order [lindex $names 0]
+
+    foreach name $order {
+      set inst [$block findInst $name]
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      set scan_in [$inst findITerm SI]
+      $scan_in disconnect
+      set net $previous_net
+      if {$leaf ne $previous_leaf} {
+        set buffer_name eco_shift_buffer[llength $shift_cells]
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] $buffer_name]
+        set buffered [odb::dbNet_create $block ${buffer_name}_net]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffered
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        lappend shift_cells $buffer
+        lappend touched_nets [$buffered getName]
+        set net $buffered
+      }
+      $scan_in connect $net
+      lappend touched_nets [$net getName]
+      set previous_net  [[$inst findITerm QN] getNet]
+      set previous_leaf $leaf
+    }
+    puts "ECO: chain behind $reference: [llength $order] new flops, [llength [dict keys $groups]] leaves"
+  }
+  puts "ECO: [llength $shift_cells] buffers on shift links between leaves"
+}
+
+# ------------------------------------------------------------------
 # Timing of the change
 # ------------------------------------------------------------------
 # The new gates were chosen on an untimed view, and they lie on the
@@ -442,6 +657,9 @@ foreach inst $new_cells {
 # limit. Every other net and every base cell is held, so the repair
 # cannot reach beyond the change. The margins cover the gap between
 # placement estimates and extracted wires.
+# The shift buffers keep their size and threshold, which sets their delay
+lappend new_cells {*}$shift_cells
+
 set open_nets {}
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
@@ -485,6 +703,39 @@ foreach inst [$block getInsts] {
       }
     }
   }
+}
+
+# With ECO_HOLD_MARGIN (ps), a new flop whose data input misses that hold
+# margin at the fast corner gets a buffer in front of it. The holding
+# registers load straight from the wheel's check registers, whose gated
+# leaves arrive well before the arbiters' leaves at the fast corner.
+if {$hold_margin ne ""} {
+  estimate_parasitics -placement
+  set hold_buffers 0
+  foreach inst $new_flops {
+    set data_pin [get_pins "[$inst getName]/D"]
+    set path_end [lindex [find_timing_paths -to $data_pin -path_delay min -scenes fast] 0]
+    if {$path_end eq "" || 1e12 * [$path_end slack] >= $hold_margin} {
+      continue
+    }
+    set data [$inst findITerm D]
+    set net [$data getNet]
+    set buffer_name eco_hold_buffer$hold_buffers
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] $buffer_name]
+    set buffered [odb::dbNet_create $block ${buffer_name}_net]
+    $data disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    $data connect $buffered
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend new_cells $buffer
+    lappend touched_nets [$net getName] [$buffered getName]
+    incr hold_buffers
+    puts [format "ECO: hold buffer %s before %s, %.1f ps at the fast corner" $buffer_name [$inst getName] \
+            [expr {1e12 * [$path_end slack]}]]
+  }
+  puts "ECO: $hold_buffers hold buffers"
 }
 
 detailed_placement
@@ -573,6 +824,11 @@ foreach inst $unused_cells {
 close $channel
 if {$added + $moved > $max_changes} {
   error "ECO: [expr {$added + $moved}] instances added or moved, over the limit of $max_changes"
+}
+
+# A revision that may move no base cell sets its own limit on moves
+if {$max_moved ne "" && $moved > $max_moved} {
+  error "ECO: $moved cells moved, over the limit of $max_moved"
 }
 
 # ------------------------------------------------------------------

@@ -8,6 +8,7 @@ set step       [setting_from_env ECO_TIMING_STEP choose]
 set edit_file  [setting_from_env ECO_EDIT build/eco/edit/eco_edit.tcl]
 set swap_file  $layout_dir/eco_swaps.txt
 set margin     [setting_from_env ECO_SETUP_MARGIN 15]
+set path_count [setting_from_env ECO_SWAP_PATHS 1]
 set max_rounds 400
 
 read_lef $tech_lef
@@ -86,6 +87,24 @@ foreach rewire $eco_rewires {
   lappend through {*}[get_cells -quiet [lindex $rewire 0]]
 }
 
+# With ECO_SWAP_NETS=1 the paths through the nets that the new cells
+# touch count too, since a base path that only passes a net with new
+# loads is slowed by the change without crossing a new cell.
+if {[setting_from_env ECO_SWAP_NETS 0]} {
+  set touched {}
+  foreach cell $eco_new_cells {
+    foreach {pin net} [lindex $cell 2] {
+      dict set touched $net 1
+    }
+  }
+  foreach rewire $eco_rewires {
+    dict set touched [lindex $rewire 2] 1
+  }
+  foreach net [dict keys $touched] {
+    lappend through {*}[get_nets -quiet $net]
+  }
+}
+
 # Flops, clock gates and clock tree buffers stay as they are, since the
 # clock tree is frozen.
 proc faster_master {inst} {
@@ -104,29 +123,34 @@ proc faster_master {inst} {
   return [$::db findMaster ${function}_ASAP7_75t_SL]
 }
 
-# Cells of the worst path through the change go to SLVT, one path at a
-# time, until every such path meets the margin. No other path is
-# touched, since a general repair also takes on base paths of their own.
+# Cells of the worst paths through the change go to SLVT, until every
+# such path meets the margin or none has a cell left to swap. Each round
+# takes the worst ECO_SWAP_PATHS paths, so one path that swaps cannot
+# mend does not end the swaps on the others. No other path is touched,
+# since a general repair also takes on base paths of their own.
 set swaps {}
 for {set round 0} {$round < $max_rounds} {incr round} {
-  set path_ends [find_timing_paths -through $through -path_delay max -group_path_count 1 -slack_max $margin]
+  set path_ends [find_timing_paths -through $through -path_delay max -group_path_count $path_count \
+                   -slack_max $margin]
   if {[llength $path_ends] == 0} {
     break
   }
   set count 0
-  foreach pin [[[lindex $path_ends 0] path] pins] {
-    foreach cell [get_cells -quiet -of_objects $pin] {
-      set inst [sta::sta_to_db_inst $cell]
-      set faster [faster_master $inst]
-      if {$faster ne "NULL"} {
-        lappend swaps [list [$inst getName] [[$inst getMaster] getName] [$faster getName]]
-        $inst swapMaster $faster
-        incr count
+  foreach path_end $path_ends {
+    foreach pin [[$path_end path] pins] {
+      foreach cell [get_cells -quiet -of_objects $pin] {
+        set inst [sta::sta_to_db_inst $cell]
+        set faster [faster_master $inst]
+        if {$faster ne "NULL"} {
+          lappend swaps [list [$inst getName] [[$inst getMaster] getName] [$faster getName]]
+          $inst swapMaster $faster
+          incr count
+        }
       }
     }
   }
   if {$count == 0} {
-    puts "ECO: the worst path through the change has no cell left to swap"
+    puts "ECO: the worst paths through the change have no cell left to swap"
     break
   }
 }

@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------
-# signoff_all.sh  Whole sign-off of the six configurations (make signoff)
+# signoff_all.sh  Whole sign-off of the seven configurations (make signoff)
 # ------------------------------------------------------------------
 # The layouts run in four lines once the base's floorplan has written its
-# pin list: the base, its ECO stage and the metal stage one after the
-# other, and the 1 GHz grade, the compact derivative and the low-power
+# pin list: the base, its ECO stage, the metal stage and the second ECO
+# stage one after the other, and the 1 GHz grade, the compact derivative and the low-power
 # revision beside them, each from its own synthesis. The sign-off command judges each configuration
 # as soon as its layout is done, one run at a time and always in the same
 # order. The project's checks run in three chains beside them, each check
@@ -18,11 +18,12 @@
 # Make passes: MAKE, SIGNOFF, SIGNOFF_ARGS, LOGS (a folder for the step
 # logs and status files), PIN_LIST (the base's floorplan pin list), and
 # the configurations and output folders BASE_CONFIG, ECO_CONFIG,
-# ECO_OUT, METAL_CONFIG, METAL_OUT, GRADE_CONFIG, COMPACT_CONFIG and
-# LP_CONFIG.
+# ECO_OUT, METAL_CONFIG, METAL_OUT, ECO2_CONFIG, ECO2_OUT, GRADE_CONFIG,
+# COMPACT_CONFIG and LP_CONFIG.
 set -u
 : "${MAKE:?}" "${SIGNOFF:?}" "${LOGS:?}" "${PIN_LIST:?}"
 : "${BASE_CONFIG:?}" "${ECO_CONFIG:?}" "${ECO_OUT:?}" "${METAL_CONFIG:?}" "${METAL_OUT:?}"
+: "${ECO2_CONFIG:?}" "${ECO2_OUT:?}"
 : "${GRADE_CONFIG:?}" "${COMPACT_CONFIG:?}" "${LP_CONFIG:?}"
 SIGNOFF_ARGS=${SIGNOFF_ARGS:-}
 
@@ -66,7 +67,8 @@ step floorplan mk "$PIN_LIST"
 # Layout lines
 ( step_after floorplan final mk final
   step_after final eco mk eco
-  step_after eco metal mk metal ) &
+  step_after eco metal mk metal
+  step_after metal eco2 mk eco2 ) &
 step_after floorplan grade-final mk grade-final &
 step_after floorplan compact-final mk compact-final &
 step_after floorplan lp-final mk lp-final &
@@ -75,15 +77,17 @@ step_after floorplan lp-final mk lp-final &
 ( step_after final sign-off $SIGNOFF run "$BASE_CONFIG" $SIGNOFF_ARGS
   step_after eco eco-sign-off $SIGNOFF run "$ECO_CONFIG" --out "$ECO_OUT" $SIGNOFF_ARGS
   step_after metal metal-sign-off $SIGNOFF run "$METAL_CONFIG" --out "$METAL_OUT" $SIGNOFF_ARGS
+  step_after eco2 eco2-sign-off $SIGNOFF run "$ECO2_CONFIG" --out "$ECO2_OUT" $SIGNOFF_ARGS
   step_after grade-final grade-sign-off $SIGNOFF run "$GRADE_CONFIG" $SIGNOFF_ARGS
   step_after compact-final compact-sign-off $SIGNOFF run "$COMPACT_CONFIG" $SIGNOFF_ARGS
   step_after lp-final lp-sign-off $SIGNOFF run "$LP_CONFIG" $SIGNOFF_ARGS
-  after metal && after grade-final && after compact-final && after lp-final && step handoff mk handoff \
+  after eco2 && after grade-final && after compact-final && after lp-final && step handoff mk handoff \
       || skip handoff "a layout" ) &
 
 # Project checks in three chains
 ( step_after final checks mk checks
-  step_after eco eco-checks mk eco-checks ) &
+  step_after eco eco-checks mk eco-checks
+  step_after eco2 eco2-checks mk eco2-checks ) &
 ( step_after metal metal-checks mk metal-checks
   step_after grade-final grade-checks mk grade-checks ) &
 ( after metal-checks; step_after compact-final compact-checks mk compact-checks
@@ -93,9 +97,9 @@ step_after floorplan lp-final mk lp-final &
 
 wait
 
-steps="floorplan final eco metal grade-final compact-final lp-final
-       sign-off eco-sign-off metal-sign-off grade-sign-off compact-sign-off lp-sign-off
-       handoff checks eco-checks metal-checks grade-checks compact-checks lp-checks lp-targets"
+steps="floorplan final eco metal eco2 grade-final compact-final lp-final
+       sign-off eco-sign-off metal-sign-off eco2-sign-off grade-sign-off compact-sign-off lp-sign-off
+       handoff checks eco-checks eco2-checks metal-checks grade-checks compact-checks lp-checks lp-targets"
 failed=""
 for name in $steps; do
     case $name in
@@ -108,5 +112,5 @@ for name in $steps; do
     esac
     [ "$(cat "$LOGS/$name.status" 2>/dev/null)" = 0 ] || failed="$failed $name"
 done
-echo "signoff: six configurations, failed:${failed:- none}"
+echo "signoff: seven configurations, failed:${failed:- none}"
 [ -z "$failed" ]

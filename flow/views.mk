@@ -7,7 +7,7 @@ VIEWS_RUN        ?= openroad -exit -no_splash -threads 4
 PYTHON           ?= python3
 
 VIEWS_REVISION   ?= base
-VIEWS_LAYOUT_DIR ?= $(if $(filter eco metal,$(VIEWS_REVISION)),$(BUILD)/$(VIEWS_REVISION)/layout,$(BUILD)/layout)
+VIEWS_LAYOUT_DIR ?= $(if $(filter eco metal eco2,$(VIEWS_REVISION)),$(BUILD)/$(VIEWS_REVISION)/layout,$(BUILD)/layout)
 VIEWS_DIR        ?= $(BUILD)/views/$(VIEWS_REVISION)
 VIEWS_FUNC_SDC   ?= constraints/$(TOP)_func.sdc
 VIEWS_SCAN_SDC   ?= constraints/$(TOP)_scan.sdc

@@ -101,13 +101,14 @@ class Design:
 # trees, scan outputs tied low, no physical cells. Every gate keeps its
 # routed name, so an edit of this view names the routed database. Spare
 # cells and their ties are left out, so the edit can neither sweep nor
-# reuse them.
+# reuse them. Spares that a metal-only change has put to use carry
+# function, so a later revision keeps them in its view.
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SPARE = re.compile(r"^spare_")
 SCAN_FLOP = re.compile(r"^SDF([HL])x(\d)_ASAP7_75t_(R|L|SL)$")
 
 
-def write_view(routed, synthesized, text, path):
+def write_view(routed, synthesized, text, path, used_spares=frozenset()):
     def named(net):
         return "\\" + net + " " if net in routed.escaped else net
 
@@ -132,7 +133,7 @@ def write_view(routed, synthesized, text, path):
             statements.append(statement)
             continue
         master = instance.master
-        if PHYSICAL.match(master) or SPARE.match(name):
+        if PHYSICAL.match(master) or (SPARE.match(name) and name not in used_spares):
             continue
 
         # Scan outputs tied low
@@ -317,6 +318,18 @@ def write_script(transfer, path, sources):
     Path(path).write_text("\n".join(lines))
 
 
+def read_used_spares(path):
+    names = []
+    for line in Path(path).read_text().splitlines():
+        name = line.split("#")[0].strip().replace("\\", "")
+        if not name:
+            continue
+        if not SPARE.match(name):
+            sys.exit(f"eco_edit: {path} names {name}, which is not a spare cell")
+        names.append(name)
+    return names
+
+
 def main():
     parser = argparse.ArgumentParser(description="Netlist edit of the ECO for the routed database")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -324,6 +337,7 @@ def main():
     view.add_argument("--routed", required=True, help="netlist of the routed base database")
     view.add_argument("--synthesized", required=True, help="synthesized netlist, for the clock gates' test pins")
     view.add_argument("--out", required=True)
+    view.add_argument("--used-spares", help="list of spare cells in use, kept in the view")
     edit = commands.add_parser("edit", help="write the database edit from the edited view")
     edit.add_argument("--view", required=True, help="logical view of the routed netlist")
     edit.add_argument("--edited", required=True, help="the view, edited to the functions of the ECO netlist")
@@ -334,7 +348,8 @@ def main():
     args = parser.parse_args()
 
     if args.command == "view":
-        write_view(Design(args.routed), Design(args.synthesized), Path(args.routed).read_text(), args.out)
+        used = frozenset(read_used_spares(args.used_spares)) if args.used_spares else frozenset()
+        write_view(Design(args.routed), Design(args.synthesized), Path(args.routed).read_text(), args.out, used)
         return
 
     transfer = Transfer(Design(args.view), Design(args.edited), Design(args.routed))

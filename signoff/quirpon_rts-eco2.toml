@@ -1,0 +1,123 @@
+# ------------------------------------------------------------------
+# quirpon_rts-eco2.toml  Sign-off configuration of the second ECO revision
+# ------------------------------------------------------------------
+include = ["signoff/quirpon_rts.limits.toml", "signoff/quirpon_rts_eco2.frozen.toml"]
+name    = "quirpon_rts-eco2"
+design  = "$eco2/src/design.json"
+
+# Build folders of the second ECO and of the routed metal revision it starts from
+[vars]
+eco2  = "build/eco2"
+metal = "build/metal"
+
+[files]
+synth = "$eco2/synth/quirpon_rts.v"
+def   = "$eco2/layout/final.def"
+gds   = "$eco2/layout/final.gds"
+
+# ------------------------------------------------------------------
+# Frozen against the routed metal revision
+# ------------------------------------------------------------------
+# The exceptions and their reason are written from the stage's change
+# list into the included file, which must equal the build's.
+[frozen]
+start = "$metal/layout/final.def"
+keep  = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+[[rebuilt]]
+committed = "signoff/quirpon_rts_eco2.frozen.toml"
+built     = "$eco2/layout/quirpon_rts_eco2.frozen.toml"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/quirpon_rts_func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc  = ["constraints/quirpon_rts_scan.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.v"]
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched into nine chains after global placement; the new flops of both ECOs are swapped and spliced into the chain of their arbiter, behind its ack_turn flop"
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_ingress.tx_ready_flop", "u_ingress.ack_ready_flop", "u_ingress.rfd_ready_flop"]
+modes  = ["func"]
+reason = "the raw core reset clears the three input ready flops at once, so no transfer is accepted in reset; at release their data input is still held low by the synchronised reset"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released through a two-stage synchroniser on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+modes  = ["func"]
+reason = "APB reset, asserted asynchronously and released through a two-stage synchroniser on pclk"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["scan"]
+reason = "scan_mode bypasses both reset synchronisers, and the tester holds the resets still during shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_crossing.request", "u_config_crossing.acknowledge", "u_counter_crossing.request", "u_counter_crossing.acknowledge", "u_init.init_done"]
+reason = "four-phase request and acknowledge of the configuration and counter handshakes, and the core-ready status bit"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_crossing.request_data", "u_counter_crossing.request_data"]
+to     = ["u_config_crossing.destination_data", "u_counter_crossing.destination_data"]
+reason = "configuration word and counter index, held from before the request rises until the acknowledge returns, and captured on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_counter_crossing.response_data"]
+to     = ["u_counter_crossing.source_response"]
+reason = "counter value, held by the core while the acknowledge is high, and captured on the synchronised acknowledge"
+
+# ------------------------------------------------------------------
+# Goals of the second ECO
+# ------------------------------------------------------------------
+# Instances added to the routed metal revision, and instances moved in it
+[[goal]]
+figure = "eco2_cells_changed"
+value  = "cells_added"
+max    = 1000
+
+[[goal]]
+figure = "eco2_cells_moved"
+value  = "cells_moved"
+max    = 0
