@@ -205,6 +205,19 @@ eco2-checks: eco2-layout
 	done; \
 	test -z "$$failed" || { echo "eco2-checks: failed:$$failed"; exit 1; }
 
+# Picture of the routed revision for its run record, without supplies
+ECO2_PICTURE := doc/images/quirpon_rts_eco2_route.png
+
+$(ECO2_PICTURE): $(ECO2_LAYOUT)/final.def flow/route_picture.tcl
+	@echo "eco2: picture $@, log in $(ECO2_LOGS)/route_picture.log"
+	@LAYOUT_DIR=$(ECO2_LAYOUT) ROUTE_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -no_splash -exit \
+	    flow/route_picture.tcl > $(ECO2_LOGS)/route_picture.log 2>&1 \
+	    || { tail -20 $(ECO2_LOGS)/route_picture.log; exit 1; }
+
+eco2-picture: $(ECO2_PICTURE)
+
+eco2: eco2-picture
+
 # ------------------------------------------------------------------
 # Hand-off views against the metal revision's
 # ------------------------------------------------------------------
@@ -218,7 +231,7 @@ eco2-check-drop-in:
 eco2-report-port-timing:
 	$(MAKE) --no-print-directory report-port-timing VIEWS_DIR=$(BUILD)/views/eco2
 
-.PHONY: eco2-check-drop-in eco2-report-port-timing
+.PHONY: eco2-check-drop-in eco2-report-port-timing eco2-picture
 
 eco2: eco2-layout eco2-equiv eco2-scan-shift eco2-spares eco2-frozen-check
 
