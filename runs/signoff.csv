@@ -50,6 +50,33 @@ quirpon_rts-eco,setup_slack_ns,0.023117
 quirpon_rts-eco,synth_cells,36056
 quirpon_rts-eco,timed_endpoints,54031
 quirpon_rts-eco,wire_length_um,458081
+quirpon_rts-eco2,bench_events_per_cycle,1.027
+quirpon_rts-eco2,bench_events_per_cycle_2to1,1.078
+quirpon_rts-eco2,bench_events_per_cycle_saturation,1.114
+quirpon_rts-eco2,bench_idle_end_ns,25643.8
+quirpon_rts-eco2,bench_idle_start_ns,3403.8
+quirpon_rts-eco2,bench_link_accesses_per_cycle,1.345
+quirpon_rts-eco2,bench_link_accesses_per_cycle_2to1,1.602
+quirpon_rts-eco2,bench_link_accesses_per_cycle_saturation,1.719
+quirpon_rts-eco2,bench_parked_end_ns,104714
+quirpon_rts-eco2,bench_parked_start_ns,82473.7
+quirpon_rts-eco2,bench_workload_end_ns,171982
+quirpon_rts-eco2,bench_workload_start_ns,138621
+quirpon_rts-eco2,cell_area_um2,7358.32
+quirpon_rts-eco2,core_area_um2,29687.6
+quirpon_rts-eco2,die_area_um2,31201.1
+quirpon_rts-eco2,eco2_cells_changed,952
+quirpon_rts-eco2,eco2_cells_moved,0
+quirpon_rts-eco2,excepted_endpoints,578
+quirpon_rts-eco2,exceptions,15
+quirpon_rts-eco2,hold_slack_ns,0.010811
+quirpon_rts-eco2,max_delays_ns,1.1
+quirpon_rts-eco2,period_ns,1.111
+quirpon_rts-eco2,power_mw,67.1998
+quirpon_rts-eco2,setup_slack_ns,0.025008
+quirpon_rts-eco2,synth_cells,36504
+quirpon_rts-eco2,timed_endpoints,54451
+quirpon_rts-eco2,wire_length_um,478308
 quirpon_rts-metal,bench_events_per_cycle,1.027
 quirpon_rts-metal,bench_events_per_cycle_2to1,1.078
 quirpon_rts-metal,bench_events_per_cycle_saturation,1.11
