@@ -1433,9 +1433,9 @@ findings are listed below.
        about 15 to 30 ps at SS and move the arbiter's launch on the worst
        setup class.
      - Moderate
-     - The stage reads the leaf's load, slew and arrival before and
-       after, and the sign-off run times every path of the changed
-       leaves at SS and FF.
+     - Each new flop joins the least loaded ungated leaf within 25 um,
+       no more than 14 on one leaf, and the sign-off run times every path
+       of the changed leaves at SS and FF.
      - Sign-off slack, electrical and clock-tree checks on the routed
        revision, and the scan shift check of its chains.
    * - Z11
@@ -1496,9 +1496,12 @@ findings are listed below.
        with a wire across the columns and left the metal revision's
        worst class 107 ps short.
      - Serious
-     - Every check moves into the holding register, the compares read a
-       copy of its connection beside the queues, and the count loads one
-       edge after the move (section 6.4). This also takes a check that
-       waits for walk credit out of the scanner's way.
+     - Every check moves into the holding register, the compares read
+       its connection, and the count loads one edge after the move
+       (section 6.4). This also takes a check that waits for walk credit
+       out of the scanner's way. The stage then needed new flops on the
+       least loaded leaf near them, SLVT swaps on paths through nets that
+       gained loads and hold buffers in front of new flops: 952 cells
+       added, setup +25.0 ps at SS in sign-off's slack check.
      - The trial record of the second ECO revision, which gives each
        structure's count and slack.

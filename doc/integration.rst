@@ -1619,3 +1619,129 @@ mix of section 8, the part's grid and count, and none is used. Of its
 shift paths, 160 on SRAM inputs, 509 between clock gates
 and 739 on ports and resets, against 1,678 in the metal revision
 (run record of the low-power revision).
+
+15. Second ECO revision
+=======================
+
+The second ECO revision ``quirpon_rts-eco2`` is the metal revision with
+every queued ACK of a connection that restarts or closes it granted
+ahead of that connection's expiry check, wherever the ACK stands in its
+bank's ACK queue (Quirpon-RTS block specification, section 6.4). It is
+made by a scripted stage on the metal revision's routed database and
+ships the views of section 1, in ``build/views/eco2``. The figures below
+come from its sign-off run ``signoff run signoff/quirpon_rts-eco2.toml
+--record`` and its project checks on the build of commit 2c44bd1
+(run record of the second ECO revision's sign-off).
+
+15.1 Function at the ports
+--------------------------
+
+The revision sends no retransmit request where a ``new_data`` or
+``close`` ACK of the connection was queued when the check reached its
+arbiter, or reached the queue while the check still waited with nothing
+counted. The metal revision sends one whenever that ACK is not at the
+head of the queue (Quirpon-RTS interface, section 7.2). No case sends a
+retransmit request that the metal revision does not send, as far as the
+reference model's comparison and the bench's cases show. A check now
+waits in a register beside its arbiter, so a check that waits for walk
+credit no longer stops the expiries of the other banks, and a check
+reaches its engine two cycles later when nothing holds it back. Every
+other figure at the ports, ``TICK`` included, is the metal revision's.
+
+15.2 Drop-in
+------------
+
+The revision's abstract is compared with the metal revision's by ``make
+eco2-check-drop-in``, which printed::
+
+  PASS  outline  161.622 BY 193.05 um
+  PASS  pins     288 pins
+  PASS  layers   pins on M4, M5, M8
+  PASS  shapes   322 shapes
+  drop-in: PASS
+
+Its ports, pins, pin order, outline, macros, power grid and clock tree
+are the metal revision's, which sign-off's frozen check confirms beside
+the 84 new clock sinks and the 286 removed cells that its exceptions
+list. The four ``clk`` chains of the arbiters hold 1,276 flops and the
+other four 1,254, so a tester takes the revision's own chain order.
+
+15.3 Clocks and port timing
+---------------------------
+
+The mean ``clk`` insertion delay, sign-off's mean arrival at the
+registers, is listed below with the metal revision's.
+
+.. list-table:: Mean ``clk`` insertion delay (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Second ECO revision
+     - Metal revision
+   * - SS
+     - 328.6
+     - 327.0
+   * - TT
+     - 241.0
+     - 239.7
+   * - FF
+     - 190.8
+     - 189.7
+
+The skew at SS is 48.5 ps against 41.2 ps and the port skew 26.3 ps
+against 21.5 ps, because the new flops joined leaves near them. The
+models give the port timing below, by ``make eco2-report-port-timing``,
+beside the metal revision's.
+
+.. list-table:: Port timing at the pins, second ECO against metal revision (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - Second ECO SS, TT, FF
+     - Metal SS, TT, FF
+   * - West inputs (``tx_*``, ``ack_*``, ``rfd_*``)
+     - setup, worst
+     - 143.4, 74.1, 39.3
+     - 142.6, 73.7, 39.1
+   * - West inputs
+     - hold, worst
+     - 217.6, 170.2, 140.8
+     - 216.8, 169.7, 140.3
+   * - ``tx_ready``, ``ack_ready``, ``rfd_ready``
+     - clock to output
+     - 447.0 to 508.6, 324.7 to 357.2, 254.1 to 272.4
+     - 446.2 to 489.0, 323.4 to 346.7, 249.8 to 268.9
+   * - East outputs
+     - clock to output
+     - 412.3 to 481.9, 294.9 to 343.3, 227.1 to 263.6
+     - 411.4 to 481.2, 294.3 to 342.8, 226.6 to 263.2
+   * - ``rtx_ready``, ``rel_ready``
+     - setup, worst
+     - 19.9, -7.3, -17.2
+     - 20.6, -6.8, -16.8
+   * - ``rtx_ready``, ``rel_ready``
+     - hold, worst
+     - 200.8, 154.1, 124.7
+     - 199.8, 153.4, 124.2
+   * - APB inputs and outputs
+     - setup, hold, clock to output
+     - as the metal revision's within 0.1 ps
+     - 
+
+The ready outputs leave up to 19.6 ps later at SS, within the port
+budgets of section 4, which sign-off's ``slack`` check times.
+
+15.4 Power, IR drop and spare cells
+-----------------------------------
+
+Sign-off's power on the workload is 67.20 mW, of which the standard
+cells draw 12.86 mW (clock 3.95, sequential 5.07, combinational 3.84)
+against the metal revision's 12.62 mW. The static drop is 0.95% on VDD
+(6.64 mV) and 0.91% on VSS. The idle check gives 13.5% of full load in
+the parked window, within 15%. The stage used no spare cell, so 550 of
+the 552 spares remain for later metal changes, the metal revision's
+AOI21 and tie-high cell being in use. The hold-cell report counts 1,678
+buffers by class, the metal revision's, and the stage's 25 buffers in
+front of new flops and on chain links between leaves are among its 952
+added cells.

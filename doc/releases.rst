@@ -516,3 +516,50 @@ fixed.
   having found no relation between the registers, since the ingress
   heads hold other values than the metal revision's while empty, which
   no output sees. The port trace compare stands in over the bench.
+
+6. Release 2.3, second functional ECO (in progress)
+===================================================
+
+6.1 Revision added
+------------------
+
+Release 2.3 adds the second ECO revision ``quirpon_rts-eco2``, the metal
+revision with every queued ACK of a connection that restarts or closes
+it granted ahead of the connection's expiry check (specification,
+section 6.4). Every check moves into a holding register beside its
+arbiter, the compares beside the bank queues give the position of the
+last matching ACK, and a check that waited for ACKs is granted without
+walk credit. The revision is made by ``make eco2`` on the metal
+revision's routed database: 952 cells added against at most 1,000, none
+moved, 286 removed and 284 swapped to SLVT. Its own sign-off run with
+``--record`` on the build of commit 2c44bd1 gave SIGNOFF PASS with 30
+checks passed, setup +25.0 ps and hold +10.8 ps, and every project check
+passed (run record of the second ECO revision's sign-off). Its
+equivalence job and both controls gave their expected codes (run record
+of the second ECO revision's equivalence).
+
+6.2 Findings closed
+-------------------
+
+* K1: the low-power revision's skew rise comes from wide gates that
+  raised the level the tree is balanced to and from the wheel's four SRAM
+  taps on its smallest clock gate. A buffer that feeds those taps, now
+  in the revision's settings, gave a mean insertion of +7.6, +4.7 and
+  +3.0 ps at SS, TT and FF, skew 42.4 ps and 10.745 mW of standard cells
+  on a rebuild (run record of the low-power clock tree). No recorded run
+  has confirmed it yet.
+* K2: the README holds what the design is, its targets and releases,
+  and this document holds the history.
+* Design review rows Z1 to Z4, Z5 to Z15 from a second reading before the
+  first layout, and Z16 from the trial layouts.
+* The models follow the revision's rule, each term shown to matter, and
+  the bench patch 0008 adds the queued-ACK cases with another bank's
+  lateness.
+
+6.3 Not done
+------------
+
+The recorded ``make signoff SIGNOFF_ARGS=--record`` of the seven
+configurations and their ``--release`` runs have not been made, so the
+release table has no row for release 2.3, and the low-power revision's
+rows in ``runs/signoff.csv`` are still release 2.2's.

@@ -901,23 +901,26 @@ flop that is set while the count has loaded and is zero.
    pick_ack    = !pick_chain && !check_ok && ack_ok && (ack_turn || !tx_ok)
    pick_tx     = !pick_chain && !check_ok && tx_ok && (!ack_turn || !ack_ok)
 
-The four compares of a bank and the compare of the ACK that enters the
-queue sit beside the bank's ACK queue in the ingress channel. They read
-a copy of the check's connection bits (``conn[10:2]``, the bank bits
-being equal by construction), which follows ``C`` while ``H`` is empty,
-and the queue before the edge's pop, which the arbiter takes off. Only
-those 9 bits cross from the wheel to the ingress channel and a 3-bit
-position comes back to each arbiter, so no queue entry crosses the
-flow-table columns. ``count_clear``, a flop output, enters ``check_ok``
-last.
+The four compares of a bank sit beside the bank's ACK queue in the
+ingress channel, and one more compare takes the ACK that enters a queue
+on the edge. They read the connection bits of the holding register
+(``conn[10:2]``, the bank bits being equal by construction) and the
+queue before the edge's pop, which the arbiter takes off. Only those 9
+bits cross from each arbiter to the ingress channel and a 3-bit
+position comes back, so no queue entry crosses the flow-table columns.
+``count_clear``, a flop output, enters ``check_ok`` last.
 
 The new flops are the holding register with its valid bit, the count,
-``count_clear``, ``count_owner`` and ``held_free`` of each arbiter, and
-the 9-bit copy of each bank in the ingress channel, 120 in all. The
-arbiters and the ingress unit are ungated, so no clock gate lies between
-the root and any of them, and each joins the scan chain of the flop
-whose leaf it takes. The engine's clock gate opens for a check in ``H``
-as it does for a check in ``C``.
+``count_clear``, ``count_owner`` and ``held_free`` of each arbiter, 21
+per bank and 84 in all. The arbiters are ungated, and each new flop
+joins the least loaded ungated ``clk`` leaf within 25 um of its
+placement, where its clock arrives close to that of the cells that it
+feeds. The flops join the scan chain of their arbiter, grouped by leaf
+with a buffer on each link between leaves, and the last new flop of a
+chain stays on the arbiter's own leaf, so the link back to the base
+flops keeps the metal revision's skew. The leaves taken are listed in
+the run record of the revision's trial. The engine's clock gate opens
+for a check in ``H`` as it does for a check in ``C``.
 
 The revision is made by a script on the metal revision's routed
 database. It may add at most 1,000 instances and move none, and it
@@ -1921,7 +1924,9 @@ chain is reordered by clock leaf with its ends kept (section 10.7). In
 the base revision the eight ``clk`` chains hold 1,254 flops each and chain
 8 holds 156. The ECO revision splices its four new flops into chains 0,
 1, 3 and 4 behind the ``ack_turn`` flop of each arbiter, which then hold
-1,255 flops (release run at 34d352b).
+1,255 flops (release run at 34d352b). The second ECO revision splices its 84 new flops into
+chains 0, 1, 3 and 4 by leaf, which then hold 1,276 flops, 1.8% above
+the other four (run record of the second ECO revision's sign-off).
 
 12.4 Clock-domain crossings
 ---------------------------

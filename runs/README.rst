@@ -435,3 +435,30 @@ folder.
      - --
      - --
      - --
+   * - `Second ECO trial <2026-12-22-eco2-trial.rst>`_, nine structures and stage settings on a copy of the metal revision, last at +15.3 ps in the flow's report
+     - 2c44bd1 and earlier patches
+     - routing, partial sign-off
+     - +25.0
+     - 0
+     - +10.8
+     - --
+     - 0
+     - --
+   * - `Second ECO equivalence <2026-12-22-eco2-equivalence.rst>`_, whole block and controls on the top cut at registers
+     - 2c44bd1
+     - equivalence
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - `Second ECO sign-off <2026-12-22-eco2-signoff.rst>`_, SIGNOFF PASS, 952 cells added
+     - 2c44bd1
+     - sign-off
+     - +25.0
+     - 0
+     - +10.8
+     - --
+     - 0
+     - 7,358
