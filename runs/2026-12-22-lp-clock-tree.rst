@@ -457,3 +457,24 @@ stays within one leaf (33 to 113) was not traced, nor was the cause of
 the different repair course. The second buffer level under wide gates,
 which the readings place behind most of the remaining 7.6 ps at SS, was
 not tried.
+
+7. Whole sign-off of the adopted tree
+=====================================
+
+At 391ee0d the revision was rebuilt in the project's build folder with
+``make lp-final``, and ``signoff run signoff/quirpon_rts_lp.toml`` and
+``signoff run signoff/quirpon_rts_metal.toml`` ran one after the other,
+each with its own ``--out``, from 20:21 to 21:01 UTC. Both ended with
+SIGNOFF PASS (29 and 30 checks passed), the low-power revision's record
+check within tolerance of release 2.2's rows. ``make
+lp-check-power-targets`` then printed::
+
+  standard cells 10.745 mW against 12.616 mW (-14.8%), bound 11.1 mW: PASS
+  clk mean insertion at SS 334.6 ps against 327.0 ps (+7.6 ps, within 10): PASS
+  clk mean insertion at TT 244.4 ps against 239.7 ps (+4.7 ps, within 10): PASS
+  clk mean insertion at FF 192.7 ps against 189.7 ps (+3.1 ps, within 10): PASS
+  power targets: PASS
+
+The runs were not made with ``--record``, so ``runs/signoff.csv`` keeps
+release 2.2's rows until the recorded run of release 2.3. The rebuild
+rewrote the revision's two pictures, which now show the tap feed.
