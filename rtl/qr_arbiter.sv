@@ -13,6 +13,7 @@ module qr_arbiter
 
   input  logic                            ack_valid,
   input  ack_event_t                      ack,
+  input  logic                            ack_wait,
   output logic                            ack_pop,
 
   input  logic                            check_valid,
@@ -36,7 +37,9 @@ module qr_arbiter
   // Selection
   // ==================================================================
   // ACK and CHECK need a free walk slot. Without one they wait, and a TX
-  // event may go ahead of them.
+  // event may go ahead of them. An ACK also waits while a TX of its
+  // connection accepted before it is still queued (ack_wait), so that
+  // the two are served in pin order.
   logic ack_turn;
   logic check_held;
   logic check_ok;
@@ -61,7 +64,7 @@ module qr_arbiter
   end
 
   assign check_ok = check_valid && walk_credit && !check_held;
-  assign ack_ok   = ack_valid && walk_credit;
+  assign ack_ok   = ack_valid && walk_credit && !ack_wait;
   assign tx_ok    = tx_valid && !tx_held;
 
   assign pick_chain = chain_valid;

@@ -27,6 +27,7 @@ module qr_ingress
   input  logic [3:0]        tx_queue_pop,
   output logic [3:0]        ack_queue_valid,
   output ack_event_t [3:0]  ack_queue_head,
+  output logic [3:0]        ack_queue_wait,
   input  logic [3:0]        ack_queue_pop,
 
   // Refetch-done, to the page-chain unit
@@ -62,6 +63,10 @@ module qr_ingress
   ack_event_t        ack_skid;
   logic              ack_skid_next;
   logic [1:0]        ack_bank;
+  logic [1:0]        ack_skid_bank;
+  logic              ack_fresh;
+  logic [2:0]        head_ahead_q;
+  logic [2:0]        skid_ahead_q;
 
   logic              rfd_ready_flop;
   logic              rfd_push;
@@ -80,6 +85,7 @@ module qr_ingress
   logic [1:0]        ack_write_pointer [4];
   logic [1:0]        ack_read_pointer [4];
   logic [2:0]        ack_count [4];
+  logic [2:0]        queue_ahead [4][QUEUE_DEPTH];
 
   assign accept_allowed = !rst && !init_active && enable;
 
@@ -247,6 +253,87 @@ module qr_ingress
       tx_queue_head[bank]   = tx_queue[bank][tx_read_pointer[bank]];
       ack_queue_valid[bank] = (ack_count[bank] != 3'd0);
       ack_queue_head[bank]  = ack_queue[bank][ack_read_pointer[bank]];
+      ack_queue_wait[bank]  = (queue_ahead[bank][ack_read_pointer[bank]] != 3'd0);
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // TX events ahead of each ACK
+  // ----------------------------------------------------------------
+  // Every ACK slot holds the number of TX grants of its bank still due
+  // before the youngest TX of its connection accepted up to the ACK's own
+  // edge. The TX events of a bank leave in acceptance order, so this is
+  // that TX's position in the bank's queue, then the TX pin register, then
+  // the TX skid entry. The arbiter grants the ACK only at zero.
+  //
+  // The position is taken from registers in the cycle after the ACK is
+  // accepted, when the skid entry holds its copy whichever slot it went
+  // to, so the pins see no new logic. A TX accepted on the same edge is
+  // already in the TX pin register or skid entry then.
+  logic [CONN_W-1:0]           fresh_conn;
+  logic [2:0]                  fresh_queued;
+  logic                        fresh_head_in_bank;
+  logic [3:0][QUEUE_DEPTH-1:0] tx_entry_match;
+  logic [2:0]                  fresh_ahead;
+  logic [2:0]                  head_ahead;
+  logic [2:0]                  skid_ahead;
+
+  function automatic logic [2:0] after_grant(input logic [2:0] ahead, input logic granted);
+    return (granted && ahead != 3'd0) ? ahead - 3'd1 : ahead;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      ack_fresh <= 1'b0;
+    else
+      ack_fresh <= ack_push;
+  end
+
+  assign ack_skid_bank      = ack_skid.conn[1:0];
+  assign fresh_conn         = ack_skid.conn;
+  assign fresh_queued       = tx_count[ack_skid_bank];
+  assign fresh_head_in_bank = tx_head_valid && (tx_bank == ack_skid_bank);
+
+  // Youngest match, tested last
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        tx_entry_match[bank][entry] = (tx_queue[bank][entry].conn[CONN_W-1:2] == fresh_conn[CONN_W-1:2]);
+      end
+    end
+
+    fresh_ahead = 3'd0;
+    for (int position = 0; position < QUEUE_DEPTH; position++) begin
+      if (tx_entry_match[ack_skid_bank][2'(tx_read_pointer[ack_skid_bank] + 2'(position))]
+          && (3'(position) < fresh_queued))
+        fresh_ahead = 3'(position + 1);
+    end
+    if (fresh_head_in_bank && (tx_head.conn == fresh_conn))
+      fresh_ahead = fresh_queued + 3'd1;
+    if (tx_skid_valid && (tx_skid.conn == fresh_conn))
+      fresh_ahead = fresh_queued + 3'(fresh_head_in_bank) + 3'd1;
+  end
+
+  assign head_ahead = (ack_fresh && !ack_skid_valid) ? fresh_ahead : head_ahead_q;
+  assign skid_ahead = (ack_fresh && ack_skid_valid) ? fresh_ahead : skid_ahead_q;
+
+  // Counts move with their ACKs and fall on each TX grant of their bank
+  always_ff @(posedge clk) begin
+    if (!ack_head_valid || ack_pop)
+      head_ahead_q <= after_grant(skid_ahead, tx_queue_pop[ack_skid_bank]);
+    else
+      head_ahead_q <= after_grant(head_ahead, tx_queue_pop[ack_bank]);
+    skid_ahead_q <= after_grant(skid_ahead, tx_queue_pop[ack_skid_bank]);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        if (ack_pop && (ack_bank == 2'(bank)) && (ack_write_pointer[bank] == 2'(entry)))
+          queue_ahead[bank][entry] <= after_grant(head_ahead, tx_queue_pop[bank]);
+        else
+          queue_ahead[bank][entry] <= after_grant(queue_ahead[bank][entry], tx_queue_pop[bank]);
+      end
     end
   end
 
@@ -266,6 +353,62 @@ module qr_ingress
     end else begin
       event_pulse <= {ack_push, tx_push};
     end
+  end
+
+  // ----------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------
+
+  // TX event at a position of a bank's TX order, counted from 1
+  function automatic logic tx_at(input logic [1:0] bank, input logic [2:0] position,
+                                 input logic [CONN_W-1:0] conn);
+    logic [2:0] queued;
+    logic       head_in_bank;
+    queued       = tx_count[bank];
+    head_in_bank = tx_head_valid && (tx_bank == bank);
+    if (position == 3'd0)
+      return 1'b0;
+    if (position <= queued)
+      return tx_queue[bank][2'(tx_read_pointer[bank] + 2'(position - 3'd1))].conn == conn;
+    if (head_in_bank && (position == queued + 3'd1))
+      return tx_head.conn == conn;
+    if (tx_skid_valid && (tx_skid.conn[1:0] == bank) && (position == queued + 3'(head_in_bank) + 3'd1))
+      return tx_skid.conn == conn;
+    return 1'b0;
+  endfunction
+
+  // A non-zero count names a TX of the ACK's own connection
+  logic       head_names_tx;
+  logic       skid_names_tx;
+  logic [3:0] queue_names_tx;
+
+  always_comb begin
+    head_names_tx = tx_at(ack_bank, head_ahead, ack_head.conn);
+    skid_names_tx = tx_at(ack_skid_bank, skid_ahead, ack_skid.conn);
+    for (int bank = 0; bank < 4; bank++)
+      queue_names_tx[bank] = tx_at(2'(bank), queue_ahead[bank][ack_read_pointer[bank]], ack_queue_head[bank].conn);
+  end
+
+  head_ahead_exact : assert property (
+    @(posedge clk) disable iff (rst)
+    (ack_head_valid && (head_ahead != 3'd0)) |-> head_names_tx
+  );
+
+  skid_ahead_exact : assert property (
+    @(posedge clk) disable iff (rst)
+    (ack_skid_valid && (skid_ahead != 3'd0)) |-> skid_names_tx
+  );
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_order
+    queue_ahead_exact : assert property (
+      @(posedge clk) disable iff (rst)
+      (ack_queue_valid[bank] && ack_queue_wait[bank]) |-> queue_names_tx[bank]
+    );
+
+    ack_after_tx : assert property (
+      @(posedge clk) disable iff (rst)
+      ack_queue_pop[bank] |-> (ack_queue_valid[bank] && !ack_queue_wait[bank])
+    );
   end
 
 endmodule

@@ -223,6 +223,7 @@ module quirpon_rts
   logic [3:0]        tx_queue_pop;
   logic [3:0]        ack_queue_valid;
   ack_event_t [3:0]  ack_queue_head;
+  logic [3:0]        ack_queue_wait;
   logic [3:0]        ack_queue_pop;
   logic              rfd_out_valid;
   logic [PAGE_W-1:0] rfd_out_page;
@@ -250,6 +251,7 @@ module quirpon_rts
     .tx_queue_pop    (tx_queue_pop),
     .ack_queue_valid (ack_queue_valid),
     .ack_queue_head  (ack_queue_head),
+    .ack_queue_wait  (ack_queue_wait),
     .ack_queue_pop   (ack_queue_pop),
     .rfd_out_valid   (rfd_out_valid),
     .rfd_out_page    (rfd_out_page),
@@ -315,6 +317,7 @@ module quirpon_rts
       .tx_pop        (tx_queue_pop[bank]),
       .ack_valid     (ack_queue_valid[bank]),
       .ack           (ack_queue_head[bank]),
+      .ack_wait      (ack_queue_wait[bank]),
       .ack_pop       (ack_queue_pop[bank]),
       .check_valid   (arbiter_check_valid),
       .check         (wheel_check[bank]),
