@@ -1,17 +1,18 @@
 --- a/rtl/qr_arbiter.sv
 +++ b/rtl/qr_arbiter.sv
-@@ -39,6 +39,10 @@
-   // event may go ahead of them.
+@@ -42,6 +42,11 @@
+   // the two are served in pin order.
    logic ack_turn;
    logic check_held;
 +  logic check_yielded;
 +  logic same_conn;
 +  logic ack_restarts;
 +  logic yield_check;
++  logic check_waits;
    logic check_ok;
    logic ack_ok;
    logic tx_held;
-@@ -60,13 +64,24 @@
+@@ -63,14 +68,28 @@
      end
    end
  
@@ -20,26 +21,31 @@
 +  // no longer expire, so it sends no REFETCH or ABORT and need not wait
 +  // for that connection's walk.
 +  assign check_ok = check_valid && walk_credit && (!check_held || check_yielded);
-   assign ack_ok   = ack_valid && walk_credit;
+   assign ack_ok   = ack_valid && walk_credit && !ack_wait;
    assign tx_ok    = tx_valid && !tx_held;
  
 +  // ACK ahead of a check of its connection
 +  // Only an ACK that restarts or closes the timer takes the check's place,
 +  // and only once for each check, so a stream of ACKs cannot hold back an
 +  // expiry. The bank bits of the two connections are equal by construction.
++  // While that ACK waits for an earlier TX of its connection, the check
++  // waits with it and TX events go on, so the order is TX, ACK, check.
 +  assign same_conn    = ack_valid && (ack.conn[CONN_W-1:2] == check.conn[CONN_W-1:2]);
 +  assign ack_restarts = ack.new_data || ack.close;
 +  assign yield_check  = same_conn && ack_restarts && !check_yielded;
++  assign check_waits  = yield_check && ack_wait;
 +
    assign pick_chain = chain_valid;
 -  assign pick_check = !pick_chain && check_ok;
 -  assign pick_ack   = !pick_chain && !check_ok && ack_ok && (ack_turn || !tx_ok);
+-  assign pick_tx    = !pick_chain && !check_ok && tx_ok && (!ack_turn || !ack_ok);
 +  assign pick_check = !pick_chain && check_ok && !yield_check;
-+  assign pick_ack   = !pick_chain && (check_ok ? yield_check : (ack_ok && (ack_turn || !tx_ok)));
-   assign pick_tx    = !pick_chain && !check_ok && tx_ok && (!ack_turn || !ack_ok);
++  assign pick_ack   = !pick_chain && (check_ok ? (yield_check && !ack_wait) : (ack_ok && (ack_turn || !tx_ok)));
++  assign pick_tx    = !pick_chain && (!check_ok || check_waits) && tx_ok && (!ack_turn || !ack_ok);
  
    // ==================================================================
-@@ -107,4 +122,14 @@
+   // Request
+@@ -110,4 +129,14 @@
        ack_turn <= 1'b1;
    end
  

@@ -1,8 +1,8 @@
 --- a/rtl/qr_arbiter.sv
 +++ b/rtl/qr_arbiter.sv
-@@ -14,10 +14,14 @@
-   input  logic                            ack_valid,
+@@ -15,10 +15,14 @@
    input  ack_event_t                      ack,
+   input  logic                            ack_wait,
    output logic                            ack_pop,
 +  input  logic [2:0]                      ack_count,
  
@@ -15,7 +15,7 @@
  
    input  logic                            chain_valid,
    input  chain_result_t                   chain,
-@@ -33,24 +37,41 @@
+@@ -34,27 +38,43 @@
  );
  
    // ==================================================================
@@ -39,13 +39,16 @@
    // Selection
    // ==================================================================
    // ACK and CHECK need a free walk slot. Without one they wait, and a TX
--  // event may go ahead of them.
+   // event may go ahead of them. An ACK also waits while a TX of its
+   // connection accepted before it is still queued (ack_wait), so that
+-  // the two are served in pin order.
 -  logic ack_turn;
 -  logic check_held;
 -  logic check_yielded;
 -  logic same_conn;
 -  logic ack_restarts;
 -  logic yield_check;
+-  logic check_waits;
 -  logic check_ok;
 -  logic ack_ok;
 -  logic tx_held;
@@ -54,8 +57,8 @@
 -  logic pick_check;
 -  logic pick_ack;
 -  logic pick_tx;
-+  // event may go ahead of them. A check that has waited for ACKs of its
-+  // connection can no longer expire, so it needs neither.
++  // the two are served in pin order. A check that has waited for ACKs of
++  // its connection can no longer expire, so it needs neither.
 +  logic       ack_turn;
 +  logic       check_held;
 +  logic       check_ok;
@@ -72,7 +75,7 @@
  
    // TX and CHECK of a connection that holds a walk slot
    always_comb begin
-@@ -59,34 +80,27 @@
+@@ -63,37 +83,27 @@
      for (int i = 0; i <= WALK_SLOTS; i++) begin
        if (walk_valid[i] && (walk_conn[i] == tx.conn))
          tx_held = 1'b1;
@@ -89,23 +92,27 @@
 +  // count_clear is a register and comes last, so it adds no level to the
 +  // paths from the queue heads and the walk slots.
 +  assign check_ok = held_valid && (held_free || (walk_credit && !check_held)) && count_clear;
-   assign ack_ok   = ack_valid && walk_credit;
+   assign ack_ok   = ack_valid && walk_credit && !ack_wait;
    assign tx_ok    = tx_valid && !tx_held;
  
 -  // ACK ahead of a check of its connection
 -  // Only an ACK that restarts or closes the timer takes the check's place,
 -  // and only once for each check, so a stream of ACKs cannot hold back an
 -  // expiry. The bank bits of the two connections are equal by construction.
+-  // While that ACK waits for an earlier TX of its connection, the check
+-  // waits with it and TX events go on, so the order is TX, ACK, check.
 -  assign same_conn    = ack_valid && (ack.conn[CONN_W-1:2] == check.conn[CONN_W-1:2]);
 -  assign ack_restarts = ack.new_data || ack.close;
 -  assign yield_check  = same_conn && ack_restarts && !check_yielded;
+-  assign check_waits  = yield_check && ack_wait;
 -
    assign pick_chain = chain_valid;
 -  assign pick_check = !pick_chain && check_ok && !yield_check;
--  assign pick_ack   = !pick_chain && (check_ok ? yield_check : (ack_ok && (ack_turn || !tx_ok)));
+-  assign pick_ack   = !pick_chain && (check_ok ? (yield_check && !ack_wait) : (ack_ok && (ack_turn || !tx_ok)));
+-  assign pick_tx    = !pick_chain && (!check_ok || check_waits) && tx_ok && (!ack_turn || !ack_ok);
 +  assign pick_check = !pick_chain && check_ok;
 +  assign pick_ack   = !pick_chain && !check_ok && ack_ok && (ack_turn || !tx_ok);
-   assign pick_tx    = !pick_chain && !check_ok && tx_ok && (!ack_turn || !ack_ok);
++  assign pick_tx    = !pick_chain && !check_ok && tx_ok && (!ack_turn || !ack_ok);
  
    // ==================================================================
    // Request
@@ -115,7 +122,7 @@
    assign request_valid = pick_chain || pick_check || pick_ack || pick_tx;
  
    always_comb begin
-@@ -97,7 +111,7 @@
+@@ -104,7 +114,7 @@
        request.payload = 74'(chain);
      end else if (pick_check) begin
        request.kind    = REQ_CHECK;
@@ -124,7 +131,7 @@
      end else if (pick_ack) begin
        request.kind    = REQ_ACK;
        request.payload = 74'(ack);
-@@ -108,7 +122,7 @@
+@@ -115,7 +125,7 @@
    // Pops
    // ==================================================================
    assign chain_ready = pick_chain && request_ready;
@@ -133,7 +140,7 @@
    assign ack_pop     = pick_ack && request_ready;
    assign tx_pop      = pick_tx && request_ready;
  
-@@ -122,14 +136,73 @@
+@@ -129,14 +139,73 @@
        ack_turn <= 1'b1;
    end
  
@@ -245,9 +252,9 @@
      slot_walk |-> (c_slot_held || !slot_valid[c_slot])
 --- a/rtl/qr_ingress.sv
 +++ b/rtl/qr_ingress.sv
-@@ -28,6 +28,11 @@
-   output logic [3:0]        ack_queue_valid,
+@@ -29,6 +29,11 @@
    output ack_event_t [3:0]  ack_queue_head,
+   output logic [3:0]        ack_queue_wait,
    input  logic [3:0]        ack_queue_pop,
 +  output logic [3:0][2:0]   ack_queue_count,
 +
@@ -257,7 +264,7 @@
  
    // Refetch-done, to the page-chain unit
    output logic              rfd_out_valid,
-@@ -250,6 +255,41 @@
+@@ -337,6 +342,41 @@
      end
    end
  
@@ -301,9 +308,9 @@
    // ----------------------------------------------------------------
 --- a/rtl/quirpon_rts.sv
 +++ b/rtl/quirpon_rts.sv
-@@ -224,6 +224,9 @@
-   logic [3:0]        ack_queue_valid;
+@@ -225,6 +225,9 @@
    ack_event_t [3:0]  ack_queue_head;
+   logic [3:0]        ack_queue_wait;
    logic [3:0]        ack_queue_pop;
 +  logic [3:0][2:0]   ack_queue_count;
 +  logic [3:0][2:0]   check_acks;
@@ -311,9 +318,9 @@
    logic              rfd_out_valid;
    logic [PAGE_W-1:0] rfd_out_page;
    logic              rfd_out_ready;
-@@ -251,6 +254,9 @@
-     .ack_queue_valid (ack_queue_valid),
+@@ -253,6 +256,9 @@
      .ack_queue_head  (ack_queue_head),
+     .ack_queue_wait  (ack_queue_wait),
      .ack_queue_pop   (ack_queue_pop),
 +    .ack_queue_count (ack_queue_count),
 +    .held_conn       (held_conn),
@@ -321,7 +328,7 @@
      .rfd_out_valid   (rfd_out_valid),
      .rfd_out_page    (rfd_out_page),
      .rfd_out_ready   (rfd_out_ready),
-@@ -302,6 +308,7 @@
+@@ -304,6 +310,7 @@
      logic arbiter_check_valid;
      logic arbiter_chain_valid;
      logic arbiter_request_ready;
@@ -329,9 +336,9 @@
  
      assign arbiter_check_valid   = wheel_check_valid[bank] && gate_open[GATE_WHEEL];
      assign arbiter_chain_valid   = chain_valid[bank] && gate_open[GATE_PAGE_CHAIN];
-@@ -316,9 +323,13 @@
-       .ack_valid     (ack_queue_valid[bank]),
+@@ -319,9 +326,13 @@
        .ack           (ack_queue_head[bank]),
+       .ack_wait      (ack_queue_wait[bank]),
        .ack_pop       (ack_queue_pop[bank]),
 +      .ack_count     (ack_queue_count[bank]),
        .check_valid   (arbiter_check_valid),
@@ -343,7 +350,7 @@
        .chain_valid   (arbiter_chain_valid),
        .chain         (chain[bank]),
        .chain_ready   (chain_ready[bank]),
-@@ -362,9 +373,11 @@
+@@ -365,9 +376,11 @@
      assign page_request_valid[bank]  = engine_page_valid[bank] && gate_open[bank];
      assign engine_page_ready[bank]   = page_request_ready[bank] && gate_open[GATE_PAGE_CHAIN];
  
