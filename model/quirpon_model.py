@@ -716,6 +716,11 @@ class Quirpon:
         self.held_tx: list[deque[tuple]] = [deque() for _ in range(ENGINES)]
         self.held_acks: list[deque[tuple]] = [deque() for _ in range(ENGINES)]
         self.ack_pins: list[deque[tuple]] = [deque() for _ in range(ENGINES)]
+        # acceptance number of each held TX and ACK, beside its queue
+        self.accepted = 0
+        self.tx_order: list[deque[int]] = [deque() for _ in range(ENGINES)]
+        self.ack_order: list[deque[int]] = [deque() for _ in range(ENGINES)]
+        self.pin_order: list[deque[int]] = [deque() for _ in range(ENGINES)]
         self.held_checks: list[deque[tuple[int, int]]] = [deque() for _ in range(ENGINES)]
         self.check_yielded = [False] * ENGINES
         self.cycle_count = 0
@@ -753,8 +758,9 @@ class Quirpon:
            restart: bool = False, settle: bool = True) -> None:
         if tail is None:
             tail = self.record(conn).tail
-        self.held_tx[FlowTable.engine(conn)].append(
-            (conn, page, end_seq, rto_ticks, append, cancel, tail, restart))
+        engine = FlowTable.engine(conn)
+        self.held_tx[engine].append((conn, page, end_seq, rto_ticks, append, cancel, tail, restart))
+        self.tx_order[engine].append(self._accept())
         self._grant_held()
         if settle:
             self.settle()
@@ -763,8 +769,10 @@ class Quirpon:
     # on the next arbiter edge, after that edge's grant.
     def ack(self, conn: int, seq: int, rto: int = 0, new_data: bool = True,
             close: bool = False, settle: bool = True, pin: bool = False) -> None:
-        queues = self.ack_pins if pin else self.held_acks
-        queues[FlowTable.engine(conn)].append((conn, seq, rto, new_data, close))
+        queues, order = (self.ack_pins, self.pin_order) if pin else (self.held_acks, self.ack_order)
+        engine = FlowTable.engine(conn)
+        queues[engine].append((conn, seq, rto, new_data, close))
+        order[engine].append(self._accept())
         self._grant_held()
         if settle:
             self.settle()
@@ -810,6 +818,33 @@ class Quirpon:
         while self.now != tick % TICKS:
             self.tick(settle=settle)
 
+    # pin order of one connection
+    def _accept(self) -> int:
+        self.accepted += 1
+        return self.accepted
+
+    # The ACK at the head waits while a TX of its connection accepted
+    # before it is held.
+    def _ack_ok(self, engine: int) -> bool:
+        conn = self.held_acks[engine][0][0]
+        number = self.ack_order[engine][0]
+        if any(event[0] == conn and accepted < number
+               for event, accepted in zip(self.held_tx[engine], self.tx_order[engine])):
+            return False
+        return self.flow.can_grant_ack(conn)
+
+    def _grant_ack(self, engine: int) -> None:
+        self.ack_order[engine].popleft()
+        self.flow.ack(*self.held_acks[engine].popleft())
+
+    def _grant_tx(self, engine: int) -> None:
+        self.tx_order[engine].popleft()
+        self.flow.tx(*self.held_tx[engine].popleft())
+
+    def _queue_pin(self, engine: int) -> None:
+        self.ack_order[engine].append(self.pin_order[engine].popleft())
+        self.held_acks[engine].append(self.ack_pins[engine].popleft())
+
     # internal progress
     def _yield_check(self, engine: int) -> bool:
         if not self.config.ack_first or self.check_yielded[engine]:
@@ -836,10 +871,13 @@ class Quirpon:
             checks = self.held_checks[engine]
             acks = self.held_acks[engine]
 
-            # ACK that restarts or closes, ahead of the check, once
+            # ACK that restarts or closes, ahead of the check, once. While
+            # that ACK waits for a TX of its connection, the check waits too.
             while checks and self._check_ok(engine):
                 if self._yield_check(engine):
-                    self.flow.ack(*acks.popleft())
+                    if not self._ack_ok(engine):
+                        break
+                    self._grant_ack(engine)
                     self.check_yielded[engine] = True
                 else:
                     self.flow.expiry_check(*checks.popleft())
@@ -848,15 +886,15 @@ class Quirpon:
 
             pins = self.ack_pins[engine]
             while pins:
-                acks.append(pins.popleft())
+                self._queue_pin(engine)
                 progress = True
 
-            while acks and self.flow.can_grant_ack(acks[0][0]):
-                self.flow.ack(*acks.popleft())
+            while acks and self._ack_ok(engine):
+                self._grant_ack(engine)
                 progress = True
             events = self.held_tx[engine]
             while events and self.flow.can_grant_tx(events[0][0]):
-                self.flow.tx(*events.popleft())
+                self._grant_tx(engine)
                 progress = True
         return progress
 
@@ -902,7 +940,7 @@ class Quirpon:
         elif (check is not None and self.count_loaded[engine] and not in_path
               and held is None and count == 0 and flow.can_grant_check(check[0])):
             pick = "check"
-        elif acks and flow.can_grant_ack(acks[0][0]):
+        elif acks and self._ack_ok(engine):
             pick = "ack"
         elif events and flow.can_grant_tx(events[0][0]):
             pick = "tx"
@@ -938,9 +976,9 @@ class Quirpon:
             self.check_register[engine] = None
             self.count_loaded[engine] = False
         elif pick == "ack":
-            flow.ack(*acks.popleft())
+            self._grant_ack(engine)
         elif pick == "tx":
-            flow.tx(*events.popleft())
+            self._grant_tx(engine)
 
         if move:
             self.holding[engine] = check
@@ -951,7 +989,7 @@ class Quirpon:
         pins = self.ack_pins[engine]
         pushed = bool(pins) and len(acks) < ACK_QUEUE
         if pushed:
-            acks.append(pins.popleft())
+            self._queue_pin(engine)
 
         # C loads the bank's next check from the scanner
         loaded = False

@@ -76,22 +76,29 @@ type
   pick_t    : enum { PICK_NONE, PICK_RESULT, PICK_HELD, PICK_CHECK, PICK_ACK, PICK_TX };
   ack_kind_t : enum { ACK_NEW, ACK_DUP, ACK_CLOSE };
   qcount_t  : 0..QLEN;
+  ahead_t   : 0..QLEN+1;
   age_t     : 0..15;
   wslot_t   : 0..WALK_SLOTS-1;
 
-  -- kind and walks belong to an ACK, met to a check
+  -- kind, walks and the TX counts belong to an ACK, met to a check.
+  -- ahead: TX grants of the bank due before the ACK may go
+  -- earlier (ghost): TX events of its connection accepted before it
   event_t : record
-    valid : boolean;
-    conn  : conn_t;
-    kind  : ack_kind_t;
-    walks : boolean;
-    met   : boolean;
+    valid   : boolean;
+    conn    : conn_t;
+    kind    : ack_kind_t;
+    walks   : boolean;
+    ahead   : ahead_t;
+    earlier : ahead_t;
+    met     : boolean;
   end;
 
   entry_t : record
-    conn  : conn_t;
-    kind  : ack_kind_t;
-    walks : boolean;
+    conn    : conn_t;
+    kind    : ack_kind_t;
+    walks   : boolean;
+    ahead   : ahead_t;
+    earlier : ahead_t;
   end;
 
   queue_t : record
@@ -245,6 +252,55 @@ begin
   undefine q.entry[q.count];
 end;
 
+-- Position in the bank's TX order of the youngest TX of a connection,
+-- queue first and then the pin register, or 0 when there is none
+function TxAhead(c: conn_t): ahead_t;
+var n: ahead_t;
+begin
+  n := 0;
+  for i: 0..QLEN-1 do
+    if i < txq.count then
+      if txq.entry[i].conn = c then n := i + 1; endif;
+    endif;
+  endfor;
+  if tx_pin.valid then
+    if tx_pin.conn = c then n := txq.count + 1; endif;
+  endif;
+  return n;
+end;
+
+function TxOf(c: conn_t): ahead_t;
+var n: ahead_t;
+begin
+  n := 0;
+  for i: 0..QLEN-1 do
+    if i < txq.count then
+      if txq.entry[i].conn = c then n := n + 1; endif;
+    endif;
+  endfor;
+  if tx_pin.valid then
+    if tx_pin.conn = c then n := n + 1; endif;
+  endif;
+  return n;
+end;
+
+-- Each TX grant brings every waiting ACK one step nearer
+procedure TxGranted(c: conn_t);
+begin
+  if ack_pin.valid then
+    if ack_pin.ahead > 0 then ack_pin.ahead := ack_pin.ahead - 1; endif;
+    if ack_pin.conn = c & ack_pin.earlier > 0 then ack_pin.earlier := ack_pin.earlier - 1; endif;
+  endif;
+  for i: 0..QLEN-1 do
+    if i < ackq.count then
+      if ackq.entry[i].ahead > 0 then ackq.entry[i].ahead := ackq.entry[i].ahead - 1; endif;
+      if ackq.entry[i].conn = c & ackq.entry[i].earlier > 0 then
+        ackq.entry[i].earlier := ackq.entry[i].earlier - 1;
+      endif;
+    endif;
+  endfor;
+end;
+
 function Holds(c: conn_t): boolean;
 begin
   return exists s: wslot_t do slot[s].valid & slot[s].conn = c endexists;
@@ -347,15 +403,19 @@ function Pick(): pick_t;
 var ack_ok : boolean;
 var tx_ok  : boolean;
 begin
-  ack_ok := ackq.count > 0 & Credit();
+  ack_ok := ackq.count > 0 & Credit() & ackq.entry[0].ahead = 0;
   tx_ok := txq.count > 0 & !HeldBack(txq.entry[0].conn);
   if result.valid then return PICK_RESULT; endif;
   if ECO2_ORDER then
     if HeldOk() then return PICK_HELD; endif;
     if Eco2CheckOk() then return PICK_CHECK; endif;
   elsif CheckOk() then
+    -- The check waits with an ACK that waits for a TX of its connection,
+    -- and TX events go on meanwhile.
     if ECO_ORDER & RestartAtHead() & !check_yielded then
-      return PICK_ACK;
+      if ackq.entry[0].ahead = 0 then return PICK_ACK; endif;
+      if tx_ok then return PICK_TX; endif;
+      return PICK_NONE;
     endif;
     return PICK_CHECK;
   endif;
@@ -712,6 +772,7 @@ ruleset arrival: 0..4; c: conn_t; kind: ack_kind_t; walks: boolean;
         check.valid := false;
         check_yielded := false;
       case PICK_ACK:
+        assert ackq.entry[0].earlier = 0 "ACK granted ahead of an earlier TX of its connection";
         rd.src := SRC_ACK;
         rd.conn := ackq.entry[0].conn;
         rd.kind := ackq.entry[0].kind;
@@ -725,6 +786,7 @@ ruleset arrival: 0..4; c: conn_t; kind: ack_kind_t; walks: boolean;
       case PICK_TX:
         rd.src := SRC_TX;
         rd.conn := txq.entry[0].conn;
+        TxGranted(txq.entry[0].conn);
         Pop(txq);
         ack_turn := true;
       endswitch;
@@ -747,6 +809,8 @@ ruleset arrival: 0..4; c: conn_t; kind: ack_kind_t; walks: boolean;
       entry.conn := ack_pin.conn;
       entry.kind := ack_pin.kind;
       entry.walks := ack_pin.walks;
+      entry.ahead := ack_pin.ahead;
+      entry.earlier := ack_pin.earlier;
       Push(ackq, entry);
       undefine ack_pin;
       ack_pin.valid := false;
@@ -762,6 +826,8 @@ ruleset arrival: 0..4; c: conn_t; kind: ack_kind_t; walks: boolean;
       ack_pin.conn := c;
       ack_pin.kind := kind;
       ack_pin.walks := walks;
+      ack_pin.ahead := TxAhead(c);
+      ack_pin.earlier := TxOf(c);
       if idle & !probe_live then
         probe_live := true;
         probe_clean := true;
