@@ -437,13 +437,25 @@ wrote, through the write-back bypass.
    * - Two TX events, or two ACK events
      - Served in stream order.
    * - A TX and an ACK, both waiting
-     - Served in turn, so the order is free. The record ends as after
-       one of the two orders. A TX behind an ACK that walks waits until
-       the walk's slot is freed.
+     - Served in pin order. An ACK accepted after the TX, or on the same
+       edge, is granted after it, and the ACKs behind it in the bank
+       queue wait with it. A TX accepted after the ACK never holds the
+       ACK back. A TX and an ACK of different connections are served in
+       turn. A TX behind an ACK that walks waits until the walk's slot is
+       freed.
    * - A TX while the connection holds a walk slot
      - Held back until the engine frees the slot. The TX events behind
-       it in the bank queue wait too, while ACKs, expiry checks and chain
-       results of the bank go on.
+       it in the bank queue wait too, and so do the ACKs of the
+       connection accepted after it. Other ACKs, expiry checks and chain
+       results of the bank go on. Later ACKs therefore cannot renew the
+       walk, and the TX waits only for the walk in progress and the walks
+       of the connection's ACKs accepted before it. The wait is at most
+       17 cycles and 4 more for each page that these walks release: 21
+       cycles behind one ACK that releases one page, 1,617 behind one
+       that releases 400. This rests on the outputs keeping up, on walk
+       credit for those ACKs and on the link bank serving each walk step
+       at once. A step that waits for a release register or for the link
+       bank adds its wait.
    * - An expiry check while the connection holds a walk slot
      - Held back until the engine frees the slot, so the check reads the
        record that the walk's last chain result left, and a refetch or an
@@ -455,7 +467,8 @@ wrote, through the write-back bypass.
    * - A chain result with ``covered`` set, after an ACK that restarted
        the timer
      - The timer is disarmed. No TX of the connection was served during
-       the walk, so every byte sent has been acknowledged.
+       the walk, and no ACK was served ahead of an earlier TX of its
+       connection, so every byte sent has been acknowledged.
    * - A TX with ``append`` and a walk of the same connection
      - The TX is served before the ACK that starts the walk or after the
        walk's slot is freed, so every chain result carries the record's
@@ -464,11 +477,14 @@ wrote, through the write-back bypass.
      - Waits for a free slot. A TX event may go ahead of it.
    * - An expiry check and an ACK, both waiting
      - The check is served first in the base revision and the ACK in the
-       ECO, metal and second ECO revisions (section 7.2).
+       ECO, metal and second ECO revisions (section 7.2). If that ACK
+       waits for an earlier TX of its connection, the check waits with
+       it, and the order is TX, ACK, check.
    * - An expiry check and a TX, both waiting
-     - The check is served first, unless in the second ECO revision it
-       waits for counted ACKs of its connection, which take their turns
-       with TX events first.
+     - The check is served first, unless it waits for an ACK of its
+       connection that waits for an earlier TX, in the ECO and metal
+       revisions, or in the second ECO revision for counted ACKs of its
+       connection, which take their turns with TX events first.
    * - A chain result and any other request, both waiting
      - The chain result is served first.
    * - Two expiry checks of one connection

@@ -558,10 +558,13 @@ waits until the entry stops. Against a stopped entry:
 While a connection holds a walk slot, its bank arbiter does not grant
 its TX events or its expiry checks, except a check that the second ECO
 revision grants from its holding register, which cannot expire and
-sends no REFETCH or ABORT (section 6.4). A chain result therefore reflects
-every APPEND and EXTEND of the connection, ``covered`` means that every
-byte sent has been acknowledged, and a REFETCH or ABORT never meets a walk
-entry, so it always names the record's head. On a chain result the engine sends CLOSE and then:
+sends no REFETCH or ABORT (section 6.4). The arbiter also grants an ACK
+only after every TX event of its connection that was accepted before it
+(section 6.2). A walk therefore covers only data whose TX event has been
+served, a chain result reflects every APPEND and EXTEND of the
+connection, ``covered`` means that every byte sent has been acknowledged,
+and a REFETCH or ABORT never meets a walk entry, so it always names the
+record's head. On a chain result the engine sends CLOSE and then:
 
 * with ``empty`` clear, sets ``head`` to the result's head, and with
   ``covered`` set also clears ``armed``, because every byte sent has been
@@ -628,11 +631,73 @@ holds a walk slot of its engine. An ACK or an expiry check in C counts as
 holding a slot for its connection, and it takes the slot as it leaves C
 if it sends a WALK or an ABORT.
 
+In every revision a TX event and a later ACK of one connection are
+served in the order in which the pins accepted them. An ACK is granted
+only after every TX event of its connection accepted before it, or on the
+same edge, has been granted. A TX event accepted after the ACK never
+holds it back, so a stream of TX events cannot stall an ACK, and events
+of different connections keep their turns. An ACK that waits in this way
+holds back the ACKs behind it in its bank queue, as a head that waits for
+a walk slot does. Later ACKs of a walking connection therefore wait behind
+its held TX event and cannot renew the walk, and the TX event waits only
+for the walk in progress and the walks of the ACKs of its connection
+accepted before it (interface, section 7.1).
+
+The TX events of a bank leave the ingress in acceptance order, through
+the shared TX pin register and skid entry and then the bank's TX queue.
+Each ACK slot of the ingress therefore carries a 3-bit TX-ahead count,
+the number of TX grants of its bank still due before the youngest TX
+event of its connection accepted up to the ACK's edge. This is the
+event's position in the bank's TX order, counted from 1 at the queue's
+read pointer and followed by the TX pin register and then the skid entry
+when they hold an event of the bank. It is 0 when there is no such
+event, and it reaches at most 6, for four queue entries, the pin register
+and the skid entry.
+
+The count is computed from registers in the first cycle after the ACK's
+acceptance edge, and at most one ACK is new in a cycle. The ACK skid
+entry loads every accepted ACK, whichever slot the ACK enters, so the
+compares read the skid entry and no logic is added behind the input pins.
+They take ``conn[10:2]`` against the four TX queue entries of the ACK's
+bank and the whole ``conn`` against the TX pin register and skid entry. A
+TX event accepted on the ACK's own edge is in the TX pin register or skid
+entry by then and counts as earlier, and one accepted later does not. The
+count moves with its ACK from the skid entry to the pin register and into
+the bank queue. It falls by one on every TX grant of its bank, including
+a grant in the ACK's first cycle and one on the edge on which the ACK
+enters the queue, and it stays at 0 once there. The registers of the count
+are listed below.
+
+==================  =======  ====  =========================================
+Register            Copies   Bits  Holds
+==================  =======  ====  =========================================
+``head_ahead_q``    1        3     count of the ACK in the pin register
+``skid_ahead_q``    1        3     count of the ACK in the skid entry
+``queue_ahead``     16       3     count of each entry of the four ACK queues
+``ack_fresh``       1        1     an ACK was accepted on the last edge
+==================  =======  ====  =========================================
+
+The counts have no reset, because each is read only while its slot holds
+an ACK. The arbiter sees ``ack_wait``, which is set while the count
+of the ACK at its queue head is not zero. It is read from the count
+registers through the queue's head mux and enters ``ack_ok`` beside
+``walk_credit``:
+
+.. code-block:: text
+
+   ack_ok = ack_valid && walk_credit && !ack_wait
+
+The count adds no cycle to the ACK path, so an uncontended ACK still
+commits six cycles after its pin (section 6.1). The RTL asserts that no ACK leaves its queue
+with a non-zero count, and that a non-zero count names a TX event of the
+ACK's connection.
+
 The base and ECO revisions differ only in the grant order of this
 arbiter, and the metal revision keeps the ECO revision's order (section
 6.3). The second ECO revision replaces the ECO revision's order with a
 count of queued ACKs and a holding register (section 6.4). The order of
-each is listed below, highest first.
+each is listed below, highest first. An ACK takes its rank only while its
+TX-ahead count is zero.
 
 =====  ===================  =================================  ==================================
 Rank   Base revision        ECO and metal revisions            Second ECO revision
@@ -660,10 +725,16 @@ carry the same ``conn[1:0]``. If the two are equal, the ACK carries
 ``new_data`` or ``close``, and the check could be granted, the ACK is
 granted in the check's place, whatever the turn between ACK and TX. Both
 need a free walk slot, so the ACK can be granted whenever the check
-could. A flop in each arbiter (``check_yielded``) is set when an ACK is
-granted in this way and cleared when the check is granted. While it is
-set, the check keeps its base rank, so a check yields to one ACK at most
-and a stream of ACKs to its connection cannot hold it back. After its
+could, unless it waits for an earlier TX event of its connection
+(``ack_wait``). The check then waits with it and is not granted, and the
+bank's TX events are granted meanwhile, so the order becomes TX, ACK,
+check. The TX events ahead of the ACK stay grantable, so the check cannot
+deadlock, and it waits for them and for any walks that hold them, while
+the scanner waits as it does behind any check. A flop in each arbiter
+(``check_yielded``) is set when an ACK is granted in this way and cleared
+when the check is granted. While it is set, the check keeps its base
+rank, so a check yields to one ACK at most and a stream of ACKs to its
+connection cannot hold it back. After its
 yield the check goes ahead of every ACK of its bank, because an ACK needs
 the same walk credit, and only a TX event can pass it while no credit is
 left. The flop is
@@ -732,8 +803,10 @@ of ``check_held``, and ``check_ok`` enters each pick as its last input:
 .. code-block:: text
 
    yield_check = same_conn && (ack.new_data || ack.close) && !check_yielded
+   check_waits = yield_check && ack_wait
    pick_check  = !pick_chain && check_ok && !yield_check
-   pick_ack    = !pick_chain && (check_ok ? yield_check : (ack_ok && (ack_turn || !tx_ok)))
+   pick_ack    = !pick_chain && (check_ok ? (yield_check && !ack_wait) : (ack_ok && (ack_turn || !tx_ok)))
+   pick_tx     = !pick_chain && (!check_ok || check_waits) && tx_ok && (!ack_turn || !ack_ok)
 
 The new paths start at the ACK queue heads, which lie in the west
 channel, so the compare of arbiters 2 and 3 crosses flow-table columns A
@@ -866,6 +939,10 @@ check's and it has ``new_data`` or ``close`` set.
 * ACK and TX events keep their turn and their queue order, and chain
   results keep rank 1. The ECO revision's ``check_yielded`` flop is
   removed, because an ACK at the head is the case of a count of 1.
+* An ACK still waits for the earlier TX events of its connection
+  (section 6.2). A counted ACK that waits so keeps the check in ``H``,
+  and the TX events ahead of it are granted meanwhile, because the check
+  is not granted while its count is not zero.
 * A core reset clears ``H`` and the count.
 
 An ACK that is still in the pin register when the check is granted
