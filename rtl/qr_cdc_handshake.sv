@@ -19,6 +19,7 @@ module qr_cdc_handshake #(
   // Destination side
   input  logic                      destination_clk,
   input  logic                      destination_rst,
+  input  logic                      destination_enable,
   output logic                      destination_valid,
   output logic [REQUEST_WIDTH-1:0]  destination_data,
   input  logic [RESPONSE_WIDTH-1:0] destination_response
@@ -58,14 +59,12 @@ module qr_cdc_handshake #(
     if (source_rst) begin
       source_state <= SOURCE_IDLE;
       request      <= 1'b0;
-      request_data <= REQUEST_RESET;
       source_done  <= 1'b0;
     end else begin
       source_done <= 1'b0;
       case (source_state)
         SOURCE_IDLE: begin
           if (source_valid && source_ready) begin
-            request_data <= source_data;
             request      <= 1'b1;
             source_state <= SOURCE_REQUEST;
           end
@@ -83,6 +82,18 @@ module qr_cdc_handshake #(
           end
         end
       endcase
+    end
+  end
+
+  // Request data has no reset, because the destination may still be taking
+  // it when a source reset drops the request. The next load waits for the
+  // source reset synchronizer, at least two source_clk edges after the
+  // request fell. This covers the two destination_clk synchronizer stages
+  // and the capture edge only while two source periods exceed three
+  // destination periods (10 ns against 3.3 ns at 200 MHz and 900 MHz).
+  always_ff @(posedge source_clk) begin
+    if (!source_rst && source_state == SOURCE_IDLE && source_valid && source_ready) begin
+      request_data <= source_data;
     end
   end
 
@@ -109,7 +120,7 @@ module qr_cdc_handshake #(
     .data_out (request_sync)
   );
 
-  assign capture = request_sync && !acknowledge && !capture_done;
+  assign capture = destination_enable && request_sync && !acknowledge && !capture_done;
 
   // Request data has been stable since before the request rose
   always_ff @(posedge destination_clk) begin
@@ -132,12 +143,13 @@ module qr_cdc_handshake #(
 
   assign destination_valid = capture_done;
 
-  // Response sampled the cycle after the request data lands
+  // Response sampled the cycle after the request data lands. It has no
+  // reset, because the source may still be taking it on an acknowledge that
+  // the destination reset has already cleared. A destination_enable held low
+  // after that reset keeps the next load away from the old acknowledge.
   if (HAS_RESPONSE) begin : g_destination_response
     always_ff @(posedge destination_clk) begin
-      if (destination_rst) begin
-        response_data <= '0;
-      end else if (capture_done) begin
+      if (!destination_rst && capture_done) begin
         response_data <= destination_response;
       end
     end

@@ -150,6 +150,7 @@ module quirpon_rts
     .source_response      (),
     .destination_clk      (clk),
     .destination_rst      (rst),
+    .destination_enable   (1'b1),
     .destination_valid    (config_applied),
     .destination_data     (config_word),
     .destination_response (1'b0)
@@ -159,6 +160,8 @@ module quirpon_rts
   assign tick_period = config_word[16:1];
   assign retry_limit = config_word[20:17];
 
+  // Reads are taken only after initialization, which outlasts by far an
+  // old acknowledge in the pclk synchronizer after a core reset
   qr_cdc_handshake #(
     .REQUEST_WIDTH  (3),
     .RESPONSE_WIDTH (32),
@@ -174,6 +177,7 @@ module quirpon_rts
     .source_response      (counter_value),
     .destination_clk      (clk),
     .destination_rst      (rst),
+    .destination_enable   (init_done),
     .destination_valid    (),
     .destination_data     (counter_read_index),
     .destination_response (counter_read_value)
