@@ -86,10 +86,10 @@ reason = "four-phase request and acknowledge of the configuration and counter ha
 scheme = "qualified"
 from   = ["u_config_crossing.request_data", "u_counter_crossing.request_data"]
 to     = ["u_config_crossing.destination_data", "u_counter_crossing.destination_data"]
-reason = "configuration word and counter index, held from before the request rises until the acknowledge returns, and captured on the synchronised request"
+reason = "configuration word and counter index, captured on the synchronised request. They have no reset and load only while the source is idle with the acknowledge low, so they hold from before the request rises until the acknowledge returns, and for at least two pclk periods after an APB reset drops the request, which outlasts the two clk synchroniser stages and the capture edge"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_counter_crossing.response_data"]
 to     = ["u_counter_crossing.source_response"]
-reason = "counter value, held by the core while the acknowledge is high, and captured on the synchronised acknowledge"
+reason = "counter value, captured on the synchronised acknowledge. It has no reset and loads only on the capture in the core outside reset, so it holds while the acknowledge is high and through a core reset. After a core reset the core takes no counter request until initialization ends, long after an old acknowledge has left the pclk synchroniser"
