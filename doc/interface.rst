@@ -282,9 +282,10 @@ A core reset (``rst_n`` low) acts as follows.
   ``CTRL``, ``TICK`` and ``RETRY_LIMIT``.
 * The APB side keeps running. ``STATUS`` bit 0 (``core_ready``) is low,
   and counter reads complete with ``pslverr`` until initialization ends.
-  So does a counter read that is waiting when the core reset asserts.
-  Configuration registers keep their values, and writes to them complete
-  as usual.
+  A counter read that is waiting when the core reset asserts completes
+  with ``pslverr``, or with the count that it took from the core before
+  the reset. Configuration registers keep their values, and writes to
+  them complete as usual.
 * While ``STATUS`` bit 0 reads 0, the APB side sends the configuration
   again after every transfer. Initialization ends only after a transfer
   has arrived, so events are accepted only under the programmed
@@ -298,8 +299,10 @@ An APB reset (``presetn`` low) returns ``CTRL``, ``TICK``,
 configuration to the core. ``pready`` is low while ``presetn`` is
 asserted. A counter read in progress is abandoned, and a value that
 returns after the reset is dropped. The core keeps running, and its
-streams go on with the reset configuration once it arrives. The
-counters sit in the core, so they keep their counts.
+streams go on with the reset configuration once it arrives. A
+configuration transfer that reaches the core while ``presetn`` is
+asserted counts as arrived, and the core runs under it until the reset
+values arrive. The counters sit in the core, so they keep their counts.
 
 5.3 First cycles
 ----------------
@@ -363,10 +366,14 @@ The outcomes are listed below.
    * - Read of a counter (``0x010`` to ``0x024``)
      - about five, until the value returns from the core
      - ``pslverr`` low
-   * - Read of a counter during core reset or initialization, or waiting
-       when the core reset asserts
+   * - Read of a counter during core reset or initialization
      - not fixed
      - ``pslverr``
+   * - Read of a counter at a core reset
+     - not fixed
+     - A counter read that is waiting when the core reset asserts
+       completes with ``pslverr``, or with the count that it took from
+       the core before the reset.
    * - Access with ``paddr[1:0]`` not 0, or to an unmapped address
      - not fixed
      - ``pslverr``
@@ -767,8 +774,10 @@ The remaining cases are listed below.
    * - A configuration write during a transfer
      - Sent when the transfer completes, with the latest values.
    * - A counter read and a core reset
-     - A read that starts during reset or initialization, or waits when
-       the core reset asserts, completes with ``pslverr``.
+     - A read that starts during reset or initialization completes with
+       ``pslverr``. A counter read that is waiting when the core reset
+       asserts completes with ``pslverr``, or with the count that it took
+       from the core before the reset.
    * - A counter read and an APB reset
      - The access is abandoned, and a value that returns after the reset
        is dropped.

@@ -1027,8 +1027,9 @@ values of ``CTRL``, ``TICK`` and ``RETRY_LIMIT``.
 * A core reset alone clears the core and its counters, and the APB side
   keeps running. It learns of the reset through a synchronizer and sends
   every configuration register again. Counter reads complete with
-  ``pslverr`` until initialization ends, and so does a counter read that
-  is waiting when the core reset asserts.
+  ``pslverr`` until initialization ends. A counter read that is waiting
+  when the core reset asserts completes with ``pslverr``, or with the
+  count that it took from the core before the reset.
 * An APB reset alone returns the configuration registers to their reset
   values and sends them to the core. The core keeps running. ``pready``
   is low while ``presetn`` is asserted, and a counter value that returns
@@ -1039,6 +1040,23 @@ values of ``CTRL``, ``TICK`` and ``RETRY_LIMIT``.
 * A transfer at an output on the edge where the core reset takes effect
   completes, because valid was high before the edge.
 * A core reset and an APB reset are both required after scan mode.
+
+The held data of the two handshakes has no reset, so a reset of one side
+alone never changes data that the other side may still be capturing. The
+configuration word and the counter index load only in the idle state
+with the acknowledge low, and the counter value loads only on the
+capture in the core and never in reset. An APB reset drops the request
+and keeps the word, and the next word loads once the reset has passed
+its synchronizer, at least two ``pclk`` edges after the request fell.
+The core needs three ``clk`` edges to take the old request (two
+synchronizer stages and the capture), so this holds while two ``pclk``
+periods exceed three ``clk`` periods (10 ns against 3.3 ns at 900 MHz
+and 3.0 ns at 1 GHz). The core then takes either the old word or the
+reset word whole. After a core reset the counter handshake takes no
+request until initialization ends, microseconds after an old
+acknowledge has left the two ``pclk`` synchronizer stages. The
+configuration handshake goes on taking requests during initialization,
+which waits for it.
 
 8. Registers
 ============
