@@ -20,8 +20,14 @@ package qr_pkg;
   localparam int WALK_SLOTS = 3;
 
   // Wheel
-  localparam int BUCKETS     = 1024;
-  localparam int SPILL_AHEAD = 4;
+  localparam int BUCKETS      = 1024;
+  localparam int SPILL_AHEAD  = 4;
+  localparam int ZONES        = 64;
+  localparam int ZONE_ENTRIES = 64;
+
+  // Longest insert, in cycles of the sequencer from its start to the
+  // write of its entry, scans not counted
+  localparam int INSERT_CYCLES = 28;
 
   // Initialization covers the largest macro
   localparam int INIT_WORDS = 2048;

@@ -26,26 +26,38 @@ module qr_wheel
   output logic              busy
 );
 
-  typedef enum logic [1:0] {
-    SEQ_IDLE  = 2'd0,
-    SEQ_READ  = 2'd1,
-    SEQ_LATCH = 2'd2,
-    SEQ_EVAL  = 2'd3
+  typedef enum logic [2:0] {
+    SEQ_IDLE  = 3'd0,
+    SEQ_READ  = 3'd1,
+    SEQ_LATCH = 3'd2,
+    SEQ_EVAL  = 3'd3,
+    SEQ_PICK  = 3'd4
   } sequence_state_t;
 
   // Insert search windows: buckets T to T+3, then T+4 with T-1 to T-3,
-  // then four at a time down to scan+1, then four at a time from T+5 on
+  // then the aligned groups of one zone, downward or upward
   typedef enum logic [1:0] {
-    WINDOW_FIRST    = 2'd0,
-    WINDOW_SECOND   = 2'd1,
-    WINDOW_BACKWARD = 2'd2,
-    WINDOW_FAR      = 2'd3
+    WINDOW_FIRST   = 2'd0,
+    WINDOW_SECOND  = 2'd1,
+    WINDOW_EARLIER = 2'd2,
+    WINDOW_LATER   = 2'd3
   } window_t;
+
+  // Zones that the next pick may still take
+  typedef enum logic [1:0] {
+    PICK_TARGET  = 2'd0,
+    PICK_EARLIER = 2'd1,
+    PICK_LATER   = 2'd2,
+    PICK_NONE    = 2'd3
+  } pick_phase_t;
 
   sequence_state_t   state;
   logic              scan_operation;
   window_t           window;
   logic [TICK_W-1:0] window_base;
+  logic              zone_first_read;
+  pick_phase_t       pick_phase;
+  pick_phase_t       pick_fallback;
   logic [TICK_W-1:0] target;
   logic [TICK_W-1:0] scan;
 
@@ -99,14 +111,205 @@ module qr_wheel
   assign insert_ready = (!hold_valid && !init_active) ? grant : 4'b0000;
 
   // ----------------------------------------------------------------
+  // Free entries by zone
+  // ----------------------------------------------------------------
+
+  // A zone is 16 consecutive buckets (bucket[9:4]). The zone of scan is
+  // split in two: its near part lies after scan and its far part, up to
+  // and including scan, holds the last ticks of the wheel's turn.
+  logic [6:0]  zone_free [ZONES];
+  logic [6:0]  near_free;
+  logic [6:0]  far_free;
+
+  logic        update_valid;
+  logic [5:0]  update_zone;
+  logic [2:0]  update_added;
+  logic        update_placed;
+  logic        update_near;
+  logic        update_far;
+  logic        update_scan;
+  logic        update_zone_start;
+  logic [2:0]  update_scan_free;
+
+  logic [6:0]  update_old;
+  logic [6:0]  update_new;
+
+  assign update_old = zone_free[update_zone];
+  assign update_new = update_old + 7'(update_added) - 7'(update_placed);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int zone = 0; zone < ZONES; zone++) begin
+        zone_free[zone] <= 7'(ZONE_ENTRIES);
+      end
+    end else if (update_valid) begin
+      zone_free[update_zone] <= update_new;
+    end
+  end
+
+  // After reset scan is 0, so bucket 0 is the far part of zone 0
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      near_free <= 7'(ZONE_ENTRIES - 4);
+      far_free  <= 7'd4;
+    end else if (update_valid && update_scan) begin
+      if (update_zone_start) begin
+        near_free <= update_new - 7'(update_scan_free);
+        far_free  <= 7'(update_scan_free);
+      end else begin
+        near_free <= near_free + 7'(update_added) - 7'(update_scan_free);
+        far_free  <= far_free + 7'(update_scan_free);
+      end
+    end else if (update_valid) begin
+      if (update_near) near_free <= near_free - 7'd1;
+      if (update_far)  far_free  <= far_free - 7'd1;
+    end
+  end
+
+  logic [63:0] zone_open;
+
+  always_comb begin
+    for (int zone = 0; zone < ZONES; zone++) begin
+      zone_open[zone] = (zone_free[zone] != '0);
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Search limits of the held insert
+  // ----------------------------------------------------------------
+
+  // Registered in the first read of an insert, from target and scan,
+  // which do not change until the insert is placed.
+  logic [TICK_W-1:0] target_distance;
+  logic [TICK_W-1:0] below_target;
+  logic [TICK_W-1:0] above_target;
+  logic [TICK_W-1:0] lowest_tick;
+  logic [TICK_W-1:0] highest_tick;
+
+  assign target_distance = target - scan - TICK_W'(1);
+  assign below_target    = target - TICK_W'(4);
+  assign above_target    = target + TICK_W'(5);
+  assign lowest_tick     = (target_distance >= TICK_W'(1024)) ? target - TICK_W'(1023) : scan + TICK_W'(1);
+  assign highest_tick    = scan + TICK_W'(1024);
+
+  // The first two windows are skipped when the zones that hold them have
+  // no free entry
+  logic              first_full;
+  logic              second_full;
+  logic [TICK_W-1:0] target_last;
+  logic [TICK_W-1:0] second_low;
+  logic [TICK_W-1:0] second_high;
+
+  assign target_last = target + TICK_W'(3);
+  assign second_low  = target - TICK_W'(3);
+  assign second_high = target + TICK_W'(4);
+  assign first_full  = !zone_open[target[9:4]] && !zone_open[target_last[9:4]];
+  assign second_full = !zone_open[second_low[9:4]] && !zone_open[second_high[9:4]];
+
+  logic              earlier_exists;
+  logic              later_exists;
+  logic              scan_split;
+  logic [TICK_W-1:0] earlier_base;
+  logic [TICK_W-1:0] later_base;
+  logic [6:0]        earlier_zones;
+  logic [6:0]        later_zones;
+  logic              earlier_special;
+  logic              earlier_special_far;
+  logic              later_special;
+  logic              later_special_far;
+
+  always_ff @(posedge clk) begin
+    if (state == SEQ_READ && !scan_operation && window == WINDOW_FIRST) begin
+      earlier_exists      <= (target_distance >= TICK_W'(4));
+      later_exists        <= (target_distance <= TICK_W'(1018));
+      scan_split          <= (scan[3:0] != 4'hF) && (target_distance < TICK_W'(1024));
+      earlier_base        <= {below_target[TICK_W-1:2], 2'b00};
+      later_base          <= {above_target[TICK_W-1:2], 2'b00};
+      earlier_zones       <= 7'(below_target[TICK_W-1:4] - lowest_tick[TICK_W-1:4]);
+      later_zones         <= 7'(highest_tick[TICK_W-1:4] - above_target[TICK_W-1:4]);
+      earlier_special     <= (below_target[9:4] == scan[9:4]);
+      earlier_special_far <= (below_target[3:0] <= scan[3:0]);
+      later_special       <= (above_target[9:4] == scan[9:4]);
+      later_special_far   <= (above_target[3:0] <= scan[3:0]);
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Zone pick
+  // ----------------------------------------------------------------
+
+  // Earlier zones are taken nearest first from the zone of T-4 down to
+  // the zone of the lowest tick, later zones from the zone of T+5 up to
+  // the zone of scan+1024. The zone of T-4 or T+5 is read from the group
+  // of that tick on, every other zone whole. In the zone of scan only the
+  // part that the search reaches there counts.
+  logic [5:0]  earlier_zone;
+  logic [5:0]  later_zone;
+  logic [63:0] earlier_open;
+  logic [63:0] later_open;
+  logic        earlier_start_open;
+  logic        later_start_open;
+
+  assign earlier_zone = earlier_base[9:4];
+  assign later_zone   = later_base[9:4];
+
+  always_comb begin
+    earlier_open = zone_open;
+    later_open   = zone_open;
+    if (scan_split) begin
+      earlier_open[scan[9:4]] = (near_free != '0);
+      later_open[scan[9:4]]   = (far_free != '0);
+    end
+
+    earlier_start_open = zone_open[earlier_zone];
+    if (scan_split && earlier_special) begin
+      earlier_start_open = earlier_special_far ? (far_free != '0) : (near_free != '0);
+    end
+
+    later_start_open = zone_open[later_zone];
+    if (scan_split && later_special) begin
+      later_start_open = later_special_far ? (far_free != '0) : (near_free != '0);
+    end
+  end
+
+  // Nearest open zone after the start zone, as a distance from the zone
+  // next to it. Earlier zones are searched on the reversed vector.
+  logic [63:0] earlier_reversed;
+  logic [6:0]  earlier_found;
+  logic [6:0]  later_found;
+  logic        earlier_pick;
+  logic        later_pick;
+  logic [5:0]  earlier_pick_zone;
+  logic [5:0]  later_pick_zone;
+
+  always_comb begin
+    for (int zone = 0; zone < ZONES; zone++) begin
+      earlier_reversed[zone] = earlier_open[ZONES - 1 - zone];
+    end
+  end
+
+  assign earlier_found = nearest_open(earlier_reversed, ~(earlier_zone - 6'd1));
+  assign later_found   = nearest_open(later_open, later_zone + 6'd1);
+
+  assign earlier_pick      = earlier_exists && earlier_found[6] && (earlier_zones != '0)
+                          && (7'(earlier_found[5:0]) < earlier_zones);
+  assign later_pick        = later_exists && later_found[6] && (later_zones != '0)
+                          && (7'(later_found[5:0]) < later_zones);
+  assign earlier_pick_zone = earlier_zone - 6'd1 - earlier_found[5:0];
+  assign later_pick_zone   = later_zone + 6'd1 + later_found[5:0];
+
+  // ----------------------------------------------------------------
   // Candidate buckets of the current window
   // ----------------------------------------------------------------
 
+  logic              window_down;
   logic [TICK_W-1:0] candidate_tick [4];
   logic [1:0]        candidate_offset [4];
   logic              candidate_allowed [4];
   logic [1:0]        candidate_rounds [4];
   logic [1:0]        rank_bank [4];
+
+  assign window_down = (window == WINDOW_SECOND) || (window == WINDOW_EARLIER);
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
@@ -116,26 +319,25 @@ module qr_wheel
       if (window == WINDOW_SECOND && candidate_offset[bank] == 2'd3) begin
         candidate_tick[bank] = candidate_tick[bank] + TICK_W'(4);
       end
-
-      // Forward candidates always qualify, backward ones only after scan
-      candidate_allowed[bank] = tick_before(scan, candidate_tick[bank]);
-      if (window == WINDOW_FIRST || window == WINDOW_FAR) begin
-        candidate_allowed[bank] = 1'b1;
-      end
-      if (window == WINDOW_SECOND && candidate_offset[bank] == 2'd3) begin
-        candidate_allowed[bank] = 1'b1;
-      end
-
       distance = candidate_tick[bank] - scan - TICK_W'(1);
+
+      // Earlier candidates only after scan, later ones up to scan+1024
+      case (window)
+        WINDOW_FIRST:   candidate_allowed[bank] = 1'b1;
+        WINDOW_LATER:   candidate_allowed[bank] = (distance[TICK_W-1:10] == '0);
+        WINDOW_SECOND:  candidate_allowed[bank] = (candidate_offset[bank] == 2'd3) || tick_before(scan, candidate_tick[bank]);
+        default:        candidate_allowed[bank] = tick_before(scan, candidate_tick[bank]);
+      endcase
+
       candidate_rounds[bank] = (distance[TICK_W-1:10] >= 3'd3) ? 2'd3 : distance[11:10];
     end
 
     // Search order: ascending forward, descending backward
     for (int rank = 0; rank < 4; rank++) begin
-      if (window == WINDOW_FIRST || window == WINDOW_FAR) begin
-        rank_bank[rank] = window_base[1:0] + 2'(rank);
-      end else begin
+      if (window_down) begin
         rank_bank[rank] = window_base[1:0] + 2'(3 - rank);
+      end else begin
+        rank_bank[rank] = window_base[1:0] + 2'(rank);
       end
     end
   end
@@ -150,10 +352,8 @@ module qr_wheel
   logic [1:0]  place_bank;
   logic [1:0]  place_rank;
   logic [63:0] place_word;
-  logic        search_back;
-  logic        search_far;
-  logic [TICK_W-1:0] far_base;
-  logic [TICK_W-1:0] far_distance;
+  logic [TICK_W-1:0] place_tick;
+  logic        zone_more;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
@@ -177,6 +377,7 @@ module qr_wheel
         place_rank  = 2'(rank);
       end
     end
+    place_tick = candidate_tick[place_bank];
 
     // The free slot is written through a constant-index loop, because one
     // reading of the RTL took the variable part-select on the left wrongly.
@@ -187,12 +388,8 @@ module qr_wheel
       end
     end
 
-    // Backward windows go on while their top bucket lies after scan. Far
-    // windows go on until every bucket up to scan+1024 has been read.
-    search_back  = (window == WINDOW_FIRST) || ((window != WINDOW_FAR) && tick_before(scan, window_base - TICK_W'(1)));
-    far_base     = (window == WINDOW_FAR) ? window_base + TICK_W'(4) : target + TICK_W'(5);
-    far_distance = far_base - scan - TICK_W'(1);
-    search_far   = (far_distance < TICK_W'(1024));
+    // A zone is read group by group to its end in the search direction
+    zone_more = (window == WINDOW_EARLIER) ? (window_base[3:2] != 2'd0) : (window_base[3:2] != 2'd3);
   end
 
   // ----------------------------------------------------------------
@@ -201,6 +398,7 @@ module qr_wheel
 
   logic [63:0] scan_word;
   logic [3:0]  scan_due;
+  logic [3:0]  scan_empty;
   check_t      scan_check [4];
   logic        scan_write;
 
@@ -212,10 +410,12 @@ module qr_wheel
       entry            = wheel_entry_t'(scan_word[16*slot +: 16]);
       scan_check[slot] = '{conn: entry.conn, gen: entry.gen};
       scan_due[slot]   = 1'b0;
+      scan_empty[slot] = (entry.gen == '0);
       if (entry.gen != '0) begin
         scan_write = 1'b1;
         if (entry.rounds == 2'd0) begin
           scan_due[slot]            = 1'b1;
+          scan_empty[slot]          = 1'b1;
           scan_word[16*slot +: 16] = '0;
         end else begin
           scan_word[16*slot + 14 +: 2] = entry.rounds - 2'd1;
@@ -238,18 +438,32 @@ module qr_wheel
   assign insert_go     = hold_valid && !(hold_blocked && blocked_scan == scan);
   assign insert_target = tick_before(scan, hold.deadline) ? hold.deadline : scan + TICK_W'(1);
 
+  // Tick of the first group of a picked zone, from its bucket bits
+  logic [TICK_W-1:0] zone_tick;
+
+  always_comb begin
+    if (window == WINDOW_EARLIER) begin
+      zone_tick = earlier_base - TICK_W'(10'(earlier_base[9:0] - window_base[9:0]));
+    end else begin
+      zone_tick = later_base + TICK_W'(10'(window_base[9:0] - later_base[9:0]));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      state          <= SEQ_IDLE;
-      scan_operation <= 1'b0;
-      window         <= WINDOW_FIRST;
-      window_base    <= '0;
-      target         <= '0;
-      scan           <= '0;
-      hold_valid     <= 1'b0;
-      hold_blocked   <= 1'b0;
-      blocked_scan   <= '0;
-      round_robin    <= '0;
+      state           <= SEQ_IDLE;
+      scan_operation  <= 1'b0;
+      window          <= WINDOW_FIRST;
+      window_base     <= '0;
+      zone_first_read <= 1'b0;
+      pick_phase      <= PICK_TARGET;
+      pick_fallback   <= PICK_NONE;
+      target          <= '0;
+      scan            <= '0;
+      hold_valid      <= 1'b0;
+      hold_blocked    <= 1'b0;
+      blocked_scan    <= '0;
+      round_robin     <= '0;
     end else begin
       if (insert_ready != '0) begin
         for (int source = 0; source < 4; source++) begin
@@ -275,14 +489,54 @@ module qr_wheel
             window         <= WINDOW_FIRST;
             window_base    <= insert_target;
             target         <= insert_target;
+            pick_phase     <= PICK_TARGET;
             state          <= SEQ_READ;
           end
         end
         SEQ_READ: begin
-          state <= SEQ_LATCH;
+          if (zone_first_read) begin
+            window_base[TICK_W-1:10] <= zone_tick[TICK_W-1:10];
+          end
+          zone_first_read <= 1'b0;
+          state           <= SEQ_LATCH;
+          if (!scan_operation && window == WINDOW_FIRST && first_full) begin
+            if (second_full) begin
+              state <= SEQ_PICK;
+            end else begin
+              window      <= WINDOW_SECOND;
+              window_base <= window_base - TICK_W'(3);
+              state       <= SEQ_READ;
+            end
+          end
         end
         SEQ_LATCH: begin
           state <= SEQ_EVAL;
+        end
+        SEQ_PICK: begin
+          zone_first_read <= 1'b1;
+          state           <= SEQ_READ;
+          if (pick_phase == PICK_TARGET && earlier_exists && earlier_start_open) begin
+            window        <= WINDOW_EARLIER;
+            window_base   <= {window_base[TICK_W-1:10], earlier_base[9:2], 2'b00};
+            pick_fallback <= PICK_EARLIER;
+          end else if (pick_phase != PICK_LATER && pick_phase != PICK_NONE && earlier_pick) begin
+            window        <= WINDOW_EARLIER;
+            window_base   <= {window_base[TICK_W-1:10], earlier_pick_zone, 4'b1100};
+            pick_fallback <= PICK_LATER;
+          end else if (pick_phase != PICK_NONE && later_exists && later_start_open) begin
+            window        <= WINDOW_LATER;
+            window_base   <= {window_base[TICK_W-1:10], later_base[9:2], 2'b00};
+            pick_fallback <= PICK_NONE;
+          end else if (pick_phase != PICK_NONE && later_pick) begin
+            window        <= WINDOW_LATER;
+            window_base   <= {window_base[TICK_W-1:10], later_pick_zone, 4'b0000};
+            pick_fallback <= PICK_NONE;
+          end else begin
+            zone_first_read <= 1'b0;
+            state           <= SEQ_IDLE;
+            hold_blocked    <= 1'b1;
+            blocked_scan    <= scan;
+          end
         end
         default: begin
           state <= SEQ_IDLE;
@@ -290,17 +544,18 @@ module qr_wheel
             scan <= scan + TICK_W'(1);
           end else if (place_found) begin
             hold_valid <= 1'b0;
-          end else if (search_back) begin
-            window      <= (window == WINDOW_FIRST) ? WINDOW_SECOND : WINDOW_BACKWARD;
-            window_base <= window_base - ((window == WINDOW_FIRST) ? TICK_W'(3) : TICK_W'(4));
+          end else if (window == WINDOW_FIRST) begin
+            window      <= WINDOW_SECOND;
+            window_base <= window_base - TICK_W'(3);
             state       <= SEQ_READ;
-          end else if (search_far) begin
-            window      <= WINDOW_FAR;
-            window_base <= far_base;
+          end else if (window == WINDOW_SECOND) begin
+            state <= SEQ_PICK;
+          end else if (zone_more) begin
+            window_base <= (window == WINDOW_EARLIER) ? window_base - TICK_W'(4) : window_base + TICK_W'(4);
             state       <= SEQ_READ;
           end else begin
-            hold_blocked <= 1'b1;
-            blocked_scan <= scan;
+            pick_phase <= pick_fallback;
+            state      <= SEQ_PICK;
           end
         end
       endcase
@@ -314,6 +569,37 @@ module qr_wheel
   end
 
   assign count_spill = (state == SEQ_EVAL) && !scan_operation && place_found && !(window == WINDOW_FIRST && place_rank == 2'd0);
+
+  // Zone count update, applied on the edge after the EVAL that placed an
+  // entry or scanned a bucket
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= (state == SEQ_EVAL) && (scan_operation || place_found);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == SEQ_EVAL) begin
+      update_scan       <= scan_operation;
+      update_zone_start <= (window_base[3:0] == 4'd0);
+      update_scan_free  <= 3'(scan_empty[0]) + 3'(scan_empty[1]) + 3'(scan_empty[2]) + 3'(scan_empty[3]);
+      if (scan_operation) begin
+        update_zone   <= window_base[9:4];
+        update_added  <= 3'(scan_due[0]) + 3'(scan_due[1]) + 3'(scan_due[2]) + 3'(scan_due[3]);
+        update_placed <= 1'b0;
+        update_near   <= 1'b0;
+        update_far    <= 1'b0;
+      end else begin
+        update_zone   <= place_tick[9:4];
+        update_added  <= '0;
+        update_placed <= 1'b1;
+        update_near   <= (place_tick[9:4] == scan[9:4]) && (place_tick[3:0] > scan[3:0]);
+        update_far    <= (place_tick[9:4] == scan[9:4]) && (place_tick[3:0] <= scan[3:0]);
+      end
+    end
+  end
 
   // ----------------------------------------------------------------
   // Macro control
@@ -404,9 +690,84 @@ module qr_wheel
   end
 
   // ----------------------------------------------------------------
+  // Zone search helpers
+  // ----------------------------------------------------------------
+
+  // Lowest set flag at or above start, circularly: found bit and distance
+  function automatic logic [6:0] nearest_open(input logic [63:0] flags, input logic [5:0] start);
+    logic [63:0] upper;
+    logic [6:0]  upper_first;
+    logic [6:0]  any_first;
+    upper       = flags & ({64{1'b1}} << start);
+    upper_first = lowest_set(upper);
+    any_first   = lowest_set(flags);
+    if (upper_first[6]) begin
+      return {1'b1, upper_first[5:0] - start};
+    end
+    return {any_first[6], any_first[5:0] - start};
+  endfunction
+
+  function automatic logic [6:0] lowest_set(input logic [63:0] flags);
+    logic [7:0] byte_open;
+    logic [2:0] byte_first [8];
+    logic [2:0] byte_index;
+    for (int index = 0; index < 8; index++) begin
+      byte_open[index]  = |flags[8*index +: 8];
+      byte_first[index] = '0;
+      for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+        if (flags[8*index + bit_index]) byte_first[index] = 3'(bit_index);
+      end
+    end
+    byte_index = '0;
+    for (int index = 7; index >= 0; index--) begin
+      if (byte_open[index]) byte_index = 3'(index);
+    end
+    return {|byte_open, byte_index, byte_first[byte_index]};
+  endfunction
+
+  // ----------------------------------------------------------------
   // Busy
   // ----------------------------------------------------------------
 
-  assign busy = hold_valid || (state != SEQ_IDLE) || (due_valid != '0) || (check_valid != '0) || (enable && !init_active && scan != now);
+  // The zone count update needs no term of its own, because the gate
+  // enable is registered and so stays open for the edge after an EVAL.
+  assign busy = hold_valid || (state != SEQ_IDLE) || (due_valid != '0) || (check_valid != '0)
+             || (enable && !init_active && scan != now);
+
+  // ----------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------
+
+  // Cycles of the held insert, without those spent on scans
+  logic [7:0] insert_cycles;
+
+  always_ff @(posedge clk) begin
+    if (rst || !hold_valid) begin
+      insert_cycles <= '0;
+    end else if (!(scan_operation && state != SEQ_IDLE) && !(state == SEQ_IDLE && scan_go)
+                 && insert_cycles != '1) begin
+      insert_cycles <= insert_cycles + 8'd1;
+    end
+  end
+
+  insert_bounded : assert property (
+    @(posedge clk) disable iff (rst)
+    (state == SEQ_EVAL && !scan_operation && place_found) |-> (insert_cycles < 8'(INSERT_CYCLES))
+  );
+
+  insert_never_waits : assert property (
+    @(posedge clk) disable iff (rst)
+    !hold_blocked
+  );
+
+  zone_count_range : assert property (
+    @(posedge clk) disable iff (rst)
+    update_valid |-> ((update_placed ? (update_old != '0) : 1'b1) && (update_new <= 7'(ZONE_ENTRIES)))
+  );
+
+  scan_zone_split : assert property (
+    @(posedge clk) disable iff (rst)
+    !update_valid |-> (7'(near_free + far_free) == zone_free[scan[9:4]])
+  );
 
 endmodule
