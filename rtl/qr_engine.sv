@@ -25,6 +25,7 @@ module qr_engine
   output logic                            insert_valid,
   output insert_t                         insert,
   input  logic                            insert_ready,
+  input  logic                            crowded,
 
   output logic                            pc_valid,
   output pc_req_t                         pc,
@@ -33,6 +34,8 @@ module qr_engine
   output logic                            count_expiry,
   output logic                            count_stale,
   output logic                            count_error,
+  output logic                            stale_added,
+  output logic                            stale_dropped,
   output logic                            busy
 );
 
@@ -291,6 +294,8 @@ module qr_engine
   logic      event_error;
   logic      event_expiry;
   logic      event_stale;
+  logic      event_dropped;
+  logic      event_leaves_stale;
 
   always_comb begin
     next_record           = c_record;
@@ -307,6 +312,8 @@ module qr_engine
     event_error           = 1'b0;
     event_expiry          = 1'b0;
     event_stale           = 1'b0;
+    event_dropped         = 1'b0;
+    event_leaves_stale    = 1'b0;
 
     case (c_kind)
 
@@ -383,7 +390,8 @@ module qr_engine
         insert_entry.deadline = c_record.deadline;
 
         if ((c_check.gen != c_record.gen) || !c_record.pending) begin
-          event_stale = 1'b1;
+          event_stale   = 1'b1;
+          event_dropped = 1'b1;
         end else if (!c_record.armed) begin
           next_record.pending = 1'b0;
           event_stale         = 1'b1;
@@ -448,15 +456,18 @@ module qr_engine
     endcase
 
     // Restart
+    // While the wheel is crowded, a deadline moved earlier keeps the
+    // current, later entry, which finds the deadline due when scanned.
     if (restart) begin
       next_record.armed    = 1'b1;
       next_record.deadline = restart_deadline;
       next_record.retry    = '0;
-      if (!c_record.pending || restart_before) begin
+      if (!c_record.pending || (restart_before && !crowded)) begin
         next_record.gen        = next_gen;
         next_record.pending    = 1'b1;
         next_record.entry_time = restart_time;
         insert_push            = 1'b1;
+        event_leaves_stale     = c_record.pending;
       end
     end
   end
@@ -501,6 +512,17 @@ module qr_engine
       count_expiry <= c_valid && event_expiry;
       count_stale  <= c_valid && event_stale;
       count_error  <= c_valid && event_error;
+    end
+  end
+
+  // Stale wheel entries left and dropped
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stale_added   <= 1'b0;
+      stale_dropped <= 1'b0;
+    end else begin
+      stale_added   <= c_valid && event_leaves_stale;
+      stale_dropped <= c_valid && event_dropped;
     end
   end
 

@@ -29,6 +29,10 @@ package qr_pkg;
   // write of its entry, scans not counted
   localparam int INSERT_CYCLES = 28;
 
+  // Stale entries at which restarts stop inserting
+  localparam int STALE_W     = 12;
+  localparam int STALE_LIMIT = 1024;
+
   // Initialization covers the largest macro
   localparam int INIT_WORDS = 2048;
 

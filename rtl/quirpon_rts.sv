@@ -301,6 +301,9 @@ module quirpon_rts
   logic [3:0]    engine_count_expiry;
   logic [3:0]    engine_count_stale;
   logic [3:0]    engine_count_error;
+  logic [3:0]    engine_stale_added;
+  logic [3:0]    engine_stale_dropped;
+  logic          wheel_crowded;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
 
@@ -354,12 +357,15 @@ module quirpon_rts
       .insert_valid  (engine_insert_valid[bank]),
       .insert        (engine_insert[bank]),
       .insert_ready  (engine_insert_ready[bank]),
+      .crowded       (wheel_crowded),
       .pc_valid      (engine_page_valid[bank]),
       .pc            (page_request[bank]),
       .pc_ready      (engine_page_ready[bank]),
       .count_expiry  (engine_count_expiry[bank]),
       .count_stale   (engine_count_stale[bank]),
       .count_error   (engine_count_error[bank]),
+      .stale_added   (engine_stale_added[bank]),
+      .stale_dropped (engine_stale_dropped[bank]),
       .busy          (engine_busy[bank])
     );
 
@@ -402,6 +408,46 @@ module quirpon_rts
 
   assign unit_request[GATE_WHEEL] = tick_soon || (engine_insert_valid != '0);
   assign unit_busy[GATE_WHEEL]    = wheel_busy;
+
+  // Stale entries of the wheel
+  // The count runs on the ungated clock, because a check is dropped while
+  // the wheel's gate may be closed. Engine pulses count as the counters'
+  // do, in a cycle where the engine's clock arrives.
+  logic [3:0]         stale_added_q;
+  logic [3:0]         stale_dropped_q;
+  logic [STALE_W-1:0] stale_entries;
+  logic [STALE_W+1:0] stale_next;
+
+  assign stale_next = {2'b00, stale_entries}
+                    + (STALE_W+2)'(stale_added_q[0]) + (STALE_W+2)'(stale_added_q[1])
+                    + (STALE_W+2)'(stale_added_q[2]) + (STALE_W+2)'(stale_added_q[3])
+                    - (STALE_W+2)'(stale_dropped_q[0]) - (STALE_W+2)'(stale_dropped_q[1])
+                    - (STALE_W+2)'(stale_dropped_q[2]) - (STALE_W+2)'(stale_dropped_q[3]);
+
+  // Saturates at both ends
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stale_added_q   <= '0;
+      stale_dropped_q <= '0;
+      stale_entries   <= '0;
+      wheel_crowded   <= 1'b0;
+    end else begin
+      stale_added_q   <= engine_stale_added & gate_open[3:0];
+      stale_dropped_q <= engine_stale_dropped & gate_open[3:0];
+      if (stale_next[STALE_W+1])
+        stale_entries <= '0;
+      else if (stale_next[STALE_W])
+        stale_entries <= '1;
+      else
+        stale_entries <= stale_next[STALE_W-1:0];
+      wheel_crowded   <= (stale_entries >= STALE_W'(STALE_LIMIT));
+    end
+  end
+
+  stale_count_kept : assert property (
+    @(posedge clk) disable iff (rst)
+    stale_next[STALE_W+1:STALE_W] == 2'b00
+  );
 
   // ----------------------------------------------------------------
   // Page-chain unit
