@@ -178,59 +178,91 @@ module qr_wheel
   // Search limits of the held insert
   // ----------------------------------------------------------------
 
-  // Registered in the first read of an insert, from target and scan,
-  // which do not change until the insert is placed.
+  // Registered in the first read of an insert, from target, scan and the
+  // counts, none of which change until the insert is placed
   logic [TICK_W-1:0] target_distance;
   logic [TICK_W-1:0] below_target;
   logic [TICK_W-1:0] above_target;
-  logic [TICK_W-1:0] lowest_tick;
   logic [TICK_W-1:0] highest_tick;
+  logic [TICK_W-1:0] scan_next;
+  logic [TICK_W-1:0] wrap_lowest;
+  logic              wrapped;
 
   assign target_distance = target - scan - TICK_W'(1);
   assign below_target    = target - TICK_W'(4);
   assign above_target    = target + TICK_W'(5);
-  assign lowest_tick     = (target_distance >= TICK_W'(1024)) ? target - TICK_W'(1023) : scan + TICK_W'(1);
   assign highest_tick    = scan + TICK_W'(1024);
+  assign scan_next       = scan + TICK_W'(1);
+  assign wrap_lowest     = target - TICK_W'(1023);
+  assign wrapped         = (target_distance[TICK_W-1:10] != '0);
+
+  // Zone of T and its neighbours
+  logic [2:0] zone_trio [ZONES];
+  logic [2:0] target_trio;
+  logic       previous_open;
+  logic       target_open;
+  logic       next_open;
+
+  always_comb begin
+    for (int zone = 0; zone < ZONES; zone++) begin
+      zone_trio[zone] = {zone_open[6'(zone + 1)], zone_open[zone], zone_open[6'(zone - 1)]};
+    end
+  end
+
+  assign target_trio                           = zone_trio[target[9:4]];
+  assign {next_open, target_open, previous_open} = target_trio;
 
   // The first two windows are skipped when the zones that hold them have
   // no free entry
-  logic              first_full;
-  logic              second_full;
-  logic [TICK_W-1:0] target_last;
-  logic [TICK_W-1:0] second_low;
-  logic [TICK_W-1:0] second_high;
+  logic first_full;
+  logic second_full;
 
-  assign target_last = target + TICK_W'(3);
-  assign second_low  = target - TICK_W'(3);
-  assign second_high = target + TICK_W'(4);
-  assign first_full  = !zone_open[target[9:4]] && !zone_open[target_last[9:4]];
-  assign second_full = !zone_open[second_low[9:4]] && !zone_open[second_high[9:4]];
+  assign first_full  = !target_open && ((target[3:0] <= 4'd12) || !next_open);
+  assign second_full = first_full && ((target[3:0] >= 4'd3) || !previous_open)
+                                  && ((target[3:0] <= 4'd11) || !next_open);
+
+  // Start zones of T-4 and T+5, in the zone of scan by the part that holds them
+  logic earlier_plain;
+  logic later_plain;
+  logic earlier_first_open;
+  logic later_first_open;
+
+  assign earlier_plain = (target[3:0] >= 4'd4) ? target_open : previous_open;
+  assign later_plain   = (target[3:0] <= 4'd10) ? target_open : next_open;
+
+  always_comb begin
+    earlier_first_open = earlier_plain;
+    if (!wrapped && scan[3:0] != 4'hF && below_target[9:4] == scan[9:4]) begin
+      earlier_first_open = (below_target[3:0] <= scan[3:0]) ? (far_free != '0) : (near_free != '0);
+    end
+    later_first_open = later_plain;
+    if (!wrapped && scan[3:0] != 4'hF && above_target[9:4] == scan[9:4]) begin
+      later_first_open = (above_target[3:0] <= scan[3:0]) ? (far_free != '0) : (near_free != '0);
+    end
+  end
 
   logic              earlier_exists;
   logic              later_exists;
   logic              scan_split;
+  logic              earlier_start_open;
+  logic              later_start_open;
   logic [TICK_W-1:0] earlier_base;
   logic [TICK_W-1:0] later_base;
   logic [6:0]        earlier_zones;
   logic [6:0]        later_zones;
-  logic              earlier_special;
-  logic              earlier_special_far;
-  logic              later_special;
-  logic              later_special_far;
 
   always_ff @(posedge clk) begin
     if (state == SEQ_READ && !scan_operation && window == WINDOW_FIRST) begin
-      earlier_exists      <= (target_distance >= TICK_W'(4));
-      later_exists        <= (target_distance <= TICK_W'(1018));
-      scan_split          <= (scan[3:0] != 4'hF) && (target_distance < TICK_W'(1024));
-      earlier_base        <= {below_target[TICK_W-1:2], 2'b00};
-      later_base          <= {above_target[TICK_W-1:2], 2'b00};
-      earlier_zones       <= 7'(below_target[TICK_W-1:4] - lowest_tick[TICK_W-1:4]);
-      later_zones         <= 7'(highest_tick[TICK_W-1:4] - above_target[TICK_W-1:4]);
-      earlier_special     <= (below_target[9:4] == scan[9:4]);
-      earlier_special_far <= (below_target[3:0] <= scan[3:0]);
-      later_special       <= (above_target[9:4] == scan[9:4]);
-      later_special_far   <= (above_target[3:0] <= scan[3:0]);
+      earlier_exists     <= (target_distance >= TICK_W'(4));
+      later_exists       <= (target_distance <= TICK_W'(1018));
+      scan_split         <= (scan[3:0] != 4'hF) && !wrapped;
+      earlier_start_open <= earlier_first_open;
+      later_start_open   <= later_first_open;
+      earlier_base       <= {below_target[TICK_W-1:2], 2'b00};
+      later_base         <= {above_target[TICK_W-1:2], 2'b00};
+      earlier_zones      <= wrapped ? 7'(below_target[TICK_W-1:4] - wrap_lowest[TICK_W-1:4])
+                                    : 7'(below_target[TICK_W-1:4] - scan_next[TICK_W-1:4]);
+      later_zones        <= 7'(highest_tick[TICK_W-1:4] - above_target[TICK_W-1:4]);
     end
   end
 
@@ -242,61 +274,55 @@ module qr_wheel
   // the zone of the lowest tick, later zones from the zone of T+5 up to
   // the zone of scan+1024. The zone of T-4 or T+5 is read from the group
   // of that tick on, every other zone whole. In the zone of scan only the
-  // part that the search reaches there counts.
-  logic [5:0]  earlier_zone;
-  logic [5:0]  later_zone;
-  logic [63:0] earlier_open;
-  logic [63:0] later_open;
-  logic        earlier_start_open;
-  logic        later_start_open;
+  // part that the search reaches there counts. One search unit serves
+  // both directions, the earlier one on the reversed vector.
+  logic        pick_later;
+  logic [63:0] search_open;
+  logic [63:0] search_vector;
+  logic [5:0]  search_start;
+  logic [6:0]  search_found;
+  logic        search_pick;
+  logic [5:0]  search_zone;
 
-  assign earlier_zone = earlier_base[9:4];
-  assign later_zone   = later_base[9:4];
+  assign pick_later = (pick_phase == PICK_LATER);
 
   always_comb begin
-    earlier_open = zone_open;
-    later_open   = zone_open;
+    search_open = zone_open;
     if (scan_split) begin
-      earlier_open[scan[9:4]] = (near_free != '0);
-      later_open[scan[9:4]]   = (far_free != '0);
+      search_open[scan[9:4]] = pick_later ? (far_free != '0) : (near_free != '0);
     end
-
-    earlier_start_open = zone_open[earlier_zone];
-    if (scan_split && earlier_special) begin
-      earlier_start_open = earlier_special_far ? (far_free != '0) : (near_free != '0);
+    for (int zone = 0; zone < ZONES; zone++) begin
+      search_vector[zone] = pick_later ? search_open[zone] : search_open[ZONES - 1 - zone];
     end
-
-    later_start_open = zone_open[later_zone];
-    if (scan_split && later_special) begin
-      later_start_open = later_special_far ? (far_free != '0) : (near_free != '0);
-    end
+    search_start = pick_later ? later_base[9:4] + 6'd1 : ~(earlier_base[9:4] - 6'd1);
   end
 
-  // Nearest open zone after the start zone, as a distance from the zone
-  // next to it. Earlier zones are searched on the reversed vector.
-  logic [63:0] earlier_reversed;
-  logic [6:0]  earlier_found;
-  logic [6:0]  later_found;
-  logic        earlier_pick;
-  logic        later_pick;
-  logic [5:0]  earlier_pick_zone;
-  logic [5:0]  later_pick_zone;
+  // The zone goes to window_base without the range compare, which only
+  // steers the state
+  logic [5:0] search_distance;
+
+  assign search_found    = nearest_open(search_vector, search_start);
+  assign search_zone     = pick_later ? search_found[5:0] : ~search_found[5:0];
+  assign search_distance = search_found[5:0] - search_start;
+  assign search_pick     = (pick_later ? later_exists : earlier_exists) && search_found[6]
+                        && (7'(search_distance) < (pick_later ? later_zones : earlier_zones));
+
+  logic       earlier_first;
+  logic       later_first;
+  logic [9:0] pick_bucket;
+
+  assign earlier_first = (pick_phase == PICK_TARGET) && earlier_exists && earlier_start_open;
+  assign later_first   = pick_later && later_exists && later_start_open;
 
   always_comb begin
-    for (int zone = 0; zone < ZONES; zone++) begin
-      earlier_reversed[zone] = earlier_open[ZONES - 1 - zone];
+    if (earlier_first) begin
+      pick_bucket = {earlier_base[9:2], 2'b00};
+    end else if (later_first) begin
+      pick_bucket = {later_base[9:2], 2'b00};
+    end else begin
+      pick_bucket = {search_zone, pick_later ? 4'b0000 : 4'b1100};
     end
   end
-
-  assign earlier_found = nearest_open(earlier_reversed, ~(earlier_zone - 6'd1));
-  assign later_found   = nearest_open(later_open, later_zone + 6'd1);
-
-  assign earlier_pick      = earlier_exists && earlier_found[6] && (earlier_zones != '0)
-                          && (7'(earlier_found[5:0]) < earlier_zones);
-  assign later_pick        = later_exists && later_found[6] && (later_zones != '0)
-                          && (7'(later_found[5:0]) < later_zones);
-  assign earlier_pick_zone = earlier_zone - 6'd1 - earlier_found[5:0];
-  assign later_pick_zone   = later_zone + 6'd1 + later_found[5:0];
 
   // ----------------------------------------------------------------
   // Candidate buckets of the current window
@@ -513,24 +539,20 @@ module qr_wheel
           state <= SEQ_EVAL;
         end
         SEQ_PICK: begin
-          zone_first_read <= 1'b1;
-          state           <= SEQ_READ;
-          if (pick_phase == PICK_TARGET && earlier_exists && earlier_start_open) begin
-            window        <= WINDOW_EARLIER;
-            window_base   <= {window_base[TICK_W-1:10], earlier_base[9:2], 2'b00};
+          window                <= pick_later ? WINDOW_LATER : WINDOW_EARLIER;
+          window_base[9:0]      <= pick_bucket;
+          zone_first_read       <= 1'b1;
+          state                 <= SEQ_READ;
+          if (earlier_first) begin
             pick_fallback <= PICK_EARLIER;
-          end else if (pick_phase != PICK_LATER && pick_phase != PICK_NONE && earlier_pick) begin
-            window        <= WINDOW_EARLIER;
-            window_base   <= {window_base[TICK_W-1:10], earlier_pick_zone, 4'b1100};
+          end else if (later_first || (pick_later && search_pick)) begin
+            pick_fallback <= PICK_NONE;
+          end else if (search_pick && pick_phase != PICK_NONE) begin
             pick_fallback <= PICK_LATER;
-          end else if (pick_phase != PICK_NONE && later_exists && later_start_open) begin
-            window        <= WINDOW_LATER;
-            window_base   <= {window_base[TICK_W-1:10], later_base[9:2], 2'b00};
-            pick_fallback <= PICK_NONE;
-          end else if (pick_phase != PICK_NONE && later_pick) begin
-            window        <= WINDOW_LATER;
-            window_base   <= {window_base[TICK_W-1:10], later_pick_zone, 4'b0000};
-            pick_fallback <= PICK_NONE;
+          end else if (!pick_later && pick_phase != PICK_NONE) begin
+            zone_first_read <= 1'b0;
+            pick_phase      <= PICK_LATER;
+            state           <= SEQ_PICK;
           end else begin
             zone_first_read <= 1'b0;
             state           <= SEQ_IDLE;
@@ -693,18 +715,13 @@ module qr_wheel
   // Zone search helpers
   // ----------------------------------------------------------------
 
-  // Lowest set flag at or above start, circularly: found bit and distance
+  // Lowest set flag at or above start, circularly: found bit and index
   function automatic logic [6:0] nearest_open(input logic [63:0] flags, input logic [5:0] start);
     logic [63:0] upper;
     logic [6:0]  upper_first;
-    logic [6:0]  any_first;
     upper       = flags & ({64{1'b1}} << start);
     upper_first = lowest_set(upper);
-    any_first   = lowest_set(flags);
-    if (upper_first[6]) begin
-      return {1'b1, upper_first[5:0] - start};
-    end
-    return {any_first[6], any_first[5:0] - start};
+    return upper_first[6] ? upper_first : lowest_set(flags);
   endfunction
 
   function automatic logic [6:0] lowest_set(input logic [63:0] flags);
