@@ -32,6 +32,7 @@ ENTRY_UNIT    = 64
 ENTRY_TIMES   = 128
 SPILL         = 4
 MAX_ROUNDS    = 3
+STALE_LIMIT   = 1024
 ACK_QUEUE     = 4
 
 
@@ -234,6 +235,13 @@ class TimingWheel:
         self.waits = 0
         self.inserts = 0
         self.placements: list[tuple[int, int, int, int]] = []
+        # entries left by restarts, in the wheel or on their way to a check
+        self.stale_entries = 0
+
+    # Restarts that move a pending deadline earlier insert nothing from here on
+    @property
+    def crowded(self) -> bool:
+        return self.stale_entries >= STALE_LIMIT
 
     def _free(self, tick: int) -> bool:
         return len(self.buckets[tick % BUCKETS]) < ENTRIES
@@ -377,7 +385,10 @@ class FlowTable:
         record.armed = True
         record.deadline = deadline
         record.retry = 0
-        if not record.pending or earlier:
+        if not record.pending:
+            self._insert(conn)
+        elif earlier and not self.wheel.crowded:
+            self.wheel.stale_entries += 1
             self._insert(conn)
 
     def _set_head(self, record: Record, page: int) -> None:
@@ -441,6 +452,7 @@ class FlowTable:
         record = self.records[conn]
         if gen != record.gen or not record.pending:
             self.counters.stale += 1
+            self.wheel.stale_entries = max(0, self.wheel.stale_entries - 1)
             return
 
         record.pending = False
@@ -1410,6 +1422,31 @@ def scenario_wheel_overload() -> None:
     late = [place for place in block.wheel.placements if (place[3] - place[2]) % TICKS > SPILL
             and (place[3] - place[2]) % TICKS < HALF_TICKS]
     _expect(late, "entries placed after T + 4")
+
+    # Far deadlines moved earlier leave stale entries up to the limit. From
+    # then on a restart keeps the later entry and expires late, and the
+    # wheel never holds more than the current entries and the limit.
+    block = Quirpon()
+    for conn in range(STALE_LIMIT):
+        block.tx(conn, rto_ticks=4080)
+        block.ack(conn, seq=0, rto=64)
+    _expect(block.wheel.stale_entries == STALE_LIMIT and block.wheel.crowded,
+            "stale entries counted up to the limit")
+    conn = STALE_LIMIT
+    block.tx(conn, rto_ticks=4080)
+    entries = block.wheel.occupancy()
+    block.ack(conn, seq=0, rto=64)
+    _expect(block.wheel.occupancy() == entries, "no insert while crowded")
+    _expect(block.record(conn).deadline == 1024, "deadline moved earlier all the same")
+    _expect(entries <= STALE_LIMIT + CONNECTIONS, "wheel within the current entries and the limit")
+    block.run_until(2048)
+    _expect(block.counters.expiries == STALE_LIMIT and block.record(conn).armed,
+            "restarted entries expire, the crowded one waits for its entry")
+    block.run_until(4080 + 20)
+    entry_tick = [place[3] for place in block.wheel.placements if place[0] == conn][-1]
+    _expect(not block.record(conn).armed and block.flow.lateness[-1] == entry_tick - 1024,
+            "crowded restart expires when its later entry is scanned")
+    _expect(block.wheel.stale_entries == 0 and not block.wheel.crowded, "stale entries dropped")
 
 
 def scenario_close_without_chain(rules: Rules) -> None:
