@@ -178,7 +178,10 @@ unit serves the request.
 An expiry check reaches its engine at most 8 ticks after its deadline, as
 the block specification, section 10.4 (Lateness and the RTO cap),
 derives. The retransmit request follows after the pipeline's own
-latency.
+latency. While 1,024 or more stale wheel entries are counted, a restart
+that moves a pending deadline earlier keeps its later wheel entry, and
+its expiry then comes up to 3,064 ticks late (block specification,
+section 13.1).
 
 3.2 Page releases
 -----------------
@@ -247,6 +250,16 @@ The figures that the testbench can measure are listed below.
      - at least 1.0 TX and ACK events accepted per cycle
    * - Deadline to expiry check at the engine
      - at most 8 ticks, while the outputs keep up
+   * - Wheel insert of a restart or an expiry, once the wheel starts it
+     - 4 cycles in the common case, at most 28 whatever the wheel holds
+   * - Delay that the wheel's own inserts add to an expiry check
+     - at most 2 ticks at a tick of 16 cycles, 1 tick at 32 cycles or
+       more, besides waits behind other checks
+   * - TX and ACK events, whatever the wheel holds
+     - each waits for a place in its engine's insert queue, which the
+       wheel empties at no less than (P - 4) / 28 inserts per tick at a
+       tick of P cycles, and expiry checks take these places first (block
+       specification, section 10.3)
    * - Transfers on each stream
      - at most one per cycle
    * - Initialization after the core reset releases

@@ -362,7 +362,8 @@ laid out as below.
 The wheel unit holds one sequencer for inserts and the scan, so the
 scanner and an insert never work on one word at once, and no insert
 needs a bypass. The sequencer holds one insert, taken from the engines'
-insert queues in round robin. A scan goes before the held insert.
+insert queues in round robin. A scan goes before the held insert, and an
+insert that has started runs to its placement.
 
 The scanner keeps ``scan``, the last tick it has scanned. Its output
 buffer is four due slots and one check register for each bank. A due
@@ -377,32 +378,78 @@ increments.
 An insert for deadline ``D`` targets tick ``T = D``, or ``scan + 1`` when
 ``D`` is not after ``scan``. An entry placed at tick ``t`` goes to bucket
 ``t mod 1024`` with ``rounds`` of ``min(3, (t - scan - 1) >> 10)``. One
-read of the four banks gives four consecutive buckets, and the insert
-searches the groups below in turn. Only buckets after ``scan`` are used.
+read of the four banks gives four consecutive buckets. The insert takes
+the first free entry in the order below, and only ticks after ``scan``
+are used.
 
 #. ``T`` to ``T + 3``, upward.
 #. ``T + 4``, then ``T - 1`` to ``T - 3``, downward.
-#. Four buckets at a time downward from ``T - 4`` to ``scan + 1``.
-#. Four buckets at a time upward from ``T + 5`` to ``scan + 1024``.
+#. ``T - 4`` downward to the later of ``scan + 1`` and ``T - 1023``.
+#. ``T + 5`` upward to ``scan + 1024``.
 
-The insert takes the first free entry in this order. It spills forward
-up to ``T + 4`` (S = 4) before it spills backward. An entry placed early
-fires early and is re-inserted by its engine. The groups cover every
-bucket, so an insert waits only when all 4,096 entries are in use. An
-insert that finds no free entry stays in the sequencer and tries again
-after ``scan`` has changed. An insert beyond ``T + 4`` lies outside the
-lateness bound, which therefore holds only while the wheel-rate budget
-holds.
-
-A simple insert or a scan takes 4 cycles, and each further group of
-buckets adds 3 cycles.
+The insert spills forward up to ``T + 4`` (S = 4) before it spills
+backward. An entry placed early fires early and is re-inserted by its
+engine. The order covers every bucket, so an insert waits only when all
+4,096 entries are in use, which the stale-entry bound of section 13.1
+rules out. An insert that finds no free entry stays in the sequencer and
+tries again after ``scan`` has changed. An insert beyond ``T + 4`` lies
+outside the lateness bound, which therefore holds only while the
+wheel-rate budget holds.
 
 The lateness bound is 8 ticks: 4 ticks of forward spill and up to 4 ticks
 of scanner and arbiter delay, which the wheel-rate budget of section 10
 keeps. A restart that moves the deadline earlier inside the 64-tick unit
-of the current entry adds up to 63 ticks (section 3.3). A check that
-comes up to 4,095 ticks late still reads as due, and one that comes early
-by up to the RTO cap of 4,080 ticks reads as not due, so neither aliases.
+of the current entry adds up to 63 ticks (section 3.3), and one while the
+wheel is crowded more (section 13.1). A check that comes up to 4,095
+ticks late still reads as due, and one that comes early by up to the RTO
+cap of 4,080 ticks reads as not due, so neither aliases.
+
+4.1 Zone search
+---------------
+
+Groups 3 and 4 are searched by zone, not bucket by bucket. A zone is 16
+consecutive buckets (``bucket[9:4]``), and the sequencer keeps the number
+of free entries in each of the 64 zones, 64 after initialization. A
+placement takes 1 from its zone's count, and a scan adds the entries
+that it removes. The zone of ``scan`` holds both the nearest ticks of
+group 3, after ``scan``, and the farthest of group 4, up to ``scan``, so
+the sequencer also keeps the count of this far part. Each count changes
+on the edge after the placement or scan.
+
+When the first two groups hold no free entry, the sequencer picks a zone
+in one cycle and reads its aligned groups of four buckets, each one word address
+in all four banks, in the search direction.
+
+* Group 3 takes the zone of ``T - 4``, read downward from the group of
+  ``T - 4``, and then the nearest lower zone with free entries, read
+  downward from its top, down to the zone of its last tick.
+* Group 4 takes the zone of ``T + 5``, read upward from the group of
+  ``T + 5``, and then the nearest higher zone with free entries, read
+  upward from its bottom, up to the zone of ``scan + 1024``.
+* In the zone of ``scan`` only the part that the group reaches there
+  counts: the part after ``scan`` for group 3, the part up to ``scan`` for
+  the end of group 4.
+
+A zone so picked holds a free entry of its group, with one exception.
+The zone of ``T - 4`` may have free entries only above ``T + 4``, which
+belong to the other end of the order. It is then read down to its bottom,
+at most two groups, found full, and the pick goes on below it. The
+placement therefore follows the bucket order above exactly. When the
+zones that hold ``T - 3`` to ``T + 4`` have no free entry, the first two
+groups are not read.
+
+The sequencer's operations take the cycles below, counted from the cycle
+in which it starts them. The RTL asserts the longest insert.
+
+====================================================  ==========
+Operation                                             Cycles
+====================================================  ==========
+Scan of one bucket                                    4
+Insert placed in ``T`` to ``T + 3``                   4
+Insert placed in the second group                     5 or 7
+Insert placed after a zone pick, by groups read       6 to 20
+Longest insert                                        28
+====================================================  ==========
 
 5. Page chains
 ==============
@@ -1383,16 +1430,44 @@ The insert sequencer serves the inserts and the scan one at a time.
 Because consecutive buckets lie in different banks, one read of the four
 banks covers a group of four consecutive buckets, so a spill within
 ``T`` to ``T + 3`` needs no further read. A simple insert or a scan takes
-4 cycles, and each further group adds 3 (section 4). At a tick period of
-16 cycles, the least in the base and ECO revisions, the scan and the 3
-inserts of the budget fill the 16 cycles, so spills beyond ``T + 3`` have
-no margin. The least period of the metal revision, 32 cycles, leaves 16
-cycles after the same operations. That is room for five further group
-reads, so each of the 3 inserts can search the second group (``T + 4``
-and ``T - 1`` to ``T - 3``) in 4 + 3 x 7 = 25 cycles with 7 to spare, or
-the tick can take (32 - 4) / 4 = 7 simple inserts. At the reset period of
-128 cycles the same operations leave room for about 31 inserts per tick.
-A search of all 256 groups takes 4 + 255 x 3 = 769 cycles.
+4 cycles, and a spill into the second group 7 (section 4.1). At a tick
+period of 16 cycles, the least in the base and ECO revisions, the scan
+and the 3 inserts of the budget fill the 16 cycles, so spills beyond
+``T + 3`` have no margin. The least period of the metal revision, 32
+cycles, leaves 16 cycles after the same operations. That is room for
+each of the 3 inserts to search the second group (``T + 4`` and
+``T - 1`` to ``T - 3``) in 4 + 3 x 7 = 25 cycles with 7 to spare, or for
+(32 - 4) / 4 = 7 simple inserts in the tick. At the reset period of 128
+cycles the same operations leave room for about 31 inserts per tick.
+
+Whatever the wheel holds, an insert is placed at most 28 cycles after it
+starts, and a scan that falls due meanwhile waits for at most the 27
+cycles left of it. Once its output buffer is empty, the scanner catches
+up k ticks in at most 27 + 4 x k cycles, because scans then go ahead of
+every new insert. Apart from waits for the bank arbiters, the scanner
+therefore trails ``now`` by at most 31 / P ticks, rounded up, at a tick
+period of P cycles. With the scanner caught up, a scan takes 4 cycles of
+each tick and the rest is left for inserts, so the sequencer places at
+least (P - 4) / 28 inserts per tick on average. The figures for three
+periods are given below.
+
+=============  ====================  ==================  ================
+Tick period    Scanner behind        Inserts per tick,   Simple inserts
+(cycles)       ``now``, besides      whatever the        per tick
+               arbiter waits         wheel holds
+               (ticks)
+=============  ====================  ==================  ================
+16             2                     0.43 at least       3
+32             1                     1.0 at least        7
+128            1                     4.4 at least        31
+=============  ====================  ==================  ================
+
+Each TX or ACK event makes at most one insert, and so does each expiry
+check. The checks go first at the arbiter (section 6.2), so the rates
+above are shared by the checks and the events. At 128 cycles a tick they
+leave at least 0.4 inserts per tick beyond the 4 checks of a scanned
+bucket. At 16 or 32 cycles a tick, 4 checks whose re-inserts all search
+a crowded wheel can take the whole tick (section 13.2).
 
 10.4 Lateness and the RTO cap
 -----------------------------
@@ -1455,7 +1530,10 @@ check. No false expiry results.
 The bound holds while ``rtx_ready`` and ``rel_ready`` keep up, while
 ``CTRL.enable`` is set, while the wheel-rate budget of section 10.3
 holds, and while no check waits long for walk credit or for a walk of
-its own connection (section 13.7).
+its own connection (section 13.7). A restart that moves a deadline
+earlier while the wheel is crowded keeps its later entry and expires
+when that entry is scanned, up to 4,080 - 1,024 + 8 = 3,064 ticks late,
+and its check still reads the deadline as due (section 13.1).
 
 10.5 Initialization
 -------------------
@@ -2044,24 +2122,46 @@ data path keeps the data ahead of its request.
 
 The wheel holds 4,096 entries. Every connection has at most one current
 entry, so the count can pass 2,048 only through stale entries, which are
-left each time a restart moves a pending deadline earlier. A wheel full of
-4,096 entries is therefore reached only when deadlines are moved earlier
-again and again.
+left each time a restart moves a pending deadline earlier. A stale entry
+stays until it is scanned with ``rounds`` of 0 and its check is dropped.
 
-An insert takes the first free entry after ``T + 4`` when the buckets
-near its target are full, and it waits only when all 4,096 entries are in
-use (section 4). A re-insert near the scanner therefore does not wait
-while the wheel has free entries elsewhere.
+The block therefore counts the stale entries and stops making them at a
+limit. Each engine pulses once for every restart that inserts while
+``pending`` is set, and once for every expiry check that it drops because
+the generation differs or ``pending`` is clear. Lazy cancels consume the
+current entry and are not counted. The count runs on the ungated clock,
+takes each pulse in a cycle where the engine's clock arrives, saturates
+at 0 and 4,095, and is cleared by a core reset. Its register ``crowded``
+is set while the count is 1,024 (``STALE_LIMIT``) or more. Every entry
+is either current or stale, so the count equals the entries in the wheel
+and on their way to a check less the records with ``pending`` set, even
+when a generation aliases (section 13.8). The RTL asserts that it never
+saturates.
 
-The risk that remains is an insert held on a nearly full wheel. While the
-sequencer holds it, no other insert is taken, so the insert queues of the
-other engines fill and their arbiters stop granting. If a check of such
-an engine waits in the scanner's output buffer, the scanner does not
-scan. An insert that has found no free entry is tried again only after a
-scan, so the block then deadlocks. A search over a nearly full wheel also
-holds the sequencer for up to 769 cycles (section 10.3), during which no
-bucket is scanned. The message model checks deadlock freedom on a
-scaled-down wheel only, not at the full size.
+While ``crowded`` is set, a restart that moves a pending deadline earlier
+sets ``armed``, the deadline and ``retry`` as usual and inserts nothing,
+an exception to the restart rule of section 3.3. Its current entry,
+which lies later, stays, and the expiry comes when that entry is scanned
+and finds the deadline due (section 10.4). Every other insert is
+unchanged.
+
+``crowded`` reaches the engines 4 cycles after the event that fills the
+count, and an engine takes one event every 2 cycles, so the four engines
+add at most 8 stale entries beyond the limit. The wheel then holds at
+most 2,048 + 1,024 + 8 = 3,080 entries, and at least 1,016 stay free.
+Since the search order covers every bucket, no insert waits for a scan,
+and the RTL asserts this.
+
+The bound keeps the block free of deadlock. An insert held on a full
+wheel would wait for a scan while the other engines' insert queues fill
+and their arbiters stop granting, so a check in the scanner's output
+buffer would never leave it and the scanner would never scan. With the
+bound every insert is placed within 28 cycles (section 4.1), so the
+insert queues drain, the checks are granted as walk credit allows, and
+the scanner runs. The limit lies far above the 48 stale entries that the
+bench reaches at most, in its run ``stress``. The message model checks
+deadlock freedom on a scaled-down wheel with a search bucket by bucket
+and without the stale bound, so this argument is not model-checked.
 
 13.2 Deadline density
 ---------------------
@@ -2073,6 +2173,18 @@ buckets before the target are full too, entries are placed after
 ``T + 4`` and fire late. The lateness bound of 8 ticks then no longer
 holds for them, for example when many connections are armed at once with
 the same RTO.
+
+Such a wheel makes inserts slow but never stops them. Whatever the wheel
+holds, an insert takes at most 28 cycles, the scanner trails ``now`` by
+at most 2 ticks at 16 cycles a tick and 1 tick at 32 cycles or more
+besides waits for the arbiters, and the sequencer places at least
+(P - 4) / 28 inserts per tick (section 10.3). These bounds do not give
+the events a share. An expiry check goes ahead of TX and ACK events at
+the arbiter, and every grant needs room in the engine's insert queue
+(section 6.2), so while the scanner has checks to send, the events of
+their banks wait for them. At the least tick periods a crowded wheel can
+take the whole sequencer for checks, and the event inputs then stop
+until the scanner has sent the checks of its backlog.
 
 13.3 Back-pressure and pauses
 -----------------------------
