@@ -515,6 +515,7 @@ module qr_wheel
             window         <= WINDOW_FIRST;
             window_base    <= insert_target;
             target         <= insert_target;
+            blocked_scan   <= scan;
             pick_phase     <= PICK_TARGET;
             state          <= SEQ_READ;
           end
@@ -539,25 +540,17 @@ module qr_wheel
           state <= SEQ_EVAL;
         end
         SEQ_PICK: begin
-          window                <= pick_later ? WINDOW_LATER : WINDOW_EARLIER;
-          window_base[9:0]      <= pick_bucket;
-          zone_first_read       <= 1'b1;
-          state                 <= SEQ_READ;
-          if (earlier_first) begin
-            pick_fallback <= PICK_EARLIER;
-          end else if (later_first || (pick_later && search_pick)) begin
-            pick_fallback <= PICK_NONE;
-          end else if (search_pick && pick_phase != PICK_NONE) begin
-            pick_fallback <= PICK_LATER;
+          window           <= pick_later ? WINDOW_LATER : WINDOW_EARLIER;
+          window_base[9:0] <= pick_bucket;
+          pick_fallback    <= earlier_first ? PICK_EARLIER : (pick_later ? PICK_NONE : PICK_LATER);
+          if (earlier_first || later_first || (search_pick && pick_phase != PICK_NONE)) begin
+            zone_first_read <= 1'b1;
+            state           <= SEQ_READ;
           end else if (!pick_later && pick_phase != PICK_NONE) begin
-            zone_first_read <= 1'b0;
-            pick_phase      <= PICK_LATER;
-            state           <= SEQ_PICK;
+            pick_phase <= PICK_LATER;
           end else begin
-            zone_first_read <= 1'b0;
-            state           <= SEQ_IDLE;
-            hold_blocked    <= 1'b1;
-            blocked_scan    <= scan;
+            state        <= SEQ_IDLE;
+            hold_blocked <= 1'b1;
           end
         end
         default: begin
