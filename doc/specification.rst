@@ -434,9 +434,10 @@ A zone so picked holds a free entry of its group, with one exception.
 The zone of ``T - 4`` may have free entries only above ``T + 4``, which
 belong to the other end of the order. It is then read down to its bottom,
 at most two groups, found full, and the pick goes on below it. The
-placement therefore follows the bucket order above exactly. When the
-zones that hold ``T - 3`` to ``T + 4`` have no free entry, the first two
-groups are not read.
+placement therefore follows the bucket order above exactly. The first
+group is not read when the zones that hold ``T`` to ``T + 3`` have no
+free entry, and the second is not read either when those of ``T - 3`` to
+``T + 4`` have none.
 
 The sequencer's operations take the cycles below, counted from the cycle
 in which it starts them. The RTL asserts the longest insert.
