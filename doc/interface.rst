@@ -175,10 +175,10 @@ unit serves the request.
   page that the record held at the expiry.
 * A real expiry of a connection without a chain sends nothing.
 
-An expiry check reaches its engine at most 8 ticks after its deadline, as
-the block specification, section 10.4 (Lateness and the RTO cap),
-derives. The retransmit request follows after the pipeline's own
-latency. While 1,024 or more stale wheel entries are counted, a restart
+An expiry check reaches its engine at most 8 ticks after its deadline
+under the conditions of the block specification, section 10.4, and
+without a bound otherwise. The retransmit request follows after the
+pipeline's own latency (section 4). While 1,024 or more stale wheel entries are counted, a restart
 that moves a pending deadline earlier keeps its later wheel entry, and
 its expiry then comes up to 3,064 ticks late (block specification,
 section 13.1).
@@ -250,6 +250,10 @@ The figures that the testbench can measure are listed below.
      - at least 1.0 TX and ACK events accepted per cycle
    * - Deadline to expiry check at the engine
      - at most 8 ticks, while the outputs keep up
+   * - Expiry check granted at its engine to its retransmit request on
+       ``rtx_valid``, without contention
+     - 10 cycles (a check granted on edge ``t`` raises ``rtx_valid`` on
+       edge ``t + 10``)
    * - Wheel insert of a restart or an expiry, once the wheel starts it
      - 4 cycles in the common case, at most 28 whatever the wheel holds
    * - Delay that the wheel's own inserts add to an expiry check
@@ -268,7 +272,7 @@ The figures that the testbench can measure are listed below.
    * - Configuration write to the core
      - until ``STATUS`` bit 1 clears
    * - Counter read
-     - about five wait states
+     - five or six wait states
 
 5. Reset and initialization
 ===========================
@@ -377,7 +381,7 @@ The outcomes are listed below.
      - none
      - ``pslverr`` low, the write is ignored
    * - Read of a counter (``0x010`` to ``0x024``)
-     - about five, until the value returns from the core
+     - five or six wait states, until the value returns from the core
      - ``pslverr`` low
    * - Read of a counter during core reset or initialization
      - not fixed
@@ -389,7 +393,7 @@ The outcomes are listed below.
        the core before the reset.
    * - Access with ``paddr[1:0]`` not 0, or to an unmapped address
      - not fixed
-     - ``pslverr``
+     - ``pslverr``, and a write changes no register
 
 Writes to reserved bits are ignored, and reserved bits read 0.
 ``CTRL``, ``TICK`` and ``RETRY_LIMIT`` are sent to the core together as

@@ -1195,7 +1195,7 @@ in flight.
 
 Registers other than the counters answer without wait states. A counter
 read asks the core for the counter by the same kind of handshake, and
-``pready`` stays low until the value returns, for about five wait
+``pready`` stays low until the value returns, for five or six wait
 states. An unmapped or misaligned address completes with ``pslverr``.
 
 9. Clock gating
@@ -1534,7 +1534,8 @@ holds, and while no check waits long for walk credit or for a walk of
 its own connection (section 13.7). A restart that moves a deadline
 earlier while the wheel is crowded keeps its later entry and expires
 when that entry is scanned, up to 4,080 - 1,024 + 8 = 3,064 ticks late,
-and its check still reads the deadline as due (section 13.1).
+and its check still reads the deadline as due (section 13.1). Outside
+these conditions the lateness has no bound.
 
 10.5 Initialization
 -------------------
