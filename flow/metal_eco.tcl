@@ -93,122 +93,47 @@ proc pin_net {inst pin} {
 }
 
 # ------------------------------------------------------------------
-# Tick clamp in the ECO database
+# Synthesized difference
 # ------------------------------------------------------------------
-# Synthesis builds period - 1 from the inverted tick_period bits (the
-# QN outputs of the configuration flops). The detect of tick_period < 16
-# is an AND tree of bits 4 to 15, and bit 4 of period - 1 is an OAI21 of
-# bit 4, the borrow into it and a term of the lower bits. The change
-# takes bit 4 out of the detect, which then reads tick_period < 32, and
-# gives the OAI21 a new third input from one spare AOI21:
-#   enable = ~((~tick_period[4] & borrow) | below_32)
-set tick_flop {}
-foreach inst [$block getInsts] {
-  if {[regexp {^u_config_crossing\.destination_data\[5\]\$} [string map {\\ {}} [$inst getName]]]} {
-    set tick_flop $inst
-  }
-}
-if {$tick_flop eq {}} {
-  error "metal: no flop holds tick_period\[4\] (u_config_crossing.destination_data\[5\])"
-}
-set tick_bit4_low [pin_net $tick_flop QN]
-
-# The clamp's cells are found from the flop by their wiring, since repair
-# may restructure the AND tree and rename its gates.
-proc net_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [list [$iterm getInst] [[$iterm getMTerm] getName]]
-    }
-  }
-  return $loads
-}
-
-proc net_driver_inst {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  error "metal: net [$net getName] has no driver"
-}
-
-proc has_function {inst function} {
-  return [string match ${function}x* [[$inst getMaster] getName]]
-}
-
-set bit4_gate {}
-foreach load [net_loads $tick_bit4_low] {
-  lassign $load inst pin
-  if {[has_function $inst OAI21] && $pin eq "A1"} {
-    set bit4_gate $inst
-  }
-}
-if {$bit4_gate eq {}} {
-  error "metal: no OAI21 of tick_period\[4\] on [$tick_bit4_low getName]"
-}
-set borrow      [pin_net $bit4_gate A2]
-set borrow_gate [net_driver_inst $borrow]
-if {![has_function $borrow_gate AO21]} {
-  error "metal: the borrow into bit 4 comes from [$borrow_gate getName], not from an AO21"
-}
-set below_limit [pin_net $borrow_gate B]
-set detect_last [net_driver_inst $below_limit]
-
-# Walk back from the detect's output through AND gates to the gate that
-# reads the inverted bit 4. Every net on the way must feed only the next
-# gate, or tying the bit high would change another function too.
-set detect_gate {}
-set detect_pin  {}
-set frontier    [list $detect_last]
-while {[llength $frontier] > 0 && $detect_gate eq {}} {
-  set next {}
-  foreach inst $frontier {
-    if {![regexp {^AND[2-5]x} [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set net [$iterm getNet]
-      if {[$net getName] eq [$tick_bit4_low getName]} {
-        set detect_gate $inst
-        set detect_pin  [[$iterm getMTerm] getName]
-        break
-      }
-      if {[llength [net_loads $net]] == 1} {
-        lappend next [net_driver_inst $net]
-      }
-    }
-  }
-  set frontier $next
-}
-if {$detect_gate eq {}} {
-  error "metal: no AND gate of the detect below 16 reads [$tick_bit4_low getName]"
-}
-puts [format "metal: detect %s/%s, detect output %s, borrow %s, bit 4 %s" [$detect_gate getName] \
-  $detect_pin [$below_limit getName] [$borrow_gate getName] [$bit4_gate getName]]
-
-# Every base cell that the synthesized difference edits must be one that
-# this change edits too, or the change sits in the wrong place.
+# The change is the difference between the metal and ECO netlists as
+# the netlist edit writes it: new gates, their new nets, and inputs of
+# base gates moved to those nets. For the tick clamp it is one gate
+# beside bit 4 of period - 1 and a tie that takes bit 4 out of the
+# detect of small periods, which then reads tick_period < 32. Each new
+# gate is taken from a free spare of its function, so only metal
+# changes. A new flop or a net given another driver cannot be made so.
 source $difference_file
-set edited [list [$detect_gate getName] [$bit4_gate getName]]
-set named {}
-foreach rewire $eco_rewires {
-  lappend named [lindex $rewire 0]
-}
-foreach entry $eco_redriven {
-  lappend named [lindex $entry 1]
-}
-foreach name $named {
-  if {[lsearch -exact $edited $name] < 0} {
-    error "metal: the synthesized difference edits $name, which this change leaves alone"
-  }
-}
 if {[llength $eco_new_flops] > 0} {
   error "metal: the synthesized difference adds flops, which spare gates cannot give"
+}
+if {[llength $eco_redriven] > 0} {
+  error "metal: the synthesized difference gives a net another driver, which this stage does not make"
+}
+if {[llength $eco_new_cells] == 0} {
+  error "metal: the synthesized difference in $difference_file has no gate"
+}
+
+proc function_of {master} {
+  if {![regexp {^([A-Z]+[0-9]*)x} $master -> function]} {
+    error "metal: no function in the cell name $master"
+  }
+  return $function
+}
+
+proc base_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "metal: $name of the synthesized difference is not in the ECO database"
+  }
+  return $inst
+}
+
+proc base_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    error "metal: net $name of the synthesized difference is not in the ECO database"
+  }
+  return $net
 }
 
 # ------------------------------------------------------------------
@@ -278,9 +203,47 @@ proc driver_of {net} {
   error "metal: net [$net getName] has no driver"
 }
 
-set enable_spare [nearest_spare AOI21 [list $tick_flop $borrow_gate $detect_last $bit4_gate]]
-set tie_spare    [nearest_spare TIEHI [list $detect_gate] 1]
-set tie_high     [pin_net $tie_spare H]
+# Each new gate takes the nearest free spare of its function to the
+# drivers of its inputs and the gates that its output will feed; a tie
+# is shared.
+set new_nets {}
+foreach name $eco_new_nets {
+  dict set new_nets $name {}
+}
+set spare_of  {}
+set gate_list {}
+set tie_list  {}
+foreach cell $eco_new_cells {
+  lassign $cell name master pins
+  set function [function_of $master]
+  set near {}
+  set output {}
+  foreach {pin net} $pins {
+    if {[dict exists $new_nets $net]} {
+      set output $net
+    } else {
+      set driver [driver_of [base_net $net]]
+      lappend near $driver
+    }
+  }
+  foreach rewire $eco_rewires {
+    if {[lindex $rewire 2] eq $output} {
+      lappend near [base_inst [lindex $rewire 0]]
+    }
+  }
+  if {[llength $near] == 0} {
+    error "metal: gate $name of the synthesized difference has no neighbour in the ECO database"
+  }
+  if {[string match TIE* $function]} {
+    set spare [nearest_spare $function $near 1]
+    lappend tie_list $spare
+    dict set new_nets $output [pin_net $spare [lindex $pins 0]]
+  } else {
+    set spare [nearest_spare $function $near]
+    lappend gate_list $spare
+  }
+  dict set spare_of $name $spare
+}
 
 # ------------------------------------------------------------------
 # Cells before the change
@@ -332,16 +295,46 @@ proc move_pin {inst pin net} {
   lappend ::moved_pins [list [$inst getName] $pin [expr {$old eq "NULL" ? "-" : [$old getName]}] [$net getName]]
 }
 
-set enable [odb::dbNet_create $block metal_tick_bit4_enable]
-if {$enable eq "NULL"} {
-  error "metal: net metal_tick_bit4_enable is in the ECO database already"
+# A spare gate's output gets a net of its own, named after the
+# difference's, and its inputs the nets that the difference gives them.
+foreach cell $eco_new_cells {
+  lassign $cell name master pins
+  set spare [dict get $spare_of $name]
+  if {[lsearch -exact $tie_list $spare] >= 0} {
+    continue
+  }
+  foreach {pin net} $pins {
+    if {[dict exists $new_nets $net]} {
+      set created [odb::dbNet_create $block metal_$net]
+      if {$created eq "NULL"} {
+        error "metal: net metal_$net is in the ECO database already"
+      }
+      dict set new_nets $net $created
+    }
+  }
 }
-move_pin $enable_spare A1 $tick_bit4_low
-move_pin $enable_spare A2 $borrow
-move_pin $enable_spare B  $below_limit
-move_pin $enable_spare Y  $enable
-move_pin $bit4_gate    B  $enable
-move_pin $detect_gate  $detect_pin  $tie_high
+foreach cell $eco_new_cells {
+  lassign $cell name master pins
+  set spare [dict get $spare_of $name]
+  if {[lsearch -exact $tie_list $spare] >= 0} {
+    continue
+  }
+  foreach {pin net} $pins {
+    if {[dict exists $new_nets $net]} {
+      move_pin $spare $pin [dict get $new_nets $net]
+    } else {
+      move_pin $spare $pin [base_net $net]
+    }
+  }
+}
+foreach rewire $eco_rewires {
+  lassign $rewire name pin net
+  if {[dict exists $new_nets $net]} {
+    move_pin [base_inst $name] $pin [dict get $new_nets $net]
+  } else {
+    move_pin [base_inst $name] $pin [base_net $net]
+  }
+}
 
 foreach move $moved_pins {
   puts "metal: [join $move { }]"
@@ -396,15 +389,19 @@ puts "metal: [dict size $cells_after] cells as in the ECO database"
 # Records
 # ------------------------------------------------------------------
 set channel [open $layout_dir/metal_changes.txt w]
-puts $channel [format "%-28s %6d" "Spare gates used" 1]
-puts $channel [format "%-28s %6d" "Spare ties shared" 1]
+puts $channel [format "%-28s %6d" "Spare gates used" [llength $gate_list]]
+puts $channel [format "%-28s %6d" "Spare ties shared" [llength $tie_list]]
 puts $channel [format "%-28s %6d" "Pins moved" [llength $moved_pins]]
 puts $channel [format "%-28s %6d" "Nets routed again" [llength [lsort -unique $touched_nets]]]
 puts $channel [format "%-28s %6d" "Router violations" $violations]
 puts $channel [format "%-28s %6d" "Cells changed" 0]
 puts $channel ""
-puts $channel "spare [$enable_spare getName] [[$enable_spare getMaster] getName]"
-puts $channel "tie [$tie_spare getName] [[$tie_spare getMaster] getName]"
+foreach spare $gate_list {
+  puts $channel "spare [$spare getName] [[$spare getMaster] getName]"
+}
+foreach spare $tie_list {
+  puts $channel "tie [$spare getName] [[$spare getMaster] getName]"
+}
 foreach move $moved_pins {
   puts $channel "pin [join $move { }]"
 }
@@ -413,8 +410,9 @@ close $channel
 # Spares that the change takes, for the spare report
 set channel [open $layout_dir/spares_used.txt w]
 puts $channel "# Spares used by the metal revision, written by flow/metal_eco.tcl"
-puts $channel [$enable_spare getName]
-puts $channel [$tie_spare getName]
+foreach spare [concat $gate_list $tie_list] {
+  puts $channel [$spare getName]
+}
 close $channel
 
 if {$violations > 0} {
