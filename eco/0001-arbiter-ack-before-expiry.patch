@@ -1,18 +1,18 @@
 --- a/rtl/qr_arbiter.sv
 +++ b/rtl/qr_arbiter.sv
-@@ -42,6 +42,11 @@
-   // the two are served in pin order.
-   logic ack_turn;
-   logic check_held;
-+  logic check_yielded;
-+  logic same_conn;
-+  logic ack_restarts;
-+  logic yield_check;
-+  logic check_waits;
-   logic check_ok;
-   logic ack_ok;
-   logic tx_held;
-@@ -63,14 +68,28 @@
+@@ -44,6 +44,11 @@
+ 
+   logic       ack_turn;
+   logic       check_held;
++  logic       check_yielded;
++  logic       same_conn;
++  logic       ack_restarts;
++  logic       yield_check;
++  logic       check_waits;
+   logic       check_ok;
+   logic       check_go;
+   logic       ack_ok;
+@@ -69,7 +74,10 @@
      end
    end
  
@@ -23,6 +23,10 @@
 +  assign check_ok = check_valid && walk_credit && (!check_held || check_yielded);
    assign ack_ok   = ack_valid && walk_credit && !ack_wait;
    assign tx_ok    = tx_valid && !tx_held;
+   assign event_ok = ack_ok || tx_ok;
+@@ -82,10 +90,21 @@
+   assign check_limit = (check_streak == CHECK_RUN);
+   assign check_go    = check_ok && !(check_limit && event_ok);
  
 +  // ACK ahead of a check of its connection
 +  // Only an ACK that restarts or closes the timer takes the check's place,
@@ -36,27 +40,31 @@
 +  assign check_waits  = yield_check && ack_wait;
 +
    assign pick_chain = chain_valid;
--  assign pick_check = !pick_chain && check_ok;
--  assign pick_ack   = !pick_chain && !check_ok && ack_ok && (ack_turn || !tx_ok);
--  assign pick_tx    = !pick_chain && !check_ok && tx_ok && (!ack_turn || !ack_ok);
-+  assign pick_check = !pick_chain && check_ok && !yield_check;
-+  assign pick_ack   = !pick_chain && (check_ok ? (yield_check && !ack_wait) : (ack_ok && (ack_turn || !tx_ok)));
-+  assign pick_tx    = !pick_chain && (!check_ok || check_waits) && tx_ok && (!ack_turn || !ack_ok);
+-  assign pick_check = !pick_chain && check_go;
+-  assign pick_ack   = !pick_chain && !check_go && ack_ok && (ack_turn || !tx_ok);
+-  assign pick_tx    = !pick_chain && !check_go && tx_ok && (!ack_turn || !ack_ok);
++  assign pick_check = !pick_chain && check_go && !yield_check;
++  assign pick_ack   = !pick_chain && (check_go ? (yield_check && !ack_wait) : (ack_ok && (ack_turn || !tx_ok)));
++  assign pick_tx    = !pick_chain && (!check_go || check_waits) && tx_ok && (!ack_turn || !ack_ok);
  
    // ==================================================================
    // Request
-@@ -110,4 +129,14 @@
+@@ -125,6 +144,18 @@
        ack_turn <= 1'b1;
    end
  
 +  // Held check
++  // An ACK granted in its turn while the check is masked counts as a
++  // yield only if it restarts or closes the check's connection.
 +  always_ff @(posedge clk) begin
 +    if (rst)
 +      check_yielded <= 1'b0;
 +    else if (check_ready)
 +      check_yielded <= 1'b0;
-+    else if (ack_pop && check_ok)
++    else if (ack_pop && check_ok && yield_check)
 +      check_yielded <= 1'b1;
 +  end
 +
- endmodule
+   // Check grants in a row, chain results not counted
+   always_ff @(posedge clk) begin
+     if (rst)

@@ -15,7 +15,7 @@
  
    input  logic                            chain_valid,
    input  chain_result_t                   chain,
-@@ -34,27 +38,43 @@
+@@ -34,21 +38,34 @@
  );
  
    // ==================================================================
@@ -42,40 +42,31 @@
    // event may go ahead of them. An ACK also waits while a TX of its
    // connection accepted before it is still queued (ack_wait), so that
 -  // the two are served in pin order.
--  logic ack_turn;
--  logic check_held;
--  logic check_yielded;
--  logic same_conn;
--  logic ack_restarts;
--  logic yield_check;
--  logic check_waits;
--  logic check_ok;
--  logic ack_ok;
--  logic tx_held;
--  logic tx_ok;
--  logic pick_chain;
--  logic pick_check;
--  logic pick_ack;
--  logic pick_tx;
 +  // the two are served in pin order. A check that has waited for ACKs of
 +  // its connection can no longer expire, so it needs neither.
-+  logic       ack_turn;
-+  logic       check_held;
-+  logic       check_ok;
-+  logic       ack_ok;
-+  logic       tx_held;
-+  logic       tx_ok;
-+  logic       pick_chain;
-+  logic       pick_check;
-+  logic       pick_ack;
-+  logic       pick_tx;
+   localparam logic [2:0] CHECK_RUN = 3'd4;
+ 
+   logic       ack_turn;
+   logic       check_held;
+-  logic       check_yielded;
+-  logic       same_conn;
+-  logic       ack_restarts;
+-  logic       yield_check;
+-  logic       check_waits;
+   logic       check_ok;
+   logic       check_go;
+   logic       ack_ok;
+@@ -61,6 +78,9 @@
+   logic       pick_check;
+   logic       pick_ack;
+   logic       pick_tx;
 +  logic [2:0] count;
 +  logic       count_clear;
 +  logic       count_owner;
  
    // TX and CHECK of a connection that holds a walk slot
    always_comb begin
-@@ -63,37 +83,27 @@
+@@ -69,15 +89,14 @@
      for (int i = 0; i <= WALK_SLOTS; i++) begin
        if (walk_valid[i] && (walk_conn[i] == tx.conn))
          tx_held = 1'b1;
@@ -94,6 +85,10 @@
 +  assign check_ok = held_valid && (held_free || (walk_credit && !check_held)) && count_clear;
    assign ack_ok   = ack_valid && walk_credit && !ack_wait;
    assign tx_ok    = tx_valid && !tx_held;
+   assign event_ok = ack_ok || tx_ok;
+@@ -90,25 +109,16 @@
+   assign check_limit = (check_streak == CHECK_RUN);
+   assign check_go    = check_ok && !(check_limit && event_ok);
  
 -  // ACK ahead of a check of its connection
 -  // Only an ACK that restarts or closes the timer takes the check's place,
@@ -107,12 +102,12 @@
 -  assign check_waits  = yield_check && ack_wait;
 -
    assign pick_chain = chain_valid;
--  assign pick_check = !pick_chain && check_ok && !yield_check;
--  assign pick_ack   = !pick_chain && (check_ok ? (yield_check && !ack_wait) : (ack_ok && (ack_turn || !tx_ok)));
--  assign pick_tx    = !pick_chain && (!check_ok || check_waits) && tx_ok && (!ack_turn || !ack_ok);
-+  assign pick_check = !pick_chain && check_ok;
-+  assign pick_ack   = !pick_chain && !check_ok && ack_ok && (ack_turn || !tx_ok);
-+  assign pick_tx    = !pick_chain && !check_ok && tx_ok && (!ack_turn || !ack_ok);
+-  assign pick_check = !pick_chain && check_go && !yield_check;
+-  assign pick_ack   = !pick_chain && (check_go ? (yield_check && !ack_wait) : (ack_ok && (ack_turn || !tx_ok)));
+-  assign pick_tx    = !pick_chain && (!check_go || check_waits) && tx_ok && (!ack_turn || !ack_ok);
++  assign pick_check = !pick_chain && check_go;
++  assign pick_ack   = !pick_chain && !check_go && ack_ok && (ack_turn || !tx_ok);
++  assign pick_tx    = !pick_chain && !check_go && tx_ok && (!ack_turn || !ack_ok);
  
    // ==================================================================
    // Request
@@ -122,7 +117,7 @@
    assign request_valid = pick_chain || pick_check || pick_ack || pick_tx;
  
    always_comb begin
-@@ -104,7 +114,7 @@
+@@ -119,7 +129,7 @@
        request.payload = 74'(chain);
      end else if (pick_check) begin
        request.kind    = REQ_CHECK;
@@ -131,7 +126,7 @@
      end else if (pick_ack) begin
        request.kind    = REQ_ACK;
        request.payload = 74'(ack);
-@@ -115,7 +125,7 @@
+@@ -130,7 +140,7 @@
    // Pops
    // ==================================================================
    assign chain_ready = pick_chain && request_ready;
@@ -140,19 +135,37 @@
    assign ack_pop     = pick_ack && request_ready;
    assign tx_pop      = pick_tx && request_ready;
  
-@@ -129,14 +139,73 @@
+@@ -144,34 +154,63 @@
        ack_turn <= 1'b1;
    end
  
 -  // Held check
+-  // An ACK granted in its turn while the check is masked counts as a
+-  // yield only if it restarts or closes the check's connection.
+-  always_ff @(posedge clk) begin
+-    if (rst)
+-      check_yielded <= 1'b0;
+-    else if (check_ready)
+-      check_yielded <= 1'b0;
+-    else if (ack_pop && check_ok && yield_check)
+-      check_yielded <= 1'b1;
+-  end
+-
+   // Check grants in a row, chain results not counted
    always_ff @(posedge clk) begin
      if (rst)
--      check_yielded <= 1'b0;
+       check_streak <= 3'd0;
+     else if (ack_pop || tx_pop)
+       check_streak <= 3'd0;
+-    else if (check_ready && !check_limit)
++    else if (check_pop && !check_limit)
+       check_streak <= check_streak + 3'd1;
+   end
+ 
++  always_ff @(posedge clk) begin
++    if (rst)
 +      held_valid <= 1'b0;
-     else if (check_ready)
--      check_yielded <= 1'b0;
--    else if (ack_pop && check_ok)
--      check_yielded <= 1'b1;
++    else if (check_ready)
 +      held_valid <= 1'b1;
 +    else if (check_pop)
 +      held_valid <= 1'b0;
@@ -188,11 +201,22 @@
 +      count_owner <= count_load || count_kept;
 +      held_free   <= (count_load || count_kept) && (held_free || (count_base != 3'd0));
 +    end
-   end
++  end
++
+   // ==================================================================
+   // Assertions
+   // ==================================================================
+   event_share : assert property (
+     @(posedge clk) disable iff (rst)
+-    check_ready |-> !(check_limit && event_ok)
++    check_pop |-> !(check_limit && event_ok)
+   );
  
-+  // ==================================================================
-+  // Assertions
-+  // ==================================================================
+   streak_range : assert property (
+@@ -179,4 +218,29 @@
+     check_streak <= CHECK_RUN
+   );
+ 
 +  count_in_queue : assert property (
 +    @(posedge clk) disable iff (rst)
 +    count <= ack_count
@@ -221,7 +245,7 @@
  endmodule
 --- a/rtl/qr_engine.sv
 +++ b/rtl/qr_engine.sv
-@@ -49,11 +49,13 @@
+@@ -52,11 +52,13 @@
    logic [CONN_W-1:0] request_conn;
    logic              grant;
    logic              request_walks;
@@ -236,7 +260,7 @@
  
    // ==================================================================
    // Flow-table macro
-@@ -675,6 +677,13 @@
+@@ -697,6 +699,13 @@
      (grant && request_walks) |-> walk_credit
    );
  
@@ -308,7 +332,7 @@
    // ----------------------------------------------------------------
 --- a/rtl/quirpon_rts.sv
 +++ b/rtl/quirpon_rts.sv
-@@ -225,6 +225,9 @@
+@@ -229,6 +229,9 @@
    ack_event_t [3:0]  ack_queue_head;
    logic [3:0]        ack_queue_wait;
    logic [3:0]        ack_queue_pop;
@@ -318,7 +342,7 @@
    logic              rfd_out_valid;
    logic [PAGE_W-1:0] rfd_out_page;
    logic              rfd_out_ready;
-@@ -253,6 +256,9 @@
+@@ -257,6 +260,9 @@
      .ack_queue_head  (ack_queue_head),
      .ack_queue_wait  (ack_queue_wait),
      .ack_queue_pop   (ack_queue_pop),
@@ -328,7 +352,7 @@
      .rfd_out_valid   (rfd_out_valid),
      .rfd_out_page    (rfd_out_page),
      .rfd_out_ready   (rfd_out_ready),
-@@ -304,6 +310,7 @@
+@@ -311,6 +317,7 @@
      logic arbiter_check_valid;
      logic arbiter_chain_valid;
      logic arbiter_request_ready;
@@ -336,7 +360,7 @@
  
      assign arbiter_check_valid   = wheel_check_valid[bank] && gate_open[GATE_WHEEL];
      assign arbiter_chain_valid   = chain_valid[bank] && gate_open[GATE_PAGE_CHAIN];
-@@ -319,9 +326,13 @@
+@@ -326,9 +333,13 @@
        .ack           (ack_queue_head[bank]),
        .ack_wait      (ack_queue_wait[bank]),
        .ack_pop       (ack_queue_pop[bank]),
@@ -350,7 +374,7 @@
        .chain_valid   (arbiter_chain_valid),
        .chain         (chain[bank]),
        .chain_ready   (chain_ready[bank]),
-@@ -365,9 +376,11 @@
+@@ -375,9 +386,11 @@
      assign page_request_valid[bank]  = engine_page_valid[bank] && gate_open[bank];
      assign engine_page_ready[bank]   = page_request_ready[bank] && gate_open[GATE_PAGE_CHAIN];
  

@@ -40,16 +40,22 @@ module qr_arbiter
   // event may go ahead of them. An ACK also waits while a TX of its
   // connection accepted before it is still queued (ack_wait), so that
   // the two are served in pin order.
-  logic ack_turn;
-  logic check_held;
-  logic check_ok;
-  logic ack_ok;
-  logic tx_held;
-  logic tx_ok;
-  logic pick_chain;
-  logic pick_check;
-  logic pick_ack;
-  logic pick_tx;
+  localparam logic [2:0] CHECK_RUN = 3'd4;
+
+  logic       ack_turn;
+  logic       check_held;
+  logic       check_ok;
+  logic       check_go;
+  logic       ack_ok;
+  logic       tx_held;
+  logic       tx_ok;
+  logic       event_ok;
+  logic [2:0] check_streak;
+  logic       check_limit;
+  logic       pick_chain;
+  logic       pick_check;
+  logic       pick_ack;
+  logic       pick_tx;
 
   // TX and CHECK of a connection that holds a walk slot
   always_comb begin
@@ -66,11 +72,20 @@ module qr_arbiter
   assign check_ok = check_valid && walk_credit && !check_held;
   assign ack_ok   = ack_valid && walk_credit && !ack_wait;
   assign tx_ok    = tx_valid && !tx_held;
+  assign event_ok = ack_ok || tx_ok;
+
+  // Event share
+  // After CHECK_RUN check grants in a row, a TX or ACK event that can be
+  // granted goes next, so that a backlog of checks cannot stop the event
+  // inputs. check_limit is a register, so the mask adds no level after
+  // check_ok.
+  assign check_limit = (check_streak == CHECK_RUN);
+  assign check_go    = check_ok && !(check_limit && event_ok);
 
   assign pick_chain = chain_valid;
-  assign pick_check = !pick_chain && check_ok;
-  assign pick_ack   = !pick_chain && !check_ok && ack_ok && (ack_turn || !tx_ok);
-  assign pick_tx    = !pick_chain && !check_ok && tx_ok && (!ack_turn || !ack_ok);
+  assign pick_check = !pick_chain && check_go;
+  assign pick_ack   = !pick_chain && !check_go && ack_ok && (ack_turn || !tx_ok);
+  assign pick_tx    = !pick_chain && !check_go && tx_ok && (!ack_turn || !ack_ok);
 
   // ==================================================================
   // Request
@@ -109,5 +124,28 @@ module qr_arbiter
     else if (tx_pop)
       ack_turn <= 1'b1;
   end
+
+  // Check grants in a row, chain results not counted
+  always_ff @(posedge clk) begin
+    if (rst)
+      check_streak <= 3'd0;
+    else if (ack_pop || tx_pop)
+      check_streak <= 3'd0;
+    else if (check_ready && !check_limit)
+      check_streak <= check_streak + 3'd1;
+  end
+
+  // ==================================================================
+  // Assertions
+  // ==================================================================
+  event_share : assert property (
+    @(posedge clk) disable iff (rst)
+    check_ready |-> !(check_limit && event_ok)
+  );
+
+  streak_range : assert property (
+    @(posedge clk) disable iff (rst)
+    check_streak <= CHECK_RUN
+  );
 
 endmodule
