@@ -34,6 +34,7 @@ SPILL         = 4
 MAX_ROUNDS    = 3
 STALE_LIMIT   = 1024
 ACK_QUEUE     = 4
+CHECK_RUN     = 4
 
 
 def tick_before(a: int, b: int) -> bool:
@@ -735,6 +736,8 @@ class Quirpon:
         self.pin_order: list[deque[int]] = [deque() for _ in range(ENGINES)]
         self.held_checks: list[deque[tuple[int, int]]] = [deque() for _ in range(ENGINES)]
         self.check_yielded = [False] * ENGINES
+        # check grants in a row, cleared by each TX or ACK grant
+        self.check_streak = [0] * ENGINES
         self.cycle_count = 0
 
         # revision eco2: wheel check register C, holding register H, count N
@@ -846,12 +849,35 @@ class Quirpon:
         return self.flow.can_grant_ack(conn)
 
     def _grant_ack(self, engine: int) -> None:
+        self.check_streak[engine] = 0
         self.ack_order[engine].popleft()
         self.flow.ack(*self.held_acks[engine].popleft())
 
     def _grant_tx(self, engine: int) -> None:
+        self.check_streak[engine] = 0
         self.tx_order[engine].popleft()
         self.flow.tx(*self.held_tx[engine].popleft())
+
+    def _grant_check(self, engine: int, check: tuple[int, int]) -> None:
+        self.check_streak[engine] = min(CHECK_RUN, self.check_streak[engine] + 1)
+        self.flow.expiry_check(*check)
+
+    # After CHECK_RUN check grants in a row, a TX or ACK event that can be
+    # granted goes before the next check.
+    def _event_due(self, engine: int) -> bool:
+        if self.check_streak[engine] < CHECK_RUN:
+            return False
+        events = self.held_tx[engine]
+        return ((bool(self.held_acks[engine]) and self._ack_ok(engine))
+                or (bool(events) and self.flow.can_grant_tx(events[0][0])))
+
+    # The model keeps no turn between ACK and TX, so the ACK goes first.
+    def _grant_event(self, engine: int) -> str:
+        if self.held_acks[engine] and self._ack_ok(engine):
+            self._grant_ack(engine)
+            return "ack"
+        self._grant_tx(engine)
+        return "tx"
 
     def _queue_pin(self, engine: int) -> None:
         self.ack_order[engine].append(self.pin_order[engine].popleft())
@@ -886,13 +912,18 @@ class Quirpon:
             # ACK that restarts or closes, ahead of the check, once. While
             # that ACK waits for a TX of its connection, the check waits too.
             while checks and self._check_ok(engine):
-                if self._yield_check(engine):
+                if self._event_due(engine):
+                    # an ACK that would yield to the check counts as its yield
+                    yielded = self._yield_check(engine)
+                    if self._grant_event(engine) == "ack" and yielded:
+                        self.check_yielded[engine] = True
+                elif self._yield_check(engine):
                     if not self._ack_ok(engine):
                         break
                     self._grant_ack(engine)
                     self.check_yielded[engine] = True
                 else:
-                    self.flow.expiry_check(*checks.popleft())
+                    self._grant_check(engine, checks.popleft())
                     self.check_yielded[engine] = False
                 progress = True
 
@@ -944,6 +975,7 @@ class Quirpon:
         in_path = self.held_in_check_path[engine]
 
         # pick on the registers before the edge
+        pick = None
         if held is not None and count == 0 and self._held_ok(engine, held[0]):
             pick = "held"
         elif (check is not None and in_path and count == 0
@@ -952,12 +984,12 @@ class Quirpon:
         elif (check is not None and self.count_loaded[engine] and not in_path
               and held is None and count == 0 and flow.can_grant_check(check[0])):
             pick = "check"
-        elif acks and self._ack_ok(engine):
-            pick = "ack"
-        elif events and flow.can_grant_tx(events[0][0]):
-            pick = "tx"
-        else:
+        if pick is not None and self._event_due(engine):
             pick = None
+        if pick is None and acks and self._ack_ok(engine):
+            pick = "ack"
+        elif pick is None and events and flow.can_grant_tx(events[0][0]):
+            pick = "tx"
 
         # a counted check leaves C for H on the edge after its load
         move = (check is not None and self.count_loaded[engine] and count != 0
@@ -976,15 +1008,15 @@ class Quirpon:
                 self.faults.append(f"held check of {(held or check)[0]} granted with "
                                    f"{self.own_count[engine]} counted ACKs queued")
             if held is not None:
-                flow.expiry_check(*held)
+                self._grant_check(engine, held)
                 self.holding[engine] = None
             else:
-                flow.expiry_check(*check)
+                self._grant_check(engine, check)
                 self.check_register[engine] = None
                 self.held_in_check_path[engine] = False
                 self.count_loaded[engine] = False
         elif pick == "check":
-            flow.expiry_check(*check)
+            self._grant_check(engine, check)
             self.check_register[engine] = None
             self.count_loaded[engine] = False
         elif pick == "ack":
