@@ -42,6 +42,11 @@ const
   -- holding register once the count is not zero. ECO_ORDER stays false.
   ECO2_ORDER : false;
 
+  -- Check grants in a row after which a grantable TX or ACK event goes
+  -- first, in every revision. The RTL's run of 4 is scaled to 1 so that
+  -- the rule acts within the model's four events.
+  SHARE_RUN : 1;
+
   -- Each of these removes one term of the eco2 rule, so that a run can
   -- show what the term guards.
   ECO2_PRESENT_COUNT : false;
@@ -162,6 +167,7 @@ var
   result    : event_t;
   ack_turn  : boolean;
   check_yielded : boolean;
+  check_run : 0..SHARE_RUN;
   held      : event_t;
   ncount    : qcount_t;
   nloaded   : boolean;
@@ -399,6 +405,14 @@ begin
   return ECO2_ORDER & check.valid & nloaded & ncount != 0 & !held.valid;
 end;
 
+-- a TX or ACK event is owed the next grant ahead of a check
+function ShareDue(): boolean;
+begin
+  return check_run = SHARE_RUN
+       & ((ackq.count > 0 & Credit() & ackq.entry[0].ahead = 0)
+          | (txq.count > 0 & !HeldBack(txq.entry[0].conn)));
+end;
+
 function Pick(): pick_t;
 var ack_ok : boolean;
 var tx_ok  : boolean;
@@ -407,9 +421,9 @@ begin
   tx_ok := txq.count > 0 & !HeldBack(txq.entry[0].conn);
   if result.valid then return PICK_RESULT; endif;
   if ECO2_ORDER then
-    if HeldOk() then return PICK_HELD; endif;
-    if Eco2CheckOk() then return PICK_CHECK; endif;
-  elsif CheckOk() then
+    if HeldOk() & !ShareDue() then return PICK_HELD; endif;
+    if Eco2CheckOk() & !ShareDue() then return PICK_CHECK; endif;
+  elsif CheckOk() & !ShareDue() then
     -- The check waits with an ACK that waits for a TX of its connection,
     -- and TX events go on meanwhile.
     if ECO_ORDER & RestartAtHead() & !check_yielded then
@@ -479,6 +493,7 @@ begin
   result.valid := false;
   ack_turn := false;
   check_yielded := false;
+  check_run := 0;
   undefine held;
   held.valid := false;
   ncount := 0;
@@ -598,6 +613,8 @@ ruleset arrival: 0..4; c: conn_t; kind: ack_kind_t; walks: boolean;
   var write_edge : boolean;
   var ready      : boolean;
   var check_ok   : boolean;
+  var restart_head : boolean;
+  var share_due  : boolean;
   var pick       : pick_t;
   var base       : data_t;
   var next_wb    : data_t;
@@ -617,6 +634,8 @@ ruleset arrival: 0..4; c: conn_t; kind: ack_kind_t; walks: boolean;
     -- arbiter, on the registers before the edge
     ready := room & !rd.valid & !write_edge;
     check_ok := CheckOk();
+    restart_head := RestartAtHead();
+    share_due := ShareDue();
     pick := Pick();
     move := MoveHeld();
     before := ackq;
@@ -753,6 +772,8 @@ ruleset arrival: 0..4; c: conn_t; kind: ack_kind_t; walks: boolean;
         result.valid := false;
       case PICK_HELD:
         assert own = 0 "held check granted with a non-zero count";
+        assert !share_due "check granted while an event is owed the grant";
+        if check_run < SHARE_RUN then check_run := check_run + 1; endif;
         rd.src := SRC_CHECK;
         rd.conn := held.conn;
         rd.met := own != 0;
@@ -760,6 +781,8 @@ ruleset arrival: 0..4; c: conn_t; kind: ack_kind_t; walks: boolean;
         undefine held;
         held.valid := false;
       case PICK_CHECK:
+        assert !share_due "check granted while an event is owed the grant";
+        if check_run < SHARE_RUN then check_run := check_run + 1; endif;
         rd.src := SRC_CHECK;
         rd.conn := check.conn;
         rd.met := check.met;
@@ -782,13 +805,17 @@ ruleset arrival: 0..4; c: conn_t; kind: ack_kind_t; walks: boolean;
         Pop(ackq);
         popped := true;
         ack_turn := false;
-        if check_ok & ECO_ORDER then check_yielded := true; endif;
+        check_run := 0;
+        -- an ACK granted in its turn while the check is masked yields
+        -- only if it restarts or closes the check's connection
+        if check_ok & ECO_ORDER & restart_head then check_yielded := true; endif;
       case PICK_TX:
         rd.src := SRC_TX;
         rd.conn := txq.entry[0].conn;
         TxGranted(txq.entry[0].conn);
         Pop(txq);
         ack_turn := true;
+        check_run := 0;
       endswitch;
       rd.data := mem[Word(rd.conn)];
       if probe_live & !rd.probe then
