@@ -759,6 +759,28 @@ Rank   Base revision        ECO and metal revisions            Second ECO revisi
 4                           ACK and TX in turn
 =====  ===================  =================================  ==================================
 
+The ranks of the expiry check hold until the bank has granted four
+checks in a row. Each arbiter counts its consecutive check grants in a
+3-bit register, ``check_streak``, which rises on every check grant up to
+4, is cleared by every TX or ACK grant of the bank and does not change on
+a chain result. While the count is 4 and a TX or ACK event of the bank
+can be granted, the check is masked, and the event takes the slot, ACK
+and TX in their turn. The next check then regains its rank. A bank with
+events waiting therefore gives at least one grant in five to an event,
+however many checks the scanner has to send (section 13.2). The mask is
+applied after ``check_ok`` as follows.
+
+.. code-block:: text
+
+   event_ok = ack_ok || tx_ok
+   check_go = check_ok && !(check_streak == 4 && event_ok)
+
+``check_go`` takes the place of ``check_ok`` in the picks of every
+revision, so the second ECO revision masks the grant of the check in its
+holding register, and a move from ``C`` into ``H`` is not a grant. The
+RTL asserts that no check is granted while the count is 4 and an event
+can be granted.
+
 In the base revision an expiry check and an ACK of one connection that
 wait together are served check first. The check can then find its
 deadline due and retransmit the head page, although the ACK behind it
@@ -846,15 +868,20 @@ the ACK. Otherwise the check waits for credit, as any check does. It
 never waits for the ACK's walk. The select is arranged so that the
 compare adds no gate level to the check paths. ``same_conn`` is computed
 from the queue head and the check register beside the walk-slot compare
-of ``check_held``, and ``check_ok`` enters each pick as its last input:
+of ``check_held``, and ``check_go`` enters each pick as its last input:
 
 .. code-block:: text
 
    yield_check = same_conn && (ack.new_data || ack.close) && !check_yielded
    check_waits = yield_check && ack_wait
-   pick_check  = !pick_chain && check_ok && !yield_check
-   pick_ack    = !pick_chain && (check_ok ? (yield_check && !ack_wait) : (ack_ok && (ack_turn || !tx_ok)))
-   pick_tx     = !pick_chain && (!check_ok || check_waits) && tx_ok && (!ack_turn || !ack_ok)
+   pick_check  = !pick_chain && check_go && !yield_check
+   pick_ack    = !pick_chain && (check_go ? (yield_check && !ack_wait) : (ack_ok && (ack_turn || !tx_ok)))
+   pick_tx     = !pick_chain && (!check_go || check_waits) && tx_ok && (!ack_turn || !ack_ok)
+
+An ACK granted in the check's place is an event grant and clears
+``check_streak``. While the check is masked, the ACK at the head is
+granted in its turn, and it sets ``check_yielded`` only if it restarts
+or closes the check's connection, as a yield would.
 
 The new paths start at the ACK queue heads, which lie in the west
 channel, so the compare of arbiters 2 and 3 crosses flow-table columns A
@@ -1482,7 +1509,9 @@ An entry fires at most 8 ticks after its deadline.
   They cover the scan of a bucket once its tick has come, the slots of
   its checks (four checks of one bank take 8 cycles) and the chain
   results that rank ahead of them. In the ECO revision a yield adds one
-  engine slot to a check.
+  engine slot to a check. The event share of section 6.2 delays a fifth
+  check of one bank in a row by one engine slot, and only while TX or
+  ACK events of the bank wait.
 
 The share does not cover a check that waits for walk credit or for a
 walk of its own connection, in either revision. A waiting check stays in
@@ -2180,13 +2209,42 @@ Such a wheel makes inserts slow but never stops them. Whatever the wheel
 holds, an insert takes at most 28 cycles, the scanner trails ``now`` by
 at most 2 ticks at 16 cycles a tick and 1 tick at 32 cycles or more
 besides waits for the arbiters, and the sequencer places at least
-(P - 4) / 28 inserts per tick (section 10.3). These bounds do not give
-the events a share. An expiry check goes ahead of TX and ACK events at
-the arbiter, and every grant needs room in the engine's insert queue
-(section 6.2), so while the scanner has checks to send, the events of
-their banks wait for them. At the least tick periods a crowded wheel can
-take the whole sequencer for checks, and the event inputs then stop
-until the scanner has sent the checks of its backlog.
+(P - 4) / 28 inserts per tick (section 10.3). At the least tick periods
+a crowded wheel can make the insert demand of the checks exceed this,
+and the scanner falls behind with checks still to send. An expiry check
+goes ahead of TX and ACK events at the arbiter, and every grant needs
+room in the engine's insert queue (section 6.2), so the events of a bank
+get only the share of section 6.2, at least one grant in every five
+grants of a bank that has events waiting.
+
+The sequencer takes the engines' inserts in round robin, so an engine
+whose insert queue always holds an insert gets at least a quarter of the
+placements, (P - 4) / 112 per tick. Each grant needs one place and one
+grant in five goes to an event, so each bank accepts at least
+(P - 4) / 560 events per tick and the block (P - 4) / 140. The figures
+for the least periods are given below.
+
+=============  ====================  ====================  ====================
+Tick period    Events per tick,      Events per tick,      Longest wait of an
+(cycles)       each bank             block                 event (cycles)
+=============  ====================  ====================  ====================
+16             0.021                 0.086                 747
+32             0.050                 0.20                  640
+=============  ====================  ====================  ====================
+
+An event at the head of its bank queue waits for at most five
+placements of its engine, one before each of four checks and one before
+the event. In round robin these are 20 inserts of the sequencer, which
+take 20 x 28 cycles, or 20 x 28 x P / (P - 4) cycles with the scans of
+the ticks that pass. This is the longest wait given above, and an input
+whose pin register holds an event of that bank is not ready for as long.
+
+The figures assume that the scanner has caught up. While it trails
+``now`` by k ticks, its scans go ahead of every insert for up to
+27 + 4 x k cycles once its output buffer is empty (section 10.3), and
+this adds to the wait. A backlog of checks stops the scanner, so in a
+crowded wheel k can reach hundreds of ticks, and the wait grows by 4
+cycles for each of them.
 
 13.3 Back-pressure and pauses
 -----------------------------
