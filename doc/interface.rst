@@ -260,10 +260,12 @@ The figures that the testbench can measure are listed below.
      - at most 2 ticks at a tick of 16 cycles, 1 tick at 32 cycles or
        more, besides waits behind other checks
    * - TX and ACK events, whatever the wheel holds
-     - each waits for a place in its engine's insert queue, which the
-       wheel empties at no less than (P - 4) / 28 inserts per tick at a
-       tick of P cycles, and expiry checks take these places first (block
-       specification, section 10.3)
+     - at least (P - 4) / 560 per tick in each bank with events waiting,
+       at a tick of P cycles, because a bank grants at least one event in
+       every five grants. An input is not ready for at most 747 cycles at
+       16 cycles a tick and 640 cycles at 32 while the scanner keeps up,
+       and for up to 27 + 4 x k cycles more while it catches up k ticks
+       (block specification, section 13.2)
    * - Transfers on each stream
      - at most one per cycle
    * - Initialization after the core reset releases
@@ -503,12 +505,16 @@ wrote, through the write-back bypass.
      - The check is served first in the base revision and the ACK in the
        ECO, metal and second ECO revisions (section 7.2). If that ACK
        waits for an earlier TX of its connection, the check waits with
-       it, and the order is TX, ACK, check.
+       it, and the order is TX, ACK, check. In every revision, after
+       four check grants of the bank in a row, a waiting ACK or TX event
+       is served before the next check.
    * - An expiry check and a TX, both waiting
      - The check is served first, unless it waits for an ACK of its
        connection that waits for an earlier TX, in the ECO and metal
        revisions, or in the second ECO revision for counted ACKs of its
-       connection, which take their turns with TX events first.
+       connection, which take their turns with TX events first. In every
+       revision, after four check grants of the bank in a row, chain
+       results not counted, the TX is served before the next check.
    * - A chain result and any other request, both waiting
      - The chain result is served first.
    * - Two expiry checks of one connection
@@ -527,7 +533,11 @@ every edge while it waits with nothing counted, the queue position of
 the last ``new_data`` or ``close`` ACK of the check's connection in the
 bank's ACK queue, and grants the check only after that many ACKs of the
 bank. With an ACK of Y at the head and an ACK of X second, the check of
-X waits for two ACK grants. An ACK accepted at the pins on edge ``t`` can be granted
+X waits for two ACK grants. After four check grants of a bank in a row,
+every revision serves a waiting ACK or TX event before the next check
+(section 7.1). An ACK of the check's connection served so comes before
+the check, as in the ECO revision, and the table below assumes a check
+that is not held back in this way. An ACK accepted at the pins on edge ``t`` can be granted
 from edge ``t + 2`` on. A check comes from the wheel and is not seen at
 the ports, so the outcome is given by the order at the arbiter. A slot is one grant of the bank's engine, every 2 cycles at
 most.
