@@ -262,10 +262,10 @@ The figures that the testbench can measure are listed below.
    * - TX and ACK events, whatever the wheel holds
      - at least (P - 4) / 560 per tick in each bank with events waiting,
        at a tick of P cycles, because a bank grants at least one event in
-       every five grants. An input is not ready for at most 747 cycles at
-       16 cycles a tick and 640 cycles at 32 while the scanner keeps up,
-       and for up to 27 + 4 x k cycles more while it catches up k ticks
-       (block specification, section 13.2)
+       every five grants. For this reason an input is not ready for at
+       most 880 cycles, and for at most 747 cycles at 16 cycles a tick and
+       640 at 32 while the scanner keeps up (block specification, section
+       13.2)
    * - Transfers on each stream
      - at most one per cycle
    * - Initialization after the core reset releases

@@ -1471,8 +1471,10 @@ cycles the same operations leave room for about 31 inserts per tick.
 Whatever the wheel holds, an insert is placed at most 28 cycles after it
 starts, and a scan that falls due meanwhile waits for at most the 27
 cycles left of it. Once its output buffer is empty, the scanner catches
-up k ticks in at most 27 + 4 x k cycles, because scans then go ahead of
-every new insert. Apart from waits for the bank arbiters, the scanner
+up with one scan after another, and after four scans in a row a held
+insert goes first. It catches up k ticks in at most 27 + 11 x k cycles,
+four scans of 4 cycles and one insert of 28 for every four ticks. Apart
+from waits for the bank arbiters, the scanner
 therefore trails ``now`` by at most 31 / P ticks, rounded up, at a tick
 period of P cycles. With the scanner caught up, a scan takes 4 cycles of
 each tick and the rest is left for inserts, so the sequencer places at
@@ -2239,12 +2241,12 @@ take 20 x 28 cycles, or 20 x 28 x P / (P - 4) cycles with the scans of
 the ticks that pass. This is the longest wait given above, and an input
 whose pin register holds an event of that bank is not ready for as long.
 
-The figures assume that the scanner has caught up. While it trails
-``now`` by k ticks, its scans go ahead of every insert for up to
-27 + 4 x k cycles once its output buffer is empty (section 10.3), and
-this adds to the wait. A backlog of checks stops the scanner, so in a
-crowded wheel k can reach hundreds of ticks, and the wait grows by 4
-cycles for each of them.
+The figures assume that the scanner has caught up. A backlog of checks
+stops the scanner, so in a crowded wheel it can trail ``now`` by
+hundreds of ticks, and it then catches up with one scan after another.
+After four scans in a row a held insert goes first (section 10.3), so
+an insert is placed at least every 4 x 4 + 28 = 44 cycles, and the
+longest wait of an event is 20 x 44 = 880 cycles at any tick period.
 
 13.3 Back-pressure and pauses
 -----------------------------

@@ -459,9 +459,17 @@ module qr_wheel
   logic              output_empty;
   logic [TICK_W-1:0] insert_target;
 
+  logic [2:0]        scan_streak;
+  logic              scan_first;
+
   assign output_empty  = (due_valid == '0) && (check_valid == '0);
   assign scan_go       = enable && !init_active && (scan != now) && output_empty;
   assign insert_go     = hold_valid && !(hold_blocked && blocked_scan == scan);
+
+  // A scanner that catches up runs one scan after another. After four in
+  // a row a held insert goes first, so that the engines' insert queues
+  // keep draining and the arbiters keep granting while it catches up.
+  assign scan_first    = scan_go && !(insert_go && scan_streak == 3'd4);
   assign insert_target = tick_before(scan, hold.deadline) ? hold.deadline : scan + TICK_W'(1);
 
   // Tick of the first group of a picked zone, from its bucket bits
@@ -506,7 +514,7 @@ module qr_wheel
         SEQ_IDLE: begin
           if (init_active) begin
             state <= SEQ_IDLE;
-          end else if (scan_go) begin
+          end else if (scan_first) begin
             scan_operation <= 1'b1;
             window_base    <= scan + TICK_W'(1);
             state          <= SEQ_READ;
@@ -744,6 +752,17 @@ module qr_wheel
   assign busy = hold_valid || (state != SEQ_IDLE) || (due_valid != '0) || (check_valid != '0)
              || (enable && !init_active && scan != now);
 
+  // Scans started in a row
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scan_streak <= '0;
+    end else if (state == SEQ_IDLE && !init_active && scan_first && scan_streak != 3'd4) begin
+      scan_streak <= scan_streak + 3'd1;
+    end else if (state == SEQ_IDLE && !init_active && !scan_first && insert_go) begin
+      scan_streak <= '0;
+    end
+  end
+
   // ----------------------------------------------------------------
   // Assertions
   // ----------------------------------------------------------------
@@ -754,7 +773,7 @@ module qr_wheel
   always_ff @(posedge clk) begin
     if (rst || !hold_valid) begin
       insert_cycles <= '0;
-    end else if (!(scan_operation && state != SEQ_IDLE) && !(state == SEQ_IDLE && scan_go)
+    end else if (!(scan_operation && state != SEQ_IDLE) && !(state == SEQ_IDLE && scan_first)
                  && insert_cycles != '1) begin
       insert_cycles <= insert_cycles + 8'd1;
     end
@@ -763,6 +782,11 @@ module qr_wheel
   insert_bounded : assert property (
     @(posedge clk) disable iff (rst)
     (state == SEQ_EVAL && !scan_operation && place_found) |-> (insert_cycles < 8'(INSERT_CYCLES))
+  );
+
+  insert_after_four_scans : assert property (
+    @(posedge clk) disable iff (rst)
+    (state == SEQ_IDLE && !init_active && insert_go && scan_streak == 3'd4) |-> !scan_first
   );
 
   insert_never_waits : assert property (
