@@ -27,6 +27,13 @@ module quirpon_rts_tb;
   localparam int     MAX_ERRORS = 20;
   localparam int     SWEEP_POINTS = 20;
 
+  // Bounds of the cases below, in cycles
+  localparam int     TX_WALK_WAIT_MAX     = 200;   // TX behind a walk of its connection
+  localparam int     ACK_AHEAD_RELEASE    = 40;    // ACK acceptance to release, TX stream behind it
+  localparam int     WHEEL_STALL_MAX      = 1000;  // input valid offered with nothing accepted
+  localparam int     WHEEL_IDLE_MAX       = 2000;  // pattern end to idle with both readies high
+  localparam int     CROWDED_ACK_HOLD_MAX = 1000;  // ack_ready low under ack_valid, crowded deadlines
+
   // Edges from rst_n rising to the first input transfer: 2 synchronizer
   // edges and 2,048 initialization writes come first, so the ready flops
   // can be seen high no earlier than edge 2,051. The readies are registered
@@ -226,6 +233,8 @@ module quirpon_rts_tb;
   int           rtx_count [CONNS];
   longint       rtx_first [CONNS];
   longint       rtx_last  [CONNS];
+  logic [27:0]  rtx_first_word [CONNS];
+  bit           rtx_judged [CONNS];
 
   // Wheel entries as the bench expects them, for the insert estimate
   bit           w_pending [CONNS];
@@ -371,6 +380,8 @@ module quirpon_rts_tb;
       rtx_count[c]   = 0;
       rtx_first[c]   = -1;
       rtx_last[c]    = -1;
+      rtx_first_word[c] = '0;
+      rtx_judged[c]  = 1'b0;
       w_pending[c]   = 1'b0;
       w_fire[c]      = 0;
       w_deadline[c]  = 0;
@@ -922,9 +933,22 @@ module quirpon_rts_tb;
                cycle, c, p, retry, abort, t_state[c], e_lo[c], e_hi[c], race_until[c]);
     rtx_seen++;
     rtx_count[c]++;
-    if (rtx_first[c] < 0)
+    if (rtx_first[c] < 0) begin
       rtx_first[c] = cycle;
+      rtx_first_word[c] = word;
+    end
     rtx_last[c] = cycle;
+
+    // A case that judges its own requests only records them
+    if (rtx_judged[c]) begin
+      if (abort) begin
+        aborts_seen++;
+        flush_conn(c);
+        sv_close(c);
+        acc_tail[c] = -1;
+      end
+      return;
+    end
     race = (race_until[c] >= cycle);
     race_until[c] = -1;
 
@@ -1485,9 +1509,8 @@ module quirpon_rts_tb;
     wait_ready();
   endtask
 
-  task automatic core_reset(input int hold);
-    @(posedge clk);
-    #(period_ns * 0.37);
+  // The bench forgets the core's state and every event queued for it
+  function automatic void core_reset_assert();
     rst_n = 1'b0;
     model_reset();
     tx_q.delete();
@@ -1508,6 +1531,12 @@ module quirpon_rts_tb;
       ack_valid = 1'b0;
     rfd_valid  = 1'b0;
     regenerate = 1'b1;
+  endfunction
+
+  task automatic core_reset(input int hold);
+    @(posedge clk);
+    #(period_ns * 0.37);
+    core_reset_assert();
     repeat (hold) @(posedge clk);
     #(period_ns * 0.21);
     rst_n = 1'b1;
@@ -2324,6 +2353,200 @@ module quirpon_rts_tb;
   endtask
 
   // ================================================================
+  // Test: TX events ahead of later ACKs of their connection
+  // ================================================================
+  // Directed pages come out of the free pool by number
+  function automatic bit claim_page(input int p);
+    foreach (free_pages[i]) begin
+      if (free_pages[i] == p) begin
+        free_pages.delete(i);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void append_page(input int c, input int p, input logic [23:0] end_seq, input int rto_ticks,
+                                      input int gap);
+    if (!claim_page(p)) begin
+      fail($sformatf("setup: page %0d is not free", p));
+      return;
+    end
+    tx_push(tx_word(c, p, end_seq, rto_ticks, 1'b1, 1'b0, tail_page[c], 1'b0), gap);
+    sv_append(c, p, end_seq);
+    tx_busy[c] = 1'b1;
+  endfunction
+
+  function automatic void zero_sequence(input int c);
+    snd_end[c]  = '0;
+    ack_sent[c] = '0;
+    ack_acc[c]  = '0;
+  endfunction
+
+  // An event offered now is accepted on the edge given when its ready is high
+  task automatic wait_edge(input longint target);
+    while (cycle < target - 1)
+      @(negedge clk);
+  endtask
+
+  function automatic string rtx_text(input int c);
+    logic [27:0] word;
+    word = rtx_first_word[c];
+    return $sformatf("{conn %0d, page %0d, retry %0d, abort %0d}", word[10:0], word[22:11], word[26:23], word[27]);
+  endfunction
+
+  // No request may follow for a connection whose every byte sent has
+  // been acknowledged, and its last page stays as the covered tail
+  task automatic expect_covered_tail(input string label, input int c, input int tail, input longint since);
+    $display("tx ahead: %s: conn %0d, %0d retransmit requests in %0d ticks, page %0d %s", label, c, rtx_count[c],
+             (cycle - since) / tick_period, tail, (page_owner[tail] == c) ? "kept as the tail" : "gone");
+    if (rtx_count[c] != 0)
+      fail($sformatf("%s: retransmit request %0d ticks after every byte sent was acknowledged: %s", label,
+                     (rtx_first[c] - since) / tick_period, rtx_text(c)));
+    if (page_owner[tail] != c)
+      fail($sformatf("%s: covered tail page %0d of conn %0d left its chain", label, tail, c));
+  endtask
+
+  task automatic test_tx_ahead();
+    int walking_pages[9];
+    int c;
+    int x;
+    int y;
+    int w;
+    int v;
+    int fillers[8];
+    int head;
+    longint t;
+    longint first_release;
+    longint second_release;
+    longint tx_taken_at;
+    longint wait_cycles_seen;
+    longint ack_at;
+
+    close_all();
+    drain_check(1000);
+    configure(0, 1);
+    lat_in  = 16;
+    lat_out = 48;
+
+    // Covering ACK behind a TX that waits for the walk of its connection
+    c = 221;
+    zero_sequence(c);
+    walking_pages = '{4092, 4023, 794, 1638, 1272, 3885, 896, 2738, 595};
+    foreach (walking_pages[i])
+      append_page(c, walking_pages[i], 24'(1000 * (i + 1)), (i == 0) ? 1024 : 0, 0);
+    wait_inputs_idle();
+    wait_cycles(SETTLE);
+    rel_hold = 1'b1;
+    do_ack(c, 24'd8010, 1'b1, 0, 0);
+    wait_inputs_idle();
+    t = last_ack_accept;
+    wait_edge(t + 22);
+    append_page(c, 505, 24'd10000, 0, 0);
+    wait_inputs_idle();
+    wait_edge(t + 124);
+    do_ack(c, 24'd10000, 1'b1, 0, 0);
+    wait_inputs_idle();
+    wait_edge(t + 224);
+    rel_hold = 1'b0;
+    first_release = cycle;
+    $display("tx ahead: conn %0d: ACK 8010 on edge t, TX of page 505 on t+%0d, ACK 10000 on t+%0d, rel_ready high from t+%0d",
+             c, tx_acc_time[c] - t, last_ack_accept - t, first_release + 1 - t);
+
+    // ACK of X behind X's TX, which waits behind a held TX of Y
+    y = 1160;
+    x = 244;
+    build_chain(y, 12, 4095);
+    wait_inputs_idle();
+    wait_cycles(SETTLE);
+    rel_hold = 1'b1;
+    do_ack(y, page_end_of(y, 10), 1'b1, 0, 0);
+    wait_inputs_idle();
+    wait_cycles(40);
+    do_extend(y, 100, 1'b0, 0, 0);
+    zero_sequence(x);
+    append_page(x, 3225, 24'd1000, 1024, 0);
+    wait_inputs_idle();
+    wait_edge(tx_acc_time[x] + 62);
+    do_ack(x, 24'd1000, 1'b1, 0, 0);
+    wait_inputs_idle();
+    $display("tx ahead: conn %0d: TX of Y on edge %0d, TX of X on %0d, ACK of X on %0d", x, tx_acc_time[y],
+             tx_acc_time[x], last_ack_accept);
+    wait_cycles(100);
+    rel_hold = 1'b0;
+    second_release = cycle;
+
+    // One RTO and more after the last release
+    wait_cycles(longint'(1100) * tick_period);
+    expect_covered_tail("TX accepted before the ACK, same walk", c, 505, first_release);
+    expect_covered_tail("TX queued behind another connection's held TX", x, 3225, second_release);
+    do_close(c, 0);
+    do_close(x, 0);
+    do_close(y, 0);
+    wait_inputs_idle();
+    drain_check(500);
+
+    // Wait of a TX behind its connection's walk, with an ACK of the
+    // connection every 8 cycles. The TX comes after the third ACK. Eight TX
+    // events of the bank follow it, more than its pin register and queue
+    // hold, so the last one is accepted only once the held TX is granted.
+    w = 2 + 4 * 300;
+    build_chain(w, 402, 4095);
+    wait_inputs_idle();
+    wait_cycles(SETTLE);
+    for (int k = 0; k < 400; k++)
+      do_ack(w, page_end_of(w, k), 1'b1, 0, (k == 0) ? 0 : 7);
+    while (ack_q_taken < ack_q_pushed - 397)
+      @(negedge clk);
+    wait_cycles(4);
+    do_extend(w, 100, 1'b0, 0, 0);
+    foreach (fillers[i]) begin
+      fillers[i] = 2 + 4 * (310 + i);
+      do_cancel(fillers[i], 0);
+    end
+    wait_inputs_idle();
+    tx_taken_at = tx_acc_time[w];
+    wait_cycles_seen = tx_acc_time[fillers[7]] - tx_taken_at;
+    $display("tx ahead: TX of conn %0d behind its walk with an ACK every 8 cycles: the TX events behind it waited %0d cycles (bound %0d)",
+             w, wait_cycles_seen, TX_WALK_WAIT_MAX);
+    if (wait_cycles_seen > TX_WALK_WAIT_MAX)
+      fail($sformatf("TX of conn %0d held %0d cycles behind the walks of its later ACKs, bound %0d", w,
+                     wait_cycles_seen, TX_WALK_WAIT_MAX));
+    do_close(w, 0);
+    wait_inputs_idle();
+    drain_check(500);
+
+    // An ACK is not held back by TX events of its connection that follow it
+    v = 3 + 4 * 300;
+    build_chain(v, 3, 4095);
+    wait_inputs_idle();
+    wait_cycles(SETTLE);
+    do_ack(v, page_end_of(v, 0), 1'b1, 0, 0);
+    wait_inputs_idle();
+    ack_at = last_ack_accept;
+    head = conn_pages[v][0];
+    for (int i = 0; i < 40; i++)
+      do_extend(v, 10, 1'b0, 0, 0);
+    while (page_owner[head] == v && cycle < ack_at + 2000)
+      @(negedge clk);
+    wait_inputs_idle();
+    if (page_owner[head] == v) begin
+      fail($sformatf("ACK of conn %0d with TX events behind it: covered page %0d not released", v, head));
+    end else begin
+      $display("tx ahead: ACK of conn %0d with 40 TX events of the connection behind it: release %0d cycles after its acceptance (bound %0d)",
+               v, page_released_at[head] - ack_at, ACK_AHEAD_RELEASE);
+      if (page_released_at[head] - ack_at > ACK_AHEAD_RELEASE)
+        fail($sformatf("ACK of conn %0d waited for the TX events accepted after it: release %0d cycles after its acceptance, bound %0d",
+                       v, page_released_at[head] - ack_at, ACK_AHEAD_RELEASE));
+    end
+    wait_cycles(SETTLE);
+    do_close(v, 0);
+    wait_inputs_idle();
+    drain_check(1000);
+    check_counters(1'b1);
+  endtask
+
+  // ================================================================
   // Test: wheel burst, spills and re-arm churn
   // ================================================================
   task automatic test_wheel();
@@ -2430,6 +2653,228 @@ module quirpon_rts_tb;
     drain_check(1000);
     report_wheel("churn");
     check_counters(1'b1);
+  endtask
+
+  // ================================================================
+  // Test: nearly full wheel and crowded deadlines
+  // ================================================================
+  // Longest run of edges with an input valid offered and none accepted,
+  // and longest run with ack_valid high and ack_ready low
+  bit           stall_watch = 1'b0;
+  longint       stall_run;
+  longint       stall_longest;
+  longint       ack_hold_run;
+  longint       ack_hold_longest;
+
+  always @(posedge clk) begin
+    if (stall_watch && rst_n === 1'b1) begin
+      if ((tx_valid || ack_valid) && !(tx_valid && tx_ready === 1'b1) && !(ack_valid && ack_ready === 1'b1))
+        stall_run++;
+      else
+        stall_run = 0;
+      if (ack_valid && ack_ready !== 1'b1)
+        ack_hold_run++;
+      else
+        ack_hold_run = 0;
+      if (stall_run > stall_longest)
+        stall_longest = stall_run;
+      if (ack_hold_run > ack_hold_longest)
+        ack_hold_longest = ack_hold_run;
+    end
+  end
+
+  task automatic start_stall_watch();
+    stall_run        = 0;
+    stall_longest    = 0;
+    ack_hold_run     = 0;
+    ack_hold_longest = 0;
+    stall_watch      = 1'b1;
+  endtask
+
+  // TX without append on a connection without a chain. It arms a
+  // disarmed timer and is counted in ERRORS.
+  function automatic void arm_without_chain(input int c, input int rto_ticks);
+    tx_push(tx_word(c, 0, snd_end[c], rto_ticks, 1'b0, 1'b0, tail_page[c], 1'b0), 0);
+    tx_busy[c] = 1'b1;
+    errors_expected++;
+  endfunction
+
+  // Cycles until every offered event is accepted and both readies are
+  // high, or -1 after the limit
+  task automatic wait_idle_readies(input longint limit, output longint waited);
+    longint from;
+    from = cycle;
+    while (cycle < from + limit) begin
+      if (tx_q.size() == 0 && ack_q.size() == 0 && !tx_valid && !ack_valid && tx_ready === 1'b1 &&
+          ack_ready === 1'b1) begin
+        waited = cycle - from;
+        return;
+      end
+      @(negedge clk);
+    end
+    waited = -1;
+  endtask
+
+  // Each connection takes a TX at a random tick within the first 256,
+  // an ACK with RTO 64 two ticks later, and then, every 1,044 ticks, an
+  // ACK with RTO 255 and one with RTO 64 70 ticks after it. The first
+  // moves the deadline about 3,000 ticks earlier, and so does every ACK
+  // with RTO 64 after one with RTO 255, each leaving a stale entry. Every
+  // ACK restarts its timer before the deadline, and no chain exists, so
+  // no retransmit request is due.
+  localparam int PATTERN_TICKS = 3200;
+  localparam int PATTERN_CYCLE = 1044;
+  localparam int PATTERN_FAR   = 974;
+  localparam int IDLE_WAIT_LIMIT = 100000 * TICK_MIN / 16;
+
+  task automatic wheel_pattern();
+    int offset[CONNS];
+    int by_offset[CONNS];
+    int group_first[257];
+    int fill[256];
+    longint start;
+    longint pattern_end;
+    longint idle_after;
+    longint rtx_before;
+    longint stale;
+    longint spills;
+    longint expiries;
+
+    close_all();
+    drain_check(1000);
+    configure(0, 7);
+    lat_in  = 32;
+    lat_out = 64;
+
+    // Connections grouped by their first tick
+    foreach (group_first[r])
+      group_first[r] = 0;
+    for (int c = 0; c < CONNS; c++) begin
+      offset[c] = rnd_range(0, 255);
+      group_first[offset[c] + 1]++;
+    end
+    for (int r = 1; r <= 256; r++)
+      group_first[r] += group_first[r - 1];
+    foreach (fill[r])
+      fill[r] = group_first[r];
+    for (int c = 0; c < CONNS; c++) begin
+      by_offset[fill[offset[c]]] = c;
+      fill[offset[c]]++;
+    end
+
+    // Pattern
+    rtx_before = rtx_seen;
+    lateness_max     = 0;
+    lateness_samples = 0;
+    start_stall_watch();
+    start = cycle;
+    for (int tick = 0; tick < PATTERN_TICKS; tick++) begin
+      int near_group;
+      int far_group;
+      while (cycle < start + longint'(tick) * tick_period)
+        @(negedge clk);
+      near_group = (tick >= 2) ? (tick - 2) % PATTERN_CYCLE : -1;
+      far_group  = (tick >= 2 + PATTERN_FAR) ? (tick - 2 - PATTERN_FAR) % PATTERN_CYCLE : -1;
+      if (tick < 256) begin
+        for (int i = group_first[tick]; i < group_first[tick + 1]; i++)
+          arm_without_chain(by_offset[i], 4080);
+      end
+      if (far_group >= 0 && far_group < 256) begin
+        for (int i = group_first[far_group]; i < group_first[far_group + 1]; i++)
+          do_ack(by_offset[i], 24'd0, 1'b1, 255, 0);
+      end
+      if (near_group >= 0 && near_group < 256) begin
+        for (int i = group_first[near_group]; i < group_first[near_group + 1]; i++)
+          do_ack(by_offset[i], 24'd0, 1'b1, 64, 0);
+      end
+    end
+    while (cycle < start + longint'(PATTERN_TICKS) * tick_period)
+      @(negedge clk);
+    pattern_end = cycle;
+    wait_idle_readies(IDLE_WAIT_LIMIT, idle_after);
+    stall_watch = 1'b0;
+
+    // Figures
+    read_counter(REG_SPILLS, spills);
+    read_counter(REG_STALE, stale);
+    read_counter(REG_EXPIRIES, expiries);
+    $display("full wheel: %0d events offered over %0d ticks of %0d cycles, %0d still offered at the end",
+             tx_q_pushed + ack_q_pushed, PATTERN_TICKS, tick_period, tx_q.size() + ack_q.size());
+    $display("full wheel: longest stretch with an input offered and none accepted %0d cycles (bound %0d), longest ack_ready hold %0d cycles",
+             stall_longest, WHEEL_STALL_MAX, ack_hold_longest);
+    $display("full wheel: SPILLS %0d, STALE %0d, EXPIRIES %0d, retransmit requests %0d, largest lateness %0d ticks",
+             spills, stale, expiries, rtx_seen - rtx_before, lateness_max);
+    $display("full wheel: idle with both readies high %0d cycles after the pattern ended (bound %0d)", idle_after,
+             WHEEL_IDLE_MAX);
+    if (stall_longest > WHEEL_STALL_MAX)
+      fail($sformatf("full wheel: no event accepted for %0d cycles with an input offered, bound %0d", stall_longest,
+                     WHEEL_STALL_MAX));
+    if (rtx_seen != rtx_before)
+      fail($sformatf("full wheel: %0d retransmit requests, none due without a chain", rtx_seen - rtx_before));
+    if (idle_after < 0)
+      fail($sformatf("full wheel: not idle with both readies high %0d cycles after the pattern ended",
+                     IDLE_WAIT_LIMIT));
+    else if (idle_after > WHEEL_IDLE_MAX)
+      fail($sformatf("full wheel: idle with both readies high only %0d cycles after the pattern ended, bound %0d",
+                     idle_after, WHEEL_IDLE_MAX));
+
+    // Counters are checked only once every offered event has been taken.
+    // A core reset then empties the wheel for the next case.
+    if (idle_after >= 0) begin
+      close_all();
+      drain_check(1000);
+      check_counters(1'b0);
+    end
+    core_reset(12);
+    wait_ready();
+  endtask
+
+  // Deadlines of 2,000 connections crowd 500 ticks, 4 to a tick, with
+  // the smallest RTO. Every 500 ticks from then on, a stream of new_data
+  // ACKs, one for each connection and offered back to back, restarts
+  // the timers before their deadlines.
+  localparam int CROWDED_CONNS       = 2000;
+  localparam int CROWDED_ROUNDS      = 4;
+  localparam int CROWDED_ROUND_TICKS = 500;
+
+  task automatic crowded_deadlines();
+    longint start;
+    longint rtx_before;
+    longint spills_before;
+    longint spills;
+    longint idle_after;
+
+    configure(0, 7);
+    read_counter(REG_SPILLS, spills_before);
+    rtx_before = rtx_seen;
+    start_stall_watch();
+    start = cycle;
+    for (int c = 0; c < CROWDED_CONNS; c++) begin
+      while (cycle < start + longint'(c / 4) * tick_period)
+        @(negedge clk);
+      arm_without_chain(c, 1024);
+    end
+    for (int round = 1; round <= CROWDED_ROUNDS; round++) begin
+      while (cycle < start + longint'(CROWDED_ROUND_TICKS * round) * tick_period)
+        @(negedge clk);
+      for (int c = 0; c < CROWDED_CONNS; c++)
+        do_ack(c, 24'd0, 1'b1, 0, 0);
+    end
+    wait_idle_readies(IDLE_WAIT_LIMIT, idle_after);
+    stall_watch = 1'b0;
+    read_counter(REG_SPILLS, spills);
+    $display("crowded deadlines: longest ack_ready hold %0d cycles (bound %0d), longest stretch with nothing accepted %0d cycles, SPILLS +%0d, retransmit requests %0d",
+             ack_hold_longest, CROWDED_ACK_HOLD_MAX, stall_longest, spills - spills_before, rtx_seen - rtx_before);
+    if (ack_hold_longest > CROWDED_ACK_HOLD_MAX)
+      fail($sformatf("crowded deadlines: ack_ready held an offered ACK for %0d cycles, bound %0d", ack_hold_longest,
+                     CROWDED_ACK_HOLD_MAX));
+    if (rtx_seen != rtx_before)
+      fail($sformatf("crowded deadlines: %0d retransmit requests, none due without a chain", rtx_seen - rtx_before));
+    wait_inputs_idle();
+    close_all();
+    drain_check(1000);
+    report_wheel("crowded deadlines");
+    check_counters(1'b0);
   endtask
 
   // ================================================================
@@ -2984,6 +3429,159 @@ module quirpon_rts_tb;
     check_counters(1'b0);
   endtask
 
+  // ----------------------------------------------------------------
+  // Counter read met by a core reset
+  // ----------------------------------------------------------------
+  // EVENTS holds 3 when each read starts, and rst_n falls at a swept
+  // time after the setup phase began. The read must complete with
+  // pslverr or with 3, never with a count that the core did not hold.
+  localparam int  READ_RESET_POINTS  = 110;
+  localparam real READ_RESET_STEP_NS = 0.4;
+
+  task automatic counter_read_at_reset();
+    logic [31:0] value;
+    bit slverr;
+    bit done;
+    real offset_ns;
+    real first_wrong_ns;
+    int refused;
+    int counted;
+    int wrong;
+
+    refused = 0;
+    counted = 0;
+    wrong   = 0;
+    first_wrong_ns = -1.0;
+    for (int i = 0; i < READ_RESET_POINTS; i++) begin
+      offset_ns = READ_RESET_STEP_NS * i;
+      for (int k = 0; k < 3; k++)
+        do_cancel(4 * k + 1, 0);
+      wait_inputs_idle();
+      wait_cycles(40);
+      fork
+        apb_access(1'b0, REG_EVENTS, '0, value, slverr, done);
+        begin
+          @(negedge pclk);
+          #(offset_ns);
+          core_reset_assert();
+        end
+      join
+      if (!done) begin
+        fail($sformatf("counter read with rst_n falling %0.1f ns into it did not complete", offset_ns));
+      end else if (slverr) begin
+        refused++;
+      end else if (value == 32'd3) begin
+        counted++;
+      end else begin
+        wrong++;
+        if (first_wrong_ns < 0.0)
+          first_wrong_ns = offset_ns;
+        $display("counter read at core reset: rst_n fell %0.1f ns after the setup phase began, prdata %0d with pslverr low",
+                 offset_ns, value);
+      end
+      repeat (4) @(posedge clk);
+      #(period_ns * 0.21);
+      rst_n = 1'b1;
+      init_phase = 1'b1;
+      init_config_early = 1'b1;
+      wait_ready();
+    end
+    $display("counter read at core reset: %0d reset times %0.1f to %0.1f ns after the setup phase: %0d pslverr, %0d read 3, %0d other values%s",
+             READ_RESET_POINTS, 0.0, READ_RESET_STEP_NS * (READ_RESET_POINTS - 1), refused, counted, wrong,
+             (wrong > 0) ? $sformatf(" (first at %0.1f ns)", first_wrong_ns) : "");
+    if (wrong > 0)
+      fail($sformatf("%0d counter reads met by a core reset returned a count other than 3 without pslverr", wrong));
+  endtask
+
+  // ----------------------------------------------------------------
+  // APB reset while a core reset holds the configuration back
+  // ----------------------------------------------------------------
+  // The configuration is programmed to the least tick and a retry limit
+  // of 0, against the reset word's 128 cycles and 7. rst_n falls, presetn
+  // falls 11 to 23 pclk cycles later while the APB side resends the word,
+  // and rst_n rises 2 to 3 core cycles after that. Where initialization
+  // ends with presetn still low, a probe timer shows the word in force:
+  // an abort at the least tick for the programmed word, nothing within
+  // 1,100 least ticks for the reset word. Once presetn rises the reset
+  // word must be in force.
+  localparam int CROSSED_RESET_POINTS = 13;
+  localparam int CROSSED_PROBE        = 1 + 4 * 90;
+
+  task automatic crossed_resets();
+    real apb_delay_ns;
+    real release_ns;
+    longint released_at;
+    longint armed_at;
+    longint limit;
+    int during;
+    int programmed;
+    int reset_word;
+
+    during     = 0;
+    programmed = 0;
+    reset_word = 0;
+    for (int j = 0; j < CROSSED_RESET_POINTS; j++) begin
+      apb_delay_ns = 55.0 + 5.2 * j;
+      release_ns   = period_ns * (2.0 + 0.25 * (j % 5));
+      configure(0, 0);
+
+      // rst_n, presetn, rst_n released
+      @(posedge clk);
+      #(period_ns * 0.37);
+      core_reset_assert();
+      #(apb_delay_ns);
+      presetn = 1'b0;
+      tick_unknown = 1'b1;
+      #(release_ns);
+      rst_n = 1'b1;
+      init_phase = 1'b1;
+      init_config_early = 1'b0;
+      released_at = cycle;
+      while (tx_ready !== 1'b1 && cycle < released_at + INIT_EDGES + 200)
+        @(negedge clk);
+
+      // Word in force under the APB reset
+      if (tx_ready === 1'b1) begin
+        during++;
+        tick_period = TICK_MIN;
+        retry_limit = 0;
+        rtx_judged[CROSSED_PROBE] = 1'b1;
+        void'(do_append(CROSSED_PROBE, 1024, 700, 0));
+        wait_inputs_idle();
+        armed_at = tx_acc_time[CROSSED_PROBE];
+        limit = armed_at + longint'(1100) * TICK_MIN;
+        while (rtx_count[CROSSED_PROBE] == 0 && cycle < limit)
+          @(negedge clk);
+        if (rtx_count[CROSSED_PROBE] == 0) begin
+          reset_word++;
+        end else if (rtx_first_word[CROSSED_PROBE][27] &&
+                     (rtx_first[CROSSED_PROBE] - armed_at + 512) / 1024 == TICK_MIN) begin
+          programmed++;
+        end else begin
+          fail($sformatf("APB reset %0.1f ns after rst_n: the core runs under neither word, request %s %0d cycles after the arm",
+                         apb_delay_ns, rtx_text(CROSSED_PROBE), rtx_first[CROSSED_PROBE] - armed_at));
+        end
+      end
+
+      // Reset word once presetn rises
+      @(posedge pclk);
+      #1.3;
+      presetn = 1'b1;
+      tick_period = 128;
+      retry_limit = 7;
+      wait_ready();
+      apb_expect(REG_CTRL, 32'h1, "CTRL after the crossed resets");
+      apb_expect(REG_TICK, 32'h80, "TICK after the crossed resets");
+      apb_expect(REG_RETRY_LIMIT, 32'h7, "RETRY_LIMIT after the crossed resets");
+      wait_config();
+      tick_unknown = 1'b0;
+    end
+    $display("crossed resets: %0d points, initialization ended under the APB reset at %0d: %0d under the programmed word, %0d under the reset word",
+             CROSSED_RESET_POINTS, during, programmed, reset_word);
+    core_reset(12);
+    wait_ready();
+  endtask
+
   // ================================================================
   // Test: registers, enable and engine rate
   // ================================================================
@@ -3246,12 +3844,12 @@ module quirpon_rts_tb;
       "stress":    watchdog_cycles = 80000;
       "idle":      watchdog_cycles = 110000;
       "timers":    watchdog_cycles = 160000;
-      "ordering":  watchdog_cycles = 90000;
-      "wheel":     watchdog_cycles = 170000;
+      "ordering":  watchdog_cycles = 140000;
+      "wheel":     watchdog_cycles = 600000;
       "chains":    watchdog_cycles = 160000;
       "tails":     watchdog_cycles = 120000;
       "retry":     watchdog_cycles = 800000;
-      "resets":    watchdog_cycles = 130000;
+      "resets":    watchdog_cycles = 700000;
       "registers": watchdog_cycles = 120000;
       "tick":      watchdog_cycles = 180000;
       default:     watchdog_cycles = 1000;
@@ -3266,12 +3864,23 @@ module quirpon_rts_tb;
       "stress":    test_workload(1'b1);
       "idle":      test_idle();
       "timers":    test_timers();
-      "ordering":  test_ordering();
-      "wheel":     test_wheel();
+      "ordering":  begin
+        test_ordering();
+        test_tx_ahead();
+      end
+      "wheel":     begin
+        test_wheel();
+        wheel_pattern();
+        crowded_deadlines();
+      end
       "chains":    test_chains();
       "tails":     test_tails();
       "retry":     test_retry();
-      "resets":    test_resets();
+      "resets":    begin
+        test_resets();
+        counter_read_at_reset();
+        crossed_resets();
+      end
       "registers": test_registers();
       "tick":      test_tick();
       default:     fail($sformatf("unknown test %s", test_name));
