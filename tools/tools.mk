@@ -94,6 +94,26 @@ CHECK_SIMULATE = $(PYTHON) tools/simulate.py
 CHECK_ANALYZE  = $(PYTHON) tools/analyze.py
 
 # ------------------------------------------------------------------
+# Handshake crossing alone
+# ------------------------------------------------------------------
+# tests/cdc_handshake_tb.sv on the crossing module of the sources in
+# force, with resets of either side at swept times. The run must print
+# its PASS line, so a run that stops early fails.
+CDC_HANDSHAKE_SOURCES = $(filter %/qr_sync.sv %/qr_cdc_handshake.sv,$(CHECK_RTL_FILES))
+CDC_HANDSHAKE_LOG     = $(CHECKS_DIR)/cdc_handshake.log
+
+test-cdc-handshake:
+	@mkdir -p $(CHECKS_DIR)
+	@$(CHECK_SIMULATE) --top cdc_handshake_tb --threads $(SIM_THREADS) \
+	    tests/cdc_handshake_tb.sv $(CDC_HANDSHAKE_SOURCES) > $(CDC_HANDSHAKE_LOG) 2>&1; \
+	status=$$?; \
+	grep -h '^CHECK\|^VIOLATION\|^CDC HANDSHAKE' $(CDC_HANDSHAKE_LOG); \
+	test $$status -eq 0 && grep -q '^CDC HANDSHAKE PASS$$' $(CDC_HANDSHAKE_LOG) \
+	    || { echo "test-cdc-handshake: FAIL, log in $(CDC_HANDSHAKE_LOG)"; exit 1; }
+
+.PHONY: test-cdc-handshake
+
+# ------------------------------------------------------------------
 # Placed layout checks
 # ------------------------------------------------------------------
 # Runs scripts/check_placed.tcl in the router's shell on the placed DEF.
