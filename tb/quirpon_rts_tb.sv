@@ -30,9 +30,9 @@ module quirpon_rts_tb;
   // Bounds of the cases below, in cycles
   localparam int     TX_WALK_WAIT_MAX     = 200;   // TX behind a walk of its connection
   localparam int     ACK_AHEAD_RELEASE    = 40;    // ACK acceptance to release, TX stream behind it
-  localparam int     WHEEL_STALL_MAX      = 1000;  // input valid offered with nothing accepted
+  localparam int     WHEEL_STALL_MAX      = 880;   // input valid offered with nothing accepted
   localparam int     WHEEL_IDLE_MAX       = 2000;  // pattern end to idle with both readies high
-  localparam int     CROWDED_ACK_HOLD_MAX = 1000;  // ack_ready low under ack_valid, crowded deadlines
+  localparam int     CROWDED_ACK_HOLD_MAX = 880;   // ack_ready low under ack_valid, crowded deadlines
 
   // Edges from rst_n rising to the first input transfer: 2 synchronizer
   // edges and 2,048 initialization writes come first, so the ready flops
@@ -2452,6 +2452,13 @@ module quirpon_rts_tb;
     first_release = cycle;
     $display("tx ahead: conn %0d: ACK 8010 on edge t, TX of page 505 on t+%0d, ACK 10000 on t+%0d, rel_ready high from t+%0d",
              c, tx_acc_time[c] - t, last_ack_accept - t, first_release + 1 - t);
+
+    // Two TX events of bank 2 put that bank's queue pointer two entries
+    // off bank 0's, so the ACK's count below must be taken in bank 0's
+    // own queue order
+    do_cancel(2, 0);
+    do_cancel(6, 0);
+    wait_inputs_idle();
 
     // ACK of X behind X's TX, which waits behind a held TX of Y
     y = 1160;
