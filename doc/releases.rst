@@ -563,3 +563,49 @@ The recorded ``make signoff SIGNOFF_ARGS=--record`` of the seven
 configurations and their ``--release`` runs have not been made, so the
 release table has no row for release 2.3, and the low-power revision's
 rows in ``runs/signoff.csv`` are still release 2.2's.
+
+7. Repairs of three defects in every revision (in progress)
+===========================================================
+
+7.1 Defects
+-----------
+
+Three defects were found in the RTL that every configuration shares,
+after release 2.3's revision had passed its own sign-off.
+
+* An ACK could be granted ahead of a TX of its connection that the block
+  had accepted first. A covered chain result then disarmed the timer
+  before the TX appended its page, and the block retransmitted and
+  aborted a connection whose every byte was acknowledged. ACKs arriving
+  every 8 cycles or less also kept renewing their connection's walk, so
+  the TX stream behind it waited for up to 3,800 cycles.
+* A counter read at a core reset could return 0, a count that the core
+  never held, and a configuration word could be captured while an APB
+  reset changed it.
+* On a nearly full wheel the inputs stopped for tens of thousands of
+  cycles, and an insert held on a full wheel could deadlock the block
+  (the risk that specification section 13.1 used to list).
+
+7.2 Repairs
+-----------
+
+The repairs are in the base RTL, and the patches of the later revisions
+were regenerated on it: the pin order of a TX and a later ACK of one
+connection (specification sections 5.4 and 6.2), held crossing data that
+no reset of one side changes (section 7), and for the wheel a zone
+search that bounds every insert at 28 cycles, a bound on stale entries
+that keeps 1,016 entries free, one event grant in five while checks back
+up at an arbiter, and one insert after four scans in a row (sections 4,
+6.2, 10.3, 13.1 and 13.2). The metal stage now takes its change from the
+synthesized difference. The figures before and after are in the run
+record of the defect repairs.
+
+7.3 Not done
+------------
+
+The repaired RTL passes every bench run of the seven configurations,
+and its base layout passes placement, electrical and slack checks. The
+ECO revision misses setup by 26.7 ps, the metal stage cannot map the
+current difference onto spare cells, and so the metal and second ECO
+revisions and every whole sign-off run remain to be made on the repaired
+RTL (run record of the defect repairs, section 4).

@@ -1,0 +1,196 @@
+===========================================================
+Repairs of pin order, crossing data and wheel stalls, trial
+===========================================================
+
+Three defects sat in the RTL of every configuration. An ACK could be
+granted ahead of a TX of its connection that the block had accepted
+first, so a covered chain result disarmed a timer whose last page had
+not yet been appended, and the block later retransmitted and aborted a
+connection whose every byte was acknowledged. A counter read at a core
+reset could return 0, a count that the core never held, because the
+core's reset cleared the response register while the APB side could
+still capture it, and an APB reset changed the configuration word while
+the core could capture it. On a nearly full wheel, an insert searched
+for up to 769 cycles while no other insert was taken, the insert queues
+filled, the arbiters stopped, and no event was accepted for tens of
+thousands of cycles; an insert held on a full wheel could deadlock the
+block.
+
+The repairs are in the base RTL, so every configuration takes them
+through its patches, and the later revisions' patches were regenerated
+on it. This record covers the RTL, the bench figures of the repairs and
+the first layouts of the repaired RTL. No whole sign-off run and no
+recorded ``make signoff`` has been made on it.
+
+1. Repairs
+==========
+
+The table below lists each cause and its repair.
+
+.. list-table:: Causes and repairs
+   :header-rows: 1
+
+   * - Defect
+     - Cause
+     - Repair (specification section)
+   * - ACK ahead of an earlier TX of its connection
+     - The arbiter held a TX whose connection walked but granted its
+       ACKs, and the TX queue and the TX pin register wait in order
+     - Every ACK slot of the ingress carries the count of its bank's TX
+       grants still due before the youngest earlier TX of its
+       connection; the ACK is granted only at zero (5.4, 6.2). In the
+       ECO revisions a check that would yield to such an ACK waits with
+       it, so the order is TX, ACK, check
+   * - Counter read returning 0 at a core reset, torn configuration word
+       at an APB reset
+     - The held data of both crossings was cleared by its own side's
+       reset while the other side could capture it
+     - Request and response data lose their reset and load only at their
+       handshake points; the counter crossing takes no request before
+       initialization ends (7)
+   * - Inputs stopped by a nearly full wheel
+     - Long insert searches held the sequencer, stale entries filled the
+       wheel, checks outranked events for insert-queue room, and a
+       catching-up scanner kept the sequencer
+     - Free counts of 64 zones bound an insert at 28 cycles; restarts
+       stop making stale entries at 1,024, so at least 1,016 entries stay
+       free; after four check grants in a row a waiting event is granted;
+       after four scans in a row a held insert goes first (4, 6.2, 10.3,
+       13.1, 13.2)
+
+2. Bench figures
+================
+
+Scratch benches with internal probes, outside the repository, measured
+the defects before and after each repair. The longest stretch with an
+input valid and no acceptance, in cycles, is given below for the wheel
+cases (stale entries: every connection armed at 4,080 ticks and moved
+to 1,024 two ticks later, then ACKs every 974 and 70 ticks with RTO 255
+and 64 for 3,200 ticks; crowd: 2,000 connections armed within 500 ticks
+at 1,024 ticks, then 16 ACKs a tick).
+
+.. list-table:: Longest input stall at the least tick period
+   :header-rows: 1
+
+   * - Case
+     - Before the repairs
+     - Zone search and stale bound
+     - With the event share
+     - With the insert after four scans
+   * - Base, 16-cycle tick, stale entries
+     - 5,337
+     - 1,742 to 1,957
+     - 1,793
+     - 329
+   * - Base, 16-cycle tick, crowd
+     - 16,408
+     - 5,379
+     - 972
+     - 348
+   * - Second ECO, 32-cycle tick, stale entries
+     - deadlock (152,000 and more)
+     - 3,093 to 9,489
+     - 447
+     - 447
+   * - Second ECO, 32-cycle tick, crowd
+     - 15,475 to 33,172
+     - 14,693
+     - 946
+     - 541
+
+No retransmit request came in any of them. The stated bound is 880
+cycles for this cause (specification 13.2). The two pin-order forms
+retransmitted and aborted before the repair and sent no request after
+it; a TX behind ten ACKs of its connection, arriving every 4 or 8
+cycles, waited 970 and 953 cycles before and 46 and 44 after. A sweep of
+110 core-reset times over a read of ``EVENTS`` holding 3 gave 12 reads
+of 0 with ``pslverr`` low before the repair and none after; a sweep of
+260 APB-reset times against a core leaving reset gave 28 captures within
+1.2 ns of a change of the configuration word before and none after.
+
+The base bench with the new cases (bounds of 880 cycles for the wheel
+cases) passed on the repaired RTL, with 1.024 events per cycle in the
+sustained workload (1.027 before), and its mutation check caught 26 of
+30 and 18 of 20. The bench before the new cases passed on all seven
+configurations at 3762ca8 and on the base, ECO, metal and second ECO at
+6532eea. The new cases failed on the RTL before the repairs, in the
+base, ECO, metal and second ECO revisions.
+
+3. Layouts
+==========
+
+The repaired RTL was laid out at 2939139 with the committed settings.
+Synthesis of the base gave 39,665 cells and 10,835 registers (35,720 and
+10,224 before), a standard-cell area of 21,136 um2 against 20,614. The
+figures below come from ``signoff run --only slack,electrical,placement``
+on each layout.
+
+.. list-table:: Trial layouts at 2939139
+   :header-rows: 1
+
+   * - Configuration
+     - Placed cells
+     - Setup, ps
+     - Hold, ps
+     - Result
+   * - Base
+     - 48,557
+     - +50.9
+     - +13.3
+     - placement, electrical and slack pass
+   * - ECO
+     - 48,879
+     - -26.7
+     - +13.2
+     - 58 endpoints miss setup by 639 ps in all, worst from
+       ``g_bank[2].u_engine.c_conn[2]`` to the flow-table macro's address
+   * - Metal
+     - --
+     - --
+     - --
+     - the stage stops: the synthesized difference needs an AO32, an
+       AO221, an inverter and a new driver for one net, which no spare
+       gives
+   * - Second ECO
+     - --
+     - --
+     - --
+     - not built, since it starts from the metal revision
+
+Lines of the reports::
+
+  PASS  slack        45 of 45 items passed, 144 s
+  fail setup/func/SS: -0.026675 ns (at least 0), g_bank[2].u_engine.c_conn[2]$_DFFE_PP_/QN
+    to g_bank[2].u_engine.u_sram.u_macro/addr_in[0]; 58 of 33913 endpoints miss
+  Error: metal_eco.tcl, 111 metal: the synthesized difference gives a net another driver,
+    which this stage does not make
+
+Before the event share and the scan streak, at ce9c962, the ECO stage
+passed its equivalence and its frozen check, the metal stage mapped its
+difference (one OAI21 and a tie) onto spares with 0 router violations
+and an equivalent netlist, and the second ECO stage added 977 cells with
+its controls failing as expected. Its ECO, 1 GHz, compact, low-power and
+second ECO layouts passed slack (setup +27.9 to +80.8 ps, hold +9.4 to
++13.1 ps). Those layouts are not those of the current RTL.
+
+4. Open
+=======
+
+* The ECO revision misses setup by 26.7 ps on the engines' macro address
+  after the stage adds the event share to its arbiter.
+* The metal stage maps only new gates that a spare gives, and the
+  difference of the current netlists needs complex gates and a new net
+  driver. Either the stage decomposes them onto spare functions, or the
+  metal revision is built in full from its RTL.
+* The second ECO revision, the drop-in checks and every whole sign-off
+  run remain to be made on the repaired RTL.
+* Two new mutants survive: a constant in the zone search and the wait
+  of an insert on a full wheel, which the stale bound never lets
+  happen. The bench with the new cases was not yet run on the six other
+  configurations, and the unit test of the crossing was not run on the
+  repaired module.
+* The message model still checks deadlock freedom on a wheel with a
+  bucket-by-bucket search and no stale bound.
+* The repairs add about 3,900 synthesized cells, most of them in the
+  zone counts, and the ingress counts are 55 flops that run on every
+  edge.
