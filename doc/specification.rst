@@ -2679,13 +2679,25 @@ without a bound, since the global routes judge them.
 15.3 Utilization band
 ---------------------
 
-The compact starts at 59.1% of its free core. The floorplan check holds
-it to a band of 57% to 67% after placement, which keeps the part's
+The compact started at 59.1% of its free core, and the floorplan check
+held it to a band of 57% to 67% after placement, which keeps the part's
 rule: two points under the start, for a netlist that repair shrinks, and
 eight over it, for the repair and spare cells (2.8 points in the part's
 placement) and a larger netlist. The
 part's band of 50% to 60% belongs to its own outline. Cells, taps and
-macros over the whole core come to about 78%, against 74% in the part.
+macros over the whole core came to about 78%, against 74% in the part.
+
+The repairs of pin order, crossing data and wheel stalls (sections 4,
+5.4, 7 and 13.2) add about 3,900 cells. The outline is the NIC's slot
+and does not grow, so the compact's scan netlist now starts at 64.3% of
+the 10,865 um2 free core (floorplan stage at 2939139), and its first
+placement came to 67.9%, over the old band. The band is restated by the
+same rule, 62% to 72%, and the layout settings hold it; the compact's
+placement with the restated band came to 67.8%. The part, in its fixed
+outline, starts at 56.6% and placed at 59.8%, 0.2 points inside its
+band of 50% to 60%, which is left as it was.
+Whether the tighter compact routes is judged at global route and by the
+router's violations, as in section 15.2.
 
 15.4 Pins
 ---------
@@ -2698,7 +2710,10 @@ their order west to east. Each is mapped from the part's core span
 of the pin before it, which is the spacing that the pin placer kept in
 the part, and at least 1.08 um from the die's corners. The mapping
 keeps each core chain's ``scan_in`` and ``scan_out`` pins below its
-eighth of the core, which the floorplan check checks, and ``clk`` under
+eighth of the core, which the floorplan check checks; a scan pin whose
+nearest track lies past its eighth's east end takes the track before it
+(in the repaired netlist's part placement, ``scan_out[6]`` sat 11 nm
+inside its eighth and its nearest compact track 1 nm outside), and ``clk`` under
 the engine channel (61.644 um, against the channel's 54.68 to
 66.54 um). The floorplan stage derives all of this from the part's pin
 list, so no pin is placed by the pin placer. A pin check compares the

@@ -384,6 +384,17 @@ if {$pin_reference eq ""} {
           $target - $previous < [lindex $tracks $track] - $target} {
         incr track -1
       }
+      # A core scan pin keeps below its own eighth: the nearest track to a
+      # pin at the eighth's east end can lie past it by less than a track.
+      if {[regexp {^scan_(in|out)\[([0-7])\]$} $name -> kind chain]} {
+        set east [expr {int(floor(($core_llx + ($chain + 1) * $eighth) * $dbu))}]
+        while {[lindex $tracks $track] > $east && $track > $last_track + 2} {
+          incr track -1
+        }
+        if {[lindex $tracks $track] > $east} {
+          error "scan pin $name finds no track below its eighth"
+        }
+      }
       set centre [lindex $tracks $track]
       if {$centre + $half > $die_xmax - $keepout} {
         error "south pin $name finds no track on $layer_name clear of the corner"

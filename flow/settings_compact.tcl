@@ -45,9 +45,12 @@ switch -- $floorplan_variant {
 }
 
 # Start from the scan netlist in the free core, and the band accepted
-# after placement with the scan_en tree, repair cells and spares in
-set utilization_target 0.59
-set utilization_band   {0.57 0.67}
+# after placement with the scan_en tree, repair cells and spares in: two
+# points under the start and eight over it. The start is that of the
+# netlist with the repairs of pin order, crossing data and wheel stalls
+# (64.3%); the first layouts started at 59.1% (specification 15.3).
+set utilization_target 0.64
+set utilization_band   {0.62 0.72}
 
 # ------------------------------------------------------------------
 # Spare cells
