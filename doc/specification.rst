@@ -764,22 +764,32 @@ checks in a row. Each arbiter counts its consecutive check grants in a
 3-bit register, ``check_streak``, which rises on every check grant up to
 4, is cleared by every TX or ACK grant of the bank and does not change on
 a chain result. While the count is 4 and a TX or ACK event of the bank
-can be granted, the check is masked, and the event takes the slot, ACK
-and TX in their turn. The next check then regains its rank. A bank with
-events waiting therefore gives at least one grant in five to an event,
-however many checks the scanner has to send (section 13.2). The mask is
-applied after ``check_ok`` as follows.
+could be granted in the cycle before, the check is masked, and the
+event takes the slot, ACK and TX in their turn. The next check then
+regains its rank. A bank with events waiting therefore gives at least
+one grant in five to an event, however many checks the scanner has to
+send (section 13.2). The mask is applied after ``check_ok`` as follows,
+with ``event_ok_q`` the register of ``event_ok``.
 
 .. code-block:: text
 
    event_ok = ack_ok || tx_ok
-   check_go = check_ok && !(check_streak == 4 && event_ok)
+   check_go = check_ok && !(check_streak == 4 && event_ok_q)
+
+The mask takes the registered term so that the walk-slot compares of
+the TX and the ACK at the queue heads do not reach the check's grant,
+which selects the engine's request and its SRAM address: with
+``event_ok`` itself the ECO revision missed setup by 26.7 ps on that
+path (trial layouts at 2939139). If an event grantable in the cycle
+before is no longer grantable, because its connection started a walk,
+an earlier TX arrived or walk credit ran out, neither it nor the check
+is granted in that cycle, and the check goes in the next.
 
 ``check_go`` takes the place of ``check_ok`` in the picks of every
 revision, so the second ECO revision masks the grant of the check in its
 holding register, and a move from ``C`` into ``H`` is not a grant. The
 RTL asserts that no check is granted while the count is 4 and an event
-can be granted.
+could be granted in the cycle before.
 
 In the base revision an expiry check and an ACK of one connection that
 wait together are served check first. The check can then find its

@@ -12,7 +12,7 @@
    logic       check_ok;
    logic       check_go;
    logic       ack_ok;
-@@ -69,7 +74,10 @@
+@@ -70,7 +75,10 @@
      end
    end
  
@@ -24,9 +24,9 @@
    assign ack_ok   = ack_valid && walk_credit && !ack_wait;
    assign tx_ok    = tx_valid && !tx_held;
    assign event_ok = ack_ok || tx_ok;
-@@ -82,10 +90,21 @@
+@@ -88,10 +96,21 @@
    assign check_limit = (check_streak == CHECK_RUN);
-   assign check_go    = check_ok && !(check_limit && event_ok);
+   assign check_go    = check_ok && !(check_limit && event_ok_q);
  
 +  // ACK ahead of a check of its connection
 +  // Only an ACK that restarts or closes the timer takes the check's place,
@@ -49,7 +49,7 @@
  
    // ==================================================================
    // Request
-@@ -125,6 +144,18 @@
+@@ -131,6 +150,18 @@
        ack_turn <= 1'b1;
    end
  
@@ -65,6 +65,6 @@
 +      check_yielded <= 1'b1;
 +  end
 +
-   // Check grants in a row, chain results not counted
+   // Event grantable in the cycle before, for the share's mask
    always_ff @(posedge clk) begin
      if (rst)

@@ -56,7 +56,7 @@
    logic       check_ok;
    logic       check_go;
    logic       ack_ok;
-@@ -61,6 +78,9 @@
+@@ -62,6 +79,9 @@
    logic       pick_check;
    logic       pick_ack;
    logic       pick_tx;
@@ -66,7 +66,7 @@
  
    // TX and CHECK of a connection that holds a walk slot
    always_comb begin
-@@ -69,15 +89,14 @@
+@@ -70,15 +90,14 @@
      for (int i = 0; i <= WALK_SLOTS; i++) begin
        if (walk_valid[i] && (walk_conn[i] == tx.conn))
          tx_held = 1'b1;
@@ -86,9 +86,9 @@
    assign ack_ok   = ack_valid && walk_credit && !ack_wait;
    assign tx_ok    = tx_valid && !tx_held;
    assign event_ok = ack_ok || tx_ok;
-@@ -90,25 +109,16 @@
+@@ -96,25 +115,16 @@
    assign check_limit = (check_streak == CHECK_RUN);
-   assign check_go    = check_ok && !(check_limit && event_ok);
+   assign check_go    = check_ok && !(check_limit && event_ok_q);
  
 -  // ACK ahead of a check of its connection
 -  // Only an ACK that restarts or closes the timer takes the check's place,
@@ -117,7 +117,7 @@
    assign request_valid = pick_chain || pick_check || pick_ack || pick_tx;
  
    always_comb begin
-@@ -119,7 +129,7 @@
+@@ -125,7 +135,7 @@
        request.payload = 74'(chain);
      end else if (pick_check) begin
        request.kind    = REQ_CHECK;
@@ -126,7 +126,7 @@
      end else if (pick_ack) begin
        request.kind    = REQ_ACK;
        request.payload = 74'(ack);
-@@ -130,7 +140,7 @@
+@@ -136,7 +146,7 @@
    // Pops
    // ==================================================================
    assign chain_ready = pick_chain && request_ready;
@@ -135,7 +135,7 @@
    assign ack_pop     = pick_ack && request_ready;
    assign tx_pop      = pick_tx && request_ready;
  
-@@ -144,34 +154,63 @@
+@@ -150,18 +160,6 @@
        ack_turn <= 1'b1;
    end
  
@@ -151,9 +151,10 @@
 -      check_yielded <= 1'b1;
 -  end
 -
-   // Check grants in a row, chain results not counted
+   // Event grantable in the cycle before, for the share's mask
    always_ff @(posedge clk) begin
      if (rst)
+@@ -176,16 +174,57 @@
        check_streak <= 3'd0;
      else if (ack_pop || tx_pop)
        check_streak <= 3'd0;
@@ -208,12 +209,12 @@
    // ==================================================================
    event_share : assert property (
      @(posedge clk) disable iff (rst)
--    check_ready |-> !(check_limit && event_ok)
-+    check_pop |-> !(check_limit && event_ok)
+-    check_ready |-> !(check_limit && event_ok_q)
++    check_pop |-> !(check_limit && event_ok_q)
    );
  
    streak_range : assert property (
-@@ -179,4 +218,29 @@
+@@ -193,4 +232,29 @@
      check_streak <= CHECK_RUN
    );
  

@@ -50,6 +50,7 @@ module qr_arbiter
   logic       tx_held;
   logic       tx_ok;
   logic       event_ok;
+  logic       event_ok_q;
   logic [2:0] check_streak;
   logic       check_limit;
   logic       pick_chain;
@@ -75,12 +76,17 @@ module qr_arbiter
   assign event_ok = ack_ok || tx_ok;
 
   // Event share
-  // After CHECK_RUN check grants in a row, a TX or ACK event that can be
-  // granted goes next, so that a backlog of checks cannot stop the event
-  // inputs. check_limit is a register, so the mask adds no level after
-  // check_ok.
+  // After CHECK_RUN check grants in a row, a TX or ACK event that could be
+  // granted in the cycle before goes next, so that a backlog of checks
+  // cannot stop the event inputs. check_limit and event_ok_q are
+  // registers, so the mask adds no level after check_ok, and the walk-slot
+  // compares of the TX and ACK at the queue heads reach the check's grant
+  // and the request multiplexer through no more than the event picks. If
+  // the event was grantable in the cycle before and no longer is, neither
+  // it nor the check is granted in that cycle, and the check goes in the
+  // next.
   assign check_limit = (check_streak == CHECK_RUN);
-  assign check_go    = check_ok && !(check_limit && event_ok);
+  assign check_go    = check_ok && !(check_limit && event_ok_q);
 
   assign pick_chain = chain_valid;
   assign pick_check = !pick_chain && check_go;
@@ -125,6 +131,14 @@ module qr_arbiter
       ack_turn <= 1'b1;
   end
 
+  // Event grantable in the cycle before, for the share's mask
+  always_ff @(posedge clk) begin
+    if (rst)
+      event_ok_q <= 1'b0;
+    else
+      event_ok_q <= event_ok;
+  end
+
   // Check grants in a row, chain results not counted
   always_ff @(posedge clk) begin
     if (rst)
@@ -140,7 +154,7 @@ module qr_arbiter
   // ==================================================================
   event_share : assert property (
     @(posedge clk) disable iff (rst)
-    check_ready |-> !(check_limit && event_ok)
+    check_ready |-> !(check_limit && event_ok_q)
   );
 
   streak_range : assert property (
