@@ -943,28 +943,35 @@ and a term of the lower bits.
 The change is found by synthesizing the metal RTL and editing the ECO
 revision's routed netlist until every register, macro and port sees the
 new netlist's function. Only ``u_tick.last_cycle`` changes its next
-state, and the edit is mapped onto spares as listed below.
+state. Which gates the edit asks for depends on how synthesis built
+``period - 1`` in the two netlists. Before the repairs of pin order,
+crossing data and wheel stalls the difference was one AOI21 and a tie.
+On the repaired RTL (trial at 185d1ba) it is the list below.
 
-=================================  ================================================  =====================
+=================================  ================================================  =========================
 Change                             Function                                          Cells
-=================================  ================================================  =====================
+=================================  ================================================  =========================
 Detect input of inverted bit 4     tied high, so the tree detects                    none, a spare tie is
                                    ``tick_period < 32``                              shared
-Enable of bit 4 of ``period - 1``  ``~((~tick_period[4] & borrow) | below_32)``      one spare AOI21
-=================================  ================================================  =====================
+Bit 4 of ``period - 1``            the net that an OA21 of the ECO netlist drove     8 spare gates: 3 NAND2,
+                                   gets a new driver, an AO32 into an AO221 and an   2 NAND3 and 3 inverters
+                                   inverter; the OA21 stays in place without a load
+=================================  ================================================  =========================
 
-The AND tree already holds the wider detect without bit 4, so the new
-threshold costs a pin move alone. The enable of bit 4 is a new function
-that no net of the routed netlist carries, so at least one gate is
-needed, and the AOI21 of a cluster is that gate. The change uses one
-spare gate and one spare tie, against the 11 cells estimated before the
-netlist was read. The AOI21's three inputs leave its cluster's tie nets,
-its output drives a new net into the OAI21, and the detect input leaves
-the inverted bit 4 for the shared tie. These nets, the tie nets among
-them, are routed again, seven in all, and no net outside the
-configuration register and the tick counter changes. The metal stage
-writes the spares that it uses and the nets that it changes to its
-change list, and the spare report reads the list.
+No spare gives an AND-OR or OR-AND gate, so the stage writes each gate
+of the difference whose function no spare has as gates that spares
+give: an AND-OR gate (AO, and AOI with an inverter after it) becomes
+NAND gates of its input groups into a NAND, an OR-AND gate (OA, OAI)
+becomes NOR gates into a NOR, a group of one input takes an inverter,
+and an input that a group names twice is taken once. A net that the
+difference gives another driver first loses its old driver's output pin;
+the old cell keeps its place and its input wires. The stage stops on a
+function that it cannot write so, on a group of more than three inputs
+and on a new flop. The change uses 8 spare gates and a shared tie; 25
+pins move and 19 nets are routed again, with no router violation. The
+metal stage writes the spares that it uses and the nets
+that it changes to its change list, and the spare report reads the
+list.
 
 The loads that leave the inverted bit 4 make its remaining loads switch
 earlier, the scan input of the next chain flop among them, so every path

@@ -101,13 +101,13 @@ proc pin_net {inst pin} {
 # beside bit 4 of period - 1 and a tie that takes bit 4 out of the
 # detect of small periods, which then reads tick_period < 32. Each new
 # gate is taken from a free spare of its function, so only metal
-# changes. A new flop or a net given another driver cannot be made so.
+# changes. A gate of a function that no spare gives is first written as
+# gates that spares give (below). A new flop cannot be made so. A base
+# net that the difference gives another driver loses its old driver's
+# output pin, and the old gate stays in place without a load.
 source $difference_file
 if {[llength $eco_new_flops] > 0} {
   error "metal: the synthesized difference adds flops, which spare gates cannot give"
-}
-if {[llength $eco_redriven] > 0} {
-  error "metal: the synthesized difference gives a net another driver, which this stage does not make"
 }
 if {[llength $eco_new_cells] == 0} {
   error "metal: the synthesized difference in $difference_file has no gate"
@@ -137,6 +137,129 @@ proc base_net {name} {
 }
 
 # ------------------------------------------------------------------
+# Gates that spares give
+# ------------------------------------------------------------------
+# The spare functions of the settings' mix. An AND-OR gate (AO, and AOI
+# with an inverter after it) becomes NAND gates of its groups into a
+# NAND; an OR-AND gate (OA, OAI) becomes NOR gates into a NOR; a group
+# of one input takes an inverter. AND3 and OR3 become NAND3 and NOR3
+# with an inverter. Every other function must be a spare's.
+set spare_functions {}
+foreach {kind master count threshold} $spare_mix {
+  lappend spare_functions [function_of $master]
+}
+
+set decomposed_count 0
+set decomposed_gates 0
+proc decomposed_net {cell} {
+  incr ::decomposed_count
+  set net ${cell}_part$::decomposed_count
+  lappend ::eco_new_nets $net
+  return $net
+}
+
+# Gate list of OUT = NAND (or NOR) of the nets in INPUTS, one to three
+proc inverting_gate {cell kind inputs out} {
+  set count [llength $inputs]
+  if {$count < 1 || $count > 3} {
+    error "metal: $cell needs a $kind of $count inputs, which no spare gives"
+  }
+  incr ::decomposed_gates
+  if {$count == 1} {
+    return [list [list ${cell}_gate$::decomposed_gates INVx1 [list A [lindex $inputs 0] Y $out]]]
+  }
+  set pins {}
+  foreach pin {A B C} net $inputs {
+    if {$net ne ""} {
+      lappend pins $pin $net
+    }
+  }
+  lappend pins Y $out
+  return [list [list ${cell}_gate$::decomposed_gates ${kind}${count}x1 $pins]]
+}
+
+proc spare_gates {cell} {
+  lassign $cell name master pins
+  set function [function_of $master]
+  if {$function in $::spare_functions || [string match TIE* $function]} {
+    return [list $cell]
+  }
+  set out {}
+  set groups {}
+  foreach {pin net} $pins {
+    if {$pin eq "Y"} {
+      set out $net
+    } elseif {[regexp {^([A-Z])[0-9]*$} $pin -> letter]} {
+      dict lappend groups $letter $net
+    } else {
+      error "metal: $name ($master) has a pin $pin that the decomposition does not know"
+    }
+  }
+  if {$out eq ""} {
+    error "metal: $name ($master) has no output Y"
+  }
+  set letters [lsort [dict keys $groups]]
+  if {[regexp {^(AND|OR)3$} $function -> kind]} {
+    set middle [decomposed_net $name]
+    set inputs {}
+    foreach letter $letters {
+      lappend inputs {*}[dict get $groups $letter]
+    }
+    set gates [inverting_gate $name [expr {$kind eq "AND" ? "NAND" : "NOR"}] $inputs $middle]
+    return [concat $gates [inverting_gate $name INV [list $middle] $out]]
+  }
+  if {![regexp {^(AO|OA)(I?)([0-9]+)$} $function -> kind invert sizes]} {
+    error "metal: no spare gives $function ($name), and the decomposition does not know it"
+  }
+  if {[string length $sizes] != [llength $letters]} {
+    error "metal: $name ($master) has input groups [join $letters {}], not [string length $sizes]"
+  }
+  set inner [expr {$kind eq "AO" ? "NAND" : "NOR"}]
+  set gates {}
+  set terms {}
+  foreach letter $letters size [split $sizes ""] {
+    set inputs [dict get $groups $letter]
+    if {[llength $inputs] != $size} {
+      error "metal: $name ($master) group $letter has [llength $inputs] inputs, not $size"
+    }
+    # An input that the group names twice is taken once
+    set unique {}
+    foreach net $inputs {
+      if {$net ni $unique} {
+        lappend unique $net
+      }
+    }
+    set term [decomposed_net $name]
+    lappend gates {*}[inverting_gate $name $inner $unique $term]
+    lappend terms $term
+  }
+  set result $out
+  if {$invert ne ""} {
+    set result [decomposed_net $name]
+  }
+  lappend gates {*}[inverting_gate $name $inner $terms $result]
+  if {$invert ne ""} {
+    lappend gates {*}[inverting_gate $name INV [list $result] $out]
+  }
+  return $gates
+}
+
+# Each gate of the difference with the gates that replace it
+set original_cells $eco_new_cells
+set eco_new_cells {}
+set parent_of {}
+foreach cell $original_cells {
+  set gates [spare_gates $cell]
+  foreach gate $gates {
+    lappend eco_new_cells $gate
+    dict set parent_of [lindex $gate 0] $cell
+  }
+  if {[llength $gates] > 1} {
+    puts "metal: [lindex $cell 0] ([lindex $cell 1]) as [llength $gates] spare gates"
+  }
+}
+
+# ------------------------------------------------------------------
 # Free spares
 # ------------------------------------------------------------------
 # A spare gate is free while its output has no load. A spare tie is
@@ -160,6 +283,9 @@ proc spare_is_free {inst} {
   return 1
 }
 
+# A spare taken for one gate of the change is not free for the next,
+# although its pins are connected only after every spare is chosen.
+set claimed {}
 proc nearest_spare {function cells {shared 0}} {
   set xs {}
   set ys {}
@@ -176,7 +302,7 @@ proc nearest_spare {function cells {shared 0}} {
     if {![string match ${::spare_prefix}* [$inst getName]] || ![string match ${function}x* [[$inst getMaster] getName]]} {
       continue
     }
-    if {!$shared && ![spare_is_free $inst]} {
+    if {!$shared && (![spare_is_free $inst] || [dict exists $::claimed [$inst getName]])} {
       continue
     }
     lassign [$inst getLocation] spare_x spare_y
@@ -188,6 +314,9 @@ proc nearest_spare {function cells {shared 0}} {
   }
   if {$best eq {}} {
     error "metal: no spare $function is left"
+  }
+  if {!$shared} {
+    dict set ::claimed [$best getName] 1
   }
   puts [format "metal: spare %s, %.1f um from its cells" [$best getName] \
     [expr {$best_distance / double([$::block getDbUnitsPerMicron])}]]
@@ -204,27 +333,41 @@ proc driver_of {net} {
 }
 
 # Each new gate takes the nearest free spare of its function to the
-# drivers of its inputs and the gates that its output will feed; a tie
+# drivers of the inputs of the difference's gate that it stands for, the
+# gates that that gate's output will feed and a net's old driver; a tie
 # is shared.
 set new_nets {}
 foreach name $eco_new_nets {
   dict set new_nets $name {}
 }
-set spare_of  {}
-set gate_list {}
-set tie_list  {}
-foreach cell $eco_new_cells {
+set old_driver {}
+foreach redriven $eco_redriven {
+  lassign $redriven net inst pin
+  set iterm [[base_inst $inst] findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] ne [base_net $net]} {
+    error "metal: $inst/$pin does not drive $net in the ECO database"
+  }
+  dict set old_driver $net [list $inst $pin]
+}
+
+proc output_pin {pin} {
+  return [expr {$pin in {Y H L}}]
+}
+
+set near_of {}
+foreach cell $original_cells {
   lassign $cell name master pins
-  set function [function_of $master]
   set near {}
   set output {}
   foreach {pin net} $pins {
-    if {[dict exists $new_nets $net]} {
+    if {[output_pin $pin]} {
       set output $net
-    } else {
-      set driver [driver_of [base_net $net]]
-      lappend near $driver
+    } elseif {![dict exists $new_nets $net]} {
+      lappend near [driver_of [base_net $net]]
     }
+  }
+  if {[dict exists $old_driver $output]} {
+    lappend near [base_inst [lindex [dict get $old_driver $output] 0]]
   }
   foreach rewire $eco_rewires {
     if {[lindex $rewire 2] eq $output} {
@@ -234,7 +377,26 @@ foreach cell $eco_new_cells {
   if {[llength $near] == 0} {
     error "metal: gate $name of the synthesized difference has no neighbour in the ECO database"
   }
+  dict set near_of $name $near
+}
+
+set spare_of  {}
+set gate_list {}
+set tie_list  {}
+foreach cell $eco_new_cells {
+  lassign $cell name master pins
+  set function [function_of $master]
+  set near [dict get $near_of [lindex [dict get $parent_of $name] 0]]
+  set output {}
+  foreach {pin net} $pins {
+    if {[output_pin $pin]} {
+      set output $net
+    }
+  }
   if {[string match TIE* $function]} {
+    if {![dict exists $new_nets $output]} {
+      error "metal: tie $name drives the base net $output"
+    }
     set spare [nearest_spare $function $near 1]
     lappend tie_list $spare
     dict set new_nets $output [pin_net $spare [lindex $pins 0]]
@@ -295,6 +457,29 @@ proc move_pin {inst pin net} {
   lappend ::moved_pins [list [$inst getName] $pin [expr {$old eq "NULL" ? "-" : [$old getName]}] [$net getName]]
 }
 
+proc free_pin {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  set marks {}
+  foreach object [list $inst $old] {
+    if {[$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend marks $object
+    }
+  }
+  $iterm disconnect
+  foreach object $marks {
+    $object setDoNotTouch 1
+  }
+  lappend ::touched_nets [$old getName]
+  lappend ::moved_pins [list [$inst getName] $pin [$old getName] -]
+}
+
+# A net given another driver first loses its old driver's output.
+dict for {net driver} $old_driver {
+  free_pin [base_inst [lindex $driver 0]] [lindex $driver 1]
+}
+
 # A spare gate's output gets a net of its own, named after the
 # difference's, and its inputs the nets that the difference gives them.
 foreach cell $eco_new_cells {
@@ -304,7 +489,7 @@ foreach cell $eco_new_cells {
     continue
   }
   foreach {pin net} $pins {
-    if {[dict exists $new_nets $net]} {
+    if {[dict exists $new_nets $net] && [dict get $new_nets $net] eq {}} {
       set created [odb::dbNet_create $block metal_$net]
       if {$created eq "NULL"} {
         error "metal: net metal_$net is in the ECO database already"
