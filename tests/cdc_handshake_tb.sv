@@ -19,6 +19,8 @@ module cdc_handshake_tb;
   localparam real SWEEP_STEP_NS         = 0.05;
   localparam int  CROSSED_POINTS        = 100;
   localparam int  REPORT_LIMIT          = 10;
+  localparam int  INIT_CYCLES           = 2048;
+  localparam real TIMEOUT_NS            = 1.0e7;
 
   // ================================================================
   // Clocks and module
@@ -35,6 +37,7 @@ module cdc_handshake_tb;
   logic                      destination_valid;
   logic [REQUEST_WIDTH-1:0]  destination_data;
   logic [RESPONSE_WIDTH-1:0] destination_response = '0;
+  logic                      destination_enable   = 1'b0;
 
   qr_cdc_handshake #(
     .REQUEST_WIDTH  (REQUEST_WIDTH),
@@ -51,6 +54,7 @@ module cdc_handshake_tb;
     .source_response      (source_response),
     .destination_clk      (destination_clk),
     .destination_rst      (destination_rst),
+    .destination_enable   (destination_enable),
     .destination_valid    (destination_valid),
     .destination_data     (destination_data),
     .destination_response (destination_response)
@@ -72,6 +76,22 @@ module cdc_handshake_tb;
       destination_cycles++;
       if (destination_cycles % DRIFT_EVERY == 0)
         #(DRIFT_STEP_NS);
+    end
+  end
+
+  // The enable is the counter crossing's: the core's init_done, low in
+  // a core reset and for at least the 2,048 cycles of initialization
+  // after it
+  int init_count = 0;
+
+  always @(posedge destination_clk) begin
+    if (destination_rst) begin
+      destination_enable <= 1'b0;
+      init_count         <= 0;
+    end else if (init_count < INIT_CYCLES - 1) begin
+      init_count <= init_count + 1;
+    end else begin
+      destination_enable <= 1'b1;
     end
   end
 
@@ -135,6 +155,32 @@ module cdc_handshake_tb;
       captures++;
       judge(1'b0, edge_time, response_changed);
     end
+  end
+
+  // The destination data loads only on an edge that captures, or
+  // takes its reset value, never elsewhere
+  bit capture_at_edge = 1'b0;
+  bit reset_at_edge   = 1'b1;
+  int load_violations = 0;
+
+  always @(posedge destination_clk) begin
+    capture_at_edge = (dut.capture === 1'b1);
+    reset_at_edge   = (destination_rst !== 1'b0);
+  end
+
+  always @(dut.destination_data) begin
+    if (!capture_at_edge && !reset_at_edge) begin
+      load_violations++;
+      if (load_violations <= REPORT_LIMIT)
+        $display("VIOLATION destination data loaded at %0.3f ns without a capture", $realtime);
+    end
+  end
+
+  // A handshake that stops ends the run as a failure
+  initial begin
+    #(TIMEOUT_NS);
+    $display("CDC HANDSHAKE FAIL: time-out after %0.0f ns with %0d captures", TIMEOUT_NS, captures);
+    $finish;
   end
 
   // ================================================================
@@ -202,10 +248,11 @@ module cdc_handshake_tb;
     $display("CHECK source reset within a destination reset swept over %0.2f ns: %0d captures, %0d violations (%0d of request data)",
              SOURCE_PERIOD_NS, captures, violations, request_violations);
 
+    $display("CHECK destination data loaded without a capture: %0d times", load_violations);
     if (captures < 2 * SWEEP_POINTS)
       $display("CDC HANDSHAKE FAIL: only %0d captures", captures);
     else
-      $display("CDC HANDSHAKE %s", (violations == 0) ? "PASS" : "FAIL");
+      $display("CDC HANDSHAKE %s", (violations == 0 && load_violations == 0) ? "PASS" : "FAIL");
     $finish;
   end
 
