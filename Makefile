@@ -295,7 +295,7 @@ test-scripts:
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
-CI_STEPS := signoff synth place check-place equiv early check-floorplan check-ack-commit test-scripts \
+CI_STEPS := signoff synth place check-place equiv early check-floorplan check-ack-commit test-scripts test-cdc-handshake \
             grade-signoff grade-place grade-check-place grade-early grade-check-floorplan \
             compact-signoff compact-place compact-check-place compact-early compact-check-floorplan \
             lp-signoff lp-compare-port-traces eco2-signoff
@@ -311,6 +311,7 @@ ci-early: early
 ci-check-floorplan: check-floorplan
 ci-check-ack-commit: check-ack-commit
 ci-test-scripts: test-scripts
+ci-test-cdc-handshake: test-cdc-handshake
 
 # The grade's lock, design and bench, and its placement with the early
 # check of its constraints and taps
@@ -362,4 +363,4 @@ ci:
 FORCE:
 
 .PHONY: synth equiv bench early check-place check-floorplan report-spares report-path-classes ci signoff handoff FORCE \
-        $(addprefix ci-,$(CI_STEPS)) $(PROJECT_CHECKS) checks test-scripts ci-test-scripts
+        $(addprefix ci-,$(CI_STEPS)) $(PROJECT_CHECKS) checks test-scripts ci-test-scripts test-cdc-handshake
