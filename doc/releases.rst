@@ -600,12 +600,26 @@ up at an arbiter, and one insert after four scans in a row (sections 4,
 synthesized difference. The figures before and after are in the run
 record of the defect repairs.
 
-7.3 Not done
+7.3 Layouts of the repaired RTL
+-------------------------------
+
+In the first trial (2939139) the ECO revision missed setup by 26.7 ps,
+because the share's mask took the late ``event_ok`` into the check's
+grant and the engine's SRAM address, and the metal stage stopped on a
+difference that no spare gives. The mask now takes the registered
+``event_ok_q`` (specification 6.2), and the metal stage writes such gates
+as NAND or NOR gates and frees a net's old driver (specification 6.3).
+The compact's utilization band was restated by its rule for the larger
+netlist, and its floorplan keeps every scan pin below its eighth
+(specification 15.3 and 15.4). In the second trial (f9daa6f) all seven
+layouts passed sign-off's placement, electrical and slack checks, with
+setup from +22.2 to +60.1 ps and hold from +10.6 to +14.4 ps; the
+second ECO stage added 808 cells. The crossing's unit testbench drives
+the new enable and checks that the destination loads only at a capture
+(run record of the defect repairs, section 4).
+
+7.4 Not done
 ------------
 
-The repaired RTL passes every bench run of the seven configurations,
-and its base layout passes placement, electrical and slack checks. The
-ECO revision misses setup by 26.7 ps, the metal stage cannot map the
-current difference onto spare cells, and so the metal and second ECO
-revisions and every whole sign-off run remain to be made on the repaired
-RTL (run record of the defect repairs, section 4).
+The recorded ``make signoff`` of the seven configurations on the
+repaired RTL and their ``--release`` runs.

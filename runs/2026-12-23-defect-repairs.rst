@@ -173,24 +173,106 @@ its controls failing as expected. Its ECO, 1 GHz, compact, low-power and
 second ECO layouts passed slack (setup +27.9 to +80.8 ps, hold +9.4 to
 +13.1 ps). Those layouts are not those of the current RTL.
 
-4. Open
+4. Second trial
+===============
+
+The three causes of the first trial were mended as follows, and every
+configuration was laid out again with the committed settings on the
+sources of f9daa6f.
+
+* The ECO revision's late paths ran from the TX queue head and the walk
+  slots' ``c_conn`` through the compare that makes ``tx_ok``, through
+  ``event_ok`` into the share's mask, and on through the picks to the
+  request multiplexer and the flow-table macro's address. Every cell of
+  the worst path was already SLVT, so no threshold swap could mend it.
+  The mask now takes ``event_ok_q``, the register of ``event_ok``
+  (specification 6.2), so that compare reaches the multiplexer only
+  through the event picks. The ECO stage's own estimate is -190 ps
+  before and +13.7 ps after its 417 swaps, against -34 ps after the
+  swaps of the first trial.
+* The metal stage writes a gate that no spare gives as NAND or NOR gates
+  of its input groups, and frees the old driver of a net that the
+  difference drives anew (specification 6.3). The difference (an AO32,
+  an AO221, an inverter, a tie and one new driver) took 8 spare gates
+  and a shared tie, moved 25 pins and rerouted 19 nets with no router
+  violation, and the metal netlist was proved equivalent to its RTL.
+* The compact failed CI's floorplan check twice: its placement filled
+  67.9% of the free core, over the band of 57% to 67% that its first
+  netlist set, and ``scan_out[6]`` sat 1 nm east of its eighth. The
+  band was restated by its rule from the repaired netlist's 64.3% start
+  (specification 15.3), and the floorplan keeps a scan pin below its
+  eighth (15.4).
+
+The second ECO stage added 808 logic cells (limit 1,000) and removed
+151 base cells. The figures below come from ``signoff run --only
+slack,electrical,placement`` on each layout; all three checks passed on
+all seven.
+
+.. list-table:: Trial layouts at f9daa6f
+   :header-rows: 1
+
+   * - Configuration
+     - Cell area, um2
+     - Setup, ps
+     - Hold, ps
+   * - Base
+     - 7,864.7
+     - +46.8
+     - +12.5
+   * - ECO
+     - 7,889.0
+     - +22.2
+     - +12.5
+   * - Metal
+     - 7,889.0
+     - +22.2
+     - +12.5
+   * - 1 GHz grade
+     - 7,986.4
+     - +43.7
+     - +14.4
+   * - Compact
+     - 7,879.9
+     - +60.1
+     - +13.2
+   * - Low-power
+     - 7,781.1
+     - +51.8
+     - +12.9
+   * - Second ECO
+     - 7,993.0
+     - +39.2
+     - +10.6
+
+Lines of the reports::
+
+  figures: ... cell_area_um2=7889 period_ns=1.111 setup_slack_ns=0.022155 hold_slack_ns=0.012492
+  SIGNOFF PARTIAL quirpon_rts-eco (not signed off): 3 passed; not run: ...
+  Spare gates used 8, Spare ties shared 1, Pins moved 25, Nets routed again 19, Router violations 0
+  equiv: equivalent (exit 0)
+
+The bench passed on all seven configurations with the registered mask,
+and the base's mutation check caught 26 of 30 and 18 of 20 as before.
+One survivor of the second set inverts the condition under which the
+counter crossing's destination loads its held data. It then loads that
+data on every edge but the capture, and since the data are held from
+before the request until after the acknowledge, every value that the
+core uses is the same, so no block-level test at zero delay can tell
+the two apart. The crossing's unit testbench now checks that the
+destination loads only on a capturing edge; it passes on the module and
+counts 2,301 loads without a capture on a copy with the mutation.
+
+5. Open
 =======
 
-* The ECO revision misses setup by 26.7 ps on the engines' macro address
-  after the stage adds the event share to its arbiter.
-* The metal stage maps only new gates that a spare gives, and the
-  difference of the current netlists needs complex gates and a new net
-  driver. Either the stage decomposes them onto spare functions, or the
-  metal revision is built in full from its RTL.
-* The second ECO revision, the drop-in checks and every whole sign-off
-  run remain to be made on the repaired RTL.
-* Two new mutants survive: a constant in the zone search and the wait
-  of an insert on a full wheel, which the stale bound never lets
-  happen. The bench with the new cases was not yet run on the six other
-  configurations, and the unit test of the crossing was not run on the
-  repaired module.
+* The recorded ``make signoff`` of the seven configurations on the
+  repaired RTL, and their ``--release`` runs.
 * The message model still checks deadlock freedom on a wheel with a
   bucket-by-bucket search and no stale bound.
+* Two mutants in the new wheel logic survive: a constant in the zone
+  search and the wait of an insert on a full wheel, which the stale
+  bound never lets happen.
 * The repairs add about 3,900 synthesized cells, most of them in the
   zone counts, and the ingress counts are 55 flops that run on every
-  edge.
+  edge. The base places at 59.8% of its free core against its band's
+  60%.

@@ -462,3 +462,21 @@ folder.
      - --
      - 0
      - 7,358
+   * - `Defect repairs <2026-12-23-defect-repairs.rst>`_, first trial: base passes slack, ECO revision short, metal stage stopped
+     - 2939139
+     - routing, partial sign-off
+     - +50.9 (base), -26.7 (ECO)
+     - --
+     - +13.3 (base), +13.2 (ECO)
+     - --
+     - --
+     - --
+   * - `Defect repairs <2026-12-23-defect-repairs.rst>`_, second trial: registered share mask, metal gates decomposed, all seven pass slack (sign-off's figures)
+     - f9daa6f
+     - routing, partial sign-off
+     - +22.2 (ECO, metal) to +60.1 (compact)
+     - --
+     - +10.6 (second ECO) to +14.4 (grade)
+     - --
+     - 0 (metal stage)
+     - 7,864.7 (base)
