@@ -778,9 +778,7 @@ with ``event_ok_q`` the register of ``event_ok``.
 
 The mask takes the registered term so that the walk-slot compares of
 the TX and the ACK at the queue heads do not reach the check's grant,
-which selects the engine's request and its SRAM address: with
-``event_ok`` itself the ECO revision missed setup by 26.7 ps on that
-path (trial layouts at 2939139). If an event grantable in the cycle
+which selects the engine's request and its SRAM address. If an event grantable in the cycle
 before is no longer grantable, because its connection started a walk,
 an earlier TX arrived or walk credit ran out, neither it nor the check
 is granted in that cycle, and the check goes in the next.
@@ -937,16 +935,13 @@ inverted outputs (QN), and synthesis builds ``period - 1`` from those
 outputs in the cone of the flop ``u_tick.last_cycle``. The detect of
 ``tick_period < 16`` is an AND tree over the inverted bits 4 to 15, and
 its output forces the low bits of ``period - 1`` to ones. Bit 4 of
-``period - 1`` is an OAI21 of the inverted bit 4, the borrow into bit 4
+``period - 1`` is a gate of the inverted bit 4, the borrow into bit 4
 and a term of the lower bits.
 
 The change is found by synthesizing the metal RTL and editing the ECO
 revision's routed netlist until every register, macro and port sees the
 new netlist's function. Only ``u_tick.last_cycle`` changes its next
-state. Which gates the edit asks for depends on how synthesis built
-``period - 1`` in the two netlists. Before the repairs of pin order,
-crossing data and wheel stalls the difference was one AOI21 and a tie.
-On the repaired RTL (trial at 185d1ba) it is the list below.
+state, and the edit asks for the gates listed below.
 
 =================================  ================================================  =========================
 Change                             Function                                          Cells
@@ -1962,9 +1957,8 @@ block.
 
 One cluster holds 16 gates and three inverters or buffers. The AND2, OR2,
 NAND3 and NOR3 cells let a change build a wide AND or OR and pass a
-positive-unate term without an inverter after every gate. The change of
-section 6.3 therefore reaches the cone in about four levels, where NAND2,
-NOR2 and inverters alone take six. A change of 15 to 30 gates fits in two
+positive-unate term without an inverter after every gate, in fewer levels
+than NAND2, NOR2 and inverters alone take. A change of 15 to 30 gates fits in two
 neighbouring clusters. The scan flops are of the type that scan insertion
 uses, so a new register can be stitched into a chain. The tie levels share
 the inputs out as 18 on the tie-high cell and 29 on the tie-low cell,
@@ -2677,7 +2671,7 @@ West channel                       18.04      15.61            17.28        14.9
 Engine channel                     13.81      11.86            13.23        11.34
 Page-chain channel                 23.42      20.10            22.44        19.17
 Free core (um2)                    12,323     10,865           11,784       10,458
-Starting utilization               52.0%      59.1%            54.5%        61.5%
+Starting utilization, trial        52.0%      59.1%            54.5%        61.5%
 =================================  =========  ===============  ===========  ========
 
 The least channel widths in the compact's settings (15.5, 11.8 and
@@ -2696,25 +2690,15 @@ without a bound, since the global routes judge them.
 15.3 Utilization band
 ---------------------
 
-The compact started at 59.1% of its free core, and the floorplan check
-held it to a band of 57% to 67% after placement, which keeps the part's
-rule: two points under the start, for a netlist that repair shrinks, and
-eight over it, for the repair and spare cells (2.8 points in the part's
-placement) and a larger netlist. The
-part's band of 50% to 60% belongs to its own outline. Cells, taps and
-macros over the whole core came to about 78%, against 74% in the part.
-
-The repairs of pin order, crossing data and wheel stalls (sections 4,
-5.4, 7 and 13.2) add about 3,900 cells. The outline is the NIC's slot
-and does not grow, so the compact's scan netlist now starts at 64.3% of
-the 10,865 um2 free core (floorplan stage at 2939139), and its first
-placement came to 67.9%, over the old band. The band is restated by the
-same rule, 62% to 72%, and the layout settings hold it; the compact's
-placement with the restated band came to 67.8%. The part, in its fixed
-outline, starts at 56.6% and placed at 59.8%, 0.2 points inside its
-band of 50% to 60%, which is left as it was.
-Whether the tighter compact routes is judged at global route and by the
-router's violations, as in section 15.2.
+The compact's synthesized scan netlist with the ``scan_en`` tree starts
+at 64.3% of the 10,865 um2 core free of macros and halos. The floorplan
+check holds it to a band of 62% to 72% after placement: two points under
+the start, for a netlist that repair shrinks, and eight over it, for the
+repair and spare cells (2.8 points in the part's placement) and a larger
+netlist. The part's band of 50% to 60% belongs to its own outline, in
+which the same netlist starts at 56.6%. The NIC's slot fixes the
+compact's outline, so whether the fuller core routes is judged at global
+route and by the router's violations, as in section 15.2.
 
 15.4 Pins
 ---------
@@ -2727,10 +2711,9 @@ their order west to east. Each is mapped from the part's core span
 of the pin before it, which is the spacing that the pin placer kept in
 the part, and at least 1.08 um from the die's corners. The mapping
 keeps each core chain's ``scan_in`` and ``scan_out`` pins below its
-eighth of the core, which the floorplan check checks; a scan pin whose
-nearest track lies past its eighth's east end takes the track before it
-(in the repaired netlist's part placement, ``scan_out[6]`` sat 11 nm
-inside its eighth and its nearest compact track 1 nm outside), and ``clk`` under
+eighth of the core, which the floorplan check checks, since a scan pin
+whose nearest track lies past its eighth's east end takes the track
+before it, and ``clk`` under
 the engine channel (61.644 um, against the channel's 54.68 to
 66.54 um). The floorplan stage derives all of this from the part's pin
 list, so no pin is placed by the pin placer. A pin check compares the
