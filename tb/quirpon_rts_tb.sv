@@ -1711,6 +1711,7 @@ module quirpon_rts_tb;
   // which would otherwise stay unknown.
   task automatic test_idle();
     longint parked_tick;
+    longint events_read;
     longint earliest;
     longint rtx_before;
     longint releases_before;
@@ -1748,6 +1749,10 @@ module quirpon_rts_tb;
     ack_auto = 1'b1;
     wait_cycles(4000);
     drain_check(2000);
+
+    // A counter read loads the counter crossing's held request and
+    // response data, which have no reset and would otherwise stay unknown
+    read_counter(REG_EVENTS, events_read);
 
     // Parked window
     rtx_before      = rtx_seen;
