@@ -2533,6 +2533,13 @@ The bound in milliwatts is the tighter by about 0.23 mW. Before any
 threshold swap it leaves about 0.14 mW, or 7%, and that margin must also
 take the cells that repair adds at the shorter period.
 
+With the part's clock gating, which gates groups of 16 flops or more,
+the grade's parked window exceeds the bound in milliwatts (2.321 against
+2.104 mW), mostly in the clock buffers of the ingress and the top. The
+grade's synthesis therefore gates groups of 8 to 64 flops, as the
+low-power revision's does, which takes the parked window to about
+1.88 mW (power split of the grade).
+
 Leakage rises about tenfold with each threshold step. Averaged over its
 input states at the typical corner, a ``NAND2x1`` of the kit leaks 46 pW
 as RVT, 426 pW as LVT and 4,270 pW as SLVT, and a ``DFFHQNx1`` 115, 1,111

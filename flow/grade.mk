@@ -17,8 +17,15 @@ GRADE_OVERVIEW := doc/images/$(GRADE_NAME)_overview.png
 # The part's floorplan stage writes the list with its database.
 GRADE_PIN_REFERENCE := $(BUILD)/layout/1_floorplan_pins.txt
 
+# Synthesis gates groups of 8 to 64 flops, as in the low-power revision,
+# where the part gates groups of 16 or more, so that the grade's idle
+# power at 1.000 ns stays under the metal revision's allowance in mW.
+GRADE_GATING_MIN_BITS := 8
+GRADE_GATING_MAX_BITS := 64
+
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) DESIGN=$(GRADE_DESIGN) \
              SIGNOFF_CONFIG=$(GRADE_CONFIG) FUNC_SDC=$(GRADE_FUNC_SDC) SCAN_SDC=$(GRADE_SCAN_SDC) \
+             SYNTH_GATING_MIN_BITS=$(GRADE_GATING_MIN_BITS) SYNTH_GATING_MAX_BITS=$(GRADE_GATING_MAX_BITS) \
              LAYOUT_SDC=$(GRADE_FUNC_SDC) LAYOUT_SCAN_SDC=$(GRADE_SCAN_SDC) \
              SDC_INCLUDES="$(FUNC_SDC) $(SCAN_SDC)" \
              PIN_REFERENCE=$(GRADE_PIN_REFERENCE) ROUTE_PICTURE=$(GRADE_PICTURE) OVERVIEW_PICTURE=$(GRADE_OVERVIEW) \
