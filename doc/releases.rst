@@ -618,8 +618,22 @@ second ECO stage added 808 cells. The crossing's unit testbench drives
 the new enable and checks that the destination loads only at a capture
 (run record of the defect repairs, section 4).
 
-7.4 Not done
+7.4 Recorded run
+----------------
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of aef37d2 gave
+SIGNOFF PASS on all seven configurations. The bench reads a counter
+before the parked window, since the counter crossing's held data has no
+reset and stayed unknown there. The grade's idle power in milliwatts
+missed its bound (2.321 against 2.104 mW), so its synthesis gates groups
+of 8 to 64 flops (specification 14.5), and its layout, sign-off run with
+``--record`` and checks were made again at 7b24240 (SIGNOFF PASS,
+1.933 mW). The low-power revision's mean insertion delay at SS is 13.4 ps
+above the metal revision's, against 10 ps (run record of the defect
+repairs, section 5).
+
+7.5 Not done
 ------------
 
-The recorded ``make signoff`` of the seven configurations on the
-repaired RTL and their ``--release`` runs.
+The ``--release`` runs of the seven configurations, the low-power
+revision's insertion delay at SS, and the message model's stale bound.

@@ -19,8 +19,7 @@ block.
 The repairs are in the base RTL, so every configuration takes them
 through its patches, and the later revisions' patches were regenerated
 on it. This record covers the RTL, the bench figures of the repairs and
-the first layouts of the repaired RTL. No whole sign-off run and no
-recorded ``make signoff`` has been made on it.
+the layouts and the recorded sign-off run of the repaired RTL.
 
 1. Repairs
 ==========
@@ -262,11 +261,99 @@ the two apart. The crossing's unit testbench now checks that the
 destination loads only on a capturing edge; it passes on the module and
 counts 2,301 loads without a capture on a copy with the mutation.
 
-5. Open
+5. Recorded run
+===============
+
+A first ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of
+f9daa6f was stopped after its base checks: the idle-power check found
+106 nets (0.2%) unknown over half the parked window, against 0.1%. They
+were the counter crossing's held request and response data, which lost
+their reset in the repair, and the logic after them; no counter had
+been read before that window. The bench now reads one counter before
+the parked window (aef37d2), and the check found 0.0%.
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of aef37d2 took
+161 minutes and gave SIGNOFF PASS on all seven configurations, with
+the hand-off views and their pin-order, drop-in and slot pin checks
+passing. Two project checks failed:
+
+* The 1 GHz grade's parked window drew 2.321 mW against its bound of
+  15% of the metal revision's full load, 2.104 mW. A power split of
+  the parked window put most of it in the clock buffers of the ingress
+  and the top (0.894 mW) and in 544 ungated flops (0.695 mW). A trial
+  with the low-power revision's gating setting (groups of 8 to 64
+  flops) drew 1.884 mW and kept +45.3 ps of setup on the flow's report.
+  The grade takes that setting (7b24240), and in the same clone its
+  layout, its sign-off run with ``--record`` (SIGNOFF PASS, +27.6 ps
+  setup, +11.4 ps hold), its checks (parked window 1.933 mW) and the
+  hand-off views were made again at that commit.
+* The low-power revision's mean ``clk`` insertion delay at SS is
+  13.4 ps above the metal revision's, against 10 ps; TT and FF are
+  within it (+8.6 and +6.5 ps), and its standard cells draw 10.719 mW
+  against 11.10 mW. This miss is open.
+
+Lines of the reports::
+
+  SIGNOFF PASS quirpon_rts: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS quirpon_rts-eco: 30 passed; not applicable: antenna, levels, faults, record
+  SIGNOFF PASS quirpon_rts-metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS quirpon_rts_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS quirpon_rts_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS quirpon_rts_lp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS quirpon_rts-eco2: 30 passed; not applicable: antenna, levels, faults, record
+  larger idle power 2.321 mW, parked window, against 15% of full load 14.02 mW = 2.104 mW ...: FAIL
+  larger idle power 1.933 mW, parked window, against 15% of full load 14.02 mW = 2.104 mW ...: PASS
+  clk mean insertion at SS 344.6 ps against 331.1 ps (+13.4 ps, within 10): FAIL
+
+.. list-table:: Recorded figures (sign-off's reports)
+   :header-rows: 1
+
+   * - Configuration
+     - Setup, ps
+     - Hold, ps
+     - Placed cells
+     - Total power, mW
+   * - Base
+     - +46.8
+     - +12.5
+     - 49,008
+     - 67.07
+   * - ECO
+     - +22.2
+     - +12.5
+     - 49,211
+     - 67.13
+   * - Metal
+     - +22.2
+     - +12.5
+     - 49,211
+     - 67.13
+   * - 1 GHz grade, at 7b24240
+     - +27.6
+     - +11.4
+     - 50,305
+     - 73.23
+   * - Compact
+     - +60.1
+     - +13.2
+     - 49,117
+     - 67.09
+   * - Low-power
+     - +51.8
+     - +12.9
+     - 49,105
+     - 65.11
+   * - Second ECO
+     - +39.2
+     - +10.6
+     - 49,868
+     - 67.34
+
+6. Open
 =======
 
-* The recorded ``make signoff`` of the seven configurations on the
-  repaired RTL, and their ``--release`` runs.
+* The low-power revision's insertion delay at SS, above.
+* The ``--release`` runs of the seven configurations.
 * The message model still checks deadlock freedom on a wheel with a
   bucket-by-bucket search and no stale bound.
 * Two mutants in the new wheel logic survive: a constant in the zone

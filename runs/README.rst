@@ -480,3 +480,12 @@ folder.
      - --
      - 0 (metal stage)
      - 7,864.7 (base)
+   * - `Defect repairs <2026-12-23-defect-repairs.rst>`_, recorded ``make signoff``: SIGNOFF PASS on all seven; grade idle power missed, then met with finer clock gates at 7b24240; low-power insertion delay at SS missed (sign-off's figures)
+     - aef37d2, grade 7b24240
+     - sign-off
+     - +22.2 (ECO, metal) to +60.1 (compact)
+     - 0
+     - +10.6 (second ECO) to +13.2 (compact)
+     - --
+     - 0
+     - 7,864.7 (base)
