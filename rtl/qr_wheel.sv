@@ -197,19 +197,19 @@ module qr_wheel
   assign wrapped         = (target_distance[TICK_W-1:10] != '0);
 
   // Zone of T and its neighbours
-  logic [2:0] zone_trio [ZONES];
-  logic [2:0] target_trio;
-  logic       previous_open;
-  logic       target_open;
-  logic       next_open;
+  // The neighbours are read from rotated copies of the vector, because the
+  // simulator left them unknown when they were indexed by zone + 1 and
+  // zone - 1 in a loop, and a held insert then found no free entry.
+  logic [63:0] next_zone_open;
+  logic [63:0] previous_zone_open;
+  logic [2:0]  target_trio;
+  logic        previous_open;
+  logic        target_open;
+  logic        next_open;
 
-  always_comb begin
-    for (int zone = 0; zone < ZONES; zone++) begin
-      zone_trio[zone] = {zone_open[6'(zone + 1)], zone_open[zone], zone_open[6'(zone - 1)]};
-    end
-  end
-
-  assign target_trio                           = zone_trio[target[9:4]];
+  assign next_zone_open     = {zone_open[0], zone_open[63:1]};
+  assign previous_zone_open = {zone_open[62:0], zone_open[63]};
+  assign target_trio        = {next_zone_open[target[9:4]], zone_open[target[9:4]], previous_zone_open[target[9:4]]};
   assign {next_open, target_open, previous_open} = target_trio;
 
   // The first two windows are skipped when the zones that hold them have
