@@ -1,6 +1,6 @@
 --- a/rtl/qr_arbiter.sv
 +++ b/rtl/qr_arbiter.sv
-@@ -44,6 +44,11 @@
+@@ -46,6 +46,11 @@
  
    logic       ack_turn;
    logic       check_held;
@@ -12,7 +12,7 @@
    logic       check_ok;
    logic       check_go;
    logic       ack_ok;
-@@ -70,7 +75,10 @@
+@@ -72,7 +77,10 @@
      end
    end
  
@@ -22,9 +22,9 @@
 +  // for that connection's walk.
 +  assign check_ok = check_valid && walk_credit && (!check_held || check_yielded);
    assign ack_ok   = ack_valid && walk_credit && !ack_wait;
-   assign tx_ok    = tx_valid && !tx_held;
+   assign tx_ok    = tx_valid && !tx_held && !tx_wait;
    assign event_ok = ack_ok || tx_ok;
-@@ -88,10 +96,21 @@
+@@ -90,10 +98,21 @@
    assign check_limit = (check_streak == CHECK_RUN);
    assign check_go    = check_ok && !(check_limit && event_ok_q);
  
@@ -49,7 +49,7 @@
  
    // ==================================================================
    // Request
-@@ -131,6 +150,18 @@
+@@ -133,6 +152,18 @@
        ack_turn <= 1'b1;
    end
  

@@ -63,7 +63,7 @@
    input  engine_req_t                     request,
    output logic                            request_ready,
  
-@@ -107,7 +109,23 @@
+@@ -111,7 +113,23 @@
        d_valid <= grant;
    end
  
@@ -90,7 +90,7 @@
        d_payload <= request.payload;
 --- a/rtl/qr_ingress.sv
 +++ b/rtl/qr_ingress.sv
-@@ -126,8 +126,10 @@
+@@ -134,8 +134,10 @@
      end
    end
  
@@ -102,7 +102,7 @@
        tx_head <= tx_skid_valid ? tx_skid : tx_event_t'(tx_data);
      end
      if (tx_push) begin
-@@ -156,8 +158,10 @@
+@@ -164,8 +166,10 @@
      end
    end
  
@@ -114,7 +114,7 @@
        ack_head <= ack_skid_valid ? ack_skid : ack_event_t'(ack_data);
      end
      if (ack_push) begin
-@@ -185,8 +189,10 @@
+@@ -193,8 +197,10 @@
      end
    end
  
@@ -194,7 +194,7 @@
    // ------------------------------------------------------------------
 --- a/rtl/quirpon_rts.sv
 +++ b/rtl/quirpon_rts.sv
-@@ -334,10 +334,13 @@
+@@ -348,10 +348,13 @@
        .clk           (gated_clk[bank]),
        .rst           (rst),
        .init_active   (init_active),
@@ -208,7 +208,7 @@
        .request       (engine_request[bank]),
        .request_ready (engine_request_ready[bank]),
        .walk_credit   (engine_walk_credit[bank]),
-@@ -415,6 +418,7 @@
+@@ -475,6 +478,7 @@
      .clk           (gated_clk[GATE_PAGE_CHAIN]),
      .rst           (rst),
      .init_active   (init_active),
@@ -216,7 +216,7 @@
      .init_addr     (init_addr),
      .pc_valid      (page_request_valid),
      .pc            (page_request),
-@@ -472,6 +476,8 @@
+@@ -532,6 +536,8 @@
    qr_counters u_counters (
      .clk           (clk),
      .rst           (rst),

@@ -1,6 +1,6 @@
 --- a/rtl/qr_arbiter.sv
 +++ b/rtl/qr_arbiter.sv
-@@ -15,10 +15,14 @@
+@@ -16,10 +16,14 @@
    input  ack_event_t                      ack,
    input  logic                            ack_wait,
    output logic                            ack_pop,
@@ -15,7 +15,7 @@
  
    input  logic                            chain_valid,
    input  chain_result_t                   chain,
-@@ -34,21 +38,34 @@
+@@ -35,22 +39,35 @@
  );
  
    // ==================================================================
@@ -39,11 +39,12 @@
    // Selection
    // ==================================================================
    // ACK and CHECK need a free walk slot. Without one they wait, and a TX
-   // event may go ahead of them. An ACK also waits while a TX of its
-   // connection accepted before it is still queued (ack_wait), so that
--  // the two are served in pin order.
-+  // the two are served in pin order. A check that has waited for ACKs of
-+  // its connection can no longer expire, so it needs neither.
+   // event of another connection may go ahead of them. An ACK waits while a
+   // TX of its connection accepted before it is still queued (ack_wait), and
+   // a TX while such an ACK is (tx_wait), so that the two are served in pin
+-  // order.
++  // order. A check that has waited for ACKs of its connection can no longer
++  // expire, so it needs neither.
    localparam logic [2:0] CHECK_RUN = 3'd4;
  
    logic       ack_turn;
@@ -56,7 +57,7 @@
    logic       check_ok;
    logic       check_go;
    logic       ack_ok;
-@@ -62,6 +79,9 @@
+@@ -64,6 +81,9 @@
    logic       pick_check;
    logic       pick_ack;
    logic       pick_tx;
@@ -66,7 +67,7 @@
  
    // TX and CHECK of a connection that holds a walk slot
    always_comb begin
-@@ -70,15 +90,14 @@
+@@ -72,15 +92,14 @@
      for (int i = 0; i <= WALK_SLOTS; i++) begin
        if (walk_valid[i] && (walk_conn[i] == tx.conn))
          tx_held = 1'b1;
@@ -84,9 +85,9 @@
 +  // paths from the queue heads and the walk slots.
 +  assign check_ok = held_valid && (held_free || (walk_credit && !check_held)) && count_clear;
    assign ack_ok   = ack_valid && walk_credit && !ack_wait;
-   assign tx_ok    = tx_valid && !tx_held;
+   assign tx_ok    = tx_valid && !tx_held && !tx_wait;
    assign event_ok = ack_ok || tx_ok;
-@@ -96,25 +115,16 @@
+@@ -98,25 +117,16 @@
    assign check_limit = (check_streak == CHECK_RUN);
    assign check_go    = check_ok && !(check_limit && event_ok_q);
  
@@ -117,7 +118,7 @@
    assign request_valid = pick_chain || pick_check || pick_ack || pick_tx;
  
    always_comb begin
-@@ -125,7 +135,7 @@
+@@ -127,7 +137,7 @@
        request.payload = 74'(chain);
      end else if (pick_check) begin
        request.kind    = REQ_CHECK;
@@ -126,7 +127,7 @@
      end else if (pick_ack) begin
        request.kind    = REQ_ACK;
        request.payload = 74'(ack);
-@@ -136,7 +146,7 @@
+@@ -138,7 +148,7 @@
    // Pops
    // ==================================================================
    assign chain_ready = pick_chain && request_ready;
@@ -135,7 +136,7 @@
    assign ack_pop     = pick_ack && request_ready;
    assign tx_pop      = pick_tx && request_ready;
  
-@@ -150,18 +160,6 @@
+@@ -152,18 +162,6 @@
        ack_turn <= 1'b1;
    end
  
@@ -154,7 +155,7 @@
    // Event grantable in the cycle before, for the share's mask
    always_ff @(posedge clk) begin
      if (rst)
-@@ -176,16 +174,57 @@
+@@ -178,16 +176,57 @@
        check_streak <= 3'd0;
      else if (ack_pop || tx_pop)
        check_streak <= 3'd0;
@@ -214,7 +215,7 @@
    );
  
    streak_range : assert property (
-@@ -193,4 +232,29 @@
+@@ -195,4 +234,29 @@
      check_streak <= CHECK_RUN
    );
  
@@ -246,7 +247,7 @@
  endmodule
 --- a/rtl/qr_engine.sv
 +++ b/rtl/qr_engine.sv
-@@ -52,11 +52,13 @@
+@@ -53,11 +53,13 @@
    logic [CONN_W-1:0] request_conn;
    logic              grant;
    logic              request_walks;
@@ -261,7 +262,7 @@
  
    // ==================================================================
    // Flow-table macro
-@@ -697,6 +699,13 @@
+@@ -712,6 +714,13 @@
      (grant && request_walks) |-> walk_credit
    );
  
@@ -277,7 +278,7 @@
      slot_walk |-> (c_slot_held || !slot_valid[c_slot])
 --- a/rtl/qr_ingress.sv
 +++ b/rtl/qr_ingress.sv
-@@ -29,6 +29,11 @@
+@@ -30,6 +30,11 @@
    output ack_event_t [3:0]  ack_queue_head,
    output logic [3:0]        ack_queue_wait,
    input  logic [3:0]        ack_queue_pop,
@@ -289,7 +290,7 @@
  
    // Refetch-done, to the page-chain unit
    output logic              rfd_out_valid,
-@@ -337,6 +342,41 @@
+@@ -420,6 +425,41 @@
      end
    end
  
@@ -333,7 +334,7 @@
    // ----------------------------------------------------------------
 --- a/rtl/quirpon_rts.sv
 +++ b/rtl/quirpon_rts.sv
-@@ -229,6 +229,9 @@
+@@ -230,6 +230,9 @@
    ack_event_t [3:0]  ack_queue_head;
    logic [3:0]        ack_queue_wait;
    logic [3:0]        ack_queue_pop;
@@ -343,7 +344,7 @@
    logic              rfd_out_valid;
    logic [PAGE_W-1:0] rfd_out_page;
    logic              rfd_out_ready;
-@@ -257,6 +260,9 @@
+@@ -259,6 +262,9 @@
      .ack_queue_head  (ack_queue_head),
      .ack_queue_wait  (ack_queue_wait),
      .ack_queue_pop   (ack_queue_pop),
@@ -353,7 +354,7 @@
      .rfd_out_valid   (rfd_out_valid),
      .rfd_out_page    (rfd_out_page),
      .rfd_out_ready   (rfd_out_ready),
-@@ -311,6 +317,7 @@
+@@ -314,6 +320,7 @@
      logic arbiter_check_valid;
      logic arbiter_chain_valid;
      logic arbiter_request_ready;
@@ -361,7 +362,7 @@
  
      assign arbiter_check_valid   = wheel_check_valid[bank] && gate_open[GATE_WHEEL];
      assign arbiter_chain_valid   = chain_valid[bank] && gate_open[GATE_PAGE_CHAIN];
-@@ -326,9 +333,13 @@
+@@ -330,9 +337,13 @@
        .ack           (ack_queue_head[bank]),
        .ack_wait      (ack_queue_wait[bank]),
        .ack_pop       (ack_queue_pop[bank]),
@@ -375,7 +376,7 @@
        .chain_valid   (arbiter_chain_valid),
        .chain         (chain[bank]),
        .chain_ready   (chain_ready[bank]),
-@@ -375,9 +386,11 @@
+@@ -380,9 +391,11 @@
      assign page_request_valid[bank]  = engine_page_valid[bank] && gate_open[bank];
      assign engine_page_ready[bank]   = page_request_ready[bank] && gate_open[GATE_PAGE_CHAIN];
  

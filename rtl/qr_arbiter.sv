@@ -9,6 +9,7 @@ module qr_arbiter
 
   input  logic                            tx_valid,
   input  tx_event_t                       tx,
+  input  logic                            tx_wait,
   output logic                            tx_pop,
 
   input  logic                            ack_valid,
@@ -37,9 +38,10 @@ module qr_arbiter
   // Selection
   // ==================================================================
   // ACK and CHECK need a free walk slot. Without one they wait, and a TX
-  // event may go ahead of them. An ACK also waits while a TX of its
-  // connection accepted before it is still queued (ack_wait), so that
-  // the two are served in pin order.
+  // event of another connection may go ahead of them. An ACK waits while a
+  // TX of its connection accepted before it is still queued (ack_wait), and
+  // a TX while such an ACK is (tx_wait), so that the two are served in pin
+  // order.
   localparam logic [2:0] CHECK_RUN = 3'd4;
 
   logic       ack_turn;
@@ -72,7 +74,7 @@ module qr_arbiter
 
   assign check_ok = check_valid && walk_credit && !check_held;
   assign ack_ok   = ack_valid && walk_credit && !ack_wait;
-  assign tx_ok    = tx_valid && !tx_held;
+  assign tx_ok    = tx_valid && !tx_held && !tx_wait;
   assign event_ok = ack_ok || tx_ok;
 
   // Event share

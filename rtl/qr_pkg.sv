@@ -29,9 +29,12 @@ package qr_pkg;
   // write of its entry, scans not counted
   localparam int INSERT_CYCLES = 28;
 
-  // Stale entries at which restarts stop inserting
-  localparam int STALE_W     = 12;
-  localparam int STALE_LIMIT = 1024;
+  // Stale entries at which restarts that move a deadline earlier stop
+  // inserting, and at which they stop while their engine's insert waits
+  localparam int STALE_W          = 12;
+  localparam int STALE_LIMIT      = 2040;
+  localparam int STALE_BUSY_LIMIT = 1024;
+  localparam int INSERT_LATE      = 8;
 
   // Initialization covers the largest macro
   localparam int INIT_WORDS = 2048;

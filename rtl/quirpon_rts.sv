@@ -224,6 +224,7 @@ module quirpon_rts
 
   logic [3:0]        tx_queue_valid;
   tx_event_t [3:0]   tx_queue_head;
+  logic [3:0]        tx_queue_wait;
   logic [3:0]        tx_queue_pop;
   logic [3:0]        ack_queue_valid;
   ack_event_t [3:0]  ack_queue_head;
@@ -252,6 +253,7 @@ module quirpon_rts
     .rfd_page        (rfd_page),
     .tx_queue_valid  (tx_queue_valid),
     .tx_queue_head   (tx_queue_head),
+    .tx_queue_wait   (tx_queue_wait),
     .tx_queue_pop    (tx_queue_pop),
     .ack_queue_valid (ack_queue_valid),
     .ack_queue_head  (ack_queue_head),
@@ -304,6 +306,7 @@ module quirpon_rts
   logic [3:0]    engine_stale_added;
   logic [3:0]    engine_stale_dropped;
   logic          wheel_crowded;
+  logic          wheel_stale_high;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
 
@@ -321,6 +324,7 @@ module quirpon_rts
       .rst           (rst),
       .tx_valid      (tx_queue_valid[bank]),
       .tx            (tx_queue_head[bank]),
+      .tx_wait       (tx_queue_wait[bank]),
       .tx_pop        (tx_queue_pop[bank]),
       .ack_valid     (ack_queue_valid[bank]),
       .ack           (ack_queue_head[bank]),
@@ -358,6 +362,7 @@ module quirpon_rts
       .insert        (engine_insert[bank]),
       .insert_ready  (engine_insert_ready[bank]),
       .crowded       (wheel_crowded),
+      .stale_high    (wheel_stale_high),
       .pc_valid      (engine_page_valid[bank]),
       .pc            (page_request[bank]),
       .pc_ready      (engine_page_ready[bank]),
@@ -431,6 +436,7 @@ module quirpon_rts
       stale_dropped_q <= '0;
       stale_entries   <= '0;
       wheel_crowded   <= 1'b0;
+      wheel_stale_high <= 1'b0;
     end else begin
       stale_added_q   <= engine_stale_added & gate_open[3:0];
       stale_dropped_q <= engine_stale_dropped & gate_open[3:0];
@@ -441,6 +447,7 @@ module quirpon_rts
       else
         stale_entries <= stale_next[STALE_W-1:0];
       wheel_crowded   <= (stale_entries >= STALE_W'(STALE_LIMIT));
+      wheel_stale_high <= (stale_entries >= STALE_W'(STALE_BUSY_LIMIT));
     end
   end
 
