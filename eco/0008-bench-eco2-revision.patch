@@ -1,6 +1,6 @@
 --- a/tb/quirpon_rts_tb.sv
 +++ b/tb/quirpon_rts_tb.sv
-@@ -58,6 +58,11 @@
+@@ -65,6 +65,11 @@
    localparam bit     METAL_REVISION = 1'b1;
    localparam int     TICK_MIN       = METAL_REVISION ? 32 : 16;
  
@@ -12,7 +12,7 @@
    // ================================================================
    // Clocks and pins
    // ================================================================
-@@ -2007,8 +2012,12 @@
+@@ -2041,8 +2046,12 @@
      return ECO_REVISION ? eco_value : base_value;
    endfunction
  
@@ -26,7 +26,7 @@
    endfunction
  
    function automatic void build_chain(input int c, input int pages, input int rto_ticks);
-@@ -2040,9 +2049,9 @@
+@@ -2074,9 +2083,9 @@
  
    task automatic meet_check(input string label, input int kind, input int x, input int blockers[3],
                              input int other, input int late_conn,
@@ -39,7 +39,7 @@
      longint expiries_before;
      longint expiries_after;
      longint stale_before;
-@@ -2109,9 +2118,9 @@
+@@ -2143,9 +2152,9 @@
        set_window(x, release_at, t_rto[x]);
  
      // Outcome of the revision
@@ -52,7 +52,7 @@
      $display("ordering: %s: conn %0d rtx %0d, EXPIRIES +%0d, STALE +%0d (%s revision expects %0d, +%0d, +%0d)",
               label, x, rtx_count[x], expiries_after - expiries_before, stale_after - stale_before,
               revision_name(), rtx_expected, expiries_expected, stale_expected);
-@@ -2139,6 +2148,339 @@
+@@ -2173,6 +2182,339 @@
      end
    endtask
  
@@ -392,7 +392,7 @@
    task automatic test_ordering();
      int x[4];
      int blockers[4][3];
-@@ -2150,6 +2492,11 @@
+@@ -2184,6 +2526,11 @@
      int tx_blockers[3][3];
      longint tx_taken;
      int first_conn;
@@ -404,7 +404,7 @@
      longint follow_until;
      longint armed_at;
      longint taken_before;
-@@ -2208,19 +2555,25 @@
+@@ -2242,19 +2589,25 @@
      close_on_rtx[late] = 1'b1;
      wait_inputs_idle();
  
@@ -435,7 +435,7 @@
  
      // TX of a walking connection, once for each walk slot of bank 3. The
      // held TX stops its queue, so only the first six of eight TX events
-@@ -2255,6 +2608,29 @@
+@@ -2289,6 +2642,29 @@
      build_chain(x_reset, 4, 1024);
      wait_inputs_idle();
  
@@ -465,7 +465,7 @@
      // Restarted timer of the first case: the ECO revision expires one
      // RTO after the ACK, the base revision has already retransmitted and
      // restarted on the doubled RTO
-@@ -2274,13 +2650,19 @@
+@@ -2308,13 +2684,19 @@
        @(negedge clk);
      stall_walks(reset_blockers);
      do_ack(x_reset, page_end_of(x_reset, 2), 1'b1, 0, 0);
@@ -487,7 +487,7 @@
      while (cycle < due + 4 * tick_period)
        @(negedge clk);
      taken_before = ack_q_taken;
-@@ -2302,6 +2684,14 @@
+@@ -2336,6 +2718,14 @@
      if (taken_after - taken_before != 1)
        fail($sformatf("reset case: %0d ACKs accepted after one slot was freed, expected 1",
                       taken_after - taken_before));
@@ -502,7 +502,7 @@
  
      // Core reset while the check waits, with events on the pins through
      // initialization. Nothing of the old state may reach the outputs.
-@@ -2313,12 +2703,31 @@
+@@ -2347,12 +2737,31 @@
      @(negedge clk);
      if (last_tx_accept != first_ready_cycle)
        fail("TX held on the pins was not accepted on the first ready edge after initialization");

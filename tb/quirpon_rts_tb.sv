@@ -2559,6 +2559,163 @@ module quirpon_rts_tb;
   endtask
 
   // ================================================================
+  // Test: ACKs ahead of later TX events of their connection
+  // ================================================================
+  // A TX that waits behind an earlier ACK is granted after rel_ready
+  // rises at earliest, and soon after the ACK's walk releases its last
+  // page at latest, so its restart lies between the two
+  function automatic void restart_between(input int c, input longint earliest, input longint latest);
+    set_window(c, earliest, t_rto[c]);
+    e_hi[c] = latest + lat_in + longint'(16 * t_rto[c] + 8) * tick_period + lat_out;
+  endfunction
+
+  // The first request of the connection must name the page with retry 1
+  // and come inside the window of the TX's restart
+  task automatic expect_restart_request(input string label, input int c, input int page, input longint rose_at);
+    longint low;
+    longint high;
+    int ticks;
+    low   = e_lo[c];
+    high  = e_hi[c];
+    ticks = 16 * t_units[c];
+    while (rtx_count[c] == 0 && cycle < high + 64 * tick_period)
+      @(negedge clk);
+    if (rtx_count[c] == 0) begin
+      fail($sformatf("%s: no retransmit request by %0d ticks after rel_ready rose, expected {conn %0d, page %0d, retry 1, abort 0} %0d ticks after the TX",
+                     label, (cycle - rose_at) / tick_period, c, page, ticks));
+      return;
+    end
+    $display("ack ahead: %s: request %s %0d ticks after rel_ready rose (expected %0d to %0d)", label, rtx_text(c),
+             (rtx_first[c] - rose_at) / tick_period, (low - rose_at) / tick_period, (high - rose_at) / tick_period);
+    if (rtx_first[c] < low)
+      fail($sformatf("%s: request %s %0d ticks before the deadline that the TX set, %0d ticks after it", label,
+                     rtx_text(c), (low - rtx_first[c]) / tick_period, ticks));
+    else if (rtx_first[c] > high)
+      fail($sformatf("%s: request %s %0d ticks after the 8-tick bound of the deadline that the TX set", label,
+                     rtx_text(c), (rtx_first[c] - high) / tick_period));
+    if (rtx_first_word[c] !== {1'b0, 4'd1, 12'(page), 11'(c)})
+      fail($sformatf("%s: request %s, expected {conn %0d, page %0d, retry 1, abort 0}", label, rtx_text(c), c, page));
+  endtask
+
+  task automatic test_ack_ahead();
+    int c;
+    int blockers[3];
+    int closed[2];
+    int head;
+    int tail;
+    longint t;
+    longint released_at;
+    longint walk_end;
+
+    close_all();
+    drain_check(1000);
+    configure(0, 7);
+    lat_in  = 16;
+    lat_out = 48;
+
+    // Close that waits for a walk slot, then the TX that starts the
+    // connection's next chain. Page 515 stays out of the pool until then.
+    c = 1676;
+    blockers = '{132, 564, 792};
+    closed   = '{78, 2546};
+    zero_sequence(c);
+    rtx_count[c] = 0;
+    rtx_first[c] = -1;
+    if (!claim_page(515))
+      fail("setup: page 515 is not free");
+    append_page(c, closed[0], 24'd1000, 4080, 0);
+    append_page(c, closed[1], 24'd2000, 0, 0);
+    foreach (blockers[j]) begin
+      for (int k = 0; k < 6; k++)
+        void'(do_append(blockers[j], (k == 0) ? 4080 : 0, 100, 0));
+    end
+    wait_inputs_idle();
+    wait_cycles(SETTLE);
+    stall_walks(blockers);
+    ack_push(ack_word(c, 24'd2000, 0, 1'b1, 1'b1), 0);
+    sv_ack(c, 24'd2000);
+    sv_close(c);
+    ack_busy[c] = 1'b1;
+    wait_inputs_idle();
+    t = last_ack_accept;
+    wait_edge(t + 12);
+    free_pages.push_back(515);
+    append_page(c, 515, 24'd2500, 1024, 0);
+    wait_inputs_idle();
+    wait_cycles(200);
+    rel_hold = 1'b0;
+    released_at = cycle;
+    $display("ack ahead: conn %0d: close on edge t, TX of page 515 on t+%0d, rel_ready high from t+%0d", c,
+             tx_acc_time[c] - t, released_at + 1 - t);
+
+    // Close releases the old chain only
+    while ((page_owner[closed[0]] == c || page_owner[closed[1]] == c) && cycle < released_at + 400)
+      @(negedge clk);
+    wait_cycles(100);
+    walk_end = released_at;
+    foreach (closed[i]) begin
+      if (page_owner[closed[i]] == c)
+        fail($sformatf("close then TX: page %0d of conn %0d not released by the close", closed[i], c));
+      else if (page_released_at[closed[i]] > walk_end)
+        walk_end = page_released_at[closed[i]];
+    end
+    if (page_owner[515] != c)
+      fail($sformatf("close then TX: page 515 released %0d cycles after rel_ready rose, with the chain that the earlier close flushed",
+                     page_released_at[515] - released_at));
+    foreach (blockers[j])
+      do_close(blockers[j], 0);
+    restart_between(c, released_at, walk_end);
+    expect_restart_request("close then TX", c, 515, released_at);
+    do_close(c, 0);
+    wait_inputs_idle();
+    drain_check(500);
+
+    // Covering ACK that waits for a walk slot, then an extend of the
+    // covered tail 2 cycles later
+    c = 1677;
+    blockers = '{133, 565, 793};
+    zero_sequence(c);
+    rtx_count[c] = 0;
+    rtx_first[c] = -1;
+    head = do_append(c, 4080, 1000, 0);
+    tail = do_append(c, 0, 1844, 0);
+    foreach (blockers[j]) begin
+      for (int k = 0; k < 6; k++)
+        void'(do_append(blockers[j], (k == 0) ? 4080 : 0, 100, 0));
+    end
+    wait_inputs_idle();
+    wait_cycles(SETTLE);
+    stall_walks(blockers);
+    do_ack(c, 24'd2844, 1'b1, 40, 0);
+    wait_inputs_idle();
+    t = last_ack_accept;
+    wait_edge(t + 2);
+    do_extend(c, 532, 1'b0, 2262, 0);
+    wait_inputs_idle();
+    wait_cycles(200);
+    rel_hold = 1'b0;
+    released_at = cycle;
+    $display("ack ahead: conn %0d: ACK 2844 on edge t, extend to 3376 on t+%0d, rel_ready high from t+%0d", c,
+             tx_acc_time[c] - t, released_at + 1 - t);
+    while (page_owner[head] == c && cycle < released_at + 400)
+      @(negedge clk);
+    if (page_owner[head] == c) begin
+      fail($sformatf("covering ACK then extend: head page %0d of conn %0d not released by the ACK", head, c));
+      walk_end = cycle;
+    end else begin
+      walk_end = page_released_at[head];
+    end
+    foreach (blockers[j])
+      do_close(blockers[j], 0);
+    restart_between(c, released_at, walk_end);
+    expect_restart_request("covering ACK then extend", c, tail, released_at);
+    do_close(c, 0);
+    wait_inputs_idle();
+    drain_check(1000);
+    check_counters(1'b1);
+  endtask
+
+  // ================================================================
   // Test: wheel burst, spills and re-arm churn
   // ================================================================
   task automatic test_wheel();
@@ -2887,6 +3044,102 @@ module quirpon_rts_tb;
     drain_check(1000);
     report_wheel("crowded deadlines");
     check_counters(1'b0);
+  endtask
+
+  // ================================================================
+  // Test: restarts that move deadlines earlier, wheel with room
+  // ================================================================
+  // Connection i is armed at tick i with the largest RTO and restarted at
+  // tick 1,200 + i with the smallest, 1,856 ticks earlier, which leaves
+  // its first entry stale. Up to 1,150 stale entries are pending, far
+  // fewer than the wheel holds. Each request is followed by its
+  // refetch-done and a close.
+  localparam int STALE_CONNS      = 1150;
+  localparam int STALE_RESTART_AT = 1200;
+
+  task automatic stale_restarts();
+    longint restart_at[STALE_CONNS];
+    longint start;
+    longint limit;
+    longint lateness;
+    longint worst;
+    int worst_conn;
+    int tick;
+    int pushed;
+    int noted;
+    int late_count;
+    int missing;
+
+    // Empty wheel and stale count
+    core_reset(12);
+    wait_ready();
+    configure(0, 7);
+    lat_in  = 32;
+    lat_out = 64;
+    lateness_max     = 0;
+    lateness_samples = 0;
+
+    // The model's bound is widened by a wheel turn, and the 8-tick bound
+    // is judged below instead, so each late expiry is counted once
+    late_allow = 4096 * tick_period;
+    for (int c = 0; c < STALE_CONNS; c++) begin
+      zero_sequence(c);
+      close_on_rtx[c] = 1'b1;
+    end
+
+    // Arms, restarts and expiries
+    start  = cycle;
+    limit  = start + longint'(STALE_CONNS + 4096) * tick_period;
+    tick   = 0;
+    pushed = 0;
+    noted  = 0;
+    while ((noted < STALE_CONNS || rtx_seen < STALE_CONNS) && cycle < limit) begin
+      while (cycle < start + longint'(tick) * tick_period)
+        @(negedge clk);
+      if (tick < STALE_CONNS)
+        void'(do_append(tick, 4080, 1000, 0));
+      if (tick >= STALE_RESTART_AT && pushed < STALE_CONNS) begin
+        do_ack(pushed, 24'd0, 1'b1, 64, 0);
+        pushed++;
+      end
+      while (noted < pushed && last_ack_of[noted] > tx_acc_time[noted]) begin
+        restart_at[noted] = last_ack_of[noted];
+        noted++;
+      end
+      tick++;
+    end
+    late_allow = 0;
+
+    // Lateness of each expiry against its restart
+    late_count = 0;
+    missing    = 0;
+    worst      = 0;
+    worst_conn = -1;
+    for (int c = 0; c < STALE_CONNS; c++) begin
+      if (c >= noted || rtx_count[c] == 0) begin
+        missing++;
+        continue;
+      end
+      lateness = rtx_first[c] - restart_at[c] - longint'(16 * 64) * tick_period;
+      if (worst_conn < 0 || lateness > worst) begin
+        worst      = lateness;
+        worst_conn = c;
+      end
+      if (lateness > lat_in + 8 * tick_period + lat_out)
+        late_count++;
+    end
+    $display("stale restarts: %0d of %0d connections expired, %0d more than 8 ticks after their deadlines, the latest %0d ticks after its deadline (conn %0d)",
+             STALE_CONNS - missing, STALE_CONNS, late_count, worst / tick_period, worst_conn);
+    if (late_count > 0)
+      fail($sformatf("stale restarts: %0d of %0d expiries more than 8 ticks after their deadlines, the latest %0d ticks (conn %0d), each expected within 8 ticks",
+                     late_count, STALE_CONNS, worst / tick_period, worst_conn));
+    if (missing > 0)
+      fail($sformatf("stale restarts: %0d of %0d connections sent no retransmit request within %0d ticks of the first arm",
+                     missing, STALE_CONNS, (limit - start) / tick_period));
+    close_all();
+    drain_check(1000);
+    report_wheel("stale restarts");
+    check_counters(1'b1);
   endtask
 
   // ================================================================
@@ -3856,7 +4109,7 @@ module quirpon_rts_tb;
       "stress":    watchdog_cycles = 80000;
       "idle":      watchdog_cycles = 110000;
       "timers":    watchdog_cycles = 160000;
-      "ordering":  watchdog_cycles = 140000;
+      "ordering":  watchdog_cycles = 200000;
       "wheel":     watchdog_cycles = 600000;
       "chains":    watchdog_cycles = 160000;
       "tails":     watchdog_cycles = 120000;
@@ -3879,11 +4132,13 @@ module quirpon_rts_tb;
       "ordering":  begin
         test_ordering();
         test_tx_ahead();
+        test_ack_ahead();
       end
       "wheel":     begin
         test_wheel();
         wheel_pattern();
         crowded_deadlines();
+        stale_restarts();
       end
       "chains":    test_chains();
       "tails":     test_tails();
