@@ -32,9 +32,13 @@ ENTRY_UNIT    = 64
 ENTRY_TIMES   = 128
 SPILL         = 4
 MAX_ROUNDS    = 3
-STALE_LIMIT   = 1024
 ACK_QUEUE     = 4
 CHECK_RUN     = 4
+
+# Stale entries at which restarts that move a deadline earlier stop
+# inserting, and at which they stop while their engine's insert waits
+STALE_LIMIT      = 2040
+STALE_BUSY_LIMIT = 1024
 
 
 def tick_before(a: int, b: int) -> bool:
@@ -96,6 +100,12 @@ class Rules:
     second_check_takes_count: bool = False
     # count loaded once, not again while the check waits in C with zero (Z6)
     count_loaded_once: bool = False
+
+    # Pin order and stale entries, each switch removing one term
+    # TX granted ahead of an ACK of its connection accepted before it
+    tx_passes_earlier_ack: bool = False
+    # crowded from STALE_BUSY_LIMIT on whatever the insert queues hold (old limit)
+    crowded_at_busy_limit: bool = False
 
 
 # Least tick period of each revision in core cycles
@@ -239,10 +249,15 @@ class TimingWheel:
         # entries left by restarts, in the wheel or on their way to a check
         self.stale_entries = 0
 
-    # Restarts that move a pending deadline earlier insert nothing from here on
-    @property
-    def crowded(self) -> bool:
-        return self.stale_entries >= STALE_LIMIT
+    # Restarts of the engine that move a pending deadline earlier insert
+    # nothing. Inserts are placed at once here, so the only insert that
+    # waits in its engine is one held on a full wheel.
+    def crowded(self, engine: int) -> bool:
+        if self.config.rules.crowded_at_busy_limit:
+            return self.stale_entries >= STALE_BUSY_LIMIT
+        waiting = any(FlowTable.engine(conn) == engine for conn, _gen, _tick in self.waiting)
+        return (self.stale_entries >= STALE_LIMIT
+                or (self.stale_entries >= STALE_BUSY_LIMIT and waiting))
 
     def _free(self, tick: int) -> bool:
         return len(self.buckets[tick % BUCKETS]) < ENTRIES
@@ -388,7 +403,7 @@ class FlowTable:
         record.retry = 0
         if not record.pending:
             self._insert(conn)
-        elif earlier and not self.wheel.crowded:
+        elif earlier and not self.wheel.crowded(self.engine(conn)):
             self.wheel.stale_entries += 1
             self._insert(conn)
 
@@ -848,6 +863,19 @@ class Quirpon:
             return False
         return self.flow.can_grant_ack(conn)
 
+    # The TX at the head waits while an ACK of its connection accepted
+    # before it is queued or in the pin register. Inputs of one edge are
+    # given TX first, because an ACK of the TX's own edge comes after it.
+    def _tx_ok(self, engine: int) -> bool:
+        conn = self.held_tx[engine][0][0]
+        number = self.tx_order[engine][0]
+        if not self.config.rules.tx_passes_earlier_ack:
+            acks = list(self.held_acks[engine]) + list(self.ack_pins[engine])
+            order = list(self.ack_order[engine]) + list(self.pin_order[engine])
+            if any(event[0] == conn and accepted < number for event, accepted in zip(acks, order)):
+                return False
+        return self.flow.can_grant_tx(conn)
+
     def _grant_ack(self, engine: int) -> None:
         self.check_streak[engine] = 0
         self.ack_order[engine].popleft()
@@ -867,15 +895,15 @@ class Quirpon:
     def _event_due(self, engine: int) -> bool:
         if self.check_streak[engine] < CHECK_RUN:
             return False
-        events = self.held_tx[engine]
         return ((bool(self.held_acks[engine]) and self._ack_ok(engine))
-                or (bool(events) and self.flow.can_grant_tx(events[0][0])))
+                or (bool(self.held_tx[engine]) and self._tx_ok(engine)))
 
     # The model keeps no turn between ACK and TX, so the ACK goes first.
     def _grant_event(self, engine: int) -> str:
         if self.held_acks[engine] and self._ack_ok(engine):
             self._grant_ack(engine)
             return "ack"
+        assert self._tx_ok(engine), "event share with no event to grant"
         self._grant_tx(engine)
         return "tx"
 
@@ -936,7 +964,7 @@ class Quirpon:
                 self._grant_ack(engine)
                 progress = True
             events = self.held_tx[engine]
-            while events and self.flow.can_grant_tx(events[0][0]):
+            while events and self._tx_ok(engine):
                 self._grant_tx(engine)
                 progress = True
         return progress
@@ -988,7 +1016,7 @@ class Quirpon:
             pick = None
         if pick is None and acks and self._ack_ok(engine):
             pick = "ack"
-        elif pick is None and events and flow.can_grant_tx(events[0][0]):
+        elif pick is None and events and self._tx_ok(engine):
             pick = "tx"
 
         # a counted check leaves C for H on the edge after its load
@@ -1455,14 +1483,21 @@ def scenario_wheel_overload() -> None:
             and (place[3] - place[2]) % TICKS < HALF_TICKS]
     _expect(late, "entries placed after T + 4")
 
-    # Far deadlines moved earlier leave stale entries up to the limit. From
-    # then on a restart keeps the later entry and expires late, and the
-    # wheel never holds more than the current entries and the limit.
+    # Far deadlines moved earlier leave stale entries up to the limit. No
+    # insert waits, so the busy limit alone stops nothing. From the limit
+    # on a restart keeps the later entry and expires late, and the wheel
+    # never holds more than the current entries and the limit.
     block = Quirpon()
+    engines = range(ENGINES)
     for conn in range(STALE_LIMIT):
+        if conn == STALE_BUSY_LIMIT:
+            _expect(block.wheel.stale_entries == STALE_BUSY_LIMIT
+                    and not any(block.wheel.crowded(engine) for engine in engines),
+                    "busy limit reached with no insert waiting, restarts still insert")
         block.tx(conn, rto_ticks=4080)
         block.ack(conn, seq=0, rto=64)
-    _expect(block.wheel.stale_entries == STALE_LIMIT and block.wheel.crowded,
+    _expect(block.wheel.stale_entries == STALE_LIMIT
+            and all(block.wheel.crowded(engine) for engine in engines),
             "stale entries counted up to the limit")
     conn = STALE_LIMIT
     block.tx(conn, rto_ticks=4080)
@@ -1470,7 +1505,8 @@ def scenario_wheel_overload() -> None:
     block.ack(conn, seq=0, rto=64)
     _expect(block.wheel.occupancy() == entries, "no insert while crowded")
     _expect(block.record(conn).deadline == 1024, "deadline moved earlier all the same")
-    _expect(entries <= STALE_LIMIT + CONNECTIONS, "wheel within the current entries and the limit")
+    _expect(entries <= STALE_LIMIT + CONNECTIONS <= BUCKETS * ENTRIES,
+            "wheel within the current entries and the limit")
     block.run_until(2048)
     _expect(block.counters.expiries == STALE_LIMIT and block.record(conn).armed,
             "restarted entries expire, the crowded one waits for its entry")
@@ -1478,7 +1514,10 @@ def scenario_wheel_overload() -> None:
     entry_tick = [place[3] for place in block.wheel.placements if place[0] == conn][-1]
     _expect(not block.record(conn).armed and block.flow.lateness[-1] == entry_tick - 1024,
             "crowded restart expires when its later entry is scanned")
-    _expect(block.wheel.stale_entries == 0 and not block.wheel.crowded, "stale entries dropped")
+    _expect(block.wheel.waits == 0, "no insert waited on the wheel")
+    _expect(block.wheel.stale_entries == 0
+            and not any(block.wheel.crowded(engine) for engine in engines),
+            "stale entries dropped")
 
 
 def scenario_close_without_chain(rules: Rules) -> None:
@@ -2046,6 +2085,103 @@ def scenario_second_check(rules: Rules) -> None:
         _expect(block.record(X_CONN).pending, "X re-inserted")
 
 
+# ------------------------------------------------------------------
+# Pin order and stale entries
+# ------------------------------------------------------------------
+
+def scenario_tx_after_close(rules: Rules) -> None:
+    # The close of X waits for a walk slot, and an append of X is
+    # accepted behind it at tick 200
+    new_page = X_PAGE + 1
+    for revision in REVISIONS:
+        block = _walks_out(revision, rules)
+        block.run_until(200, settle=False)
+        block.ack(X_CONN, seq=100, close=True, settle=False)
+        block.tx(X_CONN, page=new_page, end_seq=200, append=True, settle=False)
+        held = len(block.held_tx[0])
+        block.settle()
+        record = block.record(X_CONN)
+        if rules.tx_passes_earlier_ack:
+            _expect(held == 0, f"{revision}: append granted ahead of the close")
+            _expect(block.releases == [X_PAGE, new_page] and not record.chain_valid
+                    and not record.armed, f"{revision}: close flushed the new page too")
+        else:
+            _expect(held == 1, f"{revision}: append waits for the close")
+            _expect(block.releases == [X_PAGE], f"{revision}: close released the old chain alone")
+            _expect(record.chain_valid and record.head == new_page and record.tail == new_page
+                    and record.armed and record.deadline == 200 + 1024,
+                    f"{revision}: append starts a new chain and restarts the timer")
+        block.run_until(200 + 1024 + 8)
+        expiry = [] if rules.tx_passes_earlier_ack else [Retransmit(X_CONN, new_page, 1, False)]
+        _expect(block.retransmits == expiry, f"{revision}: retransmits {block.retransmits}")
+        _expect(block.idle() and not block.faults, f"{revision}: block idle")
+
+
+def scenario_extend_after_ack(rules: Rules) -> None:
+    # X's ACK covers page 600 with an RTO of 64 units and waits for a walk
+    # slot. An extend of 600 with 2,262 ticks (142 units) follows it, 2
+    # cycles later in the block and as the next input here. With pin set,
+    # four ACKs fill the bank queue, so eco2 keeps X's ACK in the pin
+    # register, where the other revisions queue it.
+    extend_rto = -(-2262 // RTO_UNIT)
+    for revision in REVISIONS:
+        for pin in (False, True):
+            label = f"{revision}, ACK {'in the pin register' if pin else 'queued'}"
+            block = _walks_out(revision, rules)
+            if pin:
+                for other in (24, 28, 32, 36):
+                    block.ack(other, seq=0, settle=False)
+            block.ack(X_CONN, seq=100, rto=64, settle=False, pin=pin)
+            _expect(len(block.ack_pins[0]) == int(pin and revision == "eco2"),
+                    f"{label}: ACK where expected")
+            block.tx(X_CONN, page=X_PAGE, end_seq=150, rto_ticks=2262, settle=False)
+            held = len(block.held_tx[0])
+            block.settle()
+            record = block.record(X_CONN)
+            if rules.tx_passes_earlier_ack:
+                _expect(held == 0, f"{label}: extend granted ahead of the ACK")
+                _expect(record.rto == 64 and record.deadline == RTO_UNIT * 64,
+                        f"{label}: ACK restarts on its own RTO, deadline {record.deadline}")
+            else:
+                _expect(held == 1, f"{label}: extend waits for the ACK")
+                _expect(record.rto == extend_rto == 142
+                        and record.deadline == RTO_UNIT * extend_rto,
+                        f"{label}: extend restarts the covered timer, deadline {record.deadline}")
+            _expect(record.armed and not record.acked and block.chain.links[X_PAGE].end_seq == 150,
+                    f"{label}: page extended and timer armed")
+            block.run_until(record.deadline + 8)
+            _expect(block.retransmits == X_EXPIRY and block.flow.lateness == [0],
+                    f"{label}: expiry on time, {block.retransmits}")
+            _expect(block.idle() and not block.faults, f"{label}: block idle")
+
+
+def scenario_stale_restarts(rules: Rules) -> None:
+    # 1,150 connections armed at one a tick to 4,080 ticks ahead, then
+    # restarted at one a tick on 1,024 ticks. The restarts leave more
+    # stale entries than the busy limit and fewer than the limit.
+    conns = 1150
+    block = Quirpon(Config(rules=rules))
+    for conn in range(conns):
+        block.tick()
+        block.tx(conn, rto_ticks=4080)
+    for conn in range(conns):
+        block.tick()
+        block.ack(conn, seq=0, rto=64)
+    kept = conns - STALE_BUSY_LIMIT if rules.crowded_at_busy_limit else 0
+    _expect(block.wheel.stale_entries == conns - kept,
+            f"{block.wheel.stale_entries} stale entries, {kept} later entries kept")
+    last = 2 * conns + 1024
+    block.run_until(last + 8)
+    _expect(block.counters.expiries == conns - kept,
+            f"{block.counters.expiries} expiries by tick {last + 8}")
+    _expect(max(block.flow.lateness) <= 8, f"lateness up to {max(block.flow.lateness)} ticks")
+    block.run_until(conns + 4080 + 8)
+    late = [lateness for lateness in block.flow.lateness if lateness > 8]
+    _expect(block.counters.expiries == conns and len(late) == kept,
+            f"{len(late)} expiries late, from {min(late, default=0)} to {max(late, default=0)} ticks")
+    _expect(block.wheel.stale_entries == 0 and block.wheel.waits == 0, "stale entries dropped")
+
+
 # TICK written: (period in the base and ECO revisions, in the metal revision)
 TICK_CLAMP = {
     16: (16, 32),
@@ -2123,6 +2259,9 @@ REGRESSIONS = [
     (scenario_behind_close, "held_check_needs_credit"),
     (scenario_second_check, "second_check_takes_count"),
     (scenario_ack_while_waiting, "count_loaded_once"),
+    (scenario_tx_after_close, "tx_passes_earlier_ack"),
+    (scenario_extend_after_ack, "tx_passes_earlier_ack"),
+    (scenario_stale_restarts, "crowded_at_busy_limit"),
 ]
 
 # metal revision against eco2
