@@ -81,8 +81,15 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256 $(SYNTH_NETLIST)
 SEED ?= 1
 TEST ?= workload
 
+# The RTL's clock gate is a kit cell, whose model is written from the kit
+# into the build first.
+SIM_CELL_MODELS = $(BUILD)/sim/models/asap7_cells.v
+
 sim:
-	$(SIMULATOR) sim $(BENCH_FILES) $(RTL_FILES) --top $(BENCH_TOP) --seed $(SEED) \
+	@mkdir -p $(BUILD)/sim
+	$(PYTHON) -c "import sys; sys.path.insert(0, 'scripts'); import cell_models; \
+	    cell_models.models_for_sources(sys.argv[1:], '$(BUILD)/sim')" $(RTL_FILES)
+	$(SIMULATOR) sim $(SIM_CELL_MODELS) $(BENCH_FILES) $(RTL_FILES) --top $(BENCH_TOP) --seed $(SEED) \
 	    --threads $(SIM_THREADS) +test=$(TEST)
 
 # ------------------------------------------------------------------
