@@ -178,10 +178,13 @@ unit serves the request.
 An expiry check reaches its engine at most 8 ticks after its deadline
 under the conditions of the block specification, section 10.4, and
 without a bound otherwise. The retransmit request follows after the
-pipeline's own latency (section 4). While 1,024 or more stale wheel entries are counted, a restart
-that moves a pending deadline earlier keeps its later wheel entry, and
-its expiry then comes up to 3,064 ticks late (block specification,
-section 13.1).
+pipeline's own latency (section 4). A restart that moves a pending
+deadline earlier keeps its later wheel entry while 2,040 or more stale
+wheel entries are counted, or while 1,024 or more are counted and an
+insert of its engine has waited 8 cycles or more for the wheel's
+sequencer (block specification, section 13.1). Its expiry then comes
+within 8 ticks of the later entry's deadline, late by as much as the
+restart moved the deadline, at most 4,080 - 1,024 + 8 = 3,064 ticks.
 
 3.2 Page releases
 -----------------
@@ -465,10 +468,18 @@ wrote, through the write-back bypass.
    * - A TX and an ACK, both waiting
      - Served in pin order. An ACK accepted after the TX, or on the same
        edge, is granted after it, and the ACKs behind it in the bank
-       queue wait with it. A TX accepted after the ACK never holds the
-       ACK back. A TX and an ACK of different connections are served in
-       turn. A TX behind an ACK that walks waits until the walk's slot is
-       freed.
+       queue wait with it. A TX accepted after the ACK is granted after
+       it, and the TX events behind it in the bank queue wait with it. A
+       TX and an ACK of different connections are served in turn. A TX
+       behind an ACK that walks waits until the walk's slot is freed.
+       A TX behind an earlier ACK of its connection waits for at most
+       six ACK grants of its bank (four queue entries, the pin register
+       and the skid entry). Each ACK needs a free walk slot, and the
+       engine has three, so the last of them is granted once at most
+       six walks have ended. With that ACK's own walk, the TX waits for
+       at most seven walks, 7 x 17 = 119 cycles and 4 more for each page
+       that these walks release, under the conditions of the next row.
+       Expiry checks granted ahead of these ACKs add their grants.
    * - A TX while the connection holds a walk slot
      - Held back until the engine frees the slot. The TX events behind
        it in the bank queue wait too, and so do the ACKs of the
@@ -500,7 +511,9 @@ wrote, through the write-back bypass.
        walk's slot is freed, so every chain result carries the record's
        current tail.
    * - An ACK or an expiry check while the engine has no free walk slot
-     - Waits for a free slot. A TX event may go ahead of it.
+     - Waits for a free slot. A TX event of another connection, or one
+       of the same connection accepted before the ACK, may go ahead of
+       it.
    * - An expiry check and an ACK, both waiting
      - The check is served first in the base revision and the ACK in the
        ECO, metal and second ECO revisions (section 7.2). If that ACK

@@ -679,14 +679,16 @@ holds a walk slot of its engine. An ACK or an expiry check in C counts as
 holding a slot for its connection, and it takes the slot as it leaves C
 if it sends a WALK or an ABORT.
 
-In every revision a TX event and a later ACK of one connection are
-served in the order in which the pins accepted them. An ACK is granted
-only after every TX event of its connection accepted before it, or on the
-same edge, has been granted. A TX event accepted after the ACK never
-holds it back, so a stream of TX events cannot stall an ACK, and events
-of different connections keep their turns. An ACK that waits in this way
-holds back the ACKs behind it in its bank queue, as a head that waits for
-a walk slot does. Later ACKs of a walking connection therefore wait behind
+In every revision a TX event and an ACK of one connection are served in
+the order in which the pins accepted them. An ACK is granted only after
+every TX event of its connection accepted before it, or on the same
+edge, has been granted, and a TX event only after every ACK of its
+connection accepted on an earlier edge. Events of different connections
+keep their turns. An event that waits in this way holds back the events
+behind it in its bank queue, as an ACK at the head that waits for a walk
+slot does. Every wait is for an event that comes earlier in the pin
+order, in which a TX event comes before an ACK of the same edge, so no
+two events wait for each other. Later ACKs of a walking connection therefore wait behind
 its held TX event and cannot renew the walk, and the TX event waits only
 for the walk in progress and the walks of the ACKs of its connection
 accepted before it (interface, section 7.1).
@@ -740,12 +742,44 @@ commits six cycles after its pin (section 6.1). The RTL asserts that no ACK leav
 with a non-zero count, and that a non-zero count names a TX event of the
 ACK's connection.
 
+Each TX slot carries the mirror count, an ACK-ahead count: the number of
+ACK grants of its bank still due before the youngest ACK of its
+connection accepted on an earlier edge. It is the ACK's position in the
+bank's ACK order, counted from the ACK queue's read pointer and followed
+by the ACK pin register and the skid entry. It is computed in the first
+cycle after the TX's acceptance edge from the TX skid entry, and an ACK
+accepted on that same edge is left out. That ACK is in the pin register
+when the ACK skid entry is empty, else in the skid entry, which
+``ack_fresh`` tells. The count moves with its TX into the bank queue and
+falls by one on every ACK grant of its bank. Its registers are listed
+below.
+
+=====================  =======  ====  ======================================
+Register               Copies   Bits  Holds
+=====================  =======  ====  ======================================
+``tx_head_ahead_q``    1        3     count of the TX in the pin register
+``tx_skid_ahead_q``    1        3     count of the TX in the skid entry
+``tx_queue_ahead``     16       3     count of each entry of the TX queues
+``tx_fresh``           1        1     a TX was accepted on the last edge
+=====================  =======  ====  ======================================
+
+The arbiter sees ``tx_wait``, set while the count of the TX at its queue
+head is not zero:
+
+.. code-block:: text
+
+   tx_ok = tx_valid && !tx_held && !tx_wait
+
+The RTL asserts that no TX leaves its queue with a non-zero count, and
+that a non-zero count names an ACK of the TX's connection.
+
 The base and ECO revisions differ only in the grant order of this
 arbiter, and the metal revision keeps the ECO revision's order (section
 6.3). The second ECO revision replaces the ECO revision's order with a
 count of queued ACKs and a holding register (section 6.4). The order of
 each is listed below, highest first. An ACK takes its rank only while its
-TX-ahead count is zero.
+TX-ahead count is zero, and a TX event only while its ACK-ahead count is
+zero.
 
 =====  ===================  =================================  ==================================
 Rank   Base revision        ECO and metal revisions            Second ECO revision
@@ -1575,10 +1609,11 @@ The bound holds while ``rtx_ready`` and ``rel_ready`` keep up, while
 ``CTRL.enable`` is set, while the wheel-rate budget of section 10.3
 holds, and while no check waits long for walk credit or for a walk of
 its own connection (section 13.7). A restart that moves a deadline
-earlier while the wheel is crowded keeps its later entry and expires
-when that entry is scanned, up to 4,080 - 1,024 + 8 = 3,064 ticks late,
-and its check still reads the deadline as due (section 13.1). Outside
-these conditions the lateness has no bound.
+earlier while section 13.1 stops it from inserting keeps its later entry
+and expires within 8 ticks of that entry's deadline. It is late by as
+much as it moved the deadline, at most 4,080 - 1,024 + 8 = 3,064 ticks,
+since the RTO lies between 1,024 and 4,080 ticks, and its check still
+reads the deadline as due. Outside these conditions the lateness has no bound.
 
 10.5 Initialization
 -------------------
@@ -2175,26 +2210,45 @@ limit. Each engine pulses once for every restart that inserts while
 the generation differs or ``pending`` is clear. Lazy cancels consume the
 current entry and are not counted. The count runs on the ungated clock,
 takes each pulse in a cycle where the engine's clock arrives, saturates
-at 0 and 4,095, and is cleared by a core reset. Its register ``crowded``
-is set while the count is 1,024 (``STALE_LIMIT``) or more. Every entry
-is either current or stale, so the count equals the entries in the wheel
-and on their way to a check less the records with ``pending`` set, even
-when a generation aliases (section 13.8). The RTL asserts that it never
-saturates.
+at 0 and 4,095, and is cleared by a core reset. Every entry is either
+current or stale, so the count equals the entries in the wheel and on
+their way to a check less the records with ``pending`` set, even when a
+generation aliases (section 13.8). The RTL asserts that it never
+saturates. Two registers follow the count, as listed below.
 
-While ``crowded`` is set, a restart that moves a pending deadline earlier
-sets ``armed``, the deadline and ``retry`` as usual and inserts nothing,
-an exception to the restart rule of section 3.3. Its current entry,
-which lies later, stays, and the expiry comes when that entry is scanned
-and finds the deadline due (section 10.4). Every other insert is
-unchanged.
+======================  =====================  ================================
+Register                Set while the count    Constant
+                        is at least
+======================  =====================  ================================
+``crowded``             2,040                  ``STALE_LIMIT``
+``stale_high``          1,024                  ``STALE_BUSY_LIMIT``
+======================  =====================  ================================
+
+A restart that moves a pending deadline earlier sets ``armed``, the
+deadline and ``retry`` as usual and inserts nothing, an exception to the
+restart rule of section 3.3, in two cases:
+
+* while ``crowded`` is set, and
+* while ``stale_high`` is set and the insert at the head of its engine's
+  insert queue has waited 8 cycles or more for the sequencer
+  (``INSERT_LATE``).
+
+Its current entry, which lies later, stays, and the expiry comes when
+that entry is scanned and finds the deadline due (section 10.4). Every
+other insert is unchanged. The first case keeps room in the wheel. The
+second keeps the sequencer's time for the events when inserts come
+faster than it places them, as when deadlines crowd (section 13.2). A
+simple insert or a scan takes 4 cycles, so an insert that has waited 8
+cycles has found the sequencer busy with at least one other operation.
+This can also happen inside the wheel-rate budget of section 10.3, and
+a restart that meets such an insert then comes late.
 
 ``crowded`` reaches the engines 4 cycles after the event that fills the
 count, and an engine takes one event every 2 cycles, so the four engines
-add at most 8 stale entries beyond the limit. The wheel then holds at
-most 2,048 + 1,024 + 8 = 3,080 entries, and at least 1,016 stay free.
-Since the search order covers every bucket, no insert waits for a scan,
-and the RTL asserts this.
+add at most 7 stale entries beyond the limit. The wheel then holds at
+most 2,048 + 2,047 = 4,095 entries, and at least one stays free. Since
+the search order covers every bucket, no insert waits for a scan, and
+the RTL asserts this.
 
 The bound keeps the block free of deadlock. An insert held on a full
 wheel would wait for a scan while the other engines' insert queues fill
@@ -2202,10 +2256,11 @@ and their arbiters stop granting, so a check in the scanner's output
 buffer would never leave it and the scanner would never scan. With the
 bound every insert is placed within 28 cycles (section 4.1), so the
 insert queues drain, the checks are granted as walk credit allows, and
-the scanner runs. The limit lies far above the 48 stale entries that the
-bench reaches at most, in its run ``stress``. The message model checks
-deadlock freedom on a scaled-down wheel with a search bucket by bucket
-and without the stale bound, so this argument is not model-checked.
+the scanner runs. The bench's wheel run reaches 2,041 stale entries in
+the base revision and 2,040 in the metal revision, in its full-wheel
+case. The message model checks deadlock freedom on a scaled-down wheel
+with a search bucket by bucket and without the stale bound, so this
+argument is not model-checked.
 
 13.2 Deadline density
 ---------------------
