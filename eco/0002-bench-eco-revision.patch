@@ -1,6 +1,6 @@
 --- a/tb/quirpon_rts_tb.sv
 +++ b/tb/quirpon_rts_tb.sv
-@@ -49,7 +49,7 @@
+@@ -42,7 +42,7 @@
  
    // Revision of the arbiter under test. The ECO revision grants an ACK
    // that restarts or closes the timer ahead of its connection's check.

@@ -1,6 +1,6 @@
 --- a/tb/quirpon_rts_tb.sv
 +++ b/tb/quirpon_rts_tb.sv
-@@ -62,7 +62,7 @@
+@@ -55,7 +55,7 @@
  
    // Revision of the tick counter. The metal revision takes a TICK value
    // below 32 as 32, the older revisions take one below 16 as 16.
