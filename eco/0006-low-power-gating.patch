@@ -90,7 +90,7 @@
        d_payload <= request.payload;
 --- a/rtl/qr_ingress.sv
 +++ b/rtl/qr_ingress.sv
-@@ -134,8 +134,10 @@
+@@ -133,8 +133,10 @@
      end
    end
  
@@ -102,7 +102,7 @@
        tx_head <= tx_skid_valid ? tx_skid : tx_event_t'(tx_data);
      end
      if (tx_push) begin
-@@ -164,8 +166,10 @@
+@@ -163,8 +165,10 @@
      end
    end
  
@@ -114,7 +114,7 @@
        ack_head <= ack_skid_valid ? ack_skid : ack_event_t'(ack_data);
      end
      if (ack_push) begin
-@@ -193,8 +197,10 @@
+@@ -192,8 +196,10 @@
      end
    end
  

@@ -290,7 +290,7 @@
  
    // Refetch-done, to the page-chain unit
    output logic              rfd_out_valid,
-@@ -420,6 +425,41 @@
+@@ -373,6 +378,41 @@
      end
    end
  

@@ -604,7 +604,7 @@ module qr_engine
   logic [$clog2(INSERT_DEPTH):0]   insert_count;
   logic                            insert_pop;
   logic                            insert_add;
-  logic [5:0]                      insert_wait;
+  logic [3:0]                      insert_wait;
 
   assign insert_add   = c_valid && insert_push;
 
@@ -613,10 +613,10 @@ module qr_engine
     if (rst || !insert_valid || insert_pop)
       insert_wait <= '0;
     else if (insert_wait != '1)
-      insert_wait <= insert_wait + 6'd1;
+      insert_wait <= insert_wait + 4'd1;
   end
 
-  assign insert_late = (insert_wait >= 6'(INSERT_LATE));
+  assign insert_late = (insert_wait >= 4'(INSERT_LATE));
   assign insert_pop   = insert_valid && insert_ready;
   assign insert_valid = (insert_count != '0);
   assign insert       = insert_buffer[insert_read];

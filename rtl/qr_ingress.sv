@@ -87,7 +87,6 @@ module qr_ingress
   logic [1:0]        ack_read_pointer [4];
   logic [2:0]        ack_count [4];
   logic [2:0]        queue_ahead [4][QUEUE_DEPTH];
-  logic [2:0]        tx_queue_ahead [4][QUEUE_DEPTH];
 
   assign accept_allowed = !rst && !init_active && enable;
 
@@ -253,7 +252,6 @@ module qr_ingress
     for (int bank = 0; bank < 4; bank++) begin
       tx_queue_valid[bank]  = (tx_count[bank] != 3'd0);
       tx_queue_head[bank]   = tx_queue[bank][tx_read_pointer[bank]];
-      tx_queue_wait[bank]   = (tx_queue_ahead[bank][tx_read_pointer[bank]] != 3'd0);
       ack_queue_valid[bank] = (ack_count[bank] != 3'd0);
       ack_queue_head[bank]  = ack_queue[bank][ack_read_pointer[bank]];
       ack_queue_wait[bank]  = (queue_ahead[bank][ack_read_pointer[bank]] != 3'd0);
@@ -341,81 +339,36 @@ module qr_ingress
   end
 
   // ----------------------------------------------------------------
-  // ACK events ahead of each TX
+  // Earlier ACKs of the TX at each queue head
   // ----------------------------------------------------------------
-  // The same count in the other direction. Every TX slot holds the number
-  // of ACK grants of its bank still due before the youngest ACK of its
-  // connection accepted before the TX's own edge, and the arbiter grants
-  // the TX only at zero. An ACK accepted on the same edge as the TX comes
-  // after it, so the ACK that the pin register or skid entry took on
-  // that edge is left out.
-  logic                        tx_fresh;
-  logic [1:0]                  tx_skid_bank;
-  logic [CONN_W-1:0]           tx_fresh_conn;
-  logic [2:0]                  tx_fresh_queued;
-  logic                        ack_head_in_bank;
-  logic                        ack_head_older;
-  logic                        ack_skid_older;
-  logic [3:0][QUEUE_DEPTH-1:0] ack_entry_match;
-  logic [2:0]                  tx_fresh_ahead;
-  logic [2:0]                  tx_head_ahead;
-  logic [2:0]                  tx_skid_ahead;
-  logic [2:0]                  tx_head_ahead_q;
-  logic [2:0]                  tx_skid_ahead_q;
+  // The TX at a queue head is the oldest TX of its bank, so every TX that
+  // an earlier ACK of its connection counted has been granted, and that
+  // ACK's count is zero. An ACK accepted on the TX's edge or later counts
+  // at least this TX until it is granted. The head TX therefore waits
+  // while an ACK of its connection with a zero count is queued. The ACK
+  // accepted on the last edge is younger than any queued TX and is left
+  // out, so only count registers are read.
+  logic [3:0][CONN_W-1:2] head_conn;
+  logic                   pin_older;
+  logic                   skid_older;
 
-  always_ff @(posedge clk) begin
-    if (rst)
-      tx_fresh <= 1'b0;
-    else
-      tx_fresh <= tx_push;
-  end
-
-  assign tx_skid_bank     = tx_skid.conn[1:0];
-  assign tx_fresh_conn    = tx_skid.conn;
-  assign tx_fresh_queued  = ack_count[tx_skid_bank];
-  assign ack_head_in_bank = ack_head_valid && (ack_bank == tx_skid_bank);
-  assign ack_head_older   = ack_head_in_bank && !(ack_fresh && !ack_skid_valid);
-  assign ack_skid_older   = ack_skid_valid && (ack_skid_bank == tx_skid_bank) && !ack_fresh;
-
-  // Youngest match, tested last
   always_comb begin
+    for (int bank = 0; bank < 4; bank++)
+      head_conn[bank] = tx_queue[bank][tx_read_pointer[bank]].conn[CONN_W-1:2];
+
+    pin_older  = ack_head_valid && !(ack_fresh && !ack_skid_valid) && (head_ahead_q == 3'd0)
+              && (ack_head.conn[CONN_W-1:2] == head_conn[ack_bank]);
+    skid_older = ack_skid_valid && !ack_fresh && (skid_ahead_q == 3'd0)
+              && (ack_skid.conn[CONN_W-1:2] == head_conn[ack_skid_bank]);
+
     for (int bank = 0; bank < 4; bank++) begin
-      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-        ack_entry_match[bank][entry] = (ack_queue[bank][entry].conn[CONN_W-1:2] == tx_fresh_conn[CONN_W-1:2]);
-      end
-    end
-
-    tx_fresh_ahead = 3'd0;
-    for (int position = 0; position < QUEUE_DEPTH; position++) begin
-      if (ack_entry_match[tx_skid_bank][2'(ack_read_pointer[tx_skid_bank] + 2'(position))]
-          && (3'(position) < tx_fresh_queued))
-        tx_fresh_ahead = 3'(position + 1);
-    end
-    if (ack_head_older && (ack_head.conn == tx_fresh_conn))
-      tx_fresh_ahead = tx_fresh_queued + 3'd1;
-    if (ack_skid_older && (ack_skid.conn == tx_fresh_conn))
-      tx_fresh_ahead = tx_fresh_queued + 3'(ack_head_in_bank) + 3'd1;
-  end
-
-  assign tx_head_ahead = (tx_fresh && !tx_skid_valid) ? tx_fresh_ahead : tx_head_ahead_q;
-  assign tx_skid_ahead = (tx_fresh && tx_skid_valid) ? tx_fresh_ahead : tx_skid_ahead_q;
-
-  // Counts move with their TX events and fall on each ACK grant of their bank
-  always_ff @(posedge clk) begin
-    if (!tx_head_valid || tx_pop)
-      tx_head_ahead_q <= after_grant(tx_skid_ahead, ack_queue_pop[tx_skid_bank]);
-    else
-      tx_head_ahead_q <= after_grant(tx_head_ahead, ack_queue_pop[tx_bank]);
-    tx_skid_ahead_q <= after_grant(tx_skid_ahead, ack_queue_pop[tx_skid_bank]);
-  end
-
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-        if (tx_pop && (tx_bank == 2'(bank)) && (tx_write_pointer[bank] == 2'(entry)))
-          tx_queue_ahead[bank][entry] <= after_grant(tx_head_ahead, ack_queue_pop[bank]);
-        else
-          tx_queue_ahead[bank][entry] <= after_grant(tx_queue_ahead[bank][entry], ack_queue_pop[bank]);
+      tx_queue_wait[bank] = (pin_older && (ack_bank == 2'(bank))) || (skid_older && (ack_skid_bank == 2'(bank)));
+      for (int position = 0; position < QUEUE_DEPTH; position++) begin
+        logic [1:0] entry;
+        entry = 2'(ack_read_pointer[bank] + 2'(position));
+        if ((3'(position) < ack_count[bank]) && (queue_ahead[bank][entry] == 3'd0)
+            && (ack_queue[bank][entry].conn[CONN_W-1:2] == head_conn[bank]))
+          tx_queue_wait[bank] = 1'b1;
       end
     end
   end
@@ -460,24 +413,6 @@ module qr_ingress
     return 1'b0;
   endfunction
 
-  // ACK event at a position of a bank's ACK order, counted from 1
-  function automatic logic ack_at(input logic [1:0] bank, input logic [2:0] position,
-                                  input logic [CONN_W-1:0] conn);
-    logic [2:0] queued;
-    logic       head_in_bank;
-    queued       = ack_count[bank];
-    head_in_bank = ack_head_valid && (ack_bank == bank);
-    if (position == 3'd0)
-      return 1'b0;
-    if (position <= queued)
-      return ack_queue[bank][2'(ack_read_pointer[bank] + 2'(position - 3'd1))].conn == conn;
-    if (head_in_bank && (position == queued + 3'd1))
-      return ack_head.conn == conn;
-    if (ack_skid_valid && (ack_skid.conn[1:0] == bank) && (position == queued + 3'(head_in_bank) + 3'd1))
-      return ack_skid.conn == conn;
-    return 1'b0;
-  endfunction
-
   // A non-zero count names a TX of the ACK's own connection
   logic       head_names_tx;
   logic       skid_names_tx;
@@ -500,28 +435,6 @@ module qr_ingress
     (ack_skid_valid && (skid_ahead != 3'd0)) |-> skid_names_tx
   );
 
-  // A non-zero count names an ACK of the TX's own connection
-  logic       tx_head_names_ack;
-  logic       tx_skid_names_ack;
-  logic [3:0] tx_queue_names_ack;
-
-  always_comb begin
-    tx_head_names_ack = ack_at(tx_bank, tx_head_ahead, tx_head.conn);
-    tx_skid_names_ack = ack_at(tx_skid_bank, tx_skid_ahead, tx_skid.conn);
-    for (int bank = 0; bank < 4; bank++)
-      tx_queue_names_ack[bank] = ack_at(2'(bank), tx_queue_ahead[bank][tx_read_pointer[bank]], tx_queue_head[bank].conn);
-  end
-
-  tx_head_ahead_exact : assert property (
-    @(posedge clk) disable iff (rst)
-    (tx_head_valid && (tx_head_ahead != 3'd0)) |-> tx_head_names_ack
-  );
-
-  tx_skid_ahead_exact : assert property (
-    @(posedge clk) disable iff (rst)
-    (tx_skid_valid && (tx_skid_ahead != 3'd0)) |-> tx_skid_names_ack
-  );
-
   for (genvar bank = 0; bank < 4; bank++) begin : g_order
     queue_ahead_exact : assert property (
       @(posedge clk) disable iff (rst)
@@ -531,11 +444,6 @@ module qr_ingress
     ack_after_tx : assert property (
       @(posedge clk) disable iff (rst)
       ack_queue_pop[bank] |-> (ack_queue_valid[bank] && !ack_queue_wait[bank])
-    );
-
-    tx_queue_ahead_exact : assert property (
-      @(posedge clk) disable iff (rst)
-      (tx_queue_valid[bank] && tx_queue_wait[bank]) |-> tx_queue_names_ack[bank]
     );
 
     tx_after_ack : assert property (
