@@ -742,44 +742,31 @@ commits six cycles after its pin (section 6.1). The RTL asserts that no ACK leav
 with a non-zero count, and that a non-zero count names a TX event of the
 ACK's connection.
 
-Each TX slot carries the mirror count, an ACK-ahead count: the number of
-ACK grants of its bank still due before the youngest ACK of its
-connection accepted on an earlier edge. It is the ACK's position in the
-bank's ACK order, counted from the ACK queue's read pointer and followed
-by the ACK pin register and the skid entry. It is computed in the first
-cycle after the TX's acceptance edge from the TX skid entry, and an ACK
-accepted on that same edge is left out. That ACK is in the pin register
-when the ACK skid entry is empty, else in the skid entry, which
-``ack_fresh`` tells. The count moves with its TX into the bank queue and
-falls by one on every ACK grant of its bank. Its registers are listed
-below.
-
-=====================  =======  ====  ======================================
-Register               Copies   Bits  Holds
-=====================  =======  ====  ======================================
-``tx_head_ahead_q``    1        3     count of the TX in the pin register
-``tx_skid_ahead_q``    1        3     count of the TX in the skid entry
-``tx_queue_ahead``     16       3     count of each entry of the TX queues
-``tx_fresh``           1        1     a TX was accepted on the last edge
-=====================  =======  ====  ======================================
-
-The arbiter sees ``tx_wait``, set while the count of the TX at its queue
-head is not zero:
+A TX event needs no count of its own. The TX at the head of a bank queue
+is the oldest TX of its bank, so every TX that an ACK of its connection
+accepted on an earlier edge counted has been granted, and that ACK's
+TX-ahead count is zero. An ACK accepted on the TX's edge or later counts
+at least this TX until it is granted. The head TX therefore waits while
+an ACK of its connection with a zero count is in the bank's ACK queue,
+the ACK pin register or the skid entry. The ACK accepted on the last
+edge (``ack_fresh``) is younger than every queued TX and is left out, so
+the test reads only the count registers. It compares ``conn[10:2]`` of
+the head TX with the four ACK queue entries of the bank, and with the
+ACK pin register and skid entry through the head of their own bank. The
+arbiter sees the result as ``tx_wait``:
 
 .. code-block:: text
 
    tx_ok = tx_valid && !tx_held && !tx_wait
 
-The RTL asserts that no TX leaves its queue with a non-zero count, and
-that a non-zero count names an ACK of the TX's connection.
+The RTL asserts that no TX leaves its queue while ``tx_wait`` is set.
 
 The base and ECO revisions differ only in the grant order of this
 arbiter, and the metal revision keeps the ECO revision's order (section
 6.3). The second ECO revision replaces the ECO revision's order with a
 count of queued ACKs and a holding register (section 6.4). The order of
 each is listed below, highest first. An ACK takes its rank only while its
-TX-ahead count is zero, and a TX event only while its ACK-ahead count is
-zero.
+TX-ahead count is zero, and a TX event only while ``tx_wait`` is clear.
 
 =====  ===================  =================================  ==================================
 Rank   Base revision        ECO and metal revisions            Second ECO revision
