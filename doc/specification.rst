@@ -2578,8 +2578,7 @@ take the cells that repair adds at the shorter period.
 With the part's clock gating, which gates groups of 16 flops or more,
 the grade's parked window exceeds the bound in milliwatts (2.321 against
 2.104 mW), mostly in the clock buffers of the ingress and the top. The
-grade's synthesis therefore gates groups of 8 to 64 flops, as the
-low-power revision's does, which takes the parked window to about
+grade's synthesis therefore gates groups of 8 to 64 flops, which takes the parked window to about
 1.88 mW (power split of the grade).
 
 Leakage rises about tenfold with each threshold step. Averaged over its
@@ -3042,13 +3041,17 @@ output is therefore fed through one ``BUFx4_ASAP7_75t_L`` beside the gate
 (55 and 42 ps) raised the mean at SS and are not used (run record of the
 low-power revision).
 
-With the feed, the mean is 334.6, 244.4 and 192.7 ps at SS, TT and FF
-(+7.6, +4.7 and +3.0 ps), the skew at SS 42.4 ps and the port skew
-22.5 ps, against 339.2 ps, 66.6 ps and 45.6 ps without it. Trees of
-equal logic have differed by about 7 ps, so a change elsewhere in the
-netlist can use up the 2.4 ps margin at SS. A top that holds the
-revision takes its insertion delay and port timing from the revision's
-own models.
+A synthesis gate holds at most 32 register bits. A wider group spreads
+over more than 40 um, so the tree gives it a driver and several leaves
+below the gate, 66 to 74 ps against 32 to 38 ps for a group of up to 20
+bits, and the builder pads the other branches to that depth. With
+groups of up to 64 bits, the netlist of the pin-order and stale-entry
+repairs put the mean at SS 18.3 ps over the metal revision's. With 32
+bits the mean is within 2.2 ps at each corner and standard cells draw
+10.91 mW, where groups of up to 20 bits meet the insertion target but
+draw 11.57 mW (run record of the second pass on the repairs). A top that
+holds the revision takes its insertion delay and port timing from the
+revision's own models.
 
 16.6 Figures against the metal revision
 ---------------------------------------
@@ -3071,7 +3074,7 @@ settings, layout settings and build folder (``make lp-synth``,
 ``lp-place``, ``lp-final`` and ``lp-checks``). Its sources are the metal
 revision's with the power patch ``eco/0006-low-power-gating.patch``, and
 its constraints are the part's. Synthesis gates enables of 8 bits or
-more, with up to 64 bits behind one gate. The layout settings in
+more, with up to 32 bits behind one gate. The layout settings in
 ``flow/settings_lp.tcl`` are read after the part's and hold the macro
 taps three levels above the register leaves and the trial variants of
 section 16.5, selected by ``LP_VARIANT``. The sign-off configuration

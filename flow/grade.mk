@@ -17,8 +17,8 @@ GRADE_OVERVIEW := doc/images/$(GRADE_NAME)_overview.png
 # The part's floorplan stage writes the list with its database.
 GRADE_PIN_REFERENCE := $(BUILD)/layout/1_floorplan_pins.txt
 
-# Synthesis gates groups of 8 to 64 flops, as in the low-power revision,
-# where the part gates groups of 16 or more, so that the grade's idle
+# Synthesis gates groups of 8 to 64 flops, where the part gates groups
+# of 16 or more, so that the grade's idle
 # power at 1.000 ns stays under the metal revision's allowance in mW.
 GRADE_GATING_MIN_BITS := 8
 GRADE_GATING_MAX_BITS := 64

@@ -18,10 +18,11 @@ LP_CELL_BOUND_MW := 11.10
 LP_IDLE_BOUND_MW := 1.40
 
 # Enables of 8 register bits or more get a synthesis clock gate, with up
-# to 64 bits behind one gate. The 189 enables of the revision's synthesis
-# came as 607 gates of at most 16 bits, each with its clock feed and leaf.
+# to 32 bits behind one gate. Groups of up to 64 bits took a driver and
+# several leaves each below their gate, and the tree padded the other
+# branches to that depth, 18 ps over the metal revision's mean at SS.
 LP_GATING_MIN_BITS := 8
-LP_GATING_MAX_BITS := 64
+LP_GATING_MAX_BITS := 32
 
 # Layout settings read after the part's
 LP_SETTINGS ?= flow/settings_lp.tcl
