@@ -489,3 +489,39 @@ folder.
      - --
      - 0
      - 7,864.7 (base)
+   * - `Second pass on the repairs <2026-12-23-second-pass.rst>`_, first recorded run: stopped at the ECO stage's frozen list, base placed at 60.2%, lock check failed on two bench patches
+     - f827e20
+     - routing, sign-off
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - `Second pass on the repairs <2026-12-23-second-pass.rst>`_, second ECO stage with 1,200 cells allowed (limit 1,000), flow's report after swaps
+     - 947109e
+     - routing
+     - -135.3
+     - -3,811.7
+     - +13.5
+     - --
+     - --
+     - --
+   * - `Second pass on the repairs <2026-12-23-second-pass.rst>`_, low-power gate groups of 32 and 40 bits, sign-off ``slack``, ``clocks``, ``power``
+     - 98b068b
+     - sign-off, partial
+     - +46.8 (32 bits)
+     - 0
+     - +10.2 (32 bits)
+     - --
+     - --
+     - --
+   * - `Second pass on the repairs <2026-12-23-second-pass.rst>`_, recorded ``make signoff``: SIGNOFF PASS on six configurations, second ECO stage over its cell limit (sign-off's figures)
+     - 3dd3194
+     - sign-off
+     - +21.9 (ECO, metal) to +46.8 (low-power)
+     - 0
+     - +10.2 (low-power) to +14.5 (ECO, metal)
+     - --
+     - 0
+     - 7,890.5 (base)
