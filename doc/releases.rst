@@ -637,3 +637,58 @@ repairs, section 5).
 
 The ``--release`` runs of the seven configurations, the low-power
 revision's insertion delay at SS, and the message model's stale bound.
+
+8. Second pass on the repairs (in progress)
+===========================================
+
+8.1 Defects
+-----------
+
+Two causes remained in the RTL of every configuration after the repairs
+of section 7, and the low-power revision missed its insertion target.
+
+* A TX accepted after an ACK of its connection was granted first while
+  the ACK waited, for a walk slot, behind other ACKs or in the pin
+  register. A close then flushed a page that a later append had added,
+  and a covering ACK that waited restarted the timer on its own RTO
+  after a later extend.
+* Restarts that move a deadline earlier stopped inserting at 1,024 stale
+  entries, while the wheel still had room, so 126 of 1,150 restarts at
+  one a tick expired 1,856 ticks late.
+* The low-power revision's gates of up to 64 bits put its mean ``clk``
+  insertion delay at SS 13.4 ps, and on the repaired RTL 18.3 ps, over
+  the metal revision's.
+
+8.2 Repairs
+-----------
+
+The TX at a bank queue head waits while an ACK of its connection with a
+zero TX-ahead count is queued (specification 6.2, interface 7.1).
+Restarts keep their later entry only at 2,040 stale entries, or at 1,024
+while an insert of their engine has waited 8 cycles for the sequencer
+(specification 13.1). The wheel reads the zones beside the target from
+rotated copies of its zone vector, since the simulator left them unknown.
+The low-power revision gates at most 32 bits behind one gate
+(specification 16.5). The bench has a case for each defect, and each
+failed before the repair in the base, ECO and second ECO revisions. The
+second ECO stage exceeds its limit on the repaired RTL, so that revision
+is not laid out again. The figures are in the run record of the second
+pass on the repairs.
+
+8.3 Recorded run
+----------------
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of 3dd3194 gave
+SIGNOFF PASS on the base, ECO, metal, grade, compact and low-power
+configurations, with every project check passing, the low-power
+revision's power targets met (+2.2 ps at SS, 10.908 mW) and the hand-off
+views made afterwards in the same clone. The second ECO stage stopped at
+its cell limit (run record of the second pass on the repairs, section
+4).
+
+8.4 Not done
+------------
+
+The second ECO revision's layout, the ``--release`` runs of the
+configurations, and the message model's stale bound.
+

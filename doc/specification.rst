@@ -3028,7 +3028,7 @@ each gate opens in the cycle in which its counter moves.
 
 The NIC's top is balanced on the metal revision's insertion delay, so
 the mean ``clk`` arrival at the registers must stay within 10 ps of
-327.0, 239.7 and 189.7 ps at SS, TT and FF. The trunk, the tree's
+the metal revision's at SS, TT and FF. The trunk, the tree's
 buffers, clusters and slew aim are the part's. The macro clock taps hang
 three levels above the register leaves, for the macro clocks of three
 engine SRAMs and of wheel SRAM 0 that arrived 2 to 56 ps after their
