@@ -3143,6 +3143,246 @@ module quirpon_rts_tb;
   endtask
 
   // ================================================================
+  // Test: restarts inside the wheel-rate budget beside waiting inserts
+  // ================================================================
+  // Group S leaves 1,050 stale entries: its connections are armed with
+  // the largest RTO and restarted later with an RTO of 2,048 ticks. Then,
+  // on every second tick, three connections of group R expire in three
+  // banks and their re-inserts wait for the sequencer, one behind the
+  // other and the scan. A few cycles later, the offset swept over two
+  // ticks, an ACK moves the deadline of a connection of group X from
+  // about 2,700 ticks ahead to 1,024 ticks ahead, in the bank of one of
+  // the three. Arms and restarts that move a deadline earlier come one a
+  // tick at most, and every two ticks take four inserts, so the
+  // wheel-rate budget holds and every deadline must expire within 8
+  // ticks. Each request is followed by its refetch-done and a close.
+  localparam int BUDGET_PAIRS  = 100;   // pairs of ticks with three expiries and a restart
+  localparam int BUDGET_STALE  = 1050;  // connections of group S
+  localparam int BUDGET_BLOCKS = (BUDGET_PAIRS + 7) / 8;
+  localparam int BUDGET_T0     = 2544;  // deadline tick of the first pair, a multiple of 16
+  localparam int BUDGET_LIMIT  = 5700;  // ticks until a missing request fails
+  localparam int BUDGET_CONNS  = 4 * BUDGET_PAIRS + BUDGET_STALE;
+
+  // The time from which each connection's deadline counts: the
+  // acceptance of its last TX or ACK before its first request
+  function automatic void budget_note(ref int conns [$], ref longint from [CONNS]);
+    foreach (conns[a]) begin
+      int c;
+      c = conns[a];
+      if (rtx_count[c] == 0 && !ack_busy[c] && !tx_busy[c])
+        from[c] = (last_ack_of[c] > tx_acc_time[c]) ? last_ack_of[c] : tx_acc_time[c];
+    end
+  endfunction
+
+  task automatic budget_restarts();
+    int     r_conn [BUDGET_PAIRS][3];
+    int     x_conn [BUDGET_PAIRS];
+    int     s_conn [BUDGET_STALE];
+    int     next_in_bank [4];
+    bit     used [CONNS];
+    int     all_conns [$];
+    int     expect_ticks [CONNS];
+    longint from [CONNS];
+    int     group [CONNS];
+    longint ev_time [$];
+    int     ev_kind [$];
+    int     ev_conn [$];
+    int     ev_rto [$];
+    int     s_index;
+    int     arm_tick;
+    longint start;
+    longint limit;
+    longint lateness;
+    int     late_count [3];
+    longint worst [3];
+    int     worst_conn [3];
+    int     missing;
+    int     expired;
+    string  group_name [3];
+
+    power_up();
+    configure(0, 7);
+    lat_in  = 32;
+    lat_out = 64;
+    lateness_max     = 0;
+    lateness_samples = 0;
+    late_allow = 4096 * tick_period;
+
+    // Connections: R and X by bank, S from the rest
+    foreach (next_in_bank[b])
+      next_in_bank[b] = b;
+    foreach (used[c])
+      used[c] = 1'b0;
+    for (int p = 0; p < BUDGET_PAIRS; p++) begin
+      for (int m = 0; m < 3; m++) begin
+        int b;
+        b = (p + m) % 4;
+        r_conn[p][m] = next_in_bank[b];
+        next_in_bank[b] += 4;
+      end
+      x_conn[p] = next_in_bank[(p + (p / 4) % 3) % 4];
+      next_in_bank[(p + (p / 4) % 3) % 4] += 4;
+    end
+    for (int p = 0; p < BUDGET_PAIRS; p++) begin
+      used[x_conn[p]]  = 1'b1;
+      group[x_conn[p]] = 1;
+      for (int m = 0; m < 3; m++) begin
+        used[r_conn[p][m]]  = 1'b1;
+        group[r_conn[p][m]] = 0;
+      end
+    end
+    s_index = 0;
+    for (int c = 0; c < CONNS && s_index < BUDGET_STALE; c++) begin
+      if (!used[c]) begin
+        s_conn[s_index] = c;
+        s_index++;
+        used[c]  = 1'b1;
+        group[c] = 2;
+      end
+    end
+    foreach (used[c]) begin
+      if (used[c]) begin
+        zero_sequence(c);
+        close_on_rtx[c] = 1'b1;
+        from[c]         = 0;
+        all_conns.push_back(c);
+      end
+    end
+
+    // Schedule, kind 0 an arm, 1 a restart, in ticks from the start plus
+    // cycles. Block k of 48 ticks arms the R connections of pairs 8k to
+    // 8k + 7 on its even ticks, member m of pair 8k + j on tick
+    // 48k + 2j + 16m with an RTO that ends on tick T0 + 32k + 2j. S takes
+    // the other ticks, then X, then the S restarts follow.
+    s_index = 0;
+    for (int t = 0; t < 48 * BUDGET_BLOCKS; t++) begin
+      int k;
+      int j;
+      int m;
+      int p;
+      k = t / 48;
+      j = ((t % 48) % 16) / 2;
+      m = (t % 48) / 16;
+      p = 8 * k + j;
+      if ((t % 2) == 0 && p < BUDGET_PAIRS) begin
+        ev_time.push_back(longint'(t) * tick_period);
+        ev_kind.push_back(0);
+        ev_conn.push_back(r_conn[p][m]);
+        ev_rto.push_back(BUDGET_T0 + 32 * k + 2 * j - t);
+      end else begin
+        ev_time.push_back(longint'(t) * tick_period);
+        ev_kind.push_back(0);
+        ev_conn.push_back(s_conn[s_index]);
+        ev_rto.push_back(4080);
+        s_index++;
+      end
+    end
+    arm_tick = 48 * BUDGET_BLOCKS;
+    while (s_index < BUDGET_STALE) begin
+      ev_time.push_back(longint'(arm_tick) * tick_period);
+      ev_kind.push_back(0);
+      ev_conn.push_back(s_conn[s_index]);
+      ev_rto.push_back(4080);
+      s_index++;
+      arm_tick++;
+    end
+    for (int p = 0; p < BUDGET_PAIRS; p++) begin
+      ev_time.push_back(longint'(arm_tick) * tick_period);
+      ev_kind.push_back(0);
+      ev_conn.push_back(x_conn[p]);
+      ev_rto.push_back(4080);
+      arm_tick++;
+    end
+    for (int i = 0; i < BUDGET_STALE; i++) begin
+      ev_time.push_back(longint'(arm_tick) * tick_period);
+      ev_kind.push_back(1);
+      ev_conn.push_back(s_conn[i]);
+      ev_rto.push_back(128);
+      arm_tick++;
+    end
+    if (arm_tick > BUDGET_T0 - 16)
+      fail($sformatf("budget restarts: the arms and S restarts end on tick %0d, after the first pair's", arm_tick));
+    for (int p = 0; p < BUDGET_PAIRS; p++) begin
+      ev_time.push_back(longint'(BUDGET_T0 + 32 * (p / 8) + 2 * (p % 8)) * tick_period
+                        + longint'((p * 7) % (2 * tick_period)));
+      ev_kind.push_back(1);
+      ev_conn.push_back(x_conn[p]);
+      ev_rto.push_back(64);
+    end
+
+    // Run the schedule, then wait for every request. A restart's deadline
+    // is taken from the cycle its ACK was accepted.
+    start = cycle;
+    limit = start + longint'(BUDGET_LIMIT) * tick_period;
+    for (int i = 0; i < ev_time.size(); i++) begin
+      while (cycle < start + ev_time[i])
+        @(negedge clk);
+      if (ev_kind[i] == 0) begin
+        void'(do_append(ev_conn[i], ev_rto[i], 1000, 0));
+        expect_ticks[ev_conn[i]] = ev_rto[i];
+      end else begin
+        do_ack(ev_conn[i], 24'd0, 1'b1, ev_rto[i], 0);
+        expect_ticks[ev_conn[i]] = 16 * ev_rto[i];
+      end
+      budget_note(all_conns, from);
+    end
+    expired = 0;
+    while (cycle < limit) begin
+      expired = 0;
+      foreach (all_conns[a])
+        if (rtx_count[all_conns[a]] > 0)
+          expired++;
+      if (expired == all_conns.size())
+        break;
+      repeat (tick_period) @(negedge clk);
+      budget_note(all_conns, from);
+    end
+    late_allow = 0;
+
+    // Lateness of each expiry against its deadline
+    group_name[0] = "R";
+    group_name[1] = "X";
+    group_name[2] = "S";
+    foreach (late_count[g]) begin
+      late_count[g] = 0;
+      worst[g]      = 0;
+      worst_conn[g] = -1;
+    end
+    missing = 0;
+    foreach (all_conns[a]) begin
+      int c;
+      int g;
+      c = all_conns[a];
+      g = group[c];
+      if (rtx_count[c] == 0) begin
+        missing++;
+        continue;
+      end
+      lateness = rtx_first[c] - from[c] - longint'(expect_ticks[c]) * tick_period;
+      if (worst_conn[g] < 0 || lateness > worst[g]) begin
+        worst[g]      = lateness;
+        worst_conn[g] = c;
+      end
+      if (lateness > lat_in + 8 * tick_period + lat_out)
+        late_count[g]++;
+    end
+    for (int g = 0; g < 3; g++) begin
+      $display("budget restarts: group %s, %0d more than 8 ticks after their deadlines, the latest %0d ticks after its deadline (conn %0d)",
+               group_name[g], late_count[g], worst[g] / tick_period, worst_conn[g]);
+      if (late_count[g] > 0)
+        fail($sformatf("budget restarts: %0d expiries of group %s more than 8 ticks after their deadlines, the latest %0d ticks (conn %0d), each expected within 8 ticks",
+                       late_count[g], group_name[g], worst[g] / tick_period, worst_conn[g]));
+    end
+    if (missing > 0)
+      fail($sformatf("budget restarts: %0d of %0d connections sent no retransmit request within %0d ticks of the start",
+                     missing, BUDGET_CONNS, BUDGET_LIMIT));
+    close_all();
+    drain_check(1000);
+    report_wheel("budget restarts");
+    check_counters(1'b1);
+  endtask
+
+  // ================================================================
   // Test: page chains, refetch-done and abort
   // ================================================================
   task automatic test_chains();
@@ -4111,6 +4351,7 @@ module quirpon_rts_tb;
       "timers":    watchdog_cycles = 160000;
       "ordering":  watchdog_cycles = 200000;
       "wheel":     watchdog_cycles = 600000;
+      "budget":    watchdog_cycles = 150000;
       "chains":    watchdog_cycles = 160000;
       "tails":     watchdog_cycles = 120000;
       "retry":     watchdog_cycles = 800000;
@@ -4140,6 +4381,7 @@ module quirpon_rts_tb;
         crowded_deadlines();
         stale_restarts();
       end
+      "budget":    budget_restarts();
       "chains":    test_chains();
       "tails":     test_tails();
       "retry":     test_retry();
