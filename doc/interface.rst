@@ -180,9 +180,12 @@ under the conditions of the block specification, section 10.4, and
 without a bound otherwise. The retransmit request follows after the
 pipeline's own latency (section 4). A restart that moves a pending
 deadline earlier keeps its later wheel entry while 2,040 or more stale
-wheel entries are counted, or while 1,024 or more are counted and an
-insert of its engine has waited 8 cycles or more for the wheel's
-sequencer (block specification, section 13.1). Its expiry then comes
+wheel entries are counted. Outside the wheel-rate budget (block
+specification, section 10.3) it also keeps it while 1,024 or more are
+counted, the restart credit is spent and an insert of its engine waits
+for the wheel's sequencer; the credit is spent only after the block has
+taken at least W + 7 arms and restarts that move a deadline earlier in
+W ticks (block specification, section 13.1). Its expiry then comes
 within 8 ticks of the later entry's deadline, late by as much as the
 restart moved the deadline, at most 4,080 - 1,024 + 8 = 3,064 ticks.
 

@@ -1480,7 +1480,8 @@ tick.
   which gives at most 2,048 / RTO per tick. The smallest RTO of 1,024
   ticks gives 2 per tick.
 * Arms with ``pending`` clear and restarts that move a deadline earlier
-  take the remaining 1 per tick.
+  take the remaining 1 per tick. The block counts them against its
+  restart credit (section 13.1).
 
 The budget applies to every stretch of ticks, not only to the average. A
 stretch of W ticks can take about 3 x W deadlines, so the workload spreads its RTOs
@@ -1600,7 +1601,11 @@ earlier while section 13.1 stops it from inserting keeps its later entry
 and expires within 8 ticks of that entry's deadline. It is late by as
 much as it moved the deadline, at most 4,080 - 1,024 + 8 = 3,064 ticks,
 since the RTO lies between 1,024 and 4,080 ticks, and its check still
-reads the deadline as due. Outside these conditions the lateness has no bound.
+reads the deadline as due. Inside the wheel-rate budget this happens
+only while 2,040 or more stale entries are counted. Outside the budget
+it also happens from 1,024 stale entries on, while the restart credit
+is spent and the engine's insert queue holds an insert. Outside the
+conditions above the lateness has no bound.
 
 10.5 Initialization
 -------------------
@@ -2216,19 +2221,32 @@ deadline and ``retry`` as usual and inserts nothing, an exception to the
 restart rule of section 3.3, in two cases:
 
 * while ``crowded`` is set, and
-* while ``stale_high`` is set and the insert at the head of its engine's
-  insert queue has waited 8 cycles or more for the sequencer
-  (``INSERT_LATE``).
+* while ``stale_high`` is set, the restart credit is spent and the
+  insert queue of its engine holds an insert.
+
+The restart credit holds the arms and restarts that move a deadline
+earlier to the one a tick that the wheel-rate budget of section 10.3
+gives them. It gains one with each tick, up to 7 (``CREDIT_MAX``), and
+loses one for each arm, a restart with ``pending`` clear, and for each
+restart that moves a pending deadline earlier, whether that restart
+inserts or not. Each engine pulses once for each such event, and the
+pulses are taken as the stale pulses are. The credit starts full after
+a core reset. It is spent from the edge on which it falls to zero until
+it is back at 7, so it is spent only after the engines have taken at
+least W + 7 such events over a stretch in which the tick advanced W
+times. Inside the budget they take at most one a tick, and the 7
+absorb events that the queues and arbiters bunch by up to 6 ticks, so
+the credit is never spent and every restart inserts while fewer than
+2,040 stale entries are counted. Once spent, the credit stays spent
+until the events have fallen 7 behind the ticks.
 
 Its current entry, which lies later, stays, and the expiry comes when
 that entry is scanned and finds the deadline due (section 10.4). Every
 other insert is unchanged. The first case keeps room in the wheel. The
-second keeps the sequencer's time for the events when inserts come
-faster than it places them, as when deadlines crowd (section 13.2). A
-simple insert or a scan takes 4 cycles, so an insert that has waited 8
-cycles has found the sequencer busy with at least one other operation.
-This can also happen inside the wheel-rate budget of section 10.3, and
-a restart that meets such an insert then comes late.
+second keeps the sequencer's time for the events when arms and restarts
+come faster than the budget and the engine's inserts wait for the
+sequencer, as when many connections are restarted at once or deadlines
+crowd (section 13.2).
 
 ``crowded`` reaches the engines 4 cycles after the event that fills the
 count, and an engine takes one event every 2 cycles, so the four engines

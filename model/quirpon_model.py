@@ -36,9 +36,12 @@ ACK_QUEUE     = 4
 CHECK_RUN     = 4
 
 # Stale entries at which restarts that move a deadline earlier stop
-# inserting, and at which they stop while their engine's insert waits
+# inserting, and at which they stop while the restart credit is spent.
+# The credit gains one a tick up to CREDIT_MAX, and each arm or restart
+# that moves a deadline earlier takes one.
 STALE_LIMIT      = 2040
 STALE_BUSY_LIMIT = 1024
+CREDIT_MAX       = 7
 
 
 def tick_before(a: int, b: int) -> bool:
@@ -248,16 +251,28 @@ class TimingWheel:
         self.placements: list[tuple[int, int, int, int]] = []
         # entries left by restarts, in the wheel or on their way to a check
         self.stale_entries = 0
+        # restart credit, spent from zero until it is back at CREDIT_MAX
+        self.credit = CREDIT_MAX
+        self.credit_spent = False
 
-    # Restarts of the engine that move a pending deadline earlier insert
-    # nothing. Inserts are placed at once here, so the only insert that
-    # waits in its engine is one held on a full wheel.
+    # Restarts that move a pending deadline earlier insert nothing. The
+    # block also asks that the engine's insert queue hold an insert; the
+    # model places inserts at once and takes the queue as holding one.
     def crowded(self, engine: int) -> bool:
         if self.config.rules.crowded_at_busy_limit:
             return self.stale_entries >= STALE_BUSY_LIMIT
-        waiting = any(FlowTable.engine(conn) == engine for conn, _gen, _tick in self.waiting)
         return (self.stale_entries >= STALE_LIMIT
-                or (self.stale_entries >= STALE_BUSY_LIMIT and waiting))
+                or (self.stale_entries >= STALE_BUSY_LIMIT and self.credit_spent))
+
+    def credit_tick(self) -> None:
+        self.credit = min(CREDIT_MAX, self.credit + 1)
+        if self.credit == CREDIT_MAX:
+            self.credit_spent = False
+
+    def credit_use(self) -> None:
+        self.credit = max(0, self.credit - 1)
+        if self.credit == 0:
+            self.credit_spent = True
 
     def _free(self, tick: int) -> bool:
         return len(self.buckets[tick % BUCKETS]) < ENTRIES
@@ -403,9 +418,12 @@ class FlowTable:
         record.retry = 0
         if not record.pending:
             self._insert(conn)
-        elif earlier and not self.wheel.crowded(self.engine(conn)):
-            self.wheel.stale_entries += 1
-            self._insert(conn)
+            self.wheel.credit_use()
+        elif earlier:
+            if not self.wheel.crowded(self.engine(conn)):
+                self.wheel.stale_entries += 1
+                self._insert(conn)
+            self.wheel.credit_use()
 
     def _set_head(self, record: Record, page: int) -> None:
         if record.head != page:
@@ -815,6 +833,7 @@ class Quirpon:
     def tick(self, count: int = 1, settle: bool = True) -> None:
         for _ in range(count):
             self.flow.now = (self.flow.now + 1) % TICKS
+            self.wheel.credit_tick()
             self._scan()
             if settle:
                 self.settle()
@@ -1483,8 +1502,9 @@ def scenario_wheel_overload() -> None:
             and (place[3] - place[2]) % TICKS < HALF_TICKS]
     _expect(late, "entries placed after T + 4")
 
-    # Far deadlines moved earlier leave stale entries up to the limit. No
-    # insert waits, so the busy limit alone stops nothing. From the limit
+    # Far deadlines moved earlier leave stale entries up to the limit. Arms
+    # and restarts come one a tick, inside the budget, so the credit is
+    # never spent and the busy limit alone stops nothing. From the limit
     # on a restart keeps the later entry and expires late, and the wheel
     # never holds more than the current entries and the limit.
     block = Quirpon()
@@ -1493,31 +1513,59 @@ def scenario_wheel_overload() -> None:
         if conn == STALE_BUSY_LIMIT:
             _expect(block.wheel.stale_entries == STALE_BUSY_LIMIT
                     and not any(block.wheel.crowded(engine) for engine in engines),
-                    "busy limit reached with no insert waiting, restarts still insert")
+                    "busy limit reached inside the budget, restarts still insert")
+        block.tick()
         block.tx(conn, rto_ticks=4080)
+        block.tick()
         block.ack(conn, seq=0, rto=64)
     _expect(block.wheel.stale_entries == STALE_LIMIT
-            and all(block.wheel.crowded(engine) for engine in engines),
-            "stale entries counted up to the limit")
+            and all(block.wheel.crowded(engine) for engine in engines)
+            and not block.wheel.credit_spent,
+            "stale entries counted up to the limit, credit not spent")
     conn = STALE_LIMIT
     block.tx(conn, rto_ticks=4080)
     entries = block.wheel.occupancy()
     block.ack(conn, seq=0, rto=64)
+    deadline = (block.now + 1024) % TICKS
     _expect(block.wheel.occupancy() == entries, "no insert while crowded")
-    _expect(block.record(conn).deadline == 1024, "deadline moved earlier all the same")
+    _expect(block.record(conn).deadline == deadline, "deadline moved earlier all the same")
     _expect(entries <= STALE_LIMIT + CONNECTIONS <= BUCKETS * ENTRIES,
             "wheel within the current entries and the limit")
-    block.run_until(2048)
+    block.run_until(deadline + 8)
     _expect(block.counters.expiries == STALE_LIMIT and block.record(conn).armed,
             "restarted entries expire, the crowded one waits for its entry")
-    block.run_until(4080 + 20)
     entry_tick = [place[3] for place in block.wheel.placements if place[0] == conn][-1]
-    _expect(not block.record(conn).armed and block.flow.lateness[-1] == entry_tick - 1024,
+    block.run_until(entry_tick + 20)
+    _expect(not block.record(conn).armed
+            and block.flow.lateness[-1] == (entry_tick - deadline) % TICKS,
             "crowded restart expires when its later entry is scanned")
     _expect(block.wheel.waits == 0, "no insert waited on the wheel")
+    block.run_until(entry_tick + 40)
     _expect(block.wheel.stale_entries == 0
             and not any(block.wheel.crowded(engine) for engine in engines),
             "stale entries dropped")
+
+    # Two arms and two restarts a tick, twice the budget: from the busy
+    # limit on the credit is spent, and restarts keep their later entries
+    # until the arms and restarts fall back to one a tick and the credit
+    # has come back to its top.
+    block = Quirpon()
+    conns = 1200
+    for first in range(0, conns, 2):
+        block.tick()
+        for conn in (first, first + 1):
+            block.tx(conn, rto_ticks=4080)
+            block.ack(conn, seq=0, rto=64)
+    kept = sum(1 for conn in range(conns)
+               if block.record(conn).entry_time != entry_unit(block.record(conn).deadline))
+    _expect(block.wheel.credit_spent and block.wheel.stale_entries < conns and kept > 0,
+            f"credit spent over the budget: {block.wheel.stale_entries} stale entries, {kept} later entries kept")
+    block.run_until(block.now + 4080 + 20)
+    late = [lateness for lateness in block.flow.lateness if lateness > 8]
+    _expect(block.counters.expiries == conns and len(late) == kept
+            and max(late) <= 4080 - 1024 + 8,
+            f"{len(late)} expiries late, up to {max(late, default=0)} ticks")
+    _expect(block.wheel.stale_entries == 0 and not block.wheel.credit_spent, "stale entries dropped, credit back")
 
 
 def scenario_close_without_chain(rules: Rules) -> None:

@@ -27,6 +27,7 @@ module qr_engine
   input  logic                            insert_ready,
   input  logic                            crowded,
   input  logic                            stale_high,
+  input  logic                            credit_spent,
 
   output logic                            pc_valid,
   output pc_req_t                         pc,
@@ -36,6 +37,7 @@ module qr_engine
   output logic                            count_stale,
   output logic                            count_error,
   output logic                            stale_added,
+  output logic                            credit_used,
   output logic                            stale_dropped,
   output logic                            busy
 );
@@ -279,7 +281,6 @@ module qr_engine
   logic [TICK_W-1:0] restart_deadline;
   logic [6:0]        restart_time;
   logic              restart_before;
-  logic              insert_late;
 
   assign restart_deadline = c_keep_rto ? kept_deadline : c_event_deadline;
   assign restart_time     = c_keep_rto ? kept_round[TICK_W-1:6] : c_event_time;
@@ -458,15 +459,15 @@ module qr_engine
     endcase
 
     // Restart
-    // While the wheel is crowded, or holds many stale entries while this
-    // engine's insert has waited INSERT_LATE cycles for the sequencer, a
-    // deadline moved earlier keeps the current, later entry, which finds
-    // the deadline due when scanned.
+    // While the wheel is crowded, or holds many stale entries while the
+    // restart credit is spent and this engine's insert queue holds an
+    // insert, a deadline moved earlier keeps the current, later entry,
+    // which finds the deadline due when scanned.
     if (restart) begin
       next_record.armed    = 1'b1;
       next_record.deadline = restart_deadline;
       next_record.retry    = '0;
-      if (!c_record.pending || (restart_before && !crowded && !(stale_high && insert_late))) begin
+      if (!c_record.pending || (restart_before && !crowded && !(stale_high && credit_spent && insert_valid))) begin
         next_record.gen        = next_gen;
         next_record.pending    = 1'b1;
         next_record.entry_time = restart_time;
@@ -529,6 +530,10 @@ module qr_engine
       stale_dropped <= c_valid && event_dropped;
     end
   end
+
+  // Arms and restarts that move a deadline earlier, each of which uses a
+  // restart credit; registered where they are counted
+  assign credit_used = c_valid && restart && (!c_record.pending || restart_before);
 
   // ==================================================================
   // Walk slots
@@ -604,19 +609,9 @@ module qr_engine
   logic [$clog2(INSERT_DEPTH):0]   insert_count;
   logic                            insert_pop;
   logic                            insert_add;
-  logic [3:0]                      insert_wait;
 
   assign insert_add   = c_valid && insert_push;
 
-  // Cycles that the insert at the head has waited
-  always_ff @(posedge clk) begin
-    if (rst || !insert_valid || insert_pop)
-      insert_wait <= '0;
-    else if (insert_wait != '1)
-      insert_wait <= insert_wait + 4'd1;
-  end
-
-  assign insert_late = (insert_wait >= 4'(INSERT_LATE));
   assign insert_pop   = insert_valid && insert_ready;
   assign insert_valid = (insert_count != '0);
   assign insert       = insert_buffer[insert_read];

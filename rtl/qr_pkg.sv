@@ -30,11 +30,12 @@ package qr_pkg;
   localparam int INSERT_CYCLES = 28;
 
   // Stale entries at which restarts that move a deadline earlier stop
-  // inserting, and at which they stop while their engine's insert waits
+  // inserting, and at which they stop while the restart credit is spent.
+  // The credit gains one with each tick, up to CREDIT_MAX.
   localparam int STALE_W          = 12;
   localparam int STALE_LIMIT      = 2040;
   localparam int STALE_BUSY_LIMIT = 1024;
-  localparam int INSERT_LATE      = 8;
+  localparam int CREDIT_MAX       = 7;
 
   // Initialization covers the largest macro
   localparam int INIT_WORDS = 2048;

@@ -304,9 +304,11 @@ module quirpon_rts
   logic [3:0]    engine_count_stale;
   logic [3:0]    engine_count_error;
   logic [3:0]    engine_stale_added;
+  logic [3:0]    engine_credit_used;
   logic [3:0]    engine_stale_dropped;
   logic          wheel_crowded;
   logic          wheel_stale_high;
+  logic          credit_spent;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
 
@@ -363,6 +365,7 @@ module quirpon_rts
       .insert_ready  (engine_insert_ready[bank]),
       .crowded       (wheel_crowded),
       .stale_high    (wheel_stale_high),
+      .credit_spent  (credit_spent),
       .pc_valid      (engine_page_valid[bank]),
       .pc            (page_request[bank]),
       .pc_ready      (engine_page_ready[bank]),
@@ -370,6 +373,7 @@ module quirpon_rts
       .count_stale   (engine_count_stale[bank]),
       .count_error   (engine_count_error[bank]),
       .stale_added   (engine_stale_added[bank]),
+      .credit_used   (engine_credit_used[bank]),
       .stale_dropped (engine_stale_dropped[bank]),
       .busy          (engine_busy[bank])
     );
@@ -448,6 +452,45 @@ module quirpon_rts
         stale_entries <= stale_next[STALE_W-1:0];
       wheel_crowded   <= (stale_entries >= STALE_W'(STALE_LIMIT));
       wheel_stale_high <= (stale_entries >= STALE_W'(STALE_BUSY_LIMIT));
+    end
+  end
+
+  // Restart credit
+  // Each tick adds one credit, up to CREDIT_MAX, and each arm or restart
+  // that moves a deadline earlier takes one, counted as the stale pulses
+  // are. The credit is spent from the edge on which it falls to zero
+  // until it is back at CREDIT_MAX. The wheel-rate budget allows one such
+  // event a tick, so inside it the credit is never spent.
+  localparam int CREDIT_W = $clog2(CREDIT_MAX + 1);
+
+  logic [3:0]          credit_used_q;
+  logic                now_lsb_q;
+  logic [CREDIT_W-1:0] credit;
+  logic [CREDIT_W:0]   credit_gained;
+  logic [CREDIT_W:0]   credit_taken;
+
+  assign credit_gained = {1'b0, credit} + (CREDIT_W+1)'(now[0] != now_lsb_q);
+  assign credit_taken  = (CREDIT_W+1)'(credit_used_q[0]) + (CREDIT_W+1)'(credit_used_q[1])
+                       + (CREDIT_W+1)'(credit_used_q[2]) + (CREDIT_W+1)'(credit_used_q[3]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_used_q <= '0;
+      now_lsb_q     <= 1'b0;
+      credit        <= CREDIT_W'(CREDIT_MAX);
+      credit_spent  <= 1'b0;
+    end else begin
+      credit_used_q <= engine_credit_used & gate_open[3:0];
+      now_lsb_q     <= now[0];
+      if (credit_taken >= credit_gained) begin
+        credit       <= '0;
+        credit_spent <= 1'b1;
+      end else if (credit_gained - credit_taken >= (CREDIT_W+1)'(CREDIT_MAX)) begin
+        credit       <= CREDIT_W'(CREDIT_MAX);
+        credit_spent <= 1'b0;
+      end else begin
+        credit       <= CREDIT_W'(credit_gained - credit_taken);
+      end
     end
   end
 
