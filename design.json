@@ -45,9 +45,9 @@
     "inc": [],
     "data": [],
     "seconds": 10,
-    "plusargs": ["+test=workload", "+test=idle", "+test=timers", "+test=ordering", "+test=wheel", "+test=budget",
-                 "+test=chains", "+test=tails", "+test=retry", "+test=resets", "+test=registers",
-                 "+test=stress +seed=2", "+test=tick"]
+    "plusargs": ["+test=workload", "+test=idle", "+test=timers", "+test=ordering", "+test=wheel", "+test=chains",
+                 "+test=tails", "+test=retry", "+test=resets", "+test=registers", "+test=stress +seed=2",
+                 "+test=tick"]
   },
   "spec": "doc/specification.rst",
   "model": "model/quirpon_model.py",

@@ -3147,20 +3147,21 @@ module quirpon_rts_tb;
   // ================================================================
   // Group S leaves 1,050 stale entries: its connections are armed with
   // the largest RTO and restarted later with an RTO of 2,048 ticks. Then,
-  // on every second tick, three connections of group R expire in three
-  // banks and their re-inserts wait for the sequencer, one behind the
-  // other and the scan. A few cycles later, the offset swept over two
-  // ticks, an ACK moves the deadline of a connection of group X from
-  // about 2,700 ticks ahead to 1,024 ticks ahead, in the bank of one of
-  // the three. Arms and restarts that move a deadline earlier come one a
-  // tick at most, and every two ticks take four inserts, so the
-  // wheel-rate budget holds and every deadline must expire within 8
-  // ticks. Each request is followed by its refetch-done and a close.
-  localparam int BUDGET_PAIRS  = 100;   // pairs of ticks with three expiries and a restart
+  // on every second tick of 200 pairs, three connections of group R expire
+  // in three banks and their re-inserts wait for the sequencer, one behind
+  // the other and the scan. Around the same cycles an ACK moves the
+  // deadline of a connection of group X from 2,000 to 2,800 ticks ahead to
+  // 1,024 ticks ahead, in the bank of one of the three (the bank and the
+  // ACK's cycle swept over the pairs). Arms and restarts that move a
+  // deadline earlier come one a tick at most, and every two ticks take
+  // four inserts, so the wheel-rate budget holds and every deadline must
+  // expire within 8 ticks. Each request is followed by its refetch-done
+  // and a close. The case follows the stale-restart case in the wheel run.
+  localparam int BUDGET_PAIRS  = 200;   // pairs of ticks with three expiries and a restart
   localparam int BUDGET_STALE  = 1050;  // connections of group S
   localparam int BUDGET_BLOCKS = (BUDGET_PAIRS + 7) / 8;
-  localparam int BUDGET_T0     = 2544;  // deadline tick of the first pair, a multiple of 16
-  localparam int BUDGET_LIMIT  = 5700;  // ticks until a missing request fails
+  localparam int BUDGET_T0     = 2928;  // deadline tick of the first pair, a multiple of 16
+  localparam int BUDGET_LIMIT  = 6000;  // ticks until a missing request fails
   localparam int BUDGET_CONNS  = 4 * BUDGET_PAIRS + BUDGET_STALE;
 
   // The time from which each connection's deadline counts: the
@@ -3172,6 +3173,11 @@ module quirpon_rts_tb;
       if (rtx_count[c] == 0 && !ack_busy[c] && !tx_busy[c])
         from[c] = (last_ack_of[c] > tx_acc_time[c]) ? last_ack_of[c] : tx_acc_time[c];
     end
+  endfunction
+
+  // Deadline tick of the R connections of pair p
+  function automatic int budget_tick(input int p);
+    return BUDGET_T0 + 32 * (p / 8) + 2 * (p % 8);
   endfunction
 
   task automatic budget_restarts();
@@ -3200,7 +3206,9 @@ module quirpon_rts_tb;
     int     expired;
     string  group_name [3];
 
-    power_up();
+    // Empty wheel and stale count
+    core_reset(12);
+    wait_ready();
     configure(0, 7);
     lat_in  = 32;
     lat_out = 64;
@@ -3220,8 +3228,8 @@ module quirpon_rts_tb;
         r_conn[p][m] = next_in_bank[b];
         next_in_bank[b] += 4;
       end
-      x_conn[p] = next_in_bank[(p + (p / 4) % 3) % 4];
-      next_in_bank[(p + (p / 4) % 3) % 4] += 4;
+      x_conn[p] = next_in_bank[(p + p % 3) % 4];
+      next_in_bank[(p + p % 3) % 4] += 4;
     end
     for (int p = 0; p < BUDGET_PAIRS; p++) begin
       used[x_conn[p]]  = 1'b1;
@@ -3268,7 +3276,7 @@ module quirpon_rts_tb;
         ev_time.push_back(longint'(t) * tick_period);
         ev_kind.push_back(0);
         ev_conn.push_back(r_conn[p][m]);
-        ev_rto.push_back(BUDGET_T0 + 32 * k + 2 * j - t);
+        ev_rto.push_back(budget_tick(p) - t);
       end else begin
         ev_time.push_back(longint'(t) * tick_period);
         ev_kind.push_back(0);
@@ -3302,14 +3310,6 @@ module quirpon_rts_tb;
     end
     if (arm_tick > BUDGET_T0 - 16)
       fail($sformatf("budget restarts: the arms and S restarts end on tick %0d, after the first pair's", arm_tick));
-    for (int p = 0; p < BUDGET_PAIRS; p++) begin
-      ev_time.push_back(longint'(BUDGET_T0 + 32 * (p / 8) + 2 * (p % 8)) * tick_period
-                        + longint'((p * 7) % (2 * tick_period)));
-      ev_kind.push_back(1);
-      ev_conn.push_back(x_conn[p]);
-      ev_rto.push_back(64);
-    end
-
     // Run the schedule, then wait for every request. A restart's deadline
     // is taken from the cycle its ACK was accepted.
     start = cycle;
@@ -3324,6 +3324,32 @@ module quirpon_rts_tb;
         do_ack(ev_conn[i], 24'd0, 1'b1, ev_rto[i], 0);
         expect_ticks[ev_conn[i]] = 16 * ev_rto[i];
       end
+      budget_note(all_conns, from);
+    end
+
+    // The restarts of X. The first request of each pair comes at a fixed
+    // phase of its tick, a few cycles off, so the ACK of pair p is pushed
+    // 0 to 10 cycles before the first request of pair p - 1 plus the
+    // ticks between the two pairs: the ACK then meets the re-inserts of R
+    // while they wait for the sequencer.
+    for (int p = 0; p < BUDGET_PAIRS; p++) begin
+      longint target;
+      longint seen;
+      target = start + longint'(budget_tick(p)) * tick_period;
+      if (p > 0) begin
+        while (cycle < target - tick_period)
+          @(negedge clk);
+        seen = -1;
+        for (int m = 0; m < 3; m++)
+          if (rtx_first[r_conn[p - 1][m]] >= 0 && (seen < 0 || rtx_first[r_conn[p - 1][m]] < seen))
+            seen = rtx_first[r_conn[p - 1][m]];
+        if (seen >= 0)
+          target = seen + longint'(budget_tick(p) - budget_tick(p - 1)) * tick_period - longint'((p / 3) % (tick_period - 5));
+      end
+      while (cycle < target)
+        @(negedge clk);
+      do_ack(x_conn[p], 24'd0, 1'b1, 64, 0);
+      expect_ticks[x_conn[p]] = 16 * 64;
       budget_note(all_conns, from);
     end
     expired = 0;
@@ -4351,7 +4377,6 @@ module quirpon_rts_tb;
       "timers":    watchdog_cycles = 160000;
       "ordering":  watchdog_cycles = 200000;
       "wheel":     watchdog_cycles = 600000;
-      "budget":    watchdog_cycles = 150000;
       "chains":    watchdog_cycles = 160000;
       "tails":     watchdog_cycles = 120000;
       "retry":     watchdog_cycles = 800000;
@@ -4380,8 +4405,8 @@ module quirpon_rts_tb;
         wheel_pattern();
         crowded_deadlines();
         stale_restarts();
+        budget_restarts();
       end
-      "budget":    budget_restarts();
       "chains":    test_chains();
       "tails":     test_tails();
       "retry":     test_retry();
