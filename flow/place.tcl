@@ -78,7 +78,11 @@ repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin \
 # Setup at the slow corner
 # ------------------------------------------------------------------
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+set area_limit {}
+if {$place_max_utilization ne ""} {
+  set area_limit [list -max_utilization $place_max_utilization]
+}
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent {*}$area_limit
 
 # ------------------------------------------------------------------
 # Legalization

@@ -213,6 +213,9 @@ set slew_margin        10
 set cap_margin         10
 set setup_margin       0
 set repair_tns_percent 100
+# Cells, taps and macros over the core, in percent, that placement's
+# setup repair may reach; empty for the tool's own limit
+set place_max_utilization ""
 
 # ------------------------------------------------------------------
 # Spare cells
