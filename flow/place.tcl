@@ -57,6 +57,25 @@ report_design_area
 # ------------------------------------------------------------------
 buffer_ports -buffer_cell $port_buffer
 
+# A setup repair that takes a port buffer out leaves logic on the pin,
+# as it did for rst_n on the netlist of the restart credit, so the
+# buffers and the nets between them and their pins are kept.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {[[$inst getMaster] getName] eq $port_buffer} {
+    set_dont_touch [get_nets [$net getName]]
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
 # ------------------------------------------------------------------
 # Design rules
 # ------------------------------------------------------------------
