@@ -692,3 +692,48 @@ its cell limit (run record of the second pass on the repairs, section
 The second ECO revision's layout, the ``--release`` runs of the
 configurations, and the message model's stale bound.
 
+9. Restart credit (in progress)
+===============================
+
+9.1 Defect
+----------
+
+From 1,024 stale entries on, a restart that moves a pending deadline
+earlier kept its later entry whenever the insert at the head of its
+engine's queue had waited 8 cycles for the sequencer. At 16 cycles a
+tick this happens inside the wheel-rate budget, when the re-inserts of
+three expiries meet, and such restarts expired more than 1,000 ticks
+late.
+
+9.2 Repair
+----------
+
+A restart credit gains one a tick up to 7 and loses one for each arm and
+each restart that moves a deadline earlier; it is spent from zero until
+it is back at 7. From 1,024 stale entries on a restart keeps its later
+entry only while the credit is spent and its engine's insert queue holds
+an insert, which does not happen inside the budget (specification 13.1).
+The bench's wheel run has a case of restarts beside waiting re-inserts
+that failed before the repair in the base and ECO revisions. The figures
+and the forms tried are in the run record of the restart credit.
+
+9.3 Recorded run
+----------------
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of 442467b gave
+SIGNOFF PASS on the base, ECO, metal, grade, compact and low-power
+configurations, with every project check passing and the low-power
+revision's power targets met (10.878 mW, +2.7 ps at SS); the hand-off
+views and their pin-order, drop-in and slot pin checks were made
+afterwards in the same clone. On the way, the grade's placement repair
+was held to the utilization band and placement keeps its port buffers
+(run record of the restart credit, section 4). The second ECO stage
+stopped at its cell limit, 1,193 new cells against 1,000.
+
+9.4 Not done
+------------
+
+The second ECO revision's layout, the ``--release`` runs, the message
+model's stale bound, and tests for the mutant survivors, among them the
+queue term of the TX wait.
+

@@ -2261,9 +2261,9 @@ and their arbiters stop granting, so a check in the scanner's output
 buffer would never leave it and the scanner would never scan. With the
 bound every insert is placed within 28 cycles (section 4.1), so the
 insert queues drain, the checks are granted as walk credit allows, and
-the scanner runs. The bench's wheel run reaches 2,041 stale entries in
-the base revision and 2,040 in the metal revision, in its full-wheel
-case. The message model checks deadlock freedom on a scaled-down wheel
+the scanner runs. The bench's wheel run reaches 2,040 stale entries in
+the base revision, 1,892 in the metal revision and 2,038 in the second
+ECO revision, in its full-wheel case. The message model checks deadlock freedom on a scaled-down wheel
 with a search bucket by bucket and without the stale bound, so this
 argument is not model-checked.
 
@@ -2661,8 +2661,12 @@ grade's functional file sets both to 1,000 ps before it reads the part's
 file, so the grade's values hold and every port budget and exception is
 shared. The part's scan constraints take ``crossing_bound`` in the
 same way, and the grade's scan file sets it to 1,000 ps. The grade
-runs the part's layout settings unchanged. Measured figures of the grade
-are kept in the run records and the README.
+runs the part's layout settings with one change, in
+``flow/settings_grade.tcl``: placement's setup repair may bring cells,
+taps and macros to at most 76.5% of the core, 59.7% of the free core,
+since at 1,000 ps it otherwise filled the band past its top (section
+14.6). Measured figures of the grade are kept in the run records and
+the README.
 
 15. Compact derivative
 ======================

@@ -525,3 +525,21 @@ folder.
      - --
      - 0
      - 7,890.5 (base)
+   * - `Restart credit <2026-12-24-restart-credit.rst>`_, ECO stage on the base that dropped the rst_n port buffer, stage's report after swaps
+     - 2651c0d
+     - routing
+     - -36.2
+     - -1,192.1
+     - +32.4
+     - --
+     - --
+     - --
+   * - `Restart credit <2026-12-24-restart-credit.rst>`_, recorded ``make signoff``: SIGNOFF PASS on six configurations, second ECO stage over its cell limit (sign-off's figures)
+     - 442467b
+     - sign-off
+     - +24.9 (metal) to +63.4 (base)
+     - 0
+     - +11.6 (base, ECO, metal) to +13.5 (compact)
+     - --
+     - 0
+     - 7,407.9 (base)
